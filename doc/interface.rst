@@ -1,0 +1,407 @@
+Interface specification
+=======================
+
+The cluster ``mbf_cluster`` takes the samples of 64 array elements from four
+ADC tiles, forms two receive beams per tile, compresses each beam with a
+length-8 Golay complementary pair, and sends the sum of a firing A line and a
+firing B line up the cable as eight channels. This document fixes what is seen
+at the ports of ``mbf_cluster`` and at the boundary of the partition
+``mbf_tile``, cycle by cycle where a bench needs it. The reference model in
+``model/`` computes the uplink stream from these rules.
+
+All times are in cycles of ``CORE_CLK`` (period 8.680 ns) unless a lane clock
+is named. A frame is eight core cycles, one sample period.
+
+Ports of mbf_cluster
+--------------------
+
+=====================  =====  =========  ===============================================
+Port                   Dir    Clock      Function
+=====================  =====  =========  ===============================================
+``CORE_CLK``           in     n/a        core clock, 115.2 MHz
+``rst_core_n``         in     async      core reset, active low
+``LCLKn``              in     n/a        lane clock returned by tile n (n = 0 to 3)
+``laneN_data[23:0]``   in     LCLKn      two element samples per word
+``laneN_valid``        in     LCLKn      word is written into the elastic buffer
+``laneN_frame``        in     LCLKn      word is beat 0 of a frame
+``rst_laneN_n``        in     async      lane n reset, active low
+``dl_data[7:0]``       in     CORE_CLK   downlink byte
+``dl_valid``           in     CORE_CLK   downlink byte is valid
+``dl_strobe``          in     CORE_CLK   firing strobe, one-cycle pulse
+``ul_data[31:0]``      out    CORE_CLK   uplink word
+``ul_valid``           out    CORE_CLK   uplink word is valid
+``test_mode``          in     static     1 in scan test, 0 in functional mode
+``scan_en``            in     TEST_CLK   scan shift enable
+``scan_in[7:0]``       in     TEST_CLK   scan chain inputs
+``scan_out[7:0]``      out    TEST_CLK   scan chain outputs
+=====================  =====  =========  ===============================================
+
+In functional mode ``test_mode`` and ``scan_en`` are held at 0. ``scan_out``
+is 0 in the RTL, where no chain exists yet.
+
+Lane words
+----------
+
+A lane delivers one 24-bit word per ``LCLKn`` rising edge while
+``laneN_valid`` is 1. A frame is eight consecutive words, beats 0 to 7, and
+``laneN_frame`` is 1 on beat 0 only. Beat b carries element 2b in bits 11:0
+and element 2b+1 in bits 23:12, both 12-bit two's complement. Elements are
+numbered 4 x row + column within the tile (row and column 0 to 3).
+
+Each valid word is written into the tile's elastic buffer on the edge that
+samples it. A word with ``laneN_valid`` = 0 is not written and the write
+pointer does not advance. The lane's frames are expected to be contiguous and
+to carry the same sample numbers as the other lanes, because all tiles sample
+at the same instant.
+
+Elastic buffer and alignment
+----------------------------
+
+Each tile has a 16-word buffer written in its ``LCLK`` domain and read in the
+core domain. A stored word holds the 24 data bits, the frame bit and a lap
+bit, which is bit 4 of the 5-bit write pointer that wrote it. The read side
+compares the lap bit with bit 4 of its read pointer, so a word that was not
+yet written (underflow) or already overwritten by the next lap (overflow)
+is detected when it is read.
+
+The core side sees the write pointer through a Gray-coded two-flop
+synchronizer. A word is *visible* when the synchronized write pointer is ahead
+of the read pointer. The *head* is the word at the read pointer.
+
+Line control runs a beat counter ``align_beat`` (0 to 7) common to all
+tiles. A tile is either *waiting* or *running*.
+
+Waiting tile
+  It reads and discards its head in every cycle in which the head is visible,
+  except that it keeps a visible head that is beat 0 with a matching lap bit
+  during the hold window, the three cycles before a join cycle. A join cycle
+  is a cycle in which the schedule runs and ``align_beat`` = 0. A waiting
+  tile whose head in a join cycle is a visible beat-0 word with a matching
+  lap bit reads it there and is running from that read on.
+
+Running tile
+  It reads one word in every cycle, without regard to the synchronized write
+  pointer. The word read in a join cycle must be beat 0 and every other word
+  must not be, and every word must have a matching lap bit. A word that fails
+  either test makes the tile waiting again, from that word on, and sets its
+  dropout status.
+
+While a tile waits, or while its lane or the core is in reset, zeros enter
+its delay lines in place of its elements, and the cluster keeps emitting on
+schedule.
+
+The schedule starts when no tile is running and a waiting tile shows a visible
+beat-0 head. The first such cycle is t = 0. Line control notes the last cycle
+L in t = 0 to 2 in which any waiting tile shows a visible beat-0 head. The
+first join cycle is t = 9 + L, so the latest lane of the first frame joins one
+cycle after the earliest possible one, and every tile that arrives within two
+cycles of the first joins in the same cycle. The schedule then runs until no
+tile is running, and starts again as above.
+
+A tile that leaves its own reset, or that dropped out, joins alone in a later
+join cycle of the running schedule once its head holds beat 0 in the hold
+window. It then reads the same sample index as the running tiles. A tile
+whose beat-0 word becomes visible more than one cycle after the running tiles'
+beat-0 read cannot join the running schedule and stays waiting, with its
+status showing it. This happens only when lanes differ by more than the
+plan's lead and walk.
+
+Latency and occupancy
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a lane word is counted from the ``LCLKn`` edge that writes it to
+the core edge that writes it into the delay lines. It is at most 10 cycles
+for every word of every running lane, including a phase walk of one full
+period in either direction after the join. The buffer holds at most 5 words
+that the read side can see in any running or waiting state, so it never
+overflows while its lane writes contiguous frames.
+
+The channel-0 uplink word of sample s of a B line is valid exactly
+``UPLINK_LATENCY`` cycles after the cycle in which beat 0 of frame s is
+written into the delay lines, where ``UPLINK_LATENCY`` is given in the table
+of fixed latencies below. A bench finds the delay-line entry of every word
+from this figure.
+
+Beamforming
+-----------
+
+For tile t, element e and frame n, let x[e, n] be the element's 12-bit
+sample, or 0 if the tile was not running when the frame was read. Each tile
+forms two beams k = 0 and 1. Each beam has four coefficients, held in active
+registers during a line:
+
+=======  =====  ================================================
+Field    Bits   Meaning
+=======  =====  ================================================
+``C0``   7      base delay, unsigned, in eighths of a sample
+``SX``   6      steering across columns, signed, eighths per half pitch
+``SY``   6      steering across rows, signed, eighths per half pitch
+``FC``   6      focus, signed, quarter eighths per square half pitch
+=======  =====  ================================================
+
+With col = e mod 4, row = e div 4, u = 2 col - 3, v = 2 row - 3 and
+r2 = u\ :sup:`2` + v\ :sup:`2`, the delay in eighths of a sample is::
+
+   d = C0 + SX*u + SY*v + floor(FC*r2 / 4)
+
+clamped to 0 .. 8*DELAY_DEPTH - 9 (0 to 55 at DELAY_DEPTH = 8). With tap =
+floor(d / 8) and f = d mod 8, the interpolated element sample is::
+
+   y[e, k, n] = x[e, n - tap]*(8 - f) + x[e, n - tap - 1]*f
+
+The subaperture sum of beam k is::
+
+   bs[k, n] = floor((sum over e of y[e, k, n] + 8) / 16)
+
+a 16-bit signed value that never overflows. The Golay correlator is a matched
+filter with code a = (+1, +1, +1, -1, +1, +1, -1, +1) on A lines and
+b = (+1, +1, +1, -1, -1, -1, +1, -1) on B lines, indexed 0 to 7, where the
+code, like shift, is the one active for frame n::
+
+   c[k, n] = sum over j = 0..7 of code[7 - j] * bs[k, n - j]
+   p[k, n] = sat16(floor((c[k, n] + h) / 2^shift)),  h = 2^(shift-1), or 0 for shift 0
+
+where shift is the active ``corr_shift`` (0 to 3) and sat16 saturates to
+-32768 .. 32767. The delay lines and correlators run in every frame,
+whether or not a line is active, so the samples of a line depend on the
+frames before its first sample. Within a frame the code and coefficients are
+those that were active when the frame entered the delay lines.
+
+The channel number is c = 2t + k.
+
+Lines and the pair combiner
+---------------------------
+
+A firing strobe starts a line of ``line_len`` + 1 samples, numbered 0 up. An A
+line stores p for every channel and sample in the banks. A B line reads them
+back and emits, for every sample s and channel c::
+
+   sum[c, s] = p_B[c, s] + p_A[c, s]
+
+a 17-bit signed value, or p_B[c, s] alone when the B line is unpaired. A B
+line is paired when the line before it was an A line of the same length that
+ran to its end after the last core reset.
+
+A strobe (``dl_strobe`` = 1 for one cycle) is accepted when no line is active.
+Its role, A or B, is the one that the last firing-setup packet set (A after
+reset). On acceptance ``line_len`` and ``corr_shift`` are latched, the tile
+coefficients are copied from their shadow registers to the active ones, and
+the code is chosen. The tiles apply them from the first frame whose beat 0 is
+written into the delay lines ``STROBE_LEAD`` cycles or more after the cycle in
+which ``dl_strobe`` was 1, and that frame is sample 0. A line is active from the cycle after
+its strobe until the cycle in which its status word is on the uplink. A strobe
+during an active line is ignored and counted as a strobe error.
+
+Bank layout
+~~~~~~~~~~~
+
+Eight single-port banks of 512 words x 64 bits hold firing A's partials. Sample
+s of channel c is in bank 4h + s[10:9], with h = c div 4, at address s[8:0],
+bits 16(c mod 4) + 15 down to 16(c mod 4). An A line writes two words per
+sample, one in each half, and a B line reads two. The banks have no reset and
+their contents are unknown until an A line writes them. An A line and the B
+line after it never access a bank in the same cycle, because a strobe is only
+accepted after the previous line's status word.
+
+Uplink
+------
+
+``ul_valid`` is 1 for one cycle per word. ``ul_data`` is 0 whenever
+``ul_valid`` is 0.
+
+Data word (B lines only):
+
+======  ======================================
+Bits    Field
+======  ======================================
+31      0 (data word)
+30:14   sum[c, s], 17-bit two's complement
+13:11   channel c
+10:0    sample index s
+======  ======================================
+
+The eight words of a sample leave in eight consecutive cycles in channel order
+0 to 7, and the samples of a B line follow one another without a gap, so a B
+line of N samples takes exactly 8N cycles from its first data word to one past
+its last.
+
+Status word, one after every line, A or B, in the cycle in which the
+channel-0 word of sample ``line_len`` + 1 would be on the uplink, which for a
+B line is the cycle after its last data word:
+
+======  ============================================================
+Bits    Field
+======  ============================================================
+31      1 (status word)
+30      role of the line: 0 A, 1 B
+29      1 if the line was an unpaired B line
+28:25   tile n running (bit 25 + n) in the cycle of the status word
+24:21   tile n was not running for at least one sample of the line
+20:17   tile n dropped out (lap or frame error) during the line
+16:13   tile n write-side level warning seen during the line
+12:9    packet errors since the last status word, saturating at 15
+8:5     strobe errors since the last status word, saturating at 15
+4:0     line number, the count of accepted strobes modulo 32, 1 for the first
+======  ============================================================
+
+The sticky fields 24:13 cover the cycles from the accepted strobe to the
+status word. The counters of 12:5 restart from 0 in the cycle after a status
+word, so an error in that same cycle is counted in the next word.
+
+Downlink
+--------
+
+Bytes arrive on ``dl_data`` with ``dl_valid`` = 1; other cycles carry nothing.
+A packet is::
+
+   0xA5, command, length, payload[0 .. length-1], check
+
+where check is the XOR of command, length and every payload byte. Bytes
+other than 0xA5 between packets are discarded without an error.
+
+=========  ======  ==============================================================
+Command    Length  Action
+=========  ======  ==============================================================
+0x01       3       register write: address, data[15:8], data[7:0]
+0x02       1       firing setup: payload bit 0 is the role of the next strobes
+                   (0 A, 1 B); bits 7:1 are ignored
+=========  ======  ==============================================================
+
+A packet takes effect in the cycle after its check byte. It counts as a
+packet error, and has no effect, when its check byte is wrong, its command is
+unknown, its length is not the command's, or its register address is not in
+the map. Apart from a cut-off, the decoder reads exactly length + 4 bytes
+per packet, whatever the length says.
+
+A packet is cut off when 32 consecutive cycles pass without a byte after one
+of its bytes and before its check byte. It is dropped with a packet error, and
+the decoder waits for 0xA5 again. A gap of 31 cycles is allowed.
+
+``dl_strobe`` is independent of packet framing. A strobe during a packet is
+handled at once, with the role from the last completed firing-setup packet.
+
+Registers
+~~~~~~~~~
+
+==============  ===========  =======  ===========================================
+Address         Name         Reset    Function
+==============  ===========  =======  ===========================================
+0x00            line_len     2047     bits 10:0, samples per line minus 1
+0x01            corr_shift   3        bits 1:0, correlator output shift
+0x10 + 8t + 4k  C0 of t, k   0        bits 6:0
+0x11 + 8t + 4k  SX of t, k   0        bits 5:0
+0x12 + 8t + 4k  SY of t, k   0        bits 5:0
+0x13 + 8t + 4k  FC of t, k   0        bits 5:0
+==============  ===========  =======  ===========================================
+
+Data bits above a field are ignored. All registers are shadow registers: a
+write lands at once, and the value is used from the next accepted strobe on.
+A write that takes effect in the same cycle as a strobe's copy is used from
+the strobe after, since the copy takes the shadow value before the write.
+Writes during a line therefore never change that line.
+
+Resets
+------
+
+Every reset is active low and asserted asynchronously; release is synchronous
+to each clock that it clears. No register value or port behaviour depends on
+the state before the reset.
+
+``rst_core_n`` clears the whole core domain: the decoder, line control,
+combiner, uplink, every tile's core side and delay lines, and, through a
+reset synchronizer, the write side of every elastic buffer. The uplink is
+idle while it is asserted. Count the cycles after the release from 1, cycle 1
+being the one that starts at the first rising ``CORE_CLK`` edge that samples
+``rst_core_n`` high. Bytes and strobes in cycles 1 to 4 are ignored, and those
+from cycle 5 on count. Registers return to their reset values, the role to A,
+and the next B line is unpaired.
+
+``rst_laneN_n`` clears both sides of tile n's elastic buffer: its write side
+directly and its read side through a reset synchronizer. Tile n stops
+writing lane words while it is asserted and stops running; its elements are
+zeros until it joins again as described above. The other tiles, the
+schedule and any active line are not disturbed. The first lane word written
+after the release is the one sampled on the third ``LCLKn`` edge that sees
+``rst_laneN_n`` high, and the lane's first whole frame after that joins,
+within the phase range described above. After a release of ``rst_core_n`` the
+lanes start writing within four ``LCLKn`` edges of the fourth ``CORE_CLK``
+edge.
+
+Minimum lengths, which give each synchronizer and pipeline in the path time
+to clear:
+
+================  ============================================================
+Reset             Minimum low time
+================  ============================================================
+``rst_core_n``    4 cycles of ``CORE_CLK`` and 4 cycles of every ``LCLKn``
+``rst_laneN_n``   4 cycles of ``LCLKn`` and 4 cycles of ``CORE_CLK``
+================  ============================================================
+
+All clocks run during a reset. Resets may overlap in any order.
+
+Test mode
+---------
+
+With ``test_mode`` = 1 every lane clock is replaced by ``CORE_CLK`` inside the
+partition, the reset synchronizers pass their reset port straight through,
+and every term by which one domain resets another is held inactive, so every
+asynchronous reset pin follows a reset port. With ``scan_en`` = 1 the scan
+chains shift on ``CORE_CLK`` (``TEST_CLK``, 25 MHz). Chain 2n and 2n+1 pass
+through tile n, and the top's own registers lead each chain.
+
+Partition boundary
+------------------
+
+``mbf_tile`` is placed four times. Its ports, south edge first:
+
+======================  =====  ==============================================
+Port                    Dir    Function
+======================  =====  ==============================================
+``LCLK``                in     lane clock
+``lane_data[23:0]``     in     lane word
+``lane_valid``          in     lane word valid
+``lane_frame``          in     beat 0 marker
+``rst_lane_n``          in     lane reset
+``CORE_CLK``            in     core clock
+``rst_core_n``          in     core reset, registered in the top
+``cfg_valid``           in     shadow register write
+``cfg_addr[3:0]``       in     0 to 7: {beam, field}; 8: corr_shift
+``cfg_data[15:0]``      in     write data
+``align_beat[2:0]``     in     schedule beat
+``align_sched``         in     schedule running
+``fire_load``           in     copy shadow to active, choose the code
+``fire_code``           in     0 code a, 1 code b, with ``fire_load``
+``align_head0``         out    waiting, with a visible beat-0 head
+``align_running``       out    running
+``beam_valid``          out    one cycle per frame
+``beam_first``          out    this frame is sample 0 of a line
+``beam_data0[15:0]``    out    p of beam 0
+``beam_data1[15:0]``    out    p of beam 1
+``stat_running``        out    running
+``stat_dropped``        out    one-cycle pulse on a lap or frame error
+``stat_lane_reset``     out    lane side in reset, synchronized
+``stat_level_high``     out    write-side level warning, synchronized
+``test_mode``           in     test mode
+``scan_en``             in     scan enable
+``scan_in[1:0]``        in     scan chains
+``scan_out[1:0]``       out    scan chains
+======================  =====  ==============================================
+
+The write-side level warning is 1 while the write side, using its synchronized
+copy of the read pointer, counts 12 or more words in the buffer.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+=====================  =======  ==================================================
+Figure                 Cycles   From, to
+=====================  =======  ==================================================
+``UPLINK_LATENCY``     tbd      beat 0 of frame s written into the delay lines, to
+                                the channel-0 data word of sample s on the uplink
+``STROBE_LEAD``        tbd      the cycle of ``dl_strobe``, to the earliest beat-0
+                                delay-line write that can be sample 0
+=====================  =======  ==================================================
+
+A cycle here is counted between the ``CORE_CLK`` edges at which the two events
+are registered: a delay-line write on edge E and an uplink word first valid
+after edge E + ``UPLINK_LATENCY``.
