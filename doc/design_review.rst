@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked from the requirements and the plan alone. Each finding below was shown
+with a failing case, and the plan was changed for each. The last column names
+the test or run in this project that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Top utilization far below 52%: a 3.35 x 1.45 mm outline less the
+       partitions (2.40 mm2) and banks (1.20 mm2) leaves 1.26 mm2 for about
+       0.21 mm2 of top cells, 16 to 28%.
+     - high
+     - Utilization is cell area over the area left for cells; strip heights
+       and outline are set from the top's synthesized area.
+     - Floorplan check in CI (``scripts/check_floorplan``): top and partition
+       utilization at 52% +-3 points after placement.
+   * - R2
+     - Lane-to-delay-line latency over 10 cycles: the lead between tiles and
+       the walk shared one cycle, so the earliest lane reached 10.9 to 12.
+     - high
+     - Lane pins write the storage directly; join one cycle after the latest
+       lane; lead and walk counted separately (worst case 8, Design plan,
+       Alignment and latency).
+     - Bench run ``drift``: latency monitor over all lanes and words, maximum
+       printed and held to 10.
+   * - R3
+     - An 8-word buffer is exactly full in the worst case, and a write side
+       that sees a lagged read pointer would flag 10 to 11.
+     - medium
+     - 16 words, 5-bit Gray pointers; writes never gated by a full flag;
+       overflow and underflow found at the read side by the lap bit.
+     - Bench run ``drift``, lanes at extreme phases walking both ways: no
+       dropout, every word checked.
+   * - R4
+     - Hold-and-wait start overflows healthy lanes while one lane is in
+       reset, and a late release can lock tiles one sample apart.
+     - high
+     - Waiting aligners discard and hold only in the window before a join; a
+       tile that leaves its reset joins alone at the running tiles' beat-0
+       read.
+     - Bench run ``lane_reset``: each lane reset alone in mid-traffic,
+       released in each cycle of a frame, at late and early phase; the tile
+       rejoins at the same sample index and the other channels are unchanged.
+   * - R5
+     - In shift the registered core reset, a scan flop, reaches the lane-side
+       asynchronous clears through the bypassed synchronizer, so a 0 passing
+       through it clears chains.
+     - high
+     - In ``test_mode`` the cross-domain reset terms are forced inactive.
+     - Scan shift simulation through every chain with all-zero and random
+       patterns on the final netlist (first full pass).
+   * - R6
+     - The Gray-pointer bound was measured without launch latency; a read
+       pointer behind a 4.2 ns core tree arrives at 4.5 to 4.8 ns.
+     - high
+     - Bounds read from the clock source; core tree designed to 2.8 to 3.4
+       ns with read-pointer registers within 3.2 ns; data paths bounded at
+       0.8 ns (read) and 2.7 ns (write) in the constraints.
+     - Constraints of both modes; Gray-bus report for all eight buses at the
+       slow and fast corners on the routed design (first full pass).
+   * - R7
+     - A stopped lane is not detected: with an 8-word buffer each slot always
+       holds the same beat, so the frame check passes and a stale frame
+       repeats.
+     - medium
+     - Lap bit in every word, compared on every read; a mismatch drops the
+       tile to zeros and sets its status.
+     - Bench run ``stopped_lane``: one lane clock stopped and one lane held
+       invalid mid-line; status set, zeros for that tile, others unchanged.
+   * - R8
+     - The lane clock budget contradicted its skew and the port-register
+       rule: capture registers at 1.0 ns and others at 2.7 ns give 1.7 ns of
+       skew.
+     - medium
+     - One balanced lane tree at 1.0 to 1.3 ns; lane-input hold closed with
+       delay cells ahead of the fanout.
+     - Clock report per LCLKn and lane-input hold at both corners (first
+       full pass).
+   * - R9
+     - The combiner select has 32 inputs over 3.26 mm, not 16.
+     - low
+     - 32-input select with the bank part decoded a frame ahead, placed in the
+       central strip.
+     - Slow-corner timing of the capture-to-uplink path after placement and
+       after routing, in the run records.
+   * - R10
+     - ``dl_strobe`` framed packets, so a controller that pulses it at the
+       firing instant misframes bytes and no line starts.
+     - medium
+     - Packets framed in band (0xA5, command, length, check); ``dl_strobe``
+       is the firing strobe, its role set by the last firing-setup packet.
+     - Bench run ``downlink``: strobes between and during packets, malformed
+       and cut-off packets, A/B sequences out of order.
+   * - R11
+     - The uplink word had no room for a type bit, so status words could not
+       be told from data.
+     - medium
+     - 17-bit sum and a word-type bit.
+     - Bench run ``saturation``: every uplink word, status words included,
+       against the reference, with partials at both saturation limits.

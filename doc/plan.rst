@@ -1,0 +1,292 @@
+Design plan
+===========
+
+The cluster is the receive micro-beamformer under one 8 x 8 patch of a 48 x
+48 matrix array, one of 36 on the probe ASIC. Four ADC tiles each deliver 16
+elements of 12 bits at 14.4 MSPS on a source-synchronous lane. Each tile's
+samples are retimed into the core clock, delayed per element with
+eighth-sample interpolation, summed into two beams, and compressed with a
+length-8 Golay pair. The compressed partials of firing A are stored in eight
+SRAM banks and added to those of firing B as they stream out, so the uplink
+carries the sidelobe-free sum of both firings on eight channels. The ports,
+packets, words and arithmetic are specified in the interface specification;
+this document gives the structure, clocking, floorplan and the budgets
+derived from them.
+
+The block is built in IHP SG13G2 at 115.2 MHz (period 8.680 ns) on two
+levels: the partition ``mbf_tile``, hardened once and placed four times as
+``u_tile0`` to ``u_tile3``, and the top ``mbf_cluster``, which holds the
+banks, the control logic and the four partition instances.
+
+Data flow
+---------
+
+A sample period is a frame of eight core cycles. A lane delivers one word of
+two elements per cycle, and each partition processes the two elements of one
+beat for both beams in every cycle, so the datapath is time-multiplexed by
+eight and never stalls. Every eight cycles the cluster takes in 64 samples
+and, during a B line, emits eight uplink words.
+
+=============================  ============  ======================================================
+Unit                           Level         Function
+=============================  ============  ======================================================
+elastic buffer                 mbf_tile      16 x 26-bit dual-clock buffer written straight from
+                                             the lane pins, Gray pointers, lap bit per word
+frame aligner                  mbf_tile      discards while waiting, holds beat 0 in the hold
+                                             window, checks beat 0 and the lap bit when running
+delay lines                    mbf_tile      16 elements x ``DELAY_DEPTH`` samples x 12 bits in
+                                             flops, one clock gate per beat
+delay table                    mbf_tile      tap and eighth-sample fraction per element and beam
+tap select and interpolators   mbf_tile      element-by-tap muxes, four linear interpolators
+subaperture adders             mbf_tile      one accumulator per beam over a frame
+Golay correlators              mbf_tile      one 8-tap matched filter per beam, code a or b
+tile configuration             mbf_tile      shadow and active coefficient registers
+downlink decoder               mbf_cluster   packet framing, check byte, register writes,
+                                             firing setup, error count
+line control                   mbf_cluster   alignment schedule, strobe acceptance, A/B pairing,
+                                             sample index
+pair combiner                  mbf_cluster   bank packing, bank wrappers, read capture, channel
+                                             select and add
+uplink formatter               mbf_cluster   data and status words
+resets, test and wrappers      both          reset synchronizers, clock gates, clock muxes,
+                                             synchronizers
+=============================  ============  ======================================================
+
+Sizing
+~~~~~~
+
+``DELAY_DEPTH``, the only parameter of ``mbf_tile`` (default 8, accepted 6
+to 12), moves the partition's size the most, through the delay-line flops
+and the element-by-tap muxes. It is set to the value whose placed cell count
+is nearest 16,000 per partition. The counts at each depth tried, and the
+top's count against about 12,000, are recorded in the run records.
+
+Clocks and modes
+----------------
+
+============  ============  =========  ==================================================
+Clock         Source port   Period     Domain
+============  ============  =========  ==================================================
+CORE_CLK      CORE_CLK      8.680 ns   everything after the buffers' read side, the top,
+                                       the banks
+LCLK0 to 3    LCLK0 to 3    8.680 ns   write side of tile n's buffer
+TEST_CLK      CORE_CLK      40 ns      shift mode only, every register
+============  ============  =========  ==================================================
+
+The lane clocks share the core's source but have unknown, drifting phase, so
+they are asynchronous to the core and to each other. In mode ``func``,
+``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1 by case
+analysis, TEST_CLK is declared on the CORE_CLK port, and a clock mux in each
+partition replaces LCLK by CORE_CLK, so one test clock reaches every
+register. Uncertainty is 0.3 ns for setup and 0.05 ns for hold, with a 5%
+OCV derate, in both modes.
+
+The only crossings are the four elastic buffers and the resets:
+
+* the Gray write pointer (LCLK to CORE_CLK) and Gray read pointer (CORE_CLK to
+  LCLK) of each buffer, each into a two-flop synchronizer;
+* the storage words, read through a mux selected by the read pointer, a
+  qualified crossing;
+* the write-side level warning, a single bit into a two-flop synchronizer;
+* the reset synchronizers in both directions.
+
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+Synchronizers, clock gates, clock muxes and the SRAMs are instantiated only
+through wrappers (``mbf_sync2``, ``mbf_reset_sync``, ``mbf_clock_gate``,
+``mbf_clock_mux``, ``mbf_bank``).
+
+Resets
+~~~~~~
+
+``rst_core_n`` is synchronized once in the top and distributed to the
+partitions as a registered reset, so that all four tiles leave reset in the
+same cycle. ``rst_laneN_n`` is synchronized in tile n's lane domain. Either
+reset clears both sides of that tile's buffer, because each side learns of
+the other's reset through a reset synchronizer. In ``shift`` the reset
+synchronizers are bypassed by ``test_mode`` and the cross-domain reset terms
+are forced inactive, so every asynchronous reset pin follows a reset port and
+no scan register can clear another during shift.
+
+Alignment and latency
+---------------------
+
+All tiles sample at the same instant, so their beat-0 words reach the pins
+within one core cycle of each other plus the drift. A waiting aligner keeps
+reading and discarding, so no buffer fills while another lane is late or in
+reset. It keeps a beat-0 head only in the three cycles before a join cycle.
+The first join is set from the latest of the lanes that show a beat-0 head
+within two cycles of the first, one cycle after the earliest possible join.
+From then on every buffer is read once per cycle, without gating on the
+synchronized pointers. The lap bit of each word tells a stale or overwritten
+word from a good one, so a stopped lane or a slip is found even though a
+frame fits the buffer.
+
+The latency of a lane word runs from the LCLK edge E that writes it to the
+core edge that writes it into the delay lines. The write pointer reaches the
+first synchronizer stage at the first core edge after E and the second one
+cycle later, so the word is visible in cycle V with 1 < V - E <= 2. It is
+read at the end of the join cycle J or a later cycle, and written into the
+delay lines one edge after that, at J + 2 for beat 0.
+
+=====================================================  ===============
+Step                                                   Core cycles
+=====================================================  ===============
+write into storage on edge E                           0
+Gray pointer through both synchronizer stages          up to 2
+hold in the window before the join                     up to 3
+read register                                          1
+delay-line write                                       1
+latest case at the join                                7
+phase walk of one period early after the join          1
+worst case, against the limit of 10                    8
+=====================================================  ===============
+
+The least latency is over 2 cycles, for a lane that joined at its latest and
+then walked one period late. Its word has then been in storage for more than
+a whole cycle before the read register samples it, against a 4.0 ns bound on
+the storage-to-read path.
+
+Occupancy follows from the same count. At the join a lane has at most the
+head and three words behind it visible, and up to two more on their way
+through the synchronizer, so at most six words are written and unread, and
+seven after an early walk. The write side sees the read pointer two to three
+cycles late and so counts at most ten, below the level warning of 12 and the
+depth of 16. The drift run measures the latency of every word.
+
+Pair combiner and banks
+-----------------------
+
+The banks are eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um,
+pins on one long edge, Metal1 to Metal4 obstructed). Channels 0 to 3 (tiles
+0 and 1) go to banks 0 to 3 and channels 4 to 7 to banks 4 to 7, with bank
+4h + s[10:9] and address s[8:0] for sample s. Each frame therefore writes two
+words during firing A and reads two during firing B, in different banks, so
+one port serves and six banks idle with MEN low. The BIST inputs are tied
+inactive and A_DLY is tied to 1.
+
+The read path sets the top's timing. The bank's clock-to-output is 6.42 ns at
+the slow corner. With 0.3 ns uncertainty, a 5% derate on the macro (0.32 ns)
+and the capture flop's setup, about 1.5 ns is left for the wire from DOUT and
+the clock skew, so read data is captured at once in 64 flops at each bank's
+DOUT pins, clock-gated to the read cycle. In the next cycle one of the 32
+captured channels (eight banks of four) is selected, added to firing B's
+partial and registered in the uplink register. The captures span both bank
+rows over about 3.26 mm, so the select's bank part is decoded a frame ahead
+and the select tree is placed in the central strip near the gaps that lead
+to the uplink registers.
+
+Bank inputs need up to 1.05 ns of hold at the slow corner. The bank clock
+pins are advanced by up to 0.3 ns against the wrapper's registers, which
+also helps the read path, and delay cells close the rest. The advance is
+counted in the core clock's skew budget.
+
+Floorplan
+---------
+
+The outline is a rectangle set by the partition row and the two bank rows.
+From south to north:
+
+1. The four partitions in a row, flush with the south core edge, about 800 um
+   wide and 750 um tall, with 25 um channels, each under its tile's lane
+   pins.
+2. A narrow channel above the partitions for the top's clock and repeater
+   rows.
+3. Banks 0, 1, 4, 5 in a row, mirrored so that their pins face north.
+4. The central strip: bank wrappers and captures at the pins, the combiner,
+   line control, the decoder and the core clock root.
+5. Banks 2, 3, 6, 7 in a row facing south.
+6. A narrow north strip with the downlink and uplink registers and the port
+   buffers.
+
+Banks 0 to 3 lie over tiles 0 and 1 and banks 4 to 7 over tiles 2 and 3,
+following the data. A bank pitch equal to the partition pitch (825 um) leaves
+825 - 784.48 = 40.5 um gaps centred over the partition channels. Metal2 and
+Metal4 are the only vertical signal layers and the banks obstruct them, so
+every north-south signal and clock branch runs through these gaps, and Metal5
+over a bank runs east-west only.
+
+The row is 4 x 800 + 3 x 25 = 3,275 um wide, so the outline is about 3.33 mm
+wide with the core margins. Its height is 750 um of partitions, 2 x 191.34 um
+of banks and the strips, about 1.3 mm in all. Utilization is standard-cell
+area over the area left for standard cells: the partition's core, and at the
+top the core less the partitions, the banks and their keep-outs. Both start at
+52%. The strip heights and the outline are set from the top's synthesized
+area so that it lands at 52%, and the resulting die area becomes a locked
+goal at RTL freeze.
+
+Inside a partition the data flows north: the buffer at the south edge under
+the lane pins, the delay lines and interpolators in the middle, the
+correlators and outputs at the north edge under the top's central logic.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal4 under a Metal5 grid whose straps
+are the partition's supply pins. The top routes signals up to Metal5 and
+carries power on TopMetal1 and TopMetal2, with Metal5 straps across the
+banks' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Static IR drop is shared
+between the levels: 2.0% inside a partition and 1.0% in the top, 3% together.
+
+Timing budgets
+--------------
+
+==========================  ===========================================================
+Item                        Budget
+==========================  ===========================================================
+CORE_CLK insertion          at most 4.6 ns, designed to about 2.8 to 3.4 ns at the slow
+                            corner: about 1.5 ns in the top to a partition's clock pin
+                            and 1.7 ns inside it; read-pointer registers within 3.2 ns
+CORE_CLK skew               0.7 ns over all core registers and bank clock pins, bank
+                            advance included
+LCLK insertion              at most 2.7 ns, designed as one balanced tree at about 1.0
+                            to 1.3 ns
+LCLK skew                   0.5 ns
+lane inputs                 1.0 to 3.9 ns after LCLKn at the pin; delay cells ahead of
+                            the fanout close the hold against a 1.0 to 1.3 ns tree
+downlink inputs             0.5 to 3.5 ns from the mean core clock arrival
+uplink outputs              4.7 ns output delay from the mean core clock arrival, which
+                            leaves 3.68 ns for clock-to-output and wire, so the uplink
+                            registers sit in the north strip
+Gray pointers               each bit at most 4.0 ns from its launch clock's source to its
+                            first synchronizer, and the arrivals of a bus within 1.0 ns
+scan shift                  25 MHz, ports at 30% of the period, eight chains of similar
+                            length
+static IR drop              2.0% in a partition, 1.0% in the top
+==========================  ===========================================================
+
+The Gray bound includes the launch clock latency, measured from the clock's
+source. The constraints therefore bound each pointer's data path by 4.0 ns
+less its launch clock budget, with ``set_max_delay -ignore_clock_latency``
+and ``set_false_path -hold``: 4.0 - 3.2 = 0.8 ns for a read pointer launched
+by CORE_CLK and 4.0 - 1.3 = 2.7 ns for a write pointer launched by LCLK.
+Each pointer's launch registers sit on one clock-tree leaf beside the first
+synchronizer stage, so the bits of a bus arrive within a small part of the
+1.0 ns spread. The Gray-bus report checks the full arrival from the source.
+
+Long paths are fixed in the RTL while placed timing at the slow corner, with
+scan flops, clock gates, OCV and uncertainty, is more than about 5% of the
+period (0.43 ns) short.
+
+Scan
+----
+
+The design has full scan. Eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``. Tile n carries chains 2n and 2n+1, and the top's own
+registers are stitched ahead of them, so the chains are of similar length. No
+chain ends on a synchronizer's first stage, and a lockup latch is placed
+where a chain crosses from one clock tree to another.
+
+Verification
+------------
+
+The self-checking bench ``mbf_cluster_tb`` drives all five clocks and resets,
+the lanes and the downlink, and compares every uplink word with a reference
+computed from the interface specification, tied to the Python model in
+``model/`` by a committed golden case. The partition is tested where it
+stands in the top. Its runs are listed in the design review table, each
+against the finding it covers. Sign-off is the ``signoff`` command on
+``signoff/mbf_tile.toml`` and ``signoff/mbf_cluster.toml``. The project's own
+scripts cover what it does not measure: insertion delay and skew per clock
+across the levels, the Gray-bus report, lane-to-delay-line latency, flat
+timing across the hierarchy, utilization, the scan shift simulation through
+every chain and a four-state reset simulation.
