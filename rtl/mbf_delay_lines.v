@@ -1,0 +1,42 @@
+module mbf_delay_lines #(
+    parameter DELAY_DEPTH = 8
+) (
+    input                            clk,
+    input                            rst_n,
+    input                            scan_en,
+    input  [2:0]                     write_beat,
+    input  [23:0]                    write_data,
+    output [16*DELAY_DEPTH*12-1:0]   samples
+);
+
+    genvar beat;
+    genvar age;
+
+    // element pair of each beat, clock-gated to its own write cycle
+    generate
+        for (beat = 0; beat < 8; beat = beat + 1) begin : pair
+            wire                        gated_clk;
+            reg  [24*DELAY_DEPTH-1:0]   line;
+
+            mbf_clock_gate u_clock_gate (
+                .clk(clk),
+                .enable(write_beat == beat),
+                .scan_en(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n)
+                    line <= {24*DELAY_DEPTH{1'b0}};
+                else
+                    line <= {line[24*(DELAY_DEPTH-1)-1:0], write_data};
+            end
+
+            for (age = 0; age < DELAY_DEPTH; age = age + 1) begin : tap
+                assign samples[((2*beat)*DELAY_DEPTH+age)*12 +: 12] = line[24*age +: 12];
+                assign samples[((2*beat+1)*DELAY_DEPTH+age)*12 +: 12] = line[24*age+12 +: 12];
+            end
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,126 @@
+module mbf_elastic_buffer (
+    input         lane_clk,
+    input         write_rst_n,
+    input  [23:0] lane_data,
+    input         lane_valid,
+    input         lane_frame,
+    input         core_clk,
+    input         read_rst_n,
+    input         read_pop,
+    input         read_force,
+    output        head_valid,
+    output [23:0] head_data,
+    output        head_frame,
+    output        head_lap_ok,
+    output        level_high
+);
+
+    function [4:0] gray_to_binary;
+        input [4:0] gray;
+        integer i;
+        begin
+            gray_to_binary[4] = gray[4];
+            for (i = 3; i >= 0; i = i - 1)
+                gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
+        end
+    endfunction
+
+    integer i;
+
+    // read-side state
+    reg  [4:0]  read_pointer;
+    reg  [4:0]  rd_gray;
+    reg  [25:0] read_word;
+    reg         read_lap;
+    reg         read_valid;
+    wire [4:0]  wr_gray_synced;
+    wire [4:0]  write_pointer_synced = gray_to_binary(wr_gray_synced);
+    wire [4:0]  read_level = write_pointer_synced - read_pointer;
+    wire        visible = (read_level != 5'd0) && (read_level <= 5'd16);
+    wire        load = (read_pop || !read_valid) && (visible || read_force);
+    wire [4:0]  read_pointer_next = read_pointer + 5'd1;
+
+    // write side
+    reg  [25:0] storage [0:15];
+    reg  [4:0]  write_pointer;
+    reg  [4:0]  wr_gray;
+    reg         write_level_high;
+    wire [4:0]  write_pointer_next = write_pointer + 5'd1;
+    wire [4:0]  rd_gray_synced;
+    wire [4:0]  read_pointer_synced = gray_to_binary(rd_gray_synced);
+    wire [4:0]  write_level = write_pointer - read_pointer_synced;
+
+    // reset words carry lap 1, so a word never written since reset fails the lap check of the first lap
+    always @(posedge lane_clk or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            for (i = 0; i < 16; i = i + 1)
+                storage[i] <= {1'b0, 1'b1, 24'd0};
+            write_pointer <= 5'd0;
+            wr_gray <= 5'd0;
+        end else if (lane_valid) begin
+            storage[write_pointer[3:0]] <= {lane_frame, write_pointer[4], lane_data};
+            write_pointer <= write_pointer_next;
+            wr_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+        end
+    end
+
+    mbf_sync2 #(
+        .WIDTH(5)
+    ) u_rd_gray_sync (
+        .clk(lane_clk),
+        .rst_n(write_rst_n),
+        .d(rd_gray),
+        .q(rd_gray_synced)
+    );
+
+    // a level above 16 means the read side ran ahead of a stopped lane, which is not a full buffer
+    always @(posedge lane_clk or negedge write_rst_n) begin
+        if (!write_rst_n)
+            write_level_high <= 1'b0;
+        else
+            write_level_high <= (write_level >= 5'd12) && (write_level <= 5'd16);
+    end
+
+    // read side
+    mbf_sync2 #(
+        .WIDTH(5)
+    ) u_wr_gray_sync (
+        .clk(core_clk),
+        .rst_n(read_rst_n),
+        .d(wr_gray),
+        .q(wr_gray_synced)
+    );
+
+    always @(posedge core_clk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_pointer <= 5'd0;
+            rd_gray <= 5'd0;
+            read_word <= 26'd0;
+            read_lap <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            if (load) begin
+                read_word <= storage[read_pointer[3:0]];
+                read_lap <= read_pointer[4];
+                read_pointer <= read_pointer_next;
+                rd_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+            end
+            read_valid <= load || (read_valid && !read_pop);
+        end
+    end
+
+    assign head_valid = read_valid;
+    assign head_data = read_word[23:0];
+    assign head_frame = read_word[25];
+    assign head_lap_ok = read_word[24] == read_lap;
+
+    mbf_sync2 #(
+        .WIDTH(1)
+    ) u_level_sync (
+        .clk(core_clk),
+        .rst_n(read_rst_n),
+        .d(write_level_high),
+        .q(level_high)
+    );
+
+endmodule

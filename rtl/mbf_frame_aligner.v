@@ -1,0 +1,38 @@
+module mbf_frame_aligner (
+    input        clk,
+    input        rst_n,
+    input  [2:0] align_beat,
+    input        align_sched,
+    input        head_valid,
+    input        head_frame,
+    input        head_lap_ok,
+    output       read_pop,
+    output       read_force,
+    output       accept,
+    output       align_head0,
+    output reg   running,
+    output reg   dropped
+);
+
+    wire join_cycle = align_sched && (align_beat == 3'd0);
+    wire hold_window = align_sched && (align_beat >= 3'd5);
+    wire head_beat0 = head_valid && head_frame && head_lap_ok;
+    wire word_good = head_valid && head_lap_ok && (head_frame == join_cycle);
+    wire keep = !accept && head_beat0 && hold_window;
+
+    assign accept = running ? word_good : (head_beat0 && join_cycle);
+    assign read_pop = head_valid && !keep;
+    assign read_force = accept;
+    assign align_head0 = !running && head_beat0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            dropped <= 1'b0;
+        end else begin
+            running <= accept;
+            dropped <= running && !word_good;
+        end
+    end
+
+endmodule

@@ -1,0 +1,105 @@
+module mbf_tile_config (
+    input             clk,
+    input             rst_n,
+    input             cfg_valid,
+    input      [3:0]  cfg_addr,
+    input      [15:0] cfg_data,
+    input             fire_load,
+    input             fire_code,
+    input             frame_start,
+    output reg [13:0] frame_c0,
+    output reg [11:0] frame_sx,
+    output reg [11:0] frame_sy,
+    output reg [11:0] frame_fc,
+    output reg [1:0]  frame_shift,
+    output reg        frame_code_b,
+    output reg        frame_first
+);
+
+    // shadow registers
+    reg [13:0] shadow_c0;
+    reg [11:0] shadow_sx;
+    reg [11:0] shadow_sy;
+    reg [11:0] shadow_fc;
+    reg [1:0]  shadow_shift;
+
+    wire       field_write = cfg_valid && !cfg_addr[3];
+    wire       beam = cfg_addr[2];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shadow_c0 <= 14'd0;
+            shadow_sx <= 12'd0;
+            shadow_sy <= 12'd0;
+            shadow_fc <= 12'd0;
+            shadow_shift <= 2'd3;
+        end else begin
+            if (field_write && cfg_addr[1:0] == 2'd0)
+                shadow_c0[7*beam +: 7] <= cfg_data[6:0];
+            if (field_write && cfg_addr[1:0] == 2'd1)
+                shadow_sx[6*beam +: 6] <= cfg_data[5:0];
+            if (field_write && cfg_addr[1:0] == 2'd2)
+                shadow_sy[6*beam +: 6] <= cfg_data[5:0];
+            if (field_write && cfg_addr[1:0] == 2'd3)
+                shadow_fc[6*beam +: 6] <= cfg_data[5:0];
+            if (cfg_valid && cfg_addr == 4'd8)
+                shadow_shift <= cfg_data[1:0];
+        end
+    end
+
+    // active registers, copied on fire_load before a write of the same cycle lands
+    reg [13:0] active_c0;
+    reg [11:0] active_sx;
+    reg [11:0] active_sy;
+    reg [11:0] active_fc;
+    reg [1:0]  active_shift;
+    reg        active_code_b;
+    reg        load_pending;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_c0 <= 14'd0;
+            active_sx <= 12'd0;
+            active_sy <= 12'd0;
+            active_fc <= 12'd0;
+            active_shift <= 2'd3;
+            active_code_b <= 1'b0;
+            load_pending <= 1'b0;
+        end else begin
+            if (fire_load) begin
+                active_c0 <= shadow_c0;
+                active_sx <= shadow_sx;
+                active_sy <= shadow_sy;
+                active_fc <= shadow_fc;
+                active_shift <= shadow_shift;
+                active_code_b <= fire_code;
+            end
+            if (fire_load)
+                load_pending <= 1'b1;
+            else if (frame_start)
+                load_pending <= 1'b0;
+        end
+    end
+
+    // frame registers, taken with the frame's beat-0 delay-line write
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_c0 <= 14'd0;
+            frame_sx <= 12'd0;
+            frame_sy <= 12'd0;
+            frame_fc <= 12'd0;
+            frame_shift <= 2'd3;
+            frame_code_b <= 1'b0;
+            frame_first <= 1'b0;
+        end else if (frame_start) begin
+            frame_c0 <= active_c0;
+            frame_sx <= active_sx;
+            frame_sy <= active_sy;
+            frame_fc <= active_fc;
+            frame_shift <= active_shift;
+            frame_code_b <= active_code_b;
+            frame_first <= load_pending;
+        end
+    end
+
+endmodule
