@@ -1,0 +1,95 @@
+module mbf_align_schedule (
+    input            clk,
+    input            rst_n,
+    input      [3:0] head0,
+    input      [3:0] running,
+    output reg [2:0] beat,
+    output reg       sched
+);
+
+    localparam IDLE      = 2'd0;
+    localparam OBSERVING = 2'd1;
+    localparam ARMED     = 2'd2;
+    localparam RUNNING   = 2'd3;
+
+    reg [3:0] head0_q;
+    reg [3:0] running_q;
+    reg [1:0] phase;
+    reg       second;
+    reg       late;
+    reg       sched_seen;
+    reg       join_seen;
+
+    // the registered tile outputs show the aligners' state of the previous cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head0_q <= 4'd0;
+            running_q <= 4'd0;
+        end else begin
+            head0_q <= head0;
+            running_q <= running;
+        end
+    end
+
+    wire any_head0 = |head0_q;
+    wire any_running = |running_q;
+    wire join_cycle = sched & (beat == 3'd0);
+
+    // schedule as the tiles saw it in the observed cycle, and joins not yet observed
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sched_seen <= 1'b0;
+            join_seen <= 1'b0;
+        end else begin
+            sched_seen <= sched;
+            join_seen <= join_cycle;
+        end
+    end
+
+    wire start = (phase == IDLE) & any_head0 & ~any_running & ~sched_seen;
+    wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen;
+
+    // The first join is 9 + L cycles after the observed cycle t = 0, which
+    // lies one cycle behind this one. L is known two cycles later, when the
+    // beat is loaded so that it reaches 0 exactly in the join cycle.
+    wire [1:0] latest = any_head0 ? 2'd2 : {1'b0, late};
+    wire [2:0] first_beat = 3'd3 - {1'b0, latest};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= IDLE;
+            second <= 1'b0;
+            late <= 1'b0;
+            sched <= 1'b0;
+            beat <= 3'd0;
+        end else begin
+            beat <= beat + 3'd1;
+            case (phase)
+                IDLE:
+                    if (start) begin
+                        phase <= OBSERVING;
+                        second <= 1'b0;
+                        late <= 1'b0;
+                    end
+                OBSERVING:
+                    if (!second) begin
+                        second <= 1'b1;
+                        late <= any_head0;
+                    end else begin
+                        phase <= ARMED;
+                        sched <= 1'b1;
+                        beat <= first_beat;
+                    end
+                ARMED:
+                    if (join_cycle)
+                        phase <= RUNNING;
+                default:
+                    if (stop) begin
+                        phase <= IDLE;
+                        sched <= 1'b0;
+                    end
+            endcase
+        end
+    end
+
+endmodule
