@@ -47,11 +47,13 @@ module mbf_align_schedule (
     end
 
     wire start = (phase == IDLE) & any_head0 & ~any_running & ~sched_seen;
+
+    // a join cycle that is not observed yet holds off the stop, so that a
+    // tile joining in it is not left running without a schedule
     wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen;
 
-    // The first join is 9 + L cycles after the observed cycle t = 0, which
-    // lies one cycle behind this one. L is known two cycles later, when the
-    // beat is loaded so that it reaches 0 exactly in the join cycle.
+    // t = 0 is the observed cycle, one behind this one, and the first join
+    // is at t = 9 + L, so the beat is loaded with 3 - L once L is known
     wire [1:0] latest = any_head0 ? 2'd2 : {1'b0, late};
     wire [2:0] first_beat = 3'd3 - {1'b0, latest};
 

@@ -34,8 +34,7 @@ module mbf_downlink (
     reg  [7:0]  request_address;
     reg  [10:0] request_data;
 
-    // inputs count from the fifth cycle after the reset release: the
-    // synchronizer takes two of the four cycles and this shift the other two
+    // bytes and strobes count from the fifth cycle after rst_core_n is released
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             armed <= 3'd0;
@@ -58,7 +57,7 @@ module mbf_downlink (
         byte_data <= dl_data;
     end
 
-    // packet framing
+    // packet framing, cut off at the 32nd empty cycle
     wire in_packet = state != HUNT;
     wire cut_off = in_packet & ~byte_valid & (gap == 5'd31);
 

@@ -47,8 +47,8 @@ module mbf_line_control (
         end
     end
 
-    // The strobe arrives one cycle after the port, and so does active, which
-    // is set by an acceptance and cleared the cycle after the status word.
+    // strobe and active both lag the port by one cycle, so active is cleared
+    // one cycle after the status word
     assign accept = strobe & ~active;
     assign strobe_error = strobe & active;
 

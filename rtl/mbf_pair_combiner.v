@@ -173,9 +173,8 @@ module mbf_pair_combiner (
         end
     end
 
-    // One-hot select of captured channel 4 x bank + lane. It starts on lane 0
-    // of the sample's bank in the lower half and steps through the lanes,
-    // from lane 3 to lane 0 of the bank four above.
+    // one-hot over captured channel 4 x bank + lane, stepping from lane 3 of
+    // a lower bank to lane 0 of the bank four above
     wire [3:0]  first_bank = bank_3 & {4{read_3}};
     wire [31:0] select_first = {16'd0, 3'd0, first_bank[3], 3'd0, first_bank[2], 3'd0, first_bank[1], 3'd0, first_bank[0]};
     wire [31:0] select_step = {select[30:28], select[15], select[26:24], select[11],
