@@ -379,7 +379,6 @@ Port                    Dir    Function
 ``beam_data1[15:0]``    out    p of beam 1
 ``stat_running``        out    running
 ``stat_dropped``        out    one-cycle pulse on a lap or frame error
-``stat_lane_reset``     out    lane side in reset, synchronized
 ``stat_level_high``     out    write-side level warning, synchronized
 ``test_mode``           in     test mode
 ``scan_en``             in     scan enable

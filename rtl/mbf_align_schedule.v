@@ -3,6 +3,7 @@ module mbf_align_schedule (
     input            rst_n,
     input      [3:0] head0,
     input      [3:0] running,
+    input            line_active,
     output reg [2:0] beat,
     output reg       sched
 );
@@ -49,8 +50,9 @@ module mbf_align_schedule (
     wire start = (phase == IDLE) & any_head0 & ~any_running & ~sched_seen;
 
     // a join cycle that is not observed yet holds off the stop, so that a
-    // tile joining in it is not left running without a schedule
-    wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen;
+    // tile joining in it is not left running without a schedule; an active
+    // line holds it off too, so that the line keeps its frames to the end
+    wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen & ~line_active;
 
     // t = 0 is the observed cycle, one behind this one, and the first join
     // is at t = 9 + L, so the beat is loaded with 3 - L once L is known

@@ -45,6 +45,7 @@ module mbf_cluster (
     wire         align_sched;
     wire         fire_load;
     wire         accept;
+    wire         line_active;
     wire         strobe_error;
     wire         line_role;
     wire         line_unpaired;
@@ -111,6 +112,7 @@ module mbf_cluster (
         .rst_n(core_reset_n),
         .head0(align_head0),
         .running(align_running),
+        .line_active(line_active),
         .beat(align_beat),
         .sched(align_sched)
     );
@@ -125,6 +127,7 @@ module mbf_cluster (
         .beam_first(beam_first),
         .status_sent(status_sent),
         .accept(accept),
+        .line_active(line_active),
         .strobe_error(strobe_error),
         .fire_load(fire_load),
         .line_role(line_role),
@@ -202,7 +205,6 @@ module mbf_cluster (
         .beam_data1(beam_data[31:16]),
         .stat_running(stat_running[0]),
         .stat_dropped(stat_dropped[0]),
-        .stat_lane_reset(),
         .stat_level_high(stat_level_high[0]),
         .test_mode(test_mode),
         .scan_en(scan_en),
@@ -233,7 +235,6 @@ module mbf_cluster (
         .beam_data1(beam_data[63:48]),
         .stat_running(stat_running[1]),
         .stat_dropped(stat_dropped[1]),
-        .stat_lane_reset(),
         .stat_level_high(stat_level_high[1]),
         .test_mode(test_mode),
         .scan_en(scan_en),
@@ -264,7 +265,6 @@ module mbf_cluster (
         .beam_data1(beam_data[95:80]),
         .stat_running(stat_running[2]),
         .stat_dropped(stat_dropped[2]),
-        .stat_lane_reset(),
         .stat_level_high(stat_level_high[2]),
         .test_mode(test_mode),
         .scan_en(scan_en),
@@ -295,7 +295,6 @@ module mbf_cluster (
         .beam_data1(beam_data[127:112]),
         .stat_running(stat_running[3]),
         .stat_dropped(stat_dropped[3]),
-        .stat_lane_reset(),
         .stat_level_high(stat_level_high[3]),
         .test_mode(test_mode),
         .scan_en(scan_en),

@@ -8,6 +8,7 @@ module mbf_line_control (
     input      [3:0]  beam_first,
     input             status_sent,
     output            accept,
+    output            line_active,
     output            strobe_error,
     output reg        fire_load,
     output reg        line_role,
@@ -50,6 +51,7 @@ module mbf_line_control (
     // strobe and active both lag the port by one cycle, so active is cleared
     // one cycle after the status word
     assign accept = strobe & ~active;
+    assign line_active = active;
     assign strobe_error = strobe & active;
 
     always @(posedge clk or negedge rst_n) begin

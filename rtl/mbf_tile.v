@@ -23,7 +23,6 @@ module mbf_tile #(
     output [15:0] beam_data1,
     output        stat_running,
     output        stat_dropped,
-    output        stat_lane_reset,
     output        stat_level_high,
     input         test_mode,
     input         scan_en,
@@ -103,7 +102,6 @@ module mbf_tile #(
 
     assign align_running = running;
     assign stat_running = running;
-    assign stat_lane_reset = !lane_rst_core_n;
 
     // delay lines, written in every cycle with zeros unless the word is accepted
     wire [16*DELAY_DEPTH*12-1:0] samples;
