@@ -96,7 +96,9 @@ L in t = 0 to 2 in which any waiting tile shows a visible beat-0 head. The
 first join cycle is t = 9 + L, so the latest lane of the first frame joins one
 cycle after the earliest possible one, and every tile that arrives within two
 cycles of the first joins in the same cycle. The schedule then runs until no
-tile is running, and starts again as above.
+tile has been running for two cycles and no line is active, and starts again
+as above. A line whose tiles all drop out therefore keeps its frames to the
+end, with zeros.
 
 A tile that leaves its own reset, or that dropped out, joins alone in a later
 join cycle of the running schedule once its head holds beat 0 in the hold
@@ -244,9 +246,13 @@ Bits    Field
 4:0     line number, the count of accepted strobes modulo 32, 1 for the first
 ======  ============================================================
 
-The sticky fields 24:13 cover the cycles from the accepted strobe to the
-status word. The counters of 12:5 restart from 0 in the cycle after a status
-word, so an error in that same cycle is counted in the next word.
+Let W be the cycle in which the status word is on the uplink. Bits 28:25
+give the tiles' state two cycles before W, and the sticky fields 24:13 cover
+the tiles' states from the cycle of the accepted strobe to two cycles before
+W. A strobe error counts in this word when its strobe was on ``dl_strobe`` in
+cycle W - 2 or earlier, and a packet error when the packet's check byte, or
+its 32nd empty cycle, was on the ports in cycle W - 3 or earlier. Later
+errors count in the next status word.
 
 Downlink
 --------
@@ -279,6 +285,9 @@ the decoder waits for 0xA5 again. A gap of 31 cycles is allowed.
 
 ``dl_strobe`` is independent of packet framing. A strobe during a packet is
 handled at once, with the role from the last completed firing-setup packet.
+A firing-setup packet whose check byte is on the ports in cycle c sets the
+role for strobes from cycle c + 2 on, and a strobe in cycle c + 1 still takes
+the old role. Register writes follow the same rule.
 
 Registers
 ~~~~~~~~~
@@ -395,12 +404,13 @@ Fixed latencies
 =====================  =======  ==================================================
 Figure                 Cycles   From, to
 =====================  =======  ==================================================
-``UPLINK_LATENCY``     tbd      beat 0 of frame s written into the delay lines, to
+``UPLINK_LATENCY``     25           beat 0 of frame s written into the delay lines, to
                                 the channel-0 data word of sample s on the uplink
-``STROBE_LEAD``        tbd      the cycle of ``dl_strobe``, to the earliest beat-0
+``STROBE_LEAD``        3            the cycle of ``dl_strobe``, to the earliest beat-0
                                 delay-line write that can be sample 0
 =====================  =======  ==================================================
 
 A cycle here is counted between the ``CORE_CLK`` edges at which the two events
 are registered: a delay-line write on edge E and an uplink word first valid
-after edge E + ``UPLINK_LATENCY``.
+after edge E + ``UPLINK_LATENCY``, or a strobe sampled on edge S and the
+earliest beat-0 delay-line write on edge S + ``STROBE_LEAD``.
