@@ -1,0 +1,1869 @@
+`timescale 1ns / 1ps
+
+module mbf_cluster_tb;
+
+    // fixed latencies of the interface specification
+    localparam int UPLINK_LATENCY = 24;
+    localparam int STROBE_LEAD = 5;
+
+    localparam int DELAY_DEPTH = 8;
+    localparam int MAX_LATENCY = 10;
+    localparam int MIN_LATENCY = 2;
+
+    localparam int MAX_CYCLES = 1 << 17;
+    localparam int MAX_FRAMES = 1 << 14;
+    localparam int MAX_LABELS = MAX_FRAMES * 8;
+    localparam int MAX_LINES = 512;
+    localparam int MAX_SETS = 512;
+    localparam int MAX_BOUNDS = 1024;
+    localparam int MAX_SEGMENTS = 128;
+    localparam int MAX_CANDIDATES = 6;
+    localparam int MAX_MISSES = 20;
+    localparam int NEVER = 32'h3fffffff;
+
+    localparam int ROLE_A = 0;
+    localparam int ROLE_B = 1;
+
+    localparam int MODE_RANDOM = 0;
+    localparam int MODE_ECHO = 1;
+    localparam int MODE_EXTREME = 2;
+    localparam int MODE_CODE = 3;
+    localparam int MODE_GOLDEN = 4;
+
+    localparam int GOLDEN_MAX_FRAMES = 512;
+    localparam int GOLDEN_MAX_EVENTS = 2048;
+    localparam int GOLDEN_MAX_WORDS = 4096;
+
+    // ports
+    logic        CORE_CLK;
+    logic        rst_core_n;
+    logic [3:0]  lclk;
+    logic [23:0] lane_data [4];
+    logic [3:0]  lane_valid;
+    logic [3:0]  lane_frame;
+    logic [3:0]  rst_lane_n;
+    logic [7:0]  dl_data;
+    logic        dl_valid;
+    logic        dl_strobe;
+    wire  [31:0] ul_data;
+    wire         ul_valid;
+    logic        test_mode;
+    logic        scan_en;
+    logic [7:0]  scan_in;
+    wire  [7:0]  scan_out;
+
+    mbf_cluster dut (
+        .CORE_CLK   (CORE_CLK),
+        .rst_core_n (rst_core_n),
+        .LCLK0      (lclk[0]),
+        .lane0_data (lane_data[0]),
+        .lane0_valid(lane_valid[0]),
+        .lane0_frame(lane_frame[0]),
+        .rst_lane0_n(rst_lane_n[0]),
+        .LCLK1      (lclk[1]),
+        .lane1_data (lane_data[1]),
+        .lane1_valid(lane_valid[1]),
+        .lane1_frame(lane_frame[1]),
+        .rst_lane1_n(rst_lane_n[1]),
+        .LCLK2      (lclk[2]),
+        .lane2_data (lane_data[2]),
+        .lane2_valid(lane_valid[2]),
+        .lane2_frame(lane_frame[2]),
+        .rst_lane2_n(rst_lane_n[2]),
+        .LCLK3      (lclk[3]),
+        .lane3_data (lane_data[3]),
+        .lane3_valid(lane_valid[3]),
+        .lane3_frame(lane_frame[3]),
+        .rst_lane3_n(rst_lane_n[3]),
+        .dl_data    (dl_data),
+        .dl_valid   (dl_valid),
+        .dl_strobe  (dl_strobe),
+        .ul_data    (ul_data),
+        .ul_valid   (ul_valid),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // run settings
+    string test_name;
+    int    seed;
+    real   period;
+    real   core_origin;
+    int    misses;
+    int    rng_state;
+
+    function automatic int unsigned mix(int unsigned value);
+        value = value ^ (value >> 16);
+        value = value * 32'h7feb352d;
+        value = value ^ (value >> 15);
+        value = value * 32'h846ca68b;
+        value = value ^ (value >> 16);
+        return value;
+    endfunction
+
+    function automatic int unsigned hash3(int unsigned a, int unsigned b, int unsigned c);
+        return mix(a * 32'h9e3779b1 ^ mix(b * 32'h85ebca77 ^ mix(c + 32'h27d4eb2f)));
+    endfunction
+
+    function automatic int random_below(int limit);
+        rng_state = rng_state + 1;
+        return int'(hash3(seed, 32'h51ed270b, rng_state) % limit);
+    endfunction
+
+    task automatic miss(string what);
+        misses++;
+        if (misses <= MAX_MISSES)
+            $display("MISS cycle %0d: %s", cycle, what);
+        if (misses == MAX_MISSES)
+            finish_run();
+    endtask
+
+    // core clock
+    int  cycle;
+    int  next_edge;
+    bit  clocks_on;
+
+    function automatic real edge_time(int number);
+        return core_origin + number * period;
+    endfunction
+
+    initial begin : core_clock
+        CORE_CLK = 1'b0;
+        cycle = -1;
+        next_edge = 0;
+        wait (clocks_on);
+        forever begin
+            #(edge_time(next_edge) - $realtime);
+            cycle = next_edge;
+            next_edge++;
+            CORE_CLK = 1'b1;
+            #(period / 2.0);
+            CORE_CLK = 1'b0;
+        end
+    end
+
+    // lane clocks and words
+    real lane_start [4];
+    real lane_walk_step [4];
+    int  lane_walk_from [4];
+    int  lane_walk_until [4];
+    int  lane_stop_from [4];
+    int  lane_stop_until [4];
+    int  lane_invalid_from [4];
+    int  lane_invalid_until [4];
+    int  lane_slip_at [4];
+    int  lane_skip_at [4];
+    int  lane_burst_at [4];
+    int  lane_burst_words [4];
+    int  lane_edge [4];
+    int  lane_offset [4];
+    int  lane_high_edges [4];
+    bit  lane_reset_alone [4];
+    bit  lane_watch_resume [4];
+    int  lane_last_written [4];
+    real lane_last_rise [4];
+    int  lane_last_index [4];
+    real pin_time [4][MAX_LABELS];
+
+    function automatic int word_sample(int tile, int label, int element);
+        int frame;
+        int value;
+        int unsigned noise;
+        real amplitude;
+        real phase;
+        frame = label >> 3;
+        noise = hash3(seed + tile, frame, element);
+        case (frame_mode[frame])
+            MODE_ECHO: begin
+                amplitude = 760.0 + 640.0 * $sin(frame * 0.011 + tile);
+                phase = frame * 1.53 + 0.45 * (element % 4) + 0.3 * (element / 4) + 0.8 * tile;
+                value = $rtoi(amplitude * $sin(phase)) + int'(noise % 129) - 64;
+            end
+            MODE_EXTREME: begin
+                value = hash3(seed + tile, frame, 77) % 2 ? 2047 : -2048;
+            end
+            MODE_CODE: begin
+                value = code_value(frame_code[frame], frame + frame_phase[frame])
+                        * ((frame_sign[frame] >> tile) % 2 ? -1 : 1) > 0 ? 2047 : -2048;
+            end
+            MODE_GOLDEN: begin
+                value = golden_lane_word(tile, frame, element / 2);
+                value = element % 2 ? value >> 12 : value;
+                value = value & 12'hfff;
+                value = value >= 2048 ? value - 4096 : value;
+            end
+            default: begin
+                value = int'(noise % 4096) - 2048;
+            end
+        endcase
+        if (value > 2047)
+            value = 2047;
+        if (value < -2048)
+            value = -2048;
+        return value;
+    endfunction
+
+    function automatic logic [23:0] lane_word(int tile, int label);
+        int low;
+        int high;
+        low = word_sample(tile, label, 2 * (label % 8));
+        high = word_sample(tile, label, 2 * (label % 8) + 1);
+        return {high[11:0], low[11:0]};
+    endfunction
+
+    // labels run with the edge count, so a lane keeps its sample numbers while its phase walks
+    task automatic lane_driver(int n);
+        real next_time;
+        real high_time;
+        real drive_delay;
+        int  label;
+        bit  valid;
+        bit  toggled;
+        bit  burst;
+        lane_edge[n] = 0;
+        next_time = core_origin + lane_start[n] * period;
+        label = 0;
+        valid = 1'b1;
+        drive_lane(n, label, valid);
+        forever begin
+            #(next_time - $realtime);
+            toggled = !(lane_edge[n] >= lane_stop_from[n] && lane_edge[n] < lane_stop_until[n]);
+            burst = lane_edge[n] >= lane_burst_at[n] && lane_edge[n] < lane_burst_at[n] + 2 * lane_burst_words[n];
+            lane_last_rise[n] = $realtime;
+            lane_last_index[n] = lane_edge[n];
+            if (toggled)
+                lclk[n] = 1'b1;
+            lane_sampled(n, label, toggled, valid);
+            high_time = burst ? period / 4.0 : period / 2.0;
+            drive_delay = burst ? 1.0 : 1.0 + 0.1 * random_below(29);
+            #(drive_delay);
+            lane_edge[n]++;
+            if (lane_edge[n] == lane_slip_at[n]) begin
+                lane_offset[n]--;
+                lane_slipped(n, lane_edge[n] + lane_offset[n]);
+            end
+            if (lane_edge[n] == lane_skip_at[n]) begin
+                lane_offset[n]++;
+                lane_skipped(n, lane_edge[n] + lane_offset[n] - 1);
+            end
+            label = lane_edge[n] + lane_offset[n];
+            valid = !(lane_edge[n] >= lane_invalid_from[n] && lane_edge[n] < lane_invalid_until[n]);
+            drive_lane(n, label, valid);
+            #(high_time - drive_delay);
+            lclk[n] = 1'b0;
+            if (burst)
+                next_time = next_time + period / 2.0;
+            else if (lane_edge[n] == lane_burst_at[n] + 2 * lane_burst_words[n] + 1)
+                next_time = next_time + period * (lane_burst_words[n] + 1);
+            else if (lane_edge[n] > lane_walk_from[n] && lane_edge[n] <= lane_walk_until[n])
+                next_time = next_time + period + lane_walk_step[n];
+            else
+                next_time = next_time + period;
+        end
+    endtask
+
+    task automatic drive_lane(int n, int label, bit valid);
+        lane_valid[n] = valid;
+        if (valid) begin
+            lane_data[n] = lane_word(n, label);
+            lane_frame[n] = label % 8 == 0;
+        end else begin
+            lane_data[n] = 24'(hash3(seed, n, label));
+            lane_frame[n] = 1'(hash3(seed, n, label) >> 31);
+        end
+    endtask
+
+    // time of a lane's rising edge, extrapolated from the last one
+    function automatic real lane_edge_time(int n, int index);
+        return lane_last_rise[n] + (index - lane_last_index[n]) * period;
+    endfunction
+
+    // frame data selection
+    byte frame_mode [MAX_FRAMES];
+    byte frame_code [MAX_FRAMES];
+    byte frame_phase [MAX_FRAMES];
+    byte frame_sign [MAX_FRAMES];
+
+    function automatic int code_value(int role, int index);
+        int code_a [8] = '{1, 1, 1, -1, 1, 1, -1, 1};
+        int code_b [8] = '{1, 1, 1, -1, -1, -1, 1, -1};
+        return role == ROLE_B ? code_b[index % 8] : code_a[index % 8];
+    endfunction
+
+    task automatic set_frames(int first, int count, int mode, int code, int phase, int signs);
+        for (int k = first; k < first + count && k < MAX_FRAMES; k++) begin
+            frame_mode[k] = byte'(mode);
+            frame_code[k] = byte'(code);
+            frame_phase[k] = byte'(phase);
+            frame_sign[k] = byte'(signs);
+        end
+    endtask
+
+    // golden case
+    int unsigned golden_params [8];
+    logic [23:0] golden_lanes [GOLDEN_MAX_FRAMES * 32];
+    logic [31:0] golden_downlink [GOLDEN_MAX_EVENTS];
+    logic [63:0] golden_uplink [GOLDEN_MAX_WORDS];
+    int          golden_first_frame;
+    int          golden_origin;
+    bit          golden_active;
+    int          golden_checked;
+
+    function automatic int golden_lane_word(int tile, int frame, int beat);
+        return int'(golden_lanes[((frame - golden_first_frame) * 4 + tile) * 8 + beat]);
+    endfunction
+
+    // segments: a tile runs from a start boundary to an end boundary, reading label = beat + offset
+    int bound_count;
+    int bound_size [MAX_BOUNDS];
+    int bound_value [MAX_BOUNDS][MAX_CANDIDATES];
+    int bound_trial [MAX_BOUNDS];
+    bit bound_dropout [MAX_BOUNDS];
+    int segment_count [4];
+    int segment_start [4][MAX_SEGMENTS];
+    int segment_end [4][MAX_SEGMENTS];
+    int segment_offset [4][MAX_SEGMENTS];
+    int open_segment [4];
+    int floor_beat;
+
+    function automatic int new_bound(int first, int count, int step, bit dropout);
+        int id;
+        id = bound_count++;
+        bound_size[id] = count;
+        for (int i = 0; i < count; i++)
+            bound_value[id][i] = first + i * step;
+        bound_trial[id] = 0;
+        bound_dropout[id] = dropout;
+        return id;
+    endfunction
+
+    function automatic int bound_at(int id);
+        return id < 0 ? NEVER : bound_value[id][bound_trial[id]];
+    endfunction
+
+    function automatic int bound_low(int id);
+        return id < 0 ? NEVER : bound_value[id][0];
+    endfunction
+
+    function automatic int bound_high(int id);
+        return id < 0 ? NEVER : bound_value[id][bound_size[id] - 1];
+    endfunction
+
+    task automatic start_segment(int tile, int bound, int offset);
+        int s;
+        if (open_segment[tile] >= 0)
+            end_segment(tile, new_bound(bound_low(bound), 1, 1, 1'b0));
+        s = segment_count[tile]++;
+        segment_start[tile][s] = bound;
+        segment_end[tile][s] = -1;
+        segment_offset[tile][s] = offset;
+        open_segment[tile] = s;
+    endtask
+
+    task automatic end_segment(int tile, int bound);
+        if (open_segment[tile] >= 0)
+            segment_end[tile][open_segment[tile]] = bound;
+        open_segment[tile] = -1;
+    endtask
+
+    // returns the label read by the tile's delay lines at beat j, or -1 for zeros
+    function automatic int source_label(int tile, int j);
+        if (j < floor_beat)
+            return -1;
+        for (int s = segment_count[tile] - 1; s >= 0; s--) begin
+            if (j >= bound_at(segment_start[tile][s]) && j < bound_at(segment_end[tile][s]))
+                return j + segment_offset[tile][s];
+        end
+        return -1;
+    endfunction
+
+    // coefficient sets, one per accepted strobe, and the frame from which each is active
+    int set_count;
+    int set_coef [MAX_SETS][4][2][4];
+    int set_shift [MAX_SETS];
+    int set_role [MAX_SETS];
+    int active_count;
+    int active_frame [MAX_SETS];
+    int active_set [MAX_SETS];
+
+    function automatic int set_at(int frame);
+        for (int i = active_count - 1; i >= 0; i--)
+            if (active_frame[i] <= frame)
+                return active_set[i];
+        return 0;
+    endfunction
+
+    task automatic activate(int frame, int set);
+        while (active_count > 0 && active_frame[active_count - 1] >= frame)
+            active_count--;
+        active_frame[active_count] = frame;
+        active_set[active_count] = set;
+        active_count++;
+    endtask
+
+    // reference arithmetic
+    function automatic int signed_bits(int value, int bits);
+        int masked;
+        masked = value & ((1 << bits) - 1);
+        return masked >= (1 << (bits - 1)) ? masked - (1 << bits) : masked;
+    endfunction
+
+    function automatic int delay_eighths(int set, int tile, int beam, int element);
+        int u;
+        int v;
+        int d;
+        u = 2 * (element % 4) - 3;
+        v = 2 * (element / 4) - 3;
+        d = (set_coef[set][tile][beam][0] & 127)
+            + signed_bits(set_coef[set][tile][beam][1], 6) * u
+            + signed_bits(set_coef[set][tile][beam][2], 6) * v
+            + ((signed_bits(set_coef[set][tile][beam][3], 6) * (u * u + v * v)) >>> 2);
+        if (d < 0)
+            d = 0;
+        if (d > 8 * DELAY_DEPTH - 9)
+            d = 8 * DELAY_DEPTH - 9;
+        return d;
+    endfunction
+
+    function automatic int element_value(int tile, int frame, int element);
+        int label;
+        if (frame < 0)
+            return 0;
+        label = source_label(tile, 8 * frame + element / 2);
+        if (label < 0)
+            return 0;
+        return word_sample(tile, label, 2 * (label % 8) + element % 2);
+    endfunction
+
+    function automatic int beam_sum(int tile, int beam, int frame);
+        int set;
+        int total;
+        int d;
+        set = set_at(frame);
+        total = 0;
+        for (int e = 0; e < 16; e++) begin
+            d = delay_eighths(set, tile, beam, e);
+            total += element_value(tile, frame - d / 8, e) * (8 - d % 8)
+                     + element_value(tile, frame - d / 8 - 1, e) * (d % 8);
+        end
+        return (total + 8) >>> 4;
+    endfunction
+
+    function automatic int partial(int tile, int beam, int frame);
+        int set;
+        int shift;
+        int c;
+        set = set_at(frame);
+        shift = set_shift[set];
+        c = 0;
+        for (int j = 0; j < 8; j++)
+            c += code_value(set_role[set], 7 - j) * beam_sum(tile, beam, frame - j);
+        c = (c + (shift > 0 ? 1 << (shift - 1) : 0)) >>> shift;
+        if (c > 32767)
+            c = 32767;
+        if (c < -32768)
+            c = -32768;
+        return c;
+    endfunction
+
+    // lines
+    int  line_count;
+    int  line_strobe [MAX_LINES];
+    int  line_role [MAX_LINES];
+    int  line_number [MAX_LINES];
+    int  line_len [MAX_LINES];
+    int  line_set [MAX_LINES];
+    int  line_pair [MAX_LINES];
+    bit  line_predicted [MAX_LINES];
+    bit  line_known [MAX_LINES];
+    int  line_first [MAX_LINES];
+    int  line_start_cycle [MAX_LINES];
+    bit  line_done [MAX_LINES];
+    int  line_status_cycle [MAX_LINES];
+    int  line_first_word [MAX_LINES];
+    int  line_last_word [MAX_LINES];
+    int  current_line;
+    int  lines_since_reset;
+    int  last_line_since_reset;
+
+    // frame map: frame k's beat 0 enters the delay lines at edge map_cycle + 8 (k - map_frame)
+    bit map_known;
+    int map_cycle;
+    int map_frame;
+
+    function automatic int frame_cycle(int frame);
+        return map_cycle + 8 * (frame - map_frame);
+    endfunction
+
+    function automatic int first_frame_from(int earliest);
+        int k;
+        k = map_frame + (earliest - map_cycle) / 8 - 2;
+        while (frame_cycle(k) < earliest)
+            k++;
+        return k;
+    endfunction
+
+    // downlink model
+    bit [7:0] plan_byte [MAX_CYCLES];
+    bit       plan_valid [MAX_CYCLES];
+    bit       plan_strobe [MAX_CYCLES];
+    int  accept_from;
+    bit  core_reset_active;
+    int  shadow_line_len;
+    int  shadow_shift;
+    int  shadow_coef [4][2][4];
+    int  shadow_role;
+    int  decoder_state;
+    int  decoder_length;
+    int  decoder_count;
+    int  decoder_last;
+    bit [7:0] decoder_bytes [264];
+    int  pending_kind;
+    int  pending_address;
+    int  pending_data;
+    int  packet_errors;
+    int  strobe_errors;
+    int  accepted_strobes;
+    int  ignored_strobes;
+
+    task automatic reset_control();
+        shadow_line_len = 2047;
+        shadow_shift = 3;
+        shadow_role = ROLE_A;
+        for (int t = 0; t < 4; t++)
+            for (int k = 0; k < 2; k++)
+                for (int f = 0; f < 4; f++)
+                    shadow_coef[t][k][f] = 0;
+        decoder_state = 0;
+        pending_kind = 0;
+        packet_errors = 0;
+        strobe_errors = 0;
+        lines_since_reset = 0;
+        last_line_since_reset = -1;
+    endtask
+
+    function automatic bit line_active(int c);
+        if (current_line < 0)
+            return 1'b0;
+        if (line_known[current_line])
+            return c <= line_start_cycle[current_line] + UPLINK_LATENCY + 8 * (line_len[current_line] + 1);
+        return 1'b1;
+    endfunction
+
+    task automatic accept_strobe(int c);
+        int l;
+        int s;
+        l = line_count++;
+        s = set_count++;
+        lines_since_reset++;
+        line_strobe[l] = c;
+        line_role[l] = shadow_role;
+        line_number[l] = lines_since_reset % 32;
+        line_len[l] = shadow_line_len;
+        line_set[l] = s;
+        set_shift[s] = shadow_shift;
+        set_role[s] = shadow_role;
+        for (int t = 0; t < 4; t++)
+            for (int k = 0; k < 2; k++)
+                for (int f = 0; f < 4; f++)
+                    set_coef[s][t][k][f] = shadow_coef[t][k][f];
+        line_pair[l] = -1;
+        if (shadow_role == ROLE_B && last_line_since_reset >= 0 && line_role[last_line_since_reset] == ROLE_A
+                && line_len[last_line_since_reset] == shadow_line_len)
+            line_pair[l] = last_line_since_reset;
+        line_done[l] = 1'b0;
+        line_first_word[l] = -1;
+        line_predicted[l] = map_known;
+        line_known[l] = 1'b0;
+        if (map_known) begin
+            line_first[l] = first_frame_from(c + STROBE_LEAD);
+            line_start_cycle[l] = frame_cycle(line_first[l]);
+            line_known[l] = 1'b1;
+            activate(line_first[l], s);
+        end
+        last_line_since_reset = l;
+        current_line = l;
+        accepted_strobes++;
+    endtask
+
+    task automatic apply_pending(int c);
+        if (pending_kind == 1) begin
+            if (pending_address == 8'h00)
+                shadow_line_len = pending_data & 16'h7ff;
+            else if (pending_address == 8'h01)
+                shadow_shift = pending_data & 3;
+            else if (pending_address >= 8'h10 && pending_address <= 8'h2f)
+                shadow_coef[(pending_address - 16) / 8][((pending_address - 16) / 4) % 2][(pending_address - 16) % 4]
+                    = pending_data & ((pending_address % 4) == 0 ? 16'h7f : 16'h3f);
+            else
+                packet_errors++;
+        end else if (pending_kind == 2) begin
+            shadow_role = pending_data & 1;
+        end else if (pending_kind == 3) begin
+            packet_errors++;
+        end
+        pending_kind = 0;
+    endtask
+
+    task automatic decoder_step(int c);
+        bit [7:0] check;
+        if (!plan_valid[c]) begin
+            if (decoder_state == 1 && c - decoder_last >= 32) begin
+                decoder_state = 0;
+                packet_errors++;
+            end
+            return;
+        end
+        if (decoder_state == 0) begin
+            if (plan_byte[c] == 8'ha5) begin
+                decoder_state = 1;
+                decoder_count = 0;
+                decoder_last = c;
+            end
+            return;
+        end
+        decoder_bytes[decoder_count] = plan_byte[c];
+        decoder_count++;
+        decoder_last = c;
+        if (decoder_count < 2 || decoder_count < int'(decoder_bytes[1]) + 3)
+            return;
+        decoder_state = 0;
+        check = 8'h00;
+        for (int i = 0; i < decoder_count - 1; i++)
+            check ^= decoder_bytes[i];
+        if (check != decoder_bytes[decoder_count - 1])
+            pending_kind = 3;
+        else if (decoder_bytes[0] == 8'h01 && decoder_bytes[1] == 8'd3) begin
+            pending_kind = 1;
+            pending_address = decoder_bytes[2];
+            pending_data = {decoder_bytes[3], decoder_bytes[4]};
+        end else if (decoder_bytes[0] == 8'h02 && decoder_bytes[1] == 8'd1) begin
+            pending_kind = 2;
+            pending_data = decoder_bytes[2];
+        end else
+            pending_kind = 3;
+    endtask
+
+    // model of the cycle that ended at this edge
+    always @(posedge CORE_CLK) begin
+        int c;
+        c = cycle - 1;
+        if (c >= 0 && !core_reset_active && c >= accept_from) begin
+            if (plan_strobe[c]) begin
+                if (line_active(c))
+                    strobe_errors++;
+                else
+                    accept_strobe(c);
+            end
+            apply_pending(c);
+            decoder_step(c);
+        end else if (c >= 0 && plan_strobe[c]) begin
+            ignored_strobes++;
+        end
+    end
+
+    // downlink driver
+    initial begin : downlink_driver
+        dl_valid = 1'b0;
+        dl_data = 8'h00;
+        dl_strobe = 1'b0;
+        forever begin
+            @(posedge CORE_CLK);
+            #(2.0);
+            dl_valid = plan_valid[cycle];
+            dl_data = plan_valid[cycle] ? plan_byte[cycle] : 8'(hash3(seed, cycle, 5));
+            dl_strobe = plan_strobe[cycle];
+        end
+    end
+
+    int plan_cursor;
+    byte packet_bytes [300];
+    int packet_size;
+
+    function automatic void build_packet(int command, int length, int payload0, int payload1, int payload2, int check_flip);
+        bit [7:0] check;
+        packet_size = 0;
+        packet_bytes[packet_size++] = 8'ha5;
+        packet_bytes[packet_size++] = byte'(command);
+        packet_bytes[packet_size++] = byte'(length);
+        for (int i = 0; i < length; i++)
+            packet_bytes[packet_size++] = byte'(i == 0 ? payload0 : i == 1 ? payload1 : i == 2 ? payload2 : hash3(seed, i, 9));
+        check = 8'h00;
+        for (int i = 1; i < packet_size; i++)
+            check ^= packet_bytes[i];
+        packet_bytes[packet_size++] = check ^ byte'(check_flip);
+    endfunction
+
+    // places the packet from cycle at, one byte every gap + 1 cycles, and returns the cycle after it
+    function automatic int place_packet(int at, int gap);
+        for (int i = 0; i < packet_size; i++) begin
+            plan_valid[at] = 1'b1;
+            plan_byte[at] = packet_bytes[i];
+            at += i == packet_size - 1 ? 1 : 1 + gap;
+        end
+        return at;
+    endfunction
+
+    function automatic int place_write(int at, int address, int data);
+        build_packet(1, 3, address, data >> 8, data & 255, 0);
+        return place_packet(at, 0);
+    endfunction
+
+    function automatic int place_setup(int at, int role);
+        build_packet(2, 1, role | (hash3(seed, at, 3) & 8'hfe), 0, 0, 0);
+        return place_packet(at, 0);
+    endfunction
+
+    function automatic int place_bytes(int at, byte value);
+        plan_valid[at] = 1'b1;
+        plan_byte[at] = value;
+        return at + 1;
+    endfunction
+
+    task automatic place_strobe(int at);
+        plan_strobe[at] = 1'b1;
+    endtask
+
+    function automatic int coef_address(int tile, int beam, int field);
+        return 16 + 8 * tile + 4 * beam + field;
+    endfunction
+
+    // uplink checks
+    int  max_latency_milli;
+    int  latency_words;
+    bit  latency_exempt [4];
+    int  data_words;
+    int  status_words;
+    int  pending_first_join;
+    real join_release_time;
+    int  lane_resets;
+    bit  storm_done;
+    int  sums_at_top;
+    int  sums_at_bottom;
+    int  cycle_limit;
+
+    function automatic int sum_of(int l, int s, int channel);
+        int tile;
+        int beam;
+        int total;
+        tile = channel / 2;
+        beam = channel % 2;
+        total = partial(tile, beam, line_first[l] + s);
+        if (line_pair[l] >= 0)
+            total += partial(tile, beam, line_first[line_pair[l]] + s);
+        return total;
+    endfunction
+
+    // compares a sum with every allowed placement of the tile's open transitions, and narrows them
+    task automatic check_sum(int l, int s, int channel, int seen);
+        int tile;
+        int near [3];
+        int near_count;
+        int combos;
+        int matched;
+        int expected;
+        bit keep [3][MAX_CANDIDATES];
+        int lo_b;
+        int hi_b;
+        int lo_a;
+        int hi_a;
+        tile = channel / 2;
+        near_count = 0;
+        lo_b = 8 * (line_first[l] + s - 16);
+        hi_b = 8 * (line_first[l] + s) + 7;
+        lo_a = line_pair[l] >= 0 ? 8 * (line_first[line_pair[l]] + s - 16) : lo_b;
+        hi_a = line_pair[l] >= 0 ? 8 * (line_first[line_pair[l]] + s) + 7 : hi_b;
+        for (int i = 0; i < segment_count[tile]; i++) begin
+            int ends [2];
+            ends[0] = segment_start[tile][i];
+            ends[1] = segment_end[tile][i];
+            for (int e = 0; e < 2; e++) begin
+                int b;
+                b = ends[e];
+                if (b >= 0 && bound_size[b] > 1 && near_count < 3
+                        && ((bound_high(b) >= lo_b && bound_low(b) <= hi_b)
+                            || (bound_high(b) >= lo_a && bound_low(b) <= hi_a))) begin
+                    near[near_count++] = b;
+                end
+            end
+        end
+        combos = 1;
+        for (int i = 0; i < near_count; i++) begin
+            combos *= bound_size[near[i]];
+            for (int v = 0; v < MAX_CANDIDATES; v++)
+                keep[i][v] = 1'b0;
+        end
+        matched = 0;
+        expected = 0;
+        for (int combo = 0; combo < combos; combo++) begin
+            int rest;
+            rest = combo;
+            for (int i = 0; i < near_count; i++) begin
+                bound_trial[near[i]] = rest % bound_size[near[i]];
+                rest = rest / bound_size[near[i]];
+            end
+            expected = sum_of(l, s, channel);
+            if (expected == seen) begin
+                matched++;
+                for (int i = 0; i < near_count; i++)
+                    keep[i][bound_trial[near[i]]] = 1'b1;
+            end
+        end
+        for (int i = 0; i < near_count; i++) begin
+            int size;
+            size = 0;
+            if (matched > 0) begin
+                for (int v = 0; v < bound_size[near[i]]; v++)
+                    if (keep[i][v])
+                        bound_value[near[i]][size++] = bound_value[near[i]][v];
+                bound_size[near[i]] = size;
+            end
+            bound_trial[near[i]] = 0;
+        end
+        if (matched == 0)
+            miss($sformatf("line %0d sample %0d channel %0d: sum %0d, expected %0d%s", l, s, channel, seen, expected,
+                           near_count > 0 ? " (or another allowed transition)" : ""));
+    endtask
+
+    task automatic check_latency(int l, int s);
+        int frames [2];
+        frames[0] = line_first[l] + s;
+        frames[1] = line_pair[l] >= 0 ? line_first[line_pair[l]] + s : -1;
+        for (int f = 0; f < 2; f++) begin
+            if (frames[f] < 0)
+                continue;
+            for (int t = 0; t < 4; t++) begin
+                if (latency_exempt[t])
+                    continue;
+                for (int b = 0; b < 8; b++) begin
+                    int j;
+                    int label;
+                    int milli;
+                    j = 8 * frames[f] + b;
+                    label = source_label(t, j);
+                    if (label < 0 || pin_time[t][label] == 0.0)
+                        continue;
+                    milli = $rtoi(1000.0 * (edge_time(frame_cycle(frames[f]) + b) - pin_time[t][label]) / period);
+                    latency_words++;
+                    if (milli > max_latency_milli)
+                        max_latency_milli = milli;
+                    if (milli > 1000 * MAX_LATENCY || milli <= 1000 * MIN_LATENCY)
+                        miss($sformatf("lane %0d word %0d latency %0d.%03d cycles", t, label, milli / 1000, milli % 1000));
+                end
+            end
+        end
+    endtask
+
+    // the frame whose beat 0 each lane wrote within the latency bounds before edge c
+    function automatic int frame_by_latency(int c, output int lanes_agreeing, output int lanes_seen);
+        int found;
+        found = -1;
+        lanes_agreeing = 0;
+        lanes_seen = 0;
+        for (int t = 0; t < 4; t++) begin
+            int guess;
+            guess = $rtoi((edge_time(c) - core_origin - lane_start[t] * period) / (8.0 * period));
+            for (int k = guess - 3; k <= guess + 2; k++) begin
+                real latency;
+                if (k < 0 || pin_time[t][8 * k] == 0.0)
+                    continue;
+                latency = (edge_time(c) - pin_time[t][8 * k]) / period;
+                if (latency > MIN_LATENCY && latency <= MAX_LATENCY) begin
+                    lanes_seen++;
+                    if (found < 0)
+                        found = k;
+                    if (k == found)
+                        lanes_agreeing++;
+                end
+            end
+        end
+        return found;
+    endfunction
+
+    task automatic learn_start(int l, int start);
+        int k;
+        int agreeing;
+        int seen;
+        k = frame_by_latency(start, agreeing, seen);
+        if (k < 0) begin
+            miss($sformatf("line %0d: no lane frame within the latency bounds of its sample 0 at cycle %0d", l, start));
+            k = 0;
+        end else if (agreeing != seen) begin
+            miss($sformatf("line %0d: lanes disagree on the frame of sample 0 at cycle %0d", l, start));
+        end
+        if (map_known) begin
+            if ((start - map_cycle) % 8 != 0)
+                miss($sformatf("line %0d starts at cycle %0d, off the frame schedule", l, start));
+            else if (first_frame_from(start) != k)
+                miss($sformatf("line %0d: sample 0 is frame %0d by the schedule, %0d by the lanes", l, first_frame_from(start), k));
+        end else begin
+            map_known = 1'b1;
+            map_cycle = start;
+            map_frame = k;
+            if (pending_first_join)
+                place_first_join();
+        end
+        line_first[l] = first_frame_from(start);
+        line_start_cycle[l] = start;
+        line_known[l] = 1'b1;
+        activate(line_first[l], line_set[l]);
+        if (start < line_strobe[l] + STROBE_LEAD)
+            miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
+    endtask
+
+    // all tiles join at the frame after the first whole frame that their lanes write after a core reset
+    task automatic place_first_join();
+        for (int t = 0; t < 4; t++) begin
+            int first;
+            first = -1;
+            for (int k = 0; k < MAX_FRAMES && first < 0; k++)
+                if (pin_time[t][8 * k] >= join_release_time + 3.0 * period)
+                    first = k;
+            start_segment(t, new_bound(8 * (first + 1), 2, 8, 1'b0), 0);
+        end
+        pending_first_join = 0;
+    endtask
+
+    task automatic check_status(int l, logic [31:0] word);
+        int expected_running;
+        int sticky_lo;
+        int sticky_hi;
+        int line_lo;
+        int line_hi;
+        int status_beat;
+        bit bad;
+        bad = 1'b0;
+        if (word[30] != line_role[l]) begin
+            miss($sformatf("line %0d status role %0d, expected %0d", l, word[30], line_role[l]));
+            bad = 1'b1;
+        end
+        if (word[29] != (line_role[l] == ROLE_B && line_pair[l] < 0)) begin
+            miss($sformatf("line %0d status unpaired bit %0d", l, word[29]));
+            bad = 1'b1;
+        end
+        if (word[12:9] != (packet_errors > 15 ? 15 : packet_errors)) begin
+            miss($sformatf("line %0d status packet errors %0d, expected %0d", l, word[12:9], packet_errors > 15 ? 15 : packet_errors));
+            bad = 1'b1;
+        end
+        if (word[8:5] != (strobe_errors > 15 ? 15 : strobe_errors)) begin
+            miss($sformatf("line %0d status strobe errors %0d, expected %0d", l, word[8:5], strobe_errors > 15 ? 15 : strobe_errors));
+            bad = 1'b1;
+        end
+        if (word[4:0] != 5'(line_number[l])) begin
+            miss($sformatf("line %0d status line number %0d, expected %0d", l, word[4:0], line_number[l] % 32));
+            bad = 1'b1;
+        end
+        status_beat = 8 * line_first[l] + 8 * (line_len[l] + 1) + UPLINK_LATENCY;
+        sticky_lo = 8 * line_first[l] - (line_start_cycle[l] - line_strobe[l]);
+        sticky_hi = status_beat;
+        line_lo = 8 * line_first[l];
+        line_hi = 8 * (line_first[l] + line_len[l] + 1) - 1;
+        for (int t = 0; t < 4; t++) begin
+            bit run_lo;
+            bit run_hi;
+            bit idle_sticky [2];
+            bit idle_line [2];
+            bit dropped [2];
+            for (int side = 0; side < 2; side++) begin
+                for (int i = 0; i < segment_count[t]; i++) begin
+                    bound_trial[segment_start[t][i]] = side == 0 || segment_start[t][i] < 0 ? 0 : bound_size[segment_start[t][i]] - 1;
+                    if (segment_end[t][i] >= 0)
+                        bound_trial[segment_end[t][i]] = side == 0 ? 0 : bound_size[segment_end[t][i]] - 1;
+                end
+                idle_sticky[side] = 1'b0;
+                idle_line[side] = 1'b0;
+                dropped[side] = 1'b0;
+                for (int j = sticky_lo; j <= sticky_hi; j++) begin
+                    if (source_label(t, j) < 0) begin
+                        idle_sticky[side] = 1'b1;
+                        if (j >= line_lo && j <= line_hi)
+                            idle_line[side] = 1'b1;
+                    end
+                end
+                for (int i = 0; i < segment_count[t]; i++) begin
+                    int b;
+                    b = segment_end[t][i];
+                    if (b >= 0 && bound_dropout[b] && bound_at(b) >= sticky_lo && bound_at(b) <= sticky_hi)
+                        dropped[side] = 1'b1;
+                end
+                if (side == 0)
+                    run_lo = source_label(t, status_beat - 2) >= 0 && source_label(t, status_beat + 2) >= 0;
+                else
+                    run_hi = source_label(t, status_beat - 2) >= 0 || source_label(t, status_beat + 2) >= 0;
+            end
+            for (int i = 0; i < segment_count[t]; i++) begin
+                if (segment_start[t][i] >= 0)
+                    bound_trial[segment_start[t][i]] = 0;
+                if (segment_end[t][i] >= 0)
+                    bound_trial[segment_end[t][i]] = 0;
+            end
+            if (!(word[25 + t] == run_lo || word[25 + t] == run_hi)) begin
+                miss($sformatf("line %0d status: tile %0d running %0d", l, t, word[25 + t]));
+                bad = 1'b1;
+            end
+            if (!(word[21 + t] == idle_sticky[0] || word[21 + t] == idle_sticky[1]
+                    || word[21 + t] == idle_line[0] || word[21 + t] == idle_line[1])) begin
+                miss($sformatf("line %0d status: tile %0d not running for a sample %0d", l, t, word[21 + t]));
+                bad = 1'b1;
+            end
+            if (!(word[17 + t] == dropped[0] || word[17 + t] == dropped[1])) begin
+                miss($sformatf("line %0d status: tile %0d dropout %0d", l, t, word[17 + t]));
+                bad = 1'b1;
+            end
+            if (word[13 + t] != level_expected[t]) begin
+                miss($sformatf("line %0d status: tile %0d level warning %0d, expected %0d", l, t, word[13 + t], level_expected[t]));
+                bad = 1'b1;
+            end
+        end
+        if (bad)
+            $display("  status word %08h", word);
+    endtask
+
+    bit level_expected [4];
+
+    always @(negedge CORE_CLK) begin
+        if (checking)
+            check_uplink(cycle);
+    end
+
+    bit checking;
+
+    task automatic check_uplink(int c);
+        logic        valid;
+        logic [31:0] word;
+        int l;
+        valid = ul_valid;
+        word = ul_data;
+        if (core_reset_active) begin
+            if (valid !== 1'b0)
+                miss("ul_valid during core reset");
+            return;
+        end
+        if (valid !== 1'b1 && valid !== 1'b0) begin
+            miss("ul_valid unknown");
+            return;
+        end
+        l = current_line;
+        if (valid == 1'b0) begin
+            if (word !== 32'h0)
+                miss($sformatf("ul_data %08h while ul_valid is 0", word));
+            if (l >= 0 && !line_done[l]) begin
+                if (line_known[l]) begin
+                    int offset;
+                    offset = c - line_start_cycle[l] - UPLINK_LATENCY;
+                    if (offset == 8 * (line_len[l] + 1) || (line_role[l] == ROLE_B && offset >= 0 && offset < 8 * (line_len[l] + 1)))
+                        miss($sformatf("line %0d: no uplink word at offset %0d", l, offset));
+                    if (offset > 8 * (line_len[l] + 1)) begin
+                        miss($sformatf("line %0d: no status word", l));
+                        line_done[l] = 1'b1;
+                    end
+                end else if (map_known && c > line_strobe[l] + STROBE_LEAD + 7 + UPLINK_LATENCY
+                                                + (line_role[l] == ROLE_A ? 8 * (line_len[l] + 1) : 0)) begin
+                    miss($sformatf("line %0d: no uplink word by cycle %0d", l, c));
+                    line_done[l] = 1'b1;
+                end
+            end
+            return;
+        end
+        if (l < 0 || line_done[l]) begin
+            miss($sformatf("uplink word %08h with no line", word));
+            return;
+        end
+        if (word[31] == 1'b0) begin
+            int offset;
+            int s;
+            int channel;
+            if (line_role[l] != ROLE_B) begin
+                miss($sformatf("data word %08h in an A line", word));
+                return;
+            end
+            if (!line_known[l])
+                learn_start(l, c - UPLINK_LATENCY);
+            offset = c - line_start_cycle[l] - UPLINK_LATENCY;
+            s = offset / 8;
+            channel = offset % 8;
+            if (offset < 0 || s > line_len[l]) begin
+                miss($sformatf("line %0d: data word %08h at offset %0d", l, word, offset));
+                return;
+            end
+            if (line_first_word[l] < 0)
+                line_first_word[l] = c;
+            line_last_word[l] = c;
+            data_words++;
+            if (word[10:0] != 11'(s) || word[13:11] != 3'(channel))
+                miss($sformatf("line %0d: data word %08h, expected sample %0d channel %0d", l, word, s, channel));
+            if (channel == 0)
+                check_latency(l, s);
+            check_sum(l, s, channel, signed_bits(int'(word[30:14]), 17));
+            if (word[30:14] == 17'h0fffe)
+                sums_at_top++;
+            if (word[30:14] == 17'h10000)
+                sums_at_bottom++;
+            if (golden_active)
+                check_golden(c, word);
+            return;
+        end
+        if (!line_known[l])
+            learn_start(l, c - UPLINK_LATENCY - 8 * (line_len[l] + 1));
+        if (c != line_start_cycle[l] + UPLINK_LATENCY + 8 * (line_len[l] + 1)) begin
+            miss($sformatf("line %0d: status word %08h at cycle %0d, expected %0d", l, word, c,
+                           line_start_cycle[l] + UPLINK_LATENCY + 8 * (line_len[l] + 1)));
+        end
+        status_words++;
+        check_status(l, word);
+        if (golden_active)
+            check_golden(c, word);
+        line_done[l] = 1'b1;
+        line_status_cycle[l] = c;
+        packet_errors = 0;
+        strobe_errors = 0;
+        for (int t = 0; t < 4; t++)
+            level_expected[t] = 1'b0;
+    endtask
+
+    task automatic check_golden(int c, logic [31:0] word);
+        int index;
+        index = golden_checked;
+        if (index >= int'(golden_params[2])) begin
+            miss($sformatf("golden: word %08h beyond the case", word));
+            return;
+        end
+        if (golden_uplink[index][31:0] !== word || int'(golden_uplink[index][63:32]) != c - golden_origin)
+            miss($sformatf("golden: word %08h at offset %0d, the model gives %08h at %0d", word, c - golden_origin,
+                           golden_uplink[index][31:0], golden_uplink[index][63:32]));
+        golden_checked++;
+    endtask
+
+    // lane events seen by the drivers
+    task automatic lane_sampled(int n, int label, bit toggled, bit valid);
+        if (!toggled || !valid) begin
+            if (!lane_watch_resume[n] && open_segment[n] >= 0 && rst_lane_n[n] && !core_reset_active)
+                lane_lost(n);
+            return;
+        end
+        if (label >= 0 && label < MAX_LABELS)
+            pin_time[n][label] = $realtime;
+        if (rst_lane_n[n] == 1'b1 && lane_high_edges[n] < 3)
+            lane_high_edges[n]++;
+        if (lane_high_edges[n] < 3)
+            return;
+        if (lane_reset_alone[n]) begin
+            lane_reset_alone[n] = 1'b0;
+            start_segment(n, new_bound(8 * ((label + 7) / 8), 1, 1, 1'b0), 0);
+        end else if (lane_watch_resume[n]) begin
+            lane_watch_resume[n] = 1'b0;
+            start_segment(n, new_bound(8 * ((label + 7) / 8), 1, 1, 1'b0), 0);
+        end
+        lane_last_written[n] = label;
+    endtask
+
+    // a running tile reads the word after the lane's last one, finds a stale lap bit and drops out there
+    task automatic lane_lost(int n);
+        int j;
+        j = lane_last_written[n] + 1 - segment_offset[n][open_segment[n]];
+        end_segment(n, new_bound(j, 1, 1, 1'b1));
+        lane_watch_resume[n] = 1'b1;
+    endtask
+
+    // a repeated word shifts the tile's labels by one until the next beat-0 test fails
+    task automatic lane_slipped(int n, int repeated);
+        int j;
+        int fail;
+        if (open_segment[n] < 0)
+            return;
+        j = repeated + 1 - segment_offset[n][open_segment[n]];
+        fail = j;
+        while (fail % 8 != 0 && fail % 8 != 1)
+            fail++;
+        start_segment(n, new_bound(j, 1, 1, 1'b0), segment_offset[n][open_segment[n]] - 1);
+        end_segment(n, new_bound(fail, 1, 1, 1'b1));
+        start_segment(n, new_bound(8 * ((fail + 1) / 8 + 1), 1, 1, 1'b0), 0);
+    endtask
+
+    // a missing word shifts the labels the other way until a beat-0 test fails
+    task automatic lane_skipped(int n, int missing);
+        int j;
+        int fail;
+        if (open_segment[n] < 0)
+            return;
+        j = missing - segment_offset[n][open_segment[n]];
+        fail = j;
+        while (fail % 8 != 7 && fail % 8 != 0)
+            fail++;
+        start_segment(n, new_bound(j, 1, 1, 1'b0), segment_offset[n][open_segment[n]] + 1);
+        end_segment(n, new_bound(fail, 1, 1, 1'b1));
+        start_segment(n, new_bound(8 * ((fail + 1) / 8 + 1), 1, 1, 1'b0), 0);
+    endtask
+
+    // resets
+    task automatic reset_all(real low_time);
+        core_reset_active = 1'b1;
+        rst_core_n = 1'b0;
+        rst_lane_n = 4'b0000;
+        floor_beat = 8 * ((lane_edge[0] + lane_offset[0]) / 8 + 1);
+        for (int t = 0; t < 4; t++) begin
+            end_segment(t, new_bound(floor_beat, 1, 1, 1'b0));
+            lane_high_edges[t] = 0;
+            lane_reset_alone[t] = 1'b0;
+            lane_watch_resume[t] = 1'b0;
+        end
+        activate(floor_beat / 8, 0);
+        current_line = -1;
+        map_known = 1'b0;
+        reset_control();
+        #(low_time);
+        rst_core_n = 1'b1;
+        rst_lane_n = 4'b1111;
+        join_release_time = $realtime;
+        accept_from = cycle + 1 + 4;
+        core_reset_active = 1'b0;
+        pending_first_join = 1;
+    endtask
+
+    function automatic int beat_of_cycle(int c);
+        return c - map_cycle + 8 * map_frame;
+    endfunction
+
+    // lane n alone, at its minimum length, released so that its first written word is beat release_beat
+    task automatic lane_reset_pulse(int n, int release_beat);
+        int  third;
+        real release_time;
+        third = lane_edge[n] + 12;
+        while ((third + lane_offset[n]) % 8 != release_beat)
+            third++;
+        release_time = lane_edge_time(n, third - 3) + period / 2.0;
+        #(release_time - 4.0 * period - $realtime);
+        rst_lane_n[n] = 1'b0;
+        lane_high_edges[n] = 0;
+        end_segment(n, new_bound(beat_of_cycle(cycle + 1), 2, 1, 1'b0));
+        #(release_time - $realtime);
+        rst_lane_n[n] = 1'b1;
+        lane_reset_alone[n] = 1'b1;
+        lane_resets++;
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge CORE_CLK);
+    endtask
+
+    task automatic wait_line(int l, int limit);
+        int deadline;
+        deadline = cycle + limit;
+        while (!line_done[l] && cycle < deadline)
+            @(posedge CORE_CLK);
+        if (!line_done[l])
+            miss($sformatf("line %0d did not end within %0d cycles", l, limit));
+    endtask
+
+    task automatic wait_idle(int limit);
+        int deadline;
+        deadline = cycle + limit;
+        while (current_line >= 0 && !line_done[current_line] && cycle < deadline)
+            @(posedge CORE_CLK);
+        if (current_line >= 0 && !line_done[current_line])
+            miss($sformatf("line %0d did not end within %0d cycles", current_line, limit));
+    endtask
+
+    // the cycle of a strobe that makes frame k sample 0, r cycles after the earliest
+    function automatic int strobe_for(int k, int r);
+        return frame_cycle(k) - STROBE_LEAD - r;
+    endfunction
+
+    task automatic place_coefficients(inout int at, input int style);
+        for (int t = 0; t < 4; t++)
+            for (int k = 0; k < 2; k++) begin
+                int values [4];
+                case (style)
+                    0: values = '{0, 0, 0, 0};
+                    1: values = '{24 + 4 * k, k ? 61 : 3, 2 + t, k ? 63 : 2};
+                    default: values = '{random_below(128), random_below(64), random_below(64), random_below(64)};
+                endcase
+                for (int f = 0; f < 4; f++)
+                    at = place_write(at, coef_address(t, k, f), values[f] | (random_below(512) << 7));
+            end
+    endtask
+
+    // start of every run
+    task automatic start_run(real phase0, real phase1, real phase2, real phase3, int mode);
+        lane_start[0] = phase0;
+        lane_start[1] = phase1;
+        lane_start[2] = phase2;
+        lane_start[3] = phase3;
+        set_frames(0, MAX_FRAMES, mode, 0, 0, 0);
+        rst_core_n = 1'b0;
+        rst_lane_n = 4'b0000;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 8'h00;
+        clocks_on = 1'b1;
+        for (int n = 0; n < 4; n++) begin
+            automatic int lane = n;
+            fork
+                lane_driver(lane);
+            join_none
+        end
+        wait_cycles(6);
+        #(period / 2.0);
+        checking = 1'b1;
+        reset_all(4.0 * period);
+        wait_cycles(40);
+    endtask
+
+    // runs
+    task automatic setup_line(int role, int len, int shift, int style, int strobe_delay, output int l);
+        int at;
+        at = cycle + 2;
+        if (style >= 0)
+            place_coefficients(at, style);
+        if (shift >= 0)
+            at = place_write(at, 8'h01, shift | (random_below(256) << 8));
+        at = place_write(at, 8'h00, len | (random_below(32) << 11));
+        at = place_setup(at, role);
+        place_strobe(at + 1 + strobe_delay);
+        wait_cycles(at + 3 + strobe_delay - cycle);
+        l = line_count - 1;
+    endtask
+
+    // a pair of lines that starts frame k0 of the A line on a chosen frame
+    task automatic pair_at(int len, int style, int gap, output int a, output int b);
+        int at;
+        int first;
+        at = cycle + 2;
+        if (style >= 0)
+            place_coefficients(at, style);
+        at = place_write(at, 8'h00, len);
+        at = place_setup(at, ROLE_A);
+        first = first_frame_from(at + 2 + STROBE_LEAD + gap);
+        place_strobe(strobe_for(first, random_below(8)));
+        wait_cycles(strobe_for(first, 0) + 2 - cycle);
+        a = line_count - 1;
+        at = place_setup(cycle + 2, ROLE_B);
+        wait_line(a, 8 * len + 200);
+        place_strobe(cycle + 1 + random_below(4));
+        wait_cycles(6);
+        b = line_count - 1;
+    endtask
+
+    task automatic run_workload();
+        int at;
+        int a;
+        int b;
+        cycle_limit = 36000;
+        start_run(0.30, 0.55, 0.20, 0.70, MODE_ECHO);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        at = cycle + 2;
+        place_coefficients(at, 1);
+        at = place_write(at, 8'h01, 3);
+        at = place_write(at, 8'h00, 2047);
+        at = place_setup(at, ROLE_A);
+        place_strobe(at + 2);
+        wait_cycles(at + 4 - cycle);
+        a = line_count - 1;
+        at = place_setup(cycle + 100, ROLE_B);
+        wait_line(a, 17000);
+        place_strobe(cycle + 1);
+        wait_cycles(3);
+        b = line_count - 1;
+        wait_line(b, 17000);
+        if (line_role[b] != ROLE_B || line_pair[b] != a)
+            miss("workload B line was not paired");
+        $display("FIGURE cycles_per_sample %0.3f", real'(line_last_word[b] + 1 - line_first_word[b]) / real'(line_len[b] + 1));
+    endtask
+
+    task automatic walk(int n, int from, int edges, real periods);
+        lane_walk_from[n] = from;
+        lane_walk_until[n] = from + edges;
+        lane_walk_step[n] = periods * period / edges;
+    endtask
+
+    task automatic run_drift();
+        int a;
+        int b;
+        cycle_limit = 48000;
+        walk(0, 1500, 30000, -1.0);
+        walk(1, 2500, 34000, 1.0);
+        walk(2, 1000, 38000, -1.0);
+        walk(3, 600, 41000, 1.0);
+        start_run(0.02, 0.98, 0.98, 0.02, MODE_ECHO);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        for (int pair = 0; pair < 5; pair++) begin
+            set_frames(first_frame_from(cycle + 40), 1200, pair % 2 ? MODE_RANDOM : MODE_ECHO, 0, 0, 0);
+            pair_at(511, pair == 0 ? 1 : 2, 10, a, b);
+            wait_line(b, 8 * 512 + 200);
+        end
+        while (cycle < 42000)
+            wait_cycles(100);
+        for (int t = 0; t < 4; t++)
+            if (lane_edge[t] < lane_walk_until[t])
+                miss($sformatf("lane %0d walk did not end", t));
+        $display("FIGURE max_lane_latency_cycles %0d.%03d", max_latency_milli / 1000, max_latency_milli % 1000);
+        $display("latency monitor: %0d lane words behind data words", latency_words);
+        if (latency_words < 100000)
+            miss("latency monitor saw too few words");
+    endtask
+
+    task automatic reset_storm(int count, int spacing);
+        for (int i = 0; i < count; i++) begin
+            lane_reset_pulse(i % 4, (i / 4) % 8);
+            wait_cycles(spacing);
+        end
+        storm_done = 1'b1;
+    endtask
+
+    task automatic swap_phases();
+        walk(0, lane_edge[0] + 8, 500, 0.75);
+        walk(1, lane_edge[1] + 8, 600, -0.75);
+        walk(2, lane_edge[2] + 8, 700, 0.7);
+        walk(3, lane_edge[3] + 8, 800, -0.7);
+    endtask
+
+    task automatic run_lane_reset();
+        int a;
+        int b;
+        cycle_limit = 16000;
+        start_run(0.10, 0.90, 0.15, 0.85, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        for (int half = 0; half < 2; half++) begin
+            storm_done = 1'b0;
+            fork
+                reset_storm(32, 100);
+            join_none
+            while (!storm_done) begin
+                pair_at(199, 2, 10, a, b);
+                wait_line(b, 8 * 200 + 200);
+            end
+            if (half == 0) begin
+                swap_phases();
+                wait_cycles(900);
+            end
+        end
+        pair_at(31, -1, 10, a, b);
+        wait_line(b, 8 * 32 + 200);
+        if (lane_resets != 64)
+            miss($sformatf("%0d lane resets applied", lane_resets));
+    endtask
+
+    task automatic run_core_reset();
+        int a;
+        int b;
+        int at;
+        cycle_limit = 26000;
+        start_run(0.25, 0.60, 0.45, 0.80, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+
+        // reset in the middle of a paired B line, with a packet still arriving
+        pair_at(40, 2, 10, a, b);
+        wait_cycles(8 * (5 + random_below(30)));
+        at = place_write(cycle + 1, 8'h00, 17);
+        #(period * (0.1 + 0.1 * random_below(8)));
+        reset_all(4.0 * period);
+        plan_valid[accept_from - 1] = 1'b1;
+        plan_byte[accept_from - 1] = 8'ha5;
+        plan_strobe[accept_from - 1] = 1'b1;
+        build_packet(1, 3, 8'h00, 0, 20, 0);
+        at = place_packet(accept_from, 0);
+        plan_strobe[accept_from] = 1'b1;
+        wait_cycles(accept_from + 300 - cycle);
+        a = line_count - 1;
+        if (line_len[a] != 2047 || line_number[a] != 1 || ignored_strobes == 0)
+            miss("the strobe of cycle 5 after the core reset was not the one accepted");
+        place_strobe(cycle + 2);
+        build_packet(7, 0, 0, 0, 0, 0);
+        at = place_packet(cycle + 10, 0);
+        wait_line(a, 17000);
+
+        // reset in the middle of a long packet, then an unpaired B line across the join
+        build_packet(9, 255, 1, 2, 3, 0);
+        at = place_packet(cycle + 2, 0);
+        wait_cycles(40 + random_below(100));
+        #(period * (0.1 + 0.1 * random_below(8)));
+        reset_all(4.0 * period);
+        at = place_write(accept_from, 8'h00, 30);
+        at = place_setup(at, ROLE_B);
+        place_strobe(at + 1);
+        wait_cycles(at + 4 - cycle);
+        b = line_count - 1;
+        wait_line(b, 8 * 31 + 300);
+        if (line_role[b] != ROLE_B || line_pair[b] >= 0)
+            miss("the B line after the core reset was not unpaired");
+
+        // a paired line after the reset, then a reset inside an A line
+        pair_at(30, 2, 10, a, b);
+        wait_line(b, 8 * 31 + 200);
+        at = place_write(cycle + 2, 8'h00, 30);
+        at = place_setup(at, ROLE_A);
+        place_strobe(at + 1);
+        wait_cycles(at + 3 - cycle + 8 * random_below(25));
+        #(period * (0.1 + 0.1 * random_below(8)));
+        reset_all(4.0 * period);
+        wait_cycles(5);
+        at = place_write(cycle + 2, 8'h00, 30);
+        at = place_setup(at, ROLE_B);
+        place_strobe(at + 1);
+        wait_cycles(at + 4 - cycle);
+        b = line_count - 1;
+        wait_line(b, 8 * 31 + 300);
+        if (line_role[b] != ROLE_B || line_pair[b] >= 0)
+            miss("the B line after a reset inside an A line was not unpaired");
+    endtask
+
+    task automatic bad_packet(inout int at, input int command, input int length, input int address, input int check_flip);
+        build_packet(command, length, address, 8'h12, 8'h34, check_flip);
+        at = place_packet(at, 0);
+    endtask
+
+    task automatic bad_packet_ending(int last);
+        build_packet(7, 0, 0, 0, 0, 0);
+        void'(place_packet(last - packet_size + 1, 0));
+    endtask
+
+    task automatic run_downlink();
+        int a;
+        int b;
+        int at;
+        int x;
+        int l;
+        cycle_limit = 14000;
+        start_run(0.35, 0.65, 0.50, 0.20, MODE_RANDOM);
+        setup_line(ROLE_A, 3, -1, -1, 0, a);
+        wait_line(a, 400);
+
+        // every kind of packet error in one status window, and framing after each
+        at = cycle + 2;
+        bad_packet(at, 1, 3, 8'h00, 8'h40);
+        at = place_bytes(at, 8'h3c);
+        at = place_bytes(at, 8'h00);
+        bad_packet(at, 3, 1, 8'h11, 0);
+        bad_packet(at, 1, 2, 8'h00, 0);
+        bad_packet(at, 2, 0, 8'h00, 0);
+        bad_packet(at, 2, 3, 8'h01, 0);
+        bad_packet(at, 1, 3, 8'h02, 0);
+        bad_packet(at, 1, 3, 8'h0f, 0);
+        bad_packet(at, 1, 3, 8'h30, 0);
+        bad_packet(at, 1, 3, 8'hff, 0);
+        build_packet(7, 255, 8'ha5, 8'ha5, 8'h01, 0);
+        at = place_packet(at, 0);
+        build_packet(1, 3, 8'h00, 0, 9, 0);
+        for (int i = 0; i < packet_size; i++)
+            at = place_bytes(at + (i == 3 ? 32 : 0), packet_bytes[i]);
+        build_packet(1, 3, 8'h00, 0, 6, 0);
+        at = place_packet(at + 5, 31);
+        at = place_setup(at, ROLE_A);
+        place_strobe(at + 1);
+        wait_cycles(at + 3 - cycle);
+        a = line_count - 1;
+        wait_line(a, 300);
+        if (line_len[a] != 6)
+            miss("a packet with gaps of 31 cycles did not take effect");
+
+        // counters saturate at 15
+        setup_line(ROLE_A, 40, -1, -1, 0, a);
+        at = cycle + 4;
+        for (int i = 0; i < 17; i++) begin
+            place_strobe(at);
+            bad_packet(at, 7, 0, 0, 0);
+            at = at + 2;
+        end
+        wait_line(a, 600);
+
+        // errors in the cycle before a status word count in it, and those in its cycle in the next
+        setup_line(ROLE_A, 10, -1, -1, 0, a);
+        x = line_start_cycle[a] + UPLINK_LATENCY + 8 * 11;
+        place_strobe(x - 1);
+        bad_packet_ending(x - 2);
+        place_strobe(x + 1);
+        wait_cycles(x + 3 - cycle);
+        b = line_count - 1;
+        if (b != a + 1)
+            miss("no line was accepted in the cycle after a status word");
+        x = line_start_cycle[b] + UPLINK_LATENCY + 8 * 11;
+        place_strobe(x);
+        bad_packet_ending(x - 1);
+        place_strobe(x + 1);
+        wait_cycles(x + 3 - cycle);
+        l = line_count - 1;
+        if (l != b + 1)
+            miss("no line was accepted in the cycle after a status word");
+        wait_line(l, 300);
+
+        // a write in the cycle of a strobe is used from the next strobe on
+        at = place_write(cycle + 2, 8'h00, 5);
+        place_strobe(at);
+        wait_cycles(at + 2 - cycle);
+        a = line_count - 1;
+        wait_line(a, 300);
+        if (line_len[a] != 10)
+            miss("a write in the cycle of the strobe changed the line");
+        at = place_write(cycle + 2, 8'h00, 7);
+        place_strobe(at + 1);
+        wait_cycles(at + 3 - cycle);
+        a = line_count - 1;
+        wait_line(a, 300);
+        if (line_len[a] != 7)
+            miss("a write before the strobe was not used");
+
+        // a strobe during a setup packet takes the role of the last completed one
+        build_packet(2, 1, ROLE_B, 0, 0, 0);
+        at = place_packet(cycle + 2, 0);
+        place_strobe(at - 3);
+        wait_cycles(at + 2 - cycle);
+        a = line_count - 1;
+        if (line_role[a] != ROLE_A)
+            miss("a strobe during a setup packet took the new role");
+        at = cycle + 2;
+        place_coefficients(at, 2);
+        at = place_write(at, 8'h01, 16'hfffe);
+        wait_line(a, 300);
+        wait_cycles(at - cycle);
+
+        // A/B orders: paired, B after B, A after A, lengths that differ
+        place_strobe(cycle + 2);
+        wait_cycles(4);
+        b = line_count - 1;
+        if (line_role[b] != ROLE_B || line_pair[b] != a)
+            miss("B after A of the same length was not paired");
+        wait_line(b, 300);
+        place_strobe(cycle + 2);
+        wait_cycles(4);
+        b = line_count - 1;
+        if (line_pair[b] >= 0)
+            miss("B after B was paired");
+        wait_line(b, 300);
+        setup_line(ROLE_A, 3, 1, -1, 0, a);
+        wait_line(a, 300);
+        setup_line(ROLE_A, 4, 0, -1, 0, a);
+        wait_line(a, 300);
+        setup_line(ROLE_B, 4, -1, 2, 0, b);
+        if (line_pair[b] != a)
+            miss("B after A after A was not paired");
+        wait_line(b, 300);
+        setup_line(ROLE_A, 5, -1, -1, 0, a);
+        wait_line(a, 300);
+        setup_line(ROLE_B, 6, 3, -1, 0, b);
+        if (line_pair[b] >= 0)
+            miss("B after an A line of another length was paired");
+        wait_line(b, 300);
+
+        // line numbers wrap at 32
+        for (int i = 0; i < 34; i++) begin
+            setup_line(ROLE_A, 0, -1, -1, random_below(3), a);
+            wait_line(a, 200);
+        end
+        if (line_number[a] >= line_count)
+            miss("line numbers did not wrap");
+    endtask
+
+    // a lane that stops, lanes held invalid, a slip and a skip, and a burst that fills a buffer
+    task automatic run_stopped_lane();
+        int a;
+        int b;
+        cycle_limit = 12000;
+        start_run(0.95, 1.05, 0.55, 0.60, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+
+        pair_at(127, 2, 10, a, b);
+        wait_cycles(8 * 40);
+        lane_stop_from[2] = lane_edge[2] + 3;
+        lane_stop_until[2] = lane_stop_from[2] + 8 * 100 + 5;
+        wait_line(b, 8 * 128 + 200);
+
+        pair_at(127, 2, 10, a, b);
+        wait_cycles(8 * 30);
+        lane_invalid_from[3] = lane_edge[3] + 3;
+        lane_invalid_until[3] = lane_invalid_from[3] + 8 * 20 + 3;
+        wait_line(b, 8 * 128 + 200);
+
+        setup_line(ROLE_A, 127, -1, 2, 0, a);
+        wait_cycles(8 * 30);
+        lane_invalid_from[1] = lane_edge[1] + 5;
+        lane_invalid_until[1] = lane_invalid_from[1] + 8 * 25;
+        void'(place_setup(cycle + 2, ROLE_B));
+        wait_line(a, 8 * 128 + 200);
+        place_strobe(cycle + 2);
+        wait_cycles(4);
+        b = line_count - 1;
+        wait_cycles(8 * 20);
+        lane_slip_at[0] = lane_edge[0] + 3;
+        lane_skip_at[0] = lane_slip_at[0] + 8 * 30 + 5;
+        wait_cycles(8 * 60);
+        lane_burst_words[3] = 7;
+        lane_burst_at[3] = lane_edge[3] + 4;
+        latency_exempt[3] = 1'b1;
+        level_expected[3] = 1'b1;
+        wait_line(b, 8 * 128 + 200);
+    endtask
+
+    // partials at both saturation limits and sums at both 17-bit ends, for every shift
+    task automatic run_saturation();
+        int a;
+        int b;
+        int at;
+        int first;
+        int phase;
+        int shifts [8] = '{0, 0, 1, 1, 2, 3, 3, 2};
+        cycle_limit = 9000;
+        start_run(0.45, 0.55, 0.35, 0.65, MODE_EXTREME);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        for (int p = 0; p < 4; p++) begin
+            at = cycle + 2;
+            for (int t = 0; t < 4; t++) begin
+                at = place_write(at, coef_address(t, 0, 0), t < 2 ? 0 : random_below(128));
+                at = place_write(at, coef_address(t, 0, 1), t < 2 ? 0 : random_below(64));
+                at = place_write(at, coef_address(t, 0, 2), t < 2 ? 0 : random_below(64));
+                at = place_write(at, coef_address(t, 0, 3), t < 2 ? 0 : random_below(64));
+                at = place_write(at, coef_address(t, 1, 0), 16'hff80 | (120 + t));
+                at = place_write(at, coef_address(t, 1, 1), random_below(64));
+            end
+            at = place_write(at, 8'h01, shifts[2 * p]);
+            at = place_write(at, 8'h00, 47);
+            at = place_setup(at, ROLE_A);
+            first = first_frame_from(at + 4 + STROBE_LEAD);
+            phase = random_below(8);
+            set_frames(first - 16, 16 + 48 + 4, MODE_CODE, ROLE_A, phase, 4'b1010);
+            place_strobe(strobe_for(first, random_below(8)));
+            wait_cycles(strobe_for(first, 0) + 2 - cycle);
+            a = line_count - 1;
+            at = place_write(cycle + 2, 8'h01, shifts[2 * p + 1]);
+            at = place_setup(at, ROLE_B);
+            first = first_frame_from(line_start_cycle[a] + UPLINK_LATENCY + 8 * 49 + 1 + STROBE_LEAD + 8);
+            set_frames(first - 16, 16 + 48 + 4, MODE_CODE, ROLE_B, (phase + line_first[a] - first) & 7, 4'b1010);
+            place_strobe(strobe_for(first, random_below(8)));
+            wait_line(a, 8 * 49 + 200);
+            wait_cycles(strobe_for(first, 0) + 2 - cycle);
+            b = line_count - 1;
+            wait_line(b, 8 * 49 + 200);
+        end
+        $display("sums at the 17-bit ends: %0d at 65534, %0d at -65536", sums_at_top, sums_at_bottom);
+        if (sums_at_top == 0 || sums_at_bottom == 0)
+            miss("the sums did not reach both 17-bit ends");
+    endtask
+
+    task automatic run_golden();
+        int a;
+        $readmemh("tests/cases/golden/params.hex", golden_params);
+        if (golden_params[3] != UPLINK_LATENCY || golden_params[4] != STROBE_LEAD)
+            miss("golden case was made for other latencies; run model/golden.py again");
+        $readmemh("tests/cases/golden/lanes.hex", golden_lanes);
+        $readmemh("tests/cases/golden/downlink.hex", golden_downlink);
+        $readmemh("tests/cases/golden/uplink.hex", golden_uplink);
+        cycle_limit = 4000;
+        start_run(0.40, 0.60, 0.50, 0.70, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        golden_first_frame = first_frame_from(cycle + 40);
+        golden_origin = frame_cycle(golden_first_frame);
+        set_frames(golden_first_frame, golden_params[0], MODE_GOLDEN, 0, 0, 0);
+        for (int i = 0; i < int'(golden_params[1]); i++) begin
+            int when;
+            when = golden_origin + int'(golden_downlink[i][31:12]);
+            if (golden_downlink[i][8]) begin
+                plan_valid[when] = 1'b1;
+                plan_byte[when] = golden_downlink[i][7:0];
+            end
+            if (golden_downlink[i][9])
+                plan_strobe[when] = 1'b1;
+        end
+        golden_checked = 0;
+        golden_active = 1'b1;
+        wait_cycles(golden_origin + int'(golden_params[5]) - cycle);
+        golden_active = 1'b0;
+        if (golden_checked != int'(golden_params[2]))
+            miss($sformatf("golden: %0d of %0d words seen", golden_checked, golden_params[2]));
+        $display("golden case: %0d uplink words matched the model", golden_checked);
+    endtask
+
+    task automatic finish_run();
+        if (current_line >= 0 && !line_done[current_line]) begin
+            misses++;
+            $display("MISS cycle %0d: line %0d still open at the end", cycle, current_line);
+        end
+        $display("run %s: %0d cycles, %0d lines, %0d data words, %0d status words, %0d misses",
+                 test_name, cycle, line_count, data_words, status_words, misses);
+        if (misses > 0) begin
+            $display("BENCH FAIL");
+            $error("%0d checks missed", misses);
+        end else begin
+            $display("BENCH PASS");
+        end
+        $finish;
+    endtask
+
+    initial begin : watchdog
+        wait (clocks_on);
+        wait (cycle >= cycle_limit);
+        miss($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+        finish_run();
+    end
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("period_ns=%f", period))
+            period = 8.680;
+        core_origin = 20.0;
+        misses = 0;
+        rng_state = 0;
+        clocks_on = 1'b0;
+        checking = 1'b0;
+        lclk = 4'b0000;
+        current_line = -1;
+        line_count = 0;
+        set_count = 1;
+        set_shift[0] = 3;
+        set_role[0] = ROLE_A;
+        active_count = 0;
+        bound_count = 0;
+        floor_beat = 0;
+        accept_from = NEVER;
+        core_reset_active = 1'b1;
+        for (int t = 0; t < 4; t++) begin
+            segment_count[t] = 0;
+            open_segment[t] = -1;
+            lane_walk_from[t] = NEVER;
+            lane_walk_until[t] = NEVER;
+            lane_walk_step[t] = 0.0;
+            lane_stop_from[t] = NEVER;
+            lane_stop_until[t] = NEVER;
+            lane_invalid_from[t] = NEVER;
+            lane_invalid_until[t] = NEVER;
+            lane_slip_at[t] = NEVER;
+            lane_skip_at[t] = NEVER;
+            lane_burst_at[t] = NEVER;
+            lane_burst_words[t] = 0;
+            lane_offset[t] = 0;
+            lane_reset_alone[t] = 1'b0;
+            lane_watch_resume[t] = 1'b0;
+            latency_exempt[t] = 1'b0;
+            level_expected[t] = 1'b0;
+            for (int k = 0; k < 4; k++)
+                for (int f = 0; f < 4; f++)
+                    set_coef[0][t][k % 2][f] = 0;
+        end
+        reset_control();
+        case (test_name)
+            "workload": run_workload();
+            "drift": run_drift();
+            "lane_reset": run_lane_reset();
+            "core_reset": run_core_reset();
+            "downlink": run_downlink();
+            "stopped_lane": run_stopped_lane();
+            "saturation": run_saturation();
+            "golden": run_golden();
+            default: miss($sformatf("unknown run %s", test_name));
+        endcase
+        wait_idle(2000);
+        wait_cycles(20);
+        finish_run();
+    end
+
+endmodule
