@@ -1,0 +1,55 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all
+all: flow
+
+# flow: ORFS synthesis in build/flow/orfs, then the project's own stages, whose databases and
+# reports are in build/flow/mbf_tile and build/flow/mbf_cluster
+
+ORFS_RESULTS := build/flow/orfs/results/ihp-sg13g2
+TILE_NETLIST := $(ORFS_RESULTS)/mbf_tile/base/1_2_yosys.v
+CLUSTER_NETLIST := $(ORFS_RESULTS)/mbf_cluster/base/1_2_yosys.v
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_COPIES := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,build/flow/kit/$(SRAM)_$(corner).lib)
+STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
+
+.PHONY: flow synth synth-tile synth-cluster place place-tile place-cluster check-floorplan ci-flow clean-flow
+
+flow: place check-floorplan
+
+synth: synth-tile synth-cluster
+
+synth-tile:
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mbf_tile/config.mk $(CURDIR)/$(TILE_NETLIST)
+
+synth-cluster: $(KIT_COPIES)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/mbf_cluster/config.mk $(CURDIR)/$(CLUSTER_NETLIST)
+
+# the kit's bank views with the read data capacitance limit in pF
+build/flow/kit/$(SRAM)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+place: place-tile place-cluster
+
+place-tile: synth-tile
+	$(STAGES) LEVEL=mbf_tile report abstract
+
+place-cluster: synth-cluster place-tile
+	$(STAGES) LEVEL=mbf_cluster report
+
+check-floorplan: place
+	$(STAGES) LEVEL=mbf_tile check
+	$(STAGES) LEVEL=mbf_cluster check
+
+# CI: both levels through placement, the early sign-off of each level (the top on its synthesized
+# netlist, with the partition's views) and the floorplan check
+ci-flow: place
+	signoff run signoff/mbf_tile.toml --early build/flow/mbf_tile/place.odb --out build/signoff-early-tile
+	signoff run signoff/mbf_cluster.toml --early $(CLUSTER_NETLIST) --out build/signoff-early-cluster
+	$(STAGES) LEVEL=mbf_tile check
+	$(STAGES) LEVEL=mbf_cluster check
+
+clean-flow:
+	rm -rf build/flow

@@ -1,0 +1,75 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name CORE_CLK -period 8.680 [get_ports CORE_CLK]
+create_clock -name LCLK -period 8.680 [get_ports LCLK]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# functional mode: the lane clock mux passes LCLK and the reset synchronizers are in use
+set_case_analysis 0 [get_ports test_mode]
+# functional mode: scan shift is off
+set_case_analysis 0 [get_ports scan_en]
+
+# boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# lane interface, against the LCLK pin
+set lane_inputs [get_ports {lane_data[*] lane_valid lane_frame}]
+set_input_delay -clock LCLK -max 4.0 $lane_inputs
+set_input_delay -clock LCLK -min 0.9 $lane_inputs
+
+# core interfaces, from the mean core clock arrival at the partition's registers
+set core_clock [at_mean_arrival CORE_CLK]
+set core_inputs [get_ports {cfg_* align_beat[*] align_sched fire_* scan_in[*]}]
+set_input_delay {*}$core_clock -max 3.5 $core_inputs
+set_input_delay {*}$core_clock -min 0.1 $core_inputs
+set_input_delay {*}$core_clock -max 1.5 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.1 [get_ports rst_core_n]
+set core_outputs [get_ports {align_head0 align_running beam_* stat_* scan_out[*]}]
+set_output_delay {*}$core_clock -max 3.5 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# lane reset
+# rst_lane_n is asynchronous and reaches only the two reset synchronizers; the top takes 1.0 ns of
+# the 4.0 ns reset bound to bring it from the cluster pin, which leaves 3.0 ns here
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_lane_n]
+# rst_lane_n: no hold relation to either clock
+set_false_path -hold -from [get_ports rst_lane_n]
+
+# core reset into the lane side
+# rst_core_n clears the write side through the lane reset synchronizer, a crossing into LCLK; its
+# 1.5 ns input budget and 2.5 ns across the partition make the 4.0 ns reset bound
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_write_reset_sync.stage*/RESET_B]
+# core reset into the lane side: no hold relation between the clocks
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_write_reset_sync.stage*/RESET_B]
+
+# Gray write pointer, LCLK to CORE_CLK
+# 4.0 ns from the LCLK source to the first synchronizer stage, less 1.3 ns of LCLK insertion
+set_max_delay 2.7 -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_fifo.u_wr_gray_sync.stage1*/D]
+# Gray write pointer: no hold relation between the clocks
+set_false_path -hold -from [get_clocks LCLK] -to [get_pins u_fifo.u_wr_gray_sync.stage1*/D]
+
+# Gray read pointer, CORE_CLK to LCLK
+# 4.0 ns from the CORE_CLK source to the first synchronizer stage, less the 3.2 ns insertion of the
+# read-pointer registers
+set_max_delay 0.8 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_pins u_fifo.u_rd_gray_sync.stage1*/D]
+# Gray read pointer: no hold relation between the clocks
+set_false_path -hold -from [get_clocks CORE_CLK] -to [get_pins u_fifo.u_rd_gray_sync.stage1*/D]
+
+# storage words, LCLK to CORE_CLK
+# a word is read through the mux that the synchronized write pointer qualifies, within the same 4.0 ns
+set_max_delay 4.0 -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_fifo.read_word*/D]
+# storage words: held for at least a cycle before they are read, so no hold relation
+set_false_path -hold -from [get_clocks LCLK] -to [get_pins u_fifo.read_word*/D]
+
+# level warning, LCLK to CORE_CLK
+# a single bit into its synchronizer, bounded like the write pointer
+set_max_delay 2.7 -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_fifo.u_level_sync.stage1*/D]
+# level warning: no hold relation between the clocks
+set_false_path -hold -from [get_clocks LCLK] -to [get_pins u_fifo.u_level_sync.stage1*/D]

@@ -1,0 +1,34 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow/orfs
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+
+export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
+# synthesis
+# map at the slow corner, where timing closes
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+export REMOVE_ABC_BUFFERS = 1
+# the clock gate wrappers instantiate sg13g2_slgcp_1, which the platform lists as dont_use
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# floorplan
+# the planned placed area adds the buffers that repair_design will insert, as a percentage of the netlist's
+export CORE_UTILIZATION = 52
+export REPAIR_ALLOWANCE = 7
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export PIN_LAYER_H = Metal3
+export PIN_LAYER_V = Metal4
+
+# placement
+export PLACE_DENSITY = 0.60
+export SCAN_COLUMN = 40
+export NUM_CORES ?= 8

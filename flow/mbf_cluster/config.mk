@@ -1,0 +1,36 @@
+export DESIGN_NAME = mbf_cluster
+export DESIGN_NICKNAME = mbf_cluster
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mbf_cluster/func.sdc
+
+# synthesis
+export SYNTH_BLACKBOXES = mbf_tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+# the kit's bank views give the read data pins a capacitance limit of 6.4e-14 pF, a unit slip for
+# 64 fF that stops repair_design; the flow reads copies with the limit in pF
+export KIT_COPY = $(PROJECT_ROOT)/build/flow/kit
+export ADDITIONAL_SLOW_LIBS = $(KIT_COPY)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(KIT_COPY)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(KIT_COPY)/$(SRAM)_typ_1p20V_25C.lib
+
+# hardened partition, from its placed database for now
+export TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/mbf_tile/abstract
+export BLOCK_LEFS = $(TILE_ABSTRACT)/mbf_tile.lef
+export BLOCK_SLOW_LIBS = $(TILE_ABSTRACT)/mbf_tile_slow.lib
+export BLOCK_FAST_LIBS = $(TILE_ABSTRACT)/mbf_tile_fast.lib
+
+# floorplan
+export CORE_MARGIN = 12.0
+export CHANNEL = 25.0
+export BANK_GAP = 40.0
+export BANK_HALO = 5.0
+export SOUTH_CHANNEL = 15.12
+export NORTH_STRIP = 22.68
+export CENTRAL_STRIP_MIN = 30.24
+export NORTH_PIN_PITCH = 6.0
+export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_CHANNEL NORTH_STRIP CENTRAL_STRIP_MIN
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

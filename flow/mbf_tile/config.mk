@@ -1,0 +1,14 @@
+export DESIGN_NAME = mbf_tile
+export DESIGN_NICKNAME = mbf_tile
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mbf_tile/func.sdc
+
+# floorplan
+# width of one bank and its 40 um gap less the 25 um partition channel, so bank gaps stand over the channels
+export DIE_WIDTH = 799.68
+export CORE_MARGIN = 4.2
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4

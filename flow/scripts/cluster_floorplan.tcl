@@ -1,0 +1,131 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+# synthesis leftovers
+eliminate_dead_logic
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
+remove_buffers
+
+set block [ord::get_db_block]
+set row_height 3.78
+set site_width 0.48
+
+# partitions in tile order, told apart by the lane clock that each one takes
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mbf_tile"} {
+    set clock [[[$inst findITerm LCLK] getNet] getName]
+    if {![regexp {^LCLK([0-3])$} $clock -> index]} {
+      error "[$inst getName] takes its lane clock from $clock"
+    }
+    lappend tiles [list $index $inst]
+  }
+}
+set tiles [lmap item [lsort -integer -index 0 $tiles] {lindex $item 1}]
+if {[llength $tiles] != 4} {
+  error "expected four partitions, found [llength $tiles]"
+}
+
+# banks by the number in their instance name
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    if {![regexp {bank\D*(\d+)} [$inst getName] -> index]} {
+      error "no bank number in [$inst getName]"
+    }
+    lappend banks [list $index $inst]
+  }
+}
+set banks [lmap item [lsort -integer -index 0 $banks] {lindex $item 1}]
+if {[llength $banks] != 8} {
+  error "expected eight banks, found [llength $banks]"
+}
+
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set channel [expr {floor($::env(CHANNEL) / $site_width) * $site_width}]
+set gap $::env(BANK_GAP)
+set halo $::env(BANK_HALO)
+
+# outline: the partition row with a channel at each end, and from south to north the partitions,
+# a narrow channel, the first bank row, the central strip, the second bank row and the north strip
+set margin_x [snap $::env(CORE_MARGIN) $site_width]
+set margin_y [snap $::env(CORE_MARGIN) $row_height]
+set core_width [snap [expr {4 * $tile_width + 5 * $channel}] $site_width]
+set south_channel [snap $::env(SOUTH_CHANNEL) $row_height]
+set north_strip [snap $::env(NORTH_STRIP) $row_height]
+
+# central strip from the utilization target, with the banks and partitions and their keep-outs left out
+set cell_area [std_cell_area]
+set scan_growth [scan_area_growth]
+set placed_area [expr {($cell_area + $scan_growth) * (1 + $::env(REPAIR_ALLOWANCE) / 100.0)}]
+set free_area [expr {$placed_area / ($::env(CORE_UTILIZATION) / 100.0)}]
+set fixed_height [expr {$tile_height + $south_channel + 2 * $bank_height + $north_strip}]
+set kept_out [expr {4 * $tile_width * $tile_height + 8 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
+set central_strip [expr {($free_area + $kept_out) / $core_width - $fixed_height}]
+set central_strip [snap [expr {max($central_strip, $::env(CENTRAL_STRIP_MIN))}] $row_height]
+set core_height [snap [expr {$fixed_height + $central_strip}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts "cell area $cell_area um2, scan growth $scan_growth um2, planned placed area $placed_area um2"
+puts "central strip $central_strip um, core $core_width x $core_height um, die $die_width x $die_height um"
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(FLOW_SCRIPTS)/tracks.tcl
+
+proc place_block {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+# bank pairs centred over the channels between partitions 0 and 1 and between 2 and 3
+set first_row [snap [expr {$margin_y + $tile_height + $south_channel}] $row_height]
+set second_row [snap [expr {$first_row + $bank_height + $central_strip}] $row_height]
+set bank_x {}
+foreach pair {0 2} {
+  set centre [expr {$margin_x + $channel + ($pair + 1) * $tile_width + $pair * $channel + $channel / 2.0}]
+  lappend bank_x [expr {floor(($centre - $gap / 2 - $bank_width) / $site_width) * $site_width}]
+  lappend bank_x [snap [expr {$centre + $gap / 2}] $site_width]
+}
+foreach index {0 1 4 5} x $bank_x {
+  place_block [lindex $banks $index] $x $first_row MX
+}
+foreach index {2 3 6 7} x $bank_x {
+  place_block [lindex $banks $index] $x $second_row R0
+}
+
+# keep-outs around the banks; soft blockages keep the bank gaps for the north-south routes
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set edges [list $margin_x]
+foreach x $bank_x {
+  lappend edges $x [expr {$x + $bank_width}]
+}
+lappend edges [expr {$margin_x + $core_width}]
+foreach {west east} $edges {
+  foreach row [list $first_row $second_row] {
+    set blockage [odb::dbBlockage_create $block [um $west] [um $row] [um $east] [um [expr {$row + $bank_height}]]]
+    $blockage setSoft
+  }
+}
+
+# partitions flush with the south core edge, with no keep-out, so that a scan flop fits in a channel
+set tile_x [snap [expr {$margin_x + $channel}] $site_width]
+set tile_pitch [expr {$tile_width + $channel}]
+foreach inst $tiles {
+  place_block $inst $tile_x $margin_y R0
+  set tile_x [expr {$tile_x + $tile_pitch}]
+}
+
+cut_rows
+
+puts [format "planned utilization %.1f%%" [expr {100.0 * $placed_area / [row_area]}]]
+
+save_stage floorplan

@@ -1,0 +1,26 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+set input_db $::env(OUT)/scan_stitch.odb
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [env_list DONT_USE_CELLS]
+check_constraints
+estimate_parasitics -placement
+
+# the functional mode holds scan_en at 0, which would leave its tree to the scan flops unbuffered
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+
+# setup repair with ideal clocks, so that sizing follows the placed wires; hold waits for the tree
+repair_timing -setup -setup_margin 0.05
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies
+
+save_stage place

@@ -1,0 +1,15 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+set input_db $::env(OUT)/pdn.odb
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+check_macros
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [env_list DONT_USE_CELLS]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_wns -max
+report_tns -max
+
+save_stage global_place

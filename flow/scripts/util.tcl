@@ -1,0 +1,170 @@
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+proc std_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc std_cell_area {} {
+  set area 0
+  foreach inst [std_cells] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return [expr {$area / pow([ord::microns_to_dbu 1], 2)}]
+}
+
+proc scan_twin {master_name} {
+  return [string map {sg13g2_dfrbp sg13g2_sdfrbp} $master_name]
+}
+
+proc scan_area_growth {} {
+  set db [ord::get_db]
+  set growth 0
+  foreach inst [std_cells] {
+    set master [$inst getMaster]
+    set twin [$db findMaster [scan_twin [$master getName]]]
+    if {$twin ne "NULL" && $twin ne $master} {
+      set growth [expr {$growth + ([$twin getWidth] - [$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {$growth / pow([ord::microns_to_dbu 1], 2)}]
+}
+
+proc save_stage {name} {
+  write_db $::env(OUT)/$name.odb
+}
+
+proc check_supplies {{placed 1}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}[expr {$placed ? "" : "-floorplanning"}]} message]} {
+      puts $message
+      incr open
+    }
+  }
+  if {$open > 0} {
+    error "$open supply connections are open"
+  }
+}
+
+# standard-cell area over the rows, which leave out macros and their keep-outs
+proc utilization {} {
+  return [expr {100.0 * [std_cell_area] / [row_area]}]
+}
+
+proc row_area {} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + double([$box dx]) * [$box dy]}]
+  }
+  return [expr {$area / pow([ord::microns_to_dbu 1], 2)}]
+}
+
+# ports in the given order, evenly spaced along the north or south edge between two x positions in um
+proc spread_pins {ports edge from to layer} {
+  set die [[ord::get_db_block] getDieArea]
+  set y [expr {$edge eq "north" ? [ord::dbu_to_microns [$die yMax]] : [ord::dbu_to_microns [$die yMin]]}]
+  set count [llength $ports]
+  set step [expr {($to - $from) / $count}]
+  set index 0
+  foreach port $ports {
+    set x [expr {round(($from + ($index + 0.5) * $step) / $::env(TRACK_PITCH_X)) * $::env(TRACK_PITCH_X)}]
+    place_pin -pin_name [get_name $port] -layer $layer -location [list $x $y] -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+# check_setup also lists pins of hardened blocks that a set_max_delay bounds, which report_checks times
+proc check_constraints {} {
+  tee -quiet -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+  set open {}
+  foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {$pins eq ""} {
+      set pins [get_ports -quiet $name]
+    }
+    tee -quiet -variable timed "report_checks -to [list $pins] -format end"
+    if {![string match "*group*" $timed]} {
+      lappend open $name
+    }
+  }
+  if {[llength $open] > 0} {
+    puts "unconstrained endpoints:\n  [join [lrange $open 0 19] "\n  "]"
+    error "the design has [llength $open] unconstrained endpoints"
+  }
+}
+
+# macros fixed inside the core, on the manufacturing grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set illegal 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is [$inst getPlacementStatus], not fixed"
+      incr illegal
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr illegal
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr illegal
+    }
+    foreach other $macros {
+      set next [$other getBBox]
+      if {[string compare $name [$other getName]] < 0
+          && min([$box xMax], [$next xMax]) > max([$box xMin], [$next xMin])
+          && min([$box yMax], [$next yMax]) > max([$box yMin], [$next yMin])} {
+        puts "macro $name overlaps [$other getName]"
+        incr illegal
+      }
+    }
+  }
+  if {$illegal > 0} {
+    error "$illegal macro placement faults"
+  }
+}

@@ -1,0 +1,70 @@
+LEVEL ?= mbf_tile
+include flow/$(LEVEL)/config.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+export OUT ?= $(PROJECT_ROOT)/build/flow/$(LEVEL)
+export NETLIST ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export QT_QPA_PLATFORM ?= offscreen
+OPENROAD ?= openroad
+.DELETE_ON_ERROR:
+.PHONY: FORCE place report abstract
+
+COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl flow/common.mk flow/$(LEVEL)/config.mk $(SDC_FILE) \
+  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
+COMMON_VARS := NETLIST
+
+# stage, script, further inputs, settings, stage before, output
+# A stage reruns when its hash changes: the content of its script, inputs and settings and the hash of the
+# stage before it. Dates don't count, so a touched file or a fresh checkout of the same sources reruns nothing.
+define stage
+$(OUT)/$(1).hash: $(if $(5),$(OUT)/$(5).hash) FORCE
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@{ sha256sum $(COMMON) $(2) $(3) $(if $(5),$(OUT)/$(5).hash) | cut -d' ' -f1; \
+	   echo '$(foreach v,$(COMMON_VARS) $(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(or $(6),$(OUT)/$(1).odb): $(OUT)/$(1).hash | $(if $(5),$(OUT)/$(5).odb)
+	@echo "$(LEVEL): $(1)"
+	@$(OPENROAD) -no_init -no_splash -exit $(2) > $(OUT)/logs/$(1).log 2>&1 || \
+	  { tail -n 30 $(OUT)/logs/$(1).log; rm -f $$@; exit 1; }
+	@test -f $$@ || { echo "$(1) wrote no $$@"; exit 1; }
+endef
+
+ifeq ($(LEVEL),mbf_tile)
+PREFIX := tile
+else
+PREFIX := cluster
+endif
+
+$(eval $(call stage,floorplan,$(FLOW_SCRIPTS)/$(PREFIX)_floorplan.tcl,$(FLOW_SCRIPTS)/tracks.tcl $(NETLIST),\
+  CORE_UTILIZATION REPAIR_ALLOWANCE CORE_MARGIN DIE_WIDTH TRACK_PITCH_X TRACK_PITCH_Y $(FLOORPLAN_VARS)))
+$(eval $(call stage,pins,$(FLOW_SCRIPTS)/$(PREFIX)_pins.tcl,,PIN_LAYER_H PIN_LAYER_V,floorplan))
+$(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,,,pins))
+$(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,,scan))
+$(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
+$(eval $(call stage,scan_stitch,$(FLOW_SCRIPTS)/$(PREFIX)_scan_stitch.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl,SCAN_COLUMN,global_place))
+$(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,scan_stitch))
+$(eval $(call stage,report,$(FLOW_SCRIPTS)/report.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place,$(OUT)/reports/place.rpt))
+$(eval $(call stage,picture,$(FLOW_SCRIPTS)/picture.tcl,,,place,$(OUT)/reports/place.png))
+
+# timing views one corner a session, on a trial clock tree
+$(eval $(call stage,abstract_tree,$(FLOW_SCRIPTS)/abstract_tree.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place))
+$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,abstract_tree))
+$(OUT)/abstract.odb:
+$(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/abstract_tree.odb
+	@mkdir -p $(OUT)/abstract
+	@echo "$(LEVEL): abstract $*"
+	@ABSTRACT_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || \
+	  { tail -n 30 $(OUT)/logs/abstract_$*.log; exit 1; }
+$(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract/$(DESIGN_NAME)_slow.lib
+
+place: $(OUT)/place.odb
+report: $(OUT)/reports/place.rpt $(OUT)/reports/place.png
+abstract: $(foreach corner,slow typ fast,$(OUT)/abstract/$(DESIGN_NAME)_$(corner).lib) $(OUT)/abstract/$(DESIGN_NAME).lef
+
+check: $(OUT)/place.odb
+	@$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl
