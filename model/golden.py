@@ -51,7 +51,7 @@ def scenario(uplink_latency, strobe_lead, seed):
         downlink[when] = (byte, True)
 
     def strobe_for(frame):
-        return 8 * frame - strobe_lead - rng.randrange(8)
+        return 8 * frame - 1 - strobe_lead - rng.randrange(8)
 
     send(mbf.write_packet(0x00, LINE_LEN))
     send(mbf.write_packet(0x01, 0xFFFC | CORR_SHIFT))
@@ -78,7 +78,7 @@ def scenario(uplink_latency, strobe_lead, seed):
     send(mbf.setup_packet(mbf.ROLE_B), gap=31)
 
     a_status = 8 * (A_FIRST_FRAME + LINE_LEN + 1) + uplink_latency
-    b_first_frame = -(-(a_status + 1 + strobe_lead) // 8) + 2
+    b_first_frame = -(-(a_status + 2 + strobe_lead) // 8) + 2
     b_strobe = strobe_for(b_first_frame)
     assert cycle < b_strobe and b_strobe > a_status
     strobe_at(b_strobe)

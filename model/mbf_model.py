@@ -146,7 +146,7 @@ class Cluster:
         lines, packet_errors, strobe_errors = self._control(downlink, last_cycle, lines_before)
         partials = self._partials(frames, lines)
         words = []
-        previous_status = -1
+        previous_status = -(1 << 30)
         for index, line in enumerate(lines):
             length = line.settings.line_len + 1
             base = 8 * line.first_frame + self.uplink_latency
@@ -181,7 +181,7 @@ class Cluster:
                     strobe_errors.append(cycle)
                 else:
                     accepted += 1
-                    first_frame = -(-(cycle + self.strobe_lead) // 8)
+                    first_frame = -(-(cycle + 1 + self.strobe_lead) // 8)
                     line = Line(cycle, role, accepted % 32, first_frame, shadow.copy())
                     previous = lines[-1] if lines else None
                     line.paired = (role == ROLE_B and previous is not None and previous.role == ROLE_A
@@ -202,7 +202,7 @@ class Cluster:
             ended = decoder.step(cycle, byte)
             if ended is not None:
                 if ended[0] == "cut":
-                    packet_errors.append(cycle)
+                    packet_errors.append(cycle + 1)
                 else:
                     pending = ended
         return lines, packet_errors, strobe_errors
@@ -243,17 +243,18 @@ class Cluster:
         def frame_running(t, n, b):
             return frames[n][t][b] is not None
 
-        window = range(max(0, line.strobe), status_cycle + 1)
+        window = range(max(0, line.strobe), status_cycle - 1)
         word = 1 << 31
         word |= line.role << 30
         word |= int(line.role == ROLE_B and not line.paired) << 29
         for t in range(TILES):
-            word |= int(beat_running(t, status_cycle)) << (25 + t)
+            word |= int(beat_running(t, status_cycle - 2)) << (25 + t)
             word |= int(any(not beat_running(t, cycle) for cycle in window)) << (21 + t)
             word |= int(any(tile == t and cycle in window for tile, cycle in dropouts)) << (17 + t)
             word |= int(any(tile == t and cycle in window for tile, cycle in level_warnings)) << (13 + t)
-        word |= min(15, sum(previous_status <= cycle < status_cycle for cycle in packet_errors)) << 9
-        word |= min(15, sum(previous_status <= cycle < status_cycle for cycle in strobe_errors)) << 5
+        counted = range(previous_status - 1, status_cycle - 1)
+        word |= min(15, sum(cycle in counted for cycle in packet_errors)) << 9
+        word |= min(15, sum(cycle in counted for cycle in strobe_errors)) << 5
         word |= line.number & 0x1F
         return word
 

@@ -3,8 +3,8 @@
 module mbf_cluster_tb;
 
     // fixed latencies of the interface specification
-    localparam int UPLINK_LATENCY = 24;
-    localparam int STROBE_LEAD = 5;
+    localparam int UPLINK_LATENCY = 25;
+    localparam int STROBE_LEAD = 3;
 
     localparam int DELAY_DEPTH = 8;
     localparam int MAX_LATENCY = 10;
@@ -525,6 +525,9 @@ module mbf_cluster_tb;
     int  pending_data;
     int  packet_errors;
     int  strobe_errors;
+    byte packet_error_log [MAX_CYCLES];
+    byte strobe_error_log [MAX_CYCLES];
+    int  counted_until;
     int  accepted_strobes;
     int  ignored_strobes;
 
@@ -538,8 +541,7 @@ module mbf_cluster_tb;
                     shadow_coef[t][k][f] = 0;
         decoder_state = 0;
         pending_kind = 0;
-        packet_errors = 0;
-        strobe_errors = 0;
+        counted_until = cycle;
         lines_since_reset = 0;
         last_line_since_reset = -1;
     endtask
@@ -578,7 +580,7 @@ module mbf_cluster_tb;
         line_predicted[l] = map_known;
         line_known[l] = 1'b0;
         if (map_known) begin
-            line_first[l] = first_frame_from(c + STROBE_LEAD);
+            line_first[l] = first_frame_from(c + 1 + STROBE_LEAD);
             line_start_cycle[l] = frame_cycle(line_first[l]);
             line_known[l] = 1'b1;
             activate(line_first[l], s);
@@ -598,11 +600,11 @@ module mbf_cluster_tb;
                 shadow_coef[(pending_address - 16) / 8][((pending_address - 16) / 4) % 2][(pending_address - 16) % 4]
                     = pending_data & ((pending_address % 4) == 0 ? 16'h7f : 16'h3f);
             else
-                packet_errors++;
+                packet_error_log[c]++;
         end else if (pending_kind == 2) begin
             shadow_role = pending_data & 1;
         end else if (pending_kind == 3) begin
-            packet_errors++;
+            packet_error_log[c]++;
         end
         pending_kind = 0;
     endtask
@@ -612,7 +614,7 @@ module mbf_cluster_tb;
         if (!plan_valid[c]) begin
             if (decoder_state == 1 && c - decoder_last >= 32) begin
                 decoder_state = 0;
-                packet_errors++;
+                packet_error_log[c + 1]++;
             end
             return;
         end
@@ -653,7 +655,7 @@ module mbf_cluster_tb;
         if (c >= 0 && !core_reset_active && c >= accept_from) begin
             if (plan_strobe[c]) begin
                 if (line_active(c))
-                    strobe_errors++;
+                    strobe_error_log[c]++;
                 else
                     accept_strobe(c);
             end
@@ -909,7 +911,7 @@ module mbf_cluster_tb;
         line_start_cycle[l] = start;
         line_known[l] = 1'b1;
         activate(line_first[l], line_set[l]);
-        if (start < line_strobe[l] + STROBE_LEAD)
+        if (start < line_strobe[l] + 1 + STROBE_LEAD)
             miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
     endtask
 
@@ -935,6 +937,12 @@ module mbf_cluster_tb;
         int status_beat;
         bit bad;
         bad = 1'b0;
+        packet_errors = 0;
+        strobe_errors = 0;
+        for (int c = counted_until + 1; c <= line_start_cycle[l] + UPLINK_LATENCY + 8 * (line_len[l] + 1) - 2; c++) begin
+            packet_errors += packet_error_log[c];
+            strobe_errors += strobe_error_log[c];
+        end
         if (word[30] != line_role[l]) begin
             miss($sformatf("line %0d status role %0d, expected %0d", l, word[30], line_role[l]));
             bad = 1'b1;
@@ -955,7 +963,7 @@ module mbf_cluster_tb;
             miss($sformatf("line %0d status line number %0d, expected %0d", l, word[4:0], line_number[l] % 32));
             bad = 1'b1;
         end
-        status_beat = 8 * line_first[l] + 8 * (line_len[l] + 1) + UPLINK_LATENCY;
+        status_beat = 8 * line_first[l] + 8 * (line_len[l] + 1) + UPLINK_LATENCY - 2;
         sticky_lo = 8 * line_first[l] - (line_start_cycle[l] - line_strobe[l]);
         sticky_hi = status_beat;
         line_lo = 8 * line_first[l];
@@ -1059,7 +1067,7 @@ module mbf_cluster_tb;
                         miss($sformatf("line %0d: no status word", l));
                         line_done[l] = 1'b1;
                     end
-                end else if (map_known && c > line_strobe[l] + STROBE_LEAD + 7 + UPLINK_LATENCY
+                end else if (map_known && c > line_strobe[l] + 1 + STROBE_LEAD + 7 + UPLINK_LATENCY
                                                 + (line_role[l] == ROLE_A ? 8 * (line_len[l] + 1) : 0)) begin
                     miss($sformatf("line %0d: no uplink word by cycle %0d", l, c));
                     line_done[l] = 1'b1;
@@ -1117,8 +1125,7 @@ module mbf_cluster_tb;
             check_golden(c, word);
         line_done[l] = 1'b1;
         line_status_cycle[l] = c;
-        packet_errors = 0;
-        strobe_errors = 0;
+        counted_until = c - 2;
         for (int t = 0; t < 4; t++)
             level_expected[t] = 1'b0;
     endtask
@@ -1268,7 +1275,7 @@ module mbf_cluster_tb;
 
     // the cycle of a strobe that makes frame k sample 0, r cycles after the earliest
     function automatic int strobe_for(int k, int r);
-        return frame_cycle(k) - STROBE_LEAD - r;
+        return frame_cycle(k) - 1 - STROBE_LEAD - r;
     endfunction
 
     task automatic place_coefficients(inout int at, input int style);
@@ -1572,19 +1579,20 @@ module mbf_cluster_tb;
         end
         wait_line(a, 600);
 
-        // errors in the cycle before a status word count in it, and those in its cycle in the next
+        // errors up to two cycles before a status word count in it, later ones in the next
         setup_line(ROLE_A, 10, -1, -1, 0, a);
         x = line_start_cycle[a] + UPLINK_LATENCY + 8 * 11;
-        place_strobe(x - 1);
-        bad_packet_ending(x - 2);
+        place_strobe(x - 2);
+        bad_packet_ending(x - 3);
         place_strobe(x + 1);
         wait_cycles(x + 3 - cycle);
         b = line_count - 1;
         if (b != a + 1)
             miss("no line was accepted in the cycle after a status word");
         x = line_start_cycle[b] + UPLINK_LATENCY + 8 * 11;
+        place_strobe(x - 1);
         place_strobe(x);
-        bad_packet_ending(x - 1);
+        bad_packet_ending(x - 2);
         place_strobe(x + 1);
         wait_cycles(x + 3 - cycle);
         l = line_count - 1;
