@@ -25,7 +25,6 @@ export CORE_UTILIZATION = 52
 export REPAIR_ALLOWANCE = 7
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
-export PIN_LAYER_H = Metal3
 export PIN_LAYER_V = Metal4
 
 # placement

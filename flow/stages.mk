@@ -16,7 +16,6 @@ OPENROAD ?= openroad
 
 COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl flow/common.mk flow/$(LEVEL)/config.mk $(SDC_FILE) \
   $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
-COMMON_VARS := NETLIST
 
 # stage, script, further inputs, settings, stage before, output
 # A stage reruns when its hash changes: the content of its script, inputs and settings and the hash of the
@@ -25,7 +24,7 @@ define stage
 $(OUT)/$(1).hash: $(if $(5),$(OUT)/$(5).hash) FORCE
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	@{ sha256sum $(COMMON) $(2) $(3) $(if $(5),$(OUT)/$(5).hash) | cut -d' ' -f1; \
-	   echo '$(foreach v,$(COMMON_VARS) $(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
+	   echo '$(foreach v,$(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(or $(6),$(OUT)/$(1).odb): $(OUT)/$(1).hash | $(if $(5),$(OUT)/$(5).odb)
 	@echo "$(LEVEL): $(1)"
@@ -42,7 +41,7 @@ endif
 
 $(eval $(call stage,floorplan,$(FLOW_SCRIPTS)/$(PREFIX)_floorplan.tcl,$(FLOW_SCRIPTS)/tracks.tcl $(NETLIST),\
   CORE_UTILIZATION REPAIR_ALLOWANCE CORE_MARGIN DIE_WIDTH TRACK_PITCH_X TRACK_PITCH_Y $(FLOORPLAN_VARS)))
-$(eval $(call stage,pins,$(FLOW_SCRIPTS)/$(PREFIX)_pins.tcl,,PIN_LAYER_H PIN_LAYER_V,floorplan))
+$(eval $(call stage,pins,$(FLOW_SCRIPTS)/$(PREFIX)_pins.tcl,,PIN_LAYER_V NORTH_PIN_PITCH,floorplan))
 $(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,,,pins))
 $(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,,scan))
 $(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
