@@ -198,7 +198,7 @@ module mbf_tile #(
         .clk(CORE_CLK),
         .rst_n(rst_core_n),
         .samples(samples),
-        .table_beat(table_beat),
+        .beat(select_beat),
         .tap(tap),
         .frac(frac),
         .near(near),
