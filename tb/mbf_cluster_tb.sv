@@ -741,6 +741,7 @@ module mbf_cluster_tb;
     int  pending_first_join;
     real join_release_time;
     int  lane_resets;
+    int  restarts;
     bit  storm_done;
     int  sums_at_top;
     int  sums_at_bottom;
@@ -1126,6 +1127,9 @@ module mbf_cluster_tb;
         line_done[l] = 1'b1;
         line_status_cycle[l] = c;
         counted_until = c - 2;
+        if (open_segment[0] < 0 && open_segment[1] < 0 && open_segment[2] < 0 && open_segment[3] < 0
+                && lane_watch_resume[0] && lane_watch_resume[1] && lane_watch_resume[2] && lane_watch_resume[3])
+            schedule_stopped();
         for (int t = 0; t < 4; t++)
             level_expected[t] = 1'b0;
     endtask
@@ -1141,6 +1145,16 @@ module mbf_cluster_tb;
             miss($sformatf("golden: word %08h at offset %0d, the model gives %08h at %0d", word, c - golden_origin,
                            golden_uplink[index][31:0], golden_uplink[index][63:32]));
         golden_checked++;
+    endtask
+
+    // with every tile out and the line over, the schedule stops and starts again as after a reset
+    task automatic schedule_stopped();
+        for (int t = 0; t < 4; t++)
+            lane_watch_resume[t] = 1'b0;
+        map_known = 1'b0;
+        pending_first_join = 1;
+        join_release_time = $realtime;
+        restarts++;
     endtask
 
     // lane events seen by the drivers
@@ -1671,7 +1685,7 @@ module mbf_cluster_tb;
     task automatic run_stopped_lane();
         int a;
         int b;
-        cycle_limit = 12000;
+        cycle_limit = 14000;
         start_run(0.95, 1.05, 0.55, 0.60, MODE_RANDOM);
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
@@ -1706,6 +1720,22 @@ module mbf_cluster_tb;
         latency_exempt[3] = 1'b1;
         level_expected[3] = 1'b1;
         wait_line(b, 8 * 128 + 200);
+
+        // every lane stops inside a line, which runs to its end with zeros before the schedule stops
+        pair_at(63, -1, 10, a, b);
+        wait_cycles(8 * 20);
+        for (int t = 0; t < 4; t++) begin
+            lane_stop_from[t] = lane_edge[t] + 3 + 5 * t;
+            lane_stop_until[t] = lane_stop_from[t] + 8 * 90;
+        end
+        wait_line(b, 8 * 64 + 200);
+        if (restarts != 1)
+            miss("the bench did not see the schedule stop");
+        wait_cycles(8 * 60);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        pair_at(31, -1, 10, a, b);
+        wait_line(b, 8 * 32 + 200);
     endtask
 
     // partials at both saturation limits and sums at both 17-bit ends, for every shift
