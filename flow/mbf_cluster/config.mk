@@ -21,6 +21,8 @@ export BLOCK_SLOW_LIBS = $(TILE_ABSTRACT)/mbf_tile_slow.lib
 export BLOCK_FAST_LIBS = $(TILE_ABSTRACT)/mbf_tile_fast.lib
 
 # floorplan
+# the top's long routes take more repair buffers than a partition's
+export REPAIR_ALLOWANCE = 14
 export CORE_MARGIN = 12.0
 export CHANNEL = 25.0
 export BANK_GAP = 40.0

@@ -60,50 +60,73 @@ set core_width [snap [expr {4 * $tile_width + 5 * $channel}] $site_width]
 set south_channel [snap $::env(SOUTH_CHANNEL) $row_height]
 set north_strip [snap $::env(NORTH_STRIP) $row_height]
 
-# central strip from the utilization target, with the banks and partitions and their keep-outs left out
 set cell_area [std_cell_area]
 set scan_growth [scan_area_growth]
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $::env(REPAIR_ALLOWANCE) / 100.0)}]
 set free_area [expr {$placed_area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set fixed_height [expr {$tile_height + $south_channel + 2 * $bank_height + $north_strip}]
-set kept_out [expr {4 * $tile_width * $tile_height + 8 * ($bank_width + 2 * $halo) * ($bank_height + 2 * $halo)}]
-set central_strip [expr {($free_area + $kept_out) / $core_width - $fixed_height}]
-set central_strip [snap [expr {max($central_strip, $::env(CENTRAL_STRIP_MIN))}] $row_height]
-set core_height [snap [expr {$fixed_height + $central_strip}] $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts "cell area $cell_area um2, scan growth $scan_growth um2, planned placed area $placed_area um2"
-puts "central strip $central_strip um, core $core_width x $core_height um, die $die_width x $die_height um"
-
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $::env(FLOW_SCRIPTS)/tracks.tcl
 
 proc place_block {inst x y orientation} {
+  $inst setPlacementStatus PLACED
   $inst setOrient $orientation
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM
 }
 
-# bank pairs centred over the channels between partitions 0 and 1 and between 2 and 3
-set first_row [snap [expr {$margin_y + $tile_height + $south_channel}] $row_height]
-set second_row [snap [expr {$first_row + $bank_height + $central_strip}] $row_height]
-set bank_x {}
-foreach pair {0 2} {
-  set centre [expr {$margin_x + $channel + ($pair + 1) * $tile_width + $pair * $channel + $channel / 2.0}]
-  lappend bank_x [expr {floor(($centre - $gap / 2 - $bank_width) / $site_width) * $site_width}]
-  lappend bank_x [snap [expr {$centre + $gap / 2}] $site_width]
-}
-foreach index {0 1 4 5} x $bank_x {
-  place_block [lindex $banks $index] $x $first_row MX
-}
-foreach index {2 3 6 7} x $bank_x {
-  place_block [lindex $banks $index] $x $second_row R0
+# the outline for a given central strip; returns the area left for cells
+proc make_floorplan {central_strip} {
+  global margin_x margin_y core_width tile_height south_channel bank_height north_strip row_height
+  global site_width channel gap halo tile_width bank_width tiles banks bank_x first_row second_row
+  set core_height [snap [expr {$tile_height + $south_channel + 2 * $bank_height + $central_strip + $north_strip}] $row_height]
+  foreach inst [concat $tiles $banks] {
+    $inst setPlacementStatus UNPLACED
+  }
+  initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+  # bank pairs centred over the channels between partitions 0 and 1 and between 2 and 3, with a
+  # keep-out around each bank
+  set first_row [snap [expr {$margin_y + $tile_height + $south_channel}] $row_height]
+  set second_row [snap [expr {$first_row + $bank_height + $central_strip}] $row_height]
+  set bank_x {}
+  foreach pair {0 2} {
+    set centre [expr {$margin_x + $channel + ($pair + 1) * $tile_width + $pair * $channel + $channel / 2.0}]
+    lappend bank_x [expr {floor(($centre - $gap / 2 - $bank_width) / $site_width) * $site_width}]
+    lappend bank_x [snap [expr {$centre + $gap / 2}] $site_width]
+  }
+  foreach index {0 1 4 5} x $bank_x {
+    place_block [lindex $banks $index] $x $first_row MX
+  }
+  foreach index {2 3 6 7} x $bank_x {
+    place_block [lindex $banks $index] $x $second_row R0
+  }
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+
+  # partitions flush with the south core edge, with no keep-out, so that a scan flop fits in a channel
+  set tile_x [snap [expr {$margin_x + $channel}] $site_width]
+  foreach inst $tiles {
+    place_block $inst $tile_x $margin_y R0
+    set tile_x [expr {$tile_x + $tile_width + $channel}]
+  }
+  cut_rows
+  return [row_area]
 }
 
-# keep-outs around the banks; soft blockages keep the bank gaps for the north-south routes
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# central strip from the utilization target: a first outline at the least strip, then the strip
+# grown by the area still missing, since every row of it spans the core
+set central_strip [snap $::env(CENTRAL_STRIP_MIN) $row_height]
+set rows [make_floorplan $central_strip]
+if {$rows < $free_area} {
+  set central_strip [snap [expr {$central_strip + ($free_area - $rows) / $core_width}] $row_height]
+  set rows [make_floorplan $central_strip]
+}
+source $::env(FLOW_SCRIPTS)/tracks.tcl
+set die [$block getDieArea]
+puts "central strip $central_strip um, die [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um"
+puts [format "planned utilization %.1f%%" [expr {100.0 * $placed_area / $rows}]]
+
+# soft blockages keep the bank gaps for the north-south routes
 set edges [list $margin_x]
 foreach x $bank_x {
   lappend edges $x [expr {$x + $bank_width}]
@@ -115,17 +138,5 @@ foreach {west east} $edges {
     $blockage setSoft
   }
 }
-
-# partitions flush with the south core edge, with no keep-out, so that a scan flop fits in a channel
-set tile_x [snap [expr {$margin_x + $channel}] $site_width]
-set tile_pitch [expr {$tile_width + $channel}]
-foreach inst $tiles {
-  place_block $inst $tile_x $margin_y R0
-  set tile_x [expr {$tile_x + $tile_pitch}]
-}
-
-cut_rows
-
-puts [format "planned utilization %.1f%%" [expr {100.0 * $placed_area / [row_area]}]]
 
 save_stage floorplan
