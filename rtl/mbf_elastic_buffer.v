@@ -8,6 +8,7 @@ module mbf_elastic_buffer (
     input         read_rst_n,
     input         read_pop,
     input         read_force,
+    input         read_skip,
     output        head_valid,
     output [23:0] head_data,
     output        head_frame,
@@ -38,7 +39,9 @@ module mbf_elastic_buffer (
     wire [4:0]  read_level = write_pointer_synced - read_pointer;
     wire        visible = (read_level != 5'd0) && (read_level <= 5'd16);
     wire        load = (read_pop || !read_valid) && (visible || read_force);
-    wire [4:0]  read_pointer_next = read_pointer + 5'd1;
+    wire        skip = read_skip && (read_level >= 5'd2) && (read_level <= 5'd16);
+    wire [4:0]  read_address = skip ? read_pointer + 5'd1 : read_pointer;
+    wire [4:0]  read_pointer_next = read_address + 5'd1;
 
     // write side
     reg  [25:0] storage [0:15];
@@ -100,8 +103,8 @@ module mbf_elastic_buffer (
             read_valid <= 1'b0;
         end else begin
             if (load) begin
-                read_word <= storage[read_pointer[3:0]];
-                read_lap <= read_pointer[4];
+                read_word <= storage[read_address[3:0]];
+                read_lap <= read_address[4];
                 read_pointer <= read_pointer_next;
                 rd_gray <= read_pointer_next ^ (read_pointer_next >> 1);
             end

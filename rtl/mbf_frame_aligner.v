@@ -8,6 +8,7 @@ module mbf_frame_aligner (
     input        head_lap_ok,
     output       read_pop,
     output       read_force,
+    output       read_skip,
     output       accept,
     output       align_head0,
     output reg   running,
@@ -18,11 +19,17 @@ module mbf_frame_aligner (
     wire hold_window = align_sched && (align_beat >= 3'd5);
     wire head_beat0 = head_valid && head_frame && head_lap_ok;
     wire word_good = head_valid && head_lap_ok && (head_frame == join_cycle);
-    wire keep = !accept && head_beat0 && hold_window;
+
+    // a running tile has read the word it tests, so a failing word is consumed even in the hold window
+    wire keep = !running && !accept && head_beat0 && hold_window;
 
     assign accept = running ? word_good : (head_beat0 && join_cycle);
     assign read_pop = head_valid && !keep;
     assign read_force = accept;
+
+    // A tile that is not taking the word may discard two in a cycle. A dropped tile thereby catches up
+    // with the words it left unread, so its head follows the lane again and a slipped lane can rejoin.
+    assign read_skip = !accept;
     assign align_head0 = !running && head_beat0;
 
     always @(posedge clk or negedge rst_n) begin

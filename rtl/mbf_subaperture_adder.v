@@ -12,22 +12,24 @@ module mbf_subaperture_adder (
     genvar beam;
 
     reg  [2:0] pair_beat;
+    reg  [3:0] pair_settings;
     reg        frame_done;
     reg  [3:0] frame_settings;
 
-    // the settings are taken at the frame's first accumulation, seven cycles after its beat-0 write and before the next one
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_beat <= 3'd0;
+            pair_settings <= 4'd0;
             frame_done <= 1'b0;
             frame_settings <= 4'd0;
             sums_valid <= 1'b0;
             settings_out <= 4'd0;
         end else begin
             pair_beat <= beat;
+            pair_settings <= settings;
             frame_done <= pair_beat == 3'd7;
             if (pair_beat == 3'd0)
-                frame_settings <= settings;
+                frame_settings <= pair_settings;
             sums_valid <= frame_done;
             if (frame_done)
                 settings_out <= frame_settings;

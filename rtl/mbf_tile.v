@@ -64,6 +64,7 @@ module mbf_tile #(
     wire        head_lap_ok;
     wire        read_pop;
     wire        read_force;
+    wire        read_skip;
     wire        accept;
     wire        running;
 
@@ -77,6 +78,7 @@ module mbf_tile #(
         .read_rst_n(read_rst_n),
         .read_pop(read_pop),
         .read_force(read_force),
+        .read_skip(read_skip),
         .head_valid(head_valid),
         .head_data(head_data),
         .head_frame(head_frame),
@@ -94,6 +96,7 @@ module mbf_tile #(
         .head_lap_ok(head_lap_ok),
         .read_pop(read_pop),
         .read_force(read_force),
+        .read_skip(read_skip),
         .accept(accept),
         .align_head0(align_head0),
         .running(running),
@@ -117,13 +120,19 @@ module mbf_tile #(
         .samples(samples)
     );
 
-    // beat of the pair in each stage after its delay-line write
-    reg [2:0] written_beat;
-    reg [2:0] table_beat;
-    reg [2:0] select_beat;
-    reg [2:0] tap_beat;
-    reg [2:0] difference_beat;
-    reg [2:0] sample_beat;
+    // beat and frame settings of the pair in each stage after its delay-line write
+    wire [3:0] frame_settings;
+    reg  [2:0] written_beat;
+    reg  [2:0] table_beat;
+    reg  [2:0] select_beat;
+    reg  [2:0] tap_beat;
+    reg  [2:0] difference_beat;
+    reg  [2:0] sample_beat;
+    reg  [3:0] table_settings;
+    reg  [3:0] select_settings;
+    reg  [3:0] tap_settings;
+    reg  [3:0] difference_settings;
+    reg  [3:0] sample_settings;
 
     always @(posedge CORE_CLK or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -133,6 +142,11 @@ module mbf_tile #(
             tap_beat <= 3'd0;
             difference_beat <= 3'd0;
             sample_beat <= 3'd0;
+            table_settings <= 4'd0;
+            select_settings <= 4'd0;
+            tap_settings <= 4'd0;
+            difference_settings <= 4'd0;
+            sample_settings <= 4'd0;
         end else begin
             written_beat <= align_beat;
             table_beat <= written_beat;
@@ -140,6 +154,11 @@ module mbf_tile #(
             tap_beat <= select_beat;
             difference_beat <= tap_beat;
             sample_beat <= difference_beat;
+            table_settings <= frame_settings;
+            select_settings <= table_settings;
+            tap_settings <= select_settings;
+            difference_settings <= tap_settings;
+            sample_settings <= difference_settings;
         end
     end
 
@@ -151,6 +170,8 @@ module mbf_tile #(
     wire [1:0]  frame_shift;
     wire        frame_code_b;
     wire        frame_first;
+
+    assign frame_settings = {frame_first, frame_code_b, frame_shift};
 
     mbf_tile_config u_config (
         .clk(CORE_CLK),
@@ -232,7 +253,7 @@ module mbf_tile #(
         .rst_n(rst_core_n),
         .samples(interpolated),
         .beat(sample_beat),
-        .settings({frame_first, frame_code_b, frame_shift}),
+        .settings(sample_settings),
         .sums(sums),
         .sums_valid(sums_valid),
         .settings_out(sum_settings)
