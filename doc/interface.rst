@@ -73,8 +73,10 @@ tiles. A tile is either *waiting* or *running*.
 
 Waiting tile
   It reads and discards its head in every cycle in which the head is visible,
-  except that it keeps a visible head that is beat 0 with a matching lap bit
-  during the hold window, the three cycles before a join cycle. A join cycle
+  and discards two words in a cycle when two are visible, so that a backlog
+  left by a slip or a dropout drains. It keeps a visible head that is beat 0
+  with a matching lap bit during the hold window, the three cycles before a
+  join cycle. A join cycle
   is a cycle in which the schedule runs and ``align_beat`` = 0. A waiting
   tile whose head in a join cycle is a visible beat-0 word with a matching
   lap bit reads it there and is running from that read on.
@@ -83,8 +85,8 @@ Running tile
   It reads one word in every cycle, without regard to the synchronized write
   pointer. The word read in a join cycle must be beat 0 and every other word
   must not be, and every word must have a matching lap bit. A word that fails
-  either test makes the tile waiting again, from that word on, and sets its
-  dropout status.
+  either test is read and discarded, and makes the tile waiting again from
+  the next word on, with its dropout status set.
 
 While a tile waits, or while its lane or the core is in reset, zeros enter
 its delay lines in place of its elements, and the cluster keeps emitting on
@@ -98,7 +100,15 @@ cycle after the earliest possible one, and every tile that arrives within two
 cycles of the first joins in the same cycle. The schedule then runs until no
 tile has been running for two cycles and no line is active, and starts again
 as above. A line whose tiles all drop out therefore keeps its frames to the
-end, with zeros.
+end, with zeros. Where a schedule starts, ``align_beat`` is loaded anew, so
+the frame that spans the load can repeat or skip beats. That frame is not
+defined by the arithmetic below, and no line can take it as a sample, since
+sample 0 of a line is a whole frame after its strobe.
+
+A double discard moves the read pointer by two in one cycle, so the write
+side's synchronized copy of it can be off by one for a cycle. The write side
+uses that copy only for the level warning, which has a margin of at least two
+words (Design plan, Alignment and latency).
 
 A tile that leaves its own reset, or that dropped out, joins alone in a later
 join cycle of the running schedule once its head holds beat 0 in the hold
