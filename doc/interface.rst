@@ -92,8 +92,8 @@ While a tile waits, or while its lane or the core is in reset, zeros enter
 its delay lines in place of its elements, and the cluster keeps emitting on
 schedule.
 
-The schedule starts when no tile is running and a waiting tile shows a visible
-beat-0 head. The first such cycle is t = 0. Line control notes the last cycle
+The schedule starts when no tile is running, no line is active and a waiting
+tile shows a visible beat-0 head. The first such cycle is t = 0. Line control notes the last cycle
 L in t = 0 to 2 in which any waiting tile shows a visible beat-0 head. The
 first join cycle is t = 9 + L, so the latest lane of the first frame joins one
 cycle after the earliest possible one, and every tile that arrives within two

@@ -47,7 +47,7 @@ module mbf_align_schedule (
         end
     end
 
-    wire start = (phase == IDLE) & any_head0 & ~any_running & ~sched_seen;
+    wire start = (phase == IDLE) & any_head0 & ~any_running & ~sched_seen & ~line_active;
 
     // a join cycle that is not observed yet holds off the stop, so that a
     // tile joining in it is not left running without a schedule; an active
