@@ -14,12 +14,13 @@ OPENROAD ?= openroad
 .DELETE_ON_ERROR:
 .PHONY: FORCE place report abstract
 
-COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl flow/common.mk flow/$(LEVEL)/config.mk $(SDC_FILE) \
-  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
+COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
+  $(TYP_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 
 # stage, script, further inputs, settings, stage before, output
 # A stage reruns when its hash changes: the content of its script, inputs and settings and the hash of the
-# stage before it. Dates don't count, so a touched file or a fresh checkout of the same sources reruns nothing.
+# stage before it. Dates don't count, so a touched file reruns nothing, and a changed setting reruns the
+# stages from the first one that lists it.
 define stage
 $(OUT)/$(1).hash: $(if $(5),$(OUT)/$(5).hash) FORCE
 	@mkdir -p $(OUT)/logs $(OUT)/reports
@@ -41,9 +42,9 @@ endif
 
 $(eval $(call stage,floorplan,$(FLOW_SCRIPTS)/$(PREFIX)_floorplan.tcl,$(FLOW_SCRIPTS)/tracks.tcl $(NETLIST),\
   CORE_UTILIZATION REPAIR_ALLOWANCE CORE_MARGIN DIE_WIDTH TRACK_PITCH_X TRACK_PITCH_Y $(FLOORPLAN_VARS)))
-$(eval $(call stage,pins,$(FLOW_SCRIPTS)/$(PREFIX)_pins.tcl,,PIN_LAYER_V NORTH_PIN_PITCH,floorplan))
+$(eval $(call stage,pins,$(FLOW_SCRIPTS)/$(PREFIX)_pins.tcl,,PIN_LAYER_V NORTH_PIN_PITCH TRACK_PITCH_X,floorplan))
 $(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,,,pins))
-$(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,,scan))
+$(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,SRAM,scan))
 $(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
 $(eval $(call stage,scan_stitch,$(FLOW_SCRIPTS)/$(PREFIX)_scan_stitch.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl,SCAN_COLUMN,global_place))
 $(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,scan_stitch))
