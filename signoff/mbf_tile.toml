@@ -107,13 +107,20 @@ reason = "buffer words, read through the mux that the read pointer selects once 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_lane_n", "rst_core_n"]
+from = ["rst_lane_n"]
 modes = ["func"]
-reason = "each reset reaches the other clock's side only through a reset synchronizer"
+reason = "the lane reset reaches each side only through a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_write_reset_sync.stage1", "u_write_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset clears the lane side through the lane side's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_lane_n", "rst_core_n"]
+from = ["rst_lane_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed by test_mode, so the reset pins follow the ports, which the tester holds inactive"
 

@@ -43,11 +43,11 @@ set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_lane_n]
 set_false_path -hold -from [get_ports rst_lane_n]
 
 # core reset into the lane side
-# rst_core_n clears the write side through the lane reset synchronizer, a crossing into LCLK; its
-# 1.5 ns input budget and 2.5 ns across the partition make the 4.0 ns reset bound
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_write_reset_sync.stage*/RESET_B]
+# rst_core_n, a core-clock input, clears the write side through the lane reset synchronizer, a
+# crossing into LCLK; its 1.5 ns input budget and 2.5 ns across the partition make the 4.0 ns bound
+set_max_delay 4.0 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_pins u_write_reset_sync.stage*/RESET_B]
 # core reset into the lane side: no hold relation between the clocks
-set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_write_reset_sync.stage*/RESET_B]
+set_false_path -hold -from [get_clocks CORE_CLK] -to [get_pins u_write_reset_sync.stage*/RESET_B]
 
 # Gray write pointer, LCLK to CORE_CLK
 # 4.0 ns from the LCLK source to the first synchronizer stage, less 1.3 ns of LCLK insertion

@@ -7,22 +7,26 @@ source $::env(FLOW_SCRIPTS)/scan_chains.tcl
 set core {}
 set lane {}
 foreach inst [scan_flops] {
-  if {[clock_root $inst] eq "CORE_CLK"} {
+  set root [clock_root $inst]
+  if {$root eq "CORE_CLK"} {
     lappend core $inst
   } else {
     lappend lane $inst
+    set lane_clock [[[$block findInst $root] findITerm X] getNet]
   }
 }
 puts "[llength $core] registers on the core clock tree, [llength $lane] on the lane clock tree"
 
-# two chains of equal length: chain 1 on the core tree alone, chain 0 from the core tree
-# through one lockup latch into the lane tree, where it ends
+# Two chains of equal length. Chain 1 stays on the core tree. Chain 0 crosses into the lane tree and
+# back through a lockup latch each way, and ends on the core tree, since scan_out is timed on the core
+# clock and a lane register there would be a crossing.
 set core [serpentine $core $::env(SCAN_COLUMN)]
+set lane [serpentine $lane $::env(SCAN_COLUMN)]
 set length [expr {([llength $core] + [llength $lane] + 1) / 2}]
 set split [expr {[llength $core] - $length}]
-set chain_core [lrange $core 0 $split-1]
-set latch [lockup_latch scan_lockup0 [[$block findBTerm CORE_CLK] getNet] [lindex $chain_core end]]
-set chain0 [concat $chain_core [list $latch] [end_on_clean_register [serpentine $lane $::env(SCAN_COLUMN)]]]
+set into_lane [lockup_latch scan_lockup0 [[$block findBTerm CORE_CLK] getNet] [lindex $lane 0]]
+set into_core [lockup_latch scan_lockup1 $lane_clock [lindex $lane end]]
+set chain0 [concat [list $into_lane] $lane [list $into_core] [end_on_clean_register [lrange $core 0 $split-1]]]
 set chain1 [end_on_clean_register [lrange $core $split end]]
 
 stitch $chain0 [[$block findBTerm "scan_in\[0\]"] getNet] [$block findBTerm "scan_out\[0\]"]
