@@ -578,6 +578,11 @@ module mbf_cluster_tb;
         line_done[l] = 1'b0;
         line_first_word[l] = -1;
         line_predicted[l] = map_known;
+        line_blind[l] = 1'b0;
+        if (c < blind_until)
+            line_blind[l] = 1'b1;
+        else if (c < sure_from)
+            miss($sformatf("bench: the strobe in cycle %0d may meet the start of the schedule", c));
         line_known[l] = 1'b0;
         if (map_known) begin
             line_first[l] = first_frame_from(c + 1 + STROBE_LEAD);
@@ -739,7 +744,11 @@ module mbf_cluster_tb;
     int  data_words;
     int  status_words;
     int  pending_first_join;
-    real join_release_time;
+    real join_after;
+    int  join_first_offset;
+    int  blind_until;
+    int  sure_from;
+    bit  line_blind [MAX_LINES];
     int  lane_resets;
     int  restarts;
     bit  storm_done;
@@ -853,7 +862,7 @@ module mbf_cluster_tb;
                     if (milli > max_latency_milli)
                         max_latency_milli = milli;
                     if (milli > 1000 * MAX_LATENCY || milli <= 1000 * MIN_LATENCY)
-                        miss($sformatf("lane %0d word %0d latency %0d.%03d cycles", t, label, milli / 1000, milli % 1000));
+                        miss($sformatf("lane %0d word %0d latency %0.3f cycles", t, label, milli / 1000.0));
                 end
             end
         end
@@ -867,6 +876,8 @@ module mbf_cluster_tb;
         lanes_seen = 0;
         for (int t = 0; t < 4; t++) begin
             int guess;
+            if (map_known && (latency_exempt[t] || source_label(t, beat_of_cycle(c)) != beat_of_cycle(c)))
+                continue;
             guess = $rtoi((edge_time(c) - core_origin - lane_start[t] * period) / (8.0 * period));
             for (int k = guess - 3; k <= guess + 2; k++) begin
                 real latency;
@@ -885,11 +896,21 @@ module mbf_cluster_tb;
         return found;
     endfunction
 
+    // every line's first word gives the edge of its sample 0, whose frame the lanes name by the latency bounds
     task automatic learn_start(int l, int start);
         int k;
         int agreeing;
         int seen;
+        if (line_known[l] && start != line_start_cycle[l])
+            return;
         k = frame_by_latency(start, agreeing, seen);
+        if (line_blind[l]) begin
+            line_first[l] = k;
+            line_start_cycle[l] = start;
+            line_known[l] = 1'b1;
+            activate(k, line_set[l]);
+            return;
+        end
         if (k < 0) begin
             miss($sformatf("line %0d: no lane frame within the latency bounds of its sample 0 at cycle %0d", l, start));
             k = 0;
@@ -908,6 +929,8 @@ module mbf_cluster_tb;
             if (pending_first_join)
                 place_first_join();
         end
+        if (line_known[l])
+            return;
         line_first[l] = first_frame_from(start);
         line_start_cycle[l] = start;
         line_known[l] = 1'b1;
@@ -916,15 +939,15 @@ module mbf_cluster_tb;
             miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
     endtask
 
-    // all tiles join at the frame after the first whole frame that their lanes write after a core reset
+    // all tiles join at the frame after the first whole frame that their lanes show once the schedule may start
     task automatic place_first_join();
         for (int t = 0; t < 4; t++) begin
             int first;
             first = -1;
             for (int k = 0; k < MAX_FRAMES && first < 0; k++)
-                if (pin_time[t][8 * k] >= join_release_time + 3.0 * period)
+                if (pin_time[t][8 * k] >= join_after)
                     first = k;
-            start_segment(t, new_bound(8 * (first + 1), 2, 8, 1'b0), 0);
+            start_segment(t, new_bound(8 * (first + join_first_offset), 3 - join_first_offset, 8, 1'b0), 0);
         end
         pending_first_join = 0;
     endtask
@@ -1088,7 +1111,7 @@ module mbf_cluster_tb;
                 miss($sformatf("data word %08h in an A line", word));
                 return;
             end
-            if (!line_known[l])
+            if (line_first_word[l] < 0)
                 learn_start(l, c - UPLINK_LATENCY);
             offset = c - line_start_cycle[l] - UPLINK_LATENCY;
             s = offset / 8;
@@ -1114,7 +1137,7 @@ module mbf_cluster_tb;
                 check_golden(c, word);
             return;
         end
-        if (!line_known[l])
+        if (line_role[l] == ROLE_A)
             learn_start(l, c - UPLINK_LATENCY - 8 * (line_len[l] + 1));
         if (c != line_start_cycle[l] + UPLINK_LATENCY + 8 * (line_len[l] + 1)) begin
             miss($sformatf("line %0d: status word %08h at cycle %0d, expected %0d", l, word, c,
@@ -1127,6 +1150,14 @@ module mbf_cluster_tb;
         line_done[l] = 1'b1;
         line_status_cycle[l] = c;
         counted_until = c - 2;
+        if (line_blind[l]) begin
+            map_known = 1'b0;
+            pending_first_join = 1;
+            join_after = edge_time(c + 1) - 2.0 * period;
+            join_first_offset = 0;
+            blind_until = c + 1;
+            sure_from = c + 40;
+        end
         if (open_segment[0] < 0 && open_segment[1] < 0 && open_segment[2] < 0 && open_segment[3] < 0
                 && lane_watch_resume[0] && lane_watch_resume[1] && lane_watch_resume[2] && lane_watch_resume[3])
             schedule_stopped();
@@ -1153,7 +1184,18 @@ module mbf_cluster_tb;
             lane_watch_resume[t] = 1'b0;
         map_known = 1'b0;
         pending_first_join = 1;
-        join_release_time = $realtime;
+        join_after = $realtime + 3.0 * period;
+        join_first_offset = 1;
+        blind_until = NEVER;
+        sure_from = NEVER;
+        for (int t = 0; t < 4; t++) begin
+            int resume;
+            resume = $rtoi((lane_edge_time(t, lane_stop_until[t]) - core_origin) / period);
+            if (blind_until == NEVER || resume < blind_until)
+                blind_until = resume;
+            if (sure_from == NEVER || resume + 32 > sure_from)
+                sure_from = resume + 32;
+        end
         restarts++;
     endtask
 
@@ -1237,8 +1279,11 @@ module mbf_cluster_tb;
         #(low_time);
         rst_core_n = 1'b1;
         rst_lane_n = 4'b1111;
-        join_release_time = $realtime;
+        join_after = $realtime + 3.0 * period;
+        join_first_offset = 1;
         accept_from = cycle + 1 + 4;
+        blind_until = accept_from + 2;
+        sure_from = accept_from + 36;
         core_reset_active = 1'b0;
         pending_first_join = 1;
     endtask
@@ -1263,6 +1308,11 @@ module mbf_cluster_tb;
         rst_lane_n[n] = 1'b1;
         lane_reset_alone[n] = 1'b1;
         lane_resets++;
+    endtask
+
+    task automatic wait_schedule();
+        if (sure_from > cycle)
+            wait_cycles(sure_from - cycle);
     endtask
 
     task automatic wait_cycles(int count);
@@ -1498,6 +1548,9 @@ module mbf_cluster_tb;
         build_packet(7, 0, 0, 0, 0, 0);
         at = place_packet(cycle + 10, 0);
         wait_line(a, 17000);
+        wait_schedule();
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
 
         // reset in the middle of a long packet, then an unpaired B line across the join
         build_packet(9, 255, 1, 2, 3, 0);
@@ -1505,7 +1558,7 @@ module mbf_cluster_tb;
         wait_cycles(40 + random_below(100));
         #(period * (0.1 + 0.1 * random_below(8)));
         reset_all(4.0 * period);
-        at = place_write(accept_from, 8'h00, 30);
+        at = place_write(sure_from - 10, 8'h00, 30);
         at = place_setup(at, ROLE_B);
         place_strobe(at + 1);
         wait_cycles(at + 4 - cycle);
@@ -1523,8 +1576,7 @@ module mbf_cluster_tb;
         wait_cycles(at + 3 - cycle + 8 * random_below(25));
         #(period * (0.1 + 0.1 * random_below(8)));
         reset_all(4.0 * period);
-        wait_cycles(5);
-        at = place_write(cycle + 2, 8'h00, 30);
+        at = place_write(sure_from - 10, 8'h00, 30);
         at = place_setup(at, ROLE_B);
         place_strobe(at + 1);
         wait_cycles(at + 4 - cycle);
@@ -1612,7 +1664,11 @@ module mbf_cluster_tb;
         l = line_count - 1;
         if (l != b + 1)
             miss("no line was accepted in the cycle after a status word");
-        wait_line(l, 300);
+        x = line_start_cycle[l] + UPLINK_LATENCY + 8 * 11;
+        place_strobe(x);
+        wait_cycles(x + 3 - cycle);
+        if (line_count != l + 1)
+            miss("a strobe in the cycle of a status word started a line");
 
         // a write in the cycle of a strobe is used from the next strobe on
         at = place_write(cycle + 2, 8'h00, 5);
@@ -1726,12 +1782,12 @@ module mbf_cluster_tb;
         wait_cycles(8 * 20);
         for (int t = 0; t < 4; t++) begin
             lane_stop_from[t] = lane_edge[t] + 3 + 5 * t;
-            lane_stop_until[t] = lane_stop_from[t] + 8 * 90;
+            lane_stop_until[t] = lane_edge[0] + 8 * 90;
         end
         wait_line(b, 8 * 64 + 200);
         if (restarts != 1)
             miss("the bench did not see the schedule stop");
-        wait_cycles(8 * 60);
+        wait_schedule();
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
         pair_at(31, -1, 10, a, b);
