@@ -11,6 +11,7 @@
     "rtl/mbf_tile.v",
     "rtl/mbf_clock_mux.v",
     "rtl/mbf_reset_sync.v",
+    "rtl/mbf_reset_register.v",
     "rtl/mbf_elastic_buffer.v",
     "rtl/mbf_sync2.v",
     "rtl/mbf_frame_aligner.v",
@@ -105,7 +106,8 @@
   "spec": "doc/interface.rst",
   "model": "model/mbf_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "mbf_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

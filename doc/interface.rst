@@ -385,7 +385,7 @@ Port                    Dir    Function
 ``rst_core_n``          in     core reset, registered in the top
 ``cfg_valid``           in     shadow register write
 ``cfg_addr[3:0]``       in     0 to 7: {beam, field}; 8: corr_shift
-``cfg_data[15:0]``      in     write data
+``cfg_data[6:0]``       in     write data
 ``align_beat[2:0]``     in     schedule beat
 ``align_sched``         in     schedule running
 ``fire_load``           in     copy shadow to active, choose the code

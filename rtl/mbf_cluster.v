@@ -33,7 +33,7 @@ module mbf_cluster (
 );
 
     wire         core_reset_n;
-    wire         tile_reset_n;
+    wire [3:0]   tile_reset_n;
     wire         strobe;
     wire         packet_error;
     wire [10:0]  setup_line_len;
@@ -71,7 +71,7 @@ module mbf_cluster (
     wire [3:0]   stat_dropped;
     wire [3:0]   stat_level_high;
 
-    reg          tile_reset_q;
+    wire [3:0]   tile_reset_q;
 
     // core reset, released to the partitions one cycle after the top
     mbf_reset_sync u_core_reset_sync (
@@ -81,16 +81,22 @@ module mbf_cluster (
         .rst_out_n(core_reset_n)
     );
 
-    always @(posedge CORE_CLK or negedge core_reset_n) begin
-        if (!core_reset_n)
-            tile_reset_q <= 1'b0;
-        else
-            tile_reset_q <= 1'b1;
-    end
+    // one registered reset per partition, placed at its clock pin
+    genvar tile;
+
+    generate
+        for (tile = 0; tile < 4; tile = tile + 1) begin : partition_reset
+            mbf_reset_register u_register (
+                .clk(CORE_CLK),
+                .rst_n(core_reset_n),
+                .q(tile_reset_q[tile])
+            );
+        end
+    endgenerate
 
     // in test mode the partitions take the reset port, so that no scan
     // register drives their asynchronous resets during shift
-    assign tile_reset_n = test_mode ? core_reset_n : tile_reset_q;
+    assign tile_reset_n = test_mode ? {4{core_reset_n}} : tile_reset_q;
 
     mbf_downlink u_downlink (
         .clk(CORE_CLK),
@@ -189,10 +195,10 @@ module mbf_cluster (
         .lane_frame(lane0_frame),
         .rst_lane_n(rst_lane0_n),
         .CORE_CLK(CORE_CLK),
-        .rst_core_n(tile_reset_n),
+        .rst_core_n(tile_reset_n[0]),
         .cfg_valid(cfg_valid[0]),
         .cfg_addr(cfg_addr),
-        .cfg_data({9'd0, cfg_field}),
+        .cfg_data(cfg_field),
         .align_beat(align_beat),
         .align_sched(align_sched),
         .fire_load(fire_load),
@@ -219,10 +225,10 @@ module mbf_cluster (
         .lane_frame(lane1_frame),
         .rst_lane_n(rst_lane1_n),
         .CORE_CLK(CORE_CLK),
-        .rst_core_n(tile_reset_n),
+        .rst_core_n(tile_reset_n[1]),
         .cfg_valid(cfg_valid[1]),
         .cfg_addr(cfg_addr),
-        .cfg_data({9'd0, cfg_field}),
+        .cfg_data(cfg_field),
         .align_beat(align_beat),
         .align_sched(align_sched),
         .fire_load(fire_load),
@@ -249,10 +255,10 @@ module mbf_cluster (
         .lane_frame(lane2_frame),
         .rst_lane_n(rst_lane2_n),
         .CORE_CLK(CORE_CLK),
-        .rst_core_n(tile_reset_n),
+        .rst_core_n(tile_reset_n[2]),
         .cfg_valid(cfg_valid[2]),
         .cfg_addr(cfg_addr),
-        .cfg_data({9'd0, cfg_field}),
+        .cfg_data(cfg_field),
         .align_beat(align_beat),
         .align_sched(align_sched),
         .fire_load(fire_load),
@@ -279,10 +285,10 @@ module mbf_cluster (
         .lane_frame(lane3_frame),
         .rst_lane_n(rst_lane3_n),
         .CORE_CLK(CORE_CLK),
-        .rst_core_n(tile_reset_n),
+        .rst_core_n(tile_reset_n[3]),
         .cfg_valid(cfg_valid[3]),
         .cfg_addr(cfg_addr),
-        .cfg_data({9'd0, cfg_field}),
+        .cfg_data(cfg_field),
         .align_beat(align_beat),
         .align_sched(align_sched),
         .fire_load(fire_load),

@@ -10,7 +10,7 @@ module mbf_tile #(
     input         rst_core_n,
     input         cfg_valid,
     input  [3:0]  cfg_addr,
-    input  [15:0] cfg_data,
+    input  [6:0]  cfg_data,
     input  [2:0]  align_beat,
     input         align_sched,
     input         fire_load,

@@ -3,7 +3,7 @@ module mbf_tile_config (
     input             rst_n,
     input             cfg_valid,
     input      [3:0]  cfg_addr,
-    input      [15:0] cfg_data,
+    input      [6:0]  cfg_data,
     input             fire_load,
     input             fire_code,
     input             frame_start,

@@ -56,15 +56,14 @@ scheme = "other"
 from = ["rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
 reason = "each lane reset runs straight to its partition, whose reset synchronizers take it"
 
-# Synthesis merges the registered partition reset with u_downlink.armed[0], which holds the same value
-# from reset on. Inside each partition that reset reaches the lane side only through its reset
+# Inside each partition the registered core reset reaches the lane side only through its reset
 # synchronizer, which the partition's own sign-off checks; from the top the pin takes both clocks.
 [[crossing]]
 scheme = "other"
-from = ["u_downlink.armed[0]"]
+from = ["partition_reset*.u_register.u_cell"]
 to = ["u_tile*.rst_core_n"]
 modes = ["func"]
-reason = "the registered core reset of the partitions, which reaches their lane side only through its reset synchronizer"
+reason = "the registered core reset of each partition, which reaches its lane side only through its reset synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
