@@ -53,3 +53,16 @@ ci-flow: place
 
 clean-flow:
 	rm -rf build/flow
+
+# bench and CI: the function checks of both levels, then the flow through placement
+.PHONY: bench ci
+
+bench:
+	signoff run signoff/mbf_cluster.toml --only lock,design,bench --out build/signoff/bench-cluster
+
+ci:
+	signoff run signoff/mbf_cluster.toml --only lock,design,bench,mutants --out build/ci/mbf_cluster
+	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
+	$(MAKE) ci-flow
+
+-include scripts/checks.mk
