@@ -1397,7 +1397,7 @@ module mbf_cluster_tb;
         l = line_count - 1;
     endtask
 
-    // a pair of lines that starts frame k0 of the A line on a chosen frame
+    // an A line strobed onto a whole frame, and the B line of the same length right after its status
     task automatic pair_at(int len, int style, int gap, output int a, output int b);
         int at;
         int first;
