@@ -1,17 +1,14 @@
 module mbf_reset_register (
-    input  clk,
-    input  rst_n,
-    output q
+    input      clk,
+    input      rst_n,
+    output reg q
 );
 
-    // a kit cell, so that synthesis keeps one register per partition rather
-    // than merging all of them with other registers of the same value
-    sg13g2_dfrbp_1 u_cell (
-        .CLK(clk),
-        .RESET_B(rst_n),
-        .D(1'b1),
-        .Q(q),
-        .Q_N()
-    );
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            q <= 1'b0;
+        else
+            q <= 1'b1;
+    end
 
 endmodule

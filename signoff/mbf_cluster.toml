@@ -60,7 +60,7 @@ reason = "each lane reset runs straight to its partition, whose reset synchroniz
 # synchronizer, which the partition's own sign-off checks; from the top the pin takes both clocks.
 [[crossing]]
 scheme = "other"
-from = ["partition_reset*.u_register.u_cell"]
+from = ["partition_reset*.u_register.q"]
 to = ["u_tile*.rst_core_n"]
 modes = ["func"]
 reason = "the registered core reset of each partition, which reaches its lane side only through its reset synchronizer"

@@ -90,6 +90,10 @@ output_pct = [0, 30]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the partition is tested where it stands in the top, whose banks the bench builds too
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.wr_gray", "u_fifo.rd_gray"]

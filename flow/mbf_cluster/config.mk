@@ -6,6 +6,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/mbf_cluster/func.sdc
 
 # synthesis
 export SYNTH_BLACKBOXES = mbf_tile
+# kept as modules, so that the four partition resets are not merged into one register
+export SYNTH_KEEP_MODULES = mbf_reset_register
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 # the kit's bank views give the read data pins a capacitance limit of 6.4e-14 pF, a unit slip for
 # 64 fF that stops repair_design; the flow reads copies with the limit in pF
@@ -14,7 +16,7 @@ export ADDITIONAL_SLOW_LIBS = $(KIT_COPY)/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(KIT_COPY)/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(KIT_COPY)/$(SRAM)_typ_1p20V_25C.lib
 
-# hardened partition, from its placed database for now
+# hardened partition, from its routed database
 export TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/mbf_tile/abstract
 export BLOCK_LEFS = $(TILE_ABSTRACT)/mbf_tile.lef
 export BLOCK_SLOW_LIBS = $(TILE_ABSTRACT)/mbf_tile_slow.lib
@@ -36,3 +38,7 @@ export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_CHANNEL NORTH_STRI
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# layouts streamed over the banks' and partitions' abstracts
+export GDS_EXTRA = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/flow/mbf_tile/final.gds
