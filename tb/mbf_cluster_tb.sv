@@ -750,6 +750,7 @@ module mbf_cluster_tb;
     int  sure_from;
     bit  line_blind [MAX_LINES];
     int  lane_resets;
+    int  first_phase_checks;
     int  restarts;
     bit  storm_done;
     int  sums_at_top;
@@ -926,6 +927,7 @@ module mbf_cluster_tb;
             map_known = 1'b1;
             map_cycle = start;
             map_frame = k;
+            check_first_phase(k, start);
             if (pending_first_join)
                 place_first_join();
         end
@@ -937,6 +939,27 @@ module mbf_cluster_tb;
         activate(line_first[l], line_set[l]);
         if (start < line_strobe[l] + 1 + STROBE_LEAD)
             miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
+    endtask
+
+    // lanes that write beat 0 within one core cycle show it in the same cycle V, so the first join is V + 9
+    // and beat 0 enters the delay lines two edges later; lanes near a core edge or in different cycles are
+    // left out because their synchronizers may resolve either way
+    task automatic check_first_phase(int k, int start);
+        int cycles [4];
+        bit clear;
+        clear = 1'b1;
+        for (int t = 0; t < 4; t++) begin
+            real e;
+            e = (pin_time[t][8 * k] - core_origin) / period;
+            cycles[t] = $rtoi($floor(e));
+            if (pin_time[t][8 * k] == 0.0 || e - cycles[t] < 0.03 || e - cycles[t] > 0.97 || cycles[t] != cycles[0])
+                clear = 1'b0;
+        end
+        if (clear) begin
+            first_phase_checks++;
+            if (start != cycles[0] + 5)
+                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, cycles[0] + 5));
+        end
     endtask
 
     // all tiles join at the frame after the first whole frame that their lanes show once the schedule may start
@@ -1879,8 +1902,8 @@ module mbf_cluster_tb;
             misses++;
             $display("MISS cycle %0d: line %0d still open at the end", cycle, current_line);
         end
-        $display("run %s: %0d cycles, %0d lines, %0d data words, %0d status words, %0d misses",
-                 test_name, cycle, line_count, data_words, status_words, misses);
+        $display("run %s: %0d cycles, %0d lines, %0d data words, %0d status words, %0d schedule starts checked, %0d misses",
+                 test_name, cycle, line_count, data_words, status_words, first_phase_checks, misses);
         if (misses > 0) begin
             $display("BENCH FAIL");
             $error("%0d checks missed", misses);
