@@ -32,7 +32,7 @@
   "reset": {
     "port": "rst_core_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
