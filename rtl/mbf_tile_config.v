@@ -34,14 +34,22 @@ module mbf_tile_config (
             shadow_fc <= 12'd0;
             shadow_shift <= 2'd3;
         end else begin
-            if (field_write && cfg_addr[1:0] == 2'd0)
-                shadow_c0[7*beam +: 7] <= cfg_data[6:0];
-            if (field_write && cfg_addr[1:0] == 2'd1)
-                shadow_sx[6*beam +: 6] <= cfg_data[5:0];
-            if (field_write && cfg_addr[1:0] == 2'd2)
-                shadow_sy[6*beam +: 6] <= cfg_data[5:0];
-            if (field_write && cfg_addr[1:0] == 2'd3)
-                shadow_fc[6*beam +: 6] <= cfg_data[5:0];
+            if (field_write && !beam && cfg_addr[1:0] == 2'd0)
+                shadow_c0[6:0] <= cfg_data[6:0];
+            if (field_write && beam && cfg_addr[1:0] == 2'd0)
+                shadow_c0[13:7] <= cfg_data[6:0];
+            if (field_write && !beam && cfg_addr[1:0] == 2'd1)
+                shadow_sx[5:0] <= cfg_data[5:0];
+            if (field_write && beam && cfg_addr[1:0] == 2'd1)
+                shadow_sx[11:6] <= cfg_data[5:0];
+            if (field_write && !beam && cfg_addr[1:0] == 2'd2)
+                shadow_sy[5:0] <= cfg_data[5:0];
+            if (field_write && beam && cfg_addr[1:0] == 2'd2)
+                shadow_sy[11:6] <= cfg_data[5:0];
+            if (field_write && !beam && cfg_addr[1:0] == 2'd3)
+                shadow_fc[5:0] <= cfg_data[5:0];
+            if (field_write && beam && cfg_addr[1:0] == 2'd3)
+                shadow_fc[11:6] <= cfg_data[5:0];
             if (cfg_valid && cfg_addr == 4'd8)
                 shadow_shift <= cfg_data[1:0];
         end
