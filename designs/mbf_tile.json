@@ -51,6 +51,7 @@
       "rtl/mbf_pair_combiner.v",
       "rtl/mbf_bank.v",
       "rtl/mbf_uplink.v",
+      "rtl/mbf_reset_register.v",
       "tb/mbf_cluster_tb.sv"
     ],
     "inc": [],
