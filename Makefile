@@ -15,8 +15,9 @@ KIT_COPIES := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,bui
 STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: flow synth synth-tile synth-cluster place place-tile place-cluster check-floorplan ci-flow clean-flow
+.PHONY: route route-tile route-cluster views-tile gds gds-tile gds-cluster signoff signoff-tile signoff-cluster
 
-flow: place check-floorplan
+flow: gds check-floorplan
 
 synth: synth-tile synth-cluster
 
@@ -31,17 +32,46 @@ build/flow/kit/$(SRAM)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM)_%.li
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
+# the top is placed and routed on the routed partition's views
 place: place-tile place-cluster
 
 place-tile: synth-tile
-	$(STAGES) LEVEL=mbf_tile report abstract
+	$(STAGES) LEVEL=mbf_tile report
 
-place-cluster: synth-cluster place-tile
+place-cluster: synth-cluster views-tile
 	$(STAGES) LEVEL=mbf_cluster report
+
+route: route-tile route-cluster
+
+route-tile: synth-tile
+	$(STAGES) LEVEL=mbf_tile report route
+
+views-tile: route-tile
+	$(STAGES) LEVEL=mbf_tile abstract
+
+route-cluster: synth-cluster views-tile
+	$(STAGES) LEVEL=mbf_cluster report route
+
+gds: gds-tile gds-cluster
+
+gds-tile: route-tile
+	$(STAGES) LEVEL=mbf_tile gds
+
+gds-cluster: route-cluster gds-tile
+	$(STAGES) LEVEL=mbf_cluster gds
 
 check-floorplan: place
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster check
+
+# full sign-off of each level; the top's check of its partition reads the partition's run
+signoff: signoff-tile signoff-cluster
+
+signoff-tile: gds-tile views-tile
+	signoff run signoff/mbf_tile.toml --out build/signoff/mbf_tile-full
+
+signoff-cluster: gds-cluster signoff-tile
+	signoff run signoff/mbf_cluster.toml --out build/signoff/mbf_cluster-full
 
 # CI: both levels through placement, the early sign-off of each level (the top on its synthesized
 # netlist, with the partition's views) and the floorplan check

@@ -31,3 +31,18 @@ export PIN_LAYER_V = Metal4
 export PLACE_DENSITY = 0.60
 export SCAN_COLUMN = 40
 export NUM_CORES ?= 8
+
+# clock tree
+# the fanout limit of 8 binds the tree, so leaf clusters take at most 8 sinks
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_WIRE_LAYER = Metal4
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.05
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export RCX_RULES = IHP_rcx_patterns.rules

@@ -12,7 +12,7 @@ SHELL := /bin/bash
 export QT_QPA_PLATFORM ?= offscreen
 OPENROAD ?= openroad
 .DELETE_ON_ERROR:
-.PHONY: FORCE place report abstract
+.PHONY: FORCE place report abstract cts route gds
 
 COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(TYP_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
@@ -51,11 +51,38 @@ $(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MA
 $(eval $(call stage,report,$(FLOW_SCRIPTS)/report.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place,$(OUT)/reports/place.rpt))
 $(eval $(call stage,picture,$(FLOW_SCRIPTS)/picture.tcl,,,place,$(OUT)/reports/place.png))
 
-# timing views one corner a session, on a trial clock tree
-$(eval $(call stage,abstract_tree,$(FLOW_SCRIPTS)/abstract_tree.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place))
-$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,abstract_tree))
+# clock tree, then timing repair against the propagated clocks
+$(eval $(call stage,cts,$(FLOW_SCRIPTS)/cts.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN,place))
+
+# routing: global route with the antenna diodes, detailed route, fill, extraction
+$(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN,cts))
+$(eval $(call stage,final,$(FLOW_SCRIPTS)/detail_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES,global_route))
+$(eval $(call stage,route_report,$(FLOW_SCRIPTS)/route_report.tcl,,,final,$(OUT)/reports/route.rpt))
+$(eval $(call stage,route_picture,$(FLOW_SCRIPTS)/picture.tcl,,,final,$(OUT)/reports/route.png))
+$(OUT)/reports/route.png: export PICTURE_STAGE = final
+$(OUT)/reports/route.png: export PICTURE_NAME = route
+
+# GDS: the routed DEF streamed by KLayout over the kit's cell layouts and, at the top, the partition's
+GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
+$(OUT)/gds.hash: $(OUT)/final.hash FORCE
+	@{ sha256sum $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	   $(GDS_SOURCES) $(KLAYOUT_LEFS) $(OUT)/final.hash | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
+	@echo "$(LEVEL): gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(OUT) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(OUT)/logs/gds.log 2>&1
+	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def -rd in_files="$(GDS_SOURCES)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
+
+# timing views one corner a session, from the routed and extracted partition
+$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,,,final))
 $(OUT)/abstract.odb:
-$(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/abstract_tree.odb
+$(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/final.odb
 	@mkdir -p $(OUT)/abstract
 	@echo "$(LEVEL): abstract $*"
 	@ABSTRACT_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || \
@@ -63,6 +90,9 @@ $(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/abstract_tre
 $(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract/$(DESIGN_NAME)_slow.lib
 
 place: $(OUT)/place.odb
+cts: $(OUT)/cts.odb
+route: $(OUT)/reports/route.rpt $(OUT)/reports/route.png
+gds: $(OUT)/final.gds
 report: $(OUT)/reports/place.rpt $(OUT)/reports/place.png
 abstract: $(foreach corner,slow typ fast,$(OUT)/abstract/$(DESIGN_NAME)_$(corner).lib) $(OUT)/abstract/$(DESIGN_NAME).lef
 

@@ -1,6 +1,9 @@
 include = "signoff/mbf_cluster.limits.toml"
 design = "design.json"
 
+# the full run reads a routed layout of about 4.3 mm2, which takes the tools several times their usual time
+patience = 3
+
 [vars]
 tile_views = "build/flow/mbf_tile/abstract"
 

@@ -1,6 +1,9 @@
 include = "signoff/mbf_tile.limits.toml"
 design = "designs/mbf_tile.json"
 
+# the full run reads a routed layout of 0.7 mm2, which takes the tools longer than their usual time
+patience = 3
+
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/mbf_tile/base/1_2_yosys.v"
 odb = "build/flow/mbf_tile/final.odb"

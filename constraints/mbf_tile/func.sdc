@@ -16,7 +16,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The partition's timing views are written without a driving cell, which write_timing_model would
+# count into every arc; the top times its own drivers.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # lane interface, against the LCLK pin

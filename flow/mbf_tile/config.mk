@@ -12,3 +12,5 @@ export CORE_MARGIN = 4.2
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
+# Metal2 carries the pin access and most short wires; with no Metal5 signals, Metal3 keeps most tracks
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15

@@ -6,11 +6,12 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-read_db $::env(OUT)/abstract_tree.odb
+read_db $::env(OUT)/final.odb
+read_spef $::env(OUT)/final.spef
+set ::clock_tree_built 1
+set ::timing_view 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

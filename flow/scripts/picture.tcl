@@ -1,12 +1,16 @@
-read_db $::env(OUT)/place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "place"}]
+set name [expr {[info exists ::env(PICTURE_NAME)] ? $::env(PICTURE_NAME) : "place"}]
+read_db $::env(OUT)/$stage.odb
 
-# placement view, at most 512 pixels on its longer side
+# layout view, at most 512 pixels on its longer side, with the names of macros and partitions
 set die [[ord::get_db_block] getDieArea]
 set ::resolution [expr {[ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]] / 512.0}]
+set ::picture $::env(OUT)/reports/$name.png
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -14,5 +18,5 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution $::resolution $::env(OUT)/reports/place.png
+  save_image -resolution $::resolution $::picture
 } false

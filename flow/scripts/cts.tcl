@@ -1,0 +1,89 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+set input_db $::env(OUT)/place.odb
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [env_list DONT_USE_CELLS]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# The tree builder puts banks and partitions on one macro tree, which would clock the banks with the
+# partitions' pins, about 1.7 ns ahead of the top's registers. Each bank's clock pin is taken off the
+# tree here and hung one buffer above its wrapper's registers once the tree stands.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    lappend banks $inst
+    [$inst findITerm A_CLK] disconnect
+  }
+}
+
+# Partitions count with the insertion delay of their timing views, so the top's registers are
+# balanced against the partitions' own registers rather than their clock pins.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
+
+# bank clock pins
+# Each bank's clock pin and its wrapper's input clock gate share a buffer that takes the gate's place
+# on its leaf, which keeps the leaf within the fanout limit of 8. The pin then leads the wrapper's
+# address and data registers by the gate and its whole branch, about 2 ns, which covers the bank's
+# 1.05 ns input hold without delay cells and lengthens the read path's capture window.
+set bank_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+foreach inst $banks {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set gate [$block findInst "${wrapper}u_input_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    error "no input clock gate in $wrapper"
+  }
+  set leaf [[$gate findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $bank_buffer "${wrapper}bank_clock_buffer"]
+  set net [odb::dbNet_create $block "${wrapper}bank_clock"]
+  $net setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm X] connect $net
+  [$gate findITerm CLK] connect $net
+  [$inst findITerm A_CLK] connect $net
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]/A_CLK buffered from [$leaf getName]"
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+
+# port budgets and clocks follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -scenes slow -digits 3
+
+# scan_en stays free, so that the scan paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 20
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+
+save_stage cts

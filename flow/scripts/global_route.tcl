@@ -1,0 +1,87 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+set input_db $::env(OUT)/cts.odb
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [env_list DONT_USE_CELLS]
+set block [ord::get_db_block]
+
+# partition edges
+# The partition's abstract carries no antenna areas, so the checker sees neither the gates behind
+# its inputs nor the drivers behind its outputs. A diode goes beside each partition input and beside
+# each gate that a partition output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode "partition_antenna_$diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mbf_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ![$master isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+if {$diodes > 0} {
+  puts "$diodes diodes at the partition edges"
+  detailed_placement
+  global_connect
+  check_placement -verbose
+}
+
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/reports/congestion.rpt -verbose
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 3
+report_tns -max -digits 3
+
+# setup repair on the routed wires, which read longer than the placement estimate
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+
+repair_antennas -iterations 5
+check_placement -verbose
+global_connect
+
+save_stage global_route
