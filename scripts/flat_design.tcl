@@ -1,0 +1,55 @@
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set platform $::env(PLATFORM_DIR)
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+source build/checks/mbf_cluster_timing.tcl
+source build/checks/mbf_tile_timing.tcl
+
+# one corner a session, as sign-off reads it
+set libraries [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}]
+foreach library [dict get $libraries $corner] {
+  read_liberty $platform/lib/$library.lib
+}
+
+# both levels' netlists, and the partition's parasitics on each copy
+read_verilog $netlist(mbf_cluster)
+read_verilog $netlist(mbf_tile)
+link_design mbf_cluster
+read_spef $spef(mbf_cluster,$corner)
+foreach tile $tiles {
+  read_spef -path $tile $spef(mbf_tile,$corner)
+}
+
+read_sdc constraints/mbf_cluster/$mode.sdc
+
+# The partition's crossing exceptions, on each copy's pins and lane clock. Its clocks, port delays and
+# port-based bounds are left to the top's constraints, which drive the partition pins.
+proc partition_exceptions {sdc tile lane_clock} {
+  set file [open $sdc]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line] || [string match {*get_ports*} $line]} {
+      continue
+    }
+    eval [string map [list {[get_clocks LCLK]} "\[get_clocks $lane_clock\]" {[get_pins } "\[get_pins $tile/"] $line]
+  }
+  close $file
+}
+
+if {![info exists without_partition_exceptions]} {
+  foreach tile $tiles {
+    partition_exceptions constraints/mbf_tile/$mode.sdc $tile LCLK[string index $tile end]
+  }
+}
+
+# propagated clocks once every level has its tree
+if {$tree(mbf_cluster) && $tree(mbf_tile)} {
+  set_propagated_clock [all_clocks]
+  set clocks propagated
+} else {
+  set clocks ideal
+}
+puts "flat mbf_cluster, mode $mode, corner $corner, $clocks clocks"
+puts "  mbf_cluster: $origin(mbf_cluster)"
+puts "  mbf_tile: $origin(mbf_tile)"
