@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run of the flow or of sign-off that decided something. Slack is at
+the slow corner for setup and the fast corner for hold, with 5% OCV and 0.3 ns /
+0.05 ns uncertainty. The records below the table give the tool's lines, the cause
+and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - sizing
+     - d03a02f
+     - mbf_tile
+     - placement, depths 6 to 8
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 14,335 to 18,256 cells
+   * - place-1
+     - d03a02f
+     - mbf_tile
+     - detailed placement, ideal clocks
+     - 0.000
+     - 0.000
+     - not timed
+     - 
+     - 
+     - 18,256 cells, 51.1%
+   * - place-1
+     - d03a02f
+     - mbf_cluster
+     - detailed placement, ideal clocks, trial partition views
+     - +0.003
+     - 0.000
+     - not timed
+     - 
+     - 
+     - 7,982 cells, 50.3%
+   * - mutants-1
+     - 765d90e
+     - mbf_cluster
+     - sign-off mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench failed on the RTL as Yosys reads it
+   * - tile-route-1
+     - 623df09
+     - mbf_tile
+     - detailed route, extracted
+     - +0.015
+     - 0.000
+     - +0.090
+     - 0
+     - 0 (router)
+     - 19,323 cells, 57.6%
+
+Records
+-------
+
+.. toctree::
+
+   sizing
+   place-1
+   mutants-1
+   tile-route-1
