@@ -21,8 +21,8 @@ The read-pointer bound of 0.8 ns (less the derate) is the tightest exception::
 
    u_fifo.u_rd_gray_sync.stage1[4]$_DFF_PN0_/D    0.437    0.372    0.065 (MET)
 
-The worst setup path ends on a scan lockup latch (``scan_lockup0/D``, +0.015 ns),
-which closes only in shift mode's half-cycle window, not a functional path.
+The worst setup path ends on a scan lockup latch (``scan_lockup0/D``, +0.015 ns);
+the worst core register path has +0.51 ns.
 Utilization rose from 51.1% at placement to 57.6% with the tree, hold repair and
 lane-input delay cells. The kit's DRC and LVS decks, IR drop and the full sign-off
 run were not part of this run.
