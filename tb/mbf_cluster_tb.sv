@@ -1284,10 +1284,11 @@ module mbf_cluster_tb;
     endtask
 
     // resets
-    task automatic reset_all(real low_time);
+    task automatic reset_all(real low_time, bit lanes_too);
         core_reset_active = 1'b1;
         rst_core_n = 1'b0;
-        rst_lane_n = 4'b0000;
+        if (lanes_too)
+            rst_lane_n = 4'b0000;
         floor_beat = 8 * ((lane_edge[0] + lane_offset[0]) / 8 + 1);
         for (int t = 0; t < 4; t++) begin
             end_segment(t, new_bound(floor_beat, 1, 1, 1'b0));
@@ -1315,10 +1316,12 @@ module mbf_cluster_tb;
         return c - map_cycle + 8 * map_frame;
     endfunction
 
-    // lane n alone, at its minimum length, released so that its first written word is beat release_beat
+    // lane n alone, at its minimum length, released so that its first written word is beat release_beat;
+    // the delay lines take zeros from the first edge after the assertion, or one later where that edge is too close to tell
     task automatic lane_reset_pulse(int n, int release_beat);
         int  third;
         real release_time;
+        real phase;
         third = lane_edge[n] + 12;
         while ((third + lane_offset[n]) % 8 != release_beat)
             third++;
@@ -1326,7 +1329,9 @@ module mbf_cluster_tb;
         #(release_time - 4.0 * period - $realtime);
         rst_lane_n[n] = 1'b0;
         lane_high_edges[n] = 0;
-        end_segment(n, new_bound(beat_of_cycle(cycle + 1), 2, 1, 1'b0));
+        phase = ($realtime - core_origin) / period;
+        phase = phase - $floor(phase);
+        end_segment(n, new_bound(beat_of_cycle(cycle + 1), phase < 0.05 || phase > 0.95 ? 2 : 1, 1, 1'b0));
         #(release_time - $realtime);
         rst_lane_n[n] = 1'b1;
         lane_reset_alone[n] = 1'b1;
@@ -1401,7 +1406,7 @@ module mbf_cluster_tb;
         wait_cycles(6);
         #(period / 2.0);
         checking = 1'b1;
-        reset_all(4.0 * period);
+        reset_all(4.0 * period, 1'b1);
         wait_cycles(40);
     endtask
 
@@ -1546,7 +1551,7 @@ module mbf_cluster_tb;
         int a;
         int b;
         int at;
-        cycle_limit = 26000;
+        cycle_limit = 28000;
         start_run(0.25, 0.60, 0.45, 0.80, MODE_RANDOM);
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
@@ -1556,7 +1561,7 @@ module mbf_cluster_tb;
         wait_cycles(8 * (5 + random_below(30)));
         at = place_write(cycle + 1, 8'h00, 17);
         #(period * (0.1 + 0.1 * random_below(8)));
-        reset_all(4.0 * period);
+        reset_all(4.0 * period, 1'b1);
         plan_valid[accept_from - 1] = 1'b1;
         plan_byte[accept_from - 1] = 8'ha5;
         plan_strobe[accept_from - 1] = 1'b1;
@@ -1580,7 +1585,7 @@ module mbf_cluster_tb;
         at = place_packet(cycle + 2, 0);
         wait_cycles(40 + random_below(100));
         #(period * (0.1 + 0.1 * random_below(8)));
-        reset_all(4.0 * period);
+        reset_all(4.0 * period, 1'b1);
         at = place_write(sure_from - 10, 8'h00, 30);
         at = place_setup(at, ROLE_B);
         place_strobe(at + 1);
@@ -1598,7 +1603,7 @@ module mbf_cluster_tb;
         place_strobe(at + 1);
         wait_cycles(at + 3 - cycle + 8 * random_below(25));
         #(period * (0.1 + 0.1 * random_below(8)));
-        reset_all(4.0 * period);
+        reset_all(4.0 * period, 1'b1);
         at = place_write(sure_from - 10, 8'h00, 30);
         at = place_setup(at, ROLE_B);
         place_strobe(at + 1);
@@ -1607,6 +1612,18 @@ module mbf_cluster_tb;
         wait_line(b, 8 * 31 + 300);
         if (line_role[b] != ROLE_B || line_pair[b] >= 0)
             miss("the B line after a reset inside an A line was not unpaired");
+
+        // the core reset alone, with the lanes running, in the middle of a B line
+        pair_at(30, 2, 10, a, b);
+        wait_cycles(8 * (3 + random_below(25)));
+        #(period * (0.1 + 0.1 * random_below(8)));
+        reset_all(4.0 * period, 1'b0);
+        at = place_write(sure_from - 10, 8'h00, 30);
+        at = place_setup(at, ROLE_B);
+        place_strobe(at + 1);
+        wait_cycles(at + 4 - cycle);
+        b = line_count - 1;
+        wait_line(b, 8 * 31 + 300);
     endtask
 
     task automatic bad_packet(inout int at, input int command, input int length, input int address, input int check_flip);
