@@ -58,8 +58,14 @@ Sizing
 ``DELAY_DEPTH``, the only parameter of ``mbf_tile`` (default 8, accepted 6
 to 12), moves the partition's size the most, through the delay-line flops
 and the element-by-tap muxes. It is set to the value whose placed cell count
-is nearest 16,000 per partition. The counts at each depth tried, and the
-top's count against about 12,000, are recorded in the run records.
+is nearest 16,000 per partition. The counts at each depth tried are in the run
+records (sizing): depth 6 places 14,335 cells and depth 8 places 18,256.
+
+The first synthesis put the top at about 3,500 cells, and about 8,000 placed with
+its repeaters, hold cells and clock tree, against the 10,000 to 12,000 planned.
+The pair combiner needs its capture flops and a 32-input select, far fewer cells
+than its planned 6,500. The planned size of the top is therefore about 3,500
+synthesized cells. No logic is added to reach the earlier figure.
 
 Clocks and modes
 ----------------
