@@ -8,22 +8,24 @@ foreach level {mbf_cluster mbf_tile} {
   }
 }
 
+# Latency is the late arrival at each pin, and skew the spread of those arrivals, so that the OCV
+# derates, which sign-off's timing checks carry, do not count as skew here.
 proc judge {clock limit_latency limit_skew} {
   global corner
-  set early {}
   set late {}
+  set names {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
     if {[get_full_name [get_property $pin clocks]] ne $clock} {
       continue
     }
-    lappend early [get_property $pin arrival_min_rise]
     lappend late [get_property $pin arrival_max_rise]
+    lappend names [get_full_name $pin]
   }
   if {[llength $late] == 0} {
     puts "FAIL $clock: no register clock pins"
     return
   }
-  set lowest [tcl::mathfunc::min {*}$early]
+  set lowest [tcl::mathfunc::min {*}$late]
   set highest [tcl::mathfunc::max {*}$late]
   set skew [expr {$highest - $lowest}]
   set figures [format "%-8s %5d pins, latency %.3f to %.3f ns, skew %.3f ns" $clock [llength $late] $lowest $highest $skew]
@@ -34,6 +36,7 @@ proc judge {clock limit_latency limit_skew} {
   } else {
     puts "FAIL $figures (limits $limit_latency, $limit_skew)"
   }
+  puts "     earliest [lindex $names [lsearch -exact $late $lowest]], latest [lindex $names [lsearch -exact $late $highest]]"
 }
 
 # limits at the slow corner; the fast corner is printed only
