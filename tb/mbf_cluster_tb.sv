@@ -746,6 +746,7 @@ module mbf_cluster_tb;
     int  pending_first_join;
     real join_after;
     int  join_first_offset;
+    int  join_candidates;
     int  blind_until;
     int  sure_from;
     bit  line_blind [MAX_LINES];
@@ -970,7 +971,7 @@ module mbf_cluster_tb;
             for (int k = 0; k < MAX_FRAMES && first < 0; k++)
                 if (pin_time[t][8 * k] >= join_after)
                     first = k;
-            start_segment(t, new_bound(8 * (first + join_first_offset), 3 - join_first_offset, 8, 1'b0), 0);
+            start_segment(t, new_bound(8 * (first + join_first_offset), join_candidates, 8, 1'b0), 0);
         end
         pending_first_join = 0;
     endtask
@@ -1178,6 +1179,7 @@ module mbf_cluster_tb;
             pending_first_join = 1;
             join_after = edge_time(c + 1) - 2.0 * period;
             join_first_offset = 0;
+            join_candidates = 3;
             blind_until = c + 1;
             sure_from = c + 40;
         end
@@ -1209,6 +1211,7 @@ module mbf_cluster_tb;
         pending_first_join = 1;
         join_after = $realtime + 3.0 * period;
         join_first_offset = 1;
+        join_candidates = 2;
         blind_until = NEVER;
         sure_from = NEVER;
         for (int t = 0; t < 4; t++) begin
@@ -1305,6 +1308,7 @@ module mbf_cluster_tb;
         rst_lane_n = 4'b1111;
         join_after = $realtime + 3.0 * period;
         join_first_offset = 1;
+        join_candidates = 2;
         accept_from = cycle + 1 + 4;
         blind_until = accept_from + 2;
         sure_from = accept_from + 36;
@@ -1613,17 +1617,32 @@ module mbf_cluster_tb;
         if (line_role[b] != ROLE_B || line_pair[b] >= 0)
             miss("the B line after a reset inside an A line was not unpaired");
 
-        // the core reset alone, with the lanes running, in the middle of a B line
-        pair_at(30, 2, 10, a, b);
-        wait_cycles(8 * (3 + random_below(25)));
-        #(period * (0.1 + 0.1 * random_below(8)));
+        // the core reset alone, with the lanes running, in the middle of B lines
+        for (int i = 0; i < 3; i++) begin
+            pair_at(30, 2, 10, a, b);
+            wait_cycles(8 * (3 + random_below(25)));
+            core_reset_between_frames();
+            at = place_write(sure_from - 10, 8'h00, 30);
+            at = place_setup(at, ROLE_B);
+            place_strobe(at + 1);
+            wait_cycles(at + 4 - cycle);
+            b = line_count - 1;
+            wait_line(b, 8 * 31 + 300);
+        end
+    endtask
+
+    // released 1.5 periods before the lanes' beat 0, so that the first frame that the write sides can take
+    // after the release is exactly the next one, whatever the reset synchronizers do within their bound
+    task automatic core_reset_between_frames();
+        int  index;
+        real release_time;
+        index = lane_edge[0] + 24;
+        while ((index + lane_offset[0]) % 8 != 0)
+            index++;
+        release_time = lane_edge_time(0, index) - 1.5 * period;
+        #(release_time - 4.0 * period - $realtime);
         reset_all(4.0 * period, 1'b0);
-        at = place_write(sure_from - 10, 8'h00, 30);
-        at = place_setup(at, ROLE_B);
-        place_strobe(at + 1);
-        wait_cycles(at + 4 - cycle);
-        b = line_count - 1;
-        wait_line(b, 8 * 31 + 300);
+        join_candidates = 1;
     endtask
 
     task automatic bad_packet(inout int at, input int command, input int length, input int address, input int check_flip);
