@@ -17,10 +17,10 @@ if {$::env(CHECK_PURPOSE) eq "timing"} {
   exit
 }
 
-# Netlist for simulation, with a clock-to-output delay on every register. Icarus runs the kit's
-# zero-delay models, where a register behind more clock buffers than its neighbour samples the
-# neighbour's new value; 100 ps on Q keeps every shift intact. Each output net gets a plain name,
-# and the register drives it through a delayed assignment.
+# Netlist for simulation, with a clock-to-output delay on every register. With the kit's zero-delay
+# models, a register whose clock arrives a delta cycle later than its neighbour's, behind a clock
+# buffer or gate, can sample the neighbour's new value; 100 ps on Q keeps the order of the shift.
+# Each output net gets a plain name, and the register drives it through a delayed assignment.
 set delays {}
 set scan 0
 foreach inst [$block getInsts] {
