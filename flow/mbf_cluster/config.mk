@@ -38,7 +38,10 @@ export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_CHANNEL NORTH_STRI
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# The top routes only in its strips, channels and bank gaps, since the partitions and banks block
+# Metal2 to Metal4 and the partitions Metal5 too. At the flat-design reductions of 0.65 and 0.5 its
+# global route asked for 101% of the tracks, so the reductions stay small here.
+export LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1
 
 # layouts streamed over the banks' and partitions' abstracts
 export GDS_EXTRA = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/flow/mbf_tile/final.gds
