@@ -1,5 +1,4 @@
-# The project's own checks, for what sign-off does not measure. Each prints a PASS or FAIL line and
-# fails the target on a miss. Results and logs are in build/checks.
+# project checks beside sign-off, with their logs in build/checks
 
 CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
