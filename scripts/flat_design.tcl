@@ -43,6 +43,14 @@ if {![info exists without_partition_exceptions]} {
   }
 }
 
+# The top bounds each lane reset to the partition pin, and the partition from its pin on, which flat
+# timing cannot join at the pin; flat, their 1.0 and 3.0 ns make one 4.0 ns bound from the port.
+if {$mode eq "func"} {
+  foreach lane {0 1 2 3} {
+    set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_lane${lane}_n]
+  }
+}
+
 # propagated clocks once every level has its tree
 if {$tree(mbf_cluster) && $tree(mbf_tile)} {
   set_propagated_clock [all_clocks]
