@@ -156,7 +156,7 @@ r2 = u\ :sup:`2` + v\ :sup:`2`, the delay in eighths of a sample is::
 
    d = C0 + SX*u + SY*v + floor(FC*r2 / 4)
 
-clamped to 0 .. 8*DELAY_DEPTH - 9 (0 to 55 at DELAY_DEPTH = 8). With tap =
+clamped to 0 .. 8*DELAY_DEPTH - 9 (0 to 39 at DELAY_DEPTH = 6). With tap =
 floor(d / 8) and f = d mod 8, the interpolated element sample is::
 
    y[e, k, n] = x[e, n - tap]*(8 - f) + x[e, n - tap - 1]*f

@@ -55,11 +55,12 @@ resets, test and wrappers      both          reset synchronizers, clock gates, c
 Sizing
 ~~~~~~
 
-``DELAY_DEPTH``, the only parameter of ``mbf_tile`` (default 8, accepted 6
+``DELAY_DEPTH``, the only parameter of ``mbf_tile`` (planned 8, accepted 6
 to 12), moves the partition's size the most, through the delay-line flops
 and the element-by-tap muxes. It is set to the value whose placed cell count
 is nearest 16,000 per partition. The counts at each depth tried are in the run
-records (sizing): depth 6 places 14,335 cells and depth 8 places 18,256.
+records (sizing): depth 6 places 14,335 cells and depth 8 places 18,256, so
+``DELAY_DEPTH`` is 6. A delay reaches 39 eighths, just under five samples.
 
 The first synthesis put the top at about 3,500 cells, and about 8,000 placed with
 its repeaters, hold cells and clock tree, against the 10,000 to 12,000 planned.

@@ -1,6 +1,6 @@
 import dataclasses
 
-DELAY_DEPTH = 8
+DELAY_DEPTH = 6
 TILES = 4
 BEAMS = 2
 ELEMENTS = 16

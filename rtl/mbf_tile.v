@@ -1,5 +1,5 @@
 module mbf_tile #(
-    parameter DELAY_DEPTH = 8
+    parameter DELAY_DEPTH = 6
 ) (
     input         LCLK,
     input  [23:0] lane_data,

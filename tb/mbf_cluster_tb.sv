@@ -6,7 +6,7 @@ module mbf_cluster_tb;
     localparam int UPLINK_LATENCY = 25;
     localparam int STROBE_LEAD = 3;
 
-    localparam int DELAY_DEPTH = 8;
+    localparam int DELAY_DEPTH = 6;
     localparam int MAX_LATENCY = 10;
     localparam int MIN_LATENCY = 2;
 
