@@ -70,6 +70,27 @@ and what followed.
      - 0 (router)
      - 19,323 cells, 57.6%
 
+   * - tile-signoff-1
+     - 623df09
+     - mbf_tile
+     - full sign-off, FAIL (shift mode, port buffers)
+     - +0.009
+     - 0.000
+     - +0.091 func, -1.012 shift
+     - 0
+     - 0 (kit deck)
+     - 19,184 cells, 57.5%
+   * - cluster-cts-1
+     - 54845f9
+     - mbf_cluster
+     - clock tree; global route stopped
+     - -0.469
+     - -0.61
+     - not repaired
+     - 77,573
+     - 
+     - 
+
 Records
 -------
 
@@ -79,3 +100,5 @@ Records
    place-1
    mutants-1
    tile-route-1
+   tile-signoff-1
+   cluster-cts-1
