@@ -94,11 +94,9 @@ and what followed.
 Records
 -------
 
-.. toctree::
-
-   sizing
-   place-1
-   mutants-1
-   tile-route-1
-   tile-signoff-1
-   cluster-cts-1
+* `sizing <sizing.rst>`_
+* `place-1 <place-1.rst>`_
+* `mutants-1 <mutants-1.rst>`_
+* `tile-route-1 <tile-route-1.rst>`_
+* `tile-signoff-1 <tile-signoff-1.rst>`_
+* `cluster-cts-1 <cluster-cts-1.rst>`_
