@@ -11,7 +11,11 @@ interpolators, adders and correlators) is hardened once and placed four times.
 
 ![mbf_tile after detailed routing](runs/pictures/mbf_tile_route.png)
 
-The design is **not signed off**. See the targets table and `signoff/pending`.
+The design is **not signed off**. The partition has a routed layout and a full
+sign-off run whose misses are all in shift mode and port buffering; the top has a
+clock tree but does not yet route. `signoff/pending` lists every open miss with
+its figure. The routed figures below were made at `DELAY_DEPTH` 8, before it was
+set to 6 (run record sizing), and have to be made again.
 
 ## Documents
 
@@ -27,21 +31,23 @@ The design is **not signed off**. See the targets table and `signoff/pending`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput, core cycles per sample | 8 | 8.000 | bench `test=workload` |
-| lane pin to delay-line entry | 10 cycles | 5.98 cycles (maximum over lanes and words) | bench `test=drift` |
+| lane pin to delay-line entry | 10 cycles | 5.98 cycles, maximum over lanes and words | bench `test=drift` |
 | drift run: no overflow, underflow or misaligned sample | pass | pass | bench `test=drift` |
-| partition setup, slow corner, routed, extracted | 0 ns | +0.015 ns | runs: tile-route-1 |
-| partition hold, fast corner, routed | 0 ns | +0.090 ns | runs: tile-route-1 |
-| top setup, slow corner, placed, ideal clocks | 0 ns | +0.003 ns | runs: place-1 |
-| CORE_CLK insertion / skew | 4.6 / 0.7 ns | partition only: 1.38 to 1.60 ns, skew 0.21 ns | runs: tile-route-1 |
-| LCLKn insertion / skew | 2.7 / 0.5 ns | partition: 0.91 to 0.93 ns, skew 0.03 ns | runs: tile-route-1 |
-| Gray pointer bits within 4.0 ns, spread 1.0 ns | 4.0 / 1.0 ns | not measured yet | |
-| static IR drop | 2.0% partition, 1.0% top | not measured yet | |
-| utilization | 52% | partition 51.1%, top 50.3% after placement | runs: place-1 |
-| DRC (routed partition) | 0 | 0 router violations; kit deck not run yet | runs: tile-route-1 |
+| partition setup, slow corner, func, sign-off | 0 ns | +0.009 ns | tile-signoff-1 |
+| partition hold, func / shift, sign-off | 0 ns | +0.091 ns / -1.012 ns (miss) | tile-signoff-1 |
+| top setup, slow corner, after its clock tree | 0 ns | -0.469 ns (miss) | cluster-cts-1 |
+| top hold | 0 ns | not repaired yet | cluster-cts-1 |
+| CORE_CLK insertion | 4.6 ns | partition 1.40 to 1.62 ns; top registers up to 4.14 ns | tile-signoff-1, cluster-cts-1 |
+| CORE_CLK skew | 0.7 ns | partition 0.22 ns; across the levels 2.34 ns (miss) | tile-route-1, cluster-cts-1 |
+| LCLKn insertion / skew | 2.7 / 0.5 ns | 0.82 to 0.86 ns, skew 0.04 ns | tile-signoff-1 |
+| Gray pointer bits, arrival / spread | 4.0 / 1.0 ns | 3.438 ns / 0.367 ns, before the top is routed | cluster-cts-1 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.093%; top not measured | tile-signoff-1 |
+| utilization after placement | 52% +-3 | partition 51.2%, top 50.5% | place-1 |
+| DRC and LVS | clean | partition clean; top not routed | tile-signoff-1 |
 
 Every figure names the run in `runs/runs.rst` that made it. Setup and hold figures
-include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty. Figures at the top that rest
-on the partition's timing views from a trial clock tree are estimates.
+include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty. The top's figures come from a
+database before routing, with placement parasitics, and are estimates.
 
 ## Building and testing
 
@@ -50,10 +56,13 @@ project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys wi
 read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13G2 in
 `$PDK_ROOT`.
 
-    make ci          # the test command: bench, mutants, flow through placement, early sign-off, floorplan check
+    make ci          # the test command: bench, mutants, the partition's flow, the top's placement,
+                     # early sign-off of both levels and the floorplan check
     make bench       # sign-off's lock, design and bench checks of the top
-    make             # synthesis and placement of both levels, and the floorplan check
-    make checks      # the project's own checks (scan shift, four-state reset, clocks, Gray buses, latency)
+    make             # both levels from synthesis onwards (the top does not route yet)
+    make signoff     # the full sign-off runs of both levels
+    make checks      # the project's own checks (scan shift, four-state reset, clocks, Gray
+                     # buses, flat timing, latency, utilization)
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from `signoff run` on
 `signoff/mbf_tile.toml` and `signoff/mbf_cluster.toml` signs the design off.
