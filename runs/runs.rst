@@ -90,6 +90,16 @@ and what followed.
      - 77,573
      - 
      - 
+   * - tile-route-2
+     - 94c3b60
+     - mbf_tile
+     - detailed route, extracted, DELAY_DEPTH 6
+     - +0.059
+     - 0.000
+     - +0.102
+     - 0
+     - 0 (router)
+     - 15,609 cells, 58.8%
 
 Records
 -------
@@ -100,3 +110,4 @@ Records
 * `tile-route-1 <tile-route-1.rst>`_
 * `tile-signoff-1 <tile-signoff-1.rst>`_
 * `cluster-cts-1 <cluster-cts-1.rst>`_
+* `tile-route-2 <tile-route-2.rst>`_

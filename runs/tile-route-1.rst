@@ -27,4 +27,3 @@ Utilization rose from 51.1% at placement to 57.6% with the tree, hold repair and
 lane-input delay cells. The kit's DRC and LVS decks, IR drop and the full sign-off
 run were not part of this run.
 
-.. image:: pictures/mbf_tile_route.png

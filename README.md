@@ -14,8 +14,9 @@ interpolators, adders and correlators) is hardened once and placed four times.
 The design is **not signed off**. The partition has a routed layout and a full
 sign-off run whose misses are all in shift mode and port buffering; the top has a
 clock tree but does not yet route. `signoff/pending` lists every open miss with
-its figure. The routed figures below were made at `DELAY_DEPTH` 8, before it was
-set to 6 (run record sizing), and have to be made again.
+its figure. The sign-off and top figures below were made at `DELAY_DEPTH` 8, before it
+was set to 6 (run record sizing); only the routed partition (tile-route-2) has
+been made again at 6.
 
 ## Documents
 
@@ -33,6 +34,7 @@ set to 6 (run record sizing), and have to be made again.
 | throughput, core cycles per sample | 8 | 8.000 | bench `test=workload` |
 | lane pin to delay-line entry | 10 cycles | 5.98 cycles, maximum over lanes and words | bench `test=drift` |
 | drift run: no overflow, underflow or misaligned sample | pass | pass | bench `test=drift` |
+| partition setup / hold, routed, DELAY_DEPTH 6 | 0 ns | +0.059 ns slow / +0.102 ns fast | tile-route-2 |
 | partition setup, slow corner, func, sign-off | 0 ns | +0.009 ns | tile-signoff-1 |
 | partition hold, func / shift, sign-off | 0 ns | +0.091 ns / -1.012 ns (miss) | tile-signoff-1 |
 | top setup, slow corner, after its clock tree | 0 ns | -0.469 ns (miss) | cluster-cts-1 |
@@ -42,7 +44,7 @@ set to 6 (run record sizing), and have to be made again.
 | LCLKn insertion / skew | 2.7 / 0.5 ns | 0.82 to 0.86 ns, skew 0.04 ns | tile-signoff-1 |
 | Gray pointer bits, arrival / spread | 4.0 / 1.0 ns | 3.438 ns / 0.367 ns, before the top is routed | cluster-cts-1 |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.093%; top not measured | tile-signoff-1 |
-| utilization after placement | 52% +-3 | partition 51.2%, top 50.5% | place-1 |
+| utilization after placement | 52% +-3 | partition 51.2%, top 50.2% | tile-route-2 (CI trial at 94c3b60) |
 | DRC and LVS | clean | partition clean; top not routed | tile-signoff-1 |
 
 Every figure names the run in `runs/runs.rst` that made it. Setup and hold figures
