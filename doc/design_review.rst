@@ -90,7 +90,7 @@ the test or run in this project that covers the finding.
      - The combiner select has 32 inputs over 3.26 mm, not 16.
      - low
      - 32-input select with the bank part decoded a frame ahead, placed in the
-       central strip.
+       central strip, and registered ahead of the add (one more uplink cycle).
      - Slow-corner timing of the capture-to-uplink path after placement and
        after routing, in the run records.
    * - R10

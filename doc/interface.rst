@@ -414,7 +414,7 @@ Fixed latencies
 =====================  =======  ==================================================
 Figure                 Cycles   From, to
 =====================  =======  ==================================================
-``UPLINK_LATENCY``     25       beat 0 of frame s written into the delay lines, to
+``UPLINK_LATENCY``     26       beat 0 of frame s written into the delay lines, to
                                 the channel-0 data word of sample s on the uplink
 ``STROBE_LEAD``        3        the cycle of ``dl_strobe``, to the earliest beat-0
                                 delay-line write that can be sample 0

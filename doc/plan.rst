@@ -176,11 +176,14 @@ the slow corner. With 0.3 ns uncertainty, a 5% derate on the macro (0.32 ns)
 and the capture flop's setup, about 1.5 ns is left for the wire from DOUT and
 the clock skew, so read data is captured at once in 64 flops at each bank's
 DOUT pins, clock-gated to the read cycle. In the next cycle one of the 32
-captured channels (eight banks of four) is selected, added to firing B's
-partial and registered in the uplink register. The captures span both bank
-rows over about 3.26 mm, so the select's bank part is decoded a frame ahead
-and the select tree is placed in the central strip near the gaps that lead
-to the uplink registers.
+captured channels (eight banks of four) is selected and registered beside
+firing B's partial, and in the cycle after that the two are added and
+registered in the uplink register. The captures span both bank rows over about
+3.26 mm, so the select's bank part is decoded a frame ahead and the select
+tree is placed in the central strip near the gaps that lead to the uplink
+registers. With the select and the add in one cycle the path missed setup by
+0.469 ns after the top's clock tree (run cluster-cts-1), which set the extra
+stage and an ``UPLINK_LATENCY`` of 26.
 
 Bank inputs need up to 1.05 ns of hold at the slow corner. The bank clock
 pins are advanced by up to 0.3 ns against the wrapper's registers, which

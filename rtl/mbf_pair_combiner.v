@@ -29,9 +29,15 @@ module mbf_pair_combiner (
     reg          status_3;
     reg  [10:0]  index_3;
     reg  [3:0]   bank_3;
+    reg          next_data;
+    reg          next_status;
+    reg  [2:0]   next_channel;
+    reg  [10:0]  next_index;
     reg  [31:0]  select;
     reg  [127:0] partial_b;
     reg  [15:0]  partial_a;
+    reg  [15:0]  sum_a;
+    reg  [15:0]  sum_b;
 
     integer      source;
 
@@ -156,19 +162,19 @@ module mbf_pair_combiner (
     // eight slots per sample, channel 0 first
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_data <= 1'b0;
-            slot_status <= 1'b0;
-            slot_channel <= 3'd0;
-            slot_index <= 11'd0;
+            next_data <= 1'b0;
+            next_status <= 1'b0;
+            next_channel <= 3'd0;
+            next_index <= 11'd0;
         end else begin
-            slot_status <= status_3;
+            next_status <= status_3;
             if (data_3 | status_3) begin
-                slot_data <= data_3;
-                slot_channel <= 3'd0;
-                slot_index <= index_3;
-            end else if (slot_data) begin
-                slot_data <= slot_channel != 3'd7;
-                slot_channel <= slot_channel + 3'd1;
+                next_data <= data_3;
+                next_channel <= 3'd0;
+                next_index <= index_3;
+            end else if (next_data) begin
+                next_data <= next_channel != 3'd7;
+                next_channel <= next_channel + 3'd1;
             end
         end
     end
@@ -199,13 +205,34 @@ module mbf_pair_combiner (
             partial_b <= {16'd0, partial_b[127:16]};
     end
 
-    // channel select and add
+    // channel select
     always @(*) begin
         partial_a = 16'd0;
         for (source = 0; source < 32; source = source + 1)
             partial_a = partial_a | ({16{select[source]}} & captured[16*source +: 16]);
     end
 
-    assign slot_sum = {partial_b[15], partial_b[15:0]} + {partial_a[15], partial_a};
+    // The selected partials are registered ahead of the add, because the path from the far banks'
+    // capture registers through the select and the add to the uplink register misses a cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_data <= 1'b0;
+            slot_status <= 1'b0;
+            slot_channel <= 3'd0;
+            slot_index <= 11'd0;
+        end else begin
+            slot_data <= next_data;
+            slot_status <= next_status;
+            slot_channel <= next_channel;
+            slot_index <= next_index;
+        end
+    end
+
+    always @(posedge clk) begin
+        sum_a <= partial_a;
+        sum_b <= partial_b[15:0];
+    end
+
+    assign slot_sum = {sum_b[15], sum_b} + {sum_a[15], sum_a};
 
 endmodule

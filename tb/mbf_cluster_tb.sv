@@ -3,7 +3,7 @@
 module mbf_cluster_tb;
 
     // fixed latencies of the interface specification
-    localparam int UPLINK_LATENCY = 25;
+    localparam int UPLINK_LATENCY = 26;
     localparam int STROBE_LEAD = 3;
 
     localparam int DELAY_DEPTH = 6;
