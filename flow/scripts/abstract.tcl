@@ -16,6 +16,58 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(OUT)/abstract/$::env(DESIGN_NAME)_$corner.lib
+# Metal1 to Metal4 are blocked whole, and Metal5 only at the supply straps, so that the top can
+# route east-west over the partition between them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)/abstract/$::env(DESIGN_NAME).lef
+  set lef $::env(OUT)/abstract/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef.bloated
+  write_abstract_lef $lef.shapes
+
+  # Metal5 obstructions of the plain abstract
+  set file [open $lef.shapes]
+  set straps {}
+  set layer ""
+  set in_obs 0
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_obs && $layer eq "Metal5" && [regexp {^\s*RECT} $line]} {
+      lappend straps $line
+    } elseif {[string trim $line] eq "END"} {
+      set in_obs 0
+    }
+  }
+  close $file
+  if {[llength $straps] == 0} {
+    error "no Metal5 obstructions in the partition's plain abstract"
+  }
+
+  # the bloated abstract with its Metal5 obstruction replaced
+  set file [open $lef.bloated]
+  set kept {}
+  set layer ""
+  set in_obs 0
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      if {$layer eq "Metal5"} {
+        lappend kept $line {*}$straps
+        continue
+      }
+    } elseif {[string trim $line] eq "END"} {
+      set in_obs 0
+      set layer ""
+    }
+    if {$in_obs && $layer eq "Metal5"} {
+      continue
+    }
+    lappend kept $line
+  }
+  close $file
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  file delete $lef.bloated $lef.shapes
 }
