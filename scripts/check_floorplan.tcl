@@ -66,7 +66,8 @@ proc source_net {net} {
   return $net
 }
 
-# utilization: standard-cell area over the rows, which leave out macros and their keep-outs
+# utilization: standard-cell area over the rows, which leave out macros, their keep-outs and the
+# areas kept for buffers
 set cell_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
@@ -80,6 +81,14 @@ set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    set dx [expr {min([$box xMax], [$area xMax]) - max([$box xMin], [$area xMin])}]
+    set dy [expr {min([$box yMax], [$area yMax]) - max([$box yMin], [$area yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set row_area [expr {$row_area - double($dx) * $dy}]
+    }
+  }
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set target $::env(CORE_UTILIZATION)
@@ -145,8 +154,9 @@ if {$level eq "mbf_cluster"} {
   foreach index {0 1 2 3} {
     set inst [dict get $tiles $index]
     set box [$inst getBBox]
-    if {[$inst getOrient] ne "R0" || [$box yMin] != [$core yMin]} {
-      fault "partition $index is [$inst getOrient] at y [um [$box yMin]], not R0 on the south core edge"
+    set lane_rows [expr {[$core yMin] + [ord::microns_to_dbu $::env(SOUTH_ROWS)]}]
+    if {[$inst getOrient] ne "R0" || [$box yMin] != $lane_rows} {
+      fault "partition $index is [$inst getOrient] at y [um [$box yMin]], not R0 above the lane buffer rows"
     }
     if {$previous ne "" && [um [expr {[$box xMin] - [$previous xMax]}]] > $::env(CHANNEL)} {
       fault "the channel west of partition $index is [um [expr {[$box xMin] - [$previous xMax]}]] um wide"

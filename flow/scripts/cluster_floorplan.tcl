@@ -52,11 +52,12 @@ set channel [expr {floor($::env(CHANNEL) / $site_width) * $site_width}]
 set gap $::env(BANK_GAP)
 set halo $::env(BANK_HALO)
 
-# outline: the partition row with a channel at each end, and from south to north the partitions,
-# a narrow channel, the first bank row, the central strip, the second bank row and the north strip
+# outline: the partition row with a channel at each end, and from south to north the lane buffer rows,
+# the partitions, a narrow channel, the first bank row, the central strip, the second bank row and the north strip
 set margin_x [snap $::env(CORE_MARGIN) $site_width]
 set margin_y [snap $::env(CORE_MARGIN) $row_height]
 set core_width [snap [expr {4 * $tile_width + 5 * $channel}] $site_width]
+set south_row [snap $::env(SOUTH_ROWS) $row_height]
 set south_channel [snap $::env(SOUTH_CHANNEL) $row_height]
 set north_strip [snap $::env(NORTH_STRIP) $row_height]
 
@@ -73,21 +74,23 @@ proc place_block {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# the outline for a given central strip; returns the area left for cells
+# the outline for a given central strip
 proc make_floorplan {central_strip} {
-  global margin_x margin_y core_width tile_height south_channel bank_height north_strip row_height
-  global site_width channel gap halo tile_width bank_width tiles banks bank_x first_row second_row
-  set core_height [snap [expr {$tile_height + $south_channel + 2 * $bank_height + $central_strip + $north_strip}] $row_height]
+  global margin_x margin_y core_width tile_height south_row south_channel bank_height north_strip row_height
+  global site_width channel gap halo tile_width bank_width tiles banks bank_x tile_row first_row second_row core_top
+  set core_height [snap [expr {$south_row + $tile_height + $south_channel + 2 * $bank_height + $central_strip + $north_strip}] $row_height]
   foreach inst [concat $tiles $banks] {
     $inst setPlacementStatus UNPLACED
   }
   initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  set core_top [expr {$margin_y + $core_height}]
 
   # bank pairs centred over the channels between partitions 0 and 1 and between 2 and 3, with a
   # keep-out around each bank
-  set first_row [snap [expr {$margin_y + $tile_height + $south_channel}] $row_height]
+  set tile_row [expr {$margin_y + $south_row}]
+  set first_row [snap [expr {$tile_row + $tile_height + $south_channel}] $row_height]
   set second_row [snap [expr {$first_row + $bank_height + $central_strip}] $row_height]
   set bank_x {}
   foreach pair {0 2} {
@@ -103,38 +106,93 @@ proc make_floorplan {central_strip} {
   }
   cut_rows -halo_width_x $halo -halo_width_y $halo
 
-  # partitions flush with the south core edge, with no keep-out, so that a scan flop fits in a channel
+  # partitions above the lane buffer rows, with no keep-out, so that a scan flop fits in a channel
   set tile_x [snap [expr {$margin_x + $channel}] $site_width]
   foreach inst $tiles {
-    place_block $inst $tile_x $margin_y R0
+    place_block $inst $tile_x $tile_row R0
     set tile_x [expr {$tile_x + $tile_width + $channel}]
   }
   cut_rows
-  return [row_area]
 }
+
+# Areas that take only buffers, in um: the lane buffer rows outside the lane pins' spans, the
+# channels beside and above the partitions, the bank gaps, which carry every north-south route, and
+# the north strip outside the port span. The top's logic then stays in the central strip.
+proc buffer_areas {} {
+  global margin_x margin_y core_width tile_width tile_height bank_width bank_height tiles bank_x
+  global tile_row first_row second_row core_top north_span
+  set west $margin_x
+  set east [expr {$margin_x + $core_width}]
+  set areas {}
+  set edge $west
+  foreach inst $tiles {
+    set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    lappend areas [list $edge $margin_y [expr {$x + 0.28 * $tile_width}] $tile_row]
+    lappend areas [list $edge $tile_row $x [expr {$tile_row + $tile_height}]]
+    set edge [expr {$x + 0.72 * $tile_width}]
+    lappend areas [list $edge $margin_y [expr {$x + $tile_width}] $tile_row]
+    set edge [expr {$x + $tile_width}]
+  }
+  lappend areas [list $edge $margin_y $east $tile_row]
+  lappend areas [list $edge $tile_row $east [expr {$tile_row + $tile_height}]]
+  lappend areas [list $west [expr {$tile_row + $tile_height}] $east $first_row]
+  set edges [list $west]
+  foreach x $bank_x {
+    lappend edges $x [expr {$x + $bank_width}]
+  }
+  lappend edges $east
+  foreach {from to} $edges {
+    foreach row [list $first_row $second_row] {
+      lappend areas [list $from $row $to [expr {$row + $bank_height}]]
+    }
+  }
+  set north [expr {$second_row + $bank_height}]
+  set centre [expr {($west + $east) / 2.0}]
+  lappend areas [list $west $north [expr {$centre - $north_span / 2}] $core_top]
+  lappend areas [list [expr {$centre + $north_span / 2}] $north $east $core_top]
+  return $areas
+}
+
+# row area under the given areas, in um2
+proc covered_row_area {areas} {
+  set covered 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    foreach area $areas {
+      lassign [lmap value $area {um $value}] x0 y0 x1 y1
+      set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+      set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+      if {$dx > 0 && $dy > 0} {
+        set covered [expr {$covered + double($dx) * $dy}]
+      }
+    }
+  }
+  return [expr {$covered / pow([ord::microns_to_dbu 1], 2)}]
+}
+
+# the north ports, with a margin for their buffers
+set north_ports [expr {[llength [get_ports *]] - [llength [get_ports {LCLK* lane* rst_lane*}]]}]
+set north_span [expr {$north_ports * $::env(NORTH_PIN_PITCH) + 2 * $::env(NORTH_MARGIN)}]
 
 # central strip from the utilization target: a first outline at the least strip, then the strip
 # grown by the area still missing, since every row of it spans the core
 set central_strip [snap $::env(CENTRAL_STRIP_MIN) $row_height]
-set rows [make_floorplan $central_strip]
+make_floorplan $central_strip
+set rows [expr {[row_area] - [covered_row_area [buffer_areas]]}]
 if {$rows < $free_area} {
   set central_strip [snap [expr {$central_strip + ($free_area - $rows) / $core_width}] $row_height]
-  set rows [make_floorplan $central_strip]
+  make_floorplan $central_strip
+  set rows [expr {[row_area] - [covered_row_area [buffer_areas]]}]
 }
 source $::env(FLOW_SCRIPTS)/tracks.tcl
 set die [$block getDieArea]
 puts "central strip $central_strip um, die [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um"
-puts [format "planned utilization %.1f%%" [expr {100.0 * $placed_area / $rows}]]
+puts [format "planned utilization %.1f%% of %.0f um2 left for logic" [expr {100.0 * $placed_area / $rows}] $rows]
 
-# soft blockages keep the bank gaps for the north-south routes
-set edges [list $margin_x]
-foreach x $bank_x {
-  lappend edges $x [expr {$x + $bank_width}]
-}
-lappend edges [expr {$margin_x + $core_width}]
-foreach {west east} $edges {
-  foreach row [list $first_row $second_row] {
-    set blockage [odb::dbBlockage_create $block [um $west] [um $row] [um $east] [um [expr {$row + $bank_height}]]]
+foreach area [buffer_areas] {
+  lassign [lmap value $area {um $value}] x0 y0 x1 y1
+  if {$x1 > $x0 && $y1 > $y0} {
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     $blockage setSoft
   }
 }

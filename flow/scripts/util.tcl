@@ -74,9 +74,23 @@ proc check_supplies {{placed 1}} {
   }
 }
 
-# standard-cell area over the rows, which leave out macros and their keep-outs
+# standard-cell area over the rows, which leave out macros, their keep-outs and the areas kept for
+# buffers
 proc utilization {} {
-  return [expr {100.0 * [std_cell_area] / [row_area]}]
+  set blocked 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      set area [$blockage getBBox]
+      set dx [expr {min([$box xMax], [$area xMax]) - max([$box xMin], [$area xMin])}]
+      set dy [expr {min([$box yMax], [$area yMax]) - max([$box yMin], [$area yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set blocked [expr {$blocked + double($dx) * $dy}]
+      }
+    }
+  }
+  set blocked [expr {$blocked / pow([ord::microns_to_dbu 1], 2)}]
+  return [expr {100.0 * [std_cell_area] / ([row_area] - $blocked)}]
 }
 
 proc row_area {} {
