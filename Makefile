@@ -64,14 +64,20 @@ check-floorplan: place
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster check
 
-# full sign-off of each level; the top's check of its partition reads the partition's run
-signoff: signoff-tile signoff-cluster
+# full sign-off of each level and the project's own checks, each run whatever the one before gave;
+# the top's check of its partition reads the partition's run, and the checks read both
+signoff: gds views-tile
+	@status=0; \
+	signoff run signoff/mbf_tile.toml --record --out build/signoff/mbf_tile || status=1; \
+	signoff run signoff/mbf_cluster.toml --record --out build/signoff/mbf_cluster || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 signoff-tile: gds-tile views-tile
-	signoff run signoff/mbf_tile.toml --out build/signoff/mbf_tile-full
+	signoff run signoff/mbf_tile.toml --out build/signoff/mbf_tile
 
-signoff-cluster: gds-cluster signoff-tile
-	signoff run signoff/mbf_cluster.toml --out build/signoff/mbf_cluster-full
+signoff-cluster: gds-cluster
+	signoff run signoff/mbf_cluster.toml --out build/signoff/mbf_cluster
 
 # CI: both levels through placement, the early sign-off of each level (the top on its synthesized
 # netlist, with the partition's views) and the floorplan check

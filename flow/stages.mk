@@ -53,7 +53,7 @@ $(eval $(call stage,picture,$(FLOW_SCRIPTS)/picture.tcl,,,place,$(OUT)/reports/p
 
 # clock tree, then timing repair against the propagated clocks
 $(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN,place))
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER BANK_ADVANCE SETUP_MARGIN HOLD_MARGIN,place))
 
 # routing: global route with the antenna diodes, detailed route, fill, extraction
 $(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN,cts))

@@ -37,6 +37,10 @@ export NORTH_PIN_PITCH = 6.0
 export NORTH_MARGIN = 30.0
 export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN
 
+# clock tree
+# the bank clock pins lead their wrappers' registers by at most this, in ns
+export BANK_ADVANCE = 0.25
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -29,8 +29,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # bank clock pins
 # Each bank's clock pin and its wrapper's input clock gate share a buffer that takes the gate's place
 # on its leaf, which keeps the leaf within the fanout limit of 8. The pin then leads the wrapper's
-# address and data registers by the gate and its whole branch, about 2 ns, which covers the bank's
-# 1.05 ns input hold without delay cells and lengthens the read path's capture window.
+# address and data registers by the gate and its branch, which is set to the planned advance below.
 set bank_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
 foreach inst $banks {
   set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
@@ -63,6 +62,49 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# bank clock advance
+# Buffers go in front of each bank's clock pin until it leads the mean of its wrapper's address and
+# data registers by at most BANK_ADVANCE, so that the banks stay within the core clock's skew budget.
+# Delay cells on the bank inputs then close their hold.
+set delay_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+proc late_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+foreach inst $banks {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set registers [get_pins -of_objects [get_cells "${wrapper}data_q* ${wrapper}address_q*"] -filter "name == CLK"]
+  set clock_pin [$inst findITerm A_CLK]
+  for {set count 0} {$count < 8} {incr count} {
+    set advance [expr {[late_arrival $registers] - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
+    if {$advance <= $::env(BANK_ADVANCE)} {
+      break
+    }
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_buffer "${wrapper}bank_clock_delay_$count"]
+    set delayed [odb::dbNet_create $block "${wrapper}bank_clock_delayed_$count"]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed
+    $clock_pin connect $delayed
+    lassign [$clock_pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  puts [format "%s/A_CLK leads its registers by %.3f ns after %d delay buffers" [$inst getName] $advance $count]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+estimate_parasitics -placement
+
 report_clock_skew -digits 3
 report_clock_latency -scenes slow -digits 3
 

@@ -34,6 +34,18 @@ foreach part [split_evenly $by_x 8] {
 }
 report_chains $chains
 
+# port buffers
+# buffer_ports passes over clock inputs and inputs under case analysis, so these get a buffer from
+# insert_buffer, which crashes unless the buffer is named. CORE_CLK is buffered by its tree's root.
+buffer_ports -inputs -outputs
+foreach name {LCLK0 LCLK1 LCLK2 LCLK3 test_mode scan_en} {
+  set port [$block findBTerm $name]
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$port getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered
+}
+
 check_constraints
 
 save_stage scan_stitch
