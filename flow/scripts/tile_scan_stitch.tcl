@@ -33,6 +33,18 @@ stitch $chain0 [[$block findBTerm "scan_in\[0\]"] getNet] [$block findBTerm "sca
 stitch $chain1 [[$block findBTerm "scan_in\[1\]"] getNet] [$block findBTerm "scan_out\[1\]"]
 report_chains [list $chain0 $chain1]
 
+# port buffers
+# buffer_ports passes over clock inputs and inputs under case analysis, so these get a buffer from
+# insert_buffer, which crashes here unless the buffer is named. CORE_CLK is buffered by its tree's root.
+buffer_ports -inputs -outputs
+foreach name {LCLK test_mode scan_en} {
+  set port [$block findBTerm $name]
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$port getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered
+}
+
 check_constraints
 
 save_stage scan_stitch
