@@ -42,6 +42,8 @@ export CTS_BUF_DISTANCE = 100
 export CTS_WIRE_LAYER = Metal4
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
+# inputs that the functional mode holds but repair after the tree leaves free, so that scan paths get hold repair too
+export REPAIR_FREE_INPUTS ?= scan_en
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

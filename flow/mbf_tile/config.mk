@@ -9,6 +9,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/mbf_tile/func.sdc
 export DIE_WIDTH = 799.68
 export CORE_MARGIN = 4.2
 
+# clock tree
+# with test_mode free as well, CORE_CLK reaches the lane side through the clock mux as the test clock does in shift
+export REPAIR_FREE_INPUTS = scan_en test_mode
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4

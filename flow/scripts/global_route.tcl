@@ -65,7 +65,7 @@ report_tns -max -digits 3
 
 # setup repair on the routed wires, which read longer than the placement estimate
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1

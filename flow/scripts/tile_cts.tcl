@@ -13,6 +13,31 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 
+# shift clock of the lane side
+# The tree builder balances the lane clock mux's test input against the core registers through a
+# chain of delay buffers, which clocks the lane side 1.2 ns late in shift. The input moves to the
+# output of the core tree's root buffer, ahead of the chain, and the chain is removed.
+set test_input [[$block findInst u_lane_clock_mux.u_cell] findITerm A1]
+set net [$test_input getNet]
+while {[llength [$net getBTerms]] == 0} {
+  set root_net $net
+  set driver [$net getFirstOutput]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set net [$test_input getNet]
+$test_input disconnect
+$test_input connect $root_net
+set removed 0
+while {$net ne $root_net && [llength [$net getITerms]] == 1} {
+  set buffer [[$net getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set net $input
+  incr removed
+}
+puts "lane clock mux test input on [$root_net getName], $removed delay buffers removed"
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -26,8 +51,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -scenes slow -digits 3
 
-# scan_en stays free, so that the scan paths get hold repair too
-unset_case_analysis [get_ports scan_en]
+# The test inputs stay free, so that the shift paths get hold repair too, with CORE_CLK standing in
+# for the test clock through the lane clock mux.
+unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 20
