@@ -71,7 +71,8 @@
       "+test=downlink",
       "+test=stopped_lane",
       "+test=saturation",
-      "+test=golden"
+      "+test=golden",
+      "+test=late_lane"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 worked from the requirements and the plan alone. Each finding below was shown
 with a failing case, and the plan was changed for each. The last column names
-the test or run in this project that covers the finding.
+the test or run in this project that covers the finding. Findings R12 to R16
+come from a second review of the plan's alignment, reset and strobe rules. Each
+was run against the design as it then stood, and the fix column says where the
+design already differed from the plan.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,17 @@ the test or run in this project that covers the finding.
      - 17-bit sum and a word-type bit.
      - Bench run ``saturation``: every uplink word, status words included,
        against the reference, with partials at both saturation limits.
+   * - R12
+     - The common start hangs with one lane in reset: waiting aligners hold
+       beat 0 until three words are behind it, reads and writes both run at
+       one word per cycle so that backlog never drains, and lanes one cycle
+       apart then show a ready head in different cycles for ever.
+     - high
+     - Already in the design: the schedule starts from the lanes that show
+       beat 0 within three cycles, a waiting aligner holds only in the three
+       cycles before a join and otherwise discards up to two words per cycle,
+       and a lane that leaves its reset later joins alone.
+     - Bench run ``late_lane``: lanes one cycle apart start the schedule while
+       one or two others stay in reset 100 cycles longer, on the early and
+       the late side of their phases; the late lanes join at the same sample
+       index.

@@ -162,6 +162,8 @@ module mbf_cluster_tb;
     int  lane_high_edges [4];
     bit  lane_reset_alone [4];
     bit  lane_watch_resume [4];
+    bit  lane_held [4];
+    bit  lane_started_late [4];
     int  lane_last_written [4];
     real lane_last_rise [4];
     int  lane_last_index [4];
@@ -751,6 +753,7 @@ module mbf_cluster_tb;
     int  sure_from;
     bit  line_blind [MAX_LINES];
     int  lane_resets;
+    int  core_release_cycle;
     int  first_phase_checks;
     int  restarts;
     bit  storm_done;
@@ -948,18 +951,24 @@ module mbf_cluster_tb;
     task automatic check_first_phase(int k, int start);
         int cycles [4];
         bit clear;
+        int first;
         clear = 1'b1;
+        first = -1;
         for (int t = 0; t < 4; t++) begin
             real e;
+            if (lane_started_late[t])
+                continue;
             e = (pin_time[t][8 * k] - core_origin) / period;
             cycles[t] = $rtoi($floor(e));
-            if (pin_time[t][8 * k] == 0.0 || e - cycles[t] < 0.03 || e - cycles[t] > 0.97 || cycles[t] != cycles[0])
+            if (first < 0)
+                first = t;
+            if (pin_time[t][8 * k] == 0.0 || e - cycles[t] < 0.03 || e - cycles[t] > 0.97 || cycles[t] != cycles[first])
                 clear = 1'b0;
         end
-        if (clear) begin
+        if (clear && first >= 0) begin
             first_phase_checks++;
-            if (start != cycles[0] + 5)
-                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, cycles[0] + 5));
+            if (start != cycles[first] + 5)
+                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, cycles[first] + 5));
         end
     endtask
 
@@ -967,6 +976,8 @@ module mbf_cluster_tb;
     task automatic place_first_join();
         for (int t = 0; t < 4; t++) begin
             int first;
+            if (lane_started_late[t])
+                continue;
             first = -1;
             for (int k = 0; k < MAX_FRAMES && first < 0; k++)
                 if (pin_time[t][8 * k] >= join_after)
@@ -1305,11 +1316,15 @@ module mbf_cluster_tb;
         reset_control();
         #(low_time);
         rst_core_n = 1'b1;
-        rst_lane_n = 4'b1111;
+        for (int t = 0; t < 4; t++) begin
+            rst_lane_n[t] = !lane_held[t];
+            lane_started_late[t] = lane_held[t];
+        end
         join_after = $realtime + 3.0 * period;
         join_first_offset = 1;
         join_candidates = 2;
         accept_from = cycle + 1 + 4;
+        core_release_cycle = cycle;
         blind_until = accept_from + 2;
         sure_from = accept_from + 36;
         core_reset_active = 1'b0;
@@ -1549,6 +1564,41 @@ module mbf_cluster_tb;
         wait_line(b, 8 * 32 + 200);
         if (lane_resets != 64)
             miss($sformatf("%0d lane resets applied", lane_resets));
+    endtask
+
+    // a lane held in reset after the core release leaves it alone, half a period from its edges
+    task automatic release_held_lane(int n);
+        #(lane_edge_time(n, lane_last_index[n] + 1) + period / 2.0 - $realtime);
+        rst_lane_n[n] = 1'b1;
+        lane_held[n] = 1'b0;
+        lane_reset_alone[n] = 1'b1;
+    endtask
+
+    // Lanes one cycle apart start the schedule while the others are still in reset, and those join it
+    // alone 100 cycles later, from either side of the starting lanes' phases.
+    task automatic run_late_lane();
+        int a;
+        int b;
+        bit held [3][4] = '{'{0, 0, 1, 0}, '{1, 0, 0, 1}, '{0, 1, 1, 0}};
+        cycle_limit = 4000;
+        lane_held = held[0];
+        start_run(0.30, 1.25, 1.10, 0.70, MODE_RANDOM);
+        for (int round = 0; round < 3; round++) begin
+            if (round > 0) begin
+                lane_held = held[round];
+                reset_all(4.0 * period, 1'b1);
+                wait_cycles(40);
+            end
+            setup_line(ROLE_A, 15, -1, -1, 0, a);
+            if (core_release_cycle + 100 > cycle)
+                wait_cycles(core_release_cycle + 100 - cycle);
+            for (int t = 0; t < 4; t++)
+                if (held[round][t])
+                    release_held_lane(t);
+            wait_line(a, 400);
+            pair_at(31, 2, 10, a, b);
+            wait_line(b, 8 * 32 + 200);
+        end
     endtask
 
     task automatic run_core_reset();
@@ -1996,6 +2046,8 @@ module mbf_cluster_tb;
             lane_offset[t] = 0;
             lane_reset_alone[t] = 1'b0;
             lane_watch_resume[t] = 1'b0;
+            lane_held[t] = 1'b0;
+            lane_started_late[t] = 1'b0;
             latency_exempt[t] = 1'b0;
             level_expected[t] = 1'b0;
             for (int k = 0; k < 4; k++)
@@ -2007,6 +2059,7 @@ module mbf_cluster_tb;
             "workload": run_workload();
             "drift": run_drift();
             "lane_reset": run_lane_reset();
+            "late_lane": run_late_lane();
             "core_reset": run_core_reset();
             "downlink": run_downlink();
             "stopped_lane": run_stopped_lane();
