@@ -101,7 +101,8 @@
       "+test=stopped_lane",
       "+test=saturation",
       "+test=golden",
-      "+test=late_lane"
+      "+test=late_lane",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,7 +72,8 @@
       "+test=stopped_lane",
       "+test=saturation",
       "+test=golden",
-      "+test=late_lane"
+      "+test=late_lane",
+      "+test=rejoin"
     ]
   },
   "spec": "doc/interface.rst",

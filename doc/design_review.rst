@@ -125,3 +125,17 @@ design already differed from the plan.
        one or two others stay in reset 100 cycles longer, on the early and
        the late side of their phases; the late lanes join at the same sample
        index.
+   * - R13
+     - A late lane rejoins one sample behind: after a walk and a lane reset
+       its beat-0 word is visible just after the running lanes' beat-0 read,
+       the aligner holds it until the next one, and lap bit and frame bit
+       both pass from then on, so status shows it aligned.
+     - high
+     - Already in the design: a waiting aligner holds beat 0 only in the
+       three cycles before a join cycle, so a beat-0 word that arrives after
+       the read is discarded and the tile stays out, with its status showing
+       it. The join window is given in the interface specification.
+     - Bench run ``rejoin``: lanes that walk one period late or two early
+       after the start rejoin at the same sample index after lane resets in
+       every beat; lanes half a period or one period beyond the window stay
+       at zeros and show not running.

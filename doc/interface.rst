@@ -111,12 +111,19 @@ uses that copy only for the level warning, which has a margin of at least two
 words (Design plan, Alignment and latency).
 
 A tile that leaves its own reset, or that dropped out, joins alone in a later
-join cycle of the running schedule once its head holds beat 0 in the hold
-window. It then reads the same sample index as the running tiles. A tile
-whose beat-0 word becomes visible more than one cycle after the running tiles'
-beat-0 read cannot join the running schedule and stays waiting, with its
-status showing it. This happens only when lanes differ by more than the
-plan's lead and walk.
+join cycle J of the running schedule, with the first beat-0 word that is its
+head in the hold window or in J itself. It then reads the same sample index as
+the running tiles. That beat-0 word must become visible in one of the cycles
+J - 4 to J - 1, at the end of the last of which the running tiles read their
+own beat-0 word. A beat-0 word that becomes visible in J or later is discarded
+in the cycle after, since the hold window lies wholly before J, so a late tile
+never carries a frame to the next join cycle. It stays waiting, with its
+status showing it, as does a tile whose beat-0 word becomes visible before
+J - 4. At the schedule start the latest lane's beat-0 word becomes visible in
+J - 2, so a lane can rejoin after walking up to one period later or two
+periods earlier than that lane was at the start. A lane at one of these
+bounds can fall on either side of it, depending on how its synchronizer
+resolves.
 
 Latency and occupancy
 ~~~~~~~~~~~~~~~~~~~~~

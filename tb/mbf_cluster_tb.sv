@@ -1532,6 +1532,47 @@ module mbf_cluster_tb;
         storm_done = 1'b1;
     endtask
 
+    task automatic rejoin_storm();
+        for (int i = 0; i < 16; i++) begin
+            lane_reset_pulse(1 + i % 2, i / 2);
+            wait_cycles(100);
+        end
+        storm_done = 1'b1;
+    endtask
+
+    // Lanes that start in one cycle and then walk a whole period late or two periods early rejoin after a
+    // lane reset at the same sample index. Lanes walked beyond the join window stay out with zeros.
+    task automatic run_rejoin();
+        int a;
+        int b;
+        cycle_limit = 4500;
+        start_run(0.40, 0.50, 0.45, 0.55, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        walk(1, lane_edge[1] + 8, 200, 1.0);
+        walk(2, lane_edge[2] + 8, 200, -2.0);
+        wait_line(a, 400);
+        wait_cycles(100);
+        storm_done = 1'b0;
+        fork
+            rejoin_storm();
+        join_none
+        while (!storm_done) begin
+            pair_at(63, 2, 10, a, b);
+            wait_line(b, 8 * 64 + 200);
+        end
+
+        // half a period later, and one more period earlier, than the window allows
+        walk(1, lane_edge[1] + 8, 100, 0.5);
+        walk(2, lane_edge[2] + 8, 100, -1.0);
+        wait_cycles(120);
+        lane_reset_pulse(1, 3);
+        lane_reset_alone[1] = 1'b0;
+        lane_reset_pulse(2, 5);
+        lane_reset_alone[2] = 1'b0;
+        pair_at(31, 2, 10, a, b);
+        wait_line(b, 8 * 32 + 200);
+    endtask
+
     task automatic swap_phases();
         walk(0, lane_edge[0] + 8, 500, 0.75);
         walk(1, lane_edge[1] + 8, 600, -0.75);
@@ -2060,6 +2101,7 @@ module mbf_cluster_tb;
             "drift": run_drift();
             "lane_reset": run_lane_reset();
             "late_lane": run_late_lane();
+            "rejoin": run_rejoin();
             "core_reset": run_core_reset();
             "downlink": run_downlink();
             "stopped_lane": run_stopped_lane();
