@@ -196,17 +196,18 @@ Floorplan
 The outline is a rectangle set by the partition row and the two bank rows.
 From south to north:
 
-1. The four partitions in a row, flush with the south core edge, about 800 um
-   wide and 750 um tall, with 25 um channels, each under its tile's lane
-   pins.
-2. A narrow channel above the partitions for the top's clock and repeater
+1. Two rows of lane port buffers along the south core edge, under the
+   partitions' lane pins.
+2. The four partitions in a row, about 800 um wide and 718 um tall, with 25 um
+   channels, each under its tile's lane pins.
+3. A narrow channel above the partitions for the top's clock and repeater
    rows.
-3. Banks 0, 1, 4, 5 in a row, mirrored so that their pins face north.
-4. The central strip: bank wrappers and captures at the pins, the combiner,
+4. Banks 0, 1, 4, 5 in a row, mirrored so that their pins face north.
+5. The central strip: bank wrappers and captures at the pins, the combiner,
    line control, the decoder and the core clock root.
-5. Banks 2, 3, 6, 7 in a row facing south.
-6. A narrow north strip with the downlink and uplink registers and the port
-   buffers.
+6. Banks 2, 3, 6, 7 in a row facing south.
+7. A narrow north strip with the downlink and uplink registers and the port
+   buffers in the span of the north ports.
 
 Banks 0 to 3 lie over tiles 0 and 1 and banks 4 to 7 over tiles 2 and 3,
 following the data. A bank pitch equal to the partition pitch (825 um) leaves
@@ -215,14 +216,25 @@ Metal4 are the only vertical signal layers and the banks obstruct them, so
 every north-south signal and clock branch runs through these gaps, and Metal5
 over a bank runs east-west only.
 
-The row is 4 x 800 + 3 x 25 = 3,275 um wide, so the outline is about 3.33 mm
-wide with the core margins. Its height is 750 um of partitions, 2 x 191.34 um
-of banks and the strips, about 1.3 mm in all. Utilization is standard-cell
+The gaps hold about 500 vertical tracks per bank row once the supply stacks
+and the router's reserve are taken off, so the top's logic is kept in the
+central strip. The lane buffer rows outside the lane pins' spans, the
+channels beside and above the partitions, the bank gaps and the north strip
+outside the port span are soft placement blockages, which take only buffers
+from repair and the clock tree. When the placer could fill every row, 696
+nets crossed the first bank row and 680 the second; with the blockages the
+counts are 199 and 84, and global routing has no overflow (run
+cluster-route-1).
+
+The row is 4 x 800 + 5 x 25 = 3,325 um wide, so the outline is about 3.35 mm
+wide with the core margins. Its height is 718 um of partitions, 2 x 191.34 um
+of banks, the lane buffer rows and the strips. Utilization is standard-cell
 area over the area left for standard cells: the partition's core, and at the
-top the core less the partitions, the banks and their keep-outs. Both start at
-52%. The strip heights and the outline are set from the top's synthesized
-area so that it lands at 52%, and the resulting die area becomes a locked
-goal at RTL freeze.
+top the rows less the partitions, the banks, their keep-outs and the
+buffer-only areas. Both start at 52%. The central strip is grown from the
+top's synthesized area until that area lands at 52% with the repair
+allowance; in run cluster-route-1 it is 102 um tall and the die is
+3,347.52 x 1,281.42 um. The die area becomes a locked goal at RTL freeze.
 
 Inside a partition the data flows north: the buffer at the south edge under
 the lane pins, the delay lines and interpolators in the middle, the

@@ -68,7 +68,7 @@ GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
 KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 $(OUT)/gds.hash: $(OUT)/final.hash FORCE
 	@{ sha256sum $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-	   $(GDS_SOURCES) $(KLAYOUT_LEFS) $(OUT)/final.hash | cut -d' ' -f1; } | sha256sum > $@.new
+	   $(GDS_SOURCES) $(KLAYOUT_LEFS) $(OUT)/final.hash | cut -d' ' -f1; echo '$(GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
 	@echo "$(LEVEL): gds"

@@ -49,5 +49,9 @@ export MAX_ROUTING_LAYER = Metal5
 # global route asked for 101% of the tracks, so the reductions stay small here.
 export LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1
 
+# the stream finds no layout for the bank's bit-cell kit cells and leaves them empty, as the
+# platform's own flow does
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 # layouts streamed over the banks' and partitions' abstracts
 export GDS_EXTRA = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/flow/mbf_tile/final.gds
