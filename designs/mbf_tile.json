@@ -73,7 +73,8 @@
       "+test=saturation",
       "+test=golden",
       "+test=late_lane",
-      "+test=rejoin"
+      "+test=rejoin",
+      "+test=short_stop"
     ]
   },
   "spec": "doc/interface.rst",

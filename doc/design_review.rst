@@ -139,3 +139,15 @@ design already differed from the plan.
        after the start rejoin at the same sample index after lane resets in
        every beat; lanes half a period or one period beyond the window stay
        at zeros and show not running.
+   * - R14
+     - After a short lane stop the read pointer stays ahead of the write
+       pointer: a waiting aligner keeps reading, is about seven words ahead
+       when the lane resumes, and the 5-bit difference of -7 looks like 25
+       words buffered, so every head is stale and the lane never rejoins.
+     - high
+     - Already in the design: a waiting aligner reads only visible words,
+       those 1 to 16 words behind the synchronized write pointer, so its read
+       pointer is at most one slot ahead after a dropout and waits there.
+     - Bench run ``short_stop``: every lane's clock stops, and its valid
+       falls, for each length from 1 to 40 cycles while it runs; the tile
+       drops out and rejoins at the same sample index each time.

@@ -66,7 +66,9 @@ is detected when it is read.
 
 The core side sees the write pointer through a Gray-coded two-flop
 synchronizer. A word is *visible* when the synchronized write pointer is ahead
-of the read pointer. The *head* is the word at the read pointer.
+of the read pointer by 1 to 16 words, in their 5-bit difference, so a read
+pointer that has run ahead of a stopped lane sees nothing until the lane has
+written past it. The *head* is the word at the read pointer.
 
 Line control runs a beat counter ``align_beat`` (0 to 7) common to all
 tiles. A tile is either *waiting* or *running*.
@@ -87,6 +89,16 @@ Running tile
   must not be, and every word must have a matching lap bit. A word that fails
   either test is read and discarded, and makes the tile waiting again from
   the next word on, with its dropout status set.
+
+When a lane stops, because its clock stops or its valid is 0, its running tile
+reads on into slots that the lane has not written. If the lane writes its next
+word into the slot after its last one before the tile reads that slot, the
+tile takes the following words in place of the lost ones, early by the length
+of the gap, until a beat-0 test fails, which takes at most eight words.
+Otherwise the tile reads the unwritten slot and drops out on its lap bit, and
+its read pointer has then passed that slot, so the lane's first word after the
+stop is never read. Either way the tile rejoins with the first beat-0 word
+after the failing or unread word.
 
 While a tile waits, or while its lane or the core is in reset, zeros enter
 its delay lines in place of its elements, and the cluster keeps emitting on

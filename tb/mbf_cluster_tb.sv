@@ -164,6 +164,9 @@ module mbf_cluster_tb;
     bit  lane_watch_resume [4];
     bit  lane_held [4];
     bit  lane_started_late [4];
+    int  lane_lost_bound [4];
+    int  lane_lost_label [4];
+    int  lane_lost_offset [4];
     int  lane_last_written [4];
     real lane_last_rise [4];
     int  lane_last_index [4];
@@ -327,6 +330,7 @@ module mbf_cluster_tb;
     int segment_start [4][MAX_SEGMENTS];
     int segment_end [4][MAX_SEGMENTS];
     int segment_offset [4][MAX_SEGMENTS];
+    bit segment_loose [4][MAX_SEGMENTS];
     int open_segment [4];
     int floor_beat;
 
@@ -339,6 +343,14 @@ module mbf_cluster_tb;
         bound_trial[id] = 0;
         bound_dropout[id] = dropout;
         return id;
+    endfunction
+
+    function automatic int two_bound(int first, int second, bit dropout);
+        if (first == second)
+            return new_bound(first, 1, 1, dropout);
+        if (first > second)
+            return new_bound(second, 2, first - second, dropout);
+        return new_bound(first, 2, second - first, dropout);
     endfunction
 
     function automatic int bound_at(int id);
@@ -361,6 +373,7 @@ module mbf_cluster_tb;
         segment_start[tile][s] = bound;
         segment_end[tile][s] = -1;
         segment_offset[tile][s] = offset;
+        segment_loose[tile][s] = 1'b0;
         open_segment[tile] = s;
     endtask
 
@@ -379,6 +392,15 @@ module mbf_cluster_tb;
                 return j + segment_offset[tile][s];
         end
         return -1;
+    endfunction
+
+    // words taken out of order after a lane stop, whose latency is not the lane's
+    function automatic bit loose_beat(int tile, int j);
+        for (int s = segment_count[tile] - 1; s >= 0; s--) begin
+            if (j >= bound_at(segment_start[tile][s]) && j < bound_at(segment_end[tile][s]))
+                return segment_loose[tile][s];
+        end
+        return 1'b0;
     endfunction
 
     // coefficient sets, one per accepted strobe, and the frame from which each is active
@@ -860,7 +882,7 @@ module mbf_cluster_tb;
                     int milli;
                     j = 8 * frames[f] + b;
                     label = source_label(t, j);
-                    if (label < 0 || pin_time[t][label] == 0.0)
+                    if (label < 0 || pin_time[t][label] == 0.0 || loose_beat(t, j))
                         continue;
                     milli = $rtoi(1000.0 * (edge_time(frame_cycle(frames[f]) + b) - pin_time[t][label]) / period);
                     latency_words++;
@@ -1254,7 +1276,7 @@ module mbf_cluster_tb;
             start_segment(n, new_bound(8 * ((label + 7) / 8), 1, 1, 1'b0), 0);
         end else if (lane_watch_resume[n]) begin
             lane_watch_resume[n] = 1'b0;
-            start_segment(n, new_bound(8 * ((label + 7) / 8), 1, 1, 1'b0), 0);
+            lane_resumed(n, label);
         end
         lane_last_written[n] = label;
     endtask
@@ -1262,9 +1284,54 @@ module mbf_cluster_tb;
     // a running tile reads the word after the lane's last one, finds a stale lap bit and drops out there
     task automatic lane_lost(int n);
         int j;
-        j = lane_last_written[n] + 1 - segment_offset[n][open_segment[n]];
-        end_segment(n, new_bound(j, 1, 1, 1'b1));
+        lane_lost_label[n] = lane_last_written[n];
+        lane_lost_offset[n] = segment_offset[n][open_segment[n]];
+        j = lane_last_written[n] + 1 - lane_lost_offset[n];
+        lane_lost_bound[n] = new_bound(j, 1, 1, 1'b1);
+        end_segment(n, lane_lost_bound[n]);
         lane_watch_resume[n] = 1'b1;
+    endtask
+
+    // The tile reads the slot after the lane's last word one edge before that word's successor is due in
+    // the delay lines. If the lane has written its next word there by then, the tile takes the words that
+    // follow early by the gap until a beat-0 test fails. Otherwise it drops out on the stale lap bit and its
+    // read pointer has passed the slot, so the lane's first word after the stop is never read.
+    task automatic lane_resumed(int n, int label);
+        int  gap;
+        int  j;
+        int  fail;
+        int  s;
+        int  rejoin;
+        real read_time;
+        bit  early;
+        bit  late;
+        gap = label - lane_lost_label[n] - 1;
+        j = lane_lost_label[n] + 1 - lane_lost_offset[n];
+        early = 1'b1;
+        late = 1'b1;
+        if (map_known) begin
+            read_time = edge_time(map_cycle + j - 8 * map_frame - 1);
+            early = $realtime < read_time + 0.02 * period;
+            late = $realtime > read_time - 0.02 * period;
+        end
+        rejoin = 8 * (label / 8 + 1);
+        if (early) begin
+            fail = j;
+            while (((fail % 8 == 0) == ((fail + lane_lost_offset[n] + gap) % 8 == 0)) && fail < j + 16)
+                fail++;
+            if (fail == j + 16)
+                miss($sformatf("bench: lane %0d gap of %0d words passes every beat-0 test", n, gap));
+            s = segment_count[n]++;
+            segment_start[n][s] = lane_lost_bound[n];
+            segment_end[n][s] = late ? two_bound(j, fail, 1'b1) : new_bound(fail, 1, 1, 1'b1);
+            segment_offset[n][s] = lane_lost_offset[n] + gap;
+            segment_loose[n][s] = 1'b1;
+            bound_dropout[lane_lost_bound[n]] = 1'b0;
+            rejoin = 8 * ((fail + lane_lost_offset[n] + gap) / 8 + 1);
+            start_segment(n, late ? two_bound(8 * (label / 8 + 1), rejoin, 1'b0) : new_bound(rejoin, 1, 1, 1'b0), 0);
+        end else begin
+            start_segment(n, new_bound(rejoin, 1, 1, 1'b0), 0);
+        end
     endtask
 
     // a repeated word shifts the tile's labels by one until the next beat-0 test fails
@@ -1530,6 +1597,59 @@ module mbf_cluster_tb;
             wait_cycles(spacing);
         end
         storm_done = 1'b1;
+    endtask
+
+    int interrupt_origin;
+    int interrupted;
+
+    // 20 interruptions, each lane a quarter slot after the one before, so that one lane always runs
+    task automatic interrupt_lane(int n);
+        for (int i = 0; i < 20; i++) begin
+            int length;
+            int from;
+            length = 1 + (4 * (i % 10) + (i < 10 ? n : (n + 2) % 4)) % 40;
+            wait_cycles(interrupt_origin + 100 * i + 25 * n - cycle);
+            from = lane_edge[n] + 2 + random_below(8);
+
+            // some lanes lose a beat-0 word first, some resume with one
+            if (i % 4 == 1)
+                while ((from + lane_offset[n]) % 8 != 0)
+                    from++;
+            if (i % 4 == 2)
+                while ((from + length + lane_offset[n]) % 8 != 0)
+                    from++;
+            if (i < 10) begin
+                lane_stop_from[n] = from;
+                lane_stop_until[n] = from + length;
+            end else begin
+                lane_invalid_from[n] = from;
+                lane_invalid_until[n] = from + length;
+            end
+        end
+        interrupted++;
+    endtask
+
+    // Each lane's clock stops, and then its valid falls, for 1 to 40 cycles while it runs. The tile
+    // drops out at the first failing test and rejoins at the same sample index.
+    task automatic run_short_stop();
+        int a;
+        int b;
+        cycle_limit = 3400;
+        start_run(0.10, 0.90, 0.50, 0.30, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        interrupt_origin = cycle + 20;
+        interrupted = 0;
+        for (int t = 0; t < 4; t++) begin
+            automatic int lane = t;
+            fork
+                interrupt_lane(lane);
+            join_none
+        end
+        while (interrupted < 4) begin
+            pair_at(63, 2, 10, a, b);
+            wait_line(b, 8 * 64 + 200);
+        end
     endtask
 
     task automatic rejoin_storm();
@@ -2102,6 +2222,7 @@ module mbf_cluster_tb;
             "lane_reset": run_lane_reset();
             "late_lane": run_late_lane();
             "rejoin": run_rejoin();
+            "short_stop": run_short_stop();
             "core_reset": run_core_reset();
             "downlink": run_downlink();
             "stopped_lane": run_stopped_lane();
