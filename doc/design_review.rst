@@ -151,3 +151,19 @@ design already differed from the plan.
      - Bench run ``short_stop``: every lane's clock stops, and its valid
        falls, for each length from 1 to 40 cycles while it runs; the tile
        drops out and rejoins at the same sample index each time.
+   * - R15
+     - A lane reset clears core-clock registers at any time: it is asserted
+       asynchronously into the read side's reset synchronizer, so the read
+       pointer and the aligner's outputs change between clock edges, and
+       the top's schedule and status registers, which are not in that reset,
+       sample them in their setup and hold window while the other lanes run.
+     - high
+     - The lane reset passes a two-flop synchronizer on ``CORE_CLK`` and
+       clears the read side and the aligner only synchronously, two edges
+       after it is sampled. The lane side is cleared from the synchronized
+       reset, in the cycle in which the read side's clear already masks the
+       storage and the write pointer. The minimum length is 4 core cycles.
+     - Bench runs ``lane_reset`` and ``rejoin``: 82 lane resets released in
+       every beat and asserted across the core cycle, 23 of them at exactly
+       the minimum length; a tile's zeros start two edges after the
+       first edge that samples its lane reset, never earlier.

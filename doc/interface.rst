@@ -341,9 +341,12 @@ Writes during a line therefore never change that line.
 Resets
 ------
 
-Every reset is active low and asserted asynchronously; release is synchronous
-to each clock that it clears. No register value or port behaviour depends on
-the state before the reset.
+Every reset is active low and asynchronous at its port. ``rst_core_n`` clears
+its registers asynchronously and is released synchronously to each clock that
+it clears. ``rst_laneN_n`` is synchronized into ``CORE_CLK`` at both edges, so
+it changes a core register only at a clock edge while the rest of the core
+runs. No register value or port behaviour depends on the state before the
+reset.
 
 ``rst_core_n`` clears the whole core domain: the decoder, line control,
 combiner, uplink, every tile's core side and delay lines, and, through a
@@ -354,16 +357,23 @@ being the one that starts at the first rising ``CORE_CLK`` edge that samples
 from cycle 5 on count. Registers return to their reset values, the role to A,
 and the next B line is unpaired.
 
-``rst_laneN_n`` clears both sides of tile n's elastic buffer: its write side
-directly and its read side through a reset synchronizer. Tile n stops
-writing lane words while it is asserted and stops running; its elements are
-zeros until it joins again as described above. The other tiles, the
-schedule and any active line are not disturbed. The first lane word written
-after the release is the one sampled on the third ``LCLKn`` edge that sees
-``rst_laneN_n`` high, and the lane's first whole frame after that joins,
-within the phase range described above. After a release of ``rst_core_n`` the
-lanes start writing within four ``LCLKn`` edges of the fourth ``CORE_CLK``
-edge.
+``rst_laneN_n`` passes through a two-flop synchronizer on ``CORE_CLK`` in tile
+n, and the synchronized lane reset clears both sides of the tile's elastic
+buffer. Number the ``CORE_CLK`` edges from the first that samples
+``rst_laneN_n`` low as edge 1. The synchronized lane reset falls at edge 2.
+From then on it clears the write side asynchronously, through the lane side's
+reset synchronizer, and it clears the read side and the frame aligner
+synchronously at edge 3, so that the read side ignores the storage and the
+write pointer while the write side is cleared. Zeros enter tile n's delay
+lines from edge 3 on, and lane words sampled after edge 2 are not written.
+Tile n stops running and its elements are zeros until it joins again as
+described above. The other tiles, the schedule and any active line are not
+disturbed. On release, the synchronized lane reset rises at the second
+``CORE_CLK`` edge that samples ``rst_laneN_n`` high. The first lane word
+written after it is the one sampled on the third ``LCLKn`` edge after that
+core edge, and the lane's first whole frame from that word on joins, within
+the join window described above. After a release of ``rst_core_n`` the lanes
+start writing within four ``LCLKn`` edges of the fourth ``CORE_CLK`` edge.
 
 Minimum lengths, which give each synchronizer and pipeline in the path time
 to clear:
@@ -372,8 +382,12 @@ to clear:
 Reset             Minimum low time
 ================  ============================================================
 ``rst_core_n``    4 cycles of ``CORE_CLK`` and 4 cycles of every ``LCLKn``
-``rst_laneN_n``   4 cycles of ``LCLKn`` and 4 cycles of ``CORE_CLK``
+``rst_laneN_n``   4 cycles of ``CORE_CLK``
 ================  ============================================================
+
+At 4 cycles of ``CORE_CLK`` the synchronized lane reset is low for at least 3
+cycles, long enough for the read side's write-pointer synchronizer to pass
+the cleared pointer before the read side is released.
 
 All clocks run during a reset. Resets may overlap in any order.
 
@@ -382,6 +396,7 @@ Test mode
 
 With ``test_mode`` = 1 every lane clock is replaced by ``CORE_CLK`` inside the
 partition, the reset synchronizers pass their reset port straight through,
+the lane side takes ``rst_laneN_n`` in place of the synchronized lane reset,
 and every term by which one domain resets another is held inactive, so every
 asynchronous reset pin follows a reset port. With ``scan_en`` = 1 the scan
 chains shift on ``CORE_CLK`` (``TEST_CLK``, 25 MHz). Chain 2n and 2n+1 pass

@@ -6,6 +6,7 @@ module mbf_elastic_buffer (
     input         lane_frame,
     input         core_clk,
     input         read_rst_n,
+    input         read_clear,
     input         read_pop,
     input         read_force,
     input         read_skip,
@@ -96,6 +97,12 @@ module mbf_elastic_buffer (
 
     always @(posedge core_clk or negedge read_rst_n) begin
         if (!read_rst_n) begin
+            read_pointer <= 5'd0;
+            rd_gray <= 5'd0;
+            read_word <= 26'd0;
+            read_lap <= 1'b0;
+            read_valid <= 1'b0;
+        end else if (read_clear) begin
             read_pointer <= 5'd0;
             rd_gray <= 5'd0;
             read_word <= 26'd0;

@@ -1,6 +1,7 @@
 module mbf_frame_aligner (
     input        clk,
     input        rst_n,
+    input        clear,
     input  [2:0] align_beat,
     input        align_sched,
     input        head_valid,
@@ -23,14 +24,14 @@ module mbf_frame_aligner (
     // a running tile has read the word it tests, so a failing word is consumed even in the hold window
     wire keep = !running && !accept && head_beat0 && hold_window;
 
-    assign accept = running ? word_good : (head_beat0 && join_cycle);
+    assign accept = !clear && (running ? word_good : (head_beat0 && join_cycle));
     assign read_pop = head_valid && !keep;
     assign read_force = accept;
 
     // A tile that is not taking the word may discard two in a cycle. A dropped tile thereby catches up
     // with the words it left unread, so its head follows the lane again and a slipped lane can rejoin.
     assign read_skip = !accept;
-    assign align_head0 = !running && head_beat0;
+    assign align_head0 = !clear && !running && head_beat0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -38,7 +39,7 @@ module mbf_frame_aligner (
             dropped <= 1'b0;
         end else begin
             running <= accept;
-            dropped <= running && !word_good;
+            dropped <= !clear && running && !word_good;
         end
     end
 

@@ -33,8 +33,8 @@ module mbf_tile #(
     // lane clock and resets
     wire lane_clk;
     wire write_rst_n;
-    wire lane_rst_core_n;
-    wire read_rst_n = rst_core_n && lane_rst_core_n;
+    wire lane_reset_core_n;
+    wire read_clear = !lane_reset_core_n;
 
     mbf_clock_mux u_lane_clock_mux (
         .clk0(LCLK),
@@ -43,18 +43,23 @@ module mbf_tile #(
         .clk(lane_clk)
     );
 
-    mbf_reset_sync u_write_reset_sync (
-        .clk(lane_clk),
-        .rst_in_n(rst_lane_n && (rst_core_n || test_mode)),
-        .test_mode(test_mode),
-        .rst_out_n(write_rst_n)
+    // The lane reset enters the core domain through a plain synchronizer and clears the read side only at
+    // a clock edge, because the other tiles run on. The lane side takes the synchronized reset, so its
+    // storage and pointers are cleared in the cycle in which the read side's clear already ignores them.
+    mbf_sync2 #(
+        .WIDTH(1)
+    ) u_lane_reset_sync (
+        .clk(CORE_CLK),
+        .rst_n(1'b1),
+        .d(rst_lane_n),
+        .q(lane_reset_core_n)
     );
 
-    mbf_reset_sync u_read_reset_sync (
-        .clk(CORE_CLK),
-        .rst_in_n(rst_lane_n),
+    mbf_reset_sync u_write_reset_sync (
+        .clk(lane_clk),
+        .rst_in_n(test_mode ? rst_lane_n : lane_reset_core_n && rst_core_n),
         .test_mode(test_mode),
-        .rst_out_n(lane_rst_core_n)
+        .rst_out_n(write_rst_n)
     );
 
     // elastic buffer and frame aligner
@@ -75,7 +80,8 @@ module mbf_tile #(
         .lane_valid(lane_valid),
         .lane_frame(lane_frame),
         .core_clk(CORE_CLK),
-        .read_rst_n(read_rst_n),
+        .read_rst_n(rst_core_n),
+        .read_clear(read_clear),
         .read_pop(read_pop),
         .read_force(read_force),
         .read_skip(read_skip),
@@ -88,7 +94,8 @@ module mbf_tile #(
 
     mbf_frame_aligner u_aligner (
         .clk(CORE_CLK),
-        .rst_n(read_rst_n),
+        .rst_n(rst_core_n),
+        .clear(read_clear),
         .align_beat(align_beat),
         .align_sched(align_sched),
         .head_valid(head_valid),

@@ -57,7 +57,7 @@ reason = "in shift the core reset synchronizer is bypassed by test_mode, so the 
 [[crossing]]
 scheme = "other"
 from = ["rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
-reason = "each lane reset runs straight to its partition, whose reset synchronizers take it"
+reason = "each lane reset runs straight to its partition, which synchronizes it into CORE_CLK"
 
 # Inside each partition the registered core reset reaches the lane side only through its reset
 # synchronizer, which the partition's own sign-off checks; from the top the pin takes both clocks.

@@ -113,17 +113,17 @@ from = ["u_fifo.storage"]
 reason = "buffer words, read through the mux that the read pointer selects once the synchronized write pointer shows them written"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_lane_n"]
 modes = ["func"]
-reason = "the lane reset reaches each side only through a reset synchronizer"
+reason = "the lane reset enters the core domain through a two-flop synchronizer and clears the read side there only synchronously"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n"]
+from = ["rst_core_n", "u_lane_reset_sync.stage2"]
 to = ["u_write_reset_sync.stage1", "u_write_reset_sync.stage2"]
 modes = ["func"]
-reason = "the core reset clears the lane side through the lane side's reset synchronizer"
+reason = "the core reset and the synchronized lane reset clear the lane side through the lane side's reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -164,6 +164,8 @@ module mbf_cluster_tb;
     bit  lane_watch_resume [4];
     bit  lane_held [4];
     bit  lane_started_late [4];
+    int  lane_core_high [4];
+    real lane_core_release [4];
     int  lane_lost_bound [4];
     int  lane_lost_label [4];
     int  lane_lost_offset [4];
@@ -279,6 +281,18 @@ module mbf_cluster_tb;
             lane_frame[n] = 1'(hash3(seed, n, label) >> 31);
         end
     endtask
+
+    // core edges that have sampled each lane reset high, as the tile's synchronizer counts them
+    always @(posedge CORE_CLK) begin
+        for (int t = 0; t < 4; t++) begin
+            if (!rst_lane_n[t]) begin
+                lane_core_high[t] = 0;
+            end else if (lane_core_high[t] < 2) begin
+                lane_core_high[t]++;
+                lane_core_release[t] = $realtime;
+            end
+        end
+    end
 
     // time of a lane's rising edge, extrapolated from the last one
     function automatic real lane_edge_time(int n, int index);
@@ -1267,8 +1281,11 @@ module mbf_cluster_tb;
         end
         if (label >= 0 && label < MAX_LABELS)
             pin_time[n][label] = $realtime;
-        if (rst_lane_n[n] == 1'b1 && lane_high_edges[n] < 3)
+        if (rst_lane_n[n] && lane_core_high[n] == 2 && $realtime > lane_core_release[n] && lane_high_edges[n] < 3) begin
+            if (lane_reset_alone[n] && $realtime < lane_core_release[n] + 0.01 * period)
+                miss($sformatf("bench: lane %0d edge too close to its synchronized reset release", n));
             lane_high_edges[n]++;
+        end
         if (lane_high_edges[n] < 3)
             return;
         if (lane_reset_alone[n]) begin
@@ -1402,22 +1419,33 @@ module mbf_cluster_tb;
         return c - map_cycle + 8 * map_frame;
     endfunction
 
-    // lane n alone, at its minimum length, released so that its first written word is beat release_beat;
-    // the delay lines take zeros from the first edge after the assertion, or one later where that edge is too close to tell
-    task automatic lane_reset_pulse(int n, int release_beat);
+    // Lane n alone, released so that its first written word is beat release_beat. The tile's synchronizer
+    // samples the lane reset on CORE_CLK: the delay lines take zeros from the second core edge after the
+    // first that samples it low, and the lane side writes again from the third lane edge after the second
+    // core edge that samples it high. assertion_phase places the assertion within its core cycle, and a
+    // negative value gives a pulse of exactly the minimum length.
+    task automatic lane_reset_pulse(int n, int release_beat, real assertion_phase);
         int  third;
+        int  synced;
+        real spread;
         real release_time;
+        real assertion_time;
         real phase;
-        third = lane_edge[n] + 12;
+        third = lane_edge[n] + 16;
         while ((third + lane_offset[n]) % 8 != release_beat)
             third++;
-        release_time = lane_edge_time(n, third - 3) + period / 2.0;
-        #(release_time - 4.0 * period - $realtime);
+        synced = $rtoi($floor((lane_edge_time(n, third - 3) - core_origin) / period)) + 1;
+        spread = 0.1 + 0.008 * random_below(100);
+        release_time = edge_time(synced) - (1.0 + spread) * period;
+        assertion_time = release_time - 4.0 * period;
+        if (assertion_phase >= 0.0)
+            assertion_time -= (1.0 - spread - assertion_phase - $floor(1.0 - spread - assertion_phase)) * period;
+        #(assertion_time - $realtime);
         rst_lane_n[n] = 1'b0;
         lane_high_edges[n] = 0;
         phase = ($realtime - core_origin) / period;
         phase = phase - $floor(phase);
-        end_segment(n, new_bound(beat_of_cycle(cycle + 1), phase < 0.05 || phase > 0.95 ? 2 : 1, 1, 1'b0));
+        end_segment(n, new_bound(beat_of_cycle(cycle + 3), phase > 0.97 ? 2 : 1, 1, 1'b0));
         #(release_time - $realtime);
         rst_lane_n[n] = 1'b1;
         lane_reset_alone[n] = 1'b1;
@@ -1593,7 +1621,7 @@ module mbf_cluster_tb;
 
     task automatic reset_storm(int count, int spacing);
         for (int i = 0; i < count; i++) begin
-            lane_reset_pulse(i % 4, (i / 4) % 8);
+            lane_reset_pulse(i % 4, (i / 4) % 8, i % 3 == 0 ? -1.0 : ((11 * i) % 32 + 0.5) / 32.0);
             wait_cycles(spacing);
         end
         storm_done = 1'b1;
@@ -1654,7 +1682,7 @@ module mbf_cluster_tb;
 
     task automatic rejoin_storm();
         for (int i = 0; i < 16; i++) begin
-            lane_reset_pulse(1 + i % 2, i / 2);
+            lane_reset_pulse(1 + i % 2, i / 2, ((5 * i) % 16 + 0.5) / 16.0);
             wait_cycles(100);
         end
         storm_done = 1'b1;
@@ -1685,9 +1713,9 @@ module mbf_cluster_tb;
         walk(1, lane_edge[1] + 8, 100, 0.5);
         walk(2, lane_edge[2] + 8, 100, -1.0);
         wait_cycles(120);
-        lane_reset_pulse(1, 3);
+        lane_reset_pulse(1, 3, 0.5);
         lane_reset_alone[1] = 1'b0;
-        lane_reset_pulse(2, 5);
+        lane_reset_pulse(2, 5, -1.0);
         lane_reset_alone[2] = 1'b0;
         pair_at(31, 2, 10, a, b);
         wait_line(b, 8 * 32 + 200);

@@ -40,17 +40,18 @@ set_output_delay {*}$core_clock -max 3.5 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # lane reset
-# rst_lane_n is asynchronous and reaches only the two reset synchronizers; the top takes 1.0 ns of
+# rst_lane_n is asynchronous and reaches only its synchronizer on CORE_CLK; the top takes 1.0 ns of
 # the 4.0 ns reset bound to bring it from the cluster pin, which leaves 3.0 ns here
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_lane_n]
 # rst_lane_n: no hold relation to either clock
 set_false_path -hold -from [get_ports rst_lane_n]
 
-# core reset into the lane side
-# rst_core_n, a core-clock input, clears the write side through the lane reset synchronizer, a
-# crossing into LCLK; its 1.5 ns input budget and 2.5 ns across the partition make the 4.0 ns bound
+# core and synchronized lane reset into the lane side
+# rst_core_n, a core-clock input, and the synchronized lane reset clear the write side through the
+# lane side's reset synchronizer, a crossing into LCLK; the core reset's 1.5 ns input budget and
+# 2.5 ns across the partition make the 4.0 ns bound
 set_max_delay 4.0 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_pins u_write_reset_sync.stage*/RESET_B]
-# core reset into the lane side: no hold relation between the clocks
+# core and synchronized lane reset into the lane side: no hold relation between the clocks
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_pins u_write_reset_sync.stage*/RESET_B]
 
 # Gray write pointer, LCLK to CORE_CLK
