@@ -69,7 +69,7 @@ modes = ["func"]
 reason = "the registered core reset of each partition, which reaches its lane side only through its reset synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; the top's registers go ahead of each partition's chains"
+reason = "scan flops and chains are inserted after synthesis; the top's registers go ahead of each partition's chains, whose inputs the synthesized netlist ties low and which the partition reads only while scan_en is 1"

@@ -38,6 +38,9 @@ export NORTH_MARGIN = 30.0
 export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN
 
 # clock tree
+# Bank inputs take up to 1.05 ns of hold, which moves with their slews once the wires are extracted,
+# so the top repairs hold with a wider margin.
+export HOLD_MARGIN = 0.15
 # the bank clock pins lead their wrappers' registers by at most this, in ns
 export BANK_ADVANCE = 0.25
 

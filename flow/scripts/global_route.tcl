@@ -64,8 +64,10 @@ report_checks -path_delay max -fields {fanout capacitance slew} -digits 3
 report_tns -max -digits 3
 
 # setup repair on the routed wires, which read longer than the placement estimate
+# slew and capacitance on the routed wires too, since legalization after the tree moves cells far
 global_route -start_incremental
 unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1
