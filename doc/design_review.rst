@@ -167,3 +167,20 @@ design already differed from the plan.
        every beat and asserted across the core cycle, 23 of them at exactly
        the minimum length; a tile's zeros start two edges after the
        first edge that samples its lane reset, never earlier.
+   * - R16
+     - The firing strobe has no defined phase against the sample frame: a
+       cluster that reads beat 0 one cycle later than another starts its line
+       one frame later from a common strobe, and an A and a B strobe not a
+       multiple of 8 cycles apart shift the B samples by up to 7/8 of a
+       sample against the A samples, so the sidelobes do not cancel.
+     - medium
+     - The interface specification fixes the frame grid, how the latest
+       starting lane sets it, the eight strobe cycles of each frame, and that
+       the strobes of a pair must be a multiple of 8 cycles apart; the uplink
+       shows each cluster's grid. The reference model gives each frame's
+       strobe cycles and the golden case strobes both firings in one phase.
+       No RTL change.
+     - Every bench run checks each line's sample 0 against its strobe and the
+       grid, and each schedule start against its latest lane; run
+       ``saturation`` strobes four pairs in one phase and checks that sample
+       s of both lines is equally far from its strobe; run ``golden``.

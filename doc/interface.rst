@@ -223,6 +223,33 @@ which ``dl_strobe`` was 1, and that frame is sample 0. A line is active from the
 its strobe until the cycle in which its status word is on the uplink. A strobe
 during an active line is ignored and counted as a strobe error.
 
+Frame grid and strobe phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The beat-0 delay-line writes of a cluster fall on a grid of ``CORE_CLK``
+edges E_n = G + 8n, n being the frame. The grid is set when the schedule
+starts, by the latest of the lanes that start it: if that lane's clock writes
+its beat-0 word in the cycle that begins at edge Q, the word enters the delay
+lines on edge Q + 5, or on Q + 6 when the write is too close to edge Q + 1 for
+the synchronizer to be sure. The grid then holds until the schedule stops, and
+lane drift changes only the latency. The uplink shows it: each status word,
+and the channel-0 word of each sample of a B line, is on the uplink
+``UPLINK_LATENCY`` cycles after a grid edge.
+
+A strobe sampled on edge S makes frame n sample 0 when
+E_n - ``STROBE_LEAD`` - 7 <= S <= E_n - ``STROBE_LEAD``, and sample s is frame
+n + s. Sample s of an A line and of its B line lie equally far from their
+strobes only when the two strobes are a multiple of 8 cycles apart and the
+grid did not move between them, which shows as status words a multiple of 8
+cycles apart. The controller must strobe the firings of a pair so. The cluster pairs
+the lines without checking the phase, and a B strobe in another phase adds A
+samples up to 7/8 of a sample away from the B samples, so the Golay sidelobes
+do not cancel. Clusters that take one strobe choose the same frame of their
+tiles, which sample at one instant, only when the strobe lies within that
+frame's eight strobe cycles in every cluster. Their grids differ with the
+lane phases at their schedule starts, and the controller places the strobe
+from the grids that their uplinks show.
+
 Bank layout
 ~~~~~~~~~~~
 

@@ -51,7 +51,7 @@ def scenario(uplink_latency, strobe_lead, seed):
         downlink[when] = (byte, True)
 
     def strobe_for(frame):
-        return 8 * frame - 1 - strobe_lead - rng.randrange(8)
+        return mbf.strobe_cycles(frame, strobe_lead)[7 - lead]
 
     send(mbf.write_packet(0x00, LINE_LEN))
     send(mbf.write_packet(0x01, 0xFFFC | CORR_SHIFT))
@@ -63,6 +63,9 @@ def scenario(uplink_latency, strobe_lead, seed):
             for field, value in enumerate(values):
                 send(mbf.write_packet(mbf.register_address(t, k, field), value | (rng.randrange(256) << 8)))
     send(mbf.setup_packet(mbf.ROLE_A))
+
+    # both firings take the same place in their frames' strobe cycles, so that they are coherent
+    lead = rng.randrange(8)
     a_strobe = strobe_for(A_FIRST_FRAME)
     assert cycle < a_strobe - 2, "configuration runs into the A strobe"
     strobe_at(a_strobe)

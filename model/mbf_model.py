@@ -61,6 +61,16 @@ def register_address(tile, beam, field):
     return 0x10 + 8 * tile + 4 * beam + field
 
 
+def first_frame(strobe_cycle, strobe_lead):
+    return -(-(strobe_cycle + 1 + strobe_lead) // 8)
+
+
+def strobe_cycles(frame, strobe_lead):
+    """The eight strobe cycles that make a frame sample 0. The two firings of a pair are coherent when their
+    strobes take the same place in their frames' cycles, that is, when they are a multiple of 8 cycles apart."""
+    return range(8 * frame - strobe_lead - 8, 8 * frame - strobe_lead)
+
+
 @dataclasses.dataclass
 class Settings:
     line_len: int = 2047
@@ -181,8 +191,7 @@ class Cluster:
                     strobe_errors.append(cycle)
                 else:
                     accepted += 1
-                    first_frame = -(-(cycle + 1 + self.strobe_lead) // 8)
-                    line = Line(cycle, role, accepted % 32, first_frame, shadow.copy())
+                    line = Line(cycle, role, accepted % 32, first_frame(cycle, self.strobe_lead), shadow.copy())
                     previous = lines[-1] if lines else None
                     line.paired = (role == ROLE_B and previous is not None and previous.role == ROLE_A
                                    and previous.settings.line_len == line.settings.line_len)

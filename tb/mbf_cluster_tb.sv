@@ -519,6 +519,7 @@ module mbf_cluster_tb;
     int  line_first [MAX_LINES];
     int  line_start_cycle [MAX_LINES];
     bit  line_done [MAX_LINES];
+    int  line_epoch [MAX_LINES];
     int  line_status_cycle [MAX_LINES];
     int  line_first_word [MAX_LINES];
     int  line_last_word [MAX_LINES];
@@ -530,6 +531,7 @@ module mbf_cluster_tb;
     bit map_known;
     int map_cycle;
     int map_frame;
+    int map_epoch;
 
     function automatic int frame_cycle(int frame);
         return map_cycle + 8 * (frame - map_frame);
@@ -599,6 +601,7 @@ module mbf_cluster_tb;
         s = set_count++;
         lines_since_reset++;
         line_strobe[l] = c;
+        line_epoch[l] = map_epoch;
         line_role[l] = shadow_role;
         line_number[l] = lines_since_reset % 32;
         line_len[l] = shadow_line_len;
@@ -981,30 +984,41 @@ module mbf_cluster_tb;
             miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
     endtask
 
-    // lanes that write beat 0 within one core cycle show it in the same cycle V, so the first join is V + 9
-    // and beat 0 enters the delay lines two edges later; lanes near a core edge or in different cycles are
-    // left out because their synchronizers may resolve either way
+    // The latest lane that starts the schedule sets the frame grid: a beat-0 word that its lane clock writes
+    // in the cycle from core edge Q enters the delay lines on edge Q + 5. Starts are left out where that
+    // lane is too close to the next core edge for its synchronizer to be sure, or the lanes are more than a
+    // cycle apart.
     task automatic check_first_phase(int k, int start);
-        int cycles [4];
-        bit clear;
-        int first;
+        int  latest;
+        int  earliest;
+        bit  clear;
+        bit  close;
         clear = 1'b1;
-        first = -1;
+        close = 1'b0;
+        latest = -NEVER;
+        earliest = NEVER;
         for (int t = 0; t < 4; t++) begin
             real e;
+            int  q;
             if (lane_started_late[t])
                 continue;
-            e = (pin_time[t][8 * k] - core_origin) / period;
-            cycles[t] = $rtoi($floor(e));
-            if (first < 0)
-                first = t;
-            if (pin_time[t][8 * k] == 0.0 || e - cycles[t] < 0.03 || e - cycles[t] > 0.97 || cycles[t] != cycles[first])
+            if (pin_time[t][8 * k] == 0.0)
                 clear = 1'b0;
+            e = (pin_time[t][8 * k] - core_origin) / period;
+            q = $rtoi($floor(e));
+            if (q > latest)
+                close = 1'b0;
+            if (q >= latest && e - q > 0.97)
+                close = 1'b1;
+            if (q > latest)
+                latest = q;
+            if (q < earliest)
+                earliest = q;
         end
-        if (clear && first >= 0) begin
+        if (clear && !close && latest - earliest <= 1 && latest > -NEVER) begin
             first_phase_checks++;
-            if (start != cycles[first] + 5)
-                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, cycles[first] + 5));
+            if (start != latest + 5)
+                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, latest + 5));
         end
     endtask
 
@@ -1216,6 +1230,7 @@ module mbf_cluster_tb;
         end
         status_words++;
         check_status(l, word);
+        check_coherence(l);
         if (golden_active)
             check_golden(c, word);
         line_done[l] = 1'b1;
@@ -1223,6 +1238,7 @@ module mbf_cluster_tb;
         counted_until = c - 2;
         if (line_blind[l]) begin
             map_known = 1'b0;
+            map_epoch++;
             pending_first_join = 1;
             join_after = edge_time(c + 1) - 2.0 * period;
             join_first_offset = 0;
@@ -1235,6 +1251,21 @@ module mbf_cluster_tb;
             schedule_stopped();
         for (int t = 0; t < 4; t++)
             level_expected[t] = 1'b0;
+    endtask
+
+    // strobes of a pair a multiple of 8 cycles apart, on one grid, put sample s of both equally far from them
+    int coherent_pairs;
+
+    task automatic check_coherence(int l);
+        int a;
+        a = line_pair[l];
+        if (a < 0 || line_blind[l] || line_blind[a] || line_epoch[l] != line_epoch[a]
+                || (line_strobe[l] - line_strobe[a]) % 8 != 0)
+            return;
+        coherent_pairs++;
+        if (8 * (line_first[l] - line_first[a]) != line_strobe[l] - line_strobe[a])
+            miss($sformatf("lines %0d and %0d: strobes %0d cycles apart, sample 0 %0d frames apart", a, l,
+                           line_strobe[l] - line_strobe[a], line_first[l] - line_first[a]));
     endtask
 
     task automatic check_golden(int c, logic [31:0] word);
@@ -1255,6 +1286,7 @@ module mbf_cluster_tb;
         for (int t = 0; t < 4; t++)
             lane_watch_resume[t] = 1'b0;
         map_known = 1'b0;
+        map_epoch++;
         pending_first_join = 1;
         join_after = $realtime + 3.0 * period;
         join_first_offset = 1;
@@ -1397,6 +1429,7 @@ module mbf_cluster_tb;
         activate(floor_beat / 8, 0);
         current_line = -1;
         map_known = 1'b0;
+        map_epoch++;
         reset_control();
         #(low_time);
         rst_core_n = 1'b1;
@@ -2099,6 +2132,7 @@ module mbf_cluster_tb;
         int at;
         int first;
         int phase;
+        int lead;
         int shifts [8] = '{0, 0, 1, 1, 2, 3, 3, 2};
         cycle_limit = 9000;
         start_run(0.45, 0.55, 0.35, 0.65, MODE_EXTREME);
@@ -2117,17 +2151,22 @@ module mbf_cluster_tb;
             at = place_write(at, 8'h01, shifts[2 * p]);
             at = place_write(at, 8'h00, 47);
             at = place_setup(at, ROLE_A);
-            first = first_frame_from(at + 4 + STROBE_LEAD);
+
+            // the A strobe, in any of the frame's strobe cycles, comes after the setup packet takes effect
+            first = first_frame_from(at + 9 + STROBE_LEAD);
             phase = random_below(8);
+            lead = random_below(8);
             set_frames(first - 16, 16 + 48 + 4, MODE_CODE, ROLE_A, phase, 4'b1010);
-            place_strobe(strobe_for(first, random_below(8)));
+            place_strobe(strobe_for(first, lead));
             wait_cycles(strobe_for(first, 0) + 2 - cycle);
             a = line_count - 1;
             at = place_write(cycle + 2, 8'h01, shifts[2 * p + 1]);
             at = place_setup(at, ROLE_B);
             first = first_frame_from(line_start_cycle[a] + UPLINK_LATENCY + 8 * 49 + 1 + STROBE_LEAD + 8);
             set_frames(first - 16, 16 + 48 + 4, MODE_CODE, ROLE_B, (phase + line_first[a] - first) & 7, 4'b1010);
-            place_strobe(strobe_for(first, random_below(8)));
+
+            // the B strobe in the A strobe's phase of the frame grid, as the interface specification asks
+            place_strobe(strobe_for(first, lead));
             wait_line(a, 8 * 49 + 200);
             wait_cycles(strobe_for(first, 0) + 2 - cycle);
             b = line_count - 1;
@@ -2136,6 +2175,8 @@ module mbf_cluster_tb;
         $display("sums at the 17-bit ends: %0d at 65534, %0d at -65536", sums_at_top, sums_at_bottom);
         if (sums_at_top == 0 || sums_at_bottom == 0)
             miss("the sums did not reach both 17-bit ends");
+        if (coherent_pairs != 4)
+            miss($sformatf("%0d of 4 pairs checked as strobed in one phase", coherent_pairs));
     endtask
 
     task automatic run_golden();
@@ -2204,6 +2245,7 @@ module mbf_cluster_tb;
             period = 8.680;
         core_origin = 20.0;
         misses = 0;
+        coherent_pairs = 0;
         rng_state = 0;
         clocks_on = 1'b0;
         checking = 1'b0;
