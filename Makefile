@@ -79,13 +79,19 @@ signoff-tile: gds-tile views-tile
 signoff-cluster: gds-cluster
 	signoff run signoff/mbf_cluster.toml --out build/signoff/mbf_cluster
 
-# CI: both levels through placement, the early sign-off of each level (the top on its synthesized
-# netlist, with the partition's views) and the floorplan check
-ci-flow: place
+# CI: the partition through placement, the top placed on the partition's early views (from its placed
+# database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan
+# check
+EARLY_VIEWS := $(CURDIR)/build/flow/mbf_tile/early_abstract
+
+ci-flow: place-tile synth-cluster
+	$(STAGES) LEVEL=mbf_tile early_abstract
+	$(STAGES) LEVEL=mbf_cluster TILE_ABSTRACT=$(EARLY_VIEWS) report
 	signoff run signoff/mbf_tile.toml --early build/flow/mbf_tile/place.odb --out build/signoff-early-tile
-	signoff run signoff/mbf_cluster.toml --early $(CLUSTER_NETLIST) --out build/signoff-early-cluster
+	signoff run signoff/mbf_cluster.toml --early $(CLUSTER_NETLIST) -D tile_views=build/flow/mbf_tile/early_abstract \
+	  --out build/signoff-early-cluster
 	$(STAGES) LEVEL=mbf_tile check
-	$(STAGES) LEVEL=mbf_cluster check
+	$(STAGES) LEVEL=mbf_cluster TILE_ABSTRACT=$(EARLY_VIEWS) check
 
 clean-flow:
 	rm -rf build/flow
@@ -97,7 +103,7 @@ bench:
 	signoff run signoff/mbf_cluster.toml --only lock,design,bench --out build/signoff/bench-cluster
 
 ci:
-	signoff run signoff/mbf_cluster.toml --only lock,design,bench,mutants --out build/ci/mbf_cluster
+	signoff run signoff/mbf_cluster.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster
 	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
 	$(MAKE) ci-flow
 

@@ -12,7 +12,7 @@ SHELL := /bin/bash
 export QT_QPA_PLATFORM ?= offscreen
 OPENROAD ?= openroad
 .DELETE_ON_ERROR:
-.PHONY: FORCE place report abstract cts route gds
+.PHONY: FORCE place report abstract early_abstract cts route gds
 
 COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(TYP_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
@@ -47,17 +47,21 @@ $(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,,,pins))
 $(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,SRAM,scan))
 $(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
 $(eval $(call stage,scan_stitch,$(FLOW_SCRIPTS)/$(PREFIX)_scan_stitch.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl,SCAN_COLUMN,global_place))
-$(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,scan_stitch))
+$(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS REPAIR_FREE_INPUTS,scan_stitch))
 $(eval $(call stage,report,$(FLOW_SCRIPTS)/report.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place,$(OUT)/reports/place.rpt))
 $(eval $(call stage,picture,$(FLOW_SCRIPTS)/picture.tcl,,,place,$(OUT)/reports/place.png))
 
 # clock tree, then timing repair against the propagated clocks
 $(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER BANK_ADVANCE SETUP_MARGIN HOLD_MARGIN,place))
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER BANK_ADVANCE REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,place))
 
 # routing: global route with the antenna diodes, detailed route, fill, extraction
-$(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN,cts))
-$(eval $(call stage,final,$(FLOW_SCRIPTS)/detail_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES,global_route))
+$(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,cts))
+$(eval $(call stage,route,$(FLOW_SCRIPTS)/detail_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES,global_route))
+
+# repair on the extracted wires, then the changed nets routed again
+$(eval $(call stage,final,$(FLOW_SCRIPTS)/eco.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS FILL_CELLS RCX_RULES \
+  REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,route))
 $(eval $(call stage,route_report,$(FLOW_SCRIPTS)/route_report.tcl,,,final,$(OUT)/reports/route.rpt))
 $(eval $(call stage,route_picture,$(FLOW_SCRIPTS)/picture.tcl,,,final,$(OUT)/reports/route.png))
 $(OUT)/reports/route.png: export PICTURE_STAGE = final
@@ -85,9 +89,19 @@ $(OUT)/abstract.odb:
 $(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/final.odb
 	@mkdir -p $(OUT)/abstract
 	@echo "$(LEVEL): abstract $*"
-	@ABSTRACT_CORNER=$* $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || \
-	  { tail -n 30 $(OUT)/logs/abstract_$*.log; exit 1; }
+	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=final ABSTRACT_DIR=$(OUT)/abstract $(OPENROAD) -no_init -no_splash -exit \
+	  $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || { tail -n 30 $(OUT)/logs/abstract_$*.log; exit 1; }
 $(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract/$(DESIGN_NAME)_slow.lib
+
+# early views from the placed partition, for CI
+$(eval $(call stage,early_abstract,$(FLOW_SCRIPTS)/abstract.tcl,,,place))
+$(OUT)/early_abstract.odb:
+$(OUT)/early_abstract/$(DESIGN_NAME)_%.lib: $(OUT)/early_abstract.hash | $(OUT)/place.odb
+	@mkdir -p $(OUT)/early_abstract
+	@echo "$(LEVEL): early abstract $*"
+	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=place ABSTRACT_DIR=$(OUT)/early_abstract $(OPENROAD) -no_init -no_splash -exit \
+	  $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/early_abstract_$*.log 2>&1 || { tail -n 30 $(OUT)/logs/early_abstract_$*.log; exit 1; }
+$(OUT)/early_abstract/$(DESIGN_NAME).lef: $(OUT)/early_abstract/$(DESIGN_NAME)_slow.lib
 
 place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
@@ -95,6 +109,7 @@ route: $(OUT)/reports/route.rpt $(OUT)/reports/route.png
 gds: $(OUT)/final.gds
 report: $(OUT)/reports/place.rpt $(OUT)/reports/place.png
 abstract: $(foreach corner,slow typ fast,$(OUT)/abstract/$(DESIGN_NAME)_$(corner).lib) $(OUT)/abstract/$(DESIGN_NAME).lef
+early_abstract: $(foreach corner,slow typ fast,$(OUT)/early_abstract/$(DESIGN_NAME)_$(corner).lib) $(OUT)/early_abstract/$(DESIGN_NAME).lef
 
 check: $(OUT)/place.odb
 	@$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl

@@ -45,7 +45,7 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # core reset
 # rst_core_n is asynchronous and reaches only the core reset synchronizer
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
 # core reset: no hold relation to the clock
 set_false_path -hold -from [get_ports rst_core_n]
 

@@ -38,6 +38,9 @@ export NORTH_MARGIN = 30.0
 export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN
 
 # clock tree
+# with test_mode free as well, the reset bypass is timed and buffered; with it held, its gates pass a
+# constant and the reset tree keeps slews of 5.6 ns
+export REPAIR_FREE_INPUTS = scan_en test_mode
 # Bank inputs take up to 1.05 ns of hold, which moves with their slews once the wires are extracted,
 # so the top repairs hold with a wider margin.
 export HOLD_MARGIN = 0.15

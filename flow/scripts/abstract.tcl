@@ -6,20 +6,26 @@ define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
-read_db $::env(OUT)/final.odb
-read_spef $::env(OUT)/final.spef
-set ::clock_tree_built 1
+# The early views, which let CI place the top, come from the placed partition with ideal clocks.
+set early [expr {$::env(ABSTRACT_STAGE) ne "final"}]
+read_db $::env(OUT)/$::env(ABSTRACT_STAGE).odb
+set ::clock_tree_built [expr {!$early}]
 set ::timing_view 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$early} {
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(OUT)/final.spef
+  set_propagated_clock [all_clocks]
+}
 
-set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(OUT)/abstract/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
 # Metal1 to Metal4 are blocked whole, and Metal5 only at the supply straps, so that the top can
 # route east-west over the partition between them.
 if {$corner eq "slow"} {
-  set lef $::env(OUT)/abstract/$::env(DESIGN_NAME).lef
+  set lef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef.bloated
   write_abstract_lef $lef.shapes
 

@@ -108,8 +108,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -scenes slow -digits 3
 
-# scan_en stays free, so that the scan paths get hold repair too
-unset_case_analysis [get_ports scan_en]
+# The test inputs stay free, so that the shift paths get hold repair too and the reset bypass gets
+# its buffers.
+unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 20

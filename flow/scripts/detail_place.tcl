@@ -7,8 +7,9 @@ set_dont_use [env_list DONT_USE_CELLS]
 check_constraints
 estimate_parasitics -placement
 
-# the functional mode holds scan_en at 0, which would leave its tree to the scan flops unbuffered
-unset_case_analysis [get_ports scan_en]
+# The functional mode holds the test inputs at 0, which would leave their trees and the logic behind
+# them unbuffered.
+unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
 
 # setup repair with ideal clocks, so that sizing follows the placed wires; hold waits for the tree

@@ -23,14 +23,12 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# the database and the DEF go out before extraction, which drops the router's patches
-save_stage final
-write_def $::env(OUT)/final.def
-write_verilog $::env(OUT)/final.v
+# the database goes out before extraction, which drops the router's patches
+save_stage route
 
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::env(RCX_RULES)
-write_spef $::env(OUT)/final.spef
+write_spef $::env(OUT)/route.spef
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
