@@ -241,10 +241,10 @@ E_n - ``STROBE_LEAD`` - 7 <= S <= E_n - ``STROBE_LEAD``, and sample s is frame
 n + s. Sample s of an A line and of its B line lie equally far from their
 strobes only when the two strobes are a multiple of 8 cycles apart and the
 grid did not move between them, which shows as status words a multiple of 8
-cycles apart. The controller must strobe the firings of a pair so. The cluster pairs
-the lines without checking the phase, and a B strobe in another phase adds A
-samples up to 7/8 of a sample away from the B samples, so the Golay sidelobes
-do not cancel. Clusters that take one strobe choose the same frame of their
+cycles apart. The controller must strobe the firings of a pair so. The
+cluster pairs the lines without checking the phase, and a B strobe in another
+phase adds A samples up to 7/8 of a sample away from the B samples, so the
+Golay sidelobes do not cancel. Clusters that take one strobe choose the same frame of their
 tiles, which sample at one instant, only when the strobe lies within that
 frame's eight strobe cycles in every cluster. Their grids differ with the
 lane phases at their schedule starts, and the controller places the strobe

@@ -1663,7 +1663,7 @@ module mbf_cluster_tb;
     int interrupt_origin;
     int interrupted;
 
-    // 20 interruptions, each lane a quarter slot after the one before, so that one lane always runs
+    // 20 interruptions, each lane a quarter slot after the one before, so that never all four are out
     task automatic interrupt_lane(int n);
         for (int i = 0; i < 20; i++) begin
             int length;
@@ -2165,7 +2165,7 @@ module mbf_cluster_tb;
             first = first_frame_from(line_start_cycle[a] + UPLINK_LATENCY + 8 * 49 + 1 + STROBE_LEAD + 8);
             set_frames(first - 16, 16 + 48 + 4, MODE_CODE, ROLE_B, (phase + line_first[a] - first) & 7, 4'b1010);
 
-            // the B strobe in the A strobe's phase of the frame grid, as the interface specification asks
+            // the B strobe in the A strobe's phase of the frame grid, so that the pair is coherent
             place_strobe(strobe_for(first, lead));
             wait_line(a, 8 * 49 + 200);
             wait_cycles(strobe_for(first, 0) + 2 - cycle);
