@@ -95,7 +95,10 @@ The only crossings are the four elastic buffers and the resets:
 * the storage words, read through a mux selected by the read pointer, a
   qualified crossing;
 * the write-side level warning, a single bit into a two-flop synchronizer;
-* the reset synchronizers in both directions.
+* the lane reset, synchronized into CORE_CLK by a two-flop synchronizer and
+  used there only as a synchronous clear;
+* the core reset into the lane side, through the lane side's reset
+  synchronizer.
 
 Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
 Synchronizers, clock gates, clock muxes and the SRAMs are instantiated only
@@ -107,9 +110,16 @@ Resets
 
 ``rst_core_n`` is synchronized once in the top and distributed to the
 partitions as a registered reset, so that all four tiles leave reset in the
-same cycle. ``rst_laneN_n`` is synchronized in tile n's lane domain. Either
-reset clears both sides of that tile's buffer, because each side learns of
-the other's reset through a reset synchronizer. In ``shift`` the reset
+same cycle. Inside a partition it clears the core side asynchronously and
+the lane side through the lane side's reset synchronizer.
+
+``rst_laneN_n`` passes through a two-flop synchronizer into tile n's core
+domain. Both of its edges are synchronized, and the result clears the buffer's
+read side and the aligner only at a core clock edge, so a lane reset never
+changes a core register between edges while the other tiles run. The lane side
+is cleared from the synchronized lane reset together with the core reset,
+through its own reset synchronizer, in a cycle in which the read side already
+ignores the storage and the write pointer. In ``shift`` the reset
 synchronizers are bypassed by ``test_mode`` and the cross-domain reset terms
 are forced inactive, so every asynchronous reset pin follows a reset port and
 no scan register can clear another during shift.
