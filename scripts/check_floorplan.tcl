@@ -147,7 +147,7 @@ if {$level eq "mbf_cluster"} {
   set core [$block getCoreArea]
   set tiles {}
   foreach inst [instances_of mbf_tile] {
-    regexp {([0-3])$} [[[$inst findITerm LCLK] getNet] getName] -> index
+    regexp {([0-3])$} [[source_net [[$inst findITerm LCLK] getNet]] getName] -> index
     dict set tiles $index $inst
   }
   set previous ""
@@ -274,7 +274,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach iterm [far_loads $net] {
       if {[[[$iterm getInst] getMaster] getName] eq "mbf_tile"} {
         set partition_pin [[$iterm getMTerm] getName]
-        set partition [[[[$iterm getInst] findITerm LCLK] getNet] getName]
+        set partition [[source_net [[[$iterm getInst] findITerm LCLK] getNet]] getName]
       }
     }
     if {$partition_pin ne "scan_in\[[expr {$chain % 2}]\]" || $partition ne "LCLK[expr {$chain / 2}]"} {
