@@ -64,20 +64,23 @@ check-floorplan: place
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster check
 
-# full sign-off of each level and the project's own checks, each run whatever the one before gave;
-# the top's check of its partition reads the partition's run, and the checks read both
-signoff: gds views-tile
+# full sign-off of each level and the project's own checks, each run whatever the one before gave. The
+# partition's run goes beside the top's flow; the top's run reads the partition's, and the checks
+# read both.
+RECORD ?=
+
+signoff:
 	@status=0; \
-	signoff run signoff/mbf_tile.toml --record --out build/signoff/mbf_tile || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile gds-cluster RECORD=--record || status=1; \
 	signoff run signoff/mbf_cluster.toml --record --out build/signoff/mbf_cluster || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 signoff-tile: gds-tile views-tile
-	signoff run signoff/mbf_tile.toml --out build/signoff/mbf_tile
+	signoff run signoff/mbf_tile.toml $(RECORD) --out build/signoff/mbf_tile
 
 signoff-cluster: gds-cluster
-	signoff run signoff/mbf_cluster.toml --out build/signoff/mbf_cluster
+	signoff run signoff/mbf_cluster.toml $(RECORD) --out build/signoff/mbf_cluster
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
 # database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan
