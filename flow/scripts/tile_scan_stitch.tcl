@@ -19,9 +19,10 @@ puts "[llength $core] registers on the core clock tree, [llength $lane] on the l
 
 # Two chains of equal length. Chain 1 stays on the core tree. Chain 0 crosses into the lane tree and
 # back through a lockup latch each way, and ends on the core tree, since scan_out is timed on the core
-# clock and a lane register there would be a crossing.
+# clock and a lane register there would be a crossing. The lane part ends on a clean register too,
+# since its last register also feeds the lockup latch.
 set core [serpentine $core $::env(SCAN_COLUMN)]
-set lane [serpentine $lane $::env(SCAN_COLUMN)]
+set lane [end_on_clean_register [serpentine $lane $::env(SCAN_COLUMN)]]
 set length [expr {([llength $core] + [llength $lane] + 1) / 2}]
 set split [expr {[llength $core] - $length}]
 set into_lane [lockup_latch scan_lockup0 [[$block findBTerm CORE_CLK] getNet] [lindex $lane 0]]
