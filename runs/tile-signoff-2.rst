@@ -1,5 +1,5 @@
 Partition full sign-off with shift clocking and port buffers (tile-signoff-2)
-==========================================================================
+=============================================================================
 
 ``signoff run signoff/mbf_tile.toml -j 4`` on the partition built by ``make gds-tile
 views-tile`` at commit 97ac4f0 (DELAY_DEPTH 6, RTL of commit f927469), about 16
