@@ -1,9 +1,9 @@
 #!/bin/bash
-# scan shift through every chain of each level's placed and stitched netlist, in Icarus
+# scan shift through every chain of each level's final routed netlist, in Icarus
 set -o pipefail
 out=build/checks
-tile_db=${TILE_DB:-build/flow/mbf_tile/place.odb}
-top_db=${TOP_DB:-build/flow/mbf_cluster/place.odb}
+tile_db=${TILE_DB:-build/flow/mbf_tile/final.odb}
+top_db=${TOP_DB:-build/flow/mbf_cluster/final.odb}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
