@@ -54,7 +54,8 @@ route-cluster: synth-cluster views-tile
 
 gds: gds-tile gds-cluster
 
-gds-tile: route-tile
+# after the views, so that two runs of the stages never hash one level's stages at once
+gds-tile: views-tile
 	$(STAGES) LEVEL=mbf_tile gds
 
 gds-cluster: route-cluster gds-tile
