@@ -23,9 +23,9 @@ export BLOCK_SLOW_LIBS = $(TILE_ABSTRACT)/mbf_tile_slow.lib
 export BLOCK_FAST_LIBS = $(TILE_ABSTRACT)/mbf_tile_fast.lib
 
 # floorplan
-# placement's repair adds about 6% to the synthesized area with scan; the hold buffers that the tree
-# stage adds are not planned, so that utilization after placement lands at the target
-export REPAIR_ALLOWANCE = 7
+# Placement's repair adds about 6% to the synthesized area with scan, and the central strip needs a
+# little more room than that to route; the tree's hold buffers are not planned.
+export REPAIR_ALLOWANCE = 9
 export CORE_MARGIN = 12.0
 export CHANNEL = 25.0
 export BANK_GAP = 40.0

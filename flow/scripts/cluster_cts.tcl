@@ -129,4 +129,15 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 
+# The tree's non-default rules come off. Global routing drops them in the crowded central strip
+# anyway, one net at a time, and its incremental runs then stopped on GRT-0183 (heap underflow).
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "$ruled clock nets without their non-default rule"
+
 save_stage cts
