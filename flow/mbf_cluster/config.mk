@@ -52,9 +52,9 @@ export BANK_ADVANCE = 0.25
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # The top routes only in its strips, channels and bank gaps, since the partitions and banks block
-# Metal2 to Metal4 and the partitions Metal5 too. At the flat-design reductions of 0.65 and 0.5 its
-# global route asked for 101% of the tracks, so the reductions stay small here.
-export LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.15 Metal4 0.1 Metal5 0.1
+# Metal2 to Metal4 and the partitions Metal5 at their straps. Its central strip is the crowded part, and
+# at 0.15 on Metal3 and 0.1 on Metal5 global routing ended with a single overflow there.
+export LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.1 Metal4 0.1 Metal5 0.05
 
 # the stream finds no layout for the bank's bit-cell kit cells and leaves them empty, as the
 # platform's own flow does
