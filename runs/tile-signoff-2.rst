@@ -1,11 +1,12 @@
 Partition full sign-off with shift clocking and port buffers (tile-signoff-2)
 =============================================================================
 
-``signoff run signoff/mbf_tile.toml -j 4`` on the partition built by ``make gds-tile
-views-tile`` at commit 97ac4f0 (DELAY_DEPTH 6, RTL of commit f927469), about 16
-minutes. Every check that judges the design passes. The verdict is ``SIGNOFF FAIL``
-only because four rows of ``signoff/pending`` now cover nothing, and ``record`` is
-open until a passing run is recorded.
+``signoff run signoff/mbf_tile.toml -j 4 --record`` at commit 5590901 on the
+partition built by ``make gds-tile views-tile`` (flow of commit 97ac4f0, DELAY_DEPTH
+6, RTL of commit f927469), about 16 minutes. Verdict ``SIGNOFF PASS``: 27 checks
+passed, and ``record`` wrote its 15 figures to ``runs/signoff.csv``. The same
+build ran once before at commit 97ac4f0, where only the four pending rows that
+covered nothing any more and the missing record failed.
 
 Shift clocking
 --------------
@@ -50,7 +51,7 @@ latch. The stitching now ends the lane part on a clean register as well.
 Results
 -------
 
-From ``build/signoff/mbf_tile-h2c/report.json``::
+From ``build/signoff/mbf_tile-h2d/report.json``::
 
    setup_slack_func_slow_1p08V_125C_ns    0.055455
    hold_slack_func_fast_1p32V_m40C_ns     0.082889
@@ -84,10 +85,7 @@ ports meeting logic               81               0
 Open and unchecked
 ------------------
 
-The pending rows for shift hold, shift removal, shift port skew and port buffers
-fail with nothing under them and must be removed. ``record`` has no row in
-``runs/signoff.csv`` until a passing run is recorded with ``--record``. The DRC
-check left density unchecked, and ``crossings`` did not search the shift mode.
-The mutant that holds the lane clock mux's select at 0 survives the bench.
+The DRC check left density unchecked, and ``crossings`` did not search the shift
+mode. The mutant that holds the lane clock mux's select at 0 survives the bench.
 
 .. image:: pictures/mbf_tile_route.png
