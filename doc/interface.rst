@@ -12,6 +12,10 @@ at the ports of ``mbf_cluster`` and at the boundary of the partition
 All times are in cycles of ``CORE_CLK`` (period 8.680 ns) unless a lane clock
 is named. A frame is eight core cycles, one sample period.
 
+The RTL that implements this specification is frozen at commit f927469. A later
+change to the RTL, or to a rule here that the RTL follows, needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
 Ports of mbf_cluster
 --------------------
 
