@@ -100,6 +100,26 @@ and what followed.
      - 0
      - 0 (router)
      - 15,609 cells, 58.8%
+   * - cluster-route-1
+     - 2e95843
+     - mbf_cluster
+     - detailed route, trial sign-off without bench groups
+     - -0.936
+     - -1.151
+     - +0.142
+     - 0
+     - 6 (kit deck, at a mismatched partition)
+     - 10,520 cells
+   * - tile-signoff-2
+     - 5590901
+     - mbf_tile
+     - full sign-off, PASS
+     - +0.055
+     - 0.000
+     - +0.057 (shift fast)
+     - 0
+     - 0 (kit deck)
+     - 15,866 cells, 58.7%
 
 Records
 -------
@@ -111,3 +131,5 @@ Records
 * `tile-signoff-1 <tile-signoff-1.rst>`_
 * `cluster-cts-1 <cluster-cts-1.rst>`_
 * `tile-route-2 <tile-route-2.rst>`_
+* `cluster-route-1 <cluster-route-1.rst>`_
+* `tile-signoff-2 <tile-signoff-2.rst>`_
