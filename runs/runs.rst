@@ -109,7 +109,7 @@ and what followed.
      - +0.142
      - 0
      - 6 (kit deck, at a mismatched partition)
-     - 10,520 cells
+     - die 4.29 mm2
    * - tile-signoff-2
      - 5590901
      - mbf_tile
