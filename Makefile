@@ -15,9 +15,9 @@ KIT_COPIES := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,bui
 STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: flow synth synth-tile synth-cluster place place-tile place-cluster check-floorplan ci-flow clean-flow
-.PHONY: route route-tile route-cluster views-tile gds gds-tile gds-cluster signoff signoff-tile signoff-cluster
+.PHONY: route route-tile route-cluster views-tile views-cluster gds gds-tile gds-cluster signoff signoff-tile signoff-cluster
 
-flow: gds check-floorplan
+flow: gds views-cluster check-floorplan
 
 synth: synth-tile synth-cluster
 
@@ -57,6 +57,9 @@ gds: gds-tile gds-cluster
 # after the views, so that two runs of the stages never hash one level's stages at once
 gds-tile: views-tile
 	$(STAGES) LEVEL=mbf_tile gds
+
+views-cluster: route-cluster
+	$(STAGES) LEVEL=mbf_cluster abstract
 
 gds-cluster: route-cluster gds-tile
 	$(STAGES) LEVEL=mbf_cluster gds
