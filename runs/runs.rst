@@ -120,6 +120,26 @@ and what followed.
      - 0
      - 0 (kit deck)
      - 15,866 cells, 58.7%
+   * - signoff-1
+     - 4f18d97 to 2dfb356
+     - mbf_tile
+     - make signoff from a clean checkout, partition PASS
+     - +0.055
+     - 0.000
+     - +0.057 (shift fast)
+     - 0
+     - 0 (kit deck)
+     - 15,866 cells, 58.7%
+   * - signoff-1
+     - 2dfb356
+     - mbf_cluster
+     - extracted-wire repair, not finished
+     - -5.245 before repair
+     - 
+     - 
+     - 0
+     - 
+     - die 4.29 mm2, 50.1% after placement
 
 Records
 -------
@@ -133,3 +153,4 @@ Records
 * `tile-route-2 <tile-route-2.rst>`_
 * `cluster-route-1 <cluster-route-1.rst>`_
 * `tile-signoff-2 <tile-signoff-2.rst>`_
+* `signoff-1 <signoff-1.rst>`_

@@ -9,14 +9,18 @@ stored partials (eight 512 x 64 SRAM banks) to firing B's as they stream out on 
 eight-channel uplink. The partition `mbf_tile` (one tile's buffer, delay lines,
 interpolators, adders and correlators) is hardened once and placed four times.
 
-![mbf_tile after detailed routing](runs/pictures/mbf_tile_route.png)
+![mbf_cluster after placement, release build](runs/pictures/mbf_cluster_place.png)
 
-The design is **not signed off**. The partition has a routed layout and a full
-sign-off run whose misses are all in shift mode and port buffering; the top has a
-clock tree but does not yet route. `signoff/pending` lists every open miss with
-its figure. The sign-off and top figures below were made at `DELAY_DEPTH` 8, before it
-was set to 6 (run record sizing); only the routed partition (tile-route-2) has
-been made again at 6.
+The RTL is frozen at commit f927469. Later RTL changes need a reason from a report,
+a review finding or a failing test.
+
+The design is **not signed off**. The partition `mbf_tile` passes its full sign-off
+(`SIGNOFF PASS`, run signoff-1). The top `mbf_cluster` routes with no overflow and no
+router violations, but its full sign-off has not been run to the end: the release
+build reached the top's extracted-wire repair stage only, and the trial sign-off of an
+earlier routed top (cluster-route-1) failed on setup, electrical limits, DRC and the
+partition views it was built on. `signoff/pending` lists every open miss with its
+figure.
 
 ## Documents
 
@@ -31,25 +35,28 @@ been made again at 6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, core cycles per sample | 8 | 8.000 | bench `test=workload` |
-| lane pin to delay-line entry | 10 cycles | 5.98 cycles, maximum over lanes and words | bench `test=drift` |
-| drift run: no overflow, underflow or misaligned sample | pass | pass | bench `test=drift` |
-| partition setup / hold, routed, DELAY_DEPTH 6 | 0 ns | +0.059 ns slow / +0.102 ns fast | tile-route-2 |
-| partition setup, slow corner, func, sign-off | 0 ns | +0.009 ns | tile-signoff-1 |
-| partition hold, func / shift, sign-off | 0 ns | +0.091 ns / -1.012 ns (miss) | tile-signoff-1 |
-| top setup, slow corner, after its clock tree | 0 ns | -0.469 ns (miss) | cluster-cts-1 |
-| top hold | 0 ns | not repaired yet | cluster-cts-1 |
-| CORE_CLK insertion | 4.6 ns | partition 1.40 to 1.62 ns; top registers up to 4.14 ns | tile-signoff-1, cluster-cts-1 |
-| CORE_CLK skew | 0.7 ns | partition 0.22 ns; across the levels 2.34 ns (miss) | tile-route-1, cluster-cts-1 |
-| LCLKn insertion / skew | 2.7 / 0.5 ns | 0.82 to 0.86 ns, skew 0.04 ns | tile-signoff-1 |
-| Gray pointer bits, arrival / spread | 4.0 / 1.0 ns | 3.438 ns / 0.367 ns, before the top is routed | cluster-cts-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.093%; top not measured | tile-signoff-1 |
-| utilization after placement | 52% +-3 | partition 51.2%, top 50.2% | tile-route-2 (CI trial at 94c3b60) |
-| DRC and LVS | clean | partition clean; top not routed | tile-signoff-1 |
+| throughput, core cycles per sample | 8 | 8.000 | signoff-1, bench `test=workload` |
+| lane pin to delay-line entry | 10 cycles | 5.979 cycles, maximum over lanes and words | signoff-1, bench `test=drift` |
+| drift run: no overflow, underflow or misaligned sample | pass | pass | signoff-1, bench `test=drift` |
+| partition setup, slow corner | 0 ns | +0.055 ns (func), +7.40 ns (shift) | signoff-1 |
+| partition hold, fast / slow corner | 0 ns | +0.083 / +0.246 ns (func), +0.057 / +0.262 ns (shift) | signoff-1 |
+| partition port skew (shift) | 0.8 ns | 0.169 ns | signoff-1 |
+| top setup, slow corner | 0 ns | -0.936 ns (miss), earlier routed top | cluster-route-1 |
+| top hold, every corner | 0 ns | +0.142 ns, earlier routed top | cluster-route-1 |
+| CORE_CLK insertion, flat across the levels | 4.6 ns (plan 2.8 to 3.4) | 2.698 to 3.275 ns | cluster-route-1 |
+| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.577 ns | cluster-route-1 |
+| LCLKn insertion / skew, flat | 2.7 / 0.5 ns (plan 1.0 to 1.3) | 1.167 to 1.181 ns / 0.015 ns | cluster-route-1 |
+| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.447 / 0.656 ns (slow) | cluster-route-1 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.077%; top 0.101%, earlier routed top | signoff-1, cluster-route-1 |
+| utilization after placement | 52% +-3 | partition 51.5%, top 50.1% | CI trial at 794814b |
+| global route overflow, top | 0 | 0 (25.9% usage) | signoff-1 |
+| DRC and LVS | clean | partition clean; top not run on a matching partition | signoff-1 |
+| scan shift, every chain, final netlists | pass | pass (2 chains of 1,431; 8 of 1,636 or 1,637) | d3fa862 trial |
 
 Every figure names the run in `runs/runs.rst` that made it. Setup and hold figures
-include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty. The top's figures come from a
-database before routing, with placement parasitics, and are estimates.
+include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty. The flat clock, Gray-bus and
+IR figures of the top come from a routed top whose partition views were one
+revision older than its partition GDS, and are estimates until the top's full run.
 
 ## Building and testing
 
@@ -58,11 +65,12 @@ project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys wi
 read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13G2 in
 `$PDK_ROOT`.
 
-    make ci          # the test command: bench, mutants, the partition's flow, the top's placement,
-                     # early sign-off of both levels and the floorplan check
+    make ci          # the test command: bench, mutants and coverage, the partition's placement,
+                     # the top's placement on early partition views, early sign-off of both
+                     # levels and the floorplan check
     make bench       # sign-off's lock, design and bench checks of the top
-    make             # both levels from synthesis onwards (the top does not route yet)
-    make signoff     # the full sign-off runs of both levels
+    make             # both levels from synthesis to GDS and hand-off views
+    make signoff     # both levels built, the full sign-off runs of both, and the own checks
     make checks      # the project's own checks (scan shift, four-state reset, clocks, Gray
                      # buses, flat timing, latency, utilization)
 
