@@ -133,13 +133,13 @@ and what followed.
    * - signoff-1
      - 2dfb356
      - mbf_cluster
-     - extracted-wire repair, not finished
-     - -5.245 before repair
-     - 
-     - 
+     - routed and repaired, sign-off without bench groups and DRC, FAIL
+     - -0.566
+     - -0.863
+     - +0.137
      - 0
-     - 
-     - die 4.29 mm2, 50.1% after placement
+     - not run (LVS clean)
+     - 10,702 cells, die 4.29 mm2, 50.1% after placement
 
 Records
 -------

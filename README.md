@@ -9,18 +9,18 @@ stored partials (eight 512 x 64 SRAM banks) to firing B's as they stream out on 
 eight-channel uplink. The partition `mbf_tile` (one tile's buffer, delay lines,
 interpolators, adders and correlators) is hardened once and placed four times.
 
-![mbf_cluster after placement, release build](runs/pictures/mbf_cluster_place.png)
+![mbf_cluster after detailed routing (run signoff-1)](runs/pictures/mbf_cluster_route.png)
 
 The RTL is frozen at commit f927469. Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
 The design is **not signed off**. The partition `mbf_tile` passes its full sign-off
-(`SIGNOFF PASS`, run signoff-1). The top `mbf_cluster` routes with no overflow and no
-router violations, but its full sign-off has not been run to the end: the release
-build reached the top's extracted-wire repair stage only, and the trial sign-off of an
-earlier routed top (cluster-route-1) failed on setup, electrical limits, DRC and the
-partition views it was built on. `signoff/pending` lists every open miss with its
-figure.
+(`SIGNOFF PASS`, run signoff-1, from a clean checkout). The top `mbf_cluster` is
+routed to GDS with no overflow, no router violations and clean LVS, and meets hold at
+every corner, but misses setup by 0.566 ns on the bank clock-gate enables and the
+electrical limits on long nets; its DRC and its bench groups were not part of that run.
+The project's own checks pass except flat timing across the levels. `signoff/pending`
+lists every open miss with its figure.
 
 ## Documents
 
@@ -41,22 +41,24 @@ figure.
 | partition setup, slow corner | 0 ns | +0.055 ns (func), +7.40 ns (shift) | signoff-1 |
 | partition hold, fast / slow corner | 0 ns | +0.083 / +0.246 ns (func), +0.057 / +0.262 ns (shift) | signoff-1 |
 | partition port skew (shift) | 0.8 ns | 0.169 ns | signoff-1 |
-| top setup, slow corner | 0 ns | -0.936 ns (miss), earlier routed top | cluster-route-1 |
-| top hold, every corner | 0 ns | +0.142 ns, earlier routed top | cluster-route-1 |
-| CORE_CLK insertion, flat across the levels | 4.6 ns (plan 2.8 to 3.4) | 2.698 to 3.275 ns | cluster-route-1 |
-| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.577 ns | cluster-route-1 |
-| LCLKn insertion / skew, flat | 2.7 / 0.5 ns (plan 1.0 to 1.3) | 1.167 to 1.181 ns / 0.015 ns | cluster-route-1 |
-| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.447 / 0.656 ns (slow) | cluster-route-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.077%; top 0.101%, earlier routed top | signoff-1, cluster-route-1 |
-| utilization after placement | 52% +-3 | partition 51.5%, top 50.1% | CI trial at 794814b |
+| top setup, slow corner | 0 ns | -0.566 ns (miss, 4 endpoints) | signoff-1 |
+| top hold, every corner and mode | 0 ns | +0.137 ns (fast) | signoff-1 |
+| CORE_CLK insertion, flat across the levels | 4.6 ns (plan 2.8 to 3.4) | 2.816 to 3.482 ns | signoff-1 |
+| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.666 ns | signoff-1 |
+| LCLKn insertion / skew, flat | 2.7 / 0.5 ns (plan 1.0 to 1.3) | 1.262 to 1.296 ns / 0.034 ns | signoff-1 |
+| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.756 / 0.373 ns (slow) | signoff-1 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.077%, top 0.132% | signoff-1 |
+| flat timing across the levels | 0 ns | setup -1.334 ns, hold -2.191 ns (miss) | signoff-1 |
+| utilization after placement | 52% +-3 | partition 51.5%, top 50.1% | signoff-1 |
 | global route overflow, top | 0 | 0 (25.9% usage) | signoff-1 |
-| DRC and LVS | clean | partition clean; top not run on a matching partition | signoff-1 |
-| scan shift, every chain, final netlists | pass | pass (2 chains of 1,431; 8 of 1,636 or 1,637) | d3fa862 trial |
+| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on this build | signoff-1 |
+| scan shift, every chain, final netlists | pass | pass (2 chains of 1,431; 8 of 1,636 or 1,637) | signoff-1 |
+| four-state reset simulation | no unknown control output | pass | signoff-1 |
 
 Every figure names the run in `runs/runs.rst` that made it. Setup and hold figures
 include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty. The flat clock, Gray-bus and
-IR figures of the top come from a routed top whose partition views were one
-revision older than its partition GDS, and are estimates until the top's full run.
+flat timing figures read the partition's sign-off extraction and the top's nominal flow
+extraction. The banks' views are the kit's, so bank timing and power are estimates.
 
 ## Building and testing
 
