@@ -22,6 +22,9 @@ foreach tile $tiles {
   read_spef -path $tile $spef(mbf_tile,$corner)
 }
 
+# Port delays count from the clock's mean arrival once the trees are built ('signoff help timing'), as
+# in each level's own sessions; without this flag the SDC sets them against an ideal clock.
+set ::clock_tree_built [expr {$tree(mbf_cluster) && $tree(mbf_tile)}]
 read_sdc constraints/mbf_cluster/$mode.sdc
 
 # The partition's crossing exceptions, on each copy's pins and lane clock. Its clocks, port delays and
