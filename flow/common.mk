@@ -48,3 +48,10 @@ export REPAIR_FREE_INPUTS ?= scan_en
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export RCX_RULES = IHP_rcx_patterns.rules
+# Extraction as sign-off times it ('signoff help timing', parasitics): cut resistances in ohms as its
+# extraction sets them (the technology LEF gives a tenth), and the wire capacitance of the slow and fast
+# corners scaled from the nominal rules by the factors that its corner files carry.
+export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88
+# repair rounds on the extracted wires after routing, each followed by routing and extraction
+export ECO_ROUNDS = 3

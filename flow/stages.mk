@@ -10,11 +10,11 @@ export NETLIST ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_y
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export QT_QPA_PLATFORM ?= offscreen
-OPENROAD ?= openroad
+export OPENROAD ?= openroad
 .DELETE_ON_ERROR:
 .PHONY: FORCE place report abstract early_abstract cts route gds
 
-COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
+COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(WIRE_RC) $(SDC_FILE) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(TYP_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 
 # stage, script, further inputs, settings, stage before, output
@@ -57,11 +57,12 @@ $(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,,MIN_ROUTING_LAYER MAX
 
 # routing: global route with the antenna diodes, detailed route, fill, extraction
 $(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,cts))
-$(eval $(call stage,route,$(FLOW_SCRIPTS)/detail_route.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES,global_route))
+$(eval $(call stage,route,$(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_SCRIPTS)/extract.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES \
+  CUT_RESISTANCE EXTRACT_CAP_SCALE,global_route))
 
 # repair on the extracted wires, then the changed nets routed again
-$(eval $(call stage,final,$(FLOW_SCRIPTS)/eco.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS FILL_CELLS RCX_RULES \
-  REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,route))
+$(eval $(call stage,final,$(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/extract.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS FILL_CELLS RCX_RULES \
+  CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN ECO_ROUNDS,route))
 $(eval $(call stage,route_report,$(FLOW_SCRIPTS)/route_report.tcl,,,final,$(OUT)/reports/route.rpt))
 $(eval $(call stage,route_picture,$(FLOW_SCRIPTS)/picture.tcl,,,final,$(OUT)/reports/route.png))
 $(OUT)/reports/route.png: export PICTURE_STAGE = final

@@ -25,9 +25,9 @@ if [ -f $signoff/layout/final.v ]; then
   exit 0
 fi
 
-# the flow extracts at one nominal corner
-if [ -f $flow/final.odb ] && [ -f $flow/final.v ] && [ -f $flow/final.spef ]; then
-  describe $flow/final.v $flow/final.spef $flow/final.spef "$flow/final.odb, the flow's nominal extraction" 1
+# the flow's extraction, scaled to the corners as sign-off scales it
+if [ -f $flow/final.odb ] && [ -f $flow/final.v ] && [ -f $flow/final_slow.spef ] && [ -f $flow/final_fast.spef ]; then
+  describe $flow/final.v $flow/final_slow.spef $flow/final_fast.spef "$flow/final.odb, the flow's extraction at the corners" 1
   exit 0
 fi
 

@@ -16,7 +16,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$early} {
   estimate_parasitics -placement
 } else {
-  read_spef $::env(OUT)/final.spef
+  # the corner's extraction, as sign-off scales it; typical reads the nominal one
+  read_spef $::env(OUT)/final[expr {$corner eq "typ" ? "" : "_$corner"}].spef
   set_propagated_clock [all_clocks]
 }
 

@@ -25,10 +25,8 @@ check_supplies
 
 # the database goes out before extraction, which drops the router's patches
 save_stage route
-
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::env(RCX_RULES)
-write_spef $::env(OUT)/route.spef
+extract_stage route
+read_extracted route
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

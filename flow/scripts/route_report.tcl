@@ -2,9 +2,7 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 set input_db $::env(OUT)/final.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OUT)/final.spef
-}
+read_extracted final
 set_propagated_clock [all_clocks]
 
 proc read_text {name} {
@@ -49,7 +47,7 @@ proc latency_line {clock pins side} {
 }
 
 proc route_report {} {
-  puts "$::env(DESIGN_NAME) after detailed routing, extracted parasitics, 5% derate"
+  puts "$::env(DESIGN_NAME) after detailed routing, parasitics extracted and scaled to the corners as sign-off scales them, 5% derate"
   set block [ord::get_db_block]
   set die [$block getDieArea]
   puts [format "die: %.2f x %.2f um, %.0f um2" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \

@@ -182,3 +182,21 @@ proc check_macros {} {
     error "$illegal macro placement faults"
   }
 }
+
+# Extracts the saved database of a stage in a session of its own (flow/scripts/extract.tcl), so
+# that this session keeps the router's patches, and writes NAME.spef, NAME_slow.spef and NAME_fast.spef.
+proc extract_stage {name} {
+  set ::env(EXTRACT_DB) $::env(OUT)/$name.odb
+  set ::env(EXTRACT_BASE) $::env(OUT)/$name
+  set log $::env(OUT)/logs/${name}_extract.log
+  if {[catch {exec $::env(OPENROAD) -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/extract.tcl >& $log} message]} {
+    error "extraction of $name.odb failed, see $log: $message"
+  }
+}
+
+# the corners' extracted parasitics of a stage
+proc read_extracted {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUT)/${name}_$corner.spef
+  }
+}
