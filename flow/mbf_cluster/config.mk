@@ -48,6 +48,13 @@ export HOLD_MARGIN = 0.15
 # the bank clock pins lead their wrappers' registers by at most this, in ns
 export BANK_ADVANCE = 0.25
 
+# wire estimates
+# The platform's Metal5 capacitance (0.086 fF/um) is under half of what the top's extraction gives its
+# dense Metal5 runs (0.232), so placement, the tree and global routing read long nets low and the
+# routed top came out 6.8 ns short. The top estimates with capacitances fitted to its own extraction;
+# flow/scripts/fit_wire_rc.py writes the file from a routed DEF and its nominal SPEF.
+export WIRE_RC = $(PROJECT_ROOT)/flow/mbf_cluster/wire_rc.tcl
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

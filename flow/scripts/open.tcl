@@ -26,3 +26,7 @@ if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_messages]} {
   error "$::env(SDC_FILE) names objects that the design does not have"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# a level's own wire capacitance per layer and corner, fitted to its extraction, where it has one
+if {[env_list WIRE_RC] ne ""} {
+  source $::env(WIRE_RC)
+}
