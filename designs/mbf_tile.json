@@ -74,7 +74,8 @@
       "+test=golden",
       "+test=late_lane",
       "+test=rejoin",
-      "+test=short_stop"
+      "+test=short_stop",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -172,6 +172,8 @@ module mbf_cluster_tb;
     int  lane_last_written [4];
     real lane_last_rise [4];
     int  lane_last_index [4];
+    int  lane_words [4];
+    bit  lanes_on_core_clock;
     real pin_time [4][MAX_LABELS];
 
     function automatic int word_sample(int tile, int label, int element);
@@ -240,7 +242,7 @@ module mbf_cluster_tb;
             burst = lane_edge[n] >= lane_burst_at[n] && lane_edge[n] < lane_burst_at[n] + 2 * lane_burst_words[n];
             lane_last_rise[n] = $realtime;
             lane_last_index[n] = lane_edge[n];
-            if (toggled)
+            if (toggled && !lanes_on_core_clock)
                 lclk[n] = 1'b1;
             lane_sampled(n, label, toggled, valid);
             high_time = burst ? period / 4.0 : period / 2.0;
@@ -1306,6 +1308,10 @@ module mbf_cluster_tb;
 
     // lane events seen by the drivers
     task automatic lane_sampled(int n, int label, bit toggled, bit valid);
+        if (!rst_lane_n[n])
+            lane_words[n] = 0;
+        else if (toggled && valid)
+            lane_words[n]++;
         if (!toggled || !valid) begin
             if (!lane_watch_resume[n] && open_segment[n] >= 0 && rst_lane_n[n] && !core_reset_active)
                 lane_lost(n);
@@ -1437,7 +1443,9 @@ module mbf_cluster_tb;
             rst_lane_n[t] = !lane_held[t];
             lane_started_late[t] = lane_held[t];
         end
-        join_after = $realtime + 3.0 * period;
+
+        // in test mode the lane sides leave reset with the port, and write from the next core edge
+        join_after = $realtime + (lanes_on_core_clock ? 0.0 : 3.0) * period;
         join_first_offset = 1;
         join_candidates = 2;
         accept_from = cycle + 1 + 4;
@@ -1540,7 +1548,7 @@ module mbf_cluster_tb;
         set_frames(0, MAX_FRAMES, mode, 0, 0, 0);
         rst_core_n = 1'b0;
         rst_lane_n = 4'b0000;
-        test_mode = 1'b0;
+        test_mode = lanes_on_core_clock;
         scan_en = 1'b0;
         scan_in = 8'h00;
         clocks_on = 1'b1;
@@ -2213,6 +2221,40 @@ module mbf_cluster_tb;
         $display("golden case: %0d uplink words matched the model", golden_checked);
     endtask
 
+    // Test mode with every lane clock stopped, so that only CORE_CLK can write the buffers. The core
+    // reset there leaves the lane sides alone, and a read pointer that it clears 17 words behind a stopped
+    // lane is one that ran ahead, for the write side's level warning as for visibility.
+    task automatic run_test_mode();
+        int a;
+        int b;
+        int from;
+        cycle_limit = 3000;
+        lanes_on_core_clock = 1'b1;
+        start_run(0.0, 0.0, 0.0, 0.0, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        pair_at(31, 2, 10, a, b);
+        wait_line(b, 8 * 32 + 200);
+
+        // lane 3 goes invalid 17 words past a multiple of 32
+        #(period / 2.0);
+        from = lane_edge[3] + 2;
+        while ((lane_words[3] + from - lane_edge[3]) % 32 != 17)
+            from++;
+        lane_invalid_from[3] = from;
+        wait_cycles(from - lane_edge[3] + 20);
+
+        // core reset with the other lanes, then a line with lane 3's tile waiting and no level warning
+        rst_lane_n[2:0] = 3'b000;
+        reset_all(4.0 * period, 1'b0);
+        lane_started_late[3] = 1'b1;
+        wait_schedule();
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        if (lane_words[3] % 32 != 17)
+            miss($sformatf("bench: lane 3 wrote %0d words, not 17 past a multiple of 32", lane_words[3]));
+    endtask
+
     task automatic finish_run();
         if (current_line >= 0 && !line_done[current_line]) begin
             misses++;
@@ -2250,6 +2292,7 @@ module mbf_cluster_tb;
         clocks_on = 1'b0;
         checking = 1'b0;
         lclk = 4'b0000;
+        lanes_on_core_clock = 1'b0;
         current_line = -1;
         line_count = 0;
         set_count = 1;
@@ -2279,6 +2322,7 @@ module mbf_cluster_tb;
             lane_watch_resume[t] = 1'b0;
             lane_held[t] = 1'b0;
             lane_started_late[t] = 1'b0;
+            lane_words[t] = 0;
             latency_exempt[t] = 1'b0;
             level_expected[t] = 1'b0;
             for (int k = 0; k < 4; k++)
@@ -2298,6 +2342,7 @@ module mbf_cluster_tb;
             "stopped_lane": run_stopped_lane();
             "saturation": run_saturation();
             "golden": run_golden();
+            "test_mode": run_test_mode();
             default: miss($sformatf("unknown run %s", test_name));
         endcase
         wait_idle(2000);
