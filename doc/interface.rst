@@ -471,7 +471,9 @@ Port                    Dir    Function
 ======================  =====  ==============================================
 
 The write-side level warning is 1 while the write side, using its synchronized
-copy of the read pointer, counts 12 or more words in the buffer.
+copy of the read pointer, counts 12 to 16 words in the buffer. A count above 16 is taken as a read
+pointer ahead of the write pointer and gives no warning. It is seen after a
+core reset in test mode, which clears the read side but not the write side.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
