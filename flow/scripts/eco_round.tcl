@@ -1,0 +1,145 @@
+source $::env(FLOW_SCRIPTS)/util.tcl
+set round $::env(ECO_ROUND)
+set from [expr {$round <= 1 ? "route" : "final"}]
+set input_db $::env(OUT)/$from.odb
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/open.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [env_list DONT_USE_CELLS]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
+set block [ord::get_db_block]
+
+# misses on the extracted wires: slew and capacitance pins, setup at slow and hold at fast
+# (sta::max_fanout_violation_count crashes in this OpenROAD; repair_design mends fanout in each round)
+proc misses {} {
+  return [dict create \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    setup [format %.3f [sta::worst_slack -scene slow -max]] \
+    hold [format %.3f [sta::worst_slack -scene fast -min]]]
+}
+proc state {name found} {
+  set clean [expr {[dict get $found slew] == 0 && [dict get $found capacitance] == 0 &&
+                   [dict get $found setup] >= 0 && [dict get $found hold] >= 0}]
+  set channel [open $::env(OUT)/eco_$name.state w]
+  puts $channel "[expr {$clean ? "clean" : "misses"}] $found"
+  close $channel
+  puts "$name: [expr {$clean ? "clean" : "misses"}] $found"
+  return $clean
+}
+proc save_final {} {
+  save_stage final
+  write_def $::env(OUT)/final.def
+  write_verilog $::env(OUT)/final.v
+  extract_stage final
+}
+
+# round 0 judges the routed database, which is the final one when nothing is missed
+if {$round == 0} {
+  read_extracted route
+  if {[state round0 [misses]]} {
+    save_final
+  }
+  exit
+}
+
+# connections and places before the repair
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+remove_fillers
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_state $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Without an estimate the resizer gives the nets that it makes or changes no wire at all (EST-0027),
+# and its buffers then come out of extraction worse than before. Placement estimates stand in for
+# those nets and the extraction overrides them on the rest; the estimate must follow the start of
+# incremental routing (EST-0104 otherwise).
+global_route -start_incremental
+estimate_parasitics -placement
+read_extracted $from
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Only new and resized cells are legalized: the rest are locked meanwhile, so that their nets keep
+# their wires. Where the new cells find no room that way, every cell may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "legalization of the new cells alone failed ($message); every cell may move"
+  detailed_placement
+}
+set_placement_padding -global -left 0 -right 0
+
+# wires of the changed nets go, so that the router connects them afresh
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "round $round: $changed nets routed again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_eco$round.rpt
+
+set route_options [list \
+  -output_drc $::env(OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_options
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_options
+  incr rounds
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+# the database and the DEF go out before extraction, which drops the router's patches
+save_final
+read_extracted final
+state round$round [misses]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
