@@ -140,6 +140,16 @@ and what followed.
      - 0
      - not run (LVS clean)
      - 10,702 cells, die 4.29 mm2, 50.1% after placement
+   * - cluster-route-2
+     - 012144a, f4bd7a0
+     - mbf_cluster
+     - detailed route, extracted at sign-off's corners, fitted wire estimates
+     - -0.424
+     - -0.710
+     - +0.085
+     - 0
+     - 0 (router)
+     - 27 slew and 11 capacitance pins over before repair
 
 Records
 -------
@@ -154,3 +164,4 @@ Records
 * `cluster-route-1 <cluster-route-1.rst>`_
 * `tile-signoff-2 <tile-signoff-2.rst>`_
 * `signoff-1 <signoff-1.rst>`_
+* `cluster-route-2 <cluster-route-2.rst>`_
