@@ -150,6 +150,26 @@ and what followed.
      - 0
      - 0 (router)
      - 27 slew and 11 capacitance pins over before repair
+   * - signoff-2
+     - f4bd7a0
+     - mbf_tile
+     - make signoff from a clean checkout, partition PASS
+     - +0.055
+     - 0.000
+     - +0.056 (shift fast)
+     - 0
+     - 0 (kit deck)
+     - 15,866 cells, 51.5% after placement
+   * - signoff-2
+     - f4bd7a0
+     - mbf_cluster
+     - same invocation, full sign-off, FAIL (5 slew pins, 1 capacitance pin)
+     - +0.067
+     - 0.000
+     - +0.136
+     - 0
+     - 0 (kit deck), LVS clean
+     - 11,002 cells, die 4.29 mm2, 50.8% after placement
 
 Records
 -------
@@ -165,3 +185,4 @@ Records
 * `tile-signoff-2 <tile-signoff-2.rst>`_
 * `signoff-1 <signoff-1.rst>`_
 * `cluster-route-2 <cluster-route-2.rst>`_
+* `signoff-2 <signoff-2.rst>`_

@@ -9,18 +9,20 @@ stored partials (eight 512 x 64 SRAM banks) to firing B's as they stream out on 
 eight-channel uplink. The partition `mbf_tile` (one tile's buffer, delay lines,
 interpolators, adders and correlators) is hardened once and placed four times.
 
-![mbf_cluster after detailed routing (run signoff-1)](runs/pictures/mbf_cluster_route.png)
+![mbf_cluster after detailed routing (run signoff-2)](runs/pictures/mbf_cluster_route.png)
 
 The RTL is frozen at commit f927469. Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
-The design is **not signed off**. The partition `mbf_tile` passes its full sign-off
-(`SIGNOFF PASS`, run signoff-1, from a clean checkout). The top `mbf_cluster` is
-routed to GDS with no overflow, no router violations and clean LVS, and meets hold at
-every corner, but misses setup by 0.566 ns on the bank clock-gate enables and the
-electrical limits on long nets; its DRC and its bench groups were not part of that run.
-The project's own checks pass except flat timing across the levels. `signoff/pending`
-lists every open miss with its figure.
+The design is **not signed off**. In one `make signoff` from a clean checkout (run
+signoff-2) the partition `mbf_tile` passes its full sign-off (`SIGNOFF PASS`). The top
+`mbf_cluster` passes 27 checks, among them DRC, LVS, equivalence, crossings, clocks,
+IR drop, bench, coverage and mutants, and meets setup (+0.067 ns) and hold (+0.136
+ns); its slack check failed only on a pending row left from signoff-1, since removed.
+It misses the electrical limits on six pins: five slew pins of one partition output
+net to the banks, 0.11 ns over, and one bank read-data pin at 82 fF against its 64 fF. The
+project's own checks all pass. `signoff/pending` lists the open misses with their
+figures.
 
 ## Documents
 
@@ -35,30 +37,32 @@ lists every open miss with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, core cycles per sample | 8 | 8.000 | signoff-1, bench `test=workload` |
-| lane pin to delay-line entry | 10 cycles | 5.979 cycles, maximum over lanes and words | signoff-1, bench `test=drift` |
-| drift run: no overflow, underflow or misaligned sample | pass | pass | signoff-1, bench `test=drift` |
-| partition setup, slow corner | 0 ns | +0.055 ns (func), +7.40 ns (shift) | signoff-1 |
-| partition hold, fast / slow corner | 0 ns | +0.083 / +0.246 ns (func), +0.057 / +0.262 ns (shift) | signoff-1 |
-| partition port skew (shift) | 0.8 ns | 0.169 ns | signoff-1 |
-| top setup, slow corner | 0 ns | -0.566 ns (miss, 4 endpoints) | signoff-1 |
-| top hold, every corner and mode | 0 ns | +0.137 ns (fast) | signoff-1 |
-| CORE_CLK insertion, flat across the levels | 4.6 ns (plan 2.8 to 3.4) | 2.816 to 3.482 ns | signoff-1 |
-| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.666 ns | signoff-1 |
-| LCLKn insertion / skew, flat | 2.7 / 0.5 ns (plan 1.0 to 1.3) | 1.262 to 1.296 ns / 0.034 ns | signoff-1 |
-| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.756 / 0.373 ns (slow) | signoff-1 |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.077%, top 0.132% | signoff-1 |
-| flat timing across the levels | 0 ns | setup -1.334 ns, hold -2.191 ns (miss) | signoff-1 |
-| utilization after placement | 52% +-3 | partition 51.5%, top 50.1% | signoff-1 |
-| global route overflow, top | 0 | 0 (25.9% usage) | signoff-1 |
-| DRC and LVS | clean | partition clean; top LVS clean, top DRC not run on this build | signoff-1 |
-| scan shift, every chain, final netlists | pass | pass (2 chains of 1,431; 8 of 1,636 or 1,637) | signoff-1 |
-| four-state reset simulation | no unknown control output | pass | signoff-1 |
+| throughput, core cycles per sample | 8 | 8.000 | signoff-2, bench `test=workload` |
+| lane pin to delay-line entry | 10 cycles | 5.979 cycles, maximum over lanes and words | signoff-2, bench `test=drift` |
+| drift run: no overflow, underflow or misaligned sample | pass | pass | signoff-2, bench `test=drift` |
+| partition setup, slow corner | 0 ns | +0.055 ns (func), +7.40 ns (shift) | signoff-2 |
+| partition hold, fast / slow corner | 0 ns | +0.085 / +0.246 ns (func), +0.056 / +0.261 ns (shift) | signoff-2 |
+| partition port skew (shift) | 0.8 ns | 0.168 ns | signoff-2 |
+| top setup, slow corner | 0 ns | +0.067 ns (func), +17.84 ns (shift) | signoff-2 |
+| top hold, every corner and mode | 0 ns | +0.136 ns (fast) | signoff-2 |
+| top electrical limits | none over | 5 slew pins (worst 2.615 ns against 2.507 ns), 1 capacitance pin (82.1 fF against 64 fF) (miss) | signoff-2 |
+| CORE_CLK insertion, flat across the levels | 4.6 ns (plan 2.8 to 3.4) | 2.767 to 3.341 ns | signoff-2 |
+| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.575 ns | signoff-2 |
+| LCLKn insertion / skew, flat | 2.7 / 0.5 ns (plan 1.0 to 1.3) | 1.267 to 1.301 ns / 0.034 ns | signoff-2 |
+| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.367 / 0.336 ns (slow) | signoff-2 |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.077%, top 0.120% | signoff-2 |
+| flat timing across the levels | 0 ns | setup +0.067 ns, hold +0.035 ns (shift fast) | signoff-2 |
+| utilization after placement | 52% +-3 | partition 51.5%, top 50.8% | signoff-2 |
+| global route overflow, top | 0 | 0 (27.0% usage) | signoff-2 |
+| DRC and LVS | clean | clean at both levels | signoff-2 |
+| scan shift, every chain, final netlists | pass | pass (2 chains of 1,431; 8 of 1,636 or 1,637) | signoff-2 |
+| four-state reset simulation | no unknown control output | pass | signoff-2 |
 
 Every figure names the run in `runs/runs.rst` that made it. Setup and hold figures
-include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty. The flat clock, Gray-bus and
-flat timing figures read the partition's sign-off extraction and the top's nominal flow
-extraction. The banks' views are the kit's, so bank timing and power are estimates.
+include 5% OCV derate and 0.3 ns / 0.05 ns uncertainty, on wires extracted at the
+slow and fast corners as sign-off scales them. The flat clock, Gray-bus and flat timing
+figures read both levels' sign-off netlists and extractions. The banks' views are the
+kit's, so bank timing and power are estimates.
 
 ## Building and testing
 
