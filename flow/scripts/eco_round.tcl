@@ -74,7 +74,63 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -placement
 read_extracted $from
+
+# Nets still over their slew or capacitance limit after a round have routes that the estimate
+# reads short (detours round the banks and partitions), so that repair_design's buffers on them do
+# not hold once routed. Each such net first gets a strong buffer at its driver, which then drives
+# the route.
+if {$round > 1} {
+  tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -violators}
+  set over [dict create]
+  foreach line [split $limits "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -of_objects $pin]
+        dict set over [get_full_name $net] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $over {
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver [sta::sta_to_db_pin $pin]
+      }
+    }
+    if {$driver eq "" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco${round}_drive_$count \
+      -net_name eco${round}_drive_net_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+    puts "round $round: buffer at the driver of $name"
+  }
+}
+
 repair_design -slew_margin 20 -cap_margin 20
+
+# Hold delay cells that global routing's estimate put on paths which now miss setup come out, and
+# hold repair below puts back only those that the extracted wires call for.
+set delay_cells {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      continue
+    }
+    if {[string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+      lappend delay_cells [get_full_name $inst]
+    }
+  }
+}
+set delay_cells [lsort -unique $delay_cells]
+puts "round $round: [llength $delay_cells] hold delay cells on paths that miss setup"
+if {[llength $delay_cells]} {
+  remove_buffers {*}$delay_cells
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
