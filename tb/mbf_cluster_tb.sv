@@ -2223,11 +2223,13 @@ module mbf_cluster_tb;
 
     // Test mode with every lane clock stopped, so that only CORE_CLK can write the buffers. The core
     // reset there leaves the lane sides alone, and a read pointer that it clears 17 words behind a stopped
-    // lane is one that ran ahead, for the write side's level warning as for visibility.
+    // lane is one that ran ahead, for the write side's level warning as for visibility. Lanes 2 and 3 both
+    // stop there, and the warning of each of their tiles is checked.
     task automatic run_test_mode();
         int a;
         int b;
-        int from;
+        int from [4];
+        int settle;
         cycle_limit = 3000;
         lanes_on_core_clock = 1'b1;
         start_run(0.0, 0.0, 0.0, 0.0, MODE_RANDOM);
@@ -2236,23 +2238,30 @@ module mbf_cluster_tb;
         pair_at(31, 2, 10, a, b);
         wait_line(b, 8 * 32 + 200);
 
-        // lane 3 goes invalid 17 words past a multiple of 32
+        // lanes 2 and 3 go invalid 17 words past a multiple of 32
         #(period / 2.0);
-        from = lane_edge[3] + 2;
-        while ((lane_words[3] + from - lane_edge[3]) % 32 != 17)
-            from++;
-        lane_invalid_from[3] = from;
-        wait_cycles(from - lane_edge[3] + 20);
+        settle = 0;
+        for (int n = 2; n < 4; n++) begin
+            from[n] = lane_edge[n] + 2;
+            while ((lane_words[n] + from[n] - lane_edge[n]) % 32 != 17)
+                from[n]++;
+            lane_invalid_from[n] = from[n];
+            if (from[n] - lane_edge[n] + 20 > settle)
+                settle = from[n] - lane_edge[n] + 20;
+        end
+        wait_cycles(settle);
 
-        // core reset with the other lanes, then a line with lane 3's tile waiting and no level warning
-        rst_lane_n[2:0] = 3'b000;
+        // core reset with lanes 0 and 1, then a line with tiles 2 and 3 waiting and no level warning
+        rst_lane_n[1:0] = 2'b00;
         reset_all(4.0 * period, 1'b0);
+        lane_started_late[2] = 1'b1;
         lane_started_late[3] = 1'b1;
         wait_schedule();
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
-        if (lane_words[3] % 32 != 17)
-            miss($sformatf("bench: lane 3 wrote %0d words, not 17 past a multiple of 32", lane_words[3]));
+        for (int n = 2; n < 4; n++)
+            if (lane_words[n] % 32 != 17)
+                miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
     endtask
 
     task automatic finish_run();
