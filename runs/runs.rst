@@ -186,3 +186,4 @@ Records
 * `signoff-1 <signoff-1.rst>`_
 * `cluster-route-2 <cluster-route-2.rst>`_
 * `signoff-2 <signoff-2.rst>`_
+* `mutants-2 <mutants-2.rst>`_
