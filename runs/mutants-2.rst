@@ -7,13 +7,14 @@ again after signoff-2, with the ``test_mode`` bench run added (7141752) and wide
 a core reset with lanes stopped 17 words past a multiple of 32 must leave those
 tiles without a level warning.
 
-===============  =====================  =====================
-Level            before (signoff-1/2)   after a11f368
-===============  =====================  =====================
-mbf_tile, all    90.0% (5 survive)      96.7% (3 survive)
-mbf_tile, ctrl   90.0%                  90.0%
-mbf_cluster      90.0%, control 85.0%   90.0%, control 90.0%
-===============  =====================  =====================
+=====================  ===========  ===========  =============
+Level                  signoff-1    signoff-2    after a11f368
+=====================  ===========  ===========  =============
+mbf_tile, all          90.0%        96.7%        96.7%
+mbf_tile, control      90.0%        90.0%        90.0%
+mbf_cluster, all       not run      90.0%        90.0%
+mbf_cluster, control   not run      85.0%        90.0%
+=====================  ===========  ===========  =============
 
 Caught now: the lane clock mux select stuck at 0, and ``u_fifo.load`` stuck at 1
 in the logic of ``rd_gray``, in the partition and in ``u_tile2`` at the top.
