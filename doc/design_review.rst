@@ -62,7 +62,7 @@ design already differed from the plan.
      - In ``test_mode`` the cross-domain reset terms are forced inactive.
      - Scan shift simulation through every chain with random, all-zero and
        all-one patterns on each level's final routed netlist (``make
-       scan_shift`` in signoff-2, pass on all ten chains).
+       scan_shift`` in signoff-3, pass on all ten chains).
    * - R6
      - The Gray-pointer bound was measured without launch latency; a read
        pointer behind a 4.2 ns core tree arrives at 4.5 to 4.8 ns.
@@ -71,8 +71,8 @@ design already differed from the plan.
        ns with read-pointer registers within 3.2 ns; data paths bounded at
        0.8 ns (read) and 2.7 ns (write) in the constraints.
      - Constraints of both modes; Gray-bus report for all eight buses at the
-       slow and fast corners on the routed design (signoff-2: latest bit
-       3.367 ns, widest spread 0.336 ns).
+       slow and fast corners on the routed design (signoff-3: latest bit
+       3.381 ns, widest spread 0.337 ns).
    * - R7
      - A stopped lane is not detected: with an 8-word buffer each slot always
        holds the same beat, so the frame check passes and a stale frame
@@ -89,8 +89,8 @@ design already differed from the plan.
      - medium
      - One balanced lane tree at 1.0 to 1.3 ns; lane-input hold closed with
        delay cells ahead of the fanout.
-     - Clock report per LCLKn (signoff-2: 1.267 to 1.301 ns, skew 0.034 ns)
-       and lane-input hold at both corners (signoff-2, hold met at every
+     - Clock report per LCLKn (signoff-3: 1.267 to 1.301 ns, skew 0.034 ns)
+       and lane-input hold at both corners (signoff-3, hold met at every
        corner in both modes at both levels).
    * - R9
      - The combiner select has 32 inputs over 3.26 mm, not 16.
@@ -100,8 +100,8 @@ design already differed from the plan.
      - Slow-corner timing of the capture-to-uplink path after placement and
        after routing (cluster-cts-1: -0.469 ns, which set the extra stage;
        cluster-route-1 and signoff-1: the select into ``sum_a`` is the path
-       that the top's repair works on; signoff-2: the top meets setup by
-       0.067 ns on the extracted wires).
+       that the top's repair works on; signoff-3: the top meets setup by
+       0.068 ns and passes sign-off).
    * - R10
      - ``dl_strobe`` framed packets, so a controller that pulses it at the
        firing instant misframes bytes and no line starts.

@@ -170,6 +170,26 @@ and what followed.
      - 0
      - 0 (kit deck), LVS clean
      - 11,002 cells, die 4.29 mm2, 50.8% after placement
+   * - signoff-3
+     - 87914b9
+     - mbf_tile
+     - make signoff from a clean checkout, partition PASS
+     - +0.055
+     - 0.000
+     - +0.056 (shift fast)
+     - 0
+     - 0 (kit deck)
+     - 15,866 cells, 51.5% after placement
+   * - signoff-3
+     - 87914b9, sign-off at 8fcf2c1
+     - mbf_cluster
+     - same invocation, then a second sign-off run with the pending list emptied, PASS
+     - +0.068
+     - 0.000
+     - +0.125
+     - 0
+     - 0 (kit deck), LVS clean
+     - 10,994 cells, die 4.29 mm2, 50.8% after placement
 
 Records
 -------
@@ -187,3 +207,4 @@ Records
 * `cluster-route-2 <cluster-route-2.rst>`_
 * `signoff-2 <signoff-2.rst>`_
 * `mutants-2 <mutants-2.rst>`_
+* `signoff-3 <signoff-3.rst>`_

@@ -1,19 +1,19 @@
 name,figure,value
 mbf_cluster,bench_cycles_per_sample,8
 mbf_cluster,bench_max_lane_latency_cycles,5.979
-mbf_cluster,cell_area_um2,220157
+mbf_cluster,cell_area_um2,220143
 mbf_cluster,core_area_um2,4.15832e+06
 mbf_cluster,die_area_um2,4.28958e+06
 mbf_cluster,excepted_endpoints,12
 mbf_cluster,exceptions,8
-mbf_cluster,hold_slack_ns,0.135721
+mbf_cluster,hold_slack_ns,0.12458
 mbf_cluster,max_delays_ns,5
 mbf_cluster,period_ns,8.68
-mbf_cluster,power_mw,111.304
-mbf_cluster,setup_slack_ns,0.067286
+mbf_cluster,power_mw,111.305
+mbf_cluster,setup_slack_ns,0.067692
 mbf_cluster,synth_cells,3482
 mbf_cluster,timed_endpoints,8794
-mbf_cluster,wire_length_um,1.47053e+06
+mbf_cluster,wire_length_um,1.46459e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
 mbf_tile,cell_area_um2,328160
