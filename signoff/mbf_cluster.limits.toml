@@ -66,3 +66,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 8.0
+
+[[goal]]
+figure = "bench_max_lane_latency_cycles"
+max = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4300000

@@ -29,3 +29,7 @@ name = "TEST_CLK"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 580000
