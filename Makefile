@@ -114,4 +114,9 @@ ci:
 	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
 	$(MAKE) ci-flow
 
+# the bank read path's stages on the routed top, and the slack of one merged select-and-add cycle
+.PHONY: read-path
+read-path:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit scripts/read_path.tcl
+
 -include scripts/checks.mk

@@ -193,7 +193,10 @@ registered in the uplink register. The captures span both bank rows over about
 tree is placed in the central strip near the gaps that lead to the uplink
 registers. With the select and the add in one cycle the path missed setup by
 0.469 ns after the top's clock tree (run cluster-cts-1), which set the extra
-stage and an ``UPLINK_LATENCY`` of 26.
+stage and an ``UPLINK_LATENCY`` of 26. On the signed-off top (run
+read-path-1, built tree and extracted wires) the select cycle is the top's
+critical path at +0.068 ns and the add has 1.372 ns to spare, while one merged
+cycle would miss setup by 3.539 ns. The stage therefore stays.
 
 Bank inputs need up to 1.05 ns of hold at the slow corner. The bank clock
 pins are advanced by up to 0.3 ns against the wrapper's registers, which
