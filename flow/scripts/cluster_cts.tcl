@@ -129,15 +129,14 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 
-# The tree's non-default rules come off. Global routing drops them in the crowded central strip
-# anyway, one net at a time, and its incremental runs then stopped on GRT-0183 (heap underflow).
-set ruled 0
+# clock trunk spacing
+# The tree builder's own rule comes off every net, and the trunks of CORE_CLK and of each lane clock
+# take double spacing, since they cross the central strip beside long signal nets.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
-    incr ruled
   }
 }
-puts "$ruled clock nets without their non-default rule"
+clock_trunk_rule {CORE_CLK LCLK0 LCLK1 LCLK2 LCLK3}
 
 save_stage cts

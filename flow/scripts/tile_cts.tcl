@@ -72,4 +72,7 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 
+# clock trunk spacing
+clock_trunk_rule {CORE_CLK LCLK}
+
 save_stage cts

@@ -200,3 +200,57 @@ proc read_extracted {name} {
     read_spef -corner $corner $::env(OUT)/${name}_$corner.spef
   }
 }
+
+# A clock's trunk nets are those above its leaves: their loads are only buffers, inverters, the lane
+# clock mux or partition clock pins.
+proc clock_trunk_nets {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no clock port $port"
+  }
+  set pending [list [$bterm getNet]]
+  set trunks {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|inv|mux2)_} [$master getName]]} {
+        set leaf 1
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Clock trunks take double spacing on every routing layer.
+proc clock_trunk_rule {ports} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -spacing {*2} -width {*1}
+  }
+  set rule [$block findNonDefaultRule clock_trunk]
+  foreach port $ports {
+    set trunks [clock_trunk_nets $port]
+    foreach net $trunks {
+      $net setNonDefaultRule $rule
+    }
+    puts "$port: [llength $trunks] trunk nets with double spacing"
+  }
+}
