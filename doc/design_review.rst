@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 worked from the requirements and the plan alone. Each finding below was shown
 with a failing case, and the plan was changed for each. The last column names
-the test or run in this project that covers the finding. Findings R12 to R16
+the test or run in this project that covers the finding. Findings R17 to R20
+come from a review of the signoff-3 build. Findings R12 to R16
 come from a second review of the plan's alignment, reset and strobe rules. Each
 was run against the design as it then stood, and the fix column says where the
 design already differed from the plan.
@@ -190,3 +191,13 @@ design already differed from the plan.
        grid, and each schedule start against its latest lane; run
        ``saturation`` strobes four pairs in one phase and checks that sample
        s of both lines is equally far from its strobe; run ``golden``.
+   * - R17
+     - The requirements register the select and the add in the cycle after
+       the capture, but the extra stage was set on a tree with 1.3 ns of
+       register skew and a Metal5 estimate under half the extracted value.
+     - medium
+     - Judged again on the signed-off top with the built tree and extracted
+       wires. One merged cycle would miss setup by 3.539 ns, so the stage and
+       ``UPLINK_LATENCY`` of 26 stay (Design plan, Pair combiner and banks).
+     - Run read-path-1 (``make read-path``): select cycle +0.068 ns, add
+       +1.372 ns, merged cycle -3.539 ns through ``sum_a[1]``.
