@@ -1,7 +1,13 @@
 # The partition's bounds on the pointers ignore the launch clock latency, which this report counts,
 # so they are left out.
 set without_partition_exceptions 1
-source scripts/flat_design.tcl
+
+# the hand-off reads the flow's final netlists, at the typical corner as well
+if {[info exists ::env(HANDOFF_CORNER)]} {
+  source scripts/handoff_design.tcl
+} else {
+  source scripts/flat_design.tcl
+}
 
 # arrivals from the launch clock's source, its latency included
 set_propagated_clock [all_clocks]
@@ -16,7 +22,8 @@ proc arrival {pin side} {
   return [expr {[$path_end data_arrival_time] * 1e9}]
 }
 
-# each bit within 4.0 ns of the launch edge at the source, and a bus within 1.0 ns
+# each bit within 4.0 ns of the launch edge at the source, and a bus within 1.0 ns, judged at the slow and
+# fast corners
 foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
   foreach bus {wr_gray rd_gray} {
     set early {}
@@ -39,6 +46,9 @@ foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
     set spread [expr {$latest - [tcl::mathfunc::min {*}$early]}]
     set bits [join [lmap value $late {format %.3f $value}] " "]
     set verdict [expr {$latest <= 4.0 && $spread <= 1.0 ? "PASS" : "FAIL"}]
+    if {$corner eq "typ"} {
+      set verdict "    "
+    }
     puts [format "%s %-16s latest bit %.3f ns, spread %.3f ns (limits 4.0, 1.0); bits 0 to 4: %s" $verdict $name $latest $spread $bits]
   }
 }

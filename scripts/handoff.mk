@@ -1,0 +1,16 @@
+# hand-off views of both levels for chip integration, gathered from a finished build
+
+BUILD_DIR ?= build
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_THREADS ?= 3
+
+.PHONY: handoff handoff-flow
+
+# The checkout's own build folder is brought up to date first; any other is read as it stands.
+handoff: $(if $(filter $(abspath build),$(abspath $(BUILD_DIR))),handoff-flow)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)
+
+# one after the other, so that two runs of the stages never hash the top's stages at once
+handoff-flow:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views-cluster
