@@ -1,66 +1,533 @@
 Integration notes
 =================
 
-The cluster is delivered as one hard block, ``mbf_cluster``, with the four
-``mbf_tile`` partitions and the eight banks inside it. The chip places 36 copies.
-These notes cover what the chip needs from the block and what it must provide.
+``mbf_cluster`` is delivered as one hard block in IHP SG13G2. It holds the four
+partitions ``u_tile0`` to ``u_tile3`` in a row along its south edge, the eight
+512 x 64 banks in two rows above them, and the top's logic in the strips between.
+The chip places 36 copies, one under each 8 x 8 patch of the array. Every lane
+connects on the south edge under its partition, and the core clock, the downlink,
+the uplink and the test ports connect on the north edge. Power enters on TopMetal2
+straps that span the block.
+
+The figures below come from run signoff-3 (flow inputs of commit 87914b9, top
+sign-off at 8fcf2c1) unless a table names another run, and each table names the
+run that made its figures. Pin positions are read from the routed top database of
+signoff-3. The typical-corner
+clock figures, the flat port slacks and the uplink pin arrivals were measured
+afterwards on that build's final netlists and extractions of both levels, with the
+project's clock and Gray-bus reports and a flat timing session. They are not
+figures of the ``signoff`` command itself.
 
 Views
 -----
 
-``make`` builds every view from the committed sources. The hand-off views are
-written under ``build/flow/<level>/``:
+``make`` builds both levels to GDS and writes the top's LEF and Liberty. The
+partition and bank layouts are contained in the top's GDS. Run signoff-3 built no
+LEF or Liberty of the top, so those quoted here were written from its layout
+afterwards.
 
-===============================  ================================================
-View                             Source
-===============================  ================================================
-GDS                              ``final.gds``, streamed from the routed database
-LEF                              written from the routed database
-Liberty, slow / typical / fast   written one corner per OpenROAD session
-Netlist                          ``final.v``
-SPEF                             extracted per corner from the routed database
-SDC                              ``constraints/<level>/func.sdc`` and ``shift.sdc``
-===============================  ================================================
+==========================  ====================================================
+View                        Contents
+==========================  ====================================================
+GDS                         top with the partitions and the kit's banks
+LEF                         outline, pins, every routing layer obstructed
+Liberty                     slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                            (1.32 V, -40 C), one corner per file
+Netlist                     top, with the partition as a cell
+SPEF                        each level at each of the three corners
+SDC                         modes ``func`` and ``shift``
+==========================  ====================================================
 
-The partition's Liberty views are written from an SDC without a driving cell on
-the clock ports, so that the top reads its clock-to-output without the driver's
-delay.
-
-Clocks
-------
-
-``CORE_CLK`` and the four lane clocks enter on their own ports. The block's core
-tree is designed to 2.8 to 3.4 ns of insertion from the ``CORE_CLK`` pin at the slow
-corner, within the 4.6 ns limit against which the tiles and the serializer are
-balanced, so the chip's tree to the pin must allow for that figure. Each ``LCLKn`` arrives with its lane's data, from the tile, and is timed
-against the pin: its data is valid 1.0 to 3.9 ns after the edge at the pin.
-
-In scan test ``TEST_CLK`` (25 MHz) is applied at the ``CORE_CLK`` pin with
-``test_mode`` and ``scan_en`` high. The lane clocks are then not used.
+The partition's netlist and SPEF are needed with the top's for flat timing, which
+is how the flat figures in these notes were obtained.
 
 Pins
 ----
 
-The lane groups sit on the south edge in tile order from west to east, each under
-its partition. All other ports are on the north edge about its centre: the core
-clock and reset, the downlink, the uplink and the test ports. The uplink
-registers sit in the north strip next to their pins. The serializer takes 4.7 ns
-of the cycle as output delay, so the block's outputs settle within 3.68 ns of the
-mean clock arrival at those registers.
+=======================  ===============================  ==========
+Figure                   Value                            Run
+=======================  ===============================  ==========
+outline                  3,347.52 x 1,281.42 um           signoff-3
+core area                (12.00, 15.12) to                signoff-3
+                         (3,335.52, 1,266.30) um
+obstruction              every layer, x 12.00 to          signoff-3
+                         3,335.52 um, full height
+signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-3
+supply pins              TopMetal2 straps, see Power      signoff-3
+=======================  ===============================  ==========
+
+The 12 um strips along the west and east edges are free on every layer. No chip
+wiring may cross the block elsewhere.
+
+Every signal pin touches the outline and is centred on the 0.48 um Metal4 track
+grid, so neighbouring spacings differ by up to 0.48 um about the pitch given
+below. The LEF gives each pin's exact rectangle. Coordinates are pin centres from
+the block's origin (south-west corner).
+
+==============  =====  ===================================  ==============  ======  ==========
+Group           Edge   Order, west to east                  Centres x (um)  Pitch   Run
+==============  =====  ===================================  ==============  ======  ==========
+lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-3
+                       ``lane0_frame``,                     590.88
+                       ``lane0_data[23]`` to ``[0]``,
+                       ``rst_lane0_n``
+lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-3
+                                                            1,415.52
+lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-3
+                                                            2,240.16
+lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-3
+                                                            3,064.80
+core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-3
+                       ``dl_data[7]`` to ``[0]``,           1,860.00
+                       ``dl_valid``, ``dl_strobe``,
+                       ``ul_data[31]`` to ``[0]``,
+                       ``ul_valid``, ``test_mode``,
+                       ``scan_en``, ``scan_in[7]`` to
+                       ``[0]``, ``scan_out[7]`` to ``[0]``
+==============  =====  ===================================  ==============  ======  ==========
+
+South pins lie at y = 0.36 um and north pins at y = 1,281.06 um. The lane groups
+repeat at the partition pitch of 824.64 um, and each pin stands directly under the
+partition pin that it feeds. The north group of 63 pins is centred on the middle of
+the north edge (x = 1,673.76 um).
+
+Inside the block the partitions are at x = 36.96, 861.60, 1,686.24 and
+2,510.88 um (each 799.68 um wide, y = 22.68 to 744.66 um). Banks 0, 1, 4 and 5 form
+the lower bank row (y = 759.78 to 951.12 um, mirrored about the x axis) and banks
+2, 3, 6 and 7 the upper row (y = 1,050.84 to 1,242.18 um).
+
+Timing
+------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+============  ========  ==========================  =========================================
+Clock         Period    Port                        Mode
+============  ========  ==========================  =========================================
+CORE_CLK      8.680 ns  ``CORE_CLK``                ``func``
+LCLK0 to 3    8.680 ns  ``LCLK0`` to ``LCLK3``      ``func``, asynchronous to CORE_CLK and to
+                                                    each other
+TEST_CLK      40.0 ns   ``CORE_CLK``                ``shift``
+============  ========  ==========================  =========================================
+
+Both modes use 0.3 ns setup and 0.05 ns hold uncertainty and a 5% early and late
+derate on cells and nets. Every input is driven by ``sg13g2_buf_4`` and every output
+loaded with 20 fF. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case
+analysis, and in ``shift`` both are 1. The shift SDC also declares TEST_CLK on
+``LCLK0`` to ``LCLK3``, because the partition's Liberty clocks its lane side from
+its ``LCLK`` pin. In the netlist the lane clock muxes select ``CORE_CLK`` in test
+mode, so the chip need not drive the lane clocks in shift.
+
+Port budgets
+~~~~~~~~~~~~
+
+Lane inputs are timed against the lane clock at the block's pin. The core-clock
+ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
+takes that arrival at the register nearest the mean, which in signoff-3 is
+``u_pair_combiner.u_bank0.data_q[48]`` at all three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock, reference
+     - Input min / max
+     - Output min / max
+   * - ``laneN_data``, ``laneN_valid``, ``laneN_frame``
+     - func
+     - LCLKn at the pin
+     - 1.0 / 3.9 ns
+     -
+   * - ``dl_data``, ``dl_valid``, ``dl_strobe``
+     - func
+     - CORE_CLK, mean arrival
+     - 0.5 / 3.5 ns
+     -
+   * - ``ul_data``, ``ul_valid``
+     - func
+     - CORE_CLK, mean arrival
+     -
+     - 0.0 / 4.7 ns
+   * - ``scan_in``, ``scan_out``
+     - func
+     - CORE_CLK, mean arrival
+     - 0.1 / 3.5 ns
+     - 0.0 / 3.5 ns
+   * - ``rst_core_n``
+     - func
+     - none
+     - 4.0 ns max
+     -
+   * - ``rst_laneN_n``
+     - func
+     - none
+     - 4.0 ns max
+     -
+   * - every input and output
+     - shift
+     - TEST_CLK, mean arrival
+     - 1.0 / 12.0 ns
+     - 0.0 / 12.0 ns
+
+The reset bounds run from the port to the first reset synchronizer (``rst_core_n``
+in the top, ``rst_laneN_n`` in partition n). They ignore clock latency and have no
+hold check. The top takes 1.0 ns of each lane reset's 4.0 ns to bring it to the
+partition pin.
+
+The reference of the core-clock budgets, and sign-off's mean over the top's 1,650
+registers:
+
+=======  =========================  =========================  ===========  ==========
+Corner   Reference register,        Reference register,        Mean of top  Run
+         early arrival              late arrival               registers
+=======  =========================  =========================  ===========  ==========
+slow     2.857 ns                   3.158 ns                   3.002 ns     signoff-3
+typical  1.804 ns                   1.994 ns                   1.900 ns     signoff-3
+fast     1.223 ns                   1.351 ns                   1.297 ns     signoff-3
+=======  =========================  =========================  ===========  ==========
+
+Port slacks on the flat design, with the reference register above, are the worst
+of the four lanes where a row covers them:
+
+====================  ==========  ==========  ==========  ==========  ==========
+Ports                 Setup,      Setup,      Setup,      Hold,       Run
+                      slow        typical     fast        worst
+====================  ==========  ==========  ==========  ==========  ==========
+lane inputs           +1.397 ns   +2.673 ns   +3.412 ns   +0.321 ns   signoff-3
+                                                          (slow)
+downlink inputs       +3.184 ns   +3.908 ns   +4.276 ns   +0.422 ns   signoff-3
+                                                          (fast)
+uplink outputs        +2.135 ns   +2.729 ns   +3.050 ns   +0.254 ns   signoff-3
+                                                          (fast)
+``rst_core_n``        +2.571 ns   +3.144 ns   +3.477 ns   none        signoff-3
+``rst_laneN_n``       +3.296 ns   +3.573 ns   +3.729 ns   none        signoff-3
+====================  ==========  ==========  ==========  ==========  ==========
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is the late arrival, with the 5% late derate, from the block's clock pin
+to every register and bank clock pin. The port registers are those on the paths of
+the clock's ports (the downlink and uplink registers for CORE_CLK, and the
+registers that the lane inputs reach for LCLKn). Their mean early and late
+arrivals are given beside their range.
+
+========  =======  ======  =================  ========  ==============  =================  ==========
+Clock     Corner   Sinks   Insertion          Skew      Port            Port registers,    Run
+                                                        registers       mean early / late
+========  =======  ======  =================  ========  ==============  =================  ==========
+CORE_CLK  slow     11,346  2.782 to 3.353 ns  0.571 ns  43, 3.082 to    2.805 / 3.100 ns   signoff-3
+                                                        3.166 ns
+CORE_CLK  typical  11,346  1.793 to 2.152 ns  0.360 ns  1.956 to        1.781 / 1.968 ns   signoff-3
+                                                        2.019 ns
+CORE_CLK  fast     11,346  1.224 to 1.485 ns  0.261 ns  1.344 to        1.225 / 1.354 ns   signoff-3
+                                                        1.393 ns
+LCLKn     slow     438     1.267 to 1.301 ns  0.034 ns  425, 1.267 to   1.158 / 1.282 ns   signoff-3
+                                                        1.301 ns
+LCLKn     typical  438     0.793 to 0.823 ns  0.030 ns  0.793 to        0.729 / 0.807 ns   signoff-3
+                                                        0.823 ns
+LCLKn     fast     438     0.531 to 0.560 ns  0.029 ns  0.531 to        0.492 / 0.545 ns   signoff-3
+                                                        0.560 ns
+========  =======  ======  =================  ========  ==============  =================  ==========
+
+The four lane clocks agree within 1 ps, and the slow figures are within the
+specification's 4.6 ns and 0.7 ns for CORE_CLK and 2.7 ns and 0.5 ns for LCLKn.
+The CORE_CLK skew includes the bank clock pins, which are advanced against their
+wrappers' registers to help the bank read path and the bank input hold.
+
+The chip's core tree must treat the block's ``CORE_CLK`` pin as a sink whose
+insertion is the mean arrival in the reference table, because the downlink and
+uplink budgets count from there. Any other pin insertion moves the downlink and
+uplink timing by the difference. The lane clocks come from the tiles and are not
+balanced by the chip, since the lane inputs are timed against the lane clock at the
+pin.
+
+The Gray pointer buses are internal to the block. Their arrivals, counted from the
+launch clock's pin and with its insertion included, are:
+
+=======  ===================  =================  ==========
+Corner   Latest bit           Widest spread      Run
+=======  ===================  =================  ==========
+slow     3.381 ns             0.337 ns           signoff-3
+typical  2.173 ns             0.220 ns           signoff-3
+fast     1.519 ns             0.149 ns           signoff-3
+=======  ===================  =================  ==========
+
+Sign-off results of the top:
+
+=================================  ==========================  ==========
+Figure                             Value                       Run
+=================================  ==========================  ==========
+setup, slow, ``func``              +0.068 ns                   signoff-3
+setup, slow, ``shift``             +17.85 ns                   signoff-3
+hold, fast, both modes             +0.125 ns                   signoff-3
+flat setup, slow, ``func``         +0.067 ns                   signoff-3
+flat hold, worst (``shift`` fast)  +0.035 ns                   signoff-3
+=================================  ==========================  ==========
 
 Power
 -----
 
-The top carries power on TopMetal1 and TopMetal2, which are the block's supply
-pins. Static IR drop is shared between the levels as 2.0% inside a partition and
-1.0% in the top, so the chip's grid must keep its own drop to the block's pins
-within what the chip's budget leaves.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains. The banks'
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``. The supply pins are horizontal
+TopMetal2 straps that run from x = 12.00 to 3,335.52 um, the full core width.
+TopMetal2 is the kit's top layer and the LEF obstructs it between the two free
+strips, so the chip's grid must reach each strap at its west or east end.
 
-Resets and test
----------------
+=========  ==========  =======  ======  ===========================  ========  ==========
+Layer      Direction   Width    Count   Centres                      Pitch     Run
+=========  ==========  =======  ======  ===========================  ========  ==========
+TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-3
+TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-3
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-3
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-3
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-3
+                                banks   bank's Metal4 supply pins
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-3
+=========  ==========  =======  ======  ===========================  ========  ==========
 
-All resets are active low and asynchronous, with synchronous release inside the
-block. Their minimum lengths are in the interface specification. In test mode the
-reset synchronizers are bypassed and every asynchronous reset pin follows a reset
-port, so the tester must hold the reset ports inactive while shifting. The eight
-scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
+so a VSS and VDD pair stands in the middle of each channel between partitions.
+Inside a partition, straps on Metal4 and Metal5 (1.84 um and 2.2 um, every 50.4 um)
+carry the supply from the TopMetal1 stripes above.
+
+The specification's 3% static drop per rail is divided between the block's two
+levels. Both limits count from the supply pins of their own level, with every point
+of those pins held at the ideal supply.
+
+==================  =======  ================  ================  ==========
+Level               Limit    VDD drop          VSS drop          Run
+==================  =======  ================  ================  ==========
+partition           2.0%     0.077% (0.92 mV)  0.069% (0.83 mV)  signoff-3
+top                 1.0%     0.120% (1.44 mV)  0.115% (1.37 mV)  signoff-3
+block, both levels  3.0%     0.197%            0.184%            signoff-3
+==================  =======  ================  ================  ==========
+
+The chip's own drop, from its supply to the block's TopMetal2 pins and along those
+straps, is not part of the block's 3%. It must be budgeted by the chip, and it adds
+to the block's figures. The sums above add each level's worst point, which lie in
+different places, so the sums are an upper bound.
+
+The power at the typical corner on the bench's sustained workload is 111.3 mW, or
+about 93 mA per rail at 1.20 V (run signoff-3). Each partition takes 25.15 mW of it,
+and the banks 0.24 mW. Activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+Resets
+------
+
+All resets are active low and asynchronous at their ports, and are released
+synchronously inside the block. The chip needs no timing relation between a reset
+and any clock, but every clock must run while a reset is asserted. Resets may
+overlap in any order. The rules are given in full in the Interface specification,
+Resets.
+
+================  ==================================================  =================
+Reset             Minimum low time                                    Clears
+================  ==================================================  =================
+``rst_core_n``    4 cycles of ``CORE_CLK`` and 4 cycles of every      the whole block
+                  ``LCLKn``
+``rst_laneN_n``   4 cycles of ``CORE_CLK``                            tile n's elastic
+                                                                      buffer and aligner
+================  ==================================================  =================
+
+After ``rst_core_n`` rises, downlink bytes and strobes in the first four core cycles
+are ignored, and those from the fifth cycle on count. The uplink is idle during the
+reset. Afterwards the registers hold their reset values, the firing role is A, and
+the next B line is unpaired.
+
+A lane reset alone takes tile n out of the beam. Its elements are zeros from the
+second core edge after the one that first samples the reset low, the lane's words are
+no longer written, and the other tiles, the schedule and any active line are not
+disturbed. After the release the tile rejoins at the same sample index as the others with the
+first whole frame in the join window (Interface specification, Elastic buffer and
+alignment). The line's status word shows that the tile was out.
+
+Test
+----
+
+``test_mode`` is static. It is 1 throughout scan test and 0 in functional mode. With
+``test_mode`` at 1 the lane clocks are replaced by ``CORE_CLK`` inside each
+partition, the reset synchronizers pass their ports straight through, and no domain
+can reset another. The tester must therefore hold every reset port inactive while
+shifting. ``scan_en`` at 1 shifts the chains, and it also enables every clock gate.
+
+The shift clock is TEST_CLK at 25 MHz on the ``CORE_CLK`` pin. Scan ports are timed
+at 30% of its period (see Port budgets). The chains are inserted after synthesis, so
+``scan_out`` is 0 in the RTL and the chains exist only in the netlist.
+
+Chain n runs from ``scan_in[n]`` through about 205 of the top's registers, then
+through chain n mod 2 of the partition ``u_tile(n div 2)``, to ``scan_out[n]``. The
+top's registers are split from west to east over the eight chains.
+
+=======  =========  ==========  ================  ==========  ========  ==========
+Chain    Partition  Top         Partition         Shift       Lockup    Run
+                    registers   registers         length      latches
+=======  =========  ==========  ================  ==========  ========  ==========
+0        u_tile0    205         1,431             1,636       2         signoff-3
+1        u_tile0    205         1,431             1,636       0         signoff-3
+2        u_tile1    205         1,431             1,636       2         signoff-3
+3        u_tile1    206         1,431             1,637       0         signoff-3
+4        u_tile2    205         1,431             1,636       2         signoff-3
+5        u_tile2    205         1,431             1,636       0         signoff-3
+6        u_tile3    205         1,431             1,636       2         signoff-3
+7        u_tile3    206         1,431             1,637       0         signoff-3
+=======  =========  ==========  ================  ==========  ========  ==========
+
+The even chains carry each partition's 438 lane-side registers. In shift these are
+clocked by ``CORE_CLK`` through the lane clock mux and the lane clock tree, which is
+balanced apart from the core tree. A negative-level latch (``sg13g2_dllrq_1``,
+``scan_lockup0``) is placed where the chain enters the lane
+registers and another (``scan_lockup1``) where it returns to the core registers.
+The latches hold data and add no shift cycle. No chain ends on a synchronizer's
+first stage. A shift simulation with random, all-zero and all-one patterns passed
+through all eight chains on the final netlist (run signoff-3).
+
+Uplink
+------
+
+``ul_data`` and ``ul_valid`` come from registers in the north strip, clocked by
+CORE_CLK, through the port buffers. ``ul_valid`` is 1 for one cycle per word, and
+``ul_data`` is 0 whenever ``ul_valid`` is 0. The eight words of a sample leave in
+eight consecutive cycles in channel order, and a status word follows every line.
+Word formats are given in the Interface specification, Uplink.
+
+==========================  ==========  ================================================
+Figure                      Cycles      From, to
+==========================  ==========  ================================================
+``UPLINK_LATENCY``          26          beat 0 of frame s written into the delay lines, to
+                                        the channel-0 word of sample s on the uplink
+``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
+                                        write that can be sample 0
+lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
+                                        (signoff-3)
+==========================  ==========  ================================================
+
+At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
+pin as follows:
+
+=======  ====================  ====================  ==========
+Corner   Earliest change       Latest settled        Run
+=======  ====================  ====================  ==========
+slow     3.625 ns              4.703 ns              signoff-3
+typical  2.261 ns              2.945 ns              signoff-3
+fast     1.527 ns              1.981 ns              signoff-3
+=======  ====================  ====================  ==========
+
+The bank read path has three register stages. Read data is captured at the banks'
+output pins, one of the 32 captured channels is selected and registered beside firing
+B's partial, and the add is registered in the uplink register. The specification
+places the select and the add in one cycle. On the signed-off top that cycle would miss
+setup by 3.539 ns, so the extra stage stays and ``UPLINK_LATENCY`` is 26.
+
+=========================================  ==========  ============
+Path                                       Slack       Run
+=========================================  ==========  ============
+capture register to ``sum_a``              +1.475 ns   read-path-1
+select register (``select``) to ``sum_a``  +0.068 ns   read-path-1
+``sum_a`` and ``sum_b`` to uplink          +1.372 ns   read-path-1
+select and add merged into one cycle       -3.539 ns   read-path-1
+=========================================  ==========  ============
+
+LCLK
+----
+
+Each ``LCLKn`` is returned by tile n with its lane data. The block assumes that it
+runs at the core's frequency, since it shares the core's source, and that
+only its phase is unknown and wanders. The elastic buffer has no rate adaptation, so
+a lasting frequency offset shows as a steady phase walk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Result
+   * - any phase of a lane clock against CORE_CLK and the other lane clocks at the
+       schedule start
+     - joins at the common sample index
+   * - walk of up to one period in either direction after the join
+     - no overflow, underflow or misaligned sample, latency at most 10 core cycles
+   * - walk beyond one period after the join
+     - outside the specification. A late lane drops out on the lap bit once the read
+       side overtakes its writes.
+   * - rejoin after a lane reset or dropout
+     - possible up to one period later or two periods earlier than the latest lane was
+       at the schedule start
+   * - lane clock or ``laneN_valid`` stopped
+     - tile drops out and rejoins with its first beat-0 word in the join window
+
+Lane data must be valid 1.0 to 3.9 ns after the rising ``LCLKn`` edge at the
+block's pin, so the chip must route each lane's clock and data from the tile with
+matched delays. Every lane register uses the rising edge, and the clocks are timed
+with a 50% duty cycle. The drift run walked each lane clock one period at its own
+rate, two early and two late, over 30,000 to 41,000 lane edges, and showed no
+overflow, underflow or misaligned sample (run signoff-3). Cycle-to-cycle jitter of the lane
+clocks was not simulated. The join window and the dropout rules are given in the
+Interface specification, Elastic buffer and alignment.
+
+Estimates
+---------
+
+The banks' LEF, Liberty and GDS are the kit's own, so every figure that rests on
+them is an estimate:
+
+* the top's setup slack and the read-path slacks above, since the critical path
+  starts at the bank read (clock to output 6.42 ns at the slow corner)
+* bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
+* the CORE_CLK skew, which includes the bank clock pins
+* the banks' 0.24 mW of power, and their share of the top's IR drop
+
+The kit's fast bank view is characterized at -55 C and the cells' at -40 C, and the
+fast corner combines them. The kit gives the banks' read data pins a capacitance limit
+of 6.4e-14 pF, a unit slip for 64 fF. The flow and the SDC hold those 512 pins to
+64 fF in its place.
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Effect on integration
+     - Run
+   * - setup margins are +0.068 ns (top) and +0.055 ns (partition)
+     - little room for a slower bank model or more derate
+     - signoff-3, read-path-1
+   * - three partition and five top mutants survive, and one of them (``u_tile2``
+       write-side reset synchronizer never reset) is observable with no bench case
+     - a lane reset pulsed while its lane clock is stopped, with the clock resumed
+       after the read side is released, is not tested
+     - mutants-2
+   * - top detailed routing stands still for 6 to 45 minutes at a time in one router
+       thread
+     - a rebuild of the top takes 50 to 90 minutes
+     - cluster-route-2
+   * - no antenna areas in the LEF views
+     - the top's check could not judge the partition inputs (the top places diode
+       cells at them), and the chip's check cannot judge the block's pins
+     - signoff-3
+   * - top Liberty views leave 120 pins, among them ``LCLK0`` to ``LCLK3`` and the lane
+       inputs, in no timing arc
+     - the lane interfaces must be timed flat from the netlists and extractions
+     - signoff-3
+
+The Liberty row, and the missing antenna areas of the top's LEF, were found in the
+views written from the signoff-3 layout after that run.
+
+The following were not run or not checked in signoff-3:
+
+* DRC density, at both levels. The top's DRC and LVS take the partition and the banks
+  as black boxes (the partition passed its own, and the banks are the kit's).
+* Dynamic IR drop and electromigration.
+* Timing of scan capture (``test_mode`` 1, ``scan_en`` 0). Only ``func`` and
+  ``shift`` are constrained.
+* Equivalence with scan enabled. Equivalence ran with ``scan_en`` and ``test_mode``
+  at 0, and the chains are covered by the shift simulation.
+* A search for clock-domain crossings in ``shift``, and a check of the reasons given
+  for the reset crossings (``rst_core_n``, ``rst_laneN_n`` and the partitions'
+  registered core reset).
+* Corner extraction decks. The slow and fast parasitics are the nominal extraction
+  with capacitance scaled by 1.12 and 0.88.
