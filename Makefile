@@ -120,3 +120,4 @@ read-path:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit scripts/read_path.tcl
 
 -include scripts/checks.mk
+-include scripts/handoff.mk

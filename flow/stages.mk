@@ -85,7 +85,7 @@ $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
 
 # timing views one corner a session, from the routed and extracted partition
-$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,,,final))
+$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(BLOCK_TYP_LIBS),,final))
 $(OUT)/abstract.odb:
 $(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/final.odb
 	@mkdir -p $(OUT)/abstract

@@ -21,6 +21,8 @@ export TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/mbf_tile/abstract
 export BLOCK_LEFS = $(TILE_ABSTRACT)/mbf_tile.lef
 export BLOCK_SLOW_LIBS = $(TILE_ABSTRACT)/mbf_tile_slow.lib
 export BLOCK_FAST_LIBS = $(TILE_ABSTRACT)/mbf_tile_fast.lib
+# read only by the typical view of the top
+export BLOCK_TYP_LIBS = $(TILE_ABSTRACT)/mbf_tile_typ.lib
 
 # floorplan
 # Placement's repair adds about 6% to the synthesized area with scan, and the central strip needs a

@@ -3,7 +3,8 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 # one corner a session, or the fast view takes the slow corner's clock-to-output
 set corner $::env(ABSTRACT_CORNER)
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+# the cells', the banks' and, at the top, the partition's own views, so that its pins keep their arcs
+foreach lib [concat $::env([string toupper $corner]_LIB_FILES) [env_list BLOCK_[string toupper $corner]_LIBS]] {
   read_liberty -corner $corner $lib
 }
 # The early views, which let CI place the top, come from the placed partition with ideal clocks.

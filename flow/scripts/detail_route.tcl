@@ -6,7 +6,9 @@ source $::env(FLOW_SCRIPTS)/open.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_options [list \
-  -output_drc $::env(OUT)/reports/route_drc.rpt -droute_end_iter 64 -verbose 1]
+  -output_drc $::env(OUT)/reports/route_drc.rpt -output_guide_coverage $::env(OUT)/reports/guide_coverage.rpt \
+  -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 1]
 detailed_route {*}$route_options
 
 # antennas that the routed wires show

@@ -176,7 +176,8 @@ puts "round $round: $changed nets routed again"
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_eco$round.rpt
 
 set route_options [list \
-  -output_drc $::env(OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  -output_drc $::env(OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 1]
 detailed_route {*}$route_options
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

@@ -86,4 +86,6 @@ repair_antennas -iterations 5
 check_placement -verbose
 global_connect
 
+# the guides that detailed routing follows, kept for reading the router's long iterations
+write_guides $::env(OUT)/reports/route.guide
 save_stage global_route
