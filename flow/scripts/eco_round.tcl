@@ -71,6 +71,16 @@ foreach inst [$block getInsts] {
 # and its buffers then come out of extraction worse than before. Placement estimates stand in for
 # those nets and the extraction overrides them on the rest; the estimate must follow the start of
 # incremental routing (EST-0104 otherwise).
+# The clock trunks keep the wires that they were routed with. Their rule is lifted while the changed
+# nets are routed again, since incremental global routing in the full central strip drops it from a
+# trunk net and then stops on a heap underflow (GRT-0273, GRT-0183). Detailed routing has it back.
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
 global_route -start_incremental
 estimate_parasitics -placement
 read_extracted $from
@@ -112,8 +122,9 @@ if {$round > 1} {
 
 repair_design -slew_margin 20 -cap_margin 20
 
-# Hold delay cells that global routing's estimate put on paths which now miss setup come out, and
-# hold repair below puts back only those that the extracted wires call for.
+# Hold delay cells that global routing's estimate put on paths which now miss setup become plain
+# buffers, and hold repair below puts back only the delay that the extracted wires call for. They are
+# not removed, since the merged net has no routed segment at the old pin (GRT-0703).
 set delay_cells {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   foreach pin [[$path_end path] pins] {
@@ -128,8 +139,8 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 }
 set delay_cells [lsort -unique $delay_cells]
 puts "round $round: [llength $delay_cells] hold delay cells on paths that miss setup"
-if {[llength $delay_cells]} {
-  remove_buffers {*}$delay_cells
+foreach inst $delay_cells {
+  replace_cell $inst sg13g2_buf_2
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -172,8 +183,11 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "round $round: $changed nets routed again"
+puts "round $round: $changed nets routed again, rule lifted from [expr {[llength $ruled] / 2}] clock trunks meanwhile"
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_eco$round.rpt
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
 
 set route_options [list \
   -output_drc $::env(OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 \
