@@ -52,51 +52,6 @@ foreach inst $banks {
   puts "[$inst getName]/A_CLK buffered from [$leaf getName]"
 }
 
-# registers on a branch
-# The tree builder can hang a register on a branch net beside the leaf buffers below it, one stage
-# ahead of its neighbours and at the far end of a branch that runs the height of the north strip
-# (158 ps of clock slew at the typical corner against 150 ps). Each such register gets a leaf buffer
-# of its own.
-set leaf_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-set branch_registers {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  set buffers 0
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      continue
-    } elseif {[string match clkbuf_* [$inst getName]]} {
-      incr buffers
-    } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-      lappend registers $iterm
-    }
-  }
-  if {$buffers > 0} {
-    lappend branch_registers {*}$registers
-  }
-}
-set count 0
-foreach iterm $branch_registers {
-  set branch [$iterm getNet]
-  set buffer [odb::dbInst_create $block $leaf_buffer "clock_leaf_buffer_$count"]
-  set net [odb::dbNet_create $block "clock_leaf_$count"]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "[[$iterm getInst] getName] buffered from the branch [$branch getName]"
-  incr count
-}
-
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
