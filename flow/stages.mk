@@ -62,7 +62,7 @@ $(eval $(call stage,route,$(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_SCRIPTS)/extra
 
 # repair on the extracted wires, then the changed nets routed again
 $(eval $(call stage,final,$(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_SCRIPTS)/extract.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS FILL_CELLS RCX_RULES \
-  CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN ECO_ROUNDS,route))
+  CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN ECO_ROUNDS ECO_BRANCH_REGISTERS,route))
 $(eval $(call stage,route_report,$(FLOW_SCRIPTS)/route_report.tcl,,,final,$(OUT)/reports/route.rpt))
 $(eval $(call stage,route_picture,$(FLOW_SCRIPTS)/picture.tcl,,,final,$(OUT)/reports/route.png))
 $(OUT)/reports/route.png: export PICTURE_STAGE = final

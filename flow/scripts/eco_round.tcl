@@ -19,11 +19,13 @@ proc misses {} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     setup [format %.3f [sta::worst_slack -scene slow -max]] \
-    hold [format %.3f [sta::worst_slack -scene fast -min]]]
+    hold [format %.3f [sta::worst_slack -scene fast -min]] \
+    branch [llength [branch_registers]]]
 }
 proc state {name found} {
   set clean [expr {[dict get $found slew] == 0 && [dict get $found capacitance] == 0 &&
-                   [dict get $found setup] >= 0 && [dict get $found hold] >= 0}]
+                   [dict get $found setup] >= 0 && [dict get $found hold] >= 0 &&
+                   [dict get $found branch] == 0}]
   set channel [open $::env(OUT)/eco_$name.state w]
   puts $channel "[expr {$clean ? "clean" : "misses"}] $found"
   close $channel
@@ -35,6 +37,40 @@ proc save_final {} {
   write_def $::env(OUT)/final.def
   write_verilog $::env(OUT)/final.v
   extract_stage final
+}
+
+# The tree builder can hang a register on a branch net beside the leaf buffers below it, one stage
+# ahead of its neighbours and at the far end of a branch that may run the height of the north strip
+# (158 ps of clock slew at the typical corner against 150 ps in one build). Such registers count as a
+# miss, and the first repair round gives each a leaf buffer of its own. Only the levels that set
+# ECO_BRANCH_REGISTERS are searched.
+proc branch_registers {} {
+  set registers {}
+  if {[env_list ECO_BRANCH_REGISTERS] ne "1"} {
+    return $registers
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffers 0
+    set found {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        incr buffers
+      } elseif {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      }
+    }
+    if {$buffers > 0} {
+      lappend registers {*}$found
+    }
+  }
+  return $registers
 }
 
 # round 0 judges the routed database, which is the final one when nothing is missed
@@ -118,6 +154,20 @@ if {$round > 1} {
     incr count
     puts "round $round: buffer at the driver of $name"
   }
+}
+
+set count 0
+foreach iterm [branch_registers] {
+  set name [[$iterm getInst] getName]
+  set branch [[$iterm getNet] getName]
+  set pin [get_pins $name/[[$iterm getMTerm] getName]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco${round}_clock_leaf_$count -net_name eco${round}_clock_leaf_net_$count
+  [$iterm getNet] setSigType CLOCK
+  puts "round $round: $name buffered from the branch $branch"
+  incr count
 }
 
 repair_design -slew_margin 20 -cap_margin 20
