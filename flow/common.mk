@@ -54,4 +54,4 @@ export RCX_RULES = IHP_rcx_patterns.rules
 export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88
 # repair rounds on the extracted wires after routing, each followed by routing and extraction
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 5

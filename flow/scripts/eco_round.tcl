@@ -128,12 +128,16 @@ read_extracted $from
 if {$round > 1} {
   tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -violators}
   set over [dict create]
+  set far {}
   foreach line [split $limits "\n"] {
     if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet $name]
       if {$pin ne ""} {
         set net [get_nets -of_objects $pin]
         dict set over [get_full_name $net] $net
+        if {[get_property $pin direction] eq "input"} {
+          lappend far $pin
+        }
       }
     }
   }
@@ -146,6 +150,22 @@ if {$round > 1} {
       }
     }
     if {$driver eq "" || $driver eq "NULL"} {
+      continue
+    }
+
+    # A net that has its strong driver from an earlier round and still misses at a load gets a
+    # buffer beside that load, since the rest of its slew comes from the wire.
+    if {[string match eco*_drive_* [[$driver getInst] getName]]} {
+      foreach pin $far {
+        if {[get_full_name [get_nets -of_objects $pin]] ne $name} {
+          continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name eco${round}_load_$count \
+          -net_name eco${round}_load_net_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr count
+        puts "round $round: buffer beside [get_full_name $pin] on $name"
+      }
       continue
     }
     lassign [$driver getAvgXY] found x y
