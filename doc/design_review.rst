@@ -201,3 +201,20 @@ design already differed from the plan.
        ``UPLINK_LATENCY`` of 26 stay (Design plan, Pair combiner and banks).
      - Run read-path-1 (``make read-path``): select cycle +0.068 ns, add
        +1.372 ns, merged cycle -3.539 ns through ``sum_a[1]``.
+   * - R19
+     - The specification had every clock run during a reset, so it did not
+       say what a lane reset does while that lane's clock is stopped, and no
+       bench run could tell a write-side reset synchronizer whose second
+       stage is never reset (top mutant 15). With the clock stopped that
+       stage keeps the write side out of reset, so the cleared read side
+       sees the lane's old words, joins an old frame and then rejoins a
+       frame late.
+     - medium
+     - A lane clock may now stop during a reset of its own lane, with no old
+       word visible after the read side's release and the first word written
+       on the third ``LCLKn`` edge after the synchronized release (Interface
+       specification, Resets). The RTL already did so and is unchanged.
+     - Bench run ``stopped_lane``: lane 2 is reset for exactly 4 core cycles
+       with its clock stopped 12 words past a multiple of 32, and the clock
+       returns 16 cycles after the read side's release. A copy of the RTL
+       without that reset fails the run (mutants-3).

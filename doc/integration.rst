@@ -320,9 +320,11 @@ Resets
 
 All resets are active low and asynchronous at their ports, and are released
 synchronously inside the block. The chip needs no timing relation between a reset
-and any clock, but every clock must run while a reset is asserted. Resets may
-overlap in any order. The rules are given in full in the Interface specification,
-Resets.
+and any clock, but every clock must run while the core reset is asserted. A lane
+clock may stop while only its own lane reset is asserted, and the lane then writes
+again from the third edge after the synchronized release, however late the clock
+returns. Resets may overlap in any order. The rules are given in full in the
+Interface specification, Resets.
 
 ================  ==================================================  =================
 Reset             Minimum low time                                    Clears
@@ -496,11 +498,10 @@ Known weaknesses
    * - setup margins are +0.068 ns (top) and +0.055 ns (partition)
      - little room for a slower bank model or more derate
      - signoff-3, read-path-1
-   * - three partition and five top mutants survive, and one of them (``u_tile2``
-       write-side reset synchronizer never reset) is observable with no bench case
-     - a lane reset pulsed while its lane clock is stopped, with the clock resumed
-       after the read side is released, is not tested
-     - mutants-2
+   * - three partition and four top mutants survive the sign-off draw
+     - each is shown equivalent by an argument and a run, under the specification's
+       reset lengths and the kit's bank model, but none is proved
+     - mutants-3
    * - top detailed routing stands still for 6 to 45 minutes at a time in one router
        thread
      - a rebuild of the top takes 50 to 90 minutes

@@ -420,7 +420,12 @@ At 4 cycles of ``CORE_CLK`` the synchronized lane reset is low for at least 3
 cycles, long enough for the read side's write-pointer synchronizer to pass
 the cleared pointer before the read side is released.
 
-All clocks run during a reset. Resets may overlap in any order.
+All clocks run during a core reset. A lane clock may be stopped while the reset of
+its own lane is asserted and the core reset is not. The synchronized lane reset
+clears the write side without an ``LCLKn`` edge, so the read side, once released,
+sees no word of that lane until the lane writes again. The first word written is
+still the one sampled on the third ``LCLKn`` edge after the synchronized release,
+however late the clock returns. Resets may overlap in any order.
 
 Test mode
 ---------

@@ -208,3 +208,4 @@ Records
 * `signoff-2 <signoff-2.rst>`_
 * `mutants-2 <mutants-2.rst>`_
 * `signoff-3 <signoff-3.rst>`_
+* `mutants-3 <mutants-3.rst>`_

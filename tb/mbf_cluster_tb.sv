@@ -173,6 +173,7 @@ module mbf_cluster_tb;
     real lane_last_rise [4];
     int  lane_last_index [4];
     int  lane_words [4];
+    int  lane_write_count [4];
     bit  lanes_on_core_clock;
     real pin_time [4][MAX_LABELS];
 
@@ -1326,6 +1327,7 @@ module mbf_cluster_tb;
         end
         if (lane_high_edges[n] < 3)
             return;
+        lane_write_count[n]++;
         if (lane_reset_alone[n]) begin
             lane_reset_alone[n] = 1'b0;
             start_segment(n, new_bound(8 * ((label + 7) / 8), 1, 1, 1'b0), 0);
@@ -1429,6 +1431,7 @@ module mbf_cluster_tb;
         for (int t = 0; t < 4; t++) begin
             end_segment(t, new_bound(floor_beat, 1, 1, 1'b0));
             lane_high_edges[t] = 0;
+            lane_write_count[t] = 0;
             lane_reset_alone[t] = 1'b0;
             lane_watch_resume[t] = 1'b0;
         end
@@ -1484,6 +1487,7 @@ module mbf_cluster_tb;
         #(assertion_time - $realtime);
         rst_lane_n[n] = 1'b0;
         lane_high_edges[n] = 0;
+        lane_write_count[n] = 0;
         phase = ($realtime - core_origin) / period;
         phase = phase - $floor(phase);
         end_segment(n, new_bound(beat_of_cycle(cycle + 3), phase > 0.97 ? 2 : 1, 1, 1'b0));
@@ -2076,7 +2080,45 @@ module mbf_cluster_tb;
             miss("line numbers did not wrap");
     endtask
 
-    // a lane that stops, lanes held invalid, a slip and a skip, and a burst that fills a buffer
+    // Lane n is reset with its clock running, so that the bench knows its write pointer, and the clock
+    // stops once the lane has written 44 words, 12 past a multiple of 32. When its tile has dropped out,
+    // the lane reset is pulsed again at the minimum length. The write side must then be cleared without a
+    // lane edge, because the read side leaves its reset first and would otherwise see the old words. The
+    // clock returns 16 cycles after the read side's release.
+    task automatic reset_stopped_lane(int n);
+        int stop;
+        int s;
+        lane_reset_pulse(n, random_below(8), -1.0);
+        while (lane_write_count[n] == 0)
+            @(posedge CORE_CLK);
+        s = open_segment[n];
+        stop = lane_last_index[n] + 1 + 44 - lane_write_count[n];
+        lane_stop_from[n] = stop;
+        lane_stop_until[n] = NEVER;
+        while (lane_last_index[n] < stop + MAX_LATENCY + 2)
+            @(posedge CORE_CLK);
+        if (s < 0 || segment_end[n][s] < 0 || bound_low(segment_end[n][s]) <= bound_high(segment_start[n][s]))
+            miss($sformatf("bench: tile %0d was not running when its lane clock stopped", n));
+
+        #(period * (0.1 + 0.008 * random_below(100)));
+        rst_lane_n[n] = 1'b0;
+        lane_high_edges[n] = 0;
+        lane_write_count[n] = 0;
+        lane_watch_resume[n] = 1'b0;
+        #(4.0 * period);
+        rst_lane_n[n] = 1'b1;
+        lane_reset_alone[n] = 1'b1;
+        lane_resets++;
+
+        while (lane_core_high[n] < 2)
+            @(posedge CORE_CLK);
+        lane_stop_until[n] = lane_edge[n] + 16;
+        $display("lane %0d reset with its clock stopped after edge %0d, clock back from edge %0d", n, stop - 1,
+                 lane_stop_until[n]);
+    endtask
+
+    // a lane that stops, lanes held invalid, a slip and a skip, a burst that fills a buffer, and a lane
+    // reset while the lane's clock is stopped
     task automatic run_stopped_lane();
         int a;
         int b;
@@ -2130,6 +2172,7 @@ module mbf_cluster_tb;
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
         pair_at(31, -1, 10, a, b);
+        reset_stopped_lane(2);
         wait_line(b, 8 * 32 + 200);
     endtask
 
@@ -2332,6 +2375,7 @@ module mbf_cluster_tb;
             lane_held[t] = 1'b0;
             lane_started_late[t] = 1'b0;
             lane_words[t] = 0;
+            lane_write_count[t] = 0;
             latency_exempt[t] = 1'b0;
             level_expected[t] = 1'b0;
             for (int k = 0; k < 4; k++)

@@ -9,19 +9,22 @@ tally() {
 }
 
 tally tests/reset_clear.sh
-for mutant in stage2_never_reset capture_scan_enable frame_c0_never_reset line_frame_never_reset last_done_inverted \
+for mutant in capture_scan_enable frame_c0_never_reset line_frame_never_reset last_done_inverted \
         load_pending_never_reset frame_done_never_reset sums_valid_never_reset; do
     tally tests/lockstep.sh $mutant
 done
 
-# last_done inverted on sample cycles alone must change the uplink
-if tests/lockstep.sh last_done_inverted_on_sample; then
-    echo "lockstep found no difference where one was due"
-    failed=$((failed + 1))
-else
-    echo "lockstep last_done_inverted_on_sample: different as it must"
-    passed=$((passed + 1))
-fi
+# these must change the uplink: last_done inverted on sample cycles alone, and the write side's stage2
+# without its reset, which the stopped_lane run shows with a lane reset while the lane clock is stopped
+for mutant in last_done_inverted_on_sample stage2_never_reset; do
+    if tests/lockstep.sh $mutant; then
+        echo "lockstep $mutant: no difference where one was due"
+        failed=$((failed + 1))
+    else
+        echo "lockstep $mutant: different as it must"
+        passed=$((passed + 1))
+    fi
+done
 
 echo "survivor runs: $passed passed, $failed failed"
 [ $failed = 0 ]

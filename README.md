@@ -62,9 +62,9 @@ slow and fast corners as sign-off scales them. The flat clock, Gray-bus and flat
 figures read both levels' sign-off netlists and extractions. The banks' views are the
 kit's, so bank timing and power are estimates.
 
-Known weaknesses: three partition and five top mutants survive the bench, with what is
-known of each in `runs/mutants-2.rst` (one top survivor, a lane write-side reset
-synchronizer that loses its reset, is observable and has no bench case yet). The top's
+Known weaknesses: three partition and four top mutants survive the bench. Each is shown
+equivalent in `runs/mutants-3.rst` by an argument and a run, under the specification's
+reset lengths and the kit's bank model, but none is proved. The top's
 detailed routing stands still for 6 to 45 minutes at a time in one thread of the
 router (`runs/cluster-route-2.rst`), so a top build takes 50 to 90 minutes.
 
