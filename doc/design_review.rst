@@ -201,6 +201,22 @@ design already differed from the plan.
        ``UPLINK_LATENCY`` of 26 stay (Design plan, Pair combiner and banks).
      - Run read-path-1 (``make read-path``): select cycle +0.068 ns, add
        +1.372 ns, merged cycle -3.539 ns through ``sum_a[1]``.
+   * - R18
+     - After the top's tree its clock nets lost their non-default rule, and the
+       partition's tree had none, so the ``CORE_CLK`` trunk crossed the 3.3 mm
+       central strip at minimum spacing beside long signal nets, with no
+       analysis of coupling onto it.
+     - medium
+     - The nets above each clock's leaves take a rule with double spacing after
+       the tree at both levels: 140 ``CORE_CLK`` trunk nets and 2 for each lane
+       clock at the top, 80 ``CORE_CLK`` and 16 ``LCLK`` nets in the partition.
+       The repair rounds after routing lift the rule while incremental global
+       routing runs and restore it before detailed routing, since that router
+       dropped it from a trunk in the full central strip and then stopped on
+       GRT-0183. No coupling analysis was run.
+     - Run clock-trunk-1: no overflow at either level, the top 0.139 ns worse
+       at global route against the aim of no loss, 0.105 ns better after
+       routing. Run signoff-4: TRUNK_CHECK.
    * - R19
      - The specification had every clock run during a reset, so it did not
        say what a lane reset does while that lane's clock is stopped, and no
@@ -218,3 +234,13 @@ design already differed from the plan.
        with its clock stopped 12 words past a multiple of 32, and the clock
        returns 16 cycles after the read side's release. A copy of the RTL
        without that reset fails the run (mutants-3).
+   * - R20
+     - The top's detailed routing stood still for 6 to 45 minutes at a time in
+       one thread, cause not found.
+     - low
+     - The router's markers and a backtrace place it in one worker of the
+       guides-tiles flow, on markers in the central strip, whose Metal3 and
+       Metal5 guides fill most gcells. The cause is the strip's height, which
+       the locked outline leaves no room to change, so the stall stays open.
+       The repair rounds no longer stop on GRT-0183 there (R18).
+     - Run route-stall-1.
