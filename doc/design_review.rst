@@ -209,14 +209,18 @@ design already differed from the plan.
      - medium
      - The nets above each clock's leaves take a rule with double spacing after
        the tree at both levels: 140 ``CORE_CLK`` trunk nets and 2 for each lane
-       clock at the top, 80 ``CORE_CLK`` and 16 ``LCLK`` nets in the partition.
+       clock at the top, 82 nets in the partition (80 on ``CORE_CLK``'s tree
+       and 16 on ``LCLK``'s, 14 of them the lane clock's tree after the
+       test-mode mux, which both reach).
        The repair rounds after routing lift the rule while incremental global
        routing runs and restore it before detailed routing, since that router
        dropped it from a trunk in the full central strip and then stopped on
        GRT-0183. No coupling analysis was run.
      - Run clock-trunk-1: no overflow at either level, the top 0.139 ns worse
        at global route against the aim of no loss, 0.105 ns better after
-       routing. Run signoff-4: TRUNK_CHECK.
+       routing. Run signoff-4: the final databases keep the rule on all 148
+       trunk nets of the top and all 82 of the partition. The partition also
+       keeps the tree builder's own rules on 32 nets below its clock gates.
    * - R19
      - The specification had every clock run during a reset, so it did not
        say what a lane reset does while that lane's clock is stopped, and no
