@@ -55,3 +55,7 @@ export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia
 export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88
 # repair rounds on the extracted wires after routing, each followed by routing and extraction
 export ECO_ROUNDS = 5
+# Registers that the tree hangs on a branch net beside leaf buffers get a leaf buffer of their own.
+# They run one stage ahead of their neighbours: in the partition by 0.117 ns, which set the flat skew
+# of CORE_CLK, and at the top at the end of a long branch.
+export ECO_BRANCH_REGISTERS = 1

@@ -65,10 +65,6 @@ export MAX_ROUTING_LAYER = Metal5
 # at 0.15 on Metal3 and 0.1 on Metal5 global routing ended with a single overflow there.
 export LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.1 Metal4 0.1 Metal5 0.05
 
-# Registers that the tree hangs on a branch net get a leaf buffer after routing. The partition's
-# three such registers meet the clock slew limit, and it is left as it is.
-export ECO_BRANCH_REGISTERS = 1
-
 # the stream finds no layout for the bank's bit-cell kit cells and leaves them empty, as the
 # platform's own flow does
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -42,8 +42,8 @@ proc save_final {} {
 # The tree builder can hang a register on a branch net beside the leaf buffers below it, one stage
 # ahead of its neighbours and at the far end of a branch that may run the height of the north strip
 # (158 ps of clock slew at the typical corner against 150 ps in one build). Such registers count as a
-# miss, and the first repair round gives each a leaf buffer of its own. Only the levels that set
-# ECO_BRANCH_REGISTERS are searched.
+# miss, and the first repair round gives each a leaf buffer of its own, where ECO_BRANCH_REGISTERS
+# is set.
 proc branch_registers {} {
   set registers {}
   if {[env_list ECO_BRANCH_REGISTERS] ne "1"} {
