@@ -9,22 +9,26 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The figures below come from run signoff-3 (flow inputs of commit 87914b9, top
-sign-off at 8fcf2c1) unless a table names another run, and each table names the
-run that made its figures. Pin positions are read from the routed top database of
-signoff-3. The typical-corner
-clock figures, the flat port slacks and the uplink pin arrivals were measured
-afterwards on that build's final netlists and extractions of both levels, with the
-project's clock and Gray-bus reports and a flat timing session. They are not
-figures of the ``signoff`` command itself.
+The figures below come from run signoff-4, a ``make signoff`` from a clean checkout
+of commit 6cd8401, unless a table names another run, and each table names the run
+that made its figures. Pin positions are read from the routed top database of
+signoff-4. The typical-corner clock figures, the reference register arrivals, the
+flat port slacks and the uplink pin arrivals were measured afterwards on that build's
+final netlists and extractions of both levels, with the project's clock and Gray-bus
+reports and a flat timing session. They are not figures of the ``signoff`` command
+itself.
 
 Views
 -----
 
 ``make`` builds both levels to GDS and writes the top's LEF and Liberty. The
-partition and bank layouts are contained in the top's GDS. Run signoff-3 built no
-LEF or Liberty of the top, so those quoted here were written from its layout
-afterwards.
+partition and bank layouts are contained in the top's GDS. ``make signoff`` builds
+no LEF or Liberty of the top, so those of run signoff-4 were written from its layout
+afterwards with the flow's abstract script. ``make handoff`` gathers the views below
+from a finished build into ``build/handoff``, one folder per level with a manifest of
+sizes and SHA-256 sums, together with the clock and Gray-bus reports at the three
+corners. Its constraints stand alone, since each mean clock arrival is replaced by
+the reference register of the final layout (see Port budgets).
 
 ==========================  ====================================================
 View                        Contents
@@ -41,19 +45,63 @@ SDC                         modes ``func`` and ``shift``
 The partition's netlist and SPEF are needed with the top's for flat timing, which
 is how the flat figures in these notes were obtained.
 
+The top's Liberty views are written with the partition's Liberty of their corner, so
+that every pin has a timing arc, ``LCLK0`` to ``LCLK3`` and the lane inputs included.
+Each lane input has setup and hold arcs against its own ``LCLKn``. ``make handoff``
+checks that no pin is left out of the arcs (apart from ``scan_en`` and ``test_mode``,
+which the views hold constant) and that the Liberty, the LEF and the netlist carry the
+same 175 ports.
+
+================  ========================  ==============  ============  ==========
+Level             Outline                   Standard cells  Cell area     Run
+================  ========================  ==============  ============  ==========
+``mbf_tile``      799.68 x 721.98 um        15,862          328,102 um2   signoff-4
+``mbf_cluster``   3,347.52 x 1,281.42 um    10,948          219,938 um2   signoff-4
+================  ========================  ==============  ============  ==========
+
+The cell counts include the antenna diodes (760 at the top) and leave out fill. With
+its four partitions the block holds 74,396 standard cells and the eight banks.
+
+The final netlists include the repair after routing. Each round times the extracted
+wires at the sign-off corners and repairs what misses, and only the changed nets are
+routed again. Hold delay cells on paths that miss setup become plain buffers, and
+hold repair then puts back only the delay that the extracted wires call for. A
+register that the clock tree hangs on a branch net beside leaf buffers gets a leaf
+buffer of its own (in signoff-4 only at the top, since the flow searched the
+partition for such registers only afterwards). A net still over a slew or
+capacitance limit gets a strong buffer at its driver, and if it then still misses at
+a load, a buffer beside that load. The partition was clean after routing. The top
+took four rounds:
+
+=====  ===================================  ========================  =========  =========  ==========
+Round  Repair                               Left over                 Setup      Hold       Run
+=====  ===================================  ========================  =========  =========  ==========
+0      none, the routed layout is judged    52 slew and 4             -0.224 ns  +0.077 ns  signoff-4
+                                            capacitance pins, 2
+                                            registers on branch nets
+1      leaf buffers for the 2 registers,    7 slew and 3              -0.582 ns  +0.115 ns  signoff-4
+       33 buffers, 1 hold delay cell made   capacitance pins
+       a buffer, 9 hold buffers
+2      7 driver buffers, 6 buffers, 3       2 slew pins               +0.512 ns  +0.143 ns  signoff-4
+       hold buffers
+3      2 driver buffers                     1 slew pin (bank 1        +0.523 ns  +0.143 ns  signoff-4
+                                            ``A_REN``)
+4      a buffer beside bank 1 ``A_REN``     none                      +0.523 ns  +0.143 ns  signoff-4
+=====  ===================================  ========================  =========  =========  ==========
+
 Pins
 ----
 
 =======================  ===============================  ==========
 Figure                   Value                            Run
 =======================  ===============================  ==========
-outline                  3,347.52 x 1,281.42 um           signoff-3
-core area                (12.00, 15.12) to                signoff-3
+outline                  3,347.52 x 1,281.42 um           signoff-4
+core area                (12.00, 15.12) to                signoff-4
                          (3,335.52, 1,266.30) um
-obstruction              every layer, x 12.00 to          signoff-3
+obstruction              every layer, x 12.00 to          signoff-4
                          3,335.52 um, full height
-signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-3
-supply pins              TopMetal2 straps, see Power      signoff-3
+signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-4
+supply pins              TopMetal2 straps, see Power      signoff-4
 =======================  ===============================  ==========
 
 The 12 um strips along the west and east edges are free on every layer. No chip
@@ -67,17 +115,17 @@ the block's origin (south-west corner).
 ==============  =====  ===================================  ==============  ======  ==========
 Group           Edge   Order, west to east                  Centres x (um)  Pitch   Run
 ==============  =====  ===================================  ==============  ======  ==========
-lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-3
+lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-4
                        ``lane0_frame``,                     590.88
                        ``lane0_data[23]`` to ``[0]``,
                        ``rst_lane0_n``
-lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-3
+lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-4
                                                             1,415.52
-lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-3
+lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-4
                                                             2,240.16
-lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-3
+lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-4
                                                             3,064.80
-core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-3
+core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-4
                        ``dl_data[7]`` to ``[0]``,           1,860.00
                        ``dl_valid``, ``dl_strobe``,
                        ``ul_data[31]`` to ``[0]``,
@@ -124,8 +172,8 @@ Port budgets
 
 Lane inputs are timed against the lane clock at the block's pin. The core-clock
 ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
-takes that arrival at the register nearest the mean, which in signoff-3 is
-``u_pair_combiner.u_bank0.data_q[48]`` at all three corners.
+takes that arrival at the register nearest the mean, which in signoff-4 is
+``u_pair_combiner.partial_b[55]`` at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -176,16 +224,16 @@ in the top, ``rst_laneN_n`` in partition n). They ignore clock latency and have 
 hold check. The top takes 1.0 ns of each lane reset's 4.0 ns to bring it to the
 partition pin.
 
-The reference of the core-clock budgets, and sign-off's mean over the top's 1,650
-registers:
+The reference of the core-clock budgets, and sign-off's mean over the top's 1,642
+registers (the banks are not counted):
 
 =======  =========================  =========================  ===========  ==========
 Corner   Reference register,        Reference register,        Mean of top  Run
          early arrival              late arrival               registers
 =======  =========================  =========================  ===========  ==========
-slow     2.857 ns                   3.158 ns                   3.002 ns     signoff-3
-typical  1.804 ns                   1.994 ns                   1.900 ns     signoff-3
-fast     1.223 ns                   1.351 ns                   1.297 ns     signoff-3
+slow     2.681 ns                   2.963 ns                   2.829 ns     signoff-4
+typical  1.709 ns                   1.889 ns                   1.802 ns     signoff-4
+fast     1.186 ns                   1.311 ns                   1.241 ns     signoff-4
 =======  =========================  =========================  ===========  ==========
 
 Port slacks on the flat design, with the reference register above, are the worst
@@ -195,14 +243,14 @@ of the four lanes where a row covers them:
 Ports                 Setup,      Setup,      Setup,      Hold,       Run
                       slow        typical     fast        worst
 ====================  ==========  ==========  ==========  ==========  ==========
-lane inputs           +1.397 ns   +2.673 ns   +3.412 ns   +0.321 ns   signoff-3
+lane inputs           +1.115 ns   +2.545 ns   +3.320 ns   +0.370 ns   signoff-4
                                                           (slow)
-downlink inputs       +3.184 ns   +3.908 ns   +4.276 ns   +0.422 ns   signoff-3
+downlink inputs       +2.149 ns   +3.307 ns   +3.917 ns   +0.371 ns   signoff-4
                                                           (fast)
-uplink outputs        +2.135 ns   +2.729 ns   +3.050 ns   +0.254 ns   signoff-3
+uplink outputs        +2.490 ns   +2.936 ns   +3.183 ns   +0.147 ns   signoff-4
                                                           (fast)
-``rst_core_n``        +2.571 ns   +3.144 ns   +3.477 ns   none        signoff-3
-``rst_laneN_n``       +3.296 ns   +3.573 ns   +3.729 ns   none        signoff-3
+``rst_core_n``        +3.009 ns   +3.389 ns   +3.598 ns   none        signoff-4
+``rst_laneN_n``       +3.250 ns   +3.553 ns   +3.715 ns   none        signoff-4
 ====================  ==========  ==========  ==========  ==========  ==========
 
 Clock insertion
@@ -218,24 +266,34 @@ arrivals are given beside their range.
 Clock     Corner   Sinks   Insertion          Skew      Port            Port registers,    Run
                                                         registers       mean early / late
 ========  =======  ======  =================  ========  ==============  =================  ==========
-CORE_CLK  slow     11,346  2.782 to 3.353 ns  0.571 ns  43, 3.082 to    2.805 / 3.100 ns   signoff-3
-                                                        3.166 ns
-CORE_CLK  typical  11,346  1.793 to 2.152 ns  0.360 ns  1.956 to        1.781 / 1.968 ns   signoff-3
-                                                        2.019 ns
-CORE_CLK  fast     11,346  1.224 to 1.485 ns  0.261 ns  1.344 to        1.225 / 1.354 ns   signoff-3
-                                                        1.393 ns
-LCLKn     slow     438     1.267 to 1.301 ns  0.034 ns  425, 1.267 to   1.158 / 1.282 ns   signoff-3
-                                                        1.301 ns
-LCLKn     typical  438     0.793 to 0.823 ns  0.030 ns  0.793 to        0.729 / 0.807 ns   signoff-3
-                                                        0.823 ns
-LCLKn     fast     438     0.531 to 0.560 ns  0.029 ns  0.531 to        0.492 / 0.545 ns   signoff-3
-                                                        0.560 ns
+CORE_CLK  slow     11,346  2.432 to 3.200 ns  0.768 ns  43, 2.898 to    2.705 / 2.989 ns   signoff-4
+                                                        3.090 ns
+CORE_CLK  typical  11,346  1.579 to 2.036 ns  0.457 ns  1.839 to        1.738 / 1.921 ns   signoff-4
+                                                        1.997 ns
+CORE_CLK  fast     11,346  1.107 to 1.419 ns  0.312 ns  1.271 to        1.215 / 1.343 ns   signoff-4
+                                                        1.403 ns
+LCLKn     slow     438     1.222 to 1.252 ns  0.025 ns  425, 1.222 to   1.118 / 1.238 ns   signoff-4
+                                                        1.252 ns
+LCLKn     typical  438     0.765 to 0.792 ns  0.025 ns  0.765 to        0.703 / 0.779 ns   signoff-4
+                                                        0.792 ns
+LCLKn     fast     438     0.513 to 0.539 ns  0.025 ns  0.513 to        0.475 / 0.526 ns   signoff-4
+                                                        0.539 ns
 ========  =======  ======  =================  ========  ==============  =================  ==========
 
-The four lane clocks agree within 1 ps, and the slow figures are within the
-specification's 4.6 ns and 0.7 ns for CORE_CLK and 2.7 ns and 0.5 ns for LCLKn.
-The CORE_CLK skew includes the bank clock pins, which are advanced against their
-wrappers' registers to help the bank read path and the bank input hold.
+The LCLKn rows span all four lane clocks, which agree within 5 ps. The skew is that
+of each lane clock, and the mean arrivals are averaged over the four. The slow
+figures are within the specification's 4.6 ns insertion for CORE_CLK and its 2.7 ns
+and 0.5 ns for LCLKn. The CORE_CLK skew of 0.768 ns at the slow corner exceeds the
+specification's 0.7 ns. Its earliest sinks are the three registers that each
+partition's tree hangs on branch nets beside leaf buffers
+(``u_correlator.filter[0].correlation[9]``, ``u_tap_select.near[21]`` and
+``u_fifo.read_word[11]``, from 2.432 ns in ``u_tile3``), about 0.12 ns ahead of the
+partition's other registers. Those take 2.549 to 2.906 ns, and the top's registers
+and bank clock pins 2.669 to 3.200 ns, the latest being
+``u_pair_combiner.u_bank4.address_q[4]``. Without the twelve branch registers the
+skew would be 0.651 ns. The CORE_CLK skew includes the bank clock pins, which are
+advanced against their wrappers' registers to help the bank read path and the bank
+input hold.
 
 The chip's core tree must treat the block's ``CORE_CLK`` pin as a sink whose
 insertion is the mean arrival in the reference table, because the downlink and
@@ -250,9 +308,9 @@ launch clock's pin and with its insertion included, are:
 =======  ===================  =================  ==========
 Corner   Latest bit           Widest spread      Run
 =======  ===================  =================  ==========
-slow     3.381 ns             0.337 ns           signoff-3
-typical  2.173 ns             0.220 ns           signoff-3
-fast     1.519 ns             0.149 ns           signoff-3
+slow     3.181 ns             0.322 ns           signoff-4
+typical  2.099 ns             0.215 ns           signoff-4
+fast     1.488 ns             0.148 ns           signoff-4
 =======  ===================  =================  ==========
 
 Sign-off results of the top:
@@ -260,11 +318,11 @@ Sign-off results of the top:
 =================================  ==========================  ==========
 Figure                             Value                       Run
 =================================  ==========================  ==========
-setup, slow, ``func``              +0.068 ns                   signoff-3
-setup, slow, ``shift``             +17.85 ns                   signoff-3
-hold, fast, both modes             +0.125 ns                   signoff-3
-flat setup, slow, ``func``         +0.067 ns                   signoff-3
-flat hold, worst (``shift`` fast)  +0.035 ns                   signoff-3
+setup, slow, ``func``              +0.523 ns                   signoff-4
+setup, slow, ``shift``             +16.48 ns                   signoff-4
+hold, fast, both modes             +0.143 ns                   signoff-4
+flat setup, slow, ``func``         +0.064 ns                   signoff-4
+flat hold, worst (``shift`` fast)  +0.027 ns                   signoff-4
 =================================  ==========================  ==========
 
 Power
@@ -279,13 +337,13 @@ strips, so the chip's grid must reach each strap at its west or east end.
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
 =========  ==========  =======  ======  ===========================  ========  ==========
-TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-3
-TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-3
-TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-3
-TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-3
-Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-3
+TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-4
+TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-4
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-4
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-4
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-4
                                 banks   bank's Metal4 supply pins
-Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-3
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-4
 =========  ==========  =======  ======  ===========================  ========  ==========
 
 Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
@@ -300,9 +358,9 @@ of those pins held at the ideal supply.
 ==================  =======  ================  ================  ==========
 Level               Limit    VDD drop          VSS drop          Run
 ==================  =======  ================  ================  ==========
-partition           2.0%     0.077% (0.92 mV)  0.069% (0.83 mV)  signoff-3
-top                 1.0%     0.120% (1.44 mV)  0.115% (1.37 mV)  signoff-3
-block, both levels  3.0%     0.197%            0.184%            signoff-3
+partition           2.0%     0.077% (0.93 mV)  0.066% (0.80 mV)  signoff-4
+top                 1.0%     0.115% (1.38 mV)  0.114% (1.37 mV)  signoff-4
+block, both levels  3.0%     0.192%            0.181%            signoff-4
 ==================  =======  ================  ================  ==========
 
 The chip's own drop, from its supply to the block's TopMetal2 pins and along those
@@ -310,8 +368,8 @@ straps, is not part of the block's 3%. It must be budgeted by the chip, and it a
 to the block's figures. The sums above add each level's worst point, which lie in
 different places, so the sums are an upper bound.
 
-The power at the typical corner on the bench's sustained workload is 111.3 mW, or
-about 93 mA per rail at 1.20 V (run signoff-3). Each partition takes 25.15 mW of it,
+The power at the typical corner on the bench's sustained workload is 110.7 mW, or
+about 92 mA per rail at 1.20 V (run signoff-4). Each partition takes 25.09 mW of it,
 and the banks 0.24 mW. Activity comes from a simulation without cell delays, so
 glitch power is left out.
 
@@ -368,14 +426,14 @@ top's registers are split from west to east over the eight chains.
 Chain    Partition  Top         Partition         Shift       Lockup    Run
                     registers   registers         length      latches
 =======  =========  ==========  ================  ==========  ========  ==========
-0        u_tile0    205         1,431             1,636       2         signoff-3
-1        u_tile0    205         1,431             1,636       0         signoff-3
-2        u_tile1    205         1,431             1,636       2         signoff-3
-3        u_tile1    206         1,431             1,637       0         signoff-3
-4        u_tile2    205         1,431             1,636       2         signoff-3
-5        u_tile2    205         1,431             1,636       0         signoff-3
-6        u_tile3    205         1,431             1,636       2         signoff-3
-7        u_tile3    206         1,431             1,637       0         signoff-3
+0        u_tile0    205         1,431             1,636       2         signoff-4
+1        u_tile0    205         1,431             1,636       0         signoff-4
+2        u_tile1    205         1,431             1,636       2         signoff-4
+3        u_tile1    206         1,431             1,637       0         signoff-4
+4        u_tile2    205         1,431             1,636       2         signoff-4
+5        u_tile2    205         1,431             1,636       0         signoff-4
+6        u_tile3    205         1,431             1,636       2         signoff-4
+7        u_tile3    206         1,431             1,637       0         signoff-4
 =======  =========  ==========  ================  ==========  ========  ==========
 
 The even chains carry each partition's 438 lane-side registers. In shift these are
@@ -385,7 +443,7 @@ balanced apart from the core tree. A negative-level latch (``sg13g2_dllrq_1``,
 registers and another (``scan_lockup1``) where it returns to the core registers.
 The latches hold data and add no shift cycle. No chain ends on a synchronizer's
 first stage. A shift simulation with random, all-zero and all-one patterns passed
-through all eight chains on the final netlist (run signoff-3).
+through all eight chains on the final netlist (run signoff-4).
 
 Uplink
 ------
@@ -404,7 +462,7 @@ Figure                      Cycles      From, to
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
 lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
-                                        (signoff-3)
+                                        (signoff-4)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
@@ -413,24 +471,24 @@ pin as follows:
 =======  ====================  ====================  ==========
 Corner   Earliest change       Latest settled        Run
 =======  ====================  ====================  ==========
-slow     3.625 ns              4.703 ns              signoff-3
-typical  2.261 ns              2.945 ns              signoff-3
-fast     1.527 ns              1.981 ns              signoff-3
+slow     3.150 ns              4.153 ns              signoff-4
+typical  2.004 ns              2.632 ns              signoff-4
+fast     1.383 ns              1.807 ns              signoff-4
 =======  ====================  ====================  ==========
 
 The bank read path has three register stages. Read data is captured at the banks'
 output pins, one of the 32 captured channels is selected and registered beside firing
 B's partial, and the add is registered in the uplink register. The specification
-places the select and the add in one cycle. On the signed-off top that cycle would miss
-setup by 3.539 ns, so the extra stage stays and ``UPLINK_LATENCY`` is 26.
+places the select and the add in one cycle. On the routed top of signoff-4 that cycle
+would miss setup by 3.160 ns, so the extra stage stays and ``UPLINK_LATENCY`` is 26.
 
 =========================================  ==========  ============
 Path                                       Slack       Run
 =========================================  ==========  ============
-capture register to ``sum_a``              +1.475 ns   read-path-1
-select register (``select``) to ``sum_a``  +0.068 ns   read-path-1
-``sum_a`` and ``sum_b`` to uplink          +1.372 ns   read-path-1
-select and add merged into one cycle       -3.539 ns   read-path-1
+capture register to ``sum_a``              +1.759 ns   read-path-2
+select register (``select``) to ``sum_a``  +0.523 ns   read-path-2
+``sum_a`` and ``sum_b`` to uplink          +1.746 ns   read-path-2
+select and add merged into one cycle       -3.160 ns   read-path-2
 =========================================  ==========  ============
 
 LCLK
@@ -465,8 +523,8 @@ block's pin, so the chip must route each lane's clock and data from the tile wit
 matched delays. Every lane register uses the rising edge, and the clocks are timed
 with a 50% duty cycle. The drift run walked each lane clock one period at its own
 rate, two early and two late, over 30,000 to 41,000 lane edges, and showed no
-overflow, underflow or misaligned sample (run signoff-3). Cycle-to-cycle jitter of the lane
-clocks was not simulated. The join window and the dropout rules are given in the
+overflow, underflow or misaligned sample (run signoff-4). Cycle-to-cycle jitter of the
+lane clocks was not simulated. The join window and the dropout rules are given in the
 Interface specification, Elastic buffer and alignment.
 
 Estimates
@@ -495,30 +553,46 @@ Known weaknesses
    * - Weakness
      - Effect on integration
      - Run
-   * - setup margins are +0.068 ns (top) and +0.055 ns (partition)
-     - little room for a slower bank model or more derate
-     - signoff-3, read-path-1
+   * - in signoff-4 the partition kept three registers on branch nets of its clock
+       tree, beside leaf buffers. They meet the clock slew limit but arrive about
+       0.12 ns ahead of its other registers. The flow now gives them leaf buffers too,
+       which no full run has shown yet.
+     - they are the earliest CORE_CLK sinks, so the skew over both levels is 0.768 ns
+       at the slow corner against the specification's 0.7 ns (0.651 ns without them).
+       The block's own timing closes with this skew, but the target is missed and the
+       project's clock report fails on it.
+     - signoff-4
+   * - setup margins are +0.523 ns (top) and +0.035 ns (partition, the recovery check
+       into the lane side's reset synchronizer)
+     - little room in the partition for more derate, and the top's margin rests on
+       the kit's bank model
+     - signoff-4, read-path-2
    * - three partition and four top mutants survive the sign-off draw
      - each is shown equivalent by an argument and a run, under the specification's
        reset lengths and the kit's bank model, but none is proved
      - mutants-3
-   * - top detailed routing stands still for 6 to 45 minutes at a time in one router
-       thread
-     - a rebuild of the top takes 50 to 90 minutes
-     - cluster-route-2
+   * - the top's central strip is saturated on Metal3 and Metal5. Between y = 957 and
+       1,044 um, 265 to 378 of the 465 gcells of each row hold 13 or more of global
+       routing's guides on Metal3, and 194 to 235 on Metal5.
+     - nets repaired after routing can detour by about 4 mm, and detailed routing can
+       stand still for minutes in one router thread (6 to 45 minutes at a time in
+       earlier builds, which took 50 to 90 minutes for the top). In signoff-4 the top
+       took 32 minutes from floorplan to GDS.
+     - route-stall-1, cluster-route-2, signoff-4
+   * - the top's GDS holds doubled identical shapes in 53 cells, because the kit's
+       cell layouts and the partition's GDS both define them
+     - none on the geometry, since the copies are identical, but shape counts include
+       them twice
+     - signoff-4
    * - no antenna areas in the LEF views
      - the top's check could not judge the partition inputs (the top places diode
        cells at them), and the chip's check cannot judge the block's pins
-     - signoff-3
-   * - top Liberty views leave 120 pins, among them ``LCLK0`` to ``LCLK3`` and the lane
-       inputs, in no timing arc
-     - the lane interfaces must be timed flat from the netlists and extractions
-     - signoff-3
+     - signoff-4
 
-The Liberty row, and the missing antenna areas of the top's LEF, were found in the
-views written from the signoff-3 layout after that run.
+The missing antenna areas were first found in the views written from the signoff-3
+layout after that run.
 
-The following were not run or not checked in signoff-3:
+The following were not run or not checked in signoff-4:
 
 * DRC density, at both levels. The top's DRC and LVS take the partition and the banks
   as black boxes (the partition passed its own, and the banks are the kit's).
