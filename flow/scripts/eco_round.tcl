@@ -212,7 +212,8 @@ puts "round $round: [llength $delay_cells] hold delay cells on paths that miss s
 foreach inst $delay_cells {
   replace_cell $inst sg13g2_buf_2
 }
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# no buffer removal either, for the same reason (GRT-0703 inside setup repair)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Only new and resized cells are legalized: the rest are locked meanwhile, so that their nets keep
