@@ -190,6 +190,26 @@ and what followed.
      - 0
      - 0 (kit deck), LVS clean
      - 10,994 cells, die 4.29 mm2, 50.8% after placement
+   * - signoff-4
+     - 6cd8401
+     - mbf_tile
+     - make signoff from a clean checkout, partition PASS
+     - +0.035
+     - 0.000
+     - +0.052
+     - 0
+     - 0 (kit deck)
+     - 14,757 cells, 51.5% after placement
+   * - signoff-4
+     - 6cd8401
+     - mbf_cluster
+     - same invocation, top PASS; own check clock_report failed (CORE_CLK skew 0.768 ns)
+     - +0.523
+     - 0.000
+     - +0.143
+     - 0
+     - 0 (kit deck), LVS clean
+     - 7,644 cells, die 4.29 mm2, 50.7% after placement
 
 Records
 -------
@@ -208,4 +228,9 @@ Records
 * `signoff-2 <signoff-2.rst>`_
 * `mutants-2 <mutants-2.rst>`_
 * `signoff-3 <signoff-3.rst>`_
+* `read-path-1 <read-path-1.rst>`_
+* `clock-trunk-1 <clock-trunk-1.rst>`_
 * `mutants-3 <mutants-3.rst>`_
+* `route-stall-1 <route-stall-1.rst>`_
+* `signoff-4 <signoff-4.rst>`_
+* `read-path-2 <read-path-2.rst>`_
