@@ -234,3 +234,4 @@ Records
 * `route-stall-1 <route-stall-1.rst>`_
 * `signoff-4 <signoff-4.rst>`_
 * `read-path-2 <read-path-2.rst>`_
+* `signoff-5 <signoff-5.rst>`_

@@ -1,0 +1,30 @@
+Clean run of 44ac7fb, stopped in the top's repair (signoff-5)
+=============================================================
+
+``make signoff`` in a clean clone of 44ac7fb, at 8 threads a level, with the lock
+compared. It carries the leaf buffers for registers on branch nets into the
+partition, against the flat ``CORE_CLK`` skew miss of signoff-4.
+
+The partition's repair after routing buffered its three registers and ended clean,
+and its sign-off passed::
+
+   round 0: misses slew 0 capacitance 0 setup 0.054 hold 0.052 branch 3
+   round 1: clean slew 0 capacitance 0 setup 0.053 hold 0.051 branch 0
+   SIGNOFF PASS mbf_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The top was placed again on the changed partition views and came out of routing
+further from closure than in signoff-4 (global route -3.778 ns, routed -1.996 ns
+against -0.224 ns). Its first repair round, with 34 hold delay cells on failing
+paths turned into buffers, stopped inside setup repair::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_round.tcl, 215 GRT-0703
+
+So the top had no final database, and its sign-off and the own checks that read it
+failed. Setup repair in the rounds now removes no buffers (a2a60b9), since a removed
+buffer leaves a merged net with no routed segment at the old pin, as
+``remove_buffers`` did in 964612b.
+
+``make signoff`` was then run again in the same checkout at a2a60b9, which reruns
+the repair after routing of both levels and everything after it. That is not a clean
+run, and its result was not recorded before this record was written.

@@ -26,7 +26,7 @@ a whole, and release 1.0 has not been made.
 The skew comes from the partition's three registers that its clock tree hangs on
 branch nets, 0.117 ns ahead of the rest (runs/signoff-4.rst). The repair after
 routing buffers such registers at both levels since 44ac7fb. A clean run of 44ac7fb
-stopped in the top's first repair round on GRT-0703 inside setup repair, which
+(signoff-5) stopped in the top's first repair round on GRT-0703 inside setup repair, which
 a2a60b9 avoids; no clean run of a2a60b9 has been made yet. `signoff/pending` is
 empty.
 
