@@ -27,4 +27,13 @@ buffer leaves a merged net with no routed segment at the old pin, as
 
 ``make signoff`` was then run again in the same checkout at a2a60b9, which reruns
 the repair after routing of both levels and everything after it. That is not a clean
-run, and its result was not recorded before this record was written.
+run. The partition's repair and sign-off gave the same results as above, and the top's
+repair ended clean in its third round::
+
+   round0: misses slew 22 capacitance 3 setup -1.996 hold 0.104 branch 1
+   round1: misses slew 11 capacitance 1 setup -0.711 hold 0.133 branch 0
+   round2: misses slew 5 capacitance 3 setup 0.052 hold 0.148 branch 0
+   round3: clean slew 0 capacitance 0 setup 0.054 hold 0.149 branch 0
+
+The top's sign-off and the own checks of that rerun had not ended when this record
+was written.
