@@ -35,5 +35,15 @@ repair ended clean in its third round::
    round2: misses slew 5 capacitance 3 setup 0.052 hold 0.148 branch 0
    round3: clean slew 0 capacitance 0 setup 0.054 hold 0.149 branch 0
 
-The top's sign-off and the own checks of that rerun had not ended when this record
-was written.
+The rerun ended with exit status 0 after 62 minutes::
+
+   SIGNOFF PASS mbf_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS mbf_cluster: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS CORE_CLK 11346 pins, latency 2.666 to 3.209 ns, skew 0.544 ns (limits 4.6, 0.7)
+   PASS func  slow setup WNS 0.045 TNS 0.000, hold WNS 0.242 TNS 0.000 ns
+   PASS shift fast setup WNS 18.633 TNS 0.000, hold WNS 0.009 TNS 0.000 ns
+
+Every own check passed, and the flat skew is 0.544 ns. The top's setup slack is
++0.054 ns and its hold slack +0.149 ns. Because the top's repair was rerun in a
+checkout whose first run had stopped, this is not the one clean run that closure
+asks for. A clean ``make signoff`` of a2a60b9 is still to be made.

@@ -27,7 +27,9 @@ The skew comes from the partition's three registers that its clock tree hangs on
 branch nets, 0.117 ns ahead of the rest (runs/signoff-4.rst). The repair after
 routing buffers such registers at both levels since 44ac7fb. A clean run of 44ac7fb
 (signoff-5) stopped in the top's first repair round on GRT-0703 inside setup repair, which
-a2a60b9 avoids; no clean run of a2a60b9 has been made yet. `signoff/pending` is
+a2a60b9 avoids. `make signoff` rerun in that checkout at a2a60b9 then passed at both
+levels with every own check (flat skew 0.544 ns, top setup +0.054 ns), but that is
+not a clean run, and no clean run of a2a60b9 has been made yet. `signoff/pending` is
 empty.
 
 ## Documents
