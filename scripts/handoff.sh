@@ -96,7 +96,9 @@ for level in mbf_tile mbf_cluster; do
   done
 done
 
-# insertion, skew and port register arrival of each clock, and the Gray pointer buses, at each corner
+# insertion, skew and port register arrival of each clock, and the Gray pointer buses, at each corner;
+# a limit that a report misses fails the hand-off once everything is gathered
+misses=0
 for corner in slow typ fast; do
   for report in clock_report:clocks gray_report:gray_pointers; do
     log=$logs/${report%:*}_$corner.log
@@ -104,6 +106,7 @@ for corner in slow typ fast; do
     grep -q '^session complete' $log || { tail -n 5 $log; fail "the $corner ${report%:*} session did not complete, see $log"; }
     grep -v -e '^Warning' -e '^session complete' $log > $work/mbf_cluster/${report#*:}_$corner.rpt
     grep '^FAIL' $log | sed "s/^/$corner ${report%:*}: /"
+    misses=$((misses + $(grep -c '^FAIL' $log)))
   done
 done
 
@@ -121,4 +124,5 @@ mv $work $handoff || fail "moving $work to $handoff"
 for level in mbf_tile mbf_cluster; do
   echo "$handoff/$level: $(($(wc -l < $handoff/$level/manifest.txt) + 1)) files"
 done
+[ $misses = 0 ] || fail "views gathered in $handoff, but the clock and Gray reports carry $misses FAIL lines (above)"
 echo "PASS handoff"
