@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Print the targets table of a finished `make signoff` as Markdown rows.
+
+Reads sign-off's report.json of both levels, the own checks' logs in build/checks, the
+top's global-route log, and the log of the `make signoff` invocation (for the utilization
+and latency lines, which those checks print only there). Every figure must be found:
+a missing file, figure or line stops the script with an error, and nothing is printed.
+
+    scripts/run_figures.py BUILD_DIR MAKE_SIGNOFF_LOG
+"""
+import json
+import re
+import sys
+from pathlib import Path
+
+
+class Missing(Exception):
+    pass
+
+
+def read(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    return path.read_text(errors="replace")
+
+
+def match(pattern, text, where, every=False):
+    found = re.findall(pattern, text, re.M)
+    if not found:
+        raise Missing(f"no line matching /{pattern}/ in {where}")
+    return found if every else found[-1]
+
+
+def ns(value):
+    return f"{value:+.3f} ns"
+
+
+def main(build, make_log):
+    build = Path(build)
+    report = {}
+    for level in ("mbf_tile", "mbf_cluster"):
+        data = json.loads(read(build / "signoff" / level / "report.json"))
+        if data.get("verdict") != "PASS":
+            print(f"note: {level} sign-off verdict is {data.get('verdict')}", file=sys.stderr)
+        report[level] = data
+
+    def fig(level, name):
+        figures = report[level]["figures"]
+        if name not in figures:
+            raise Missing(f"figure {name} is not in the {level} report")
+        return figures[name]
+
+    def item(level, check, name):
+        for entry in report[level]["checks"].get(check, {}).get("items", []):
+            if entry["name"] == name:
+                return entry["status"]
+        raise Missing(f"item {check}/{name} is not in the {level} report")
+
+    slow, typ, fast = "slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"
+    tile, top = "mbf_tile", "mbf_cluster"
+    log = read(make_log)
+    checks = build / "checks"
+    clocks = read(checks / "clock_report_func_slow.log")
+    gray = read(checks / "gray_report_func_slow.log")
+    flat = {(mode, corner): read(checks / f"flat_timing_{mode}_{corner}.log")
+            for mode in ("func", "shift") for corner in ("slow", "fast")}
+    grt = read(build / "flow" / top / "logs" / "global_route.log")
+
+    core = match(r"^PASS CORE_CLK\s+\d+ pins, latency ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",
+                 clocks, "the slow clock report")
+    lanes = match(r"^PASS LCLK\d\s+\d+ pins, latency ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",
+                  clocks, "the slow clock report", every=True)
+    if len(lanes) != 4:
+        raise Missing(f"{len(lanes)} passing LCLKn lines in the slow clock report, not 4")
+    bits = match(r"^PASS u_tile\d (?:wr|rd)_gray\s+latest bit ([\d.]+) ns, spread ([\d.]+) ns",
+                 gray, "the slow Gray report", every=True)
+    if len(bits) != 8:
+        raise Missing(f"{len(bits)} passing Gray buses in the slow report, not 8")
+    timing = {}
+    for key, text in flat.items():
+        timing[key] = match(r"^PASS \w+\s+\w+ setup WNS (-?[\d.]+) TNS [-\d.]+, hold WNS (-?[\d.]+)",
+                            text, f"flat timing {key}")
+    overflow = match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s*(\d+) /\s*(\d+)", grt,
+                     "the top's global-route log")
+    utilization = dict(match(r"^  (mbf_\w+): ([\d.]+)% of the area left for cells, target", log,
+                             "the make log", every=True))
+    latency = match(r"^PASS latency: at most ([\d.]+) core cycles", log, "the make log")
+    scan = [match(r"^PASS scan_shift: (\d+) chains, (\d+) registers", read(checks / f"scan_{level}.log"),
+                  f"the scan shift log of {level}") for level in ("mbf_tile", "mbf_cluster")]
+    four = match(r"^PASS four_state$", log, "the make log")
+
+    def port_skew(level, mode):
+        values = [float(entry["text"].split()[0]) for entry in report[level]["checks"]["clocks"]["items"]
+                  if entry["name"].startswith(f"port_skew/{mode}/")]
+        if not values:
+            raise Missing(f"no port_skew/{mode} items in the {level} report")
+        return max(values)
+
+    def hold(level, mode, corner):
+        return fig(level, f"hold_slack_{mode}_{corner}_ns")
+
+    def setup(level, mode, corner):
+        return fig(level, f"setup_slack_{mode}_{corner}_ns")
+
+    rows = [
+        ("throughput, core cycles per sample", "8", f"{fig(top, 'bench_cycles_per_sample'):.3f} (bench `test=workload`)"),
+        ("lane pin to delay-line entry", "10 cycles",
+         f"{fig(top, 'bench_max_lane_latency_cycles'):.3f} cycles, maximum over lanes and words (bench `test=drift`; latency check {latency})"),
+        ("drift run: no overflow, underflow or misaligned sample", "pass", item(top, "bench", "run/test=drift")),
+        ("die area, partition / top", "580,000 / 4,300,000 um2",
+         f"{fig(tile, 'die_area_um2'):,.0f} / {fig(top, 'die_area_um2'):,.0f} um2"),
+        ("partition setup, slow corner", "0 ns",
+         f"{ns(setup(tile, 'func', slow))} (func), {ns(setup(tile, 'shift', slow))} (shift)"),
+        ("partition hold, fast / slow corner", "0 ns",
+         f"{ns(hold(tile, 'func', fast))} / {ns(hold(tile, 'func', slow))} (func), "
+         f"{ns(hold(tile, 'shift', fast))} / {ns(hold(tile, 'shift', slow))} (shift)"),
+        ("partition port skew, func / shift", "0.3 / 0.8 ns",
+         f"{port_skew(tile, 'func'):.3f} / {port_skew(tile, 'shift'):.3f} ns"),
+        ("top setup, slow corner", "0 ns",
+         f"{ns(setup(top, 'func', slow))} (func), {ns(setup(top, 'shift', slow))} (shift)"),
+        ("top hold, every corner and mode", "0 ns", f"{ns(fig(top, 'hold_slack_ns'))}"),
+        ("top electrical limits", "none over", "none over" if report[top]["checks"]["electrical"]["status"] == "pass" else "over"),
+        ("CORE_CLK insertion, flat across the levels", "4.6 ns", f"{core[0]} to {core[1]} ns"),
+        ("CORE_CLK skew, all registers and bank pins", "0.7 ns", f"{core[2]} ns"),
+        ("LCLKn insertion / skew, flat", "2.7 / 0.5 ns",
+         f"{min(l[0] for l in lanes)} to {max(l[1] for l in lanes)} ns / {max(l[2] for l in lanes)} ns"),
+        ("Gray pointer bits, arrival / spread from the source", "4.0 / 1.0 ns",
+         f"{max(b[0] for b in bits)} / {max(b[1] for b in bits)} ns (slow)"),
+        ("static IR drop", "2.0% partition, 1.0% top",
+         f"partition {fig(tile, 'ir_drop_pct'):.3f}%, top {fig(top, 'ir_drop_pct'):.3f}%"),
+        ("flat timing across the levels", "0 ns",
+         f"setup {ns(float(timing[('func', 'slow')][0]))} (func, slow), hold "
+         f"{ns(min(float(t[1]) for t in timing.values()))} (worst of both modes and corners)"),
+        ("utilization after placement", "52% +-3",
+         f"partition {utilization['mbf_tile']}%, top {utilization['mbf_cluster']}%"),
+        ("global route overflow, top", "0", f"{overflow[2]}"),
+        ("DRC and LVS", "clean",
+         "clean at both levels" if all(report[l]["checks"][c]["status"] == "pass"
+                                       for l in (tile, top) for c in ("drc", "lvs")) else "not clean"),
+        ("scan shift, every chain, final netlists", "pass",
+         f"pass (partition {scan[0][0]} chains, {int(scan[0][1]):,} registers; top {scan[1][0]} chains, "
+         f"{int(scan[1][1]):,} registers)"),
+        ("four-state reset simulation", "no unknown control output", "pass" if four is not None else ""),
+        ("mutants caught, all / control", "85% / 70%",
+         f"partition {fig(tile, 'mutants_percent'):.1f}% / {fig(tile, 'control_mutants_percent'):.0f}%, "
+         f"top {fig(top, 'mutants_percent'):.1f}% / {fig(top, 'control_mutants_percent'):.0f}%"),
+        ("line and branch coverage", "90%",
+         f"{fig(top, 'lines_percent'):.0f}% / {fig(top, 'branches_percent'):.0f}% at the top, "
+         f"{fig(tile, 'lines_percent'):.0f}% / {fig(tile, 'branches_percent'):.0f}% in the partition"),
+    ]
+    print("| Target | Limit | Measured |")
+    print("|---|---|---|")
+    for row in rows:
+        print("| " + " | ".join(row) + " |")
+    for level in (tile, top):
+        print(f"<!-- {level}: sign-off verdict {report[level]['verdict']}, version {report[level]['version']} -->")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    try:
+        main(*sys.argv[1:])
+    except (Missing, KeyError, ValueError) as error:
+        sys.exit(f"run_figures: {error}")
