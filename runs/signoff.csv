@@ -1,31 +1,31 @@
 name,figure,value
 mbf_cluster,bench_cycles_per_sample,8
 mbf_cluster,bench_max_lane_latency_cycles,5.979
-mbf_cluster,cell_area_um2,220143
+mbf_cluster,cell_area_um2,220742
 mbf_cluster,core_area_um2,4.15832e+06
 mbf_cluster,die_area_um2,4.28958e+06
 mbf_cluster,excepted_endpoints,12
 mbf_cluster,exceptions,8
-mbf_cluster,hold_slack_ns,0.12458
+mbf_cluster,hold_slack_ns,0.149264
 mbf_cluster,max_delays_ns,5
 mbf_cluster,period_ns,8.68
-mbf_cluster,power_mw,111.305
-mbf_cluster,setup_slack_ns,0.067692
+mbf_cluster,power_mw,110.773
+mbf_cluster,setup_slack_ns,0.054541
 mbf_cluster,synth_cells,3482
 mbf_cluster,timed_endpoints,8794
-mbf_cluster,wire_length_um,1.46459e+06
+mbf_cluster,wire_length_um,1.54234e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
-mbf_tile,cell_area_um2,328160
+mbf_tile,cell_area_um2,328145
 mbf_tile,core_area_um2,559155
 mbf_tile,die_area_um2,577353
 mbf_tile,excepted_endpoints,82
 mbf_tile,exceptions,16
-mbf_tile,hold_slack_ns,0.055833
+mbf_tile,hold_slack_ns,0.050999
 mbf_tile,max_delays_ns,10.5
 mbf_tile,period_ns,8.68
-mbf_tile,power_mw,25.1499
-mbf_tile,setup_slack_ns,0.05453
+mbf_tile,power_mw,25.1018
+mbf_tile,setup_slack_ns,0.051755
 mbf_tile,synth_cells,13639
 mbf_tile,timed_endpoints,17269
-mbf_tile,wire_length_um,682907
+mbf_tile,wire_length_um,685224
