@@ -210,6 +210,46 @@ and what followed.
      - 0
      - 0 (kit deck), LVS clean
      - 7,644 cells, die 4.29 mm2, 50.7% after placement
+   * - signoff-5
+     - 44ac7fb, rerun at a2a60b9
+     - mbf_tile
+     - make signoff from a clean checkout, partition PASS
+     - +0.052
+     - 0.000
+     - +0.051
+     - 0
+     - 0 (kit deck)
+     - 15,865 placed cells (sign-off), 51.5% after placement
+   * - signoff-5
+     - 44ac7fb, rerun at a2a60b9
+     - mbf_cluster
+     - repair stopped on GRT-0703; make signoff rerun in the same checkout, top PASS, every own check passed
+     - +0.055
+     - 0.000
+     - +0.149
+     - 0
+     - 0 (kit deck), LVS clean
+     - 11,001 placed cells (sign-off), die 4.29 mm2, 50.6% after placement
+   * - signoff-6
+     - 44a784d
+     - mbf_tile
+     - make signoff from a clean checkout, partition PASS; release 1.0 run
+     - +0.052
+     - 0.000
+     - +0.051
+     - 0
+     - 0 (kit deck)
+     - 15,865 placed cells (sign-off), 51.5% after placement
+   * - signoff-6
+     - 44a784d
+     - mbf_cluster
+     - same invocation, top PASS, every own check passed; make handoff PASS
+     - +0.055
+     - 0.000
+     - +0.149
+     - 0
+     - 0 (kit deck), LVS clean
+     - 11,001 placed cells (sign-off), die 4.29 mm2, 50.6% after placement
 
 Records
 -------
@@ -235,3 +275,5 @@ Records
 * `signoff-4 <signoff-4.rst>`_
 * `read-path-2 <read-path-2.rst>`_
 * `signoff-5 <signoff-5.rst>`_
+* `signoff-6 <signoff-6.rst>`_
+* `read-path-3 <read-path-3.rst>`_
