@@ -197,10 +197,13 @@ design already differed from the plan.
        register skew and a Metal5 estimate under half the extracted value.
      - medium
      - Judged again on the signed-off top with the built tree and extracted
-       wires. One merged cycle would miss setup by 3.539 ns, so the stage and
-       ``UPLINK_LATENCY`` of 26 stay (Design plan, Pair combiner and banks).
-     - Run read-path-1 (``make read-path``): select cycle +0.068 ns, add
-       +1.372 ns, merged cycle -3.539 ns through ``sum_a[1]``.
+       wires. One merged cycle would miss setup by 3.2 to 3.8 ns in every
+       build measured, so the stage and ``UPLINK_LATENCY`` of 26 stay (Design
+       plan, Pair combiner and banks).
+     - Runs read-path-1, read-path-2 and read-path-3 (``make read-path``). On
+       the release build (read-path-3, on signoff-6) the select cycle has
+       +0.081 ns, the add +1.624 ns, and one merged cycle -3.790 ns through
+       ``sum_a[3]``.
    * - R18
      - After the top's tree its clock nets lost their non-default rule, and the
        partition's tree had none, so the ``CORE_CLK`` trunk crossed the 3.3 mm
@@ -218,7 +221,7 @@ design already differed from the plan.
        GRT-0183. No coupling analysis was run.
      - Run clock-trunk-1: no overflow at either level, the top 0.139 ns worse
        at global route against the aim of no loss, 0.105 ns better after
-       routing. Run signoff-4: the final databases keep the rule on all 148
+       routing. Run signoff-6: the final databases keep the rule on all 149
        trunk nets of the top and all 82 of the partition. The partition also
        keeps the tree builder's own rules on 32 nets below its clock gates.
    * - R19
@@ -247,4 +250,6 @@ design already differed from the plan.
        Metal5 guides fill most gcells. The cause is the strip's height, which
        the locked outline leaves no room to change, so the stall stays open.
        The repair rounds no longer stop on GRT-0183 there (R18).
-     - Run route-stall-1.
+     - Run route-stall-1. In signoff-6 the longest detailed-routing
+       iteration at the top took 4 min 32 s, with no stall, but the cause
+       stands.
