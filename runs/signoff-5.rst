@@ -47,3 +47,5 @@ Every own check passed, and the flat skew is 0.544 ns. The top's setup slack is
 +0.054 ns and its hold slack +0.149 ns. Because the top's repair was rerun in a
 checkout whose first run had stopped, this is not the one clean run that closure
 asks for. A clean ``make signoff`` of a2a60b9 is still to be made.
+
+That run is signoff-6, a clean run of 44a784d, whose flow inputs equal those of a2a60b9.
