@@ -9,22 +9,22 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The figures below come from run signoff-4, a ``make signoff`` from a clean checkout
-of commit 6cd8401, unless a table names another run, and each table names the run
-that made its figures. Pin positions are read from the routed top database of
-signoff-4. The typical-corner clock figures, the reference register arrivals, the
-flat port slacks and the uplink pin arrivals were measured afterwards on that build's
-final netlists and extractions of both levels, with the project's clock and Gray-bus
-reports and a flat timing session. They are not figures of the ``signoff`` command
-itself.
+The figures below come from run signoff-6, a ``make signoff`` followed by
+``make handoff`` from a clean checkout of commit 44a784d, unless a table names another
+run, and each table names the run that made its figures. Pin positions are read from
+the routed top database of signoff-6. The clock and Gray-bus figures at the three
+corners are those of the hand-off reports. The reference register arrivals, the flat
+port slacks and the uplink pin arrivals were measured afterwards on that build's final
+netlists and extractions of both levels, with the hand-off constraints, in flat timing
+sessions. They are not figures of the ``signoff`` command itself.
 
 Views
 -----
 
 ``make`` builds both levels to GDS and writes the top's LEF and Liberty. The
 partition and bank layouts are contained in the top's GDS. ``make signoff`` builds
-no LEF or Liberty of the top, so those of run signoff-4 were written from its layout
-afterwards with the flow's abstract script. ``make handoff`` gathers the views below
+no LEF or Liberty of the top. In signoff-6 they were written by ``make handoff``,
+which runs the flow's abstract script on the final layout. ``make handoff`` gathers the views below
 from a finished build into ``build/handoff``, one folder per level with a manifest of
 sizes and SHA-256 sums, together with the clock and Gray-bus reports at the three
 corners. Its constraints stand alone, since each mean clock arrival is replaced by
@@ -42,6 +42,11 @@ SPEF                        each level at each of the three corners
 SDC                         modes ``func`` and ``shift``
 ==========================  ====================================================
 
+In signoff-6 the partition's folder holds these eleven files and the manifest, and
+the top's folder the same eleven, the clock and Gray-bus reports of the three corners
+and the manifest, 18 files in all. A ``logs`` folder beside them keeps the hand-off's
+own checks of the GDS, the constraints and the views.
+
 The partition's netlist and SPEF are needed with the top's for flat timing, which
 is how the flat figures in these notes were obtained.
 
@@ -55,39 +60,51 @@ same 175 ports.
 ================  ========================  ==============  ============  ==========
 Level             Outline                   Standard cells  Cell area     Run
 ================  ========================  ==============  ============  ==========
-``mbf_tile``      799.68 x 721.98 um        15,862          328,102 um2   signoff-4
-``mbf_cluster``   3,347.52 x 1,281.42 um    10,948          219,938 um2   signoff-4
+``mbf_tile``      799.68 x 721.98 um        15,865          328,145 um2   signoff-6
+``mbf_cluster``   3,347.52 x 1,281.42 um    11,001          220,742 um2   signoff-6
 ================  ========================  ==============  ============  ==========
 
-The cell counts include the antenna diodes (760 at the top) and leave out fill. With
-its four partitions the block holds 74,396 standard cells and the eight banks.
+The cell counts include the antenna diodes (777 at the top, 1 in the partition) and
+leave out fill. With its four partitions the block holds 74,461 standard cells and the
+eight banks.
 
 The final netlists include the repair after routing. Each round times the extracted
 wires at the sign-off corners and repairs what misses, and only the changed nets are
 routed again. Hold delay cells on paths that miss setup become plain buffers, and
 hold repair then puts back only the delay that the extracted wires call for. A
 register that the clock tree hangs on a branch net beside leaf buffers gets a leaf
-buffer of its own (in signoff-4 only at the top, since the flow searched the
-partition for such registers only afterwards). A net still over a slew or
-capacitance limit gets a strong buffer at its driver, and if it then still misses at
-a load, a buffer beside that load. The partition was clean after routing. The top
-took four rounds:
+buffer of its own. A net still over a slew or capacitance limit gets a strong buffer
+at its driver, and if it then still misses at a load, a buffer beside that load.
+Setup repair removes no buffers.
+
+In the partition the routed layout met every limit but left three registers on
+branch nets (``u_correlator.filter[0].correlation[9]``, ``u_tap_select.near[21]``
+and ``u_fifo.read_word[11]``). One round gave them leaf buffers and ended clean at
++0.053 ns setup and +0.051 ns hold. The top took three rounds:
 
 =====  ===================================  ========================  =========  =========  ==========
 Round  Repair                               Left over                 Setup      Hold       Run
 =====  ===================================  ========================  =========  =========  ==========
-0      none, the routed layout is judged    52 slew and 4             -0.224 ns  +0.077 ns  signoff-4
-                                            capacitance pins, 2
-                                            registers on branch nets
-1      leaf buffers for the 2 registers,    7 slew and 3              -0.582 ns  +0.115 ns  signoff-4
-       33 buffers, 1 hold delay cell made   capacitance pins
-       a buffer, 9 hold buffers
-2      7 driver buffers, 6 buffers, 3       2 slew pins               +0.512 ns  +0.143 ns  signoff-4
-       hold buffers
-3      2 driver buffers                     1 slew pin (bank 1        +0.523 ns  +0.143 ns  signoff-4
-                                            ``A_REN``)
-4      a buffer beside bank 1 ``A_REN``     none                      +0.523 ns  +0.143 ns  signoff-4
+0      none, the routed layout is judged    22 slew and 3             -1.996 ns  +0.104 ns  signoff-6
+                                            capacitance pins, 1
+                                            register on a branch net
+1      leaf buffer for the register, 39     11 slew and 1             -0.711 ns  +0.133 ns  signoff-6
+       buffers and 6 cells resized, 34      capacitance pin
+       hold delay cells made buffers, 2
+       cells resized for setup, 2 hold
+       buffers
+2      5 driver buffers, 8 buffers and 1    5 slew and 3              +0.052 ns  +0.148 ns  signoff-6
+       cell resized, 6 hold delay cells     capacitance pins
+       made buffers, 1 cell resized for
+       setup
+3      4 driver buffers, 1 buffer, 1 hold   none                      +0.054 ns  +0.149 ns  signoff-6
+       buffer
 =====  ===================================  ========================  =========  =========  ==========
+
+The setup figures are those of each round's own timing after the changed nets are
+routed again. Setup repair in round 1 had reached +0.060 ns on its own estimate, and
+after the changed nets were routed again ``sum_a[11]`` missed by 0.711 ns, which
+round 2 repaired. No round needed a buffer beside a load.
 
 Pins
 ----
@@ -95,13 +112,13 @@ Pins
 =======================  ===============================  ==========
 Figure                   Value                            Run
 =======================  ===============================  ==========
-outline                  3,347.52 x 1,281.42 um           signoff-4
-core area                (12.00, 15.12) to                signoff-4
+outline                  3,347.52 x 1,281.42 um           signoff-6
+core area                (12.00, 15.12) to                signoff-6
                          (3,335.52, 1,266.30) um
-obstruction              every layer, x 12.00 to          signoff-4
+obstruction              every layer, x 12.00 to          signoff-6
                          3,335.52 um, full height
-signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-4
-supply pins              TopMetal2 straps, see Power      signoff-4
+signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-6
+supply pins              TopMetal2 straps, see Power      signoff-6
 =======================  ===============================  ==========
 
 The 12 um strips along the west and east edges are free on every layer. No chip
@@ -115,17 +132,17 @@ the block's origin (south-west corner).
 ==============  =====  ===================================  ==============  ======  ==========
 Group           Edge   Order, west to east                  Centres x (um)  Pitch   Run
 ==============  =====  ===================================  ==============  ======  ==========
-lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-4
+lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-6
                        ``lane0_frame``,                     590.88
                        ``lane0_data[23]`` to ``[0]``,
                        ``rst_lane0_n``
-lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-4
+lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-6
                                                             1,415.52
-lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-4
+lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-6
                                                             2,240.16
-lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-4
+lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-6
                                                             3,064.80
-core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-4
+core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-6
                        ``dl_data[7]`` to ``[0]``,           1,860.00
                        ``dl_valid``, ``dl_strobe``,
                        ``ul_data[31]`` to ``[0]``,
@@ -172,8 +189,8 @@ Port budgets
 
 Lane inputs are timed against the lane clock at the block's pin. The core-clock
 ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
-takes that arrival at the register nearest the mean, which in signoff-4 is
-``u_pair_combiner.partial_b[55]`` at all three corners.
+takes that arrival at the register nearest the mean, which in signoff-6 is
+``u_pair_combiner.u_bank2.address_q[3]`` at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +248,9 @@ registers (the banks are not counted):
 Corner   Reference register,        Reference register,        Mean of top  Run
          early arrival              late arrival               registers
 =======  =========================  =========================  ===========  ==========
-slow     2.681 ns                   2.963 ns                   2.829 ns     signoff-4
-typical  1.709 ns                   1.889 ns                   1.802 ns     signoff-4
-fast     1.186 ns                   1.311 ns                   1.241 ns     signoff-4
+slow     2.693 ns                   2.976 ns                   2.835 ns     signoff-6
+typical  1.718 ns                   1.899 ns                   1.806 ns     signoff-6
+fast     1.179 ns                   1.303 ns                   1.245 ns     signoff-6
 =======  =========================  =========================  ===========  ==========
 
 Port slacks on the flat design, with the reference register above, are the worst
@@ -243,14 +260,14 @@ of the four lanes where a row covers them:
 Ports                 Setup,      Setup,      Setup,      Hold,       Run
                       slow        typical     fast        worst
 ====================  ==========  ==========  ==========  ==========  ==========
-lane inputs           +1.115 ns   +2.545 ns   +3.320 ns   +0.370 ns   signoff-4
+lane inputs           +1.108 ns   +2.540 ns   +3.316 ns   +0.372 ns   signoff-6
                                                           (slow)
-downlink inputs       +2.149 ns   +3.307 ns   +3.917 ns   +0.371 ns   signoff-4
+downlink inputs       +2.365 ns   +3.429 ns   +4.008 ns   +0.440 ns   signoff-6
                                                           (fast)
-uplink outputs        +2.490 ns   +2.936 ns   +3.183 ns   +0.147 ns   signoff-4
+uplink outputs        +2.307 ns   +2.829 ns   +3.099 ns   +0.175 ns   signoff-6
                                                           (fast)
-``rst_core_n``        +3.009 ns   +3.389 ns   +3.598 ns   none        signoff-4
-``rst_laneN_n``       +3.250 ns   +3.553 ns   +3.715 ns   none        signoff-4
+``rst_core_n``        +2.647 ns   +3.214 ns   +3.543 ns   none        signoff-6
+``rst_laneN_n``       +3.249 ns   +3.553 ns   +3.715 ns   none        signoff-6
 ====================  ==========  ==========  ==========  ==========  ==========
 
 Clock insertion
@@ -266,32 +283,32 @@ arrivals are given beside their range.
 Clock     Corner   Sinks   Insertion          Skew      Port            Port registers,    Run
                                                         registers       mean early / late
 ========  =======  ======  =================  ========  ==============  =================  ==========
-CORE_CLK  slow     11,346  2.432 to 3.200 ns  0.768 ns  43, 2.898 to    2.705 / 2.989 ns   signoff-4
-                                                        3.090 ns
-CORE_CLK  typical  11,346  1.579 to 2.036 ns  0.457 ns  1.839 to        1.738 / 1.921 ns   signoff-4
-                                                        1.997 ns
-CORE_CLK  fast     11,346  1.107 to 1.419 ns  0.312 ns  1.271 to        1.215 / 1.343 ns   signoff-4
-                                                        1.403 ns
-LCLKn     slow     438     1.222 to 1.252 ns  0.025 ns  425, 1.222 to   1.118 / 1.238 ns   signoff-4
-                                                        1.252 ns
-LCLKn     typical  438     0.765 to 0.792 ns  0.025 ns  0.765 to        0.703 / 0.779 ns   signoff-4
-                                                        0.792 ns
-LCLKn     fast     438     0.513 to 0.539 ns  0.025 ns  0.513 to        0.475 / 0.526 ns   signoff-4
+CORE_CLK  slow     11,346  2.666 to 3.209 ns  0.544 ns  43, 2.907 to    2.656 / 2.935 ns   signoff-6
+                                                        2.948 ns
+CORE_CLK  typical  11,346  1.710 to 2.126 ns  0.416 ns  1.850 to        1.699 / 1.878 ns   signoff-6
+                                                        1.894 ns
+CORE_CLK  fast     11,346  1.179 to 1.538 ns  0.359 ns  1.283 to        1.184 / 1.309 ns   signoff-6
+                                                        1.326 ns
+LCLKn     slow     438     1.219 to 1.248 ns  0.028 ns  425, 1.219 to   1.116 / 1.236 ns   signoff-6
+                                                        1.248 ns
+LCLKn     typical  438     0.762 to 0.790 ns  0.027 ns  0.762 to        0.703 / 0.779 ns   signoff-6
+                                                        0.790 ns
+LCLKn     fast     438     0.511 to 0.539 ns  0.028 ns  0.511 to        0.476 / 0.527 ns   signoff-6
                                                         0.539 ns
 ========  =======  ======  =================  ========  ==============  =================  ==========
 
-The LCLKn rows span all four lane clocks, which agree within 5 ps. The skew is that
+The LCLKn rows span all four lane clocks, which agree within 2 ps. The skew is that
 of each lane clock, and the mean arrivals are averaged over the four. The slow
-figures are within the specification's 4.6 ns insertion for CORE_CLK and its 2.7 ns
-and 0.5 ns for LCLKn. The CORE_CLK skew of 0.768 ns at the slow corner exceeds the
-specification's 0.7 ns. Its earliest sinks are the three registers that each
-partition's tree hangs on branch nets beside leaf buffers
-(``u_correlator.filter[0].correlation[9]``, ``u_tap_select.near[21]`` and
-``u_fifo.read_word[11]``, from 2.432 ns in ``u_tile3``), about 0.12 ns ahead of the
-partition's other registers. Those take 2.549 to 2.906 ns, and the top's registers
-and bank clock pins 2.669 to 3.200 ns, the latest being
-``u_pair_combiner.u_bank4.address_q[4]``. Without the twelve branch registers the
-skew would be 0.651 ns. The CORE_CLK skew includes the bank clock pins, which are
+figures are within the specification's 4.6 ns insertion and 0.7 ns skew for CORE_CLK
+and its 2.7 ns and 0.5 ns for LCLKn. At the slow corner the earliest
+CORE_CLK sink is ``u_tile0/u_correlator.filter[0].lead_difference[2]`` and the latest
+``u_pair_combiner.u_bank6.data_q[58]``. At the typical and fast corners the latest is
+``u_tile3/u_delay_lines.pair[6].line[7]``, and at the fast corner the earliest is bank
+0's clock pin. The partition's three registers that
+its tree had hung on branch nets now have leaf buffers of their own, so no register
+runs ahead of the rest. At the slow corner the partitions' registers take 2.666 to
+3.127 ns, the top's 1,642 registers 2.829 to 3.209 ns and the bank clock pins 2.720
+to 2.935 ns. The CORE_CLK skew includes the bank clock pins, which are
 advanced against their wrappers' registers to help the bank read path and the bank
 input hold.
 
@@ -308,21 +325,24 @@ launch clock's pin and with its insertion included, are:
 =======  ===================  =================  ==========
 Corner   Latest bit           Widest spread      Run
 =======  ===================  =================  ==========
-slow     3.181 ns             0.322 ns           signoff-4
-typical  2.099 ns             0.215 ns           signoff-4
-fast     1.488 ns             0.148 ns           signoff-4
+slow     3.402 ns             0.343 ns           signoff-6
+typical  2.297 ns             0.234 ns           signoff-6
+fast     1.663 ns             0.164 ns           signoff-6
 =======  ===================  =================  ==========
+
+The latest bits at every corner are those of the read pointer in ``u_tile3``, which
+is launched by CORE_CLK. The write pointers arrive by 1.794 ns at the slow corner.
 
 Sign-off results of the top:
 
 =================================  ==========================  ==========
 Figure                             Value                       Run
 =================================  ==========================  ==========
-setup, slow, ``func``              +0.523 ns                   signoff-4
-setup, slow, ``shift``             +16.48 ns                   signoff-4
-hold, fast, both modes             +0.143 ns                   signoff-4
-flat setup, slow, ``func``         +0.064 ns                   signoff-4
-flat hold, worst (``shift`` fast)  +0.027 ns                   signoff-4
+setup, slow, ``func``              +0.055 ns                   signoff-6
+setup, slow, ``shift``             +16.51 ns                   signoff-6
+hold, fast, both modes             +0.149 ns                   signoff-6
+flat setup, slow, ``func``         +0.045 ns                   signoff-6
+flat hold, worst (``shift`` fast)  +0.009 ns                   signoff-6
 =================================  ==========================  ==========
 
 Power
@@ -337,13 +357,13 @@ strips, so the chip's grid must reach each strap at its west or east end.
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
 =========  ==========  =======  ======  ===========================  ========  ==========
-TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-4
-TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-4
-TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-4
-TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-4
-Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-4
+TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-6
+TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-6
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-6
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-6
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-6
                                 banks   bank's Metal4 supply pins
-Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-4
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-6
 =========  ==========  =======  ======  ===========================  ========  ==========
 
 Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
@@ -358,9 +378,9 @@ of those pins held at the ideal supply.
 ==================  =======  ================  ================  ==========
 Level               Limit    VDD drop          VSS drop          Run
 ==================  =======  ================  ================  ==========
-partition           2.0%     0.077% (0.93 mV)  0.066% (0.80 mV)  signoff-4
-top                 1.0%     0.115% (1.38 mV)  0.114% (1.37 mV)  signoff-4
-block, both levels  3.0%     0.192%            0.181%            signoff-4
+partition           2.0%     0.077% (0.93 mV)  0.066% (0.80 mV)  signoff-6
+top                 1.0%     0.115% (1.38 mV)  0.114% (1.37 mV)  signoff-6
+block, both levels  3.0%     0.192%            0.181%            signoff-6
 ==================  =======  ================  ================  ==========
 
 The chip's own drop, from its supply to the block's TopMetal2 pins and along those
@@ -368,8 +388,8 @@ straps, is not part of the block's 3%. It must be budgeted by the chip, and it a
 to the block's figures. The sums above add each level's worst point, which lie in
 different places, so the sums are an upper bound.
 
-The power at the typical corner on the bench's sustained workload is 110.7 mW, or
-about 92 mA per rail at 1.20 V (run signoff-4). Each partition takes 25.09 mW of it,
+The power at the typical corner on the bench's sustained workload is 110.8 mW, or
+about 92 mA per rail at 1.20 V (run signoff-6). Each partition takes 25.10 mW of it,
 and the banks 0.24 mW. Activity comes from a simulation without cell delays, so
 glitch power is left out.
 
@@ -426,14 +446,14 @@ top's registers are split from west to east over the eight chains.
 Chain    Partition  Top         Partition         Shift       Lockup    Run
                     registers   registers         length      latches
 =======  =========  ==========  ================  ==========  ========  ==========
-0        u_tile0    205         1,431             1,636       2         signoff-4
-1        u_tile0    205         1,431             1,636       0         signoff-4
-2        u_tile1    205         1,431             1,636       2         signoff-4
-3        u_tile1    206         1,431             1,637       0         signoff-4
-4        u_tile2    205         1,431             1,636       2         signoff-4
-5        u_tile2    205         1,431             1,636       0         signoff-4
-6        u_tile3    205         1,431             1,636       2         signoff-4
-7        u_tile3    206         1,431             1,637       0         signoff-4
+0        u_tile0    205         1,431             1,636       2         signoff-6
+1        u_tile0    205         1,431             1,636       0         signoff-6
+2        u_tile1    205         1,431             1,636       2         signoff-6
+3        u_tile1    206         1,431             1,637       0         signoff-6
+4        u_tile2    205         1,431             1,636       2         signoff-6
+5        u_tile2    205         1,431             1,636       0         signoff-6
+6        u_tile3    205         1,431             1,636       2         signoff-6
+7        u_tile3    206         1,431             1,637       0         signoff-6
 =======  =========  ==========  ================  ==========  ========  ==========
 
 The even chains carry each partition's 438 lane-side registers. In shift these are
@@ -443,7 +463,7 @@ balanced apart from the core tree. A negative-level latch (``sg13g2_dllrq_1``,
 registers and another (``scan_lockup1``) where it returns to the core registers.
 The latches hold data and add no shift cycle. No chain ends on a synchronizer's
 first stage. A shift simulation with random, all-zero and all-one patterns passed
-through all eight chains on the final netlist (run signoff-4).
+through all eight chains on the final netlist (run signoff-6).
 
 Uplink
 ------
@@ -462,7 +482,7 @@ Figure                      Cycles      From, to
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
 lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
-                                        (signoff-4)
+                                        (signoff-6)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
@@ -471,24 +491,24 @@ pin as follows:
 =======  ====================  ====================  ==========
 Corner   Earliest change       Latest settled        Run
 =======  ====================  ====================  ==========
-slow     3.150 ns              4.153 ns              signoff-4
-typical  2.004 ns              2.632 ns              signoff-4
-fast     1.383 ns              1.807 ns              signoff-4
+slow     3.186 ns              4.349 ns              signoff-6
+typical  2.031 ns              2.750 ns              signoff-6
+fast     1.404 ns              1.884 ns              signoff-6
 =======  ====================  ====================  ==========
 
 The bank read path has three register stages. Read data is captured at the banks'
 output pins, one of the 32 captured channels is selected and registered beside firing
 B's partial, and the add is registered in the uplink register. The specification
-places the select and the add in one cycle. On the routed top of signoff-4 that cycle
-would miss setup by 3.160 ns, so the extra stage stays and ``UPLINK_LATENCY`` is 26.
+places the select and the add in one cycle. On the routed top of signoff-6 that cycle
+would miss setup by 3.790 ns, so the extra stage stays and ``UPLINK_LATENCY`` is 26.
 
 =========================================  ==========  ============
 Path                                       Slack       Run
 =========================================  ==========  ============
-capture register to ``sum_a``              +1.759 ns   read-path-2
-select register (``select``) to ``sum_a``  +0.523 ns   read-path-2
-``sum_a`` and ``sum_b`` to uplink          +1.746 ns   read-path-2
-select and add merged into one cycle       -3.160 ns   read-path-2
+capture register to ``sum_a``              +1.231 ns   read-path-3
+select register (``select``) to ``sum_a``  +0.081 ns   read-path-3
+``sum_a`` and ``sum_b`` to uplink          +1.624 ns   read-path-3
+select and add merged into one cycle       -3.790 ns   read-path-3
 =========================================  ==========  ============
 
 LCLK
@@ -523,7 +543,7 @@ block's pin, so the chip must route each lane's clock and data from the tile wit
 matched delays. Every lane register uses the rising edge, and the clocks are timed
 with a 50% duty cycle. The drift run walked each lane clock one period at its own
 rate, two early and two late, over 30,000 to 41,000 lane edges, and showed no
-overflow, underflow or misaligned sample (run signoff-4). Cycle-to-cycle jitter of the
+overflow, underflow or misaligned sample (run signoff-6). Cycle-to-cycle jitter of the
 lane clocks was not simulated. The join window and the dropout rules are given in the
 Interface specification, Elastic buffer and alignment.
 
@@ -533,8 +553,9 @@ Estimates
 The banks' LEF, Liberty and GDS are the kit's own, so every figure that rests on
 them is an estimate:
 
-* the top's setup slack and the read-path slacks above, since the critical path
-  starts at the bank read (clock to output 6.42 ns at the slow corner)
+* the read-path slacks above, since those paths start at the bank read (clock to
+  output 6.42 ns at the slow corner). The top's worst setup path in signoff-6
+  (``u_downlink.cfg_field[2]`` to ``u_tile3/cfg_data[2]``) does not touch a bank.
 * bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
 * the CORE_CLK skew, which includes the bank clock pins
 * the banks' 0.24 mW of power, and their share of the top's IR drop
@@ -553,46 +574,66 @@ Known weaknesses
    * - Weakness
      - Effect on integration
      - Run
-   * - in signoff-4 the partition kept three registers on branch nets of its clock
-       tree, beside leaf buffers. They meet the clock slew limit but arrive about
-       0.12 ns ahead of its other registers. The flow now gives them leaf buffers too,
-       which no full run has shown yet.
-     - they are the earliest CORE_CLK sinks, so the skew over both levels is 0.768 ns
-       at the slow corner against the specification's 0.7 ns (0.651 ns without them).
-       The block's own timing closes with this skew, but the target is missed and the
-       project's clock report fails on it.
-     - signoff-4
-   * - setup margins are +0.523 ns (top) and +0.035 ns (partition, the recovery check
-       into the lane side's reset synchronizer)
-     - little room in the partition for more derate, and the top's margin rests on
-       the kit's bank model
-     - signoff-4, read-path-2
+   * - setup margins are +0.055 ns at the top (``u_downlink.cfg_field[2]`` to
+       ``u_tile3/cfg_data[2]``, with the bank read path's select cycle at
+       +0.081 ns), +0.052 ns in the partition (the recovery check into the lane
+       side's reset synchronizer) and +0.045 ns flat
+     - little room at either level for more derate, and the top's read-path margin
+       rests on the kit's bank model
+     - signoff-6, read-path-3
    * - three partition and four top mutants survive the sign-off draw
-     - each is shown equivalent by an argument and a run, under the specification's
-       reset lengths and the kit's bank model, but none is proved
-     - mutants-3
+     - each is argued equivalent and shown by a run, under the specification's reset
+       lengths and the kit's bank model, but none is proved
+     - mutants-3, signoff-6
    * - the top's central strip is saturated on Metal3 and Metal5. Between y = 957 and
        1,044 um, 265 to 378 of the 465 gcells of each row hold 13 or more of global
-       routing's guides on Metal3, and 194 to 235 on Metal5.
+       routing's guides on Metal3, and 194 to 235 on Metal5. The cause of the stall
+       below is the strip's height, which the locked outline does not allow to grow.
      - nets repaired after routing can detour by about 4 mm, and detailed routing can
-       stand still for minutes in one router thread (6 to 45 minutes at a time in
-       earlier builds, which took 50 to 90 minutes for the top). In signoff-4 the top
-       took 32 minutes from floorplan to GDS.
-     - route-stall-1, cluster-route-2, signoff-4
+       stand still in one router thread (6 to 45 minutes at a time in earlier builds).
+       In signoff-6 the top took 54 minutes from floorplan to GDS, and its longest
+       detailed-routing iteration ran 4 min 32 s in one thread.
+     - route-stall-1, signoff-6
+   * - the partition keeps the clock tree builder's own non-default rules on 32 nets
+       below its clock gates. The trunk rule with double spacing covers 82 nets of the
+       partition and 149 of the top.
+     - those 32 nets are routed to the tree builder's rules, not to the trunk rule
+     - signoff-6
+   * - the trunk rule cost the top 0.139 ns of setup at global route
+     - none after detailed routing, which ended 0.105 ns better, but the rule makes
+       the central strip fuller for the repair rounds
+     - clock-trunk-1
    * - the top's GDS holds doubled identical shapes in 53 cells, because the kit's
        cell layouts and the partition's GDS both define them
      - none on the geometry, since the copies are identical, but shape counts include
        them twice
-     - signoff-4
+     - signoff-6
+   * - ``make signoff`` does not build the top's LEF and Liberty. ``make handoff``
+       builds them from the final layout before it gathers the views.
+     - a sign-off build alone has no abstract of the top, so the views must come
+       from ``make handoff`` on the same build
+     - signoff-6
+   * - no crosstalk analysis was run at either level
+     - coupling onto the clock trunks and the long nets of the central strip is
+       not bounded
+     - signoff-6
+   * - the IR-drop share counts from the block's own supply pins and uses the whole
+       3% there
+     - nothing is left for the chip's own grid, whose drop adds to the block's
+     - signoff-6
+   * - the kit's fast bank view is characterized at -55 C and the cells at -40 C
+     - the fast corner combines the two, so bank hold and clock arrival at the fast
+       corner are estimates
+     - signoff-6
    * - no antenna areas in the LEF views
      - the top's check could not judge the partition inputs (the top places diode
        cells at them), and the chip's check cannot judge the block's pins
-     - signoff-4
+     - signoff-6
 
 The missing antenna areas were first found in the views written from the signoff-3
 layout after that run.
 
-The following were not run or not checked in signoff-4:
+The following were not run or not checked in signoff-6:
 
 * DRC density, at both levels. The top's DRC and LVS take the partition and the banks
   as black boxes (the partition passed its own, and the banks are the kit's).

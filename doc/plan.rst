@@ -66,7 +66,8 @@ The first synthesis put the top at about 3,500 cells, and about 8,000 placed wit
 its repeaters, hold cells and clock tree, against the 10,000 to 12,000 planned.
 The pair combiner needs its capture flops and a 32-input select, far fewer cells
 than its planned 6,500. The planned size of the top is therefore about 3,500
-synthesized cells. No logic is added to reach the earlier figure.
+synthesized cells. No logic is added to reach the earlier figure. In run signoff-6
+the top has 3,482 synthesized cells and 11,001 placed, 777 of them antenna diodes.
 
 Clocks and modes
 ----------------
@@ -193,15 +194,16 @@ registered in the uplink register. The captures span both bank rows over about
 tree is placed in the central strip near the gaps that lead to the uplink
 registers. With the select and the add in one cycle the path missed setup by
 0.469 ns after the top's clock tree (run cluster-cts-1), which set the extra
-stage and an ``UPLINK_LATENCY`` of 26. On the signed-off top (run
-read-path-1, built tree and extracted wires) the select cycle is the top's
-critical path at +0.068 ns and the add has 1.372 ns to spare, while one merged
-cycle would miss setup by 3.539 ns. The stage therefore stays.
+stage and an ``UPLINK_LATENCY`` of 26. On the routed top of signoff-6 (run
+read-path-3, built tree and extracted wires) the select cycle has +0.081 ns
+and the add 1.624 ns to spare, while one merged cycle would miss setup by
+3.790 ns. The stage therefore stays.
 
 Bank inputs need up to 1.05 ns of hold at the slow corner. The bank clock
-pins are advanced by up to 0.3 ns against the wrapper's registers, which
-also helps the read path, and delay cells close the rest. The advance is
-counted in the core clock's skew budget.
+pins are advanced against the wrapper's registers, which also helps the read
+path, and delay cells close the rest. The budget allows up to 0.3 ns, and the
+flow uses 0.25 ns (``BANK_ADVANCE``). The advance is counted in the core
+clock's skew budget.
 
 Floorplan
 ---------
@@ -246,8 +248,10 @@ area over the area left for standard cells: the partition's core, and at the
 top the rows less the partitions, the banks, their keep-outs and the
 buffer-only areas. Both start at 52%. The central strip is grown from the
 top's synthesized area until that area lands at 52% with the repair
-allowance; in run cluster-route-1 it is 102 um tall and the die is
-3,347.52 x 1,281.42 um. The die area becomes a locked goal at RTL freeze.
+allowance. In run cluster-route-1 it was 102 um tall, and in run signoff-6 it
+is 98.28 um, with the die at 3,347.52 x 1,281.42 um in both. After placement
+in signoff-6 utilization is 51.5% in the partition and 50.6% at the top. The
+die area becomes a locked goal at RTL freeze.
 
 Inside a partition the data flows north: the buffer at the south edge under
 the lane pins, the delay lines and interpolators in the middle, the
@@ -288,6 +292,25 @@ scan shift                  25 MHz, ports at 30% of the period, eight chains of 
                             length
 static IR drop              2.0% in a partition, 1.0% in the top
 ==========================  ===========================================================
+
+Budgets against the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of run signoff-6 at the slow corner, across both levels:
+
+==========================  ======================  ==============================
+Item                        Budget                  signoff-6
+==========================  ======================  ==============================
+CORE_CLK insertion          at most 4.6 ns          2.666 to 3.209 ns
+CORE_CLK skew               0.7 ns                  0.544 ns
+LCLK insertion              at most 2.7 ns          1.219 to 1.248 ns
+LCLK skew                   0.5 ns                  0.028 ns
+Gray pointer arrival        at most 4.0 ns          3.402 ns
+Gray pointer spread         1.0 ns                  0.343 ns
+static IR drop, partition   2.0%                    0.077% VDD, 0.066% VSS
+static IR drop, top         1.0%                    0.115% VDD, 0.114% VSS
+utilization                 52%                     51.5% partition, 50.6% top
+==========================  ======================  ==============================
 
 The Gray bound includes the launch clock latency, measured from the clock's
 source. The constraints therefore bound each pointer's data path by 4.0 ns
