@@ -212,7 +212,8 @@ design already differed from the plan.
      - medium
      - The nets above each clock's leaves take a rule with double spacing after
        the tree at both levels: 140 ``CORE_CLK`` trunk nets and 2 for each lane
-       clock at the top, 82 nets in the partition (80 on ``CORE_CLK``'s tree
+       clock at the top after its tree (149 in the final database of signoff-6,
+       after the repair rounds), 82 nets in the partition (80 on ``CORE_CLK``'s tree
        and 16 on ``LCLK``'s, 14 of them the lane clock's tree after the
        test-mode mux, which both reach).
        The repair rounds after routing lift the rule while incremental global
@@ -251,5 +252,6 @@ design already differed from the plan.
        the locked outline leaves no room to change, so the stall stays open.
        The repair rounds no longer stop on GRT-0183 there (R18).
      - Run route-stall-1. In signoff-6 the longest detailed-routing
-       iteration at the top took 4 min 32 s, with no stall, but the cause
+       iteration at the top took 4 min 32 s with one thread busy (4 min 37 s
+       of processor time), a shorter form of the same stall, and the cause
        stands.

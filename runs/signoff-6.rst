@@ -54,29 +54,42 @@ was printed from this build by ``scripts/run_figures.py``.
 Findings of the signoff-3 review
 --------------------------------
 
-================================  =============================  ===================================
-Item                              Before (signoff-3 and its       After (signoff-6)
-                                  records)
-================================  =============================  ===================================
-bank read path, merged cycle      -3.539 ns (read-path-1)         -3.790 ns (read-path-3), stage kept
-select cycle of the read path     +0.068 ns (read-path-1)         +0.081 ns (read-path-3)
-clock nets with double spacing    none at either level            149 trunk nets at the top, 82 in the
-                                                                  partition
-trunk rule at global route        not applied                     -0.139 ns (clock-trunk-1), no
-                                                                  overflow
-flat ``CORE_CLK`` skew            0.768 ns (signoff-4)            0.544 ns
-top setup / hold after repair     +0.523 / +0.143 ns (signoff-4)  +0.054 / +0.149 ns
-longest detailed-routing          34 minutes in one worker        4 min 32 s (4th iteration, 5
-iteration at the top              (route-stall-1)                 markers); repair rounds at most
-                                                                  2 min 38 s
-top detailed routing, whole       stood still 6 to 45 minutes     17 minutes, with no stall
-                                  at a time (signoff-3)
-================================  =============================  ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before (signoff-3 and its records)
+     - After (signoff-6)
+   * - bank read path, merged cycle
+     - -3.539 ns (read-path-1)
+     - -3.790 ns (read-path-3), stage kept
+   * - select cycle of the read path
+     - +0.068 ns (read-path-1)
+     - +0.081 ns (read-path-3)
+   * - clock nets with double spacing
+     - none at either level
+     - 149 trunk nets at the top, 82 in the partition
+   * - trunk rule at global route
+     - not applied
+     - -0.139 ns (clock-trunk-1), no overflow
+   * - flat ``CORE_CLK`` skew
+     - 0.768 ns (signoff-4)
+     - 0.544 ns
+   * - top setup / hold, sign-off
+     - +0.523 / +0.143 ns (signoff-4)
+     - +0.055 / +0.149 ns
+   * - longest detailed-routing iteration at the top
+     - 34 minutes in one worker (route-stall-1)
+     - 4 min 32 s in one thread (4th iteration, 5 markers); repair rounds at most 2 min 38 s
+   * - top detailed routing, whole
+     - stood still 6 to 45 minutes at a time (signoff-3)
+     - 17 minutes
 
 The partition also keeps the tree builder's own rules on 32 nets below its clock
 gates. The stall of route-stall-1 was not fixed at its cause (the saturated
-central strip), so its absence here reflects this build's routing and may return
-with other inputs.
+central strip). Its longest iteration here ran 4 min 32 s with 4 min 37 s of
+processor time, one thread busy while the others waited, so the same symptom was
+present in a shorter form, and a longer one may return with other inputs.
 
 Not run: crosstalk analysis, the kit's DRC density deck, and the stricter
 antenna deck on the top's GDS.

@@ -90,8 +90,8 @@ Open:
 
 - the top's central strip between the bank rows is saturated on Metal3 and Metal5,
   so repaired nets can detour by up to 4 mm and detailed routing has stood still for
-  over half an hour in one router thread; signoff-6 had no such stall (longest
-  iteration 4 min 32 s), but the locked outline leaves no room to make the strip
+  over half an hour in one router thread (4 min 32 s at most in signoff-6), and the
+  locked outline leaves no room to make the strip
   taller (route-stall-1);
 - the clock-trunk rule costs 0.139 ns at global route, against the aim of no loss
   (clock-trunk-1), and the partition keeps the tree builder's own rules on 32 nets
