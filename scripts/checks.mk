@@ -29,3 +29,9 @@ latency:
 
 clock_report gray_report flat_timing:
 	$(CHECK_PLATFORM) scripts/flat_check.sh $@
+
+# the kit's antenna deck made stricter, on the hand-off layouts of both levels (after make handoff)
+.PHONY: antenna-strict
+antenna-strict:
+	@status=0; for level in mbf_tile mbf_cluster; do \
+	  scripts/antenna_strict.sh $(HANDOFF_DIR)/$$level/$$level.gds $$level build/antenna/$$level || status=1; done; exit $$status
