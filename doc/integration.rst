@@ -629,6 +629,15 @@ Known weaknesses
      - the top's check could not judge the partition inputs (the top places diode
        cells at them), and the chip's check cannot judge the block's pins
      - signoff-6
+   * - two gates behind ``u_tile3`` inputs (``cfg_data[0]`` and ``align_sched``) have
+       antenna ratios of 253.1 and 252.7 against the rule's 200, and one gate at
+       bank 0's ``A_DIN`` pins 218.2. Sign-off and the kit's deck pass them; only
+       ``make antenna-strict`` finds them. Hold buffers from the repair after routing
+       split those nets from the diodes of global routing.
+     - a plasma-charging risk to those gates in manufacturing; a trial fix that
+       added the diodes back moved the core clock into ``u_tile3`` and was not
+       taken
+     - antenna-1
 
 The missing antenna areas were first found in the views written from the signoff-3
 layout after that run.

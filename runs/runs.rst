@@ -250,6 +250,26 @@ and what followed.
      - 0
      - 0 (kit deck), LVS clean
      - 11,001 placed cells (sign-off), die 4.29 mm2, 50.6% after placement
+   * - handoff-1
+     - f938118
+     - both
+     - make handoff alone from a clean checkout, PASS; views as in signoff-6
+     - repair +0.054
+     - 
+     - repair +0.149
+     - 0
+     - not run
+     - as signoff-6
+   * - signoff-7 (antenna-1)
+     - trial commit, not on main
+     - mbf_cluster
+     - trial diodes at partition inputs: both levels PASS, own checks clock_report and flat_timing FAIL (flat skew 0.816 ns, flat setup -1.021 ns), not taken
+     - +0.057
+     - 0.000
+     - +0.149
+     - 0
+     - 0 (kit deck), LVS clean
+     - 
 
 Records
 -------
@@ -277,3 +297,5 @@ Records
 * `signoff-5 <signoff-5.rst>`_
 * `signoff-6 <signoff-6.rst>`_
 * `read-path-3 <read-path-3.rst>`_
+* `handoff-1 <handoff-1.rst>`_
+* `antenna-1 <antenna-1.rst>`_

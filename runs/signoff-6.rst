@@ -91,8 +91,9 @@ central strip). Its longest iteration here ran 4 min 32 s with 4 min 37 s of
 processor time, one thread busy while the others waited, so the same symptom was
 present in a shorter form, and a longer one may return with other inputs.
 
-Not run: crosstalk analysis, the kit's DRC density deck, and the stricter
-antenna deck on the top's GDS.
+Not run in this invocation: crosstalk analysis and the kit's DRC density deck. A
+stricter antenna deck, run afterwards on this build's hand-off GDS, fails two gates
+behind ``u_tile3`` inputs (antenna-1).
 
 .. image:: pictures/mbf_cluster_route.png
    :width: 640

@@ -21,7 +21,14 @@ signoff` and then `make handoff` from a clean checkout of 44a784d. Both levels g
 `SIGNOFF PASS` in one invocation (partition 28 checks passed, top 30, DRC and LVS
 clean), all seven own checks passed, and `make handoff` gathered every view and
 passed. No flow input changed between 44a784d and the release commit, which adds
-only documents, run records and `scripts/run_figures.py`. `signoff/pending` is empty.
+only documents, run records and two scripts that read finished builds
+(`scripts/run_figures.py`, `scripts/antenna_strict.sh`). `make handoff` alone from a
+clean checkout of f938118, with the same flow inputs, built every view again
+(handoff-1). `signoff/pending` is empty.
+
+A stricter antenna check than sign-off's (`make antenna-strict`) fails on the
+release's top: two gates behind `u_tile3` inputs reach ratios of 253 against the
+rule's 200 (antenna-1). This is open, and listed below.
 
 ## Documents
 
@@ -88,6 +95,12 @@ Closed, each with its run:
 
 Open:
 
+- two gates behind `u_tile3` inputs (`cfg_data[0]`, `align_sched`) have antenna ratios
+  of 253.1 and 252.7 against 200, because hold buffers from the repair after routing
+  split those nets from their diodes; one gate at bank 0's pins stands at 218.2.
+  Sign-off and the kit's deck pass them. A trial fix that added the diodes back moved
+  the core clock into `u_tile3` by up to 0.21 ns, failed the flat checks and was not
+  taken (antenna-1);
 - the top's central strip between the bank rows is saturated on Metal3 and Metal5,
   so repaired nets can detour by up to 4 mm and detailed routing has stood still for
   over half an hour in one router thread (4 min 32 s at most in signoff-6), and the
@@ -99,8 +112,7 @@ Open:
 - seven mutants survive (three partition, four top), each argued equivalent and shown
   by a run but not proved (mutants-3);
 - flat hold in shift mode at the fast corner has only 9 ps of margin (signoff-6);
-- not run: crosstalk analysis, the kit's DRC density deck and the stricter antenna
-  deck; the top's GDS holds doubled identical shapes in 53 cells; `make signoff` does
+- not run: crosstalk analysis and the kit's DRC density deck; the top's GDS holds doubled identical shapes in 53 cells; `make signoff` does
   not build the top's LEF and Liberty, which `make handoff` builds
   (doc/integration.rst lists these and the rest).
 
@@ -123,6 +135,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
     make checks      # the project's own checks (scan shift, four-state reset, clocks, Gray
                      # buses, flat timing, latency, utilization)
     make read-path   # the bank read path's stages on the routed top, and one merged cycle's slack
+    make antenna-strict  # the kit's antenna deck with diode credit only for diodes over 0.16 um2,
+                         # on the hand-off GDS of both levels (after make handoff)
     scripts/run_figures.py build LOG   # the targets table above, from a finished make signoff
                                        # and the log of that invocation
 
