@@ -53,6 +53,11 @@ Both levels gave ``SIGNOFF PASS`` (28 and 30 passed, top setup +0.057 ns, hold
    FAIL func  slow setup WNS -1.021 TNS -4.539, hold WNS 0.215 TNS 0.000 ns
    FAIL shift fast setup WNS 18.707 TNS 0.000, hold WNS -0.009 TNS -0.020 ns
 
+The stricter deck passed signoff-7's top with no marker at all::
+
+   0 marker polygons, 0 over the allowed ratio of 220
+   PASS antenna_strict
+
 One of the 15 diodes went on ``delaynet_8_CORE_CLK``, the core clock net into
 ``u_tile3``. Its wire was removed and routed again through the full central
 strip, so ``u_tile3``'s registers arrive up to 0.21 ns later than in signoff-6.
