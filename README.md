@@ -16,7 +16,7 @@ a review finding or a failing test.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. It is signed off by run signoff-6: `make
+Release 1.0 is commit 595298c, tagged `v1.0`. It is signed off by run signoff-6: `make
 signoff` and then `make handoff` from a clean checkout of 44a784d. Both levels gave
 `SIGNOFF PASS` in one invocation (partition 28 checks passed, top 30, DRC and LVS
 clean), all seven own checks passed, and `make handoff` gathered every view and
