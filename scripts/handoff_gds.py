@@ -26,7 +26,6 @@ def instances(cell):
 
 merged = read(gds)
 failures = []
-notes = []
 
 # one top cell, named as the design
 tops = [cell.name for cell in merged.top_cells()]
@@ -53,9 +52,10 @@ for index in below:
         else:
             failures.append(f"{cell.name} has no layout")
 
-# Each required cell must hold its own layout, cell by cell. Shapes that a cell carries twice, when two
-# source layouts define it, are counted apart, since they leave the geometry as it is.
+# Each required cell must hold its own layout, cell by cell. A cell that carries its shapes twice was
+# defined by two source layouts and fails as well, although its geometry is unchanged.
 doubled = set()
+checked = set()
 for name in required.split():
     cell = merged.cell(name)
     source = sources.get(name)
@@ -80,14 +80,27 @@ for name in required.split():
             doubled.add(own.name)
         if instances(own) != instances(copy):
             failures.append(f"{own.name}, below {name}, places other cells than its own layout")
+        checked.add(own.name)
         compared += 1
     print(f"{name}: {compared} cells as in its own layout")
+
+# doubled shapes in the other cells that a source layout holds
+for index in below:
+    cell = merged.cell(index)
+    source = sources.get(cell.name)
+    if cell.name in checked or source is None:
+        continue
+    own_shapes = shapes(source)
+    copy_shapes = shapes(cell)
+    if {layer: set(texts) for layer, texts in own_shapes.items()} == {layer: set(texts) for layer, texts in copy_shapes.items()}:
+        if any(len(texts) != len(own_shapes[layer]) for layer, texts in copy_shapes.items()):
+            doubled.add(cell.name)
+
 if doubled:
-    notes.append(f"{len(doubled)} cells carry shapes more than once, as identical copies ({' '.join(sorted(doubled)[:6])} ...)")
+    listed = " ".join(sorted(doubled)[:6]) + (" ..." if len(doubled) > 6 else "")
+    failures.append(f"{len(doubled)} cells carry their shapes more than once ({listed})")
 
 for failure in failures:
     print(f"FAIL {gds}: {failure}")
-for note in notes:
-    print(f"note: {note}")
 print(f"{top}: {len(below)} cells below the top, {len(empty_in_source)} empty as in the kit's own layout ({' '.join(sorted(empty_in_source))})")
 sys.exit(1 if failures else 0)
