@@ -15,7 +15,7 @@ KIT_COPIES := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,bui
 STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: flow synth synth-tile synth-cluster place place-tile place-cluster check-floorplan ci-flow clean-flow
-.PHONY: route route-tile route-cluster views-tile views-cluster gds gds-tile gds-cluster signoff signoff-tile signoff-cluster
+.PHONY: route route-tile route-cluster views-tile views-cluster gds gds-tile gds-cluster signoff signoff-tile signoff-cluster signoff-eco
 
 flow: gds views-cluster check-floorplan
 
@@ -68,15 +68,16 @@ check-floorplan: place
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster check
 
-# full sign-off of each level and the project's own checks, each run whatever the one before gave. The
-# partition's run goes beside the top's flow; the top's run reads the partition's, and the checks
-# read both.
+# full sign-off of each level and of the top's antenna ECO, and the project's own checks, each run
+# whatever the one before gave. The partition's run goes beside the top's flow, the two top runs
+# side by side once the ECO is built, and the checks read the partition's and the ECO's runs.
 RECORD ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile gds-cluster RECORD=--record || status=1; \
-	signoff run signoff/mbf_cluster.toml --record --out build/signoff/mbf_cluster || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run-cluster signoff-run-eco RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -84,7 +85,24 @@ signoff-tile: gds-tile views-tile
 	signoff run signoff/mbf_tile.toml $(RECORD) --out build/signoff/mbf_tile
 
 signoff-cluster: gds-cluster
+	$(MAKE) --no-print-directory signoff-run-cluster
+
+signoff-eco: eco
+	$(MAKE) --no-print-directory signoff-run-eco
+
+.PHONY: signoff-run-cluster signoff-run-eco
+signoff-run-cluster:
 	signoff run signoff/mbf_cluster.toml $(RECORD) --out build/signoff/mbf_cluster
+
+signoff-run-eco:
+	signoff run signoff/mbf_cluster_eco.toml $(RECORD) --out build/signoff/mbf_cluster_eco
+
+# The antenna ECO on the released top: release 1.0's routed top, as the frozen flow above builds it,
+# with diodes on the data nets that break the antenna rule once the partition's abstract carries the
+# antenna data of its pins. Its layout and views are in build/eco.
+.PHONY: eco
+eco: gds views-cluster
+	$(MAKE) --no-print-directory -f eco/eco.mk all
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
 # database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan
