@@ -21,6 +21,10 @@ fail() {
 [ -f $decks/antenna.drc ] || fail "the kit's antenna deck is missing from $decks"
 mkdir -p $out || fail "cannot write $out"
 
+# KLayout takes a relative report path from the layout's folder, so both are made absolute
+gds=$(realpath $gds)
+out=$(realpath $out)
+
 # the deck, edited in three places; each edit must take, or the copy is the kit's own
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$decks'|" $decks/antenna.drc > $out/strict.drc || fail "writing the deck"
@@ -29,7 +33,7 @@ for edit in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : a
 done
 
 rm -f $out/antenna.lyrdb
-klayout -b -r $out/strict.drc -rd input=$gds -rd topcell=$top -rd report=$out/antenna.lyrdb > $out/klayout.log 2>&1 ||
+klayout -b -r $out/strict.drc -rd threads=4 -rd input=$gds -rd topcell=$top -rd report=$out/antenna.lyrdb > $out/klayout.log 2>&1 ||
   { tail -n 5 $out/klayout.log; fail "klayout stopped, see $out/klayout.log"; }
 [ -s $out/antenna.lyrdb ] || fail "klayout wrote no report"
 

@@ -1,9 +1,14 @@
 # project checks beside sign-off, with their logs in build/checks
 
-CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing
+CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
-# the drift run of the cluster's sign-off bench
+# the top's final layout and the sign-off run of that layout; the partition's are the flow's
+TOP_LAYOUT ?= build/eco/mbf_cluster
+TOP_SIGNOFF ?= $(if $(filter build/flow/mbf_cluster,$(TOP_LAYOUT)),build/signoff/mbf_cluster,build/signoff/mbf_cluster_eco)
+
+# The drift run, the synthesized netlists and the placed databases are the frozen flow's, since the ECO
+# changes no logic and moves no placed cell.
 DRIFT_LOG ?= build/signoff/mbf_cluster/bench/run.test=drift.log
 LATENCY_LIMIT ?= 10
 UTILIZATION_TARGET ?= 52
@@ -19,7 +24,7 @@ four_state:
 	scripts/four_state.sh
 
 scan_shift:
-	$(CHECK_PLATFORM) scripts/scan_shift.sh
+	$(CHECK_PLATFORM) TOP_DB=$(TOP_LAYOUT)/final.odb scripts/scan_shift.sh
 
 utilization:
 	scripts/utilization.sh $(UTILIZATION_TARGET) $(UTILIZATION_TOLERANCE)
@@ -28,10 +33,14 @@ latency:
 	scripts/latency.sh $(DRIFT_LOG) $(LATENCY_LIMIT)
 
 clock_report gray_report flat_timing:
-	$(CHECK_PLATFORM) scripts/flat_check.sh $@
+	$(CHECK_PLATFORM) scripts/flat_check.sh $@ $(TOP_LAYOUT) $(TOP_SIGNOFF)
 
-# the kit's antenna deck made stricter, on the hand-off layouts of both levels (after make handoff)
+# the kit's antenna deck made stricter, on the partition's layout and the top's, which holds it
 .PHONY: antenna-strict
-antenna-strict:
-	@status=0; for level in mbf_tile mbf_cluster; do \
-	  scripts/antenna_strict.sh $(HANDOFF_DIR)/$$level/$$level.gds $$level build/antenna/$$level || status=1; done; exit $$status
+antenna-strict: antenna_strict
+
+antenna_strict:
+	@status=0; \
+	scripts/antenna_strict.sh build/flow/mbf_tile/final.gds mbf_tile build/antenna/mbf_tile || status=1; \
+	scripts/antenna_strict.sh $(TOP_LAYOUT)/final.gds mbf_cluster build/antenna/mbf_cluster || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-# the hand-off reads the flow's final netlists, at the typical corner as well
+# the hand-off reads the handed-over netlists, at the typical corner as well
 if {[info exists ::env(HANDOFF_CORNER)]} {
   source scripts/handoff_design.tcl
 } else {

@@ -2,13 +2,16 @@
 # one flat check across the levels, in one sta session per corner and mode
 set -o pipefail
 check=$1
+top_layout=$2
+top_signoff=$3
 out=build/checks
 modes=func
 if [ $check = flat_timing ]; then
   modes="func shift"
 fi
 
-scripts/flat_inputs.sh mbf_tile && scripts/flat_inputs.sh mbf_cluster || {
+scripts/flat_inputs.sh mbf_tile build/flow/mbf_tile build/signoff/mbf_tile &&
+scripts/flat_inputs.sh mbf_cluster "$top_layout" "$top_signoff" || {
   echo "FAIL $check: the levels' netlists could not be written"
   exit 1
 }

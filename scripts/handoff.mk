@@ -14,3 +14,4 @@ handoff: $(if $(filter $(abspath build),$(abspath $(BUILD_DIR))),handoff-flow)
 handoff-flow:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory views-cluster
+	$(MAKE) --no-print-directory eco

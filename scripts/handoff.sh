@@ -13,30 +13,96 @@ fail() {
 
 [ -d "$PLATFORM_DIR" ] || fail "PLATFORM_DIR is not set to the kit's platform folder"
 
-# every input present, and no view older than the layout that it was made from
+# The ECO writes the top's views and the partition's abstract with antenna data. The partition's other
+# views are the flow's.
+tile=$build/flow/mbf_tile
+top=$build/eco/mbf_cluster
+declare -A layout=([mbf_tile]=$tile [mbf_cluster]=$top)
+declare -A lef=([mbf_tile]=$build/eco/mbf_tile/mbf_tile.lef [mbf_cluster]=$top/abstract/mbf_cluster.lef)
+
+# every input present, and none older than the database that it was made from
 missing=0
+while read path maker database; do
+  if [ ! -s $path ]; then
+    echo "FAIL handoff: $path is missing (made by make $maker)"
+    missing=1
+  elif [ $database != - ] && [ ! -e $database ]; then
+    echo "FAIL handoff: $database, which $path is made from, is missing"
+    missing=1
+  elif [ $database != - ] && [ $path -ot $database ]; then
+    echo "FAIL handoff: $path is older than $database (make $maker again)"
+    missing=1
+  fi
+done <<END
+$tile/final.odb route -
+$tile/final.v route -
+$tile/final_slow.spef route -
+$tile/final.spef route -
+$tile/final_fast.spef route -
+$tile/final.gds gds $tile/final.odb
+$tile/abstract/mbf_tile_slow.lib views-tile $tile/final.odb
+$tile/abstract/mbf_tile_typ.lib views-tile $tile/final.odb
+$tile/abstract/mbf_tile_fast.lib views-tile $tile/final.odb
+${lef[mbf_tile]} eco $tile/final.odb
+$top/final.odb eco $build/flow/mbf_cluster/final.odb
+$top/final.v eco -
+$top/final_slow.spef eco -
+$top/final.spef eco -
+$top/final_fast.spef eco -
+$top/final.gds eco $top/final.odb
+$top/final.gds eco $tile/final.gds
+${lef[mbf_cluster]} eco $top/final.odb
+$top/abstract/mbf_cluster_slow.lib eco $top/final.odb
+$top/abstract/mbf_cluster_typ.lib eco $top/final.odb
+$top/abstract/mbf_cluster_fast.lib eco $top/final.odb
+END
 for level in mbf_tile mbf_cluster; do
-  flow=$build/flow/$level
-  [ $level = mbf_tile ] && views=views-tile || views=views-cluster
-  for file in final.odb:route final.v:route final_slow.spef:route final.spef:route final_fast.spef:route final.gds:gds \
-    abstract/$level.lef:$views abstract/${level}_slow.lib:$views abstract/${level}_typ.lib:$views abstract/${level}_fast.lib:$views; do
-    path=$flow/${file%:*}
-    if [ ! -s $path ]; then
-      echo "FAIL handoff: $path is missing (made by make ${file#*:})"
-      missing=1
-    elif [ ${file#*:} != route ] && [ $path -ot $flow/final.odb ]; then
-      echo "FAIL handoff: $path is older than $flow/final.odb (make ${file#*:} again)"
-      missing=1
-    fi
-  done
   for mode in func shift; do
     [ -s constraints/$level/$mode.sdc ] || { echo "FAIL handoff: constraints/$level/$mode.sdc is missing"; missing=1; }
   done
 done
-if [ $build/flow/mbf_cluster/final.gds -ot $build/flow/mbf_tile/final.gds ]; then
-  echo "FAIL handoff: $build/flow/mbf_cluster/final.gds is older than the partition's (make gds again)"
-  missing=1
-fi
+
+# antenna data on every signal pin of both abstracts, since the router of the level above checks the
+# wires that it adds to a pin against them
+for level in mbf_tile mbf_cluster; do
+  [ -s ${lef[$level]} ] || continue
+  result=$(awk '
+    $1 == "PIN" { pin = $2; direction = ""; use = "SIGNAL"; gate = 0; diff = 0; metal = 0; next }
+    pin == "" { next }
+    $1 == "DIRECTION" { direction = $2 }
+    $1 == "USE" { use = $2 }
+    $1 == "ANTENNAGATEAREA" { gate = 1 }
+    $1 == "ANTENNADIFFAREA" { diff = 1 }
+    $1 == "ANTENNAPARTIALMETALAREA" { metal = 1 }
+    $1 == "END" && $2 == pin {
+      if (use != "POWER" && use != "GROUND") {
+        signals++
+        lacking = ""
+        if (direction != "INPUT" && direction != "OUTPUT" && direction != "INOUT") lacking = lacking " DIRECTION"
+        if ((direction == "INPUT" || direction == "INOUT") && !gate) lacking = lacking " ANTENNAGATEAREA"
+        if ((direction == "OUTPUT" || direction == "INOUT") && !diff) lacking = lacking " ANTENNADIFFAREA"
+        if (!metal) lacking = lacking " ANTENNAPARTIALMETALAREA"
+        if (lacking != "" && ++bad <= 5) print "  " pin " " direction ": no" lacking
+      }
+      pin = ""
+    }
+    END { print signals + 0, bad + 0 }' ${lef[$level]}) || {
+    echo "FAIL handoff: ${lef[$level]} could not be read"
+    missing=1
+    continue
+  }
+  read signals bad <<< "$(tail -n 1 <<< "$result")"
+  if [ "$signals" = 0 ]; then
+    echo "FAIL handoff: ${lef[$level]} has no signal pin"
+    missing=1
+  elif [ "$bad" != 0 ]; then
+    echo "FAIL handoff: $bad of $signals signal pins in ${lef[$level]} lack antenna data (make eco again)"
+    head -n -1 <<< "$result"
+    missing=1
+  else
+    echo "${lef[$level]}: antenna data on all $signals signal pins"
+  fi
+done
 [ $missing = 0 ] || fail "nothing gathered from $build"
 
 # The folder is assembled beside its place and moved there only when complete, so that a failed run
@@ -46,17 +112,17 @@ logs=$work/logs
 rm -rf $handoff $work
 mkdir -p $logs $work/mbf_tile $work/mbf_cluster || fail "cannot write $work"
 
-# views as the flow wrote them
+# views as the flow and the ECO wrote them
 for level in mbf_tile mbf_cluster; do
-  flow=$build/flow/$level
-  cp $flow/final.gds $work/$level/$level.gds &&
-  cp $flow/abstract/$level.lef $work/$level/$level.lef &&
-  cp $flow/final.v $work/$level/$level.v &&
-  cp $flow/final_slow.spef $work/$level/${level}_slow.spef &&
-  cp $flow/final.spef $work/$level/${level}_typ.spef &&
-  cp $flow/final_fast.spef $work/$level/${level}_fast.spef || fail "copying the views of $level"
+  folder=${layout[$level]}
+  cp $folder/final.gds $work/$level/$level.gds &&
+  cp ${lef[$level]} $work/$level/$level.lef &&
+  cp $folder/final.v $work/$level/$level.v &&
+  cp $folder/final_slow.spef $work/$level/${level}_slow.spef &&
+  cp $folder/final.spef $work/$level/${level}_typ.spef &&
+  cp $folder/final_fast.spef $work/$level/${level}_fast.spef || fail "copying the views of $level"
   for corner in slow typ fast; do
-    cp $flow/abstract/${level}_$corner.lib $work/$level/ || fail "copying ${level}_$corner.lib"
+    cp $folder/abstract/${level}_$corner.lib $work/$level/ || fail "copying ${level}_$corner.lib"
   done
 done
 
@@ -77,7 +143,8 @@ cat $logs/gds_mbf_cluster.log
 for level in mbf_tile mbf_cluster; do
   for mode in func shift; do
     log=$logs/sdc_${level}_$mode.log
-    HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_BUILD=$build HANDOFF_SDC=$work/$level/${level}_$mode.sdc \
+    HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_LAYOUT=${layout[$level]} HANDOFF_TILE_VIEWS=$tile/abstract \
+      HANDOFF_SDC=$work/$level/${level}_$mode.sdc \
       openroad -no_init -no_splash -threads $threads -exit scripts/handoff_sdc.tcl > $log 2>&1
     grep 'reference register' $log | sed "s/^/$level $mode: /"
     grep -q '^session complete' $log || { tail -n 5 $log; fail "${level}_$mode.sdc, see $log"; }
@@ -102,7 +169,7 @@ misses=0
 for corner in slow typ fast; do
   for report in clock_report:clocks gray_report:gray_pointers; do
     log=$logs/${report%:*}_$corner.log
-    HANDOFF_CORNER=$corner HANDOFF_BUILD=$build sta -no_init -no_splash -threads $threads -exit scripts/${report%:*}.tcl > $log 2>&1
+    HANDOFF_CORNER=$corner HANDOFF_TOP=$top HANDOFF_TILE=$tile sta -no_init -no_splash -threads $threads -exit scripts/${report%:*}.tcl > $log 2>&1
     grep -q '^session complete' $log || { tail -n 5 $log; fail "the $corner ${report%:*} session did not complete, see $log"; }
     grep -v -e '^Warning' -e '^session complete' $log > $work/mbf_cluster/${report#*:}_$corner.rpt
     grep '^FAIL' $log | sed "s/^/$corner ${report%:*}: /"

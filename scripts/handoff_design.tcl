@@ -1,6 +1,7 @@
 set corner $::env(HANDOFF_CORNER)
 set mode func
-set build $::env(HANDOFF_BUILD)
+set top_layout $::env(HANDOFF_TOP)
+set tile_layout $::env(HANDOFF_TILE)
 set platform $::env(PLATFORM_DIR)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
@@ -15,12 +16,12 @@ foreach library [dict get $libraries $corner] {
 set extraction [dict get {slow final_slow.spef typ final.spef fast final_fast.spef} $corner]
 
 # the handed-over netlists and parasitics, the partition's on each copy
-read_verilog $build/flow/mbf_cluster/final.v
-read_verilog $build/flow/mbf_tile/final.v
+read_verilog $top_layout/final.v
+read_verilog $tile_layout/final.v
 link_design mbf_cluster
-read_spef $build/flow/mbf_cluster/$extraction
+read_spef $top_layout/$extraction
 foreach tile $tiles {
-  read_spef -path $tile $build/flow/mbf_tile/$extraction
+  read_spef -path $tile $tile_layout/$extraction
 }
 
 set ::clock_tree_built 1
@@ -30,4 +31,4 @@ foreach level {mbf_cluster mbf_tile} {
   set tree($level) 1
 }
 puts "flat mbf_cluster, mode $mode, corner $corner, propagated clocks"
-puts "  final netlists and $extraction of both levels in $build/flow"
+puts "  final netlists and $extraction of $top_layout and $tile_layout"

@@ -1,6 +1,6 @@
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
-set build $::env(HANDOFF_BUILD)
+set layout $::env(HANDOFF_LAYOUT)
 set platform $::env(PLATFORM_DIR)
 set sdc constraints/$level/$mode.sdc
 
@@ -17,14 +17,14 @@ foreach corner {slow typ fast} {
     read_liberty -corner $corner $platform/lib/$library.lib
   }
   if {$level eq "mbf_cluster"} {
-    read_liberty -corner $corner $build/flow/mbf_tile/abstract/mbf_tile_$corner.lib
+    read_liberty -corner $corner $::env(HANDOFF_TILE_VIEWS)/mbf_tile_$corner.lib
   }
 }
 
 # final layout, as sign-off times a level
-read_db $build/flow/$level/final.odb
+read_db $layout/final.odb
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $build/flow/$level/[dict get $extraction $corner]
+  read_spef -corner $corner $layout/[dict get $extraction $corner]
 }
 set ::clock_tree_built 1
 read_sdc $sdc
