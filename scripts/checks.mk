@@ -40,7 +40,9 @@ clock_report gray_report flat_timing:
 antenna-strict: antenna_strict
 
 antenna_strict:
-	@status=0; \
-	scripts/antenna_strict.sh build/flow/mbf_tile/final.gds mbf_tile build/antenna/mbf_tile || status=1; \
-	scripts/antenna_strict.sh $(TOP_LAYOUT)/final.gds mbf_cluster build/antenna/mbf_cluster || status=1; \
-	exit $$status
+	@mkdir -p build/antenna; status=0; \
+	for run in build/flow/mbf_tile/final.gds:mbf_tile $(TOP_LAYOUT)/final.gds:mbf_cluster; do \
+	  level=$${run#*:}; \
+	  scripts/antenna_strict.sh $${run%:*} $$level build/antenna/$$level > build/antenna/$$level.log 2>&1 || status=1; \
+	  cat build/antenna/$$level.log; \
+	done; exit $$status

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Print the targets table of a finished `make signoff` as Markdown rows.
 
-Reads sign-off's report.json of both levels, the own checks' logs in build/checks, the
-top's global-route log, and the log of the `make signoff` invocation (for the utilization
-and latency lines, which those checks print only there). Every figure must be found:
-a missing file, figure or line stops the script with an error, and nothing is printed.
+Reads sign-off's report.json of the partition, of the frozen top and of the top's antenna
+ECO (whose figures stand for the top), the own checks' logs in build/checks and
+build/antenna, the top's global-route log, and the log of the `make signoff` invocation
+(for the utilization and latency lines, which those checks print only there). Every
+figure must be found: a missing file, figure or line stops the script with an error, and
+nothing is printed.
 
     scripts/run_figures.py BUILD_DIR MAKE_SIGNOFF_LOG
 """
@@ -39,7 +41,7 @@ def ns(value):
 def main(build, make_log):
     build = Path(build)
     report = {}
-    for level in ("mbf_tile", "mbf_cluster"):
+    for level in ("mbf_tile", "mbf_cluster", "mbf_cluster_eco"):
         data = json.loads(read(build / "signoff" / level / "report.json"))
         if data.get("verdict") != "PASS":
             print(f"note: {level} sign-off verdict is {data.get('verdict')}", file=sys.stderr)
@@ -58,7 +60,7 @@ def main(build, make_log):
         raise Missing(f"item {check}/{name} is not in the {level} report")
 
     slow, typ, fast = "slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"
-    tile, top = "mbf_tile", "mbf_cluster"
+    tile, top, frozen = "mbf_tile", "mbf_cluster_eco", "mbf_cluster"
     log = read(make_log)
     checks = build / "checks"
     clocks = read(checks / "clock_report_func_slow.log")
@@ -89,6 +91,11 @@ def main(build, make_log):
     scan = [match(r"^PASS scan_shift: (\d+) chains, (\d+) registers", read(checks / f"scan_{level}.log"),
                   f"the scan shift log of {level}") for level in ("mbf_tile", "mbf_cluster")]
     four = match(r"^PASS four_state$", log, "the make log")
+    antenna = {level: match(r"^(\d+) marker polygons, (\d+) over the allowed ratio of 220\n(PASS|FAIL) antenna_strict",
+                            read(build / "antenna" / f"{level}.log"), f"the strict antenna log of {level}")
+               for level in ("mbf_tile", "mbf_cluster")}
+    standing = match(r"^stands: ratio ([\d.]+)", read(build / "antenna" / "mbf_cluster.log"),
+                     "the top's strict antenna log", every=True)
 
     def port_skew(level, mode):
         values = [float(entry["text"].split()[0]) for entry in report[level]["checks"]["clocks"]["items"]
@@ -135,9 +142,14 @@ def main(build, make_log):
         ("utilization after placement", "52% +-3",
          f"partition {utilization['mbf_tile']}%, top {utilization['mbf_cluster']}%"),
         ("global route overflow, top", "0", f"{overflow[2]}"),
+        ("antenna ratio, stricter deck on the GDS, partition / top", "200 (220 with its reason)",
+         f"{antenna['mbf_tile'][2].lower()}, {antenna['mbf_tile'][1]} over 220 / {antenna['mbf_cluster'][2].lower()}, "
+         f"{antenna['mbf_cluster'][1]} over 220" + (f", highest standing {max(float(r) for r in standing):.1f}" if standing else "")),
+        ("ECO on release 1.0's top: cells added, moved / nets routed again", "diodes only / failing nets only",
+         f"{fig(top, 'cells_added')}, {fig(top, 'cells_moved')} / {fig(top, 'nets_rerouted')} (sign-off's frozen check)"),
         ("DRC and LVS", "clean",
          "clean at both levels" if all(report[l]["checks"][c]["status"] == "pass"
-                                       for l in (tile, top) for c in ("drc", "lvs")) else "not clean"),
+                                       for l in (tile, top, frozen) for c in ("drc", "lvs")) else "not clean"),
         ("scan shift, every chain, final netlists", "pass",
          f"pass (partition {scan[0][0]} chains, {int(scan[0][1]):,} registers; top {scan[1][0]} chains, "
          f"{int(scan[1][1]):,} registers)"),
@@ -153,7 +165,7 @@ def main(build, make_log):
     print("|---|---|---|")
     for row in rows:
         print("| " + " | ".join(row) + " |")
-    for level in (tile, top):
+    for level in (tile, frozen, top):
         print(f"<!-- {level}: sign-off verdict {report[level]['verdict']}, version {report[level]['version']} -->")
 
 
