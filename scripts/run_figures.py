@@ -67,7 +67,7 @@ def main(build, make_log):
     gray = read(checks / "gray_report_func_slow.log")
     flat = {(mode, corner): read(checks / f"flat_timing_{mode}_{corner}.log")
             for mode in ("func", "shift") for corner in ("slow", "fast")}
-    grt = read(build / "flow" / top / "logs" / "global_route.log")
+    grt = read(build / "flow" / frozen / "logs" / "global_route.log")
 
     core = match(r"^PASS CORE_CLK\s+\d+ pins, latency ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",
                  clocks, "the slow clock report")
