@@ -8,7 +8,8 @@ the test or run in this project that covers the finding. Findings R17 to R20
 come from a review of the signoff-3 build. Findings R12 to R16
 come from a second review of the plan's alignment, reset and strobe rules. Each
 was run against the design as it then stood, and the fix column says where the
-design already differed from the plan.
+design already differed from the plan. R21 and R22 are faults seen in release
+1.0's build (signoff-6) after its release, not findings of a review.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,28 @@ design already differed from the plan.
        iteration at the top took 4 min 32 s with one thread busy (4 min 37 s
        of processor time), a shorter form of the same stall, and the cause
        stands.
+   * - R21
+     - Hold buffers from the repair rounds after routing split two partition
+       input nets (``u_tile3`` ``cfg_data[0]`` and ``align_sched``) from the
+       diodes of global routing, while the partition's abstract carried no
+       antenna data. Neither the top's check nor sign-off saw the gates behind
+       the pins, and the stricter deck read 253 against the rule's 200.
+     - high
+     - Antenna data on every signal pin of both abstracts
+       (``scripts/antenna_lef.py``). A scripted ECO on release 1.0's top
+       (``eco/``) puts a diode beside each failing gate and routes only those
+       two nets again. The stricter deck is an own check (``antenna_strict``).
+     - Run antenna-2: ``check_antennas`` finds the two gates at 240.36 and
+       239.90 and none after the ECO, the stricter deck passes the ECO's top
+       with no gate over 200 but bank 0's ``A_DIN`` at 218.2, and no clock
+       net is routed again. Run signoff-8 (pending).
+   * - R22
+     - The top's GDS defined 53 kit cells twice, from the kit's cell layouts
+       and from the partition's GDS, so those cells held their shapes twice.
+     - low
+     - ``scripts/stream_gds.py`` streams the ECO's top with every cell defined
+       once, and ``scripts/handoff_gds.py`` fails on a cell whose shapes are
+       held more than once.
+     - Run antenna-2: the same geometry as release 1.0's top (flat XOR over
+       all 38 layer and datatype pairs empty) with no cell doubled, and the
+       hand-off check fails on release 1.0's top GDS. Run signoff-8 (pending).

@@ -18,23 +18,34 @@ port slacks and the uplink pin arrivals were measured afterwards on that build's
 netlists and extractions of both levels, with the hand-off constraints, in flat timing
 sessions. They are not figures of the ``signoff`` command itself.
 
+Release 1.1 hands over the top after the antenna ECO (run antenna-2), which puts
+two diodes on release 1.0's routed top and routes two data nets into ``u_tile3``
+again. It moves no placed cell and routes no clock net again. Its release run is
+signoff-8, whose figures are pending, so the figures below are those of release
+1.0's top unless a table names antenna-2 or signoff-8.
+
 Views
 -----
 
-``make`` builds both levels to GDS and writes the top's LEF and Liberty. The
-partition and bank layouts are contained in the top's GDS. ``make signoff`` builds
-no LEF or Liberty of the top. In signoff-6 they were written by ``make handoff``,
-which runs the flow's abstract script on the final layout. ``make handoff`` gathers the views below
-from a finished build into ``build/handoff``, one folder per level with a manifest of
-sizes and SHA-256 sums, together with the clock and Gray-bus reports at the three
-corners. Its constraints stand alone, since each mean clock arrival is replaced by
-the reference register of the final layout (see Port budgets).
+``make`` builds both levels to GDS and writes the top's LEF and Liberty. ``make
+eco`` applies the antenna ECO to the flow's routed top and writes the ECO's GDS,
+netlist, parasitics, Liberty and LEF into ``build/eco/mbf_cluster``, and the
+partition's LEF with antenna data into ``build/eco/mbf_tile``. ``make signoff`` and
+``make handoff`` both build the ECO. ``make handoff`` gathers the views below from a
+finished build into ``build/handoff``, one folder per level with a manifest of sizes
+and SHA-256 sums, together with the clock and Gray-bus reports at the three corners.
+The top's views are the ECO's. The partition's LEF is the one with antenna data, and
+its other views are the flow's. The constraints stand alone, since each mean clock
+arrival is replaced by the reference register of the final layout (see Port
+budgets).
 
 ==========================  ====================================================
 View                        Contents
 ==========================  ====================================================
-GDS                         top with the partitions and the kit's banks
-LEF                         outline, pins, every routing layer obstructed
+GDS                         top with the partitions and the kit's banks, every
+                            cell defined once
+LEF                         outline, pins with antenna data, every routing layer
+                            obstructed
 Liberty                     slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                             (1.32 V, -40 C), one corner per file
 Netlist                     top, with the partition as a cell
@@ -49,6 +60,43 @@ own checks of the GDS, the constraints and the views.
 
 The partition's netlist and SPEF are needed with the top's for flat timing, which
 is how the flat figures in these notes were obtained.
+
+The top's GDS holds the partition's and the bank's layouts, and it defines every
+cell once. A copy of a cell that a later source layout defines again is compared
+with the one already read and left out. The hand-off's GDS check fails on a cell
+that carries its shapes more than once, as 53 cells of release 1.0's top GDS did.
+
+Every signal pin of both LEF views carries its antenna data, from the routed layout
+of its own level:
+
+===========================  ===============  ==================================================
+Keyword                      Pins             Area
+===========================  ===============  ==================================================
+``ANTENNAGATEAREA``          inputs           gates behind the pin inside the level
+``ANTENNADIFFAREA``          outputs          diffusion of the driver and of the diodes
+``ANTENNAPARTIALMETALAREA``  every signal     the level's own wiring on the pin's net, per
+                             pin              metal layer
+``ANTENNAPARTIALCUTAREA``    every signal     the level's own vias on the pin's net, per cut
+                             pin              layer
+===========================  ===============  ==================================================
+
+The partition's LEF annotates 93 signal pins (52 inputs and 41 outputs) and the
+top's 175 (134 inputs and 41 outputs). Supply pins carry none. The banks' antenna
+data is in the kit's LEF of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, which the flow,
+the ECO and sign-off read as it is. ``make handoff`` fails on a handed-off LEF whose
+signal pins lack antenna data, as all 93 and 175 pins of release 1.0's LEFs did.
+Overlapping shapes are summed, so the partial metal areas are slightly high.
+
+The project's eight own checks run beside sign-off: ``four_state``, ``scan_shift``,
+``utilization``, ``latency``, ``clock_report``, ``gray_report``, ``flat_timing`` and
+``antenna_strict``. Those that read the top's layout take the ECO's
+(``build/eco/mbf_cluster``) and its sign-off run (``build/signoff/mbf_cluster_eco``).
+``four_state``, ``utilization`` and ``latency`` read the frozen flow's netlists,
+placed databases and drift run, since the ECO changes no logic and moves no placed
+cell. ``antenna_strict`` runs the kit's antenna deck with diode credit only for
+diodes over 0.16 um2 on the partition's GDS and the ECO's top GDS, and ``make
+antenna-strict`` is another name for it. Ratios up to 220 against the rule's 200
+stand, as the sign-off tool's closing notes for the kit allow, and higher ones fail.
 
 The top's Liberty views are written with the partition's Liberty of their corner, so
 that every pin has a timing arc, ``LCLK0`` to ``LCLK3`` and the lane inputs included.
@@ -66,7 +114,8 @@ Level             Outline                   Standard cells  Cell area     Run
 
 The cell counts include the antenna diodes (777 at the top, 1 in the partition) and
 leave out fill. With its four partitions the block holds 74,461 standard cells and the
-eight banks.
+eight banks. The antenna ECO adds two diodes (``sg13g2_antennanp``) at the top in the
+places of two fillers (antenna-2).
 
 The final netlists include the repair after routing. Each round times the extracted
 wires at the sign-off corners and repairs what misses, and only the changed nets are
@@ -603,16 +652,6 @@ Known weaknesses
      - none after detailed routing, which ended 0.105 ns better, but the rule makes
        the central strip fuller for the repair rounds
      - clock-trunk-1
-   * - the top's GDS holds doubled identical shapes in 53 cells, because the kit's
-       cell layouts and the partition's GDS both define them
-     - none on the geometry, since the copies are identical, but shape counts include
-       them twice
-     - signoff-6
-   * - ``make signoff`` does not build the top's LEF and Liberty. ``make handoff``
-       builds them from the final layout before it gathers the views.
-     - a sign-off build alone has no abstract of the top, so the views must come
-       from ``make handoff`` on the same build
-     - signoff-6
    * - no crosstalk analysis was run at either level
      - coupling onto the clock trunks and the long nets of the central strip is
        not bounded
@@ -625,22 +664,17 @@ Known weaknesses
      - the fast corner combines the two, so bank hold and clock arrival at the fast
        corner are estimates
      - signoff-6
-   * - no antenna areas in the LEF views
-     - the top's check could not judge the partition inputs (the top places diode
-       cells at them), and the chip's check cannot judge the block's pins
-     - signoff-6
-   * - two gates behind ``u_tile3`` inputs (``cfg_data[0]`` and ``align_sched``) have
-       antenna ratios of 253.1 and 252.7 against the rule's 200, and one gate at
-       bank 0's ``A_DIN`` pins 218.2. Sign-off and the kit's deck pass them; only
-       ``make antenna-strict`` finds them. Hold buffers from the repair after routing
-       split those nets from the diodes of global routing.
-     - a plasma-charging risk to those gates in manufacturing; a trial fix that
-       added the diodes back moved the core clock into ``u_tile3`` and was not
-       taken
-     - antenna-1
-
-The missing antenna areas were first found in the views written from the signoff-3
-layout after that run.
+   * - one gate at bank 0's ``A_DIN`` pins reads 218.2 under the stricter antenna
+       deck, against the rule's 200. ``check_antennas`` with the kit's bank LEF does
+       not flag it, so the ECO leaves it.
+     - within the 220 that the sign-off tool's closing notes allow, but a
+       plasma-charging risk to that gate above the rule
+     - antenna-1, antenna-2
+   * - the antenna ECO's top has not yet passed a release run. Two gates behind
+       ``u_tile3`` inputs read 253.1 and 252.7 on release 1.0's top, and the ECO
+       brings them under 200 in its development run.
+     - the ECO's figures at release 1.1 are pending
+     - antenna-2, signoff-8
 
 The following were not run or not checked in signoff-6:
 

@@ -343,8 +343,11 @@ computed from the interface specification, tied to the Python model in
 ``model/`` by a committed golden case. The partition is tested where it
 stands in the top. Its runs are listed in the design review table, each
 against the finding it covers. Sign-off is the ``signoff`` command on
-``signoff/mbf_tile.toml`` and ``signoff/mbf_cluster.toml``. The project's own
-scripts cover what it does not measure: insertion delay and skew per clock
-across the levels, the Gray-bus report, lane-to-delay-line latency, flat
-timing across the hierarchy, utilization, the scan shift simulation through
-every chain and a four-state reset simulation.
+``signoff/mbf_tile.toml`` and ``signoff/mbf_cluster.toml``, and on
+``signoff/mbf_cluster_eco.toml`` for the top after the antenna ECO, whose
+layout and views are the ones handed off. The project's own scripts cover
+what it does not measure: insertion delay and skew per clock across the
+levels, the Gray-bus report, lane-to-delay-line latency, flat timing across
+the hierarchy, utilization, the scan shift simulation through every chain, a
+four-state reset simulation and a stricter antenna deck on the GDS of both
+levels.

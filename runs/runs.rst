@@ -270,6 +270,47 @@ and what followed.
      - 0
      - 0 (kit deck), LVS clean
      - 
+   * - antenna-2
+     - 709fba1
+     - mbf_cluster
+     - antenna ECO on release 1.0's routed top, 2 nets and no clock net routed again, the ECO's sign-off passed every check but record
+     - +0.055
+     - 0.000
+     - +0.149
+     - 
+     - clean at sign-off
+     - 2 diodes added, no cell moved
+   * - signoff-8
+     - 82ba643
+     - both levels and the ECO's top
+     - release 1.1 run
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+
+Releases
+--------
+
+Releases are named by their commit and the run that signs them off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Contents
+   * - 1.0
+     - 595298c
+     - signoff-6
+     - both levels from the flow, signed off with flow inputs of 44a784d
+   * - 1.1
+     - 82ba643
+     - signoff-8
+     - release 1.0 with the antenna ECO on its top (antenna-2)
 
 Records
 -------
@@ -299,3 +340,4 @@ Records
 * `read-path-3 <read-path-3.rst>`_
 * `handoff-1 <handoff-1.rst>`_
 * `antenna-1 <antenna-1.rst>`_
+* `antenna-2 <antenna-2.rst>`_

@@ -16,8 +16,8 @@ a review finding or a failing test.
 
 ## Status
 
-Release 1.0 is commit 595298c, tagged `v1.0`. It is signed off by run signoff-6: `make
-signoff` and then `make handoff` from a clean checkout of 44a784d. Both levels gave
+Release 1.0 is commit 595298c, signed off by run signoff-6: `make signoff` and then
+`make handoff` from a clean checkout of 44a784d. Both levels gave
 `SIGNOFF PASS` in one invocation (partition 28 checks passed, top 30, DRC and LVS
 clean), all seven own checks passed, and `make handoff` gathered every view and
 passed. No flow input changed between 44a784d and the release commit, which adds
@@ -26,9 +26,20 @@ only documents, run records and two scripts that read finished builds
 clean checkout of f938118, with the same flow inputs, built every view again
 (handoff-1). `signoff/pending` is empty.
 
-A stricter antenna check than sign-off's (`make antenna-strict`) fails on the
-release's top: two gates behind `u_tile3` inputs reach ratios of 253 against the
-rule's 200 (antenna-1). This is open, and listed below.
+A stricter antenna check than sign-off's (`make antenna-strict`) fails on release
+1.0's top: two gates behind `u_tile3` inputs reach ratios of 253 against the rule's
+200 (antenna-1).
+
+Release 1.1 is release 1.0 with an antenna ECO on its routed top (`make eco`, `eco/`),
+commit 82ba643, to be signed off by run signoff-8. Its result is pending. The
+RTL and the flow scripts of release 1.0 are unchanged, and the ECO is a script on the
+top's routed database. Both levels' LEF views now carry the antenna data of every
+signal pin, so the top's check sees the two gates behind `u_tile3` inputs. The ECO puts
+a diode beside each and routes only those two nets again. In its development run on
+release 1.0's build (antenna-2) no clock net was routed again, the stricter deck
+passed, the flow's slack stayed at +0.055 ns setup and +0.149 ns hold, and sign-off
+of the ECO's configuration passed every check but `record`, whose row the release run
+writes.
 
 ## Documents
 
@@ -91,16 +102,25 @@ Closed, each with its run:
 - a bench case for a lane reset while that lane's clock is stopped, which catches the
   write-side reset synchronizer mutant, and an argument with a run for every other
   survivor (mutants-3);
-- hand-off views of both levels from `make handoff` (signoff-6).
+- hand-off views of both levels from `make handoff` (signoff-6);
+- the two gates behind `u_tile3` inputs (`cfg_data[0]`, `align_sched`) at antenna
+  ratios of 253.1 and 252.7 against 200, where hold buffers from the repair after
+  routing split the nets from their diodes. The ECO adds a diode beside each and
+  routes only those two nets again, and the stricter deck passes its top
+  (antenna-2). The release run signoff-8 is pending;
+- antenna data on every signal pin of both levels' LEF views, where release 1.0's
+  had none (antenna-2);
+- the top's GDS defines every cell once, where release 1.0's held 53 cells twice,
+  and the hand-off's GDS check fails on doubled shapes (antenna-2);
+- `make signoff` builds the top's LEF and Liberty through `make eco`, which a full
+  run shows first in signoff-8.
 
 Open:
 
-- two gates behind `u_tile3` inputs (`cfg_data[0]`, `align_sched`) have antenna ratios
-  of 253.1 and 252.7 against 200, because hold buffers from the repair after routing
-  split those nets from their diodes; one gate at bank 0's pins stands at 218.2.
-  Sign-off and the kit's deck pass them. A trial fix that added the diodes back moved
-  the core clock into `u_tile3` by up to 0.21 ns, failed the flat checks and was not
-  taken (antenna-1);
+- release 1.1 is not signed off until run signoff-8 passes;
+- one gate at bank 0's `A_DIN` pins stands at 218.2 under the stricter deck, within
+  the 220 allowed, and the top's check with the kit's bank LEF does not flag it
+  (antenna-1, antenna-2);
 - the top's central strip between the bank rows is saturated on Metal3 and Metal5,
   so repaired nets can detour by up to 4 mm and detailed routing has stood still for
   over half an hour in one router thread (4 min 32 s at most in signoff-6), and the
@@ -112,9 +132,8 @@ Open:
 - seven mutants survive (three partition, four top), each argued equivalent and shown
   by a run but not proved (mutants-3);
 - flat hold in shift mode at the fast corner has only 9 ps of margin (signoff-6);
-- not run: crosstalk analysis and the kit's DRC density deck; the top's GDS holds doubled identical shapes in 53 cells; `make signoff` does
-  not build the top's LEF and Liberty, which `make handoff` builds
-  (doc/integration.rst lists these and the rest).
+- not run: crosstalk analysis and the kit's DRC density deck (the integration notes
+  list these and the rest).
 
 ## Building and testing
 
@@ -127,18 +146,25 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
                      # the top's placement on early partition views, early sign-off of both
                      # levels and the floorplan check
     make bench       # sign-off's lock, design and bench checks of the top
-    make             # both levels from synthesis to GDS and hand-off views
-    make signoff     # both levels built, the full sign-off runs of both, and the own checks
-    make handoff     # GDS, LEF, Liberty, netlist, SPEF, SDC and clock reports of both
-                     # levels into build/handoff, from the checkout's build; fails if a
-                     # clock or Gray report misses its limit
-    make checks      # the project's own checks (scan shift, four-state reset, clocks, Gray
-                     # buses, flat timing, latency, utilization)
+    make             # both levels from synthesis to GDS, and the top's views before the ECO
+    make eco         # the antenna ECO on the flow's routed top, with its GDS and views, and
+                     # the partition's LEF with antenna data, into build/eco
+    make signoff     # both levels and the ECO built, the full sign-off runs of the partition,
+                     # the top and the ECO's top, and the own checks
+    make handoff     # GDS, LEF, Liberty, netlist, SPEF, SDC and clock reports of the
+                     # partition and the ECO's top into build/handoff, from the checkout's
+                     # build; fails if a clock or Gray report misses its limit or a LEF
+                     # signal pin lacks antenna data
+    make checks      # the project's eight own checks (four-state reset, scan shift,
+                     # utilization, latency, clocks, Gray buses, flat timing, stricter
+                     # antenna deck), on the partition and the ECO's top
     make read-path   # the bank read path's stages on the routed top, and one merged cycle's slack
-    make antenna-strict  # the kit's antenna deck with diode credit only for diodes over 0.16 um2,
-                         # on the hand-off GDS of both levels (after make handoff)
+    make antenna-strict  # another name for the antenna_strict check: the kit's antenna deck
+                         # with diode credit only for diodes over 0.16 um2, on the
+                         # partition's GDS and the ECO's top GDS
     scripts/run_figures.py build LOG   # the targets table above, from a finished make signoff
                                        # and the log of that invocation
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from `signoff run` on
-`signoff/mbf_tile.toml` and `signoff/mbf_cluster.toml` signs the design off.
+`signoff/mbf_tile.toml`, `signoff/mbf_cluster.toml` and, for the ECO's top,
+`signoff/mbf_cluster_eco.toml` signs the design off.
