@@ -100,9 +100,12 @@ signoff-run-eco:
 # The antenna ECO on the released top: release 1.0's routed top, as the frozen flow above builds it,
 # with diodes on the data nets that break the antenna rule once the partition's abstract carries the
 # antenna data of its pins. Its layout and views are in build/eco.
-.PHONY: eco
+.PHONY: eco eco-pictures
 eco: gds views-cluster
 	$(MAKE) --no-print-directory -f eco/eco.mk all
+
+eco-pictures: eco
+	$(MAKE) --no-print-directory -f eco/eco.mk pictures
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
 # database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan

@@ -96,5 +96,12 @@ $(VIEWS) &: $(OUT)/views.hash | $(OUT)/final.odb
 	  --out $(OUT)/abstract/$(DESIGN_NAME).lef --report $(OUT)/reports/antenna_pins.tsv > $(OUT)/logs/antenna_lef.log 2>&1 || \
 	  { tail -n 20 $(OUT)/logs/antenna_lef.log; rm -f $(OUT)/abstract/$(DESIGN_NAME).lef; exit 1; }
 
+# close-ups of the ECO's nets and diodes, as in the run records
+.PHONY: pictures
+pictures: $(OUT)/final.odb
+	@PICTURE=$(OUT)/reports/eco $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/eco/picture.tcl > $(OUT)/logs/picture.log 2>&1 || \
+	  { tail -n 20 $(OUT)/logs/picture.log; exit 1; }
+	@echo "eco: pictures in $(OUT)/reports/eco.nets.png and eco.diodes.png"
+
 tile_lef: $(TILE_LEF)
 all: $(TILE_LEF) $(OUT)/final.gds $(VIEWS)

@@ -94,6 +94,12 @@ def main(build, make_log):
     antenna = {level: match(r"^(\d+) marker polygons, (\d+) over the allowed ratio of 220\n(PASS|FAIL) antenna_strict",
                             read(build / "antenna" / f"{level}.log"), f"the strict antenna log of {level}")
                for level in ("mbf_tile", "mbf_cluster")}
+    eco = read(build / "eco" / "mbf_cluster" / "reports" / "eco_cells.txt")
+    diodes = len([name for name in match(r"^added (.*)$", eco, "the ECO's cell list").split() if "diode" in name])
+    rerouted = match(r"^\d+ nets at the start, (\d+) routed again", read(build / "eco" / "mbf_cluster" / "logs" / "wire_changes.log"),
+                     "the ECO's wire comparison")
+    clock = match(r"^PASS: none of the (\d+) clock nets was routed again", read(build / "eco" / "mbf_cluster" / "logs" / "wire_changes.log"),
+                  "the ECO's wire comparison")
     standing = match(r"^stands: ratio ([\d.]+)", read(build / "antenna" / "mbf_cluster.log"),
                      "the top's strict antenna log", every=True)
 
@@ -145,10 +151,11 @@ def main(build, make_log):
         ("antenna ratio, stricter deck on the GDS, partition / top", "200 (220 with its reason)",
          f"{antenna['mbf_tile'][2].lower()}, {antenna['mbf_tile'][1]} over 220 / {antenna['mbf_cluster'][2].lower()}, "
          f"{antenna['mbf_cluster'][1]} over 220" + (f", highest standing {max(float(r) for r in standing):.1f}" if standing else "")),
-        ("ECO on release 1.0's top: cells added, moved / nets routed again", "diodes only / failing nets only",
-         f"{fig(top, 'cells_added')}, {fig(top, 'cells_moved')} / {fig(top, 'nets_rerouted')} (sign-off's frozen check)"),
+        ("ECO on release 1.0's top: cells added, cells moved / nets routed again", "diodes only / failing nets only, no clock net",
+         f"{diodes} diodes in fillers' places, {fig(top, 'cells_moved')} moved / {fig(top, 'nets_rerouted')} nets "
+         f"(sign-off's frozen check; {rerouted} in the wire comparison, none of the {clock} clock nets)"),
         ("DRC and LVS", "clean",
-         "clean at both levels" if all(report[l]["checks"][c]["status"] == "pass"
+         "clean at both levels and on the ECO's top" if all(report[l]["checks"][c]["status"] == "pass"
                                        for l in (tile, top, frozen) for c in ("drc", "lvs")) else "not clean"),
         ("scan shift, every chain, final netlists", "pass",
          f"pass (partition {scan[0][0]} chains, {int(scan[0][1]):,} registers; top {scan[1][0]} chains, "
