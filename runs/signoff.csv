@@ -14,6 +14,21 @@ mbf_cluster,setup_slack_ns,0.054541
 mbf_cluster,synth_cells,3482
 mbf_cluster,timed_endpoints,8794
 mbf_cluster,wire_length_um,1.54234e+06
+mbf_cluster_eco,bench_cycles_per_sample,8
+mbf_cluster_eco,bench_max_lane_latency_cycles,5.979
+mbf_cluster_eco,cell_area_um2,220753
+mbf_cluster_eco,core_area_um2,4.15832e+06
+mbf_cluster_eco,die_area_um2,4.28958e+06
+mbf_cluster_eco,excepted_endpoints,12
+mbf_cluster_eco,exceptions,8
+mbf_cluster_eco,hold_slack_ns,0.149264
+mbf_cluster_eco,max_delays_ns,5
+mbf_cluster_eco,period_ns,8.68
+mbf_cluster_eco,power_mw,110.773
+mbf_cluster_eco,setup_slack_ns,0.054541
+mbf_cluster_eco,synth_cells,3482
+mbf_cluster_eco,timed_endpoints,8794
+mbf_cluster_eco,wire_length_um,1.54237e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
 mbf_tile,cell_area_um2,328145
