@@ -270,7 +270,9 @@ design already differed from the plan. R21 and R22 are faults seen in release
      - Run antenna-2: ``check_antennas`` finds the two gates at 240.36 and
        239.90 and none after the ECO, the stricter deck passes the ECO's top
        with no gate over 200 but bank 0's ``A_DIN`` at 218.2, and no clock
-       net is routed again. Run signoff-8 (pending).
+       net is routed again. Run signoff-8: the ECO's top gives SIGNOFF PASS
+       with the partition's antenna data, the stricter deck passes it, and the
+       flat figures equal release 1.0's.
    * - R22
      - The top's GDS defined 53 kit cells twice, from the kit's cell layouts
        and from the partition's GDS, so those cells held their shapes twice.
@@ -280,4 +282,5 @@ design already differed from the plan. R21 and R22 are faults seen in release
        held more than once.
      - Run antenna-2: the same geometry as release 1.0's top (flat XOR over
        all 38 layer and datatype pairs empty) with no cell doubled, and the
-       hand-off check fails on release 1.0's top GDS. Run signoff-8 (pending).
+       hand-off check fails on release 1.0's top GDS. Run signoff-8: the
+       hand-off's GDS check finds no cell doubled.

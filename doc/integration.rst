@@ -18,11 +18,12 @@ port slacks and the uplink pin arrivals were measured afterwards on that build's
 netlists and extractions of both levels, with the hand-off constraints, in flat timing
 sessions. They are not figures of the ``signoff`` command itself.
 
-Release 1.1 hands over the top after the antenna ECO (run antenna-2), which puts
-two diodes on release 1.0's routed top and routes two data nets into ``u_tile3``
-again. It moves no placed cell and routes no clock net again. Its release run is
-signoff-8, whose figures are pending, so the figures below are those of release
-1.0's top unless a table names antenna-2 or signoff-8.
+Release 1.1 hands over the top after the antenna ECO (runs antenna-2 and
+signoff-8), which puts two diodes on release 1.0's routed top and routes two data
+nets into ``u_tile3`` again. It moves no placed cell and routes no clock net again.
+In its release run signoff-8 the timing, clock, Gray-bus and flat figures of the
+ECO's top equal those of release 1.0's top in signoff-6, so the figures below,
+where they name signoff-6, stand for release 1.1 as well.
 
 Views
 -----
@@ -670,11 +671,6 @@ Known weaknesses
      - within the 220 that the sign-off tool's closing notes allow, but a
        plasma-charging risk to that gate above the rule
      - antenna-1, antenna-2
-   * - the antenna ECO's top has not yet passed a release run. Two gates behind
-       ``u_tile3`` inputs read 253.1 and 252.7 on release 1.0's top, and the ECO
-       brings them under 200 in its development run.
-     - the ECO's figures at release 1.1 are pending
-     - antenna-2, signoff-8
 
 The following were not run or not checked in signoff-6:
 

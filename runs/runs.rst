@@ -283,13 +283,13 @@ and what followed.
    * - signoff-8
      - 82ba643
      - both levels and the ECO's top
-     - release 1.1 run
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - release 1.1: make signoff and make handoff from a clean checkout, SIGNOFF PASS of the partition, release 1.0's top and the ECO's top, eight own checks PASS, hand-off PASS
+     - +0.055
+     - 0.000
+     - +0.149
+     - 0
+     - clean (all three), LVS clean
+     - 2 diodes added, no cell moved
 
 Releases
 --------
@@ -341,3 +341,4 @@ Records
 * `handoff-1 <handoff-1.rst>`_
 * `antenna-1 <antenna-1.rst>`_
 * `antenna-2 <antenna-2.rst>`_
+* `signoff-8 <signoff-8.rst>`_

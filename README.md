@@ -9,37 +9,43 @@ stored partials (eight 512 x 64 SRAM banks) to firing B's as they stream out on 
 eight-channel uplink. The partition `mbf_tile` (one tile's buffer, delay lines,
 interpolators, adders and correlators) is hardened once and placed four times.
 
-<img src="runs/pictures/mbf_cluster_route.png" alt="mbf_cluster after routing (run signoff-6)" width="480">
+<img src="runs/pictures/mbf_cluster_route.png" alt="mbf_cluster after routing (run signoff-6; the ECO of signoff-8 leaves it as it is)" width="480">
 
 The RTL is frozen at commit f927469. Later RTL changes need a reason from a report,
 a review finding or a failing test.
 
 ## Status
 
-Release 1.0 is commit 595298c, signed off by run signoff-6: `make signoff` and then
-`make handoff` from a clean checkout of 44a784d. Both levels gave
-`SIGNOFF PASS` in one invocation (partition 28 checks passed, top 30, DRC and LVS
-clean), all seven own checks passed, and `make handoff` gathered every view and
-passed. No flow input changed between 44a784d and the release commit, which adds
-only documents, run records and two scripts that read finished builds
-(`scripts/run_figures.py`, `scripts/antenna_strict.sh`). `make handoff` alone from a
-clean checkout of f938118, with the same flow inputs, built every view again
-(handoff-1). `signoff/pending` is empty.
+Release 1.1 is commit 82ba643, signed off by run signoff-8: `make signoff` and then
+`make handoff` from a clean checkout of that commit. It is release 1.0 with an
+antenna ECO on its routed top (`make eco`, `eco/`). The RTL and flow scripts of
+release 1.0 are unchanged, `make` rebuilt its routed top byte for byte, and the ECO
+is a script on that database. Both levels' LEF views now carry the antenna data of
+every signal pin, so the top's check sees the gates behind the partition's pins. The
+ECO puts a diode beside the two gates behind `u_tile3` inputs that broke the rule and
+routes only those two nets again, within the gcells and layers of their old wires.
+The partition, release 1.0's top and the ECO's top each gave `SIGNOFF PASS` in one
+invocation (28, 30 and 31 checks passed, DRC and LVS clean), all eight own checks
+passed, and `make handoff` gathered every view, with antenna data in both LEFs, and
+passed. `make handoff` alone from a second clean checkout of 82ba643 built the same
+views. `signoff/pending` is empty.
 
-A stricter antenna check than sign-off's (`make antenna-strict`) fails on release
-1.0's top: two gates behind `u_tile3` inputs reach ratios of 253 against the rule's
-200 (antenna-1).
+The ECO's targets, as its sign-off configuration states them, and their figures in
+signoff-8:
 
-Release 1.1 is release 1.0 with an antenna ECO on its routed top (`make eco`, `eco/`),
-commit 82ba643, to be signed off by run signoff-8. Its result is pending. The
-RTL and the flow scripts of release 1.0 are unchanged, and the ECO is a script on the
-top's routed database. Both levels' LEF views now carry the antenna data of every
-signal pin, so the top's check sees the two gates behind `u_tile3` inputs. The ECO puts
-a diode beside each and routes only those two nets again. In its development run on
-release 1.0's build (antenna-2) no clock net was routed again, the stricter deck
-passed, the flow's slack stayed at +0.055 ns setup and +0.149 ns hold, and sign-off
-of the ECO's configuration passed every check but `record`, whose row the release run
-writes.
+| ECO target | Release 1.0 (signoff-6) | Release 1.1 (signoff-8) |
+|---|---|---|
+| `SIGNOFF PASS` of `signoff/mbf_cluster_eco.toml` | (no ECO) | PASS, 31 checks, frozen table included |
+| every gate of the top's GDS at or under 200 under `antenna_strict`, up to 220 with its reason | 253.1 and 252.7 behind `u_tile3` | none over 200 but bank 0's `A_DIN` at 218.2, which stands because `check_antennas` with the kit's bank LEF passes it |
+| flat `CORE_CLK` skew within 10 ps of release 1.0 | 0.544 ns | 0.544 ns |
+| flat setup within 10 ps of release 1.0 | +0.045 ns | +0.045 ns |
+| flat hold within 10 ps of release 1.0 | +0.009 ns | +0.009 ns |
+
+Release 1.0 is commit 595298c, signed off by run signoff-6 (`make signoff` and then
+`make handoff` from a clean checkout of 44a784d, with the same flow inputs as
+595298c). Its top failed the stricter antenna deck at two gates behind `u_tile3`
+inputs (antenna-1), its LEF views carried no antenna data, and its top's GDS defined
+53 cells twice. Releases are named by their commit.
 
 ## Documents
 
@@ -52,8 +58,9 @@ writes.
 
 ## Targets and results
 
-Every figure comes from run signoff-6 (commit 44a784d), printed from its build by
-`scripts/run_figures.py`.
+Every figure comes from run signoff-8 (commit 82ba643), printed from its build by
+`scripts/run_figures.py`. The top's figures are those of the ECO's top, which is the
+handed-off one.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -75,7 +82,9 @@ Every figure comes from run signoff-6 (commit 44a784d), printed from its build b
 | flat timing across the levels | 0 ns | setup +0.045 ns (func, slow), hold +0.009 ns (worst of both modes and corners) |
 | utilization after placement | 52% +-3 | partition 51.5%, top 50.6% |
 | global route overflow, top | 0 | 0 |
-| DRC and LVS | clean | clean at both levels |
+| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220, highest standing 218.2 |
+| ECO on release 1.0's top: cells added, cells moved / nets routed again | diodes only / failing nets only, no clock net | 2 diodes in fillers' places, 0 moved / 2 nets (sign-off's frozen check; 2 in the wire comparison, none of the 711 clock nets) |
+| DRC and LVS | clean | clean at both levels and on the ECO's top |
 | scan shift, every chain, final netlists | pass | pass (partition 2 chains, 2,862 registers; top 8 chains, 13,090 registers) |
 | four-state reset simulation | no unknown control output | pass |
 | mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 93.3% / 90% |
@@ -107,17 +116,15 @@ Closed, each with its run:
   ratios of 253.1 and 252.7 against 200, where hold buffers from the repair after
   routing split the nets from their diodes. The ECO adds a diode beside each and
   routes only those two nets again, and the stricter deck passes its top
-  (antenna-2). The release run signoff-8 is pending;
+  (antenna-2, signoff-8);
 - antenna data on every signal pin of both levels' LEF views, where release 1.0's
-  had none (antenna-2);
+  had none (antenna-2, signoff-8);
 - the top's GDS defines every cell once, where release 1.0's held 53 cells twice,
-  and the hand-off's GDS check fails on doubled shapes (antenna-2);
-- `make signoff` builds the top's LEF and Liberty through `make eco`, which a full
-  run shows first in signoff-8.
+  and the hand-off's GDS check fails on doubled shapes (antenna-2, signoff-8);
+- `make signoff` builds the top's LEF and Liberty through `make eco` (signoff-8).
 
 Open:
 
-- release 1.1 is not signed off until run signoff-8 passes;
 - one gate at bank 0's `A_DIN` pins stands at 218.2 under the stricter deck, within
   the 220 allowed, and the top's check with the kit's bank LEF does not flag it
   (antenna-1, antenna-2);
@@ -131,7 +138,8 @@ Open:
   below its clock gates;
 - seven mutants survive (three partition, four top), each argued equivalent and shown
   by a run but not proved (mutants-3);
-- flat hold in shift mode at the fast corner has only 9 ps of margin (signoff-6);
+- flat hold in shift mode at the fast corner has only 9 ps of margin (signoff-6,
+  signoff-8);
 - not run: crosstalk analysis and the kit's DRC density deck (the integration notes
   list these and the rest).
 
