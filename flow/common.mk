@@ -34,8 +34,12 @@ export NUM_CORES ?= 8
 
 # clock tree
 # the fanout limit of 8 binds the tree, so leaf clusters take at most 8 sinks
-export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Leaves and inner levels take small buffers, and only the root the largest: a leaf of eight flop pins
+# is about 40 fF, and sg13g2_buf_16 takes four times the internal power of sg13g2_buf_4 for it.
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_TREE_BUFFER = sg13g2_buf_8
+export CTS_SINK_BUFFER = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 # Partitions count with the insertion delay of their timing views, so the top's registers are
 # balanced against the partitions' own registers rather than their clock pins.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
