@@ -290,6 +290,16 @@ and what followed.
      - 0
      - clean (all three), LVS clean
      - 2 diodes added, no cell moved
+   * - power-1
+     - 82ba643
+     - both levels
+     - power breakdown of signoff-8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25.10 mW per partition, 110.77 mW cluster (typical corner, workload)
 
 Releases
 --------
@@ -342,3 +352,4 @@ Records
 * `antenna-1 <antenna-1.rst>`_
 * `antenna-2 <antenna-2.rst>`_
 * `signoff-8 <signoff-8.rst>`_
+* `power-1 <power-1.rst>`_

@@ -46,3 +46,16 @@ antenna_strict:
 	  scripts/antenna_strict.sh $${run%:*} $$level build/antenna/$$level > build/antenna/$$level.log 2>&1 || status=1; \
 	  cat build/antenna/$$level.log; \
 	done; exit $$status
+
+# power by group, unit and register load of each level's sign-off run
+POWER_RUNS ?= build/signoff/mbf_tile build/signoff/mbf_cluster
+POWER_OUT ?= build/checks/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT); status=0; \
+	for run in $(POWER_RUNS); do \
+	  level=$$(basename $$run); \
+	  python3 scripts/power_breakdown.py $$run --work $(POWER_OUT)/$$level > $(POWER_OUT)/$$level.txt || status=1; \
+	  cat $(POWER_OUT)/$$level.txt; \
+	done; exit $$status
