@@ -68,40 +68,58 @@ $(eval $(call stage,route_picture,$(FLOW_SCRIPTS)/picture.tcl,,,final,$(OUT)/rep
 $(OUT)/reports/route.png: export PICTURE_STAGE = final
 $(OUT)/reports/route.png: export PICTURE_NAME = route
 
+# the kit's LEFs, the banks' and, at the top, the partition's
+LIBRARY_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
+
 # GDS: the routed DEF streamed by KLayout over the kit's cell layouts and, at the top, the partition's
 GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
-KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 $(OUT)/gds.hash: $(OUT)/final.hash FORCE
 	@{ sha256sum $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-	   $(GDS_SOURCES) $(KLAYOUT_LEFS) $(OUT)/final.hash | cut -d' ' -f1; echo '$(GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
+	   $(GDS_SOURCES) $(LIBRARY_LEFS) $(OUT)/final.hash | cut -d' ' -f1; echo '$(GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
 	@echo "$(LEVEL): gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(OUT)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(OUT) \
+	  --output $(OUT)/klayout.lyt --lef-files $(LIBRARY_LEFS) --reference-dir $(OUT) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(OUT)/logs/gds.log 2>&1
 	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def -rd in_files="$(GDS_SOURCES)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
 
-# timing views one corner a session, from the routed and extracted partition
+# timing views one corner a session, from the routed and extracted level; the slow session writes the
+# plain abstract
 $(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(BLOCK_TYP_LIBS),,final))
 $(OUT)/abstract.odb:
 $(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/final.odb
-	@mkdir -p $(OUT)/abstract
+	@mkdir -p $(OUT)/abstract/plain
 	@echo "$(LEVEL): abstract $*"
-	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=final ABSTRACT_DIR=$(OUT)/abstract $(OPENROAD) -no_init -no_splash -exit \
-	  $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || { tail -n 30 $(OUT)/logs/abstract_$*.log; exit 1; }
-$(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/abstract/$(DESIGN_NAME)_slow.lib
+	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=final ABSTRACT_DIR=$(OUT)/abstract ABSTRACT_LEF=$(OUT)/abstract/plain/$(DESIGN_NAME).lef \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$*.log 2>&1 || \
+	  { tail -n 30 $(OUT)/logs/abstract_$*.log; exit 1; }
+$(OUT)/abstract/plain/$(DESIGN_NAME).lef: $(OUT)/abstract/$(DESIGN_NAME)_slow.lib
 
-# early views from the placed partition, for CI
+# The abstract that the level above reads carries the antenna data of every signal pin, taken from the
+# routed DEF, so that the router and antenna checker above see the gates and drivers behind each pin.
+$(OUT)/antenna_lef.hash: $(OUT)/abstract/plain/$(DESIGN_NAME).lef $(OUT)/abstract.hash FORCE
+	@{ sha256sum $(PROJECT_ROOT)/scripts/antenna_lef.py $(LIBRARY_LEFS) $(OUT)/final.def $< $(OUT)/abstract.hash | cut -d' ' -f1; } | \
+	  sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(OUT)/abstract/$(DESIGN_NAME).lef: $(OUT)/antenna_lef.hash
+	@echo "$(LEVEL): abstract antenna data"
+	@python3 $(PROJECT_ROOT)/scripts/antenna_lef.py --def $(OUT)/final.def $(foreach lef,$(LIBRARY_LEFS),--lef $(lef)) \
+	  --abstract $(OUT)/abstract/plain/$(DESIGN_NAME).lef --out $@ --report $(OUT)/reports/antenna_pins.tsv \
+	  > $(OUT)/logs/antenna_lef.log 2>&1 || { tail -n 20 $(OUT)/logs/antenna_lef.log; exit 1; }
+
+# Early views from the placed partition, for CI. Their abstract stays without antenna data, since the
+# placed database has no wires to take it from and CI does not route the top.
 $(eval $(call stage,early_abstract,$(FLOW_SCRIPTS)/abstract.tcl,,,place))
 $(OUT)/early_abstract.odb:
 $(OUT)/early_abstract/$(DESIGN_NAME)_%.lib: $(OUT)/early_abstract.hash | $(OUT)/place.odb
 	@mkdir -p $(OUT)/early_abstract
 	@echo "$(LEVEL): early abstract $*"
-	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=place ABSTRACT_DIR=$(OUT)/early_abstract $(OPENROAD) -no_init -no_splash -exit \
-	  $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/early_abstract_$*.log 2>&1 || { tail -n 30 $(OUT)/logs/early_abstract_$*.log; exit 1; }
+	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=place ABSTRACT_DIR=$(OUT)/early_abstract ABSTRACT_LEF=$(OUT)/early_abstract/$(DESIGN_NAME).lef \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/early_abstract_$*.log 2>&1 || \
+	  { tail -n 30 $(OUT)/logs/early_abstract_$*.log; exit 1; }
 $(OUT)/early_abstract/$(DESIGN_NAME).lef: $(OUT)/early_abstract/$(DESIGN_NAME)_slow.lib
 
 place: $(OUT)/place.odb

@@ -1,10 +1,10 @@
 #!/bin/bash
 # Antenna check of a GDS with the kit's deck made stricter, run beside sign-off.
 # The kit's deck credits a gate with any diode and with a driver that only a higher metal joins, so it
-# passes gates behind a partition's inputs that the top's checker cannot see (the abstracts carry no
-# antenna areas). The copy written here credits only diodes of more than 0.16 um2, as the sign-off
-# tool's closing notes for ihp-sg13g2 describe; those notes let a ratio of up to 220 stand against the
-# rule's 200, so markers up to that ratio are listed and the rest fail.
+# can pass gates behind a partition's inputs that break the rule. The copy written here credits only
+# diodes of more than 0.16 um2, as the sign-off tool's closing notes for ihp-sg13g2 describe; those
+# notes let a ratio of up to 220 stand against the rule's 200, so markers up to that ratio are listed
+# and the rest fail.
 gds=$1
 top=$2
 out=${3:-build/antenna/$top}

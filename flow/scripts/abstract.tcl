@@ -24,12 +24,13 @@ if {$early} {
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+set lef $::env(ABSTRACT_LEF)
 # The top's view blocks every routing layer whole. The partition's blocks Metal1 to Metal4 whole and
 # Metal5 only at the supply straps, so that the top can route east-west over it between them.
 if {$corner eq "slow" && $::env(DESIGN_NAME) ne "mbf_tile"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
 } elseif {$corner eq "slow"} {
-  set lef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef.bloated
   write_abstract_lef $lef.shapes
 

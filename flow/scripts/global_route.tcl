@@ -9,9 +9,10 @@ set_dont_use [env_list DONT_USE_CELLS]
 set block [ord::get_db_block]
 
 # partition edges
-# The partition's abstract carries no antenna areas, so the checker sees neither the gates behind
-# its inputs nor the drivers behind its outputs. A diode goes beside each partition input and beside
-# each gate that a partition output drives.
+# The partition's abstract carries the antenna areas of its pins, so the repair below and the checks
+# after detailed routing see the gates behind its inputs and the drivers behind its outputs. A diode
+# still goes beside each partition input and beside each gate that a partition output drives, since
+# it is placed before any wire is routed and protects the top's wires before the repair sees them.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
