@@ -72,9 +72,11 @@ $(OUT)/reports/route.png: export PICTURE_NAME = route
 LIBRARY_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 
 # GDS: the routed DEF streamed by KLayout over the kit's cell layouts and, at the top, the partition's
+# and the banks'. The platform's def2stream.py would define the cells inside the partition a second
+# time, so scripts/stream_gds.py takes each cell from the first layout that holds it.
 GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
 $(OUT)/gds.hash: $(OUT)/final.hash FORCE
-	@{ sha256sum $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	@{ sha256sum $(PROJECT_ROOT)/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 	   $(GDS_SOURCES) $(LIBRARY_LEFS) $(OUT)/final.hash | cut -d' ' -f1; echo '$(GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
@@ -84,7 +86,7 @@ $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
 	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(OUT)/logs/gds.log 2>&1
 	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def -rd in_files="$(GDS_SOURCES)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
+	  -r $(PROJECT_ROOT)/scripts/stream_gds.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
 
 # timing views one corner a session, from the routed and extracted level; the slow session writes the
 # plain abstract
