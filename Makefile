@@ -15,7 +15,7 @@ KIT_COPIES := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,bui
 STAGES := $(MAKE) --no-print-directory -f flow/stages.mk
 
 .PHONY: flow synth synth-tile synth-cluster place place-tile place-cluster check-floorplan ci-flow clean-flow
-.PHONY: route route-tile route-cluster views-tile views-cluster gds gds-tile gds-cluster signoff signoff-tile signoff-cluster signoff-eco
+.PHONY: route route-tile route-cluster views-tile views-cluster gds gds-tile gds-cluster signoff signoff-tile signoff-cluster
 
 flow: gds views-cluster check-floorplan
 
@@ -54,30 +54,28 @@ route-cluster: synth-cluster views-tile
 
 gds: gds-tile gds-cluster
 
-# after the views, so that two runs of the stages never hash one level's stages at once
+# each level's GDS after its views, so that two runs of the stages never hash one level's stages at once
 gds-tile: views-tile
 	$(STAGES) LEVEL=mbf_tile gds
 
 views-cluster: route-cluster
 	$(STAGES) LEVEL=mbf_cluster abstract
 
-gds-cluster: route-cluster gds-tile
+gds-cluster: views-cluster gds-tile
 	$(STAGES) LEVEL=mbf_cluster gds
 
 check-floorplan: place
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster check
 
-# full sign-off of each level and of the top's antenna ECO, and the project's own checks, each run
-# whatever the one before gave. The partition's run goes beside the top's flow, the two top runs
-# side by side once the ECO is built, and the checks read the partition's and the ECO's runs.
+# full sign-off of each level, then the project's own checks, each run whatever the one before gave.
+# The partition's sign-off runs beside the top's flow.
 RECORD ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile gds-cluster RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-run-cluster signoff-run-eco RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory signoff-run-cluster RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -87,25 +85,9 @@ signoff-tile: gds-tile views-tile
 signoff-cluster: gds-cluster
 	$(MAKE) --no-print-directory signoff-run-cluster
 
-signoff-eco: eco
-	$(MAKE) --no-print-directory signoff-run-eco
-
-.PHONY: signoff-run-cluster signoff-run-eco
+.PHONY: signoff-run-cluster
 signoff-run-cluster:
 	signoff run signoff/mbf_cluster.toml $(RECORD) --out build/signoff/mbf_cluster
-
-signoff-run-eco:
-	signoff run signoff/mbf_cluster_eco.toml $(RECORD) --out build/signoff/mbf_cluster_eco
-
-# The antenna ECO on the released top: release 1.0's routed top, as the frozen flow above builds it,
-# with diodes on the data nets that break the antenna rule once the partition's abstract carries the
-# antenna data of its pins. Its layout and views are in build/eco.
-.PHONY: eco eco-pictures
-eco: gds views-cluster
-	$(MAKE) --no-print-directory -f eco/eco.mk all
-
-eco-pictures: eco
-	$(MAKE) --no-print-directory -f eco/eco.mk pictures
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
 # database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan

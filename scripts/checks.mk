@@ -3,12 +3,10 @@
 CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
-# the top's final layout and the sign-off run of that layout; the partition's are the flow's
-TOP_LAYOUT ?= build/eco/mbf_cluster
-TOP_SIGNOFF ?= $(if $(filter build/flow/mbf_cluster,$(TOP_LAYOUT)),build/signoff/mbf_cluster,build/signoff/mbf_cluster_eco)
+# the top's final layout and its sign-off run
+TOP_LAYOUT ?= build/flow/mbf_cluster
+TOP_SIGNOFF ?= build/signoff/mbf_cluster
 
-# The drift run, the synthesized netlists and the placed databases are the frozen flow's, since the ECO
-# changes no logic and moves no placed cell.
 DRIFT_LOG ?= build/signoff/mbf_cluster/bench/run.test=drift.log
 LATENCY_LIMIT ?= 10
 UTILIZATION_TARGET ?= 52

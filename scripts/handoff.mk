@@ -10,8 +10,5 @@ HANDOFF_THREADS ?= 3
 handoff: $(if $(filter $(abspath build),$(abspath $(BUILD_DIR))),handoff-flow)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)
 
-# one after the other, so that two runs of the stages never hash the top's stages at once
-handoff-flow:
-	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory views-cluster
-	$(MAKE) --no-print-directory eco
+# each level's GDS follows its views, so gds builds every view handed off
+handoff-flow: gds

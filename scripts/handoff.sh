@@ -13,12 +13,11 @@ fail() {
 
 [ -d "$PLATFORM_DIR" ] || fail "PLATFORM_DIR is not set to the kit's platform folder"
 
-# The ECO writes the top's views and the partition's abstract with antenna data. The partition's other
-# views are the flow's.
 tile=$build/flow/mbf_tile
-top=$build/eco/mbf_cluster
+top=$build/flow/mbf_cluster
 declare -A layout=([mbf_tile]=$tile [mbf_cluster]=$top)
-declare -A lef=([mbf_tile]=$build/eco/mbf_tile/mbf_tile.lef [mbf_cluster]=$top/abstract/mbf_cluster.lef)
+declare -A lef=([mbf_tile]=$tile/abstract/mbf_tile.lef [mbf_cluster]=$top/abstract/mbf_cluster.lef)
+declare -A views=([mbf_tile]=views-tile [mbf_cluster]=views-cluster)
 
 # every input present, and none older than the database that it was made from
 missing=0
@@ -43,18 +42,18 @@ $tile/final.gds gds $tile/final.odb
 $tile/abstract/mbf_tile_slow.lib views-tile $tile/final.odb
 $tile/abstract/mbf_tile_typ.lib views-tile $tile/final.odb
 $tile/abstract/mbf_tile_fast.lib views-tile $tile/final.odb
-${lef[mbf_tile]} eco $tile/final.odb
-$top/final.odb eco $build/flow/mbf_cluster/final.odb
-$top/final.v eco -
-$top/final_slow.spef eco -
-$top/final.spef eco -
-$top/final_fast.spef eco -
-$top/final.gds eco $top/final.odb
-$top/final.gds eco $tile/final.gds
-${lef[mbf_cluster]} eco $top/final.odb
-$top/abstract/mbf_cluster_slow.lib eco $top/final.odb
-$top/abstract/mbf_cluster_typ.lib eco $top/final.odb
-$top/abstract/mbf_cluster_fast.lib eco $top/final.odb
+${lef[mbf_tile]} views-tile $tile/final.odb
+$top/final.odb route-cluster -
+$top/final.v route-cluster -
+$top/final_slow.spef route-cluster -
+$top/final.spef route-cluster -
+$top/final_fast.spef route-cluster -
+$top/final.gds gds-cluster $top/final.odb
+$top/final.gds gds-cluster $tile/final.gds
+${lef[mbf_cluster]} views-cluster $top/final.odb
+$top/abstract/mbf_cluster_slow.lib views-cluster $top/final.odb
+$top/abstract/mbf_cluster_typ.lib views-cluster $top/final.odb
+$top/abstract/mbf_cluster_fast.lib views-cluster $top/final.odb
 END
 for level in mbf_tile mbf_cluster; do
   for mode in func shift; do
@@ -96,7 +95,7 @@ for level in mbf_tile mbf_cluster; do
     echo "FAIL handoff: ${lef[$level]} has no signal pin"
     missing=1
   elif [ "$bad" != 0 ]; then
-    echo "FAIL handoff: $bad of $signals signal pins in ${lef[$level]} lack antenna data (make eco again)"
+    echo "FAIL handoff: $bad of $signals signal pins in ${lef[$level]} lack antenna data (make ${views[$level]} again)"
     head -n -1 <<< "$result"
     missing=1
   else
@@ -112,7 +111,7 @@ logs=$work/logs
 rm -rf $handoff $work
 mkdir -p $logs $work/mbf_tile $work/mbf_cluster || fail "cannot write $work"
 
-# views as the flow and the ECO wrote them
+# views as the flow wrote them
 for level in mbf_tile mbf_cluster; do
   folder=${layout[$level]}
   cp $folder/final.gds $work/$level/$level.gds &&

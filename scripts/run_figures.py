@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 """Print the targets table of a finished `make signoff` as Markdown rows.
 
-Reads sign-off's report.json of the partition, of the frozen top and of the top's antenna
-ECO (whose figures stand for the top), the own checks' logs in build/checks and
-build/antenna, the top's global-route log, and the log of the `make signoff` invocation
-(for the utilization and latency lines, which those checks print only there). Every
+Reads sign-off's report.json of the partition and of the top, the own checks' logs in
+build/checks and build/antenna, the top's global-route log, and the log of the `make signoff`
+invocation (for the utilization and latency lines, which those checks print only there). Every
 figure must be found: a missing file, figure or line stops the script with an error, and
 nothing is printed.
 
@@ -41,7 +40,7 @@ def ns(value):
 def main(build, make_log):
     build = Path(build)
     report = {}
-    for level in ("mbf_tile", "mbf_cluster", "mbf_cluster_eco"):
+    for level in ("mbf_tile", "mbf_cluster"):
         data = json.loads(read(build / "signoff" / level / "report.json"))
         if data.get("verdict") != "PASS":
             print(f"note: {level} sign-off verdict is {data.get('verdict')}", file=sys.stderr)
@@ -60,14 +59,14 @@ def main(build, make_log):
         raise Missing(f"item {check}/{name} is not in the {level} report")
 
     slow, typ, fast = "slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"
-    tile, top, frozen = "mbf_tile", "mbf_cluster_eco", "mbf_cluster"
+    tile, top = "mbf_tile", "mbf_cluster"
     log = read(make_log)
     checks = build / "checks"
     clocks = read(checks / "clock_report_func_slow.log")
     gray = read(checks / "gray_report_func_slow.log")
     flat = {(mode, corner): read(checks / f"flat_timing_{mode}_{corner}.log")
             for mode in ("func", "shift") for corner in ("slow", "fast")}
-    grt = read(build / "flow" / frozen / "logs" / "global_route.log")
+    grt = read(build / "flow" / top / "logs" / "global_route.log")
 
     core = match(r"^PASS CORE_CLK\s+\d+ pins, latency ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",
                  clocks, "the slow clock report")
@@ -94,12 +93,6 @@ def main(build, make_log):
     antenna = {level: match(r"^(\d+) marker polygons, (\d+) over the allowed ratio of 220\n(PASS|FAIL) antenna_strict",
                             read(build / "antenna" / f"{level}.log"), f"the strict antenna log of {level}")
                for level in ("mbf_tile", "mbf_cluster")}
-    eco = read(build / "eco" / "mbf_cluster" / "reports" / "eco_cells.txt")
-    diodes = len([name for name in match(r"^added (.*)$", eco, "the ECO's cell list").split() if "diode" in name])
-    rerouted = match(r"^\d+ nets at the start, (\d+) routed again", read(build / "eco" / "mbf_cluster" / "logs" / "wire_changes.log"),
-                     "the ECO's wire comparison")
-    clock = match(r"^PASS: none of the (\d+) clock nets was routed again", read(build / "eco" / "mbf_cluster" / "logs" / "wire_changes.log"),
-                  "the ECO's wire comparison")
     standing = match(r"^stands: ratio ([\d.]+)", read(build / "antenna" / "mbf_cluster.log"),
                      "the top's strict antenna log", every=True)
 
@@ -151,12 +144,9 @@ def main(build, make_log):
         ("antenna ratio, stricter deck on the GDS, partition / top", "200 (220 with its reason)",
          f"{antenna['mbf_tile'][2].lower()}, {antenna['mbf_tile'][1]} over 220 / {antenna['mbf_cluster'][2].lower()}, "
          f"{antenna['mbf_cluster'][1]} over 220" + (f", highest standing {max(float(r) for r in standing):.1f}" if standing else "")),
-        ("ECO on release 1.0's top: cells added, cells moved / nets routed again", "diodes only / failing nets only, no clock net",
-         f"{diodes} diodes in fillers' places, {fig(top, 'cells_moved')} moved / {fig(top, 'nets_rerouted')} nets "
-         f"(sign-off's frozen check; {rerouted} in the wire comparison, none of the {clock} clock nets)"),
         ("DRC and LVS", "clean",
-         "clean at both levels and on the ECO's top" if all(report[l]["checks"][c]["status"] == "pass"
-                                       for l in (tile, top, frozen) for c in ("drc", "lvs")) else "not clean"),
+         "clean at both levels" if all(report[l]["checks"][c]["status"] == "pass"
+                                       for l in (tile, top) for c in ("drc", "lvs")) else "not clean"),
         ("scan shift, every chain, final netlists", "pass",
          f"pass (partition {scan[0][0]} chains, {int(scan[0][1]):,} registers; top {scan[1][0]} chains, "
          f"{int(scan[1][1]):,} registers)"),
@@ -172,7 +162,7 @@ def main(build, make_log):
     print("|---|---|---|")
     for row in rows:
         print("| " + " | ".join(row) + " |")
-    for level in (tile, frozen, top):
+    for level in (tile, top):
         print(f"<!-- {level}: sign-off verdict {report[level]['verdict']}, version {report[level]['version']} -->")
 
 

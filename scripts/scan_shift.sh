@@ -3,7 +3,7 @@
 set -o pipefail
 out=build/checks
 tile_db=${TILE_DB:-build/flow/mbf_tile/final.odb}
-top_db=${TOP_DB:-build/eco/mbf_cluster/final.odb}
+top_db=${TOP_DB:-build/flow/mbf_cluster/final.odb}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
