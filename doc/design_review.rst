@@ -9,7 +9,9 @@ come from a review of the signoff-3 build. Findings R12 to R16
 come from a second review of the plan's alignment, reset and strobe rules. Each
 was run against the design as it then stood, and the fix column says where the
 design already differed from the plan. R21 and R22 are faults seen in release
-1.0's build (signoff-6) after its release, not findings of a review.
+1.0's build (signoff-6) after its release, not findings of a review. Findings R23
+to R27 come from a review of the plan's power section, given the requirements
+and the plan alone, and R28 from a bench run of the gated RTL.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +286,63 @@ design already differed from the plan. R21 and R22 are faults seen in release
        all 38 layer and datatype pairs empty) with no cell doubled, and the
        hand-off check fails on release 1.0's top GDS. Run signoff-8: the
        hand-off's GDS check finds no cell doubled.
+   * - R23
+     - Power plan: where a clock gate taps the tree was not stated. As an
+       ordinary sink, a 180-flop gate's registers would run 0.83 to 0.99 ns
+       after the free ones (CORE_CLK skew 1.04 to 1.53 ns against 0.7 ns,
+       LCLK skew 0.68 ns against 0.5 ns); with the free registers delayed
+       instead, the read pointer's 3.2 ns launch budget fails.
+     - high
+     - The tree builder counts each gate's branch in the gate's latency, so
+       the gate is tapped early by about its branch; pointer launch registers
+       and first synchronizer stages stay on free leaves (Design plan, Power,
+       Gating rules). The flat clock report covers gated registers too.
+     - Run power-3: partition clock report with the new gates. Release run:
+       flat ``clock_report`` and ``gray_report``.
+   * - R24
+     - Power plan: a scan chain hop between a free and a gated branch loses
+       about 0.036 ns of shift hold at the fast corner to the derate on the
+       two clock paths, against the 9 ps left in release 1.1.
+     - medium
+     - Repair at each level leaves ``scan_en`` free and repairs shift hold
+       too. Chains are not restitched by gate.
+     - Release run: sign-off ``slack`` in mode ``shift`` at both levels and
+       the flat ``flat_timing`` shift check.
+   * - R25
+     - Power plan: the clock tree's savings were derived from a per-buffer
+       figure that does not reproduce the measured tree power (641 buffers at
+       full rate would take at least 11.1 mW against 5.06 mW measured).
+     - medium
+     - Savings restated from run power-1's units and from a measured trial of
+       the smaller buffers on the partition.
+     - Run power-2: partition tree 10.00 to 5.30 mW with the smaller buffers
+       alone.
+   * - R26
+     - Power plan: 0.6 uW per gated flop against 1.4 uW measured on the delay
+       lines, and a free-flop figure that did not add up to the group's
+       11.17 mW.
+     - low
+     - Flop figures per unit from run power-1 (free 5.6 uW, gated 1.4 uW);
+       the saving of the gates is judged by a trial.
+     - Run power-3.
+   * - R27
+     - Power plan: the shadow fields' gate listed ``cfg_valid`` as their
+       enable. Without each field's address match, a write to one field
+       would load the others with its data.
+     - low
+     - A gate's enable is the union of its registers' load conditions; each
+       field's address match stays in front of its register (Design plan,
+       Power).
+     - Bench runs ``downlink`` and ``workload`` (configuration of every field
+       between lines).
+   * - R28
+     - Found by a bench run of the gated RTL: a register behind a new gate,
+       started from a random value with no reset edge (the bench starts
+       registers at random values), kept that value through reset, since its
+       gate stayed shut and its reset was seen only at a clock edge. The
+       shadow shift field then read 0 for 3, and every B line's sum came out
+       eight times too large.
+     - high
+     - Each new gate also opens while its registers' reset is asserted.
+     - Bench: all 19 runs pass on the gated RTL. Four-state reset
+       simulation on the netlist.

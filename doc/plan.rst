@@ -266,6 +266,139 @@ carries power on TopMetal1 and TopMetal2, with Metal5 straps across the
 banks' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Static IR drop is shared
 between the levels: 2.0% inside a partition and 1.0% in the top, 3% together.
 
+Power
+-----
+
+The cluster's power is judged at the typical corner over the bench's
+sustained A/B workload, at the 8.680 ns period, by the sign-off power check.
+Release 1.1 (run signoff-8) took 110.77 mW: each partition 25.10 mW, the
+top's own cells 10.13 mW and the eight banks 0.24 mW. The probe carries 36
+clusters, so the cluster must come down by at least a quarter, to 83.0 mW,
+without a change of function, ports, outline or any fixed latency.
+
+Budget
+~~~~~~
+
+The top counts each partition at its own sign-off figure, so the goal is
+shared out as four partitions and the top's own cells:
+
+==========================  ==============  ================  ==============
+Item                        Release 1.1     Goal              Planned
+==========================  ==============  ================  ==============
+partition (each)            25.10 mW        18.5 mW           about 14.5 mW
+top cells and banks         10.37 mW        9.0 mW            about 7.5 mW
+cluster                     110.77 mW       83.0 mW           about 65 mW
+==========================  ==============  ================  ==============
+
+The partition's goal is (83.0 - 9.0) / 4 = 18.5 mW. Both goals stand in the
+level's own sign-off configuration.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run power-1 splits release 1.1's figures by unit. In the partition the clock
+tree takes 10.02 mW (40%), the elastic buffer 3.05 mW, the correlators
+2.62 mW, the tap select 2.38 mW, the interpolators 2.01 mW and the delay lines
+1.66 mW. Its 2,862 scan flops take 11.17 mW as a group. A flop on a free clock
+averages 5.6 uW whether it loads or not, and one of the delay lines, gated to
+one cycle in eight, 1.4 uW. The tree builder chose ``sg13g2_buf_16`` for every
+level, leaves included, and its 819 such buffers take 9.74 mW, of which the
+free core and lane leaves take 5.52 mW. At the top the tree takes 5.51 mW
+with 641 ``sg13g2_buf_16``, the pair combiner 2.57 mW and the downlink
+0.79 mW.
+
+Registers that load less than every cycle, on free clocks:
+
+====================  ==========  ==================  ==============================
+Unit                  Registers   Load                Enable of the new gate
+====================  ==========  ==================  ==============================
+correlator history    224         one cycle in 8      ``sums_valid``, one gate a beam
+and stage 1           and 136
+correlator stages     150         one cycle in 8      ``token[0]``, ``token[1]``,
+2 to 4                                                ``token[2]``
+correlator results    32          one cycle in 8      ``token[3]``
+tile shadow fields    54          on a write          ``cfg_valid``
+tile active fields    55          on ``fire_load``    ``fire_load``
+tile frame fields     55          one cycle in 8      ``align_beat`` = 0
+subaperture outputs   36          one cycle in 8      ``frame_done``
+buffer storage word   26 (x 16)   one LCLK cycle      ``lane_valid`` and the write
+                                  in 16               pointer's word
+downlink packet and   86          on a byte or a      ``byte_valid``, a good check
+request                           request             byte, ``write_request``
+====================  ==========  ==================  ==============================
+
+The delay table, tap select, interpolators, subaperture accumulators and the
+beat pipeline load a new value in every cycle and stay on the free clock. A
+gate's enable is the union of the load conditions of its registers. Where a
+register has a narrower condition (a shadow field's address, a packet byte's
+state), that condition stays in front of the register as before, so a gate
+that opens for one field reloads the others with their own value.
+
+Changes
+~~~~~~~
+
+The changes are taken largest first, each judged on the partition with the
+workload's activity before a full run:
+
+1. Clock tree buffers. Leaves take ``sg13g2_buf_4`` and inner levels
+   ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the root. A leaf cluster of
+   eight flop pins and 60 um of wire, about 40 fF, is well inside the smaller
+   cell's range, and its internal energy per edge is a quarter of the larger
+   cell's (0.019 against 0.075 pJ). On the partition alone (run power-2) the
+   tree fell from 10.00 to 5.30 mW and the partition from 25.10 to 20.31 mW.
+2. Clock gates in the partition, through ``mbf_clock_gate``. The correlator,
+   the buffer storage, the tile configuration and the subaperture outputs hold
+   about 1,150 flops at 5.6 uW, which fall to about 1.4 uW or less, and their
+   leaves stop with them: about 5 mW.
+3. Clock gates on the downlink's packet and request registers, about 0.4 mW.
+4. Operands held where a result is discarded. Gating the correlator's stages
+   holds its adders' operands between passes. Run power-1 finds no other unit
+   whose inputs toggle for a discarded result in the sustained workload.
+5. Cells on paths with slack sized down after closure, where the repair
+   rounds leave margin.
+
+Together these plan the partition at about 15 mW and the top's cells at about
+8 mW.
+
+Gating rules
+~~~~~~~~~~~~
+
+Every gate is ``sg13g2_slgcp_1`` behind ``mbf_clock_gate``, with its test
+enable on ``scan_en``, so in ``shift`` every gated register is clocked in
+every cycle and the chains are unchanged. An enable is taken from registers or
+ports of the same clock, so a gated register loads in exactly the cycles in
+which it loaded before. Registers whose value is read only in the pass that is
+kept (the correlator's stages) may hold a stale value in the other cycles; the
+bench compares every uplink word and the equivalence check compares the RTL
+with the netlist. A synchronous clear is never behind a gate.
+
+Asynchronous resets reach gated registers unchanged. Each new gate also opens
+while its registers' reset is asserted, so that they see clock edges in reset
+as free registers do. A simulation that starts from random register values
+without a reset edge otherwise leaves a gated register at its random value,
+which a bench run showed on the shadow fields.
+
+The gate's clock pin is a sink of the free tree, and its branch is built below
+it. The tree builder counts each branch's insertion delay in the sink's
+latency, so the gate is tapped earlier than the free registers by about its
+branch. The flat ``CORE_CLK`` skew must stay within 0.7 ns, against 0.544 ns
+in release 1.1, and insertion within 4.6 ns (3.209 ns). Read-pointer launch
+registers and first synchronizer stages stay on free leaves, within their
+3.2 ns and 1.3 ns launch budgets. The lane clock's storage gates sit below its
+one balanced tree, whose skew was 0.028 ns at 1.22 to 1.25 ns, against 0.5 ns
+and 2.7 ns. The flat clock report covers every register clock pin, gated ones
+included.
+
+An enable must settle before its gate's clock edge, which is earlier than the
+registers' by the branch, about 0.5 to 1 ns. The latest enables are
+``cfg_valid``, ``fire_load`` and ``align_beat`` at 3.5 ns after the clock and
+``lane_valid`` at 4.0 ns after LCLK at the partition pin, several nanoseconds
+inside the period. Scan chains are stitched by location, so a chain can pass
+between a free and a gated branch. Such a hop loses hold margin to the
+derate on the two clock paths, so repair at each level leaves ``scan_en`` free
+and repairs hold in shift too, and the flat shift timing check covers the
+hops across the partition boundary.
+
 Timing budgets
 --------------
 

@@ -20,7 +20,7 @@ ANONYMOUS = re.compile(
     r"|max_cap\d+|ANTENNA_\d+|partition_antenna_\d+|port_buffer_(test_mode|scan_en)\d*|eco\d+_drive_\d+)$")
 
 TILE_UNITS = [
-    ("clock tree", r"^(clkbuf_|clkload|delaybuf|port_buffer_LCLK)|clock_leaf|\.u_clock_gate\.u_cell$|^u_lane_clock_mux\.u_cell$"),
+    ("clock tree", r"^(clkbuf_|clkload|delaybuf|port_buffer_LCLK)|clock_leaf|\.u_\w*gate\.u_cell$|^u_lane_clock_mux\.u_cell$"),
     ("elastic buffer", r"^(u_fifo|u_lane_reset_sync|u_write_reset_sync)\."),
     ("aligner", r"^u_aligner\."),
     ("delay lines", r"^u_delay_lines\."),
@@ -35,7 +35,7 @@ TILE_UNITS = [
 ]
 
 CLUSTER_UNITS = [
-    ("clock tree", r"^(clkbuf_|clkload|delaybuf|port_buffer_LCLK)|clock_leaf|\.u_(input|capture)_gate\.u_cell$|\.bank_clock_(buffer|delay_\d+)$"),
+    ("clock tree", r"^(clkbuf_|clkload|delaybuf|port_buffer_LCLK)|clock_leaf|\.u_\w*gate\.u_cell$|\.bank_clock_(buffer|delay_\d+)$"),
     ("pair combiner", r"^u_pair_combiner\."),
     ("uplink", r"^u_uplink\."),
     ("downlink", r"^u_downlink\."),
@@ -54,6 +54,7 @@ TILE_PORTS = [
     ("elastic buffer", r"^(lane_|LCLK|rst_lane_n)"),
     ("tile configuration", r"^(cfg_|fire_)"),
     ("aligner", r"^align_"),
+    ("scan lockup", r"^(scan_in|scan_en|test_mode)"),
 ]
 
 # register groups: unit, name pattern, load condition from the RTL, load rate source

@@ -8,6 +8,12 @@ synth = "build/flow/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v"
 odb = "build/flow/mbf_cluster/final.odb"
 gds = "build/flow/mbf_cluster/final.gds"
 
+# power over the bench's sustained workload at the typical corner, a quarter below release 1.1's
+# 110.773 mW; each partition counts at its own run's figure
+[[goal]]
+figure = "power_mw"
+max = 83.0
+
 [[macro]]
 name = "mbf_tile"
 lef = "$tile_views/mbf_tile.lef"

@@ -141,3 +141,9 @@ reason = "scan flops, chains and their lockup latch are inserted after synthesis
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch where a scan chain passes from the core clock tree to the lane clock tree"
+
+# power over the bench's sustained workload at the typical corner: the cluster's 83.0 mW less the
+# top's own 9.0 mW, shared by the four partitions
+[[goal]]
+figure = "power_mw"
+max = 18.5
