@@ -101,6 +101,7 @@ module mbf_cluster (
     mbf_downlink u_downlink (
         .clk(CORE_CLK),
         .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .dl_data(dl_data),
         .dl_valid(dl_valid),
         .dl_strobe(dl_strobe),

@@ -1,6 +1,7 @@
 module mbf_downlink (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input      [7:0]  dl_data,
     input             dl_valid,
     input             dl_strobe,
@@ -92,28 +93,35 @@ module mbf_downlink (
         end
     end
 
-    // header, running check and the last three payload bytes
-    always @(posedge clk) begin
-        if (byte_valid) begin
-            case (state)
-                COMMAND: begin
-                    command <= byte_data;
-                    checksum <= byte_data;
-                end
-                LENGTH: begin
-                    length <= byte_data;
-                    remaining <= byte_data;
-                    checksum <= checksum ^ byte_data;
-                end
-                PAYLOAD: begin
-                    payload <= {payload[15:0], byte_data};
-                    remaining <= remaining - 8'd1;
-                    checksum <= checksum ^ byte_data;
-                end
-                default: begin
-                end
-            endcase
-        end
+    // header, running check and the last three payload bytes, clocked on bytes only
+    wire byte_clk;
+
+    mbf_clock_gate u_byte_gate (
+        .clk(clk),
+        .enable(byte_valid),
+        .scan_en(scan_en),
+        .gated_clk(byte_clk)
+    );
+
+    always @(posedge byte_clk) begin
+        case (state)
+            COMMAND: begin
+                command <= byte_data;
+                checksum <= byte_data;
+            end
+            LENGTH: begin
+                length <= byte_data;
+                remaining <= byte_data;
+                checksum <= checksum ^ byte_data;
+            end
+            PAYLOAD: begin
+                payload <= {payload[15:0], byte_data};
+                remaining <= remaining - 8'd1;
+                checksum <= checksum ^ byte_data;
+            end
+            default: begin
+            end
+        endcase
     end
 
     // check byte
@@ -138,11 +146,18 @@ module mbf_downlink (
         end
     end
 
-    always @(posedge clk) begin
-        if (write_good | setup_good) begin
-            request_address <= address;
-            request_data <= payload[10:0];
-        end
+    wire request_clk;
+
+    mbf_clock_gate u_request_gate (
+        .clk(clk),
+        .enable(write_good | setup_good),
+        .scan_en(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        request_address <= address;
+        request_data <= payload[10:0];
     end
 
     // shadow registers of the top and the tiles' configuration bus
@@ -169,11 +184,18 @@ module mbf_downlink (
     end
 
     // no field is wider than seven bits, so the upper data bits stay here
-    always @(posedge clk) begin
-        if (write_request) begin
-            cfg_addr <= to_corr_shift ? 4'd8 : {1'b0, request_address[2:0]};
-            cfg_field <= request_data[6:0];
-        end
+    wire field_clk;
+
+    mbf_clock_gate u_field_gate (
+        .clk(clk),
+        .enable(write_request),
+        .scan_en(scan_en),
+        .gated_clk(field_clk)
+    );
+
+    always @(posedge field_clk) begin
+        cfg_addr <= to_corr_shift ? 4'd8 : {1'b0, request_address[2:0]};
+        cfg_field <= request_data[6:0];
     end
 
 endmodule

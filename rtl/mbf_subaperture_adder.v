@@ -1,6 +1,7 @@
 module mbf_subaperture_adder (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input      [59:0] samples,
     input      [2:0]  beat,
     input      [3:0]  settings,
@@ -23,7 +24,6 @@ module mbf_subaperture_adder (
             frame_done <= 1'b0;
             frame_settings <= 4'd0;
             sums_valid <= 1'b0;
-            settings_out <= 4'd0;
         end else begin
             pair_beat <= beat;
             pair_settings <= settings;
@@ -31,9 +31,24 @@ module mbf_subaperture_adder (
             if (pair_beat == 3'd0)
                 frame_settings <= pair_settings;
             sums_valid <= frame_done;
-            if (frame_done)
-                settings_out <= frame_settings;
         end
+    end
+
+    // frame outputs, loaded once a frame and in reset
+    wire frame_clk;
+
+    mbf_clock_gate u_frame_gate (
+        .clk(clk),
+        .enable(frame_done || !rst_n),
+        .scan_en(scan_en),
+        .gated_clk(frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n)
+            settings_out <= 4'd0;
+        else
+            settings_out <= frame_settings;
     end
 
     generate
@@ -50,13 +65,17 @@ module mbf_subaperture_adder (
                 if (!rst_n) begin
                     pair_sum <= 16'd0;
                     total <= 19'd0;
-                    sums[16*beam +: 16] <= 16'd0;
                 end else begin
                     pair_sum <= {even[14], even} + {odd[14], odd};
                     total <= total_next;
-                    if (frame_done)
-                        sums[16*beam +: 16] <= {{1{total_rounded[18]}}, total_rounded[18:4]};
                 end
+            end
+
+            always @(posedge frame_clk or negedge rst_n) begin
+                if (!rst_n)
+                    sums[16*beam +: 16] <= 16'd0;
+                else
+                    sums[16*beam +: 16] <= {{1{total_rounded[18]}}, total_rounded[18:4]};
             end
         end
     endgenerate

@@ -183,6 +183,7 @@ module mbf_tile #(
     mbf_tile_config u_config (
         .clk(CORE_CLK),
         .rst_n(rst_core_n),
+        .scan_en(scan_en),
         .cfg_valid(cfg_valid),
         .cfg_addr(cfg_addr),
         .cfg_data(cfg_data),
@@ -258,6 +259,7 @@ module mbf_tile #(
     mbf_subaperture_adder u_subaperture (
         .clk(CORE_CLK),
         .rst_n(rst_core_n),
+        .scan_en(scan_en),
         .samples(interpolated),
         .beat(sample_beat),
         .settings(sample_settings),
@@ -269,6 +271,7 @@ module mbf_tile #(
     mbf_golay_correlator u_correlator (
         .clk(CORE_CLK),
         .rst_n(rst_core_n),
+        .scan_en(scan_en),
         .sums(sums),
         .sums_valid(sums_valid),
         .code_b(sum_settings[2]),

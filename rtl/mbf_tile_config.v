@@ -1,6 +1,7 @@
 module mbf_tile_config (
     input             clk,
     input             rst_n,
+    input             scan_en,
     input             cfg_valid,
     input      [3:0]  cfg_addr,
     input      [6:0]  cfg_data,
@@ -25,8 +26,17 @@ module mbf_tile_config (
 
     wire       field_write = cfg_valid && !cfg_addr[3];
     wire       beam = cfg_addr[2];
+    wire       shadow_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // the gates also open in reset, so that the reset values reach the registers at a clock edge too
+    mbf_clock_gate u_shadow_gate (
+        .clk(clk),
+        .enable(cfg_valid || !rst_n),
+        .scan_en(scan_en),
+        .gated_clk(shadow_clk)
+    );
+
+    always @(posedge shadow_clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_c0 <= 14'd0;
             shadow_sx <= 12'd0;
@@ -63,8 +73,16 @@ module mbf_tile_config (
     reg [1:0]  active_shift;
     reg        active_code_b;
     reg        load_pending;
+    wire       active_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    mbf_clock_gate u_active_gate (
+        .clk(clk),
+        .enable(fire_load || !rst_n),
+        .scan_en(scan_en),
+        .gated_clk(active_clk)
+    );
+
+    always @(posedge active_clk or negedge rst_n) begin
         if (!rst_n) begin
             active_c0 <= 14'd0;
             active_sx <= 12'd0;
@@ -72,25 +90,36 @@ module mbf_tile_config (
             active_fc <= 12'd0;
             active_shift <= 2'd3;
             active_code_b <= 1'b0;
-            load_pending <= 1'b0;
         end else begin
-            if (fire_load) begin
-                active_c0 <= shadow_c0;
-                active_sx <= shadow_sx;
-                active_sy <= shadow_sy;
-                active_fc <= shadow_fc;
-                active_shift <= shadow_shift;
-                active_code_b <= fire_code;
-            end
-            if (fire_load)
-                load_pending <= 1'b1;
-            else if (frame_start)
-                load_pending <= 1'b0;
+            active_c0 <= shadow_c0;
+            active_sx <= shadow_sx;
+            active_sy <= shadow_sy;
+            active_fc <= shadow_fc;
+            active_shift <= shadow_shift;
+            active_code_b <= fire_code;
         end
     end
 
-    // frame registers, taken with the frame's beat-0 delay-line write
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            load_pending <= 1'b0;
+        else if (fire_load)
+            load_pending <= 1'b1;
+        else if (frame_start)
+            load_pending <= 1'b0;
+    end
+
+    // frame registers, taken with the frame's beat-0 delay-line write
+    wire       frame_clk;
+
+    mbf_clock_gate u_frame_gate (
+        .clk(clk),
+        .enable(frame_start || !rst_n),
+        .scan_en(scan_en),
+        .gated_clk(frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_c0 <= 14'd0;
             frame_sx <= 12'd0;
@@ -99,7 +128,7 @@ module mbf_tile_config (
             frame_shift <= 2'd3;
             frame_code_b <= 1'b0;
             frame_first <= 1'b0;
-        end else if (frame_start) begin
+        end else begin
             frame_c0 <= active_c0;
             frame_sx <= active_sx;
             frame_sy <= active_sy;
