@@ -36,9 +36,12 @@ export SOUTH_ROWS = 7.56
 export SOUTH_CHANNEL = 15.12
 export NORTH_STRIP = 22.68
 export CENTRAL_STRIP_MIN = 30.24
+# The outline is the one frozen with the RTL of release 1.0 (3347.52 x 1281.42 um). Clock gating removed
+# feedback muxes, and the strip from the utilization target would now come out lower.
+export CENTRAL_STRIP = 98.28
 export NORTH_PIN_PITCH = 6.0
 export NORTH_MARGIN = 30.0
-export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN
+export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN CENTRAL_STRIP
 
 # clock tree
 # with test_mode free as well, the reset bypass is timed and buffered; with it held, its gates pass a

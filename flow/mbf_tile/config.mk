@@ -8,6 +8,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/mbf_tile/func.sdc
 # width of one bank and its 40 um gap less the 25 um partition channel, so bank gaps stand over the channels
 export DIE_WIDTH = 799.68
 export CORE_MARGIN = 4.2
+# The outline is the one frozen with the RTL of release 1.0. Clock gating removed the feedback muxes of
+# the gated registers, and the height from the utilization target would now come out smaller.
+export DIE_HEIGHT = 721.98
+export FLOORPLAN_VARS = DIE_HEIGHT
 
 # clock tree
 # with test_mode free as well, CORE_CLK reaches the lane side through the clock mux as the test clock does in shift

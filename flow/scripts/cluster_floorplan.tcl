@@ -184,6 +184,14 @@ if {$rows < $free_area} {
   make_floorplan $central_strip
   set rows [expr {[row_area] - [covered_row_area [buffer_areas]]}]
 }
+puts "central strip $central_strip um from the utilization target"
+
+# the outline frozen with the RTL
+if {[info exists ::env(CENTRAL_STRIP)]} {
+  set central_strip $::env(CENTRAL_STRIP)
+  make_floorplan $central_strip
+  set rows [expr {[row_area] - [covered_row_area [buffer_areas]]}]
+}
 source $::env(FLOW_SCRIPTS)/tracks.tcl
 set die [$block getDieArea]
 puts "central strip $central_strip um, die [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um"

@@ -19,6 +19,12 @@ set margin_y [snap $::env(CORE_MARGIN) $row_height]
 set die_width $::env(DIE_WIDTH)
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [snap [expr {$placed_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}] $row_height]
+puts "core height $core_height um from the utilization target"
+
+# the outline frozen with the RTL
+if {[info exists ::env(DIE_HEIGHT)]} {
+  set core_height [expr {$::env(DIE_HEIGHT) - 2 * $margin_y}]
+}
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts "cell area $cell_area um2, scan growth $scan_growth um2, planned placed area $placed_area um2"
 puts "core $core_width x $core_height um, die $die_width x $die_height um"
