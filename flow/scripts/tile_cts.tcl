@@ -9,6 +9,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
@@ -57,6 +58,55 @@ unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 20
+
+# core reset into the lane side
+# The core reset runs from the north pins to the lane side's reset synchronizer at the south edge,
+# bounded by 4.0 ns with the mean clock arrival included, and repair_timing leaves its recovery check
+# alone. The gates ahead of the synchronizer take the next drive strength, and their reset input is
+# taken from the first buffer after the pin rather than from the end of the reset's buffer tree.
+set port_net [[$block findBTerm rst_core_n] getNet]
+set first_net $port_net
+foreach load [$port_net getITerms] {
+  set master [[$load getInst] getMaster]
+  if {[$load isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+    set first_net [[[$load getInst] findITerm X] getNet]
+  }
+}
+set cone {}
+foreach stage {stage1 stage2} {
+  set pin [[$block findInst "u_write_reset_sync.${stage}\$_DFF_PN0_"] findITerm RESET_B]
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  lappend cone $driver
+  foreach input [$driver getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set source [[$input getNet] getFirstOutput]
+    if {$source ne "NULL" && ![[[$source getInst] getMaster] isSequential]} {
+      lappend cone [$source getInst]
+    }
+  }
+}
+foreach inst [lsort -unique $cone] {
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set net [$input getNet]
+    set walk $net
+    while {$walk ne $port_net && $walk ne $first_net} {
+      set source [$walk getFirstOutput]
+      if {$source eq "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]} break
+      set walk [[[$source getInst] findITerm A] getNet]
+    }
+    if {($walk eq $port_net || $walk eq $first_net) && $net ne $first_net} {
+      $input disconnect
+      $input connect $first_net
+      puts "[$inst getName]/[[$input getMTerm] getName] moved from [$net getName] to [$first_net getName]"
+    }
+  }
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(sg13g2_\w+)_1$} $name -> kind] && [[ord::get_db] findMaster ${kind}_2] ne "NULL"} {
+    $inst swapMaster [[ord::get_db] findMaster ${kind}_2]
+    puts "[$inst getName] $name to ${kind}_2"
+  }
+}
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
