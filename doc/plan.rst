@@ -285,9 +285,9 @@ shared out as four partitions and the top's own cells:
 ==========================  ==============  ================  ==============
 Item                        Release 1.1     Goal              Planned
 ==========================  ==============  ================  ==============
-partition (each)            25.10 mW        18.5 mW           about 14.5 mW
-top cells and banks         10.37 mW        9.0 mW            about 7.5 mW
-cluster                     110.77 mW       83.0 mW           about 65 mW
+partition (each)            25.10 mW        18.5 mW           about 16.5 mW
+top cells and banks         10.37 mW        9.0 mW            about 8 mW
+cluster                     110.77 mW       83.0 mW           about 74 mW
 ==========================  ==============  ================  ==============
 
 The partition's goal is (83.0 - 9.0) / 4 = 18.5 mW. Both goals stand in the
@@ -321,14 +321,18 @@ tile shadow fields    54          on a write          ``cfg_valid``
 tile active fields    55          on ``fire_load``    ``fire_load``
 tile frame fields     55          one cycle in 8      ``align_beat`` = 0
 subaperture outputs   36          one cycle in 8      ``frame_done``
-buffer storage word   26 (x 16)   one LCLK cycle      ``lane_valid`` and the write
-                                  in 16               pointer's word
 downlink packet and   86          on a byte or a      ``byte_valid``, a good check
 request                           request             byte, ``write_request``
 ====================  ==========  ==================  ==============================
 
 The delay table, tap select, interpolators, subaperture accumulators and the
-beat pipeline load a new value in every cycle and stay on the free clock. A
+beat pipeline load a new value in every cycle and stay on the free clock. The
+elastic buffer's 416 storage flops load one LCLK cycle in 16 but stay on the
+free lane clock too. Gated by word, they put the partition's LCLK skew at
+0.739 ns against 0.5 ns (run power-3), because the lane clock's one balanced
+tree then splits into gated and free branches of different depth, and the
+core clock, which reaches the lane side through the clock mux in ``shift``,
+was balanced against the deeper branch. A
 gate's enable is the union of the load conditions of its registers. Where a
 register has a narrower condition (a shadow field's address, a packet byte's
 state), that condition stays in front of the register as before, so a gate
@@ -347,9 +351,9 @@ workload's activity before a full run:
    cell's (0.019 against 0.075 pJ). On the partition alone (run power-2) the
    tree fell from 10.00 to 5.30 mW and the partition from 25.10 to 20.31 mW.
 2. Clock gates in the partition, through ``mbf_clock_gate``. The correlator,
-   the buffer storage, the tile configuration and the subaperture outputs hold
-   about 1,150 flops at 5.6 uW, which fall to about 1.4 uW or less, and their
-   leaves stop with them: about 5 mW.
+   the tile configuration and the subaperture outputs hold about 720 flops at
+   5.6 uW, which fall to about 1.4 uW or less, and their leaves stop with
+   them: about 3.5 mW.
 3. Clock gates on the downlink's packet and request registers, about 0.4 mW.
 4. Operands held where a result is discarded. Gating the correlator's stages
    holds its adders' operands between passes. Run power-1 finds no other unit
@@ -357,8 +361,8 @@ workload's activity before a full run:
 5. Cells on paths with slack sized down after closure, where the repair
    rounds leave margin.
 
-Together these plan the partition at about 15 mW and the top's cells at about
-8 mW.
+Together these plan the partition at about 16.5 mW and the top's cells at
+about 8 mW, about 74 mW for the cluster.
 
 Gating rules
 ~~~~~~~~~~~~
@@ -384,20 +388,20 @@ latency, so the gate is tapped earlier than the free registers by about its
 branch. The flat ``CORE_CLK`` skew must stay within 0.7 ns, against 0.544 ns
 in release 1.1, and insertion within 4.6 ns (3.209 ns). Read-pointer launch
 registers and first synchronizer stages stay on free leaves, within their
-3.2 ns and 1.3 ns launch budgets. The lane clock's storage gates sit below its
-one balanced tree, whose skew was 0.028 ns at 1.22 to 1.25 ns, against 0.5 ns
-and 2.7 ns. The flat clock report covers every register clock pin, gated ones
-included.
+3.2 ns and 1.3 ns launch budgets. The lane clock keeps its one balanced tree,
+whose flat skew was 0.028 ns at 1.22 to 1.25 ns, against 0.5 ns and 2.7 ns.
+The flat clock report covers every register clock pin, gated ones included.
 
 An enable must settle before its gate's clock edge, which is earlier than the
 registers' by the branch, about 0.5 to 1 ns. The latest enables are
-``cfg_valid``, ``fire_load`` and ``align_beat`` at 3.5 ns after the clock and
-``lane_valid`` at 4.0 ns after LCLK at the partition pin, several nanoseconds
-inside the period. Scan chains are stitched by location, so a chain can pass
-between a free and a gated branch. Such a hop loses hold margin to the
-derate on the two clock paths, so repair at each level leaves ``scan_en`` free
-and repairs hold in shift too, and the flat shift timing check covers the
-hops across the partition boundary.
+``cfg_valid``, ``fire_load`` and ``align_beat`` at 3.5 ns after the clock,
+several nanoseconds inside the period.
+
+Scan chains are stitched by location, so a chain can pass between a free and
+a gated branch. Such a hop loses hold margin to the derate on the two clock
+paths, so repair at each level leaves ``scan_en`` free and repairs hold in
+shift too, and the flat shift timing check covers the hops across the
+partition boundary.
 
 Timing budgets
 --------------
@@ -476,9 +480,8 @@ computed from the interface specification, tied to the Python model in
 ``model/`` by a committed golden case. The partition is tested where it
 stands in the top. Its runs are listed in the design review table, each
 against the finding it covers. Sign-off is the ``signoff`` command on
-``signoff/mbf_tile.toml`` and ``signoff/mbf_cluster.toml``, and on
-``signoff/mbf_cluster_eco.toml`` for the top after the antenna ECO, whose
-layout and views are the ones handed off. The project's own scripts cover
+``signoff/mbf_tile.toml`` and ``signoff/mbf_cluster.toml``, whose layouts
+and views are the ones handed off. The project's own scripts cover
 what it does not measure: insertion delay and skew per clock across the
 levels, the Gray-bus report, lane-to-delay-line latency, flat timing across
 the hierarchy, utilization, the scan shift simulation through every chain, a
