@@ -14,6 +14,9 @@ export DIE_HEIGHT = 721.98
 export FLOORPLAN_VARS = DIE_HEIGHT
 
 # clock tree
+# Repeaters every 200 um rather than 100 um: across the partition, each H-tree level of the gated
+# branches took two buffers in a row, and the gated branches set the mean clock arrival.
+export CTS_BUF_DISTANCE = 200
 # with test_mode free as well, CORE_CLK reaches the lane side through the clock mux as the test clock does in shift
 export REPAIR_FREE_INPUTS = scan_en test_mode
 

@@ -85,6 +85,33 @@ foreach stage {stage1 stage2} {
     }
   }
 }
+
+# each synchronizer stage gets a driver of its own, which halves the load and the slew at its
+# reset pin, since the kit has no stronger cell of that kind
+set stage1_pin [[$block findInst "u_write_reset_sync.stage1\$_DFF_PN0_"] findITerm RESET_B]
+set stage2_pin [[$block findInst "u_write_reset_sync.stage2\$_DFF_PN0_"] findITerm RESET_B]
+set shared [$stage1_pin getNet]
+if {[$stage2_pin getNet] eq $shared} {
+  set driver [[$shared getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$driver getMaster] write_reset_stage2_driver]
+  foreach input [$driver getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    }
+  }
+  set net [odb::dbNet_create $block write_reset_stage2_n]
+  foreach output [$driver getITerms] {
+    if {[$output isOutputSignal]} {
+      [$copy findITerm [[$output getMTerm] getName]] connect $net
+    }
+  }
+  $stage2_pin disconnect
+  $stage2_pin connect $net
+  lassign [$driver getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts "[$copy getName] copies [$driver getName] for the second stage"
+}
 foreach inst [lsort -unique $cone] {
   foreach input [$inst getITerms] {
     if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
