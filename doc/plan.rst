@@ -329,10 +329,10 @@ The delay table, tap select, interpolators, subaperture accumulators and the
 beat pipeline load a new value in every cycle and stay on the free clock. The
 elastic buffer's 416 storage flops load one LCLK cycle in 16 but stay on the
 free lane clock too. Gated by word, they put the partition's LCLK skew at
-0.739 ns against 0.5 ns (run power-3), because the lane clock's one balanced
-tree then splits into gated and free branches of different depth, and the
-core clock, which reaches the lane side through the clock mux in ``shift``,
-was balanced against the deeper branch. A
+0.739 ns against 0.5 ns and its lane port registers 0.581 ns from their mean
+against 0.3 ns (run power-3), because the lane clock's one balanced tree then
+split into gated branches and a few free registers that the tree builder did
+not bring to the same depth. A
 gate's enable is the union of the load conditions of its registers. Where a
 register has a narrower condition (a shadow field's address, a packet byte's
 state), that condition stays in front of the register as before, so a gate

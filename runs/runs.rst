@@ -300,6 +300,46 @@ and what followed.
      - 
      - 
      - 25.10 mW per partition, 110.77 mW cluster (typical corner, workload)
+   * - power-2
+     - 84f31fb
+     - mbf_tile
+     - routed, sign-off power, slack and clocks
+     - -0.015 (recovery)
+     - -0.029
+     - +0.056
+     - 0
+     - 0
+     - 15,806 cells, 20.31 mW
+   * - power-3 A
+     - c27356b with storage gates
+     - mbf_tile
+     - routed, sign-off power, slack and clocks
+     - -0.211 (recovery)
+     - -0.421
+     - +0.080
+     - 0
+     - 0
+     - 14,457 cells, 15.79 mW, LCLK port skew 0.581 ns
+   * - power-3 B
+     - bdf39c3
+     - mbf_tile
+     - routed, sign-off power, slack and clocks
+     - -0.078 (recovery)
+     - -0.156
+     - +0.061
+     - 0
+     - 0
+     - 15,223 cells, 17.13 mW
+   * - power-3 C3
+     - ceb6620
+     - mbf_tile
+     - routed, sign-off power, slack and clocks
+     - 0.000 (lockup latch); recovery +0.093
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 14,836 cells, 16.92 mW
 
 Releases
 --------
@@ -353,3 +393,5 @@ Records
 * `antenna-2 <antenna-2.rst>`_
 * `signoff-8 <signoff-8.rst>`_
 * `power-1 <power-1.rst>`_
+* `power-2 <power-2.rst>`_
+* `power-3 <power-3.rst>`_
