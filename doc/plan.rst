@@ -344,12 +344,17 @@ Changes
 The changes are taken largest first, each judged on the partition with the
 workload's activity before a full run:
 
-1. Clock tree buffers. Leaves take ``sg13g2_buf_4`` and inner levels
-   ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the root. A leaf cluster of
-   eight flop pins and 60 um of wire, about 40 fF, is well inside the smaller
-   cell's range, and its internal energy per edge is a quarter of the larger
-   cell's (0.019 against 0.075 pJ). On the partition alone (run power-2) the
-   tree fell from 10.00 to 5.30 mW and the partition from 25.10 to 20.31 mW.
+1. Clock tree buffers. Leaves take ``sg13g2_buf_4``. A leaf cluster of eight
+   flop pins and 60 um of wire, about 40 fF, is well inside the smaller cell's
+   range, and its internal energy per edge is a quarter of the larger cell's
+   (0.019 against 0.075 pJ). In the partition the inner levels take
+   ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the root, and repeaters
+   stand every 200 um, since the gated branches set the partition's mean clock
+   arrival (run power-3). On the partition alone (run power-2) the tree fell
+   from 10.00 to 5.30 mW and the partition from 25.10 to 20.31 mW. The top's
+   trunk spans 3.3 mm and sets the flat insertion and the Gray pointers'
+   launch, so it keeps ``sg13g2_buf_16``; with ``sg13g2_buf_8`` its registers'
+   mean arrival rose from 2.973 to 3.680 ns (run signoff-9).
 2. Clock gates in the partition, through ``mbf_clock_gate``. The correlator,
    the tile configuration and the subaperture outputs hold about 720 flops at
    5.6 uW, which fall to about 1.4 uW or less, and their leaves stop with
