@@ -44,11 +44,13 @@ export NORTH_MARGIN = 30.0
 export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN CENTRAL_STRIP
 
 # clock tree
-# The top's trunk spans 3.3 mm, and its latency sets the flat insertion and the Gray pointers' launch, so
-# the trunk keeps sg13g2_buf_16 and only the leaves take the small buffer. With sg13g2_buf_8 in the trunk
-# the top's registers came out at a mean of 3.680 ns against 2.973 ns in release 1.1 (run signoff-9).
+# The top keeps release 1.1's tree. Its trunk spans 3.3 mm and its latency sets the flat insertion and
+# the Gray pointers' launch: with sg13g2_buf_8 there, the top's registers came out at a mean of 3.680 ns
+# against 2.973 ns (run signoff-9). Its sg13g2_buf_4 leaves, which drive longer wires than the
+# partition's, reached a clock slew of 151.7 ps at the typical corner against 150.
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_TREE_BUFFER = sg13g2_buf_16
+export CTS_SINK_BUFFER = sg13g2_buf_16
 # with test_mode free as well, the reset bypass is timed and buffered; with it held, its gates pass a
 # constant and the reset tree keeps slews of 5.6 ns
 export REPAIR_FREE_INPUTS = scan_en test_mode
