@@ -9,9 +9,10 @@ come from a review of the signoff-3 build. Findings R12 to R16
 come from a second review of the plan's alignment, reset and strobe rules. Each
 was run against the design as it then stood, and the fix column says where the
 design already differed from the plan. R21 and R22 are faults seen in release
-1.0's build (signoff-6) after its release, not findings of a review. Findings R23
-to R27 come from a review of the plan's power section, given the requirements
-and the plan alone, and R28 from a bench run of the gated RTL.
+1.0's build (signoff-6) after its release, not findings of a review. Findings
+R23 to R27 come from a review of the plan's power section, given the
+requirements and the plan alone. R28 to R30 are faults seen in runs of the
+power changes.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +347,30 @@ and the plan alone, and R28 from a bench run of the gated RTL.
      - Each new gate also opens while its registers' reset is asserted.
      - Bench: all 19 runs pass on the gated RTL. Four-state reset
        simulation on the netlist.
+   * - R29
+     - Found in run power-3: the partition's bound of 4.0 ns on the core
+       reset into the lane side's reset synchronizer also counts the mean
+       clock arrival, through the input delay's reference register. The
+       clock gates put that arrival at 1.699 ns (1.434 ns in release 1.1),
+       and the recovery check failed at -0.078 ns; repair_timing does not
+       repair it.
+     - medium
+     - The gates ahead of the synchronizer take the next drive and their
+       reset input from the first buffer after the pin, each synchronizer
+       stage has a driver of its own, and the partition's repeaters stand
+       every 200 um, which brought the mean arrival to 1.529 ns. Flat, the
+       bound runs from the launching register in the top with its latency
+       left out, as ``flat_timing`` applies it.
+     - Run power-3 (trial C3, +0.093 ns). Release run: sign-off ``slack`` of
+       the partition and ``flat_timing``.
+   * - R30
+     - Found in run signoff-9: with ``sg13g2_buf_8`` in its trunk the top's
+       registers' mean clock arrival rose from 2.973 to 3.680 ns, against the
+       flat insertion limit and the Gray pointers' launch budget, and its
+       ``sg13g2_buf_4`` leaves reached a clock slew of 151.7 ps at the typical
+       corner against 150 ps.
+     - medium
+     - The top keeps release 1.1's tree (``sg13g2_buf_16`` trunk and
+       leaves); only the partition's tree is trimmed.
+     - Release run: sign-off ``clocks`` of the top and the flat
+       ``clock_report`` and ``gray_report``.
