@@ -17,7 +17,7 @@ REGISTER = re.compile(r"^sg13g2_(sdfrbpq|dfrbpq|dfrbp|sdfbbp|dllrq|dlhq|dllq)_")
 MACRO = re.compile(r"^RM_IHPSG13_")
 ANONYMOUS = re.compile(
     r"^(_\d+_|place\d+|fanout\d+|rebuffer\d+|split\d+|hold\d+|wire\d+|input\d+|output\d+|load_slew\d+"
-    r"|max_cap\d+|ANTENNA_\d+|partition_antenna_\d+|port_buffer_(test_mode|scan_en)\d*|eco\d+_drive_\d+)$")
+    r"|max_cap\d+|ANTENNA_\d+|partition_antenna_\d+|port_buffer_(test_mode|scan_en)\d*|eco\d+_(drive|load)_\d+)$")
 
 TILE_UNITS = [
     ("clock tree", r"^(clkbuf_|clkload|delaybuf|port_buffer_LCLK)|clock_leaf|\.u_\w*gate\.u_cell$|^u_lane_clock_mux\.u_cell$"),
