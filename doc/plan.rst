@@ -285,13 +285,16 @@ shared out as four partitions and the top's own cells:
 ==========================  ==============  ================  ==============
 Item                        Release 1.1     Goal              Planned
 ==========================  ==============  ================  ==============
-partition (each)            25.10 mW        18.5 mW           about 16.5 mW
-top cells and banks         10.37 mW        9.0 mW            about 8 mW
-cluster                     110.77 mW       83.0 mW           about 74 mW
+partition (each)            25.10 mW        18.5 mW           about 17 mW
+top cells and banks         10.37 mW        9.0 mW            about 10 mW
+cluster                     110.77 mW       83.0 mW           about 78 mW
 ==========================  ==============  ================  ==============
 
 The partition's goal is (83.0 - 9.0) / 4 = 18.5 mW. Both goals stand in the
-level's own sign-off configuration.
+level's own sign-off configuration. The top's share was set before the trials.
+Once the top kept release 1.1's clock tree (run signoff-9), its own cells came
+to about 10 mW, over their 9.0 mW, and the cluster's goal holds because each
+partition comes in about 1.5 mW under its own.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -344,17 +347,19 @@ Changes
 The changes are taken largest first, each judged on the partition with the
 workload's activity before a full run:
 
-1. Clock tree buffers. Leaves take ``sg13g2_buf_4``. A leaf cluster of eight
-   flop pins and 60 um of wire, about 40 fF, is well inside the smaller cell's
-   range, and its internal energy per edge is a quarter of the larger cell's
-   (0.019 against 0.075 pJ). In the partition the inner levels take
+1. Clock tree buffers in the partition. Leaves take ``sg13g2_buf_4``. A leaf
+   cluster of eight flop pins and 60 um of wire, about 40 fF, is well inside
+   the smaller cell's range, and its internal energy per edge is a quarter of
+   the larger cell's (0.019 against 0.075 pJ). The inner levels take
    ``sg13g2_buf_8``, with ``sg13g2_buf_16`` only at the root, and repeaters
    stand every 200 um, since the gated branches set the partition's mean clock
    arrival (run power-3). On the partition alone (run power-2) the tree fell
-   from 10.00 to 5.30 mW and the partition from 25.10 to 20.31 mW. The top's
-   trunk spans 3.3 mm and sets the flat insertion and the Gray pointers'
-   launch, so it keeps ``sg13g2_buf_16``; with ``sg13g2_buf_8`` its registers'
-   mean arrival rose from 2.973 to 3.680 ns (run signoff-9).
+   from 10.00 to 5.30 mW and the partition from 25.10 to 20.31 mW. The top
+   keeps release 1.1's tree. Its trunk spans 3.3 mm and sets the flat
+   insertion and the Gray pointers' launch: with ``sg13g2_buf_8`` there, its
+   registers' mean arrival rose from 2.973 to 3.680 ns and a read pointer
+   missed its 4.0 ns by 0.021 ns, and its ``sg13g2_buf_4`` leaves broke the
+   150 ps clock slew limit (run signoff-9).
 2. Clock gates in the partition, through ``mbf_clock_gate``. The correlator,
    the tile configuration and the subaperture outputs hold about 720 flops at
    5.6 uW, which fall to about 1.4 uW or less, and their leaves stop with
@@ -366,8 +371,8 @@ workload's activity before a full run:
 5. Cells on paths with slack sized down after closure, where the repair
    rounds leave margin.
 
-Together these plan the partition at about 16.5 mW and the top's cells at
-about 8 mW, about 74 mW for the cluster.
+Together these plan the partition at about 17 mW and the top's cells at
+about 10 mW, about 78 mW for the cluster.
 
 Gating rules
 ~~~~~~~~~~~~
