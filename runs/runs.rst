@@ -340,6 +340,16 @@ and what followed.
      - 0
      - 0
      - 14,836 cells, 16.92 mW
+   * - signoff-9
+     - 2dd3275
+     - both levels
+     - make signoff, clean checkout
+     - -0.078 partition (recovery), +0.904 top (flow)
+     - -0.156 partition
+     - +0.061 partition, flat +0.054
+     - 0
+     - 0
+     - 76.99 mW; top clock slew 151.7 ps and a Gray bit at 4.021 ns fail
 
 Releases
 --------
@@ -395,3 +405,4 @@ Records
 * `power-1 <power-1.rst>`_
 * `power-2 <power-2.rst>`_
 * `power-3 <power-3.rst>`_
+* `signoff-9 <signoff-9.rst>`_
