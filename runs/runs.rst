@@ -344,9 +344,9 @@ and what followed.
      - 2dd3275
      - both levels
      - make signoff, clean checkout
-     - -0.078 partition (recovery), +0.904 top (flow)
+     - -0.078 partition (recovery), +0.904 top
      - -0.156 partition
-     - +0.061 partition, flat +0.054
+     - +0.061 partition, +0.151 top, flat +0.054
      - 0
      - 0
      - 76.99 mW; top clock slew 151.7 ps and a Gray bit at 4.021 ns fail
