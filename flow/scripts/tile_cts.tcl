@@ -14,6 +14,55 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 
+# fanout of the tree's own buffers
+# With repeaters every 200 um, the tree builder drove up to 32 leaf buffers from the root buffer of a
+# compact gated branch, against the kit's fanout limit of 8. Such a buffer is copied until each copy
+# drives at most eight of its loads, grouped by position, all from the same input net, so the branch
+# keeps its number of levels.
+proc split_clock_buffer {inst} {
+  global block
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $x $y $load]
+    }
+  }
+  set count [expr {([llength $loads] + 7) / 8}]
+  set loads [lsort -integer -index 0 $loads]
+  set input_net [[$inst findITerm A] getNet]
+  for {set part 1} {$part < $count} {incr part} {
+    set group [lrange $loads [expr {$part * 8}] [expr {$part * 8 + 7}]]
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$part]
+    set copy_net [odb::dbNet_create $block [$net getName]_$part]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry x y load
+      $load disconnect
+      $load connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+  puts "[$inst getName]: [llength $loads] loads shared among $count copies"
+}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[llength [[$output getNet] getITerms]] - 1 > 8} {
+    split_clock_buffer $inst
+  }
+}
+
 # shift clock of the lane side
 # The tree builder balances the lane clock mux's test input against the core registers through a
 # chain of delay buffers, which clocks the lane side 1.2 ns late in shift. The input moves to the
