@@ -114,6 +114,8 @@ def main(build, make_log):
         ("lane pin to delay-line entry", "10 cycles",
          f"{fig(top, 'bench_max_lane_latency_cycles'):.3f} cycles, maximum over lanes and words (bench `test=drift`; latency check {latency})"),
         ("drift run: no overflow, underflow or misaligned sample", "pass", item(top, "bench", "run/test=drift")),
+        ("power on the sustained workload, typical corner, top / partition", "83.0 / 18.5 mW (own goals)",
+         f"{fig(top, 'power_mw'):.3f} / {fig(tile, 'power_mw'):.3f} mW (sign-off `power_mw`)"),
         ("die area, partition / top", "580,000 / 4,300,000 um2",
          f"{fig(tile, 'die_area_um2'):,.0f} / {fig(top, 'die_area_um2'):,.0f} um2"),
         ("partition setup, slow corner", "0 ns",
