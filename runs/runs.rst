@@ -350,6 +350,16 @@ and what followed.
      - 0
      - 0
      - 76.99 mW; top clock slew 151.7 ps and a Gray bit at 4.021 ns fail
+   * - signoff-10
+     - 9195c50
+     - both levels
+     - make signoff, clean checkout
+     - +0.093 partition (recovery), +0.813 top
+     - 0.000
+     - +0.067 partition, +0.150 top, flat +0.070
+     - 0
+     - 0
+     - 77.31 mW; partition fanout 32 on three clock buffers fails
 
 Releases
 --------
@@ -406,3 +416,4 @@ Records
 * `power-2 <power-2.rst>`_
 * `power-3 <power-3.rst>`_
 * `signoff-9 <signoff-9.rst>`_
+* `signoff-10 <signoff-10.rst>`_

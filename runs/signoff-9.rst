@@ -38,6 +38,8 @@ bench, coverage and mutants, and the own checks ``four_state``,
 ``scan_shift``, ``utilization`` (partition 50.1%, top 50.4%), ``latency``
 (5.979 cycles), ``clock_report`` and ``flat_timing``. Flat timing read setup
 +0.050 ns and hold +0.054 ns, against +0.045 ns and +0.009 ns in release 1.1.
+The last own check, ``antenna_strict``, was stopped before it finished, to
+free the machine for the next run.
 
 With the partition's antenna data, the top's global routing found 61
 violations before repair (78 in release 1.1) and repaired all of them with 22
