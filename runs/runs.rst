@@ -356,7 +356,7 @@ and what followed.
      - make signoff, clean checkout
      - +0.093 partition (recovery), +0.813 top
      - 0.000
-     - +0.067 partition, +0.150 top, flat +0.070
+     - +0.078 partition, +0.150 top, flat +0.070
      - 0
      - 0
      - 77.31 mW; partition fanout 32 on three clock buffers fails
