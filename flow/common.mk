@@ -50,6 +50,8 @@ export HOLD_MARGIN = 0.05
 export REPAIR_FREE_INPUTS ?= scan_en
 
 # routing
+# whether the clock trunks' rule is lifted while global routing takes the repaired nets again
+export LIFT_TRUNK_RULES ?= 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export RCX_RULES = IHP_rcx_patterns.rules
 # Extraction as sign-off times it ('signoff help timing', parasitics): cut resistances in ohms as its

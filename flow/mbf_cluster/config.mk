@@ -68,6 +68,7 @@ export BANK_ADVANCE = 0.25
 export WIRE_RC = $(PROJECT_ROOT)/flow/mbf_cluster/wire_rc.tcl
 
 # routing
+export LIFT_TRUNK_RULES = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # The top routes only in its strips, channels and bank gaps, since the partitions and banks block

@@ -66,6 +66,19 @@ report_tns -max -digits 3
 
 # setup repair on the routed wires, which read longer than the placement estimate
 # slew and capacitance on the routed wires too, since legalization after the tree moves cells far
+# The clock trunks keep their rule for detailed routing but not while the repaired nets are routed
+# again, as in the repair rounds: in signoff-11 the incremental router dropped it net by net in the
+# full central strip (GRT-0273) and ran for over 50 minutes on one thread. The partition, which has
+# no such strip, keeps the rule throughout.
+set ruled {}
+if {$::env(LIFT_TRUNK_RULES)} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend ruled $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+}
 global_route -start_incremental
 unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
@@ -75,6 +88,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -congestion_report_file $::env(OUT)/reports/congestion_repair.rpt
+foreach {net rule} $ruled {
+  $net setNonDefaultRule $rule
+}
+puts "rule lifted from [expr {[llength $ruled] / 2}] clock trunks while the repaired nets were routed again"
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
