@@ -360,6 +360,16 @@ and what followed.
      - 0
      - 0
      - 77.31 mW; partition fanout 32 on three clock buffers fails
+   * - signoff-11
+     - d42de90
+     - both levels
+     - partition signed off; top stopped in global routing
+     - +0.064 partition (recovery)
+     - 0.000
+     - +0.067 partition
+     - 0 (first pass)
+     - 
+     - 16.96 mW partition; incremental routing ran 53 min on one thread
 
 Releases
 --------
@@ -417,3 +427,4 @@ Records
 * `power-3 <power-3.rst>`_
 * `signoff-9 <signoff-9.rst>`_
 * `signoff-10 <signoff-10.rst>`_
+* `signoff-11 <signoff-11.rst>`_
