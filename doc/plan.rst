@@ -443,21 +443,24 @@ static IR drop              2.0% in a partition, 1.0% in the top
 Budgets against the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of run signoff-6 at the slow corner, across both levels:
+The figures of runs signoff-6 (release 1.0) and signoff-12 (release 1.2) at the
+slow corner, across both levels:
 
-==========================  ======================  ==============================
-Item                        Budget                  signoff-6
-==========================  ======================  ==============================
-CORE_CLK insertion          at most 4.6 ns          2.666 to 3.209 ns
-CORE_CLK skew               0.7 ns                  0.544 ns
-LCLK insertion              at most 2.7 ns          1.219 to 1.248 ns
-LCLK skew                   0.5 ns                  0.028 ns
-Gray pointer arrival        at most 4.0 ns          3.402 ns
-Gray pointer spread         1.0 ns                  0.343 ns
-static IR drop, partition   2.0%                    0.077% VDD, 0.066% VSS
-static IR drop, top         1.0%                    0.115% VDD, 0.114% VSS
-utilization                 52%                     51.5% partition, 50.6% top
-==========================  ======================  ==============================
+==========================  ================  ======================  ======================
+Item                        Budget            signoff-6               signoff-12
+==========================  ================  ======================  ======================
+CORE_CLK insertion          at most 4.6 ns    2.666 to 3.209 ns       2.580 to 3.118 ns
+CORE_CLK skew               0.7 ns            0.544 ns                0.538 ns
+LCLK insertion              at most 2.7 ns    1.219 to 1.248 ns       1.130 to 1.180 ns
+LCLK skew                   0.5 ns            0.028 ns                0.050 ns
+Gray pointer arrival        at most 4.0 ns    3.402 ns                3.130 ns
+Gray pointer spread         1.0 ns            0.343 ns                0.332 ns
+static IR drop, partition   2.0%              0.077%                  0.057%
+static IR drop, top         1.0%              0.115%                  0.078%
+utilization                 52%               51.5% partition,        50.1% partition,
+                                              50.6% top               50.4% top
+power, cluster              83.0 mW           110.8 mW                77.6 mW
+==========================  ================  ======================  ======================
 
 The Gray bound includes the launch clock latency, measured from the clock's
 source. The constraints therefore bound each pointer's data path by 4.0 ns

@@ -21,7 +21,7 @@ ANONYMOUS = re.compile(
 
 TILE_UNITS = [
     ("clock tree", r"^(clkbuf_|clkload|delaybuf|port_buffer_LCLK)|clock_leaf|\.u_\w*gate\.u_cell$|^u_lane_clock_mux\.u_cell$"),
-    ("elastic buffer", r"^(u_fifo|u_lane_reset_sync|u_write_reset_sync)\."),
+    ("elastic buffer", r"^(u_fifo|u_lane_reset_sync|u_write_reset_sync)\.|^write_reset_stage2_driver$"),
     ("aligner", r"^u_aligner\."),
     ("delay lines", r"^u_delay_lines\."),
     ("tap select", r"^u_tap_select\."),
