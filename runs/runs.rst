@@ -370,6 +370,16 @@ and what followed.
      - 0 (first pass)
      - 
      - 16.96 mW partition; incremental routing ran 53 min on one thread
+   * - signoff-12
+     - 8c3c26a
+     - both levels
+     - make signoff and make handoff, clean checkout; release 1.2
+     - 0.000 partition (lockup latch; recovery +0.064), +0.070 top, flat +0.057
+     - 0.000
+     - +0.067 partition, +0.152 top, flat +0.067
+     - 0
+     - 0
+     - 77.64 mW (16.96 mW a partition); 14,977 and 10,263 cells
 
 Releases
 --------
@@ -391,6 +401,10 @@ Releases are named by their commit and the run that signs them off.
      - 82ba643
      - signoff-8
      - release 1.0 with the antenna ECO on its top (antenna-2)
+   * - 1.2
+     - 8c3c26a
+     - signoff-12
+     - power recovery (power-1 to power-3), antennas closed in the flow
 
 Records
 -------
@@ -428,3 +442,4 @@ Records
 * `signoff-9 <signoff-9.rst>`_
 * `signoff-10 <signoff-10.rst>`_
 * `signoff-11 <signoff-11.rst>`_
+* `signoff-12 <signoff-12.rst>`_

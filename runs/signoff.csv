@@ -1,46 +1,31 @@
 name,figure,value
 mbf_cluster,bench_cycles_per_sample,8
 mbf_cluster,bench_max_lane_latency_cycles,5.979
-mbf_cluster,cell_area_um2,220742
+mbf_cluster,cell_area_um2,221555
 mbf_cluster,core_area_um2,4.15832e+06
 mbf_cluster,die_area_um2,4.28958e+06
 mbf_cluster,excepted_endpoints,12
 mbf_cluster,exceptions,8
-mbf_cluster,hold_slack_ns,0.149264
+mbf_cluster,hold_slack_ns,0.151701
 mbf_cluster,max_delays_ns,5
 mbf_cluster,period_ns,8.68
-mbf_cluster,power_mw,110.773
-mbf_cluster,setup_slack_ns,0.054541
-mbf_cluster,synth_cells,3482
-mbf_cluster,timed_endpoints,8794
-mbf_cluster,wire_length_um,1.54234e+06
-mbf_cluster_eco,bench_cycles_per_sample,8
-mbf_cluster_eco,bench_max_lane_latency_cycles,5.979
-mbf_cluster_eco,cell_area_um2,220753
-mbf_cluster_eco,core_area_um2,4.15832e+06
-mbf_cluster_eco,die_area_um2,4.28958e+06
-mbf_cluster_eco,excepted_endpoints,12
-mbf_cluster_eco,exceptions,8
-mbf_cluster_eco,hold_slack_ns,0.149264
-mbf_cluster_eco,max_delays_ns,5
-mbf_cluster_eco,period_ns,8.68
-mbf_cluster_eco,power_mw,110.773
-mbf_cluster_eco,setup_slack_ns,0.054541
-mbf_cluster_eco,synth_cells,3482
-mbf_cluster_eco,timed_endpoints,8794
-mbf_cluster_eco,wire_length_um,1.54237e+06
+mbf_cluster,power_mw,77.636
+mbf_cluster,setup_slack_ns,0.070306
+mbf_cluster,synth_cells,3416
+mbf_cluster,timed_endpoints,8800
+mbf_cluster,wire_length_um,1.55616e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
-mbf_tile,cell_area_um2,328145
+mbf_tile,cell_area_um2,310908
 mbf_tile,core_area_um2,559155
 mbf_tile,die_area_um2,577353
 mbf_tile,excepted_endpoints,82
 mbf_tile,exceptions,16
-mbf_tile,hold_slack_ns,0.050999
+mbf_tile,hold_slack_ns,0.066999
 mbf_tile,max_delays_ns,10.5
 mbf_tile,period_ns,8.68
-mbf_tile,power_mw,25.1018
-mbf_tile,setup_slack_ns,0.051755
-mbf_tile,synth_cells,13639
-mbf_tile,timed_endpoints,17269
-mbf_tile,wire_length_um,685224
+mbf_tile,power_mw,16.9554
+mbf_tile,setup_slack_ns,0
+mbf_tile,synth_cells,12731
+mbf_tile,timed_endpoints,17289
+mbf_tile,wire_length_um,670222

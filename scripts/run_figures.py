@@ -93,8 +93,10 @@ def main(build, make_log):
     antenna = {level: match(r"^(\d+) marker polygons, (\d+) over the allowed ratio of 220\n(PASS|FAIL) antenna_strict",
                             read(build / "antenna" / f"{level}.log"), f"the strict antenna log of {level}")
                for level in ("mbf_tile", "mbf_cluster")}
-    standing = match(r"^stands: ratio ([\d.]+)", read(build / "antenna" / "mbf_cluster.log"),
-                     "the top's strict antenna log", every=True)
+    # a marker at or under 220 is listed as standing, so the lines must match the count
+    standing = re.findall(r"^stands: ratio ([\d.]+)", read(build / "antenna" / "mbf_cluster.log"), re.M)
+    if len(standing) != int(antenna["mbf_cluster"][0]) - int(antenna["mbf_cluster"][1]):
+        raise Missing("the top's strict antenna log lists a different number of standing markers than it counts")
 
     def port_skew(level, mode):
         values = [float(entry["text"].split()[0]) for entry in report[level]["checks"]["clocks"]["items"]
