@@ -23,8 +23,10 @@ Release 1.2 is commit 8c3c26a, signed off by run signoff-12: `make signoff` and 
 the bench's sustained workload, at the typical corner, from 110.8 mW to 77.636 mW
 without a change of function, ports, outline or fixed latency:
 
-- the clock tree's leaves and inner levels take `sg13g2_buf_4` and `sg13g2_buf_8`,
-  where the tree builder had chosen `sg13g2_buf_16` for every level (power-2);
+- the partition's clock tree takes `sg13g2_buf_4` leaves, `sg13g2_buf_8` inner levels
+  and repeaters every 200 um, where the tree builder had chosen `sg13g2_buf_16` for
+  every level (power-2, power-3); the top keeps release 1.1's tree, which sets the
+  flat insertion and the Gray pointers' launch (signoff-9);
 - clock gates through `mbf_clock_gate` on the correlators, the tile configuration,
   the subaperture outputs and the downlink's packet registers, grouped by enable,
   each also open in reset (power-3);
@@ -35,8 +37,8 @@ without a change of function, ports, outline or fixed latency:
 
 Both levels gave `SIGNOFF PASS` in one invocation (28 and 30 checks passed, DRC and
 LVS clean) with the power goals in their configurations, all eight own checks passed,
-and `make handoff` gathered every view of both levels and passed (12 and 18 files). `tb/pending` holds only the row of the locked list, and
-no item is open under it.
+and `make handoff` gathered every view of both levels and passed (12 and 18 files).
+`tb/pending` holds only the row of the locked list, and no item is open under it.
 
 | Power target | Release 1.1 (signoff-8) | Release 1.2 (signoff-12) |
 |---|---|---|
