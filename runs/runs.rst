@@ -374,7 +374,7 @@ and what followed.
      - 8c3c26a
      - both levels
      - make signoff and make handoff, clean checkout; release 1.2
-     - 0.000 partition (lockup latch; recovery +0.064), +0.070 top, flat +0.057
+     - 0.000 partition (lockup latch; read pointer bound +0.057), +0.070 top, flat +0.057
      - 0.000
      - +0.067 partition, +0.152 top, flat +0.067
      - 0

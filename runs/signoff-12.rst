@@ -191,9 +191,10 @@ Before and after
      - no marker / no marker
 
 The partition's setup of 0.000 ns is the lockup latch ``scan_lockup0``,
-which borrows its full window; its worst flip-flop check is the recovery
-into the lane side's reset synchronizer at +0.064 ns (+0.052 ns in release
-1.1). The clock gates counted at the top are the banks' 16 and the downlink's
+which borrows its full window. Its worst flip-flop check is the read
+pointer's 0.8 ns bound into its first synchronizer at +0.057 ns, and the
+recovery into the lane side's reset synchronizer holds +0.064 ns (+0.052 ns in
+release 1.1, where it was the worst). The clock gates counted at the top are the banks' 16 and the downlink's
 three. Registers behind a gate are those whose clock net is not the free
 tree's, as ``make power-breakdown`` counts them.
 
@@ -218,8 +219,8 @@ marker at either level::
 
 With the partition's antenna data, the top's global routing found 57
 antenna violations before repair and mended them all with jumpers and 24
-diodes, beside the 654 diodes at the partition edges, and the first repair
-round after detailed routing found 8 more and added 20 diodes. Not run: crosstalk analysis and
+diodes, beside the 654 diodes at the partition edges, and the repair rounds
+after detailed routing found 8 and then 1 more and added 12 and 8 diodes. Not run: crosstalk analysis and
 the kit's density deck, as in earlier releases.
 
 Layout

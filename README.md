@@ -105,8 +105,9 @@ Every figure comes from run signoff-12 (commit 8c3c26a), printed from its build 
 | line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition |
 
 The partition's setup of +0.000 ns in `func` is the lockup latch `scan_lockup0`,
-which borrows its full window. Its worst flip-flop check is the recovery into the
-lane side's reset synchronizer at +0.064 ns. Setup and hold figures include 5% OCV
+which borrows its full window. Its worst flip-flop check is the read pointer's
+0.8 ns bound into its first synchronizer at +0.057 ns, and the recovery into the
+lane side's reset synchronizer holds +0.064 ns. Setup and hold figures include 5% OCV
 derate and 0.3 ns / 0.05 ns uncertainty, on
 wires extracted at the slow and fast corners as sign-off scales them. The flat clock,
 Gray-bus and flat timing figures read both levels' sign-off netlists and extractions.
