@@ -9,34 +9,35 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The figures below come from run signoff-6, a ``make signoff`` followed by
-``make handoff`` from a clean checkout of commit 44a784d, unless a table names another
-run, and each table names the run that made its figures. Pin positions are read from
-the routed top database of signoff-6. The clock and Gray-bus figures at the three
-corners are those of the hand-off reports. The reference register arrivals, the flat
-port slacks and the uplink pin arrivals were measured afterwards on that build's final
-netlists and extractions of both levels, with the hand-off constraints, in flat timing
-sessions. They are not figures of the ``signoff`` command itself.
+The figures below are those of release 1.2. They come from run signoff-12, a ``make
+signoff`` followed by ``make handoff`` from a clean checkout of commit 8c3c26a, unless
+a table names another run, and each table names the run that made its figures. Pin
+positions are read from the routed top database and the LEF of signoff-12. The clock
+and Gray-bus figures at the three corners are those of the hand-off reports. The
+reference register arrivals, the flat port slacks and the uplink pin arrivals were
+measured after the run on that build's hand-off netlists, extractions and
+constraints of both levels, in flat timing sessions, and the bank read path with
+``make read-path`` on its routed top. They are not figures of the ``signoff``
+command itself.
 
-Release 1.1 hands over the top after the antenna ECO (runs antenna-2 and
-signoff-8), which puts two diodes on release 1.0's routed top and routes two data
-nets into ``u_tile3`` again. It moves no placed cell and routes no clock net again.
-In its release run signoff-8 the timing, clock, Gray-bus and flat figures of the
-ECO's top equal those of release 1.0's top in signoff-6, so the figures below,
-where they name signoff-6, stand for release 1.1 as well.
+Release 1.2 gates the clocks of the correlators, the tile configuration, the
+subaperture outputs and the downlink packet registers in the RTL, and gives the
+partition a smaller clock tree, with ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8``
+inner levels and repeaters every 200 um. The top keeps the tree of release 1.1.
+Antennas are closed in the flow at both levels, so the views handed over are the
+flow's own. The outline and the pin positions are unchanged. Release 1.1 (commit
+82ba643) carried an antenna ECO that applies to release 1.0's database alone, and
+it is rebuilt from that commit.
 
 Views
 -----
 
-``make`` builds both levels to GDS and writes the top's LEF and Liberty. ``make
-eco`` applies the antenna ECO to the flow's routed top and writes the ECO's GDS,
-netlist, parasitics, Liberty and LEF into ``build/eco/mbf_cluster``, and the
-partition's LEF with antenna data into ``build/eco/mbf_tile``. ``make signoff`` and
-``make handoff`` both build the ECO. ``make handoff`` gathers the views below from a
-finished build into ``build/handoff``, one folder per level with a manifest of sizes
-and SHA-256 sums, together with the clock and Gray-bus reports at the three corners.
-The top's views are the ECO's. The partition's LEF is the one with antenna data, and
-its other views are the flow's. The constraints stand alone, since each mean clock
+``make`` builds both levels to GDS and writes the LEF and Liberty views of each
+level into ``build/flow/<level>/abstract``. ``make handoff`` gathers the views below
+from a finished build into ``build/handoff``, one folder per level with a manifest of
+sizes and SHA-256 sums, together with the clock and Gray-bus reports at the three
+corners. Both levels' views are those of the flow, taken from ``build/flow/mbf_tile``
+and ``build/flow/mbf_cluster``. The constraints stand alone, since each mean clock
 arrival is replaced by the reference register of the final layout (see Port
 budgets).
 
@@ -54,7 +55,7 @@ SPEF                        each level at each of the three corners
 SDC                         modes ``func`` and ``shift``
 ==========================  ====================================================
 
-In signoff-6 the partition's folder holds these eleven files and the manifest, and
+In signoff-12 the partition's folder holds these eleven files and the manifest, and
 the top's folder the same eleven, the clock and Gray-bus reports of the three corners
 and the manifest, 18 files in all. A ``logs`` folder beside them keeps the hand-off's
 own checks of the GDS, the constraints and the views.
@@ -82,20 +83,22 @@ Keyword                      Pins             Area
 ===========================  ===============  ==================================================
 
 The partition's LEF annotates 93 signal pins (52 inputs and 41 outputs) and the
-top's 175 (134 inputs and 41 outputs). Supply pins carry none. The banks' antenna
-data is in the kit's LEF of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, which the flow,
-the ECO and sign-off read as it is. ``make handoff`` fails on a handed-off LEF whose
-signal pins lack antenna data, as all 93 and 175 pins of release 1.0's LEFs did.
-Overlapping shapes are summed, so the partial metal areas are slightly high.
+top's 175 (134 inputs and 41 outputs). Supply pins carry none. The top's flow reads
+the partition's LEF with this data before its antenna repair, so that the repair and
+the checks after routing see the gates behind the partition's inputs and the drivers
+behind its outputs. The banks' antenna data is in the kit's LEF of
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, which the flow and sign-off read as it is.
+``make handoff`` fails on a handed-off LEF whose signal pins lack antenna data, as
+all 93 and 175 pins of release 1.0's LEFs did. Overlapping shapes are summed, so the
+partial metal areas are slightly high.
 
 The project's eight own checks run beside sign-off: ``four_state``, ``scan_shift``,
 ``utilization``, ``latency``, ``clock_report``, ``gray_report``, ``flat_timing`` and
-``antenna_strict``. Those that read the top's layout take the ECO's
-(``build/eco/mbf_cluster``) and its sign-off run (``build/signoff/mbf_cluster_eco``).
-``four_state``, ``utilization`` and ``latency`` read the frozen flow's netlists,
-placed databases and drift run, since the ECO changes no logic and moves no placed
-cell. ``antenna_strict`` runs the kit's antenna deck with diode credit only for
-diodes over 0.16 um2 on the partition's GDS and the ECO's top GDS, and ``make
+``antenna_strict``. Those that read the top's layout take the flow's
+(``build/flow/mbf_cluster``) and the top's sign-off run (``build/signoff/mbf_cluster``).
+``four_state``, ``utilization`` and ``latency`` read the flow's netlists, the placed
+databases and the drift run. ``antenna_strict`` runs the kit's antenna deck with
+diode credit only for diodes over 0.16 um2 on the GDS of each level, and ``make
 antenna-strict`` is another name for it. Ratios up to 220 against the rule's 200
 stand, as the sign-off tool's closing notes for the kit allow, and higher ones fail.
 
@@ -109,14 +112,13 @@ same 175 ports.
 ================  ========================  ==============  ============  ==========
 Level             Outline                   Standard cells  Cell area     Run
 ================  ========================  ==============  ============  ==========
-``mbf_tile``      799.68 x 721.98 um        15,865          328,145 um2   signoff-6
-``mbf_cluster``   3,347.52 x 1,281.42 um    11,001          220,742 um2   signoff-6
+``mbf_tile``      799.68 x 721.98 um        14,995          310,908 um2   signoff-12
+``mbf_cluster``   3,347.52 x 1,281.42 um    11,002          221,555 um2   signoff-12
 ================  ========================  ==============  ============  ==========
 
-The cell counts include the antenna diodes (777 at the top, 1 in the partition) and
-leave out fill. With its four partitions the block holds 74,461 standard cells and the
-eight banks. The antenna ECO adds two diodes (``sg13g2_antennanp``) at the top in the
-places of two fillers (antenna-2).
+The cell counts are those of sign-off. They include the antenna diodes
+(``sg13g2_antennanp``, 739 at the top and 18 in the partition) and leave out fill.
+With its four partitions the block holds 70,982 standard cells and the eight banks.
 
 The final netlists include the repair after routing. Each round times the extracted
 wires at the sign-off corners and repairs what misses, and only the changed nets are
@@ -127,34 +129,33 @@ buffer of its own. A net still over a slew or capacitance limit gets a strong bu
 at its driver, and if it then still misses at a load, a buffer beside that load.
 Setup repair removes no buffers.
 
-In the partition the routed layout met every limit but left three registers on
-branch nets (``u_correlator.filter[0].correlation[9]``, ``u_tap_select.near[21]``
-and ``u_fifo.read_word[11]``). One round gave them leaf buffers and ended clean at
-+0.053 ns setup and +0.051 ns hold. The top took three rounds:
+In the partition the routed layout met every limit but left 12 registers on branch
+nets, among them ``u_fifo.read_pointer[0]``, ``u_fifo.u_level_sync.stage1`` and
+``u_aligner.dropped``. One round gave them leaf buffers, added three buffers for
+fanout and ended clean at +0.067 ns hold. Its setup slack reads 0.000 ns, which is
+the scan lockup latch ``scan_lockup0`` borrowing time from its transparent phase
+(0.088 ns at the slow corner in sign-off's report). The top took three rounds:
 
 =====  ===================================  ========================  =========  =========  ==========
 Round  Repair                               Left over                 Setup      Hold       Run
 =====  ===================================  ========================  =========  =========  ==========
-0      none, the routed layout is judged    22 slew and 3             -1.996 ns  +0.104 ns  signoff-6
-                                            capacitance pins, 1
-                                            register on a branch net
-1      leaf buffer for the register, 39     11 slew and 1             -0.711 ns  +0.133 ns  signoff-6
-       buffers and 6 cells resized, 34      capacitance pin
-       hold delay cells made buffers, 2
-       cells resized for setup, 2 hold
-       buffers
-2      5 driver buffers, 8 buffers and 1    5 slew and 3              +0.052 ns  +0.148 ns  signoff-6
-       cell resized, 6 hold delay cells     capacitance pins
-       made buffers, 1 cell resized for
-       setup
-3      4 driver buffers, 1 buffer, 1 hold   none                      +0.054 ns  +0.149 ns  signoff-6
-       buffer
+0      none, the routed layout is judged    41 slew and 9             -2.372 ns  +0.135 ns  signoff-12
+                                            capacitance pins, 3
+                                            registers on branch nets
+1      leaf buffers for the registers, 30   7 slew and 3              +0.061 ns  +0.142 ns  signoff-12
+       buffers and 6 cells resized, 1       capacitance pins
+       buffer for setup, 18 hold buffers,
+       12 antenna diodes
+2      6 driver buffers, 2 buffers, 6       1 slew pin                +0.070 ns  +0.152 ns  signoff-12
+       hold buffers, 8 antenna diodes
+3      1 buffer beside a load, 2 buffers    none                      +0.070 ns  +0.152 ns  signoff-12
 =====  ===================================  ========================  =========  =========  ==========
 
 The setup figures are those of each round's own timing after the changed nets are
-routed again. Setup repair in round 1 had reached +0.060 ns on its own estimate, and
-after the changed nets were routed again ``sum_a[11]`` missed by 0.711 ns, which
-round 2 repaired. No round needed a buffer beside a load.
+routed again. No hold delay cell sat on a path that missed setup, so none was made a
+buffer. The net that drives bank 3's ``A_REN`` still missed its slew limit at that
+pin after its driver buffer in round 2, and round 3 put a buffer beside the pin. The
+diodes come from the antenna repair after each round's routing.
 
 Pins
 ----
@@ -162,13 +163,13 @@ Pins
 =======================  ===============================  ==========
 Figure                   Value                            Run
 =======================  ===============================  ==========
-outline                  3,347.52 x 1,281.42 um           signoff-6
-core area                (12.00, 15.12) to                signoff-6
+outline                  3,347.52 x 1,281.42 um           signoff-12
+core area                (12.00, 15.12) to                signoff-12
                          (3,335.52, 1,266.30) um
-obstruction              every layer, x 12.00 to          signoff-6
+obstruction              every layer, x 12.00 to          signoff-12
                          3,335.52 um, full height
-signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-6
-supply pins              TopMetal2 straps, see Power      signoff-6
+signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-12
+supply pins              TopMetal2 straps, see Power      signoff-12
 =======================  ===============================  ==========
 
 The 12 um strips along the west and east edges are free on every layer. No chip
@@ -182,17 +183,17 @@ the block's origin (south-west corner).
 ==============  =====  ===================================  ==============  ======  ==========
 Group           Edge   Order, west to east                  Centres x (um)  Pitch   Run
 ==============  =====  ===================================  ==============  ======  ==========
-lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-6
+lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-12
                        ``lane0_frame``,                     590.88
                        ``lane0_data[23]`` to ``[0]``,
                        ``rst_lane0_n``
-lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-6
+lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-12
                                                             1,415.52
-lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-6
+lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-12
                                                             2,240.16
-lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-6
+lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-12
                                                             3,064.80
-core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-6
+core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-12
                        ``dl_data[7]`` to ``[0]``,           1,860.00
                        ``dl_valid``, ``dl_strobe``,
                        ``ul_data[31]`` to ``[0]``,
@@ -239,8 +240,9 @@ Port budgets
 
 Lane inputs are timed against the lane clock at the block's pin. The core-clock
 ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
-takes that arrival at the register nearest the mean, which in signoff-6 is
-``u_pair_combiner.u_bank2.address_q[3]`` at all three corners.
+takes that arrival at the register nearest the mean of each corner. The hand-off
+constraints name one register, the one nearest the mean at all three corners, which
+in signoff-12 is ``u_pair_combiner.u_bank7.data_q[13]``.
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +300,9 @@ registers (the banks are not counted):
 Corner   Reference register,        Reference register,        Mean of top  Run
          early arrival              late arrival               registers
 =======  =========================  =========================  ===========  ==========
-slow     2.693 ns                   2.976 ns                   2.835 ns     signoff-6
-typical  1.718 ns                   1.899 ns                   1.806 ns     signoff-6
-fast     1.179 ns                   1.303 ns                   1.245 ns     signoff-6
+slow     2.559 ns                   2.829 ns                   2.697 ns     signoff-12
+typical  1.627 ns                   1.798 ns                   1.713 ns     signoff-12
+fast     1.115 ns                   1.232 ns                   1.174 ns     signoff-12
 =======  =========================  =========================  ===========  ==========
 
 Port slacks on the flat design, with the reference register above, are the worst
@@ -310,14 +312,14 @@ of the four lanes where a row covers them:
 Ports                 Setup,      Setup,      Setup,      Hold,       Run
                       slow        typical     fast        worst
 ====================  ==========  ==========  ==========  ==========  ==========
-lane inputs           +1.108 ns   +2.540 ns   +3.316 ns   +0.372 ns   signoff-6
+lane inputs           +1.396 ns   +2.674 ns   +3.390 ns   +0.426 ns   signoff-12
                                                           (slow)
-downlink inputs       +2.365 ns   +3.429 ns   +4.008 ns   +0.440 ns   signoff-6
+downlink inputs       +3.182 ns   +3.886 ns   +4.257 ns   +0.565 ns   signoff-12
                                                           (fast)
-uplink outputs        +2.307 ns   +2.829 ns   +3.099 ns   +0.175 ns   signoff-6
+uplink outputs        +1.644 ns   +2.434 ns   +2.853 ns   +0.315 ns   signoff-12
                                                           (fast)
-``rst_core_n``        +2.647 ns   +3.214 ns   +3.543 ns   none        signoff-6
-``rst_laneN_n``       +3.249 ns   +3.553 ns   +3.715 ns   none        signoff-6
+``rst_core_n``        +2.536 ns   +3.106 ns   +3.439 ns   none        signoff-12
+``rst_laneN_n``       +3.216 ns   +3.539 ns   +3.706 ns   none        signoff-12
 ====================  ==========  ==========  ==========  ==========  ==========
 
 Clock insertion
@@ -333,32 +335,32 @@ arrivals are given beside their range.
 Clock     Corner   Sinks   Insertion          Skew      Port            Port registers,    Run
                                                         registers       mean early / late
 ========  =======  ======  =================  ========  ==============  =================  ==========
-CORE_CLK  slow     11,346  2.666 to 3.209 ns  0.544 ns  43, 2.907 to    2.656 / 2.935 ns   signoff-6
-                                                        2.948 ns
-CORE_CLK  typical  11,346  1.710 to 2.126 ns  0.416 ns  1.850 to        1.699 / 1.878 ns   signoff-6
-                                                        1.894 ns
-CORE_CLK  fast     11,346  1.179 to 1.538 ns  0.359 ns  1.283 to        1.184 / 1.309 ns   signoff-6
-                                                        1.326 ns
-LCLKn     slow     438     1.219 to 1.248 ns  0.028 ns  425, 1.219 to   1.116 / 1.236 ns   signoff-6
-                                                        1.248 ns
-LCLKn     typical  438     0.762 to 0.790 ns  0.027 ns  0.762 to        0.703 / 0.779 ns   signoff-6
-                                                        0.790 ns
-LCLKn     fast     438     0.511 to 0.539 ns  0.028 ns  0.511 to        0.476 / 0.527 ns   signoff-6
-                                                        0.539 ns
+CORE_CLK  slow     11,346  2.580 to 3.118 ns  0.538 ns  43, 2.711 to    2.546 / 2.814 ns   signoff-12
+                                                        2.988 ns
+CORE_CLK  typical  11,346  1.628 to 1.973 ns  0.345 ns  1.726 to        1.635 / 1.807 ns   signoff-12
+                                                        1.947 ns
+CORE_CLK  fast     11,346  1.112 to 1.374 ns  0.263 ns  1.196 to        1.141 / 1.261 ns   signoff-12
+                                                        1.374 ns
+LCLKn     slow     438     1.130 to 1.181 ns  0.050 ns  425, 1.130 to   1.043 / 1.155 ns   signoff-12
+                                                        1.181 ns
+LCLKn     typical  438     0.703 to 0.735 ns  0.031 ns  0.703 to        0.650 / 0.720 ns   signoff-12
+                                                        0.735 ns
+LCLKn     fast     438     0.468 to 0.489 ns  0.020 ns  0.468 to        0.433 / 0.480 ns   signoff-12
+                                                        0.489 ns
 ========  =======  ======  =================  ========  ==============  =================  ==========
 
 The LCLKn rows span all four lane clocks, which agree within 2 ps. The skew is that
 of each lane clock, and the mean arrivals are averaged over the four. The slow
 figures are within the specification's 4.6 ns insertion and 0.7 ns skew for CORE_CLK
-and its 2.7 ns and 0.5 ns for LCLKn. At the slow corner the earliest
-CORE_CLK sink is ``u_tile0/u_correlator.filter[0].lead_difference[2]`` and the latest
-``u_pair_combiner.u_bank6.data_q[58]``. At the typical and fast corners the latest is
-``u_tile3/u_delay_lines.pair[6].line[7]``, and at the fast corner the earliest is bank
-0's clock pin. The partition's three registers that
-its tree had hung on branch nets now have leaf buffers of their own, so no register
-runs ahead of the rest. At the slow corner the partitions' registers take 2.666 to
-3.127 ns, the top's 1,642 registers 2.829 to 3.209 ns and the bank clock pins 2.720
-to 2.935 ns. The CORE_CLK skew includes the bank clock pins, which are
+and its 2.7 ns and 0.5 ns for LCLKn. At the slow corner the earliest CORE_CLK sink is
+``u_tile0/u_config.active_c0[13]``, behind the configuration's clock gate, and the
+latest ``u_pair_combiner.u_bank4.data_q[17]``. At the typical and fast corners the
+earliest is bank 0's clock pin, and the latest is
+``u_pair_combiner.u_bank6.data_q[58]`` and ``u_uplink.ul_data[2]``. The registers
+that the trees had hung on branch nets (12 in the partition, 3 at the top) have leaf
+buffers of their own. At the slow corner the partitions' registers take 2.580 to
+2.923 ns, the top's 1,642 registers 2.683 to 3.118 ns and the bank clock pins 2.586
+to 2.898 ns. The CORE_CLK skew includes the bank clock pins, which are
 advanced against their wrappers' registers to help the bank read path and the bank
 input hold.
 
@@ -375,24 +377,25 @@ launch clock's pin and with its insertion included, are:
 =======  ===================  =================  ==========
 Corner   Latest bit           Widest spread      Run
 =======  ===================  =================  ==========
-slow     3.402 ns             0.343 ns           signoff-6
-typical  2.297 ns             0.234 ns           signoff-6
-fast     1.663 ns             0.164 ns           signoff-6
+slow     3.130 ns             0.332 ns           signoff-12
+typical  1.982 ns             0.215 ns           signoff-12
+fast     1.371 ns             0.143 ns           signoff-12
 =======  ===================  =================  ==========
 
-The latest bits at every corner are those of the read pointer in ``u_tile3``, which
-is launched by CORE_CLK. The write pointers arrive by 1.794 ns at the slow corner.
+The latest bits are those of a read pointer, which is launched by CORE_CLK, in
+``u_tile1`` at the slow and typical corners and in ``u_tile3`` at the fast corner.
+The write pointers arrive by 2.300 ns at the slow corner.
 
 Sign-off results of the top:
 
 =================================  ==========================  ==========
 Figure                             Value                       Run
 =================================  ==========================  ==========
-setup, slow, ``func``              +0.055 ns                   signoff-6
-setup, slow, ``shift``             +16.51 ns                   signoff-6
-hold, fast, both modes             +0.149 ns                   signoff-6
-flat setup, slow, ``func``         +0.045 ns                   signoff-6
-flat hold, worst (``shift`` fast)  +0.009 ns                   signoff-6
+setup, slow, ``func``              +0.070 ns                   signoff-12
+setup, slow, ``shift``             +17.39 ns                   signoff-12
+hold, fast, both modes             +0.152 ns                   signoff-12
+flat setup, slow, ``func``         +0.057 ns                   signoff-12
+flat hold, worst (fast, both)      +0.067 ns                   signoff-12
 =================================  ==========================  ==========
 
 Power
@@ -407,13 +410,13 @@ strips, so the chip's grid must reach each strap at its west or east end.
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
 =========  ==========  =======  ======  ===========================  ========  ==========
-TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-6
-TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-6
-TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-6
-TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-6
-Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-6
+TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-12
+TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-12
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-12
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-12
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-12
                                 banks   bank's Metal4 supply pins
-Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-6
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-12
 =========  ==========  =======  ======  ===========================  ========  ==========
 
 Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
@@ -428,9 +431,9 @@ of those pins held at the ideal supply.
 ==================  =======  ================  ================  ==========
 Level               Limit    VDD drop          VSS drop          Run
 ==================  =======  ================  ================  ==========
-partition           2.0%     0.077% (0.93 mV)  0.066% (0.80 mV)  signoff-6
-top                 1.0%     0.115% (1.38 mV)  0.114% (1.37 mV)  signoff-6
-block, both levels  3.0%     0.192%            0.181%            signoff-6
+partition           2.0%     0.054% (0.65 mV)  0.057% (0.68 mV)  signoff-12
+top                 1.0%     0.078% (0.93 mV)  0.077% (0.93 mV)  signoff-12
+block, both levels  3.0%     0.132%            0.134%            signoff-12
 ==================  =======  ================  ================  ==========
 
 The chip's own drop, from its supply to the block's TopMetal2 pins and along those
@@ -438,10 +441,20 @@ straps, is not part of the block's 3%. It must be budgeted by the chip, and it a
 to the block's figures. The sums above add each level's worst point, which lie in
 different places, so the sums are an upper bound.
 
-The power at the typical corner on the bench's sustained workload is 110.8 mW, or
-about 92 mA per rail at 1.20 V (run signoff-6). Each partition takes 25.10 mW of it,
-and the banks 0.24 mW. Activity comes from a simulation without cell delays, so
-glitch power is left out.
+Power is given at the typical corner on the bench's sustained workload. The rail
+current is the power divided by 1.20 V. With the clock gates and the partition's
+smaller clock tree, release 1.2 takes 30% less than release 1.1.
+
+=====================  ========================  ========================
+Figure                 Release 1.1 (signoff-8)   Release 1.2 (signoff-12)
+=====================  ========================  ========================
+block                  110.8 mW                  77.64 mW
+current per rail       92 mA                     64.7 mA
+each partition         25.10 mW                  16.96 mW
+banks                  0.24 mW                   0.24 mW
+=====================  ========================  ========================
+
+Activity comes from a simulation without cell delays, so glitch power is left out.
 
 Resets
 ------
@@ -496,14 +509,14 @@ top's registers are split from west to east over the eight chains.
 Chain    Partition  Top         Partition         Shift       Lockup    Run
                     registers   registers         length      latches
 =======  =========  ==========  ================  ==========  ========  ==========
-0        u_tile0    205         1,431             1,636       2         signoff-6
-1        u_tile0    205         1,431             1,636       0         signoff-6
-2        u_tile1    205         1,431             1,636       2         signoff-6
-3        u_tile1    206         1,431             1,637       0         signoff-6
-4        u_tile2    205         1,431             1,636       2         signoff-6
-5        u_tile2    205         1,431             1,636       0         signoff-6
-6        u_tile3    205         1,431             1,636       2         signoff-6
-7        u_tile3    206         1,431             1,637       0         signoff-6
+0        u_tile0    205         1,431             1,636       2         signoff-12
+1        u_tile0    205         1,431             1,636       0         signoff-12
+2        u_tile1    205         1,431             1,636       2         signoff-12
+3        u_tile1    206         1,431             1,637       0         signoff-12
+4        u_tile2    205         1,431             1,636       2         signoff-12
+5        u_tile2    205         1,431             1,636       0         signoff-12
+6        u_tile3    205         1,431             1,636       2         signoff-12
+7        u_tile3    206         1,431             1,637       0         signoff-12
 =======  =========  ==========  ================  ==========  ========  ==========
 
 The even chains carry each partition's 438 lane-side registers. In shift these are
@@ -513,7 +526,7 @@ balanced apart from the core tree. A negative-level latch (``sg13g2_dllrq_1``,
 registers and another (``scan_lockup1``) where it returns to the core registers.
 The latches hold data and add no shift cycle. No chain ends on a synchronizer's
 first stage. A shift simulation with random, all-zero and all-one patterns passed
-through all eight chains on the final netlist (run signoff-6).
+through all eight chains on the final netlist (run signoff-12).
 
 Uplink
 ------
@@ -532,7 +545,7 @@ Figure                      Cycles      From, to
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
 lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
-                                        (signoff-6)
+                                        (signoff-12)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
@@ -541,25 +554,31 @@ pin as follows:
 =======  ====================  ====================  ==========
 Corner   Earliest change       Latest settled        Run
 =======  ====================  ====================  ==========
-slow     3.186 ns              4.349 ns              signoff-6
-typical  2.031 ns              2.750 ns              signoff-6
-fast     1.404 ns              1.884 ns              signoff-6
+slow     3.297 ns              4.865 ns              signoff-12
+typical  2.126 ns              3.044 ns              signoff-12
+fast     1.480 ns              2.059 ns              signoff-12
 =======  ====================  ====================  ==========
 
 The bank read path has three register stages. Read data is captured at the banks'
 output pins, one of the 32 captured channels is selected and registered beside firing
 B's partial, and the add is registered in the uplink register. The specification
-places the select and the add in one cycle. On the routed top of signoff-6 that cycle
-would miss setup by 3.790 ns, so the extra stage stays and ``UPLINK_LATENCY`` is 26.
+places the select and the add in one cycle. On the routed top of signoff-12 that
+cycle would miss setup by 4.257 ns, so the extra stage stays and ``UPLINK_LATENCY``
+is 26. The slacks below are at the slow corner. They were measured after the run
+with ``make read-path`` on the routed top of signoff-12, as read-path-3 measured
+them on release 1.0's.
 
 =========================================  ==========  ============
 Path                                       Slack       Run
 =========================================  ==========  ============
-capture register to ``sum_a``              +1.231 ns   read-path-3
-select register (``select``) to ``sum_a``  +0.081 ns   read-path-3
-``sum_a`` and ``sum_b`` to uplink          +1.624 ns   read-path-3
-select and add merged into one cycle       -3.790 ns   read-path-3
+capture register to ``sum_a``              +1.112 ns   signoff-12
+select register (``select``) to ``sum_a``  +1.424 ns   signoff-12
+``sum_a`` and ``sum_b`` to uplink          +0.070 ns   signoff-12
+select and add merged into one cycle       -4.257 ns   signoff-12
 =========================================  ==========  ============
+
+In signoff-12 the last stage (``u_pair_combiner.sum_b[2]`` to
+``u_uplink.ul_data[29]``) is the top's worst setup path.
 
 LCLK
 ----
@@ -593,7 +612,7 @@ block's pin, so the chip must route each lane's clock and data from the tile wit
 matched delays. Every lane register uses the rising edge, and the clocks are timed
 with a 50% duty cycle. The drift run walked each lane clock one period at its own
 rate, two early and two late, over 30,000 to 41,000 lane edges, and showed no
-overflow, underflow or misaligned sample (run signoff-6). Cycle-to-cycle jitter of the
+overflow, underflow or misaligned sample (run signoff-12). Cycle-to-cycle jitter of the
 lane clocks was not simulated. The join window and the dropout rules are given in the
 Interface specification, Elastic buffer and alignment.
 
@@ -604,8 +623,9 @@ The banks' LEF, Liberty and GDS are the kit's own, so every figure that rests on
 them is an estimate:
 
 * the read-path slacks above, since those paths start at the bank read (clock to
-  output 6.42 ns at the slow corner). The top's worst setup path in signoff-6
-  (``u_downlink.cfg_field[2]`` to ``u_tile3/cfg_data[2]``) does not touch a bank.
+  output 6.42 ns at the slow corner). The top's worst setup path in signoff-12
+  (``u_pair_combiner.sum_b[2]`` to ``u_uplink.ul_data[29]``) starts at a register
+  and touches no bank.
 * bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
 * the CORE_CLK skew, which includes the bank clock pins
 * the banks' 0.24 mW of power, and their share of the top's IR drop
@@ -624,31 +644,40 @@ Known weaknesses
    * - Weakness
      - Effect on integration
      - Run
-   * - setup margins are +0.055 ns at the top (``u_downlink.cfg_field[2]`` to
-       ``u_tile3/cfg_data[2]``, with the bank read path's select cycle at
-       +0.081 ns), +0.052 ns in the partition (the recovery check into the lane
-       side's reset synchronizer) and +0.045 ns flat
-     - little room at either level for more derate, and the top's read-path margin
-       rests on the kit's bank model
-     - signoff-6, read-path-3
-   * - three partition and four top mutants survive the sign-off draw
+   * - setup margins are +0.070 ns at the top (``u_pair_combiner.sum_b[2]`` to
+       ``u_uplink.ul_data[29]``, the last stage of the bank read path), +0.057 ns
+       in the partition (the read pointer's 0.8 ns bound to its first synchronizer,
+       with +0.064 ns on the recovery check into the lane side's reset synchronizer)
+       and +0.057 ns flat. The partition's setup slack of 0.000 ns is the lockup
+       latch, which borrows.
+     - little room at either level for more derate
+     - signoff-12
+   * - three partition and two top mutants survive the sign-off draw. They are
+       faults that mutants-3 answers, under other numbers (a register of
+       ``u_config`` or ``u_subaperture`` never reset in the partition, and
+       ``u_line_control.frame`` never reset or ``last_done`` inverted at the top).
      - each is argued equivalent and shown by a run, under the specification's reset
-       lengths and the kit's bank model, but none is proved
-     - mutants-3, signoff-6
+       lengths and the kit's bank model, but none is proved. The arguments and runs
+       of mutants-3 were made on release 1.0's RTL, before the clock gates.
+     - mutants-3, signoff-12
    * - the top's central strip is saturated on Metal3 and Metal5. Between y = 957 and
        1,044 um, 265 to 378 of the 465 gcells of each row hold 13 or more of global
        routing's guides on Metal3, and 194 to 235 on Metal5. The cause of the stall
        below is the strip's height, which the locked outline does not allow to grow.
      - nets repaired after routing can detour by about 4 mm, and detailed routing can
        stand still in one router thread (6 to 45 minutes at a time in earlier builds).
-       In signoff-6 the top took 54 minutes from floorplan to GDS, and its longest
-       detailed-routing iteration ran 4 min 32 s in one thread.
-     - route-stall-1, signoff-6
-   * - the partition keeps the clock tree builder's own non-default rules on 32 nets
-       below its clock gates. The trunk rule with double spacing covers 82 nets of the
-       partition and 149 of the top.
-     - those 32 nets are routed to the tree builder's rules, not to the trunk rule
-     - signoff-6
+       In signoff-11 the top's global routing, taking the repaired nets again,
+       dropped the clock trunks' rule net by net in the strip and ran 53 minutes in
+       one thread before the run was stopped. Global routing now lifts the trunks'
+       rule for that step. In signoff-12 the top took 60 minutes from floorplan to
+       GDS, and its longest detailed-routing iteration (in the first repair round)
+       ran 6 min 54 s in one thread.
+     - route-stall-1, signoff-11, signoff-12
+   * - the partition keeps the clock tree builder's own non-default rules on 52 nets
+       below its clock gates. The trunk rule with double spacing covers 52 nets of the
+       partition and 146 of the top.
+     - those 52 nets are routed to the tree builder's rules, not to the trunk rule
+     - signoff-12
    * - the trunk rule cost the top 0.139 ns of setup at global route
      - none after detailed routing, which ended 0.105 ns better, but the rule makes
        the central strip fuller for the repair rounds
@@ -656,23 +685,24 @@ Known weaknesses
    * - no crosstalk analysis was run at either level
      - coupling onto the clock trunks and the long nets of the central strip is
        not bounded
-     - signoff-6
+     - signoff-12
    * - the IR-drop share counts from the block's own supply pins and uses the whole
        3% there
      - nothing is left for the chip's own grid, whose drop adds to the block's
-     - signoff-6
+     - signoff-12
    * - the kit's fast bank view is characterized at -55 C and the cells at -40 C
      - the fast corner combines the two, so bank hold and clock arrival at the fast
        corner are estimates
-     - signoff-6
-   * - one gate at bank 0's ``A_DIN`` pins reads 218.2 under the stricter antenna
-       deck, against the rule's 200. ``check_antennas`` with the kit's bank LEF does
-       not flag it, so the ECO leaves it.
-     - within the 220 that the sign-off tool's closing notes allow, but a
-       plasma-charging risk to that gate above the rule
-     - antenna-1, antenna-2
+     - signoff-12
+   * - the antenna data of the banks' pins is the kit's LEF as it is, which the flow
+       and sign-off read. In release 1.0 one gate at bank 0's ``A_DIN`` pins read
+       218.2 under the stricter antenna deck, against the rule's 200, without a
+       flag from ``check_antennas``.
+     - none seen in release 1.2. The stricter deck found no marker on either level's
+       GDS (0 marker polygons, none over 220).
+     - antenna-1, signoff-12
 
-The following were not run or not checked in signoff-6:
+The following were not run or not checked in signoff-12:
 
 * DRC density, at both levels. The top's DRC and LVS take the partition and the banks
   as black boxes (the partition passed its own, and the banks are the kit's).
