@@ -141,6 +141,9 @@ Open:
   word they saved about 1.3 mW a partition but broke the partition's LCLK skew
   (0.739 ns) and lane port skew (0.581 ns) in trial A of power-3, and the lane
   clock tree was not rebuilt to take them;
+- cells on paths with slack were not sized down after closure. The goal was met
+  without it, combinational cells take 3.67 mW of a partition's 16.96 mW, and the
+  partition's worst margins are 0.057 to 0.067 ns, so it was not tried;
 - the partition's recovery check into the lane side's reset synchronizer counts the
   mean clock arrival through the input delay's reference, and holds +0.064 ns in
   signoff-12 (power-3, review finding R29);
