@@ -369,7 +369,8 @@ workload's activity before a full run:
    holds its adders' operands between passes. Run power-1 finds no other unit
    whose inputs toggle for a discarded result in the sustained workload.
 5. Cells on paths with slack sized down after closure, where the repair
-   rounds leave margin.
+   rounds leave margin. Release 1.2 met its goal without this step, and it
+   was not tried.
 
 Together these plan the partition at about 17 mW and the top's cells at
 about 10 mW, about 78 mW for the cluster.
