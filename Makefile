@@ -124,3 +124,4 @@ read-path:
 
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include eco/eco.mk

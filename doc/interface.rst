@@ -14,7 +14,9 @@ is named. A frame is eight core cycles, one sample period.
 
 The RTL that implements this specification is frozen at commit f927469. A later
 change to the RTL, or to a rule here that the RTL follows, needs a reason from a
-report, a review finding or a failing test, named in its commit.
+report, a review finding or a failing test, named in its commit. Release 1.3
+changes the pairing rule by a metal-only change on the routed top, whose RTL
+change is a patch to the frozen RTL (Design plan, Strobe-phase change).
 
 Ports of mbf_cluster
 --------------------
@@ -214,8 +216,18 @@ back and emits, for every sample s and channel c::
    sum[c, s] = p_B[c, s] + p_A[c, s]
 
 a 17-bit signed value, or p_B[c, s] alone when the B line is unpaired. A B
-line is paired when the line before it was an A line of the same length that
-ran to its end after the last core reset.
+line is paired when all three of these hold:
+
+1. the line before it was an A line of the same length that ran to its end
+   after the last core reset;
+2. its strobe was sampled a whole number of frames after the A line's strobe,
+   S_B - S_A = 8k for edges S_A and S_B that sampled the two strobes;
+3. no schedule start set the frame grid again at an edge R with
+   S_A < R <= S_B (see Frame grid and strobe phase).
+
+Any other B line is unpaired. It emits p_B alone and sets bit 29 of its status
+word. Release 1.3 pairs by all three conditions. Releases 1.0 to 1.2 check the
+first condition only, and pair a B strobe in any phase.
 
 A strobe (``dl_strobe`` = 1 for one cycle) is accepted when no line is active.
 Its role, A or B, is the one that the last firing-setup packet set (A after
@@ -235,20 +247,45 @@ edges E_n = G + 8n, n being the frame. The grid is set when the schedule
 starts, by the latest of the lanes that start it: if that lane's clock writes
 its beat-0 word in the cycle that begins at edge Q, the word enters the delay
 lines on edge Q + 5, or on Q + 6 when the write is too close to edge Q + 1 for
-the synchronizer to be sure. The grid then holds until the schedule stops, and
-lane drift changes only the latency. The uplink shows it: each status word,
-and the channel-0 word of each sample of a B line, is on the uplink
-``UPLINK_LATENCY`` cycles after a grid edge.
+the synchronizer to be sure. A schedule start sets its grid at edge R, the
+edge that begins its cycle t = 4 (see Elastic buffer and alignment), and
+``align_beat`` counts from there. The grid then holds until the next schedule
+start, also while the schedule is stopped, and lane drift changes only the
+latency. The uplink shows it: each status word, and the channel-0 word of each
+sample of a B line, is on the uplink ``UPLINK_LATENCY`` cycles after a grid
+edge.
 
 A strobe sampled on edge S makes frame n sample 0 when
 E_n - ``STROBE_LEAD`` - 7 <= S <= E_n - ``STROBE_LEAD``, and sample s is frame
 n + s. Sample s of an A line and of its B line lie equally far from their
 strobes only when the two strobes are a multiple of 8 cycles apart and the
-grid did not move between them, which shows as status words a multiple of 8
-cycles apart. The controller must strobe the firings of a pair so. The
-cluster pairs the lines without checking the phase, and a B strobe in another
-phase adds A samples up to 7/8 of a sample away from the B samples, so the
-Golay sidelobes do not cancel. Clusters that take one strobe choose the same frame of their
+grid was not set again between them, which shows as status words a multiple
+of 8 cycles apart. The controller must strobe the firings of a pair so.
+
+Release 1.3 checks this when it accepts a B strobe, by conditions 2 and 3 of
+the pairing rule (Lines and the pair combiner). The cases below follow from
+them:
+
+- Where the strobes fall against the beat-0 writes does not matter. Two
+  strobes in the same phase, a strobe in the cycle of a beat-0 write among
+  them, choose sample 0 equally far from themselves.
+- A lane stop that leaves another tile running, or a lane reset of some of the
+  tiles, leaves the grid in place, and the pair is kept. Lane drift moves no
+  grid edge either.
+- When every tile stops between the strobes, the schedule stops. If it starts
+  again before the B strobe, its start sets a new grid and the B line is
+  unpaired, even when the new grid falls on the old one. If the B strobe comes
+  while the schedule is stopped, the grid is unchanged, the B line is paired,
+  and its samples carry zeros from the stopped tiles. No schedule can start
+  while the B line is active.
+- A core reset between the strobes clears condition 1, so the B line is
+  unpaired. A lane reset changes the pairing only through a schedule start.
+- A strobe ignored during an active line, or in cycles 1 to 4 after a core
+  reset, is no strobe for the rule.
+
+Releases 1.0 to 1.2 pair the lines without checking the phase, and a B strobe
+in another phase adds A samples up to 7/8 of a sample away from the B samples,
+so the Golay sidelobes do not cancel. Clusters that take one strobe choose the same frame of their
 tiles, which sample at one instant, only when the strobe lies within that
 frame's eight strobe cycles in every cluster. Their grids differ with the
 lane phases at their schedule starts, and the controller places the strobe

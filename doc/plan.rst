@@ -476,6 +476,165 @@ Long paths are fixed in the RTL while placed timing at the slow corner, with
 scan flops, clock gates, OCV and uncertainty, is more than about 5% of the
 period (0.43 ns) short.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made
+in the metal and via layers alone. A late change is almost always control
+logic: an extra condition on an enable or a decision, a small counter or
+comparator, a register that remembers a state. Such a change, made in the RTL
+and synthesized as the flow synthesizes, takes mostly two-input gates and
+inverters, XOR and XNOR for compares and counts, a multiplexer for each
+register that holds its value, AOI and OAI cells where ABC merges terms,
+reset flip-flops for new state, a buffer for a longer wire and a delay cell
+for hold on a new short path. One group holds that mix in 22 cells:
+
+============================  =====  ====================================
+Cell                          Count  Use
+============================  =====  ====================================
+``sg13g2_sdfrbpq_1``          2      new register, scan flop with reset
+``sg13g2_nand2_1``            3      two-input terms
+``sg13g2_nor2_1``             2      two-input terms
+``sg13g2_inv_1``              2      inversions
+``sg13g2_and2_1``             1      terms without an inversion
+``sg13g2_or2_1``              1      terms without an inversion
+``sg13g2_xor2_1``             1      compares and counts
+``sg13g2_xnor2_1``            1      compares and counts
+``sg13g2_mux2_1``             2      register hold, selects
+``sg13g2_a21oi_1``            1      AOI
+``sg13g2_o21ai_1``            1      OAI
+``sg13g2_a22oi_1``            1      two-term AOI
+``sg13g2_nand3_1``            1      three-input terms
+``sg13g2_nor3_1``             1      three-input terms
+``sg13g2_buf_2``              1      drive on a longer wire
+``sg13g2_dlygate4sd3_1``      1      hold delay
+============================  =====  ====================================
+
+Each level holds eight groups, 176 spare cells, which is 1.7% of the top's
+10,263 placed cells and 1.2% of the partition's 14,977 in release 1.2. The
+partition's spares stand in every one of its four instances.
+
+Placement
+~~~~~~~~~
+
+The groups are placed where a change would need them. At the top, two groups
+each stand by the line control and alignment schedule, the pair combiner's
+select and add registers and the uplink in the central strip, and by the
+downlink in the north strip. A group's place is the register of its unit that
+lies nearest the mean position of the unit's registers, with the two groups of
+a unit 40 um to either side of it. In the partition the core is cut into two
+columns of four rows, and each group stands at the register nearest the mean
+position of the registers in its part, so the groups spread over the
+partition's logic from the elastic buffer to the correlators.
+
+The groups are created after global placement, in the place that the script
+computes, and detailed placement legalizes them with the other cells.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a combinational spare is tied low through an
+``sg13g2_tielo`` of its group, each tie cell serving at most eight inputs, so
+that the fanout limit of 8 holds. Their outputs stay open. The combinational
+spares and their tie cells are ``dont_touch``, so repair and buffer removal
+leave them alone.
+
+A spare flip-flop has its clock pin on the ``CORE_CLK`` port net and its
+reset pin on the core reset net that most of the level's core-clock registers
+use, both connected when it is created. Its data input is tied low. It is
+left free for the tree builder, which places it on the core clock tree like
+any other register, and for scan stitching, which puts it in its chain by
+position. A spare register therefore already has its clock, reset and scan
+when a change takes it, and the change only reconnects its data input and
+adds loads to its output.
+
+Spare cells are counted apart in every figure of cells and area, under names
+that begin with ``spare_``. Their tie cells count with them.
+
+Strobe-phase change
+-------------------
+
+Release 1.3 pairs a B line only when its strobe lies a whole number of frames
+after the A line's and no schedule start set the grid again between them
+(Interface specification, Lines and the pair combiner). The change is made as
+a metal-only ECO on the routed top of the base, whose RTL and scripts stay as
+they are, so that ``make`` still builds the base.
+
+Logic
+~~~~~
+
+``align_beat`` counts the core cycles modulo 8 in every cycle and is loaded
+only when a schedule start sets the grid. Two strobes in the same beat are
+therefore a multiple of 8 cycles apart whenever no grid was set between them.
+A grid is set in the cycle in which the alignment schedule's ``sched`` is 1
+and its one-cycle copy ``sched_seen`` is 0, both existing registers. The RTL
+patch (``eco/rtl.patch``) adds:
+
+- an output ``grid_set`` of the alignment schedule, ``sched`` and not
+  ``sched_seen``, which adds no register;
+- in line control, ``strobe_beat[2:0]``, loaded with ``align_beat`` on every
+  accepted strobe, and ``grid_kept``, set on every accepted strobe and cleared
+  in a cycle with ``grid_set``;
+- a pairing term: a B strobe pairs only if, besides the existing test,
+  ``grid_kept`` is 1, ``grid_set`` is 0 and ``strobe_beat`` equals
+  ``align_beat``.
+
+The registered decision ``line_unpaired`` keeps its place and timing, so every
+port, field and fixed latency stays.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The change is written against the base netlist as a small module of its own
+(``eco/pair_phase.v``), whose inputs are register outputs that exist in the
+base by name (``u_downlink.strobe``, ``u_downlink.role``,
+``u_line_control.active``, ``u_align_schedule.beat``, ``sched`` and
+``sched_seen``) and the net at the data pin of ``u_line_control.line_unpaired``.
+Its output drives that data pin in place of the old net, ORed with the new
+unpaired term, which is active only in the cycle of an accepted strobe, so
+the register holds as before in every other cycle. Yosys maps the module onto
+the spare cell types alone. A script then takes, for each of its cells, the
+nearest free spare of the same type, by query on the routed database, and
+connects it. The four new registers take spare flip-flops, which keep their
+clock, reset and scan connections, so the new registers join the core clock
+tree at the leaf buffer that already clocks them, and stay in their scan
+chain. About 15 gates and 4 registers are needed. The two groups by line
+control hold 4 flip-flops and 36 gates, and those by the pair combiner are the
+next nearest.
+
+The equivalence check proves the changed layout against the synthesized
+patched RTL (``files.synth``), so the separate module and the patch cannot
+part.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins change are routed again: the new nets between
+spares, the inputs taken off their tie cells and the data pin's net. The
+central strip is saturated, so the router works in a scratch session on the
+routed DEF in which every other net is a special net with its wiring as
+special wires. Nothing else can move, the clock trunks included. The new
+wiring is then spliced into the patched DEF, and a script fails the run if
+any other net's wiring differs from the base. Routing, antenna check,
+extraction and timing follow as in the base flow, with no cell added, moved
+or resized.
+
+Hold on the new paths is short register to register inside the strip, on
+leaves of the same tree. Where it fails, a spare delay cell goes on the path,
+never a new cell.
+
+Sign-off
+~~~~~~~~
+
+``signoff/mbf_cluster_eco.toml`` has the same limits, ``files.synth`` set to
+the synthesized patched netlist, and a ``[frozen]`` table whose start is the
+base's routed top, keeping ``base_layers``, ``pins``, ``pin_order``,
+``ports`` and ``outline``, with goals of at most 0 for ``cells_added``,
+``cells_moved`` and ``cells_resized``. Its bench and model are the base's
+with ``eco/tb.patch`` and ``eco/model.patch`` applied, and the own checks run
+on the ECO's top. ``make signoff`` builds the base, then the ECO, and signs
+off all three, and ``make handoff`` hands over the ECO's top.
+
 Scan
 ----
 

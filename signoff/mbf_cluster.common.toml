@@ -1,5 +1,3 @@
-design = "design.json"
-
 # the full run reads a routed layout of about 4.3 mm2, which takes the tools several times their usual time
 patience = 3
 

@@ -1,4 +1,5 @@
 include = ["signoff/mbf_cluster.limits.toml", "signoff/mbf_cluster.common.toml"]
+design = "design.json"
 
 [vars]
 tile_views = "build/flow/mbf_tile/abstract"

@@ -1,0 +1,23 @@
+include = ["signoff/mbf_cluster.limits.toml", "signoff/mbf_cluster.common.toml"]
+
+# Release 1.3's strobe-phase change, a metal-only ECO on the base's routed top (eco/, make eco). Its
+# RTL, bench and model are the base's with eco/*.patch applied.
+design = "build/eco/design.json"
+
+[vars]
+tile_views = "build/flow/mbf_tile/abstract"
+
+[files]
+synth = "build/eco/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v"
+odb = "build/eco/mbf_cluster/final.odb"
+gds = "build/eco/mbf_cluster/final.gds"
+
+[[goal]]
+figure = "power_mw"
+max = 83.0
+
+[[macro]]
+name = "mbf_tile"
+lef = "$tile_views/mbf_tile.lef"
+gds = "build/flow/mbf_tile/final.gds"
+lib = { slow = "$tile_views/mbf_tile_slow.lib", typical = "$tile_views/mbf_tile_typ.lib", fast = "$tile_views/mbf_tile_fast.lib" }
