@@ -1,5 +1,5 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
-set input_db $::env(OUT)/global_place.odb
+set input_db $::env(OUT)/spares.odb
 source $::env(FLOW_SCRIPTS)/open.tcl
 source $::env(FLOW_SCRIPTS)/scan_chains.tcl
 
