@@ -12,7 +12,9 @@ design already differed from the plan. R21 and R22 are faults seen in release
 1.0's build (signoff-6) after its release, not findings of a review. Findings
 R23 to R27 come from a review of the plan's power section, given the
 requirements and the plan alone. R28 to R30 are faults seen in runs of the
-power changes.
+power changes. Findings R31 to R38 come from a review of the plan's spare cells
+and strobe-phase change for release 1.3, given the requirements and the plan
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +376,91 @@ power changes.
        leaves); only the partition's tree is trimmed.
      - Release run: sign-off ``clocks`` of the top and the flat
        ``clock_report`` and ``gray_report``.
+   * - R31
+     - A B strobe sampled in cycles t = 1 to 3 of a schedule start is accepted
+       (the start no longer looks at line activity) and takes its samples on the
+       grid that the start sets at R, the edge that begins t = 4. A rule of no
+       grid set between the strobes (S_A < R <= S_B) pairs it with an A line on
+       the old grid, up to 7/8 of a sample apart, with bit 29 clear; the
+       specification's own list of cases said the opposite.
+     - high
+     - Condition 3 counts a grid set after the A strobe and before the B line's
+       sample 0. The RTL patch sets ``line_unpaired`` when ``grid_set`` comes
+       while a B line is active, at least two frames before its first sample
+       reaches line control. The specification lists strobes at R and in t = 1
+       to 3.
+     - ECO bench: B strobes in each cycle around a schedule start. Pre-existing
+       and not changed in release 1.3: a strobe in t = 1 to 3 can take the frame
+       that spans the load as sample 0; the bench keeps strobes out of that
+       window (its own check of a strobe that may meet a schedule start).
+   * - R32
+     - ``grid_set`` taken as ``sched`` and not ``sched_seen`` could differ from
+       the cycle in which ``align_beat`` is loaded, and the plan did not say
+       whether setting or clearing ``grid_kept`` wins when a strobe is accepted
+       in that cycle. An A strobe on the old grid could then pair a B strobe p =
+       -d out of phase.
+     - high
+     - The schedule loads the beat and sets ``sched`` in one branch, on one
+       edge, so ``grid_set`` is 1 exactly in the cycle that begins at R (plan,
+       Strobe-phase change). A strobe accepted in that cycle reads the new beat
+       and sets ``grid_kept``; an A strobe accepted before R leaves
+       ``grid_kept`` cleared at R.
+     - ECO bench: A and B strobes accepted in each cycle around a start;
+       equivalence of the ECO's layout with the synthesized patched RTL.
+   * - R33
+     - The routing plan named only new nets, the freed inputs and the data pin's
+       net. A tie net that loses inputs keeps its old wire on the reconnected
+       pins (a short), and a register net that gains loads leaves them open;
+       either way the splice check that no other wiring changed cannot hold.
+     - medium
+     - Every net whose pins change is routed again whole and listed; the check
+       fails on any other net whose wiring differs and on any clock net.
+       Register outputs are read from the buffered copy that spans least, so the
+       long ``align_beat`` and ``align_sched`` nets are routed again only where
+       no such copy exists.
+     - ECO run: ``wire_changes`` report, sign-off ``lvs`` and ``drc`` of the
+       ECO's top.
+   * - R34
+     - Yosys maps no asynchronous-reset register onto the spare scan flip-flop,
+       and the mapped gates need 3 ``o21ai`` where two groups held 2.
+     - low
+     - The patch's registers stay generic and the mapping script lays them onto
+       spare flip-flops, checking their clock and reset roots. The group mix
+       holds 2 ``o21ai``, 2 ``a21oi``, 2 ``xnor2`` and 3 ``inv``; the script
+       takes the spare nearest the changed register and fails when a type runs
+       out.
+     - ECO run: ``spares_used`` report; the mapping script seen failing with a
+       type left out.
+   * - R35
+     - Equivalence has no map from the patched RTL's ``strobe_beat`` and
+       ``grid_kept`` to spare flip-flops under ``spare_`` names, nor a rule for
+       unused spares.
+     - medium
+     - The spares keep their names and the sign-off check matches registers by
+       their logic; unused spares hold 0 and drive only scan chains, which the
+       functional mode leaves out.
+     - Sign-off ``equiv`` of the ECO's top and of the base at both levels.
+   * - R36
+     - Inserting spares changes the base's scripts, so release 1.3's base
+       differs from release 1.2 in every layer, and the ECO's frozen check
+       compares it only with the new base.
+     - medium
+     - Stated in the plan: the spares go in as a base change, the base is signed
+       off on its own, and the ECO is metal-only against that base.
+     - Base run of release 1.3 (sign-off at both levels) ahead of the ECO; the
+       ECO's ``frozen`` check.
+   * - R37
+     - An ECO wire that breaks the antenna rule has no allowed fix, since no
+       cell may be added and the spares held no diode.
+     - low
+     - Each group holds one ``sg13g2_antennanp``.
+     - ECO run: sign-off ``antenna`` and the stricter antenna deck on the ECO's
+       GDS.
+   * - R38
+     - The plan put the uplink's groups in the central strip, where its
+       registers are not; the partition's spares serve no change of release 1.3.
+     - low
+     - The groups follow each unit's registers, so the uplink's stand in the
+       north strip. The partition's spares are kept for a late change inside the
+       partition, with the reason in the plan.
+     - Base run: positions of the spare groups in its record.

@@ -222,8 +222,8 @@ line is paired when all three of these hold:
    after the last core reset;
 2. its strobe was sampled a whole number of frames after the A line's strobe,
    S_B - S_A = 8k for edges S_A and S_B that sampled the two strobes;
-3. no schedule start set the frame grid again at an edge R with
-   S_A < R <= S_B (see Frame grid and strobe phase).
+3. no schedule start set the frame grid again at an edge R with S_A < R
+   before the B line's sample 0 (see Frame grid and strobe phase).
 
 Any other B line is unpaired. It emits p_B alone and sets bit 29 of its status
 word. Release 1.3 pairs by all three conditions. Releases 1.0 to 1.2 check the
@@ -273,11 +273,19 @@ them:
   tiles, leaves the grid in place, and the pair is kept. Lane drift moves no
   grid edge either.
 - When every tile stops between the strobes, the schedule stops. If it starts
-  again before the B strobe, its start sets a new grid and the B line is
-  unpaired, even when the new grid falls on the old one. If the B strobe comes
-  while the schedule is stopped, the grid is unchanged, the B line is paired,
-  and its samples carry zeros from the stopped tiles. No schedule can start
-  while the B line is active.
+  again, its start sets a new grid at edge R, the edge that begins the start's
+  cycle t = 4, and the B line is unpaired, even when the new grid falls on the
+  old one. This holds for a B strobe sampled after R, at R, and for one
+  sampled in cycles t = 1 to 3 of the start, which the start no longer waits
+  for. Such a B line takes its samples on the new grid, and its status word
+  shows bit 29. If the B strobe comes while the schedule is stopped and no
+  start is under way, the grid is unchanged, the B line is paired, and its
+  samples carry zeros from the stopped tiles. No schedule can start while the
+  B line is active.
+- An A strobe sampled in cycles t = 1 to 3 of a schedule start also takes its
+  samples on the new grid, and the next B line is unpaired, since the grid is
+  set after the A strobe. An A strobe sampled at R or later stands on the new
+  grid like any other.
 - A core reset between the strobes clears condition 1, so the B line is
   unpaired. A lane reset changes the pairing only through a schedule start.
 - A strobe ignored during an active line, or in cycles 1 to 4 after a core

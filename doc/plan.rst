@@ -486,8 +486,9 @@ comparator, a register that remembers a state. Such a change, made in the RTL
 and synthesized as the flow synthesizes, takes mostly two-input gates and
 inverters, XOR and XNOR for compares and counts, a multiplexer for each
 register that holds its value, AOI and OAI cells where ABC merges terms,
-reset flip-flops for new state, a buffer for a longer wire and a delay cell
-for hold on a new short path. One group holds that mix in 22 cells:
+reset flip-flops for new state, a buffer for a longer wire, a delay cell for
+hold on a new short path and a diode for a new wire that breaks the antenna
+rule, since an ECO may add no cell. One group holds that mix in 27 cells:
 
 ============================  =====  ====================================
 Cell                          Count  Use
@@ -495,37 +496,47 @@ Cell                          Count  Use
 ``sg13g2_sdfrbpq_1``          2      new register, scan flop with reset
 ``sg13g2_nand2_1``            3      two-input terms
 ``sg13g2_nor2_1``             2      two-input terms
-``sg13g2_inv_1``              2      inversions
+``sg13g2_inv_1``              3      inversions
 ``sg13g2_and2_1``             1      terms without an inversion
 ``sg13g2_or2_1``              1      terms without an inversion
 ``sg13g2_xor2_1``             1      compares and counts
-``sg13g2_xnor2_1``            1      compares and counts
+``sg13g2_xnor2_1``            2      compares and counts
 ``sg13g2_mux2_1``             2      register hold, selects
-``sg13g2_a21oi_1``            1      AOI
-``sg13g2_o21ai_1``            1      OAI
+``sg13g2_a21oi_1``            2      AOI
+``sg13g2_o21ai_1``            2      OAI
 ``sg13g2_a22oi_1``            1      two-term AOI
 ``sg13g2_nand3_1``            1      three-input terms
 ``sg13g2_nor3_1``             1      three-input terms
 ``sg13g2_buf_2``              1      drive on a longer wire
 ``sg13g2_dlygate4sd3_1``      1      hold delay
+``sg13g2_antennanp``          1      antenna diode on a new wire
 ============================  =====  ====================================
 
-Each level holds eight groups, 176 spare cells, which is 1.7% of the top's
-10,263 placed cells and 1.2% of the partition's 14,977 in release 1.2. The
-partition's spares stand in every one of its four instances.
+Each level holds eight groups, 216 spare cells and 56 tie cells. That is 2.1%
+of the top's 10,263 placed cells and 1.4% of the partition's 14,977 in
+release 1.2. The partition's spares stand in every one of its four instances.
+No change of release 1.3 uses them. They are kept because the partition holds
+most of the logic, and a late change there (a delay-table term, a
+correlator enable, the aligner's tests) would otherwise need a new layout of
+the partition and of the top.
+
+Adding the spares changes the base. Against release 1.2, release 1.3's base
+differs in every layer at both levels, and it is signed off on its own before
+the ECO starts from its routed top. The ECO is metal-only against that base.
 
 Placement
 ~~~~~~~~~
 
 The groups are placed where a change would need them. At the top, two groups
 each stand by the line control and alignment schedule, the pair combiner's
-select and add registers and the uplink in the central strip, and by the
-downlink in the north strip. A group's place is the register of its unit that
-lies nearest the mean position of the unit's registers, with the two groups of
-a unit 40 um to either side of it. In the partition the core is cut into two
-columns of four rows, and each group stands at the register nearest the mean
-position of the registers in its part, so the groups spread over the
-partition's logic from the elastic buffer to the correlators.
+select and add registers, the uplink and the downlink. A group's place is the
+register of its unit that lies nearest the mean position of the unit's
+registers, with the two groups of a unit 40 um to either side of it, so the
+uplink's groups follow its registers into the north strip and the others
+stand in the central strip. In the partition the core is cut into two columns
+of four rows, and each group stands at the register nearest the mean position
+of the registers in its part, so the groups spread over the partition's logic
+from the elastic buffer to the correlators.
 
 The groups are created after global placement, in the place that the script
 computes, and detailed placement legalizes them with the other cells.
@@ -533,15 +544,19 @@ computes, and detailed placement legalizes them with the other cells.
 Connections
 ~~~~~~~~~~~
 
-Every input of a combinational spare is tied low through an
+Every input of a combinational spare, and each diode, is tied low through an
 ``sg13g2_tielo`` of its group, each tie cell serving at most eight inputs, so
 that the fanout limit of 8 holds. Their outputs stay open. The combinational
 spares and their tie cells are ``dont_touch``, so repair and buffer removal
-leave them alone.
+leave them alone. The supplies are connected before ``dont_touch`` is set,
+since ``global_connect`` passes over such cells.
 
 A spare flip-flop has its clock pin on the ``CORE_CLK`` port net and its
-reset pin on the core reset net that most of the level's core-clock registers
-use, both connected when it is created. Its data input is tied low. It is
+reset pin on the reset net of the nearest core-clock register whose reset
+comes, through buffers, from the root that most core-clock registers share
+(``rst_core_n`` in the partition, ``core_reset_n`` at the top). Repair keeps
+that reset tree within the fanout limit. Its data input is tied low, so it
+holds 0 after reset and leaves no unknown in the four-state simulation. It is
 left free for the tree builder, which places it on the core clock tree like
 any other register, and for scan stitching, which puts it in its chain by
 position. A spare register therefore already has its clock, reset and scan
@@ -549,7 +564,7 @@ when a change takes it, and the change only reconnects its data input and
 adds loads to its output.
 
 Spare cells are counted apart in every figure of cells and area, under names
-that begin with ``spare_``. Their tie cells count with them.
+that begin with ``spare_``. Their tie cells are counted with them.
 
 Strobe-phase change
 -------------------
@@ -566,58 +581,78 @@ Logic
 ``align_beat`` counts the core cycles modulo 8 in every cycle and is loaded
 only when a schedule start sets the grid. Two strobes in the same beat are
 therefore a multiple of 8 cycles apart whenever no grid was set between them.
-A grid is set in the cycle in which the alignment schedule's ``sched`` is 1
-and its one-cycle copy ``sched_seen`` is 0, both existing registers. The RTL
-patch (``eco/rtl.patch``) adds:
+The alignment schedule loads the beat and sets ``sched`` in one branch of its
+state machine, on the same edge R. ``sched`` and its one-cycle copy
+``sched_seen``, both existing registers, are therefore 1 and 0 exactly in the
+cycle that begins at R. The RTL patch (``eco/rtl.patch``) adds:
 
 - an output ``grid_set`` of the alignment schedule, ``sched`` and not
   ``sched_seen``, which adds no register;
 - in line control, ``strobe_beat[2:0]``, loaded with ``align_beat`` on every
   accepted strobe, and ``grid_kept``, set on every accepted strobe and cleared
-  in a cycle with ``grid_set``;
+  in a cycle with ``grid_set`` and no accepted strobe. A strobe accepted in
+  the cycle of ``grid_set`` stands on the new grid, so setting wins there;
 - a pairing term: a B strobe pairs only if, besides the existing test,
   ``grid_kept`` is 1, ``grid_set`` is 0 and ``strobe_beat`` equals
-  ``align_beat``.
+  ``align_beat``;
+- a late term: ``line_unpaired`` is set when ``grid_set`` comes while a B line
+  is active. A start is decided one cycle after the tiles' state that it
+  observes and sets its grid three cycles later, and it no longer looks at
+  ``line_active``, so a B strobe accepted in those cycles runs on the new grid.
+  The bit is set at R, at least two frames before that line's first sample
+  reaches line control, so no sample of it is read as paired.
 
-The registered decision ``line_unpaired`` keeps its place and timing, so every
-port, field and fixed latency stays.
+``line_unpaired`` keeps its place and timing, so every port, field and fixed
+latency stays.
 
 Netlist change
 ~~~~~~~~~~~~~~
 
 The change is written against the base netlist as a small module of its own
-(``eco/pair_phase.v``), whose inputs are register outputs that exist in the
+(``eco/pair_phase.v``). Its inputs are register outputs that exist in the
 base by name (``u_downlink.strobe``, ``u_downlink.role``,
-``u_line_control.active``, ``u_align_schedule.beat``, ``sched`` and
-``sched_seen``) and the net at the data pin of ``u_line_control.line_unpaired``.
-Its output drives that data pin in place of the old net, ORed with the new
-unpaired term, which is active only in the cycle of an accepted strobe, so
-the register holds as before in every other cycle. Yosys maps the module onto
-the spare cell types alone. A script then takes, for each of its cells, the
-nearest free spare of the same type, by query on the routed database, and
-connects it. The four new registers take spare flip-flops, which keep their
-clock, reset and scan connections, so the new registers join the core clock
-tree at the leaf buffer that already clocks them, and stay in their scan
-chain. About 15 gates and 4 registers are needed. The two groups by line
-control hold 4 flip-flops and 36 gates, and those by the pair combiner are the
-next nearest.
+``u_line_control.active``, ``u_line_control.line_role``,
+``u_align_schedule.beat``, ``sched`` and ``sched_seen``) and the net at the
+data pin of ``u_line_control.line_unpaired``. Its output drives that data pin
+in place of the old net. The old next state is ORed with the new terms, which
+are active only in the cycle of an accepted strobe or while a B line is
+active, so the register behaves as before in every other cycle.
+
+Yosys maps the module's gates onto the spare gate types alone
+(``eco/synth_patch.tcl``) and leaves its four registers generic: 3 ``o21ai``,
+3 ``inv``, 3 ``mux2``, 2 ``nand2``, 2 ``nor3``, 2 ``xnor2``, 1 ``a21oi``,
+1 ``nor2`` and 1 ``xor2``. A script (``eco/map_spares.py``) then lays them
+onto the routed database. Each gate takes the free spare of its type nearest
+the changed register, so the two groups by line control serve them all. Each
+register takes a spare flip-flop, after the script has traced its clock and
+reset pins back to the same roots as the changed register's. The spare
+flip-flops keep their clock, reset and scan connections, so the new registers
+sit on the leaf buffers that already clock them and stay in their scan
+chains. The script fails when a type runs out. Where a register output has a
+buffered copy whose pins span less with the new loads added (a hold delay
+cell's output, say), the patch reads that copy, so that fewer long wires are
+routed again.
 
 The equivalence check proves the changed layout against the synthesized
 patched RTL (``files.synth``), so the separate module and the patch cannot
-part.
+part. The spare registers keep their ``spare_`` names, and the check is left
+to match them to ``strobe_beat`` and ``grid_kept`` by their logic.
 
 Routing
 ~~~~~~~
 
-Only the nets whose pins change are routed again: the new nets between
-spares, the inputs taken off their tie cells and the data pin's net. The
-central strip is saturated, so the router works in a scratch session on the
-routed DEF in which every other net is a special net with its wiring as
-special wires. Nothing else can move, the clock trunks included. The new
-wiring is then spliced into the patched DEF, and a script fails the run if
-any other net's wiring differs from the base. Routing, antenna check,
-extraction and timing follow as in the base flow, with no cell added, moved
-or resized.
+Every net whose pins change is routed again whole: the new nets between
+spares, the tie nets whose inputs were taken, the register nets that gain
+loads, the spare registers' output nets and the old and new nets at the data
+pin. The central strip is saturated, so the router works in a scratch session
+on the patched DEF in which every other net is a special net with its wiring
+as special wires. Nothing else can move, the clock trunks included. Global
+routing of the changed nets alone gives the guides, and detailed routing
+follows. The new wiring is then spliced into the database, and a script fails
+the run if any net outside that list has different wiring from the base, or if
+a clock net changed. Antenna check, extraction and timing follow as in the
+base flow, with no cell added, moved or resized. A new wire that breaks the
+antenna rule takes a spare diode.
 
 Hold on the new paths is short register to register inside the strip, on
 leaves of the same tree. Where it fails, a spare delay cell goes on the path,

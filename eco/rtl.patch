@@ -101,3 +101,15 @@
                  line_number <= line_number + 5'd1;
                  line_len <= setup_line_len;
                  previous_a <= 1'b0;
+@@ -80,6 +100,11 @@
+                     previous_a_len <= line_len;
+                 end
+             end
++
++            // A B line accepted after a schedule start was decided takes its samples on the grid
++            // that the start sets, so it is unpaired once that grid is set.
++            if (grid_set & active & line_role)
++                line_unpaired <= 1'b1;
+         end
+     end
+ 
