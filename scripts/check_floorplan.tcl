@@ -70,10 +70,22 @@ proc source_net {net} {
 # areas kept for buffers
 set cell_area 0.0
 set cells 0
+set spare_area 0.0
+set spares 0
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE"} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  set spare [regexp {^spare_(\d+)_} [$inst getName] -> group]
+  if {[$master getType] ne "CORE" && !($spare && [$master getType] eq "CORE_ANTENNACELL")} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {$spare} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    dict lappend spare_groups $group [$inst getMaster]
+  } else {
     incr cells
   }
 }
@@ -92,9 +104,33 @@ foreach row [$block getRows] {
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set target $::env(CORE_UTILIZATION)
-puts [format "utilization %.1f%% of the area left for cells, %d cells (target %s%% +-3)" $utilization $cells $target]
+puts [format "utilization %.1f%% of the area left for cells, %d cells and %d spare cells (target %s%% +-3)" \
+  $utilization $cells $spares $target]
 if {abs($utilization - $target) > 3.0} {
   fault [format "utilization %.1f%% is more than 3 points from %s%%" $utilization $target]
+}
+
+# spare cells: eight groups of the planned mix, each with its tie cells
+set file [open $::env(PROJECT_ROOT)/flow/spare_group.txt]
+set mix [read $file]
+close $file
+set unit_area [expr {pow([ord::microns_to_dbu 1], 2)}]
+puts [format "spares: %d cells in %d groups, %.0f um2 (%.1f%% of the cell area)" $spares [dict size $spare_groups] \
+  [expr {$spare_area / $unit_area}] [expr {100.0 * $spare_area / $cell_area}]]
+if {[dict size $spare_groups] != 8} {
+  fault "[dict size $spare_groups] spare groups, not 8"
+}
+dict for {group masters} $spare_groups {
+  set names [lmap master $masters {$master getName}]
+  foreach {cell count} $mix {
+    set found [llength [lsearch -all -exact $names $cell]]
+    if {$found != $count} {
+      fault "spare group $group holds $found $cell, not $count"
+    }
+  }
+  if {[llength [lsearch -all -exact $names sg13g2_tielo]] == 0} {
+    fault "spare group $group has no tie cell"
+  }
 }
 
 # routing layers against the locked limits

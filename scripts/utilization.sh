@@ -15,12 +15,14 @@ for level in mbf_tile mbf_cluster; do
   # the floorplan check runs on the existing database, and none of the flow stages before it
   report=$(make --no-print-directory -f flow/stages.mk LEVEL=$level -o $database check 2>&1)
   value=$(sed -n 's/^utilization \([0-9][0-9]*\.[0-9]*\)% of the area left for cells.*/\1/p' <<< "$report")
+  spares=$(grep '^spares: ' <<< "$report")
   if [ -z "$value" ]; then
     echo "$report" | tail -n 5
     echo "FAIL utilization: no utilization line from the floorplan check of $level"
     status=1
   elif awk -v value=$value -v target=$target -v tolerance=$tolerance 'BEGIN { exit !(value >= target - tolerance && value <= target + tolerance) }'; then
     echo "  $level: $value% of the area left for cells, target $target% +-$tolerance"
+    echo "  $level $spares"
   else
     echo "  $level: $value% of the area left for cells, outside $target% +-$tolerance"
     status=1
