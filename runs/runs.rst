@@ -380,6 +380,16 @@ and what followed.
      - 0
      - 0
      - 77.64 mW (16.96 mW a partition); 14,977 and 10,263 cells
+   * - signoff-13
+     - 25cb8ce
+     - both levels
+     - spares; partition signed off; top stopped in its first global routing
+     - 0.000 partition (lockup latch)
+     - 0.000
+     - +0.064 partition
+     - 1,741 after three iterations; not converged after 658
+     - 
+     - 17.41 mW partition; 272 spare and tie cells a level
 
 Releases
 --------
@@ -443,3 +453,4 @@ Records
 * `signoff-10 <signoff-10.rst>`_
 * `signoff-11 <signoff-11.rst>`_
 * `signoff-12 <signoff-12.rst>`_
+* `signoff-13 <signoff-13.rst>`_
