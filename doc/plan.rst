@@ -539,12 +539,14 @@ of the registers in its part, so the groups spread over the partition's logic
 from the elastic buffer to the correlators.
 
 The groups are created after global placement, in the place that the script
-computes. Held there, they take part in a second global placement of the other
-cells, which spreads the logic around them, and detailed placement then
-legalizes them with the rest. Pressed in among cells placed without them, the
+computes, and detailed placement legalizes them with the other cells. At the
+top they are first held there while a second global placement places the
+other cells around them. Pressed in among cells placed without them, the
 groups had raised the overflow of the top's first global routing from 1,243 to
 1,741 and kept it from converging (run signoff-13); placed again around them
-it was 1,187.
+it was 1,187. The partition closed with its spares legalized in place
+(signoff-13), and placed again it missed setup by 0.084 ns (signoff-14), so it
+keeps its first placement.
 
 Connections
 ~~~~~~~~~~~

@@ -29,6 +29,8 @@ export PIN_LAYER_V = Metal4
 
 # placement
 export PLACE_DENSITY = 0.60
+# whether the other cells are placed again around the spare cells, held where they were created
+export SPARE_GLOBAL_PLACEMENT ?= 0
 export SCAN_COLUMN = 40
 export NUM_CORES ?= 8
 

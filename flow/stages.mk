@@ -47,7 +47,7 @@ $(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,,,pins))
 $(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,SRAM,scan))
 $(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
 # spare cells, placed by the logic that a late change would touch, then stitched with the registers
-$(eval $(call stage,spares,$(FLOW_SCRIPTS)/spares.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl $(PROJECT_ROOT)/flow/spare_group.txt,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,global_place))
+$(eval $(call stage,spares,$(FLOW_SCRIPTS)/spares.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl $(PROJECT_ROOT)/flow/spare_group.txt,SPARE_GLOBAL_PLACEMENT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,global_place))
 $(eval $(call stage,scan_stitch,$(FLOW_SCRIPTS)/$(PREFIX)_scan_stitch.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl,SCAN_COLUMN,spares))
 $(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS REPAIR_FREE_INPUTS,scan_stitch))
 $(eval $(call stage,report,$(FLOW_SCRIPTS)/report.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place,$(OUT)/reports/place.rpt))

@@ -43,6 +43,12 @@ export NORTH_PIN_PITCH = 6.0
 export NORTH_MARGIN = 30.0
 export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL NORTH_MARGIN NORTH_PIN_PITCH NORTH_STRIP CENTRAL_STRIP_MIN CENTRAL_STRIP
 
+# placement
+# The central strip is saturated, so the other cells are placed again around the spare groups (run
+# signoff-13). The partition closed with its spares legalized among its cells, and placed again it
+# missed setup by 0.084 ns and stopped in repair (run signoff-14).
+export SPARE_GLOBAL_PLACEMENT = 1
+
 # clock tree
 # The top keeps release 1.1's tree. Its trunk spans 3.3 mm and its latency sets the flat insertion and
 # the Gray pointers' launch: with sg13g2_buf_8 there, the top's registers came out at a mean of 3.680 ns

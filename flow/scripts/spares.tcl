@@ -224,21 +224,23 @@ foreach place $places {
 }
 puts "spare cells: $created in $group groups, tie cells included"
 
-# The groups would otherwise be pressed in among cells that global placement packed without them,
-# which added 40% of overflow at the top's first global route. Held in place, they take their room
-# while global placement places the other cells again around them.
-set spare_insts {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    lappend spare_insts $inst
+# At the top the groups would otherwise be pressed in among cells that global placement packed
+# without them, which added 40% of overflow at its first global route in the central strip. Held in
+# place, they take their room while global placement places the other cells again around them.
+if {$::env(SPARE_GLOBAL_PLACEMENT)} {
+  set spare_insts {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend spare_insts $inst
+    }
   }
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use [env_list DONT_USE_CELLS]
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-foreach inst $spare_insts {
-  $inst setPlacementStatus PLACED
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_use [env_list DONT_USE_CELLS]
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  foreach inst $spare_insts {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # supplies first, since global_connect passes over dont_touch cells
