@@ -390,6 +390,16 @@ and what followed.
      - 1,741 after three iterations; not converged after 658
      - 
      - 17.41 mW partition; 272 spare and tie cells a level
+   * - signoff-14
+     - 6d67a64
+     - mbf_tile
+     - partition placed again around its spares; stopped in its third repair round
+     - -0.084 partition (u_aligner.running)
+     - 
+     - +0.058 partition
+     - 
+     - 
+     - RSZ-0074 in repair_timing
 
 Releases
 --------
@@ -454,3 +464,4 @@ Records
 * `signoff-11 <signoff-11.rst>`_
 * `signoff-12 <signoff-12.rst>`_
 * `signoff-13 <signoff-13.rst>`_
+* `signoff-14 <signoff-14.rst>`_
