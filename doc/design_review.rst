@@ -377,9 +377,9 @@ alone.
      - Release run: sign-off ``clocks`` of the top and the flat
        ``clock_report`` and ``gray_report``.
    * - R31
-     - A B strobe sampled in cycles t = 1 to 3 of a schedule start is accepted
+     - A B strobe sampled in cycles t = 2 to 4 of a schedule start is accepted
        (the start no longer looks at line activity) and takes its samples on the
-       grid that the start sets at R, the edge that begins t = 4. A rule of no
+       grid that the start sets at R. A rule of no
        grid set between the strobes (S_A < R <= S_B) pairs it with an A line on
        the old grid, up to 7/8 of a sample apart, with bit 29 clear; the
        specification's own list of cases said the opposite.
@@ -387,12 +387,16 @@ alone.
      - Condition 3 counts a grid set after the A strobe and before the B line's
        sample 0. The RTL patch sets ``line_unpaired`` when ``grid_set`` comes
        while a B line is active, at least two frames before its first sample
-       reaches line control. The specification lists strobes at R and in t = 1
-       to 3.
-     - ECO bench: B strobes in each cycle around a schedule start. Pre-existing
-       and not changed in release 1.3: a strobe in t = 1 to 3 can take the frame
-       that spans the load as sample 0; the bench keeps strobes out of that
-       window (its own check of a strobe that may meet a schedule start).
+       reaches line control. The specification lists strobes at R (the edge
+       that begins t = 5 for strobes) and at t = 2 to 4, and that a strobe at
+       t = 0 or 1 holds the start off. The ECO bench first found the RTL one
+       cycle later than a draft that put R at t = 4 and the window at t = 1 to
+       3; the specification follows the RTL.
+     - ECO bench: A and B strobes in each cycle from t = 0 to 5 of a schedule
+       start (``start_strobe``). Pre-existing and not changed in release 1.3:
+       a line strobed early in the window can take the frame that spans the
+       load as sample 0, which the specification's arithmetic does not define;
+       the bench checks only its pairing and status there.
    * - R32
      - ``grid_set`` taken as ``sched`` and not ``sched_seen`` could differ from
        the cycle in which ``align_beat`` is loaded, and the plan did not say

@@ -247,9 +247,13 @@ edges E_n = G + 8n, n being the frame. The grid is set when the schedule
 starts, by the latest of the lanes that start it: if that lane's clock writes
 its beat-0 word in the cycle that begins at edge Q, the word enters the delay
 lines on edge Q + 5, or on Q + 6 when the write is too close to edge Q + 1 for
-the synchronizer to be sure. A schedule start sets its grid at edge R, the
-edge that begins its cycle t = 4 (see Elastic buffer and alignment), and
-``align_beat`` counts from there. The grid then holds until the next schedule
+the synchronizer to be sure. For the strobes, a schedule start sets its grid
+at edge R, the edge that begins its cycle t = 5 (cycles numbered as in Elastic
+buffer and alignment): a strobe sampled at R or later is timed on the new grid.
+A strobe sampled at t = 0 or t = 1 is accepted before the start is decided and
+holds it off, since no schedule starts while a line is active. One sampled at
+t = 2, 3 or 4 is accepted after the start is decided, and its line takes its
+samples on the new grid. The grid then holds until the next schedule
 start, also while the schedule is stopped, and lane drift changes only the
 latency. The uplink shows it: each status word, and the channel-0 word of each
 sample of a B line, is on the uplink ``UPLINK_LATENCY`` cycles after a grid
@@ -273,19 +277,19 @@ them:
   tiles, leaves the grid in place, and the pair is kept. Lane drift moves no
   grid edge either.
 - When every tile stops between the strobes, the schedule stops. If it starts
-  again, its start sets a new grid at edge R, the edge that begins the start's
-  cycle t = 4, and the B line is unpaired, even when the new grid falls on the
-  old one. This holds for a B strobe sampled after R, at R, and for one
-  sampled in cycles t = 1 to 3 of the start, which the start no longer waits
-  for. Such a B line takes its samples on the new grid, and its status word
-  shows bit 29. If the B strobe comes while the schedule is stopped and no
-  start is under way, the grid is unchanged, the B line is paired, and its
-  samples carry zeros from the stopped tiles. No schedule can start while the
-  B line is active.
-- An A strobe sampled in cycles t = 1 to 3 of a schedule start also takes its
+  again, its start sets a new grid at edge R, and the B line is unpaired, even
+  when the new grid falls on the old one. This holds for a B strobe sampled at
+  R or later, and for one sampled at t = 2, 3 or 4 of the start. Such a B line
+  takes its samples on the new grid, and its status word shows bit 29. If the
+  B strobe comes while the schedule is stopped, no later than t = 1 of a
+  start, it holds the start off, the grid is unchanged, the B line is paired,
+  and its samples carry zeros from the stopped tiles. No schedule can start
+  while the B line is active.
+- An A strobe sampled at t = 2, 3 or 4 of a schedule start also takes its
   samples on the new grid, and the next B line is unpaired, since the grid is
-  set after the A strobe. An A strobe sampled at R or later stands on the new
-  grid like any other.
+  set at R, after the A strobe. An A strobe sampled at R or later stands on
+  the new grid like any other, and one sampled no later than t = 1 holds the
+  start off.
 - A core reset between the strobes clears condition 1, so the B line is
   unpaired. A lane reset changes the pairing only through a schedule start.
 - A strobe ignored during an active line, or in cycles 1 to 4 after a core

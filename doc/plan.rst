@@ -603,11 +603,12 @@ cycle that begins at R. The RTL patch (``eco/rtl.patch``) adds:
   ``grid_kept`` is 1, ``grid_set`` is 0 and ``strobe_beat`` equals
   ``align_beat``;
 - a late term: ``line_unpaired`` is set when ``grid_set`` comes while a B line
-  is active. A start is decided one cycle after the tiles' state that it
-  observes and sets its grid three cycles later, and it no longer looks at
-  ``line_active``, so a B strobe accepted in those cycles runs on the new grid.
-  The bit is set at R, at least two frames before that line's first sample
-  reaches line control, so no sample of it is read as paired.
+  is active. A start is decided a few cycles before it loads the beat, and it
+  no longer looks at ``line_active`` then, so a B strobe accepted in those
+  cycles (sampled at t = 2 to 4 of the start, Interface specification, Frame
+  grid and strobe phase) runs on the new grid. The bit is set at the load, at
+  least two frames before that line's first sample reaches line control, so no
+  sample of it is read as paired.
 
 ``line_unpaired`` keeps its place and timing, so every port, field and fixed
 latency stays.
