@@ -72,10 +72,20 @@ check-floorplan: place
 # The partition's sign-off runs beside the top's flow.
 RECORD ?=
 
+# With WITH_ECO=1 the strobe-phase ECO's top is built on the base's routed top and signed off beside it,
+# and the own checks and the hand-off take the ECO's top. Until the ECO routes clean it stays out of
+# the default run.
+export WITH_ECO ?= 0
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile gds-cluster RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory signoff-run-cluster RECORD=--record || status=1; \
+	if [ "$(WITH_ECO)" = 1 ]; then \
+	  $(MAKE) --no-print-directory eco || status=1; \
+	  $(MAKE) --no-print-directory -k -j2 signoff-run-cluster signoff-run-eco RECORD=--record || status=1; \
+	else \
+	  $(MAKE) --no-print-directory signoff-run-cluster RECORD=--record || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -85,9 +95,15 @@ signoff-tile: gds-tile views-tile
 signoff-cluster: gds-cluster
 	$(MAKE) --no-print-directory signoff-run-cluster
 
-.PHONY: signoff-run-cluster
+signoff-eco: eco
+	$(MAKE) --no-print-directory signoff-run-eco
+
+.PHONY: signoff-run-cluster signoff-run-eco signoff-eco
 signoff-run-cluster:
 	signoff run signoff/mbf_cluster.toml $(RECORD) --out build/signoff/mbf_cluster
+
+signoff-run-eco:
+	signoff run signoff/mbf_cluster_eco.toml $(RECORD) --out build/signoff/mbf_cluster_eco
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
 # database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan

@@ -393,10 +393,9 @@ alone.
        cycle later than a draft that put R at t = 4 and the window at t = 1 to
        3; the specification follows the RTL.
      - ECO bench: A and B strobes in each cycle from t = 0 to 5 of a schedule
-       start (``start_strobe``). Pre-existing and not changed in release 1.3:
-       a line strobed early in the window can take the frame that spans the
-       load as sample 0, which the specification's arithmetic does not define;
-       the bench checks only its pairing and status there.
+       start (``start_strobe``, one lane spread of L = 1), sums and status
+       checked word by word; the rounds from t = 2 on fail on the unpatched
+       RTL.
    * - R32
      - ``grid_set`` taken as ``sched`` and not ``sched_seen`` could differ from
        the cycle in which ``align_beat`` is loaded, and the plan did not say

@@ -662,6 +662,12 @@ a clock net changed. Antenna check, extraction and timing follow as in the
 base flow, with no cell added, moved or resized. A new wire that breaks the
 antenna rule takes a spare diode.
 
+The spares' outputs are open in the base, so its router would run other nets'
+Metal2 over them. At the top, Metal2 is kept clear over each spare output pin
+through the base's routing, and the spares are held in place from global
+routing on, so that the clearance stays over the pins. The ECO removes the
+clearance before it routes.
+
 Hold on the new paths is short register to register inside the strip, on
 leaves of the same tree. Where it fails, a spare delay cell goes on the path,
 never a new cell.
@@ -675,8 +681,10 @@ base's routed top, keeping ``base_layers``, ``pins``, ``pin_order``,
 ``ports`` and ``outline``, with goals of at most 0 for ``cells_added``,
 ``cells_moved`` and ``cells_resized``. Its bench and model are the base's
 with ``eco/tb.patch`` and ``eco/model.patch`` applied, and the own checks run
-on the ECO's top. ``make signoff`` builds the base, then the ECO, and signs
-off all three, and ``make handoff`` hands over the ECO's top.
+on the ECO's top. ``make signoff WITH_ECO=1`` builds the base, then the ECO,
+and signs off all three, and ``make handoff WITH_ECO=1`` hands over the ECO's
+top. Without it both take the base's top, until the ECO routes clean (run
+eco-1).
 
 Scan
 ----

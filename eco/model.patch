@@ -13,7 +13,7 @@
 +        downlink maps a cycle to (byte or None, strobe). grid_starts holds, for each schedule start that sets
 +        the frame grid again, the cycle that its edge R begins. Frame n stays at cycle 8n across them. A start
 +        counts against a pair when its R lies after the A strobe's edge and no later than the B line's sample 0,
-+        so a B strobe sampled in cycles t = 1 to 3 of that start is unpaired too. Returns the uplink as a list
++        so a B strobe sampled in cycles t = 2 to 4 of that start is unpaired too. Returns the uplink as a list
 +        of (cycle, word)."""
 +        lines, packet_errors, strobe_errors = self._control(downlink, last_cycle, lines_before, grid_starts)
          partials = self._partials(frames, lines)

@@ -31,6 +31,8 @@ export PIN_LAYER_V = Metal4
 export PLACE_DENSITY = 0.60
 # whether the other cells are placed again around the spare cells, held where they were created
 export SPARE_GLOBAL_PLACEMENT ?= 0
+# whether Metal2 is kept clear over the spare cells' open outputs through routing
+export SPARE_OUTPUT_CLEARANCE ?= 0
 export SCAN_COLUMN = 40
 export NUM_CORES ?= 8
 

@@ -465,3 +465,4 @@ Records
 * `signoff-12 <signoff-12.rst>`_
 * `signoff-13 <signoff-13.rst>`_
 * `signoff-14 <signoff-14.rst>`_
+* `eco-1 <eco-1.rst>`_

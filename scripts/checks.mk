@@ -3,11 +3,15 @@
 CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
-# the top's final layout and its sign-off run
-TOP_LAYOUT ?= build/flow/mbf_cluster
-TOP_SIGNOFF ?= build/signoff/mbf_cluster
+# The top that is handed over: the flow's, or with WITH_ECO=1 the ECO's, with its sign-off run, patched RTL
+# and synthesized netlist. The partition's are the flow's.
+TOP_LAYOUT ?= $(if $(filter 1,$(WITH_ECO)),build/eco/mbf_cluster,build/flow/mbf_cluster)
+TOP_IS_BASE := $(filter build/flow/mbf_cluster,$(TOP_LAYOUT))
+TOP_SIGNOFF ?= $(if $(TOP_IS_BASE),build/signoff/mbf_cluster,build/signoff/mbf_cluster_eco)
+TOP_RTL ?= $(if $(TOP_IS_BASE),rtl/*.v,build/eco/src/rtl/*.v)
+TOP_SYNTH ?= $(if $(TOP_IS_BASE),build/flow/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v,build/eco/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v)
 
-DRIFT_LOG ?= build/signoff/mbf_cluster/bench/run.test=drift.log
+DRIFT_LOG ?= $(TOP_SIGNOFF)/bench/run.test=drift.log
 LATENCY_LIMIT ?= 10
 UTILIZATION_TARGET ?= 52
 UTILIZATION_TOLERANCE ?= 3
@@ -19,7 +23,7 @@ checks:
 	@status=0; for check in $(CHECK_NAMES); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 four_state:
-	scripts/four_state.sh
+	RTL_FILES="$(TOP_RTL)" TOP_SYNTH=$(TOP_SYNTH) scripts/four_state.sh
 
 scan_shift:
 	$(CHECK_PLATFORM) TOP_DB=$(TOP_LAYOUT)/final.odb scripts/scan_shift.sh

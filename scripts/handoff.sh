@@ -13,11 +13,23 @@ fail() {
 
 [ -d "$PLATFORM_DIR" ] || fail "PLATFORM_DIR is not set to the kit's platform folder"
 
+# the top handed over is the flow's, or with HANDOFF_ECO=1 the ECO's on the flow's routed top
 tile=$build/flow/mbf_tile
-top=$build/flow/mbf_cluster
+base=$build/flow/mbf_cluster
+if [ "${HANDOFF_ECO:-0}" = 1 ]; then
+  top=$build/eco/mbf_cluster
+  top_maker=eco
+  top_route=eco
+  top_start=$base/final.odb
+else
+  top=$base
+  top_maker=views-cluster
+  top_route=route-cluster
+  top_start=-
+fi
 declare -A layout=([mbf_tile]=$tile [mbf_cluster]=$top)
 declare -A lef=([mbf_tile]=$tile/abstract/mbf_tile.lef [mbf_cluster]=$top/abstract/mbf_cluster.lef)
-declare -A views=([mbf_tile]=views-tile [mbf_cluster]=views-cluster)
+declare -A views=([mbf_tile]=views-tile [mbf_cluster]=$top_maker)
 
 # every input present, and none older than the database that it was made from
 missing=0
@@ -43,17 +55,17 @@ $tile/abstract/mbf_tile_slow.lib views-tile $tile/final.odb
 $tile/abstract/mbf_tile_typ.lib views-tile $tile/final.odb
 $tile/abstract/mbf_tile_fast.lib views-tile $tile/final.odb
 ${lef[mbf_tile]} views-tile $tile/final.odb
-$top/final.odb route-cluster -
-$top/final.v route-cluster -
-$top/final_slow.spef route-cluster -
-$top/final.spef route-cluster -
-$top/final_fast.spef route-cluster -
-$top/final.gds gds-cluster $top/final.odb
-$top/final.gds gds-cluster $tile/final.gds
-${lef[mbf_cluster]} views-cluster $top/final.odb
-$top/abstract/mbf_cluster_slow.lib views-cluster $top/final.odb
-$top/abstract/mbf_cluster_typ.lib views-cluster $top/final.odb
-$top/abstract/mbf_cluster_fast.lib views-cluster $top/final.odb
+$top/final.odb $top_route $top_start
+$top/final.v $top_route -
+$top/final_slow.spef $top_route -
+$top/final.spef $top_route -
+$top/final_fast.spef $top_route -
+$top/final.gds ${top_maker/views-cluster/gds-cluster} $top/final.odb
+$top/final.gds ${top_maker/views-cluster/gds-cluster} $tile/final.gds
+${lef[mbf_cluster]} $top_maker $top/final.odb
+$top/abstract/mbf_cluster_slow.lib $top_maker $top/final.odb
+$top/abstract/mbf_cluster_typ.lib $top_maker $top/final.odb
+$top/abstract/mbf_cluster_fast.lib $top_maker $top/final.odb
 END
 for level in mbf_tile mbf_cluster; do
   for mode in func shift; do

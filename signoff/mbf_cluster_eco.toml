@@ -21,3 +21,21 @@ name = "mbf_tile"
 lef = "$tile_views/mbf_tile.lef"
 gds = "build/flow/mbf_tile/final.gds"
 lib = { slow = "$tile_views/mbf_tile_slow.lib", typical = "$tile_views/mbf_tile_typ.lib", fast = "$tile_views/mbf_tile_fast.lib" }
+
+# A metal-only change: the base's cells stay where they are, fill included, and the patch takes spare
+# cells that the base already holds.
+[frozen]
+start = "build/flow/mbf_cluster/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -53,6 +53,33 @@ if {$diodes > 0} {
   check_placement -verbose
 }
 
+# Spare outputs are open, so the router would run other nets' Metal2 over them, and an ECO may move
+# no other wire (run eco-1). Metal2 stays clear over each spare's output pin, and the spares stay where
+# they are, so that the clearance stays over the pins; the ECO removes it.
+if {$::env(SPARE_OUTPUT_CLEARANCE)} {
+  set metal2 [[ord::get_db_tech] findLayer Metal2]
+  set margin [um 0.3]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    if {[[$inst getMaster] isSequential] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        odb::dbObstruction_create $block $metal2 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+        incr cleared
+      }
+    }
+  }
+  puts "Metal2 kept clear over $cleared spare outputs"
+}
+
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

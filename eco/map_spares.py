@@ -1,0 +1,321 @@
+import json
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+# The patch netlist, mapped by Yosys onto the spare cell types, is laid onto the base's routed top:
+# each of its gates takes the nearest free spare gate of its type, each of its registers the nearest
+# free spare register, and its ports join the base's nets found below by register name.
+out = os.environ["OUT"]
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["START_DB"])
+block = design.getBlock()
+
+with open(os.environ["PATCH_JSON"]) as channel:
+    module = json.load(channel)["modules"]["mbf_pair_phase"]
+
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+
+
+def register(pattern):
+    found = [inst for inst in block.getInsts() if re.match(pattern, inst.getName())]
+    if len(found) != 1:
+        raise SystemExit(f"{len(found)} registers match {pattern}, not one")
+    return found[0]
+
+
+def center(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def span(net, extra):
+    points = [center(iterm.getInst()) for iterm in net.getITerms()] + [extra]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def copies(net):
+    # the net and those that buffers drive from it, which carry the same value
+    found = [net]
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(BUFFERS):
+            output = [term for term in inst.getITerms() if term.isOutputSignal()][0].getNet()
+            if output is not None and not output.getBTerms():
+                found += copies(output)
+    return found
+
+
+# base registers that the patch reads and the register whose next state it changes
+sources = {
+    "strobe": r"u_downlink\.strobe\$",
+    "active": r"u_line_control\.active\$",
+    "role": r"u_downlink\.role\$",
+    "line_role": r"u_line_control\.line_role\$",
+    "beat[0]": r"u_align_schedule\.beat\\?\[0\\?\]\$",
+    "beat[1]": r"u_align_schedule\.beat\\?\[1\\?\]\$",
+    "beat[2]": r"u_align_schedule\.beat\\?\[2\\?\]\$",
+    "sched": r"u_align_schedule\.sched\$",
+    "sched_seen": r"u_align_schedule\.sched_seen\$",
+}
+registers = {port: register(pattern) for port, pattern in sources.items()}
+target = register(r"u_line_control\.line_unpaired\$")
+target_d = target.findITerm("D")
+anchor = center(target)
+print(f"patch anchor at ({anchor[0] / 1000:.1f}, {anchor[1] / 1000:.1f}) um")
+
+# The net that a port reads is the register's output or a buffered copy of it, whichever spans the
+# least with the anchor added, so that the fewest long wires are routed again.
+port_nets = {}
+for port, inst in registers.items():
+    q = inst.findITerm("Q").getNet()
+    port_nets[port] = min(copies(q), key=lambda net: span(net, anchor))
+    print(f"{port}: {inst.getName()} read from net {port_nets[port].getName()}")
+port_nets["unpaired_next"] = target_d.getNet()
+
+
+# trace a clock or reset pin back through the tree's buffers and inverters to its root
+def root(net):
+    while not net.getBTerms():
+        source = driver(net)
+        if source is None or not source.getInst().getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
+            break
+        inputs = [term for term in source.getInst().getITerms() if term.isInputSignal()]
+        net = inputs[0].getNet()
+    return net
+
+
+spares = {}
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_") and not inst.getMaster().getName().startswith("sg13g2_tie"):
+        spares.setdefault(inst.getMaster().getName(), []).append(inst)
+
+# Pin access: a spare's pin is reached by a via to a vertical Metal2 track above it, and the other
+# nets, held as they are, may cover those tracks. A track is taken where another net's Metal2 lies
+# within a wire's half width and the spacing of it, over the pin's height and half a micron more.
+PITCH, REACH, MARGIN = 480, 310, 500
+pins = []
+for group in spares.values():
+    for inst in group:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName() not in ("CLK", "RESET_B", "SCD", "SCE"):
+                box = iterm.getBBox()
+                tracks = set(range(-(-box.xMin() // PITCH), box.xMax() // PITCH + 1))
+                pins.append([inst.getName(), box.xMin(), box.yMin() - MARGIN, box.xMax(), box.yMax() + MARGIN, tracks])
+BIN = 5000
+bins = {}
+for entry in pins:
+    for bx in range(entry[1] // BIN, entry[3] // BIN + 1):
+        for by in range(entry[2] // BIN, entry[4] // BIN + 1):
+            bins.setdefault((bx, by), []).append(entry)
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial():
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia() or box.getTechLayer().getName() != "Metal2":
+                continue
+            near = []
+            for bx in range((box.xMin() - REACH) // BIN, (box.xMax() + REACH) // BIN + 1):
+                for by in range(box.yMin() // BIN, box.yMax() // BIN + 1):
+                    near += bins.get((bx, by), [])
+            for entry in near:
+                name, x1, y1, x2, y2, tracks = entry
+                if box.yMin() >= y2 or box.yMax() <= y1:
+                    continue
+                if any(iterm.getNet() is not None and iterm.getNet().getName() == net.getName()
+                       for iterm in block.findInst(name).getITerms()):
+                    continue
+                for track in list(tracks):
+                    x = track * PITCH
+                    if box.xMin() < x + REACH and box.xMax() > x - REACH:
+                        tracks.discard(track)
+# each pin without a free track counts as 1000 um of distance, each with one as 100 um
+access_cost = {}
+for name, _, _, _, _, tracks in pins:
+    cost = 1000000 if not tracks else 100000 if len(tracks) == 1 else 0
+    access_cost[name] = access_cost.get(name, 0) + cost
+print(f"{sum(1 for cost in access_cost.values() if cost >= 1000000)} spares have a pin without a free Metal2 track")
+
+# spares by type, nearest to the anchor first, with the cost of their pin access added
+for master in spares:
+    spares[master].sort(key=lambda inst: abs(center(inst)[0] - anchor[0]) + abs(center(inst)[1] - anchor[1])
+                        + access_cost.get(inst.getName(), 0))
+
+
+def spare_free(inst):
+    # a spare is free while every input is on one of its group's tie nets
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and iterm.getMTerm().getName() not in ("CLK", "RESET_B", "SCD", "SCE"):
+            net = iterm.getNet()
+            if net is None or not net.getName().startswith("spare_"):
+                return False
+    return True
+
+
+def take(master):
+    for inst in spares.get(master, []):
+        if spare_free(inst) and inst not in taken:
+            taken.append(inst)
+            return inst
+    raise SystemExit(f"no free spare {master} left")
+
+
+changed = set()
+taken = []
+nets = {}
+
+
+def bit_net(bit, name):
+    if bit in nets:
+        return nets[bit]
+    net = odb.dbNet.create(block, name)
+    nets[bit] = net
+    return net
+
+
+relock = set()
+
+
+losing = set()
+
+
+def connect(iterm, net):
+    old = iterm.getNet()
+    if old is not None:
+        if old.isDoNotTouch():
+            old.setDoNotTouch(False)
+            relock.add(old.getName())
+        changed.add(old.getName())
+        losing.add(old.getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    changed.add(net.getName())
+    added.append((net.getName(), iterm.getInst().getName(), iterm.getMTerm().getName()))
+
+
+added = []
+
+# port bits
+for port, description in module["ports"].items():
+    for index, bit in enumerate(description["bits"]):
+        name = port if len(description["bits"]) == 1 else f"{port}[{index}]"
+        if name in port_nets:
+            nets[bit] = port_nets[name]
+        elif name not in ("clk", "rst_n", "unpaired_d"):
+            raise SystemExit(f"patch port {name} has no base net")
+
+# registers first, so that their outputs are known nets
+reset_root = root(target.findITerm("RESET_B").getNet())
+clock_root = root(target.findITerm("CLK").getNet())
+used = []
+for name, cell in sorted(module["cells"].items()):
+    if cell["type"] != "$_DFF_PN0_":
+        continue
+    inst = take("sg13g2_sdfrbpq_1")
+    inst.setDoNotTouch(False)
+    if root(inst.findITerm("RESET_B").getNet()) != reset_root:
+        raise SystemExit(f"{inst.getName()} is not reset from {reset_root.getName()}")
+    if root(inst.findITerm("CLK").getNet()) != clock_root:
+        raise SystemExit(f"{inst.getName()} is not clocked from {clock_root.getName()}")
+    q = inst.findITerm("Q")
+    if q.getNet() is None:
+        q.connect(odb.dbNet.create(block, f"{inst.getName()}_q"))
+    nets[cell["connections"]["Q"][0]] = q.getNet()
+    changed.add(q.getNet().getName())
+    used.append((name, inst))
+
+for name, cell in sorted(module["cells"].items()):
+    if cell["type"] == "$_DFF_PN0_":
+        continue
+    if not cell["type"].startswith("sg13g2_"):
+        raise SystemExit(f"patch cell {name} is {cell['type']}, no spare type")
+    inst = take(cell["type"])
+    inst.setDoNotTouch(False)
+    for pin, bits in cell["connections"].items():
+        iterm = inst.findITerm(pin)
+        if iterm.isOutputSignal():
+            net = bit_net(bits[0], f"eco_pair_{inst.getName()}_{pin.lower()}")
+            connect(iterm, net)
+    used.append((name, inst))
+
+for name, cell in sorted(module["cells"].items()):
+    inst = dict(used)[name]
+    for pin, bits in cell["connections"].items():
+        if cell["type"] == "$_DFF_PN0_":
+            if pin != "D":
+                continue
+            iterm = inst.findITerm("D")
+        else:
+            iterm = inst.findITerm(pin)
+            if iterm.isOutputSignal():
+                continue
+        if bits[0] not in nets:
+            raise SystemExit(f"patch net {bits[0]} at {name}/{pin} has no driver")
+        connect(iterm, nets[bits[0]])
+
+# the changed register takes the patch's output
+output_bit = module["ports"]["unpaired_d"]["bits"][0]
+connect(target_d, nets[output_bit])
+
+with open(f"{out}/reports/spares_used.tsv", "w") as channel:
+    channel.write("patch cell\tspare\ttype\tx um\ty um\n")
+    for name, inst in used:
+        x, y = center(inst)
+        channel.write(f"{name}\t{inst.getName()}\t{inst.getMaster().getName()}\t{x / 1000:.2f}\t{y / 1000:.2f}\n")
+# A net that lost a pin, or that the patch created, is routed whole. A net that only gained pins keeps
+# its wiring, and only the new connections are routed to it, so that no long net of the base moves.
+changed = sorted(name for name in changed if block.findNet(name) is not None)
+whole = [name for name in changed if name in losing or block.findNet(name).getWire() is None]
+with open(f"{out}/changed_nets.txt", "w") as channel:
+    channel.write("\n".join(changed) + "\n")
+with open(f"{out}/routed_whole.txt", "w") as channel:
+    channel.write("\n".join(whole) + "\n")
+with open(f"{out}/added_pins.txt", "w") as channel:
+    for net, inst, pin in added:
+        if net not in whole:
+            channel.write(f"{net}\t{inst}\t{pin}\n")
+print(f"{len(used)} spares taken, {len(changed)} nets changed, {len(whole)} routed whole")
+
+# the Metal2 clearance that the base kept over the spare outputs
+outputs = [iterm.getBBox() for group in spares.values() for inst in group for iterm in inst.getITerms()
+           if iterm.isOutputSignal()]
+cleared = 0
+for obstruction in list(block.getObstructions()):
+    box = obstruction.getBBox()
+    if box.getTechLayer().getName() == "Metal2" and any(
+            box.xMin() <= pin.xMin() and box.xMax() >= pin.xMax() and box.yMin() <= pin.yMin() and box.yMax() >= pin.yMax()
+            for pin in outputs):
+        odb.dbObstruction.destroy(obstruction)
+        cleared += 1
+print(f"{cleared} Metal2 clearances over spare outputs removed")
+
+for name in changed:
+    net = block.findNet(name)
+    net.setDoNotTouch(False)
+    if name in whole and net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+for _, inst in used:
+    inst.setDoNotTouch(True)
+for name in relock:
+    block.findNet(name).setDoNotTouch(True)
+design.evalTclString(f"write_db {out}/patched.odb")
+design.evalTclString(f"write_def {out}/placed.def")

@@ -1,0 +1,68 @@
+Routing the strobe-phase ECO among held wires (eco-1)
+=====================================================
+
+Run eco-1 tried the strobe-phase ECO (Design plan, Strobe-phase change) on a
+routed top with spares, built from commit de8ebee's flow on six threads with
+the partition views of signoff-13. Its placement, tree and repair rounds equal
+those of signoff-15, whose top came out of the same inputs (the same repair
+round lines: setup +0.699, +0.613, +0.616 ns). The patch was mapped onto the
+spares by ``eco/map_spares.py`` (22 spares: 4 flip-flops, 18 gates, 43 to 48
+nets with changed pins), and ``eco/route.py`` routed the changed nets in a
+scratch design in which every other net is held as special wiring. The
+routed database of the detailed routing stage stood in for the final one, so
+the numbers below are routing trials, not an ECO result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed
+     - New wire
+     - Markers left
+     - Time
+   * - A: every changed net routed whole
+     - 43
+     - 10.1 mm
+     - 6 after 64 iterations
+     - 30 min
+   * - B: nets that only gain pins keep their wire as fixed shapes of the
+       same net; spares chosen with a cost for pin access
+     - 35 (13 more left open)
+     - 2.9 mm
+     - 3 after 64 iterations
+     - 12 min
+   * - C: each such net joined through a segment of its wire, made the pin
+       of a stub net
+     - 47
+     - 9.2 mm
+     - 35 after 6 iterations (16 between a net and its own stub)
+     - 6 min
+
+Trial A routed ``align_beat[0]`` and ``align_sched`` again to the partitions,
+10 mm in all, and left shorts where it had to::
+
+   violation type: Short
+     srcs: net:eco_pair_spare_0_o21ai_1_0_y net:u_pair_combiner.u_bank6.data_q\[28\]
+     bbox = (2004.8600, 1022.1350) - (2005.0600, 1022.4250) on Layer Metal2
+   violation type: Metal Spacing
+     srcs: net:align_beat\[0\] net:align_beat\[1\]
+     bbox = (2635.3000, 966.0650) - (2635.4800, 966.1000) on Layer Metal2
+
+In trial B the router took each net that has special wiring as fixed and
+routed none of its new pins, so 13 connections stayed open, and the output
+pin of ``spare_1_o21ai_1_1`` still met a held net (``net853``) on Metal2. In
+trial C the stubs reached their taps through the same crowded rows, and the
+outputs of ``spare_0_inv_1_0`` and ``spare_1_o21ai_1_1`` met six held nets.
+
+Cause: the spares' output pins are open in the base, so the base's router ran
+other nets' Metal2 over them, and in the central strip no other wire may move.
+Inputs do not have this problem, since each had its tie connection, whose
+wire the ECO removes. The long register nets that the patch reads
+(``align_beat``, ``align_sched``) run through the bank gaps to the partitions
+and cannot be routed again among held neighbours.
+
+Next: the base keeps Metal2 clear over each spare's output pin through
+routing (an obstruction that the ECO removes), and the patch taps the long
+register nets through a segment near the alignment schedule, with the spares
+there. This needs a new base run, so the ECO is not part of ``make signoff``
+yet (``make signoff WITH_ECO=1`` runs it).
