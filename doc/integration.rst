@@ -580,6 +580,44 @@ select and add merged into one cycle       -4.257 ns   signoff-12
 In signoff-12 the last stage (``u_pair_combiner.sum_b[2]`` to
 ``u_uplink.ul_data[29]``) is the top's worst setup path.
 
+Pairing and spare cells
+-----------------------
+
+Releases 1.0 to 1.2 pair a B line with an A line of the same length that ran to
+its end after the last core reset, whatever the phase of its strobe. Release 1.3
+pairs it only when, in addition, its strobe is sampled a whole number of frames
+(a multiple of 8 cycles) after the A strobe and no schedule start set the frame
+grid again between them (Interface specification, Lines and the pair combiner,
+and Frame grid and strobe phase). Any other B line emits p_B alone and sets bit
+29 of its status word. The controller must strobe the firings of a pair a
+multiple of 8 cycles apart in every release; the change shows a strobe that is
+not. No port, field or fixed latency changes. Release 1.3 is not signed off yet,
+and its change is not in the layout that ``make handoff`` gathers by default.
+
+Both levels of release 1.3's base hold eight groups of spare cells, which a
+later metal-only change can take (Design plan, Spare cells). Each group holds
+two ``sg13g2_sdfrbpq_1`` (on the core clock and reset, in the scan chains,
+data tied low), three ``sg13g2_nand2_1``, three ``sg13g2_inv_1``, two each of
+``sg13g2_nor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``
+and ``sg13g2_o21ai_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+``sg13g2_xor2_1``, ``sg13g2_a22oi_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``,
+``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_antennanp``, with seven
+``sg13g2_tielo``. Their instance names begin with ``spare_``, followed by the
+group number.
+
+==========  ===========================================  ==========================
+Level       Groups                                        Place (signoff-15)
+==========  ===========================================  ==========================
+top         0, 1: line control and alignment schedule     x 1999 to 2107, central
+            2, 3: pair combiner select and add            x 1586 to 1705, central
+            4, 5: uplink registers                        x 1715 to 1884, north
+            6, 7: downlink                                x 1006 to 1128, central
+partition   0 to 3 and 4 to 7: two columns of four        x 147 to 240 and 566 to
+                                                          645, y 83 to 669
+==========  ===========================================  ==========================
+
+Release 1.2 has no spare cells, and release 1.3's base takes none of its own.
+
 LCLK
 ----
 

@@ -400,6 +400,16 @@ and what followed.
      - 
      - 
      - RSZ-0074 in repair_timing
+   * - signoff-15
+     - de8ebee
+     - both levels
+     - make signoff, clean checkout; base of release 1.3 with spares
+     - 0.000 partition (lockup latch), +0.616 top, flat +0.054
+     - 0.000
+     - +0.064 partition, +0.150 top, flat +0.062
+     - 0
+     - 0
+     - 79.82 mW (17.41 mW a partition); 15,044 and 10,262 cells, 272 spare and tie cells a level
 
 Releases
 --------
@@ -465,4 +475,5 @@ Records
 * `signoff-12 <signoff-12.rst>`_
 * `signoff-13 <signoff-13.rst>`_
 * `signoff-14 <signoff-14.rst>`_
+* `signoff-15 <signoff-15.rst>`_
 * `eco-1 <eco-1.rst>`_

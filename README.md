@@ -18,6 +18,25 @@ or a failing test.
 
 ## Status
 
+Release 1.3 is in progress and not signed off. Its base adds spare cells at both
+levels, eight groups a level of 27 cells (scan flip-flops with reset, gates, a
+buffer, a delay cell, an antenna diode) with their tie cells, counted apart in every
+figure. That base passed sign-off at both levels with every own check in run
+signoff-15 (commit de8ebee, `make signoff` from a clean checkout): 79.816 mW for the
+cluster and 17.413 mW a partition against the goals of 83.0 and 18.5 mW, 15,044 and
+10,262 placed cells with 272 spare and tie cells at each level.
+
+Its one change of function, a strobe-phase check on paired lines (Interface
+specification, Lines and the pair combiner: a B line pairs only when its strobe lies
+a whole number of frames after the A strobe and no schedule start set the grid again
+between them), is specified, planned and reviewed (findings R31 to R38), and its RTL,
+bench and model patches, mapping and routing scripts are in `eco/`. It is meant as a
+metal-only ECO on the base's routed top, and it does not yet route there: the spares'
+open outputs lie under other nets' Metal2 in the central strip, which the ECO may not
+move (run eco-1). The base's top now keeps Metal2 clear over the spare outputs
+(commit f556aa9), which needs its own base run. Until the ECO routes clean,
+`make signoff` and `make handoff` take the base's top, and `WITH_ECO=1` adds the ECO.
+
 Release 1.2 is commit 8c3c26a, signed off by run signoff-12: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It lowers the cluster's power on
 the bench's sustained workload, at the typical corner, from 110.8 mW to 77.636 mW
@@ -137,6 +156,19 @@ the argued survivors (mutants-3); antenna data on every signal pin of both LEF v
 
 Open:
 
+- release 1.3's strobe-phase ECO does not route among the held wires of the central
+  strip (eco-1); its sign-off, own checks on its top and the release run are not
+  done;
+- under the new pairing rule the sustained workload's B strobe falls in phase 2, so
+  the ECO bench's workload B line is unpaired and the ECO's power figure would leave
+  out bank reads and pair adds; the base's figure (signoff-15) pairs it. The
+  workload's stimulus was left as it is;
+- sign-off's bench takes twelve runs, all used by the base, so the ECO bench's new
+  checks (strobe phases, schedule stop and restart, drift with pairs, strobes around a
+  schedule start, ignored strobes) run after the stimulus of existing runs. Its
+  start-window rounds cover one lane spread (L = 1), and mutant 93 in line control
+  (`last_done` on an accepted strobe) survives;
+
 - the elastic buffer's 416 storage flops still load on a free lane clock. Gated by
   word they saved about 1.3 mW a partition but broke the partition's LCLK skew
   (0.739 ns) and lane port skew (0.581 ns) in trial A of power-3, and the lane
@@ -188,6 +220,9 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
     make read-path   # the bank read path's stages on the routed top, and one merged cycle's slack
     make antenna-strict  # another name for the antenna_strict check: the kit's antenna deck
                          # with diode credit only for diodes over 0.16 um2, on both levels' GDS
+    make eco-src     # release 1.3's patched RTL, bench and model in build/eco/src
+    make eco         # the strobe-phase ECO on the base's routed top, in build/eco
+    make signoff WITH_ECO=1  # the base, the ECO and its sign-off, own checks on its top
     scripts/run_figures.py build LOG   # the targets table above, from a finished make signoff
                                        # and the log of that invocation
 
