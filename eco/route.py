@@ -84,6 +84,19 @@ with open(f"{out}/added_pins.txt") as channel:
             added.setdefault(name, []).append((inst, pin))
 if set(added) != extended:
     raise SystemExit(f"added_pins.txt does not match the extended nets: {sorted(set(added) ^ extended)}")
+
+# An extended net whose pins all lie within 150 um is routed whole, since a stub would cross its own
+# wire there; only the long ones keep their wire.
+LOCAL = 150000
+for name in sorted(extended):
+    net = block.findNet(name)
+    points = [iterm.getBBox() for iterm in net.getITerms()]
+    if (max(box.xMax() for box in points) - min(box.xMin() for box in points) < LOCAL
+            and max(box.yMax() for box in points) - min(box.yMin() for box in points) < LOCAL):
+        extended.discard(name)
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        print(f"{name}: local, routed whole")
 routing_layers = {name: db_tech.findLayer(name) for name in ("Metal2", "Metal3", "Metal4", "Metal5")}
 END = 600
 stubs = {}
@@ -108,7 +121,10 @@ for net in block.getNets():
                     and max(shape[3] - shape[1], shape[4] - shape[2]) >= 4 * END]
         if not segments:
             raise SystemExit(f"{net.getName()} has no wire segment to take its new pins")
-        tap = min(segments, key=lambda shape: max(shape[1] - cx, cx - shape[3], 0) + max(shape[2] - cy, cy - shape[4], 0))
+        # a segment in the new pins' strip first, so that the stub does not cross a bank row
+        level = [shape for shape in segments if shape[2] < cy + 60000 and shape[4] > cy - 60000]
+        tap = min(level or segments,
+                  key=lambda shape: max(shape[1] - cx, cx - shape[3], 0) + max(shape[2] - cy, cy - shape[4], 0))
         found.remove(tap)
     swire = odb.dbSWire.create(net, "ROUTED")
     for layer, x1, y1, x2, y2 in found:
