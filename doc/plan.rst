@@ -662,11 +662,12 @@ a clock net changed. Antenna check, extraction and timing follow as in the
 base flow, with no cell added, moved or resized. A new wire that breaks the
 antenna rule takes a spare diode.
 
-The spares' outputs are open in the base, so its router would run other nets'
-Metal2 over them. At the top, Metal2 is kept clear over each spare output pin
-through the base's routing, and the spares are held in place from global
-routing on, so that the clearance stays over the pins. The ECO removes the
-clearance before it routes.
+The spares' outputs are open in the base, so its router runs other nets'
+Metal2 over them. The mapping script therefore counts each spare pin without
+a free Metal2 track above it as 1,000 um of distance, and one with a single
+free track as 100 um. Keeping Metal2 clear over every spare output through the
+base's routing, with a 0.3 um margin, kept the top's detailed routing from
+converging (run signoff-16), and is off (``SPARE_OUTPUT_CLEARANCE``).
 
 Hold on the new paths is short register to register inside the strip, on
 leaves of the same tree. Where it fails, a spare delay cell goes on the path,

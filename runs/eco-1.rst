@@ -37,6 +37,12 @@ the numbers below are routing trials, not an ECO result.
      - 9.2 mm
      - 35 after 6 iterations (16 between a net and its own stub)
      - 6 min
+   * - D: as C, with local nets (pins within 150 um) routed whole and each
+       long net joined in the new pins' strip
+     - 47
+     - not read
+     - 12 after 20 iterations (8 between a net and its own stub)
+     - 10 min
 
 Trial A routed ``align_beat[0]`` and ``align_sched`` again to the partitions,
 10 mm in all, and left shorts where it had to::
@@ -61,8 +67,17 @@ wire the ECO removes. The long register nets that the patch reads
 (``align_beat``, ``align_sched``) run through the bank gaps to the partitions
 and cannot be routed again among held neighbours.
 
-Next: the base keeps Metal2 clear over each spare's output pin through
-routing (an obstruction that the ECO removes), and the patch taps the long
-register nets through a segment near the alignment schedule, with the spares
-there. This needs a new base run, so the ECO is not part of ``make signoff``
-yet (``make signoff WITH_ECO=1`` runs it).
+Trial D left four real markers: two at the output of ``spare_1_o21ai_1_1``
+under ``net853``, one between two tie nets of group 1 that were routed again
+(``spare_1_low_3`` and ``spare_1_low_4``), and one where the stub of
+``net8018`` reached its tap beside ``u_pair_combiner.partial_b[73]``. Its
+antenna check then failed on ``net8863``, which the ECO did not touch, since
+the stand-in start had not had the final stage's antenna repair.
+
+Keeping Metal2 clear over every spare output through the base's routing, with
+a margin of 0.3 um, was tried next and kept the top's detailed routing from
+converging (run signoff-16), so it is off again. The ECO is therefore not part
+of ``make signoff`` yet (``make signoff WITH_ECO=1`` runs it). Still to try: a
+clearance limited to the output pins' own shapes, a check of each taken
+spare's pin access with the router's own access analysis, and routing the tie
+nets that lose inputs only at the freed pins.

@@ -410,6 +410,16 @@ and what followed.
      - 0
      - 0
      - 79.82 mW (17.41 mW a partition); 15,044 and 10,262 cells, 272 spare and tie cells a level
+   * - signoff-16
+     - f556aa9
+     - both levels
+     - Metal2 clear over spare outputs at the top; stopped in the top's detailed routing
+     - 
+     - 
+     - +0.064 partition
+     - 0
+     - 538 after 5 iterations (signoff-15: 1)
+     - partition signed off again
 
 Releases
 --------
@@ -477,3 +487,4 @@ Records
 * `signoff-14 <signoff-14.rst>`_
 * `signoff-15 <signoff-15.rst>`_
 * `eco-1 <eco-1.rst>`_
+* `signoff-16 <signoff-16.rst>`_

@@ -48,9 +48,9 @@ export FLOORPLAN_VARS = SRAM CHANNEL BANK_GAP BANK_HALO SOUTH_ROWS SOUTH_CHANNEL
 # signoff-13). The partition closed with its spares legalized among its cells, and placed again it
 # missed setup by 0.084 ns and stopped in repair (run signoff-14).
 export SPARE_GLOBAL_PLACEMENT = 1
-# Metal2 stays clear over the spares' outputs, which the strobe-phase ECO could not reach among held
-# wires in the central strip (run eco-1). The partition keeps its routing of signoff-13.
-export SPARE_OUTPUT_CLEARANCE = 1
+# Metal2 kept clear over the spares' outputs, with a margin of 0.3 um, left the top's detailed
+# routing with hundreds of violations (run signoff-16), so the top routes as in signoff-15.
+export SPARE_OUTPUT_CLEARANCE = 0
 
 # clock tree
 # The top keeps release 1.1's tree. Its trunk spans 3.3 mm and its latency sets the flat insertion and

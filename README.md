@@ -33,9 +33,10 @@ between them), is specified, planned and reviewed (findings R31 to R38), and its
 bench and model patches, mapping and routing scripts are in `eco/`. It is meant as a
 metal-only ECO on the base's routed top, and it does not yet route there: the spares'
 open outputs lie under other nets' Metal2 in the central strip, which the ECO may not
-move (run eco-1). The base's top now keeps Metal2 clear over the spare outputs
-(commit f556aa9), which needs its own base run. Until the ECO routes clean,
-`make signoff` and `make handoff` take the base's top, and `WITH_ECO=1` adds the ECO.
+move (run eco-1). Keeping Metal2 clear over the spare outputs through the base's
+routing kept the top's detailed routing from converging (run signoff-16), so the
+base routes as in signoff-15. Until the ECO routes clean, `make signoff` and
+`make handoff` take the base's top, and `WITH_ECO=1` adds the ECO.
 
 Release 1.2 is commit 8c3c26a, signed off by run signoff-12: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It lowers the cluster's power on
