@@ -14,9 +14,11 @@ R23 to R27 come from a review of the plan's power section, given the
 requirements and the plan alone. R28 to R30 are faults seen in runs of the
 power changes. Findings R31 to R38 come from a review of the plan's spare cells
 and strobe-phase change for release 1.3, given the requirements and the plan
-alone. The ECO's own routing, sign-off and checks, which the last column
-names for R32 to R37, have not run yet (run eco-1), so those findings stay open
-until they do; the bench runs and the base run that the column names have.
+alone. The ECO's routing and part of its sign-off ran on the base's routed
+top (run eco-1, trial E: frozen, equivalence and timing pass, electrical fails),
+and its full sign-off and checks, which the last column names for R32 to R37,
+have not, so those findings stay open until they do; the bench runs and the base
+run that the column names have run.
 
 .. list-table::
    :header-rows: 1

@@ -74,10 +74,56 @@ under ``net853``, one between two tie nets of group 1 that were routed again
 antenna check then failed on ``net8863``, which the ECO did not touch, since
 the stand-in start had not had the final stage's antenna repair.
 
+Trial E ran the same scripts (commit cce499b, with the base's clearance off)
+on the routed top that signoff-15 signed off, as the ECO will start from it:
+``make -f eco/layout.mk`` with that build's ``final.odb`` and ``final.def`` as
+its start, seven threads, 16 minutes. It took 22 spares (13 in group 0, 5 in
+group 1, one ``o21ai`` of group 2, one flip-flop and one ``xnor2`` of group 3),
+changed 48 nets, routed 8.8 mm of new wire, and left one marker, between two
+tie nets of group 1 that it had routed again::
+
+   violation type: Metal Spacing
+     srcs: net:spare_1_low_3 net:spare_1_low_4
+     bbox = (2102.5000, 1018.8200) - (2102.6800, 1019.0200) on Layer Metal2
+   PASS: only the 48 changed nets differ, and none of the 766 clock nets
+
+No net broke the antenna rule. Part of the ECO's sign-off configuration was
+run on that top, with the patched RTL synthesized (``make eco-synth``) and
+without its GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen (ports, pins, pin order, outline, clock tree, placement, base layers)
+     - pass, 0 changes each; cells added, moved, removed and resized 0; 48 nets routed again
+   * - equiv, rtl
+     - pass: the spare flip-flops match ``strobe_beat`` and ``grid_kept``
+   * - slack
+     - pass, setup +0.625 ns, hold +0.143 ns
+   * - structure, clocks, routing, antenna
+     - pass
+   * - electrical
+     - fail: slew 2.541 ns at ``spare_2_o21ai_1_0/B1`` and 2.539 ns at
+       ``spare_1_nor3_1_0/B`` (at most 2.507 ns); 624.5 fF on
+       ``u_align_schedule.beat[0]`` (at most 600 fF)
+   * - bench, coverage, mutants, power, IR, DRC, LVS and the rest
+     - not run
+
+.. image:: pictures/mbf_cluster_eco_pair_eco-1.png
+   :width: 100%
+   :alt: trial E: the nets that the ECO routed again and the spares that it took
+
+The two slews are new nets that single-drive cells carry between groups 0 to
+3, up to 450 um apart, and the capacitance is the stub that joins
+``align_beat[0]`` from the alignment schedule to the spares by line control.
+
 Keeping Metal2 clear over every spare output through the base's routing, with
 a margin of 0.3 um, was tried next and kept the top's detailed routing from
-converging (run signoff-16), so it is off again. The ECO is therefore not part
-of ``make signoff`` yet (``make signoff WITH_ECO=1`` runs it). Still to try: a
-clearance limited to the output pins' own shapes, a check of each taken
-spare's pin access with the router's own access analysis, and routing the tie
-nets that lose inputs only at the freed pins.
+converging (run signoff-16), so it is off again. The ECO is therefore not part of ``make signoff`` yet (``make signoff
+WITH_ECO=1`` runs it). Still to do, from trial E: keep the patch's gates in the
+two groups by line control or drive the long new nets through a spare buffer,
+read ``align_beat[0]`` where it has room for the stub's load, route the tie
+nets that lose inputs only at the freed pins, and then the ECO's full sign-off
+and own checks.

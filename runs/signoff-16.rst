@@ -43,3 +43,7 @@ whose tie and signal connections the base must still route. The clearance is
 off again (``SPARE_OUTPUT_CLEARANCE = 0`` at the top), so the top routes as in
 signoff-15. A clearance limited to the output pin's own shape, or to the
 spares whose outputs a change is likely to take, was not tried.
+
+With the clearance off, the top's global routing stage of commit c235cfa, run
+on a copy of signoff-15's build, wrote a database identical byte for byte to
+signoff-15's, so the stages after it are signoff-15's as well.

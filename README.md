@@ -30,13 +30,17 @@ Its one change of function, a strobe-phase check on paired lines (Interface
 specification, Lines and the pair combiner: a B line pairs only when its strobe lies
 a whole number of frames after the A strobe and no schedule start set the grid again
 between them), is specified, planned and reviewed (findings R31 to R38), and its RTL,
-bench and model patches, mapping and routing scripts are in `eco/`. It is meant as a
-metal-only ECO on the base's routed top, and it does not yet route there: the spares'
-open outputs lie under other nets' Metal2 in the central strip, which the ECO may not
-move (run eco-1). Keeping Metal2 clear over the spare outputs through the base's
-routing kept the top's detailed routing from converging (run signoff-16), so the
-base routes as in signoff-15. Until the ECO routes clean, `make signoff` and
-`make handoff` take the base's top, and `WITH_ECO=1` adds the ECO.
+bench and model patches, mapping and routing scripts are in `eco/`. It is a
+metal-only ECO on the base's routed top, and it is not clean yet. On signoff-15's
+routed top (run eco-1, trial E) it took 22 spares and routed 48 nets with every other
+net and every clock net unchanged; sign-off's frozen check found no cell added, moved
+or resized, equivalence with the patched RTL and timing passed, but one spacing marker
+between two rerouted tie nets, two slews of 2.54 ns (limit 2.507) and 624.5 fF on
+`align_beat[0]` (limit 600) remain, and the rest of its sign-off has not run. Keeping
+Metal2 clear over the spare outputs through the base's routing kept the top's
+detailed routing from converging (run signoff-16), so the base routes as in
+signoff-15. Until the ECO is clean, `make signoff` and `make handoff` take the base's
+top, and `WITH_ECO=1` adds the ECO.
 
 Release 1.2 is commit 8c3c26a, signed off by run signoff-12: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It lowers the cluster's power on
@@ -157,9 +161,9 @@ the argued survivors (mutants-3); antenna data on every signal pin of both LEF v
 
 Open:
 
-- release 1.3's strobe-phase ECO does not route among the held wires of the central
-  strip (eco-1); its sign-off, own checks on its top and the release run are not
-  done;
+- release 1.3's strobe-phase ECO leaves one spacing marker, two slews and one
+  capacitance over their limits on signoff-15's top (eco-1, trial E); its full
+  sign-off, own checks on its top and the release run are not done;
 - under the new pairing rule the sustained workload's B strobe falls in phase 2, so
   the ECO bench's workload B line is unpaired and the ECO's power figure would leave
   out bank reads and pair adds; the base's figure (signoff-15) pairs it. The
