@@ -76,12 +76,34 @@ target_d = target.findITerm("D")
 anchor = center(target)
 print(f"patch anchor at ({anchor[0] / 1000:.1f}, {anchor[1] / 1000:.1f}) um")
 
-# The net that a port reads is the register's output or a buffered copy of it, whichever spans the
-# least with the anchor added, so that the fewest long wires are routed again.
+# The net that a port reads is the register's output or a buffered copy of it, whichever wire comes
+# nearest the changed register, so that the new connections to it are short. A long net keeps its
+# wire and is joined there (eco/route.py).
+def reach(net):
+    # how far the net's wire comes to the anchor, which a new connection to it has to cover
+    wire = net.getWire()
+    if wire is None:
+        return span(net, anchor)
+    best = None
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                continue
+            distance = (max(box.xMin() - anchor[0], anchor[0] - box.xMax(), 0)
+                        + max(box.yMin() - anchor[1], anchor[1] - box.yMax(), 0))
+            best = distance if best is None else min(best, distance)
+    return span(net, anchor) if best is None else best
+
+
 port_nets = {}
 for port, inst in registers.items():
     q = inst.findITerm("Q").getNet()
-    port_nets[port] = min(copies(q), key=lambda net: span(net, anchor))
+    port_nets[port] = min(copies(q), key=reach)
     print(f"{port}: {inst.getName()} read from net {port_nets[port].getName()}")
 port_nets["unpaired_next"] = target_d.getNet()
 

@@ -119,6 +119,16 @@ The two slews are new nets that single-drive cells carry between groups 0 to
 3, up to 450 um apart, and the capacitance is the stub that joins
 ``align_beat[0]`` from the alignment schedule to the spares by line control.
 
+Trial F read each register through the copy whose wire comes nearest the
+changed register, in place of the one whose pins span least: the beat bits
+and ``sched`` through the repeaters that carry them west in the channel above
+the partitions. Same start, twelve threads, 12 minutes, 22 spares (14 in group
+0), 48 nets, 9.2 mm of new wire, and the same single marker between the two
+tie nets of group 1. The same part of sign-off then passed in full: frozen
+(0 cells added, moved, removed or resized, 48 nets routed again), equiv, rtl,
+structure, slack (+0.634 / +0.142 ns), clocks, electrical (19 of 19), routing
+and antenna.
+
 Keeping Metal2 clear over every spare output through the base's routing, with
 a margin of 0.3 um, was tried next and kept the top's detailed routing from
 converging (run signoff-16), so it is off again. The ECO is therefore not part of ``make signoff`` yet (``make signoff
