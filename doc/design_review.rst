@@ -14,11 +14,11 @@ R23 to R27 come from a review of the plan's power section, given the
 requirements and the plan alone. R28 to R30 are faults seen in runs of the
 power changes. Findings R31 to R38 come from a review of the plan's spare cells
 and strobe-phase change for release 1.3, given the requirements and the plan
-alone. The ECO's routing and part of its sign-off ran on the base's routed
-top (run eco-1, trial E: frozen, equivalence and timing pass, electrical fails),
-and its full sign-off and checks, which the last column names for R32 to R37,
-have not, so those findings stay open until they do; the bench runs and the base
-run that the column names have run.
+alone. The ECO's routing, sign-off and own checks, which the last column
+names for R32 to R37, ran on the base's routed top in run eco-1 (trial F: every
+sign-off check but ``record`` passes, and ``scan_shift`` passes only on a copy
+with the taken flip-flops freed), not yet in a release run, so those findings
+stay open until it runs.
 
 .. list-table::
    :header-rows: 1

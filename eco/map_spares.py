@@ -335,8 +335,10 @@ for name in changed:
     net.setDoNotTouch(False)
     if name in whole and net.getWire() is not None:
         odb.dbWire.destroy(net.getWire())
+# the taken gates stay dont_touch as spares were; the taken registers stay free, as the tree builder and
+# the scan checks need them
 for _, inst in used:
-    inst.setDoNotTouch(True)
+    inst.setDoNotTouch(not inst.getMaster().isSequential())
 for name in relock:
     block.findNet(name).setDoNotTouch(True)
 design.evalTclString(f"write_db {out}/patched.odb")

@@ -129,11 +129,63 @@ tie nets of group 1. The same part of sign-off then passed in full: frozen
 structure, slack (+0.634 / +0.142 ns), clocks, electrical (19 of 19), routing
 and antenna.
 
+The ECO's full sign-off was then run on trial F's top, from a checkout of
+commit c235cfa with commit 29059d5's ECO scripts and signoff-15's build, the
+top's GDS streamed by ``eco/layout.mk``::
+
+   PASS  bench        19 of 19 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        7 of 7 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for mbf_cluster_eco: run once with --record, and commit it
+   figures: ... power_mw=79.08 ... setup_slack_ns=0.63358 hold_slack_ns=0.14182
+   SIGNOFF FAIL mbf_cluster_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+Every check of the ECO's configuration passed but ``record``, which needs the
+configuration's row in ``runs/signoff.csv`` from a run with ``--record``.
+Sign-off's DRC, the kit's deck, found no violation where the router's own
+check had marked a Metal2 spacing between the two tie nets of group 1; why the
+two differ there was not examined. The ECO's
+power of 79.08 mW is below the base's 79.816 mW because the workload's B
+line is unpaired under the new rule (README, open items). Mutant 93 in line
+control survives, as in the ECO bench's runs.
+
+The own checks ran on the same top with ``make checks WITH_ECO=1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on trial F's top
+   * - four_state (patched RTL and its synthesized netlist)
+     - pass, 604 cycles, no control output unknown
+   * - scan_shift
+     - fail: ``[ERROR ODB-0370] Attempt to disconnect term Q of dont_touch
+       instance spare_3_sdfrbpq_1_1``. The mapping script had set
+       ``dont_touch`` on the spare flip-flops it took, and the check's netlist
+       writer cannot edit them. On a copy of the database with that flag
+       cleared on the spare flip-flops alone, it passed (8 chains, blocks
+       intact). The script now leaves taken flip-flops free; the ECO was not
+       run again with it.
+   * - utilization, latency
+     - pass (latency 5.979 cycles)
+   * - clock_report
+     - pass, CORE_CLK 2.506 to 3.057 ns, skew 0.551 ns
+   * - gray_report
+     - pass, latest bit 3.023 ns, widest spread 0.332 ns
+   * - flat_timing
+     - pass, setup +0.054 ns (func, slow), hold +0.061 ns
+   * - antenna_strict
+     - pass: partition no marker, top two markers of the bank 1 gate at 215.7,
+       as in signoff-15
+
 Keeping Metal2 clear over every spare output through the base's routing, with
 a margin of 0.3 um, was tried next and kept the top's detailed routing from
-converging (run signoff-16), so it is off again. The ECO is therefore not part of ``make signoff`` yet (``make signoff
-WITH_ECO=1`` runs it). Still to do, from trial E: keep the patch's gates in the
-two groups by line control or drive the long new nets through a spare buffer,
-read ``align_beat[0]`` where it has room for the stub's load, route the tie
-nets that lose inputs only at the freed pins, and then the ECO's full sign-off
-and own checks.
+converging (run signoff-16), so it is off again. The ECO is not yet part of ``make signoff`` by default (``make signoff
+WITH_ECO=1`` runs it). Still to do: the configuration's row in
+``runs/signoff.csv``, the ECO run again with the taken flip-flops left free,
+its hand-off views, and the release run, ``make signoff WITH_ECO=1`` and
+``make handoff WITH_ECO=1`` from one clean checkout of one commit.

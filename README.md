@@ -31,16 +31,19 @@ specification, Lines and the pair combiner: a B line pairs only when its strobe 
 a whole number of frames after the A strobe and no schedule start set the grid again
 between them), is specified, planned and reviewed (findings R31 to R38), and its RTL,
 bench and model patches, mapping and routing scripts are in `eco/`. It is a
-metal-only ECO on the base's routed top, and it is not clean yet. On signoff-15's
-routed top (run eco-1, trial E) it took 22 spares and routed 48 nets with every other
-net and every clock net unchanged; sign-off's frozen check found no cell added, moved
-or resized, equivalence with the patched RTL and timing passed, but one spacing marker
-between two rerouted tie nets, two slews of 2.54 ns (limit 2.507) and 624.5 fF on
-`align_beat[0]` (limit 600) remain, and the rest of its sign-off has not run. Keeping
-Metal2 clear over the spare outputs through the base's routing kept the top's
+metal-only ECO on the base's routed top. On signoff-15's top (run eco-1, trial F) it
+took 22 spares and routed 48 nets with every other net and every clock net unchanged,
+and its own sign-off configuration passed 31 checks (frozen: no cell added, moved or
+resized; equivalence with the patched RTL, bench, gate simulation, timing +0.634 /
++0.142 ns, DRC and LVS clean) and failed only `record`, which needs the
+configuration's row in `runs/signoff.csv`. The own checks on its top passed but
+`scan_shift`, which could not edit the spare flip-flops that the ECO had left
+`dont_touch`; on a copy with that flag cleared it passed, and the script is fixed but
+not run again. The release run has not run, so release 1.3 is not signed off, and
+`make signoff` and `make handoff` take the base's top until `WITH_ECO=1` is given.
+Keeping Metal2 clear over the spare outputs through the base's routing kept the top's
 detailed routing from converging (run signoff-16), so the base routes as in
-signoff-15. Until the ECO is clean, `make signoff` and `make handoff` take the base's
-top, and `WITH_ECO=1` adds the ECO.
+signoff-15.
 
 Release 1.2 is commit 8c3c26a, signed off by run signoff-12: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It lowers the cluster's power on
@@ -161,9 +164,9 @@ the argued survivors (mutants-3); antenna data on every signal pin of both LEF v
 
 Open:
 
-- release 1.3's strobe-phase ECO leaves one spacing marker, two slews and one
-  capacitance over their limits on signoff-15's top (eco-1, trial E); its full
-  sign-off, own checks on its top and the release run are not done;
+- release 1.3's strobe-phase ECO (eco-1, trial F) lacks its `record` row and a
+  passing `scan_shift` on its own database, and the release run (`make signoff` and
+  `make handoff` with `WITH_ECO=1` from one commit) has not run;
 - under the new pairing rule the sustained workload's B strobe falls in phase 2, so
   the ECO bench's workload B line is unpaired and the ECO's power figure would leave
   out bank reads and pair adds; the base's figure (signoff-15) pairs it. The
