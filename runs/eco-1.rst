@@ -145,7 +145,14 @@ top's GDS streamed by ``eco/layout.mk``::
    SIGNOFF FAIL mbf_cluster_eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
 
 Every check of the ECO's configuration passed but ``record``, which needs the
-configuration's row in ``runs/signoff.csv`` from a run with ``--record``.
+configuration's row in ``runs/signoff.csv`` from a run with ``--record``. Run
+again with ``--record`` on the same top and build, it wrote that row and
+gave::
+
+   SIGNOFF PASS mbf_cluster_eco: 31 passed; not applicable: rebuilt, faults, record
+
+This is a pass of the ECO's configuration on one top, run by hand outside
+``make signoff``, not the release run.
 Sign-off's DRC, the kit's deck, found no violation where the router's own
 check had marked a Metal2 spacing between the two tie nets of group 1; why the
 two differ there was not examined. The ECO's
@@ -185,7 +192,6 @@ The own checks ran on the same top with ``make checks WITH_ECO=1``:
 Keeping Metal2 clear over every spare output through the base's routing, with
 a margin of 0.3 um, was tried next and kept the top's detailed routing from
 converging (run signoff-16), so it is off again. The ECO is not yet part of ``make signoff`` by default (``make signoff
-WITH_ECO=1`` runs it). Still to do: the configuration's row in
-``runs/signoff.csv``, the ECO run again with the taken flip-flops left free,
+WITH_ECO=1`` runs it). Still to do: the ECO run again with the taken flip-flops left free,
 its hand-off views, and the release run, ``make signoff WITH_ECO=1`` and
 ``make handoff WITH_ECO=1`` from one clean checkout of one commit.

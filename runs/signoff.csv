@@ -14,6 +14,21 @@ mbf_cluster,setup_slack_ns,0.070306
 mbf_cluster,synth_cells,3416
 mbf_cluster,timed_endpoints,8800
 mbf_cluster,wire_length_um,1.55616e+06
+mbf_cluster_eco,bench_cycles_per_sample,8
+mbf_cluster_eco,bench_max_lane_latency_cycles,5.979
+mbf_cluster_eco,cell_area_um2,225254
+mbf_cluster_eco,core_area_um2,4.15832e+06
+mbf_cluster_eco,die_area_um2,4.28958e+06
+mbf_cluster_eco,excepted_endpoints,12
+mbf_cluster_eco,exceptions,8
+mbf_cluster_eco,hold_slack_ns,0.141817
+mbf_cluster_eco,max_delays_ns,5
+mbf_cluster_eco,period_ns,8.68
+mbf_cluster_eco,power_mw,79.0803
+mbf_cluster_eco,setup_slack_ns,0.63358
+mbf_cluster_eco,synth_cells,3424
+mbf_cluster_eco,timed_endpoints,8872
+mbf_cluster_eco,wire_length_um,1.52014e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
 mbf_tile,cell_area_um2,310908

@@ -35,8 +35,9 @@ metal-only ECO on the base's routed top. On signoff-15's top (run eco-1, trial F
 took 22 spares and routed 48 nets with every other net and every clock net unchanged,
 and its own sign-off configuration passed 31 checks (frozen: no cell added, moved or
 resized; equivalence with the patched RTL, bench, gate simulation, timing +0.634 /
-+0.142 ns, DRC and LVS clean) and failed only `record`, which needs the
-configuration's row in `runs/signoff.csv`. The own checks on its top passed but
++0.142 ns, DRC and LVS clean); run again with `--record`, which writes its row in
+`runs/signoff.csv`, it gave `SIGNOFF PASS mbf_cluster_eco` (31 checks), by hand and
+outside `make signoff`. The own checks on its top passed but
 `scan_shift`, which could not edit the spare flip-flops that the ECO had left
 `dont_touch`; on a copy with that flag cleared it passed, and the script is fixed but
 not run again. The release run has not run, so release 1.3 is not signed off, and
@@ -164,8 +165,8 @@ the argued survivors (mutants-3); antenna data on every signal pin of both LEF v
 
 Open:
 
-- release 1.3's strobe-phase ECO (eco-1, trial F) lacks its `record` row and a
-  passing `scan_shift` on its own database, and the release run (`make signoff` and
+- release 1.3's strobe-phase ECO (eco-1, trial F) lacks a passing `scan_shift` on its
+  own database, and the release run (`make signoff` and
   `make handoff` with `WITH_ECO=1` from one commit) has not run;
 - under the new pairing rule the sustained workload's B strobe falls in phase 2, so
   the ECO bench's workload B line is unpaired and the ECO's power figure would leave
