@@ -72,10 +72,10 @@ check-floorplan: place
 # The partition's sign-off runs beside the top's flow.
 RECORD ?=
 
-# With WITH_ECO=1 the strobe-phase ECO's top is built on the base's routed top and signed off beside it,
-# and the own checks and the hand-off take the ECO's top. Until the ECO routes clean it stays out of
-# the default run.
-export WITH_ECO ?= 0
+# The strobe-phase ECO's top is built on the base's routed top and signed off beside it, and the own
+# checks and the hand-off take the ECO's top. WITH_ECO=0 leaves the ECO out: sign-off, checks and
+# hand-off then take the base's top, as release 1.2 did.
+export WITH_ECO ?= 1
 
 signoff:
 	@status=0; \

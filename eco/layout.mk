@@ -31,12 +31,14 @@ $(1).hash: $(3) FORCE
 endef
 
 # the base's routed top with the patch laid onto its spares and only the changed nets routed again
+# The router's result depends on its thread count: the ECO routes on a fixed twelve (run eco-1, trial F).
+ECO_THREADS := 12
 PATCH := $(PROJECT_ROOT)/eco/pair_phase.v
 ECO_INPUTS := $(START_DB) $(START_DEF) $(PATCH) $(PROJECT_ROOT)/flow/spare_group.txt $(FLOW_SCRIPTS)/util.tcl \
   $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/extract.tcl $(SDC_FILE) $(WIRE_RC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ROUTE_LEFS)
 $(eval $(call hashed,$(OUT)/final,$(addprefix $(PROJECT_ROOT)/eco/,synth_patch.tcl map_spares.py route.py finish.tcl wire_changes.py) \
-  $(ECO_INPUTS),,MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS FILL_CELLS RCX_RULES CUT_RESISTANCE EXTRACT_CAP_SCALE))
+  $(ECO_INPUTS),,ECO_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS FILL_CELLS RCX_RULES CUT_RESISTANCE EXTRACT_CAP_SCALE))
 $(OUT)/final.odb: $(OUT)/final.hash
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	@rm -f $@
@@ -49,7 +51,7 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	  { tail -n 30 $(OUT)/logs/map.log; exit 1; }
 	@tail -n 1 $(OUT)/logs/map.log
 	@echo "eco: routing of the changed nets"
-	@$(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/route.py > $(OUT)/logs/route.log 2>&1 || \
+	@NUM_CORES=$(ECO_THREADS) $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/route.py > $(OUT)/logs/route.log 2>&1 || \
 	  { tail -n 30 $(OUT)/logs/route.log; exit 1; }
 	@echo "eco: check and extraction"
 	@$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/eco/finish.tcl > $(OUT)/logs/finish.log 2>&1 || \
@@ -81,7 +83,8 @@ $(VIEWS) &: $(OUT)/views.hash | $(OUT)/final.odb
 	@mkdir -p $(OUT)/plain $(OUT)/abstract
 	@for corner in slow typ fast; do \
 	  echo "eco: abstract $$corner"; \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final ABSTRACT_DIR=$(OUT)/plain $(OPENROAD) -no_init -no_splash -exit \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final ABSTRACT_DIR=$(OUT)/plain \
+	    ABSTRACT_LEF=$(OUT)/plain/$(DESIGN_NAME).lef $(OPENROAD) -no_init -no_splash -exit \
 	    $(FLOW_SCRIPTS)/abstract.tcl > $(OUT)/logs/abstract_$$corner.log 2>&1 || \
 	    { tail -n 30 $(OUT)/logs/abstract_$$corner.log; exit 1; }; \
 	  cp $(OUT)/plain/$(DESIGN_NAME)_$$corner.lib $(OUT)/abstract/; \

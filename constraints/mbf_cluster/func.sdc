@@ -18,7 +18,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing views are written without a driving cell, which write_timing_model would count
+# into every arc; the level above times its own drivers.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 # the kit's bank views limit the read data pins to 6.4e-14 pF, a unit slip for 64 fF
 set_max_capacitance 0.064 [get_pins u_pair_combiner.u_bank*.u_sram/A_DOUT*]
