@@ -95,7 +95,14 @@ $(VIEWS) &: $(OUT)/views.hash | $(OUT)/final.odb
 	  --out $(OUT)/abstract/$(DESIGN_NAME).lef --report $(OUT)/reports/antenna_pins.tsv > $(OUT)/logs/antenna_lef.log 2>&1 || \
 	  { tail -n 20 $(OUT)/logs/antenna_lef.log; rm -f $(OUT)/abstract/$(DESIGN_NAME).lef; exit 1; }
 
-all: $(OUT)/final.gds $(VIEWS)
+# the spares left free on the ECO's top, by group and type, for the integration notes
+$(OUT)/reports/spares_left.tsv: $(OUT)/final.hash $(PROJECT_ROOT)/eco/spares_left.py | $(OUT)/final.odb
+	@echo "eco: spares left"
+	@SPARE_GROUP=$(PROJECT_ROOT)/flow/spare_group.txt $(OPENROAD) -python -no_init -no_splash -exit \
+	  $(PROJECT_ROOT)/eco/spares_left.py > $(OUT)/logs/spares_left.log 2>&1 || { tail -n 20 $(OUT)/logs/spares_left.log; exit 1; }
+	@grep -v 'memory leak' $(OUT)/logs/spares_left.log > $@
+
+all: $(OUT)/final.gds $(VIEWS) $(OUT)/reports/spares_left.tsv
 
 # the nets that the ECO routed again and the spares that it took, for the run record
 $(OUT)/reports/eco_nets.png: $(OUT)/final.hash $(PROJECT_ROOT)/eco/picture.tcl | $(OUT)/final.odb
