@@ -682,10 +682,11 @@ base's routed top, keeping ``base_layers``, ``pins``, ``pin_order``,
 ``ports`` and ``outline``, with goals of at most 0 for ``cells_added``,
 ``cells_moved`` and ``cells_resized``. Its bench and model are the base's
 with ``eco/tb.patch`` and ``eco/model.patch`` applied, and the own checks run
-on the ECO's top. ``make signoff WITH_ECO=1`` builds the base, then the ECO,
-and signs off all three, and ``make handoff WITH_ECO=1`` hands over the ECO's
-top. Without it both take the base's top, until the ECO routes clean (run
-eco-1).
+on the ECO's top. ``make signoff`` builds the base, then the ECO, and signs
+off all three, and ``make handoff`` hands over the ECO's top with the base's
+partition. With ``WITH_ECO=0`` both take the base's top, as release 1.2's did.
+The ECO's router runs on a fixed twelve threads, since its result depends on
+the thread count (run eco-1, trial F).
 
 Scan
 ----

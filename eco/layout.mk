@@ -102,7 +102,16 @@ $(OUT)/reports/spares_left.tsv: $(OUT)/final.hash $(PROJECT_ROOT)/eco/spares_lef
 	  $(PROJECT_ROOT)/eco/spares_left.py > $(OUT)/logs/spares_left.log 2>&1 || { tail -n 20 $(OUT)/logs/spares_left.log; exit 1; }
 	@grep -v 'memory leak' $(OUT)/logs/spares_left.log > $@
 
-all: $(OUT)/final.gds $(VIEWS) $(OUT)/reports/spares_left.tsv
+# and those of the partition, which no ECO touched
+$(OUT)/reports/spares_left_tile.tsv: $(FLOW)/mbf_tile/final.odb $(PROJECT_ROOT)/eco/spares_left.py
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@echo "eco: partition's spares"
+	@SPARES_DB=$< SPARES_USED=- SPARE_GROUP=$(PROJECT_ROOT)/flow/spare_group.txt $(OPENROAD) -python -no_init -no_splash \
+	  -exit $(PROJECT_ROOT)/eco/spares_left.py > $(OUT)/logs/spares_left_tile.log 2>&1 || \
+	  { tail -n 20 $(OUT)/logs/spares_left_tile.log; exit 1; }
+	@grep -v 'memory leak' $(OUT)/logs/spares_left_tile.log > $@
+
+all: $(OUT)/final.gds $(VIEWS) $(OUT)/reports/spares_left.tsv $(OUT)/reports/spares_left_tile.tsv
 
 # the nets that the ECO routed again and the spares that it took, for the run record
 $(OUT)/reports/eco_nets.png: $(OUT)/final.hash $(PROJECT_ROOT)/eco/picture.tcl | $(OUT)/final.odb

@@ -8,11 +8,12 @@ from openroad import Design, Tech
 # integration notes. A spare counts as taken when the mapping's report lists it, and must then be in use:
 # a gate drives a net, a flip-flop's data input is off its tie net. Every other spare must still be as the
 # flow left it: each input of a gate, and the data input of a flip-flop, on its group's tie net, and no
-# gate output connected. Any other state fails this script.
-out = os.environ["OUT"]
+# gate output connected. Any other state fails this script. SPARES_DB and SPARES_USED name the database
+# and the report (the ECO's by default); SPARES_USED=- reads a level that no ECO touched, the partition.
+out = os.environ.get("OUT", "")
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{out}/final.odb")
+design.readDb(os.environ.get("SPARES_DB", f"{out}/final.odb"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
@@ -21,11 +22,15 @@ with open(os.environ["SPARE_GROUP"]) as channel:
 types = [master.replace("sg13g2_", "") for master, _ in mix]
 per_group = {master.replace("sg13g2_", ""): int(count) for master, count in mix}
 
-with open(f"{out}/reports/spares_used.tsv") as channel:
-    rows = [line.rstrip("\n").split("\t") for line in channel][1:]
+used = os.environ.get("SPARES_USED", f"{out}/reports/spares_used.tsv")
+if used == "-":
+    rows = []
+else:
+    with open(used) as channel:
+        rows = [line.rstrip("\n").split("\t") for line in channel][1:]
+    if not rows:
+        sys.exit("FAIL spares_left: the mapping's report lists no spare")
 taken = {row[1] for row in rows}
-if not taken:
-    sys.exit("FAIL spares_left: the mapping's report lists no spare")
 
 groups = {}
 errors = []

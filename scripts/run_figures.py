@@ -5,9 +5,11 @@ Reads sign-off's report.json of the partition and of the top, the own checks' lo
 build/checks and build/antenna, the top's global-route log, and the log of the `make signoff`
 invocation (for the utilization and latency lines, which those checks print only there). Every
 figure must be found: a missing file, figure or line stops the script with an error, and
-nothing is printed.
+nothing is printed. The top's figures come from the sign-off run named by the third argument,
+mbf_cluster by default, or mbf_cluster_eco for the ECO's top; the global-route overflow is always
+the flow's top's, since the ECO routes only its changed nets.
 
-    scripts/run_figures.py BUILD_DIR MAKE_SIGNOFF_LOG
+    scripts/run_figures.py BUILD_DIR MAKE_SIGNOFF_LOG [TOP_SIGNOFF]
 """
 import json
 import re
@@ -37,11 +39,11 @@ def ns(value):
     return f"{value:+.3f} ns"
 
 
-def main(build, make_log):
+def main(build, make_log, top_signoff="mbf_cluster"):
     build = Path(build)
     report = {}
-    for level in ("mbf_tile", "mbf_cluster"):
-        data = json.loads(read(build / "signoff" / level / "report.json"))
+    for level, folder in (("mbf_tile", "mbf_tile"), ("mbf_cluster", top_signoff)):
+        data = json.loads(read(build / "signoff" / folder / "report.json"))
         if data.get("verdict") != "PASS":
             print(f"note: {level} sign-off verdict is {data.get('verdict')}", file=sys.stderr)
         report[level] = data
@@ -167,11 +169,12 @@ def main(build, make_log):
     for row in rows:
         print("| " + " | ".join(row) + " |")
     for level in (tile, top):
-        print(f"<!-- {level}: sign-off verdict {report[level]['verdict']}, version {report[level]['version']} -->")
+        name = top_signoff if level == top else level
+        print(f"<!-- {name}: sign-off verdict {report[level]['verdict']}, version {report[level]['version']} -->")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     try:
         main(*sys.argv[1:])
