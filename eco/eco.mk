@@ -35,6 +35,7 @@ eco: $(ECO)/design.json $(ECO_SYNTH) route-cluster
 	$(MAKE) --no-print-directory -f eco/layout.mk all
 
 .PHONY: eco-picture
+# the picture of the ECO's nets and their wire by layer, for the run record
 eco-picture: eco
 	$(MAKE) --no-print-directory -f eco/layout.mk picture
 

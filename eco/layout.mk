@@ -118,4 +118,10 @@ $(OUT)/reports/eco_nets.png: $(OUT)/final.hash $(PROJECT_ROOT)/eco/picture.tcl |
 	@echo "eco: picture"
 	@PICTURE=$@ $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/eco/picture.tcl > $(OUT)/logs/picture.log 2>&1 || \
 	  { tail -n 20 $(OUT)/logs/picture.log; exit 1; }
-picture: $(OUT)/reports/eco_nets.png
+
+# wire by layer and vias by cut layer of those nets, before and after
+$(OUT)/reports/layer_lengths.tsv: $(OUT)/final.hash $(PROJECT_ROOT)/eco/layer_lengths.py | $(OUT)/final.odb
+	@python3 $(PROJECT_ROOT)/eco/layer_lengths.py $(START_DEF) $(OUT)/final.def --changes $(OUT)/reports/wire_changes.tsv > $@.new
+	@mv $@.new $@
+
+picture: $(OUT)/reports/eco_nets.png $(OUT)/reports/layer_lengths.tsv
