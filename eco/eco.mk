@@ -34,6 +34,12 @@ $(ECO_SYNTH): $(ECO)/design.json $(KIT_COPIES)
 eco: $(ECO)/design.json $(ECO_SYNTH) route-cluster
 	$(MAKE) --no-print-directory -f eco/layout.mk all
 
+# mutant 93 of the ECO's sign-off (last_done set on an accepted strobe): a proof on the patched line
+# control and lockstep runs of the cluster, outside CI
+.PHONY: eco-survivor
+eco-survivor: eco-src
+	tests/eco_survivor.sh
+
 .PHONY: eco-picture
 # the picture of the ECO's nets and their wire by layer, for the run record
 eco-picture: eco

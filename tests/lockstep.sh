@@ -1,12 +1,14 @@
 #!/bin/bash
-# usage: tests/lockstep.sh MUTANT [SEED], with MUTANT a patch in tests/cases/mutants
-# OUT (default build/mutant_runs) holds the copies, the models and the logs
+# usage: tests/lockstep.sh MUTANT [SEED], with MUTANT a patch in tests/cases/mutants, or PATCH a patch by path
+# OUT (default build/mutant_runs) holds the copies, the models and the logs; DESIGN (default design.json)
+# gives the bench runs
 set -o pipefail
 cd "$(dirname "$0")/.."
 
 mutant=$1
 seed=${2:-1}
-patch_file=tests/cases/mutants/$mutant.patch
+patch_file=${PATCH:-tests/cases/mutants/$mutant.patch}
+design=${DESIGN:-design.json}
 out=${OUT:-build/mutant_runs}/lockstep_$mutant
 jobs=${JOBS:-4}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -15,6 +17,7 @@ if [ ! -f "$patch_file" ]; then
     echo "FAIL lockstep: no patch $patch_file"
     exit 1
 fi
+patch_file=$(realpath $patch_file)
 
 # copies, with their modules renamed so that both stand in one model
 rm -rf $out
@@ -22,7 +25,7 @@ mkdir -p $out
 for copy in reference mutant; do
     cp -r rtl $out/$copy
 done
-if ! (cd $out/mutant && patch -s -p2 < $OLDPWD/$patch_file); then
+if ! (cd $out/mutant && patch -s -p2 < $patch_file); then
     echo "FAIL lockstep: $patch_file does not apply"
     exit 1
 fi
@@ -45,8 +48,8 @@ for top in mbf_cluster_tb strobe_start_tb; do
 done
 
 # every run of the bench, from a random start
-runs=$(python3 -c 'import json; print("\n".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+runs=$(python3 -c 'import json, sys; print("\n".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $design)
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $design)
 random_start="+verilator+rand+reset+2 +verilator+seed+$seed"
 (
     echo "$runs" | xargs -P $((jobs - 1)) -I{} sh -c \
