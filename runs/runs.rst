@@ -488,3 +488,4 @@ Records
 * `signoff-15 <signoff-15.rst>`_
 * `eco-1 <eco-1.rst>`_
 * `signoff-16 <signoff-16.rst>`_
+* `mutants-4 <mutants-4.rst>`_
