@@ -152,13 +152,14 @@ three lockstep runs::
 
 ``tests/lockstep.sh`` gained ``PATCH`` and ``DESIGN`` so that it can run a
 patch by path with the bench runs of ``build/eco/design.json``. Without them
-it behaves as before.
+it runs as before: the base's ``last_done_inverted`` gave 13 passed, 0 failed
+after the change.
 
 Not run
 -------
 
 Only the mutant check of the ECO's configuration was run, not its other
 checks, and the survivor's count is unchanged. The even frame spacing in the
-cluster is argued, not proven. Lockstep ran with seed 1 only, and the base's
-lockstep runs were not repeated after the change to ``tests/lockstep.sh``.
-Nothing here is in CI.
+cluster is argued, not proven. Lockstep ran with seed 1 only, and of the
+base's lockstep runs only ``last_done_inverted`` was repeated after the change
+to ``tests/lockstep.sh``. Nothing here is in CI.
