@@ -34,8 +34,8 @@ $(ECO_SYNTH): $(ECO)/design.json $(KIT_COPIES)
 eco: $(ECO)/design.json $(ECO_SYNTH) route-cluster
 	$(MAKE) --no-print-directory -f eco/layout.mk all
 
-# mutant 93 of the ECO's sign-off (last_done set on an accepted strobe): a proof on the patched line
-# control and lockstep runs of the cluster, outside CI
+# mutant 93 of the ECO's sign-off (line control's last_done with its next state inverted): proofs on the
+# patched line control and lockstep runs of the cluster, outside CI
 .PHONY: eco-survivor
 eco-survivor: eco-src
 	tests/eco_survivor.sh
