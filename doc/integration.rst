@@ -9,37 +9,47 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The figures below are those of release 1.2. They come from run signoff-12, a ``make
-signoff`` followed by ``make handoff`` from a clean checkout of commit 8c3c26a, unless
-a table names another run, and each table names the run that made its figures. Pin
-positions are read from the routed top database and the LEF of signoff-12. The clock
-and Gray-bus figures at the three corners are those of the hand-off reports. The
-reference register arrivals, the flat port slacks and the uplink pin arrivals were
-measured after the run on that build's hand-off netlists, extractions and
-constraints of both levels, in flat timing sessions, and the bank read path with
-``make read-path`` on its routed top. They are not figures of the ``signoff``
-command itself.
+The figures below are those of release 1.3. They come from run signoff-17, a ``make
+signoff`` followed by ``make handoff`` from a clean checkout of commit 47a0c1d, unless
+a table names another run, and each table names the run that made its figures.
+Release 1.3 hands over the ECO's top, which is the base's routed top with the
+strobe-phase change laid onto its spare cells, together with the flow's partition.
+Pin positions and cell counts are read from the routed databases with
+``scripts/layout_figures.tcl``, and the LEF views are compared with those of
+signoff-12 by ``scripts/compare_lef_pins.sh``. The clock and Gray-bus figures at the
+three corners are those of the hand-off reports. The reference register arrivals
+(``scripts/reference_arrival.tcl``), the flat port slacks and the uplink pin arrivals
+(``scripts/port_timing.tcl``) were measured after the run on that build's hand-off
+netlists, extractions and constraints of both levels, in flat timing sessions, and
+the bank read path with ``scripts/read_path.tcl`` on its routed tops. They are not
+figures of the ``signoff`` command itself.
 
-Release 1.2 gates the clocks of the correlators, the tile configuration, the
-subaperture outputs and the downlink packet registers in the RTL, and gives the
-partition a smaller clock tree, with ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8``
-inner levels and repeaters every 200 um. The top keeps the tree of release 1.1.
-Antennas are closed in the flow at both levels, so the views handed over are the
-flow's own. The outline and the pin positions are unchanged. Release 1.1 (commit
-82ba643) carried an antenna ECO that applies to release 1.0's database alone, and
-it is rebuilt from that commit.
+Release 1.3 is release 1.2's design with eight groups of spare cells at each level
+and a metal-only ECO on the routed top that changes the pairing rule (see Pairing
+and spare cells). Release 1.2 gates the clocks of the correlators, the tile
+configuration, the subaperture outputs and the downlink packet registers in the RTL,
+and gives the partition a smaller clock tree, with ``sg13g2_buf_4`` leaves,
+``sg13g2_buf_8`` inner levels and repeaters every 200 um. The top keeps the tree of
+release 1.1. Antennas are closed in the flow at both levels, so no antenna ECO
+follows. The outline and the pin positions are unchanged. Release 1.1 (commit
+82ba643) carried an antenna ECO that applies to release 1.0's database alone, and it
+is rebuilt from that commit.
 
 Views
 -----
 
 ``make`` builds both levels to GDS and writes the LEF and Liberty views of each
-level into ``build/flow/<level>/abstract``. ``make handoff`` gathers the views below
-from a finished build into ``build/handoff``, one folder per level with a manifest of
-sizes and SHA-256 sums, together with the clock and Gray-bus reports at the three
-corners. Both levels' views are those of the flow, taken from ``build/flow/mbf_tile``
-and ``build/flow/mbf_cluster``. The constraints stand alone, since each mean clock
-arrival is replaced by the reference register of the final layout (see Port
-budgets).
+level into ``build/flow/<level>/abstract``. ``make eco`` lays the strobe-phase change
+onto the spare cells of the base's routed top and writes the ECO's top with its views
+into ``build/eco/mbf_cluster``. ``make handoff`` gathers the views below from a
+finished build into ``build/handoff``, one folder per level with a manifest of sizes
+and SHA-256 sums, together with the clock and Gray-bus reports at the three corners.
+The partition's views are those of the flow, taken from ``build/flow/mbf_tile``, and
+the top's are the ECO's, taken from ``build/eco/mbf_cluster``. With ``WITH_ECO=0``,
+``make signoff`` and ``make handoff`` take the base's top from
+``build/flow/mbf_cluster`` instead, as release 1.2 did. The constraints stand alone,
+since each mean clock arrival is replaced by the reference register of the final
+layout (see Port budgets).
 
 ==========================  ====================================================
 View                        Contents
@@ -55,7 +65,7 @@ SPEF                        each level at each of the three corners
 SDC                         modes ``func`` and ``shift``
 ==========================  ====================================================
 
-In signoff-12 the partition's folder holds these eleven files and the manifest, and
+In signoff-17 the partition's folder holds these eleven files and the manifest, and
 the top's folder the same eleven, the clock and Gray-bus reports of the three corners
 and the manifest, 18 files in all. A ``logs`` folder beside them keeps the hand-off's
 own checks of the GDS, the constraints and the views.
@@ -94,11 +104,12 @@ partial metal areas are slightly high.
 
 The project's eight own checks run beside sign-off: ``four_state``, ``scan_shift``,
 ``utilization``, ``latency``, ``clock_report``, ``gray_report``, ``flat_timing`` and
-``antenna_strict``. Those that read the top's layout take the flow's
-(``build/flow/mbf_cluster``) and the top's sign-off run (``build/signoff/mbf_cluster``).
-``four_state``, ``utilization`` and ``latency`` read the flow's netlists, the placed
-databases and the drift run. ``antenna_strict`` runs the kit's antenna deck with
-diode credit only for diodes over 0.16 um2 on the GDS of each level, and ``make
+``antenna_strict``. Those that read the top's layout take the ECO's
+(``build/eco/mbf_cluster``) and its sign-off run
+(``build/signoff/mbf_cluster_eco``). ``four_state`` reads the patched RTL and its
+synthesized netlist, ``utilization`` the flow's placed databases, and ``latency``
+the drift run of the ECO's sign-off. ``antenna_strict`` runs the kit's antenna deck
+with diode credit only for diodes over 0.16 um2 on the GDS of each level, and ``make
 antenna-strict`` is another name for it. Ratios up to 220 against the rule's 200
 stand, as the sign-off tool's closing notes for the kit allow, and higher ones fail.
 
@@ -109,16 +120,22 @@ checks that no pin is left out of the arcs (apart from ``scan_en`` and ``test_mo
 which the views hold constant) and that the Liberty, the LEF and the netlist carry the
 same 175 ports.
 
-================  ========================  ==============  ============  ==========
-Level             Outline                   Standard cells  Cell area     Run
-================  ========================  ==============  ============  ==========
-``mbf_tile``      799.68 x 721.98 um        14,995          310,908 um2   signoff-12
-``mbf_cluster``   3,347.52 x 1,281.42 um    11,002          221,555 um2   signoff-12
-================  ========================  ==============  ============  ==========
+================  ========================  ==============  ============  ====================  ==========
+Level             Outline                   Standard cells  Cell area     Spare and tie cells   Run
+================  ========================  ==============  ============  ====================  ==========
+``mbf_tile``      799.68 x 721.98 um        15,331          315,653 um2   272, 3,397 um2        signoff-17
+``mbf_cluster``   3,347.52 x 1,281.42 um    11,279          225,254 um2   272, 3,397 um2        signoff-17
+================  ========================  ==============  ============  ====================  ==========
 
-The cell counts are those of sign-off. They include the antenna diodes
-(``sg13g2_antennanp``, 739 at the top and 18 in the partition) and leave out fill.
-With its four partitions the block holds 70,982 standard cells and the eight banks.
+The cell counts and areas are those of sign-off, on the ECO's top for
+``mbf_cluster``. They include the antenna diodes that the flow inserted
+(``sg13g2_antennanp``, 745 at the top and 15 in the partition) and the spare and tie
+cells, and they leave out fill. The spare and tie cells are counted apart in the
+fifth column: 216 spare cells in eight groups, among them eight diodes, and 56
+``sg13g2_tielo``. The ECO adds, removes, moves and resizes no cell, so its top holds
+the same cells as the base's. Without spares and ties the partition holds 15,059
+cells and the top 11,007. With its four partitions the block holds 72,603 standard
+cells, 1,360 of them spare and tie cells, and the eight banks.
 
 The final netlists include the repair after routing. Each round times the extracted
 wires at the sign-off corners and repairs what misses, and only the changed nets are
@@ -129,33 +146,38 @@ buffer of its own. A net still over a slew or capacitance limit gets a strong bu
 at its driver, and if it then still misses at a load, a buffer beside that load.
 Setup repair removes no buffers.
 
-In the partition the routed layout met every limit but left 12 registers on branch
-nets, among them ``u_fifo.read_pointer[0]``, ``u_fifo.u_level_sync.stage1`` and
-``u_aligner.dropped``. One round gave them leaf buffers, added three buffers for
-fanout and ended clean at +0.067 ns hold. Its setup slack reads 0.000 ns, which is
-the scan lockup latch ``scan_lockup0`` borrowing time from its transparent phase
-(0.088 ns at the slow corner in sign-off's report). The top took three rounds:
+The rounds below are those of the base at both levels, as ``scripts/repair_rounds.py``
+reads them from the flow's logs. In the partition the routed layout met every limit
+but left 13 registers on branch nets, among them three spare flip-flops
+(``spare_4_sdfrbpq_1_0``, ``spare_5_sdfrbpq_1_0`` and ``spare_5_sdfrbpq_1_1``),
+``u_fifo.read_word[1]`` and ``u_fifo.u_level_sync.stage1``. One round gave them leaf
+buffers, added three buffers for fanout and one for setup, and ended clean at
++0.064 ns hold. Its setup slack reads 0.000 ns, which is the scan lockup latch
+``scan_lockup0`` borrowing time from its transparent phase (0.143 ns at the slow
+corner in sign-off's report). The top took two rounds:
 
 =====  ===================================  ========================  =========  =========  ==========
 Round  Repair                               Left over                 Setup      Hold       Run
 =====  ===================================  ========================  =========  =========  ==========
-0      none, the routed layout is judged    41 slew and 9             -2.372 ns  +0.135 ns  signoff-12
-                                            capacitance pins, 3
-                                            registers on branch nets
-1      leaf buffers for the registers, 30   7 slew and 3              +0.061 ns  +0.142 ns  signoff-12
-       buffers and 6 cells resized, 1       capacitance pins
-       buffer for setup, 18 hold buffers,
-       12 antenna diodes
-2      6 driver buffers, 2 buffers, 6       1 slew pin                +0.070 ns  +0.152 ns  signoff-12
-       hold buffers, 8 antenna diodes
-3      1 buffer beside a load, 2 buffers    none                      +0.070 ns  +0.152 ns  signoff-12
+0      none, the routed layout is judged    3 registers on branch     +0.699 ns  +0.124 ns  signoff-17
+                                            nets
+1      leaf buffers for the registers, 28   10 slew pins              +0.613 ns  +0.150 ns  signoff-17
+       buffers and 2 cells resized, 24
+       hold buffers, 29 antenna diodes
+2      2 driver buffers, 11 buffers, 2      none                      +0.616 ns  +0.150 ns  signoff-17
+       hold buffers
 =====  ===================================  ========================  =========  =========  ==========
 
 The setup figures are those of each round's own timing after the changed nets are
 routed again. No hold delay cell sat on a path that missed setup, so none was made a
-buffer. The net that drives bank 3's ``A_REN`` still missed its slew limit at that
-pin after its driver buffer in round 2, and round 3 put a buffer beside the pin. The
-diodes come from the antenna repair after each round's routing.
+buffer. The 10 slew pins that round 1 left lie on two nets, ``beam_data[93]`` and
+``beam_data[90]``, whose loads include the ``data_q`` registers of banks 4 and 6,
+and round 2 put a buffer at each driver. The diodes come from the antenna repair
+after each round's routing.
+
+The ECO starts from the base's final top and runs no repair round. It routes again
+only the 48 nets whose pins change and adds, moves and resizes no cell, as its
+sign-off's ``frozen`` check confirms.
 
 Pins
 ----
@@ -163,14 +185,19 @@ Pins
 =======================  ===============================  ==========
 Figure                   Value                            Run
 =======================  ===============================  ==========
-outline                  3,347.52 x 1,281.42 um           signoff-12
-core area                (12.00, 15.12) to                signoff-12
+outline                  3,347.52 x 1,281.42 um           signoff-17
+core area                (12.00, 15.12) to                signoff-17
                          (3,335.52, 1,266.30) um
-obstruction              every layer, x 12.00 to          signoff-12
+obstruction              every layer, x 12.00 to          signoff-17
                          3,335.52 um, full height
-signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-12
-supply pins              TopMetal2 straps, see Power      signoff-12
+signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-17
+supply pins              TopMetal2 straps, see Power      signoff-17
 =======================  ===============================  ==========
+
+The outline, every pin rectangle and the obstructions of both LEF views are those of
+release 1.2. ``scripts/compare_lef_pins.sh`` finds no difference against the LEFs of
+signoff-12 at either level, and the ECO's top has the base's pins, as its sign-off's
+``frozen`` check confirms.
 
 The 12 um strips along the west and east edges are free on every layer. No chip
 wiring may cross the block elsewhere.
@@ -183,17 +210,17 @@ the block's origin (south-west corner).
 ==============  =====  ===================================  ==============  ======  ==========
 Group           Edge   Order, west to east                  Centres x (um)  Pitch   Run
 ==============  =====  ===================================  ==============  ======  ==========
-lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-12
+lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-17
                        ``lane0_frame``,                     590.88
                        ``lane0_data[23]`` to ``[0]``,
                        ``rst_lane0_n``
-lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-12
+lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-17
                                                             1,415.52
-lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-12
+lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-17
                                                             2,240.16
-lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-12
+lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-17
                                                             3,064.80
-core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-12
+core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-17
                        ``dl_data[7]`` to ``[0]``,           1,860.00
                        ``dl_valid``, ``dl_strobe``,
                        ``ul_data[31]`` to ``[0]``,
@@ -242,7 +269,7 @@ Lane inputs are timed against the lane clock at the block's pin. The core-clock
 ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
 takes that arrival at the register nearest the mean of each corner. The hand-off
 constraints name one register, the one nearest the mean at all three corners, which
-in signoff-12 is ``u_pair_combiner.u_bank7.data_q[13]``.
+in signoff-17 is ``u_pair_combiner.u_bank0.data_q[32]``.
 
 .. list-table::
    :header-rows: 1
@@ -293,33 +320,35 @@ in the top, ``rst_laneN_n`` in partition n). They ignore clock latency and have 
 hold check. The top takes 1.0 ns of each lane reset's 4.0 ns to bring it to the
 partition pin.
 
-The reference of the core-clock budgets, and sign-off's mean over the top's 1,642
-registers (the banks are not counted):
+The reference of the core-clock budgets, and sign-off's mean over the top's 1,658
+registers (the 16 spare flip-flops are counted and the banks are not), from
+``scripts/reference_arrival.tcl`` on the ECO's top:
 
 =======  =========================  =========================  ===========  ==========
 Corner   Reference register,        Reference register,        Mean of top  Run
          early arrival              late arrival               registers
 =======  =========================  =========================  ===========  ==========
-slow     2.559 ns                   2.829 ns                   2.697 ns     signoff-12
-typical  1.627 ns                   1.798 ns                   1.713 ns     signoff-12
-fast     1.115 ns                   1.232 ns                   1.174 ns     signoff-12
+slow     2.552 ns                   2.821 ns                   2.689 ns     signoff-17
+typical  1.623 ns                   1.794 ns                   1.705 ns     signoff-17
+fast     1.111 ns                   1.228 ns                   1.166 ns     signoff-17
 =======  =========================  =========================  ===========  ==========
 
 Port slacks on the flat design, with the reference register above, are the worst
-of the four lanes where a row covers them:
+of the four lanes where a row covers them. ``scripts/port_timing.tcl`` measured them
+on the hand-off's netlists, extractions and ``func`` constraints of both levels:
 
 ====================  ==========  ==========  ==========  ==========  ==========
 Ports                 Setup,      Setup,      Setup,      Hold,       Run
                       slow        typical     fast        worst
 ====================  ==========  ==========  ==========  ==========  ==========
-lane inputs           +1.396 ns   +2.674 ns   +3.390 ns   +0.426 ns   signoff-12
+lane inputs           +1.447 ns   +2.703 ns   +3.395 ns   +0.440 ns   signoff-17
                                                           (slow)
-downlink inputs       +3.182 ns   +3.886 ns   +4.257 ns   +0.565 ns   signoff-12
+downlink inputs       +2.735 ns   +3.627 ns   +4.129 ns   +0.596 ns   signoff-17
                                                           (fast)
-uplink outputs        +1.644 ns   +2.434 ns   +2.853 ns   +0.315 ns   signoff-12
+uplink outputs        +2.067 ns   +2.651 ns   +2.973 ns   +0.281 ns   signoff-17
                                                           (fast)
-``rst_core_n``        +2.536 ns   +3.106 ns   +3.439 ns   none        signoff-12
-``rst_laneN_n``       +3.216 ns   +3.539 ns   +3.706 ns   none        signoff-12
+``rst_core_n``        +2.833 ns   +3.314 ns   +3.582 ns   none        signoff-17
+``rst_laneN_n``       +3.215 ns   +3.538 ns   +3.705 ns   none        signoff-17
 ====================  ==========  ==========  ==========  ==========  ==========
 
 Clock insertion
@@ -335,34 +364,34 @@ arrivals are given beside their range.
 Clock     Corner   Sinks   Insertion          Skew      Port            Port registers,    Run
                                                         registers       mean early / late
 ========  =======  ======  =================  ========  ==============  =================  ==========
-CORE_CLK  slow     11,346  2.580 to 3.118 ns  0.538 ns  43, 2.711 to    2.546 / 2.814 ns   signoff-12
-                                                        2.988 ns
-CORE_CLK  typical  11,346  1.628 to 1.973 ns  0.345 ns  1.726 to        1.635 / 1.807 ns   signoff-12
-                                                        1.947 ns
-CORE_CLK  fast     11,346  1.112 to 1.374 ns  0.263 ns  1.196 to        1.141 / 1.261 ns   signoff-12
-                                                        1.374 ns
-LCLKn     slow     438     1.130 to 1.181 ns  0.050 ns  425, 1.130 to   1.043 / 1.155 ns   signoff-12
-                                                        1.181 ns
-LCLKn     typical  438     0.703 to 0.735 ns  0.031 ns  0.703 to        0.650 / 0.720 ns   signoff-12
-                                                        0.735 ns
-LCLKn     fast     438     0.468 to 0.489 ns  0.020 ns  0.468 to        0.433 / 0.480 ns   signoff-12
-                                                        0.489 ns
+CORE_CLK  slow     11,426  2.506 to 3.057 ns  0.551 ns  43, 2.777 to    2.651 / 2.931 ns   signoff-17
+                                                        2.960 ns
+CORE_CLK  typical  11,426  1.605 to 1.925 ns  0.319 ns  1.771 to        1.720 / 1.901 ns   signoff-17
+                                                        1.924 ns
+CORE_CLK  fast     11,426  1.100 to 1.360 ns  0.261 ns  1.226 to        1.212 / 1.340 ns   signoff-17
+                                                        1.360 ns
+LCLKn     slow     438     1.122 to 1.177 ns  0.055 ns  425, 1.122 to   1.037 / 1.149 ns   signoff-17
+                                                        1.177 ns
+LCLKn     typical  438     0.699 to 0.732 ns  0.033 ns  0.699 to        0.647 / 0.716 ns   signoff-17
+                                                        0.732 ns
+LCLKn     fast     438     0.466 to 0.488 ns  0.021 ns  0.466 to        0.432 / 0.478 ns   signoff-17
+                                                        0.488 ns
 ========  =======  ======  =================  ========  ==============  =================  ==========
 
-The LCLKn rows span all four lane clocks, which agree within 2 ps. The skew is that
+The LCLKn rows span all four lane clocks, which agree within 1 ps. The skew is that
 of each lane clock, and the mean arrivals are averaged over the four. The slow
 figures are within the specification's 4.6 ns insertion and 0.7 ns skew for CORE_CLK
 and its 2.7 ns and 0.5 ns for LCLKn. At the slow corner the earliest CORE_CLK sink is
-``u_tile0/u_config.active_c0[13]``, behind the configuration's clock gate, and the
-latest ``u_pair_combiner.u_bank4.data_q[17]``. At the typical and fast corners the
-earliest is bank 0's clock pin, and the latest is
-``u_pair_combiner.u_bank6.data_q[58]`` and ``u_uplink.ul_data[2]``. The registers
-that the trees had hung on branch nets (12 in the partition, 3 at the top) have leaf
-buffers of their own. At the slow corner the partitions' registers take 2.580 to
-2.923 ns, the top's 1,642 registers 2.683 to 3.118 ns and the bank clock pins 2.586
-to 2.898 ns. The CORE_CLK skew includes the bank clock pins, which are
-advanced against their wrappers' registers to help the bank read path and the bank
-input hold.
+``u_tile0/u_subaperture.accumulator[1].total[14]`` and the latest
+``u_pair_combiner.u_bank6.data_q[0]``. At the typical and fast corners the earliest
+is ``u_subaperture.accumulator[1].total[0]`` of ``u_tile0`` and ``u_tile1``, and the
+latest ``partition_reset[2].u_register/q``. The registers that the trees had hung on
+branch nets (13 in the partition, 3 at the top) have leaf buffers of their own. At
+the slow corner the partitions' registers take 2.506 to 2.901 ns, the top's 1,658
+registers 2.691 to 3.057 ns and the bank clock pins 2.581 to 2.829 ns
+(``scripts/clock_split.tcl``). The CORE_CLK skew includes the bank clock pins, which
+are advanced against their wrappers' registers to help the bank read path and the
+bank input hold.
 
 The chip's core tree must treat the block's ``CORE_CLK`` pin as a sink whose
 insertion is the mean arrival in the reference table, because the downlink and
@@ -377,25 +406,26 @@ launch clock's pin and with its insertion included, are:
 =======  ===================  =================  ==========
 Corner   Latest bit           Widest spread      Run
 =======  ===================  =================  ==========
-slow     3.130 ns             0.332 ns           signoff-12
-typical  1.982 ns             0.215 ns           signoff-12
-fast     1.371 ns             0.143 ns           signoff-12
+slow     3.023 ns             0.332 ns           signoff-17
+typical  1.915 ns             0.213 ns           signoff-17
+fast     1.319 ns             0.141 ns           signoff-17
 =======  ===================  =================  ==========
 
 The latest bits are those of a read pointer, which is launched by CORE_CLK, in
-``u_tile1`` at the slow and typical corners and in ``u_tile3`` at the fast corner.
-The write pointers arrive by 2.300 ns at the slow corner.
+``u_tile1`` at the slow corner and in ``u_tile3`` at the typical and fast corners.
+The write pointers arrive by 2.296 ns at the slow corner.
 
-Sign-off results of the top:
+Sign-off results of the top, from the sign-off of the ECO's top (configuration
+``mbf_cluster_eco``), and of the flat design with that top:
 
 =================================  ==========================  ==========
 Figure                             Value                       Run
 =================================  ==========================  ==========
-setup, slow, ``func``              +0.070 ns                   signoff-12
-setup, slow, ``shift``             +17.39 ns                   signoff-12
-hold, fast, both modes             +0.152 ns                   signoff-12
-flat setup, slow, ``func``         +0.057 ns                   signoff-12
-flat hold, worst (fast, both)      +0.067 ns                   signoff-12
+setup, slow, ``func``              +0.634 ns                   signoff-17
+setup, slow, ``shift``             +17.47 ns                   signoff-17
+hold, fast, both modes             +0.142 ns                   signoff-17
+flat setup, slow, ``func``         +0.054 ns                   signoff-17
+flat hold, worst (fast, both)      +0.061 ns                   signoff-17
 =================================  ==========================  ==========
 
 Power
@@ -410,13 +440,13 @@ strips, so the chip's grid must reach each strap at its west or east end.
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
 =========  ==========  =======  ======  ===========================  ========  ==========
-TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-12
-TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-12
-TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-12
-TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-12
-Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-12
+TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-17
+TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-17
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-17
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-17
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-17
                                 banks   bank's Metal4 supply pins
-Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-12
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-17
 =========  ==========  =======  ======  ===========================  ========  ==========
 
 Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
@@ -431,9 +461,9 @@ of those pins held at the ideal supply.
 ==================  =======  ================  ================  ==========
 Level               Limit    VDD drop          VSS drop          Run
 ==================  =======  ================  ================  ==========
-partition           2.0%     0.054% (0.65 mV)  0.057% (0.68 mV)  signoff-12
-top                 1.0%     0.078% (0.93 mV)  0.077% (0.93 mV)  signoff-12
-block, both levels  3.0%     0.132%            0.134%            signoff-12
+partition           2.0%     0.055% (0.66 mV)  0.057% (0.68 mV)  signoff-17
+top                 1.0%     0.080% (0.96 mV)  0.079% (0.95 mV)  signoff-17
+block, both levels  3.0%     0.135%            0.136%            signoff-17
 ==================  =======  ================  ================  ==========
 
 The chip's own drop, from its supply to the block's TopMetal2 pins and along those
@@ -442,19 +472,26 @@ to the block's figures. The sums above add each level's worst point, which lie i
 different places, so the sums are an upper bound.
 
 Power is given at the typical corner on the bench's sustained workload. The rail
-current is the power divided by 1.20 V. With the clock gates and the partition's
-smaller clock tree, release 1.2 takes 30% less than release 1.1.
+current is the power divided by 1.20 V. Release 1.3's figures are those of the ECO's
+top with the flow's partition.
 
 =====================  ========================  ========================
-Figure                 Release 1.1 (signoff-8)   Release 1.2 (signoff-12)
+Figure                 Release 1.2 (signoff-12)  Release 1.3 (signoff-17)
 =====================  ========================  ========================
-block                  110.8 mW                  77.64 mW
-current per rail       92 mA                     64.7 mA
-each partition         25.10 mW                  16.96 mW
-banks                  0.24 mW                   0.24 mW
+block                  77.64 mW                  79.08 mW
+current per rail       64.7 mA                   65.9 mA
+each partition         16.96 mW                  17.41 mW
+banks                  0.24 mW                   0.11 mW
 =====================  ========================  ========================
 
-Activity comes from a simulation without cell delays, so glitch power is left out.
+The spare cells add 0.46 mW to each partition. Under release 1.3's pairing rule the
+workload's B strobe is not sampled a whole number of frames after its A strobe, so its
+B line is unpaired, and the ECO's figure leaves out the bank reads and pair adds of a
+paired line. The base's top, which pairs the line under the old rule, took 79.816 mW
+with 0.24 mW in the banks in signoff-15, and the same in signoff-17's sign-off of the
+base. The workload's stimulus was left as it
+is. Activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 Resets
 ------
@@ -501,22 +538,24 @@ The shift clock is TEST_CLK at 25 MHz on the ``CORE_CLK`` pin. Scan ports are ti
 at 30% of its period (see Port budgets). The chains are inserted after synthesis, so
 ``scan_out`` is 0 in the RTL and the chains exist only in the netlist.
 
-Chain n runs from ``scan_in[n]`` through about 205 of the top's registers, then
+Chain n runs from ``scan_in[n]`` through about 207 of the top's registers, then
 through chain n mod 2 of the partition ``u_tile(n div 2)``, to ``scan_out[n]``. The
-top's registers are split from west to east over the eight chains.
+top's registers are split from west to east over the eight chains. The counts include
+the spare flip-flops, 16 at each level, and the four that the ECO took stay in their
+chains.
 
 =======  =========  ==========  ================  ==========  ========  ==========
 Chain    Partition  Top         Partition         Shift       Lockup    Run
                     registers   registers         length      latches
 =======  =========  ==========  ================  ==========  ========  ==========
-0        u_tile0    205         1,431             1,636       2         signoff-12
-1        u_tile0    205         1,431             1,636       0         signoff-12
-2        u_tile1    205         1,431             1,636       2         signoff-12
-3        u_tile1    206         1,431             1,637       0         signoff-12
-4        u_tile2    205         1,431             1,636       2         signoff-12
-5        u_tile2    205         1,431             1,636       0         signoff-12
-6        u_tile3    205         1,431             1,636       2         signoff-12
-7        u_tile3    206         1,431             1,637       0         signoff-12
+0        u_tile0    207         1,439             1,646       2         signoff-17
+1        u_tile0    207         1,439             1,646       0         signoff-17
+2        u_tile1    207         1,439             1,646       2         signoff-17
+3        u_tile1    208         1,439             1,647       0         signoff-17
+4        u_tile2    207         1,439             1,646       2         signoff-17
+5        u_tile2    207         1,439             1,646       0         signoff-17
+6        u_tile3    207         1,439             1,646       2         signoff-17
+7        u_tile3    208         1,439             1,647       0         signoff-17
 =======  =========  ==========  ================  ==========  ========  ==========
 
 The even chains carry each partition's 438 lane-side registers. In shift these are
@@ -526,7 +565,7 @@ balanced apart from the core tree. A negative-level latch (``sg13g2_dllrq_1``,
 registers and another (``scan_lockup1``) where it returns to the core registers.
 The latches hold data and add no shift cycle. No chain ends on a synchronizer's
 first stage. A shift simulation with random, all-zero and all-one patterns passed
-through all eight chains on the final netlist (run signoff-12).
+through all eight chains on the final netlist of the ECO's top (run signoff-17).
 
 Uplink
 ------
@@ -545,40 +584,41 @@ Figure                      Cycles      From, to
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
 lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
-                                        (signoff-12)
+                                        (signoff-17)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
-pin as follows:
+pin as follows (``scripts/port_timing.tcl``):
 
 =======  ====================  ====================  ==========
 Corner   Earliest change       Latest settled        Run
 =======  ====================  ====================  ==========
-slow     3.297 ns              4.865 ns              signoff-12
-typical  2.126 ns              3.044 ns              signoff-12
-fast     1.480 ns              2.059 ns              signoff-12
+slow     3.206 ns              4.434 ns              signoff-17
+typical  2.065 ns              2.823 ns              signoff-17
+fast     1.443 ns              1.935 ns              signoff-17
 =======  ====================  ====================  ==========
 
 The bank read path has three register stages. Read data is captured at the banks'
 output pins, one of the 32 captured channels is selected and registered beside firing
 B's partial, and the add is registered in the uplink register. The specification
-places the select and the add in one cycle. On the routed top of signoff-12 that
-cycle would miss setup by 4.257 ns, so the extra stage stays and ``UPLINK_LATENCY``
-is 26. The slacks below are at the slow corner. They were measured after the run
-with ``make read-path`` on the routed top of signoff-12, as read-path-3 measured
-them on release 1.0's.
+places the select and the add in one cycle. On the ECO's routed top of signoff-17
+that cycle would miss setup by 4.180 ns, so the extra stage stays and
+``UPLINK_LATENCY`` is 26. The slacks below are at the slow corner. ``make read-path``
+reads the base's top in ``build/flow/mbf_cluster``, so after the run its script
+(``scripts/read_path.tcl``) was given a ``BUILD_DIR`` that links the ECO's top in
+that place, and was run once more on the base's top:
 
-=========================================  ==========  ============
-Path                                       Slack       Run
-=========================================  ==========  ============
-capture register to ``sum_a``              +1.112 ns   signoff-12
-select register (``select``) to ``sum_a``  +1.424 ns   signoff-12
-``sum_a`` and ``sum_b`` to uplink          +0.070 ns   signoff-12
-select and add merged into one cycle       -4.257 ns   signoff-12
-=========================================  ==========  ============
+=========================================  ==========  ==========  ============
+Path                                       ECO's top   Base's top  Run
+=========================================  ==========  ==========  ============
+capture register to ``sum_a``              +1.737 ns   +1.814 ns   signoff-17
+select register (``select``) to ``sum_a``  +0.634 ns   +0.616 ns   signoff-17
+``sum_a`` and ``sum_b`` to uplink          +0.697 ns   +0.697 ns   signoff-17
+select and add merged into one cycle       -4.180 ns   -4.178 ns   signoff-17
+=========================================  ==========  ==========  ============
 
-In signoff-12 the last stage (``u_pair_combiner.sum_b[2]`` to
-``u_uplink.ul_data[29]``) is the top's worst setup path.
+In signoff-17 the select stage (``u_pair_combiner.select[1]`` to
+``u_pair_combiner.sum_a[6]``) is the worst setup path of both tops.
 
 Pairing and spare cells
 -----------------------
@@ -591,30 +631,67 @@ grid again between them (Interface specification, Lines and the pair combiner,
 and Frame grid and strobe phase). Any other B line emits p_B alone and sets bit
 29 of its status word. The controller must strobe the firings of a pair a
 multiple of 8 cycles apart in every release; the change shows a strobe that is
-not. No port, field or fixed latency changes. Release 1.3 is not signed off yet,
-and its change is not in the layout that ``make handoff`` gathers by default.
+not. No port, field or fixed latency changes. Release 1.3 is signed off in run
+signoff-17: the base at both levels and the ECO's top each gave ``SIGNOFF PASS``, the
+eight own checks passed on the ECO's top, and ``make handoff`` gathered it.
 
-Both levels of release 1.3's base hold eight groups of spare cells, which a
-later metal-only change can take (Design plan, Spare cells). Each group holds
-two ``sg13g2_sdfrbpq_1`` (on the core clock and reset, in the scan chains,
-data tied low), three ``sg13g2_nand2_1``, three ``sg13g2_inv_1``, two each of
-``sg13g2_nor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``
-and ``sg13g2_o21ai_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``,
-``sg13g2_xor2_1``, ``sg13g2_a22oi_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``,
-``sg13g2_buf_2``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_antennanp``, with seven
-``sg13g2_tielo``. Their instance names begin with ``spare_``, followed by the
-group number.
+Both levels of release 1.3's base hold eight groups of spare cells, which a later
+metal-only change can take (Design plan, Spare cells), each with seven
+``sg13g2_tielo``. The spare flip-flops are on the core clock and reset and in the
+scan chains, and a free one has its data input tied low. Their instance names begin
+with ``spare_``, followed by the group number. The ECO took 22 spares at the top,
+four flip-flops and 18 gates, and none in the partition. The groups and the spares
+left free after the ECO, from the ECO's reports (``reports/spares_left.tsv`` and
+``reports/spares_left_tile.tsv`` in ``build/eco/mbf_cluster``, written by
+``eco/spares_left.py``), are:
 
-==========  ===========================================  ==========================
-Level       Groups                                        Place (signoff-15)
-==========  ===========================================  ==========================
-top         0, 1: line control and alignment schedule     x 1999 to 2107, central
-            2, 3: pair combiner select and add            x 1586 to 1705, central
-            4, 5: uplink registers                        x 1715 to 1884, north
-            6, 7: downlink                                x 1006 to 1128, central
-partition   0 to 3 and 4 to 7: two columns of four        x 147 to 240 and 566 to
-                                                          645, y 83 to 669
-==========  ===========================================  ==========================
+==========  ======  ======================================  ==============  ==============  =====  ======  ==========
+Level       Group   Beside                                  x (um)          y (um)          Free   Taken   Run
+==========  ======  ======================================  ==============  ==============  =====  ======  ==========
+top         0       line control and alignment schedule     1,999 to 2,036  1,005 to 1,028  13     14      signoff-17
+            1       line control and alignment schedule     2,080 to 2,116  998 to 1,036    22     5       signoff-17
+            2       pair combiner select and add            1,597 to 1,636  1,002 to 1,024  26     1       signoff-17
+            3       pair combiner select and add            1,680 to 1,717  1,002 to 1,024  25     2       signoff-17
+            4       uplink registers                        1,715 to 1,762  1,247 to 1,266  27     0       signoff-17
+            5       uplink registers                        1,799 to 1,885  1,247 to 1,266  27     0       signoff-17
+            6       downlink                                1,006 to 1,059  1,009 to 1,036  27     0       signoff-17
+            7       downlink                                1,091 to 1,139  1,013 to 1,036  27     0       signoff-17
+partition   0       west column                             186 to 234      83 to 121       27     0       signoff-17
+            1       west column                             183 to 234      246 to 287      27     0       signoff-17
+            2       west column                             161 to 226      423 to 495      27     0       signoff-17
+            3       west column                             200 to 246      616 to 669      27     0       signoff-17
+            4       east column                             566 to 615      91 to 121       27     0       signoff-17
+            5       east column                             566 to 614      200 to 238      27     0       signoff-17
+            6       east column                             598 to 646      431 to 488      27     0       signoff-17
+            7       east column                             585 to 635      612 to 654      27     0       signoff-17
+==========  ======  ======================================  ==============  ==============  =====  ======  ==========
+
+The places are the outline of each group's cells, in the coordinates of its own
+level. The partition's spares stand in each of its four instances.
+
+========================  =========  ===========  =================  ===============
+Cell                      Per group  Free at top  Top groups with    Free in the
+                                                  none left          partition
+========================  =========  ===========  =================  ===============
+``sg13g2_sdfrbpq_1``      2          12 of 16     0                  16 of 16
+``sg13g2_nand2_1``        3          22 of 24     none               24 of 24
+``sg13g2_nor2_1``         2          15 of 16     none               16 of 16
+``sg13g2_inv_1``          3          21 of 24     0                  24 of 24
+``sg13g2_and2_1``         1          8 of 8       none               8 of 8
+``sg13g2_or2_1``          1          8 of 8       none               8 of 8
+``sg13g2_xor2_1``         1          7 of 8       1                  8 of 8
+``sg13g2_xnor2_1``        2          14 of 16     none               16 of 16
+``sg13g2_mux2_1``         2          13 of 16     0                  16 of 16
+``sg13g2_a21oi_1``        2          15 of 16     none               16 of 16
+``sg13g2_o21ai_1``        2          13 of 16     none               16 of 16
+``sg13g2_a22oi_1``        1          8 of 8       none               8 of 8
+``sg13g2_nand3_1``        1          8 of 8       none               8 of 8
+``sg13g2_nor3_1``         1          6 of 8       0, 1               8 of 8
+``sg13g2_buf_2``          1          8 of 8       none               8 of 8
+``sg13g2_dlygate4sd3_1``  1          8 of 8       none               8 of 8
+``sg13g2_antennanp``      1          8 of 8       none               8 of 8
+all                       27         194 of 216                      216 of 216
+========================  =========  ===========  =================  ===============
 
 Release 1.2 has no spare cells, and release 1.3's base takes none of its own.
 
@@ -650,7 +727,7 @@ block's pin, so the chip must route each lane's clock and data from the tile wit
 matched delays. Every lane register uses the rising edge, and the clocks are timed
 with a 50% duty cycle. The drift run walked each lane clock one period at its own
 rate, two early and two late, over 30,000 to 41,000 lane edges, and showed no
-overflow, underflow or misaligned sample (run signoff-12). Cycle-to-cycle jitter of the
+overflow, underflow or misaligned sample (run signoff-17). Cycle-to-cycle jitter of the
 lane clocks was not simulated. The join window and the dropout rules are given in the
 Interface specification, Elastic buffer and alignment.
 
@@ -661,12 +738,12 @@ The banks' LEF, Liberty and GDS are the kit's own, so every figure that rests on
 them is an estimate:
 
 * the read-path slacks above, since those paths start at the bank read (clock to
-  output 6.42 ns at the slow corner). The top's worst setup path in signoff-12
-  (``u_pair_combiner.sum_b[2]`` to ``u_uplink.ul_data[29]``) starts at a register
-  and touches no bank.
+  output 6.42 ns at the slow corner). The top's worst setup path in signoff-17
+  (``u_pair_combiner.select[1]`` to ``u_pair_combiner.sum_a[6]``) starts at a
+  register and touches no bank.
 * bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
 * the CORE_CLK skew, which includes the bank clock pins
-* the banks' 0.24 mW of power, and their share of the top's IR drop
+* the banks' power (0.11 mW on the ECO's top), and their share of the top's IR drop
 
 The kit's fast bank view is characterized at -55 C and the cells' at -40 C, and the
 fast corner combines them. The kit gives the banks' read data pins a capacitance limit
@@ -682,22 +759,25 @@ Known weaknesses
    * - Weakness
      - Effect on integration
      - Run
-   * - setup margins are +0.070 ns at the top (``u_pair_combiner.sum_b[2]`` to
-       ``u_uplink.ul_data[29]``, the last stage of the bank read path), +0.057 ns
-       in the partition (the read pointer's 0.8 ns bound to its first synchronizer,
-       with +0.064 ns on the recovery check into the lane side's reset synchronizer)
-       and +0.057 ns flat. The partition's setup slack of 0.000 ns is the lockup
-       latch, which borrows.
-     - little room at either level for more derate
-     - signoff-12
-   * - three partition and two top mutants survive the sign-off draw. They are
-       faults that mutants-3 answers, under other numbers (a register of
-       ``u_config`` or ``u_subaperture`` never reset in the partition, and
-       ``u_line_control.frame`` never reset or ``last_done`` inverted at the top).
+   * - setup margins are +0.634 ns at the top (``u_pair_combiner.select[1]`` to
+       ``u_pair_combiner.sum_a[6]``, the select stage of the bank read path),
+       +0.054 ns in the partition (the read pointer's 0.8 ns bound to its first
+       synchronizer, with +0.074 ns on the recovery check into the lane side's reset
+       synchronizer) and +0.054 ns flat. The partition's setup slack of 0.000 ns is
+       the lockup latch, which borrows.
+     - little room in the partition, and so in the flat design, for more derate
+     - signoff-17
+   * - three partition mutants and one top mutant survive the sign-off draw. They
+       are faults that mutants-3 answers, under other numbers
+       (``u_config.load_pending``, ``u_subaperture.frame_done`` or ``sums_valid``
+       never reset in the partition, and ``last_done`` inverted after an accepted
+       line at the top, mutant 93). On the ECO's top, sign-off proved the mutant that
+       never resets ``u_line_control.frame`` equivalent.
      - each is argued equivalent and shown by a run, under the specification's reset
        lengths and the kit's bank model, but none is proved. The arguments and runs
-       of mutants-3 were made on release 1.0's RTL, before the clock gates.
-     - mutants-3, signoff-12
+       of mutants-3 were made on release 1.0's RTL, before the clock gates and the
+       pairing change.
+     - mutants-3, signoff-17
    * - the top's central strip is saturated on Metal3 and Metal5. Between y = 957 and
        1,044 um, 265 to 378 of the 465 gcells of each row hold 13 or more of global
        routing's guides on Metal3, and 194 to 235 on Metal5. The cause of the stall
@@ -709,13 +789,16 @@ Known weaknesses
        one thread before the run was stopped. Global routing now lifts the trunks'
        rule for that step. In signoff-12 the top took 60 minutes from floorplan to
        GDS, and its longest detailed-routing iteration (in the first repair round)
-       ran 6 min 54 s in one thread.
-     - route-stall-1, signoff-11, signoff-12
+       ran 6 min 54 s in one thread. The guide counts and these times were not
+       measured again in signoff-17. The ECO's routing keeps every other wire where
+       it is, so in the strip a changed net can only take the free tracks left there
+       (run eco-1).
+     - route-stall-1, signoff-11, signoff-12, eco-1
    * - the partition keeps the clock tree builder's own non-default rules on 52 nets
-       below its clock gates. The trunk rule with double spacing covers 52 nets of the
-       partition and 146 of the top.
+       below its clock gates. The trunk rule with double spacing covers 65 nets of the
+       partition and 154 of the top.
      - those 52 nets are routed to the tree builder's rules, not to the trunk rule
-     - signoff-12
+     - signoff-17
    * - the trunk rule cost the top 0.139 ns of setup at global route
      - none after detailed routing, which ended 0.105 ns better, but the rule makes
        the central strip fuller for the repair rounds
@@ -723,24 +806,26 @@ Known weaknesses
    * - no crosstalk analysis was run at either level
      - coupling onto the clock trunks and the long nets of the central strip is
        not bounded
-     - signoff-12
+     - signoff-17
    * - the IR-drop share counts from the block's own supply pins and uses the whole
        3% there
      - nothing is left for the chip's own grid, whose drop adds to the block's
-     - signoff-12
+     - signoff-17
    * - the kit's fast bank view is characterized at -55 C and the cells at -40 C
      - the fast corner combines the two, so bank hold and clock arrival at the fast
        corner are estimates
-     - signoff-12
+     - signoff-17
    * - the antenna data of the banks' pins is the kit's LEF as it is, which the flow
        and sign-off read. In release 1.0 one gate at bank 0's ``A_DIN`` pins read
        218.2 under the stricter antenna deck, against the rule's 200, without a
        flag from ``check_antennas``.
-     - none seen in release 1.2. The stricter deck found no marker on either level's
-       GDS (0 marker polygons, none over 220).
-     - antenna-1, signoff-12
+     - the stricter deck finds no marker in the partition's GDS. On the top's it
+       finds two markers of one gate inside bank 1's outline (x = 1,258.9 um,
+       y = 935 to 937 um) at a ratio of 215.7, which stands under 220. Sign-off's
+       antenna check passes it.
+     - antenna-1, signoff-17
 
-The following were not run or not checked in signoff-12:
+The following were not run or not checked in signoff-17:
 
 * DRC density, at both levels. The top's DRC and LVS take the partition and the banks
   as black boxes (the partition passed its own, and the banks are the kit's).
@@ -754,3 +839,5 @@ The following were not run or not checked in signoff-12:
   registered core reset).
 * Corner extraction decks. The slow and fast parasitics are the nominal extraction
   with capacitance scaled by 1.12 and 0.88.
+* Power of the ECO's top on a workload whose B line is paired under the new rule.
+  The bench's workload was left as it is (see Power).
