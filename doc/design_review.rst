@@ -15,10 +15,9 @@ requirements and the plan alone. R28 to R30 are faults seen in runs of the
 power changes. Findings R31 to R38 come from a review of the plan's spare cells
 and strobe-phase change for release 1.3, given the requirements and the plan
 alone. The ECO's routing, sign-off and own checks, which the last column
-names for R32 to R37, ran on the base's routed top in run eco-1 (trial F: every
-sign-off check but ``record`` passes, and ``scan_shift`` passes only on a copy
-with the taken flip-flops freed), not yet in a release run, so those findings
-stay open until it runs.
+names for R32 to R37, ran first on the base's routed top in run eco-1 and then
+in release 1.3's run signoff-17, where the ECO's configuration gave ``SIGNOFF
+PASS`` and every own check passed on its top.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +421,9 @@ stay open until it runs.
      - medium
      - Every net whose pins change is routed again whole and listed; the check
        fails on any other net whose wiring differs and on any clock net.
-       Register outputs are read from the buffered copy that spans least, so the
-       long ``align_beat`` and ``align_sched`` nets are routed again only where
-       no such copy exists.
+       Each register is read through the buffered copy whose wire comes nearest
+       the changed register, so the long ``align_beat`` and ``align_sched`` nets
+       gain only a short branch, joined at a segment of their wire.
      - ECO run: ``wire_changes`` report, sign-off ``lvs`` and ``drc`` of the
        ECO's top.
    * - R34

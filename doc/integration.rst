@@ -120,6 +120,13 @@ checks that no pin is left out of the arcs (apart from ``scan_en`` and ``test_mo
 which the views hold constant) and that the Liberty, the LEF and the netlist carry the
 same 175 ports.
 
+Each Liberty view is written in a session that loads its corner alone, and from
+constraints without the boundary's driving cell, which the view writer would
+otherwise count into every arc. The chip times its own drivers. The top's views of
+releases 1.0 to 1.2 still counted it. With the same layout, the fast view's
+rising arc from ``CORE_CLK`` to ``ul_valid`` reads 1.572 to 2.107 ns over its table
+in signoff-15's build and 1.501 to 2.035 ns in signoff-17's.
+
 ================  ========================  ==============  ============  ====================  ==========
 Level             Outline                   Standard cells  Cell area     Spare and tie cells   Run
 ================  ========================  ==============  ============  ====================  ==========

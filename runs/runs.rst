@@ -420,6 +420,26 @@ and what followed.
      - 0
      - 538 after 5 iterations (signoff-15: 1)
      - partition signed off again
+   * - eco-1
+     - 29059d5
+     - mbf_cluster
+     - strobe-phase ECO on signoff-15's routed top, trials A to F; trial F signed off by hand
+     - +0.634 top
+     - 0.000
+     - +0.142 top
+     - 
+     - 1 router marker, DRC clean
+     - 22 spares, 48 nets; 79.08 mW
+   * - signoff-17
+     - 47a0c1d
+     - both levels and the ECO
+     - make signoff and make handoff, clean checkout; release 1.3
+     - 0.000 partition (lockup latch), +0.634 ECO top, +0.616 base top, flat +0.054
+     - 0.000
+     - +0.064 partition, +0.142 ECO top, flat +0.061
+     - 0
+     - 0
+     - 79.08 mW ECO top, 79.82 mW base top (17.41 mW a partition); 22 spares taken
 
 Releases
 --------
@@ -445,6 +465,11 @@ Releases are named by their commit and the run that signs them off.
      - 8c3c26a
      - signoff-12
      - power recovery (power-1 to power-3), antennas closed in the flow
+   * - 1.3
+     - 47a0c1d
+     - signoff-17
+     - spare cells at both levels (signoff-15), the strobe-phase check as a
+       metal-only ECO on the routed top (eco-1, mutants-4)
 
 Records
 -------
@@ -489,3 +514,4 @@ Records
 * `eco-1 <eco-1.rst>`_
 * `signoff-16 <signoff-16.rst>`_
 * `mutants-4 <mutants-4.rst>`_
+* `signoff-17 <signoff-17.rst>`_

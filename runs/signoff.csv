@@ -1,19 +1,19 @@
 name,figure,value
 mbf_cluster,bench_cycles_per_sample,8
 mbf_cluster,bench_max_lane_latency_cycles,5.979
-mbf_cluster,cell_area_um2,221555
+mbf_cluster,cell_area_um2,225254
 mbf_cluster,core_area_um2,4.15832e+06
 mbf_cluster,die_area_um2,4.28958e+06
 mbf_cluster,excepted_endpoints,12
 mbf_cluster,exceptions,8
-mbf_cluster,hold_slack_ns,0.151701
+mbf_cluster,hold_slack_ns,0.150153
 mbf_cluster,max_delays_ns,5
 mbf_cluster,period_ns,8.68
-mbf_cluster,power_mw,77.636
-mbf_cluster,setup_slack_ns,0.070306
+mbf_cluster,power_mw,79.8156
+mbf_cluster,setup_slack_ns,0.616073
 mbf_cluster,synth_cells,3416
-mbf_cluster,timed_endpoints,8800
-mbf_cluster,wire_length_um,1.55616e+06
+mbf_cluster,timed_endpoints,8864
+mbf_cluster,wire_length_um,1.51163e+06
 mbf_cluster_eco,bench_cycles_per_sample,8
 mbf_cluster_eco,bench_max_lane_latency_cycles,5.979
 mbf_cluster_eco,cell_area_um2,225254
@@ -31,16 +31,16 @@ mbf_cluster_eco,timed_endpoints,8872
 mbf_cluster_eco,wire_length_um,1.52014e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
-mbf_tile,cell_area_um2,310908
+mbf_tile,cell_area_um2,315653
 mbf_tile,core_area_um2,559155
 mbf_tile,die_area_um2,577353
 mbf_tile,excepted_endpoints,82
 mbf_tile,exceptions,16
-mbf_tile,hold_slack_ns,0.066999
+mbf_tile,hold_slack_ns,0.06379
 mbf_tile,max_delays_ns,10.5
 mbf_tile,period_ns,8.68
-mbf_tile,power_mw,16.9554
+mbf_tile,power_mw,17.4135
 mbf_tile,setup_slack_ns,0
 mbf_tile,synth_cells,12731
-mbf_tile,timed_endpoints,17289
-mbf_tile,wire_length_um,670222
+mbf_tile,timed_endpoints,17353
+mbf_tile,wire_length_um,678527
