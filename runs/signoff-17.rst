@@ -144,8 +144,8 @@ Of the 48 nets that the change names, 30 were routed again and 18 are new.
    PASS: only the 48 changed nets differ, and none of the 766 clock nets
 
 Their wire by layer (``eco/layer_lengths.py``, from the base's and the ECO's
-DEFs) shows the change confined to Metal2 to Metal5 and Via1 to Via4. No
-TopMetal or TopVia shape changed.
+DEFs) shows the change confined to Metal2 to Metal5 and Via1 to Via4, with
+Metal1 only at via landings. No TopMetal or TopVia shape changed.
 
 .. list-table:: wire of the 48 nets before and after
    :header-rows: 1

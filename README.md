@@ -38,7 +38,8 @@ routed top:
 The ECO's RTL, bench and model changes are patches in `eco/` that `make` applies to
 copies, so main's RTL still builds the base. The patch is synthesized onto the spare
 types and laid onto 22 spares of the top's groups 0 to 3 (4 flip-flops, 18 gates).
-48 nets were routed again or added, on Metal2 to Metal5 only, with every other net,
+48 nets were routed again or added, on Metal2 to Metal5 with their vias (Metal1 only
+at via landings, no TopMetal), with every other net,
 every clock net, every cell and the base's other layers unchanged. The ECO has its own
 sign-off configuration (`signoff/mbf_cluster_eco.toml`) with the same locked limits, a
 `[frozen]` table whose start is the base's routed top, and goals of no cell added,
