@@ -31,7 +31,7 @@ $(ECO_SYNTH): $(ECO)/design.json $(KIT_COPIES)
 	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.v))" $(CURDIR)/$@
 
 # the netlist change on the base's routed top, its routing, checks and views
-eco: $(ECO)/design.json $(ECO_SYNTH) route-cluster
+eco: $(ECO)/design.json $(ECO_SYNTH) gds-cluster
 	$(MAKE) --no-print-directory -f eco/layout.mk all
 
 # mutant 93 of the ECO's sign-off (line control's last_done with its next state inverted): proofs on the

@@ -15,11 +15,14 @@ SHELL := /bin/bash
 FLOW := $(PROJECT_ROOT)/build/flow
 ECO := $(PROJECT_ROOT)/build/eco
 export OUT := $(ECO)/$(LEVEL)
-export START_DB := $(FLOW)/$(LEVEL)/final.odb
-export START_DEF := $(FLOW)/$(LEVEL)/final.def
+export START_DB := $(FLOW)/$(LEVEL)/filled.odb
+export START_DEF := $(FLOW)/$(LEVEL)/filled.def
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 # the partition's abstract carries the antenna data of its pins
 export ROUTE_LEFS = $(KIT_LEFS) $(BLOCK_LEFS)
+# layouts that the GDS takes its cells from: the kit's, then the partition's and the banks' own
+export GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
+DEVICE_FILL := $(FLOW)/$(LEVEL)/fill/device.gds
 
 # A step reruns when the content of its inputs or settings changes, or the step before it reruns;
 # dates don't count.
@@ -38,7 +41,7 @@ ECO_INPUTS := $(START_DB) $(START_DEF) $(PATCH) $(PROJECT_ROOT)/flow/spare_group
   $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/extract.tcl $(SDC_FILE) $(WIRE_RC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ROUTE_LEFS)
 $(eval $(call hashed,$(OUT)/final,$(addprefix $(PROJECT_ROOT)/eco/,synth_patch.tcl map_spares.py route.py finish.tcl wire_changes.py) \
-  $(ECO_INPUTS),,ECO_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS FILL_CELLS RCX_RULES CUT_RESISTANCE EXTRACT_CAP_SCALE))
+  $(FLOW_SCRIPTS)/fill_keepouts.tcl $(PROJECT_ROOT)/scripts/fill.py $(PROJECT_ROOT)/scripts/stream_gds.py $(GDS_SOURCES) $(ECO_INPUTS),,ECO_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS FILL_CELLS RCX_RULES CUT_RESISTANCE EXTRACT_CAP_SCALE))
 $(OUT)/final.odb: $(OUT)/final.hash
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	@rm -f $@
@@ -62,17 +65,17 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	@tail -n 1 $(OUT)/logs/wire_changes.log
 	@test -f $@ || { echo "the ECO wrote no $@"; exit 1; }
 
-# layout with every cell defined once: the kit's cells, then the partition's and the banks' own
-GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
+# layout with every cell defined once: the kit's cells, then the partition's and the banks' own, with
+# the base's Activ fill, which a metal-only change keeps
 $(eval $(call hashed,$(OUT)/gds,$(PROJECT_ROOT)/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt \
-  $(PLATFORM_DIR)/sg13g2.map $(GDS_SOURCES) $(KIT_LEFS) $(BLOCK_LEFS),$(OUT)/final.hash))
+  $(PLATFORM_DIR)/sg13g2.map $(GDS_SOURCES) $(DEVICE_FILL) $(KIT_LEFS) $(BLOCK_LEFS),$(OUT)/final.hash))
 $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
 	@echo "eco: gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(OUT)/klayout.lyt --lef-files $(KIT_LEFS) $(BLOCK_LEFS) --reference-dir $(OUT) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(OUT)/logs/gds.log 2>&1
 	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def -rd in_files="$(GDS_SOURCES)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd seal_file="" -rd device_fill=$(DEVICE_FILL) -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r $(PROJECT_ROOT)/scripts/stream_gds.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
 
 # timing views one corner a session, as for the frozen top, and its abstract with antenna data

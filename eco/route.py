@@ -20,6 +20,11 @@ for command in commands:
     design.evalTclString(command)
 block = design.getBlock()
 db_tech = block.getDb().getTech()
+# the base's metal fill is taken out and put back around the new wires after routing (finish.tcl)
+fills = list(block.getFills())
+for fill in fills:
+    odb.dbFill.destroy(fill)
+print(f"{len(fills)} fill shapes left out of the scratch design")
 with open(f"{out}/changed_nets.txt") as channel:
     repaired = {line.strip() for line in channel if line.strip()}
 if not repaired:

@@ -58,6 +58,20 @@ export REPAIR_FREE_INPUTS ?= scan_en
 export LIFT_TRUNK_RULES ?= 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export RCX_RULES = IHP_rcx_patterns.rules
+
+# fill (Design plan, Fill)
+# no fill of a level within this distance of its outline, by layer, in um
+export FILL_EDGE ?= Activ 1.0 Metal1 1.0 Metal2 1.0 Metal3 1.0 Metal4 1.0 Metal5 1.0 TopMetal1 1.0 TopMetal2 1.0
+# lanes for the stripes of the level above: layer, axis, first stripe edge, pitch, stripe group width, in um
+export FILL_LANES ?=
+# room on each side of a lane for the stripes' drift from one partition to the next; fill keeps its own
+# space from the lane
+export FILL_LANE_MARGIN ?= 0.5
+# layers whose fill region the level above sees as obstructed, apart from the lanes
+export FILL_OBSTRUCTED ?=
+# nets that keep fill further away: pins whose nets are taken, and ports followed through port buffers
+export FILL_QUIET_PINS ?=
+export FILL_QUIET_PORTS ?=
 # Extraction as sign-off times it ('signoff help timing', parasitics): cut resistances in ohms as its
 # extraction sets them (the technology LEF gives a tenth), and the wire capacitance of the slow and fast
 # corners scaled from the nominal rules by the factors that its corner files carry.

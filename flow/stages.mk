@@ -73,26 +73,38 @@ $(OUT)/reports/route.png: export PICTURE_NAME = route
 # the kit's LEFs, the banks' and, at the top, the partition's
 LIBRARY_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 
-# GDS: the routed DEF streamed by KLayout over the kit's cell layouts and, at the top, the partition's
-# and the banks'. The platform's def2stream.py would define the cells inside the partition a second
-# time, so scripts/stream_gds.py takes each cell from the first layout that holds it.
+# GDS: a DEF streamed by KLayout over the kit's cell layouts and, at the top, the partition's and the
+# banks'. The platform's def2stream.py would define the cells inside the partition a second time, so
+# scripts/stream_gds.py takes each cell from the first layout that holds it. routed.gds is the layout
+# without fill, on which the fill is computed, and final.gds the filled one.
 GDS_SOURCES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(GDS_EXTRA)
-$(OUT)/gds.hash: $(OUT)/final.hash FORCE
-	@{ sha256sum $(PROJECT_ROOT)/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
-	   $(GDS_SOURCES) $(LIBRARY_LEFS) $(OUT)/final.hash | cut -d' ' -f1; echo '$(GDS_ALLOW_EMPTY)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
-	@echo "$(LEVEL): gds"
+GDS_INPUTS := $(PROJECT_ROOT)/scripts/stream_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(GDS_SOURCES) $(LIBRARY_LEFS)
+define stream
+$(OUT)/$(1)_gds.hash: $(OUT)/$(2).hash FORCE
+	@{ sha256sum $(GDS_INPUTS) $(OUT)/$(2).hash | cut -d' ' -f1; echo '$(GDS_ALLOW_EMPTY)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(OUT)/$(1).gds: $(OUT)/$(1)_gds.hash | $(OUT)/$(2).odb
+	@echo "$(LEVEL): $(1) gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(OUT)/klayout.lyt --lef-files $(LIBRARY_LEFS) --reference-dir $(OUT) \
-	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(OUT)/logs/gds.log 2>&1
-	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/final.def -rd in_files="$(GDS_SOURCES)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(PROJECT_ROOT)/scripts/stream_gds.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
+	  --map-files $(PLATFORM_DIR)/sg13g2.map > $(OUT)/logs/$(1)_gds.log 2>&1
+	@klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/$(3).def -rd in_files="$(GDS_SOURCES)" \
+	  -rd seal_file="" -rd device_fill="$(4)" -rd out_file=$$@ -rd tech_file=$(OUT)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(PROJECT_ROOT)/scripts/stream_gds.py >> $(OUT)/logs/$(1)_gds.log 2>&1 || \
+	  { tail -n 30 $(OUT)/logs/$(1)_gds.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call stream,routed,final,final,))
+$(eval $(call stream,final,filled,filled,$(OUT)/fill/device.gds))
+
+# fill: metal fill into the database and Activ fill for the GDS alone, computed on the layout without fill
+$(OUT)/filled.hash: $(OUT)/routed.gds
+$(eval $(call stage,filled,$(FLOW_SCRIPTS)/fill.tcl,$(FLOW_SCRIPTS)/fill_keepouts.tcl $(PROJECT_ROOT)/scripts/fill.py $(OUT)/routed.gds,\
+  FILL_EDGE FILL_LANES FILL_LANE_MARGIN FILL_OBSTRUCTED FILL_QUIET_PINS FILL_QUIET_PORTS,final))
 
 # timing views one corner a session, from the routed and extracted level; the slow session writes the
 # plain abstract
-$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(BLOCK_TYP_LIBS),,final))
+# the partition's abstract also carries its fill regions, so it follows the fill
+$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(BLOCK_TYP_LIBS),,filled))
 $(OUT)/abstract.odb:
 $(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/final.odb
 	@mkdir -p $(OUT)/abstract/plain

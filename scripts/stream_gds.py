@@ -32,6 +32,7 @@ def same_geometry(kept, new):
     return True
 
 
+device_fill = globals().get("device_fill", "")
 if seal_file:
     print(f"ERROR: seal_file {seal_file} is given, but the design has no seal ring")
     sys.exit(1)
@@ -72,6 +73,23 @@ for path in in_files.split():
             errors.append(f"{cell.name} in {path} differs from the layout already read for it")
     layout.read(path, merge_options)
     print(f"{path}: {source.cells()} cells, {skipped} of them already defined and skipped")
+
+# Fill from the database, which the reader puts into a cell of its own, and the Activ fill that the
+# database cannot hold, both in the top cell itself
+for instance in list(top.each_inst()):
+    if instance.cell.name.endswith("_DEF_FILL"):
+        instance.flatten()
+if device_fill:
+    extra = pya.Layout()
+    extra.read(device_fill)
+    extra_top = extra.cell(design_name)
+    if extra_top is None or extra.dbu != layout.dbu:
+        print(f"ERROR: {device_fill} has no cell {design_name} in the layout's units")
+        sys.exit(1)
+    for index in extra.layer_indexes():
+        info = extra.get_info(index)
+        top.shapes(layout.layer(info.layer, info.datatype)).insert(extra_top.shapes(index))
+    print(f"{device_fill}: {extra_top.shapes(extra.layer_indexes()[0]).size() if extra.layer_indexes() else 0} shapes added to {design_name}")
 
 # the top alone
 for cell in layout.top_cells():

@@ -6,8 +6,12 @@ tile_views = "build/flow/mbf_tile/abstract"
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v"
-odb = "build/flow/mbf_cluster/final.odb"
+odb = "build/flow/mbf_cluster/filled.odb"
 gds = "build/flow/mbf_cluster/final.gds"
+
+# the kit's density rules, on the level's own fill and the partition's (Design plan, Fill)
+[decks]
+density = true
 
 # power over the bench's sustained workload at the typical corner, a quarter below release 1.1's
 # 110.773 mW; each partition counts at its own run's figure

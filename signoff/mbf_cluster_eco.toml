@@ -12,6 +12,10 @@ synth = "build/eco/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v"
 odb = "build/eco/mbf_cluster/final.odb"
 gds = "build/eco/mbf_cluster/final.gds"
 
+# the kit's density rules, on the base's fill as the ECO put it back around its wires (Design plan, Fill)
+[decks]
+density = true
+
 [[goal]]
 figure = "power_mw"
 max = 83.0
@@ -25,7 +29,7 @@ lib = { slow = "$tile_views/mbf_tile_slow.lib", typical = "$tile_views/mbf_tile_
 # A metal-only change: the base's cells stay where they are, fill included, and the patch takes spare
 # cells that the base already holds.
 [frozen]
-start = "build/flow/mbf_cluster/final.odb"
+start = "build/flow/mbf_cluster/filled.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 [[goal]]

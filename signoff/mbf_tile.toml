@@ -6,8 +6,12 @@ patience = 3
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/mbf_tile/base/1_2_yosys.v"
-odb = "build/flow/mbf_tile/final.odb"
+odb = "build/flow/mbf_tile/filled.odb"
 gds = "build/flow/mbf_tile/final.gds"
+
+# the kit's density rules, on the level's own fill (Design plan, Fill)
+[decks]
+density = true
 
 [[mode]]
 name = "func"

@@ -91,3 +91,6 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 
 # layouts streamed over the banks' and partitions' abstracts
 export GDS_EXTRA = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/flow/mbf_tile/final.gds
+
+# fill
+export FILL_QUIET_PORTS = LCLK* lane*

@@ -54,7 +54,20 @@ if {$corner eq "slow" && $::env(DESIGN_NAME) ne "mbf_tile"} {
     error "no Metal5 obstructions in the partition's plain abstract"
   }
 
-  # the bloated abstract with its Metal5 obstruction replaced
+  # the partition's fill where the top could otherwise route or run its stripes (Design plan, Fill)
+  set fill [dict create]
+  set file [open $::env(OUT)/fill/obstructions.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line layer x0 y0 x1 y1
+    dict lappend fill $layer "     RECT  $x0 $y0 $x1 $y1 ;"
+  }
+  close $file
+  if {![dict exists $fill Metal5]} {
+    error "no Metal5 fill region for the partition's abstract"
+  }
+  lappend straps {*}[dict get $fill Metal5]
+
+  # the bloated abstract with its Metal5 obstruction replaced and the TopMetal fill added
   set file [open $lef.bloated]
   set kept {}
   set layer ""
@@ -67,6 +80,14 @@ if {$corner eq "slow" && $::env(DESIGN_NAME) ne "mbf_tile"} {
         lappend kept $line {*}$straps
         continue
       }
+    } elseif {$in_obs && [string trim $line] eq "END"} {
+      foreach other [lsort [dict keys $fill]] {
+        if {$other ne "Metal5"} {
+          lappend kept "    LAYER $other ;" {*}[dict get $fill $other]
+        }
+      }
+      set in_obs 0
+      set layer ""
     } elseif {[string trim $line] eq "END"} {
       set in_obs 0
       set layer ""
