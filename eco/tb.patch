@@ -229,19 +229,35 @@
          reset_control();
          #(low_time);
          rst_core_n = 1'b1;
-@@ -1626,8 +1748,9 @@
-         wait_cycles(3);
+@@ -1608,6 +1730,7 @@
+         int at;
+         int a;
+         int b;
++        int strobe;
+         cycle_limit = 36000;
+         start_run(0.30, 0.55, 0.20, 0.70, MODE_ECHO);
+         setup_line(ROLE_A, 15, -1, -1, 0, a);
+@@ -1622,12 +1745,16 @@
+         a = line_count - 1;
+         at = place_setup(cycle + 100, ROLE_B);
+         wait_line(a, 17000);
+-        place_strobe(cycle + 1);
+-        wait_cycles(3);
++
++        // a B strobe out of phase with the A strobe is unpaired, so it waits for the next cycle in phase
++        strobe = line_strobe[a] + 8 * ((cycle + 8 - line_strobe[a]) / 8);
++        place_strobe(strobe);
++        wait_cycles(strobe + 2 - cycle);
          b = line_count - 1;
          wait_line(b, 17000);
--        if (line_role[b] != ROLE_B || line_pair[b] != a)
+         if (line_role[b] != ROLE_B || line_pair[b] != a)
 -            miss("workload B line was not paired");
-+        if (line_role[b] != ROLE_B || (line_pair[b] == a) != ((line_strobe[b] - line_strobe[a]) % 8 == 0))
 +            miss($sformatf("workload B line, strobed in phase %0d of the A line, was %s", (line_strobe[b] - line_strobe[a]) % 8,
 +                           pairing(line_pair[b] == a)));
          $display("FIGURE cycles_per_sample %0.3f", real'(line_last_word[b] + 1 - line_first_word[b]) / real'(line_len[b] + 1));
      endtask
  
-@@ -1640,6 +1763,7 @@
+@@ -1640,6 +1767,7 @@
      task automatic run_drift();
          int a;
          int b;
@@ -249,7 +265,7 @@
          cycle_limit = 48000;
          walk(0, 1500, 30000, -1.0);
          walk(1, 2500, 34000, 1.0);
-@@ -1660,8 +1784,14 @@
+@@ -1660,8 +1788,14 @@
                  miss($sformatf("lane %0d walk did not end", t));
          $display("FIGURE max_lane_latency_cycles %0d.%03d", max_latency_milli / 1000, max_latency_milli % 1000);
          $display("latency monitor: %0d lane words behind data words", latency_words);
@@ -266,7 +282,7 @@
      endtask
  
      task automatic reset_storm(int count, int spacing);
-@@ -2047,8 +2177,9 @@
+@@ -2047,8 +2181,9 @@
          place_strobe(cycle + 2);
          wait_cycles(4);
          b = line_count - 1;
@@ -278,7 +294,7 @@
          wait_line(b, 300);
          place_strobe(cycle + 2);
          wait_cycles(4);
-@@ -2061,8 +2192,9 @@
+@@ -2061,8 +2196,9 @@
          setup_line(ROLE_A, 4, 0, -1, 0, a);
          wait_line(a, 300);
          setup_line(ROLE_B, 4, -1, 2, 0, b);
@@ -290,7 +306,7 @@
          wait_line(b, 300);
          setup_line(ROLE_A, 5, -1, -1, 0, a);
          wait_line(a, 300);
-@@ -2307,6 +2439,306 @@
+@@ -2307,6 +2443,306 @@
                  miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
      endtask
  
@@ -597,7 +613,7 @@
      task automatic finish_run();
          if (current_line >= 0 && !line_done[current_line]) begin
              misses++;
-@@ -2355,6 +2787,10 @@
+@@ -2355,6 +2791,10 @@
          floor_beat = 0;
          accept_from = NEVER;
          core_reset_active = 1'b1;
@@ -608,7 +624,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -2385,17 +2821,35 @@
+@@ -2385,17 +2825,35 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
