@@ -688,6 +688,145 @@ partition. With ``WITH_ECO=0`` both take the base's top, as release 1.2's did.
 The ECO's router runs on a fixed twelve threads, since its result depends on
 the thread count (run eco-1, trial F).
 
+Fill
+----
+
+The kit's density rules apply to each level as a layout of its own and to the cluster in the
+chip: Activ 35 to 55% over the whole layout and 25 to 65% in any 800 x 800 um window, GatPoly at
+least 15%, Metal1 to Metal5 35 to 60% and 25 to 75% in any window, TopMetal1 and TopMetal2 25 to
+70%. Without fill, release 1.3 meets only the GatPoly rule (run density-1):
+
+=========  =====================  ===========================
+Layer      Partition, global      Cluster, global
+=========  =====================  ===========================
+Activ      34.90%                 32.85%
+GatPoly    22.62%                 21.02%
+Metal1     27.75%                 28.77%
+Metal2     9.28%                  16.91%
+Metal3     12.97%                 21.61%
+Metal4     9.57%                  19.19%
+Metal5     8.53%                  13.28%
+TopMetal1  0                      10.48%
+TopMetal2  0                      5.62%
+=========  =====================  ===========================
+
+The cells give most of the Activ and GatPoly: in the partition the filler cells hold 13.5% of
+the area in Activ and 13.8% in GatPoly, the other cells 21.4% and 8.9%. The banks hold 35% Activ
+and 38 to 48% of Metal1 to Metal4 of their own, but only the top's straps on Metal5 and above.
+The partition is smaller than a window, so its rules are global ones.
+
+Ownership
+~~~~~~~~~
+
+Each level fills what it owns, so that each meets the rules as a layout of its own and the
+cluster meets them as the sum.
+
+==========  ======================================  ==========================================
+Layer       Partition                               Top
+==========  ======================================  ==========================================
+Activ       the core margin outside its rows        outside every cell, partition and bank
+GatPoly     none                                    none
+Metal1-4    its outline, 0.6 um in from the edge    outside the partitions and the banks
+Metal5      its outline, 3 um in from the edge      outside the partitions, over the banks
+TopMetal    between the lanes of the top's stripes  outside the partitions
+==========  ======================================  ==========================================
+
+The partition's outline leaves Metal5 to the top only along its edges, where the top's wires
+reach the north pins within 1.3 um of the edge. The top's TopMetal1 stripes cross every
+partition in pairs at a pitch of 74.97 um, from 55.49 um, and its TopMetal2 stripes at
+37.8 um, from 4.94 um. Since all four partitions stand unmirrored on one row and the TopMetal1
+pitch divides the partition pitch to 0.03 um, the stripes fall at the same places over each
+partition, within 0.1 um. The partition keeps lanes 0.5 um wider than each stripe group free
+of TopMetal fill and fills between them, so that as a layout of its own it meets the TopMetal
+rules. Its abstract obstructs its fill regions on Metal5, TopMetal1 and TopMetal2, grown by
+0.42 um, so that the top routes and runs its stripes clear of them, and the top's fill stage
+fails if a supply stripe crosses a macro's obstruction.
+
+No Activ may lie over a cell, so Activ fill goes only where no cell stands: in the
+partition's 4.2 um core margin and, at the top, in the die margin and beside the banks and
+partitions. It keeps 1.1 um from a standard cell, whose well reaches its outline, and 1.5 um
+from a macro.
+
+Shapes and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+Fill follows the kit's fill rules: metal fill 1 to 5 um wide and 0.42 um apart, TopMetal
+fill 5 to 10 um wide and 3 um apart, Activ fill 1 to 5 um wide. Metal fill is cut into pieces
+across each layer's direction at a 5.42 um pitch, so that the narrow runs between wires lose
+only the cuts along them. Its space to other metal is larger than the kit's 0.42 um where
+the density allows, to hold down the added capacitance:
+
+==========  ===========  ===========  =====================
+Layer       Space        Quiet nets   Pitch of the pieces
+==========  ===========  ===========  =====================
+Metal1      0.8 um       1.6 um       5.42 um
+Metal2-3    0.6 um       1.2 um       5.42 um
+Metal4      1.0 um       2.0 um       6.5 um
+Metal5      1.0 um       2.0 um       7.5 um
+TopMetal    4.9 um       4.9 um       11 um
+==========  ===========  ===========  =====================
+
+Quiet nets keep fill at twice the space on their own layer and have none over or under them
+on the layers beside it, within the usual space:
+
+* the clock trunks, the nets with the tree's non-default rule of double spacing. Their
+  insertion sets the flat CORE_CLK insertion and skew, which has 0.15 ns to spare, and the
+  launch of the read pointers;
+* the Gray pointer bits into their first synchronizer stage. The read pointer's 0.8 ns bound
+  holds the partition's and the flat design's least setup margin, +0.054 ns;
+* the lane inputs, from each lane port through its port buffers. They carry the 0.3 ns port
+  skew budget of the lanes and LCLKn.
+
+Windows
+~~~~~~~
+
+A window across a partition edge and a channel holds partition area filled to at least 35%
+and a channel filled by the top, whose rows hold filler cells and whose metal the top fills
+like its own area. A window that lies mostly over a bank takes Metal1 to Metal4 and Activ from
+the bank's own layout, at 35 to 48%, and Metal5 and TopMetal from the top's fill over it.
+Every part of a window is therefore near or above the global figure, and the window rules
+follow from the global ones by a wide margin.
+
+Where the fill sits
+~~~~~~~~~~~~~~~~~~~
+
+Metal fill is in each level's database as fill shapes, written to the DEF and streamed to the
+GDS's top cell on the kit's fill datatype. Sign-off's routing check therefore traces it for
+shorts, and its DRC holds it to the database. Activ fill has no database layer and is added to
+the GDS's top cell alone. Sign-off's extraction reads the database but leaves fill shapes out:
+on release 1.3's partition its SPEF with and without the fill was the same (run fill-1). The
+fill's capacitance is therefore not in sign-off's timing, and an own check bounds it
+(Verification).
+
+The ECO on a filled top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO routes its changed nets in a scratch design without fill. On the patched database, the
+base's metal fill shapes within a layer's space of a changed net's wire on that layer are then
+taken out, and the place that they held is filled again around the new wires by the same
+rules. Activ fill stays the base's, since the change is metal-only. The ECO's ``[frozen]``
+table keeps ``base_layers``, with the removed fill listed under ``except``.
+
+Budget
+~~~~~~
+
+With the fill as grounded shapes, an upper bound for floating fill, the partition's
+capacitance per net rose by 8.8% at the median, at most 17.4% on a quiet net, and more on
+short nets of a few femtofarads (run fill-1). The margins that take it are:
+
+================================  =====================  ============
+Item                              Margin at signoff-17   Net class
+================================  =====================  ============
+flat setup (read pointer bound)   +0.054 ns of 0.8 ns    quiet
+Gray pointer arrival / spread     0.977 / 0.668 ns       quiet
+CORE_CLK insertion                1.543 ns of 4.6 ns     trunks quiet
+CORE_CLK skew                     0.149 ns of 0.7 ns     trunks quiet
+flat hold                         +0.061 ns              any
+================================  =====================  ============
+
+The own check raises every net's wire capacitance by the largest rise of any layer that it
+uses and times both levels with it in every mode and corner.
+
 Scan
 ----
 

@@ -147,7 +147,7 @@ def drawn(layer_number):
     for datatype in (0, 2):
         index = layout.find_layer(layer_number, datatype)
         if index is not None:
-            shapes.insert(top.begin_shapes_rec(index))
+            shapes += pya.Region(top.begin_shapes_rec(index))
     shapes.merge()
     return shapes
 
