@@ -85,19 +85,11 @@ foreach entry [split [string map {"\n    - " "\x01"} $section] "\x01"] {
 }
 puts "wires of $routed changed nets read from the scratch routing"
 
-# the base's metal fill taken out near the new wires and put back around them (Design plan, Fill)
+# the base's metal fill taken out near the new wires and vias and put back around them (Design plan, Fill)
 source $::env(FLOW_SCRIPTS)/fill_keepouts.tcl
 set fill_work $::env(OUT)/fill
 file mkdir $fill_work
 write_fill_keepouts $fill_work/keepouts.txt
-set channel [open $fill_work/changed_nets.txt w]
-foreach entry [split [string map {"\n    - " "\x01"} $section] "\x01"] {
-  set name [lindex [regexp -all -inline {\S+} $entry] 0]
-  if {$name ne "NETS"} {
-    puts $channel [unescaped $name]
-  }
-}
-close $channel
 write_def $fill_work/spliced.def
 set log $::env(OUT)/logs/fill.log
 if {[catch {
@@ -110,7 +102,7 @@ if {[catch {
     -r $::env(PROJECT_ROOT)/scripts/stream_gds.py >>& $log
   exec klayout -b -rd design_name=$::env(DESIGN_NAME) -rd in_gds=$fill_work/spliced.gds -rd in_def=$fill_work/spliced.def \
     -rd tech_file=$fill_work/klayout.lyt -rd layer_map=$::env(PLATFORM_DIR)/sg13g2.map \
-    -rd keepouts=$fill_work/keepouts.txt -rd eco_nets=$fill_work/changed_nets.txt -rd out_removed=$fill_work/removed.txt \
+    -rd keepouts=$fill_work/keepouts.txt -rd eco_base=$::env(START_GDS) -rd out_removed=$fill_work/removed.txt \
     -rd out_metal=$fill_work/metal.txt -rd out_device= -rd out_obstructions= -rd out_report= \
     -r $::env(PROJECT_ROOT)/scripts/fill.py >>& $log
 } message]} {

@@ -17,6 +17,8 @@ ECO := $(PROJECT_ROOT)/build/eco
 export OUT := $(ECO)/$(LEVEL)
 export START_DB := $(FLOW)/$(LEVEL)/filled.odb
 export START_DEF := $(FLOW)/$(LEVEL)/filled.def
+# the base's layout without fill, against which the ECO's new metal is found
+export START_GDS := $(FLOW)/$(LEVEL)/routed.gds
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 # the partition's abstract carries the antenna data of its pins
 export ROUTE_LEFS = $(KIT_LEFS) $(BLOCK_LEFS)
@@ -37,7 +39,7 @@ endef
 # The router's result depends on its thread count: the ECO routes on a fixed twelve (run eco-1, trial F).
 ECO_THREADS := 12
 PATCH := $(PROJECT_ROOT)/eco/pair_phase.v
-ECO_INPUTS := $(START_DB) $(START_DEF) $(PATCH) $(PROJECT_ROOT)/flow/spare_group.txt $(FLOW_SCRIPTS)/util.tcl \
+ECO_INPUTS := $(START_DB) $(START_DEF) $(START_GDS) $(PATCH) $(PROJECT_ROOT)/flow/spare_group.txt $(FLOW_SCRIPTS)/util.tcl \
   $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/extract.tcl $(SDC_FILE) $(WIRE_RC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ROUTE_LEFS)
 $(eval $(call hashed,$(OUT)/final,$(addprefix $(PROJECT_ROOT)/eco/,synth_patch.tcl map_spares.py route.py finish.tcl wire_changes.py) \

@@ -106,7 +106,7 @@ $(eval $(call stage,filled,$(FLOW_SCRIPTS)/fill.tcl,$(FLOW_SCRIPTS)/fill_keepout
 # the partition's abstract also carries its fill regions, so it follows the fill
 $(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(BLOCK_TYP_LIBS),,filled))
 $(OUT)/abstract.odb:
-$(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/final.odb
+$(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/filled.odb
 	@mkdir -p $(OUT)/abstract/plain
 	@echo "$(LEVEL): abstract $*"
 	@ABSTRACT_CORNER=$* ABSTRACT_STAGE=final ABSTRACT_DIR=$(OUT)/abstract ABSTRACT_LEF=$(OUT)/abstract/plain/$(DESIGN_NAME).lef \

@@ -15,9 +15,10 @@ import pya
 #   out_report   fill area and density by layer
 #   out_obstructions  lines "LAYER x0 y0 x1 y1" in um: the region of each layer named by an "obstruct
 #                LAYER" line where this level may place fill, for the abstract that the level above reads
-#   eco_nets     for a metal-only ECO on a filled layout: a file of the nets routed again. The metal fill
-#                near their wires is taken out (out_removed, lines as out_metal) and put back around them
-#                in the place that it held; nothing else is computed.
+#   eco_base     for a metal-only ECO on a filled layout: the base's layout without fill. The metal fill
+#                near every shape that the ECO added (wires, vias and their pads) is taken out (out_removed,
+#                lines as out_metal) and put back around them in the place that it held; nothing else is
+#                computed.
 
 # layer, GDS layer, fill size and pitch, space to other metal, space to quiet nets' wires, vertical
 # The kit's rules: metal fill 1 to 5 um wide, 0.42 um to metal and 0.42 um apart; TopMetal fill 5 to
@@ -97,39 +98,23 @@ options.lefdef_config.produce_net_names = True
 options.lefdef_config.net_property_name = "net"
 routed = pya.Layout()
 routed.read(in_def, options)
-eco_nets = globals().get("eco_nets", "")
-changed_names = set()
-if eco_nets:
-    with open(eco_nets) as channel:
-        changed_names = {line.strip() for line in channel if line.strip()}
-    if not changed_names:
-        print(f"ERROR: {eco_nets} names no net")
-        sys.exit(1)
+eco_base = globals().get("eco_base", "")
 routed_top = routed.cell(design_name)
 if routed_top is None or routed.dbu != dbu:
     print(f"ERROR: {in_def} has no cell {design_name} in the GDS's units")
     sys.exit(1)
 quiet = {}
-changed = {}
 found = {}
-changed_found = set()
 for index in routed.layer_indexes():
     info = routed.get_info(index)
     if info.datatype != 0:
         continue
     for shape in routed_top.shapes(index).each():
         net = shape.property("net")
-        if net is None or shape.is_text():
+        if net is None or shape.is_text() or str(net) not in quiet_class:
             continue
-        if str(net) in quiet_class:
-            quiet.setdefault(info.layer, pya.Region()).insert(shape.polygon)
-            found[str(net)] = quiet_class[str(net)]
-        if str(net) in changed_names:
-            changed.setdefault(info.layer, pya.Region()).insert(shape.polygon)
-            changed_found.add(str(net))
-if changed_names - changed_found:
-    print(f"ERROR: changed nets without wires in {in_def}: {sorted(changed_names - changed_found)[:5]}")
-    sys.exit(1)
+        quiet.setdefault(info.layer, pya.Region()).insert(shape.polygon)
+        found[str(net)] = quiet_class[str(net)]
 missing = sorted(set(quiet_class) - set(found))
 counts = {}
 for net, name in found.items():
@@ -148,6 +133,27 @@ def drawn(layer_number):
         index = layout.find_layer(layer_number, datatype)
         if index is not None:
             shapes += pya.Region(top.begin_shapes_rec(index))
+    shapes.merge()
+    return shapes
+
+
+base_layout = None
+
+
+def base_drawn(layer_number):
+    global base_layout
+    if base_layout is None:
+        base_layout = pya.Layout()
+        base_layout.read(eco_base)
+        if base_layout.cell(design_name) is None or base_layout.dbu != dbu:
+            print(f"ERROR: {eco_base} has no cell {design_name} in the layout's units")
+            sys.exit(1)
+    base_top = base_layout.cell(design_name)
+    shapes = pya.Region()
+    for datatype in (0, 2):
+        index = base_layout.find_layer(layer_number, datatype)
+        if index is not None:
+            shapes += pya.Region(base_top.begin_shapes_rec(index))
     shapes.merge()
     return shapes
 
@@ -197,21 +203,22 @@ def pieces(free, size, pitch, least_width, least_area, vertical, space):
 
 report = []
 regions = {}
-removed_channel = open(out_removed, "w") if eco_nets else None
+removed_channel = open(out_removed, "w") if eco_base else None
 with open(out_metal, "w") as channel:
     for name, number, size, pitch, space, quiet_space, vertical in METAL:
         metal = drawn(number)
         allowed = outline.sized(-um(insets.get(name, 0.0))) - excluded.get(name, pya.Region()).sized(um(space))
         free = allowed - metal.sized(um(space))
         regions[name] = free.dup()
-        if eco_nets:
-            # the base's fill shapes near the changed wires, and the place that they held
+        if eco_base:
+            # the base's fill shapes near what the ECO added on this layer, and the place that they held
+            added = metal - base_drawn(number)
             base = pya.Region()
             base.merged_semantics = False
             index = layout.find_layer(number, FILL_DATATYPE)
             if index is not None:
                 base.insert(top.begin_shapes_rec(index))
-            near = base.interacting(changed.get(number, pya.Region()).sized(um(space)))
+            near = base.interacting(added.sized(um(space)))
             for polygon in sorted(near.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom)):
                 rect = polygon.bbox()
                 if not polygon.is_box():
@@ -221,7 +228,7 @@ with open(out_metal, "w") as channel:
             held = near.dup()
             held.merged_semantics = True
             free &= held.merged()
-            print(f"{name}: {near.count()} fill shapes taken out near the changed wires")
+            print(f"{name}: {added.count()} shapes added by the ECO, {near.count()} fill shapes taken out near them")
         # quiet wires: wider space on their own layer, and no fill over or under them on the layers beside it
         free -= quiet.get(number, pya.Region()).sized(um(quiet_space))
         position = [entry[0] for entry in METAL].index(name)
@@ -237,7 +244,7 @@ with open(out_metal, "w") as channel:
         report.append((name, len(rects), fill_area * dbu * dbu, 100.0 * metal.area() / area,
                        100.0 * (metal.area() + fill_area) / area))
 
-if eco_nets:
+if eco_base:
     removed_channel.close()
     for name, count, fill_area, before, after in report:
         print(f"{name:10} {count:8} shapes put back, {fill_area:10.0f} um2")

@@ -27,10 +27,10 @@ export MAX_ROUTING_LAYER = Metal4
 export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
 
 # fill
-# Metal5 fill stays 3 um inside the outline, where the top's Metal5 wires reach the north pins, and
+# Metal4 and Metal5 fill stay 3 um inside the outline, where the top's wires reach the pins, and
 # TopMetal fill leaves lanes for the top's stripes: TopMetal1 pairs of 4 um stripes 2 um apart at
 # 74.97 um, and TopMetal2 stripes of 2.2 um at 37.8 um, as the top's grid puts them over each partition.
-export FILL_EDGE = Activ 1.0 Metal1 0.6 Metal2 0.6 Metal3 0.6 Metal4 0.6 Metal5 3.0 TopMetal1 3.0 TopMetal2 3.0
+export FILL_EDGE = Activ 1.0 Metal1 0.6 Metal2 0.6 Metal3 0.6 Metal4 3.0 Metal5 3.0 TopMetal1 3.0 TopMetal2 3.0
 export FILL_LANES = TopMetal1 x 55.49 74.97 10.0 TopMetal2 y 4.94 37.8 2.2
 export FILL_OBSTRUCTED = Metal5 TopMetal1 TopMetal2
 export FILL_QUIET_PINS = u_fifo.u_wr_gray_sync.stage1*/D u_fifo.u_rd_gray_sync.stage1*/D

@@ -51,7 +51,9 @@ proc write_fill_keepouts {path} {
     incr macros
   }
 
-  # the supply stripes must run in the lanes that a macro's fill leaves them
+  # The supply stripes must run in the lanes that a macro's fill leaves them, at least the kit's 3 um of
+  # TopMetal fill to TopMetal from it. A macro's obstruction is its fill grown by 0.42 um.
+  set reach [um 2.58]
   set crossings 0
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -68,8 +70,8 @@ proc write_fill_keepouts {path} {
         }
         foreach entry [dict get $blocked $layer] {
           lassign $entry name x0 y0 x1 y1
-          if {[$wire xMin] < $x1 && [$wire xMax] > $x0 && [$wire yMin] < $y1 && [$wire yMax] > $y0} {
-            puts "[$net getName] $layer stripe at [microns [$wire xMin]] [microns [$wire yMin]] crosses the fill of $name"
+          if {[$wire xMin] - $reach < $x1 && [$wire xMax] + $reach > $x0 && [$wire yMin] - $reach < $y1 && [$wire yMax] + $reach > $y0} {
+            puts "[$net getName] $layer stripe at [microns [$wire xMin]] [microns [$wire yMin]] stands within 3 um of the fill of $name"
             incr crossings
           }
         }
@@ -77,7 +79,7 @@ proc write_fill_keepouts {path} {
     }
   }
   if {$crossings > 0} {
-    error "$crossings supply stripes cross a macro's fill"
+    error "$crossings supply stripes stand too near a macro's fill"
   }
 
   # bands along the outline, by layer
