@@ -17,7 +17,9 @@ and strobe-phase change for release 1.3, given the requirements and the plan
 alone. The ECO's routing, sign-off and own checks, which the last column
 names for R32 to R37, ran first on the base's routed top in run eco-1 and then
 in release 1.3's run signoff-17, where the ECO's configuration gave ``SIGNOFF
-PASS`` and every own check passed on its top.
+PASS`` and every own check passed on its top. Findings R39 to R50 come from a review
+of the plan's fill section for release 1.4, given the requirements and the plan
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -470,3 +472,108 @@ PASS`` and every own check passed on its top.
        north strip. The partition's spares are kept for a late change inside the
        partition, with the reason in the plan.
      - Base run: positions of the spare groups in its record.
+   * - R39
+     - The TopMetal lanes over the partition, read as 0.5 um wider than the
+       stripes, put its fill 0.25 um from the top's stripes (TopMetal1 needs
+       1.64 um); at an 825 um partition pitch the stripes would drift 0.99 um
+       by the fourth partition.
+     - high
+     - A lane is the stripe group widened by 0.5 um a side for drift, and the
+       fill keeps 4.9 um from it. The plan gives the pitch (824.64 um, 0.03 um of
+       drift a partition), the stripe widths and directions. The top's fill stage
+       asks 3 um from every stripe to a macro's fill.
+     - The top's fill-stage check (seen failing on an abstract with one
+       TopMetal1 obstruction widened by 3 um: 4 stripes flagged); sign-off
+       ``drc`` of the top; the partition's density deck.
+   * - R40
+     - The cluster's Activ is 2.15 points under 35% (92,000 um2), and every row
+       site holds a cell, so the plan had no room for the fill.
+     - high
+     - Activ fill outside every cell at both levels: the partition's core
+       margin, the top's die margin and the space beside banks and partitions,
+       1.1 um from a standard cell and 1.5 um from a macro.
+     - Sign-off ``drc`` with the density rules at both levels (``AFil.g``);
+       run fill-1 (35.30% at the top on an earlier setting).
+   * - R41
+     - One rise on every net is no bound: it slows a lane input as much as the
+       LCLK leaf that captures it, so hold reads too good, and it moves every
+       clock branch alike, so skew does not show.
+     - high
+     - The raised extraction is read as the late parasitics and sign-off's as
+       the early ones, in every mode and corner, for flat timing, the clock
+       report and the Gray report. The hand-off's SPEF leaves fill out, and the
+       integration notes say so and give the rise.
+     - Own check ``fill_bound``.
+   * - R42
+     - The quiet-net keep-outs stop at a level's edge: the partition fills
+       beside the top's wires to its pins, and the top knows nothing of the
+       partition's side of a lane input.
+     - medium
+     - The partition's lane ports, LCLK and its CORE_CLK trunk are quiet inside
+       it, its Metal4 and Metal5 fill stays 3 um inside the outline where the
+       top's wires reach the pins, and the top's lane inputs are quiet from the
+       ports to the partition's pins.
+     - The fill stage's count of quiet nets by class; own check ``fill_bound``.
+   * - R43
+     - The plan gave no space between a level's fill and its outline, so fill
+       of two levels, or of the cluster and the chip, can meet across it.
+     - medium
+     - Each level keeps its fill in from its outline by layer (partition: Activ
+       1 um, Metal1 to Metal3 0.6 um, Metal4 to TopMetal2 3 um; top: 1 um), and
+       the top computes its fill on the layout with the partition's fill in it.
+       The integration notes give the chip's keep-out.
+     - Sign-off ``drc`` of the top's GDS, which holds the partition's.
+   * - R44
+     - The abstracts need not show the fill, so the top could route over the
+       partition's fill and the chip could fill over the cluster.
+     - medium
+     - The partition's abstract obstructs Metal1 to Metal4 whole and its fill
+       regions on Metal5 and TopMetal; the cluster's obstructs every layer whole
+       apart from its pins. The integration notes ask for no chip fill inside
+       the cluster's outline.
+     - ``scripts/fill_abstract.py`` (every fill shape of the partition's GDS on
+       an obstructed layer lies inside an obstruction of that layer).
+   * - R45
+     - The ECO's refill named no space, missed the pads of stacked vias, left
+       the added fill out of the frozen table and let the scratch router pass
+       the clock trunks at the LEF's space.
+     - medium
+     - The ECO's new metal is found against the base's layout without fill,
+       vias and pads included; fill within the table's space of it is taken out
+       and the place it held filled again; the changed fill is listed under
+       ``except``. The trunks' double spacing in the scratch routing stays
+       open.
+     - ECO sign-off: ``drc`` with density, ``routing`` (shorts with fill),
+       ``frozen``.
+   * - R46
+     - No density target by layer: Metal5 fill over the open partition could
+       pass the 60% maximum, and spaces "where the density allows" leave the
+       budget open.
+     - medium
+     - Fixed spaces and pitches by layer, chosen to land near 40%, with the
+       figures of run fill-1 in the plan.
+     - Sign-off density rules at both levels, minimum and maximum.
+   * - R47
+     - The partition's TopMetal2 density depends on stripe widths that the plan
+       did not give.
+     - medium
+     - Widths stated; 13 um of each 37.8 um pitch stays free of fill.
+     - The partition's density deck (``TM2.c``).
+   * - R48
+     - The fill's GDS datatypes were asserted, not checked.
+     - low
+     - The stream maps the database's fill to the kit's fill datatype, which
+       the density rules count and the fill rules check.
+     - Sign-off ``drc``: run fill-1's failing fill rules read that datatype.
+   * - R49
+     - GatPoly passes only through the cells' own poly.
+     - low
+     - No GatPoly fill; the figure is recorded each release.
+     - Sign-off density rule ``GFil.g``.
+   * - R50
+     - Metal5 fill over a bank couples to the bank's own wiring, which its
+       timing view does not hold.
+     - low
+     - Fill keeps 1 um from other metal over the banks; the bank's timing stays
+       an estimate from the kit's views, as before.
+     - Not measurable with the kit's views; listed as a known weakness.

@@ -731,16 +731,19 @@ Metal5      its outline, 3 um in from the edge      outside the partitions, over
 TopMetal    between the lanes of the top's stripes  outside the partitions
 ==========  ======================================  ==========================================
 
-The partition's outline leaves Metal5 to the top only along its edges, where the top's wires
-reach the north pins within 1.3 um of the edge. The top's TopMetal1 stripes cross every
-partition in pairs at a pitch of 74.97 um, from 55.49 um, and its TopMetal2 stripes at
-37.8 um, from 4.94 um. Since all four partitions stand unmirrored on one row and the TopMetal1
-pitch divides the partition pitch to 0.03 um, the stripes fall at the same places over each
-partition, within 0.1 um. The partition keeps lanes 0.5 um wider than each stripe group free
-of TopMetal fill and fills between them, so that as a layout of its own it meets the TopMetal
-rules. Its abstract obstructs its fill regions on Metal5, TopMetal1 and TopMetal2, grown by
-0.42 um, so that the top routes and runs its stripes clear of them, and the top's fill stage
-fails if a supply stripe crosses a macro's obstruction.
+The partition's outline leaves Metal4 and Metal5 to the top only along its edges, where the
+top's wires reach the pins within 1.3 um of the edge. The top's TopMetal1 stripes run
+north-south over every partition in pairs of 4 um stripes 2 um apart, at a pitch of 74.97 um
+from 55.49 um, and its TopMetal2 stripes run east-west, 2.2 um wide at 37.8 um from 4.94 um.
+The partitions stand unmirrored on one row at a pitch of 824.64 um, eleven TopMetal1 pitches
+and 0.03 um, so the stripes fall 0.03 um further east over each partition and 0.09 um over the
+last. The partition takes each stripe group, widened by 0.5 um on each side for that drift,
+as a lane, keeps its TopMetal fill the kit's fill setting of 4.9 um from the lane and fills
+between the lanes, so that as a layout of its own it meets the TopMetal rules: 20.8 um of each
+74.97 um and 13 um of each 37.8 um stay free of it. Its abstract obstructs its fill regions on
+Metal5, TopMetal1 and TopMetal2, grown by 0.42 um, so that the top routes and runs its
+stripes clear of them. The top's fill stage fails if a supply stripe stands within 3 um, the
+kit's TopMetal fill-to-metal space, of a macro's fill.
 
 No Activ may lie over a cell, so Activ fill goes only where no cell stands: in the
 partition's 4.2 um core margin and, at the top, in the die margin and beside the banks and
@@ -751,10 +754,12 @@ Shapes and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
 
 Fill follows the kit's fill rules: metal fill 1 to 5 um wide and 0.42 um apart, TopMetal
-fill 5 to 10 um wide and 3 um apart, Activ fill 1 to 5 um wide. Metal fill is cut into pieces
-across each layer's direction at a 5.42 um pitch, so that the narrow runs between wires lose
-only the cuts along them. Its space to other metal is larger than the kit's 0.42 um where
-the density allows, to hold down the added capacitance:
+fill 5 to 10 um wide and 3 um apart, Activ fill 1 to 5 um wide. The free area of a layer is
+cut across the layer's direction into pieces at the pitch of the table, so that the narrow
+runs between wires lose only the cuts along them, and each piece is opened by the least width
+so that it is at least 1 um wide everywhere. Its space to other metal is fixed by layer, above
+the kit's 0.42 um, to hold down the added capacitance, and chosen so that every layer lands
+near 40%, between the rules' 35 and 60% (run fill-1):
 
 ==========  ===========  ===========  =====================
 Layer       Space        Quiet nets   Pitch of the pieces
@@ -801,11 +806,14 @@ fill's capacitance is therefore not in sign-off's timing, and an own check bound
 The ECO on a filled top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO routes its changed nets in a scratch design without fill. On the patched database, the
-base's metal fill shapes within a layer's space of a changed net's wire on that layer are then
-taken out, and the place that they held is filled again around the new wires by the same
-rules. Activ fill stays the base's, since the change is metal-only. The ECO's ``[frozen]``
-table keeps ``base_layers``, with the removed fill listed under ``except``.
+The ECO routes its changed nets in a scratch design without fill. On the patched database,
+the metal that the ECO added, wires, vias and the pads of stacked vias, is found against the
+base's layout without fill. The base's metal fill shapes within a layer's space of the table
+from any added shape on that layer are then taken out, and the place that they held is filled
+again around the new wires by the same rules. The corridors that rerouted nets leave empty are
+not filled again. Activ fill stays the base's, since the change is metal-only. The ECO's
+``[frozen]`` table keeps ``base_layers``, with the fill that the ECO changed listed under
+``except``.
 
 Budget
 ~~~~~~
@@ -825,7 +833,9 @@ flat hold                         +0.061 ns              any
 ================================  =====================  ============
 
 The own check raises every net's wire capacitance by the largest rise of any layer that it
-uses and times both levels with it in every mode and corner.
+uses and times both levels with the raised extraction as the late parasitics and sign-off's
+as the early ones, in every mode and corner. A late capture clock against early data then
+shows in hold, and a late branch against an early one in skew.
 
 Scan
 ----

@@ -1,6 +1,6 @@
 # project checks beside sign-off, with their logs in build/checks
 
-CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict
+CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The top that is handed over: the flow's, or with WITH_ECO=1 the ECO's, with its sign-off run, patched RTL
@@ -36,6 +36,15 @@ latency:
 
 clock_report gray_report flat_timing:
 	$(CHECK_PLATFORM) scripts/flat_check.sh $@ $(TOP_LAYOUT) $(TOP_SIGNOFF)
+
+# every fill shape of each level inside an obstruction of its abstract on the same layer
+fill_abstract:
+	@status=0; \
+	for run in build/flow/mbf_tile:mbf_tile $(TOP_LAYOUT):mbf_cluster; do \
+	  folder=$${run%:*}; level=$${run#*:}; \
+	  klayout -b -r scripts/fill_abstract.py -rd lef=$$folder/abstract/$$level.lef -rd gds=$$folder/final.gds \
+	    -rd design_name=$$level || status=1; \
+	done; exit $$status
 
 # the kit's antenna deck made stricter, on the partition's layout and the top's, which holds it
 .PHONY: antenna-strict
