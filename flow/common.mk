@@ -69,6 +69,8 @@ export FILL_LANES ?=
 export FILL_LANE_MARGIN ?= 0.5
 # layers whose fill region the level above sees as obstructed, apart from the lanes
 export FILL_OBSTRUCTED ?=
+# windows in a layer's fill over the level's supply straps on a second layer
+export FILL_PIN_WINDOWS ?=
 # nets that keep fill further away: pins whose nets are taken, and ports followed through port buffers
 export FILL_QUIET_PINS ?=
 export FILL_QUIET_PORTS ?=

@@ -8,7 +8,8 @@ import pya
 #   in_gds       the level's layout without fill
 #   design_name  its top cell
 #   in_def       its routed DEF, tech_file and layer_map, for the quiet nets' wires
-#   keepouts     lines "exclude LAYER x0 y0 x1 y1" (no fill of this level there, um), "inset LAYER um"
+#   keepouts     lines "exclude LAYER x0 y0 x1 y1" (no fill of this level there, um), "hole LAYER x0 y0
+#                x1 y1" (no fill and no obstruction there, with no space kept), "inset LAYER um"
 #                (no fill that near the outline) and "quiet CLASS NET" (nets that keep fill further away)
 #   out_metal    lines "LAYER x0 y0 x1 y1" in database units
 #   out_device   GDS with the Activ fill in a cell named as the design
@@ -66,6 +67,7 @@ def box(fields):
 
 # keep-outs of this level
 excluded = {}
+holes = {}
 macros = pya.Region()
 insets = {}
 obstructed = []
@@ -77,6 +79,8 @@ with open(keepouts) as channel:
             continue
         if fields[0] == "exclude" and len(fields) == 6:
             excluded.setdefault(fields[1], pya.Region()).insert(box(fields[2:]))
+        elif fields[0] == "hole" and len(fields) == 6:
+            holes.setdefault(fields[1], pya.Region()).insert(box(fields[2:]))
         elif fields[0] == "macro" and len(fields) == 5:
             macros.insert(box(fields[1:]))
         elif fields[0] == "inset" and len(fields) == 3:
@@ -208,7 +212,7 @@ with open(out_metal, "w") as channel:
     for name, number, size, pitch, space, quiet_space, vertical in METAL:
         metal = drawn(number)
         allowed = outline.sized(-um(insets.get(name, 0.0))) - excluded.get(name, pya.Region()).sized(um(space))
-        free = allowed - metal.sized(um(space))
+        free = allowed - metal.sized(um(space)) - holes.get(name, pya.Region())
         regions[name] = free.dup()
         if eco_base:
             # the base's fill shapes near what the ECO added on this layer, and the place that they held
@@ -257,7 +261,7 @@ with open(out_obstructions, "w") as channel:
         if name not in regions:
             print(f"ERROR: {name} is to be obstructed, but has no fill settings")
             sys.exit(1)
-        blocked = regions[name].sized(um(0.42)) & outline
+        blocked = (regions[name].sized(um(0.42)) & outline) - holes.get(name, pya.Region())
         for polygon in blocked.decompose_trapezoids_to_region(pya.Polygon.TD_htrapezoids).each():
             if not polygon.is_box():
                 print(f"ERROR: a {name} obstruction is not a rectangle: {polygon}")

@@ -33,5 +33,8 @@ export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
 export FILL_EDGE = Activ 1.0 Metal1 0.6 Metal2 0.6 Metal3 0.6 Metal4 3.0 Metal5 3.0 TopMetal1 3.0 TopMetal2 3.0
 export FILL_LANES = TopMetal1 x 55.49 74.97 10.0 TopMetal2 y 4.94 37.8 2.2
 export FILL_OBSTRUCTED = Metal5 TopMetal1 TopMetal2
+# The top's grid stops on a supply pin that obstructions touch on every layer above it (PDN-0006), so
+# TopMetal1 fill leaves the Metal5 straps open.
+export FILL_PIN_WINDOWS = TopMetal1 Metal5
 export FILL_QUIET_PINS = u_fifo.u_wr_gray_sync.stage1*/D u_fifo.u_rd_gray_sync.stage1*/D
 export FILL_QUIET_PORTS = lane_data* lane_frame lane_valid LCLK

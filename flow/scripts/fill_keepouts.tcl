@@ -104,6 +104,27 @@ proc write_fill_keepouts {path} {
     }
   }
 
+  # A block pin that obstructions above it touch on every layer stops the top's grid (PDN-0006), so one
+  # layer's fill leaves the level's own supply straps on a second layer open.
+  foreach {layer strap_layer} [env_list FILL_PIN_WINDOWS] {
+    set windows 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [[$wire getTechLayer] getName] ne $strap_layer} {
+            continue
+          }
+          puts $keepouts "hole $layer [microns [$wire xMin]] [microns [$wire yMin]] [microns [$wire xMax]] [microns [$wire yMax]]"
+          incr windows
+        }
+      }
+    }
+    puts "$windows windows in the $layer fill over the $strap_layer straps"
+  }
+
   # layers whose fill the level above sees as obstructed
   foreach layer [env_list FILL_OBSTRUCTED] {
     puts $keepouts "obstruct $layer"
