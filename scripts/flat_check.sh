@@ -4,7 +4,7 @@ set -o pipefail
 check=$1
 top_layout=$2
 top_signoff=$3
-out=build/checks
+out=${FILL_SPEF_DIR:-build/checks}
 modes=func
 if [ $check = flat_timing ]; then
   modes="func shift"

@@ -17,9 +17,25 @@ foreach library [dict get $libraries $corner] {
 read_verilog $netlist(mbf_cluster)
 read_verilog $netlist(mbf_tile)
 link_design mbf_cluster
-read_spef $spef(mbf_cluster,$corner)
-foreach tile $tiles {
-  read_spef -path $tile $spef(mbf_tile,$corner)
+
+# With metal fill, late paths take the extraction raised for it and early paths sign-off's own, because
+# the fill's true share of every net lies between the two. Min and max parasitics read by instance path
+# replace each other, so they are read as two named sets and joined in a scene of their own.
+if {[info exists spef_early(mbf_cluster,$corner)]} {
+  read_spef -name late $spef(mbf_cluster,$corner)
+  read_spef -name early $spef_early(mbf_cluster,$corner)
+  foreach tile $tiles {
+    read_spef -name late -path $tile $spef(mbf_tile,$corner)
+    read_spef -name early -path $tile $spef_early(mbf_tile,$corner)
+  }
+  set_mode $mode
+  define_scene $corner -mode $mode -liberty [dict get $libraries $corner] -spef_min early -spef_max late
+  sta::set_cmd_scene [sta::find_scene $corner]
+} else {
+  read_spef $spef(mbf_cluster,$corner)
+  foreach tile $tiles {
+    read_spef -path $tile $spef(mbf_tile,$corner)
+  }
 }
 
 # Port delays count from the clock's mean arrival once the trees are built ('signoff help timing'), as

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Netlist and parasitics of one level for the flat timing sessions, written as a Tcl file of paths:
 # the sign-off run's netlist and extraction where it has one, else the layout folder's routed netlist
-# and extraction, else its newest database with parasitics estimated from placement.
+# and extraction, else its newest database with parasitics estimated from placement. With FILL_SPEF_DIR
+# set, the sign-off netlist is read with the extraction that scripts/fill_rise.py scaled for metal fill
+# on late paths and sign-off's own on early paths.
 set -o pipefail
 level=$1
 layout=$2
@@ -23,6 +25,22 @@ set origin($level) "$4"
 set tree($level) $5
 END
 }
+
+if [ -n "$FILL_SPEF_DIR" ]; then
+  scaled=$FILL_SPEF_DIR/$level
+  if [ ! -f $signoff/layout/final.v ] || [ ! -f $scaled/slow_1p08V_125C.spef ] || [ ! -f $scaled/fast_1p32V_m40C.spef ]; then
+    echo "FAIL: $level needs the sign-off netlist in $signoff and the extraction scaled for fill in $scaled"
+    exit 1
+  fi
+  describe $signoff/layout/final.v $scaled/slow_1p08V_125C.spef $scaled/fast_1p32V_m40C.spef \
+    "sign-off netlist in $signoff, late paths on its extraction scaled for metal fill in $scaled, early paths on its own" 1
+  cat >> $out/${level}_timing.tcl <<END
+set spef_early($level,slow) $signoff/parasitics/slow_1p08V_125C.spef
+set spef_early($level,fast) $signoff/parasitics/fast_1p32V_m40C.spef
+END
+  echo "$level: sign-off extraction scaled for metal fill on late paths, from $scaled"
+  exit 0
+fi
 
 if [ -f $signoff/layout/final.v ]; then
   describe $signoff/layout/final.v $signoff/parasitics/slow_1p08V_125C.spef $signoff/parasitics/fast_1p32V_m40C.spef \
