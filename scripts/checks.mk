@@ -1,6 +1,6 @@
 # project checks beside sign-off, with their logs in build/checks
 
-CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract
+CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract fill_bound
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The top that is handed over: the flow's, or with WITH_ECO=1 the ECO's, with its sign-off run, patched RTL
@@ -45,6 +45,18 @@ fill_abstract:
 	  klayout -b -r scripts/fill_abstract.py -rd lef=$$folder/abstract/$$level.lef -rd gds=$$folder/final.gds \
 	    -rd design_name=$$level || status=1; \
 	done; exit $$status
+
+# Metal fill, which sign-off's extraction does not see: both levels extracted with and without it, then
+# the flat, clock, Gray and partition timing again, late paths on sign-off's extraction raised by the
+# largest rise per layer and early paths on its own. The ECO's top holds its fill in its final database.
+FILL_TILE_DB ?= build/flow/mbf_tile/filled.odb
+FILL_TOP_DB ?= $(if $(TOP_IS_BASE),build/flow/mbf_cluster/filled.odb,$(TOP_LAYOUT)/final.odb)
+FILL_OUT ?= build/checks/fill
+FILL_EXTRACTION := CUT_RESISTANCE="$(shell sed -n 's/^export CUT_RESISTANCE = //p' flow/common.mk)" \
+  RCX_RULES_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/$(shell sed -n 's/^export RCX_RULES = //p' flow/common.mk)
+
+fill_bound:
+	$(CHECK_PLATFORM) $(FILL_EXTRACTION) FILL_OUT=$(FILL_OUT) scripts/fill_bound.sh $(FILL_TILE_DB) $(FILL_TOP_DB) $(TOP_LAYOUT) $(TOP_SIGNOFF)
 
 # the kit's antenna deck made stricter, on the partition's layout and the top's, which holds it
 .PHONY: antenna-strict

@@ -1,0 +1,69 @@
+#!/bin/bash
+# each level's timing with sign-off's extraction raised by the capacitance that its metal fill adds
+set -o pipefail
+tile_db=$1
+top_db=$2
+top_layout=$3
+top_signoff=$4
+out=${FILL_OUT:-build/checks/fill}
+
+# rise of wire capacitance per layer, and the scaled extraction
+for run in mbf_tile:$tile_db:build/signoff/mbf_tile mbf_cluster:$top_db:$top_signoff; do
+  IFS=: read level database signoff <<< "$run"
+  work=$out/$level
+  rm -rf $work
+  mkdir -p $work
+  if [ ! -f "$database" ]; then
+    echo "FAIL fill_bound: $level has no filled database $database"
+    exit 1
+  fi
+  for variant in plain grounded; do
+    FILL_DB=$database FILL_VARIANT=$variant FILL_WORK=$work \
+      openroad -no_init -no_splash -threads 4 -exit scripts/fill_rise.tcl > $work/$variant.log 2>&1
+    if ! grep -q '^session complete' $work/$variant.log; then
+      grep '^FAIL' $work/$variant.log || tail -n 5 $work/$variant.log
+      echo "FAIL fill_bound: the $variant extraction of $database did not complete, see $work/$variant.log"
+      exit 1
+    fi
+  done
+  grep -h '^fill ' $work/grounded.log
+  python3 scripts/fill_rise.py --level $level --plain $work/plain.spef --grounded $work/grounded.spef \
+    --def $work/routed.def --signoff $signoff --out $work > $work/rise.txt 2>&1
+  result=$?
+  cat $work/rise.txt
+  if [ $result != 0 ]; then
+    echo "FAIL fill_bound: no rise for $level, see $work/rise.txt"
+    exit 1
+  fi
+  echo
+done
+
+# the flat checks across both levels, then the partition alone
+export FILL_SPEF_DIR=$out
+status=0
+for check in flat_timing clock_report gray_report; do
+  scripts/flat_check.sh $check $top_layout $top_signoff || status=1
+done
+
+scripts/flat_inputs.sh mbf_tile build/flow/mbf_tile build/signoff/mbf_tile || exit 1
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$out/tile_timing_${mode}_$corner.log
+    CHECK_MODE=$mode CHECK_CORNER=$corner sta -no_init -no_splash -threads 4 -exit scripts/tile_timing.tcl > $log 2>&1
+    grep -E '^(mbf_tile |  mbf_|PASS|FAIL|     [A-Za-z])' $log
+    if ! grep -q '^session complete' $log; then
+      tail -n 5 $log
+      echo "FAIL tile_timing: the $mode $corner session did not complete, see $log"
+      status=1
+    elif grep -q '^FAIL' $log; then
+      status=1
+    fi
+  done
+done
+
+if [ $status = 0 ]; then
+  echo "PASS fill_bound: every setup, hold, clock and Gray limit is met with the fill's rise"
+else
+  echo "FAIL fill_bound"
+fi
+exit $status
