@@ -25,11 +25,11 @@ import pya
 # The kit's rules: metal fill 1 to 5 um wide, 0.42 um to metal and 0.42 um apart; TopMetal fill 5 to
 # 10 um wide and 3 um from TopMetal. Squares 0.6 um apart keep clear of the older 0.6 um fill spacing too.
 METAL = [
-    ("Metal1", 8, 5.0, 5.42, 0.8, 1.6, False),
-    ("Metal2", 10, 5.0, 5.42, 0.6, 1.2, True),
-    ("Metal3", 30, 5.0, 5.42, 0.6, 1.2, False),
-    ("Metal4", 50, 5.0, 6.5, 1.0, 2.0, True),
-    ("Metal5", 67, 5.0, 7.5, 1.0, 2.0, False),
+    ("Metal1", 8, 5.0, 6.5, 0.8, 2.4, False),
+    ("Metal2", 10, 5.0, 5.42, 0.6, 1.8, True),
+    ("Metal3", 30, 5.0, 5.42, 0.6, 1.8, False),
+    ("Metal4", 50, 5.0, 6.5, 1.0, 3.0, True),
+    ("Metal5", 67, 5.0, 7.5, 1.0, 3.0, False),
     ("TopMetal1", 126, 8.0, 11.0, 4.9, 4.9, True),
     ("TopMetal2", 134, 8.0, 11.0, 4.9, 4.9, False),
 ]
@@ -233,11 +233,11 @@ with open(out_metal, "w") as channel:
             held.merged_semantics = True
             free &= held.merged()
             print(f"{name}: {added.count()} shapes added by the ECO, {near.count()} fill shapes taken out near them")
-        # quiet wires: wider space on their own layer, and no fill over or under them on the layers beside it
+        # quiet wires: three times the space on their own layer, and as much on the layers beside it
         free -= quiet.get(number, pya.Region()).sized(um(quiet_space))
         position = [entry[0] for entry in METAL].index(name)
         for neighbour in METAL[max(0, position - 1):position] + METAL[position + 1:position + 2]:
-            free -= quiet.get(neighbour[1], pya.Region()).sized(um(space))
+            free -= quiet.get(neighbour[1], pya.Region()).sized(um(quiet_space))
         rects = pieces(free, size, pitch, LEAST_WIDTH.get(name, DEFAULT_LEAST_WIDTH),
                        LEAST_AREA.get(name, DEFAULT_LEAST_AREA), vertical, FILL_SPACE.get(name, 0.42))
         print(f"{name}: free of keep-outs {free.area() * dbu * dbu:.0f} um2")

@@ -22,6 +22,7 @@ def read_def(path):
     units = None
     layers = []
     nets = {}
+    segments = {}
     statement = []
     in_nets = False
     with open(path) as source:
@@ -47,8 +48,9 @@ def read_def(path):
                     statement.append(word[:-1])
                     word = ";"
                 if word == ";":
-                    name, wire = net_wire(statement, path, number)
+                    name, wire, pieces = net_wire(statement, path, number)
                     nets[plain_name(name)] = wire
+                    segments[plain_name(name)] = pieces
                     statement = []
                 else:
                     statement.append(word)
@@ -63,7 +65,7 @@ def read_def(path):
             wire[layer] /= units
             if layer not in layers:
                 layers.append(layer)
-    return nets, layers
+    return nets, layers, segments, units
 
 
 def net_wire(words, path, number):
@@ -71,6 +73,7 @@ def net_wire(words, path, number):
         raise Failure(f"{path}:{number}: net statement does not start with '- NAME'")
     name = words[1]
     wire = {}
+    segments = []
     position = 2
     routing = False
     layer = None
@@ -128,6 +131,7 @@ def net_wire(words, path, number):
             if x != last[0] and y != last[1]:
                 raise Failure(f"{path}:{number}: net {name}: diagonal segment on {layer}")
             wire[layer] = wire.get(layer, 0) + abs(x - last[0]) + abs(y - last[1])
+            segments.append((layer, last[0], last[1], x, y))
             last = [x, y]
         elif word.startswith("(") or word.startswith(")"):
             raise Failure(f"{path}:{number}: net {name}: word {word} not understood")
@@ -137,7 +141,7 @@ def net_wire(words, path, number):
             position += 1
             if position < len(words) and words[position] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
                 position += 1
-    return name, wire
+    return name, wire, segments
 
 
 def read_spef(path, keep=False):
@@ -284,10 +288,13 @@ def main():
     parser.add_argument("--def", dest="routed", required=True, help="routed DEF of the same database")
     parser.add_argument("--signoff", required=True, help="sign-off run of the level")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--min-wire", type=float, default=10.0, help="shortest net, in um, that sets a layer's rise")
+    parser.add_argument("--window", type=float, default=100.0, help="side of a window, in um")
+    parser.add_argument("--quiet", help="the fill stage's keep-outs, whose quiet lines name the quiet nets")
+    parser.add_argument("--min-window-wire", type=float, default=500.0,
+                        help="least wire on a layer, in um, for a window to set the layer's rise")
     arguments = parser.parse_args()
 
-    wires, layers = read_def(arguments.routed)
+    wires, layers, segments, units = read_def(arguments.routed)
     plain = read_spef(arguments.plain)
     grounded = read_spef(arguments.grounded)
     if plain["header"]["*C_UNIT"] != grounded["header"]["*C_UNIT"]:
@@ -318,67 +325,114 @@ def main():
                           f"e.g. {differing[0]} {before[differing[0]]} and {figures[differing[0]]} pF: "
                           "the filled database does not hold the sign-off run's wires")
 
-    # rise of each net, and the layer that carries most of its wire
+    # rise of each net
     rise = {}
-    main_layer = {}
-    excluded = {}
     for name, cap in before.items():
         rise[name] = (after[name] - cap) / cap if cap > 0 else 0.0
-        wire = wires[name]
-        length = sum(wire.values())
-        if cap <= 0:
-            excluded[name] = "no capacitance"
-        elif length == 0:
-            excluded[name] = "no wire"
-        elif length < arguments.min_wire:
-            excluded[name] = f"shorter than {arguments.min_wire:g} um"
-        else:
-            main_layer[name] = max(wire, key=wire.get)
 
-    largest = {}
-    for name, layer in main_layer.items():
-        if layer not in largest or rise[name] > rise[largest[layer]]:
-            largest[layer] = name
-    if not largest:
-        raise Failure("no net is long enough to set a layer's rise")
-    layer_rise = {layer: max(rise[name], 0.0) for layer, name in largest.items()}
-    overall = max(layer_rise.values())
+    # Each net's capacitance and its rise, spread over its wire by length, summed in square windows by
+    # layer: a window's rise on a layer is that of all the wire on the layer in the window.
+    # Quiet nets keep wider space from fill, and their rise is taken among themselves.
+    quiet = set()
+    if arguments.quiet:
+        with open(arguments.quiet) as source:
+            for number, line in enumerate(source, 1):
+                words = line.split()
+                if words and words[0] == "quiet":
+                    if len(words) != 3:
+                        raise Failure(f"{arguments.quiet}:{number}: quiet line not understood: {line.strip()}")
+                    quiet.add(plain_name(words[2]))
+        unknown = sorted(quiet - set(before))
+        if unknown:
+            raise Failure(f"{len(unknown)} quiet nets of {arguments.quiet} are not extracted, e.g. {unknown[0]}")
+        if not quiet:
+            raise Failure(f"{arguments.quiet} names no quiet net")
 
+    window = arguments.window * units
+    plain_sum = {}
+    rise_sum = {}
+    wire_sum = {}
+    for name, cap in before.items():
+        length = sum(wires[name].values()) * units
+        if cap <= 0 or length == 0:
+            continue
+        per_unit = cap / length
+        rise_per_unit = (after[name] - cap) / length
+        for layer, x0, y0, x1, y1 in segments[name]:
+            low, high = sorted((x0, x1)) if y0 == y1 else sorted((y0, y1))
+            across = int(y0 // window) if y0 == y1 else int(x0 // window)
+            position = low
+            while position < high:
+                edge = min(high, (position // window + 1) * window)
+                along = int(position // window)
+                cell = (name in quiet, layer, along, across) if y0 == y1 else (name in quiet, layer, across, along)
+                piece = edge - position
+                plain_sum[cell] = plain_sum.get(cell, 0.0) + per_unit * piece
+                rise_sum[cell] = rise_sum.get(cell, 0.0) + rise_per_unit * piece
+                wire_sum[cell] = wire_sum.get(cell, 0.0) + piece / units
+                position = edge
+    least = {False: arguments.min_window_wire, True: arguments.min_window_wire / 5}
+    window_rise = {cell: rise_sum[cell] / plain_sum[cell] for cell in plain_sum
+                   if wire_sum[cell] >= least[cell[0]] and plain_sum[cell] > 0}
+    if not any(not cell[0] for cell in window_rise):
+        raise Failure(f"no window holds {arguments.min_window_wire:g} um of wire on a layer")
+    layer_rise = {}
+    worst_window = {}
+    counted = {}
+    for cell, value in window_rise.items():
+        key = cell[:2]
+        counted[key] = counted.get(key, 0) + 1
+        if key not in layer_rise or value > layer_rise[key]:
+            layer_rise[key] = max(value, 0.0)
+            worst_window[key] = cell
+    overall = max(value for key, value in layer_rise.items() if not key[0])
+    # a layer with too little quiet wire takes the other nets' rise
+    for layer in layers:
+        if (False, layer) in layer_rise and (True, layer) not in layer_rise:
+            layer_rise[(True, layer)] = layer_rise[(False, layer)]
+
+    # each net raised by the rises of its layers, weighted by its wire on each, and never below its own
     factors = {}
     own_higher = []
     for name in before:
-        if name in main_layer:
-            factors[name] = 1 + max(layer_rise.get(layer, overall) for layer, length in wires[name].items() if length > 0)
+        length = sum(wires[name].values())
+        if length > 0:
+            raised = sum(wire / length * layer_rise.get((name in quiet, layer), overall)
+                         for layer, wire in wires[name].items())
         else:
-            factors[name] = 1 + overall
-            if rise[name] > overall:
-                factors[name] = 1 + rise[name]
-                own_higher.append(name)
-        if factors[name] < 1 + rise[name] - 1e-9:
-            raise Failure(f"net {name} rises {100 * rise[name]:.1f}%, more than its factor {factors[name]:.3f}")
+            raised = overall
+        factors[name] = 1 + max(raised, rise[name])
+        if rise[name] > raised:
+            own_higher.append(name)
 
     # report
-    count = {layer: sum(1 for value in main_layer.values() if value == layer) for layer in layers}
     rises = sorted(rise.values())
     print(f"fill rise of {arguments.level}: {arguments.plain} without fill, {arguments.grounded} with the fill grounded, "
           f"wire from {arguments.routed}")
-    print("A net's rise is the change of its total wire capacitance in the nominal extraction when the fill is added, "
-          f"over its capacitance without fill, and a layer's largest rise is the largest among nets of at least "
-          f"{arguments.min_wire:g} um whose wire is mostly on that layer (the table counts them).")
-    print("Each net is scaled by the largest rise of any layer that it has wire on, a layer that no net runs mostly on "
-          "counting as the largest of all; a shorter net or one without wire takes the largest of all layers or its own "
-          "rise if higher, and a coupling capacitance the larger factor of its two nets.")
+    print(f"A layer's rise is the largest, over windows of {arguments.window:g} um with at least "
+          f"{arguments.min_window_wire:g} um of wire on it ({arguments.min_window_wire / 5:g} um for quiet nets), of the "
+          "rise of all the wire on that layer in the window, each net's capacitance with and without fill spread over "
+          "its wire by length, for quiet nets and the others apart.")
+    print("Each net is raised by its layers' rises, weighted by its wire on each, or by its own rise where that is "
+          "higher; a net without wire by the largest layer rise; a coupling capacitance takes the larger factor of its "
+          "two nets.")
     print()
-    print(f"{'layer':<10} {'nets':>6} {'largest rise':>13}  net")
-    for layer in layers:
-        if layer in largest:
-            print(f"{layer:<10} {count[layer]:>6} {100 * layer_rise[layer]:>12.1f}%  {largest[layer]}")
-        else:
-            print(f"{layer:<10} {count[layer]:>6} {'-':>13}")
+    print(f"{'nets':<7} {'layer':<10} {'windows':>8} {'largest rise':>13}  window (um)")
+    for kind in (False, True):
+        for layer in layers:
+            label = "quiet" if kind else "other"
+            key = (kind, layer)
+            if key in worst_window:
+                _, _, column, row = worst_window[key]
+                print(f"{label:<7} {layer:<10} {counted[key]:>8} {100 * layer_rise[key]:>12.1f}%  "
+                      f"({column * arguments.window:g}, {row * arguments.window:g})")
+            elif key in layer_rise:
+                print(f"{label:<7} {layer:<10} {0:>8} {100 * layer_rise[key]:>12.1f}%  as the other nets")
+            else:
+                print(f"{label:<7} {layer:<10} {0:>8} {'-':>13}")
+    print(f"quiet nets: {len(quiet)}" + (f" from {arguments.quiet}" if arguments.quiet else ", none given"))
     print()
-    print(f"nets extracted {len(before)}, bounded by their layers {len(main_layer)}, excluded {len(excluded)} "
-          f"({', '.join(f'{reason} {sum(1 for value in excluded.values() if value == reason)}' for reason in sorted(set(excluded.values())))})")
-    print(f"excluded nets take {100 * overall:.1f}%, {len(own_higher)} of them their own higher rise"
+    print(f"nets extracted {len(before)}; {len(own_higher)} take their own rise, above their layers'"
           + (f" (largest {100 * max(rise[name] for name in own_higher):.1f}%, {max(own_higher, key=rise.get)})" if own_higher else ""))
     print(f"nets of the DEF without wire and not extracted: {len(unextracted)}" + (f" ({' '.join(unextracted[:8])})" if unextracted else ""))
     print(f"net rise: mean {100 * sum(rises) / len(rises):.1f}%, median {100 * rises[len(rises) // 2]:.1f}%, "
@@ -387,10 +441,10 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "factors.tsv"), "w") as table:
-        table.write("net\tplain_pf\tgrounded_pf\trise\tmain_layer\twire_um\tfactor\n")
+        table.write("net\tplain_pf\tgrounded_pf\trise\twire_um\tfactor\n")
         for name in sorted(before):
             table.write(f"{name}\t{before[name]:.6g}\t{after[name]:.6g}\t{rise[name]:.4f}\t"
-                        f"{main_layer.get(name, excluded.get(name, ''))}\t{sum(wires[name].values()):.2f}\t{factors[name]:.4f}\n")
+                        f"{sum(wires[name].values()):.2f}\t{factors[name]:.4f}\n")
     for corner in CORNERS:
         path = os.path.join(arguments.out, corner + ".spef")
         write_scaled(signoff[corner], factors, path)

@@ -38,5 +38,5 @@ export FILL_OBSTRUCTED = Metal5 TopMetal1 TopMetal2
 # The top's grid stops on a supply pin that obstructions touch on every layer above it (PDN-0006), so
 # TopMetal1 fill leaves the Metal5 straps open.
 export FILL_PIN_WINDOWS = TopMetal1 Metal5
-export FILL_QUIET_PINS = u_fifo.u_wr_gray_sync.stage1*/D u_fifo.u_rd_gray_sync.stage1*/D
-export FILL_QUIET_PORTS = lane_data* lane_frame lane_valid LCLK
+export FILL_QUIET_PINS = u_fifo.u_wr_gray_sync.stage1*/D u_fifo.u_rd_gray_sync.stage1*/D u_write_reset_sync.stage*/RESET_B
+export FILL_QUIET_PORTS = lane_data* lane_frame lane_valid LCLK rst_lane_n rst_core_n
