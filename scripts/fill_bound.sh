@@ -27,8 +27,14 @@ for run in mbf_tile:$tile_db:build/signoff/mbf_tile mbf_cluster:$top_db:$top_sig
     fi
   done
   grep -h '^fill ' $work/grounded.log
+  # the fill stage's keep-outs name the quiet nets
+  keepouts=$(dirname $database)/fill/keepouts.txt
+  if [ ! -f $keepouts ]; then
+    echo "FAIL fill_bound: $level has no fill keep-outs $keepouts"
+    exit 1
+  fi
   python3 scripts/fill_rise.py --level $level --plain $work/plain.spef --grounded $work/grounded.spef \
-    --def $work/routed.def --signoff $signoff --out $work > $work/rise.txt 2>&1
+    --def $work/routed.def --signoff $signoff --quiet $keepouts --out $work > $work/rise.txt 2>&1
   result=$?
   cat $work/rise.txt
   if [ $result != 0 ]; then
