@@ -764,15 +764,15 @@ near 40%, between the rules' 35 and 60% (run fill-1):
 ==========  ===========  ===========  =====================
 Layer       Space        Quiet nets   Pitch of the pieces
 ==========  ===========  ===========  =====================
-Metal1      0.8 um       1.6 um       5.42 um
-Metal2-3    0.6 um       1.2 um       5.42 um
-Metal4      1.0 um       2.0 um       6.5 um
-Metal5      1.0 um       2.0 um       7.5 um
+Metal1      0.8 um       2.4 um       6.5 um
+Metal2-3    0.6 um       1.8 um       5.42 um
+Metal4      1.0 um       3.0 um       6.5 um
+Metal5      1.0 um       3.0 um       7.5 um
 TopMetal    4.9 um       4.9 um       11 um
 ==========  ===========  ===========  =====================
 
-Quiet nets keep fill at twice the space on their own layer and have none over or under them
-on the layers beside it, within the usual space:
+Quiet nets keep fill at three times the space on their own layer and on the layers beside
+it:
 
 * the clock trunks, the nets with the tree's non-default rule of double spacing. Their
   insertion sets the flat CORE_CLK insertion and skew, which has 0.15 ns to spare, and the
@@ -780,7 +780,11 @@ on the layers beside it, within the usual space:
 * the Gray pointer bits into their first synchronizer stage. The read pointer's 0.8 ns bound
   holds the partition's and the flat design's least setup margin, +0.054 ns;
 * the lane inputs, from each lane port through its port buffers. They carry the 0.3 ns port
-  skew budget of the lanes and LCLKn.
+  skew budget of the lanes and LCLKn;
+* the partition's reset inputs, from ``rst_lane_n`` and ``rst_core_n`` through their port
+  buffers, and the nets into the write reset synchronizer's reset pins. The recovery into
+  that synchronizer holds +0.074 ns of its 4.0 ns bound, and with twice the space it missed
+  by 0.022 ns on the raised extraction (run fill-2).
 
 Windows
 ~~~~~~~
@@ -818,9 +822,10 @@ not filled again. Activ fill stays the base's, since the change is metal-only. T
 Budget
 ~~~~~~
 
-With the fill as grounded shapes, an upper bound for floating fill, the partition's
-capacitance per net rose by 8.8% at the median, at most 17.4% on a quiet net, and more on
-short nets of a few femtofarads (run fill-1). The margins that take it are:
+With the fill as grounded shapes, an upper bound for floating fill, the partition's wire on
+each layer rose by at most 16.8% on Metal2, 18.4% on Metal3 and 29.2% on Metal4 in any 100 um
+window, and the quiet nets' by at most 6.2, 7.5 and 7.8% (run fill-2). The margins that take
+it are:
 
 ================================  =====================  ============
 Item                              Margin at signoff-17   Net class
