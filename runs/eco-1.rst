@@ -68,8 +68,8 @@ wire the ECO removes. The long register nets that the patch reads
 and cannot be routed again among held neighbours.
 
 Trial D left four real markers: two at the output of ``spare_1_o21ai_1_1``
-under ``net853``, one between two tie nets of group 1 that were routed again
-(``spare_1_low_3`` and ``spare_1_low_4``), and one where the stub of
+under ``net853``, one between two tie nets of group 1 (``spare_1_low_3``,
+routed again, and ``spare_1_low_4``, held), and one where the stub of
 ``net8018`` reached its tap beside ``u_pair_combiner.partial_b[73]``. Its
 antenna check then failed on ``net8863``, which the ECO did not touch, since
 the stand-in start had not had the final stage's antenna repair.
@@ -79,8 +79,9 @@ on the routed top that signoff-15 signed off, as the ECO will start from it:
 ``make -f eco/layout.mk`` with that build's ``final.odb`` and ``final.def`` as
 its start, seven threads, 16 minutes. It took 22 spares (13 in group 0, 5 in
 group 1, one ``o21ai`` of group 2, one flip-flop and one ``xnor2`` of group 3),
-changed 48 nets, routed 8.8 mm of new wire, and left one marker, between two
-tie nets of group 1 that it had routed again::
+changed 48 nets, routed 8.8 mm of new wire, and left one marker, between the
+tie net ``spare_1_low_3``, routed again, and ``spare_1_low_4``, which kept the
+base's wiring and was held. Run eco-m2-marker later showed the marker false::
 
    violation type: Metal Spacing
      srcs: net:spare_1_low_3 net:spare_1_low_4

@@ -202,7 +202,8 @@ Not run or not settled
 - The router's own check left one Metal2 spacing marker between the tie
   nets ``spare_1_low_3`` and ``spare_1_low_4`` at (2102.5, 1018.8) um.
   Sign-off's DRC, the kit's deck, passed there. Why the two differ was not
-  examined.
+  examined here; run eco-m2-marker found the marker false (the router reads each
+  held box 0.10 um longer at both ends; the drawn gap is 0.280 um).
 - Mutant 93 of the line control survives in both tops' draws. It is the
   inversion of ``last_done``'s next state, which mutants-4 proves equivalent
   only under an argued, unproven frame spacing.
