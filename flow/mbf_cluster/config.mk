@@ -63,6 +63,11 @@ export CTS_SINK_BUFFER = sg13g2_buf_16
 # with test_mode free as well, the reset bypass is timed and buffered; with it held, its gates pass a
 # constant and the reset tree keeps slews of 5.6 ns
 export REPAIR_FREE_INPUTS = scan_en test_mode
+# Setup is repaired to 0.8 ns at the top, where the fill adds to long wires that sign-off's extraction
+# does not count: the select stage of the bank read path drove its nets of 0.14 to 0.23 pF from
+# single-strength cells and, with the fill's rise per layer on its wires, missed setup by 0.83 ns in
+# flat timing (run fill-2).
+export SETUP_MARGIN = 0.8
 # Bank inputs take up to 1.05 ns of hold, which moves with their slews once the wires are extracted,
 # so the top repairs hold with a wider margin.
 export HOLD_MARGIN = 0.15
