@@ -54,18 +54,21 @@ if {$corner eq "slow" && $::env(DESIGN_NAME) ne "mbf_tile"} {
     error "no Metal5 obstructions in the partition's plain abstract"
   }
 
-  # the partition's fill where the top could otherwise route or run its stripes (Design plan, Fill)
+  # the partition's fill where the top could otherwise route or run its stripes (Design plan, Fill);
+  # the early views come from the placed partition, which has no fill yet
   set fill [dict create]
-  set file [open $::env(OUT)/fill/obstructions.txt]
-  while {[gets $file line] >= 0} {
-    lassign $line layer x0 y0 x1 y1
-    dict lappend fill $layer "     RECT  $x0 $y0 $x1 $y1 ;"
+  if {!$early} {
+    set file [open $::env(OUT)/fill/obstructions.txt]
+    while {[gets $file line] >= 0} {
+      lassign $line layer x0 y0 x1 y1
+      dict lappend fill $layer "     RECT  $x0 $y0 $x1 $y1 ;"
+    }
+    close $file
+    if {![dict exists $fill Metal5]} {
+      error "no Metal5 fill region for the partition's abstract"
+    }
+    lappend straps {*}[dict get $fill Metal5]
   }
-  close $file
-  if {![dict exists $fill Metal5]} {
-    error "no Metal5 fill region for the partition's abstract"
-  }
-  lappend straps {*}[dict get $fill Metal5]
 
   # the bloated abstract with its Metal5 obstruction replaced and the TopMetal fill added
   set file [open $lef.bloated]
