@@ -223,6 +223,13 @@ with open(out_metal, "w") as channel:
             if index is not None:
                 base.insert(top.begin_shapes_rec(index))
             near = base.interacting(added.sized(um(space)))
+            # A piece is held as abutting rectangles, some narrower than the least width alone, so the
+            # whole piece of every rectangle taken out goes with it.
+            while True:
+                grown = base.interacting(near)
+                if grown.count() == near.count():
+                    break
+                near = grown
             for polygon in sorted(near.each(), key=lambda polygon: (polygon.bbox().left, polygon.bbox().bottom)):
                 rect = polygon.bbox()
                 if not polygon.is_box():
