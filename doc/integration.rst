@@ -738,6 +738,40 @@ overflow, underflow or misaligned sample (run signoff-17). Cycle-to-cycle jitter
 lane clocks was not simulated. The join window and the dropout rules are given in the
 Interface specification, Elastic buffer and alignment.
 
+Fill
+----
+
+Both levels carry their own fill, and the cluster meets the kit's density rules as a
+block of its own. Metal fill (Metal1 to TopMetal2) is in each level's database as
+fill shapes and in the GDS on the kit's fill datatype (22) in the top cell of its
+level; Activ fill, which has no database layer, is in the GDS alone. The partition's
+fill lies inside the partition's cell of the cluster's GDS. No level has GatPoly fill.
+
+===========================  ==================================================
+View                         Fill
+===========================  ==================================================
+GDS                          metal and Activ fill of both levels
+DEF (the databases)          metal fill of the level, as FILLS
+LEF, partition               Metal1 to Metal4 obstructed whole; its Metal5,
+                             TopMetal1 and TopMetal2 fill regions obstructed,
+                             grown by 0.42 um
+LEF, cluster                 every routing layer obstructed whole
+SPEF                         no fill: sign-off's extraction leaves it out
+Liberty                      no fill, since they follow the SPEF
+===========================  ==================================================
+
+The chip must place no fill of any layer inside the cluster's outline, and must keep
+its own fill 1 um from it, since the cluster's fill comes to 1 um of its edge. The
+cluster's TopMetal2 straps are its supply pins; the chip's fill keeps its own space
+from them like from any TopMetal2.
+
+Sign-off times both levels without the fill. The own check ``fill_bound`` bounds it:
+each level is extracted with the fill as grounded shapes, a layer's rise is the
+largest rise of its wire in any 100 um window, and flat timing, the clock report and
+the Gray report run with every net raised by the rises of its layers on late paths.
+Its figures are in the release record. A chip that times the cluster from the
+handed-over SPEF should add those rises to its own margins.
+
 Estimates
 ---------
 
