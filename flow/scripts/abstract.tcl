@@ -30,6 +30,34 @@ set lef $::env(ABSTRACT_LEF)
 # Metal5 only at the supply straps, so that the top can route east-west over it between them.
 if {$corner eq "slow" && $::env(DESIGN_NAME) ne "mbf_tile"} {
   write_abstract_lef -bloat_occupied_layers $lef
+
+  # The bloated layers end at the core, while the fill comes to 1 um of the die's edge, so each
+  # obstruction is widened to the whole die.
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set file [open $lef]
+  set kept {}
+  set in_obs 0
+  set widened 0
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [string trim $line] eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT} $line -> indent]} {
+      set line "$indent$outline"
+      incr widened
+    }
+    lappend kept $line
+  }
+  close $file
+  if {$widened == 0} {
+    error "the top's abstract has no obstruction to widen"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
 } elseif {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef.bloated
   write_abstract_lef $lef.shapes
