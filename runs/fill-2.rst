@@ -66,5 +66,30 @@ sign-off's +0.064 ns, and the shift mode passes by over 7 ns.
 
 With the last setting the partition's densities by the script are Metal1 39.0%,
 Metal2 35.3%, Metal3 38.2%, Metal4 40.5%, Metal5 42.0%, TopMetal1 27.6%, TopMetal2
-29.3% and Activ 36.1%. The top and the flat design were not timed here; the release
-run's ``fill_bound`` does that.
+29.3% and Activ 36.1%.
+
+The top
+-------
+
+The top of run signoff-18 (filled with that run's settings, its flow's own extraction
+standing in for sign-off's) rose by at most 28.1% on Metal2, 24.0% on Metal3, 18.3%
+on Metal4 and 7.9% on Metal5 in any window. Too few windows hold 500 um of quiet wire
+for a quiet rise of their own, so its quiet nets take the others'. Flat timing with
+both levels raised then missed setup by 0.830 ns, and by 0.771 ns once nets under
+1.5 ns of slack were made quiet as well, at the select stage of the bank read path:
+
+=====================================  ==========  ===========  ==========
+Net                                    Wire (um)   Own rise     Raised by
+=====================================  ==========  ===========  ==========
+``u_pair_combiner.select[1]``          700         1.9%         19.8%
+``net6655`` (after a ``buf_4``)        837         1.7%         24.2%
+``net6654`` (after a ``buf_1``)        716         2.5%         23.0%
+``_1023_``                             569         2.8%         17.2%
+=====================================  ==========  ===========  ==========
+
+The path has +0.556 ns without fill; its nets of 0.14 to 0.23 pF are driven by a
+flip-flop and single-strength cells, with slews of 1.2 to 1.4 ns. Their own rise is
+small, since they run where the routing leaves little room for fill, but the rule
+raises them by their layers' worst windows. Raised each by its own rise the path
+would pass. The top therefore repairs setup to 0.8 ns rather than 0.05 ns, so that the
+flow buffers or sizes such stages; the release run's ``fill_bound`` times the result.
