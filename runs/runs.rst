@@ -440,6 +440,66 @@ and what followed.
      - 0
      - 0
      - 79.08 mW ECO top, 79.82 mW base top (17.41 mW a partition); 22 spares taken
+   * - eco-m2-marker
+     - 974cf2a
+     - mbf_cluster
+     - the ECO router's Metal2 marker of signoff-17 examined on that build
+     - 
+     - 
+     - 
+     - 
+     - marker false, drawn gap 0.280 um
+     - no script change
+   * - eco-pair-workload
+     - 9a34e42
+     - mbf_cluster
+     - ECO bench's workload B line strobed in phase with A; bench, gatesim, coverage, mutants, power, ir on signoff-17's ECO top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 79.871 mW ECO top (was 79.080)
+   * - density-1
+     - 974cf2a
+     - both levels
+     - the kit's density deck on release 1.3 without fill
+     - 
+     - 
+     - 
+     - 
+     - 8 global rules at each level, 76 windows at the top
+     - 
+   * - fill-1
+     - 256af9c
+     - both levels
+     - fill trials on release 1.3: the kit's setting, the project's script, DRC of the pieces, extraction with and without fill
+     - 
+     - 
+     - 
+     - 
+     - fill rules clean once pieces are opened
+     - 
+   * - fill-2
+     - 64f4f28
+     - both levels
+     - the fill's timing bound: per net, then by windows with quiet nets apart
+     - -0.047 to +0.000 partition alone; flat -0.830 on signoff-18's top
+     - 
+     - +0.054 partition alone
+     - 
+     - 
+     - 
+   * - signoff-18
+     - 586e458
+     - both levels and the ECO
+     - make signoff with fill, clean checkout; stopped twice in the flow before (abstract order, PDN-0006)
+     - 0.000 partition (lockup latch), +0.556 base top, flat +0.054 (no fill)
+     - 0.000
+     - +0.064 partition, +0.149 base top, flat +0.061
+     - 0
+     - ECO top: M2Fil.a1 4, M4Fil.a1 6; fill_abstract on the top
+     - 79.81 mW base top, 79.87 mW ECO top (paired workload)
 
 Releases
 --------
@@ -515,3 +575,9 @@ Records
 * `signoff-16 <signoff-16.rst>`_
 * `mutants-4 <mutants-4.rst>`_
 * `signoff-17 <signoff-17.rst>`_
+* `eco-m2-marker <eco-m2-marker.rst>`_
+* `eco-pair-workload <eco-pair-workload.rst>`_
+* `density-1 <density-1.rst>`_
+* `fill-1 <fill-1.rst>`_
+* `fill-2 <fill-2.rst>`_
+* `signoff-18 <signoff-18.rst>`_
