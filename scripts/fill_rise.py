@@ -371,7 +371,7 @@ def main():
                 rise_sum[cell] = rise_sum.get(cell, 0.0) + rise_per_unit * piece
                 wire_sum[cell] = wire_sum.get(cell, 0.0) + piece / units
                 position = edge
-    least = {False: arguments.min_window_wire, True: arguments.min_window_wire}
+    least = {False: arguments.min_window_wire, True: arguments.min_window_wire / 5}
     window_rise = {cell: rise_sum[cell] / plain_sum[cell] for cell in plain_sum
                    if wire_sum[cell] >= least[cell[0]] and plain_sum[cell] > 0}
     if not any(not cell[0] for cell in window_rise):
@@ -410,7 +410,7 @@ def main():
     print(f"fill rise of {arguments.level}: {arguments.plain} without fill, {arguments.grounded} with the fill grounded, "
           f"wire from {arguments.routed}")
     print(f"A layer's rise is the largest, over windows of {arguments.window:g} um with at least "
-          f"{arguments.min_window_wire:g} um of wire on it, of the "
+          f"{arguments.min_window_wire:g} um of wire on it ({arguments.min_window_wire / 5:g} um for quiet nets), of the "
           "rise of all the wire on that layer in the window, each net's capacitance with and without fill spread over "
           "its wire by length, for quiet nets and the others apart.")
     print("Each net is raised by its layers' rises, weighted by its wire on each, or by its own rise where that is "
