@@ -500,6 +500,16 @@ and what followed.
      - 0
      - ECO top: M2Fil.a1 4, M4Fil.a1 6; fill_abstract on the top
      - 79.81 mW base top, 79.87 mW ECO top (paired workload)
+   * - signoff-19
+     - c2ec3c8
+     - both levels and the ECO
+     - make signoff with fill, clean checkout; release 1.4 candidate, ECO top not signed off
+     - 0.000 partition (lockup latch), +0.819 top, flat +0.054; with the fill's rise flat -0.041
+     - 0.000
+     - +0.064 partition, +0.151 base top, flat +0.062
+     - 0
+     - ECO top: 1 Metal2 short (routing, lvs); density passes at every level
+     - 79.82 mW base top, 79.88 mW ECO top (17.41 mW a partition)
 
 Releases
 --------
@@ -581,3 +591,4 @@ Records
 * `fill-1 <fill-1.rst>`_
 * `fill-2 <fill-2.rst>`_
 * `signoff-18 <signoff-18.rst>`_
+* `signoff-19 <signoff-19.rst>`_
