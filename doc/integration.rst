@@ -102,9 +102,9 @@ behind its outputs. The banks' antenna data is in the kit's LEF of
 all 93 and 175 pins of release 1.0's LEFs did. Overlapping shapes are summed, so the
 partial metal areas are slightly high.
 
-The project's eight own checks run beside sign-off: ``four_state``, ``scan_shift``,
-``utilization``, ``latency``, ``clock_report``, ``gray_report``, ``flat_timing`` and
-``antenna_strict``. Those that read the top's layout take the ECO's
+The project's ten own checks run beside sign-off: ``four_state``, ``scan_shift``,
+``utilization``, ``latency``, ``clock_report``, ``gray_report``, ``flat_timing``,
+``antenna_strict``, ``fill_abstract`` and ``fill_bound`` (see Fill). Those that read the top's layout take the ECO's
 (``build/eco/mbf_cluster``) and its sign-off run
 (``build/signoff/mbf_cluster_eco``). ``four_state`` reads the patched RTL and its
 synthesized netlist, ``utilization`` the flow's placed databases, and ``latency``
@@ -769,7 +769,7 @@ Sign-off times both levels without the fill. The own check ``fill_bound`` bounds
 each level is extracted with the fill as grounded shapes, a layer's rise is the
 largest rise of its wire in any 100 um window, and flat timing, the clock report and
 the Gray report run with every net raised by the rises of its layers on late paths.
-Its figures are in the release record. A chip that times the cluster from the
+Its figures are in run signoff-19's record. A chip that times the cluster from the
 handed-over SPEF should add those rises to its own margins.
 
 Estimates

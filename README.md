@@ -64,6 +64,27 @@ The ECO's top reads 0.74 mW less than the base's because the bench's sustained
 workload strobes its B line in phase 2 of the A strobe, so under the new rule it is
 unpaired and the bank reads and pair adds drop out (Closed and open).
 
+Main has moved on from release 1.3 towards release 1.4, which adds fill at both levels
+and on the ECO's top and the kit's density rules in sign-off (`[decks] density = true` in
+all three configurations). Release 1.4 is not made yet. Its candidate run signoff-19
+(`make signoff` from a clean checkout of commit c2ec3c8) gave:
+
+| Figure | Release 1.3 (signoff-17) | Candidate (signoff-19) |
+|---|---|---|
+| verdicts: partition / base's top / ECO's top | PASS / PASS / PASS | PASS (28) / PASS (30) / FAIL: `routing`, `lvs` |
+| density rules, partition / top | not run | pass / pass (Activ 36.09 / 35.72%, least margin) |
+| `power_mw`, cluster / partition | 79.080 mW (ECO's top, unpaired workload) / 17.413 mW | 79.878 mW (ECO's top, paired workload) / 17.413 mW |
+| top setup / hold | +0.634 / +0.142 ns | +0.819 / +0.151 ns (base's top) |
+| flat setup / hold, without / with the fill's rise | +0.054 / +0.061 ns | +0.054 / +0.062 ns; -0.041 / +0.047 ns (`fill_bound`) |
+| DRC, partition / top | 7 min / 28 min | 6 min / 20 min, density rules 2 min / 9 min of it |
+
+The ECO's top failed on one short: its router, in the scratch design, dropped a Metal1
+to Metal2 via onto the output pin of the spare `spare_0_o21ai_1_0` under the base's
+Metal2 wire of `u_pair_combiner.u_bank6.data_q[28]`, whose new routing now passes
+over that pin, and ended with the short among its three markers (run signoff-19). The
+partition's and the base's top's layouts are those that release 1.4 will take; the
+ECO's mapping or routing must avoid spares whose pins another net's wire covers.
+
 Earlier releases are rebuilt from their commits, each with `make signoff` and then
 `make handoff` from a clean checkout and an empty build folder:
 
@@ -134,69 +155,72 @@ The banks' views are the kit's, so bank timing and power are estimates.
 
 ## Closed and open
 
-Closed in release 1.3, each with its run:
+Closed on main since release 1.3, each with its run:
 
-- spare cells at both levels, eight groups a level of the same mix, counted apart by
-  the floorplan check and in every figure, with both levels signed off on them
-  (signoff-15, signoff-17);
-- the strobe-phase check on paired lines as a metal-only ECO on the routed top:
-  22 spares, 48 nets, no cell added, moved or resized, `SIGNOFF PASS mbf_cluster_eco`
-  with every own check on its top (eco-1, signoff-17). The ECO bench's new checks
-  (a B strobe in each of the 8 phases, a pair across a schedule stop and restart, the
-  drift run with pairs, strobes around a schedule start, ignored strobes) fail on the
-  unpatched RTL;
-- the top's timing views are written without the boundary's driving cell, as the
-  partition's are, so that the arcs do not count it twice (signoff-17).
+- the kit's density rules pass on the partition and the base's top, inside sign-off,
+  and on the ECO's top, whose sign-off fails only on its short (signoff-19); without fill,
+  release 1.3 broke eight global rules at each level and 76 windows at the top
+  (density-1);
+- the own checks `fill_abstract` (every fill shape inside an obstruction of its
+  level's abstract) and `fill_bound` (both levels timed with the fill's rise, see Open)
+  run in `make checks`; `fill_abstract` passes at both levels (signoff-19);
+- the ECO bench's workload B line is paired, and the ECO's power counts its bank reads
+  and pair adds (eco-pair-workload, signoff-19);
+- the ECO router's Metal2 marker between `spare_1_low_3` and `spare_1_low_4` is false:
+  the router reads each held box 0.10 um longer at both ends, and the drawn gap is
+  0.280 um against 0.21 um (eco-m2-marker).
 
-Closed before, and still holding in signoff-17: release 1.2's power goals; antennas
-closed in the flow; the outline goals of the lock; the bank read path's extra stage and
-`UPLINK_LATENCY` of 26 (read-path-1 to read-path-3); double spacing on the clock trunks
-(clock-trunk-1); the stopped-lane reset case and the argued survivors (mutants-3);
-antenna data on every signal pin of both LEF views (antenna-2).
+Closed before, and still holding in signoff-19: the spare cells at both levels
+(signoff-17); release 1.2's power goals; antennas closed in the flow; the outline goals
+of the lock; the bank read path's extra stage and `UPLINK_LATENCY` of 26 (read-path-1
+to read-path-3); double spacing on the clock trunks (clock-trunk-1); the stopped-lane
+reset case and the argued survivors (mutants-3); antenna data on every signal pin of
+both LEF views (antenna-2).
 
 Open:
 
-- under the new pairing rule the sustained workload's B strobe falls in phase 2 of its
-  A strobe, so the ECO bench's workload B line is unpaired, and the ECO's power figure
-  (79.080 mW) leaves out the bank reads and pair adds that the base's figure (79.816 mW)
-  counts. The workload's stimulus was kept as it is, and a paired workload on the ECO's
-  top was not simulated;
+- release 1.4 itself: the ECO's top of signoff-19 has one Metal2 short between its net
+  `eco_pair_spare_0_o21ai_1_0_y` and `u_pair_combiner.u_bank6.data_q[28]`, which fails
+  its sign-off's `routing` and `lvs`. The ECO must avoid that spare or route the net
+  that covers its pin, and a clean `make signoff` and `make handoff` must then run;
+- the own check `fill_bound` fails in signoff-19: with every net raised by the largest
+  window rise of its layers, flat setup misses by 0.041 ns at
+  `u_tile0/u_fifo.read_word[15]` (the FIFO's read of its storage words) and the
+  partition alone by 0.008 ns at the recovery into `u_write_reset_sync.stage2`. Counting
+  quiet windows from 100 um of quiet wire, as `fill_rise.py` now does, closes the
+  partition's miss on the same extractions; the flat miss stays (-0.045 ns) until the
+  FIFO's read path is made quiet, which changes the partition's fill and every sign-off
+  after it. Clock and Gray limits pass with the rise;
+- the fill's bound raises each net by the worst 100 um window of each layer that it
+  uses. It is far above most nets' own rise (the select stage's nets rise by 2 to 3%
+  with the fill grounded and are raised by 17 to 24%), and the quiet nets are too few
+  for windows of their own at the top. Aiming at it, the top now repairs setup to 0.8 ns
+  (fill-2). The SPEF handed over leaves fill out;
+- the partition's Metal2 density, 35.3%, has 0.3 points of margin, and its TopMetal1,
+  27.6%, 2.6 points, since its fill leaves the top's stripes and its own Metal5 straps
+  open (signoff-19);
+- the ECO's scratch routing holds the clock trunks at the LEF's spacing, not their
+  rule's double spacing (review finding R45), and the corridors that its rerouted nets
+  leave are not filled again;
+- Metal5 fill over the banks couples to the banks' own wiring, which their timing views
+  do not hold (R50);
 - sign-off's bench takes twelve runs, all used by the base, so the ECO bench's new
-  checks run after the stimulus of existing runs (downlink, stopped lane, drift, core
-  reset). Its start-window rounds cover one lane spread (L = 1);
-- the stricter antenna deck marks one gate inside bank 1's outline at a ratio of 215.7
-  on the top's GDS, under the 220 that may stand with its reason, which sign-off's
-  antenna check passes (signoff-15, signoff-17). Release 1.2's top had none;
-- the ECO router's own check left one Metal2 spacing marker between the tie nets
-  `spare_1_low_3` and `spare_1_low_4`, where sign-off's DRC (the kit's deck) passes.
-  Why the two differ was not examined (eco-1, signoff-17);
+  checks run after the stimulus of existing runs. Its start-window rounds cover one
+  lane spread (L = 1);
 - mutant 93, `last_done` in line control with its next state inverted, survives in
-  the draws of both tops. Lockstep runs of the cluster show no difference, and a Yosys
-  induction proves it equivalent only under the assumption that a line's frame marks
-  come an even number of cycles apart, which is argued from the RTL and not proven
+  the draws of both tops, proven equivalent only under an argued assumption
   (mutants-4). The same three partition survivors as in mutants-3 recur;
-- the elastic buffer's 416 storage flops still load on a free lane clock. Gated by
-  word they saved about 1.3 mW a partition but broke the partition's LCLK skew
-  (0.739 ns) and lane port skew (0.581 ns) in trial A of power-3, and the lane
-  clock tree was not rebuilt to take them;
-- cells on paths with slack were not sized down after closure. The goal was met
-  without it, and the partition's worst margins are 0.054 to 0.064 ns, so it was not
-  tried;
-- the partition's recovery check into the lane side's reset synchronizer counts the
-  mean clock arrival through the input delay's reference, and holds +0.074 ns in
-  signoff-17 (power-3, review finding R29);
-- the top's central strip between the bank rows is saturated on Metal3 and Metal5,
-  so repaired nets can detour by up to 4 mm and detailed routing can stand still in
-  one router thread, and the locked outline leaves no room to make the strip taller
-  (route-stall-1). In release 1.2's runs the top's incremental global routing after
-  repair took 14 to over 53 minutes and one repair round 20 minutes (signoff-11,
-  signoff-12). The ECO's nets were routed in that strip with every other wire held
-  (eco-1);
-- the clock-trunk rule costs 0.139 ns at global route, against the aim of no loss
-  (clock-trunk-1), and the partition keeps the tree builder's own rules on the nets
-  below its clock gates;
-- not run: crosstalk analysis and the kit's DRC density deck (the integration notes
-  list these and the rest).
+- `make power-breakdown` stops at the spare cells on both tops (a loop through a spare
+  flip-flop's scan net, and a tie cell that it cannot attribute); the ECO's power by
+  unit was read from sign-off's `instances.tsv` instead (eco-pair-workload);
+- the elastic buffer's 416 storage flops still load on a free lane clock (power-3);
+- cells on paths with slack were not sized down after closure;
+- the partition's recovery into the lane side's reset synchronizer holds +0.074 ns in
+  sign-off (power-3, R29);
+- the top's central strip between the bank rows is saturated on Metal3 and Metal5
+  (route-stall-1);
+- the clock-trunk rule costs 0.139 ns at global route (clock-trunk-1);
+- not run: crosstalk analysis.
 
 ## Building and testing
 
@@ -216,9 +240,11 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
                      # partition and the ECO's top into build/handoff, from the checkout's
                      # build; fails if a clock or Gray report misses its limit or a LEF
                      # signal pin lacks antenna data
-    make checks      # the project's eight own checks (four-state reset, scan shift,
+    make checks      # the project's ten own checks (four-state reset, scan shift,
                      # utilization, latency, clocks, Gray buses, flat timing, stricter
-                     # antenna deck), on the partition's and the ECO's top's final layouts
+                     # antenna deck, fill inside the abstracts' obstructions, the fill's
+                     # timing bound), on the partition's and the ECO's top's final layouts
+    make fill_bound  # both levels timed with the wire capacitance that the fill adds
     make power-breakdown  # power by group and unit, registers clocked without loading and
                           # toggles for discarded results, from both sign-off runs
     make read-path   # the bank read path's stages on the routed top, and one merged cycle's slack
