@@ -784,7 +784,11 @@ it:
 * the partition's reset inputs, from ``rst_lane_n`` and ``rst_core_n`` through their port
   buffers, and the nets into the write reset synchronizer's reset pins. The recovery into
   that synchronizer holds +0.074 ns of its 4.0 ns bound, and with twice the space it missed
-  by 0.022 ns on the raised extraction (run fill-2).
+  by 0.022 ns on the raised extraction (run fill-2);
+* at the top, the nets into the partitions' schedule, firing and configuration pins.
+  They are long and driven by small cells, and with the fill's rise the path from
+  ``u_align_schedule.beat[0]`` to a partition's FIFO read missed flat setup by 0.041 ns
+  (run signoff-19).
 
 Windows
 ~~~~~~~

@@ -148,7 +148,12 @@ With quiet windows counted from 100 um of quiet wire (run on the same extraction
 the run, with ``fill_rise.py`` changed accordingly), the quiet rises became 6.2, 7.5 and
 7.8% on Metal2 to Metal4 in the partition, and the partition alone passed; flat timing
 still missed by 0.045 ns at ``u_tile0/u_fifo.read_word[15]``, the FIFO's read of its
-storage words, whose nets are not quiet. Making that path quiet changes the partition's
-fill, and so every fill and sign-off after it.
+storage words. The path starts at the top's ``u_align_schedule.beat[0]``, whose
+``align_beat[0]`` (0.43 pF from an ``sdfrbpq_2``) and the buffered net after it
+(0.83 pF from a ``buf_4``) cross the die to the partition. With the top's nets into the
+partitions' ``align_*``, ``fire_*`` and ``cfg_*`` pins made quiet, the top filled again
+on this run's routed top and extracted anew, flat timing passed by +0.005 ns at the
+slow corner and hold by +0.036 ns at the fast corner (a trial after the run, on the base's
+top; the ECO's was not filled again). The partition's fill stays as it is.
 
 Not run: ``make handoff`` as a release, since the ECO's top is not signed off.

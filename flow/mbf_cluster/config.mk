@@ -99,3 +99,7 @@ export GDS_EXTRA = $(PLATFORM_DIR)/gds/$(SRAM).gds $(PROJECT_ROOT)/build/flow/mb
 
 # fill
 export FILL_QUIET_PORTS = LCLK* lane*
+# The nets into the partitions' schedule, firing and configuration pins are long and driven by small
+# cells; with the fill's rise the path from u_align_schedule.beat[0] through align_beat[0] to a
+# partition's FIFO read missed flat setup by 0.041 ns (run signoff-19), and passed with them quiet.
+export FILL_QUIET_PINS = u_tile*/align_* u_tile*/fire_* u_tile*/cfg_*

@@ -130,8 +130,9 @@ proc write_fill_keepouts {path} {
     puts $keepouts "obstruct $layer"
   }
 
-  # quiet nets: clock trunks (the nets with the tree's non-default rule), the Gray pointer bits into their
-  # first synchronizer stage, and the lane inputs from their ports through the port buffers
+  # quiet nets: clock trunks (the nets with the tree's non-default rule), the nets on listed pins (such
+  # as the Gray pointer bits into their first synchronizer stage), and the inputs from listed ports
+  # through the port buffers
   set quiet [dict create]
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -144,7 +145,7 @@ proc write_fill_keepouts {path} {
       error "FILL_QUIET_PINS: $pattern matches no pin"
     }
     foreach net [get_nets -of_objects $pins] {
-      dict set quiet [[sta::sta_to_db_net $net] getName] gray
+      dict set quiet [[sta::sta_to_db_net $net] getName] pin
     }
   }
   foreach pattern [env_list FILL_QUIET_PORTS] {

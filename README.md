@@ -188,9 +188,10 @@ Open:
   `u_tile0/u_fifo.read_word[15]` (the FIFO's read of its storage words) and the
   partition alone by 0.008 ns at the recovery into `u_write_reset_sync.stage2`. Counting
   quiet windows from 100 um of quiet wire, as `fill_rise.py` now does, closes the
-  partition's miss on the same extractions; the flat miss stays (-0.045 ns) until the
-  FIFO's read path is made quiet, which changes the partition's fill and every sign-off
-  after it. Clock and Gray limits pass with the rise;
+  partition's miss on the same extractions. The flat miss starts at the top's
+  `align_beat[0]`; with the top's nets into the partitions' schedule, firing and
+  configuration pins made quiet, as main now does, a trial on signoff-19's top passed
+  by +0.005 ns. Clock and Gray limits pass with the rise;
 - the fill's bound raises each net by the worst 100 um window of each layer that it
   uses. It is far above most nets' own rise (the select stage's nets rise by 2 to 3%
   with the fill grounded and are raised by 17 to 24%), and the quiet nets are too few
