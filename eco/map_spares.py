@@ -170,12 +170,13 @@ for net in block.getNets():
                     x = track * PITCH
                     if box.xMin() < x + REACH and box.xMax() > x - REACH:
                         tracks.discard(track)
-# each pin without a free track counts as 1000 um of distance, each with one as 100 um
+# Each pin with at most one free track counts as 1000 um of distance. With one left, the router
+# still dropped its via onto the covered track and shorted the net above (run signoff-19).
 access_cost = {}
 for name, _, _, _, _, tracks in pins:
-    cost = 1000000 if not tracks else 100000 if len(tracks) == 1 else 0
+    cost = 1000000 if len(tracks) <= 1 else 0
     access_cost[name] = access_cost.get(name, 0) + cost
-print(f"{sum(1 for cost in access_cost.values() if cost >= 1000000)} spares have a pin without a free Metal2 track")
+print(f"{sum(1 for cost in access_cost.values() if cost >= 1000000)} spares have a pin with at most one free Metal2 track")
 
 # spares by type, nearest to the anchor first, with the cost of their pin access added
 for master in spares:

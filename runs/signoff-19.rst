@@ -42,7 +42,12 @@ output pin of ``spare_0_o21ai_1_0`` at x = 2004.96 um, where the base's Metal2 w
 (its partition abstract now carries the fill) put that wire there; in release 1.3 the
 pin was free. The ECO's own wire check passed, since it compares only which nets
 changed. The mapping takes the nearest free spare with a pin-access cost, which does
-not see another net's wire over a pin. Everything else of the ECO's sign-off passed:
+not see another net's wire over a pin: it counted a pin with one free Metal2 track as
+100 um of distance. With any pin of at most one free track counted as 1000 um
+(``eco/map_spares.py``, after the run), the ECO run again on this run's base took 22
+spares, changed 47 nets and ended its routing with only the known false marker, and
+sign-off's ``frozen``, ``routing`` (shorts with the fill traced) and ``lvs`` passed on it.
+Everything else of the ECO's sign-off passed in the run:
 ``frozen`` (no cell added, moved or resized, ``base_layers`` with 0 changes although
 494 fill shapes were taken out near the new metal and 365 put back), density, DRC,
 equivalence, bench, gate simulation, timing and power.

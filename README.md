@@ -83,7 +83,8 @@ to Metal2 via onto the output pin of the spare `spare_0_o21ai_1_0` under the bas
 Metal2 wire of `u_pair_combiner.u_bank6.data_q[28]`, whose new routing now passes
 over that pin, and ended with the short among its three markers (run signoff-19). The
 partition's and the base's top's layouts are those that release 1.4 will take; the
-ECO's mapping or routing must avoid spares whose pins another net's wire covers.
+ECO's mapping now keeps off spares with a pin of at most one free Metal2 track, and
+on that base the ECO's `routing`, `lvs` and `frozen` then passed.
 
 Earlier releases are rebuilt from their commits, each with `make signoff` and then
 `make handoff` from a clean checkout and an empty build folder:
@@ -181,8 +182,9 @@ Open:
 
 - release 1.4 itself: the ECO's top of signoff-19 has one Metal2 short between its net
   `eco_pair_spare_0_o21ai_1_0_y` and `u_pair_combiner.u_bank6.data_q[28]`, which fails
-  its sign-off's `routing` and `lvs`. The ECO must avoid that spare or route the net
-  that covers its pin, and a clean `make signoff` and `make handoff` must then run;
+  its sign-off's `routing` and `lvs`. The ECO's mapping now keeps off spares with a pin
+  of at most one free Metal2 track, and on signoff-19's base its sign-off's `frozen`,
+  `routing` and `lvs` then pass; a clean `make signoff` and `make handoff` must run;
 - the own check `fill_bound` fails in signoff-19: with every net raised by the largest
   window rise of its layers, flat setup misses by 0.041 ns at
   `u_tile0/u_fifo.read_word[15]` (the FIFO's read of its storage words) and the
