@@ -81,10 +81,11 @@ all three configurations). Release 1.4 is not made yet. Its candidate run signof
 The ECO's top failed on one short: its router, in the scratch design, dropped a Metal1
 to Metal2 via onto the output pin of the spare `spare_0_o21ai_1_0` under the base's
 Metal2 wire of `u_pair_combiner.u_bank6.data_q[28]`, whose new routing now passes
-over that pin, and ended with the short among its three markers (run signoff-19). The
-partition's and the base's top's layouts are those that release 1.4 will take; the
-ECO's mapping now keeps off spares with a pin of at most one free Metal2 track, and
-on that base the ECO's `routing`, `lvs` and `frozen` then passed.
+over that pin, and ended with the short among its three markers (run signoff-19). Since
+that run, the ECO's mapping keeps off spares with a pin of at most one free Metal2
+track, and on that base the ECO's `routing`, `lvs` and `frozen` then passed; and the
+top's fill keeps the nets into the partitions' schedule, firing and configuration pins
+quiet, against `fill_bound`'s flat miss. Both levels' routing is unchanged by either.
 
 Earlier releases are rebuilt from their commits, each with `make signoff` and then
 `make handoff` from a clean checkout and an empty build folder:
