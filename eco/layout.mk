@@ -42,7 +42,7 @@ PATCH := $(PROJECT_ROOT)/eco/pair_phase.v
 ECO_INPUTS := $(START_DB) $(START_DEF) $(START_GDS) $(PATCH) $(PROJECT_ROOT)/flow/spare_group.txt $(FLOW_SCRIPTS)/util.tcl \
   $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/extract.tcl $(SDC_FILE) $(WIRE_RC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \
   $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ROUTE_LEFS)
-$(eval $(call hashed,$(OUT)/final,$(addprefix $(PROJECT_ROOT)/eco/,synth_patch.tcl map_spares.py route.py finish.tcl wire_changes.py) \
+$(eval $(call hashed,$(OUT)/final,$(addprefix $(PROJECT_ROOT)/eco/,synth_patch.tcl map_spares.py route.py pin_shorts.py finish.tcl wire_changes.py) \
   $(FLOW_SCRIPTS)/fill_keepouts.tcl $(PROJECT_ROOT)/scripts/fill.py $(PROJECT_ROOT)/scripts/stream_gds.py $(GDS_SOURCES) $(ECO_INPUTS),,ECO_THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENTS FILL_CELLS RCX_RULES CUT_RESISTANCE EXTRACT_CAP_SCALE))
 $(OUT)/final.odb: $(OUT)/final.hash
 	@mkdir -p $(OUT)/logs $(OUT)/reports
@@ -51,13 +51,21 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	@PATCH_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib SPARE_GROUP=$(PROJECT_ROOT)/flow/spare_group.txt \
 	  PATCH_RTL=$(PATCH) PATCH_OUT=$(OUT)/patch yosys -q -l $(OUT)/logs/patch.log -c $(PROJECT_ROOT)/eco/synth_patch.tcl > /dev/null || \
 	  { tail -n 30 $(OUT)/logs/patch.log; exit 1; }
-	@echo "eco: patch laid onto the spares"
-	@PATCH_JSON=$(OUT)/patch.json $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/map_spares.py > $(OUT)/logs/map.log 2>&1 || \
-	  { tail -n 30 $(OUT)/logs/map.log; exit 1; }
-	@tail -n 1 $(OUT)/logs/map.log
-	@echo "eco: routing of the changed nets"
-	@NUM_CORES=$(ECO_THREADS) $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/route.py > $(OUT)/logs/route.log 2>&1 || \
-	  { tail -n 30 $(OUT)/logs/route.log; exit 1; }
+	@rm -f $(OUT)/excluded_spares.txt; touch $(OUT)/excluded_spares.txt
+	@for round in 1 2 3; do \
+	  echo "eco: patch laid onto the spares (round $$round)"; \
+	  PATCH_JSON=$(OUT)/patch.json $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/map_spares.py > $(OUT)/logs/map.log 2>&1 || \
+	    { tail -n 30 $(OUT)/logs/map.log; exit 1; }; \
+	  tail -n 1 $(OUT)/logs/map.log; \
+	  echo "eco: routing of the changed nets"; \
+	  NUM_CORES=$(ECO_THREADS) $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/route.py > $(OUT)/logs/route.log 2>&1 || \
+	    { tail -n 30 $(OUT)/logs/route.log; exit 1; }; \
+	  before=$$(wc -l < $(OUT)/excluded_spares.txt); \
+	  python3 $(PROJECT_ROOT)/eco/pin_shorts.py $(OUT)/reports/eco_drc.rpt $(OUT)/placed.def $(OUT)/reports/spares_used.tsv \
+	    $(KIT_LEFS) --excluded $(OUT)/excluded_spares.txt | tee $(OUT)/logs/pin_shorts_$$round.log || exit 1; \
+	  if [ $$(wc -l < $(OUT)/excluded_spares.txt) -eq $$before ]; then break; fi; \
+	  if [ $$round = 3 ]; then echo "eco: the router still leaves a short at a spare's pin after three rounds"; exit 1; fi; \
+	 done
 	@echo "eco: check and extraction"
 	@$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/eco/finish.tcl > $(OUT)/logs/finish.log 2>&1 || \
 	  { tail -n 30 $(OUT)/logs/finish.log; rm -f $@; exit 1; }

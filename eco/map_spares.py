@@ -135,8 +135,7 @@ for group in spares.values():
             if iterm.getSigType() == "SIGNAL" and iterm.getMTerm().getName() not in ("CLK", "RESET_B", "SCD", "SCE"):
                 box = iterm.getBBox()
                 tracks = set(range(-(-box.xMin() // PITCH), box.xMax() // PITCH + 1))
-                pins.append([inst.getName(), box.xMin(), box.yMin() - MARGIN, box.xMax(), box.yMax() + MARGIN, tracks,
-                             len(tracks)])
+                pins.append([inst.getName(), box.xMin(), box.yMin() - MARGIN, box.xMax(), box.yMax() + MARGIN, tracks])
 BIN = 5000
 bins = {}
 for entry in pins:
@@ -161,7 +160,7 @@ for net in block.getNets():
                 for by in range(box.yMin() // BIN, box.yMax() // BIN + 1):
                     near += bins.get((bx, by), [])
             for entry in near:
-                name, x1, y1, x2, y2, tracks, _ = entry
+                name, x1, y1, x2, y2, tracks = entry
                 if box.yMin() >= y2 or box.yMax() <= y1:
                     continue
                 if any(iterm.getNet() is not None and iterm.getNet().getName() == net.getName()
@@ -171,23 +170,22 @@ for net in block.getNets():
                     x = track * PITCH
                     if box.xMin() < x + REACH and box.xMax() > x - REACH:
                         tracks.discard(track)
-# A pin with no track over it counts as 1000 um of distance, one with a single track as 100 um.
-# A pin that another net's Metal2 covers in part counts as 1000 um once at most one track is left
-# free: with one left, the router still dropped its via onto the covered track and shorted the net
-# above (run signoff-19). Counting every pin with at most one track so (as once tried) took nearly
-# all spares out alike, and the mapping went to far groups whose long nets broke the slew limit.
+# Each pin without a free track counts as 1000 um of distance, each with one as 100 um. A spare at
+# whose pin the ECO's router left a short in an earlier round is not taken (eco/pin_shorts.py): in run
+# signoff-19 it dropped a via onto the covered one of an output's two tracks. Raising every pin with
+# at most one free track to 1000 um instead took 208 spares out alike, and the mapping went to far
+# groups whose long nets broke the slow corner's slew limit (run signoff-20).
 access_cost = {}
-for name, _, _, _, _, tracks, drawn in pins:
-    covered = len(tracks) < drawn
-    if not tracks or (covered and len(tracks) <= 1):
-        cost = 1000000
-    elif len(tracks) == 1:
-        cost = 100000
-    else:
-        cost = 0
+for name, _, _, _, _, tracks in pins:
+    cost = 1000000 if not tracks else 100000 if len(tracks) == 1 else 0
     access_cost[name] = access_cost.get(name, 0) + cost
-print(f"{sum(1 for cost in access_cost.values() if cost >= 1000000)} spares have a pin without a free Metal2 track "
-      "or with one beside another net's Metal2")
+print(f"{sum(1 for cost in access_cost.values() if cost >= 1000000)} spares have a pin without a free Metal2 track")
+excluded = set()
+if os.path.exists(f"{out}/excluded_spares.txt"):
+    with open(f"{out}/excluded_spares.txt") as channel:
+        excluded = set(channel.read().split())
+for name in sorted(excluded):
+    print(f"{name} is not taken: the router left a short at its pin in an earlier round")
 
 # spares by type, nearest to the anchor first, with the cost of their pin access added
 for master in spares:
@@ -207,7 +205,7 @@ def spare_free(inst):
 
 def take(master):
     for inst in spares.get(master, []):
-        if spare_free(inst) and inst not in taken:
+        if spare_free(inst) and inst not in taken and inst.getName() not in excluded:
             taken.append(inst)
             return inst
     raise SystemExit(f"no free spare {master} left")
