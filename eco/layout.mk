@@ -51,7 +51,7 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	@PATCH_LIBERTY=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib SPARE_GROUP=$(PROJECT_ROOT)/flow/spare_group.txt \
 	  PATCH_RTL=$(PATCH) PATCH_OUT=$(OUT)/patch yosys -q -l $(OUT)/logs/patch.log -c $(PROJECT_ROOT)/eco/synth_patch.tcl > /dev/null || \
 	  { tail -n 30 $(OUT)/logs/patch.log; exit 1; }
-	@rm -f $(OUT)/excluded_spares.txt; touch $(OUT)/excluded_spares.txt
+	@rm -f $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt; touch $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt
 	@for round in 1 2 3; do \
 	  echo "eco: patch laid onto the spares (round $$round)"; \
 	  PATCH_JSON=$(OUT)/patch.json $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/map_spares.py > $(OUT)/logs/map.log 2>&1 || \
@@ -60,10 +60,11 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	  echo "eco: routing of the changed nets"; \
 	  NUM_CORES=$(ECO_THREADS) $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/route.py > $(OUT)/logs/route.log 2>&1 || \
 	    { tail -n 30 $(OUT)/logs/route.log; exit 1; }; \
-	  before=$$(wc -l < $(OUT)/excluded_spares.txt); \
+	  before=$$(cat $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt | wc -l); \
 	  python3 $(PROJECT_ROOT)/eco/pin_shorts.py $(OUT)/reports/eco_drc.rpt $(OUT)/placed.def $(OUT)/reports/spares_used.tsv \
-	    $(KIT_LEFS) --excluded $(OUT)/excluded_spares.txt | tee $(OUT)/logs/pin_shorts_$$round.log || exit 1; \
-	  if [ $$(wc -l < $(OUT)/excluded_spares.txt) -eq $$before ]; then break; fi; \
+	    $(OUT)/changed_nets.txt $(KIT_LEFS) --excluded $(OUT)/excluded_spares.txt --rerouted $(OUT)/rerouted_nets.txt \
+	    | tee $(OUT)/logs/pin_shorts_$$round.log || exit 1; \
+	  if [ $$(cat $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt | wc -l) -eq $$before ]; then break; fi; \
 	  if [ $$round = 3 ]; then echo "eco: the router still leaves a short at a spare's pin after three rounds"; exit 1; fi; \
 	 done
 	@echo "eco: check and extraction"

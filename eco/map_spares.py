@@ -170,11 +170,12 @@ for net in block.getNets():
                     x = track * PITCH
                     if box.xMin() < x + REACH and box.xMax() > x - REACH:
                         tracks.discard(track)
-# Each pin without a free track counts as 1000 um of distance, each with one as 100 um. A spare at
-# whose pin the ECO's router left a short in an earlier round is not taken (eco/pin_shorts.py): in run
-# signoff-19 it dropped a via onto the covered one of an output's two tracks. Raising every pin with
-# at most one free track to 1000 um instead took 208 spares out alike, and the mapping went to far
-# groups whose long nets broke the slow corner's slew limit (run signoff-20).
+# Each pin without a free track counts as 1000 um of distance, each with one as 100 um. Where the ECO's
+# router left a short at a spare's pin (in run signoff-19 it dropped a via onto the covered one of an
+# output's two tracks), the next round routes the held net again, and if that does not serve, leaves
+# the spare out (eco/pin_shorts.py). Raising every pin with at most one free track to 1000 um instead
+# took 208 spares out alike, and the mapping went to far groups whose long nets broke the slow
+# corner's slew limit (run signoff-20).
 access_cost = {}
 for name, _, _, _, _, tracks in pins:
     cost = 1000000 if not tracks else 100000 if len(tracks) == 1 else 0
@@ -315,6 +316,17 @@ with open(f"{out}/reports/spares_used.tsv", "w") as channel:
         channel.write(f"{name}\t{inst.getName()}\t{inst.getMaster().getName()}\t{x / 1000:.2f}\t{y / 1000:.2f}\n")
 # A net that lost a pin, or that the patch created, is routed whole. A net that only gained pins keeps
 # its wiring, and only the new connections are routed to it, so that no long net of the base moves.
+# A held net of the base at whose crossing of a spare's pin the router left a short in an earlier
+# round is routed again whole with the ECO's nets (eco/pin_shorts.py).
+if os.path.exists(f"{out}/rerouted_nets.txt"):
+    with open(f"{out}/rerouted_nets.txt") as channel:
+        for name in channel.read().split():
+            net = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+            if net is None or net.isSpecial() or net.getSigType() != "SIGNAL":
+                raise SystemExit(f"{name}, to be routed again, is no signal net of the base")
+            print(f"{net.getName()} is routed again: the router left a short where it crosses a spare's pin")
+            changed.add(net.getName())
+            losing.add(net.getName())
 changed = sorted(name for name in changed if block.findNet(name) is not None)
 whole = [name for name in changed if name in losing or block.findNet(name).getWire() is None]
 with open(f"{out}/changed_nets.txt", "w") as channel:

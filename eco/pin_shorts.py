@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""Spares at whose outline the ECO's router left a short.
+"""Shorts that the ECO's router left at the spares that the mapping took.
 
 The ECO's router holds every other net as it is, and where another net's Metal2 covers a spare's pin
 it can still drop its via there (run signoff-19). This reads the router's marker report, and for each
-short that lies inside the outline of a spare that the mapping took, adds that spare to the list of
-spares that the next round of mapping leaves out. It prints one line per short and exits 0; the
-caller runs the mapping again while the list grows.
+short that lies inside the outline of a spare that the mapping took:
+- the base's net in it, held until then, is routed again with the ECO's nets in the next round
+  (listed in the file of --rerouted), so that the router can move it off the pin;
+- where that net was already routed again, or the short is between the ECO's own nets, the spare is
+  left out of the next round's mapping (listed in the file of --excluded).
+It prints one line per short and exits 0; the caller runs mapping and routing again while a list grows.
 
-    pin_shorts.py MARKERS PLACED_DEF SPARES_USED CELL_LEF [CELL_LEF...] --excluded FILE
+    pin_shorts.py MARKERS PLACED_DEF SPARES_USED CHANGED_NETS CELL_LEF [CELL_LEF...] --excluded FILE --rerouted FILE
 """
 import argparse
 import re
@@ -70,8 +73,10 @@ def main():
     parser.add_argument("markers")
     parser.add_argument("placed_def")
     parser.add_argument("spares_used")
+    parser.add_argument("changed_nets")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--excluded", required=True)
+    parser.add_argument("--rerouted", required=True)
     args = parser.parse_args()
 
     with open(args.spares_used) as channel:
@@ -92,20 +97,44 @@ def main():
             width, height = height, width
         outlines[name] = (x / units, y / units, x / units + width, y / units + height)
 
-    found = []
+    with open(args.changed_nets) as channel:
+        changed = {line.strip().replace("\\", "") for line in channel if line.strip()}
+    with open(args.rerouted) as channel:
+        rerouted = {line.strip() for line in channel if line.strip()}
+
+    excluded = []
+    reroute = []
     shorts = 0
     for kind, sources, (x1, y1, x2, y2), layer in read_markers(args.markers):
         if kind != "Short":
             continue
         shorts += 1
+        nets = [word[4:].replace("\\", "") for word in sources.split() if word.startswith("net:")]
+        if len(nets) != 2:
+            sys.exit(f"unparsed short between {sources} in {args.markers}")
         inside = [name for name, (a, b, c, d) in outlines.items() if x1 < c and x2 > a and y1 < d and y2 > b]
-        where = ", ".join(inside) if inside else "no spare taken"
-        print(f"short on {layer} at ({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f}) between {sources}: {where}")
-        found += [name for name in inside if name not in found]
-    with open(args.excluded, "a") as channel:
-        for name in found:
+        where = f"({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f})"
+        if not inside:
+            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}: at no spare taken")
+            continue
+        held = [net for net in nets if net not in changed]
+        if held and not all(net in rerouted for net in held):
+            fresh = [net for net in held if net not in rerouted and net not in reroute]
+            reroute += fresh
+            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}, at {', '.join(inside)}: "
+                  f"{', '.join(held)} routed again in the next round")
+        else:
+            fresh = [name for name in inside if name not in excluded]
+            excluded += fresh
+            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}, at {', '.join(inside)}: "
+                  "spare left out of the next round")
+    with open(args.rerouted, "a") as channel:
+        for name in reroute:
             channel.write(name + "\n")
-    print(f"{shorts} shorts, {len(found)} spares left out of the next round")
+    with open(args.excluded, "a") as channel:
+        for name in excluded:
+            channel.write(name + "\n")
+    print(f"{shorts} shorts, {len(reroute)} held nets routed again and {len(excluded)} spares left out in the next round")
 
 
 if __name__ == "__main__":
