@@ -510,6 +510,16 @@ and what followed.
      - 0
      - ECO top: 1 Metal2 short (routing, lvs); density passes at every level
      - 79.82 mW base top, 79.88 mW ECO top (17.41 mW a partition)
+   * - signoff-20
+     - a3a53ba
+     - both levels and the ECO
+     - make signoff with fill, clean checkout; release 1.4 candidate, ECO top not signed off
+     - 0.000 partition (lockup latch), +0.819 base top, +0.034 ECO top (far spares); flat with the fill's rise -1.006
+     - 0.000
+     - +0.064 partition, +0.151 base top, +0.149 ECO top
+     - 0
+     - ECO top: slow slew over on 5 pins (electrical); density, DRC, LVS pass at every level
+     - 79.82 mW base top, 79.90 mW ECO top (17.41 mW a partition)
 
 Releases
 --------
@@ -592,3 +602,4 @@ Records
 * `fill-2 <fill-2.rst>`_
 * `signoff-18 <signoff-18.rst>`_
 * `signoff-19 <signoff-19.rst>`_
+* `signoff-20 <signoff-20.rst>`_
