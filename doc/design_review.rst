@@ -19,8 +19,10 @@ names for R32 to R37, ran first on the base's routed top in run eco-1 and then
 in release 1.3's run signoff-17, where the ECO's configuration gave ``SIGNOFF
 PASS`` and every own check passed on its top. Findings R39 to R50 come from a review
 of the plan's fill section for release 1.4, given the requirements and the plan
-alone. Their checks ran in runs signoff-18 and signoff-19, the release 1.4
-candidate; ``fill_bound`` (R41) failed there and stands open in the README.
+alone. Their checks ran in runs signoff-18 to signoff-20, the release 1.4
+candidates, and in release 1.4's run signoff-21, where sign-off passed at all three
+configurations with the density rules and every own check passed, ``fill_bound`` (R41)
+included.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +506,8 @@ candidate; ``fill_bound`` (R41) failed there and stands open in the README.
        the early ones, in every mode and corner, for flat timing, the clock
        report and the Gray report. The hand-off's SPEF leaves fill out, and the
        integration notes say so and give the rise.
-     - Own check ``fill_bound`` (signoff-19: fails by 0.041 ns flat, open).
+     - Own check ``fill_bound`` (signoff-19: failed by 0.041 ns flat; signoff-21:
+       passes, flat setup +0.046 ns and hold +0.048 ns with the rise).
    * - R42
      - The quiet-net keep-outs stop at a level's edge: the partition fills
        beside the top's wires to its pins, and the top knows nothing of the

@@ -520,6 +520,16 @@ and what followed.
      - 0
      - ECO top: slow slew over on 5 pins (electrical); density, DRC, LVS pass at every level
      - 79.82 mW base top, 79.90 mW ECO top (17.41 mW a partition)
+   * - signoff-21
+     - 50f2d3f
+     - both levels and the ECO
+     - release 1.4: make signoff and make handoff from a clean checkout; SIGNOFF PASS at all three with density
+     - 0.000 partition (lockup latch), +0.819 top, flat +0.054; with the fill's rise flat +0.046
+     - 0.000
+     - +0.064 partition, +0.150 ECO top, flat +0.062; with the fill's rise +0.048
+     - 0
+     - clean at every level, density rules included
+     - 79.88 mW ECO top (paired workload), 79.82 mW base top (17.41 mW a partition)
 
 Releases
 --------
@@ -550,6 +560,11 @@ Releases are named by their commit and the run that signs them off.
      - signoff-17
      - spare cells at both levels (signoff-15), the strobe-phase check as a
        metal-only ECO on the routed top (eco-1, mutants-4)
+   * - 1.4
+     - 50f2d3f
+     - signoff-21
+     - fill at both levels and on the ECO's top, the kit's density rules in
+       sign-off, the fill's timing bound (density-1, fill-1, fill-2)
 
 Records
 -------
@@ -603,3 +618,4 @@ Records
 * `signoff-18 <signoff-18.rst>`_
 * `signoff-19 <signoff-19.rst>`_
 * `signoff-20 <signoff-20.rst>`_
+* `signoff-21 <signoff-21.rst>`_

@@ -29,7 +29,9 @@ mbf_cluster        PASS, 30 checks             1,190 s    513 s              454
 mbf_cluster_eco    FAIL: routing, lvs          1,270 s    503 s              479 s
 =================  ==========================  =========  =================  =======
 
-Release 1.3's run (signoff-17) took 7 and 28 minutes of DRC without the density rules.
+Release 1.3's run (signoff-17) took 319 s of DRC on the partition and 1,085 s on the
+top without the density rules (its reports' own times; this record first gave 7 and 28
+minutes, which were not read from them).
 The ECO's failure is one short on Metal2::
 
    fail shorts: 1 shorts: eco_pair_spare_0_o21ai_1_0_y to u_pair_combiner.u_bank6.data_q[28] on Metal2 at 2004.960 1021.860 um

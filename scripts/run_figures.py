@@ -92,6 +92,19 @@ def main(build, make_log, top_signoff="mbf_cluster"):
     scan = [match(r"^PASS scan_shift: (\d+) chains, (\d+) registers", read(checks / f"scan_{level}.log"),
                   f"the scan shift log of {level}") for level in ("mbf_tile", "mbf_cluster")]
     four = match(r"^PASS four_state$", log, "the make log")
+    # least margin over each level's density minimum, from the deck's own report
+    density = {}
+    for level, folder in ((tile, tile), (top, top_signoff)):
+        layers = match(r"(\w+)\s+Density % = ([\d.]+)%\s+\[Min = ([\d.]+)%", read(build / "signoff" / folder / "drc" / "density.log"),
+                       f"the density log of {folder}", every=True)
+        density[level] = min(((float(value) - float(least), name, value) for name, value, least in layers))
+    # the fill's bound: the flat sessions with the fill's rise follow its last rise report in the make log
+    bound_log = log[log.rfind("fill rise of mbf_cluster"):] if "fill rise of mbf_cluster" in log else ""
+    bound = match(r"^(PASS|FAIL) fill_bound", bound_log, "the fill bound's part of the make log")
+    bound_flat = match(r"^(?:PASS|FAIL) (\w+)\s+(\w+) setup WNS (-?[\d.]+) TNS [-\d.]+, hold WNS (-?[\d.]+)",
+                       bound_log[:bound_log.find("flat_timing")], "the fill bound's flat sessions", every=True)
+    if len(bound_flat) != 4:
+        raise Missing(f"{len(bound_flat)} flat sessions in the fill bound's part of the make log, not 4")
     antenna = {level: match(r"^(\d+) marker polygons, (\d+) over the allowed ratio of 220\n(PASS|FAIL) antenna_strict",
                             read(build / "antenna" / f"{level}.log"), f"the strict antenna log of {level}")
                for level in ("mbf_tile", "mbf_cluster")}
@@ -144,6 +157,13 @@ def main(build, make_log, top_signoff="mbf_cluster"):
         ("flat timing across the levels", "0 ns",
          f"setup {ns(float(timing[('func', 'slow')][0]))} (func, slow), hold "
          f"{ns(min(float(t[1]) for t in timing.values()))} (worst of both modes and corners)"),
+        ("flat timing with the fill's rise (own check `fill_bound`)", "0 ns",
+         f"{bound.lower()}: setup {ns(float(next(t[2] for t in bound_flat if t[:2] == ('func', 'slow'))))} (func, slow), "
+         f"hold {ns(min(float(t[3]) for t in bound_flat))} (worst of both modes and corners)"),
+        ("metal, Activ and GatPoly density, global and every 800 um window", "the kit's rules",
+         ("pass at both levels" if all(report[l]["checks"]["drc"]["status"] == "pass" for l in (tile, top)) else "not clean")
+         + "; least margin "
+         + ", ".join(f"{where} {density[l][1]} {density[l][2]}% (+{density[l][0]:.2f})" for l, where in ((tile, "partition"), (top, "top")))),
         ("utilization after placement", "52% +-3",
          f"partition {utilization['mbf_tile']}%, top {utilization['mbf_cluster']}%"),
         ("global route overflow, top", "0", f"{overflow[2]}"),
