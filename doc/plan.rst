@@ -669,6 +669,14 @@ free track as 100 um. Keeping Metal2 clear over every spare output through the
 base's routing, with a 0.3 um margin, kept the top's detailed routing from
 converging (run signoff-16), and is off (``SPARE_OUTPUT_CLEARANCE``).
 
+The router can still drop a via onto a spare's pin under a held net's Metal2
+(run signoff-19). Mapping and routing therefore run in rounds: where the
+router's report shows a short inside a taken spare's outline, the next round
+routes the held net in it again, whole, with the changed nets, and only if the
+short stays is the spare left out. Leaving the spare out at once, or counting
+every pin with one free track as 1,000 um, sent gates to spares 350 to 400 um
+away whose nets broke the slow corner's slew limit (run signoff-20).
+
 Hold on the new paths is short register to register inside the strip, on
 leaves of the same tree. Where it fails, a spare delay cell goes on the path,
 never a new cell.
