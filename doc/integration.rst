@@ -9,20 +9,31 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The figures below are those of release 1.3. They come from run signoff-17, a ``make
-signoff`` followed by ``make handoff`` from a clean checkout of commit 47a0c1d, unless
-a table names another run, and each table names the run that made its figures.
-Release 1.3 hands over the ECO's top, which is the base's routed top with the
-strobe-phase change laid onto its spare cells, together with the flow's partition.
+The figures below are those of release 1.4. They come from run signoff-21, a ``make
+signoff`` followed by ``make handoff`` from a clean checkout of commit 50f2d3f,
+unless a table names another run, and each table names the run that made its figures.
+Every table gives signoff-21's figures, except the power table, which sets
+signoff-17's beside them, and the rows of known weaknesses that name older runs.
+Release 1.4 hands over the ECO's top, which is the base's routed and filled top with
+the strobe-phase change laid onto its spare cells, together with the flow's partition.
 Pin positions and cell counts are read from the routed databases with
 ``scripts/layout_figures.tcl``, and the LEF views are compared with those of
-signoff-12 by ``scripts/compare_lef_pins.sh``. The clock and Gray-bus figures at the
+signoff-17 by ``scripts/compare_lef_pins.sh``. The clock and Gray-bus figures at the
 three corners are those of the hand-off reports. The reference register arrivals
 (``scripts/reference_arrival.tcl``), the flat port slacks and the uplink pin arrivals
 (``scripts/port_timing.tcl``) were measured after the run on that build's hand-off
-netlists, extractions and constraints of both levels, in flat timing sessions, and
-the bank read path with ``scripts/read_path.tcl`` on its routed tops. They are not
-figures of the ``signoff`` command itself.
+netlists, extractions and constraints of both levels, in flat timing sessions, and the
+bank read path with ``scripts/read_path.tcl`` on its routed tops. They are not figures
+of the ``signoff`` command itself.
+
+Release 1.4 is release 1.3's design with metal and Activ fill at both levels and on
+the ECO's top (see Fill) and the kit's density rules in sign-off. The top's flow
+repairs setup to a margin of 0.8 ns, because the fill adds capacitance to long wires
+that sign-off's extraction does not see. The ECO's mapping counts a spare pin that
+other nets' Metal2 leaves without a free track as 1,000 um of distance, and one with a
+single track as 100 um. Where its router still leaves a short at a spare's pin, the
+next round routes the held net there again with the ECO's nets. The partition's routed
+layout is that of release 1.3, and only its fill and abstract are new.
 
 Release 1.3 is release 1.2's design with eight groups of spare cells at each level
 and a metal-only ECO on the routed top that changes the pairing rule (see Pairing
@@ -65,7 +76,7 @@ SPEF                        each level at each of the three corners
 SDC                         modes ``func`` and ``shift``
 ==========================  ====================================================
 
-In signoff-17 the partition's folder holds these eleven files and the manifest, and
+In signoff-21 the partition's folder holds these eleven files and the manifest, and
 the top's folder the same eleven, the clock and Gray-bus reports of the three corners
 and the manifest, 18 files in all. A ``logs`` folder beside them keeps the hand-off's
 own checks of the GDS, the constraints and the views.
@@ -130,18 +141,18 @@ in signoff-15's build and 1.501 to 2.035 ns in signoff-17's.
 ================  ========================  ==============  ============  ====================  ==========
 Level             Outline                   Standard cells  Cell area     Spare and tie cells   Run
 ================  ========================  ==============  ============  ====================  ==========
-``mbf_tile``      799.68 x 721.98 um        15,331          315,653 um2   272, 3,397 um2        signoff-17
-``mbf_cluster``   3,347.52 x 1,281.42 um    11,279          225,254 um2   272, 3,397 um2        signoff-17
+``mbf_tile``      799.68 x 721.98 um        15,331          315,653 um2   272, 3,397 um2        signoff-21
+``mbf_cluster``   3,347.52 x 1,281.42 um    11,216          224,775 um2   272, 3,397 um2        signoff-21
 ================  ========================  ==============  ============  ====================  ==========
 
 The cell counts and areas are those of sign-off, on the ECO's top for
 ``mbf_cluster``. They include the antenna diodes that the flow inserted
-(``sg13g2_antennanp``, 745 at the top and 15 in the partition) and the spare and tie
+(``sg13g2_antennanp``, 694 at the top and 15 in the partition) and the spare and tie
 cells, and they leave out fill. The spare and tie cells are counted apart in the
 fifth column: 216 spare cells in eight groups, among them eight diodes, and 56
 ``sg13g2_tielo``. The ECO adds, removes, moves and resizes no cell, so its top holds
 the same cells as the base's. Without spares and ties the partition holds 15,059
-cells and the top 11,007. With its four partitions the block holds 72,603 standard
+cells and the top 10,944. With its four partitions the block holds 72,540 standard
 cells, 1,360 of them spare and tie cells, and the eight banks.
 
 The final netlists include the repair after routing. Each round times the extracted
@@ -166,25 +177,33 @@ corner in sign-off's report). The top took two rounds:
 =====  ===================================  ========================  =========  =========  ==========
 Round  Repair                               Left over                 Setup      Hold       Run
 =====  ===================================  ========================  =========  =========  ==========
-0      none, the routed layout is judged    3 registers on branch     +0.699 ns  +0.124 ns  signoff-17
-                                            nets
-1      leaf buffers for the registers, 28   10 slew pins              +0.613 ns  +0.150 ns  signoff-17
-       buffers and 2 cells resized, 24
-       hold buffers, 29 antenna diodes
-2      2 driver buffers, 11 buffers, 2      none                      +0.616 ns  +0.150 ns  signoff-17
-       hold buffers
+0      none, the routed layout is judged    5 slew and 2              -1.019 ns  +0.136 ns  signoff-21
+                                            capacitance pins, 3
+                                            registers on branch nets
+1      leaf buffers for the registers, 26   10 slew pins              +0.815 ns  +0.149 ns  signoff-21
+       buffers and 4 cells resized, 1
+       cell resized for setup, 23 hold
+       buffers, 6 antenna diodes
+2      2 driver buffers, 3 hold buffers     none                      +0.819 ns  +0.151 ns  signoff-21
 =====  ===================================  ========================  =========  =========  ==========
 
 The setup figures are those of each round's own timing after the changed nets are
-routed again. No hold delay cell sat on a path that missed setup, so none was made a
-buffer. The 10 slew pins that round 1 left lie on two nets, ``beam_data[93]`` and
-``beam_data[90]``, whose loads include the ``data_q`` registers of banks 4 and 6,
-and round 2 put a buffer at each driver. The diodes come from the antenna repair
-after each round's routing.
+routed again. Round 0 reads the routed layout before its slew and capacitance repair.
+After that repair in round 1, setup repair found one endpoint under the top's 0.8 ns
+margin (``u_pair_combiner.sum_a[6]`` at +0.692 ns) and resized one cell, which
+``scripts/repair_rounds.py`` does not count, so that step is taken from the round's
+log. No hold delay cell sat on a path that missed setup, so none was made a buffer.
+Round 2 put a buffer at the drivers of ``beam_data[93]`` and ``beam_data[90]``, whose
+loads include the ``data_q`` registers of banks 4 and 6. The diodes come from the
+antenna repair after each round's routing.
 
-The ECO starts from the base's final top and runs no repair round. It routes again
-only the 48 nets whose pins change and adds, moves and resizes no cell, as its
-sign-off's ``frozen`` check confirms.
+The ECO starts from the base's final top and runs no repair round. It adds, moves
+and resizes no cell, as its sign-off's ``frozen`` check confirms. In signoff-21 it
+adds 18 nets and routes 28 of the base's nets again, 46 in all by its own wire check
+and by the nets of the DEF. These include ``u_pair_combiner.u_bank6.data_q[28]``,
+whose wire its router had crossed at the output pin of ``spare_0_o21ai_1_0`` in the
+first round, so the second round routed it again whole with the ECO's nets. Sign-off's
+``nets_rerouted`` figure reads 47, and the extra net was not traced.
 
 Pins
 ----
@@ -192,22 +211,22 @@ Pins
 =======================  ===============================  ==========
 Figure                   Value                            Run
 =======================  ===============================  ==========
-outline                  3,347.52 x 1,281.42 um           signoff-17
-core area                (12.00, 15.12) to                signoff-17
+outline                  3,347.52 x 1,281.42 um           signoff-21
+core area                (12.00, 15.12) to                signoff-21
                          (3,335.52, 1,266.30) um
-obstruction              every layer, x 12.00 to          signoff-17
-                         3,335.52 um, full height
-signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-17
-supply pins              TopMetal2 straps, see Power      signoff-17
+obstruction              every layer, the whole outline   signoff-21
+signal pins              175, all Metal4, 0.20 x 0.72 um  signoff-21
+supply pins              TopMetal2 straps, see Power      signoff-21
 =======================  ===============================  ==========
 
-The outline, every pin rectangle and the obstructions of both LEF views are those of
-release 1.2. ``scripts/compare_lef_pins.sh`` finds no difference against the LEFs of
-signoff-12 at either level, and the ECO's top has the base's pins, as its sign-off's
-``frozen`` check confirms.
-
-The 12 um strips along the west and east edges are free on every layer. No chip
-wiring may cross the block elsewhere.
+The outline and every pin rectangle of both LEF views are those of release 1.3, and
+the ECO's top has the base's pins, as its sign-off's ``frozen`` check confirms.
+Against the LEFs of signoff-17, ``scripts/compare_lef_pins.sh`` reports 14 lines
+changed in the top's LEF and 369 in the partition's, all of them obstructions. The
+top's seven obstructions now cover the whole outline instead of the span from
+x = 12.00 to 3,335.52 um, and the partition's LEF adds its Metal5, TopMetal1 and
+TopMetal2 fill regions (see Fill). The block's fill comes to 1 um of its edge, so the 12 um strips along the west
+and east edges are no longer free, and no chip wiring may cross the block.
 
 Every signal pin touches the outline and is centred on the 0.48 um Metal4 track
 grid, so neighbouring spacings differ by up to 0.48 um about the pitch given
@@ -217,17 +236,17 @@ the block's origin (south-west corner).
 ==============  =====  ===================================  ==============  ======  ==========
 Group           Edge   Order, west to east                  Centres x (um)  Pitch   Run
 ==============  =====  ===================================  ==============  ======  ==========
-lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-17
+lane 0          south  ``LCLK0``, ``lane0_valid``,          282.72 to       11.4    signoff-21
                        ``lane0_frame``,                     590.88
                        ``lane0_data[23]`` to ``[0]``,
                        ``rst_lane0_n``
-lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-17
+lane 1          south  as lane 0                            1,107.36 to     11.4    signoff-21
                                                             1,415.52
-lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-17
+lane 2          south  as lane 0                            1,932.00 to     11.4    signoff-21
                                                             2,240.16
-lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-17
+lane 3          south  as lane 0                            2,756.64 to     11.4    signoff-21
                                                             3,064.80
-core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-17
+core            north  ``CORE_CLK``, ``rst_core_n``,        1,488.00 to     6.0     signoff-21
                        ``dl_data[7]`` to ``[0]``,           1,860.00
                        ``dl_valid``, ``dl_strobe``,
                        ``ul_data[31]`` to ``[0]``,
@@ -276,7 +295,7 @@ Lane inputs are timed against the lane clock at the block's pin. The core-clock
 ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
 takes that arrival at the register nearest the mean of each corner. The hand-off
 constraints name one register, the one nearest the mean at all three corners, which
-in signoff-17 is ``u_pair_combiner.u_bank0.data_q[32]``.
+in signoff-21 is ``u_pair_combiner.u_bank7.data_q[35]``.
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +354,9 @@ registers (the 16 spare flip-flops are counted and the banks are not), from
 Corner   Reference register,        Reference register,        Mean of top  Run
          early arrival              late arrival               registers
 =======  =========================  =========================  ===========  ==========
-slow     2.552 ns                   2.821 ns                   2.689 ns     signoff-17
-typical  1.623 ns                   1.794 ns                   1.705 ns     signoff-17
-fast     1.111 ns                   1.228 ns                   1.166 ns     signoff-17
+slow     2.555 ns                   2.824 ns                   2.687 ns     signoff-21
+typical  1.618 ns                   1.789 ns                   1.703 ns     signoff-21
+fast     1.105 ns                   1.221 ns                   1.165 ns     signoff-21
 =======  =========================  =========================  ===========  ==========
 
 Port slacks on the flat design, with the reference register above, are the worst
@@ -348,14 +367,14 @@ on the hand-off's netlists, extractions and ``func`` constraints of both levels:
 Ports                 Setup,      Setup,      Setup,      Hold,       Run
                       slow        typical     fast        worst
 ====================  ==========  ==========  ==========  ==========  ==========
-lane inputs           +1.447 ns   +2.703 ns   +3.395 ns   +0.440 ns   signoff-17
+lane inputs           +1.447 ns   +2.703 ns   +3.395 ns   +0.439 ns   signoff-21
                                                           (slow)
-downlink inputs       +2.735 ns   +3.627 ns   +4.129 ns   +0.596 ns   signoff-17
+downlink inputs       +2.808 ns   +3.673 ns   +4.158 ns   +0.581 ns   signoff-21
                                                           (fast)
-uplink outputs        +2.067 ns   +2.651 ns   +2.973 ns   +0.281 ns   signoff-17
+uplink outputs        +2.031 ns   +2.616 ns   +2.944 ns   +0.288 ns   signoff-21
                                                           (fast)
-``rst_core_n``        +2.833 ns   +3.314 ns   +3.582 ns   none        signoff-17
-``rst_laneN_n``       +3.215 ns   +3.538 ns   +3.705 ns   none        signoff-17
+``rst_core_n``        +2.422 ns   +3.051 ns   +3.428 ns   none        signoff-21
+``rst_laneN_n``       +3.214 ns   +3.538 ns   +3.705 ns   none        signoff-21
 ====================  ==========  ==========  ==========  ==========  ==========
 
 Clock insertion
@@ -371,34 +390,34 @@ arrivals are given beside their range.
 Clock     Corner   Sinks   Insertion          Skew      Port            Port registers,    Run
                                                         registers       mean early / late
 ========  =======  ======  =================  ========  ==============  =================  ==========
-CORE_CLK  slow     11,426  2.506 to 3.057 ns  0.551 ns  43, 2.777 to    2.651 / 2.931 ns   signoff-17
-                                                        2.960 ns
-CORE_CLK  typical  11,426  1.605 to 1.925 ns  0.319 ns  1.771 to        1.720 / 1.901 ns   signoff-17
-                                                        1.924 ns
-CORE_CLK  fast     11,426  1.100 to 1.360 ns  0.261 ns  1.226 to        1.212 / 1.340 ns   signoff-17
-                                                        1.360 ns
-LCLKn     slow     438     1.122 to 1.177 ns  0.055 ns  425, 1.122 to   1.037 / 1.149 ns   signoff-17
+CORE_CLK  slow     11,426  2.522 to 3.069 ns  0.547 ns  43, 2.765 to    2.655 / 2.935 ns   signoff-21
+                                                        2.971 ns
+CORE_CLK  typical  11,426  1.620 to 1.934 ns  0.315 ns  1.759 to        1.723 / 1.905 ns   signoff-21
+                                                        1.934 ns
+CORE_CLK  fast     11,426  1.108 to 1.365 ns  0.258 ns  1.216 to        1.215 / 1.343 ns   signoff-21
+                                                        1.365 ns
+LCLKn     slow     438     1.122 to 1.177 ns  0.055 ns  425, 1.122 to   1.037 / 1.149 ns   signoff-21
                                                         1.177 ns
-LCLKn     typical  438     0.699 to 0.732 ns  0.033 ns  0.699 to        0.647 / 0.716 ns   signoff-17
+LCLKn     typical  438     0.699 to 0.732 ns  0.033 ns  0.699 to        0.647 / 0.716 ns   signoff-21
                                                         0.732 ns
-LCLKn     fast     438     0.466 to 0.488 ns  0.021 ns  0.466 to        0.432 / 0.478 ns   signoff-17
+LCLKn     fast     438     0.466 to 0.488 ns  0.021 ns  0.466 to        0.432 / 0.478 ns   signoff-21
                                                         0.488 ns
 ========  =======  ======  =================  ========  ==============  =================  ==========
 
 The LCLKn rows span all four lane clocks, which agree within 1 ps. The skew is that
-of each lane clock, and the mean arrivals are averaged over the four. The slow
-figures are within the specification's 4.6 ns insertion and 0.7 ns skew for CORE_CLK
-and its 2.7 ns and 0.5 ns for LCLKn. At the slow corner the earliest CORE_CLK sink is
+of each lane clock, and the mean arrivals are averaged over the four. The slow figures
+are within the specification's 4.6 ns insertion and 0.7 ns skew for CORE_CLK and its
+2.7 ns and 0.5 ns for LCLKn. At the slow corner the earliest CORE_CLK sink is
 ``u_tile0/u_subaperture.accumulator[1].total[14]`` and the latest
-``u_pair_combiner.u_bank6.data_q[0]``. At the typical and fast corners the earliest
-is ``u_subaperture.accumulator[1].total[0]`` of ``u_tile0`` and ``u_tile1``, and the
-latest ``partition_reset[2].u_register/q``. The registers that the trees had hung on
-branch nets (13 in the partition, 3 at the top) have leaf buffers of their own. At
-the slow corner the partitions' registers take 2.506 to 2.901 ns, the top's 1,658
-registers 2.691 to 3.057 ns and the bank clock pins 2.581 to 2.829 ns
-(``scripts/clock_split.tcl``). The CORE_CLK skew includes the bank clock pins, which
-are advanced against their wrappers' registers to help the bank read path and the
-bank input hold.
+``u_pair_combiner.u_bank6.data_q[19]``. At the typical corner the earliest is
+``u_tile0/u_subaperture.accumulator[1].total[0]``, and at the fast corner the clock
+pin of bank 5. At both the latest is ``u_downlink.byte_data[0]``. The registers that
+the trees had hung on branch nets (13 in the partition, 3 at the top) have leaf
+buffers of their own. At the slow corner the partitions' registers take 2.522 to 2.917
+ns, the top's 1,658 registers 2.677 to 3.069 ns and the bank clock pins 2.584 to 2.842
+ns (``scripts/clock_split.tcl``). The CORE_CLK skew includes the bank clock pins,
+which are advanced against their wrappers' registers to help the bank read path and
+the bank input hold.
 
 The chip's core tree must treat the block's ``CORE_CLK`` pin as a sink whose
 insertion is the mean arrival in the reference table, because the downlink and
@@ -413,13 +432,14 @@ launch clock's pin and with its insertion included, are:
 =======  ===================  =================  ==========
 Corner   Latest bit           Widest spread      Run
 =======  ===================  =================  ==========
-slow     3.023 ns             0.332 ns           signoff-17
-typical  1.915 ns             0.213 ns           signoff-17
-fast     1.319 ns             0.141 ns           signoff-17
+slow     3.039 ns             0.333 ns           signoff-21
+typical  1.916 ns             0.214 ns           signoff-21
+fast     1.320 ns             0.141 ns           signoff-21
 =======  ===================  =================  ==========
 
 The latest bits are those of a read pointer, which is launched by CORE_CLK, in
-``u_tile1`` at the slow corner and in ``u_tile3`` at the typical and fast corners.
+``u_tile1`` at the slow corner, in ``u_tile1`` and ``u_tile3`` alike at the typical
+corner and in ``u_tile3`` at the fast corner.
 The write pointers arrive by 2.296 ns at the slow corner.
 
 Sign-off results of the top, from the sign-off of the ECO's top (configuration
@@ -428,11 +448,11 @@ Sign-off results of the top, from the sign-off of the ECO's top (configuration
 =================================  ==========================  ==========
 Figure                             Value                       Run
 =================================  ==========================  ==========
-setup, slow, ``func``              +0.634 ns                   signoff-17
-setup, slow, ``shift``             +17.47 ns                   signoff-17
-hold, fast, both modes             +0.142 ns                   signoff-17
-flat setup, slow, ``func``         +0.054 ns                   signoff-17
-flat hold, worst (fast, both)      +0.061 ns                   signoff-17
+setup, slow, ``func``              +0.819 ns                   signoff-21
+setup, slow, ``shift``             +17.55 ns                   signoff-21
+hold, fast, both modes             +0.150 ns                   signoff-21
+flat setup, slow, ``func``         +0.054 ns                   signoff-21
+flat hold, worst (fast, both)      +0.062 ns                   signoff-21
 =================================  ==========================  ==========
 
 Power
@@ -441,19 +461,24 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains. The banks'
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``. The supply pins are horizontal
 TopMetal2 straps that run from x = 12.00 to 3,335.52 um, the full core width.
-TopMetal2 is the kit's top layer and the LEF obstructs it between the two free
-strips, so the chip's grid must reach each strap at its west or east end.
+TopMetal2 is the kit's top layer. Up to release 1.3 the LEF left it free in the 12 um
+strips at the west and east edges, so that the chip's grid could reach each strap at
+its end. In release 1.4 the LEF obstructs it over the whole outline, and the block's
+own TopMetal2 fill lies in those strips in line with the straps (on the ECO's top, for
+example, at x = 1.0 to 7.1 um and y = 22 to 30 um, beside the end of the VSS strap at
+y = 28.72 um). How the chip's grid connects to the straps is therefore open (see Known
+weaknesses).
 
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
 =========  ==========  =======  ======  ===========================  ========  ==========
-TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-17
-TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-17
-TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-17
-TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-17
-Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-17
+TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-21
+TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-21
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-21
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-21
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-21
                                 banks   bank's Metal4 supply pins
-Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-17
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-21
 =========  ==========  =======  ======  ===========================  ========  ==========
 
 Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
@@ -468,9 +493,9 @@ of those pins held at the ideal supply.
 ==================  =======  ================  ================  ==========
 Level               Limit    VDD drop          VSS drop          Run
 ==================  =======  ================  ================  ==========
-partition           2.0%     0.055% (0.66 mV)  0.057% (0.68 mV)  signoff-17
-top                 1.0%     0.080% (0.96 mV)  0.079% (0.95 mV)  signoff-17
-block, both levels  3.0%     0.135%            0.136%            signoff-17
+partition           2.0%     0.055% (0.66 mV)  0.057% (0.68 mV)  signoff-21
+top                 1.0%     0.080% (0.96 mV)  0.079% (0.95 mV)  signoff-21
+block, both levels  3.0%     0.135%            0.136%            signoff-21
 ==================  =======  ================  ================  ==========
 
 The chip's own drop, from its supply to the block's TopMetal2 pins and along those
@@ -479,26 +504,26 @@ to the block's figures. The sums above add each level's worst point, which lie i
 different places, so the sums are an upper bound.
 
 Power is given at the typical corner on the bench's sustained workload. The rail
-current is the power divided by 1.20 V. Release 1.3's figures are those of the ECO's
-top with the flow's partition.
+current is the power divided by 1.20 V. The figures of releases 1.3 and 1.4 are those
+of the ECO's top with the flow's partition.
 
 =====================  ========================  ========================
-Figure                 Release 1.2 (signoff-12)  Release 1.3 (signoff-17)
+Figure                 Release 1.3 (signoff-17)  Release 1.4 (signoff-21)
 =====================  ========================  ========================
-block                  77.64 mW                  79.08 mW
-current per rail       64.7 mA                   65.9 mA
-each partition         16.96 mW                  17.41 mW
-banks                  0.24 mW                   0.11 mW
+block                  79.08 mW                  79.88 mW
+current per rail       65.9 mA                   66.6 mA
+each partition         17.41 mW                  17.41 mW
+banks                  0.11 mW                   0.24 mW
 =====================  ========================  ========================
 
-The spare cells add 0.46 mW to each partition. Under release 1.3's pairing rule the
-workload's B strobe is not sampled a whole number of frames after its A strobe, so its
-B line is unpaired, and the ECO's figure leaves out the bank reads and pair adds of a
-paired line. The base's top, which pairs the line under the old rule, took 79.816 mW
-with 0.24 mW in the banks in signoff-15, and the same in signoff-17's sign-off of the
-base. The workload's stimulus was left as it
-is. Activity comes from a simulation without cell delays, so glitch power is left
-out.
+The spare cells add 0.46 mW to each partition. In release 1.4 the ECO's workload
+strobes its B line in phase with its A line, so the line is paired under the new rule
+and the ECO's figure counts the bank reads and pair adds. In release 1.3 that B strobe
+was not sampled a whole number of frames after its A strobe, so the line was unpaired
+and the figure left them out. The base's top took 79.821 mW with 0.24 mW in the banks
+in signoff-21's sign-off of the base. Release 1.2 (signoff-12) took 77.64 mW with
+16.96 mW in each partition. Activity comes from a simulation without cell delays, so
+glitch power is left out.
 
 Resets
 ------
@@ -555,14 +580,14 @@ chains.
 Chain    Partition  Top         Partition         Shift       Lockup    Run
                     registers   registers         length      latches
 =======  =========  ==========  ================  ==========  ========  ==========
-0        u_tile0    207         1,439             1,646       2         signoff-17
-1        u_tile0    207         1,439             1,646       0         signoff-17
-2        u_tile1    207         1,439             1,646       2         signoff-17
-3        u_tile1    208         1,439             1,647       0         signoff-17
-4        u_tile2    207         1,439             1,646       2         signoff-17
-5        u_tile2    207         1,439             1,646       0         signoff-17
-6        u_tile3    207         1,439             1,646       2         signoff-17
-7        u_tile3    208         1,439             1,647       0         signoff-17
+0        u_tile0    207         1,439             1,646       2         signoff-21
+1        u_tile0    207         1,439             1,646       0         signoff-21
+2        u_tile1    207         1,439             1,646       2         signoff-21
+3        u_tile1    208         1,439             1,647       0         signoff-21
+4        u_tile2    207         1,439             1,646       2         signoff-21
+5        u_tile2    207         1,439             1,646       0         signoff-21
+6        u_tile3    207         1,439             1,646       2         signoff-21
+7        u_tile3    208         1,439             1,647       0         signoff-21
 =======  =========  ==========  ================  ==========  ========  ==========
 
 The even chains carry each partition's 438 lane-side registers. In shift these are
@@ -572,7 +597,7 @@ balanced apart from the core tree. A negative-level latch (``sg13g2_dllrq_1``,
 registers and another (``scan_lockup1``) where it returns to the core registers.
 The latches hold data and add no shift cycle. No chain ends on a synchronizer's
 first stage. A shift simulation with random, all-zero and all-one patterns passed
-through all eight chains on the final netlist of the ECO's top (run signoff-17).
+through all eight chains on the final netlist of the ECO's top (run signoff-21).
 
 Uplink
 ------
@@ -591,7 +616,7 @@ Figure                      Cycles      From, to
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
 lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
-                                        (signoff-17)
+                                        (signoff-21)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
@@ -600,16 +625,16 @@ pin as follows (``scripts/port_timing.tcl``):
 =======  ====================  ====================  ==========
 Corner   Earliest change       Latest settled        Run
 =======  ====================  ====================  ==========
-slow     3.206 ns              4.434 ns              signoff-17
-typical  2.065 ns              2.823 ns              signoff-17
-fast     1.443 ns              1.935 ns              signoff-17
+slow     3.211 ns              4.470 ns              signoff-21
+typical  2.067 ns              2.852 ns              signoff-21
+fast     1.443 ns              1.957 ns              signoff-21
 =======  ====================  ====================  ==========
 
 The bank read path has three register stages. Read data is captured at the banks'
 output pins, one of the 32 captured channels is selected and registered beside firing
 B's partial, and the add is registered in the uplink register. The specification
-places the select and the add in one cycle. On the ECO's routed top of signoff-17
-that cycle would miss setup by 4.180 ns, so the extra stage stays and
+places the select and the add in one cycle. On the ECO's routed top of signoff-21
+that cycle would miss setup by 3.926 ns, so the extra stage stays and
 ``UPLINK_LATENCY`` is 26. The slacks below are at the slow corner. ``make read-path``
 reads the base's top in ``build/flow/mbf_cluster``, so after the run its script
 (``scripts/read_path.tcl``) was given a ``BUILD_DIR`` that links the ECO's top in
@@ -618,14 +643,16 @@ that place, and was run once more on the base's top:
 =========================================  ==========  ==========  ============
 Path                                       ECO's top   Base's top  Run
 =========================================  ==========  ==========  ============
-capture register to ``sum_a``              +1.737 ns   +1.814 ns   signoff-17
-select register (``select``) to ``sum_a``  +0.634 ns   +0.616 ns   signoff-17
-``sum_a`` and ``sum_b`` to uplink          +0.697 ns   +0.697 ns   signoff-17
-select and add merged into one cycle       -4.180 ns   -4.178 ns   signoff-17
+capture register to ``sum_a``              +1.721 ns   +1.734 ns   signoff-21
+select register (``select``) to ``sum_a``  +1.108 ns   +1.127 ns   signoff-21
+``sum_a`` and ``sum_b`` to uplink          +0.819 ns   +0.819 ns   signoff-21
+select and add merged into one cycle       -3.926 ns   -3.919 ns   signoff-21
 =========================================  ==========  ==========  ============
 
-In signoff-17 the select stage (``u_pair_combiner.select[1]`` to
-``u_pair_combiner.sum_a[6]``) is the worst setup path of both tops.
+In signoff-21 the add stage (``u_pair_combiner.sum_b[0]`` to
+``u_uplink.ul_data[29]``) is the worst setup path of both tops. The select stage, the
+worst in signoff-17 at +0.634 ns, reads +1.108 ns on the ECO's top after the top's
+setup repair to 0.8 ns.
 
 Pairing and spare cells
 -----------------------
@@ -640,37 +667,40 @@ and Frame grid and strobe phase). Any other B line emits p_B alone and sets bit
 multiple of 8 cycles apart in every release; the change shows a strobe that is
 not. No port, field or fixed latency changes. Release 1.3 is signed off in run
 signoff-17: the base at both levels and the ECO's top each gave ``SIGNOFF PASS``, the
-eight own checks passed on the ECO's top, and ``make handoff`` gathered it.
+eight own checks passed on the ECO's top, and ``make handoff`` gathered it. Release
+1.4 is signed off in run signoff-21: the partition (28 checks), the base's top (30)
+and the ECO's top (31) each gave ``SIGNOFF PASS``, the ten own checks passed on the
+ECO's top, and ``make handoff`` gathered it.
 
-Both levels of release 1.3's base hold eight groups of spare cells, which a later
-metal-only change can take (Design plan, Spare cells), each with seven
-``sg13g2_tielo``. The spare flip-flops are on the core clock and reset and in the
-scan chains, and a free one has its data input tied low. Their instance names begin
-with ``spare_``, followed by the group number. The ECO took 22 spares at the top,
-four flip-flops and 18 gates, and none in the partition. The groups and the spares
-left free after the ECO, from the ECO's reports (``reports/spares_left.tsv`` and
+Both levels of the base hold, since release 1.3, eight groups of spare cells, which a
+later metal-only change can take (Design plan, Spare cells), each with seven
+``sg13g2_tielo``. The spare flip-flops are on the core clock and reset and in the scan
+chains, and a free one has its data input tied low. Their instance names begin with
+``spare_``, followed by the group number. The ECO took 22 spares at the top, four
+flip-flops and 18 gates, and none in the partition. The groups and the spares left
+free after the ECO, from the ECO's reports (``reports/spares_left.tsv`` and
 ``reports/spares_left_tile.tsv`` in ``build/eco/mbf_cluster``, written by
 ``eco/spares_left.py``), are:
 
 ==========  ======  ======================================  ==============  ==============  =====  ======  ==========
 Level       Group   Beside                                  x (um)          y (um)          Free   Taken   Run
 ==========  ======  ======================================  ==============  ==============  =====  ======  ==========
-top         0       line control and alignment schedule     1,999 to 2,036  1,005 to 1,028  13     14      signoff-17
-            1       line control and alignment schedule     2,080 to 2,116  998 to 1,036    22     5       signoff-17
-            2       pair combiner select and add            1,597 to 1,636  1,002 to 1,024  26     1       signoff-17
-            3       pair combiner select and add            1,680 to 1,717  1,002 to 1,024  25     2       signoff-17
-            4       uplink registers                        1,715 to 1,762  1,247 to 1,266  27     0       signoff-17
-            5       uplink registers                        1,799 to 1,885  1,247 to 1,266  27     0       signoff-17
-            6       downlink                                1,006 to 1,059  1,009 to 1,036  27     0       signoff-17
-            7       downlink                                1,091 to 1,139  1,013 to 1,036  27     0       signoff-17
-partition   0       west column                             186 to 234      83 to 121       27     0       signoff-17
-            1       west column                             183 to 234      246 to 287      27     0       signoff-17
-            2       west column                             161 to 226      423 to 495      27     0       signoff-17
-            3       west column                             200 to 246      616 to 669      27     0       signoff-17
-            4       east column                             566 to 615      91 to 121       27     0       signoff-17
-            5       east column                             566 to 614      200 to 238      27     0       signoff-17
-            6       east column                             598 to 646      431 to 488      27     0       signoff-17
-            7       east column                             585 to 635      612 to 654      27     0       signoff-17
+top         0       line control and alignment schedule     1,999 to 2,036  1,005 to 1,028  12     15      signoff-21
+            1       line control and alignment schedule     2,080 to 2,116  998 to 1,036    21     6       signoff-21
+            2       pair combiner select and add            1,597 to 1,636  1,002 to 1,024  27     0       signoff-21
+            3       pair combiner select and add            1,680 to 1,717  1,002 to 1,024  26     1       signoff-21
+            4       uplink registers                        1,715 to 1,762  1,247 to 1,266  27     0       signoff-21
+            5       uplink registers                        1,799 to 1,885  1,247 to 1,266  27     0       signoff-21
+            6       downlink                                1,006 to 1,059  1,009 to 1,036  27     0       signoff-21
+            7       downlink                                1,091 to 1,139  1,013 to 1,036  27     0       signoff-21
+partition   0       west column                             186 to 234      83 to 121       27     0       signoff-21
+            1       west column                             183 to 234      246 to 287      27     0       signoff-21
+            2       west column                             161 to 226      423 to 495      27     0       signoff-21
+            3       west column                             200 to 246      616 to 669      27     0       signoff-21
+            4       east column                             566 to 615      91 to 121       27     0       signoff-21
+            5       east column                             566 to 614      200 to 238      27     0       signoff-21
+            6       east column                             598 to 646      431 to 488      27     0       signoff-21
+            7       east column                             585 to 635      612 to 654      27     0       signoff-21
 ==========  ======  ======================================  ==============  ==============  =====  ======  ==========
 
 The places are the outline of each group's cells, in the coordinates of its own
@@ -690,7 +720,7 @@ Cell                      Per group  Free at top  Top groups with    Free in the
 ``sg13g2_xnor2_1``        2          14 of 16     none               16 of 16
 ``sg13g2_mux2_1``         2          13 of 16     0                  16 of 16
 ``sg13g2_a21oi_1``        2          15 of 16     none               16 of 16
-``sg13g2_o21ai_1``        2          13 of 16     none               16 of 16
+``sg13g2_o21ai_1``        2          13 of 16     0                  16 of 16
 ``sg13g2_a22oi_1``        1          8 of 8       none               8 of 8
 ``sg13g2_nand3_1``        1          8 of 8       none               8 of 8
 ``sg13g2_nor3_1``         1          6 of 8       0, 1               8 of 8
@@ -700,7 +730,8 @@ Cell                      Per group  Free at top  Top groups with    Free in the
 all                       27         194 of 216                      216 of 216
 ========================  =========  ===========  =================  ===============
 
-Release 1.2 has no spare cells, and release 1.3's base takes none of its own.
+Release 1.2 has no spare cells, and the base of releases 1.3 and 1.4 takes none of its
+own.
 
 LCLK
 ----
@@ -734,7 +765,7 @@ block's pin, so the chip must route each lane's clock and data from the tile wit
 matched delays. Every lane register uses the rising edge, and the clocks are timed
 with a 50% duty cycle. The drift run walked each lane clock one period at its own
 rate, two early and two late, over 30,000 to 41,000 lane edges, and showed no
-overflow, underflow or misaligned sample (run signoff-17). Cycle-to-cycle jitter of the
+overflow, underflow or misaligned sample (run signoff-21). Cycle-to-cycle jitter of the
 lane clocks was not simulated. The join window and the dropout rules are given in the
 Interface specification, Elastic buffer and alignment.
 
@@ -765,12 +796,66 @@ its own fill 1 um from it, since the cluster's fill comes to 1 um of its edge. T
 cluster's TopMetal2 straps are its supply pins; the chip's fill keeps its own space
 from them like from any TopMetal2.
 
+Each level's fill report (``reports/fill.tsv`` in its flow folder) counts the fill
+that the level places itself, so the top's column leaves out the partitions' fill. It
+is the fill of the base's top, of which the ECO takes out the pieces near its new
+metal and puts some back around its wires. The densities are those of sign-off's run
+of the kit's density deck (``drc/density.log``) on the whole layout of each level, and
+the cluster's are those of the ECO's top.
+
+=========  ==================  ==================  ==========  ==========  ==========
+Layer      Fill, partition     Fill, top           Density,    Density,    Run
+           (shapes / um2)      (shapes / um2)      partition   cluster
+=========  ==================  ==================  ==========  ==========  ==========
+Activ      779 / 6,886         9,813 / 95,840      36.09%      35.72%      signoff-21
+GatPoly    none                none                22.62%      21.02%      signoff-21
+Metal1     10,249 / 65,063     18,544 / 194,127    39.02%      39.36%      signoff-21
+Metal2     36,818 / 150,411    34,592 / 302,419    35.33%      37.98%      signoff-21
+Metal3     23,864 / 145,353    19,086 / 241,666    38.15%      40.82%      signoff-21
+Metal4     12,288 / 178,735    20,135 / 242,510    40.53%      41.48%      signoff-21
+Metal5     9,507 / 193,161     28,819 / 471,166    41.99%      42.25%      signoff-21
+TopMetal1  2,700 / 159,531     10,789 / 669,407    27.63%      40.96%      signoff-21
+TopMetal2  2,769 / 169,219     10,765 / 652,201    29.31%      36.61%      signoff-21
+=========  ==================  ==================  ==========  ==========  ==========
+
+The kit's limits are 35 to 60% for Metal1 to Metal5, 35 to 55% for Activ, 25 to 70%
+for TopMetal1 and TopMetal2 and at least 15% for GatPoly. The deck's window rules
+passed as well, with no marker at either level.
+
 Sign-off times both levels without the fill. The own check ``fill_bound`` bounds it:
 each level is extracted with the fill as grounded shapes, a layer's rise is the
 largest rise of its wire in any 100 um window, and flat timing, the clock report and
 the Gray report run with every net raised by the rises of its layers on late paths.
-Its figures are in run signoff-19's record. A chip that times the cluster from the
-handed-over SPEF should add those rises to its own margins.
+Quiet nets, from which the fill keeps three times its space, are counted apart from
+the other nets. The layers' largest rises, other nets against quiet nets, were:
+
+=========  =====================  =====================  ==========
+Layer      Partition              Top                    Run
+=========  =====================  =====================  ==========
+Metal2     16.8% / 6.2%           23.4% / 21.1%          signoff-21
+Metal3     18.4% / 7.5%           24.3% / 8.8%           signoff-21
+Metal4     29.2% / 7.8%           7.5% / 3.4%            signoff-21
+Metal5     none                   9.8% / 2.4%            signoff-21
+=========  =====================  =====================  ==========
+
+No signal wire runs on Metal1, TopMetal1 or TopMetal2 at either level, nor on Metal5
+in the partition. With every net raised so, ``fill_bound`` passed in signoff-21:
+
+======================================  ====================  ====================  ==========
+Figure                                  Without the fill      With the rise         Run
+======================================  ====================  ====================  ==========
+flat setup, slow, ``func``              +0.054 ns             +0.046 ns             signoff-21
+flat hold, fast, both modes             +0.062 ns             +0.048 ns             signoff-21
+partition alone, setup / hold           +0.000 / +0.064 ns    +0.000 / +0.054 ns    signoff-21
+CORE_CLK insertion and skew, slow       2.522 to 3.069 ns,    2.588 to 3.166 ns,    signoff-21
+                                        0.547 ns              0.578 ns
+LCLKn insertion and skew, slow          1.122 to 1.177 ns,    1.136 to 1.200 ns,    signoff-21
+                                        0.055 ns              0.063 ns
+Gray latest bit and spread, slow        3.039 ns, 0.333 ns    3.112 ns, 0.406 ns    signoff-21
+======================================  ====================  ====================  ==========
+
+A chip that times the cluster from the handed-over SPEF should add those rises to
+its own margins.
 
 Estimates
 ---------
@@ -779,12 +864,13 @@ The banks' LEF, Liberty and GDS are the kit's own, so every figure that rests on
 them is an estimate:
 
 * the read-path slacks above, since those paths start at the bank read (clock to
-  output 6.42 ns at the slow corner). The top's worst setup path in signoff-17
-  (``u_pair_combiner.select[1]`` to ``u_pair_combiner.sum_a[6]``) starts at a
-  register and touches no bank.
+  output 6.42 ns at the slow corner). The top's worst setup path in signoff-21
+  (``u_pair_combiner.sum_b[0]`` to ``u_uplink.ul_data[29]``, +0.819 ns) starts at a
+  register and touches no bank. The next, bank 4's read into
+  ``u_pair_combiner.u_bank4.capture[17]`` at +0.8275 ns, is an estimate.
 * bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
 * the CORE_CLK skew, which includes the bank clock pins
-* the banks' power (0.11 mW on the ECO's top), and their share of the top's IR drop
+* the banks' power (0.24 mW on the ECO's top), and their share of the top's IR drop
 
 The kit's fast bank view is characterized at -55 C and the cells' at -40 C, and the
 fast corner combines them. The kit gives the banks' read data pins a capacitance limit
@@ -800,14 +886,14 @@ Known weaknesses
    * - Weakness
      - Effect on integration
      - Run
-   * - setup margins are +0.634 ns at the top (``u_pair_combiner.select[1]`` to
-       ``u_pair_combiner.sum_a[6]``, the select stage of the bank read path),
-       +0.054 ns in the partition (the read pointer's 0.8 ns bound to its first
-       synchronizer, with +0.074 ns on the recovery check into the lane side's reset
-       synchronizer) and +0.054 ns flat. The partition's setup slack of 0.000 ns is
-       the lockup latch, which borrows.
+   * - setup margins are +0.819 ns at the top (``u_pair_combiner.sum_b[0]`` to
+       ``u_uplink.ul_data[29]``, the add stage of the bank read path), +0.054 ns in
+       the partition (the read pointer's 0.8 ns bound to its first synchronizer, with
+       +0.074 ns on the recovery check into the lane side's reset synchronizer) and
+       +0.054 ns flat, +0.046 ns with the fill's rise. The partition's setup slack of
+       0.000 ns is the lockup latch, which borrows.
      - little room in the partition, and so in the flat design, for more derate
-     - signoff-17
+     - signoff-21
    * - three partition mutants and one top mutant survive the sign-off draw. They
        are faults that mutants-3 answers, under other numbers
        (``u_config.load_pending``, ``u_subaperture.frame_done`` or ``sums_valid``
@@ -818,7 +904,7 @@ Known weaknesses
        lengths and the kit's bank model, but none is proved. The arguments and runs
        of mutants-3 were made on release 1.0's RTL, before the clock gates and the
        pairing change.
-     - mutants-3, signoff-17
+     - mutants-3, signoff-21
    * - the top's central strip is saturated on Metal3 and Metal5. Between y = 957 and
        1,044 um, 265 to 378 of the 465 gcells of each row hold 13 or more of global
        routing's guides on Metal3, and 194 to 235 on Metal5. The cause of the stall
@@ -831,15 +917,15 @@ Known weaknesses
        rule for that step. In signoff-12 the top took 60 minutes from floorplan to
        GDS, and its longest detailed-routing iteration (in the first repair round)
        ran 6 min 54 s in one thread. The guide counts and these times were not
-       measured again in signoff-17. The ECO's routing keeps every other wire where
-       it is, so in the strip a changed net can only take the free tracks left there
-       (run eco-1).
+       measured again in signoff-17 or signoff-21. The ECO's routing keeps every
+       other wire where it is, so in the strip a changed net can only take the free
+       tracks left there (run eco-1).
      - route-stall-1, signoff-11, signoff-12, eco-1
    * - the partition keeps the clock tree builder's own non-default rules on 52 nets
        below its clock gates. The trunk rule with double spacing covers 65 nets of the
        partition and 154 of the top.
      - those 52 nets are routed to the tree builder's rules, not to the trunk rule
-     - signoff-17
+     - signoff-21
    * - the trunk rule cost the top 0.139 ns of setup at global route
      - none after detailed routing, which ended 0.105 ns better, but the rule makes
        the central strip fuller for the repair rounds
@@ -847,29 +933,36 @@ Known weaknesses
    * - no crosstalk analysis was run at either level
      - coupling onto the clock trunks and the long nets of the central strip is
        not bounded
-     - signoff-17
+     - signoff-21
    * - the IR-drop share counts from the block's own supply pins and uses the whole
        3% there
      - nothing is left for the chip's own grid, whose drop adds to the block's
-     - signoff-17
+     - signoff-21
    * - the kit's fast bank view is characterized at -55 C and the cells at -40 C
      - the fast corner combines the two, so bank hold and clock arrival at the fast
        corner are estimates
-     - signoff-17
+     - signoff-21
    * - the antenna data of the banks' pins is the kit's LEF as it is, which the flow
        and sign-off read. In release 1.0 one gate at bank 0's ``A_DIN`` pins read
        218.2 under the stricter antenna deck, against the rule's 200, without a
        flag from ``check_antennas``.
-     - the stricter deck finds no marker in the partition's GDS. On the top's it
-       finds two markers of one gate inside bank 1's outline (x = 1,258.9 um,
-       y = 935 to 937 um) at a ratio of 215.7, which stands under 220. Sign-off's
-       antenna check passes it.
-     - antenna-1, signoff-17
+     - the stricter deck finds no marker in either level's GDS in signoff-21. In
+       signoff-17 it found two markers of one gate inside bank 1's outline
+       (x = 1,258.9 um, y = 935 to 937 um) at a ratio of 215.7, which stood under
+       220 and which sign-off's antenna check passed.
+     - antenna-1, signoff-17, signoff-21
+   * - the top's LEF obstructs TopMetal2 over the whole outline, and the top's own
+       TopMetal2 fill lies in the 12 um strips beyond the ends of the supply straps
+     - up to release 1.3 the chip's grid reached each strap at its west or east end,
+       which now means crossing the block's fill, and no other way onto the straps
+       is given
+     - signoff-21
 
-The following were not run or not checked in signoff-17:
+The following were not run or not checked in signoff-21:
 
-* DRC density, at both levels. The top's DRC and LVS take the partition and the banks
-  as black boxes (the partition passed its own, and the banks are the kit's).
+* DRC and LVS of the partition and the banks inside the top. The top's DRC and LVS
+  take them as black boxes (the partition passed its own, and the banks are the
+  kit's).
 * Dynamic IR drop and electromigration.
 * Timing of scan capture (``test_mode`` 1, ``scan_en`` 0). Only ``func`` and
   ``shift`` are constrained.
@@ -880,5 +973,5 @@ The following were not run or not checked in signoff-17:
   registered core reset).
 * Corner extraction decks. The slow and fast parasitics are the nominal extraction
   with capacitance scaled by 1.12 and 0.88.
-* Power of the ECO's top on a workload whose B line is paired under the new rule.
-  The bench's workload was left as it is (see Power).
+* Extraction with the fill. Sign-off's extraction leaves it out, and ``fill_bound``
+  bounds its effect (see Fill).
