@@ -183,6 +183,13 @@ signal pin of both LEF views (antenna-2).
 
 Open:
 
+- the chip's supply connection: the TopMetal2 supply straps end 12 um inside the west
+  and east edges, and up to release 1.3 those strips were free, so that the chip's grid
+  reached each strap at its end. In release 1.4 the top's TopMetal2 fill stands in those
+  strips in line with the straps, and the top's abstract obstructs every layer over the
+  whole die, so the chip has no clean path onto the straps (integration notes, Power;
+  found while bringing the notes to signoff-21). The fill and the abstract must leave a
+  band along each strap open to the edge;
 - the fill's bound raises each net by the worst 100 um window of each layer that it
   uses. It is far above most nets' own rise (the select stage's nets rise by 2 to 3%
   with the fill grounded and are raised by 17 to 24%), so it costs margin that real
