@@ -90,7 +90,7 @@ $(OUT)/final.gds: $(OUT)/gds.hash | $(OUT)/final.odb
 	  -r $(PROJECT_ROOT)/scripts/stream_gds.py >> $(OUT)/logs/gds.log 2>&1 || { tail -n 30 $(OUT)/logs/gds.log; rm -f $@; exit 1; }
 
 # timing views one corner a session, as for the frozen top, and its abstract with antenna data
-$(eval $(call hashed,$(OUT)/views,$(FLOW_SCRIPTS)/abstract.tcl $(PROJECT_ROOT)/scripts/antenna_lef.py $(BLOCK_TYP_LIBS) \
+$(eval $(call hashed,$(OUT)/views,$(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/fill_keepouts.tcl $(PROJECT_ROOT)/scripts/antenna_lef.py $(BLOCK_TYP_LIBS) \
   $(TYP_LIB_FILES) $(KIT_LEFS) $(BLOCK_LEFS),$(OUT)/final.hash))
 VIEWS := $(foreach corner,slow typ fast,$(OUT)/abstract/$(DESIGN_NAME)_$(corner).lib) $(OUT)/abstract/$(DESIGN_NAME).lef
 $(VIEWS) &: $(OUT)/views.hash | $(OUT)/final.odb

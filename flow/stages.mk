@@ -99,12 +99,12 @@ $(eval $(call stream,final,filled,filled,$(OUT)/fill/device.gds))
 # fill: metal fill into the database and Activ fill for the GDS alone, computed on the layout without fill
 $(OUT)/filled.hash: $(OUT)/routed.gds
 $(eval $(call stage,filled,$(FLOW_SCRIPTS)/fill.tcl,$(FLOW_SCRIPTS)/fill_keepouts.tcl $(PROJECT_ROOT)/scripts/fill.py $(OUT)/routed.gds,\
-  FILL_EDGE FILL_LANES FILL_LANE_MARGIN FILL_OBSTRUCTED FILL_PIN_WINDOWS FILL_QUIET_PINS FILL_QUIET_PORTS,final))
+  FILL_EDGE FILL_LANES FILL_LANE_MARGIN FILL_OBSTRUCTED FILL_PIN_WINDOWS FILL_QUIET_PINS FILL_QUIET_PORTS FILL_SUPPLY_ENTRIES,final))
 
 # timing views one corner a session, from the routed and extracted level; the slow session writes the
 # plain abstract
 # the partition's abstract also carries its fill regions, so it follows the fill
-$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(BLOCK_TYP_LIBS),,filled))
+$(eval $(call stage,abstract,$(FLOW_SCRIPTS)/abstract.tcl,$(FLOW_SCRIPTS)/fill_keepouts.tcl $(BLOCK_TYP_LIBS),FILL_SUPPLY_ENTRIES,filled))
 $(OUT)/abstract.odb:
 $(OUT)/abstract/$(DESIGN_NAME)_%.lib: $(OUT)/abstract.hash | $(OUT)/filled.odb
 	@mkdir -p $(OUT)/abstract/plain

@@ -103,3 +103,5 @@ export FILL_QUIET_PORTS = LCLK* lane*
 # cells; with the fill's rise the path from u_align_schedule.beat[0] through align_beat[0] to a
 # partition's FIFO read missed flat setup by 0.041 ns (run signoff-19), and passed with them quiet.
 export FILL_QUIET_PINS = u_tile*/align_* u_tile*/fire_* u_tile*/cfg_*
+# The chip's grid reaches the TopMetal2 supply straps at their ends, 12 um inside the west and east edges.
+export FILL_SUPPLY_ENTRIES = TopMetal2

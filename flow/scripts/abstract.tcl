@@ -36,22 +36,46 @@ if {$corner eq "slow" && $::env(DESIGN_NAME) ne "mbf_tile"} {
   set die [[ord::get_db_block] getDieArea]
   set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  # On a layer whose supply straps the chip reaches at their ends, the bands that the fill leaves free
+  # out to the edge stay open, so the obstruction is the die less those bands.
+  source $::env(FLOW_SCRIPTS)/fill_keepouts.tcl
+  set open_rects [dict create]
+  foreach layer [env_list FILL_SUPPLY_ENTRIES] {
+    dict set open_rects $layer [outline_less [supply_entries $layer [um 3.0]]]
+  }
   set file [open $lef]
   set kept {}
   set in_obs 0
   set widened 0
+  set layer ""
   foreach line [split [read $file] "\n"] {
     if {[string trim $line] eq "OBS"} {
       set in_obs 1
     } elseif {$in_obs && [string trim $line] eq "END"} {
       set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     } elseif {$in_obs && [regexp {^(\s*)RECT} $line -> indent]} {
-      set line "$indent$outline"
       incr widened
+      if {[dict exists $open_rects $layer]} {
+        if {[dict get $open_rects $layer] eq "done"} {
+          continue
+        }
+        foreach rect [dict get $open_rects $layer] {
+          lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}[lmap value $rect {ord::dbu_to_microns $value}]]
+        }
+        dict set open_rects $layer done
+        continue
+      }
+      set line "$indent$outline"
     }
     lappend kept $line
   }
   close $file
+  dict for {layer rects} $open_rects {
+    if {$rects ne "done"} {
+      error "the top's abstract has no $layer obstruction to leave the supply entries open in"
+    }
+  }
   if {$widened == 0} {
     error "the top's abstract has no obstruction to widen"
   }

@@ -24,6 +24,87 @@ proc placed {inst x0 y0 x1 y1} {
   return [list [expr {min($ax, $bx) + $dx}] [expr {min($ay, $by) + $dy}] [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}]]
 }
 
+# bands from the ends of a layer's supply straps to the die's edge, widened by a margin on either side
+proc supply_entries {layer margin} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set bands {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {[$wire getDX] >= [$wire getDY]} {
+          set low [expr {max([$die yMin], [$wire yMin] - $margin)}]
+          set high [expr {min([$die yMax], [$wire yMax] + $margin)}]
+          if {[$wire xMin] > [$die xMin]} {
+            lappend bands [list [$die xMin] $low [$wire xMin] $high]
+          }
+          if {[$wire xMax] < [$die xMax]} {
+            lappend bands [list [$wire xMax] $low [$die xMax] $high]
+          }
+        } else {
+          set low [expr {max([$die xMin], [$wire xMin] - $margin)}]
+          set high [expr {min([$die xMax], [$wire xMax] + $margin)}]
+          if {[$wire yMin] > [$die yMin]} {
+            lappend bands [list $low [$die yMin] $high [$wire yMin]]
+          }
+          if {[$wire yMax] < [$die yMax]} {
+            lappend bands [list $low [$wire yMax] $high [$die yMax]]
+          }
+        }
+      }
+    }
+  }
+  return $bands
+}
+
+# the die's outline less a set of rectangles, as rectangles merged along each row of the grid
+proc outline_less {holes} {
+  set die [[ord::get_db_block] getDieArea]
+  set xs [list [$die xMin] [$die xMax]]
+  set ys [list [$die yMin] [$die yMax]]
+  foreach hole $holes {
+    lassign $hole x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set rects {}
+  for {set row 0} {$row < [llength $ys] - 1} {incr row} {
+    set y0 [lindex $ys $row]
+    set y1 [lindex $ys $row+1]
+    set start ""
+    for {set column 0} {$column < [llength $xs] - 1} {incr column} {
+      set x0 [lindex $xs $column]
+      set x1 [lindex $xs $column+1]
+      set covered 0
+      foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        if {$x0 >= $hx0 && $x1 <= $hx1 && $y0 >= $hy0 && $y1 <= $hy1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered && $start eq ""} {
+        set start $x0
+      } elseif {$covered && $start ne ""} {
+        lappend rects [list $start $y0 $x0 $y1]
+        set start ""
+      }
+    }
+    if {$start ne ""} {
+      lappend rects [list $start $y0 [lindex $xs end] $y1]
+    }
+  }
+  return $rects
+}
+
 proc write_fill_keepouts {path} {
   set block [ord::get_db_block]
   set keepouts [open $path w]
@@ -123,6 +204,17 @@ proc write_fill_keepouts {path} {
       }
     }
     puts "$windows windows in the $layer fill over the $strap_layer straps"
+  }
+
+  # The chip's grid reaches the supply straps at their ends, so a band along each strap stays free of
+  # fill out to the die's edge, the kit's 3 um of TopMetal fill to TopMetal wide on either side.
+  foreach layer [env_list FILL_SUPPLY_ENTRIES] {
+    set entries 0
+    foreach band [supply_entries $layer [um 3.0]] {
+      puts $keepouts "exclude $layer [join [lmap value $band {microns $value}]]"
+      incr entries
+    }
+    puts "$entries bands from the $layer supply straps to the die's edge"
   }
 
   # layers whose fill the level above sees as obstructed
