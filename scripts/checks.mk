@@ -37,14 +37,17 @@ latency:
 clock_report gray_report flat_timing:
 	$(CHECK_PLATFORM) scripts/flat_check.sh $@ $(TOP_LAYOUT) $(TOP_SIGNOFF)
 
-# every fill shape of each level inside an obstruction of its abstract on the same layer
+# every fill shape of each level inside an obstruction of its abstract on the same layer, and the top's
+# TopMetal2 supply straps open out to the die's edge, where the chip's grid reaches them
 fill_abstract:
 	@status=0; \
 	for run in build/flow/mbf_tile:mbf_tile $(TOP_LAYOUT):mbf_cluster; do \
 	  folder=$${run%:*}; level=$${run#*:}; \
 	  klayout -b -r scripts/fill_abstract.py -rd lef=$$folder/abstract/$$level.lef -rd gds=$$folder/final.gds \
 	    -rd design_name=$$level || status=1; \
-	done; exit $$status
+	done; \
+	python3 scripts/supply_entries.py $(TOP_LAYOUT)/abstract/mbf_cluster.lef || status=1; \
+	exit $$status
 
 # Metal fill, which sign-off's extraction does not see: both levels extracted with and without it, then
 # the flat, clock, Gray and partition timing again, late paths on sign-off's extraction raised by the
