@@ -466,8 +466,12 @@ strips at the west and east edges, so that the chip's grid could reach each stra
 its end. In release 1.4 the LEF obstructs it over the whole outline, and the block's
 own TopMetal2 fill lies in those strips in line with the straps (on the ECO's top, for
 example, at x = 1.0 to 7.1 um and y = 22 to 30 um, beside the end of the VSS strap at
-y = 28.72 um). How the chip's grid connects to the straps is therefore open (see Known
-weaknesses).
+y = 28.72 um). Release 1.4's chip grid therefore has no clean path onto the straps (see
+Known weaknesses). On main after release 1.4, the top's fill leaves a band along each
+strap free out to the edge, 3 um wider than the strap on either side, and the LEF's
+TopMetal2 obstruction leaves the same bands open, so the chip's grid can again reach
+each strap at its end on TopMetal2 (run supply-entry-1, not yet in a release). The own
+check ``fill_abstract`` fails when a strap's end is obstructed.
 
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
@@ -954,9 +958,10 @@ Known weaknesses
    * - the top's LEF obstructs TopMetal2 over the whole outline, and the top's own
        TopMetal2 fill lies in the 12 um strips beyond the ends of the supply straps
      - up to release 1.3 the chip's grid reached each strap at its west or east end,
-       which now means crossing the block's fill, and no other way onto the straps
-       is given
-     - signoff-21
+       which in release 1.4 means crossing the block's fill. Main after release 1.4
+       leaves a band along each strap open to the edge (supply-entry-1), and the
+       next release carries it
+     - signoff-21, supply-entry-1
 
 The following were not run or not checked in signoff-21:
 

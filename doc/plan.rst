@@ -753,6 +753,11 @@ Metal5, TopMetal1 and TopMetal2, grown by 0.42 um, so that the top routes and ru
 stripes clear of them. The top's fill stage fails if a supply stripe stands within 3 um, the
 kit's TopMetal fill-to-metal space, of a macro's fill.
 
+The chip's grid reaches the top's TopMetal2 supply straps at their ends, 12 um inside the
+west and east edges. The top's fill therefore leaves a band along each strap free out to the
+die's edge, the strap's width and 3 um on either side, and the top's abstract, which
+otherwise obstructs every layer over the whole die, leaves the same bands open on TopMetal2.
+
 No Activ may lie over a cell, so Activ fill goes only where no cell stands: in the
 partition's 4.2 um core margin and, at the top, in the die margin and beside the banks and
 partitions. It keeps 1.1 um from a standard cell, whose well reaches its outline, and 1.5 um

@@ -530,6 +530,16 @@ and what followed.
      - 0
      - clean at every level, density rules included
      - 79.88 mW ECO top (paired workload), 79.82 mW base top (17.41 mW a partition)
+   * - supply-entry-1
+     - 4f5f5b6
+     - mbf_cluster (base top)
+     - fill, abstract and GDS again on signoff-20's build; TopMetal2 bands open from the supply straps to the edge
+     - not run
+     - 
+     - not run
+     - 
+     - drc with density passes (TopMetal2 36.48%); fill_abstract and supply_entries pass
+     - 
 
 Releases
 --------
@@ -619,3 +629,4 @@ Records
 * `signoff-19 <signoff-19.rst>`_
 * `signoff-20 <signoff-20.rst>`_
 * `signoff-21 <signoff-21.rst>`_
+* `supply-entry-1 <supply-entry-1.rst>`_

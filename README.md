@@ -183,13 +183,15 @@ signal pin of both LEF views (antenna-2).
 
 Open:
 
-- the chip's supply connection: the TopMetal2 supply straps end 12 um inside the west
-  and east edges, and up to release 1.3 those strips were free, so that the chip's grid
-  reached each strap at its end. In release 1.4 the top's TopMetal2 fill stands in those
-  strips in line with the straps, and the top's abstract obstructs every layer over the
-  whole die, so the chip has no clean path onto the straps (integration notes, Power;
-  found while bringing the notes to signoff-21). The fill and the abstract must leave a
-  band along each strap open to the edge;
+- the chip's supply connection in release 1.4: the TopMetal2 supply straps end 12 um
+  inside the west and east edges, and up to release 1.3 those strips were free, so that
+  the chip's grid reached each strap at its end. In release 1.4 the top's TopMetal2 fill
+  stands in those strips in line with the straps, and the top's abstract obstructs every
+  layer over the whole die, so the chip has no clean path onto the straps (integration
+  notes, Power). Main after release 1.4 leaves a band along each strap open to the edge
+  in the fill and in the abstract, and `fill_abstract` now fails on a closed strap end;
+  a trial on signoff-20's build passed `fill_abstract` and sign-off's `drc` with the
+  density rules (supply-entry-1). No release carries it yet;
 - the fill's bound raises each net by the worst 100 um window of each layer that it
   uses. It is far above most nets' own rise (the select stage's nets rise by 2 to 3%
   with the fill grounded and are raised by 17 to 24%), so it costs margin that real
@@ -241,8 +243,9 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
                      # signal pin lacks antenna data
     make checks      # the project's ten own checks (four-state reset, scan shift,
                      # utilization, latency, clocks, Gray buses, flat timing, stricter
-                     # antenna deck, fill inside the abstracts' obstructions, the fill's
-                     # timing bound), on the partition's and the ECO's top's final layouts
+                     # antenna deck, fill inside the abstracts' obstructions and the top's
+                     # supply straps open to the edge, the fill's timing bound), on the
+                     # partition's and the ECO's top's final layouts
     make fill_bound  # both levels timed with the wire capacitance that the fill adds
     make power-breakdown  # power by group and unit, registers clocked without loading and
                           # toggles for discarded results, from both sign-off runs
