@@ -192,6 +192,9 @@ Open:
   in the fill and in the abstract, and `fill_abstract` now fails on a closed strap end;
   a trial on signoff-20's build passed `fill_abstract` and sign-off's `drc` with the
   density rules (supply-entry-1). No release carries it yet;
+- sign-off's `nets_rerouted` reads 47 on the ECO's top, where the ECO's own wire check
+  and a comparison of the two DEFs count 46 changed nets; the extra net was not traced
+  (integration notes, signoff-21);
 - the fill's bound raises each net by the worst 100 um window of each layer that it
   uses. It is far above most nets' own rise (the select stage's nets rise by 2 to 3%
   with the fill grounded and are raised by 17 to 24%), so it costs margin that real
