@@ -149,8 +149,9 @@ which borrows its full window. Its worst flip-flop check is the read pointer's
 0.8 ns bound into its first synchronizer at +0.054 ns, and the recovery into the
 lane side's reset synchronizer holds +0.074 ns (integration notes, signoff-17; the
 partition's layout and timing are release 1.3's). Setup and hold figures include 5% OCV
-derate and 0.3 ns / 0.05 ns uncertainty, on wires extracted at the slow and fast corners as sign-off scales them. The flat clock,
-Gray-bus and flat timing figures read both levels' sign-off netlists and extractions.
+derate and 0.3 ns / 0.05 ns uncertainty, on wires extracted at the slow and fast corners
+as sign-off scales them. The flat clock, Gray-bus and flat timing figures read both
+levels' sign-off netlists and extractions.
 The banks' views are the kit's, so bank timing and power are estimates.
 
 ## Closed and open
