@@ -42,6 +42,13 @@ density fell from 36.61 to 36.48% (at least 25%); every other layer's figure is 
    PASS  drc          3 of 3 items passed, 821 s
    Activ 35.72% GatPoly 21.02% Metal1 39.36% Metal2 37.99% Metal3 40.81% Metal4 41.50% Metal5 42.24% TopMetal1 40.96% TopMetal2 36.48%
 
-Not run: the ECO on this base, the other sign-off checks and the own checks other than
-``fill_abstract``. The change moves only TopMetal2 fill in the die's edge strips, where no
+The ECO was then run on this base at commit 2e4437a (``make eco``). It took the same 22
+spares in the same two rounds as signoff-21, ended routing with only the known false marker,
+changed the same 46 nets and took out and put back the same 448 and 193 fill shapes. On its
+top, ``fill_abstract`` passed at both levels, with the new part::
+
+   PASS supply_entries: 33 TopMetal2 supply straps, 0 ends closed to the edge
+
+Not run: the ECO's sign-off and the base's sign-off other than ``drc``, and the own checks
+other than ``fill_abstract``. The change moves only TopMetal2 fill in the die's edge strips, where no
 signal wire runs, so no timing figure is expected to move; the next release run makes them.
