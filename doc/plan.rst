@@ -266,6 +266,65 @@ carries power on TopMetal1 and TopMetal2, with Metal5 straps across the
 banks' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). Static IR drop is shared
 between the levels: 2.0% inside a partition and 1.0% in the top, 3% together.
 
+Power grid
+~~~~~~~~~~
+
+TopMetal2 is the kit's top layer, so the chip's grid reaches the top's
+horizontal TopMetal2 straps only at their west and east ends, 12 um inside the
+die's edges. Each level's drop is therefore counted from the points where the
+level above feeds it: the top's from both ends of every strap, the
+partition's from the crossings of the top's TopMetal1 stripes over its Metal5
+straps. The sign-off configurations set these points as the ir check's
+sources (``signoff/*.sources.toml``, written from the top's grid by ``make
+supply-sources``).
+
+Each rail carries the power budget's 83.0 mW / 1.2 V = 69.2 mA (release 1.4:
+66.6 mA). The TopMetal1 stripes tie the straps of a rail together, so the
+core's 1,251.18 um height at a strap pitch of 75.6 um shares the current
+among 16.5 straps per rail, 4.18 mA each. A strap of length L = 3,323.52 um and
+width W, fed at both ends under an even load, drops I R / 8 at its middle,
+with R = 0.0145 ohm/sq x L / W (technology LEF). The top keeps half of its
+1.0% share for the chip's own grid up to the edge, so its target is 0.5% of
+1.2 V. Less the 0.08% of the grid below the straps (run signoff-21, fed over
+the whole straps), the straps may take 5.04 mV, which gives W = 4.995 um, set
+to 5.0 um. Release 1.4's 2.2 um straps drop 11.4 mV by the same estimate.
+
+The estimate is conservative. Run supply-feed-1 measured release 1.4's grid
+with sign-off's ir check fed at the strap ends:
+
+=========================  ===========  ===========
+Feed                       VDD          VSS
+=========================  ===========  ===========
+whole straps (block pins)  0.080%       0.079%
+both ends                  0.573%       0.562%
+west ends only             1.961%       1.886%
+partition, at crossings    0.062%       0.060%
+partition, at its pins     0.057%       0.055%
+=========================  ===========  ===========
+
+The worst points are partition pins, whose 17.41 mW each sets the current.
+The one-end case is recorded for the chip's integration and is not a target.
+
+The strap pitch stays at 75.6 um, so that the partition's TopMetal2 fill lanes
+keep their centres and its TopMetal2 density stays above 25% as a layout of
+its own. Straps wider than 5.0 um with a parallel run over 50 um would take
+the kit's recommended wide-metal spacing of 5.0 um (TM2.bR), so 5.0 um is also
+the widest strap that needs no more room than the fill's 3 um. The TopMetal1
+stripes stay 4.0 um wide in pairs at 74.97 um. They carry current north and
+south between straps at most 37.8 um apart, and a stripe takes at most the
+current of the partition area under its 74.97 um pitch (about 1.3 mA).
+
+Each crossing of a 4.0 um TopMetal1 stripe and a 5.0 um TopMetal2 strap holds
+a 2 x 2 array of TopVia2 cuts (0.9 um, 1.06 um apart, 0.5 um enclosure). With
+the rail's 69.2 mA spread over 16.5 straps and 45 stripes, a crossing takes
+about 0.1 mA, far under the kit's 10 mA per cut. The own check
+``current_density`` reads sign-off's ``ir`` current files and holds every
+supply layer and cut to the technology LEF's DC average figures.
+
+TopMetal density at the top comes first from the supply metal: the straps
+cover 2 x 5.0 / 75.6 = 13.2% of the core on TopMetal2 and the stripes 2 x 4.0 /
+74.97 = 10.7% on TopMetal1, and fill makes up the rest (Fill).
+
 Power
 -----
 
@@ -742,13 +801,13 @@ TopMetal    between the lanes of the top's stripes  outside the partitions
 The partition's outline leaves Metal4 and Metal5 to the top only along its edges, where the
 top's wires reach the pins within 1.3 um of the edge. The top's TopMetal1 stripes run
 north-south over every partition in pairs of 4 um stripes 2 um apart, at a pitch of 74.97 um
-from 55.49 um, and its TopMetal2 stripes run east-west, 2.2 um wide at 37.8 um from 4.94 um.
+from 55.49 um, and its TopMetal2 straps run east-west, 5.0 um wide at 37.8 um from 3.54 um.
 The partitions stand unmirrored on one row at a pitch of 824.64 um, eleven TopMetal1 pitches
 and 0.03 um, so the stripes fall 0.03 um further east over each partition and 0.09 um over the
 last. The partition takes each stripe group, widened by 0.5 um on each side for that drift,
 as a lane, keeps its TopMetal fill the kit's fill setting of 4.9 um from the lane and fills
 between the lanes, so that as a layout of its own it meets the TopMetal rules: 20.8 um of each
-74.97 um and 13 um of each 37.8 um stay free of it. Its abstract obstructs its fill regions on
+74.97 um and 15.8 um of each 37.8 um stay free of it. Its abstract obstructs its fill regions on
 Metal5, TopMetal1 and TopMetal2, grown by 0.42 um, so that the top routes and runs its
 stripes clear of them. The top's fill stage fails if a supply stripe stands within 3 um, the
 kit's TopMetal fill-to-metal space, of a macro's fill.

@@ -30,10 +30,10 @@ export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
 # Metal4 and Metal5 fill stay 3 um inside the outline, where the top's wires reach the pins, and
 # TopMetal fill 8 um, since the top's grid cut the TopMetal2 stripe 1.16 um north of the partitions
 # over them when the fill came to 3 um of the edge. TopMetal fill leaves lanes for the top's stripes:
-# TopMetal1 pairs of 4 um stripes 2 um apart at 74.97 um, and TopMetal2 stripes of 2.2 um at 37.8 um,
-# as the top's grid puts them over each partition.
+# TopMetal1 pairs of 4 um stripes 2 um apart at 74.97 um, and TopMetal2 straps of 5.0 um at 37.8 um,
+# as the top's grid puts them over each partition (Design plan, Power grid).
 export FILL_EDGE = Activ 1.0 Metal1 0.6 Metal2 0.6 Metal3 0.6 Metal4 3.0 Metal5 3.0 TopMetal1 8.0 TopMetal2 8.0
-export FILL_LANES = TopMetal1 x 55.49 74.97 10.0 TopMetal2 y 4.94 37.8 2.2
+export FILL_LANES = TopMetal1 x 55.49 74.97 10.0 TopMetal2 y 3.54 37.8 5.0
 export FILL_OBSTRUCTED = Metal5 TopMetal1 TopMetal2
 # The top's grid stops on a supply pin that obstructions touch on every layer above it (PDN-0006), so
 # TopMetal1 fill leaves the Metal5 straps open.

@@ -29,7 +29,26 @@ set stripe_offset [expr {round(100 * fmod([lindex $first 0] - $channel / 2 - 5.0
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 2.0 -pitch $stripe_pitch -offset $stripe_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
+
+# TopMetal2 straps, fed by the chip only at their west and east ends (TopMetal2 is the kit's top layer).
+# Each rail's current at the power budget is shared by the straps of that rail, which the TopMetal1
+# stripes tie together. A strap fed at both ends under an even load drops I R / 8 at its middle, and the
+# straps may take 0.5% of the supply less the 0.08% of the grid below them, so that the top keeps half
+# of its 1.0% share for the chip's own grid up to the edge. The pitch keeps the partition's TopMetal2
+# fill lanes, and straps wider than 5.0 um would take the kit's wide-metal spacing.
+set core [$block getCoreArea]
+set strap_length [ord::dbu_to_microns [$core dx]]
+set strap_pitch 75.6
+set rail_current [expr {83.0e-3 / 1.2}]
+set strap_current [expr {$rail_current * $strap_pitch / [ord::dbu_to_microns [$core dy]]}]
+set strap_drop [expr {(0.005 - 0.0008) * 1.2}]
+set sheet [[[ord::get_db_tech] findLayer TopMetal2] getResistance]
+set strap_width [expr {ceil(10 * $strap_current * $sheet * $strap_length / (8 * $strap_drop)) / 10.0}]
+if {$strap_width > 5.0} {
+  error "TopMetal2 straps of $strap_width um would take the wide-metal spacing"
+}
+puts "TopMetal2 straps: $strap_width um at $strap_pitch um, [format %.2f [expr {1e3 * $strap_current}]] mA each"
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
