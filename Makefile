@@ -133,6 +133,14 @@ ci:
 	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
 	$(MAKE) ci-flow
 
+# the feed points of sign-off's ir check, written from the top's grid into signoff/ (committed)
+.PHONY: supply-sources
+supply-sources:
+	for entry in ends:mbf_cluster.sources.toml west:mbf_cluster.sources-west.toml tile:mbf_tile.sources.toml; do \
+	  TOP_DB=build/flow/mbf_cluster/pdn.odb FEED=$${entry%%:*} OUT=signoff/$${entry#*:} \
+	    openroad -exit -no_init -threads 1 scripts/supply_sources.tcl || exit 1; \
+	done
+
 # the bank read path's stages on the routed top, and the slack of one merged select-and-add cycle
 .PHONY: read-path
 read-path:

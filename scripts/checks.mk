@@ -1,6 +1,7 @@
 # project checks beside sign-off, with their logs in build/checks
 
-CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract fill_bound
+CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract fill_bound \
+  supply_sources
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The top that is handed over: the flow's, or with WITH_ECO=1 the ECO's, with its sign-off run, patched RTL
@@ -48,6 +49,10 @@ fill_abstract:
 	done; \
 	python3 scripts/supply_entries.py $(TOP_LAYOUT)/abstract/mbf_cluster.lef || status=1; \
 	exit $$status
+
+# the feed points of sign-off's ir check, written again from the top's grid
+supply_sources:
+	scripts/supply_sources.sh $(TOP_LAYOUT)/final.odb
 
 # Metal fill, which sign-off's extraction does not see: both levels extracted with and without it, then
 # the flat, clock, Gray and partition timing again, late paths on sign-off's extraction raised by the

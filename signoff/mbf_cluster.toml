@@ -1,7 +1,11 @@
-include = ["signoff/mbf_cluster.limits.toml", "signoff/mbf_cluster.common.toml"]
+include = ["signoff/mbf_cluster.limits.toml", "signoff/mbf_cluster.common.toml", "$feed"]
 design = "design.json"
 
 [vars]
+# Sign-off's ir check feeds each supply net only where the level above can: the top at its
+# TopMetal2 straps' ends, the partition where the top's TopMetal1 stripes cross its Metal5 straps
+# (Design plan, Power grid). -D feed=FILE measures another feed.
+feed = "signoff/mbf_cluster.sources.toml"
 tile_views = "build/flow/mbf_tile/abstract"
 
 [files]

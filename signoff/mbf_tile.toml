@@ -1,8 +1,15 @@
-include = "signoff/mbf_tile.limits.toml"
+include = ["signoff/mbf_tile.limits.toml", "$feed"]
+
 design = "designs/mbf_tile.json"
 
 # the full run reads a routed layout of 0.7 mm2, which takes the tools longer than their usual time
 patience = 3
+
+[vars]
+# Sign-off's ir check feeds each supply net only where the level above can: the top at its
+# TopMetal2 straps' ends, the partition where the top's TopMetal1 stripes cross its Metal5 straps
+# (Design plan, Power grid). -D feed=FILE measures another feed.
+feed = "signoff/mbf_tile.sources.toml"
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/mbf_tile/base/1_2_yosys.v"
