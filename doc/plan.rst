@@ -287,37 +287,58 @@ with R = 0.0145 ohm/sq x L / W (technology LEF). The top keeps half of its
 1.0% share for the chip's own grid up to the edge, so its target is 0.5% of
 1.2 V. Less the 0.08% of the grid below the straps (run signoff-21, fed over
 the whole straps), the straps may take 5.04 mV, which gives W = 4.995 um, set
-to 5.0 um. Release 1.4's 2.2 um straps drop 11.4 mV by the same estimate.
+to 5.0 um. Release 1.4's 2.2 um straps drop 11.0 mV by the same estimate at
+their 66.6 mA.
 
-The estimate is conservative. Run supply-feed-1 measured release 1.4's grid
-with sign-off's ir check fed at the strap ends:
+The estimate is not a bound. The partitions draw 58.0 of the 69.2 mA under
+the south 57% of the core, and if no current crossed north to the other
+straps, the nine or ten straps over them would take 6.1 mA each and drop
+7.4 mV. The straps are not alone either: the partitions' Metal5 straps and
+the top's TopMetal1 stripes carry part of the current. The grid is therefore
+judged by sign-off's ir check fed at the strap ends. Run supply-feed-1
+measured release 1.4's grid, and the same routed layout with its straps
+widened to 5.0 um (a scripted edit, since the check needs routed nets for the
+cells' power):
 
-=========================  ===========  ===========
-Feed                       VDD          VSS
-=========================  ===========  ===========
-whole straps (block pins)  0.080%       0.079%
-both ends                  0.573%       0.562%
-west ends only             1.961%       1.886%
-partition, at crossings    0.062%       0.060%
-partition, at its pins     0.057%       0.055%
-=========================  ===========  ===========
+=========================================  ===========  ===========
+Feed                                       VDD          VSS
+=========================================  ===========  ===========
+2.2 um straps, whole straps (block pins)   0.080%       0.079%
+2.2 um straps, both ends                   0.573%       0.562%
+2.2 um straps, west ends only              1.961%       1.886%
+5.0 um straps, both ends                   0.368%       0.362%
+partition, at crossings                    0.062%       0.060%
+partition, at its pins                     0.057%       0.055%
+=========================================  ===========  ===========
 
 The worst points are partition pins, whose 17.41 mW each sets the current.
 The one-end case is recorded for the chip's integration and is not a target.
 
 The strap pitch stays at 75.6 um, so that the partition's TopMetal2 fill lanes
-keep their centres and its TopMetal2 density stays above 25% as a layout of
-its own. Straps wider than 5.0 um with a parallel run over 50 um would take
-the kit's recommended wide-metal spacing of 5.0 um (TM2.bR), so 5.0 um is also
-the widest strap that needs no more room than the fill's 3 um. The TopMetal1
+keep their centres. Each strap takes a lane of its width and 0.5 um on either
+side in the partition's TopMetal2 fill, whose density as a layout of its own
+is 25.83% with 5.0 um straps against the kit's 25% minimum, so no wider strap
+fits. The kit's recommended wide-metal spacing (TM2.bR, 5.0 um beside drawn
+TopMetal2 wider than 5.0 um over a 50 um run) does not come into play: the
+nearest drawn TopMetal2 is the other rail's strap 32.8 um away, and fill
+keeps its own 3 um (TM2Fil.c) whatever the strap's width. The TopMetal1
 stripes stay 4.0 um wide in pairs at 74.97 um. They carry current north and
-south between straps at most 37.8 um apart, and a stripe takes at most the
-current of the partition area under its 74.97 um pitch (about 1.3 mA).
+south between straps at most 37.8 um apart, and a stripe takes the current
+of the partition area under its 74.97 um pitch, 1.36 mA.
+
+The LEF's supply pins are the whole straps on TopMetal2, 12 um short of the
+west and east edges. TopMetal2 is the top layer, so nothing reaches a strap
+from above. The top's fill and its abstract leave a band open along each
+strap from its end to the die's edge, the strap's width and 3 um on either
+side, and the chip's TopMetal2 wire enters there and lands on the strap's
+end. The straps are not carried to the edge, so that the chip chooses its
+own wire width in the band.
 
 Each crossing of a 4.0 um TopMetal1 stripe and a 5.0 um TopMetal2 strap holds
 a 2 x 2 array of TopVia2 cuts (0.9 um, 1.06 um apart, 0.5 um enclosure). With
 the rail's 69.2 mA spread over 16.5 straps and 45 stripes, a crossing takes
-about 0.1 mA, far under the kit's 10 mA per cut. The own check
+about 0.1 mA. The technology LEF gives a cut layer's DC figure per cut area
+(TopVia2 10 mA/um2, 8.1 mA for a 0.9 um cut), so the margin is wide. The own check
 ``current_density`` reads sign-off's ``ir`` current files and holds every
 supply layer and cut to the technology LEF's DC average figures.
 
@@ -803,9 +824,9 @@ top's wires reach the pins within 1.3 um of the edge. The top's TopMetal1 stripe
 north-south over every partition in pairs of 4 um stripes 2 um apart, at a pitch of 74.97 um
 from 55.49 um, and its TopMetal2 straps run east-west, 5.0 um wide at 37.8 um from 3.54 um.
 The partitions stand unmirrored on one row at a pitch of 824.64 um, eleven TopMetal1 pitches
-and 0.03 um, so the stripes fall 0.03 um further east over each partition and 0.09 um over the
+less 0.03 um, so the stripes fall 0.03 um further east over each partition and 0.09 um over the
 last. The partition takes each stripe group, widened by 0.5 um on each side for that drift,
-as a lane, keeps its TopMetal fill the kit's fill setting of 4.9 um from the lane and fills
+as a lane, keeps its TopMetal fill 4.9 um from the lane (the table below; the kit asks 3 um) and fills
 between the lanes, so that as a layout of its own it meets the TopMetal rules: 20.8 um of each
 74.97 um and 15.8 um of each 37.8 um stay free of it. Its abstract obstructs its fill regions on
 Metal5, TopMetal1 and TopMetal2, grown by 0.42 um, so that the top routes and runs its
@@ -829,7 +850,10 @@ Fill follows the kit's fill rules: metal fill 1 to 5 um wide and 0.42 um apart, 
 fill 5 to 10 um wide and 3 um apart, Activ fill 1 to 5 um wide. The free area of a layer is
 cut across the layer's direction into pieces at the pitch of the table, so that the narrow
 runs between wires lose only the cuts along them, and each piece is opened by the least width
-so that it is at least 1 um wide everywhere. Its space to other metal is fixed by layer, above
+so that it is at least 1 um wide everywhere. A piece wider than the table's size is cut
+along the layer's direction too, so no metal fill shape is longer than 5 um and no TopMetal
+fill shape longer than 8 um on either side (the kit's TopMetal fill is at most 10 um, TM1Fil.a1
+and TM2Fil.a1). Each TopMetal layer's fill leaves lanes only for the stripes on that layer. Its space to other metal is fixed by layer, above
 the kit's 0.42 um, to hold down the added capacitance, and chosen so that every layer lands
 near 40%, between the rules' 35 and 60% (run fill-1):
 
