@@ -1,7 +1,7 @@
 # project checks beside sign-off, with their logs in build/checks
 
 CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract fill_bound \
-  supply_sources
+  supply_sources current_density
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The top that is handed over: the flow's, or with WITH_ECO=1 the ECO's, with its sign-off run, patched RTL
@@ -49,6 +49,12 @@ fill_abstract:
 	done; \
 	python3 scripts/supply_entries.py $(TOP_LAYOUT)/abstract/mbf_cluster.lef || status=1; \
 	exit $$status
+
+# DC current density of each level's supply grid, from sign-off's IR analysis, against the kit's
+# technology LEF
+current_density:
+	python3 scripts/current_density.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --work $(or $(CURRENT_DENSITY_WORK),build/checks/current_density) build/signoff/mbf_tile $(TOP_SIGNOFF)
 
 # the feed points of sign-off's ir check, written again from the top's grid
 supply_sources:
