@@ -540,6 +540,16 @@ and what followed.
      - 
      - drc with density passes (TopMetal2 36.48%); fill_abstract and supply_entries pass
      - 
+   * - supply-feed-1
+     - 4dfa93f
+     - both levels (ECO top, base top, partition)
+     - sign-off's ir fed where the level above feeds: release 1.4's grid at the strap ends, west ends only, whole straps; 5.0 um straps by a database edit
+     - not run
+     - 
+     - not run
+     - 
+     - ir only: top 0.573% both ends, 1.962% west only (fails 1.0%); 5.0 um straps 0.368%; partition 0.062% at the crossings; current_density passes
+     - 
 
 Releases
 --------
@@ -630,3 +640,4 @@ Records
 * `signoff-20 <signoff-20.rst>`_
 * `signoff-21 <signoff-21.rst>`_
 * `supply-entry-1 <supply-entry-1.rst>`_
+* `supply-feed-1 <supply-feed-1.rst>`_
