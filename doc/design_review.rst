@@ -22,7 +22,11 @@ of the plan's fill section for release 1.4, given the requirements and the plan
 alone. Their checks ran in runs signoff-18 to signoff-20, the release 1.4
 candidates, and in release 1.4's run signoff-21, where sign-off passed at all three
 configurations with the density rules and every own check passed, ``fill_bound`` (R41)
-included.
+included. Findings R51 to R58 come from a review of the plan's floorplan, power grid
+and fill sections for release 1.5, given the requirements and those sections alone,
+which worked the chip's feed at the strap ends through them. The same review found
+the width, space, slot and density rules, the TopVia2 array, the partitions' drift,
+the via stacks, the ECO and the sum of the levels' drops sound.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +585,70 @@ included.
      - Fill keeps 1 um from other metal over the banks; the bank's timing stays
        an estimate from the kit's views, as before.
      - Not measurable with the kit's views; listed as a known weakness.
+   * - R51
+     - The straps are sized by I R / 8 with every strap taking an even share, which
+       leaves 0.004 mV of the 5.04 mV allowed. The partitions draw 58.0 of the
+       69.2 mA under the south 57% of the core; with no sharing the straps over
+       them take 6.1 mA each and drop 7.4 mV.
+     - medium
+     - The estimate sizes the straps and sign-off's ``ir`` check fed at both strap
+       ends judges them: 0.368% with 5.0 um straps on release 1.4's layout. The
+       straps are not widened further, since the partition's TopMetal2 density
+       (25.83% with 5.0 um lanes) has no room.
+     - Run supply-feed-1; sign-off ``ir`` fed at the strap ends in every
+       configuration (signoff-22).
+   * - R52
+     - TopMetal fill cut into 8 um pieces in one direction only would leave pieces
+       of 8 x 22 to 8 x 54 um, over the kit's 10 um (TM1Fil.a1, TM2Fil.a1).
+     - high
+     - The plan states the cut in both directions that the fill already makes: no
+       TopMetal fill shape is over 8 um on either side (the partition's filled
+       DEF of the 5.0 um trial, largest 8.0 um).
+     - Sign-off ``drc`` at both levels.
+   * - R53
+     - If each TopMetal fill kept clear of both layers' lanes, the partition's
+       TopMetal1 would fall to 23.6%, under the kit's 25%.
+     - medium
+     - Each layer's fill leaves lanes only for the stripes on that layer. With
+       5.0 um straps the partition holds TopMetal1 27.63% and TopMetal2 25.83%.
+     - The partition's density rules (``TM1.c``, ``TM2.c``) in sign-off ``drc``.
+   * - R54
+     - The plan gave the wide-metal spacing TM2.bR as the reason for 5.0 um and
+       the 4.9 um fill space as the kit's; TM2.bR holds drawn metal only, and the
+       kit's fill space is 3 um.
+     - low
+     - Corrected; the width is held by the partition's TopMetal2 density.
+     - None (text).
+   * - R55
+     - The plan did not say what the supply pin is. The abstract obstructs
+       TopMetal2 but for the bands at the strap ends, so the chip can reach a strap
+       only in its own layer through a band.
+     - medium
+     - The plan and the integration notes state that the pin is the whole strap,
+       entered through the band at each end; the straps stay 12 um short of the
+       edge so that the chip chooses its wire's width.
+     - Own checks ``fill_abstract`` (each strap open to the edge) and
+       ``supply_sources`` (each strap whole from end to end).
+   * - R56
+     - The technology LEF gives a cut layer's current figure per cut area, not per
+       cut (Via1 0.4 mA/um2 is 0.0144 mA for its 0.19 um cut).
+     - low
+     - ``current_density`` judges each via on the lower of the two readings and
+       prints both.
+     - ``current_density``, seen to fail on a Via1 array at 0.5 mA a cut
+       (``tests/current_density.sh``).
+   * - R57
+     - The partition's abstract grows its TopMetal fill by 0.42 um, not the kit's
+       3 um TopMetal fill space.
+     - low
+     - None in the abstract: the top's fill stage fails where a supply stripe stands
+       within 3 um of a macro's fill.
+     - The top's fill stage; sign-off ``drc`` (``TM1Fil.c``, ``TM2Fil.c``).
+   * - R58
+     - Counts in the plan: the partition pitch is eleven stripe pitches less
+       0.03 um, a stripe takes 1.36 mA, and release 1.4's straps drop 11.0 mV by
+       the estimate at 66.6 mA.
+     - low
+     - Corrected. The count of 44 stripes a rail in the review is not taken: the
+       top's database holds 45 a rail, x = 25.48 to 3,324.16 um for VDD.
+     - None (text).
