@@ -32,6 +32,7 @@ as mA per cut. The check takes the lower of the two readings for each via (the a
 below 1 um2) and prints both.
 """
 import argparse
+import json
 import math
 import os
 import re
@@ -386,7 +387,12 @@ def check_run(run, nets, technology, work):
         print(f"{level} {net}: {len(segments)} resistors in {current}; {len(voltages)} pin voltages{span}")
         print_net(level, net, technology, worst, violations)
         sources = layout[net]["sources"]
-        if sources:
+        fed = feed_note(run, net)
+        if fed is None:
+            print(f"  {os.path.join(run, 'report.json')} does not say where sign-off fed {net}")
+        elif "power.sources" in fed:
+            print(f"  sign-off feeds {fed}, so the model's current enters there")
+        elif sources:
             highest = max(sources, key=lambda layer: technology["order"].index(layer)
                           if layer in technology["order"] else -1)
             print(f"  sign-off feeds {net} over its block pins on their highest layer ({highest}), so the model has "
@@ -398,6 +404,20 @@ def check_run(run, nets, technology, work):
         over += len(violations)
         use += [(row[0] / row[1], f"{level} {net} {key[0]} {key[1]}") for key, row in worst.items()]
     return over, use
+
+
+def feed_note(run, net):
+    """Where sign-off's ir check fed the net, from its note in the run's report, or None."""
+    try:
+        with open(os.path.join(run, "report.json")) as stream:
+            notes = json.load(stream)["checks"]["ir"].get("notes", [])
+    except (OSError, ValueError, KeyError):
+        return None
+    for note in notes:
+        for part in note.split(":", 1)[-1].split(";"):
+            if part.strip().startswith(f"{net} "):
+                return part.strip()
+    return None
 
 
 def main():

@@ -113,6 +113,19 @@ def main(build, make_log, top_signoff="mbf_cluster"):
     if len(standing) != int(antenna["mbf_cluster"][0]) - int(antenna["mbf_cluster"][1]):
         raise Missing("the top's strict antenna log lists a different number of standing markers than it counts")
 
+    # the ir check's note names the feed: its sources, or the block pins
+    def feed(level):
+        notes = " ".join(report[level]["checks"]["ir"].get("notes", []))
+        points = re.findall(r"at the (\d+) points of power.sources", notes)
+        if len(points) == 2:
+            return f"at {points[0]} and {points[1]} feed points"
+        if "pin shapes" in notes:
+            return "over its block pins"
+        raise Missing(f"the {level} ir check's note names no feed")
+
+    density_check = match(r"^(PASS|FAIL) current_density: runs judged \d+, layer figures \d+, the highest at ([\d.]+)% of its limit \((.*)\)",
+                          log, "the make log")
+
     def port_skew(level, mode):
         values = [float(entry["text"].split()[0]) for entry in report[level]["checks"]["clocks"]["items"]
                   if entry["name"].startswith(f"port_skew/{mode}/")]
@@ -152,8 +165,10 @@ def main(build, make_log, top_signoff="mbf_cluster"):
          f"{min(l[0] for l in lanes)} to {max(l[1] for l in lanes)} ns / {max(l[2] for l in lanes)} ns"),
         ("Gray pointer bits, arrival / spread from the source", "4.0 / 1.0 ns",
          f"{max(b[0] for b in bits)} / {max(b[1] for b in bits)} ns (slow)"),
-        ("static IR drop", "2.0% partition, 1.0% top",
-         f"partition {fig(tile, 'ir_drop_pct'):.3f}%, top {fig(top, 'ir_drop_pct'):.3f}%"),
+        ("static IR drop, each level fed where the level above feeds it", "2.0% partition, 1.0% top",
+         f"partition {fig(tile, 'ir_drop_pct'):.3f}% ({feed(tile)}), top {fig(top, 'ir_drop_pct'):.3f}% ({feed(top)})"),
+        ("DC current density of the supply grids (own check `current_density`)", "the kit's LEF figures",
+         f"{density_check[0].lower()}, highest {density_check[1]}% of its figure ({density_check[2]})"),
         ("flat timing across the levels", "0 ns",
          f"setup {ns(float(timing[('func', 'slow')][0]))} (func, slow), hold "
          f"{ns(min(float(t[1]) for t in timing.values()))} (worst of both modes and corners)"),
