@@ -9,11 +9,16 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The figures below are those of release 1.4. They come from run signoff-21, a ``make
-signoff`` followed by ``make handoff`` from a clean checkout of commit 50f2d3f,
-unless a table names another run, and each table names the run that made its figures.
-Every table gives signoff-21's figures, except the power table, which sets
-signoff-17's beside them, and the rows of known weaknesses that name older runs.
+The figures below are those of release 1.5, run signoff-22, a ``make signoff``
+followed by ``make handoff`` from a clean checkout of commit 942ca15, and each table
+names the run that made its figures. Release 1.5 changed only the top's supply grid
+and the TopMetal2 fill beside it. The Power and Fill sections were measured again on
+signoff-22. The other tables keep the figures of release 1.4's run signoff-21, from a
+clean checkout of commit 50f2d3f, and name it. Where signoff-22 measures the same
+figure (timing, clocks, Gray buses, power, utilization; README, Targets and results),
+it gave the same value but for the top's shift-mode setup, +17.552 against +17.553 ns.
+The power table sets earlier releases beside the last, and the rows of known
+weaknesses keep the runs that they name.
 Release 1.4 hands over the ECO's top, which is the base's routed and filled top with
 the strobe-phase change laid onto its spare cells, together with the flow's partition.
 Pin positions and cell counts are read from the routed databases with
@@ -25,6 +30,10 @@ three corners are those of the hand-off reports. The reference register arrivals
 netlists, extractions and constraints of both levels, in flat timing sessions, and the
 bank read path with ``scripts/read_path.tcl`` on its routed tops. They are not figures
 of the ``signoff`` command itself.
+
+Release 1.5 is release 1.4's design with the top's TopMetal2 supply straps 5.0 um wide
+instead of 2.2 um, the bands from their ends to the die's edge open in the fill and in
+the LEF, and the partition's TopMetal2 fill lanes widened to match (see Power).
 
 Release 1.4 is release 1.3's design with metal and Activ fill at both levels and on
 the ECO's top (see Fill) and the kit's density rules in sign-off. The top's flow
@@ -203,7 +212,9 @@ adds 18 nets and routes 28 of the base's nets again, 46 in all by its own wire c
 and by the nets of the DEF. These include ``u_pair_combiner.u_bank6.data_q[28]``,
 whose wire its router had crossed at the output pin of ``spare_0_o21ai_1_0`` in the
 first round, so the second round routed it again whole with the ECO's nets. Sign-off's
-``nets_rerouted`` figure reads 47, and the extra net was not traced.
+``nets_rerouted`` figure reads 47: its ``frozen`` check keeps the fill in its wire table
+as one more entry, named ``fill``, and the ECO took 412 fill shapes out and put 157 new
+ones in on Metal2 to Metal4. Signoff-22 repeats the same ECO on release 1.5's base.
 
 Pins
 ----
@@ -459,66 +470,108 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains. The banks'
-``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``. The supply pins are horizontal
-TopMetal2 straps that run from x = 12.00 to 3,335.52 um, the full core width.
-TopMetal2 is the kit's top layer. Up to release 1.3 the LEF left it free in the 12 um
-strips at the west and east edges, so that the chip's grid could reach each strap at
-its end. In release 1.4 the LEF obstructs it over the whole outline, and the block's
-own TopMetal2 fill lies in those strips in line with the straps (on the ECO's top, for
-example, at x = 1.0 to 7.1 um and y = 22 to 30 um, beside the end of the VSS strap at
-y = 28.72 um). Release 1.4's chip grid therefore has no clean path onto the straps (see
-Known weaknesses). On main after release 1.4, the top's fill leaves a band along each
-strap free out to the edge, 3 um wider than the strap on either side, and the LEF's
-TopMetal2 obstruction leaves the same bands open, so the chip's grid can again reach
-each strap at its end on TopMetal2 (run supply-entry-1, not yet in a release). The own
-check ``fill_abstract`` fails when a strap's end is obstructed.
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``. The supply pins are the horizontal
+TopMetal2 straps, 5.0 um wide, that run from x = 12.00 to 3,335.52 um, the full core
+width. TopMetal2 is the kit's top layer, so the chip's grid can reach a strap only at
+its ends, in TopMetal2.
+
+The chip must feed every strap at both ends:
+
+* each strap's west end at x = 12.00 um and its east end at x = 3,335.52 um, on
+  TopMetal2, with a wire that runs in line with the strap from the die's edge;
+* the straps' centres are those of the table below, VDD at y = 66.52 + 75.6 k um
+  (k = 0 to 15) and VSS at y = 28.72 + 75.6 k um (k = 0 to 16);
+* the chip's wire may be at most the strap's 5.0 um wide and must stay centred on it.
+  Along each strap, from its end to the die's edge, a band of the strap's width and
+  3 um on either side (11.0 um) is free of the block's fill and of the LEF's TopMetal2
+  obstruction, so that a wire of that width keeps the kit's 3 um TopMetal fill space.
+
+Up to release 1.3 the 12 um strips at the west and east edges were free. Release 1.4
+obstructed TopMetal2 over the whole outline and had TopMetal2 fill in those strips in
+line with the straps, so it gave the chip no clean path onto them. Release 1.5 opens
+the bands, and the own check ``fill_abstract`` fails when a strap's end is closed.
 
 =========  ==========  =======  ======  ===========================  ========  ==========
 Layer      Direction   Width    Count   Centres                      Pitch     Run
 =========  ==========  =======  ======  ===========================  ========  ==========
-TopMetal2  horizontal  2.2 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-21
-TopMetal2  horizontal  2.2 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-21
-TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-21
-TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-21
-Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-21
+TopMetal2  horizontal  5.0 um   16 VDD  y = 66.52 to 1,200.52 um     75.6 um   signoff-22
+TopMetal2  horizontal  5.0 um   17 VSS  y = 28.72 to 1,238.32 um     75.6 um   signoff-22
+TopMetal1  vertical    4.0 um   45 VDD  x = 25.48 to 3,324.16 um     74.97 um  signoff-22
+TopMetal1  vertical    4.0 um   45 VSS  x = 19.48 to 3,318.16 um     74.97 um  signoff-22
+Metal5     horizontal  2.2 um   over    every 20.16 um across each   20.16 um  signoff-22
                                 banks   bank's Metal4 supply pins
-Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-21
+Metal1     horizontal  0.44 um  rails   follow the cell rows                   signoff-22
 =========  ==========  =======  ======  ===========================  ========  ==========
 
 Only the TopMetal2 straps are pins. The TopMetal1 pitch divides the partition pitch,
-so a VSS and VDD pair stands in the middle of each channel between partitions.
-Inside a partition, straps on Metal4 and Metal5 (1.84 um and 2.2 um, every 50.4 um)
-carry the supply from the TopMetal1 stripes above.
+so a VSS and VDD pair stands in the middle of each channel between partitions. The
+straps cover 13.2% of the core on TopMetal2 and the stripes 10.7% on TopMetal1
+(Design plan, Power grid). Inside a partition, straps on Metal4 and Metal5 (1.84 um
+and 2.2 um, every 50.4 um) carry the supply from the TopMetal1 stripes above.
 
 The specification's 3% static drop per rail is divided between the block's two
-levels. Both limits count from the supply pins of their own level, with every point
-of those pins held at the ideal supply.
+levels, 2.0% in a partition and 1.0% in the top. Each level's drop counts from the
+points where the level above feeds it, and sign-off's ``ir`` check is fed there: the
+top at both ends of every strap (66 points), the partition where the top's TopMetal1
+stripes cross its Metal5 straps (140 points a rail). The figures are those of the
+ECO's top, which is handed over.
 
-==================  =======  ================  ================  ==========
-Level               Limit    VDD drop          VSS drop          Run
-==================  =======  ================  ================  ==========
-partition           2.0%     0.055% (0.66 mV)  0.057% (0.68 mV)  signoff-21
-top                 1.0%     0.080% (0.96 mV)  0.079% (0.95 mV)  signoff-21
-block, both levels  3.0%     0.135%            0.136%            signoff-21
-==================  =======  ================  ================  ==========
+==============================  =======  ================  ================  ==========
+Level and feed                  Limit    VDD drop          VSS drop          Run
+==============================  =======  ================  ================  ==========
+partition, at the crossings     2.0%     0.062% (0.75 mV)  0.060% (0.71 mV)  signoff-22
+top, at both strap ends         1.0%     0.345% (4.14 mV)  0.341% (4.09 mV)  signoff-22
+block, both levels              3.0%     0.407%            0.401%            signoff-22
+top, west ends only             none     1.098% (13.2 mV)  1.063% (12.8 mV)  signoff-22
+top, whole straps held ideal    none     0.070% (0.84 mV)  0.070% (0.84 mV)  signoff-22
+==============================  =======  ================  ================  ==========
 
-The chip's own drop, from its supply to the block's TopMetal2 pins and along those
-straps, is not part of the block's 3%. It must be budgeted by the chip, and it adds
-to the block's figures. The sums above add each level's worst point, which lie in
-different places, so the sums are an upper bound.
+The top's worst points are partition pins. Fed from the west ends alone, the top
+misses its 1.0%, so the chip must feed both ends. The top's grid is sized for 0.5% at
+the power budget, so that the chip's own drop from its supply to the strap ends has
+room within the top's 1.0% share. That drop is the chip's to budget, and it adds to the
+figures above. The sums add each level's worst point, which lie in different places,
+so they are an upper bound. Release 1.4's grid (2.2 um straps) took 0.573% at the top
+fed at both ends and 1.962% from the west ends (run supply-feed-1), where its own
+sign-off, fed over the whole straps, gave 0.080%.
+
+The own check ``current_density`` holds the DC current in the solver's model to the
+technology LEF's average figures, per um of width on each layer and per cut on each
+via layer, on the lower of the LEF's per-area and per-cut readings:
+
+==========================  ==================  ==================  ============
+Layer                       Top, worst          Partition, worst    Figure
+==========================  ==================  ==================  ============
+Metal1, rails               0.238 mA/um         0.082 mA/um         1 mA/um
+Metal1, cell pins           0.402 mA/um         0.095 mA/um         1 mA/um
+Via1 to Via3, a cut         0.0081 mA           0.0083 mA           0.0144 mA
+Metal4, stripes             0.082 mA/um (bank   0.039 mA/um         2 mA/um
+                            pins)
+Via4, a cut                 0.0081 mA           0.0074 mA           0.0144 mA
+Metal5                      0.236 mA/um         0.062 mA/um         2 mA/um
+                            (partition pins)
+TopVia1, a cut              0.058 mA                                0.247 mA
+TopMetal1                   0.251 mA/um                             15 mA/um
+TopVia2, a cut              0.196 mA                                8.1 mA
+TopMetal2                   0.438 mA/um                             16 mA/um
+==========================  ==================  ==================  ============
+
+A strap end carries at most 2.19 mA. On the per-area reading, the partition's 4-cut
+Via1 to Via3 arrays take 57% of their figure and the top's 10-cut stacks from
+TopMetal1 to the Metal1 rails 56%; read as a figure per cut, each takes about 2%.
 
 Power is given at the typical corner on the bench's sustained workload. The rail
-current is the power divided by 1.20 V. The figures of releases 1.3 and 1.4 are those
+current is the power divided by 1.20 V. The figures of releases 1.3 to 1.5 are those
 of the ECO's top with the flow's partition.
 
-=====================  ========================  ========================
-Figure                 Release 1.3 (signoff-17)  Release 1.4 (signoff-21)
-=====================  ========================  ========================
-block                  79.08 mW                  79.88 mW
-current per rail       65.9 mA                   66.6 mA
-each partition         17.41 mW                  17.41 mW
-banks                  0.11 mW                   0.24 mW
-=====================  ========================  ========================
+=====================  ========================  ========================  ========================
+Figure                 Release 1.3 (signoff-17)  Release 1.4 (signoff-21)  Release 1.5 (signoff-22)
+=====================  ========================  ========================  ========================
+block                  79.08 mW                  79.88 mW                  79.88 mW
+current per rail       65.9 mA                   66.6 mA                   66.6 mA
+each partition         17.41 mW                  17.41 mW                  17.41 mW
+banks                  0.11 mW                   0.24 mW                   0.24 mW
+=====================  ========================  ========================  ========================
 
 The spare cells add 0.46 mW to each partition. In release 1.4 the ECO's workload
 strobes its B line in phase with its A line, so the line is paired under the new rule
@@ -797,8 +850,9 @@ Liberty                      no fill, since they follow the SPEF
 
 The chip must place no fill of any layer inside the cluster's outline, and must keep
 its own fill 1 um from it, since the cluster's fill comes to 1 um of its edge. The
-cluster's TopMetal2 straps are its supply pins; the chip's fill keeps its own space
-from them like from any TopMetal2.
+cluster's TopMetal2 straps are its supply pins; the chip's feed wires enter the bands
+that run from each strap's end to the edge (Power), and the chip's fill keeps its own
+space from them like from any TopMetal2.
 
 Each level's fill report (``reports/fill.tsv`` in its flow folder) counts the fill
 that the level places itself, so the top's column leaves out the partitions' fill. It
@@ -811,15 +865,15 @@ the cluster's are those of the ECO's top.
 Layer      Fill, partition     Fill, top           Density,    Density,    Run
            (shapes / um2)      (shapes / um2)      partition   cluster
 =========  ==================  ==================  ==========  ==========  ==========
-Activ      779 / 6,886         9,813 / 95,840      36.09%      35.72%      signoff-21
-GatPoly    none                none                22.62%      21.02%      signoff-21
-Metal1     10,249 / 65,063     18,544 / 194,127    39.02%      39.36%      signoff-21
-Metal2     36,818 / 150,411    34,592 / 302,419    35.33%      37.98%      signoff-21
-Metal3     23,864 / 145,353    19,086 / 241,666    38.15%      40.82%      signoff-21
-Metal4     12,288 / 178,735    20,135 / 242,510    40.53%      41.48%      signoff-21
-Metal5     9,507 / 193,161     28,819 / 471,166    41.99%      42.25%      signoff-21
-TopMetal1  2,700 / 159,531     10,789 / 669,407    27.63%      40.96%      signoff-21
-TopMetal2  2,769 / 169,219     10,765 / 652,201    29.31%      36.61%      signoff-21
+Activ      779 / 6,886         9,726 / 95,553      36.09%      35.72%      signoff-22
+GatPoly    none                none                22.62%      21.02%      signoff-22
+Metal1     10,249 / 65,063     18,544 / 194,127    39.02%      39.36%      signoff-22
+Metal2     36,818 / 150,411    34,592 / 302,419    35.33%      37.98%      signoff-22
+Metal3     23,864 / 145,353    19,086 / 241,666    38.15%      40.82%      signoff-22
+Metal4     12,288 / 178,735    20,135 / 242,510    40.53%      41.48%      signoff-22
+Metal5     9,507 / 193,161     28,819 / 471,166    41.99%      42.25%      signoff-22
+TopMetal1  2,700 / 159,531     10,789 / 669,407    27.63%      40.96%      signoff-22
+TopMetal2  2,485 / 149,111     9,639 / 578,769     25.83%      40.18%      signoff-22
 =========  ==================  ==================  ==========  ==========  ==========
 
 The kit's limits are 35 to 60% for Metal1 to Metal5, 35 to 55% for Activ, 25 to 70%
@@ -938,10 +992,11 @@ Known weaknesses
      - coupling onto the clock trunks and the long nets of the central strip is
        not bounded
      - signoff-21
-   * - the IR-drop share counts from the block's own supply pins and uses the whole
-       3% there
-     - nothing is left for the chip's own grid, whose drop adds to the block's
-     - signoff-21
+   * - the block's drop counts from the strap ends, and the chip's own drop from its
+       supply up to the strap ends is not in it
+     - the top's grid is sized for 0.5% so that the chip's drop has room in the top's
+       1.0% share; fed from one end only the top takes 1.098% and misses it
+     - signoff-22
    * - the kit's fast bank view is characterized at -55 C and the cells at -40 C
      - the fast corner combines the two, so bank hold and clock arrival at the fast
        corner are estimates
@@ -955,13 +1010,11 @@ Known weaknesses
        (x = 1,258.9 um, y = 935 to 937 um) at a ratio of 215.7, which stood under
        220 and which sign-off's antenna check passed.
      - antenna-1, signoff-17, signoff-21
-   * - the top's LEF obstructs TopMetal2 over the whole outline, and the top's own
+   * - release 1.4's LEF obstructs TopMetal2 over the whole outline, and its own
        TopMetal2 fill lies in the 12 um strips beyond the ends of the supply straps
-     - up to release 1.3 the chip's grid reached each strap at its west or east end,
-       which in release 1.4 means crossing the block's fill. Main after release 1.4
-       leaves a band along each strap open to the edge (supply-entry-1), and the
-       next release carries it
-     - signoff-21, supply-entry-1
+     - in release 1.4 the chip's grid cannot reach a strap's end without crossing
+       the block's fill. Release 1.5 leaves a band along each strap open to the edge
+     - signoff-21, supply-entry-1, signoff-22
 
 The following were not run or not checked in signoff-21:
 

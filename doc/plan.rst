@@ -307,12 +307,15 @@ Feed                                       VDD          VSS
 2.2 um straps, both ends                   0.573%       0.562%
 2.2 um straps, west ends only              1.961%       1.886%
 5.0 um straps, both ends                   0.368%       0.362%
+5.0 um straps as built, both ends          0.345%       0.341%
+5.0 um straps as built, west ends only     1.098%       1.063%
 partition, at crossings                    0.062%       0.060%
 partition, at its pins                     0.057%       0.055%
 =========================================  ===========  ===========
 
-The worst points are partition pins, whose 17.41 mW each sets the current.
-The one-end case is recorded for the chip's integration and is not a target.
+The rows as built are release 1.5's ECO top (run signoff-22). The worst points
+are partition pins, whose 17.41 mW each sets the current. The one-end case is
+recorded for the chip's integration and is not a target.
 
 The strap pitch stays at 75.6 um, so that the partition's TopMetal2 fill lanes
 keep their centres. Each strap takes a lane of its width and 0.5 um on either

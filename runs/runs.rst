@@ -550,6 +550,16 @@ and what followed.
      - 
      - ir only: top 0.573% both ends, 1.962% west only (fails 1.0%); 5.0 um straps 0.368%; partition 0.062% at the crossings; current_density passes
      - 
+   * - signoff-22
+     - 942ca15
+     - both levels and the ECO
+     - release 1.5: make signoff and make handoff from a clean checkout; SIGNOFF PASS at all three with density and ir fed at the strap ends and the crossings
+     - 0.000 partition (lockup latch), +0.819 top, flat +0.054; with the fill's rise flat +0.046
+     - 0.000
+     - +0.064 partition, +0.150 ECO top, flat +0.062; with the fill's rise +0.048
+     - 0
+     - clean at every level, density rules included; IR top 0.345% from the strap ends, partition 0.062%
+     - 79.88 mW ECO top, 79.82 mW base top (17.41 mW a partition)
 
 Releases
 --------
@@ -585,6 +595,12 @@ Releases are named by their commit and the run that signs them off.
      - signoff-21
      - fill at both levels and on the ECO's top, the kit's density rules in
        sign-off, the fill's timing bound (density-1, fill-1, fill-2)
+   * - 1.5
+     - 942ca15
+     - signoff-22
+     - the top's supply grid for the chip's feed at the strap ends: bands open
+       to the edge, 5.0 um straps, sign-off's ``ir`` fed where each level is
+       fed, the current-density check (supply-entry-1, supply-feed-1)
 
 Records
 -------
@@ -641,3 +657,4 @@ Records
 * `signoff-21 <signoff-21.rst>`_
 * `supply-entry-1 <supply-entry-1.rst>`_
 * `supply-feed-1 <supply-feed-1.rst>`_
+* `signoff-22 <signoff-22.rst>`_

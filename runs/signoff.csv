@@ -6,11 +6,11 @@ mbf_cluster,core_area_um2,4.15832e+06
 mbf_cluster,die_area_um2,4.28958e+06
 mbf_cluster,excepted_endpoints,12
 mbf_cluster,exceptions,8
-mbf_cluster,hold_slack_ns,0.150707
+mbf_cluster,hold_slack_ns,0.150744
 mbf_cluster,max_delays_ns,5
 mbf_cluster,period_ns,8.68
-mbf_cluster,power_mw,79.8215
-mbf_cluster,setup_slack_ns,0.819251
+mbf_cluster,power_mw,79.822
+mbf_cluster,setup_slack_ns,0.819187
 mbf_cluster,synth_cells,3416
 mbf_cluster,timed_endpoints,8864
 mbf_cluster,wire_length_um,1.5154e+06
@@ -21,11 +21,11 @@ mbf_cluster_eco,core_area_um2,4.15832e+06
 mbf_cluster_eco,die_area_um2,4.28958e+06
 mbf_cluster_eco,excepted_endpoints,12
 mbf_cluster_eco,exceptions,8
-mbf_cluster_eco,hold_slack_ns,0.149578
+mbf_cluster_eco,hold_slack_ns,0.149599
 mbf_cluster_eco,max_delays_ns,5
 mbf_cluster_eco,period_ns,8.68
-mbf_cluster_eco,power_mw,79.8786
-mbf_cluster_eco,setup_slack_ns,0.81925
+mbf_cluster_eco,power_mw,79.8791
+mbf_cluster_eco,setup_slack_ns,0.819186
 mbf_cluster_eco,synth_cells,3424
 mbf_cluster_eco,timed_endpoints,8872
 mbf_cluster_eco,wire_length_um,1.52278e+06

@@ -116,9 +116,9 @@ def main(build, make_log, top_signoff="mbf_cluster"):
     # the ir check's note names the feed: its sources, or the block pins
     def feed(level):
         notes = " ".join(report[level]["checks"]["ir"].get("notes", []))
-        points = re.findall(r"at the (\d+) points of power.sources", notes)
-        if len(points) == 2:
-            return f"at {points[0]} and {points[1]} feed points"
+        points = dict((net, count) for net, count in re.findall(r"(\w+) at the (\d+) points of power.sources", notes))
+        if set(points) == {"VDD", "VSS"}:
+            return f"fed at its sources, {points['VDD']} points on VDD and {points['VSS']} on VSS"
         if "pin shapes" in notes:
             return "over its block pins"
         raise Missing(f"the {level} ir check's note names no feed")

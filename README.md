@@ -9,7 +9,7 @@ stored partials (eight 512 x 64 SRAM banks) to firing B's as they stream out on 
 eight-channel uplink. The partition `mbf_tile` (one tile's buffer, delay lines,
 interpolators, adders and correlators) is hardened once and placed four times.
 
-<img src="runs/pictures/mbf_cluster_route_signoff-21.png" alt="mbf_cluster after routing, before fill (run signoff-21, the base of release 1.4)" width="480">
+<img src="runs/pictures/mbf_cluster_route_signoff-22.png" alt="mbf_cluster after routing, before fill (run signoff-22, the base of release 1.5)" width="480">
 
 The RTL was frozen at commit f927469. Release 1.2 changed it for power only, at
 commit c27356b, each change citing the lines of the power breakdown (run power-1)
@@ -20,8 +20,52 @@ failing test.
 
 ## Status
 
+Release 1.5 is commit 942ca15, signed off by run signoff-22: `make signoff` and then
+`make handoff` from a clean checkout of that commit. It is release 1.4's design with the
+top's supply grid made for the feed that the chip can give it (Design plan, Power grid):
+
+- TopMetal2 is the kit's top layer, so the chip's grid reaches the top's horizontal
+  TopMetal2 supply straps only at their west and east ends. The top's fill and its
+  abstract now leave a band open along each strap from its end to the die's edge (the
+  strap's width and 3 um on either side), and `fill_abstract` fails on a closed end;
+- sign-off's `ir` check is fed where the level above feeds each level, in all three
+  configurations: the top at both ends of every strap, the partition where the top's
+  TopMetal1 stripes cross its Metal5 straps. The points are generated from the top's grid
+  (`scripts/supply_sources.tcl`, `make supply-sources`) into `signoff/*.sources.toml`, and
+  the own check `supply_sources` writes them again from the routed top and fails on a
+  difference or a broken strap;
+- fed at the strap ends, release 1.4's 2.2 um straps dropped 0.573% at the top, and
+  1.962% from the west ends alone (run supply-feed-1), where its sign-off fed over the
+  whole straps had shown 0.080%. The grid script now derives the strap width from the
+  rail current at the power budget, the kit's sheet resistance and a two-end feed, to
+  0.5% of the supply, half of the top's 1.0% share, so that the chip's own drop up to
+  the strap ends has room. The straps are 5.0 um wide at the same 75.6 um pitch, and the
+  partition's TopMetal2 fill lanes follow them;
+- the own check `current_density` holds the DC current of both rails at both levels, from
+  sign-off's `ir` current files, to the technology LEF's average figures per um of width
+  and per via cut.
+
+One `make signoff` gave `SIGNOFF PASS` at all three configurations, with the density
+rules and the fed `ir` check: the partition (28 checks), the base's top (30) and the
+ECO's top (31). The twelve own checks passed on the ECO's top and the partition, and
+`make handoff` handed over the ECO's top with the partition. The run's record is
+`runs/signoff-22.rst`; the feed measurements of release 1.4's grid are in
+`runs/supply-feed-1.rst`. `tb/pending` holds only the row of the locked list, and no
+item is open under it.
+
+| Figure | Release 1.4 (signoff-21) | Release 1.5 (signoff-22) |
+|---|---|---|
+| TopMetal2 straps | 2.2 um at 75.6 um, ends closed by fill and abstract | 5.0 um at 75.6 um, ends open to the edge |
+| IR drop, top, fed at both strap ends / west ends only | 0.573% / 1.962% (supply-feed-1) | 0.345% / 1.098% |
+| IR drop, top, whole straps held ideal (release 1.4's sign-off feed) | 0.080% | 0.070% |
+| IR drop, partition, fed at the crossings / at its pins | 0.062% / 0.057% | 0.062% / 0.057% |
+| `power_mw`, cluster / partition | 79.879 / 17.413 mW | 79.879 / 17.413 mW |
+| top setup / hold | +0.819 / +0.150 ns | +0.819 / +0.150 ns |
+| flat setup / hold, and with the fill's rise | +0.054 / +0.062, +0.046 / +0.048 ns | +0.054 / +0.062, +0.046 / +0.048 ns |
+
+
 Release 1.4 is commit 50f2d3f, signed off by run signoff-21: `make signoff` and then
-`make handoff` from a clean checkout of that commit. It is release 1.3's design with
+`make handoff` from a clean checkout of that commit. It was release 1.3's design with
 fill at both levels and on the ECO's top, and with the kit's density rules in sign-off
 (`[decks] density = true` in all three configurations):
 
@@ -82,11 +126,12 @@ its own sign-off configuration (`signoff/mbf_cluster_eco.toml`) with the same lo
 limits, a `[frozen]` table whose start is the base's routed top, and goals of no cell
 added, moved or resized.
 
-Earlier releases are rebuilt from their commits, each with `make signoff` and then
+Each release is rebuilt from its commit, each with `make signoff` and then
 `make handoff` from a clean checkout and an empty build folder:
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 1.5 | 942ca15 | signoff-22 | the top's supply grid for the chip's feed at the strap ends: bands open to the edge, 5.0 um straps, sign-off's `ir` fed at the strap ends and at the partition's crossings, the current-density check |
 | 1.4 | 50f2d3f | signoff-21 | fill at both levels and on the ECO's top, density rules in sign-off, the fill's timing bound |
 | 1.3 | 47a0c1d | signoff-17 | spare cells at both levels, the strobe-phase check as a metal-only ECO on the top |
 | 1.2 | 8c3c26a | signoff-12 | power recovery, antennas closed in the flow |
@@ -95,7 +140,7 @@ Earlier releases are rebuilt from their commits, each with `make signoff` and th
 
 Release 1.2's and 1.0's commits build their tops from the flow alone. Release 1.1's
 checkout rebuilds release 1.0's routed top byte for byte and then applies its antenna
-ECO. Release 1.3's and 1.4's `make signoff` and `make handoff` take the ECO's top, and
+ECO. Release 1.3's to 1.5's `make signoff` and `make handoff` take the ECO's top, and
 with `WITH_ECO=0` they take the base's top, which is the ECO's start. Releases are named
 by their commit.
 
@@ -110,7 +155,7 @@ by their commit.
 
 ## Targets and results
 
-Every figure comes from run signoff-21 (commit 50f2d3f), printed from its build by
+Every figure comes from run signoff-22 (commit 942ca15), printed from its build by
 `scripts/run_figures.py build LOG mbf_cluster_eco`. The top's figures are those of the ECO's top, which is
 handed over; the global-route overflow is the base's top's, since the ECO routes only its changed nets.
 
@@ -124,14 +169,15 @@ handed over; the global-route overflow is the base's top's, since the ECO routes
 | partition setup, slow corner | 0 ns | +0.000 ns (func), +7.077 ns (shift) |
 | partition hold, fast / slow corner | 0 ns | +0.064 ns / +0.282 ns (func), +0.064 ns / +0.282 ns (shift) |
 | partition port skew, func / shift | 0.3 / 0.8 ns | 0.197 / 0.343 ns |
-| top setup, slow corner | 0 ns | +0.819 ns (func), +17.553 ns (shift) |
+| top setup, slow corner | 0 ns | +0.819 ns (func), +17.552 ns (shift) |
 | top hold, every corner and mode | 0 ns | +0.150 ns |
 | top electrical limits | none over | none over |
 | CORE_CLK insertion, flat across the levels | 4.6 ns | 2.522 to 3.069 ns |
 | CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.547 ns |
 | LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.122 to 1.177 ns / 0.055 ns |
 | Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.039 / 0.333 ns (slow) |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.057%, top 0.080% |
+| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.062% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.345% (fed at its sources, 32 points on VDD and 34 on VSS) |
+| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest 57.1% of its figure (mbf_tile VSS Via3 vias) |
 | flat timing across the levels | 0 ns | setup +0.054 ns (func, slow), hold +0.062 ns (worst of both modes and corners) |
 | flat timing with the fill's rise (own check `fill_bound`) | 0 ns | pass: setup +0.046 ns (func, slow), hold +0.048 ns (worst of both modes and corners) |
 | metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.33% (+0.33), top Activ 35.72% (+0.72) |
@@ -143,6 +189,8 @@ handed over; the global-route overflow is the base's top's, since the ECO routes
 | four-state reset simulation | no unknown control output | pass |
 | mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 100.0% / 95% |
 | line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition |
+<!-- mbf_tile: sign-off verdict PASS, version 1.6d -->
+<!-- mbf_cluster_eco: sign-off verdict PASS, version 1.6d -->
 
 The partition's setup of +0.000 ns in `func` is the lockup latch `scan_lockup0`,
 which borrows its full window. Its worst flip-flop check is the read pointer's
@@ -155,6 +203,24 @@ levels' sign-off netlists and extractions.
 The banks' views are the kit's, so bank timing and power are estimates.
 
 ## Closed and open
+
+Closed in release 1.5, each with its run:
+
+- the chip's supply connection: release 1.4's top fill and abstract closed the ends of
+  the TopMetal2 supply straps, the only place where the chip's grid can reach them. The
+  bands from each strap's end to the edge are open in the fill and the abstract
+  (supply-entry-1, signoff-22; `fill_abstract` fails on a closed end);
+- the IR drop counts from where each level is fed: sign-off's `ir` check takes the strap
+  ends at the top and the stripe crossings in the partition (signoff-22: top 0.345%,
+  partition 0.062%). Release 1.4's figures held every point of every strap ideal;
+- the top's straps are sized for the feed at their ends to 0.5% at the power budget
+  (Design plan, Power grid), 5.0 um wide instead of 2.2 um;
+- the DC current density of both rails at both levels is held to the technology LEF's
+  figures (`current_density`, signoff-22);
+- sign-off's `nets_rerouted` of 47 on the ECO's top is the 46 nets that the ECO changed
+  and one more entry for the fill, which sign-off's `frozen` check keeps in its wire
+  table under the name `fill`: the ECO took 412 fill shapes out and put 157 new ones in
+  on Metal2 to Metal4 (signoff-21's frozen DEFs compared net by net).
 
 Closed in release 1.4, each with its run:
 
@@ -184,18 +250,19 @@ signal pin of both LEF views (antenna-2).
 
 Open:
 
-- the chip's supply connection in release 1.4: the TopMetal2 supply straps end 12 um
-  inside the west and east edges, and up to release 1.3 those strips were free, so that
-  the chip's grid reached each strap at its end. In release 1.4 the top's TopMetal2 fill
-  stands in those strips in line with the straps, and the top's abstract obstructs every
-  layer over the whole die, so the chip has no clean path onto the straps (integration
-  notes, Power). Main after release 1.4 leaves a band along each strap open to the edge
-  in the fill and in the abstract, and `fill_abstract` now fails on a closed strap end;
-  a trial on signoff-20's build passed `fill_abstract` and sign-off's `drc` with the
-  density rules (supply-entry-1). No release carries it yet;
-- sign-off's `nets_rerouted` reads 47 on the ECO's top, where the ECO's own wire check
-  and a comparison of the two DEFs count 46 changed nets; the extra net was not traced
-  (integration notes, signoff-21);
+- fed from one end only, the top drops 1.098%, over its 1.0% share, so the chip
+  must feed every strap at both ends (integration notes, Power). The chip's own drop
+  from its supply up to the strap ends is not in the block's figures; the top's 0.5%
+  design target leaves the other half of its share for it;
+- the technology LEF states its via current figures as per cut area, which for the
+  small cuts gives far lower limits (Via1 0.0144 mA a cut) than reading them per cut
+  (0.4 mA). `current_density` judges each via on the lower reading; no kit document
+  that settles it was read;
+- the partition's TopMetal2 density, 25.83%, has 0.83 points over the rule's 25%, since
+  its fill leaves 5.0 um lanes for the top's straps (signoff-22);
+- `current_density` as run in signoff-22 printed that sign-off fed each net over its
+  block pins, where the run fed it at its sources; the figures are the solver's either
+  way, and the line now names the feed from sign-off's note (commit 2927a20);
 - the fill's bound raises each net by the worst 100 um window of each layer that it
   uses. It is far above most nets' own rise (the select stage's nets rise by 2 to 3%
   with the fill grounded and are raised by 17 to 24%), so it costs margin that real
