@@ -204,6 +204,25 @@ instances there, so the Activ fill under the TopVia2 arrays, now 4.0 x 5.0 um in
 of 4.0 x 2.2 um, shrank. This was read from the script, not measured shape by shape.
 The global Activ figure is 35.72% in both.
 
+The new own checks fail on bad inputs
+-------------------------------------
+
+``supply_sources`` at this commit, run on release 1.4's ECO top (signoff-21's build),
+whose 2.2 um straps put the end points 1.4 um further out, fails on both top files and
+passes on the partition's, whose crossings did not move::
+
+   FAIL supply_sources: signoff/mbf_cluster.sources.toml differs from the grid of /var/cache/mbf-r15d/eco/mbf_cluster/final.odb
+   FAIL supply_sources: signoff/mbf_cluster.sources-west.toml differs from the grid of /var/cache/mbf-r15d/eco/mbf_cluster/final.odb
+     mbf_tile.sources.toml: 280 points, as the grid of /var/cache/mbf-r15d/eco/mbf_cluster/final.odb gives them
+
+Its generator failed on a broken strap (supply-feed-1). ``tests/current_density.sh``
+on this build saw ``current_density`` fail on its six bad inputs (a wire and a via over
+their figures, an unparsed line, a layer without a figure, a piece on no shape, a
+missing voltage file) and pass on the build's own runs::
+
+   current_density build: passes as it must
+   current_density test: 8 passed, 0 failed
+
 Not run
 -------
 

@@ -312,11 +312,16 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
                      # partition and the ECO's top into build/handoff, from the checkout's
                      # build; fails if a clock or Gray report misses its limit or a LEF
                      # signal pin lacks antenna data
-    make checks      # the project's ten own checks (four-state reset, scan shift,
+    make checks      # the project's twelve own checks (four-state reset, scan shift,
                      # utilization, latency, clocks, Gray buses, flat timing, stricter
                      # antenna deck, fill inside the abstracts' obstructions and the top's
-                     # supply straps open to the edge, the fill's timing bound), on the
-                     # partition's and the ECO's top's final layouts
+                     # supply straps open to the edge, the fill's timing bound, the ir
+                     # check's feed points against the routed grid, DC current density),
+                     # on the partition's and the ECO's top's final layouts
+    make supply-sources  # the ir check's feed points, signoff/*.sources.toml, written from
+                         # the top's grid (build/flow/mbf_cluster/pdn.odb)
+    tests/current_density.sh  # current_density seen to fail on bad inputs, then passing on
+                              # the build's own sign-off runs (after make signoff)
     make fill_bound  # both levels timed with the wire capacitance that the fill adds
     make power-breakdown  # power by group and unit, registers clocked without loading and
                           # toggles for discarded results, from both sign-off runs
@@ -331,6 +336,12 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
     make signoff WITH_ECO=0  # as release 1.2: the base's top signed off, checked and handed over
     scripts/run_figures.py build LOG mbf_cluster_eco  # the targets table above, from a finished
                                                       # make signoff and the log of that invocation
+
+Sign-off's `ir` check is fed as the chip and the top feed each level (Design plan, Power
+grid): `signoff/mbf_cluster.sources.toml` and `signoff/mbf_tile.sources.toml` are
+included through the configurations' `feed` variable, and `-D feed=FILE` measures
+another feed, such as `signoff/mbf_cluster.sources-west.toml` (west ends only) or
+`signoff/pins.sources.toml` (over the block pins), with its own `--out`.
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from `signoff run` on
 `signoff/mbf_tile.toml`, `signoff/mbf_cluster.toml` and `signoff/mbf_cluster_eco.toml`
