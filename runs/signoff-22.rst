@@ -33,6 +33,15 @@ fill (448 and 193 shapes); its final DEF is that of the trial of this commit's g
 signoff-21's build. The ``record`` rows that the run wrote into ``runs/signoff.csv``
 are committed with this record.
 
+Sign-off's ``frozen`` figure ``nets_rerouted`` reads 47 here as in signoff-21, against
+the ECO's 46 changed nets. Comparing signoff-21's ``frozen/start.def`` and
+``frozen/final.def`` net by net found exactly the 46 nets of ``changed_nets.txt`` and
+no other, the supply nets identical, and the fill changed by 412 shapes out and 157 in
+on Metal2 to Metal4, the ECO's 448 and 193 less 36 put back unchanged. Sign-off's
+``frozen`` check keeps the fill in its wire table under one entry named ``fill``
+(``checks/frozen.py``, read, not changed), which makes the 47th. No net is named
+``fill``.
+
 ``current_density`` at this commit printed, for each net, that sign-off fed it over its
 block pins, where the run fed it at its sources. Its figures are those of the solver's
 current files either way; the line now names the feed from sign-off's note (commit

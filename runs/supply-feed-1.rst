@@ -76,10 +76,13 @@ the straps by it and judges them by this check (Design plan, Power grid).
 Straps of 5.0 um
 ----------------
 
-The same routed top with its 33 TopMetal2 straps widened from 2.2 to 5.0 um about their centres (a
-scripted edit of the database, since sign-off's ``ir`` needs routed nets for the cells' power, and
-the TopVia2 arrays kept at 1 x 2 cuts) and fed at both ends gave 0.368% (4.42 mV) on VDD and 0.362%
-on VSS, worst at the partitions' pins, against the design target of 0.5%.
+Sign-off's ``ir`` check does not run on a placed top: on the new grid's placed database (a copy of
+the configuration with ``odb`` set to ``place.odb``) it stopped with ``error run: extraction found no
+routed net``, since it takes the cells' power from the extracted layout. The new width was therefore
+judged on release 1.4's routed top with its 33 TopMetal2 straps widened from 2.2 to 5.0 um about
+their centres, a scripted edit of the database that kept the TopVia2 arrays at 1 x 2 cuts. Fed at
+both ends, it gave 0.368% (4.42 mV) on VDD and 0.362% on VSS, worst at the partitions' pins, against
+the design target of 0.5%. The grid as built then gave 0.345% (signoff-22).
 
 Current density
 ---------------
