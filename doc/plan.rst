@@ -304,8 +304,8 @@ cells' power):
 Feed                                       VDD          VSS
 =========================================  ===========  ===========
 2.2 um straps, whole straps (block pins)   0.080%       0.079%
-2.2 um straps, both ends                   0.573%       0.562%
-2.2 um straps, west ends only              1.961%       1.886%
+2.2 um straps, both ends                   0.573%       0.563%
+2.2 um straps, west ends only              1.962%       1.888%
 5.0 um straps, both ends                   0.368%       0.362%
 5.0 um straps as built, both ends          0.345%       0.341%
 5.0 um straps as built, west ends only     1.098%       1.063%
@@ -313,7 +313,8 @@ partition, at crossings                    0.062%       0.060%
 partition, at its pins                     0.057%       0.055%
 =========================================  ===========  ===========
 
-The rows as built are release 1.5's ECO top (run signoff-22). The worst points
+The rows of 2.2 um straps are release 1.4's ECO top, the widened straps its base's
+top, and the rows as built release 1.5's ECO top (run signoff-22). The worst points
 are partition pins, whose 17.41 mW each sets the current. The one-end case is
 recorded for the chip's integration and is not a target.
 
