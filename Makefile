@@ -92,6 +92,19 @@ signoff:
 signoff-tile: gds-tile views-tile
 	signoff run signoff/mbf_tile.toml $(RECORD) --out build/signoff/mbf_tile
 
+# the 128 MHz grade's design descriptions: the partition's and the ECO's top's (eco/eco.mk) with
+# each clock at 7.8125 ns (Design plan, Clocking); rewritten only where their content changes
+.PHONY: grade-designs
+grade-designs: build/grade128/mbf_tile.json
+
+build/grade128/mbf_tile.json: designs/mbf_tile.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	@python3 scripts/grade_design.py $< 7.8125 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+signoff-tile-128: gds-tile views-tile build/grade128/mbf_tile.json
+	signoff run signoff/mbf_tile_128.toml $(RECORD) --out build/signoff/mbf_tile_128
+
 signoff-cluster: gds-cluster
 	$(MAKE) --no-print-directory signoff-run-cluster
 

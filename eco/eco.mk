@@ -11,7 +11,7 @@ ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_RUNS :=
 
 .PHONY: eco-src eco eco-synth
-eco-src: $(ECO)/design.json
+eco-src: $(ECO)/design.json $(ECO)/design_128.json
 
 # the copies are rewritten only where their content changes, so that later steps keep their dates
 $(ECO)/design.json: FORCE
@@ -23,6 +23,11 @@ $(ECO)/design.json: FORCE
 	@python3 eco/design.py design.json $(ECO_SRC) $(ECO_RUNS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the ECO's top at the 128 MHz grade: the same description at 7.8125 ns (Design plan, Clocking)
+$(ECO)/design_128.json: $(ECO)/design.json scripts/grade_design.py
+	@python3 scripts/grade_design.py $< 7.8125 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # the patched RTL synthesized as the flow synthesizes the base, for sign-off's equivalence check
 ECO_SYNTH := $(ECO)/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v
 eco-synth: $(ECO_SYNTH)
@@ -31,7 +36,7 @@ $(ECO_SYNTH): $(ECO)/design.json $(KIT_COPIES)
 	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(ECO_SRC)/rtl/*.v))" $(CURDIR)/$@
 
 # the netlist change on the base's routed top, its routing, checks and views
-eco: $(ECO)/design.json $(ECO_SYNTH) gds-cluster
+eco: $(ECO)/design.json $(ECO)/design_128.json $(ECO_SYNTH) gds-cluster
 	$(MAKE) --no-print-directory -f eco/layout.mk all
 
 # mutant 93 of the ECO's sign-off (line control's last_done with its next state inverted): proofs on the

@@ -1,13 +1,16 @@
 # the full run reads a routed layout of about 4.3 mm2, which takes the tools several times their usual time
 patience = 3
 
+# each mode reads the grade's clock period from [vars] period (Design plan, Clocking)
 [[mode]]
 name = "func"
 sdc = ["constraints/mbf_cluster/func.sdc"]
+vars = { PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mbf_cluster/shift.sdc"]
+vars = { PERIOD = "$period" }
 
 # the scan ports carry no functional data, and take the partitions' core budgets
 [[timing.port]]

@@ -10,6 +10,8 @@ design = "build/eco/design.json"
 # (Design plan, Power grid). -D feed=FILE measures another feed.
 feed = "signoff/mbf_cluster.sources.toml"
 tile_views = "build/flow/mbf_tile/abstract"
+# the grade's clock period in ns, which the SDC reads (Design plan, Clocking)
+period = "8.680"
 
 [files]
 synth = "build/eco/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v"

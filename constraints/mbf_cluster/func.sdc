@@ -1,9 +1,16 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name CORE_CLK -period 8.680 [get_ports CORE_CLK]
+# The grade's period (Design plan, Clocking): 8.680 ns at 115.2 MHz, 7.8125 ns at 128 MHz, both at
+# eight core cycles a sample. It comes from the variable PERIOD, which each sign-off mode, the flow
+# and the own checks set; there is no default, so a reader that sets none stops here.
+if {![info exists ::env(PERIOD)] || ![string is double -strict $::env(PERIOD)]} {
+  error "PERIOD, the grade's clock period in ns, is not set"
+}
+set period $::env(PERIOD)
+create_clock -name CORE_CLK -period $period [get_ports CORE_CLK]
 foreach lane {0 1 2 3} {
-  create_clock -name LCLK$lane -period 8.680 [get_ports LCLK$lane]
+  create_clock -name LCLK$lane -period $period [get_ports LCLK$lane]
 }
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
