@@ -10,11 +10,15 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
+# the clock period that both levels are implemented to, in ns: the 128 MHz grade's, which the one layout
+# is closed at and the 115.2 MHz grade signed off on as well (Design plan, Clocking). The SDCs read it.
+export PERIOD ?= 7.8125
+
 # synthesis
 # map at the slow corner, where timing closes
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8680
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(PERIOD) * 1000 }')
 export REMOVE_ABC_BUFFERS = 1
 # the clock gate wrappers instantiate sg13g2_slgcp_1, which the platform lists as dont_use
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -81,6 +85,13 @@ export CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia
 export EXTRACT_CAP_SCALE = slow 1.12 fast 0.88
 # repair rounds on the extracted wires after routing, each followed by routing and extraction
 export ECO_ROUNDS = 5
+# The metal fill that follows routing raises wire capacitance, which the flow's extraction does not see
+# and the own check fill_bound bounds. At 7.8125 ns that rise sets the slowest paths (Design plan,
+# Timing budget at 128 MHz), so the repair rounds after routing read the slow corner's wire
+# capacitance raised by this factor: 1.25 covers the fill bound's rise of the busiest signal layers on
+# release 1.5's layout (Metal2 and Metal3 17 to 24%, a mean net factor of 1.19 in the partition and
+# 1.23 at the top). Hold, the views and the written extraction keep the plain figures.
+export REPAIR_CAP_RISE ?= 1.25
 # Registers that the tree hangs on a branch net beside leaf buffers get a leaf buffer of their own.
 # They run one stage ahead of their neighbours: in the partition by 0.117 ns, which set the flat skew
 # of CORE_CLK, and at the top at the end of a long branch.

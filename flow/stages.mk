@@ -18,14 +18,14 @@ COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(WIRE_RC) $(SDC_FIL
   $(TYP_LIB_FILES) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 
 # stage, script, further inputs, settings, stage before, output
-# A stage reruns when its hash changes: the content of its script, inputs and settings and the hash of the
-# stage before it. Dates don't count, so a touched file reruns nothing, and a changed setting reruns the
+# A stage reruns when its hash changes: the content of its script, inputs and settings (PERIOD, which the
+# SDC reads, in every stage) and the hash of the stage before it. Dates don't count, so a touched file reruns nothing, and a changed setting reruns the
 # stages from the first one that lists it.
 define stage
 $(OUT)/$(1).hash: $(if $(5),$(OUT)/$(5).hash) FORCE
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	@{ sha256sum $(COMMON) $(2) $(3) $(if $(5),$(OUT)/$(5).hash) | cut -d' ' -f1; \
-	   echo '$(foreach v,$(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
+	   echo '$(foreach v,PERIOD $(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(or $(6),$(OUT)/$(1).odb): $(OUT)/$(1).hash | $(if $(5),$(OUT)/$(5).odb)
 	@echo "$(LEVEL): $(1)"
@@ -60,11 +60,11 @@ $(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,,MIN_ROUTING_LAYER MAX
 # routing: global route with the antenna diodes, detailed route, fill, extraction
 $(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,SPARE_OUTPUT_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS LIFT_TRUNK_RULES REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,cts))
 $(eval $(call stage,route,$(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_SCRIPTS)/extract.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES \
-  CUT_RESISTANCE EXTRACT_CAP_SCALE,global_route))
+  CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_CAP_RISE,global_route))
 
 # repair on the extracted wires, then the changed nets routed again
 $(eval $(call stage,final,$(FLOW_SCRIPTS)/eco.tcl,$(FLOW_SCRIPTS)/eco_round.tcl $(FLOW_SCRIPTS)/extract.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS FILL_CELLS RCX_RULES \
-  CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN ECO_ROUNDS ECO_BRANCH_REGISTERS,route))
+  CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_CAP_RISE REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN ECO_ROUNDS ECO_BRANCH_REGISTERS,route))
 $(eval $(call stage,route_report,$(FLOW_SCRIPTS)/route_report.tcl,,,final,$(OUT)/reports/route.rpt))
 $(eval $(call stage,route_picture,$(FLOW_SCRIPTS)/picture.tcl,,,final,$(OUT)/reports/route.png))
 $(OUT)/reports/route.png: export PICTURE_STAGE = final

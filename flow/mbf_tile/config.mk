@@ -19,6 +19,10 @@ export FLOORPLAN_VARS = DIE_HEIGHT
 export CTS_BUF_DISTANCE = 200
 # with test_mode free as well, CORE_CLK reaches the lane side through the clock mux as the test clock does in shift
 export REPAIR_FREE_INPUTS = scan_en test_mode
+# Setup is repaired 0.5 ns beyond the period at every stage: at 7.8125 ns the metal fill's rise took up to
+# 0.9 ns from the partition's paths of select signals with large fanout on release 1.5's layout (Design
+# plan, Timing budget at 128 MHz), and the repair rounds after routing see only part of it.
+export SETUP_MARGIN = 0.5
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

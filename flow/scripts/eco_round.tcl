@@ -75,7 +75,7 @@ proc branch_registers {} {
 
 # round 0 judges the routed database, which is the final one when nothing is missed
 if {$round == 0} {
-  read_extracted route
+  read_extracted route repair
   if {[state round0 [misses]]} {
     save_final
   }
@@ -119,7 +119,7 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 estimate_parasitics -placement
-read_extracted $from
+read_extracted $from repair
 
 # Nets still over their slew or capacitance limit after a round have routes that the estimate
 # reads short (detours round the banks and partitions), so that repair_design's buffers on them do
@@ -278,7 +278,7 @@ check_supplies
 
 # the database and the DEF go out before extraction, which drops the router's patches
 save_final
-read_extracted final
+read_extracted final repair
 state round$round [misses]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

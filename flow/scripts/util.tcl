@@ -194,10 +194,15 @@ proc extract_stage {name} {
   }
 }
 
-# the corners' extracted parasitics of a stage
-proc read_extracted {name} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OUT)/${name}_$corner.spef
+# the corners' extracted parasitics of a stage; for the repair rounds, the slow corner with the fill's
+# rise (REPAIR_CAP_RISE)
+proc read_extracted {name {purpose timing}} {
+  set files [dict create slow ${name}_slow.spef fast ${name}_fast.spef]
+  if {$purpose eq "repair"} {
+    dict set files slow ${name}_slow_repair.spef
+  }
+  dict for {corner file} $files {
+    read_spef -corner $corner $::env(OUT)/$file
   }
 }
 
