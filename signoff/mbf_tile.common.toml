@@ -35,35 +35,15 @@ against = "pin"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Core-clock ports connect to the top's registers in the central strip. Of the 8.38 ns left by the
-# 0.3 ns uncertainty, the top keeps 3.5 ns for clock-to-output, the route through a bank gap and the
-# skew between its registers and the partition's, which leaves 4.88 ns inside. The least input delay
-# is the top's fastest clock-to-output less that skew, about 0.1 ns.
+# Core-clock ports connect to the top's registers in the central strip. The partition's outputs keep 3.5
+# ns for the top at both grades. The least input delay is the top's fastest clock-to-output less the
+# skew between its registers and the partition's, about 0.1 ns. The grades' configurations set the
+# inputs' budgets.
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
 input_ns = [0.1, 1.5]
 driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.1, 3.5]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "fire_*"
-modes = ["func"]
-input_ns = [0.1, 3.5]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "align_*"
-modes = ["func"]
-input_ns = [0.1, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
 
 [[timing.port]]
 name = "beam_*"
@@ -75,15 +55,6 @@ load_ff = 20
 name = "stat_*"
 modes = ["func"]
 output_ns = [0.0, 3.5]
-load_ff = 20
-
-# the scan ports carry no functional data, and take the core budgets
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.1, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]

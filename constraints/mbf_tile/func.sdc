@@ -38,7 +38,11 @@ set_input_delay -clock LCLK -min 0.9 $lane_inputs
 # core interfaces, from the mean core clock arrival at the partition's registers
 set core_clock [at_mean_arrival CORE_CLK]
 set core_inputs [get_ports {cfg_* align_beat[*] align_sched fire_* scan_in[*]}]
-set_input_delay {*}$core_clock -max 3.5 $core_inputs
+# The partition keeps 4.88 ns of each cycle for its inputs at both grades (the 115.2 MHz grade's 8.38
+# ns after uncertainty less the top's 3.5 ns), so the top's share is what the period leaves: 3.5 ns at
+# 8.680 ns and 2.63 ns at 7.8125 ns.
+set core_input_delay [expr {$period - 0.3 - 4.88}]
+set_input_delay {*}$core_clock -max $core_input_delay $core_inputs
 set_input_delay {*}$core_clock -min 0.1 $core_inputs
 set_input_delay {*}$core_clock -max 1.5 [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0.1 [get_ports rst_core_n]
