@@ -13,8 +13,8 @@ packets, words and arithmetic are specified in the interface specification;
 this document gives the structure, clocking, floorplan and the budgets
 derived from them.
 
-The block is built in IHP SG13G2 at 115.2 MHz (period 8.680 ns) on two
-levels: the partition ``mbf_tile``, hardened once and placed four times as
+The block is built in IHP SG13G2 at 115.2 MHz (period 8.680 ns) and
+128 MHz (7.8125 ns) on one layout (see Speed grades), on two levels: the partition ``mbf_tile``, hardened once and placed four times as
 ``u_tile0`` to ``u_tile3``, and the top ``mbf_cluster``, which holds the
 banks, the control logic and the four partition instances.
 
@@ -76,8 +76,8 @@ Clocks and modes
 Clock         Source port   Period     Domain
 ============  ============  =========  ==================================================
 CORE_CLK      CORE_CLK      8.680 ns   everything after the buffers' read side, the top,
-                                       the banks
-LCLK0 to 3    LCLK0 to 3    8.680 ns   write side of tile n's buffer
+                            or 7.8125  the banks
+LCLK0 to 3    LCLK0 to 3    as CORE    write side of tile n's buffer
 TEST_CLK      CORE_CLK      40 ns      shift mode only, every register
 ============  ============  =========  ==================================================
 
@@ -559,6 +559,151 @@ synchronizer stage, so the bits of a bus arrive within a small part of the
 Long paths are fixed in the RTL while placed timing at the slow corner, with
 scan flops, clock gates, OCV and uncertainty, is more than about 5% of the
 period (0.43 ns) short.
+
+Speed grades
+------------
+
+The cluster has two grades on one layout. Tiles that sample at 14.4 MSPS run
+CORE_CLK and LCLK0 to LCLK3 at 115.2 MHz (8.680 ns), tiles that sample at
+16.0 MSPS at 128 MHz (7.8125 ns), both at eight core cycles a sample. The
+chip takes one GDS and one LEF, and its clock sets the grade.
+
+Function, ports, pins, outline and supply entries are the same in both, as
+is every fixed latency (``UPLINK_LATENCY`` of 26, lane to delay line at most
+10 cycles). The interface budgets come from the tiles', the probe
+controller's and the serializer's own timing, so they stay in ns: lanes valid
+1.0 to 3.9 ns after LCLKn at the pin, downlink 0.5 to 3.5 ns, uplink output
+delay 4.7 ns. So do the timing conditions (0.3 ns setup and 0.05 ns hold
+uncertainty, 5% OCV, setup at the slow corner and hold at both), the clock
+targets (CORE_CLK insertion 4.6 ns and skew 0.7 ns, LCLKn 2.7 and 0.5 ns),
+the Gray buses' 4.0 ns arrival and 1.0 ns spread, scan shift at 25 MHz, and
+the power-grid and layout limits.
+
+Period and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has one functional SDC, which takes the period from the variable
+``PERIOD`` and stops if it is unset. Sign-off sets it per mode from its
+configuration's ``period``, the flow from ``flow/common.mk``, and the own
+checks per grade. The flow implements both levels at 7.8125 ns, and the same
+layout is signed off at both periods:
+
+============  ==================================  ======================================
+Level         115.2 MHz                           128 MHz
+============  ==================================  ======================================
+partition     ``signoff/mbf_tile.toml``           ``signoff/mbf_tile_128.toml``
+base's top    ``signoff/mbf_cluster.toml``        none
+ECO's top     ``signoff/mbf_cluster_eco.toml``    ``signoff/mbf_cluster_eco_128.toml``
+============  ==================================  ======================================
+
+The base's top is the ECO's starting point and is not handed over, so it has
+no 128 MHz configuration. Its own sign-off at 115.2 MHz stays, since the
+ECO's ``[frozen]`` check compares against it. The 128 MHz configurations run
+the bench at 7.8125 ns, from design descriptions that
+``scripts/grade_design.py`` writes with each clock at the grade's period, so
+that their power comes from activity at 128 MHz.
+
+The partition's core-clock inputs keep 4.88 ns inside at both grades: the
+115.2 MHz grade's 8.38 ns after uncertainty less the top's 3.5 ns. The
+input delay is therefore the period less 5.18 ns, 3.5 ns at 8.680 ns and
+2.63 ns at 7.8125 ns, and the top's registers must reach the partition pins
+0.87 ns sooner at 128 MHz. With the old 3.5 ns at 7.8125 ns, the partition
+would keep 4.01 ns, and its ``align_sched`` paths took 4.4 ns on release
+1.5's layout (run grade128-1). The outputs keep the top's 3.5 ns, and the
+partition's paths to them need well under the 4.01 ns that leaves.
+
+Where the slack comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's layout at 7.8125 ns (run grade128-1) misses by 0.12 ns flat on
+sign-off's extraction and by 0.81 ns with the fill's rise, over 313
+endpoints. The grade is therefore set by the metal fill, which the flow does
+not see, more than by the logic. Per unit:
+
+* Bank read capture. 7.8125 - 0.3 ns uncertainty leaves 7.51 ns. The
+  clock-to-output is 6.42 ns in the slow view, 6.74 ns with the 5% derate
+  that sign-off applies to the macro, and 6.80 ns at the DOUT load and clock
+  slew. The capture flop's setup is 0.34 ns and the wire and buffer from DOUT
+  0.21 ns, so 0.16 ns is left for the bank's clock to trail its capture flops.
+  ``BANK_ADVANCE`` lets a bank's clock lead its data and address registers by
+  0.25 ns, which helps the read, but the capture flops hang on their own
+  gated branch, and in bank 4 the earliest of them led the bank by 0.31 ns.
+  The capture flops must not lead their bank's clock pin.
+* Select and add stages. ``UPLINK_LATENCY`` of 26 fixes the two stages. The
+  add cycle keeps 7.51 - 0.43 ns setup - 0.4 ns clock-to-output = 6.7 ns for
+  the 17-bit add and the wire from ``sum_a`` and ``sum_b`` to the uplink
+  register. The add mapped for 8.680 ns was a ripple of 24 cells (6.80 ns)
+  behind a 0.41 pF wire. Synthesis maps to the period and the flow repairs it
+  with the top's setup margin. The select cycle had +0.08 ns at 8.680 ns
+  (read-path-3) and needs the 0.87 ns from the tree and sizing.
+* Tap-select muxes and interpolators. The beat select reaches the far taps
+  through chains of the smallest buffers, each driving eight pins, and the
+  fill's rise doubles their slew. The partition repairs setup 0.5 ns beyond
+  the period, and its repair rounds after routing see the fill.
+* Correlators. No register lies within 1.0 ns of its limit at 7.8125 ns.
+  Their clock-gate enables are counted with the gates.
+* Lane inputs and uplink outputs. From the LCLKn pin the lanes leave 7.51 -
+  3.9 = 3.61 ns against an insertion of at most 2.7 ns (1.1 to 1.2 ns built),
+  and hold is unchanged. The uplink's 4.7 ns output delay leaves 2.81 ns for
+  clock-to-output and wire (3.68 ns at 115.2 MHz), and the uplink registers
+  in the north strip had +1.16 ns at 7.8125 ns. The downlink's 3.5 ns input
+  delay leaves 4.01 ns.
+* Gray bounds. The bounds count from the clock source and hold no period
+  (4.0 ns, and 0.8 ns for the read pointer's data path), so they are met as
+  before (+0.05 ns with the fill's rise). A synchronizer's first stage has
+  one period less the second stage's setup and the first's clock-to-output to
+  settle, about 7.06 ns at 128 MHz against 7.93 ns at 115.2 MHz.
+* Clock-gate enables. A gate sits at the root of its branch, up to 1.07 ns
+  before the registers that launch its enable, so its enable has that much
+  less time. The repair with the fill's rise covers them.
+* Reset recovery. The registered partition reset reaches the correlators'
+  registers with +0.12 ns to spare with the fill's rise at 7.8125 ns.
+* The alignment schedule into the elastic buffer's read, from the top's
+  ``u_align_schedule`` into each partition, is covered by the new input
+  budget. The top drives it through one buffer to all four partitions, which
+  its repair must split.
+
+Power and IR at 128 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Power scales with the clock at the same work per cycle, and leakage is a few
+microwatts. The 128 MHz goals are the 115.2 MHz goals times 128 / 115.2:
+83.0 mW becomes 92.2 mW for the cluster and 18.5 mW becomes 20.5 mW (20.56
+rounded down) for the partition. On release 1.5's layout the partition took
+19.35 mW at 128 MHz and the cluster 88.75 mW. The 115.2 MHz goals stand as
+they are on the layout closed at 128 MHz, whose extra repair costs power at
+both grades; release 1.5 had 3.1 mW to spare at the top and 1.1 mW in each
+partition.
+
+The supply current rises by the same factor, to 76.8 mA a rail at the
+128 MHz goal. The strap estimate above then drops 5.6 mV, and sign-off's
+0.345% at the top and 0.062% in the partition at 115.2 MHz become about
+0.38% and 0.07%, within the 1.0% and 2.0% limits.
+
+Sign-off counts a partition in the top's power from its own run, found by its
+GDS hash, and at 7.8125 ns it took the 115.2 MHz run's 17.41 mW (run
+grade128-1). The top's 128 MHz power is therefore also computed from the
+partitions' 128 MHz runs.
+
+Hold on one layout
+~~~~~~~~~~~~~~~~~~
+
+Hold compares launch and capture on the same edge, so it does not depend on
+the period, and the asynchronous crossings have no hold check. One layout
+therefore has the same hold at both grades, at the fast and slow corners. The
+ECO's spares and their nets are held to the Liberty and SDC slew limits,
+which hold no period either.
+
+Implementation
+~~~~~~~~~~~~~~
+
+* ``PERIOD`` is 7.8125 ns in the flow, and synthesis maps to it.
+* The repair rounds after routing read the slow corner's wire capacitance
+  raised by 1.25 (``REPAIR_CAP_RISE``), the fill bound's rise of the busiest
+  signal layers: 17 to 24% on Metal2 and Metal3, a mean net factor of 1.19 in
+  the partition and 1.23 at the top.
+* The partition repairs setup 0.5 ns beyond the period at every stage, as the
+  top does with 0.8 ns.
 
 Spare cells
 -----------

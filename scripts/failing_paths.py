@@ -19,9 +19,11 @@ import sys
 UNITS = [
     ("bank read capture", lambda s, e: "u_sram" in s or re.search(r"u_bank\d\.capture", e)),
     ("Gray bounds", lambda s, e: "gray_sync.stage1" in e or "level_sync.stage1" in e),
-    ("clock-gate enables", lambda s, e: re.search(r"u_cell/GATE$", e)),
+    ("clock-gate enables", lambda s, e: re.search(r"gate\.u_cell$", e)),
     ("lane inputs and uplink outputs", lambda s, e: re.match(r"lane\d?_", s) or re.match(r"ul_", e)),
-    ("alignment schedule into the elastic buffer's read", lambda s, e: "u_align_schedule" in s and "u_fifo" in e),
+    ("alignment schedule into the elastic buffer's read", lambda s, e: ("u_align_schedule" in s or s.startswith("align"))
+     and "u_fifo" in e),
+    ("downlink strobe into the line control", lambda s, e: "u_downlink" in s and "u_line_control" in e),
     ("select and add stages", lambda s, e: "u_pair_combiner" in s or "u_pair_combiner" in e or "u_subaperture" in e
      or "u_uplink" in e),
     ("tap-select muxes and interpolators", lambda s, e: any(k in e for k in ("u_tap_select", "u_interpolator",
@@ -44,9 +46,11 @@ def parse(text):
         end = re.search(r"Endpoint: (\S+)", block).group(1)
         group = re.search(r"Path Group: (\S+)", block).group(1)
         check = re.search(r"\((\w+) check against", block)
-        slack = float(re.search(rf"({NUMBER})\s+slack \(VIOLATED\)", block).group(1))
+        slack = float(re.search(rf"({NUMBER})\s+slack \((VIOLATED|MET)\)", block).group(1))
         table = [line for line in lines if line.strip() and not line.startswith(("Fanout", "---"))]
-        first = next(i for i, line in enumerate(table) if re.search(r"clock \S+ \((rise|fall) edge\)", line))
+        first = next((i for i, line in enumerate(table) if re.search(r"clock \S+ \((rise|fall) edge\)", line)), None)
+        if first is None:   # a bound without a launch clock (set_max_delay from a port)
+            first = next(i for i, line in enumerate(table) if PLAIN.match(line) or FULL.match(line) or NET.match(line))
         arrival = next(i for i, line in enumerate(table) if line.strip().endswith("data arrival time"))
         stages = []
         for line in table[first:]:
@@ -65,7 +69,7 @@ def parse(text):
             elif match := TIME.match(line):
                 time, _edge, pin, _rest = match.groups()
                 stages.append(dict(kind="clock pin", delay=0.0, time=float(time), pin=pin))
-            elif line.strip().endswith(("data arrival time", "slack (VIOLATED)")):
+            elif line.strip().endswith(("data arrival time", "slack (VIOLATED)", "slack (MET)")):
                 continue
             else:
                 sys.exit(f"failing_paths: unread line in the path to {end}: {line!r}")
@@ -124,7 +128,19 @@ def unit(path):
     return "other"
 
 
+def units_table(title, paths):
+    print(f"\n{title}: each unit's worst endpoint in the report, and its failing ones")
+    print(f"{'unit':52} {'worst ns':>8} {'TNS ns':>8} {'fail':>5} {'listed':>6}")
+    units = {}
+    for path in paths:
+        units.setdefault(path["unit"], []).append(path["slack"])
+    for name, slacks in sorted(units.items(), key=lambda item: min(item[1])):
+        failing = [slack for slack in slacks if slack < 0]
+        print(f"{name:52} {min(slacks):8.4f} {sum(failing):8.4f} {len(failing):5d} {len(slacks):6d}")
+
+
 def table(title, paths):
+    paths = [path for path in paths if path["slack"] < 0]
     print(f"\n{title}")
     print(f"{'unit':52} {'cause':12} {'WNS ns':>8} {'TNS ns':>8} {'ends':>5}")
     classes = {}
@@ -138,6 +154,7 @@ def table(title, paths):
 
 
 def worst_paths(title, paths):
+    paths = [path for path in paths if path["slack"] < 0]
     units = {}
     for path in paths:
         units.setdefault(path["unit"], []).append(path)
@@ -162,13 +179,15 @@ def read(report):
 
 def main():
     plain = read(sys.argv[1])
+    units_table(f"on sign-off's extraction ({sys.argv[1]})", plain)
     table(f"on sign-off's extraction ({sys.argv[1]})", plain)
     fill = []
     if len(sys.argv) > 2:
-        causes = {p["end"]: p["cause"] for p in plain}
+        causes = {p["end"]: p["cause"] for p in plain if p["slack"] < 0}
         fill = read(sys.argv[2])
         for path in fill:
             path["cause"] = causes.get(path["end"], "fill's rise")
+        units_table(f"with the fill's rise ({sys.argv[2]})", fill)
         table(f"with the fill's rise ({sys.argv[2]}); an endpoint that fails only there has the cause fill's rise",
               fill)
     worst_paths("sign-off's extraction", plain)
