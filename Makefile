@@ -119,16 +119,20 @@ signoff-run-eco:
 	signoff run signoff/mbf_cluster_eco.toml $(RECORD) --out build/signoff/mbf_cluster_eco
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
-# database), the early sign-off of each level (the top on its synthesized netlist) and the floorplan
+# database), the early sign-off of each level at both grades (the top on its synthesized netlist, the
+# 128 MHz grade through the ECO's configuration, whose constraints are the base's) and the floorplan
 # check
 EARLY_VIEWS := $(CURDIR)/build/flow/mbf_tile/early_abstract
 
-ci-flow: place-tile synth-cluster
+ci-flow: place-tile synth-cluster build/grade128/mbf_tile.json eco-src
 	$(STAGES) LEVEL=mbf_tile early_abstract
 	$(STAGES) LEVEL=mbf_cluster TILE_ABSTRACT=$(EARLY_VIEWS) report
 	signoff run signoff/mbf_tile.toml --early build/flow/mbf_tile/place.odb --out build/signoff-early-tile
+	signoff run signoff/mbf_tile_128.toml --early build/flow/mbf_tile/place.odb --out build/signoff-early-tile-128
 	signoff run signoff/mbf_cluster.toml --early $(CLUSTER_NETLIST) -D tile_views=build/flow/mbf_tile/early_abstract \
 	  --out build/signoff-early-cluster
+	signoff run signoff/mbf_cluster_eco_128.toml --early $(CLUSTER_NETLIST) -D tile_views=build/flow/mbf_tile/early_abstract \
+	  --out build/signoff-early-cluster-128
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster TILE_ABSTRACT=$(EARLY_VIEWS) check
 
