@@ -73,6 +73,9 @@ export SETUP_MARGIN = 0.8
 export HOLD_MARGIN = 0.15
 # the bank clock pins lead their wrappers' registers by at most this, in ns
 export BANK_ADVANCE = 0.25
+# each bank's capture flops are clocked at least this long after the bank's clock pin (Design plan,
+# Speed grades): the 5% derate on their unshared clock paths takes about 0.1 ns of the read's 0.16 ns
+export CAPTURE_TRAIL = 0.1
 
 # wire estimates
 # The platform's Metal5 capacitance (0.086 fF/um) is under half of what the top's extraction gives its

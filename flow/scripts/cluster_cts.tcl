@@ -100,6 +100,41 @@ foreach inst $banks {
   }
   puts [format "%s/A_CLK leads its registers by %.3f ns after %d delay buffers" [$inst getName] $advance $count]
 }
+
+# capture flops trail their bank
+# At 7.8125 ns the read leaves about 0.16 ns for the bank's clock to trail its capture flops, which
+# hang on their own gated branch, so each capture flop that the tree clocks less than CAPTURE_TRAIL
+# after its bank gets delay buffers of its own.
+foreach inst $banks {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set bank_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+  set delayed 0
+  foreach flop [get_cells "${wrapper}capture*"] {
+    set sta_pin [get_pins -of_objects $flop -filter "name == CLK"]
+    set clock_pin [[$block findInst [get_full_name $flop]] findITerm CLK]
+    for {set count 0} {$count < 3} {incr count} {
+      if {[get_property $sta_pin arrival_max_rise] >= $bank_arrival + $::env(CAPTURE_TRAIL)} {
+        break
+      }
+      set buffer [odb::dbInst_create $block $delay_buffer "${wrapper}capture_clock_delay_[incr delayed]"]
+      set net [odb::dbNet_create $block "${wrapper}capture_clock_delayed_$delayed"]
+      $net setSigType CLOCK
+      set leaf [$clock_pin getNet]
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $leaf
+      [$buffer findITerm X] connect $net
+      $clock_pin connect $net
+      lassign [$clock_pin getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+    }
+  }
+  set captures [get_pins -of_objects [get_cells "${wrapper}capture*"] -filter "name == CLK"]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $captures {get_property $pin arrival_max_rise}]]
+  puts [format "%s: %d capture delay buffers, earliest capture flop %.3f ns after the bank" [$inst getName] $delayed \
+    [expr {$earliest - $bank_arrival}]]
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

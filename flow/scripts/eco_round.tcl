@@ -213,7 +213,12 @@ foreach inst $delay_cells {
   replace_cell $inst sg13g2_buf_2
 }
 # no buffer removal either, for the same reason (GRT-0703 inside setup repair)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+# Rebuffering can stop on a net whose incremental global route it cannot read back (RSZ-0074, seen
+# on the partition at 7.8125 ns); the round then repairs by sizing, pin swaps and cloning alone.
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal} message]} {
+  puts "round $round: setup repair with buffering stopped ($message), repaired again without buffering"
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Only new and resized cells are legalized: the rest are locked meanwhile, so that their nets keep
