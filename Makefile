@@ -68,8 +68,8 @@ check-floorplan: place
 	$(STAGES) LEVEL=mbf_tile check
 	$(STAGES) LEVEL=mbf_cluster check
 
-# full sign-off of each level, then the project's own checks, each run whatever the one before gave.
-# The partition's sign-off runs beside the top's flow.
+# full sign-off of each level at both grades, then the project's own checks, each run whatever the one
+# before gave. The partition's sign-off runs beside the top's flow.
 RECORD ?=
 
 # The strobe-phase ECO's top is built on the base's routed top and signed off beside it, and the own
@@ -79,10 +79,10 @@ export WITH_ECO ?= 1
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile gds-cluster RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-tile signoff-tile-128 gds-cluster RECORD=--record || status=1; \
 	if [ "$(WITH_ECO)" = 1 ]; then \
 	  $(MAKE) --no-print-directory eco || status=1; \
-	  $(MAKE) --no-print-directory -k -j2 signoff-run-cluster signoff-run-eco RECORD=--record || status=1; \
+	  $(MAKE) --no-print-directory -k -j3 signoff-run-cluster signoff-run-eco signoff-run-eco-128 RECORD=--record || status=1; \
 	else \
 	  $(MAKE) --no-print-directory signoff-run-cluster RECORD=--record || status=1; \
 	fi; \
@@ -111,12 +111,16 @@ signoff-cluster: gds-cluster
 signoff-eco: eco
 	$(MAKE) --no-print-directory signoff-run-eco
 
-.PHONY: signoff-run-cluster signoff-run-eco signoff-eco
+.PHONY: signoff-run-cluster signoff-run-eco signoff-run-eco-128 signoff-eco signoff-tile-128
 signoff-run-cluster:
 	signoff run signoff/mbf_cluster.toml $(RECORD) --out build/signoff/mbf_cluster
 
 signoff-run-eco:
 	signoff run signoff/mbf_cluster_eco.toml $(RECORD) --out build/signoff/mbf_cluster_eco
+
+# the ECO's top at the 128 MHz grade, on the same layout
+signoff-run-eco-128:
+	signoff run signoff/mbf_cluster_eco_128.toml $(RECORD) --out build/signoff/mbf_cluster_eco_128
 
 # CI: the partition through placement, the top placed on the partition's early views (from its placed
 # database), the early sign-off of each level at both grades (the top on its synthesized netlist, the
