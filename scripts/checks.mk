@@ -12,6 +12,15 @@ TOP_SIGNOFF ?= $(if $(TOP_IS_BASE),build/signoff/mbf_cluster,build/signoff/mbf_c
 TOP_RTL ?= $(if $(TOP_IS_BASE),rtl/*.v,build/eco/src/rtl/*.v)
 TOP_SYNTH ?= $(if $(TOP_IS_BASE),build/flow/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v,build/eco/orfs/results/ihp-sg13g2/mbf_cluster/base/1_2_yosys.v)
 
+# Speed grades as name:period in ns. The checks whose limits hang on the period run at each grade in
+# turn and write their logs in a folder per grade. The 128 MHz sign-off runs hold the same netlists and
+# extractions as the 115.2 MHz runs, so those of TOP_SIGNOFF and build/signoff/mbf_tile serve both.
+GRADES ?= 115:8.680 128:7.8125
+
+# the other checks hold no period and run once, at the last grade's
+SINGLE_PERIOD ?= $(lastword $(subst :, ,$(lastword $(GRADES))))
+$(filter-out flat_timing fill_bound,$(CHECK_NAMES)): export PERIOD := $(SINGLE_PERIOD)
+
 DRIFT_LOG ?= $(TOP_SIGNOFF)/bench/run.test=drift.log
 LATENCY_LIMIT ?= 10
 UTILIZATION_TARGET ?= 52
@@ -35,8 +44,15 @@ utilization:
 latency:
 	scripts/latency.sh $(DRIFT_LOG) $(LATENCY_LIMIT)
 
-clock_report gray_report flat_timing:
+clock_report gray_report:
 	$(CHECK_PLATFORM) scripts/flat_check.sh $@ $(TOP_LAYOUT) $(TOP_SIGNOFF)
+
+flat_timing:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(CHECK_PLATFORM) PERIOD=$${grade#*:} CHECK_LOGS=build/checks/grade$${grade%:*} \
+	    scripts/flat_check.sh $@ $(TOP_LAYOUT) $(TOP_SIGNOFF) || status=1; \
+	done; exit $$status
 
 # every fill shape of each level inside an obstruction of its abstract on the same layer, and the top's
 # TopMetal2 supply straps open out to the die's edge, where the chip's grid reaches them
@@ -63,6 +79,7 @@ supply_sources:
 # Metal fill, which sign-off's extraction does not see: both levels extracted with and without it, then
 # the flat, clock, Gray and partition timing again, late paths on sign-off's extraction raised by the
 # largest rise per layer and early paths on its own. The ECO's top holds its fill in its final database.
+# The rise is found once, and the flat and partition timing then run at each grade.
 FILL_TILE_DB ?= build/flow/mbf_tile/filled.odb
 FILL_TOP_DB ?= $(if $(TOP_IS_BASE),build/flow/mbf_cluster/filled.odb,$(TOP_LAYOUT)/final.odb)
 FILL_OUT ?= build/checks/fill
@@ -70,7 +87,8 @@ FILL_EXTRACTION := CUT_RESISTANCE="$(shell sed -n 's/^export CUT_RESISTANCE = //
   RCX_RULES_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/$(shell sed -n 's/^export RCX_RULES = //p' flow/common.mk)
 
 fill_bound:
-	$(CHECK_PLATFORM) $(FILL_EXTRACTION) FILL_OUT=$(FILL_OUT) scripts/fill_bound.sh $(FILL_TILE_DB) $(FILL_TOP_DB) $(TOP_LAYOUT) $(TOP_SIGNOFF)
+	$(CHECK_PLATFORM) $(FILL_EXTRACTION) FILL_OUT=$(FILL_OUT) GRADES="$(GRADES)" PERIOD=$(SINGLE_PERIOD) \
+	  scripts/fill_bound.sh $(FILL_TILE_DB) $(FILL_TOP_DB) $(TOP_LAYOUT) $(TOP_SIGNOFF)
 
 # the kit's antenna deck made stricter, on the partition's layout and the top's, which holds it
 .PHONY: antenna-strict
