@@ -162,10 +162,17 @@ supply-sources:
 	    openroad -exit -no_init -threads 1 scripts/supply_sources.tcl || exit 1; \
 	done
 
-# the bank read path's stages on the routed top, and the slack of one merged select-and-add cycle
+# the bank read path's stages on the routed top, and the slack of one merged select-and-add cycle, at
+# each speed grade (GRADES, scripts/checks.mk) with its reports in a folder of its own
 .PHONY: read-path
 read-path:
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -no_splash -exit scripts/read_path.tcl
+	@status=0; \
+	for grade in $(GRADES); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 PERIOD=$${grade#*:} \
+	    REPORT_DIR=$(or $(BUILD_DIR),build)/reports/read_path/grade$${grade%:*} \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/read_path.tcl || \
+	    { echo "FAIL read-path at the grade $${grade%:*}"; status=1; }; \
+	done; exit $$status
 
 -include scripts/checks.mk
 -include scripts/handoff.mk

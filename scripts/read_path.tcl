@@ -15,6 +15,7 @@ read_spef $build/flow/mbf_cluster/final_slow.spef
 set ::clock_tree_built 1
 source constraints/mbf_cluster/func.sdc
 set_propagated_clock [all_clocks]
+set grade [format "%.4g MHz (%s ns)" [expr {1000.0 / $::env(PERIOD)}] $::env(PERIOD)]
 
 # stage reports
 set capture_clocks [get_pins u_pair_combiner.u_bank*.capture*/CLK]
@@ -72,10 +73,10 @@ close $table
 if {$worst eq ""} {
   error "no sum registers found"
 }
-puts [format "worst merged slack %.3f ns through %s" [lindex $worst 1] [lindex $worst 0]]
+puts [format "worst merged slack %.3f ns through %s, %s" [lindex $worst 1] [lindex $worst 0] $grade]
 foreach name {capture_to_select select_register_to_select select_to_uplink} {
   set file [open $out/$name.rpt]
   regexp {(-?[0-9.]+)\s+slack} [read $file] -> slack
   close $file
-  puts "$name slack $slack ns"
+  puts "$name slack $slack ns, $grade"
 }
