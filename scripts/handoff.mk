@@ -9,7 +9,7 @@ HANDOFF_THREADS ?= 3
 # The checkout's own build folder is brought up to date first; any other is read as it stands.
 handoff: $(if $(filter $(abspath build),$(abspath $(BUILD_DIR))),handoff-flow)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ECO=$(WITH_ECO) \
-	  scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)
+	  HANDOFF_GRADES="$(GRADES)" REPORT_PERIOD=$(SINGLE_PERIOD) scripts/handoff.sh $(BUILD_DIR) $(HANDOFF_DIR)
 
 # each level's GDS follows its views, so gds builds every view of the flow's levels, and with WITH_ECO=1
 # eco builds those of the ECO's top, which is handed over

@@ -13,6 +13,25 @@ fail() {
 
 [ -d "$PLATFORM_DIR" ] || fail "PLATFORM_DIR is not set to the kit's platform folder"
 
+# Speed grades as name:period in ns. The first is the specification's 115.2 MHz, whose constraints keep
+# their plain names (mbf_tile_func.sdc), and those of every other grade end in its name
+# (mbf_tile_func_128.sdc). PERIOD is cleared, so that each session takes its period from here and the
+# handed-over constraints are read without one.
+unset PERIOD
+number='^[0-9]*\.?[0-9]+$'
+grades=()
+declare -A period label suffix
+for grade in $HANDOFF_GRADES; do
+  name=${grade%:*}
+  [[ ${grade#*:} =~ $number ]] || fail "the grade $name has no clock period in ns ('$grade')"
+  period[$name]=${grade#*:}
+  label[$name]=$(awk -v period=${grade#*:} 'BEGIN { printf "%.4g MHz (%s ns)", 1000 / period, period }')
+  suffix[$name]=$([ ${#grades[@]} = 0 ] || echo _$name)
+  grades+=($name)
+done
+[ ${#grades[@]} != 0 ] || fail "HANDOFF_GRADES names no speed grade"
+[[ $REPORT_PERIOD =~ $number ]] || fail "REPORT_PERIOD, the period of the clock and Gray reports, is not set"
+
 # the top handed over is the flow's, or with HANDOFF_ECO=1 the ECO's on the flow's routed top
 tile=$build/flow/mbf_tile
 base=$build/flow/mbf_cluster
@@ -150,41 +169,62 @@ status=$?
 cat $logs/gds_mbf_cluster.log
 [ $status = 0 ] || fail "mbf_cluster.gds, see $logs/gds_mbf_cluster.log"
 
-# constraints with the sign-off helper resolved on the final layout
-for level in mbf_tile mbf_cluster; do
-  for mode in func shift; do
-    log=$logs/sdc_${level}_$mode.log
-    HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_LAYOUT=${layout[$level]} HANDOFF_TILE_VIEWS=$tile/abstract \
-      HANDOFF_SDC=$work/$level/${level}_$mode.sdc \
-      openroad -no_init -no_splash -threads $threads -exit scripts/handoff_sdc.tcl > $log 2>&1
-    grep 'reference register' $log | sed "s/^/$level $mode: /"
-    grep -q '^session complete' $log || { tail -n 5 $log; fail "${level}_$mode.sdc, see $log"; }
+# constraints of each grade with the sign-off helper resolved on the final layout and the period written in
+for grade in ${grades[@]}; do
+  for level in mbf_tile mbf_cluster; do
+    for mode in func shift; do
+      sdc=${level}_$mode${suffix[$grade]}.sdc
+      log=$logs/sdc_${level}_$mode${suffix[$grade]}.log
+      PERIOD=${period[$grade]} HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_LAYOUT=${layout[$level]} \
+        HANDOFF_TILE_VIEWS=$tile/abstract HANDOFF_SDC=$work/$level/$sdc \
+        openroad -no_init -no_splash -threads $threads -exit scripts/handoff_sdc.tcl > $log 2>&1
+      grep 'reference register' $log | sed "s/^/$sdc: /"
+      grep -q '^session complete' $log || { tail -n 5 $log; fail "$sdc, ${label[$grade]}, see $log"; }
+    done
   done
 done
 
-# the handed-over netlist, constraints, abstract and Liberty read together
-for level in mbf_tile mbf_cluster; do
-  for mode in func shift; do
-    log=$logs/views_${level}_$mode.log
-    HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_FOLDER=$work/$level \
-      sta -no_init -no_splash -threads $threads -exit scripts/handoff_views.tcl > $log 2>&1
-    status=$?
-    grep -E '^(FAIL|[0-9]+ ports|mbf_.*\.sdc reads)' $log
-    grep -q '^session complete' $log && [ $status = 0 ] || fail "the views of $level in $mode, see $log"
+# the handed-over netlist, each grade's constraints, abstract and Liberty read together
+for grade in ${grades[@]}; do
+  for level in mbf_tile mbf_cluster; do
+    for mode in func shift; do
+      sdc=${level}_$mode${suffix[$grade]}.sdc
+      log=$logs/views_${level}_$mode${suffix[$grade]}.log
+      HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_FOLDER=$work/$level HANDOFF_SDC=$work/$level/$sdc \
+        HANDOFF_PERIOD=${period[$grade]} sta -no_init -no_splash -threads $threads -exit scripts/handoff_views.tcl > $log 2>&1
+      status=$?
+      grep -E '^(FAIL|[0-9]+ ports|mbf_.*\.sdc reads)' $log
+      grep -q '^session complete' $log && [ $status = 0 ] || fail "the views of $level with $sdc, see $log"
+    done
   done
 done
 
-# insertion, skew and port register arrival of each clock, and the Gray pointer buses, at each corner;
-# a limit that a report misses fails the hand-off once everything is gathered
+# Insertion, skew and port register arrival of each clock, and the Gray pointer buses, at each corner.
+# Neither report holds a period, so each is written once and serves both grades. A limit that a report
+# misses fails the hand-off once everything is gathered.
 misses=0
 for corner in slow typ fast; do
   for report in clock_report:clocks gray_report:gray_pointers; do
     log=$logs/${report%:*}_$corner.log
-    HANDOFF_CORNER=$corner HANDOFF_TOP=$top HANDOFF_TILE=$tile sta -no_init -no_splash -threads $threads -exit scripts/${report%:*}.tcl > $log 2>&1
+    PERIOD=$REPORT_PERIOD HANDOFF_CORNER=$corner HANDOFF_TOP=$top HANDOFF_TILE=$tile \
+      sta -no_init -no_splash -threads $threads -exit scripts/${report%:*}.tcl > $log 2>&1
     grep -q '^session complete' $log || { tail -n 5 $log; fail "the $corner ${report%:*} session did not complete, see $log"; }
     grep -v -e '^Warning' -e '^session complete' $log > $work/mbf_cluster/${report#*:}_$corner.rpt
     grep '^FAIL' $log | sed "s/^/$corner ${report%:*}: /"
     misses=$((misses + $(grep -c '^FAIL' $log)))
+  done
+done
+
+# flat port slacks and uplink pin arrivals of each grade, on the handed-over netlists, extractions and
+# that grade's func constraints
+for grade in ${grades[@]}; do
+  for corner in slow fast; do
+    log=$logs/port_timing_${grade}_$corner.log
+    PORT_CORNER=$corner PORT_CONSTRAINTS=func${suffix[$grade]} HANDOFF_DIR=$work \
+      sta -no_init -no_splash -threads $threads -exit scripts/port_timing.tcl > $log 2>&1
+    grep -q '^session complete' $log || { tail -n 5 $log; fail "the $corner port timing, ${label[$grade]}, see $log"; }
+    grep -v -e '^Warning' -e '^session complete' $log > $work/mbf_cluster/port_timing_${grade}_$corner.rpt
+    grep -E '^(uplink pins|\S+ +(setup|hold) +-)' $log | sed "s/^/$corner port timing, ${label[$grade]}: /"
   done
 done
 

@@ -34,10 +34,27 @@ set file [open $sdc]
 set lines [split [string trimright [read $file] "\n"] "\n"]
 close $file
 set resolved {}
+set skip 0
 foreach line $lines {
   if {[regexp {^source \S+/sdc\.tcl$} $line]} {
     continue
   }
+
+  # Each grade's file holds its period as a number, so that it reads alone. The test of PERIOD and the
+  # comments above it, which describe the variable, give way to a label with the grade.
+  if {$skip} {
+    set skip [expr {$line ne "\}"}]
+    continue
+  }
+  if {[regexp {^if \{.*::env\(PERIOD\)} $line]} {
+    while {[llength $resolved] && [string match "#*" [lindex $resolved end]]} {
+      set resolved [lrange $resolved 0 end-1]
+    }
+    lappend resolved [format "# clocks at %.4g MHz" [expr {1000.0 / $::env(PERIOD)}]]
+    set skip 1
+    continue
+  }
+  set line [string map [list {$::env(PERIOD)} $::env(PERIOD)] $line]
   if {[regexp {\[at_mean_arrival (\S+)\]} $line call clock]} {
     set chosen [array names ::clock_arrival::chosen $clock,*]
     if {[llength $chosen] != 1} {
@@ -51,7 +68,7 @@ foreach line $lines {
   lappend resolved $line
 }
 foreach line $resolved {
-  if {![regexp {^\s*#} $line] && [regexp {^\s*source\s|at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
+  if {![regexp {^\s*#} $line] && [regexp {^\s*source\s|at_mean_arrival|mean_clock_arrival|clock_arrival::|::env\(} $line]} {
     error "$sdc: '$line' is left in the hand-off constraints"
   }
 }

@@ -1,6 +1,8 @@
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set folder $::env(HANDOFF_FOLDER)
+set sdc $::env(HANDOFF_SDC)
+set sdc_name [file tail $sdc]
 set platform $::env(PLATFORM_DIR)
 set status 0
 
@@ -21,7 +23,7 @@ proc source {args} {
   error "the constraints source $args"
 }
 sta::redirect_string_begin
-set failed [catch {read_sdc $folder/${level}_$mode.sdc} error]
+set failed [catch {read_sdc $sdc} error]
 set messages [sta::redirect_string_end]
 rename source {}
 rename source_outside source
@@ -30,10 +32,21 @@ if {$failed} {
   puts $error
 }
 if {$failed || [regexp {(Error|not found|no valid objects)} $messages]} {
-  puts "FAIL ${level}_$mode.sdc does not read cleanly on $level.v"
+  puts "FAIL $sdc_name does not read cleanly on $level.v"
   set status 1
 } else {
-  puts "${level}_$mode.sdc reads on $level.v, every object found"
+  puts "$sdc_name reads on $level.v, every object found"
+}
+
+# the grade's period on every functional clock
+if {$mode eq "func" && !$failed} {
+  foreach clock [all_clocks] {
+    set period [format %g [get_property $clock period]]
+    if {abs($period - $::env(HANDOFF_PERIOD)) > 1e-4} {
+      puts "FAIL $sdc_name: [get_name $clock] has a period of $period ns, not $::env(HANDOFF_PERIOD) ns"
+      set status 1
+    }
+  }
 }
 set ports {}
 foreach port [get_ports *] {

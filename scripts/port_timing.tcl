@@ -1,7 +1,9 @@
-# flat port slacks and uplink pin arrivals at PORT_CORNER, on the netlists, extractions and func
-# constraints of both levels in the hand-off folder HANDOFF_DIR
+# flat port slacks and uplink pin arrivals at PORT_CORNER, on the netlists, extractions and functional
+# constraints of both levels in the hand-off folder HANDOFF_DIR; PORT_CONSTRAINTS names the grade's
+# constraints (func, or func_128 at 128 MHz)
 set corner $::env(PORT_CORNER)
 set handoff $::env(HANDOFF_DIR)
+set constraints $::env(PORT_CONSTRAINTS)
 set platform $::env(PLATFORM_DIR)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
@@ -13,7 +15,7 @@ if {![dict exists $libraries $corner]} {
   error "PORT_CORNER is $corner, not slow, typ or fast"
 }
 foreach level {mbf_cluster mbf_tile} {
-  foreach file [list $level.v ${level}_$corner.spef ${level}_func.sdc] {
+  foreach file [list $level.v ${level}_$corner.spef ${level}_$constraints.sdc] {
     if {![file isfile $handoff/$level/$file]} {
       error "$handoff/$level/$file is missing"
     }
@@ -32,13 +34,14 @@ foreach tile $tiles {
   read_spef -path $tile $handoff/mbf_tile/mbf_tile_$corner.spef
 }
 
-set file [open $handoff/mbf_cluster/mbf_cluster_func.sdc]
+set sdc $handoff/mbf_cluster/mbf_cluster_$constraints.sdc
+set file [open $sdc]
 set text [read $file]
 close $file
 if {![regexp -- {-clock CORE_CLK -reference_pin \[get_pins \x7b([^\x7d]+)\x7d\]} $text -> reference]} {
-  error "$handoff/mbf_cluster/mbf_cluster_func.sdc names no CORE_CLK reference register"
+  error "$sdc names no CORE_CLK reference register"
 }
-read_sdc $handoff/mbf_cluster/mbf_cluster_func.sdc
+read_sdc $sdc
 
 # the partition's crossing bounds on each copy's pins and lane clock, as the flat check sets them
 # The timer walks the Tcl frames for a file and line when it warns, so no frame may hold an unbalanced
@@ -56,7 +59,7 @@ proc partition_exceptions {sdc tile lane_clock} {
   close $file
 }
 foreach tile $tiles {
-  partition_exceptions $handoff/mbf_tile/mbf_tile_func.sdc $tile LCLK[string index $tile end]
+  partition_exceptions $handoff/mbf_tile/mbf_tile_$constraints.sdc $tile LCLK[string index $tile end]
 }
 
 # flat, the lane reset bounds of both levels joined into one from the port
@@ -64,7 +67,9 @@ foreach lane {0 1 2 3} {
   set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_lane${lane}_n]
 }
 set_propagated_clock [all_clocks]
-puts "flat ports, corner $corner, $handoff, CORE_CLK reference $reference"
+set period [get_property [get_clocks CORE_CLK] period]
+puts [format "flat ports, corner %s, mbf_cluster_%s.sdc and mbf_tile_%s.sdc, CORE_CLK at %g ns (%.4g MHz), reference %s" \
+  $corner $constraints $constraints $period [expr {1000.0 / $period}] $reference]
 
 proc worst {side args} {
   set paths [find_timing_paths {*}$args -path_delay $side -sort_by_slack -group_path_count 1]
