@@ -111,7 +111,7 @@ foreach inst $banks {
   set delayed 0
   foreach flop [get_cells "${wrapper}capture*"] {
     set sta_pin [get_pins -of_objects $flop -filter "name == CLK"]
-    set clock_pin [[$block findInst [get_full_name $flop]] findITerm CLK]
+    set clock_pin [[sta::sta_to_db_inst $flop] findITerm CLK]
     for {set count 0} {$count < 3} {incr count} {
       if {[get_property $sta_pin arrival_max_rise] >= $bank_arrival + $::env(CAPTURE_TRAIL)} {
         break
