@@ -109,9 +109,8 @@ foreach inst $banks {
   set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
   set bank_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
   set delayed 0
-  foreach flop [get_cells "${wrapper}capture*"] {
-    set sta_pin [get_pins -of_objects $flop -filter "name == CLK"]
-    set clock_pin [[sta::sta_to_db_inst $flop] findITerm CLK]
+  foreach sta_pin [get_pins -of_objects [get_cells "${wrapper}capture*"] -filter "name == CLK"] {
+    set clock_pin [sta::sta_to_db_pin $sta_pin]
     for {set count 0} {$count < 3} {incr count} {
       if {[get_property $sta_pin arrival_max_rise] >= $bank_arrival + $::env(CAPTURE_TRAIL)} {
         break
