@@ -39,10 +39,14 @@ load_ff = 20
 # ns for the top at both grades. The least input delay is the top's fastest clock-to-output less the
 # skew between its registers and the partition's, about 0.1 ns. The grades' configurations set the
 # inputs' budgets.
+# The core reset's 1.3 ns: the top's registered partition reset reaches the partition's write-side
+# reset synchronizer with 0.35 ns to spare flat with the fill's rise at 7.8125 ns (run grade128-1),
+# which the flat checks judge, while inside, the bound to that synchronizer counts the partition's
+# mean clock arrival as well.
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [0.1, 1.5]
+input_ns = [0.1, 1.3]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

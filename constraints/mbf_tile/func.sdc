@@ -44,7 +44,10 @@ set core_inputs [get_ports {cfg_* align_beat[*] align_sched fire_* scan_in[*]}]
 set core_input_delay [expr {$period - 0.3 - 4.88}]
 set_input_delay {*}$core_clock -max $core_input_delay $core_inputs
 set_input_delay {*}$core_clock -min 0.1 $core_inputs
-set_input_delay {*}$core_clock -max 1.5 [get_ports rst_core_n]
+# The core reset keeps 1.3 ns of the top's registered reset, from the mean arrival, for its share of
+# the 4.0 ns bound into the write side's reset synchronizer below. The partition's own path takes
+# 0.93 ns with recovery after its 1.57 ns mean arrival, which the bound also counts.
+set_input_delay {*}$core_clock -max 1.3 [get_ports rst_core_n]
 set_input_delay {*}$core_clock -min 0.1 [get_ports rst_core_n]
 set core_outputs [get_ports {align_head0 align_running beam_* stat_* scan_out[*]}]
 set_output_delay {*}$core_clock -max 3.5 $core_outputs
@@ -59,8 +62,8 @@ set_false_path -hold -from [get_ports rst_lane_n]
 
 # core and synchronized lane reset into the lane side
 # rst_core_n, a core-clock input, and the synchronized lane reset clear the write side through the
-# lane side's reset synchronizer, a crossing into LCLK; the core reset's 1.5 ns input budget and
-# 2.5 ns across the partition make the 4.0 ns bound
+# lane side's reset synchronizer, a crossing into LCLK; the core reset's 1.3 ns input budget and
+# 2.7 ns across the partition make the 4.0 ns bound
 set_max_delay 4.0 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_pins u_write_reset_sync.stage*/RESET_B]
 # core and synchronized lane reset into the lane side: no hold relation between the clocks
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_pins u_write_reset_sync.stage*/RESET_B]
