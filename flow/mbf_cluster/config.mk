@@ -68,6 +68,11 @@ export REPAIR_FREE_INPUTS = scan_en test_mode
 # single-strength cells and, with the fill's rise per layer on its wires, missed setup by 0.83 ns in
 # flat timing (run fill-2).
 export SETUP_MARGIN = 0.8
+# The top's repair rounds read sign-off's capacitance, as the flow extracts it. On the raised one
+# their misses were the 512 bank capture paths, which sizing cannot shorten, and read data pins over
+# their 0.064 pF, and each round rerouted hundreds of nets (run grade128-2); the 0.8 ns margin covers
+# the fill's rise at the top, as in release 1.5.
+export REPAIR_CAP_RISE = 1.0
 # Bank inputs take up to 1.05 ns of hold, which moves with their slews once the wires are extracted,
 # so the top repairs hold with a wider margin.
 export HOLD_MARGIN = 0.15

@@ -103,6 +103,98 @@ foreach inst $banks {
 
 # capture flops trail their bank
 # At 7.8125 ns the read leaves about 0.16 ns for the bank's clock to trail its capture flops, which
+# hang on their own gated branch. Each leaf buffer of that branch whose flops the tree clocks less
+# than CAPTURE_TRAIL after their bank gets delay buffers at its input, which moves its eight flops
+# together.
+foreach inst $banks {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set bank_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+  set captures [get_pins -of_objects [get_cells "${wrapper}capture*"] -filter "name == CLK"]
+  set leaves [dict create]
+  foreach sta_pin $captures {
+    set leaf [[[sta::sta_to_db_pin $sta_pin] getNet] getFirstOutput]
+    dict lappend leaves [[$leaf getInst] getName] $sta_pin
+  }
+  set delayed 0
+  dict for {name flops} $leaves {
+    set leaf_input [[$block findInst $name] findITerm A]
+    if {$leaf_input eq "NULL"} {
+      puts "$name drives capture flops of [$inst getName] and is no buffer: left as it is"
+      continue
+    }
+    for {set count 0} {$count < 3} {incr count} {
+      set earliest [tcl::mathfunc::min {*}[lmap pin $flops {get_property $pin arrival_max_rise}]]
+      if {$earliest >= $bank_arrival + $::env(CAPTURE_TRAIL)} {
+        break
+      }
+      set buffer [odb::dbInst_create $block $delay_buffer "${wrapper}capture_clock_delay_[incr delayed]"]
+      set net [odb::dbNet_create $block "${wrapper}capture_clock_delayed_$delayed"]
+      $net setSigType CLOCK
+      set feed [$leaf_input getNet]
+      $leaf_input disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      $leaf_input connect $net
+      lassign [$leaf_input getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap pin $captures {get_property $pin arrival_max_rise}]]
+  puts [format "%s: %d capture delay buffers on %d leaves, earliest capture flop %.3f ns after the bank" \
+    [$inst getName] $delayed [dict size $leaves] [expr {$earliest - $bank_arrival}]]
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+
+# port budgets and clocks follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# bank clock advance
+# Buffers go in front of each bank's clock pin until it leads the mean of its wrapper's address and
+# data registers by at most BANK_ADVANCE, so that the banks stay within the core clock's skew budget.
+# Delay cells on the bank inputs then close their hold.
+set delay_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+proc late_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+foreach inst $banks {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  set registers [get_pins -of_objects [get_cells "${wrapper}data_q* ${wrapper}address_q*"] -filter "name == CLK"]
+  set clock_pin [$inst findITerm A_CLK]
+  for {set count 0} {$count < 8} {incr count} {
+    set advance [expr {[late_arrival $registers] - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
+    if {$advance <= $::env(BANK_ADVANCE)} {
+      break
+    }
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_buffer "${wrapper}bank_clock_delay_$count"]
+    set delayed [odb::dbNet_create $block "${wrapper}bank_clock_delayed_$count"]
+    $delayed setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed
+    $clock_pin connect $delayed
+    lassign [$clock_pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  puts [format "%s/A_CLK leads its registers by %.3f ns after %d delay buffers" [$inst getName] $advance $count]
+}
+
+# capture flops trail their bank
+# At 7.8125 ns the read leaves about 0.16 ns for the bank's clock to trail its capture flops, which
 # hang on their own gated branch, so each capture flop that the tree clocks less than CAPTURE_TRAIL
 # after its bank gets delay buffers of its own.
 foreach inst $banks {

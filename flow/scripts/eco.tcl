@@ -20,6 +20,15 @@ while 1 {
   if {[string match clean* $state] || $round == $::env(ECO_ROUNDS)} {
     break
   }
+  # A round that leaves setup no better (by 5 ps) and the slew and capacitance misses no fewer than
+  # the round before is the last: later rounds only reroute the same nets.
+  set found [dict create {*}[lrange $state 1 end]]
+  if {$round > 1 && [dict get $found setup] < [dict get $previous setup] + 0.005 &&
+      [dict get $found slew] >= [dict get $previous slew] && [dict get $found capacitance] >= [dict get $previous capacitance]} {
+    puts "round $round: no progress on round [expr {$round - 1}], rounds end"
+    break
+  }
+  set previous $found
   incr round
 }
 if {![file exists $::env(OUT)/final.odb]} {
