@@ -26,7 +26,13 @@ included. Findings R51 to R58 come from a review of the plan's floorplan, power 
 and fill sections for release 1.5, given the requirements and those sections alone,
 which worked the chip's feed at the strap ends through them. The same review found
 the width, space, slot and density rules, the TopVia2 array, the partitions' drift,
-the via stacks, the ECO and the sum of the levels' drops sound.
+the via stacks, the ECO and the sum of the levels' drops sound. Findings R59 to R76 come
+from a review of the plan's clocking, timing budget, speed grade, floorplan and power
+sections for the 128 MHz grade of release 1.6, given the requirements and those
+sections alone, with the measurements of run grade128-1 as the plan quoted them. The
+same review found the lane capture at both corners, the downlink and uplink budgets,
+the synchronizers' settling time, the scan lockup latch and the clock-gate enables that
+the plan listed sound.
 
 .. list-table::
    :header-rows: 1
@@ -652,3 +658,134 @@ the via stacks, the ECO and the sum of the levels' drops sound.
      - Corrected. The count of 44 stripes a rail in the review is not taken: the
        top's database holds 45 a rail, x = 25.48 to 3,324.16 um for VDD.
      - None (text).
+   * - R59
+     - The read's 0.16 ns left out the 5% derate on the unshared clock paths from the
+       common buffer to the bank and to its capture flops, about 0.1 ns, and in release
+       1.5 the earliest capture flop of bank 4 led its bank by 0.31 ns.
+     - high
+     - The clock tree stage gives every capture flop that is clocked less than 0.1 ns
+       after its bank delay buffers of its own (``CAPTURE_TRAIL``), and prints each
+       bank's earliest capture flop.
+     - Sign-off ``slack`` at 7.8125 ns on every bank-to-capture path; ``fill_bound`` at
+       128 MHz; the top's clock tree log.
+   * - R60
+     - The platform's copy of the bank's Liberty limits ``A_DOUT`` to 6.4e-14 pF, which
+       no cell meets.
+     - low
+     - Already handled: the flow reads a copy with 0.064 pF, the SDC sets 0.064 pF on the
+       pins, and sign-off lists them under ``[[timing.macro_pin]]`` with the reason.
+     - Sign-off ``electrical`` at both levels.
+   * - R61
+     - The add cycle keeps 6.68 ns for the 17-bit add and its wire, and the add mapped
+       for 8.680 ns was a ripple of 24 cells taking 6.80 ns.
+     - high
+     - Synthesis maps to 7.8125 ns, and the top repairs 0.8 ns beyond the period.
+     - Sign-off ``slack`` at 7.8125 ns on ``sum_a`` and ``sum_b`` to the uplink
+       register; ``make read-path`` at both grades.
+   * - R62
+     - The select cycle's +0.08 ns at 8.680 ns (read-path-3) would leave it 0.79 ns short
+       at 7.8125 ns, more than the tree can give.
+     - high
+     - The figure is from release 1.0. On release 1.5 at 7.8125 ns the select cycle had
+       +0.24 ns on sign-off's extraction and -0.64 ns with the fill's rise (grade128-1),
+       so its shortfall is the fill's, taken by the repair with the fill's rise.
+     - ``fill_bound`` and sign-off ``slack`` at 128 MHz on ``select`` to ``sum_a``.
+   * - R63
+     - The repair's factor of 1.25 bounds an average net, not every net, the flow sees
+       the fill only after routing, and the plan named no check that times the grade with
+       the fill.
+     - high
+     - The factor steers the repair only. The own check ``fill_bound`` raises every net
+       by the largest rise of its layers or its own, whichever is higher, and times both
+       levels at both grades; the repair before routing keeps the levels' setup margins
+       (0.5 ns in the partition, 0.8 ns at the top).
+     - ``fill_bound`` at both grades.
+   * - R64
+     - The budgets count from the cluster's mean CORE_CLK arrival, which the hand-off did
+       not state, and the uplink had no hold figure.
+     - low
+     - The integration notes give the mean arrival at each corner and the uplink's
+       margins at both grades; the SDC sets the uplink's least output delay (0.0 ns).
+     - Hand-off port timing reports at both grades; sign-off ``output_hold``.
+   * - R65
+     - The read pointer's 3.2 + 0.8 ns reach 4.0 ns only if 3.2 ns is a derated arrival.
+     - medium
+     - The Gray-bus report measures each bit from the clock's source with the derates,
+       against 4.0 ns; release 1.5 at 7.8125 ns had 1.35 ns with the fill's rise.
+     - ``gray_report``, and ``fill_bound``'s Gray report.
+   * - R66
+     - The plan gives the synchronizers' settling time at 128 MHz but no MTBF.
+     - low
+     - Not taken up: the kit gives no resolution time constant for its flops, and none was
+       characterised here. Listed as open.
+     - None; listed as open in the README.
+   * - R67
+     - A 25% rise on a chain of ``sg13g2_buf_1`` cells driving eight pins cannot double
+       their slew, as the plan said.
+     - medium
+     - Corrected: the fill bound raises such nets by their own rise, up to 82% in the
+       partition, where it is above their layers'. The repair rounds' 1.25 is not a bound
+       for them, and ``fill_bound`` judges them.
+     - ``fill_bound`` at 128 MHz on the tap-select paths.
+   * - R68
+     - The correlators were said to have no register within 1.0 ns, while the registered
+       partition reset reaches them with +0.12 ns of recovery with the fill's rise.
+     - medium
+     - Corrected: the plan counts their recovery under reset recovery.
+     - Sign-off ``slack`` (recovery) at both grades; ``fill_bound``.
+   * - R69
+     - The registered partition reset enters the correlators' clock-gate enables, whose
+       gates are clocked up to 1.07 ns early: -0.31 ns with the fill's rise in release
+       1.5 at 7.8125 ns.
+     - medium
+     - Repaired with the fill's rise in the rounds after routing, as the other enables.
+     - Sign-off gating checks at 7.8125 ns; ``fill_bound`` at 128 MHz.
+   * - R70
+     - Sign-off finds a partition's power by its GDS hash, which both grades share, and
+       counted the partitions at their 115.2 MHz figure in the top's 128 MHz power.
+     - high
+     - The top's 128 MHz power is computed from the partition's 128 MHz run and stated
+       beside sign-off's figure.
+     - The release run's record (signoff-23).
+   * - R71
+     - The extra repair for 128 MHz has no power estimate, and the 115.2 MHz goals keep
+       3.9% (cluster) and 6.3% (partition).
+     - medium
+     - The 115.2 MHz goals stand; the layout closed at 7.8125 ns is judged at both grades.
+     - Sign-off ``power`` and the goals at both grades.
+   * - R72
+     - The banks' 0.24 mW is about a ninth of their Liberty read and write energies at two
+       accesses a sample.
+     - medium
+     - Not taken up: the figure is sign-off's power check, which the project does not
+       recount. Listed as open.
+     - None; listed as open in the README.
+   * - R73
+     - At 76.8 mA the strap estimate drops 0.56%, over the top's 0.5% design target, and
+       the one-end feed about 1.22%.
+     - low
+     - The grid is judged by sign-off's ``ir`` fed at both strap ends; the integration
+       notes give the 128 MHz current and the one-end figure.
+     - Sign-off ``ir`` in the 128 MHz configurations.
+   * - R74
+     - The plan did not say how the ECO's spare nets keep their limits after the fill, or
+       how the ECO's paths meet 7.8125 ns.
+     - medium
+     - The ECO adds no cell; its nets are held to the same slew and capacitance limits,
+       and its top is signed off at 7.8125 ns.
+     - ``signoff/mbf_cluster_eco_128.toml``: ``electrical`` and ``slack``.
+   * - R75
+     - If the partition's input delay followed the period in its minimum too, its hold
+       at the inputs would depend on the grade.
+     - medium
+     - Holds: only the maximum follows the period; the least input delay is 0.1 ns at
+       both grades.
+     - Sign-off ``hold`` of the partition at both grades.
+   * - R76
+     - Hold is repaired in the rounds after routing on the slow corner's raised
+       capacitance, which is no bound for hold.
+     - medium
+     - Hold repair in the rounds covers both corners, the fast one on plain capacitance;
+       sign-off times hold on its own extraction, and ``fill_bound`` times early paths on
+       it and late ones with the fill's rise.
+     - Sign-off ``hold`` at fast and slow; ``fill_bound``.

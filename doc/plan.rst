@@ -625,23 +625,30 @@ not see, more than by the logic. Per unit:
   that sign-off applies to the macro, and 6.80 ns at the DOUT load and clock
   slew. The capture flop's setup is 0.34 ns and the wire and buffer from DOUT
   0.21 ns, so 0.16 ns is left for the bank's clock to trail its capture flops.
-  ``BANK_ADVANCE`` lets a bank's clock lead its data and address registers by
-  0.25 ns, which helps the read, but the capture flops hang on their own
-  gated branch, and in bank 4 the earliest of them led the bank by 0.31 ns.
-  The capture flops must not lead their bank's clock pin.
+  The 5% derate on the unshared clock paths from their common buffer to the
+  bank and to the capture flops, about 1.0 to 1.3 ns each, takes about 0.1 ns
+  of it. ``BANK_ADVANCE`` lets a bank's clock lead its data and address
+  registers by 0.25 ns, which helps the read, but the capture flops hang on
+  their own gated branch, and in bank 4 the earliest of them led the bank by
+  0.31 ns. The clock tree stage therefore gives each capture flop clocked less
+  than 0.1 ns after its bank delay buffers of its own (``CAPTURE_TRAIL``).
 * Select and add stages. ``UPLINK_LATENCY`` of 26 fixes the two stages. The
   add cycle keeps 7.51 - 0.43 ns setup - 0.4 ns clock-to-output = 6.7 ns for
   the 17-bit add and the wire from ``sum_a`` and ``sum_b`` to the uplink
   register. The add mapped for 8.680 ns was a ripple of 24 cells (6.80 ns)
   behind a 0.41 pF wire. Synthesis maps to the period and the flow repairs it
-  with the top's setup margin. The select cycle had +0.08 ns at 8.680 ns
-  (read-path-3) and needs the 0.87 ns from the tree and sizing.
+  with the top's setup margin. The select cycle had +0.24 ns at 7.8125 ns on
+  release 1.5's layout and -0.64 ns with the fill's rise, so its shortfall is
+  the fill's.
 * Tap-select muxes and interpolators. The beat select reaches the far taps
-  through chains of the smallest buffers, each driving eight pins, and the
-  fill's rise doubles their slew. The partition repairs setup 0.5 ns beyond
-  the period, and its repair rounds after routing see the fill.
-* Correlators. No register lies within 1.0 ns of its limit at 7.8125 ns.
-  Their clock-gate enables are counted with the gates.
+  through chains of the smallest buffers, each driving eight pins. The fill
+  bound raises such nets by their own rise where it is above their layers',
+  up to 82% in the partition, and these paths lost 0.46 to 0.90 ns to it. The
+  partition repairs setup 0.5 ns beyond the period, and its repair rounds
+  after routing see part of the fill.
+* Correlators. No setup endpoint lies within 1.0 ns of its limit at
+  7.8125 ns. Their clock-gate enables are counted with the gates, and their
+  reset recovery under reset recovery.
 * Lane inputs and uplink outputs. From the LCLKn pin the lanes leave 7.51 -
   3.9 = 3.61 ns against an insertion of at most 2.7 ns (1.1 to 1.2 ns built),
   and hold is unchanged. The uplink's 4.7 ns output delay leaves 2.81 ns for
@@ -655,7 +662,9 @@ not see, more than by the logic. Per unit:
   settle, about 7.06 ns at 128 MHz against 7.93 ns at 115.2 MHz.
 * Clock-gate enables. A gate sits at the root of its branch, up to 1.07 ns
   before the registers that launch its enable, so its enable has that much
-  less time. The repair with the fill's rise covers them.
+  less time. The correlators' gates take the registered partition reset into
+  their enables, -0.31 ns with the fill's rise on release 1.5's layout. The
+  repair with the fill's rise covers them.
 * Reset recovery. The registered partition reset reaches the correlators'
   registers with +0.12 ns to spare with the fill's rise at 7.8125 ns.
 * The alignment schedule into the elastic buffer's read, from the top's
@@ -701,9 +710,21 @@ Implementation
 * The repair rounds after routing read the slow corner's wire capacitance
   raised by 1.25 (``REPAIR_CAP_RISE``), the fill bound's rise of the busiest
   signal layers: 17 to 24% on Metal2 and Metal3, a mean net factor of 1.19 in
-  the partition and 1.23 at the top.
+  the partition and 1.23 at the top. The factor steers the repair and is no
+  bound for a single net. The own check ``fill_bound`` judges the grade: it
+  raises every net by the larger of its layers' rise and its own, and times
+  both levels at both periods.
 * The partition repairs setup 0.5 ns beyond the period at every stage, as the
   top does with 0.8 ns.
+* Each bank's capture flops are clocked at least 0.1 ns after the bank.
+* The partition's core reset keeps 1.3 ns of the top's share of its 4.0 ns
+  bound into the write side's reset synchronizer, instead of 1.5 ns. The bound
+  counts the partition's 1.57 ns mean clock arrival as well as its own 0.93
+  ns, and it missed by 0.068 ns with the fill's rise on the partition closed
+  at 7.8125 ns. The top's registered reset reached that synchronizer with
+  0.35 ns to spare flat with the fill's rise (run grade128-1), which the flat
+  checks judge. The least input delays stay at 0.1 ns at both grades, so the
+  partition's hold at its inputs does not depend on the grade.
 
 Spare cells
 -----------
