@@ -303,21 +303,25 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
 
     make ci          # the test command: bench, mutants and coverage, the partition's placement,
                      # the top's placement on early partition views, early sign-off of both
-                     # levels and the floorplan check
+                     # levels at both grades and the floorplan check
     make bench       # sign-off's lock, design and bench checks of the top
-    make             # both levels from synthesis to GDS, with their views
+    make             # both levels from synthesis to GDS, with their views, implemented at
+                     # PERIOD (7.8125 ns, flow/common.mk)
     make signoff     # both levels built, the ECO on the routed top, the full sign-off runs
-                     # of the partition, the base's top and the ECO's top, and the own checks
-    make handoff     # GDS, LEF, Liberty, netlist, SPEF, SDC and clock reports of the
-                     # partition and the ECO's top into build/handoff, from the checkout's
-                     # build; fails if a clock or Gray report misses its limit or a LEF
-                     # signal pin lacks antenna data
+                     # of the partition, the base's top and the ECO's top at 115.2 MHz and of
+                     # the partition and the ECO's top at 128 MHz, and the own checks
+    make handoff     # GDS, LEF, Liberty, netlist, SPEF, each grade's SDCs (LEVEL_MODE.sdc at
+                     # 115.2 MHz, LEVEL_MODE_128.sdc at 128 MHz), clock reports and each
+                     # grade's port timing of the partition and the ECO's top into
+                     # build/handoff, from the checkout's build; fails if a clock or Gray
+                     # report misses its limit or a LEF signal pin lacks antenna data
     make checks      # the project's twelve own checks (four-state reset, scan shift,
                      # utilization, latency, clocks, Gray buses, flat timing, stricter
                      # antenna deck, fill inside the abstracts' obstructions and the top's
                      # supply straps open to the edge, the fill's timing bound, the ir
                      # check's feed points against the routed grid, DC current density),
-                     # on the partition's and the ECO's top's final layouts
+                     # on the partition's and the ECO's top's final layouts; flat timing and
+                     # the fill's bound at both grades (GRADES in scripts/checks.mk)
     make supply-sources  # the ir check's feed points, signoff/*.sources.toml, written from
                          # the top's grid (build/flow/mbf_cluster/pdn.odb)
     tests/current_density.sh  # current_density seen to fail on bad inputs, then passing on
@@ -325,7 +329,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
     make fill_bound  # both levels timed with the wire capacitance that the fill adds
     make power-breakdown  # power by group and unit, registers clocked without loading and
                           # toggles for discarded results, from both sign-off runs
-    make read-path   # the bank read path's stages on the routed top, and one merged cycle's slack
+    make read-path   # the bank read path's stages on the routed top, and one merged cycle's
+                     # slack, at both grades
     make antenna-strict  # another name for the antenna_strict check: the kit's antenna deck
                          # with diode credit only for diodes over 0.16 um2, on both levels' GDS
     make eco-src     # release 1.3's patched RTL, bench and model in build/eco/src
@@ -334,8 +339,11 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3. The kit is IHP SG13
     make eco-picture # the ECO's nets on the layout and their wire by layer, for the run record
     make eco-survivor  # proofs and lockstep runs for surviving mutant 93 of the ECO's draw
     make signoff WITH_ECO=0  # as release 1.2: the base's top signed off, checked and handed over
-    scripts/run_figures.py build LOG mbf_cluster_eco  # the targets table above, from a finished
-                                                      # make signoff and the log of that invocation
+    scripts/run_figures.py build LOG mbf_cluster_eco  # the targets table above, a column for
+                                                      # each grade, from a finished make signoff
+                                                      # and the log of that invocation
+    scripts/failing_paths.py REPORT [REPORT_WITH_FILL]  # flat setup paths (from
+                                                        # scripts/failing_paths.tcl) by unit and cause
 
 Sign-off's `ir` check is fed as the chip and the top feed each level (Design plan, Power
 grid): `signoff/mbf_cluster.sources.toml` and `signoff/mbf_tile.sources.toml` are
@@ -345,5 +353,7 @@ another feed, such as `signoff/mbf_cluster.sources-west.toml` (west ends only) o
 
 `make ci` is what `.ci/run` calls. Only `SIGNOFF PASS` from `signoff run` on
 `signoff/mbf_tile.toml`, `signoff/mbf_cluster.toml` and `signoff/mbf_cluster_eco.toml`
-signs the design off. Open
+(115.2 MHz) and on `signoff/mbf_tile_128.toml` and `signoff/mbf_cluster_eco_128.toml`
+(128 MHz) signs the design off. The functional SDCs take the period from `PERIOD`, which
+each configuration sets through its `period` variable, and stop when it is unset. Open
 items stand in `tb/pending`, the one list that sign-off reads.
