@@ -20,6 +20,30 @@ failing test.
 
 ## Status
 
+Release 1.6, a 128 MHz grade on the same layout, is under way and not signed off. The
+next tile grade samples at 16.0 MSPS, so the cluster must also run CORE_CLK and LCLK0 to
+LCLK3 at 7.8125 ns, at eight core cycles a sample, with the interface budgets kept in ns
+(Design plan, Speed grades). Main now builds both levels at 7.8125 ns and signs the one
+layout off at both grades; release 1.5 below remains the signed-off release and is rebuilt
+from its commit.
+
+- The 128 MHz limits (`signoff/mbf_tile_128.limits.toml`, `signoff/mbf_cluster_128.limits.toml`)
+  are the specification's, copied unchanged. `signoff/mbf_tile_128.toml` and
+  `signoff/mbf_cluster_eco_128.toml` sign off the partition and the ECO's top at 7.8125 ns,
+  with the bench run at that period and power goals of 20.5 and 92.2 mW. The base's top
+  has no 128 MHz configuration, since it is not handed over.
+- The functional SDCs take the period from `PERIOD`; the partition's core inputs keep
+  4.88 ns inside at both grades, and its core reset keeps 1.3 ns for the top.
+- Flat timing and the fill's bound run at both grades, and the hand-off carries each
+  grade's SDCs and port timing.
+- Run grade128-1 measured release 1.5's layout at 7.8125 ns: 0.12 ns short flat, 0.81 ns
+  with the fill's rise over 313 endpoints, by unit and cause. Run grade128-2 is the first
+  closure: the partition passes sign-off at both grades, and the top after one repair
+  round passes sign-off timing and flat timing with the fill's rise at both grades
+  (+0.078 ns), but misses the CORE_CLK skew target by 4 ps. A trial of commit b6f6d30
+  (the top's repair rounds on the flow's own extraction, the capture trail at leaf buffers,
+  rounds that end without progress) follows.
+
 Release 1.5 is commit 942ca15, signed off by run signoff-22: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It is release 1.4's design with the
 top's supply grid made for the feed that the chip can give it (Design plan, Power grid):
@@ -250,6 +274,26 @@ signal pin of both LEF views (antenna-2).
 
 Open:
 
+- the 128 MHz grade is not signed off, and no release run has been made of it. On the
+  first closure (grade128-2) CORE_CLK skew was 0.704 ns against 0.7 ns (0.728 ns with the
+  fill's rise), banks 4 and 6 being clocked about 0.35 ns late, and the top's repair
+  rounds on the raised capacitance did not settle. The flow at main is that of the trial
+  b6f6d30, which no run has finished yet;
+- sign-off takes a partition's power for the top from the partition's own run, found by
+  its GDS, which both grades share. At 7.8125 ns it counted the partitions at their
+  115.2 MHz figure when that run was beside it, and at nothing when only partial runs
+  were (grade128-1, grade128-2). The cluster's power at 128 MHz is therefore computed
+  from the partition's 128 MHz run by hand (about 90.7 mW on grade128-2's layout), and
+  the top's `ir` at 128 MHz may count the partitions' 115.2 MHz currents (R70);
+- the synchronizers' MTBF at 128 MHz is not given: the kit states no resolution time
+  constant for its flops, and none was characterised here (R66);
+- the banks' power in sign-off's figure (0.24 mW) is about a ninth of what their Liberty
+  read and write energies give at two accesses a sample; the figure is sign-off's, and
+  the project does not recount it (R72);
+- `current_density` runs on the 115.2 MHz sign-off runs only; at 128 MHz the currents are
+  about 11% higher;
+- `scripts/run_figures.py` prints a column for each grade and has not yet run on a full
+  `make signoff` of both grades;
 - fed from one end only, the top drops 1.098%, over its 1.0% share, so the chip
   must feed every strap at both ends (integration notes, Power). The chip's own drop
   from its supply up to the strap ends is not in the block's figures; the top's 0.5%
