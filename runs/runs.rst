@@ -560,6 +560,26 @@ and what followed.
      - 0
      - clean at every level, density rules included; IR top 0.345% from the strap ends, partition 0.062%
      - 79.88 mW ECO top, 79.82 mW base top (17.41 mW a partition)
+   * - grade128-1
+     - 942ca15 (constraints of e01a4f8)
+     - both levels (release 1.5's layout)
+     - sign-off timing and power at 7.8125 ns, flat timing and the fill's bound at 7.8125 ns, failing paths by unit and cause
+     - -0.391 partition (port budget), -0.048 ECO top, flat -0.120; with the fill's rise flat -0.813
+     - -8.399 partition, -0.088 top, flat -1.356; with the fill's rise -85.697
+     - unchanged
+     - 
+     - not run
+     - 19.35 mW a partition at 128 MHz
+   * - grade128-2
+     - 1382b40, 54e0626
+     - both levels and the ECO
+     - first closure at 7.8125 ns; candidate stopped in the top's repair rounds, the working build's top taken on after one round
+     - partition +0.085 at 128 MHz (candidate); ECO top +0.183 at 128 MHz; flat +0.084 at both, +0.078 with the fill's rise
+     - 0.000
+     - +0.065 partition, +0.116 ECO top, flat +0.051
+     - 0
+     - not run; CORE_CLK skew 0.704 ns (target 0.7)
+     - 17.83 / 19.81 mW a partition at 115.2 / 128 MHz
 
 Releases
 --------
@@ -658,3 +678,5 @@ Records
 * `supply-entry-1 <supply-entry-1.rst>`_
 * `supply-feed-1 <supply-feed-1.rst>`_
 * `signoff-22 <signoff-22.rst>`_
+* `grade128-1 <grade128-1.rst>`_
+* `grade128-2 <grade128-2.rst>`_
