@@ -132,7 +132,7 @@ Release 1.5 had bank 4's data registers at 3.044 ns and a skew of 0.547 ns.
 Next
 ----
 
-A trial on commit b6f6d30 runs the top's repair rounds on the flow's own extraction
+A trial on commit b6f6d30, with its fix ea9eade, runs the top's repair rounds on the flow's own extraction
 (``REPAIR_CAP_RISE`` 1.0 at the top, since there the raised capacitance chased the bank
 capture paths and the read data pins), puts the capture trail's delay buffers at the leaf
 buffers of the capture branch (eight flops each) instead of at every flop, and ends the repair

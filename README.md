@@ -40,8 +40,8 @@ from its commit.
   with the fill's rise over 313 endpoints, by unit and cause. Run grade128-2 is the first
   closure: the partition passes sign-off at both grades, and the top after one repair
   round passes sign-off timing and flat timing with the fill's rise at both grades
-  (+0.078 ns), but misses the CORE_CLK skew target by 4 ps. A trial of commit b6f6d30
-  (the top's repair rounds on the flow's own extraction, the capture trail at leaf buffers,
+  (+0.078 ns), but misses the CORE_CLK skew target by 4 ps. A trial of commits b6f6d30 and
+  ea9eade (the top's repair rounds on the flow's own extraction, the capture trail at leaf buffers,
   rounds that end without progress) follows.
 
 Release 1.5 is commit 942ca15, signed off by run signoff-22: `make signoff` and then
@@ -278,7 +278,7 @@ Open:
   first closure (grade128-2) CORE_CLK skew was 0.704 ns against 0.7 ns (0.728 ns with the
   fill's rise), banks 4 and 6 being clocked about 0.35 ns late, and the top's repair
   rounds on the raised capacitance did not settle. The flow at main is that of the trial
-  b6f6d30, which no run has finished yet;
+  (b6f6d30 and ea9eade), which no run has finished yet;
 - sign-off takes a partition's power for the top from the partition's own run, found by
   its GDS, which both grades share. At 7.8125 ns it counted the partitions at their
   115.2 MHz figure when that run was beside it, and at nothing when only partial runs
