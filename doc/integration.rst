@@ -279,6 +279,31 @@ the lower bank row (y = 759.78 to 951.12 um, mirrored about the x axis) and bank
 Timing
 ------
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is built for two grades on one layout: 115.2 MHz (CORE_CLK and LCLK0 to LCLK3
+at 8.680 ns), for tiles that sample at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles
+that sample at 16.0 MSPS. The chip's clock sets the grade. The 128 MHz grade is not yet
+signed off (README, Status), and the figures in this document are release 1.5's, at
+115.2 MHz.
+
+The interface budgets are the same at both grades, in ns: lane inputs valid 1.0 to 3.9
+ns after LCLKn at the pin, downlink inputs 0.5 to 3.5 ns and uplink outputs 4.7 ns from
+the mean CORE_CLK arrival. At 128 MHz the block's own share of each cycle is therefore
+0.87 ns smaller: it keeps 2.81 ns for the uplink's clock-to-output and wire instead of
+3.68 ns, and 4.01 ns after the downlink's 3.5 ns instead of 4.88 ns. To run the block at
+128 MHz the chip must:
+
+* drive CORE_CLK and LCLK0 to LCLK3 at 7.8125 ns, with the tiles' lane timing and the
+  probe controller's and serializer's budgets unchanged in ns;
+* take the 128 MHz constraints from the hand-off (``mbf_cluster_func_128.sdc`` and
+  ``mbf_cluster_shift_128.sdc``), which differ from the 115.2 MHz ones in the period;
+* feed every supply strap at both ends, as at 115.2 MHz. The block draws about 11% more
+  current at 128 MHz (its power goal is 92.2 mW against 83.0 mW), which raises each
+  level's drop by the same factor, and a feed from one end only would take the top
+  further over its 1.0% share.
+
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
