@@ -69,6 +69,21 @@ estimate_parasitics -placement
 # data registers by at most BANK_ADVANCE, so that the banks stay within the core clock's skew budget.
 # Delay cells on the bank inputs then close their hold.
 set delay_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+# a delay buffer in front of a clock pin, named PREFIX_delay_NUMBER on the net PREFIX_delayed_NUMBER
+proc delay_pin {pin prefix number} {
+  set feed [$pin getNet]
+  set buffer [odb::dbInst_create $::block $::delay_buffer "${prefix}_delay_$number"]
+  set net [odb::dbNet_create $::block "${prefix}_delayed_$number"]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
 proc late_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -85,18 +100,7 @@ foreach inst $banks {
     if {$advance <= $::env(BANK_ADVANCE)} {
       break
     }
-    set net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block $delay_buffer "${wrapper}bank_clock_delay_$count"]
-    set delayed [odb::dbNet_create $block "${wrapper}bank_clock_delayed_$count"]
-    $delayed setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $delayed
-    $clock_pin connect $delayed
-    lassign [$clock_pin getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
+    delay_pin $clock_pin "${wrapper}bank_clock" $count
   }
   puts [format "%s/A_CLK leads its registers by %.3f ns after %d delay buffers" [$inst getName] $advance $count]
 }
@@ -127,18 +131,7 @@ foreach inst $banks {
       if {$earliest >= $bank_arrival + $::env(CAPTURE_TRAIL)} {
         break
       }
-      set buffer [odb::dbInst_create $block $delay_buffer "${wrapper}capture_clock_delay_[incr delayed]"]
-      set net [odb::dbNet_create $block "${wrapper}capture_clock_delayed_$delayed"]
-      $net setSigType CLOCK
-      set feed [$leaf_input getNet]
-      $leaf_input disconnect
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm X] connect $net
-      $leaf_input connect $net
-      lassign [$leaf_input getAvgXY] found x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
+      delay_pin $leaf_input "${wrapper}capture_clock" [incr delayed]
     }
   }
   set earliest [tcl::mathfunc::min {*}[lmap pin $captures {get_property $pin arrival_max_rise}]]
