@@ -707,16 +707,21 @@ Implementation
 ~~~~~~~~~~~~~~
 
 * ``PERIOD`` is 7.8125 ns in the flow, and synthesis maps to it.
-* The repair rounds after routing read the slow corner's wire capacitance
-  raised by 1.25 (``REPAIR_CAP_RISE``), the fill bound's rise of the busiest
-  signal layers: 17 to 24% on Metal2 and Metal3, a mean net factor of 1.19 in
-  the partition and 1.23 at the top. The factor steers the repair and is no
-  bound for a single net. The own check ``fill_bound`` judges the grade: it
+* The partition's repair rounds after routing read the slow corner's wire
+  capacitance raised by 1.25 (``REPAIR_CAP_RISE``), the fill bound's rise of
+  the busiest signal layers: 17 to 24% on Metal2 and Metal3, a mean net factor
+  of 1.19 in the partition and 1.23 at the top. The factor steers the repair
+  and is no bound for a single net. The top's rounds read the flow's own
+  extraction: on the raised one they chased the 512 bank capture paths, which
+  sizing cannot shorten, and put buffers on the banks' read data pins (run
+  grade128-2), while its 0.8 ns margin covered the fill's rise (grade128-3).
+  The rounds end when one makes no progress on the one before. The own check ``fill_bound`` judges the grade: it
   raises every net by the larger of its layers' rise and its own, and times
   both levels at both periods.
 * The partition repairs setup 0.5 ns beyond the period at every stage, as the
   top does with 0.8 ns.
-* Each bank's capture flops are clocked at least 0.1 ns after the bank.
+* Each bank's capture flops are clocked at least 0.1 ns after the bank, by
+  delay buffers at the leaf buffers of their branch.
 * The partition's core reset keeps 1.3 ns of the top's share of its 4.0 ns
   bound into the write side's reset synchronizer, instead of 1.5 ns. The bound
   counts the partition's 1.57 ns mean clock arrival as well as its own 0.93

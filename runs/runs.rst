@@ -580,6 +580,16 @@ and what followed.
      - 0
      - not run; CORE_CLK skew 0.704 ns (target 0.7)
      - 17.83 / 19.81 mW a partition at 115.2 / 128 MHz
+   * - grade128-3
+     - 775d00c (main's b6f6d30, ea9eade)
+     - both levels (no ECO)
+     - second closure: the top's rounds on the flow's extraction, capture trail at leaf buffers, rounds end without progress; base top timed at 7.8125 ns, clock, flat and fill checks
+     - base top +0.151 at 128 MHz; flat +0.085 at both; with the fill's rise +0.079 / +0.057
+     - 0.000
+     - +0.148 base top, flat +0.065; with the fill's rise +0.056
+     - 0
+     - not run; CORE_CLK skew 0.689 ns, 0.704 ns with the fill's rise (target 0.7)
+     - 
 
 Releases
 --------
@@ -680,3 +690,4 @@ Records
 * `signoff-22 <signoff-22.rst>`_
 * `grade128-1 <grade128-1.rst>`_
 * `grade128-2 <grade128-2.rst>`_
+* `grade128-3 <grade128-3.rst>`_

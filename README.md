@@ -40,9 +40,12 @@ from its commit.
   with the fill's rise over 313 endpoints, by unit and cause. Run grade128-2 is the first
   closure: the partition passes sign-off at both grades, and the top after one repair
   round passes sign-off timing and flat timing with the fill's rise at both grades
-  (+0.078 ns), but misses the CORE_CLK skew target by 4 ps. A trial of commits b6f6d30 and
-  ea9eade (the top's repair rounds on the flow's own extraction, the capture trail at leaf buffers,
-  rounds that end without progress) follows.
+  (+0.078 ns), but misses the CORE_CLK skew target by 4 ps. Run grade128-3, with the
+  top's repair rounds on the flow's own extraction, the capture trail at leaf buffers and
+  rounds that end without progress (main's flow), closed the partition in one round and
+  the top in two, and meets every timing limit at both grades with the fill's rise (flat
+  +0.079 ns at 115.2 MHz, +0.057 ns at 128 MHz); CORE_CLK skew is 0.689 ns, and 0.704 ns
+  with the fill's rise. Its ECO, full sign-off runs and hand-off have not run.
 
 Release 1.5 is commit 942ca15, signed off by run signoff-22: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It is release 1.4's design with the
@@ -274,11 +277,11 @@ signal pin of both LEF views (antenna-2).
 
 Open:
 
-- the 128 MHz grade is not signed off, and no release run has been made of it. On the
-  first closure (grade128-2) CORE_CLK skew was 0.704 ns against 0.7 ns (0.728 ns with the
-  fill's rise), banks 4 and 6 being clocked about 0.35 ns late, and the top's repair
-  rounds on the raised capacitance did not settle. The flow at main is that of the trial
-  (b6f6d30 and ea9eade), which no run has finished yet;
+- the 128 MHz grade is not signed off, and no release run has been made of it. On
+  main's flow (grade128-3) every timing limit is met at both grades with the fill's rise,
+  but the CORE_CLK skew with the fill's rise is 0.704 ns against the 0.7 ns target
+  (0.689 ns on sign-off's extraction), the banks' wrapper registers being the latest
+  sinks. The ECO, the full sign-off runs and the hand-off have not run on that flow;
 - sign-off takes a partition's power for the top from the partition's own run, found by
   its GDS, which both grades share. At 7.8125 ns it counted the partitions at their
   115.2 MHz figure when that run was beside it, and at nothing when only partial runs
