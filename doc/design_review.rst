@@ -746,7 +746,8 @@ the plan listed sound.
      - high
      - The top's 128 MHz power is computed from the partition's 128 MHz run and stated
        beside sign-off's figure.
-     - The release run's record (signoff-23).
+     - The top's power note at 7.8125 ns (runs grade128-1, grade128-2); open until a
+       full run of both grades shows which partition run sign-off takes.
    * - R71
      - The extra repair for 128 MHz has no power estimate, and the 115.2 MHz goals keep
        3.9% (cluster) and 6.3% (partition).
