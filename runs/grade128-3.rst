@@ -17,6 +17,13 @@ top was timed at 7.8125 ns by sign-off's timing groups (``-D period=7.8125`` on
 ``signoff/mbf_cluster.toml``, ``--only timing``), and ``clock_report``, ``flat_timing`` and
 ``fill_bound`` ran on it with ``WITH_ECO=0``.
 
+.. image:: pictures/mbf_cluster_route_grade128-3.png
+   :width: 480
+   :alt: mbf_cluster after routing at 7.8125 ns, before fill (run grade128-3)
+
+The top after routing, before fill, as the flow's picture stage draws it. The outline, banks and
+partitions are release 1.5's.
+
 Repair rounds
 -------------
 
