@@ -67,10 +67,12 @@ fill_abstract:
 	exit $$status
 
 # DC current density of each level's supply grid, from sign-off's IR analysis, against the kit's
-# technology LEF
+# technology LEF, at each grade: the 128 MHz runs draw about 11% more current on the same grid. The
+# base's top has no 128 MHz run.
 current_density:
 	python3 scripts/current_density.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  --work $(or $(CURRENT_DENSITY_WORK),build/checks/current_density) build/signoff/mbf_tile $(TOP_SIGNOFF)
+	  --work $(or $(CURRENT_DENSITY_WORK),build/checks/current_density) build/signoff/mbf_tile $(TOP_SIGNOFF) \
+	  build/signoff/mbf_tile_128 $(if $(TOP_IS_BASE),,$(TOP_SIGNOFF)_128)
 
 # the feed points of sign-off's ir check, written again from the top's grid
 supply_sources:

@@ -140,6 +140,33 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
     density_check = match(r"^(PASS|FAIL) current_density: runs judged \d+, layer figures \d+, the highest at ([\d.]+)% of its limit \((.*)\)",
                           log, "the make log")
 
+    # the highest use of a limit in each sign-off run's tables: the runs of one grade are the partition's
+    # and the top's, named by their folders
+    density_use = {}
+    run = None
+    for line in log.splitlines():
+        header = re.match(r"^(\S+) (\S+): \d+ resistors in ", line)
+        if header:
+            run = header.group(1), header.group(2)
+            continue
+        row = re.match(r"^  (\S+)\s+.*?\s(-?[\d.]+)%\s", line)
+        if run and row:
+            use = 100.0 - float(row.group(2))
+            if use >= density_use.get(run[0], (-1.0,))[0]:
+                density_use[run[0]] = (use, f"{run[1]} {row.group(1)}")
+        elif not line.startswith("  "):
+            run = None
+
+    def density(grade):
+        suffix = dict((name, suffix) for name, suffix, _label in GRADES)[grade]
+        parts = []
+        for folder in ("mbf_tile", top_signoff):
+            if f"{folder}{suffix}" not in density_use:
+                raise Missing(f"no current_density table of {folder}{suffix} in the make log")
+            use, where = density_use[f"{folder}{suffix}"]
+            parts.append(f"{folder}{suffix} {use:.1f}% ({where})")
+        return f"{density_check[0].lower()}, highest " + ", ".join(parts)
+
     def port_skew(level, mode, grade):
         values = [float(entry["text"].split()[0]) for entry in report[level, grade]["checks"]["clocks"]["items"]
                   if entry["name"].startswith(f"port_skew/{mode}/")]
@@ -205,7 +232,7 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
          per_grade(lambda g: f"partition {fig(tile, 'ir_drop_pct', g):.3f}% ({feed(tile, g)}), "
                    f"top {fig(top, 'ir_drop_pct', g):.3f}% ({feed(top, g)})")),
         ("DC current density of the supply grids (own check `current_density`)", "the kit's LEF figures",
-         [f"{density_check[0].lower()}, highest {density_check[1]}% of its figure ({density_check[2]})", "not run"]),
+         per_grade(density)),
         ("flat timing across the levels", "0 ns", per_grade(lambda g: flat_text(flat[g]))),
         ("flat timing with the fill's rise (own check `fill_bound`)", "0 ns",
          per_grade(lambda g: f"{bound_verdict[g].lower()}: {flat_text(bound[g])}")),
