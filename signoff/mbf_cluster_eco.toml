@@ -31,6 +31,8 @@ name = "mbf_tile"
 lef = "$tile_views/mbf_tile.lef"
 gds = "build/flow/mbf_tile/final.gds"
 lib = { slow = "$tile_views/mbf_tile_slow.lib", typical = "$tile_views/mbf_tile_typ.lib", fast = "$tile_views/mbf_tile_fast.lib" }
+# the partition's power and its own verdict come from its run at the same grade
+report = "build/signoff/mbf_tile/report.json"
 
 # A metal-only change: the base's cells stay where they are, fill included, and the patch takes spare
 # cells that the base already holds.

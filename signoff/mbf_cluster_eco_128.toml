@@ -34,6 +34,9 @@ name = "mbf_tile"
 lef = "$tile_views/mbf_tile.lef"
 gds = "build/flow/mbf_tile/final.gds"
 lib = { slow = "$tile_views/mbf_tile_slow.lib", typical = "$tile_views/mbf_tile_typ.lib", fast = "$tile_views/mbf_tile_fast.lib" }
+# the partition's power and its own verdict come from its run at the same grade: both grades' runs
+# hold one GDS, so a search by GDS could take the 115.2 MHz run's
+report = "build/signoff/mbf_tile_128/report.json"
 
 # A metal-only change: the base's cells stay where they are, fill included, and the patch takes spare
 # cells that the base already holds.
