@@ -744,10 +744,11 @@ the plan listed sound.
      - Sign-off finds a partition's power by its GDS hash, which both grades share, and
        counted the partitions at their 115.2 MHz figure in the top's 128 MHz power.
      - high
-     - The top's 128 MHz power is computed from the partition's 128 MHz run and stated
-       beside sign-off's figure.
-     - The top's power note at 7.8125 ns (runs grade128-1, grade128-2); open until a
-       full run of both grades shows which partition run sign-off takes.
+     - Each top configuration names its grade's partition run as the macro's report,
+       so the 128 MHz top counts ``mbf_tile_128``'s power.
+     - The top's power note at 7.8125 ns in the release run of both grades; the report
+       key was seen to work on release 1.5's ECO top (``--only power,levels``: 17.41 mW
+       from the named 115.2 MHz run, levels PASS).
    * - R71
      - The extra repair for 128 MHz has no power estimate, and the 115.2 MHz goals keep
        3.9% (cluster) and 6.3% (partition).

@@ -689,10 +689,15 @@ The supply current rises by the same factor, to 76.8 mA a rail at the
 0.345% at the top and 0.062% in the partition at 115.2 MHz become about
 0.38% and 0.07%, within the 1.0% and 2.0% limits.
 
-Sign-off counts a partition in the top's power from its own run, found by its
-GDS hash, and at 7.8125 ns it took the 115.2 MHz run's 17.41 mW (run
-grade128-1). The top's 128 MHz power is therefore also computed from the
-partitions' 128 MHz runs.
+Sign-off counts a partition in the top's power from its own run. Found by its
+GDS hash, which both grades share, at 7.8125 ns it took the 115.2 MHz run's
+17.41 mW (run grade128-1). Each top configuration therefore names the
+partition run of its own grade as the macro's report: the 128 MHz top reads
+``build/signoff/mbf_tile_128``, the others ``build/signoff/mbf_tile``.
+
+The own check ``current_density`` judges the 128 MHz runs of the partition
+and of the ECO's top as well, since their currents are about 11% higher on
+the same grid.
 
 Hold on one layout
 ~~~~~~~~~~~~~~~~~~
@@ -722,6 +727,17 @@ Implementation
   top does with 0.8 ns.
 * Each bank's capture flops are clocked at least 0.1 ns after the bank, by
   delay buffers at the leaf buffers of their branch.
+* One delay buffer stands in front of each partition's CORE_CLK pin
+  (``PARTITION_CLOCK_DELAY``). The tree balances the top's registers against
+  the partitions' mean insertion, and a partition's configuration shadows
+  are its earliest registers. They were CORE_CLK's earliest sinks at
+  2.612 ns against bank 6's wrapper registers at 3.317 ns, a skew of
+  0.704 ns with the fill's rise against the 0.7 ns target (run grade128-3).
+  The buffer moves each partition's registers about 0.15 to 0.27 ns later
+  together, and the partitions' latest, about 3.0 ns, stay below the banks'.
+  The paths from the top into the partitions that were nearest their limit,
+  the registered partition reset's recovery (+0.057 ns), gain the same time,
+  and no path out of a partition was within 0.6 ns of its limit.
 * The partition's core reset keeps 1.3 ns of the top's share of its 4.0 ns
   bound into the write side's reset synchronizer, instead of 1.5 ns. The bound
   counts the partition's 1.57 ns mean clock arrival as well as its own 0.93
