@@ -81,11 +81,6 @@ export BANK_ADVANCE = 0.25
 # each bank's capture flops are clocked at least this long after the bank's clock pin (Design plan,
 # Speed grades): the 5% derate on their unshared clock paths takes about 0.1 ns of the read's 0.16 ns
 export CAPTURE_TRAIL = 0.1
-# delay buffers in front of each partition's CORE_CLK pin, about 0.1 ns each: with none, the partitions'
-# configuration shadows were CORE_CLK's earliest sinks and its skew came out at 0.704 ns with the fill's
-# rise against 0.7 (run grade128-3); the paths into the partitions that are near their limit gain the
-# same time, and none out of them is within 0.6 ns of it
-export PARTITION_CLOCK_DELAY = 1
 
 # wire estimates
 # The platform's Metal5 capacitance (0.086 fF/um) is under half of what the top's extraction gives its

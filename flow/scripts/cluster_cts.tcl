@@ -138,25 +138,6 @@ foreach inst $banks {
   puts [format "%s: %d capture delay buffers on %d leaves, earliest capture flop %.3f ns after the bank" \
     [$inst getName] $delayed [dict size $leaves] [expr {$earliest - $bank_arrival}]]
 }
-
-# partition clock pins trail the tree
-# The tree balances the top's registers against the partitions' mean insertion, so each partition's
-# earliest registers, its configuration shadows, lead the top's earliest by up to 0.08 ns while its
-# latest stay 0.3 ns inside the top's latest, a bank wrapper's (run grade128-3). CORE_CLK's skew is
-# then the partitions' earliest against the banks' latest. PARTITION_CLOCK_DELAY delay buffers in front
-# of each partition's CORE_CLK pin move all of its registers together, about 0.1 ns each.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mbf_tile"} {
-    continue
-  }
-  set before [get_property [get_pins [$inst getName]/CORE_CLK] arrival_max_rise]
-  for {set count 0} {$count < $::env(PARTITION_CLOCK_DELAY)} {incr count} {
-    delay_pin [$inst findITerm CORE_CLK] "[$inst getName]_core_clock" $count
-  }
-  puts [format "%s/CORE_CLK at %.3f ns, %.3f ns later after %d delay buffers" [$inst getName] \
-    [get_property [get_pins [$inst getName]/CORE_CLK] arrival_max_rise] \
-    [expr {[get_property [get_pins [$inst getName]/CORE_CLK] arrival_max_rise] - $before}] $count]
-}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
