@@ -28,9 +28,13 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
 
 # bank clock pins
-# Each bank's clock pin and its wrapper's input clock gate share a buffer that takes the gate's place
-# on its leaf, which keeps the leaf within the fanout limit of 8. The pin then leads the wrapper's
-# address and data registers by the gate and its branch, which is set to the planned advance below.
+# Each bank's clock pin hangs on a buffer of its own beside its wrapper's input clock gate, on the
+# gate's leaf, and the advance below sets its lead over the wrapper's address and data registers. The
+# gate stays where the tree put it. Up to release 1.5 the pin and the gate shared one buffer that took
+# the gate's place on its leaf, which put about 0.12 ns behind the tree's balance in front of each
+# wrapper's whole branch: the wrappers' registers were CORE_CLK's latest sinks, and its skew with the
+# fill's rise 0.704 ns against 0.7 (run grade128-3). Where the leaf already drives 8 pins, the buffer
+# hangs on the net in front of the leaf instead, to keep the fanout limit of 8.
 set bank_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
 foreach inst $banks {
   set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
@@ -38,19 +42,24 @@ foreach inst $banks {
   if {$gate eq "NULL"} {
     error "no input clock gate in $wrapper"
   }
-  set leaf [[$gate findITerm CLK] getNet]
+  set feed [[$gate findITerm CLK] getNet]
+  if {[llength [$feed getITerms]] - 1 >= 8} {
+    set leaf_input [[[$feed getFirstOutput] getInst] findITerm A]
+    if {$leaf_input eq "NULL"} {
+      error "the leaf [$feed getName] of $wrapper drives 8 pins and is no buffer"
+    }
+    set feed [$leaf_input getNet]
+  }
   set buffer [odb::dbInst_create $block $bank_buffer "${wrapper}bank_clock_buffer"]
   set net [odb::dbNet_create $block "${wrapper}bank_clock"]
   $net setSigType CLOCK
-  [$gate findITerm CLK] disconnect
-  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
-  [$gate findITerm CLK] connect $net
   [$inst findITerm A_CLK] connect $net
   lassign [[$inst findITerm A_CLK] getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "[$inst getName]/A_CLK buffered from [$leaf getName]"
+  puts "[$inst getName]/A_CLK buffered from [$feed getName]"
 }
 
 set_placement_padding -global -left 1 -right 1
@@ -95,7 +104,7 @@ foreach inst $banks {
   set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
   set registers [get_pins -of_objects [get_cells "${wrapper}data_q* ${wrapper}address_q*"] -filter "name == CLK"]
   set clock_pin [$inst findITerm A_CLK]
-  for {set count 0} {$count < 8} {incr count} {
+  for {set count 0} {$count < 12} {incr count} {
     set advance [expr {[late_arrival $registers] - [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]}]
     if {$advance <= $::env(BANK_ADVANCE)} {
       break
