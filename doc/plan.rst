@@ -727,17 +727,17 @@ Implementation
   top does with 0.8 ns.
 * Each bank's capture flops are clocked at least 0.1 ns after the bank, by
   delay buffers at the leaf buffers of their branch.
-* One delay buffer stands in front of each partition's CORE_CLK pin
-  (``PARTITION_CLOCK_DELAY``). The tree balances the top's registers against
-  the partitions' mean insertion, and a partition's configuration shadows
-  are its earliest registers. They were CORE_CLK's earliest sinks at
-  2.612 ns against bank 6's wrapper registers at 3.317 ns, a skew of
-  0.704 ns with the fill's rise against the 0.7 ns target (run grade128-3).
-  The buffer moves each partition's registers about 0.15 to 0.27 ns later
-  together, and the partitions' latest, about 3.0 ns, stay below the banks'.
-  The paths from the top into the partitions that were nearest their limit,
-  the registered partition reset's recovery (+0.057 ns), gain the same time,
-  and no path out of a partition was within 0.6 ns of its limit.
+* Each bank's clock pin hangs on a buffer of its own beside its wrapper's
+  input clock gate, which stays on its leaf where the tree put it. Up to
+  release 1.5 the pin and the gate shared one buffer in the gate's place,
+  which set each wrapper's whole branch about 0.12 ns behind the tree's
+  balance. The wrappers' registers were then CORE_CLK's latest sinks, and with
+  the fill's rise the skew was 0.704 ns against the 0.7 ns target (run
+  grade128-3). A delay buffer in front of each partition's clock pin, tried
+  first, brought the skew to 0.630 ns, but it gave the top's repair 0.15 to
+  0.27 ns more time into the partitions, and the alignment schedule's net,
+  left on one ``sg13g2_buf_2`` over 0.54 pF, then missed by 0.290 ns flat
+  with the fill's rise at 128 MHz (run grade128-4).
 * The partition's core reset keeps 1.3 ns of the top's share of its 4.0 ns
   bound into the write side's reset synchronizer, instead of 1.5 ns. The bound
   counts the partition's 1.57 ns mean clock arrival as well as its own 0.93

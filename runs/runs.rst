@@ -590,6 +590,16 @@ and what followed.
      - 0
      - not run; CORE_CLK skew 0.689 ns, 0.704 ns with the fill's rise (target 0.7)
      - 
+   * - grade128-4
+     - 775d00c with c743442's tree stage
+     - the top from its tree (no ECO)
+     - third attempt: a delay buffer in front of each partition's CORE_CLK pin; base top timed at 7.8125 ns, clock, flat and fill checks
+     - base top +0.150 at 128 MHz; flat +0.085 at both; with the fill's rise +0.079 / -0.290 (alignment schedule into the read words)
+     - 0.000
+     - +0.143 base top, flat +0.065; with the fill's rise +0.056
+     - 0
+     - not run; CORE_CLK skew 0.588 ns, 0.630 ns with the fill's rise
+     - 
 
 Releases
 --------
@@ -691,3 +701,4 @@ Records
 * `grade128-1 <grade128-1.rst>`_
 * `grade128-2 <grade128-2.rst>`_
 * `grade128-3 <grade128-3.rst>`_
+* `grade128-4 <grade128-4.rst>`_
