@@ -157,7 +157,7 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
         elif not line.startswith("  "):
             run = None
 
-    def density(grade):
+    def current_use(grade):
         suffix = dict((name, suffix) for name, suffix, _label in GRADES)[grade]
         parts = []
         for folder in ("mbf_tile", top_signoff):
@@ -232,7 +232,7 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
          per_grade(lambda g: f"partition {fig(tile, 'ir_drop_pct', g):.3f}% ({feed(tile, g)}), "
                    f"top {fig(top, 'ir_drop_pct', g):.3f}% ({feed(top, g)})")),
         ("DC current density of the supply grids (own check `current_density`)", "the kit's LEF figures",
-         per_grade(density)),
+         per_grade(current_use)),
         ("flat timing across the levels", "0 ns", per_grade(lambda g: flat_text(flat[g]))),
         ("flat timing with the fill's rise (own check `fill_bound`)", "0 ns",
          per_grade(lambda g: f"{bound_verdict[g].lower()}: {flat_text(bound[g])}")),
