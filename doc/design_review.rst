@@ -746,9 +746,10 @@ the plan listed sound.
      - high
      - Each top configuration names its grade's partition run as the macro's report,
        so the 128 MHz top counts ``mbf_tile_128``'s power.
-     - The top's power note at 7.8125 ns in the release run of both grades; the report
-       key was seen to work on release 1.5's ECO top (``--only power,levels``: 17.41 mW
-       from the named 115.2 MHz run, levels PASS).
+     - The top's power note at 7.8125 ns: in signoff-23 each partition counted with the
+       19.81 mW of ``mbf_tile_128``'s run (90.657 mW in all), and at 115.2 MHz with the
+       17.83 mW of ``mbf_tile``'s. The key was first seen to work on release 1.5's ECO top
+       (``--only power,levels``).
    * - R71
      - The extra repair for 128 MHz has no power estimate, and the 115.2 MHz goals keep
        3.9% (cluster) and 6.3% (partition).

@@ -9,6 +9,14 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
+Release 1.6 (run signoff-23, a ``make signoff`` followed by ``make handoff`` from a
+clean checkout of commit b189706) is one layout for two speed grades, 115.2 and
+128 MHz, and is signed off at 115.2 MHz only (Speed grades below). Its own figures are
+in the Speed grades subsection and name signoff-23; the tables elsewhere keep the runs
+that they name, and their layouts are release 1.4's and 1.5's. Release 1.6 changed the
+layout of both levels (built at 7.8125 ns), not the outline, the pins or the supply
+grid.
+
 The figures below are those of release 1.5, run signoff-22, a ``make signoff``
 followed by ``make handoff`` from a clean checkout of commit 942ca15, and each table
 names the run that made its figures. Release 1.5 changed only the top's supply grid
@@ -284,25 +292,64 @@ Speed grades
 
 The block is built for two grades on one layout: 115.2 MHz (CORE_CLK and LCLK0 to LCLK3
 at 8.680 ns), for tiles that sample at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles
-that sample at 16.0 MSPS. The chip's clock sets the grade. The 128 MHz grade is not yet
-signed off (README, Status), and the figures in this document are release 1.5's, at
-115.2 MHz.
+that sample at 16.0 MSPS. The chip takes one GDS and one LEF, and its clock sets the
+grade. In release 1.6 (signoff-23) the 115.2 MHz grade is signed off. At 128 MHz
+sign-off passes at the partition and at the ECO's top, but the project's own bound on
+the metal fill's timing misses by 0.496 ns on the ECO's top, so the 128 MHz grade is not
+signed off (README, Closed and open). A chip that runs the block at 128 MHz does so
+without that margin for the fill.
 
 The interface budgets are the same at both grades, in ns: lane inputs valid 1.0 to 3.9
 ns after LCLKn at the pin, downlink inputs 0.5 to 3.5 ns and uplink outputs 4.7 ns from
 the mean CORE_CLK arrival. At 128 MHz the block's own share of each cycle is therefore
 0.87 ns smaller: it keeps 2.81 ns for the uplink's clock-to-output and wire instead of
-3.68 ns, and 4.01 ns after the downlink's 3.5 ns instead of 4.88 ns. To run the block at
-128 MHz the chip must:
+3.68 ns, and 4.01 ns after the downlink's 3.5 ns instead of 4.88 ns.
+
+Flat port slacks of release 1.6 at each grade, from the hand-off's
+``port_timing_GRADE_CORNER.rpt`` (signoff-23), with the reference register
+``u_pair_combiner.u_bank0.capture[39]``; setup at the slow corner, hold the worse of the
+slow and fast corners:
+
+====================  ==============  ==============  ================
+Ports                 Setup,          Setup,          Hold, both
+                      115.2 MHz       128 MHz         grades
+====================  ==============  ==============  ================
+lane inputs           +1.754 ns       +0.887 ns       +0.373 ns (slow)
+downlink inputs       +2.819 ns       +1.952 ns       +0.374 ns
+uplink outputs        +2.261 ns       +1.393 ns       +0.262 ns
+scan inputs           +2.162 ns       +1.295 ns       +0.232 ns
+scan outputs          +1.817 ns       +0.949 ns       +0.401 ns
+``rst_core_n``        +3.559 ns       +3.559 ns       none
+``rst_laneN_n``       +3.297 ns       +3.297 ns       none
+====================  ==============  ==============  ================
+
+The reset bounds hold no period. CORE_CLK's insertion is 2.526 to 3.173 ns with 0.647
+ns skew at the slow corner (1.614 to 2.092 ns typical, 1.106 to 1.498 ns fast), and its
+43 port registers' mean arrival is 2.798 ns early and 3.092 ns late at the slow corner;
+LCLKn's insertion is 1.163 to 1.227 ns with 0.055 ns skew (``clocks_CORNER.rpt``,
+signoff-23). These hold no period either.
+
+=============================  ==================  ==================
+Figure (signoff-23)            115.2 MHz           128 MHz
+=============================  ==================  ==================
+power, cluster / partition     81.599 / 17.829 mW  90.657 / 19.808 mW
+supply current a rail, 1.2 V   about 68 mA         about 75.5 mA
+IR drop, top / partition       0.354 / 0.066%      0.393 / 0.074%
+=============================  ==================  ==================
+
+The supply current is the power over 1.2 V, worked out here, not a sign-off figure.
+To run the block at 128 MHz the chip must:
 
 * drive CORE_CLK and LCLK0 to LCLK3 at 7.8125 ns, with the tiles' lane timing and the
   probe controller's and serializer's budgets unchanged in ns;
 * take the 128 MHz constraints from the hand-off (``mbf_cluster_func_128.sdc`` and
   ``mbf_cluster_shift_128.sdc``), which differ from the 115.2 MHz ones in the period;
 * feed every supply strap at both ends, as at 115.2 MHz. The block draws about 11% more
-  current at 128 MHz (its power goal is 92.2 mW against 83.0 mW), which raises each
-  level's drop by the same factor, and a feed from one end only would take the top
-  further over its 1.0% share.
+  current at 128 MHz, which raises each level's drop by the same factor, and a feed
+  from one end only would take the top further over its 1.0% share;
+* accept that the block's 128 MHz timing holds on sign-off's extraction, which leaves
+  the metal fill out, and not under the project's bound for the fill, which it misses
+  by 0.496 ns on the ECO's top (README, Closed and open).
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -331,7 +378,8 @@ Lane inputs are timed against the lane clock at the block's pin. The core-clock
 ports are timed from the mean CORE_CLK arrival at the top's registers. Sign-off
 takes that arrival at the register nearest the mean of each corner. The hand-off
 constraints name one register, the one nearest the mean at all three corners, which
-in signoff-21 is ``u_pair_combiner.u_bank7.data_q[35]``.
+in signoff-21 is ``u_pair_combiner.u_bank7.data_q[35]`` and in signoff-23
+``u_pair_combiner.u_bank0.capture[39]``.
 
 .. list-table::
    :header-rows: 1

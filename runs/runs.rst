@@ -600,6 +600,26 @@ and what followed.
      - 0
      - not run; CORE_CLK skew 0.588 ns, 0.630 ns with the fill's rise
      - 
+   * - grade128-5
+     - 775d00c with b189706's tree stage
+     - the top from its tree (no ECO)
+     - fourth attempt: each bank's clock pin on a buffer of its own beside its wrapper's clock gate; base top timed at 7.8125 ns, clock, flat and fill checks (record in signoff-23)
+     - base top +0.214 at 128 MHz; flat +0.085 at both; with the fill's rise +0.079 / -0.074 (select stage, one endpoint)
+     - 0.000
+     - +0.148 base top, flat +0.065; with the fill's rise +0.056
+     - 0
+     - not run; CORE_CLK skew 0.647 ns, 0.632 ns with the fill's rise
+     - 
+   * - signoff-23
+     - b189706
+     - both levels and the ECO
+     - release 1.6: make signoff and make handoff from a clean checkout; SIGNOFF PASS at all five configurations of both grades; every own check passes at 115.2 MHz, fill_bound fails at 128 MHz
+     - 0.000 / +0.085 partition, +1.081 / +0.214 ECO top, flat +0.085 at both; with the fill's rise +0.079 / -0.496 (ECO's changed nets and the select stage)
+     - 0.000
+     - +0.065 partition, +0.148 ECO top, flat +0.065; with the fill's rise +0.056
+     - 0
+     - clean at every level, density rules included; IR top 0.354 / 0.393%, partition 0.066 / 0.074%
+     - 81.60 / 90.66 mW ECO top, 81.57 mW base top (17.83 / 19.81 mW a partition), at 115.2 / 128 MHz
 
 Releases
 --------
@@ -641,6 +661,12 @@ Releases are named by their commit and the run that signs them off.
      - the top's supply grid for the chip's feed at the strap ends: bands open
        to the edge, 5.0 um straps, sign-off's ``ir`` fed where each level is
        fed, the current-density check (supply-entry-1, supply-feed-1)
+   * - 1.6
+     - b189706
+     - signoff-23
+     - one layout built at 7.8125 ns for two speed grades: signed off at
+       115.2 MHz; at 128 MHz sign-off passes but the own check ``fill_bound``
+       misses, so the 128 MHz grade is not signed off (grade128-1 to grade128-5)
 
 Records
 -------
@@ -702,3 +728,4 @@ Records
 * `grade128-2 <grade128-2.rst>`_
 * `grade128-3 <grade128-3.rst>`_
 * `grade128-4 <grade128-4.rst>`_
+* `signoff-23 <signoff-23.rst>`_ (with grade128-5)

@@ -9,7 +9,7 @@ stored partials (eight 512 x 64 SRAM banks) to firing B's as they stream out on 
 eight-channel uplink. The partition `mbf_tile` (one tile's buffer, delay lines,
 interpolators, adders and correlators) is hardened once and placed four times.
 
-<img src="runs/pictures/mbf_cluster_route_signoff-22.png" alt="mbf_cluster after routing, before fill (run signoff-22, the base of release 1.5)" width="480">
+<img src="runs/pictures/mbf_cluster_route_signoff-23.png" alt="mbf_cluster after routing, before fill (run signoff-23, the base of release 1.6)" width="480">
 
 The RTL was frozen at commit f927469. Release 1.2 changed it for power only, at
 commit c27356b, each change citing the lines of the power breakdown (run power-1)
@@ -20,32 +20,53 @@ failing test.
 
 ## Status
 
-Release 1.6, a 128 MHz grade on the same layout, is under way and not signed off. The
-next tile grade samples at 16.0 MSPS, so the cluster must also run CORE_CLK and LCLK0 to
-LCLK3 at 7.8125 ns, at eight core cycles a sample, with the interface budgets kept in ns
-(Design plan, Speed grades). Main now builds both levels at 7.8125 ns and signs the one
-layout off at both grades; release 1.5 below remains the signed-off release and is rebuilt
-from its commit.
+Release 1.6 is commit b189706, run signoff-23: `make signoff` and then `make handoff`
+from a clean checkout of that commit. It is one layout, built at 7.8125 ns, signed off at
+two speed grades (Design plan, Speed grades): 115.2 MHz (8.680 ns), for tiles that sample
+at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles that sample at 16.0 MSPS, both at eight
+core cycles a sample, with the interface budgets kept in ns.
 
+- The 115.2 MHz grade is signed off: `SIGNOFF PASS` at the partition (28 checks), the
+  base's top (30) and the ECO's top (31), and every own check passes at it, `fill_bound`
+  included (flat setup +0.079 ns with the fill's rise).
+- The 128 MHz grade is not signed off. Sign-off gives `SIGNOFF PASS` at both of its
+  configurations, `signoff/mbf_tile_128.toml` (28 checks) and
+  `signoff/mbf_cluster_eco_128.toml` (31), and every own check passes at it but one:
+  `fill_bound`, whose flat timing with the fill's bound misses by 0.496 ns over 57
+  endpoints on the ECO's top. Most of them start on nets that the ECO changed and routed
+  again (the downlink strobe, two alignment schedule bits, a line role); one is the select
+  stage into `sum_a`, which the base's top of the same flow also misses, by 0.074 ns. The
+  misses stand in `tb/pending` with their figures and causes, after four attempts
+  (grade128-2 to grade128-5 and signoff-23).
 - The 128 MHz limits (`signoff/mbf_tile_128.limits.toml`, `signoff/mbf_cluster_128.limits.toml`)
-  are the specification's, copied unchanged. `signoff/mbf_tile_128.toml` and
-  `signoff/mbf_cluster_eco_128.toml` sign off the partition and the ECO's top at 7.8125 ns,
-  with the bench run at that period and power goals of 20.5 and 92.2 mW. The base's top
-  has no 128 MHz configuration, since it is not handed over.
+  are the specification's, copied unchanged. The power goals at 128 MHz are 20.5 and
+  92.2 mW, the 115.2 MHz goals scaled by the clock. The base's top has no 128 MHz
+  configuration, since it is not handed over.
 - The functional SDCs take the period from `PERIOD`; the partition's core inputs keep
-  4.88 ns inside at both grades, and its core reset keeps 1.3 ns for the top.
-- Flat timing and the fill's bound run at both grades, and the hand-off carries each
-  grade's SDCs and port timing.
-- Run grade128-1 measured release 1.5's layout at 7.8125 ns: 0.12 ns short flat, 0.81 ns
-  with the fill's rise over 313 endpoints, by unit and cause. Run grade128-2 is the first
-  closure: the partition passes sign-off at both grades, and the top after one repair
-  round passes sign-off timing and flat timing with the fill's rise at both grades
-  (+0.078 ns), but misses the CORE_CLK skew target by 4 ps. Run grade128-3, with the
-  top's repair rounds on the flow's own extraction, the capture trail at leaf buffers and
-  rounds that end without progress (main's flow), closed the partition in one round and
-  the top in two, and meets every timing limit at both grades with the fill's rise (flat
-  +0.079 ns at 115.2 MHz, +0.057 ns at 128 MHz); CORE_CLK skew is 0.689 ns, and 0.704 ns
-  with the fill's rise. Its ECO, full sign-off runs and hand-off have not run.
+  4.88 ns inside at both grades, and its core reset keeps 1.3 ns for the top. Each top
+  configuration names its grade's partition run for the partition's power, so the 128 MHz
+  top counts the partitions at their 128 MHz figure (19.81 mW).
+- The layout: both levels implemented at 7.8125 ns, the partition's repair rounds after
+  routing on the capacitance raised by 1.25, the top's on the flow's own extraction, each
+  bank's capture flops at least 0.1 ns after the bank, and each bank's clock pin on a
+  buffer of its own beside its wrapper's clock gate, which brought CORE_CLK's skew with
+  the fill's rise from 0.704 ns (grade128-3) to 0.635 ns.
+- The hand-off carries one GDS and one LEF per level, each grade's SDCs
+  (`LEVEL_MODE.sdc`, `LEVEL_MODE_128.sdc`) and each grade's port timing.
+
+| Figure | Release 1.5 (signoff-22) | Release 1.6 (signoff-23), 115.2 MHz | Release 1.6, 128 MHz |
+|---|---|---|---|
+| sign-off | PASS at 115.2 MHz; at 128 MHz the partition -0.391 ns and the ECO's top -0.048 ns (grade128-1) | PASS, all three configurations | PASS, both configurations |
+| `power_mw`, cluster / partition | 79.879 / 17.413 mW | 81.599 / 17.829 mW | 90.657 / 19.808 mW |
+| top setup / hold | +0.819 / +0.150 ns | +1.081 / +0.148 ns | +0.214 / +0.148 ns |
+| flat setup / hold | +0.054 / +0.062 ns | +0.085 / +0.065 ns | +0.085 / +0.065 ns |
+| flat setup with the fill's rise (`fill_bound`) | +0.046 ns | +0.079 ns | -0.496 ns (miss) |
+| CORE_CLK skew, and with the fill's rise | 0.547 ns | 0.647 / 0.635 ns | same |
+| IR drop, partition / top | 0.062 / 0.345% | 0.066 / 0.354% | 0.074 / 0.393% |
+
+The run's record is `runs/signoff-23.rst`. The measurement of release 1.5's layout at
+128 MHz and the attempts before this one have records of their own (`runs/grade128-1.rst`
+to `runs/grade128-4.rst`); the trial of this run's flow, grade128-5, is in signoff-23's.
 
 Release 1.5 is commit 942ca15, signed off by run signoff-22: `make signoff` and then
 `make handoff` from a clean checkout of that commit. It is release 1.4's design with the
@@ -158,6 +179,7 @@ Each release is rebuilt from its commit, each with `make signoff` and then
 
 | Release | Commit | Run | What it is |
 |---|---|---|---|
+| 1.6 | b189706 | signoff-23 | one layout at two speed grades: signed off at 115.2 MHz; at 128 MHz sign-off passes but the own check `fill_bound` misses (not signed off) |
 | 1.5 | 942ca15 | signoff-22 | the top's supply grid for the chip's feed at the strap ends: bands open to the edge, 5.0 um straps, sign-off's `ir` fed at the strap ends and at the partition's crossings, the current-density check |
 | 1.4 | 50f2d3f | signoff-21 | fill at both levels and on the ECO's top, density rules in sign-off, the fill's timing bound |
 | 1.3 | 47a0c1d | signoff-17 | spare cells at both levels, the strobe-phase check as a metal-only ECO on the top |
@@ -167,7 +189,7 @@ Each release is rebuilt from its commit, each with `make signoff` and then
 
 Release 1.2's and 1.0's commits build their tops from the flow alone. Release 1.1's
 checkout rebuilds release 1.0's routed top byte for byte and then applies its antenna
-ECO. Release 1.3's to 1.5's `make signoff` and `make handoff` take the ECO's top, and
+ECO. Release 1.3's to 1.6's `make signoff` and `make handoff` take the ECO's top, and
 with `WITH_ECO=0` they take the base's top, which is the ECO's start. Releases are named
 by their commit.
 
@@ -182,54 +204,73 @@ by their commit.
 
 ## Targets and results
 
-Every figure comes from run signoff-22 (commit 942ca15), printed from its build by
-`scripts/run_figures.py build LOG mbf_cluster_eco`. The top's figures are those of the ECO's top, which is
-handed over; the global-route overflow is the base's top's, since the ECO routes only its changed nets.
+Every figure comes from run signoff-23 (commit b189706), printed from its build by
+`scripts/run_figures.py build LOG mbf_cluster_eco`, a column for each grade. The top's figures are
+those of the ECO's top, which is handed over; the global-route overflow is the base's top's, since
+the ECO routes only its changed nets. A figure that holds no period is read once and shown in both
+columns. The power goals are the plan's, one pair for each grade.
 
-| Target | Limit | Measured |
-|---|---|---|
-| throughput, core cycles per sample | 8 | 8.000 (bench `test=workload`) |
-| lane pin to delay-line entry | 10 cycles | 5.979 cycles, maximum over lanes and words (bench `test=drift`; latency check 5.979) |
-| drift run: no overflow, underflow or misaligned sample | pass | pass |
-| power on the sustained workload, typical corner, top / partition | 83.0 / 18.5 mW (own goals) | 79.879 / 17.413 mW (sign-off `power_mw`) |
-| die area, partition / top | 580,000 / 4,300,000 um2 | 577,353 / 4,289,579 um2 |
-| partition setup, slow corner | 0 ns | +0.000 ns (func), +7.077 ns (shift) |
-| partition hold, fast / slow corner | 0 ns | +0.064 ns / +0.282 ns (func), +0.064 ns / +0.282 ns (shift) |
-| partition port skew, func / shift | 0.3 / 0.8 ns | 0.197 / 0.343 ns |
-| top setup, slow corner | 0 ns | +0.819 ns (func), +17.552 ns (shift) |
-| top hold, every corner and mode | 0 ns | +0.150 ns |
-| top electrical limits | none over | none over |
-| CORE_CLK insertion, flat across the levels | 4.6 ns | 2.522 to 3.069 ns |
-| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.547 ns |
-| LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.122 to 1.177 ns / 0.055 ns |
-| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.039 / 0.333 ns (slow) |
-| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.062% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.345% (fed at its sources, 32 points on VDD and 34 on VSS) |
-| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest 57.1% of its figure (mbf_tile VSS Via3 vias) |
-| flat timing across the levels | 0 ns | setup +0.054 ns (func, slow), hold +0.062 ns (worst of both modes and corners) |
-| flat timing with the fill's rise (own check `fill_bound`) | 0 ns | pass: setup +0.046 ns (func, slow), hold +0.048 ns (worst of both modes and corners) |
-| metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.33% (+0.33), top Activ 35.72% (+0.72) |
-| utilization after placement | 52% +-3 | partition 50.7%, top 51.6% |
-| global route overflow, top | 0 | 0 |
-| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220 |
-| DRC and LVS | clean | clean at both levels |
-| scan shift, every chain, final netlists | pass | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) |
-| four-state reset simulation | no unknown control output | pass |
-| mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 100.0% / 95% |
-| line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition |
+| Target | Limit | 115.2 MHz | 128 MHz |
+|---|---|---|---|
+| throughput, core cycles per sample | 8 | 8.000 (bench `test=workload`) | 8.000 (bench `test=workload`) |
+| lane pin to delay-line entry | 10 cycles | 5.979 cycles (bench `test=drift`); latency check 5.979 | 5.980 cycles (bench `test=drift`) |
+| drift run: no overflow, underflow or misaligned sample | pass | pass | pass |
+| power on the sustained workload, typical corner, top / partition | 83.0 / 18.5 mW at 115.2 MHz, 92.2 / 20.5 mW at 128 MHz (own goals) | 81.599 / 17.829 mW | 90.657 / 19.808 mW |
+| die area, partition / top | 580,000 / 4,300,000 um2 | 577,353 / 4,289,579 um2 | 577,353 / 4,289,579 um2 |
+| partition setup, slow corner | 0 ns | +0.000 ns (func), +7.143 ns (shift) | +0.085 ns (func), +7.143 ns (shift) |
+| partition hold, fast / slow corner | 0 ns | +0.065 ns / +0.232 ns (func), +0.065 ns / +0.232 ns (shift) | +0.065 ns / +0.232 ns (func), +0.065 ns / +0.232 ns (shift) |
+| partition port skew, func / shift | 0.3 / 0.8 ns | 0.216 / 0.346 ns | 0.216 / 0.346 ns |
+| top setup, slow corner | 0 ns | +1.081 ns (func), +17.401 ns (shift) | +0.214 ns (func), +17.401 ns (shift) |
+| top hold, every corner and mode | 0 ns | +0.148 ns | +0.148 ns |
+| top electrical limits | none over | none over | none over |
+| CORE_CLK insertion, flat across the levels | 4.6 ns | 2.526 to 3.173 ns | 2.526 to 3.173 ns |
+| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.647 ns | 0.647 ns |
+| LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.163 to 1.227 ns / 0.055 ns | 1.163 to 1.227 ns / 0.055 ns |
+| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.071 / 0.426 ns (slow) | 3.071 / 0.426 ns (slow) |
+| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.066% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.354% (fed at its sources, 32 points on VDD and 34 on VSS) | partition 0.074% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.393% (fed at its sources, 32 points on VDD and 34 on VSS) |
+| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest mbf_tile 60.0% (VDD Via3), mbf_cluster_eco 52.8% (VDD Via4) | pass, highest mbf_tile_128 66.6% (VDD Via3), mbf_cluster_eco_128 58.7% (VDD Via4) |
+| flat timing across the levels | 0 ns | setup +0.085 ns (func, slow), hold +0.065 ns (worst of both modes and corners) | setup +0.085 ns (func, slow), hold +0.065 ns (worst of both modes and corners) |
+| flat timing with the fill's rise (own check `fill_bound`) | 0 ns | pass: setup +0.079 ns (func, slow), hold +0.056 ns (worst of both modes and corners) | fail: setup -0.496 ns (func, slow), hold +0.056 ns (worst of both modes and corners) |
+| metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.78% (+0.78) | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.78% (+0.78) |
+| utilization after placement | 52% +-3 | partition 50.9%, top 51.7% | partition 50.9%, top 51.7% |
+| global route overflow, top | 0 | 0 | 0 |
+| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220 | pass, 0 over 220 / pass, 0 over 220 |
+| DRC and LVS | clean | clean at both levels | clean at both levels |
+| scan shift, every chain, final netlists | pass | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) |
+| four-state reset simulation | no unknown control output | pass | pass |
+| mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 100.0% / 95% | partition 96.7% / 90%, top 100.0% / 95% |
+| line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition | 100% / 100% at the top, 100% / 100% in the partition |
 <!-- mbf_tile: sign-off verdict PASS, version 1.6d -->
 <!-- mbf_cluster_eco: sign-off verdict PASS, version 1.6d -->
+<!-- mbf_tile_128: sign-off verdict PASS, version 1.6d -->
+<!-- mbf_cluster_eco_128: sign-off verdict PASS, version 1.6d -->
 
-The partition's setup of +0.000 ns in `func` is the lockup latch `scan_lockup0`,
-which borrows its full window. Its worst flip-flop check is the read pointer's
-0.8 ns bound into its first synchronizer at +0.054 ns, and the recovery into the
-lane side's reset synchronizer holds +0.074 ns (integration notes, signoff-17; the
-partition's layout and timing are release 1.3's). Setup and hold figures include 5% OCV
+The partition's setup of +0.000 ns in `func` at 115.2 MHz is the lockup latch
+`scan_lockup0`, which borrows its full window; at 128 MHz its worst check has +0.085 ns.
+Setup and hold figures include 5% OCV
 derate and 0.3 ns / 0.05 ns uncertainty, on wires extracted at the slow and fast corners
 as sign-off scales them. The flat clock, Gray-bus and flat timing figures read both
 levels' sign-off netlists and extractions.
 The banks' views are the kit's, so bank timing and power are estimates.
 
 ## Closed and open
+
+Closed in release 1.6, each with its run:
+
+- the 115.2 MHz grade on the layout built at 7.8125 ns: every sign-off configuration and
+  every own check pass at it (signoff-23), with its power goals kept (81.599 mW against
+  83.0, 17.829 mW a partition against 18.5);
+- the partition at 128 MHz: `SIGNOFF PASS` at `signoff/mbf_tile_128.toml` (+0.085 ns
+  setup, 19.808 mW), after -0.391 ns on release 1.5's layout with its 3.5 ns input budget
+  (grade128-1, signoff-23);
+- CORE_CLK's skew with the fill's rise: 0.635 ns against the 0.7 ns target, after 0.704 ns
+  in grade128-3, with each bank's clock pin on a buffer of its own (signoff-23);
+- the top's power at 128 MHz counts the partitions' 128 MHz run (19.81 mW), since each
+  top configuration names its grade's partition run; the search by GDS had taken the
+  115.2 MHz run's figure (R70; grade128-1, signoff-23);
+- `current_density` judges both grades' runs of both levels (signoff-23: highest 66.6% of
+  a figure, the partition's Via3 at 128 MHz), and `scripts/run_figures.py` prints the
+  targets table with a column for each grade from a full run.
 
 Closed in release 1.5, each with its run:
 
@@ -277,26 +318,24 @@ signal pin of both LEF views (antenna-2).
 
 Open:
 
-- the 128 MHz grade is not signed off, and no release run has been made of it. On
-  main's flow (grade128-3) every timing limit is met at both grades with the fill's rise,
-  but the CORE_CLK skew with the fill's rise is 0.704 ns against the 0.7 ns target
-  (0.689 ns on sign-off's extraction), the banks' wrapper registers being the latest
-  sinks. The ECO, the full sign-off runs and the hand-off have not run on that flow;
-- sign-off takes a partition's power for the top from the partition's own run, found by
-  its GDS, which both grades share. At 7.8125 ns it counted the partitions at their
-  115.2 MHz figure when that run was beside it, and at nothing when only partial runs
-  were (grade128-1, grade128-2). The cluster's power at 128 MHz is therefore computed
-  from the partition's 128 MHz run by hand (about 90.7 mW on grade128-2's layout), and
-  the top's `ir` at 128 MHz may count the partitions' 115.2 MHz currents (R70);
+- the 128 MHz grade is not signed off. Sign-off passes at both of its configurations,
+  but the own check `fill_bound` misses at 128 MHz on the ECO's top: flat setup with the
+  fill's bound -0.496 ns, TNS -11.591 ns over 57 endpoints (signoff-23). 56 of them start
+  on nets that the ECO taps and routes again (`strobe` into line control, -0.496 ns;
+  `align_beat[1]` and `align_beat[2]` into the read words of `u_tile0` and `u_tile1`,
+  -0.333 ns; `line_role` into a bank's clock gate, -0.020 ns), and the alignment bits
+  reach the partitions through one `sg13g2_buf_2` over 0.5 pF. The ECO may not resize or
+  add cells. The other is the select stage into `sum_a` (-0.080 ns), which the base's
+  top misses alone (-0.074 ns, grade128-5): +0.715 ns on sign-off's extraction, and the
+  bound raises its nets by 7 to 22% where their own rise with the fill grounded is 1.5 to
+  4.4%. The misses stand in `tb/pending`. A delay buffer at each partition's clock pin
+  (grade128-4) was taken out again, since the top's repair then left the alignment
+  schedule's net weaker;
 - the synchronizers' MTBF at 128 MHz is not given: the kit states no resolution time
   constant for its flops, and none was characterised here (R66);
 - the banks' power in sign-off's figure (0.24 mW) is about a ninth of what their Liberty
   read and write energies give at two accesses a sample; the figure is sign-off's, and
   the project does not recount it (R72);
-- `current_density` runs on the 115.2 MHz sign-off runs only; at 128 MHz the currents are
-  about 11% higher;
-- `scripts/run_figures.py` prints a column for each grade and has not yet run on a full
-  `make signoff` of both grades;
 - fed from one end only, the top drops 1.098%, over its 1.0% share, so the chip
   must feed every strap at both ends (integration notes, Power). The chip's own drop
   from its supply up to the strap ends is not in the block's figures; the top's 0.5%
@@ -315,9 +354,10 @@ Open:
   with the fill grounded and are raised by 17 to 24%), so it costs margin that real
   fill does not take: the top repairs setup to 0.8 ns for it (fill-2), and flat setup
   with the rise holds only +0.046 ns (signoff-21). The SPEF handed over leaves fill out;
-- the partition's Metal2 density, 35.33%, has 0.33 points of margin over the rule's
-  35%, and its TopMetal1, 27.63%, 2.63 points over 25%, since its fill leaves the top's
-  stripes and its own Metal5 straps open (signoff-21);
+- the partition's Metal2 density, 35.07%, has 0.07 points of margin over the rule's
+  35% (signoff-23; 35.33% in release 1.5), and its TopMetal1, 27.63%, 2.63 points over
+  25%, since its fill leaves the top's stripes and its own Metal5 straps open (signoff-21,
+  signoff-23);
 - the ECO's scratch routing holds the clock trunks at the LEF's spacing, not their
   rule's double spacing (review finding R45), and the corridors that its rerouted nets
   leave are not filled again;
