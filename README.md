@@ -21,8 +21,8 @@ failing test.
 ## Status
 
 Release 1.6 is commit b189706, run signoff-23: `make signoff` and then `make handoff`
-from a clean checkout of that commit. It is one layout, built at 7.8125 ns, signed off at
-two speed grades (Design plan, Speed grades): 115.2 MHz (8.680 ns), for tiles that sample
+from a clean checkout of that commit. It is one layout, built at 7.8125 ns, for two
+speed grades (Design plan, Speed grades): 115.2 MHz (8.680 ns), for tiles that sample
 at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles that sample at 16.0 MSPS, both at eight
 core cycles a sample, with the interface budgets kept in ns.
 
