@@ -718,7 +718,7 @@ the plan listed sound.
      - low
      - Not taken up: the kit gives no resolution time constant for its flops, and none was
        characterised here. Listed as open.
-     - None; listed as open in the README.
+     - None; listed as open (Releases, Release 1.6).
    * - R67
      - A 25% rise on a chain of ``sg13g2_buf_1`` cells driving eight pins cannot double
        their slew, as the plan said.
@@ -762,7 +762,7 @@ the plan listed sound.
      - medium
      - Not taken up: the figure is sign-off's power check, which the project does not
        recount. Listed as open.
-     - None; listed as open in the README.
+     - None; listed as open (Releases, Release 1.6).
    * - R73
      - At 76.8 mA the strap estimate drops 0.56%, over the top's 0.5% design target, and
        the one-end feed about 1.22%.

@@ -130,9 +130,12 @@ behind its outputs. The banks' antenna data is in the kit's LEF of
 all 93 and 175 pins of release 1.0's LEFs did. Overlapping shapes are summed, so the
 partial metal areas are slightly high.
 
-The project's ten own checks run beside sign-off: ``four_state``, ``scan_shift``,
-``utilization``, ``latency``, ``clock_report``, ``gray_report``, ``flat_timing``,
-``antenna_strict``, ``fill_abstract`` and ``fill_bound`` (see Fill). Those that read the top's layout take the ECO's
+The project's twelve own checks run beside sign-off (``make checks``):
+``four_state``, ``scan_shift``, ``utilization``, ``latency``, ``clock_report``,
+``gray_report``, ``flat_timing``, ``antenna_strict``, ``fill_abstract``,
+``fill_bound`` (see Fill), ``supply_sources`` and ``current_density`` (see Power).
+``flat_timing`` and ``fill_bound`` run at both grades (``GRADES`` in
+``scripts/checks.mk``). Those that read the top's layout take the ECO's
 (``build/eco/mbf_cluster``) and its sign-off run
 (``build/signoff/mbf_cluster_eco``). ``four_state`` reads the patched RTL and its
 synthesized netlist, ``utilization`` the flow's placed databases, and ``latency``
@@ -296,7 +299,7 @@ that sample at 16.0 MSPS. The chip takes one GDS and one LEF, and its clock sets
 grade. In release 1.6 (signoff-23) the 115.2 MHz grade is signed off. At 128 MHz
 sign-off passes at the partition and at the ECO's top, but the project's own bound on
 the metal fill's timing misses by 0.496 ns on the ECO's top, so the 128 MHz grade is not
-signed off (README, Closed and open). A chip that runs the block at 128 MHz does so
+signed off (Releases, Release 1.6). A chip that runs the block at 128 MHz does so
 without that margin for the fill.
 
 The interface budgets are the same at both grades, in ns: lane inputs valid 1.0 to 3.9
@@ -349,7 +352,7 @@ To run the block at 128 MHz the chip must:
   from one end only would take the top further over its 1.0% share;
 * accept that the block's 128 MHz timing holds on sign-off's extraction, which leaves
   the metal fill out, and not under the project's bound for the fill, which it misses
-  by 0.496 ns on the ECO's top (README, Closed and open).
+  by 0.496 ns on the ECO's top (Releases, Release 1.6).
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -607,6 +610,13 @@ figures above. The sums add each level's worst point, which lie in different pla
 so they are an upper bound. Release 1.4's grid (2.2 um straps) took 0.573% at the top
 fed at both ends and 1.962% from the west ends (run supply-feed-1), where its own
 sign-off, fed over the whole straps, gave 0.080%.
+
+The feed points are written from the top's grid by ``make supply-sources`` into
+``signoff/mbf_cluster.sources.toml`` and ``signoff/mbf_tile.sources.toml``, which the
+configurations include through their ``feed`` variable. Another feed is measured with
+``-D feed=FILE`` and an ``--out`` of its own, for example
+``signoff/mbf_cluster.sources-west.toml`` (west ends only) or
+``signoff/pins.sources.toml`` (over the block pins).
 
 The own check ``current_density`` holds the DC current in the solver's model to the
 technology LEF's average figures, per um of width on each layer and per cut on each
@@ -1001,7 +1011,9 @@ them is an estimate:
   ``u_pair_combiner.u_bank4.capture[17]`` at +0.8275 ns, is an estimate.
 * bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
 * the CORE_CLK skew, which includes the bank clock pins
-* the banks' power (0.24 mW on the ECO's top), and their share of the top's IR drop
+* the banks' power (0.24 mW on the ECO's top), and their share of the top's IR drop.
+  Their Liberty read and write energies give about nine times that figure at two
+  accesses a sample. The figure is sign-off's and is not recounted here (R72).
 
 The kit's fast bank view is characterized at -55 C and the cells' at -40 C, and the
 fast corner combines them. The kit gives the banks' read data pins a capacitance limit
@@ -1088,6 +1100,20 @@ Known weaknesses
      - in release 1.4 the chip's grid cannot reach a strap's end without crossing
        the block's fill. Release 1.5 leaves a band along each strap open to the edge
      - signoff-21, supply-entry-1, signoff-22
+   * - the synchronizers' MTBF at 128 MHz is not given, because the kit states no
+       resolution time constant for its flops and none was characterized (R66)
+     - the chip must judge the lane-clock crossings at 128 MHz on its own data
+     - none
+   * - Metal5 fill over the banks couples to the banks' own wiring, which their
+       timing views do not hold (R50)
+     - bank timing carries a coupling that no figure here includes
+     - signoff-21
+   * - the ECO's routing holds the clock trunks at the LEF's spacing, not at the
+       trunk rule's double spacing (R45), and the corridors that its rerouted nets
+       leave are not filled again
+     - coupling between the ECO's nets and the trunks is not bounded by the trunk
+       rule. The unfilled corridors passed the density rules on the ECO's top.
+     - signoff-21
 
 The following were not run or not checked in signoff-21:
 

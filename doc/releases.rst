@@ -1,0 +1,460 @@
+Releases
+========
+
+A release of ``mbf_cluster`` is the routed partition ``mbf_tile``, the routed top and
+the views that ``make handoff`` gathers from them (Integration notes, Views). It is
+named by its commit, and it is rebuilt from that commit with ``make signoff`` and then
+``make handoff``, from a clean checkout and an empty build folder. The run that did so
+is named beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Contents
+   * - 1.6
+     - b189706
+     - signoff-23
+     - one layout at two speed grades. Signed off at 115.2 MHz. At 128 MHz sign-off
+       passes but the own check ``fill_bound`` misses, so that grade is not signed off.
+   * - 1.5
+     - 942ca15
+     - signoff-22
+     - the top's supply grid for the chip's feed at the strap ends (bands open to the
+       edge, 5.0 um straps, sign-off's ``ir`` fed at the strap ends and at the
+       partition's crossings) and the current-density check
+   * - 1.4
+     - 50f2d3f
+     - signoff-21
+     - fill at both levels and on the ECO's top, the density rules in sign-off and the
+       fill's timing bound
+   * - 1.3
+     - 47a0c1d
+     - signoff-17
+     - spare cells at both levels, and the strobe-phase check as a metal-only ECO on the
+       top
+   * - 1.2
+     - 8c3c26a
+     - signoff-12
+     - power recovery, and antennas closed in the flow
+   * - 1.1
+     - 82ba643
+     - signoff-8
+     - release 1.0 with an antenna ECO on its routed top (``make eco`` at that commit)
+   * - 1.0
+     - 595298c
+     - signoff-6
+     - the first release, run from the flow inputs of 44a784d
+
+Release 1.2's and 1.0's commits build their tops from the flow alone. Release 1.1's
+checkout rebuilds release 1.0's routed top byte for byte and then applies its antenna
+ECO. For releases 1.3 to 1.6, ``make signoff`` and ``make handoff`` take the ECO's
+top, and with ``WITH_ECO=0`` they take the base's top, which is the ECO's start.
+
+The RTL was frozen at commit f927469. Release 1.2 changed it for power only, at commit
+c27356b, and each change cites the lines of the power breakdown (run power-1) that
+called for it. Release 1.3 changes its function by a patch to that RTL
+(``eco/rtl.patch``), laid onto the routed top as a metal-only ECO, so ``rtl/`` still
+builds the base. A later RTL change needs a reason from a report, a review finding or
+a failing test.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit b189706, run signoff-23. It is one layout, built at 7.8125 ns,
+for two speed grades (Design plan, Speed grades). The 115.2 MHz grade (8.680 ns) serves
+tiles that sample at 14.4 MSPS, and the 128 MHz grade (7.8125 ns) serves tiles that
+sample at 16.0 MSPS. Both run eight core cycles a sample, and the interface budgets
+are kept in ns.
+
+Sign-off
+~~~~~~~~
+
+The 115.2 MHz grade is signed off. Sign-off gives ``SIGNOFF PASS`` at the partition
+(28 checks), the base's top (30) and the ECO's top (31), and every own check passes at
+this grade, ``fill_bound`` included (flat setup +0.079 ns with the fill's rise).
+
+The 128 MHz grade is not signed off. Sign-off gives ``SIGNOFF PASS`` at both of its
+configurations, ``signoff/mbf_tile_128.toml`` (28 checks) and
+``signoff/mbf_cluster_eco_128.toml`` (31), and every own check passes at it but
+``fill_bound``. Flat timing with the fill's bound misses by 0.496 ns over 57 endpoints
+on the ECO's top. Most of these start on nets that the ECO changed and routed again
+(the downlink strobe, two alignment schedule bits and a line role). One is the select
+stage into ``sum_a``, which the base's top of the same flow also misses, by 0.074 ns.
+The misses stand in ``tb/pending`` under the key ``fill_bound_128mhz`` with their
+figures and causes, after four attempts (grade128-2 to grade128-5, and signoff-23).
+
+The 128 MHz limits (``signoff/mbf_tile_128.limits.toml`` and
+``signoff/mbf_cluster_128.limits.toml``) are the specification's, copied unchanged.
+The power goals at 128 MHz, 20.5 and 92.2 mW, are the 115.2 MHz goals scaled by the
+clock. The base's top has no 128 MHz configuration, because it is not handed over.
+
+The functional SDCs take the period from ``PERIOD``. The partition's core inputs keep
+4.88 ns inside at both grades, and its core reset keeps 1.3 ns for the top. Each top
+configuration names its grade's partition run for the partition's power, so the
+128 MHz top counts the partitions at their 128 MHz figure (19.81 mW).
+
+Layout
+~~~~~~
+
+Both levels are implemented at 7.8125 ns. The partition's repair rounds after routing
+work on capacitance raised by 1.25, and the top's on the flow's own extraction. Each
+bank's capture flops are placed at least 0.1 ns after the bank, and each bank's clock
+pin is driven by a buffer of its own beside its wrapper's clock gate. This brought
+CORE_CLK's skew with the fill's rise from 0.704 ns (grade128-3) to 0.635 ns.
+
+The hand-off carries one GDS and one LEF for each level, each grade's SDCs
+(``LEVEL_MODE.sdc`` and ``LEVEL_MODE_128.sdc``) and each grade's port timing.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (signoff-22)
+     - Release 1.6 (signoff-23), 115.2 MHz
+     - Release 1.6, 128 MHz
+   * - sign-off
+     - PASS at 115.2 MHz. At 128 MHz (grade128-1) the partition -0.391 ns and the
+       ECO's top -0.048 ns.
+     - PASS, all three configurations
+     - PASS, both configurations
+   * - ``power_mw``, cluster / partition
+     - 79.879 / 17.413 mW
+     - 81.599 / 17.829 mW
+     - 90.657 / 19.808 mW
+   * - top setup / hold
+     - +0.819 / +0.150 ns
+     - +1.081 / +0.148 ns
+     - +0.214 / +0.148 ns
+   * - flat setup / hold
+     - +0.054 / +0.062 ns
+     - +0.085 / +0.065 ns
+     - +0.085 / +0.065 ns
+   * - flat setup with the fill's rise (``fill_bound``)
+     - +0.046 ns
+     - +0.079 ns
+     - -0.496 ns (miss)
+   * - CORE_CLK skew, and with the fill's rise
+     - 0.547 ns
+     - 0.647 / 0.635 ns
+     - same
+   * - IR drop, partition / top
+     - 0.062 / 0.345%
+     - 0.066 / 0.354%
+     - 0.074 / 0.393%
+
+Run signoff-23 has a record of its own. The measurement of release 1.5's layout at
+128 MHz and the attempts before this run have records of their own (grade128-1 to
+grade128-4), and the trial of this run's flow, grade128-5, is part of signoff-23's
+record.
+
+The partition's setup of +0.000 ns in ``func`` at 115.2 MHz is the lockup latch
+``scan_lockup0``, which borrows its full window. At 128 MHz the partition's worst
+check has +0.085 ns. Setup and hold figures include 5% OCV derate and 0.3 ns / 0.05 ns
+uncertainty, on wires extracted at the slow and fast corners as sign-off scales them.
+The flat clock, Gray-bus and flat timing figures read both levels' sign-off netlists
+and extractions. The banks' views are the kit's, so bank timing and power are
+estimates (Integration notes, Estimates).
+
+Closed
+~~~~~~
+
+* The 115.2 MHz grade on the layout built at 7.8125 ns. Every sign-off configuration
+  and every own check pass at it, and its power goals are kept (81.599 mW against
+  83.0 mW, and 17.829 mW a partition against 18.5 mW). Run signoff-23.
+* The partition at 128 MHz gives ``SIGNOFF PASS`` at ``signoff/mbf_tile_128.toml``
+  (+0.085 ns setup, 19.808 mW). On release 1.5's layout, with its 3.5 ns input budget,
+  it had missed by 0.391 ns. Runs grade128-1 and signoff-23.
+* CORE_CLK's skew with the fill's rise is 0.635 ns against the 0.7 ns target, after
+  0.704 ns in grade128-3, with each bank's clock pin on a buffer of its own. Run
+  signoff-23.
+* The top's power at 128 MHz counts the partitions' 128 MHz run (19.81 mW), because
+  each top configuration names its grade's partition run. The search by GDS had taken
+  the 115.2 MHz run's figure. Review finding R70, runs grade128-1 and signoff-23.
+* ``current_density`` judges both grades' runs of both levels (highest use 66.6% of a
+  figure, the partition's Via3 at 128 MHz, signoff-23), and
+  ``scripts/run_figures.py`` prints the targets table with a column for each grade
+  from a full run.
+
+Open items
+~~~~~~~~~~
+
+These items stand open after signoff-23. The README lists each in one line.
+
+* The 128 MHz grade is not signed off. Sign-off passes at both of its configurations,
+  but the own check ``fill_bound`` misses at 128 MHz on the ECO's top, with flat setup
+  under the fill's bound of -0.496 ns and TNS of -11.591 ns over 57 endpoints
+  (signoff-23). 56 of them start on nets that the ECO taps and routes again:
+  ``strobe`` into line control (-0.496 ns), ``align_beat[1]`` and ``align_beat[2]``
+  into the read words of ``u_tile0`` and ``u_tile1`` (-0.333 ns), and ``line_role``
+  into a bank's clock gate (-0.020 ns). The alignment bits reach the partitions
+  through one ``sg13g2_buf_2`` over 0.5 pF, and the ECO may not resize or add cells.
+  The other endpoint is the select stage into ``sum_a`` (-0.080 ns), which the base's
+  top misses alone (-0.074 ns, grade128-5). It has +0.715 ns on sign-off's
+  extraction, and the bound raises its nets by 7 to 22% where their own rise with the
+  fill grounded is 1.5 to 4.4%. The misses stand in ``tb/pending``. A delay buffer at
+  each partition's clock pin (grade128-4) was taken out again, because the top's
+  repair then left the alignment schedule's net weaker.
+* The synchronizers' MTBF at 128 MHz is not given. The kit states no resolution time
+  constant for its flops, and none was characterized here (R66).
+* The banks' power in sign-off's figure (0.24 mW) is about a ninth of what their
+  Liberty read and write energies give at two accesses a sample. The figure is
+  sign-off's, and the project does not recount it (R72).
+* Fed from one end only, the top drops 1.098%, over its 1.0% share, so the chip must
+  feed every strap at both ends (Integration notes, Power). The chip's own drop from
+  its supply up to the strap ends is not in the block's figures. The top's 0.5% design
+  target leaves the other half of its share for it.
+* The technology LEF states its via current figures per cut area, which for the small
+  cuts gives far lower limits (Via1 0.0144 mA a cut) than a reading per cut (0.4 mA).
+  ``current_density`` judges each via on the lower reading. No kit document that
+  settles it was read.
+* The partition's TopMetal2 density, 25.83%, is 0.83 points over the rule's 25%,
+  because its fill leaves 5.0 um lanes for the top's straps (signoff-22).
+* ``current_density`` as run in signoff-22 printed that sign-off fed each net over its
+  block pins, where the run fed it at its sources. The figures are the solver's either
+  way, and the line now names the feed from sign-off's note (commit 2927a20).
+* The fill's bound raises each net by the worst 100 um window of each layer that it
+  uses. This is far above most nets' own rise (the select stage's nets rise by 2 to 3%
+  with the fill grounded and are raised by 17 to 24%), so it costs margin that real
+  fill does not take. The top repairs setup to 0.8 ns for it (fill-2), and flat setup
+  with the rise held only +0.046 ns in signoff-21. The SPEF handed over leaves fill
+  out.
+* The partition's Metal2 density, 35.07%, has 0.07 points of margin over the rule's
+  35% (signoff-23, and 35.33% in release 1.5). Its TopMetal1 density, 27.63%, is 2.63
+  points over 25%, because its fill leaves the top's stripes and its own Metal5 straps
+  open (signoff-21, signoff-23).
+* The ECO's scratch routing holds the clock trunks at the LEF's spacing, not at their
+  rule's double spacing (R45), and the corridors that its rerouted nets leave are not
+  filled again.
+* Metal5 fill over the banks couples to the banks' own wiring, which their timing
+  views do not hold (R50).
+* Sign-off's bench takes twelve runs, and the base uses all of them, so the ECO
+  bench's new checks run after the stimulus of existing runs. Its start-window rounds
+  cover one lane spread (L = 1).
+* Mutant 93, ``last_done`` in line control with its next state inverted, survives in
+  the draws of both tops. It is proven equivalent only under an argued assumption
+  (mutants-4). The same three partition survivors as in mutants-3 recur.
+* ``make power-breakdown`` stops at the spare cells on both tops, at a loop through a
+  spare flip-flop's scan net and at a tie cell that it cannot attribute. The ECO's
+  power by unit was read from sign-off's ``instances.tsv`` instead
+  (eco-pair-workload).
+* The elastic buffer's 416 storage flops still load on a free lane clock (power-3).
+* Cells on paths with slack were not sized down after closure.
+* The partition's recovery into the lane side's reset synchronizer holds +0.074 ns in
+  sign-off (power-3, R29).
+* The top's central strip between the bank rows is saturated on Metal3 and Metal5
+  (route-stall-1).
+* The clock-trunk rule costs 0.139 ns at global route (clock-trunk-1).
+* Crosstalk analysis was not run.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 942ca15, signed off by run signoff-22. It is release 1.4's
+design with the top's supply grid made for the feed that the chip can give it (Design
+plan, Power grid).
+
+* TopMetal2 is the kit's top layer, so the chip's grid reaches the top's horizontal
+  TopMetal2 supply straps only at their west and east ends. The top's fill and its
+  abstract leave a band open along each strap from its end to the die's edge (the
+  strap's width and 3 um on either side), and ``fill_abstract`` fails on a closed end.
+* Sign-off's ``ir`` check is fed where the level above feeds each level, in all three
+  configurations. The top is fed at both ends of every strap, and the partition where
+  the top's TopMetal1 stripes cross its Metal5 straps. The points are generated from
+  the top's grid (``scripts/supply_sources.tcl``, ``make supply-sources``) into
+  ``signoff/*.sources.toml``, and the own check ``supply_sources`` writes them again
+  from the routed top and fails on a difference or a broken strap.
+* Fed at the strap ends, release 1.4's 2.2 um straps dropped 0.573% at the top, and
+  1.962% from the west ends alone (run supply-feed-1), where its sign-off, fed over the
+  whole straps, had shown 0.080%. The grid script now derives the strap width from the
+  rail current at the power budget, the kit's sheet resistance and a feed at both ends,
+  to 0.5% of the supply. That is half of the top's 1.0% share, so that the chip's own
+  drop up to the strap ends has room. The straps are 5.0 um wide at the same 75.6 um
+  pitch, and the partition's TopMetal2 fill lanes follow them.
+* The own check ``current_density`` holds the DC current of both rails at both levels,
+  from sign-off's ``ir`` current files, to the technology LEF's average figures per um
+  of width and per via cut.
+
+One ``make signoff`` gave ``SIGNOFF PASS`` at all three configurations, with the
+density rules and the fed ``ir`` check: the partition (28 checks), the base's top (30)
+and the ECO's top (31). The twelve own checks passed on the ECO's top and the
+partition, and ``make handoff`` handed over the ECO's top with the partition. Run
+signoff-22 has its record, and the feed measurements of release 1.4's grid are in the
+record of supply-feed-1. ``tb/pending`` held only the row of the locked list, and no
+item was open under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (signoff-21)
+     - Release 1.5 (signoff-22)
+   * - TopMetal2 straps
+     - 2.2 um at 75.6 um, ends closed by fill and abstract
+     - 5.0 um at 75.6 um, ends open to the edge
+   * - IR drop, top, fed at both strap ends / west ends only
+     - 0.573% / 1.962% (supply-feed-1)
+     - 0.345% / 1.098%
+   * - IR drop, top, whole straps held ideal (release 1.4's sign-off feed)
+     - 0.080%
+     - 0.070%
+   * - IR drop, partition, fed at the crossings / at its pins
+     - 0.062% / 0.057%
+     - 0.062% / 0.057%
+   * - ``power_mw``, cluster / partition
+     - 79.879 / 17.413 mW
+     - 79.879 / 17.413 mW
+   * - top setup / hold
+     - +0.819 / +0.150 ns
+     - +0.819 / +0.150 ns
+   * - flat setup / hold, and with the fill's rise
+     - +0.054 / +0.062 ns, +0.046 / +0.048 ns
+     - +0.054 / +0.062 ns, +0.046 / +0.048 ns
+
+Closed in release 1.5:
+
+* The chip's supply connection. Release 1.4's top fill and abstract closed the ends of
+  the TopMetal2 supply straps, the only place where the chip's grid can reach them.
+  The bands from each strap's end to the edge are open in the fill and the abstract,
+  and ``fill_abstract`` fails on a closed end (supply-entry-1, signoff-22).
+* The IR drop counts from where each level is fed. Sign-off's ``ir`` check takes the
+  strap ends at the top and the stripe crossings in the partition (signoff-22: top
+  0.345%, partition 0.062%). Release 1.4's figures held every point of every strap
+  ideal.
+* The top's straps are sized for the feed at their ends to 0.5% at the power budget
+  (Design plan, Power grid), 5.0 um wide instead of 2.2 um.
+* The DC current density of both rails at both levels is held to the technology LEF's
+  figures (``current_density``, signoff-22).
+* Sign-off's ``nets_rerouted`` of 47 on the ECO's top is the 46 nets that the ECO
+  changed and one more entry for the fill, which sign-off's ``frozen`` check keeps in
+  its wire table under the name ``fill``. The ECO took 412 fill shapes out and put 157
+  new ones in on Metal2 to Metal4 (signoff-21's frozen DEFs compared net by net).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 50f2d3f, signed off by run signoff-21. It is release 1.3's design
+with fill at both levels and on the ECO's top, and with the kit's density rules in
+sign-off (``[decks] density = true`` in all three configurations).
+
+* A fill stage after routing at each level (``flow/scripts/fill.tcl`` and
+  ``scripts/fill.py``) puts metal fill from Metal1 to TopMetal2 into the database as
+  fill shapes, so that sign-off's routing check traces it. Activ fill, which has no
+  database layer, goes into the GDS alone. Each level fills what it owns (Design plan,
+  Fill). The partition fills its outline on Metal1 to Metal5, and on TopMetal1 and
+  TopMetal2 between the lanes of the top's stripes, and the top fills the rest. Fill
+  keeps three times its space from the clock trunks, the Gray pointer bits, the lane
+  inputs, the partition's reset inputs and the top's nets into the partitions'
+  schedule, firing and configuration pins.
+* The partition's abstract obstructs its fill regions and the top's covers the whole
+  die, so that neither the level above nor the chip routes or fills over them (own
+  check ``fill_abstract``).
+* The ECO on the filled top takes the base's metal fill out near its new wires and
+  vias and puts it back around them. Activ fill stays the base's. Where its router
+  leaves a short at a spare's pin, the next round routes the base's net there again.
+* Sign-off's extraction leaves fill out, so the own check ``fill_bound`` times both
+  levels with every net's wire capacitance raised by the largest rise of its layers in
+  any 100 um window, extracted with the fill grounded (runs fill-1 and fill-2). To
+  leave room for it, the top repairs setup to 0.8 ns.
+* The ECO bench's sustained workload strobes its B line in phase with its A line, so
+  that it is paired under release 1.3's rule and its bank reads and pair adds count in
+  the ECO's power (run eco-pair-workload).
+
+One ``make signoff`` gave ``SIGNOFF PASS`` at all three configurations with the
+density rules: the partition (28 checks), the base's top (30) and the ECO's top (31,
+with the frozen check, equivalence with the patched RTL, the bench and the gate
+simulation). The ten own checks passed on the ECO's top and the partition,
+``fill_bound`` included, and ``make handoff`` handed over the ECO's top with the
+partition. Run signoff-21 has its record. The candidates before it, signoff-19 and
+signoff-20, failed on the ECO's top (a short at a spare's pin, then far spares over the
+slew limit), and their records give the causes and fixes. ``tb/pending`` held only the
+row of the locked list, and no item was open under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-17)
+     - Release 1.4 (signoff-21)
+   * - density rules, partition / top
+     - not run (eight global rules fail without fill, density-1)
+     - pass / pass, least margins Metal2 35.33% (partition) and Activ 35.72% (top)
+   * - ``power_mw``, cluster, at most 83.0 mW
+     - 79.080 mW (ECO's top, B line unpaired)
+     - 79.879 mW (ECO's top, B line paired), 79.821 mW (base's top)
+   * - ``power_mw``, partition, at most 18.5 mW
+     - 17.413 mW
+     - 17.413 mW
+   * - top setup / hold
+     - +0.634 / +0.142 ns
+     - +0.819 / +0.150 ns
+   * - flat setup / hold
+     - +0.054 / +0.061 ns
+     - +0.054 / +0.062 ns
+   * - flat setup / hold with the fill's rise (``fill_bound``)
+     - not run
+     - +0.046 / +0.048 ns
+   * - DRC / LVS time, partition / ECO's top
+     - 319 / 1,110 s, 159 / 477 s
+     - 569 / 1,226 s (density deck 142 / 532 s of it), 220 / 492 s
+
+The ECO's power now counts the paired line's bank reads and pair adds, as a paired
+workload in the field would (run eco-pair-workload). Release 1.4's DRC times were
+taken with other jobs running beside the run. In signoff-20 the partition's DRC took
+286 s.
+
+Closed in release 1.4:
+
+* The kit's density rules pass at both levels and on the ECO's top, inside sign-off
+  (signoff-21). Without fill, release 1.3 broke eight global rules at each level and 76
+  windows at the top (density-1).
+* Fill stays inside each level's abstract obstructions (``fill_abstract``,
+  signoff-21).
+* The fill's timing, which sign-off's extraction leaves out, is bounded by
+  ``fill_bound`` at both levels in both modes and corners, with the clock and Gray
+  limits (signoff-21: flat setup +0.046 ns and hold +0.048 ns with the rise).
+* The ECO bench's workload B line is paired, and the ECO's power counts its bank reads
+  and pair adds (eco-pair-workload, signoff-21).
+* The ECO router's Metal2 marker between ``spare_1_low_3`` and ``spare_1_low_4`` is
+  false. The router reads each held box 0.10 um longer at both ends, and the drawn gap
+  is 0.280 um against 0.21 um (eco-m2-marker).
+* The ECO router's short at a spare's pin under a held net (signoff-19) is mended in a
+  second round that routes the held net again. Leaving the spare out or weighting
+  covered pins sent the mapping to far spares, whose nets broke the slew limit
+  (signoff-20).
+
+Closed before, and still holding in signoff-21: the spare cells and the strobe-phase
+ECO (signoff-17), release 1.2's power goals, antennas closed in the flow, the outline
+goals of the lock, the bank read path's extra stage and ``UPLINK_LATENCY`` of 26
+(read-path-1 to read-path-3), double spacing on the clock trunks (clock-trunk-1), the
+stopped-lane reset case and the argued survivors (mutants-3), and antenna data on
+every signal pin of both LEF views (antenna-2).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 47a0c1d, signed off by run signoff-17. It added spare cells at
+both levels (Design plan, Spare cells), eight groups a level of 27 cells and seven tie
+cells, placed beside the registers that a late change would touch. It also added one
+change of function as a metal-only ECO on the routed top. A B line is paired only when
+its strobe was sampled a whole number of frames after the A strobe and no schedule
+start set the frame grid again between them (Interface specification, Lines and the
+pair combiner). The ECO's RTL, bench and model changes are patches in ``eco/`` that
+``make`` applies to copies, so main's RTL still builds the base. The ECO has its own
+sign-off configuration (``signoff/mbf_cluster_eco.toml``) with the same locked limits,
+a ``[frozen]`` table whose start is the base's routed top, and goals of no cell added,
+moved or resized.
+
+Releases 1.0 to 1.2
+-------------------
+
+Release 1.0 (commit 595298c, run signoff-6) is the first release, run from the flow
+inputs of commit 44a784d. Release 1.1 (commit 82ba643, run signoff-8) is release 1.0
+with an antenna ECO on its routed top. Release 1.2 (commit 8c3c26a, run signoff-12)
+recovers power in the RTL and the partition's clock tree and closes antennas in the
+flow, so no antenna ECO follows it.
