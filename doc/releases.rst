@@ -88,13 +88,14 @@ figures and causes, after four attempts (grade128-2 to grade128-5, and signoff-2
 
 The 128 MHz limits (``signoff/mbf_tile_128.limits.toml`` and
 ``signoff/mbf_cluster_128.limits.toml``) are the specification's, copied unchanged.
-The power goals at 128 MHz, 20.5 and 92.2 mW, are the 115.2 MHz goals scaled by the
-clock. The base's top has no 128 MHz configuration, because it is not handed over.
+The power goals are the design plan's, one pair for each grade, and those at 128 MHz
+(20.5 and 92.2 mW) are the 115.2 MHz goals scaled by the clock. The base's top has no 128 MHz configuration, because it is not handed over.
 
-The functional SDCs take the period from ``PERIOD``. The partition's core inputs keep
-4.88 ns inside at both grades, and its core reset keeps 1.3 ns for the top. Each top
-configuration names its grade's partition run for the partition's power, so the
-128 MHz top counts the partitions at their 128 MHz figure (19.81 mW).
+The functional SDCs take the period from ``PERIOD``, which each configuration sets
+through its ``period`` variable, and they stop when it is unset. The partition's core
+inputs keep 4.88 ns inside at both grades, and its core reset keeps 1.3 ns for the
+top. Each top configuration names its grade's partition run for the partition's
+power, so the 128 MHz top counts the partitions at their 128 MHz figure (19.81 mW).
 
 Layout
 ~~~~~~

@@ -28,6 +28,7 @@ and before-and-after tables are in Releases (`doc/releases.rst`).
 From run signoff-23 by `scripts/run_figures.py build LOG mbf_cluster_eco`. Top figures
 are the ECO's top's, but global-route overflow is the base's top's, since the ECO
 routes only its changed nets. A figure without a period is shown in both columns.
+The power goals are the plan's.
 
 | Target | Limit | 115.2 MHz | 128 MHz |
 |---|---|---|---|
