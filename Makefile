@@ -143,13 +143,15 @@ ci-flow: place-tile synth-cluster build/grade128/mbf_tile.json eco-src
 clean-flow:
 	rm -rf build/flow
 
-# bench and CI: the function checks of both levels, then the flow through placement
+# bench and CI: the bank_power check on its small cases, the function checks of both levels, then the
+# flow through placement
 .PHONY: bench ci
 
 bench:
 	signoff run signoff/mbf_cluster.toml --only lock,design,bench --out build/signoff/bench-cluster
 
 ci:
+	tests/bank_power.sh
 	signoff run signoff/mbf_cluster.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster
 	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
 	$(MAKE) ci-flow

@@ -1,7 +1,7 @@
 # project checks beside sign-off, with their logs in build/checks
 
 CHECK_NAMES := four_state scan_shift utilization latency clock_report gray_report flat_timing antenna_strict fill_abstract fill_bound \
-  supply_sources current_density
+  supply_sources current_density bank_power
 CHECK_PLATFORM := PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The top that is handed over: the flow's, or with WITH_ECO=1 the ECO's, with its sign-off run, patched RTL
@@ -19,7 +19,7 @@ GRADES ?= 115:8.680 128:7.8125
 
 # the other checks hold no period and run once, at the last grade's
 SINGLE_PERIOD ?= $(lastword $(subst :, ,$(lastword $(GRADES))))
-$(filter-out flat_timing fill_bound,$(CHECK_NAMES)): export PERIOD := $(SINGLE_PERIOD)
+$(filter-out flat_timing fill_bound bank_power,$(CHECK_NAMES)): export PERIOD := $(SINGLE_PERIOD)
 
 DRIFT_LOG ?= $(TOP_SIGNOFF)/bench/run.test=drift.log
 LATENCY_LIMIT ?= 10
@@ -73,6 +73,22 @@ current_density:
 	python3 scripts/current_density.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	  --work $(or $(CURRENT_DENSITY_WORK),build/checks/current_density) build/signoff/mbf_tile $(TOP_SIGNOFF) \
 	  build/signoff/mbf_tile_128 $(if $(TOP_IS_BASE),,$(TOP_SIGNOFF)_128)
+
+# The cluster's power at each grade with every bank read and write at its Liberty energy. Sign-off
+# weights the bank clock's energies by the product of the enables' duties, which counts each access
+# at about 1/32 of its energy, so its internal and leakage power of the banks are replaced by the own
+# estimate. The base's top has no 128 MHz run.
+BANK_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+BANK_POWER_RUNS ?= 115:$(TOP_SIGNOFF) $(if $(TOP_IS_BASE),,128:$(TOP_SIGNOFF)_128)
+
+bank_power:
+	@status=0; \
+	for run in $(BANK_POWER_RUNS); do \
+	  name=$${run%%:*}; folder=$${run#*:}; \
+	  period=$$(for grade in $(GRADES); do [ $${grade%:*} = $$name ] && echo $${grade#*:}; done); \
+	  python3 scripts/bank_power.py $$folder --config signoff/$$(basename $$folder).toml \
+	    --liberty $(BANK_LIBERTY) --period "$$period" || status=1; \
+	done; exit $$status
 
 # the feed points of sign-off's ir check, written again from the top's grid
 supply_sources:
