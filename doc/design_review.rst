@@ -760,9 +760,15 @@ the plan listed sound.
      - The banks' 0.24 mW is about a ninth of their Liberty read and write energies at two
        accesses a sample.
      - medium
-     - Not taken up: the figure is sign-off's power check, which the project does not
-       recount. Listed as open.
-     - None; listed as open (Releases, Release 1.6).
+     - Sign-off's power check weights the bank clock's energies by the product of the
+       enables' duties and so counts each access at about 1/32 of its energy. The own
+       check ``bank_power`` counts each read and write at its Liberty energy in place of
+       sign-off's bank figure and holds the cluster to its goal at each grade. It fails
+       at both: 83.64 mW against 83.0 mW and 92.92 mW against 92.2 mW (signoff-23).
+     - ``bank_power`` at both grades; ``tests/bank_power.sh`` in CI, on made-up views
+       that fail without a read energy, without a bank's A_REN activity, with a bank
+       missing, a gated bank clock, overlapping enables or power over the goal, and pass
+       under it.
    * - R73
      - At 76.8 mA the strap estimate drops 0.56%, over the top's 0.5% design target, and
        the one-end feed about 1.22%.

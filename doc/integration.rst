@@ -665,6 +665,41 @@ in signoff-21's sign-off of the base. Release 1.2 (signoff-12) took 77.64 mW wit
 16.96 mW in each partition. Activity comes from a simulation without cell delays, so
 glitch power is left out.
 
+The banks' power in sign-off's figure is too low. In the workload each bank takes 512
+reads and 512 writes (528 in banks 0 and 4) in 33,333 core cycles, and the kit's typical
+Liberty gives a read 68.90 pJ and a write 80.02 pJ on A_CLK. Sign-off's power check
+passes OpenSTA only each pin's toggle rate and duty, so OpenSTA weights each A_CLK
+energy by the product of the A_MEN, A_WEN and A_REN duties, as if the enables were
+independent. The bank wrapper asserts A_WEN or A_REN only together with A_MEN, for one
+cycle an access, so each read and write is counted at about A_MEN's duty (0.031) of its
+energy. The inputs are not the cause: every bank pin is annotated from the workload, and
+A_CLK runs ungated at the full clock rate.
+
+The own check ``bank_power`` therefore counts the banks itself, from the kit's typical
+Liberty and sign-off's activity. Each cycle takes the A_CLK energy of the enables that
+the activity gives, each transition on A_MEN, A_WEN, A_REN, A_ADDR, A_DIN and A_BM the
+energy of its pin, and the bank its leakage. The check replaces sign-off's internal and
+leakage power of the eight banks by this estimate and keeps sign-off's switching power on
+their read data nets. It judges the result against the cluster's goal at each grade.
+The bank figures rest on the typical Liberty only and are estimates.
+
+===============================  ==================  ==================
+Figure (signoff-23)              115.2 MHz           128 MHz
+===============================  ==================  ==================
+a bank, own estimate             283.0 to 287.8 uW   314.4 to 319.7 uW
+eight banks, own estimate        2.274 mW            2.526 mW
+eight banks, sign-off            0.238 mW            0.264 mW
+cluster, sign-off                81.599 mW           90.657 mW
+cluster, with the own estimate   83.64 mW            92.92 mW
+goal                             83.0 mW             92.2 mW
+===============================  ==================  ==================
+
+With the banks counted in full, the cluster misses its power goal at both grades, by
+0.64 mW at 115.2 MHz and 0.72 mW at 128 MHz, although sign-off's goal check passes on
+its own figure. The rail current is then about 69.7 mA at 115.2 MHz and 77.4 mA at
+128 MHz. Sign-off's ``ir`` check draws the banks' current at its own figure, so the drop
+near the banks is understated. It was not run again with the estimate.
+
 Resets
 ------
 
