@@ -1046,9 +1046,9 @@ them is an estimate:
   ``u_pair_combiner.u_bank4.capture[17]`` at +0.8275 ns, is an estimate.
 * bank input hold (up to 1.05 ns at the slow corner) and the bank clock advance
 * the CORE_CLK skew, which includes the bank clock pins
-* the banks' power (0.24 mW on the ECO's top), and their share of the top's IR drop.
-  Their Liberty read and write energies give about nine times that figure at two
-  accesses a sample. The figure is sign-off's and is not recounted here (R72).
+* the banks' power, sign-off's 0.24 mW on the ECO's top as well as the own check
+  ``bank_power``'s 2.27 mW from their typical Liberty (Power), and their share of the
+  top's IR drop.
 
 The kit's fast bank view is characterized at -55 C and the cells' at -40 C, and the
 fast corner combines them. The kit gives the banks' read data pins a capacitance limit
