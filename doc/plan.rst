@@ -669,8 +669,62 @@ not see, more than by the logic. Per unit:
   registers with +0.12 ns to spare with the fill's rise at 7.8125 ns.
 * The alignment schedule into the elastic buffer's read, from the top's
   ``u_align_schedule`` into each partition, is covered by the new input
-  budget. The top drives it through one buffer to all four partitions, which
-  its repair must split.
+  budget. Its bits reach the four partitions through buffers at the partition
+  pins (below).
+
+Slews and the ECO's taps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's top at 7.8125 ns (run signoff-23) met sign-off at 128 MHz but
+missed the fill's bound by 0.496 ns at 57 endpoints. Of these, 56 start on
+four nets that the ECO taps (``strobe``, ``align_beat[1]``, ``align_beat[2]``,
+``line_role``), and one is the select stage into ``sum_a``. At the slow corner
+on sign-off's extraction 450 of the top's nets had slews over 1 ns, and 603
+with the fill's rise, up to 2.64 ns (run slews-1). The repair works to 80% of
+the kit's 2.51 ns limit, so a long net whose paths have slack keeps its
+smallest driver, and the fill's rise of up to 23% on a layer then lengthens
+that driver's delay with it. The ECO can add no cell and resize none, so the
+nets it taps keep the base's drivers under its extra load.
+
+A slew target for every net of the top was tried first (run slews-2). Held to
+0.8 ns, placement added 528 buffers and sized up about 200 cells, the top's
+utilization rose from 51.7 to 55.6%, and global routing had not removed its
+overflow after 190 rounds, where release 1.6 took 22. Held to 1.0 ns it added
+419 buffers (54.1%) and had not settled after 75 rounds. The repeaters stand
+in the central strip, which is already full, so the top keeps the kit's limit
+and its slews over 1 ns stay open. The paths that set the grade get designed
+drivers instead:
+
+* The ECO's taps. The ECO added 0.010 to 0.143 pF to each net it taps and took
+  seven of the nine over 1 ns with the fill's rise. The base's repair reads
+  0.15 pF more on every copy of the outputs of the nine registers that the
+  patch reads (``ECO_TAP_LOAD``, the largest added load rounded up), so that
+  their drivers are sized for the ECO before it is made. The ECO's own top
+  reads the real load.
+* Partition feeds. Each partition input that carries the alignment schedule
+  or the firing setup (``align_beat``, ``align_sched``, ``fire_load``,
+  ``fire_code``) gets an ``sg13g2_buf_4`` at its pin before global
+  placement, 24 in all. A bit then runs as one trunk from line control into
+  four buffers at the partition edges, which the repair sizes with the ECO's
+  load, and each partition's branch is a short stub. In release 1.6 the
+  repair built the distribution itself, and ``beat[1]`` and ``beat[2]``
+  reached the partitions through one ``sg13g2_buf_2`` over 0.505 pF at a
+  1.59 ns slew, which took 1.28 ns.
+* A copy of the schedule registers beside each partition would shorten the
+  trunks further, but it changes the RTL, the scan chains and the context of
+  the ECO's patch, where the feeds change none of them.
+* The path that the ECO lengthens most, into
+  ``u_line_control.line_unpaired``, went from +3.14 ns on the base's top to
+  -0.50 ns with the fill's rise, 3.64 ns in all. A setup uncertainty of
+  3.1 ns on that register in the base's repair, to keep that much for the
+  ECO, was tried as well (run slews-2). Global routing then read the select
+  stage at -1.85 ns and hold misses of up to 2.5 ns, and legalization after
+  the repair moved cells by up to 242 um, so it was not taken. The tap load
+  on ``strobe`` and the other inputs of that path is what the base keeps for
+  it.
+
+These settings act in the top's flow only, and not in its global placement,
+which keeps its repair from a rough placement.
 
 Power and IR at 128 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~

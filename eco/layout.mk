@@ -6,6 +6,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 export OPENROAD ?= openroad
 export QT_QPA_PLATFORM ?= offscreen
+# the base's repair read the taps' planned load, which the patch now puts on for real
+export ECO_TAP_LOAD =
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

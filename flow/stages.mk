@@ -19,13 +19,13 @@ COMMON := $(FLOW_SCRIPTS)/util.tcl $(FLOW_SCRIPTS)/open.tcl $(WIRE_RC) $(SDC_FIL
 
 # stage, script, further inputs, settings, stage before, output
 # A stage reruns when its hash changes: the content of its script, inputs and settings (PERIOD, which the
-# SDC reads, in every stage) and the hash of the stage before it. Dates don't count, so a touched file reruns nothing, and a changed setting reruns the
+# SDC reads, and the limits that every stage adds to it) and the hash of the stage before it. Dates don't count, so a touched file reruns nothing, and a changed setting reruns the
 # stages from the first one that lists it.
 define stage
 $(OUT)/$(1).hash: $(if $(5),$(OUT)/$(5).hash) FORCE
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	@{ sha256sum $(COMMON) $(2) $(3) $(if $(5),$(OUT)/$(5).hash) | cut -d' ' -f1; \
-	   echo '$(foreach v,PERIOD $(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
+	   echo '$(foreach v,PERIOD ECO_TAP_REGISTERS ECO_TAP_LOAD $(4),$(v)=$($(v)))'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 $(or $(6),$(OUT)/$(1).odb): $(OUT)/$(1).hash | $(if $(5),$(OUT)/$(5).odb)
 	@echo "$(LEVEL): $(1)"
@@ -45,7 +45,7 @@ $(eval $(call stage,floorplan,$(FLOW_SCRIPTS)/$(PREFIX)_floorplan.tcl,$(FLOW_SCR
 $(eval $(call stage,pins,$(FLOW_SCRIPTS)/$(PREFIX)_pins.tcl,,PIN_LAYER_V NORTH_PIN_PITCH TRACK_PITCH_X,floorplan))
 $(eval $(call stage,scan,$(FLOW_SCRIPTS)/scan_swap.tcl,,,pins))
 $(eval $(call stage,pdn,$(FLOW_SCRIPTS)/$(PREFIX)_pdn.tcl,,SRAM,scan))
-$(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
+$(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PARTITION_FEED_PINS PARTITION_FEED_BUFFER PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,pdn))
 # spare cells, placed by the logic that a late change would touch, then stitched with the registers
 $(eval $(call stage,spares,$(FLOW_SCRIPTS)/spares.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl $(PROJECT_ROOT)/flow/spare_group.txt,SPARE_GLOBAL_PLACEMENT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,global_place))
 $(eval $(call stage,scan_stitch,$(FLOW_SCRIPTS)/$(PREFIX)_scan_stitch.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl,SCAN_COLUMN,spares))

@@ -73,6 +73,17 @@ export SETUP_MARGIN = 0.8
 # their 0.064 pF, and each round rerouted hundreds of nets (run grade128-2); the 0.8 ns margin covers
 # the fill's rise at the top, as in release 1.5.
 export REPAIR_CAP_RISE = 1.0
+# The registers that the strobe-phase ECO's patch reads. The ECO adds wire and pins to the nets it taps
+# (0.010 to 0.143 pF in signoff-23) and cannot drive them harder, so the base's repair reads this load
+# more on each copy of their outputs (Design plan, Speed grades).
+export ECO_TAP_REGISTERS = u_downlink.strobe u_downlink.role u_line_control.active u_line_control.line_role \
+  u_align_schedule.beat[0] u_align_schedule.beat[1] u_align_schedule.beat[2] u_align_schedule.sched \
+  u_align_schedule.sched_seen
+export ECO_TAP_LOAD = 0.15
+# The schedule and firing bits that every partition reads get a buffer at each partition's pin
+# before placement, so that their trunks from line control are distributed as designed.
+export PARTITION_FEED_PINS = align_beat* align_sched fire_load fire_code
+export PARTITION_FEED_BUFFER = sg13g2_buf_4
 # Bank inputs take up to 1.05 ns of hold, which moves with their slews once the wires are extracted,
 # so the top repairs hold with a wider margin.
 export HOLD_MARGIN = 0.15

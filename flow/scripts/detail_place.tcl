@@ -12,6 +12,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
 
+# the buffers just added may carry copies of the ECO's tapped nets
+if {[eco_tap_loads] > 0} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+
 # setup repair with ideal clocks, so that sizing follows the placed wires; hold waits for the tree
 repair_timing -setup -setup_margin 0.05
 global_connect

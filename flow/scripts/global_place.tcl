@@ -1,8 +1,13 @@
 source $::env(FLOW_SCRIPTS)/util.tcl
 set input_db $::env(OUT)/pdn.odb
+set without_design_limits 1
 source $::env(FLOW_SCRIPTS)/open.tcl
 
 check_macros
+
+if {[env_list PARTITION_FEED_PINS] ne ""} {
+  puts "partition feed buffers: [partition_feeds]"
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [env_list DONT_USE_CELLS]

@@ -25,6 +25,11 @@ puts -nonewline $sdc_messages
 if {[regexp {STA-\d+\] .*(not found|no valid objects)} $sdc_messages]} {
   error "$::env(SDC_FILE) names objects that the design does not have"
 }
+# global placement keeps the buffers of its repair at a rough placement, so the limits apply from
+# detailed placement on
+if {![info exists without_design_limits]} {
+  design_limits
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 # a level's own wire capacitance per layer and corner, fitted to its extraction, where it has one
 if {[env_list WIRE_RC] ne ""} {

@@ -259,3 +259,99 @@ proc clock_trunk_rule {ports} {
     puts "$port: [llength $trunks] trunk nets with double spacing"
   }
 }
+
+# a net and the nets that buffers drive from it, which carry the same value
+proc net_copies {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
+        lappend found {*}[net_copies [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# The planned metal-only ECO taps the outputs of ECO_TAP_REGISTERS and adds wire that it cannot
+# drive harder, so the repair reads ECO_TAP_LOAD more on each copy of them. Returns the nets newly
+# loaded.
+proc eco_tap_loads {} {
+  if {[env_list ECO_TAP_LOAD] eq ""} {
+    return 0
+  }
+  set registers [env_list ECO_TAP_REGISTERS]
+  set matched {}
+  set loaded 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach register $registers {
+      if {[string first "$register\$" $name] != 0} {
+        continue
+      }
+      lappend matched $register
+      foreach net [net_copies [[$inst findITerm Q] getNet]] {
+        if {![info exists ::eco_tap_loaded([$net getName])]} {
+          set ::eco_tap_loaded([$net getName]) 1
+          set_load $::env(ECO_TAP_LOAD) [get_nets [$net getName]]
+          incr loaded
+        }
+      }
+    }
+  }
+  foreach register $registers {
+    if {[lsearch -exact $matched $register] < 0} {
+      error "no register $register for the ECO's taps"
+    }
+  }
+  return $loaded
+}
+
+# the ECO's planned loads, on top of the SDC
+proc design_limits {} {
+  array unset ::eco_tap_loaded
+  set loaded [eco_tap_loads]
+  if {$loaded > 0} {
+    puts "ECO tap load of $::env(ECO_TAP_LOAD) pF on $loaded nets"
+  }
+}
+
+# Each partition input of PARTITION_FEED_PINS gets a buffer of its own at the partition's edge, so
+# that a bit shared by the four partitions reaches them as one trunk and four short branches,
+# whatever the repair later does to the trunk.
+proc partition_feeds {} {
+  set patterns [env_list PARTITION_FEED_PINS]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "mbf_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $pin]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      set path [string map [list "\[" "\\\[" "\]" "\\\]"] [$inst getName]/$pin]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -load_pins [get_pins $path] -buffer_cell $::env(PARTITION_FEED_BUFFER) \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name partition_feed_$count -net_name partition_feed_net_$count
+      incr count
+    }
+  }
+  return $count
+}
