@@ -130,12 +130,12 @@ behind its outputs. The banks' antenna data is in the kit's LEF of
 all 93 and 175 pins of release 1.0's LEFs did. Overlapping shapes are summed, so the
 partial metal areas are slightly high.
 
-The project's twelve own checks run beside sign-off (``make checks``):
+The project's thirteen own checks run beside sign-off (``make checks``):
 ``four_state``, ``scan_shift``, ``utilization``, ``latency``, ``clock_report``,
 ``gray_report``, ``flat_timing``, ``antenna_strict``, ``fill_abstract``,
-``fill_bound`` (see Fill), ``supply_sources`` and ``current_density`` (see Power).
-``flat_timing`` and ``fill_bound`` run at both grades (``GRADES`` in
-``scripts/checks.mk``). Those that read the top's layout take the ECO's
+``fill_bound`` (see Fill), ``supply_sources``, ``current_density`` and
+``bank_power`` (see Power). ``flat_timing``, ``fill_bound`` and ``bank_power`` run
+at both grades (``GRADES`` in ``scripts/checks.mk``). Those that read the top's layout take the ECO's
 (``build/eco/mbf_cluster``) and its sign-off run
 (``build/signoff/mbf_cluster_eco``). ``four_state`` reads the patched RTL and its
 synthesized netlist, ``utilization`` the flow's placed databases, and ``latency``

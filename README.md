@@ -17,10 +17,14 @@ The latest release is 1.6, commit b189706, run signoff-23 (`make signoff`, then
 
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
-| 115.2 MHz | `SIGNOFF PASS`, partition and both tops | all pass | yes |
-| 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.496 ns | no |
+| 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `bank_power` misses the power goal by 0.638 mW | no, power goal missed |
+| 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.496 ns, `bank_power` by 0.722 mW | no |
 
-The miss stands in `tb/pending` as `fill_bound_128mhz`. Earlier releases, closed items
+Sign-off's power check counts each bank read and write at about 1/32 of its Liberty
+energy. The own check `bank_power` counts the banks in full, and the cluster then takes
+83.638 mW against 83.0 mW at 115.2 MHz and 92.922 mW against 92.2 mW at 128 MHz. The
+misses stand in `tb/pending` as `fill_bound_128mhz`, `bank_power_115mhz` and
+`bank_power_128mhz`, with a `tool:` row on sign-off's power check. Earlier releases, closed items
 and before-and-after tables are in Releases (`doc/releases.rst`).
 
 ## Targets and results
@@ -74,7 +78,8 @@ Each is given in full in Releases, Release 1.6.
 
 - 128 MHz is not signed off: `fill_bound` -0.496 ns, 57 endpoints on the ECO's top.
 - No synchronizer MTBF at 128 MHz, since the kit gives no time constant (R66).
-- Sign-off's bank power is about a ninth of the banks' Liberty energies (R72).
+- The cluster misses its power goal at both grades with the banks counted in full (R72).
+- Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
 - The chip must feed every strap at both ends (one end: 1.098%).
 - `current_density` reads the LEF's via figures per cut area, the lower reading.
 - Partition TopMetal2 density 25.83% and TopMetal1 27.63%, near the rule's 25%.
@@ -115,7 +120,7 @@ off. Open items stand in `tb/pending`, the one list that sign-off reads.
     make             # both levels to GDS with their views, built at 7.8125 ns
     make signoff     # both levels, the ECO, sign-off at both grades, the own checks
     make handoff     # GDS, LEF, Liberty, netlist, SPEF, SDCs and reports of each grade
-    make checks      # the twelve own checks on the final layouts
+    make checks      # the thirteen own checks on the final layouts
     make signoff WITH_ECO=0  # the same with the base's top
 
 Single checks and figures: `make bench`, `fill_bound`, `read-path`, `power-breakdown`,
