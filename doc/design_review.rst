@@ -33,6 +33,11 @@ sections alone, with the measurements of run grade128-1 as the plan quoted them.
 same review found the lane capture at both corners, the downlink and uplink budgets,
 the synchronizers' settling time, the scan lockup latch and the clock-gate enables that
 the plan listed sound.
+Findings R77 to R94 come from a review of the plan's Speed grades section for release
+1.7, given the requirements and that section alone, after the measurement of run
+slews-1. Their failing cases were worked by hand from the section's figures, and the
+last column names the runs that judged them: the trials of run slews-2 and release
+1.7's run signoff-24.
 
 .. list-table::
    :header-rows: 1
@@ -798,3 +803,142 @@ the plan listed sound.
        sign-off times hold on its own extraction, and ``fill_bound`` times early paths on
        it and late ones with the fill's rise.
      - Sign-off ``hold`` at fast and slow; ``fill_bound``.
+   * - R77
+     - The partition's ``align_sched`` paths took 4.4 ns of the 4.88 ns that its inputs
+       keep, and the section did not say whether that figure included the fill's rise,
+       which costs such paths 0.46 to 0.90 ns.
+     - medium
+     - The 4.4 ns is run grade128-1's figure for release 1.5's partition. The partition
+       is timed with the fill's rise at both grades by ``fill_bound``, which judges its
+       input paths against the same 4.88 ns. The partition is not rebuilt in release 1.7.
+     - ``fill_bound``, partition at 128 MHz (signoff-24).
+   * - R78
+     - No figure was given for the top's side of the schedule bits (2.63 ns at 128 MHz)
+       after the partition feeds, flat or with the fill's rise, with or without the ECO's
+       load.
+     - medium
+     - The flat checks time every schedule and firing bit from its register through the
+       trunk, the feed buffer and the partition's input to the read pointer and read word,
+       flat and with the fill's rise, on the ECO's top, which carries the taps.
+     - ``flat_timing`` and ``fill_bound`` at both grades on the ECO's top (signoff-24).
+   * - R79
+     - ``ECO_TAP_LOAD`` of 0.15 pF is only 0.007 pF above the largest tap, and the tap's
+       own wire rises with the fill.
+     - medium
+     - Kept: the tap load sizes the base's drivers, and the fill's rise on the ECO's wire
+       is judged with the rest of the net by ``fill_bound``. The added load of each tap on
+       the new base is measured again on the release's build with
+       ``scripts/net_slews.tcl``.
+     - ``fill_bound`` at 128 MHz on the ECO's top (signoff-24).
+   * - R80
+     - The read pointer's Gray path keeps only +0.05 ns with the fill's rise, which a
+       rebuild of the partition could lose.
+     - medium
+     - The partition is not rebuilt in release 1.7, so the pointer does not move. The Gray
+       report judges each bit against its bounds with the fill's rise.
+     - ``gray_report`` and ``fill_bound``'s Gray report (signoff-24).
+   * - R81
+     - Nothing showed that the path into ``u_line_control.line_unpaired`` closes with the
+       ECO: it went from +3.14 ns to -0.50 ns with the fill's rise, and the endpoint margin
+       that would keep time for the ECO was not taken.
+     - high
+     - ``strobe`` is a register output (``u_downlink.strobe``) and takes the tap load with
+       the other eight. How much of the 3.64 ns the stronger drivers recover is judged on
+       the release's ECO; the spares' own wire is not recovered. Spares of drive 2 and 4
+       beside line control were not added.
+     - ``fill_bound`` at 128 MHz on the ECO's top, endpoint
+       ``u_line_control.line_unpaired`` (signoff-24).
+   * - R82
+     - ``line_role`` reaches the eight banks' input clock gates without a designed
+       distribution, and the gates' enables lose up to 1.07 ns.
+     - medium
+     - ``line_role`` is one of the tapped registers, so its copies carry the tap load; a
+       designed trunk with buffers beside the gates was not added. Its worst endpoint
+       missed by 0.020 ns with the fill's rise in release 1.6.
+     - ``fill_bound`` at 128 MHz, the input gates' enables (signoff-24).
+   * - R83
+     - The select stage loses 0.88 ns to the fill, more than the top's 0.8 ns margin, and
+       the capture trail takes time from it; bank read and select cannot both close by
+       moving the capture clock.
+     - high
+     - Not taken up in release 1.7: the select logic and the bank advance are unchanged.
+       The select stage into ``sum_a`` missed by 0.074 ns on the base's top with the fill's
+       rise in release 1.6 and is judged again.
+     - ``fill_bound`` at 128 MHz (signoff-24); open if it misses.
+   * - R84
+     - The requirements describe bank select and add reaching the uplink in the cycle after
+       capture, while the plan has two stages.
+     - low
+     - Both stages lie within ``UPLINK_LATENCY`` of 26 cycles, which the bench checks; the
+       interface specification gives the latency, not the stages.
+     - The bench's uplink latency check at 26 cycles.
+   * - R85
+     - The feeds and stronger drivers make the schedule and firing nets faster, and no
+       minimum-delay budget was given at the partition pins.
+     - medium
+     - The partition's least input delay stays 0.1 ns at both grades, and flat hold is
+       timed across the levels at both corners in both modes.
+     - ``flat_timing`` hold and sign-off ``hold`` (signoff-24).
+   * - R86
+     - ``CAPTURE_TRAIL`` raises the hold needs into the capture flops, scan shift included.
+     - medium
+     - The trail has stood since release 1.6, where sign-off's hold passed in both modes at
+       both corners (+0.148 ns at the top) and the shift simulation passed.
+     - Sign-off ``hold`` in both modes, ``scan_shift`` (signoff-23, signoff-24).
+   * - R87
+     - The section does not say whether ``ECO_TAP_LOAD`` acts on hold repair, where it
+       would make the base's nets read slower than they are.
+     - low
+     - It acts in every repair of the base's top, hold included. The base's own sign-off
+       times hold without it, so a short path that it hides fails there.
+     - Sign-off ``hold`` of the base's top at the fast corner (signoff-24).
+   * - R88
+     - No skew was recorded for the adopted tree with the fill's rise, and the margin of
+       0.065 ns is smaller than moves the plan reports.
+     - medium
+     - The tree is release 1.6's; ``clock_report`` gives insertion and skew flat on sign-
+       off's extraction and with the fill's rise on each release, naming the earliest and
+       latest sinks.
+     - ``clock_report`` and ``fill_bound``'s clock report (signoff-23: 0.647 / 0.635 ns;
+       signoff-24).
+   * - R89
+     - With the banks counted at their Liberty energies release 1.6 misses both power
+       goals, and the new buffers add power.
+     - high
+     - Listed: ``bank_power`` judges the cluster with the banks in full at both grades and
+       fails. No power was recovered in release 1.7. Each bank's clock pin runs ungated, as
+       the integration notes say.
+     - ``bank_power`` at both grades; open in ``tb/pending``.
+   * - R90
+     - The base's top changes under the ECO, which must not add, move or resize cells.
+     - high
+     - The ECO is made on each build's own base: ``[frozen]`` compares the ECO's top with
+       the base's routed and filled top of the same build, not with an earlier release, and
+       the patch and its scripts are unchanged.
+     - Sign-off ``frozen`` and the goals ``cells_added``, ``cells_moved``,
+       ``cells_resized`` (signoff-24).
+   * - R91
+     - The spares' slews are held to the kit's limit only on sign-off's extraction, and
+       with the fill's rise the top reached 2.64 ns.
+     - medium
+     - Not taken up: ``fill_bound`` times paths and checks no slew. The slews with the
+       fill's rise are measured with ``scripts/net_slews.tcl`` and recorded.
+     - Run slews-1 (release 1.6); open.
+   * - R92
+     - The section does not say whether the ECO uses spare registers and whether they are
+       in the scan chains.
+     - medium
+     - The patch takes two spare scan registers, which the base already stitches into its
+       chains, and the shift simulation runs on the ECO's netlist.
+     - ``scan_shift`` on the ECO's top (signoff-24).
+   * - R93
+     - A rebuilt partition could lose the 0.07 points of Metal2 density margin.
+     - high
+     - The partition is not rebuilt in release 1.7, so its layout and density stay; the
+       margin stays listed as open.
+     - Sign-off ``drc`` density rules on the partition (signoff-24).
+   * - R94
+     - No synchronizer MTBF is given at either grade.
+     - low
+     - As R66: the kit gives no resolution time constant. Listed as open.
+     - None; open.
