@@ -4,8 +4,8 @@
 Reads sign-off's report.json of the partition and of the top at both grades (mbf_tile and
 mbf_tile_128, TOP_SIGNOFF and TOP_SIGNOFF_128), the own checks' logs in build/checks (the flat and
 fill-bound timing per grade in its gradeNAME folder) and build/antenna, the top's global-route log,
-and the log of the `make signoff` invocation (for the utilization and latency lines, which those
-checks print only there). Every figure must be found: a missing file, figure or line stops the
+and the log of the `make signoff` invocation (for the utilization, latency and bank power lines,
+which those checks print only there). Every figure must be found: a missing file, figure or line stops the
 script with an error, and nothing is printed. A figure that holds no period is read once and shown
 in both columns. The global-route overflow is always the flow's top's, since the ECO routes only
 its changed nets.
@@ -88,6 +88,9 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
              for name, _, _ in GRADES}
     bound_verdict = {name: match(rf"^(PASS|FAIL) fill_bound timing, {re.escape(label)} ", log,
                                  f"the make log (fill bound at {label})") for name, _, label in GRADES}
+
+    bank_power = {name: match(rf"^(PASS|FAIL) bank_power, {re.escape(label)}: the cluster takes ([\d.]+) mW", log,
+                              f"the make log (bank power at {label})") for name, _, label in GRADES}
 
     core = match(r"^PASS CORE_CLK\s+\d+ pins, latency ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",
                  clocks, "the slow clock report")
@@ -208,6 +211,9 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
          per_grade(lambda g: item(top, "bench", "run/test=drift", g))),
         ("power on the sustained workload, typical corner, top / partition",
          "83.0 / 18.5 mW at 115.2 MHz, 92.2 / 20.5 mW at 128 MHz (own goals)", per_grade(power)),
+        ("power with the banks at their Liberty energies, cluster (own check `bank_power`)",
+         "83.0 mW at 115.2 MHz, 92.2 mW at 128 MHz (own goals)",
+         per_grade(lambda g: f"{bank_power[g][0].lower()}: {bank_power[g][1]} mW")),
         ("die area, partition / top", "580,000 / 4,300,000 um2",
          same(f"{fig(tile, 'die_area_um2'):,.0f} / {fig(top, 'die_area_um2'):,.0f} um2")),
         ("partition setup, slow corner", "0 ns",
