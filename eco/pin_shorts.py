@@ -8,7 +8,9 @@ short that lies inside the outline of a spare that the mapping took:
   (listed in the file of --rerouted), so that the router can move it off the pin;
 - where that net was already routed again, or the short is between the ECO's own nets, the spare is
   left out of the next round's mapping (listed in the file of --excluded).
-It prints one line per short and exits 0; the caller runs mapping and routing again while a list grows.
+A held net of the base in a short away from the spares (a stub to a tapped net crossing it, run
+slews-2) is routed again in the next round as well. It prints one line per short and exits 0; the
+caller runs mapping and routing again while a list grows.
 
     pin_shorts.py MARKERS PLACED_DEF SPARES_USED CHANGED_NETS CELL_LEF [CELL_LEF...] --excluded FILE --rerouted FILE
 """
@@ -114,10 +116,13 @@ def main():
             sys.exit(f"unparsed short between {sources} in {args.markers}")
         inside = [name for name, (a, b, c, d) in outlines.items() if x1 < c and x2 > a and y1 < d and y2 > b]
         where = f"({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f})"
+        held = [net for net in nets if net not in changed and not net.endswith("_eco_stub")]
         if not inside:
-            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}: at no spare taken")
+            fresh = [net for net in held if net not in rerouted and net not in reroute]
+            reroute += fresh
+            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}: at no spare taken"
+                  + (f", {', '.join(fresh)} routed again in the next round" if fresh else ""))
             continue
-        held = [net for net in nets if net not in changed]
         if held and not all(net in rerouted for net in held):
             fresh = [net for net in held if net not in rerouted and net not in reroute]
             reroute += fresh
