@@ -256,14 +256,123 @@ for port, description in module["ports"].items():
         elif name not in ("clk", "rst_n", "unpaired_d"):
             raise SystemExit(f"patch port {name} has no base net")
 
-# registers first, so that their outputs are known nets
 reset_root = root(target.findITerm("RESET_B").getNet())
 clock_root = root(target.findITerm("CLK").getNet())
+
+
+def spare_type(cell):
+    if cell["type"] == "$_DFF_PN0_":
+        return "sg13g2_sdfrbpq_1"
+    if not cell["type"].startswith("sg13g2_"):
+        raise SystemExit(f"patch cell has type {cell['type']}, no spare type")
+    return cell["type"]
+
+
+# first choice: the nearest free spare of each type, registers first
+chosen = {}
+for name, cell in sorted(module["cells"].items(), key=lambda item: (item[1]["type"] != "$_DFF_PN0_", item[0])):
+    chosen[name] = take(spare_type(cell))
+
+
+# Spares by connectivity. Taken cell by cell, the nearest spares can leave one of the patch's nets
+# between far groups: on trial E's base (run slews-2) a spare sg13g2_nor3_1 drove a spare
+# sg13g2_o21ai_1 400 um away at a 2.86 ns slew. The first choice is therefore improved, moving one
+# gate to another free spare of its type or swapping two gates of a type, while the patch's wire
+# (estimated from the spares' centres and the base wires that its inputs tap) falls.
+def wire_boxes(net):
+    boxes = []
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if not shape.shape.isVia():
+                    box = shape.shape
+                    boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    if not boxes:
+        boxes = [(x, y, x, y) for x, y in (center(iterm.getInst()) for iterm in net.getITerms())]
+    return boxes
+
+
+def to_boxes(boxes, point):
+    x, y = point
+    return min(max(x1 - x, x - x2, 0) + max(y1 - y, y - y2, 0) for x1, y1, x2, y2 in boxes)
+
+
+shared_bits = set(module["ports"]["clk"]["bits"] + module["ports"]["rst_n"]["bits"])
+cell_bits = {name: {bits[0] for bits in cell["connections"].values() if bits and isinstance(bits[0], int)} - shared_bits
+             for name, cell in module["cells"].items()}
+bit_cells = {}
+for name, bits in cell_bits.items():
+    for bit in bits:
+        bit_cells.setdefault(bit, []).append(name)
+tapped = {bit: wire_boxes(net) for bit, net in nets.items()}
+output_bit = module["ports"]["unpaired_d"]["bits"][0]
+
+
+def bit_cost(bit):
+    points = [center(chosen[name]) for name in bit_cells[bit]]
+    if bit in tapped:
+        return sum(to_boxes(tapped[bit], point) for point in points)
+    if bit == output_bit:
+        points.append(anchor)
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def cells_cost(names):
+    bits = set().union(*(cell_bits[name] for name in names))
+    return sum(bit_cost(bit) for bit in bits) + sum(access_cost.get(chosen[name].getName(), 0) for name in names)
+
+
+# The registers keep their first choice: their outputs are the scan nets of the base, which the
+# ECO's router joins where they already run.
+types = {name: spare_type(cell) for name, cell in module["cells"].items() if cell["type"] != "$_DFF_PN0_"}
+candidates = {master: [inst for inst in spares.get(master, []) if spare_free(inst)
+                       and inst.getName() not in excluded and access_cost.get(inst.getName(), 0) < 1000000]
+              for master in set(types.values())}
+before = sum(bit_cost(bit) for bit in bit_cells)
+for sweep in range(20):
+    moved = False
+    for name in sorted(types):
+        held = set(chosen.values())
+        best, best_cost = chosen[name], cells_cost([name])
+        for inst in candidates[types[name]]:
+            if inst in held:
+                continue
+            chosen[name] = inst
+            cost = cells_cost([name])
+            if cost < best_cost - 1000:
+                best, best_cost = inst, cost
+        if chosen[name] is not best:
+            moved = True
+        chosen[name] = best
+    for first in sorted(types):
+        for second in sorted(types):
+            if first >= second or types[first] != types[second]:
+                continue
+            cost = cells_cost([first, second])
+            chosen[first], chosen[second] = chosen[second], chosen[first]
+            if cells_cost([first, second]) < cost - 1000:
+                moved = True
+            else:
+                chosen[first], chosen[second] = chosen[second], chosen[first]
+    if not moved:
+        break
+taken[:] = list(chosen.values())
+after = sum(bit_cost(bit) for bit in bit_cells)
+print(f"patch wire estimate {before / 1000:.0f} um with the nearest spares, {after / 1000:.0f} um by connectivity")
+
+# registers first, so that their outputs are known nets
 used = []
 for name, cell in sorted(module["cells"].items()):
     if cell["type"] != "$_DFF_PN0_":
         continue
-    inst = take("sg13g2_sdfrbpq_1")
+    inst = chosen[name]
     inst.setDoNotTouch(False)
     if root(inst.findITerm("RESET_B").getNet()) != reset_root:
         raise SystemExit(f"{inst.getName()} is not reset from {reset_root.getName()}")
@@ -279,9 +388,7 @@ for name, cell in sorted(module["cells"].items()):
 for name, cell in sorted(module["cells"].items()):
     if cell["type"] == "$_DFF_PN0_":
         continue
-    if not cell["type"].startswith("sg13g2_"):
-        raise SystemExit(f"patch cell {name} is {cell['type']}, no spare type")
-    inst = take(cell["type"])
+    inst = chosen[name]
     inst.setDoNotTouch(False)
     for pin, bits in cell["connections"].items():
         iterm = inst.findITerm(pin)
