@@ -955,8 +955,14 @@ Yosys maps the module's gates onto the spare gate types alone
 (``eco/synth_patch.tcl``) and leaves its four registers generic: 3 ``o21ai``,
 3 ``inv``, 3 ``mux2``, 2 ``nand2``, 2 ``nor3``, 2 ``xnor2``, 1 ``a21oi``,
 1 ``nor2`` and 1 ``xor2``. A script (``eco/map_spares.py``) then lays them
-onto the routed database. Each gate takes the free spare of its type nearest
-the changed register, so the two groups by line control serve them all. Each
+onto the routed database. Each gate first takes the free spare of its type
+nearest the changed register. Where those spares' pins are covered, that
+choice can reach a far group: on one base a spare ``nor3`` drove a spare
+``o21ai`` 400 um away at a 2.86 ns slew (run slews-2). The script therefore
+improves the choice by connectivity. It moves a gate to another free spare of
+its type, or swaps two gates of a type, while the patch's wire falls,
+estimated from the spares' centres and the distance of each tapping pin to the
+base net's wiring. Each
 register takes a spare flip-flop, after the script has traced its clock and
 reset pins back to the same roots as the changed register's. The spare
 flip-flops keep their clock, reset and scan connections, so the new registers

@@ -70,3 +70,30 @@ and moved cells by up to 242 um in legalization (16% more wire), so the trial wa
 cause not traced further.
 
 Trial E is what the flow takes (Design plan, Speed grades).
+
+The ECO on trial E
+------------------
+
+Trial E was carried through routing (one clean repair round, setup +0.282 ns and hold +0.142 ns
+on the flow's extraction), fill and the ECO, and the ECO's top was timed by sign-off's timing
+groups at 115.2 MHz. The ECO's mapping of release 1.6 took the nearest free spare of each type.
+On this base the spares by line control had covered pins, so it took ``spare_2_o21ai_1_0`` at
+x = 1546.8 um, 350 um from the changed register, and sign-off's electrical check failed::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst spare_2_o21ai_1_0/A2 2.868 ns (at most 2.507),
+        spare_1_nor3_1_0/Y 2.863 ns (at most 2.507)
+
+Setup was +0.266 ns at 115.2 MHz, and flat timing at 128 MHz missed by 0.602 ns at
+``u_line_control.line_unpaired``. The router also left one short on Metal2 between the base's
+``net6435`` and the stub to ``line_active``, away from any spare, which the ECO's rounds did not
+take up.
+
+Two changes to the ECO followed. Its mapping now improves the first choice by connectivity
+(Design plan, Strobe-phase change), and a held net shorted to the ECO's wiring away from the
+spares is routed again in the next round. On the same base the patch's estimated wire fell from
+5,302 to 4,051 um, the router left no short, and sign-off's timing groups passed at 115.2 MHz
+with setup +1.149 ns and hold +0.109 ns, electrical included.
+
+The first release run of this change, from commit dc0a17f, was stopped at its ECO when trial E
+showed the failure; its partition sign-off had passed (17.829 mW) and its top's routing had
+given the same short. Release 1.7 was run again from the commit with the ECO's changes.
