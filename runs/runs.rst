@@ -620,6 +620,26 @@ and what followed.
      - 0
      - clean at every level, density rules included; IR top 0.354 / 0.393%, partition 0.066 / 0.074%
      - 81.60 / 90.66 mW ECO top, 81.57 mW base top (17.83 / 19.81 mW a partition), at 115.2 / 128 MHz
+   * - slews-1
+     - b189706 (signoff-23's build)
+     - the top alone
+     - slews at the slow corner on sign-off's extraction and with the fill's rise, the nets that the ECO taps
+     - 
+     - 
+     - 
+     - 
+     - 450 nets over 1 ns, 603 with the fill's rise (worst 2.644 ns)
+     - 
+   * - slews-2
+     - dc0a17f and trials
+     - the top from its floorplan (trial E to the ECO)
+     - slew targets, ECO tap load, partition feeds, endpoint margin; trial E routed with the ECO
+     - E: +0.282 top at routing; ECO top +1.149 at 115.2 MHz (spares by connectivity); flat with the fill's rise at 128 MHz -0.329 (select stage, reset recovery)
+     - E: -3.369 with the fill's rise at 128 MHz
+     - E: +0.142 top at routing, +0.109 ECO top
+     - E: 0 (19 rounds); slew targets did not settle
+     - E with the nearest spares: 2 slew pins over (electrical), 1 Metal2 short
+     - utilization 51.9% (E) to 57.5% (A)
 
 Releases
 --------
@@ -729,3 +749,5 @@ Records
 * `grade128-3 <grade128-3.rst>`_
 * `grade128-4 <grade128-4.rst>`_
 * `signoff-23 <signoff-23.rst>`_ (with grade128-5)
+* `slews-1 <slews-1.rst>`_
+* `slews-2 <slews-2.rst>`_
