@@ -296,11 +296,14 @@ Speed grades
 The block is built for two grades on one layout: 115.2 MHz (CORE_CLK and LCLK0 to LCLK3
 at 8.680 ns), for tiles that sample at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles
 that sample at 16.0 MSPS. The chip takes one GDS and one LEF, and its clock sets the
-grade. In release 1.6 (signoff-23) the 115.2 MHz grade is signed off. At 128 MHz
-sign-off passes at the partition and at the ECO's top, but the project's own bound on
-the metal fill's timing misses by 0.496 ns on the ECO's top, so the 128 MHz grade is not
-signed off (Releases, Release 1.6). A chip that runs the block at 128 MHz does so
-without that margin for the fill.
+grade. In release 1.7 (signoff-24) sign-off passes at every configuration of both
+grades. With the banks' reads and writes counted at their Liberty energies the cluster
+takes 83.54 mW at 115.2 MHz and 92.82 mW at 128 MHz, over its 83.0 and 92.2 mW goals,
+and at 128 MHz the project's own bound on the metal fill's timing misses by 0.329 ns at
+the select stage and the partition reset's recovery (Releases, Release 1.7). A chip that
+runs the block at 128 MHz does so without that margin for the fill. The port slacks,
+clocks and power below are release 1.6's; release 1.7 changes only the top's logic
+between the ports, and its figures were not read again from its hand-off.
 
 The interface budgets are the same at both grades, in ns: lane inputs valid 1.0 to 3.9
 ns after LCLKn at the pin, downlink inputs 0.5 to 3.5 ns and uplink outputs 4.7 ns from

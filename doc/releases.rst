@@ -14,6 +14,12 @@ is named beside it.
      - Commit
      - Run
      - Contents
+   * - 1.7
+     - 45b74c8
+     - signoff-24
+     - the ECO's tapped nets and the partitions' schedule pins driven for the ECO's load,
+       spares chosen by connectivity, the banks' power counted in full. Sign-off passes at
+       both grades; the power goals are missed at both, and ``fill_bound`` at 128 MHz.
    * - 1.6
      - b189706
      - signoff-23
@@ -59,6 +65,80 @@ called for it. Release 1.3 changes its function by a patch to that RTL
 (``eco/rtl.patch``), laid onto the routed top as a metal-only ECO, so ``rtl/`` still
 builds the base. A later RTL change needs a reason from a report, a review finding or
 a failing test.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit 45b74c8, run signoff-24. It keeps release 1.6's partition and its
+two grades on one layout. At the top, the base's repair reads 0.15 pF more on each copy of
+the outputs of the nine registers that the ECO taps, 24 ``sg13g2_buf_4`` feed the
+partitions' schedule and firing pins, and the ECO chooses its spares by connectivity
+(Design plan, Speed grades and Strobe-phase change; runs slews-1 and slews-2).
+
+Sign-off
+~~~~~~~~
+
+Sign-off gives ``SIGNOFF PASS`` at all five configurations: the partition at 115.2 and
+128 MHz (28 checks each), the base's top (30) and the ECO's top at both grades (31 each).
+At 115.2 MHz every own check passes but ``bank_power``. At 128 MHz ``fill_bound`` fails as
+well: flat setup with the fill's bound misses by 0.329 ns (TNS -3.369 ns) over 24
+endpoints, 8 in the select stage into ``sum_a`` and 16 in the registered partition reset's
+recovery into ``u_tile0``'s configuration registers. The nets that the ECO taps, which set
+release 1.6's miss, no longer miss. Flat setup on sign-off's extraction passes at both
+grades (+0.085 ns).
+
+The own check ``bank_power`` counts each bank read and write at its typical Liberty
+energy in place of sign-off's bank figure, which weights the bank clock's energies by the
+product of the enables' duties (Integration notes, Power). With it the cluster takes
+83.542 mW against its 83.0 mW goal at 115.2 MHz and 92.815 mW against 92.2 mW at 128 MHz,
+so neither grade is signed off in full. The misses stand in ``tb/pending`` as
+``fill_bound_128mhz``, ``bank_power_115mhz`` and ``bank_power_128mhz``, with a ``tool:``
+row on sign-off's ``power`` check.
+
+Layout
+~~~~~~
+
+The partition is rebuilt from release 1.6's inputs and is the same layout (17.829 mW,
+Metal2 density 35.07%). A slew target for every net of the top was tried and not taken,
+since its repeaters filled the central strip and global routing did not settle (run
+slews-2), so the top's nets over 1 ns stay open. CORE_CLK's skew is 0.582 ns on sign-off's
+extraction and 0.662 ns with the fill's rise. The first run of this change, from commit
+dc0a17f, was stopped at its ECO, whose nearest spares broke the slew limit on this base
+(run slews-2).
+
+Figures
+~~~~~~~
+
+The targets table of run signoff-24 is in the README, and the before-and-after table
+against release 1.6 in the run record signoff-24.
+
+Closed
+~~~~~~
+
+* R72: the banks' power is counted by the own check ``bank_power``, and its miss is listed.
+* The ECO's tapped nets (``strobe``, ``align_beat[1]``, ``align_beat[2]``, ``line_role``)
+  no longer miss the fill's bound at 128 MHz.
+* The ECO's spares no longer break the slew limit where the nearest spares' pins are
+  covered, and a short that its router leaves away from the spares is routed again.
+* The README is short, and the release history is in this document.
+
+Open items
+~~~~~~~~~~
+
+Release 1.6's open items below stand, apart from R72, with these changes:
+
+* The 128 MHz grade misses ``fill_bound`` by 0.329 ns at the select stage, whose select
+  register reaches the adders through ``sg13g2_buf_1`` chains over 0.22 to 0.28 pF at
+  slews up to 1.74 ns, and at the partition reset's recovery, through the reset bypass's
+  ``sg13g2_o21ai_1`` over 0.10 pF at 1.55 ns. Both capture 0.35 to 0.57 ns before they
+  launch. A designed drive for those nets, as for the ECO's taps, is the next step.
+* The cluster misses its power goal at both grades with the banks counted in full.
+* Sign-off's power check undercounts the banks (``tool:`` row in ``tb/pending``).
+* 450 of the ECO's top's nets have slews over 1 ns on sign-off's extraction, and 658 with
+  the fill's rise, up to 2.66 ns (``scripts/net_slews.tcl`` on signoff-24's build). Of the
+  nets that the ECO taps only ``u_align_schedule.sched_seen`` stays over 1 ns with the
+  fill's rise (1.233 ns). The tap load acts where the repair sizes for timing, and on slew
+  only where it takes a net past the kit's limit.
 
 Release 1.6
 -----------

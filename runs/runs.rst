@@ -640,6 +640,16 @@ and what followed.
      - E: 0 (19 rounds); slew targets did not settle
      - E with the nearest spares: 2 slew pins over (electrical), 1 Metal2 short
      - utilization 51.9% (E) to 57.5% (A)
+   * - signoff-24
+     - 45b74c8
+     - both levels and the ECO
+     - release 1.7: make signoff and make handoff from a clean checkout; SIGNOFF PASS at all five configurations; fill_bound fails at 128 MHz, bank_power at both grades
+     - 0.000 / +0.085 partition, +1.149 / +0.282 ECO top, flat +0.085 at both; with the fill's rise +0.079 / -0.329 (select stage, partition reset recovery)
+     - 0.000; with the fill's rise at 128 MHz -3.369
+     - +0.065 partition, +0.109 ECO top, flat +0.064; with the fill's rise +0.056
+     - 0
+     - clean at every level, density rules included; IR top 0.353 / 0.392%, partition 0.066 / 0.074%
+     - 81.50 / 90.55 mW ECO top (17.83 / 19.81 mW a partition); 83.54 / 92.82 mW with the banks in full, at 115.2 / 128 MHz
 
 Releases
 --------
@@ -687,6 +697,13 @@ Releases are named by their commit and the run that signs them off.
      - one layout built at 7.8125 ns for two speed grades: signed off at
        115.2 MHz; at 128 MHz sign-off passes but the own check ``fill_bound``
        misses, so the 128 MHz grade is not signed off (grade128-1 to grade128-5)
+   * - 1.7
+     - 45b74c8
+     - signoff-24
+     - the ECO's tapped nets and the partitions' schedule pins driven for the ECO's
+       load, the ECO's spares by connectivity, the banks' power counted in full:
+       sign-off passes at both grades; the power goals are missed at both, and
+       ``fill_bound`` at 128 MHz (slews-1, slews-2)
 
 Records
 -------
@@ -751,3 +768,4 @@ Records
 * `signoff-23 <signoff-23.rst>`_ (with grade128-5)
 * `slews-1 <slews-1.rst>`_
 * `slews-2 <slews-2.rst>`_
+* `signoff-24 <signoff-24.rst>`_

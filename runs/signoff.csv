@@ -1,49 +1,49 @@
 name,figure,value
 mbf_cluster,bench_cycles_per_sample,8
 mbf_cluster,bench_max_lane_latency_cycles,5.979
-mbf_cluster,cell_area_um2,225252
+mbf_cluster,cell_area_um2,223766
 mbf_cluster,core_area_um2,4.15832e+06
 mbf_cluster,die_area_um2,4.28958e+06
 mbf_cluster,excepted_endpoints,12
 mbf_cluster,exceptions,8
-mbf_cluster,hold_slack_ns,0.147892
+mbf_cluster,hold_slack_ns,0.064598
 mbf_cluster,max_delays_ns,5
 mbf_cluster,period_ns,8.68
-mbf_cluster,power_mw,81.5717
-mbf_cluster,setup_slack_ns,1.08143
+mbf_cluster,power_mw,81.4777
+mbf_cluster,setup_slack_ns,1.14933
 mbf_cluster,synth_cells,3416
 mbf_cluster,timed_endpoints,8864
-mbf_cluster,wire_length_um,1.55573e+06
+mbf_cluster,wire_length_um,1.53009e+06
 mbf_cluster_eco,bench_cycles_per_sample,8
 mbf_cluster_eco,bench_max_lane_latency_cycles,5.979
-mbf_cluster_eco,cell_area_um2,225252
+mbf_cluster_eco,cell_area_um2,223766
 mbf_cluster_eco,core_area_um2,4.15832e+06
 mbf_cluster_eco,die_area_um2,4.28958e+06
 mbf_cluster_eco,excepted_endpoints,12
 mbf_cluster_eco,exceptions,8
-mbf_cluster_eco,hold_slack_ns,0.147892
+mbf_cluster_eco,hold_slack_ns,0.108988
 mbf_cluster_eco,max_delays_ns,5
 mbf_cluster_eco,period_ns,8.68
-mbf_cluster_eco,power_mw,81.5994
-mbf_cluster_eco,setup_slack_ns,1.08143
+mbf_cluster_eco,power_mw,81.5029
+mbf_cluster_eco,setup_slack_ns,1.14933
 mbf_cluster_eco,synth_cells,3424
 mbf_cluster_eco,timed_endpoints,8872
-mbf_cluster_eco,wire_length_um,1.56144e+06
+mbf_cluster_eco,wire_length_um,1.53408e+06
 mbf_cluster_eco_128,bench_cycles_per_sample,8
 mbf_cluster_eco_128,bench_max_lane_latency_cycles,5.98
-mbf_cluster_eco_128,cell_area_um2,225252
+mbf_cluster_eco_128,cell_area_um2,223766
 mbf_cluster_eco_128,core_area_um2,4.15832e+06
 mbf_cluster_eco_128,die_area_um2,4.28958e+06
 mbf_cluster_eco_128,excepted_endpoints,12
 mbf_cluster_eco_128,exceptions,8
-mbf_cluster_eco_128,hold_slack_ns,0.147892
+mbf_cluster_eco_128,hold_slack_ns,0.108988
 mbf_cluster_eco_128,max_delays_ns,5
 mbf_cluster_eco_128,period_ns,7.8125
-mbf_cluster_eco_128,power_mw,90.6567
-mbf_cluster_eco_128,setup_slack_ns,0.213927
+mbf_cluster_eco_128,power_mw,90.5496
+mbf_cluster_eco_128,setup_slack_ns,0.281829
 mbf_cluster_eco_128,synth_cells,3424
 mbf_cluster_eco_128,timed_endpoints,8872
-mbf_cluster_eco_128,wire_length_um,1.56144e+06
+mbf_cluster_eco_128,wire_length_um,1.53408e+06
 mbf_tile,bench_cycles_per_sample,8
 mbf_tile,bench_max_lane_latency_cycles,5.979
 mbf_tile,cell_area_um2,318396

@@ -89,7 +89,7 @@ def main(build, make_log, top_signoff="mbf_cluster_eco"):
     bound_verdict = {name: match(rf"^(PASS|FAIL) fill_bound timing, {re.escape(label)} ", log,
                                  f"the make log (fill bound at {label})") for name, _, label in GRADES}
 
-    bank_power = {name: match(rf"^(PASS|FAIL) bank_power, {re.escape(label)}: the cluster takes ([\d.]+) mW", log,
+    bank_power = {name: match(rf"^(PASS|FAIL) bank_power, {re.escape(label)} \([\d.]+ ns\): the cluster takes ([\d.]+) mW", log,
                               f"the make log (bank power at {label})") for name, _, label in GRADES}
 
     core = match(r"^PASS CORE_CLK\s+\d+ pins, latency ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns",

@@ -8,93 +8,83 @@ compresses them with a length-8 Golay pair and adds firing A's partials, held in
 (one tile's share) is placed four times along the south edge, with the banks and the
 top logic north of it. One layout serves two speed grades, 115.2 MHz and 128 MHz.
 
-<img src="runs/pictures/mbf_cluster_route_signoff-23.png" alt="mbf_cluster after routing, before fill (run signoff-23, release 1.6)" width="480">
+<img src="runs/pictures/mbf_cluster_route_signoff-24.png" alt="mbf_cluster after routing, before fill (run signoff-24, release 1.7)" width="480">
 
 ## Status
 
-The latest release is 1.6, commit b189706, run signoff-23 (`make signoff`, then
+The latest release is 1.7, commit 45b74c8, run signoff-24 (`make signoff`, then
 `make handoff`, from a clean checkout).
 
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
-| 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `bank_power` misses the power goal by 0.638 mW | no, power goal missed |
-| 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.496 ns, `bank_power` by 0.722 mW | no |
+| 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `bank_power` misses the power goal by 0.542 mW | no, power goal missed |
+| 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.329 ns, `bank_power` by 0.615 mW | no |
 
 Sign-off's power check counts each bank read and write at about 1/32 of its Liberty
-energy. The own check `bank_power` counts the banks in full, and the cluster then takes
-83.638 mW against 83.0 mW at 115.2 MHz and 92.922 mW against 92.2 mW at 128 MHz. The
-misses stand in `tb/pending` as `fill_bound_128mhz`, `bank_power_115mhz` and
-`bank_power_128mhz`, with a `tool:` row on sign-off's power check. Earlier releases, closed items
-and before-and-after tables are in Releases (`doc/releases.rst`).
+energy, so the own check `bank_power` counts the banks in full, and the cluster then
+misses its power goal at both grades. The misses stand in `tb/pending` with their
+figures. Earlier releases, closed items and before-and-after tables are in Releases
+(`doc/releases.rst`).
 
 ## Targets and results
 
-From run signoff-23 by `scripts/run_figures.py build LOG mbf_cluster_eco`. Top figures
-are the ECO's top's, but global-route overflow is the base's top's, since the ECO
-routes only its changed nets. A figure without a period is shown in both columns.
-The power goals are the plan's.
+From run signoff-24 by `scripts/run_figures.py build LOG mbf_cluster_eco`. Top figures
+are the ECO's top's, global-route overflow the base's top's. The power goals are the
+plan's. Setup and hold include 5% OCV and 0.3 / 0.05 ns uncertainty. The partition's
++0.000 ns is the lockup latch `scan_lockup0`, which borrows. Bank figures are estimates.
 
 | Target | Limit | 115.2 MHz | 128 MHz |
 |---|---|---|---|
 | throughput, core cycles per sample | 8 | 8.000 (bench `test=workload`) | 8.000 (bench `test=workload`) |
 | lane pin to delay-line entry | 10 cycles | 5.979 cycles (bench `test=drift`); latency check 5.979 | 5.980 cycles (bench `test=drift`) |
 | drift run: no overflow, underflow or misaligned sample | pass | pass | pass |
-| power on the sustained workload, typical corner, top / partition | 83.0 / 18.5 mW at 115.2 MHz, 92.2 / 20.5 mW at 128 MHz (own goals) | 81.599 / 17.829 mW | 90.657 / 19.808 mW |
+| power on the sustained workload, typical corner, top / partition | 83.0 / 18.5 mW at 115.2 MHz, 92.2 / 20.5 mW at 128 MHz (own goals) | 81.503 / 17.829 mW | 90.550 / 19.808 mW |
+| power with the banks at their Liberty energies, cluster (own check `bank_power`) | 83.0 mW at 115.2 MHz, 92.2 mW at 128 MHz (own goals) | fail: 83.542 mW | fail: 92.815 mW |
 | die area, partition / top | 580,000 / 4,300,000 um2 | 577,353 / 4,289,579 um2 | 577,353 / 4,289,579 um2 |
 | partition setup, slow corner | 0 ns | +0.000 ns (func), +7.143 ns (shift) | +0.085 ns (func), +7.143 ns (shift) |
 | partition hold, fast / slow corner | 0 ns | +0.065 ns / +0.232 ns (func), +0.065 ns / +0.232 ns (shift) | +0.065 ns / +0.232 ns (func), +0.065 ns / +0.232 ns (shift) |
 | partition port skew, func / shift | 0.3 / 0.8 ns | 0.216 / 0.346 ns | 0.216 / 0.346 ns |
-| top setup, slow corner | 0 ns | +1.081 ns (func), +17.401 ns (shift) | +0.214 ns (func), +17.401 ns (shift) |
-| top hold, every corner and mode | 0 ns | +0.148 ns | +0.148 ns |
+| top setup, slow corner | 0 ns | +1.149 ns (func), +17.513 ns (shift) | +0.282 ns (func), +17.513 ns (shift) |
+| top hold, every corner and mode | 0 ns | +0.109 ns | +0.109 ns |
 | top electrical limits | none over | none over | none over |
-| CORE_CLK insertion, flat across the levels | 4.6 ns | 2.526 to 3.173 ns | 2.526 to 3.173 ns |
-| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.647 ns | 0.647 ns |
-| LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.163 to 1.227 ns / 0.055 ns | 1.163 to 1.227 ns / 0.055 ns |
-| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.071 / 0.426 ns (slow) | 3.071 / 0.426 ns (slow) |
-| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.066% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.354% (fed at its sources, 32 points on VDD and 34 on VSS) | partition 0.074% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.393% (fed at its sources, 32 points on VDD and 34 on VSS) |
-| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest mbf_tile 60.0% (VDD Via3), mbf_cluster_eco 52.8% (VDD Via4) | pass, highest mbf_tile_128 66.6% (VDD Via3), mbf_cluster_eco_128 58.7% (VDD Via4) |
-| flat timing across the levels | 0 ns | setup +0.085 ns (func, slow), hold +0.065 ns (worst of both modes and corners) | setup +0.085 ns (func, slow), hold +0.065 ns (worst of both modes and corners) |
-| flat timing with the fill's rise (own check `fill_bound`) | 0 ns | pass: setup +0.079 ns (func, slow), hold +0.056 ns (worst of both modes and corners) | fail: setup -0.496 ns (func, slow), hold +0.056 ns (worst of both modes and corners) |
-| metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.78% (+0.78) | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.78% (+0.78) |
-| utilization after placement | 52% +-3 | partition 50.9%, top 51.7% | partition 50.9%, top 51.7% |
+| CORE_CLK insertion, flat across the levels | 4.6 ns | 2.527 to 3.109 ns | 2.527 to 3.109 ns |
+| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.582 ns | 0.582 ns |
+| LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.163 to 1.219 ns / 0.055 ns | 1.163 to 1.219 ns / 0.055 ns |
+| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.131 / 0.426 ns (slow) | 3.131 / 0.426 ns (slow) |
+| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.066% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.353% (fed at its sources, 32 points on VDD and 34 on VSS) | partition 0.074% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.392% (fed at its sources, 32 points on VDD and 34 on VSS) |
+| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest mbf_tile 60.0% (VDD Via3), mbf_cluster_eco 56.8% (VSS Via4) | pass, highest mbf_tile_128 66.6% (VDD Via3), mbf_cluster_eco_128 63.1% (VSS Via4) |
+| flat timing across the levels | 0 ns | setup +0.085 ns (func, slow), hold +0.064 ns (worst of both modes and corners) | setup +0.085 ns (func, slow), hold +0.064 ns (worst of both modes and corners) |
+| flat timing with the fill's rise (own check `fill_bound`) | 0 ns | pass: setup +0.079 ns (func, slow), hold +0.056 ns (worst of both modes and corners) | fail: setup -0.329 ns (func, slow), hold +0.056 ns (worst of both modes and corners) |
+| metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.80% (+0.80) | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.80% (+0.80) |
+| utilization after placement | 52% +-3 | partition 50.9%, top 52.0% | partition 50.9%, top 52.0% |
 | global route overflow, top | 0 | 0 | 0 |
-| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220 | pass, 0 over 220 / pass, 0 over 220 |
+| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220, highest standing 208.3 | pass, 0 over 220 / pass, 0 over 220, highest standing 208.3 |
 | DRC and LVS | clean | clean at both levels | clean at both levels |
 | scan shift, every chain, final netlists | pass | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) |
 | four-state reset simulation | no unknown control output | pass | pass |
 | mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 100.0% / 95% | partition 96.7% / 90%, top 100.0% / 95% |
 | line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition | 100% / 100% at the top, 100% / 100% in the partition |
-<!-- mbf_tile: sign-off verdict PASS, version 1.6d -->
-<!-- mbf_cluster_eco: sign-off verdict PASS, version 1.6d -->
-<!-- mbf_tile_128: sign-off verdict PASS, version 1.6d -->
-<!-- mbf_cluster_eco_128: sign-off verdict PASS, version 1.6d -->
-
-Setup and hold include 5% OCV and 0.3 / 0.05 ns uncertainty. The partition's +0.000 ns
-is the lockup latch `scan_lockup0`, which borrows. Bank figures are estimates.
 
 ## Open items
 
-Each is given in full in Releases, Release 1.6.
+Each is given in full in Releases.
 
-- 128 MHz is not signed off: `fill_bound` -0.496 ns, 57 endpoints on the ECO's top.
-- No synchronizer MTBF at 128 MHz, since the kit gives no time constant (R66).
-- The cluster misses its power goal at both grades with the banks counted in full (R72).
+- 128 MHz: `fill_bound` -0.329 ns at the select stage and the partition reset's recovery.
+- Power goals missed at both grades with the banks counted in full (R72).
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
+- 450 top nets over 1 ns of slew; a slew target did not route (slews-1, slews-2).
+- No synchronizer MTBF at 128 MHz, since the kit gives no time constant (R66).
 - The chip must feed every strap at both ends (one end: 1.098%).
 - `current_density` reads the LEF's via figures per cut area, the lower reading.
-- Partition TopMetal2 density 25.83% and TopMetal1 27.63%, near the rule's 25%.
-- Partition Metal2 density 35.07%, 0.07 points of margin.
+- Partition density near the rules: Metal2 35.07%, TopMetal2 25.83%, TopMetal1 27.63%.
 - The fill bound raises nets far above their own rise, and the SPEF leaves fill out.
-- ECO routing keeps single spacing at the trunks, and its corridors are not refilled (R45).
-- Metal5 fill over the banks couples to wiring that their timing views lack (R50).
-- The ECO bench's new checks reuse existing runs' stimulus, and its start windows cover L = 1.
-- Mutant 93 survives, equivalent under an argued assumption (mutants-4).
+- ECO routing keeps single spacing at the trunks, its corridors not refilled (R45).
+- Metal5 fill over the banks couples to wiring that their views lack (R50).
+- The ECO bench's new checks reuse existing stimulus; mutant 93 survives (mutants-4).
 - `make power-breakdown` stops at the spare cells.
-- 416 elastic-buffer flops still load on a free lane clock (power-3).
+- 416 elastic-buffer flops load on a free lane clock (power-3).
 - No downsizing on paths with slack after closure.
-- Partition lane reset recovery holds +0.074 ns (power-3, R29).
-- The top's central strip is saturated on Metal3 and Metal5 (route-stall-1).
-- The trunk rule costs 0.139 ns at global route (clock-trunk-1).
+- The central strip is saturated on Metal3 and Metal5 (route-stall-1).
 - Crosstalk analysis not run.
 
 ## Documents
