@@ -9,9 +9,12 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-Release 1.6 (run signoff-23, a ``make signoff`` followed by ``make handoff`` from a
-clean checkout of commit b189706) is one layout for two speed grades, 115.2 and
-128 MHz, and is signed off at 115.2 MHz only (Speed grades below). Its own figures are
+Release 1.7 (run signoff-24, a ``make signoff`` followed by ``make handoff`` from a
+clean checkout of commit 45b74c8) changes the top's logic between the ports of release
+1.6's layout and passes sign-off at both grades. With the banks counted in full it
+misses the power goal at both, and at 128 MHz the fill's bound as well (Speed grades
+below, Power). Release 1.6 (run signoff-23, from commit b189706) is one layout for two
+speed grades, 115.2 and 128 MHz, and was signed off at 115.2 MHz only. Its own figures are
 in the Speed grades subsection and name signoff-23; the tables elsewhere keep the runs
 that they name, and their layouts are release 1.4's and 1.5's. Release 1.6 changed the
 layout of both levels (built at 7.8125 ns), not the outline, the pins or the supply
