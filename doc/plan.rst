@@ -726,6 +726,15 @@ drivers instead:
 These settings act in the top's flow only, and not in its global placement,
 which keeps its repair from a rough placement.
 
+On release 1.7's layout (run signoff-24) the nets that the ECO taps pass the
+fill's bound at 128 MHz. It still misses by 0.329 ns at 24 endpoints, on two
+nets of the same kind that the ECO does not touch: the select register's
+branches into ``sum_a``, three ``sg13g2_buf_1`` over up to 0.28 pF, and the
+reset bypass's ``sg13g2_o21ai_1`` over 0.10 pF on the registered partition
+reset. Both also capture 0.35 to 0.57 ns before they launch. The tap load only
+steers sizing for timing, so ``u_align_schedule.sched_seen`` keeps a 1.23 ns
+slew with the fill's rise.
+
 Power and IR at 128 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
