@@ -9,8 +9,8 @@
 +    output           grid_set
  );
  
-     localparam IDLE      = 2'd0;
-@@ -47,6 +48,9 @@
+     localparam IDLE     = 2'd0;
+@@ -46,6 +47,9 @@
          end
      end
  

@@ -8,16 +8,15 @@ module mbf_align_schedule (
     output reg       sched
 );
 
-    localparam IDLE      = 2'd0;
-    localparam OBSERVING = 2'd1;
-    localparam ARMED     = 2'd2;
-    localparam RUNNING   = 2'd3;
+    localparam IDLE     = 2'd0;
+    localparam STARTING = 2'd1;
+    localparam ARMED    = 2'd2;
+    localparam RUNNING  = 2'd3;
 
     reg [3:0] head0_q;
     reg [3:0] running_q;
     reg [1:0] phase;
     reg       second;
-    reg       late;
     reg       sched_seen;
     reg       join_seen;
 
@@ -54,16 +53,15 @@ module mbf_align_schedule (
     // line holds it off too, so that the line keeps its frames to the end
     wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen & ~line_active;
 
-    // t = 0 is the observed cycle, one behind this one, and the first join
-    // is at t = 9 + L, so the beat is loaded with 3 - L once L is known
-    wire [1:0] latest = any_head0 ? 2'd2 : {1'b0, late};
-    wire [2:0] first_beat = 3'd3 - {1'b0, latest};
-
+    // The start is decided in t = 2 and loads the beat at once, so that the new grid's first whole frame
+    // begins at t = 4 and no line can take the frame that spans the load. The schedule runs from t = 5,
+    // so the first join is at t = 12, when a lane up to three cycles later than the one that started it
+    // still has its beat-0 word visible, and one up to three cycles earlier has it visible at the start
+    // of the hold window.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
             second <= 1'b0;
-            late <= 1'b0;
             sched <= 1'b0;
             beat <= 3'd0;
         end else begin
@@ -71,18 +69,16 @@ module mbf_align_schedule (
             case (phase)
                 IDLE:
                     if (start) begin
-                        phase <= OBSERVING;
+                        phase <= STARTING;
                         second <= 1'b0;
-                        late <= 1'b0;
+                        beat <= 3'd7;
                     end
-                OBSERVING:
+                STARTING:
                     if (!second) begin
                         second <= 1'b1;
-                        late <= any_head0;
                     end else begin
                         phase <= ARMED;
                         sched <= 1'b1;
-                        beat <= first_beat;
                     end
                 ARMED:
                     if (join_cycle)

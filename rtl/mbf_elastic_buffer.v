@@ -40,9 +40,17 @@ module mbf_elastic_buffer (
     wire [4:0]  read_level = write_pointer_synced - read_pointer;
     wire        visible = (read_level != 5'd0) && (read_level <= 5'd16);
     wire        load = (read_pop || !read_valid) && (visible || read_force);
-    wire        skip = read_skip && (read_level >= 5'd2) && (read_level <= 5'd16);
-    wire [4:0]  read_address = skip ? read_pointer + 5'd1 : read_pointer;
-    wire [4:0]  read_pointer_next = read_address + 5'd1;
+    wire [4:0]  read_pointer_plus1 = read_pointer + 5'd1;
+    wire [4:0]  read_pointer_plus2 = read_pointer + 5'd2;
+    wire [25:0] word_at_pointer;
+    wire [25:0] word_after_pointer;
+    wire        pointer_word_beat0 = word_at_pointer[25] && (word_at_pointer[24] == read_pointer[4]);
+
+    // A double discard never takes a beat-0 word with a matching lap bit, which becomes the head instead.
+    // Both words are read at once, so that the decision adds only a 2:1 mux to the storage paths.
+    wire        skip = read_skip && (read_level >= 5'd2) && (read_level <= 5'd16) && !pointer_word_beat0;
+    wire [4:0]  read_address = skip ? read_pointer_plus1 : read_pointer;
+    wire [4:0]  read_pointer_next = skip ? read_pointer_plus2 : read_pointer_plus1;
 
     // write side
     reg  [25:0] storage [0:15];
@@ -86,6 +94,9 @@ module mbf_elastic_buffer (
     end
 
     // read side
+    assign word_at_pointer = storage[read_pointer[3:0]];
+    assign word_after_pointer = storage[read_pointer_plus1[3:0]];
+
     mbf_sync2 #(
         .WIDTH(5)
     ) u_wr_gray_sync (
@@ -110,7 +121,7 @@ module mbf_elastic_buffer (
             read_valid <= 1'b0;
         end else begin
             if (load) begin
-                read_word <= storage[read_address[3:0]];
+                read_word <= skip ? word_after_pointer : word_at_pointer;
                 read_lap <= read_address[4];
                 read_pointer <= read_pointer_next;
                 rd_gray <= read_pointer_next ^ (read_pointer_next >> 1);
