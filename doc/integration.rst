@@ -927,17 +927,17 @@ a lasting frequency offset shows as a steady phase walk.
 
    * - Condition
      - Result
-   * - any phase of a lane clock against CORE_CLK and the other lane clocks at the
-       schedule start
+   * - any phase of a lane clock against CORE_CLK, with the lanes' beat-0 words within
+       one cycle of each other at the schedule start
      - joins at the common sample index
-   * - walk of up to one period in either direction after the join
+   * - walk of up to one period in either direction after the join, so beat-0 words
+       within the lane spread of three cycles
      - no overflow, underflow or misaligned sample, latency at most 10 core cycles
-   * - walk beyond one period after the join
+   * - lanes beyond the lane spread
      - outside the specification. A late lane drops out on the lap bit once the read
-       side overtakes its writes.
-   * - rejoin after a lane reset or dropout
-     - possible up to one period later or two periods earlier than the latest lane was
-       at the schedule start
+       side overtakes its writes, and a lane outside the join window stays out.
+   * - rejoin after a lane reset or dropout, or a new schedule start
+     - joins at the common sample index while every lane stays within the lane spread
    * - lane clock or ``laneN_valid`` stopped
      - tile drops out and rejoins with its first beat-0 word in the join window
 

@@ -82,9 +82,10 @@ tiles. A tile is either *waiting* or *running*.
 Waiting tile
   It reads and discards its head in every cycle in which the head is visible,
   and discards two words in a cycle when two are visible, so that a backlog
-  left by a slip or a dropout drains. It keeps a visible head that is beat 0
-  with a matching lap bit during the hold window, the three cycles before a
-  join cycle. A join cycle
+  left by a slip or a dropout drains. A double discard never takes a beat-0
+  word with a matching lap bit; that word becomes the head. The tile keeps a
+  visible head that is beat 0 with a matching lap bit during the hold window,
+  the six cycles before a join cycle. A join cycle
   is a cycle in which the schedule runs and ``align_beat`` = 0. A waiting
   tile whose head in a join cycle is a visible beat-0 word with a matching
   lap bit reads it there and is running from that read on.
@@ -110,18 +111,28 @@ While a tile waits, or while its lane or the core is in reset, zeros enter
 its delay lines in place of its elements, and the cluster keeps emitting on
 schedule.
 
+The lanes must keep their beat-0 words within the *lane spread* of three
+cycles: from a schedule start until the schedule stops, the beat-0 words of
+any two lanes, at any two times, reach the pins within three core cycles of
+each other. This is one cycle between the lanes at the start and a walk of up
+to one period per lane in either direction. Every tile within the spread
+joins at one sample index.
+
 The schedule starts when no tile is running, no line is active and a waiting
-tile shows a visible beat-0 head. The first such cycle is t = 0. Line control notes the last cycle
-L in t = 0 to 2 in which any waiting tile shows a visible beat-0 head. The
-first join cycle is t = 9 + L, so the latest lane of the first frame joins one
-cycle after the earliest possible one, and every tile that arrives within two
-cycles of the first joins in the same cycle. The schedule then runs until no
+tile shows a visible beat-0 head. The first such cycle, in which the
+synchronized write pointer first shows that beat-0 word, is t = 0. The start
+is decided in t = 2, where ``align_beat`` is loaded so that t = 4 begins a
+frame. The first join cycle is t = 12. The next beat-0 word of the lane that
+started the schedule becomes visible in t = 8, four cycles before the join,
+and that of a lane up to three cycles later or earlier one to seven cycles
+before it, so every tile within the spread joins in the same cycle. The
+schedule then runs until no
 tile has been running for two cycles and no line is active, and starts again
 as above. A line whose tiles all drop out therefore keeps its frames to the
 end, with zeros. Where a schedule starts, ``align_beat`` is loaded anew, so
 the frame that spans the load can repeat or skip beats. That frame is not
 defined by the arithmetic below, and no line can take it as a sample, since
-sample 0 of a line is a whole frame after its strobe.
+a strobe early enough to do so holds the start off.
 
 A double discard moves the read pointer by two in one cycle, so the write
 side's synchronized copy of it can be off by one for a cycle. The write side
@@ -132,15 +143,14 @@ A tile that leaves its own reset, or that dropped out, joins alone in a later
 join cycle J of the running schedule, with the first beat-0 word that is its
 head in the hold window or in J itself. It then reads the same sample index as
 the running tiles. That beat-0 word must become visible in one of the cycles
-J - 4 to J - 1, at the end of the last of which the running tiles read their
+J - 7 to J - 1, at the end of the last of which the running tiles read their
 own beat-0 word. A beat-0 word that becomes visible in J or later is discarded
 in the cycle after, since the hold window lies wholly before J, so a late tile
 never carries a frame to the next join cycle. It stays waiting, with its
 status showing it, as does a tile whose beat-0 word becomes visible before
-J - 4. At the schedule start the latest lane's beat-0 word becomes visible in
-J - 2, so a lane can rejoin after walking up to one period later or two
-periods earlier than that lane was at the start. A lane at one of these
-bounds can fall on either side of it, depending on how its synchronizer
+J - 7. The lane that started the schedule had its beat-0 words visible in
+J - 4, so every lane within the lane spread rejoins. A lane at the bound of
+the spread can fall on either side of it, depending on how its synchronizer
 resolves.
 
 Latency and occupancy
@@ -148,10 +158,9 @@ Latency and occupancy
 
 The latency of a lane word is counted from the ``LCLKn`` edge that writes it to
 the core edge that writes it into the delay lines. It is at most 10 cycles
-for every word of every running lane, including a phase walk of one full
-period in either direction after the join. The buffer holds at most 5 words
-that the read side can see in any running or waiting state, so it never
-overflows while its lane writes contiguous frames.
+for every word of every running lane within the lane spread. The buffer holds
+at most 7 words that the read side can see in any running or waiting state,
+so it never overflows while its lane writes contiguous frames.
 
 The channel-0 uplink word of sample s of a B line is valid exactly
 ``UPLINK_LATENCY`` cycles after the cycle in which beat 0 of frame s is
@@ -244,10 +253,10 @@ Frame grid and strobe phase
 
 The beat-0 delay-line writes of a cluster fall on a grid of ``CORE_CLK``
 edges E_n = G + 8n, n being the frame. The grid is set when the schedule
-starts, by the latest of the lanes that start it: if that lane's clock writes
-its beat-0 word in the cycle that begins at edge Q, the word enters the delay
-lines on edge Q + 5, or on Q + 6 when the write is too close to edge Q + 1 for
-the synchronizer to be sure. For the strobes, a schedule start sets its grid
+starts, by the lane that starts it: if that lane's clock writes the beat-0
+word that makes t = 0 in the cycle that begins at edge Q, the grid edges are
+Q + 7 + 8k, or Q + 8 + 8k when the write is too close to edge Q + 1 for the
+synchronizer to be sure. For the strobes, a schedule start sets its grid
 at edge R, the edge that begins its cycle t = 5 (cycles numbered as in Elastic
 buffer and alignment): a strobe sampled at R or later is timed on the new grid.
 A strobe sampled at t = 0 or t = 1 is accepted before the start is decided and
@@ -444,8 +453,8 @@ buffer. Number the ``CORE_CLK`` edges from the first that samples
 From then on it clears the write side asynchronously, through the lane side's
 reset synchronizer, and it clears the read side and the frame aligner
 synchronously at edge 3, so that the read side ignores the storage and the
-write pointer while the write side is cleared. Zeros enter tile n's delay
-lines from edge 3 on, and lane words sampled after edge 2 are not written.
+write pointer while the write side is cleared. Until edge 3 the tile's head
+counts for a schedule start. Zeros enter tile n's delay lines from edge 3 on, and lane words sampled after edge 2 are not written.
 Tile n stops running and its elements are zeros until it joins again as
 described above. The other tiles, the schedule and any active line are not
 disturbed. On release, the synchronized lane reset rises at the second

@@ -129,13 +129,17 @@ Alignment and latency
 ---------------------
 
 All tiles sample at the same instant, so their beat-0 words reach the pins
-within one core cycle of each other plus the drift. A waiting aligner keeps
-reading and discarding, so no buffer fills while another lane is late or in
-reset. It keeps a beat-0 head only in the three cycles before a join cycle.
-The first join is set from the latest of the lanes that show a beat-0 head
-within two cycles of the first, one cycle after the earliest possible join.
-From then on every buffer is read once per cycle, without gating on the
-synchronized pointers. The lap bit of each word tells a stale or overwritten
+within one core cycle of each other at a schedule start. Each lane can then
+walk up to one period either way, so the aligners accept a lane spread of
+three cycles. A waiting aligner keeps reading and discarding, so no buffer
+fills while another lane is late or in reset. It keeps a beat-0 head only in
+the six cycles before a join cycle. The first join is set from the first lane
+that shows a beat-0 head, whose next beat-0 word is then visible four cycles
+before the join, so a lane up to three cycles later still arrives before it
+and one up to three cycles earlier within the hold window. Where that lane
+is the latest, the window's late half goes unused, but no start can tell
+which lanes are missing. From then on every buffer is read once per cycle,
+without gating on the synchronized pointers. The lap bit of each word tells a stale or overwritten
 word from a good one, so a stopped lane or a slip is found even though a
 frame fits the buffer.
 
@@ -143,33 +147,33 @@ The latency of a lane word runs from the LCLK edge E that writes it to the
 core edge that writes it into the delay lines. The write pointer reaches the
 first synchronizer stage at the first core edge after E and the second one
 cycle later, so the word is visible in cycle V with 1 < V - E <= 2. It is
-read at the end of the join cycle J or a later cycle, and written into the
-delay lines one edge after that, at J + 2 for beat 0.
+in the read register in the join cycle J, or in a later cycle when it
+follows beat 0, and written into the delay lines at the end of that cycle,
+at J + 1 for beat 0.
 
 =====================================================  ===============
 Step                                                   Core cycles
 =====================================================  ===============
 write into storage on edge E                           0
 Gray pointer through both synchronizer stages          up to 2
-hold in the window before the join                     up to 3
+hold in the window before the join                     up to 6
 read register                                          1
 delay-line write                                       1
-latest case at the join                                7
-phase walk of one period early after the join          1
-worst case, against the limit of 10                    8
+worst case, a lane three cycles early, limit 10        10
 =====================================================  ===============
 
-The least latency is over 2 cycles, for a lane that joined at its latest and
-then walked one period late. Its word has then been in storage for more than
-a whole cycle before the read register samples it, against a 4.0 ns bound on
-the storage-to-read path.
+The least latency is 3 cycles, for a lane at the late bound of the
+spread, whose beat-0 words become visible in J - 1. Its words have then been
+in storage for at least two cycles before the read register samples them,
+against a 4.0 ns bound on the storage-to-read paths.
 
-Occupancy follows from the same count. At the join a lane has at most the
-head and three words behind it visible, and up to two more on their way
-through the synchronizer, so at most six words are written and unread, and
-seven after an early walk. The write side sees the read pointer two to three
-cycles late and so counts at most ten, below the level warning of 12 and the
-depth of 16. The drift run measures the latency of every word.
+Occupancy follows from the same count. A lane at the early bound has, when
+its tile joins, the head and six words behind it visible and up to two more
+on their way through the synchronizer, so eight words are written past the
+read pointer. The write side sees the read pointer two lane edges late, so
+it counts at most ten, and eleven when a synchronizer resolves late, below
+the level warning of 12 and the depth of 16. The drift run measures the
+latency of every word.
 
 Pair combiner and banks
 -----------------------
