@@ -94,8 +94,9 @@ Running tile
   It reads one word in every cycle, without regard to the synchronized write
   pointer. The word read in a join cycle must be beat 0 and every other word
   must not be, and every word must have a matching lap bit. A word that fails
-  either test is read and discarded, and makes the tile waiting again from
-  the next word on, with its dropout status set.
+  either test is read and discarded, zeros enter the delay lines in its place,
+  and the tile is waiting again from the next word on, with its dropout status
+  set.
 
 When a lane stops, because its clock stops or its valid is 0, its running tile
 reads on into slots that the lane has not written. If the lane writes its next
@@ -104,8 +105,10 @@ tile takes the following words in place of the lost ones, early by the length
 of the gap, until a beat-0 test fails, which takes at most eight words.
 Otherwise the tile reads the unwritten slot and drops out on its lap bit, and
 its read pointer has then passed that slot, so the lane's first word after the
-stop is never read. Either way the tile rejoins with the first beat-0 word
-after the failing or unread word.
+stop is never read. If the lane writes the slot in the cycle in which the tile
+reads it, the word read can mix its old and new contents, and the tile takes
+it or drops out as above. Either way the tile rejoins with the first beat-0
+word after the failing or unread word.
 
 While a tile waits, or while its lane or the core is in reset, zeros enter
 its delay lines in place of its elements, and the cluster keeps emitting on
@@ -118,21 +121,23 @@ each other. This is one cycle between the lanes at the start and a walk of up
 to one period per lane in either direction. Every tile within the spread
 joins at one sample index.
 
-The schedule starts when no tile is running, no line is active and a waiting
-tile shows a visible beat-0 head. The first such cycle, in which the
+The schedule starts when no tile is running, no line is active (a line no
+longer counts in the cycle of its status word) and a waiting tile shows a
+visible beat-0 head. The first such cycle, in which the
 synchronized write pointer first shows that beat-0 word, is t = 0. The start
 is decided in t = 2, where ``align_beat`` is loaded so that t = 4 begins a
 frame. The first join cycle is t = 12. The next beat-0 word of the lane that
 started the schedule becomes visible in t = 8, four cycles before the join,
 and that of a lane up to three cycles later or earlier one to seven cycles
-before it, so every tile within the spread joins in the same cycle. The
-schedule then runs until no
-tile has been running for two cycles and no line is active, and starts again
-as above. A line whose tiles all drop out therefore keeps its frames to the
+before it, so every tile within the spread joins in the same cycle. From its
+first join cycle on, the schedule runs until no tile has been running for two
+cycles and no line is active, but it never stops in a join cycle or in the
+cycle after one. It then starts again as above. A line whose tiles all drop out therefore keeps its frames to the
 end, with zeros. Where a schedule starts, ``align_beat`` is loaded anew, so
-the frame that spans the load can repeat or skip beats. That frame is not
-defined by the arithmetic below, and no line can take it as a sample, since
-a strobe early enough to do so holds the start off.
+the frame that spans the load can repeat or skip beats. That frame and every
+earlier one are not defined by the arithmetic below, and no line can take
+that frame as a sample, since a strobe early enough to do so holds the start
+off.
 
 A double discard moves the read pointer by two in one cycle, so the write
 side's synchronized copy of it can be off by one for a cycle. The write side
@@ -256,7 +261,9 @@ edges E_n = G + 8n, n being the frame. The grid is set when the schedule
 starts, by the lane that starts it: if that lane's clock writes the beat-0
 word that makes t = 0 in the cycle that begins at edge Q, the grid edges are
 Q + 7 + 8k, or Q + 8 + 8k when the write is too close to edge Q + 1 for the
-synchronizer to be sure. For the strobes, a schedule start sets its grid
+synchronizer to be sure. After a core reset, until the first schedule start,
+the grid edges are the edges that begin cycles 3 + 8n, cycles numbered as in
+Resets. For the strobes, a schedule start sets its grid
 at edge R, the edge that begins its cycle t = 5 (cycles numbered as in Elastic
 buffer and alignment): a strobe sampled at R or later is timed on the new grid.
 A strobe sampled at t = 0 or t = 1 is accepted before the start is decided and
@@ -356,7 +363,7 @@ Bits    Field
 30      role of the line: 0 A, 1 B
 29      1 if the line was an unpaired B line
 28:25   tile n running (bit 25 + n) in the cycle of the status word
-24:21   tile n was not running for at least one sample of the line
+24:21   tile n was not running in some cycle of the window below
 20:17   tile n dropped out (lap or frame error) during the line
 16:13   tile n write-side level warning seen during the line
 12:9    packet errors since the last status word, saturating at 15
@@ -365,7 +372,8 @@ Bits    Field
 ======  ============================================================
 
 Let W be the cycle in which the status word is on the uplink. Bits 28:25
-give the tiles' state two cycles before W, and the sticky fields 24:13 cover
+give the tiles' state two cycles before W. They count a tile as running from
+the cycle after its join cycle. The sticky fields 24:13 cover
 the tiles' states from the cycle of the accepted strobe to two cycles before
 W. A strobe error counts in this word when its strobe was on ``dl_strobe`` in
 cycle W - 2 or earlier, and a packet error when the packet's check byte, or
@@ -442,9 +450,10 @@ combiner, uplink, every tile's core side and delay lines, and, through a
 reset synchronizer, the write side of every elastic buffer. The uplink is
 idle while it is asserted. Count the cycles after the release from 1, cycle 1
 being the one that starts at the first rising ``CORE_CLK`` edge that samples
-``rst_core_n`` high. Bytes and strobes in cycles 1 to 4 are ignored, and those
-from cycle 5 on count. Registers return to their reset values, the role to A,
-and the next B line is unpaired.
+``rst_core_n`` high. Bytes and strobes in cycles 1 to 4 are ignored and not
+counted as errors, and those from cycle 5 on count. Registers return to their
+reset values, and so do the active copies of the tile fields and corr_shift,
+with code a. The role returns to A, and the next B line is unpaired.
 
 ``rst_laneN_n`` passes through a two-flop synchronizer on ``CORE_CLK`` in tile
 n, and the synchronized lane reset clears both sides of the tile's elastic
@@ -494,7 +503,8 @@ the lane side takes ``rst_laneN_n`` in place of the synchronized lane reset,
 and every term by which one domain resets another is held inactive, so every
 asynchronous reset pin follows a reset port. With ``scan_en`` = 1 the scan
 chains shift on ``CORE_CLK`` (``TEST_CLK``, 25 MHz). Chain 2n and 2n+1 pass
-through tile n, and the top's own registers lead each chain.
+through tile n, and the top's own registers lead each chain. After a core
+reset in test mode, bytes and strobes count from cycle 3.
 
 Partition boundary
 ------------------

@@ -165,7 +165,8 @@ worst case, a lane three cycles early, limit 10        10
 The least latency is 3 cycles, for a lane at the late bound of the
 spread, whose beat-0 words become visible in J - 1. Its words have then been
 in storage for at least two cycles before the read register samples them,
-against a 4.0 ns bound on the storage-to-read paths.
+against a 4.0 ns bound on the storage-to-read paths. After a lane stop this
+margin does not hold.
 
 Occupancy follows from the same count. A lane at the early bound has, when
 its tile joins, the head and six words behind it visible and up to two more
