@@ -143,8 +143,8 @@ ci-flow: place-tile synth-cluster build/grade128/mbf_tile.json eco-src
 clean-flow:
 	rm -rf build/flow
 
-# bench and CI: the bank_power check on its small cases, the function checks of both levels, then the
-# flow through placement
+# bench and CI: the bank_power check on its small cases, the function checks of both levels and of the
+# ECO's top, which is the one handed over, then the flow through placement
 .PHONY: bench ci
 
 bench:
@@ -153,6 +153,8 @@ bench:
 ci:
 	tests/bank_power.sh
 	signoff run signoff/mbf_cluster.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/mbf_cluster_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster_eco
 	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
 	$(MAKE) ci-flow
 
