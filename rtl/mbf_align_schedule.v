@@ -16,7 +16,8 @@ module mbf_align_schedule (
     reg [3:0] head0_q;
     reg [3:0] running_q;
     reg [1:0] phase;
-    reg       second;
+    reg [1:0] observed;
+    reg       later;
     reg       sched_seen;
     reg       join_seen;
 
@@ -53,15 +54,15 @@ module mbf_align_schedule (
     // line holds it off too, so that the line keeps its frames to the end
     wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen & ~line_active;
 
-    // The start is decided in t = 2 and loads the beat at once, so that the new grid's first whole frame
-    // begins at t = 4 and no line can take the frame that spans the load. The schedule runs from t = 5,
-    // so the first join is at t = 12, when a lane up to three cycles later than the one that started it
-    // still has its beat-0 word visible, and one up to three cycles earlier has it visible at the start
-    // of the hold window.
+    // The start is decided in t = 2, and the beat is held off 0 until the grid is known, so that no line
+    // can take the frame that spans the loads. Heads shown in t = 1 to 3 set the grid in t = 5: with one,
+    // the first join is at t = 12, which takes lanes up to three cycles later than the first and two
+    // earlier; with none, at t = 11, which takes lanes up to three cycles earlier and two later.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
-            second <= 1'b0;
+            observed <= 2'd0;
+            later <= 1'b0;
             sched <= 1'b0;
             beat <= 3'd0;
         end else begin
@@ -70,15 +71,18 @@ module mbf_align_schedule (
                 IDLE:
                     if (start) begin
                         phase <= STARTING;
-                        second <= 1'b0;
-                        beat <= 3'd7;
+                        observed <= 2'd0;
+                        later <= 1'b0;
+                        beat <= 3'd1;
                     end
                 STARTING:
-                    if (!second) begin
-                        second <= 1'b1;
+                    if (observed != 2'd2) begin
+                        observed <= observed + 2'd1;
+                        later <= later | any_head0;
                     end else begin
                         phase <= ARMED;
                         sched <= 1'b1;
+                        beat <= (later | any_head0) ? 3'd2 : 3'd3;
                     end
                 ARMED:
                     if (join_cycle)

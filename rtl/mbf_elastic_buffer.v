@@ -14,6 +14,7 @@ module mbf_elastic_buffer (
     output [23:0] head_data,
     output        head_frame,
     output        head_lap_ok,
+    output        head_fresh,
     output        level_high
 );
 
@@ -35,6 +36,8 @@ module mbf_elastic_buffer (
     reg  [25:0] read_word;
     reg         read_lap;
     reg         read_valid;
+    reg         read_fresh;
+    reg  [4:0]  write_pointer_seen;
     wire [4:0]  wr_gray_synced;
     wire [4:0]  write_pointer_synced = gray_to_binary(wr_gray_synced);
     wire [4:0]  read_level = write_pointer_synced - read_pointer;
@@ -51,6 +54,11 @@ module mbf_elastic_buffer (
     wire        skip = read_skip && (read_level >= 5'd2) && (read_level <= 5'd16) && !pointer_word_beat0;
     wire [4:0]  read_address = skip ? read_pointer_plus1 : read_pointer;
     wire [4:0]  read_pointer_next = skip ? read_pointer_plus2 : read_pointer_plus1;
+
+    // a word at or past the write pointer of the cycle before was not visible then
+    wire [4:0]  age_at_pointer = read_pointer - write_pointer_seen;
+    wire [4:0]  age_after_pointer = read_pointer_plus1 - write_pointer_seen;
+    wire        load_fresh = skip ? !age_after_pointer[4] : !age_at_pointer[4];
 
     // write side
     reg  [25:0] storage [0:15];
@@ -113,12 +121,16 @@ module mbf_elastic_buffer (
             read_word <= 26'd0;
             read_lap <= 1'b0;
             read_valid <= 1'b0;
+            read_fresh <= 1'b0;
+            write_pointer_seen <= 5'd0;
         end else if (read_clear) begin
             read_pointer <= 5'd0;
             rd_gray <= 5'd0;
             read_word <= 26'd0;
             read_lap <= 1'b0;
             read_valid <= 1'b0;
+            read_fresh <= 1'b0;
+            write_pointer_seen <= 5'd0;
         end else begin
             if (load) begin
                 read_word <= skip ? word_after_pointer : word_at_pointer;
@@ -127,6 +139,8 @@ module mbf_elastic_buffer (
                 rd_gray <= read_pointer_next ^ (read_pointer_next >> 1);
             end
             read_valid <= load || (read_valid && !read_pop);
+            read_fresh <= load && load_fresh;
+            write_pointer_seen <= write_pointer_synced;
         end
     end
 
@@ -134,6 +148,7 @@ module mbf_elastic_buffer (
     assign head_data = read_word[23:0];
     assign head_frame = read_word[25];
     assign head_lap_ok = read_word[24] == read_lap;
+    assign head_fresh = read_fresh;
 
     mbf_sync2 #(
         .WIDTH(1)

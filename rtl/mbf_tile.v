@@ -67,6 +67,7 @@ module mbf_tile #(
     wire [23:0] head_data;
     wire        head_frame;
     wire        head_lap_ok;
+    wire        head_fresh;
     wire        read_pop;
     wire        read_force;
     wire        read_skip;
@@ -89,6 +90,7 @@ module mbf_tile #(
         .head_data(head_data),
         .head_frame(head_frame),
         .head_lap_ok(head_lap_ok),
+        .head_fresh(head_fresh),
         .level_high(stat_level_high)
     );
 
@@ -101,6 +103,7 @@ module mbf_tile #(
         .head_valid(head_valid),
         .head_frame(head_frame),
         .head_lap_ok(head_lap_ok),
+        .head_fresh(head_fresh),
         .read_pop(read_pop),
         .read_force(read_force),
         .read_skip(read_skip),

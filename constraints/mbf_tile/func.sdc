@@ -82,15 +82,17 @@ set_max_delay 0.8 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_pin
 set_false_path -hold -from [get_clocks CORE_CLK] -to [get_pins u_fifo.u_rd_gray_sync.stage1*/D]
 
 # storage words, LCLK to CORE_CLK
-# The read register and, through the double discard's beat-0 test, the read pointer and lap take
-# storage words within the same 4.0 ns. A waiting tile reads only words that the synchronized write
-# pointer shows. A running tile reads on its schedule, whose margin keeps each word over a cycle in
-# storage under drift (Design plan, Alignment and latency); after a lane stop the schedule can meet
-# the lane's first write, and that read is not qualified.
-set storage_reads [get_pins {u_fifo.read_word*/D u_fifo.read_lap*/D u_fifo.read_pointer*/D u_fifo.rd_gray*/D}]
+# The read register and, through the double discard's beat-0 test, the read pointer, its Gray copy,
+# the lap and the fresh-head flag take storage words within the same 4.0 ns. A waiting tile reads only
+# words that the synchronized write pointer shows. A running tile reads on its schedule, whose margin
+# keeps each word over a cycle in storage within the lane spread (Design plan, Alignment and
+# latency); after a lane stop the schedule can meet the lane's first write, and that read is not
+# qualified.
+set storage_reads [get_pins {u_fifo.read_word*/D u_fifo.read_lap*/D u_fifo.read_fresh*/D u_fifo.read_pointer*/D \
+  u_fifo.rd_gray*/D}]
 set_max_delay 4.0 -ignore_clock_latency -from [get_clocks LCLK] -to $storage_reads
-# storage words: a word shown by the pointer, or read on the schedule under drift, was written over
-# a cycle before, so no hold relation; after a lane stop a read can meet the write
+# storage words: a word shown by the pointer, or read on the schedule within the spread, was written
+# over a cycle before, so no hold relation; after a lane stop a read can meet the write
 set_false_path -hold -from [get_clocks LCLK] -to $storage_reads
 
 # level warning, LCLK to CORE_CLK
