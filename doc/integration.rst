@@ -930,16 +930,23 @@ a lasting frequency offset shows as a steady phase walk.
    * - any phase of a lane clock against CORE_CLK, with the lanes' beat-0 words within
        one cycle of each other at the schedule start
      - joins at the common sample index
-   * - walk of up to one period in either direction after the join, so beat-0 words
-       within the lane spread of three cycles
-     - no overflow, underflow or misaligned sample, latency at most 10 core cycles
+   * - walk of up to one period in either direction after the join, so that the lanes'
+       write pointers reach their synchronizers within the lane spread of three cycles
+     - no overflow, underflow or misaligned sample, latency 9 cycles plus the write
+       pointer's path, under 10
    * - lanes beyond the lane spread
      - outside the specification. A late lane drops out on the lap bit once the read
        side overtakes its writes, and a lane outside the join window stays out.
    * - rejoin after a lane reset or dropout, or a new schedule start
-     - joins at the common sample index while every lane stays within the lane spread
+     - joins at the common sample index while every lane stays within the lane spread,
+       except a lane absent from a start made by lanes in one cycle that is exactly
+       three cycles later than they are
    * - lane clock or ``laneN_valid`` stopped
      - tile drops out and rejoins with its first beat-0 word in the join window
+
+The lane spread is counted where each lane's write pointer reaches its first
+synchronizer stage, so the differences between the lanes' clock insertion and
+Gray pointer paths inside the block count against it at the pins.
 
 Lane data must be valid 1.0 to 3.9 ns after the rising ``LCLKn`` edge at the
 block's pin, so the chip must route each lane's clock and data from the tile with

@@ -68,32 +68,37 @@ core domain. A stored word holds the 24 data bits, the frame bit and a lap
 bit, which is bit 4 of the 5-bit write pointer that wrote it. The read side
 compares the lap bit with bit 4 of its read pointer, so a word that was not
 yet written (underflow) or already overwritten by the next lap (overflow)
-is detected when it is read.
+is detected when it is read. The write side's reset sets every stored lap bit
+to 1, so a slot not written since the reset fails the first lap's test.
 
 The core side sees the write pointer through a Gray-coded two-flop
 synchronizer. A word is *visible* when the synchronized write pointer is ahead
 of the read pointer by 1 to 16 words, in their 5-bit difference, so a read
 pointer that has run ahead of a stopped lane sees nothing until the lane has
-written past it. The *head* is the word at the read pointer.
+written past it. A tile *reads* the word at its read pointer by taking it into
+its read register at the end of a cycle. The word in the read register is the
+tile's *head*, so a word that becomes visible in cycle V and is read at once
+is the head in V + 1.
 
 Line control runs a beat counter ``align_beat`` (0 to 7) common to all
 tiles. A tile is either *waiting* or *running*.
 
 Waiting tile
-  It reads and discards its head in every cycle in which the head is visible,
-  and discards two words in a cycle when two are visible, so that a backlog
-  left by a slip or a dropout drains. A double discard never takes a beat-0
-  word with a matching lap bit; that word becomes the head. The tile keeps a
-  visible head that is beat 0 with a matching lap bit during the hold window,
-  the six cycles before a join cycle. A join cycle
-  is a cycle in which the schedule runs and ``align_beat`` = 0. A waiting
-  tile whose head in a join cycle is a visible beat-0 word with a matching
-  lap bit reads it there and is running from that read on.
+  It discards its head and reads the next word in every cycle in which a word
+  is visible, and discards two words in a cycle when two are visible, so that
+  a backlog left by a slip or a dropout drains. A double discard never takes a
+  beat-0 word with a matching lap bit; that word becomes the head. The tile
+  keeps a head that is beat 0 with a matching lap bit during the hold window,
+  the five cycles before a join cycle, so a beat-0 word that becomes visible
+  in one of the six cycles before a join cycle is the head in the join cycle.
+  A join cycle is a cycle in which the schedule runs and ``align_beat`` = 0. A
+  waiting tile whose head in a join cycle is beat 0 with a matching lap bit
+  takes it there and is running from then on.
 
 Running tile
   It reads one word in every cycle, without regard to the synchronized write
-  pointer. The word read in a join cycle must be beat 0 and every other word
-  must not be, and every word must have a matching lap bit. A word that fails
+  pointer. Its head in a join cycle must be beat 0 and every other head must
+  not be, and every head must have a matching lap bit. A word that fails
   either test is read and discarded, zeros enter the delay lines in its place,
   and the tile is waiting again from the next word on, with its dropout status
   set.
@@ -116,56 +121,66 @@ schedule.
 
 The lanes must keep their beat-0 words within the *lane spread* of three
 cycles: from a schedule start until the schedule stops, the beat-0 words of
-any two lanes, at any two times, reach the pins within three core cycles of
-each other. This is one cycle between the lanes at the start and a walk of up
-to one period per lane in either direction. Every tile within the spread
-joins at one sample index.
+any two lanes, at any two times, become visible within three core cycles of
+each other. This holds when the times at which their write pointers reach the
+first synchronizer stage lie within three cycles of each other, which covers
+one cycle between the lanes at the start and a walk of up to one period per
+lane in either direction (Integration notes, LCLK).
 
-The schedule starts when no tile is running, no line is active (a line no
-longer counts in the cycle of its status word) and a waiting tile shows a
-visible beat-0 head. The first such cycle, in which the
-synchronized write pointer first shows that beat-0 word, is t = 0. The start
-is decided in t = 2, where ``align_beat`` is loaded so that t = 4 begins a
-frame. The first join cycle is t = 12. The next beat-0 word of the lane that
-started the schedule becomes visible in t = 8, four cycles before the join,
-and that of a lane up to three cycles later or earlier one to seven cycles
-before it, so every tile within the spread joins in the same cycle. From its
-first join cycle on, the schedule runs until no tile has been running for two
+A beat-0 head with a matching lap bit is *fresh* in the cycle after the one
+in which it became visible, when the tile read it at once. The schedule starts
+when no tile is running, no line is active (a line no longer counts in the
+cycle of its status word) and a waiting tile shows a fresh beat-0 head. The
+cycle in which that word became visible is t = 0. A head that a tile held, or
+read behind a backlog, does not start the schedule. The start is decided in
+t = 2, and no start is taken again until the schedule stops. If a waiting tile
+shows a fresh beat-0 head that became visible in t = 1, 2 or 3, the first
+join cycle is t = 12, and otherwise t = 11. The first join, or a later one,
+takes every tile whose lane is within the lane spread, with one exception.
+When the fresh beat-0 heads of all lanes that show them around the start fall
+in one cycle of the frame, a lane that shows none then, because it is in
+reset, stopped or behind a backlog, and that is exactly three cycles later
+than those lanes, never joins that schedule. Its tile stays waiting, with its
+status showing it, until the schedule stops and starts again. From its first
+join cycle on, the schedule runs until no tile has been running for two
 cycles and no line is active, but it never stops in a join cycle or in the
 cycle after one. It then starts again as above. A line whose tiles all drop out therefore keeps its frames to the
-end, with zeros. Where a schedule starts, ``align_beat`` is loaded anew, so
-the frame that spans the load can repeat or skip beats. That frame and every
+end, with zeros. Where a schedule starts, ``align_beat`` is loaded with 1 for
+t = 3 and again with 2 or 3 for t = 6, so that no beat 0 falls in t = 3 to 5
+and the frame that spans the loads can repeat or skip beats. That frame and every
 earlier one are not defined by the arithmetic below, and no line can take
 that frame as a sample, since a strobe early enough to do so holds the start
 off.
 
 A double discard moves the read pointer by two in one cycle, so the write
 side's synchronized copy of it can be off by one for a cycle. The write side
-uses that copy only for the level warning, which has a margin of at least two
-words (Design plan, Alignment and latency).
+uses that copy only for the level warning (Design plan, Alignment and
+latency).
 
 A tile that leaves its own reset, or that dropped out, joins alone in a later
 join cycle J of the running schedule, with the first beat-0 word that is its
 head in the hold window or in J itself. It then reads the same sample index as
 the running tiles. That beat-0 word must become visible in one of the cycles
-J - 7 to J - 1, at the end of the last of which the running tiles read their
+J - 6 to J - 1, at the end of the last of which the running tiles read their
 own beat-0 word. A beat-0 word that becomes visible in J or later is discarded
 in the cycle after, since the hold window lies wholly before J, so a late tile
 never carries a frame to the next join cycle. It stays waiting, with its
 status showing it, as does a tile whose beat-0 word becomes visible before
-J - 7. The lane that started the schedule had its beat-0 words visible in
-J - 4, so every lane within the lane spread rejoins. A lane at the bound of
-the spread can fall on either side of it, depending on how its synchronizer
-resolves.
+J - 6. The first join placed the lanes that started the schedule so that every
+lane within the lane spread rejoins, but for the exception above. A lane at
+the bound of the spread can fall on either side of it, depending on how its
+synchronizer resolves.
 
 Latency and occupancy
 ~~~~~~~~~~~~~~~~~~~~~
 
-The latency of a lane word is counted from the ``LCLKn`` edge that writes it to
-the core edge that writes it into the delay lines. It is at most 10 cycles
-for every word of every running lane within the lane spread. The buffer holds
-at most 7 words that the read side can see in any running or waiting state,
-so it never overflows while its lane writes contiguous frames.
+The latency of a lane word is counted from the ``LCLKn`` edge at the pin that
+writes it to the core edge that writes it into the delay lines. It is at most
+9 cycles plus the time from that pin edge to the write pointer's arrival at
+the first synchronizer stage (4.0 ns at most), so under 10 cycles, for every
+word of every running lane within the lane spread. The buffer holds at most 6
+words that the read side can see in any running or waiting state, so it never
+overflows while its lane writes contiguous frames.
 
 The channel-0 uplink word of sample s of a B line is valid exactly
 ``UPLINK_LATENCY`` cycles after the cycle in which beat 0 of frame s is
@@ -260,16 +275,18 @@ The beat-0 delay-line writes of a cluster fall on a grid of ``CORE_CLK``
 edges E_n = G + 8n, n being the frame. The grid is set when the schedule
 starts, by the lane that starts it: if that lane's clock writes the beat-0
 word that makes t = 0 in the cycle that begins at edge Q, the grid edges are
-Q + 7 + 8k, or Q + 8 + 8k when the write is too close to edge Q + 1 for the
+Q + 7 + 8k when the first join is at t = 12 and Q + 6 + 8k when it is at
+t = 11, each one later when the write is too close to edge Q + 1 for the
 synchronizer to be sure. After a core reset, until the first schedule start,
 the grid edges are the edges that begin cycles 3 + 8n, cycles numbered as in
 Resets. For the strobes, a schedule start sets its grid
-at edge R, the edge that begins its cycle t = 5 (cycles numbered as in Elastic
+at edge R, the edge that begins its cycle t = 6 (cycles numbered as in Elastic
 buffer and alignment): a strobe sampled at R or later is timed on the new grid.
 A strobe sampled at t = 0 or t = 1 is accepted before the start is decided and
 holds it off, since no schedule starts while a line is active. One sampled at
-t = 2, 3 or 4 is accepted after the start is decided, and its line takes its
-samples on the new grid. The grid then holds until the next schedule
+t = 2, 3, 4 or 5 is accepted after the start is decided, and its line takes
+the frame of the first join as sample 0, whose beat 0 enters the delay lines
+7 to 11 cycles after the strobe. The grid then holds until the next schedule
 start, also while the schedule is stopped, and lane drift changes only the
 latency. The uplink shows it: each status word, and the channel-0 word of each
 sample of a B line, is on the uplink ``UPLINK_LATENCY`` cycles after a grid
@@ -295,13 +312,13 @@ them:
 - When every tile stops between the strobes, the schedule stops. If it starts
   again, its start sets a new grid at edge R, and the B line is unpaired, even
   when the new grid falls on the old one. This holds for a B strobe sampled at
-  R or later, and for one sampled at t = 2, 3 or 4 of the start. Such a B line
+  R or later, and for one sampled at t = 2 to 5 of the start. Such a B line
   takes its samples on the new grid, and its status word shows bit 29. If the
   B strobe comes while the schedule is stopped, no later than t = 1 of a
   start, it holds the start off, the grid is unchanged, the B line is paired,
   and its samples carry zeros from the stopped tiles. No schedule can start
   while the B line is active.
-- An A strobe sampled at t = 2, 3 or 4 of a schedule start also takes its
+- An A strobe sampled at t = 2 to 5 of a schedule start also takes its
   samples on the new grid, and the next B line is unpaired, since the grid is
   set at R, after the A strobe. An A strobe sampled at R or later stands on
   the new grid like any other, and one sampled no later than t = 1 holds the
@@ -469,7 +486,8 @@ described above. The other tiles, the schedule and any active line are not
 disturbed. On release, the synchronized lane reset rises at the second
 ``CORE_CLK`` edge that samples ``rst_laneN_n`` high. The first lane word
 written after it is the one sampled on the third ``LCLKn`` edge after that
-core edge, and the lane's first whole frame from that word on joins, within
+core edge, or on the fourth when an ``LCLKn`` edge falls too close to the core
+edge for the lane side's reset synchronizer to be sure, and the lane's first whole frame from that word on joins, within
 the join window described above. After a release of ``rst_core_n`` the lanes
 start writing within four ``LCLKn`` edges of the fourth ``CORE_CLK`` edge.
 

@@ -93,8 +93,10 @@ The only crossings are the four elastic buffers and the resets:
 
 * the Gray write pointer (LCLK to CORE_CLK) and Gray read pointer (CORE_CLK to
   LCLK) of each buffer, each into a two-flop synchronizer;
-* the storage words, read through a mux selected by the read pointer, a
-  qualified crossing;
+* the storage words, read through muxes selected by the read pointer, a
+  qualified crossing: a waiting tile reads a word once the synchronized write
+  pointer shows it, and a running tile on its read schedule, whose margin
+  holds within the lane spread but not after a lane stop;
 * the write-side level warning, a single bit into a two-flop synchronizer;
 * the lane reset, synchronized into CORE_CLK by a two-flop synchronizer and
   used there only as a synchronous clear;
@@ -129,52 +131,77 @@ Alignment and latency
 ---------------------
 
 All tiles sample at the same instant, so their beat-0 words reach the pins
-within one core cycle of each other at a schedule start. Each lane can then
-walk up to one period either way, so the aligners accept a lane spread of
-three cycles. A waiting aligner keeps reading and discarding, so no buffer
-fills while another lane is late or in reset. It keeps a beat-0 head only in
-the six cycles before a join cycle. The first join is set from the first lane
-that shows a beat-0 head, whose next beat-0 word is then visible four cycles
-before the join, so a lane up to three cycles later still arrives before it
-and one up to three cycles earlier within the hold window. Where that lane
-is the latest, the window's late half goes unused, but no start can tell
-which lanes are missing. From then on every buffer is read once per cycle,
-without gating on the synchronized pointers. The lap bit of each word tells a stale or overwritten
+within one core cycle of each other at a schedule start, and each lane can
+then walk up to one period either way. The aligners therefore accept a lane
+spread of three cycles, counted where the lanes' write pointers become
+visible. A waiting aligner keeps reading and discarding, so no buffer fills
+while another lane is late or in reset. It keeps a beat-0 head only in the
+five cycles before a join cycle, so a rejoining lane's beat-0 word must
+become visible in one of the six cycles J - 6 to J - 1. The window cannot be
+wider. A word visible in J - 7 would miss the latency limit by up to the
+write pointer's path, and it would stay over eight cycles in storage, so that
+after a lane stop of a whole frame the read could take the words a frame late
+with every test passing.
+
+Six cycles hold a spread of three on one side of the lanes that start the
+schedule and two on the other. The start therefore watches t = 1 to 3 for
+more fresh beat-0 heads. If one shows, no lane can be more than two cycles
+earlier than the first, and the first join at t = 12 puts the first lane's
+next beat-0 word in J - 4, which takes lanes up to three cycles later. If none
+shows, the lanes seen are the latest, and the first join at t = 11 puts them
+in J - 3, which takes lanes up to three cycles earlier. Only a lane that is
+absent from a start made by lanes in one cycle, and is exactly three cycles
+later than they are, is left out. A start counts only fresh heads, read in the
+cycle in which they became visible, so that a held head or a backlog cannot
+move the grid away from the lane's phase. The beat is held off 0 from t = 3
+until it is loaded for t = 6, so no line can take the frame that spans the
+loads.
+
+From then on every buffer is read once per cycle, without gating on the
+synchronized pointers. The lap bit of each word tells a stale or overwritten
 word from a good one, so a stopped lane or a slip is found even though a
 frame fits the buffer.
 
-The latency of a lane word runs from the LCLK edge E that writes it to the
+The latency of a lane word runs from the LCLK pin edge E that writes it to the
 core edge that writes it into the delay lines. The write pointer reaches the
-first synchronizer stage at the first core edge after E and the second one
-cycle later, so the word is visible in cycle V with 1 < V - E <= 2. It is
-in the read register in the join cycle J, or in a later cycle when it
-follows beat 0, and written into the delay lines at the end of that cycle,
-at J + 1 for beat 0.
+first synchronizer stage q after E, with q at most 4.0 ns (0.46 cycle, the
+Gray pointer bound), and the second stage one cycle after the first core edge
+that samples it, so the word is visible in cycle V with
+1 + q/T < V - E <= 2 + q/T. A word that a waiting tile reads at once is in
+the read register from V + 1. It is in the read register in the join cycle
+J, or in a later cycle when it follows beat 0, and written into the delay
+lines at the end of that cycle, at J + 1 for beat 0.
 
 =====================================================  ===============
 Step                                                   Core cycles
 =====================================================  ===============
-write into storage on edge E                           0
-Gray pointer through both synchronizer stages          up to 2
-hold in the window before the join                     up to 6
-read register                                          1
+pin edge E to the first synchronizer stage             up to 0.46
+both synchronizer stages, to the visible cycle V       up to 2
+read into the read register                            1
+hold in the window before the join                     up to 5
 delay-line write                                       1
-worst case, a lane three cycles early, limit 10        10
+worst case, a word visible in J - 6, limit 10          9.46
 =====================================================  ===============
 
-The least latency is 3 cycles, for a lane at the late bound of the
-spread, whose beat-0 words become visible in J - 1. Its words have then been
-in storage for at least two cycles before the read register samples them,
-against a 4.0 ns bound on the storage-to-read paths. After a lane stop this
-margin does not hold.
+The least latency is over 2 cycles, for a running lane at the late end of the
+spread, whose beat-0 words become visible in J. Its words have then been in
+storage for more than a cycle before the read register samples them, against
+a 4.0 ns bound on the storage-to-read paths. After a lane stop this margin
+does not hold. The longest time in storage is under 8 cycles plus the write
+pointer's path beyond the storage flops (a few tenths of a nanosecond), for a
+lane visible in J - 6. So after a lane stop of a whole frame, a read of such a
+lane can meet the write of the word a frame later, in a band of its phase of
+that width, and take it without a failing test (Integration notes, Known
+weaknesses).
 
-Occupancy follows from the same count. A lane at the early bound has, when
-its tile joins, the head and six words behind it visible and up to two more
-on their way through the synchronizer, so eight words are written past the
-read pointer. The write side sees the read pointer two lane edges late, so
-it counts at most ten, and eleven when a synchronizer resolves late, below
-the level warning of 12 and the depth of 16. The drift run measures the
-latency of every word.
+Occupancy follows from the same count. A lane visible in J - 6 has, when its
+tile joins, the head and five words behind it visible and up to two more on
+their way through the synchronizer. The write side sees the read pointer two
+lane edges late, so it counts at most ten, and eleven when a synchronizer
+resolves late, below the level warning of 12 and the depth of 16. Only at a
+dropout of such a lane, whose double discard the write side can read one word
+low, with a late synchronizer as well, can the count reach 12. The drift run
+measures the latency of every word.
 
 Pair combiner and banks
 -----------------------
@@ -944,7 +971,7 @@ cycle that begins at R. The RTL patch (``eco/rtl.patch``) adds:
 - a late term: ``line_unpaired`` is set when ``grid_set`` comes while a B line
   is active. A start is decided a few cycles before it loads the beat, and it
   no longer looks at ``line_active`` then, so a B strobe accepted in those
-  cycles (sampled at t = 2 to 4 of the start, Interface specification, Frame
+  cycles (sampled at t = 2 to 5 of the start, Interface specification, Frame
   grid and strobe phase) runs on the new grid. The bit is set at the load, at
   least two frames before that line's first sample reaches line control, so no
   sample of it is read as paired.

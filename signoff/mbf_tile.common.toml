@@ -92,7 +92,7 @@ reason = "the write side's level warning, a single bit into a two-flop synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo.storage"]
-reason = "buffer words, read through the mux that the read pointer selects once the synchronized write pointer shows them written"
+reason = "buffer words, read through muxes that the read pointer selects: by a waiting tile once the synchronized write pointer shows them written, by a running tile on its read schedule, which keeps a word over a cycle in storage within the lane spread but can meet the lane's first write after a lane stop (Design plan, Alignment and latency)"
 
 [[crossing]]
 scheme = "synchroniser"
