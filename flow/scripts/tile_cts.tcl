@@ -98,6 +98,64 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# gated branches
+# The tree builder balances each clock gate's input against the ungated registers, partly through
+# delay buffers, but counts the gate and its branch short, so the correlators' gated registers ended
+# later than the partition's port skew allows after the latest ungated register. A gate whose latest
+# register is later than the latest ungated one moves to the net ahead of the clock buffer that drives
+# it, one buffer at a time, and a buffer left without loads is removed.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend sinks {*}[clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } elseif {$master ne "sg13g2_slgcp_1" && [get_property $load lib_pin_name] eq "CLK"} {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set ungated_latest [latest_arrival [clock_sinks [get_nets CORE_CLK]]]
+foreach gate [get_cells * -filter "ref_name == sg13g2_slgcp_1"] {
+  set gated [clock_sinks [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+  set before [latest_arrival $gated]
+  set clock_pin [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+  set skipped 0
+  while {[latest_arrival $gated] > $ungated_latest} {
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    incr skipped
+    estimate_parasitics -placement
+  }
+  if {$skipped > 0} {
+    puts [format "%s: %d clock buffers skipped, latest register %.3f to %.3f ns (latest ungated %.3f ns)" \
+      [get_full_name $gate] $skipped $before [latest_arrival $gated] $ungated_latest]
+  }
+}
+
 report_clock_skew -digits 3
 report_clock_latency -scenes slow -digits 3
 
