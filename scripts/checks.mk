@@ -132,3 +132,13 @@ power-breakdown:
 	  python3 scripts/power_breakdown.py $$run --work $(POWER_OUT)/$$level > $(POWER_OUT)/$$level.txt || status=1; \
 	  cat $(POWER_OUT)/$$level.txt; \
 	done; exit $$status
+
+# the time left to resolve a metastable frame or lap bit of the buffers' read register, at each grade
+# (a figure for the integration notes, not a check)
+.PHONY: storage-resolution
+storage-resolution:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(CHECK_PLATFORM) PERIOD=$${grade#*:} TILE_SIGNOFF=build/signoff/mbf_tile \
+	    sta -no_init -no_splash -threads 4 -exit scripts/storage_resolution.tcl || status=1; \
+	done; exit $$status
