@@ -1148,9 +1148,32 @@ Known weaknesses
      - in release 1.4 the chip's grid cannot reach a strap's end without crossing
        the block's fill. Release 1.5 leaves a band along each strap open to the edge
      - signoff-21, supply-entry-1, signoff-22
-   * - the synchronizers' MTBF at 128 MHz is not given, because the kit states no
+   * - no synchronizer MTBF is given at either grade, because the kit states no
        resolution time constant for its flops and none was characterized (R66)
-     - the chip must judge the lane-clock crossings at 128 MHz on its own data
+     - the chip must judge the lane-clock crossings on its own data
+     - none
+   * - the buffers' storage crossing is qualified only within the lane spread. After a
+       lane stop a running tile's read can meet the lane's first write, and the read
+       register's frame and lap bits reach the aligner, the read pointer and
+       ``align_head0`` in the same cycle. Their paths leave 2.339 ns to resolve at
+       115.2 MHz and 1.471 ns at 128 MHz (``make storage-resolution``, partition
+       alone with its port budgets)
+     - a metastable read after a lane stop can give a mixed word or a late decision;
+       no MTBF is given for it
+     - signoff-25
+   * - a start made by lanes whose fresh beat-0 heads all fall in one cycle of the
+       frame cannot take a lane absent then that is exactly three cycles later
+       (Interface specification, Elastic buffer and alignment)
+     - that tile stays out with zeros and its status showing it until every tile has
+       stopped and the schedule starts again
+     - none
+   * - a lane whose beat-0 words become visible six cycles before the join keeps a word
+       up to 8 cycles plus its write pointer's path beyond the storage flops in
+       storage. After a lane stop of a whole number of frames, in that band of its
+       phase, a read can meet the write of the word a frame later and take it in place
+       of the lost word with every test passing
+     - the tile can run one sample ahead of the others, with no dropout status, until
+       a test fails
      - none
    * - Metal5 fill over the banks couples to the banks' own wiring, which their
        timing views do not hold (R50)

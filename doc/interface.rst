@@ -480,7 +480,9 @@ From then on it clears the write side asynchronously, through the lane side's
 reset synchronizer, and it clears the read side and the frame aligner
 synchronously at edge 3, so that the read side ignores the storage and the
 write pointer while the write side is cleared. Until edge 3 the tile's head
-counts for a schedule start. Zeros enter tile n's delay lines from edge 3 on, and lane words sampled after edge 2 are not written.
+counts for a schedule start, so a beat-0 word that became visible before edge
+2 and was read at once can start it. A word that becomes visible after edge 2
+is cleared before it is read. Zeros enter tile n's delay lines from edge 3 on, and lane words sampled after edge 2 are not written.
 Tile n stops running and its elements are zeros until it joins again as
 described above. The other tiles, the schedule and any active line are not
 disturbed. On release, the synchronized lane reset rises at the second

@@ -141,7 +141,7 @@ become visible in one of the six cycles J - 6 to J - 1. The window cannot be
 wider. A word visible in J - 7 would miss the latency limit by up to the
 write pointer's path, and it would stay over eight cycles in storage, so that
 after a lane stop of a whole frame the read could take the words a frame late
-with every test passing.
+with every test passing, one sample ahead.
 
 Six cycles hold a spread of three on one side of the lanes that start the
 schedule and two on the other. The start therefore watches t = 1 to 3 for
@@ -191,8 +191,8 @@ does not hold. The longest time in storage is under 8 cycles plus the write
 pointer's path beyond the storage flops (a few tenths of a nanosecond), for a
 lane visible in J - 6. So after a lane stop of a whole frame, a read of such a
 lane can meet the write of the word a frame later, in a band of its phase of
-that width, and take it without a failing test (Integration notes, Known
-weaknesses).
+that width, and take it without a failing test, one sample ahead (Integration
+notes, Known weaknesses).
 
 Occupancy follows from the same count. A lane visible in J - 6 has, when its
 tile joins, the head and five words behind it visible and up to two more on
