@@ -10,7 +10,7 @@
  );
  
      localparam IDLE     = 2'd0;
-@@ -46,6 +47,9 @@
+@@ -47,6 +48,9 @@
          end
      end
  
