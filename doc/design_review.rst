@@ -37,7 +37,12 @@ Findings R77 to R94 come from a review of the plan's Speed grades section for re
 1.7, given the requirements and that section alone, after the measurement of run
 slews-1. Their failing cases were worked by hand from the section's figures, and the
 last column names the runs that judged them: the trials of run slews-2 and release
-1.7's run signoff-24.
+1.7's run signoff-24. Findings R95 to R102 come from a review of the repaired start
+and join rules (the plan's Alignment and latency, the interface specification's
+sections on the elastic buffer, the frame grid and resets, and the integration notes
+on the lane clocks), given the requirements and those sections alone. Their failing
+cases were worked by hand; the RTL and the documents were changed before release
+1.8's run signoff-25.
 
 .. list-table::
    :header-rows: 1
@@ -153,10 +158,11 @@ last column names the runs that judged them: the trials of run slews-2 and relea
        one word per cycle so that backlog never drains, and lanes one cycle
        apart then show a ready head in different cycles for ever.
      - high
-     - Already in the design: the schedule starts from the lanes that show
-       beat 0 within three cycles, a waiting aligner holds only in the three
-       cycles before a join and otherwise discards up to two words per cycle,
-       and a lane that leaves its reset later joins alone.
+     - Already in the design: the schedule starts from the first lane that
+       shows a fresh beat 0 and sets its first join by the lanes that follow
+       within three cycles, a waiting aligner holds only in the five cycles
+       before a join and otherwise discards up to two words per cycle, and a
+       lane that leaves its reset later joins alone.
      - Bench run ``late_lane``: lanes one cycle apart start the schedule while
        one or two others stay in reset 100 cycles longer, on the early and
        the late side of their phases; the late lanes join at the same sample
@@ -168,7 +174,7 @@ last column names the runs that judged them: the trials of run slews-2 and relea
        both pass from then on, so status shows it aligned.
      - high
      - Already in the design: a waiting aligner holds beat 0 only in the
-       three cycles before a join cycle, so a beat-0 word that arrives after
+       five cycles before a join cycle, so a beat-0 word that arrives after
        the read is discarded and the tile stays out, with its status showing
        it. The join window is given in the interface specification.
      - Bench run ``rejoin``: lanes that walk one period late or two early
@@ -410,8 +416,8 @@ last column names the runs that judged them: the trials of run slews-2 and relea
      - Condition 3 counts a grid set after the A strobe and before the B line's
        sample 0. The RTL patch sets ``line_unpaired`` when ``grid_set`` comes
        while a B line is active, at least two frames before its first sample
-       reaches line control. The specification lists strobes at R (the edge
-       that begins t = 5 for strobes) and at t = 2 to 4, and that a strobe at
+       reaches line control. The specification lists strobes at R and in the
+       cycles of a start between its decision and R, and that a strobe at
        t = 0 or 1 holds the start off. The ECO bench first found the RTL one
        cycle later than a draft that put R at t = 4 and the window at t = 1 to
        3; the specification follows the RTL.
@@ -942,3 +948,67 @@ last column names the runs that judged them: the trials of run slews-2 and relea
      - low
      - As R66: the kit gives no resolution time constant. Listed as open.
      - None; open.
+   * - R95
+     - The hold window was given as six cycles and the join window as J - 7 to J - 1,
+       which needs a step from visible word to head that the text did not state, and
+       the running and joining tiles' reads were given two ways. A lane three cycles
+       early never joins under the stated rule.
+     - high
+     - The head is defined as the word in the read register, which takes a visible
+       word at the end of its cycle. The join window is J - 6 to J - 1 and the hold
+       window the five cycles before a join (R97).
+     - Bench runs ``spread_restart`` and ``rejoin``, lanes at both bounds.
+   * - R96
+     - A start taken while a tile held a beat-0 head, or read one behind a backlog,
+       took that cycle as t = 0, so the grid lay cycles away from the lane's phase and
+       a lane three cycles away joined a sample off with every test passing.
+     - high
+     - Only a fresh head, read in the cycle in which it became visible, starts the
+       schedule or counts in t = 1 to 3, and no start is taken again until the
+       schedule stops.
+     - Bench run ``reset_head`` and the runs of the starts (variant without fresh
+       heads fails, signoff-25).
+   * - R97
+     - With words visible seven cycles before the join, a lane stop of a whole frame
+       let the read take the next frame's word cleanly, a sample ahead with every test
+       passing.
+     - high
+     - The join window ends at J - 6, so no word stays over 8 cycles plus the write
+       pointer's path beyond the storage flops in storage. In that band of a lane's
+       phase the read can still meet the write after such a stop, which is listed.
+     - None for the band; listed in the integration notes' known weaknesses.
+   * - R98
+     - The spread was stated at the pins while the windows act on the synchronizers, so
+       lanes within the stated spread but with different write-pointer paths fell
+       outside the window.
+     - medium
+     - The lane spread is counted where the write pointers become visible, and the
+       integration notes say that the lanes' path differences count against it at the
+       pins.
+     - Bench run ``spread_restart`` with lanes at the bound.
+   * - R99
+     - The latency count left out the write pointer's path from the pin, up to 4.0 ns,
+       and a word visible seven cycles before the join took 10.46 cycles.
+     - medium
+     - The count includes the path: at most 9 cycles plus the path, under 10, with the
+       join window ending at J - 6.
+     - The bench's latency of every word (``bench_max_lane_latency_cycles``),
+       signoff-25.
+   * - R100
+     - The occupancy count did not add up and the level warning's margin was stated as
+       two words.
+     - low
+     - Recounted: at most ten, eleven with a late synchronizer; only a dropout at the
+       early bound with a double discard read one low can reach the warning of 12.
+     - Bench runs ``spread_restart`` and ``drift``: no level warning within the spread.
+   * - R101
+     - The text did not say what lap bit a slot holds after the write side's reset.
+     - low
+     - Stated: every stored lap bit is set to 1, as the RTL does.
+     - Bench runs ``lane_reset`` and ``stopped_lane``.
+   * - R102
+     - A released lane side can miss the third LCLK edge when one falls close to the
+       core edge that releases it.
+     - low
+     - Stated: the first word written is the one on the third or the fourth edge.
+     - Bench run ``lane_reset``, which takes both outcomes near that edge.
