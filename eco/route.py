@@ -91,19 +91,25 @@ if set(added) != extended:
     raise SystemExit(f"added_pins.txt does not match the extended nets: {sorted(set(added) ^ extended)}")
 
 # An extended net whose pins all lie within 150 um is routed whole, since a stub would cross its own
-# wire there; only the long ones keep their wire.
+# wire there; only the long ones keep their wire. A net whose wire has no segment long enough to take
+# a stub, such as a scan hop that runs on Metal1, is routed whole too.
 LOCAL = 150000
+routing_layers = {name: db_tech.findLayer(name) for name in ("Metal2", "Metal3", "Metal4", "Metal5")}
+END = 600
 for name in sorted(extended):
     net = block.findNet(name)
     points = [iterm.getBBox() for iterm in net.getITerms()]
-    if (max(box.xMax() for box in points) - min(box.xMin() for box in points) < LOCAL
-            and max(box.yMax() for box in points) - min(box.yMin() for box in points) < LOCAL):
+    local = (max(box.xMax() for box in points) - min(box.xMin() for box in points) < LOCAL
+             and max(box.yMax() for box in points) - min(box.yMin() for box in points) < LOCAL)
+    found = boxes(net.getWire()) if net.getWire() is not None else []
+    found += [(db_tech.findLayer(layer), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in patches.get(name, [])]
+    tappable = any(shape[0].getName() in routing_layers and max(shape[3] - shape[1], shape[4] - shape[2]) >= 4 * END
+                   for shape in found)
+    if local or not tappable:
         extended.discard(name)
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
-        print(f"{name}: local, routed whole")
-routing_layers = {name: db_tech.findLayer(name) for name in ("Metal2", "Metal3", "Metal4", "Metal5")}
-END = 600
+        print(f"{name}: {'local' if local else 'no segment to tap'}, routed whole")
 stubs = {}
 held = 0
 shapes = 0
