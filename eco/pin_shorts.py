@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Shorts that the ECO's router left at the spares that the mapping took.
+"""Shorts and spacing markers that the ECO's router left between two nets.
 
 The ECO's router holds every other net as it is, and where another net's Metal2 covers a spare's pin
-it can still drop its via there (run signoff-19). This reads the router's marker report, and for each
-short that lies inside the outline of a spare that the mapping took:
+it can still drop its via there (run signoff-19), or end a new wire too close to a held one (run
+signoff-25). This reads the router's marker report, and for each marker between two nets that lies
+inside the outline of a spare that the mapping took:
 - the base's net in it, held until then, is routed again with the ECO's nets in the next round
   (listed in the file of --rerouted), so that the router can move it off the pin;
 - where that net was already routed again, or the short is between the ECO's own nets, the spare is
   left out of the next round's mapping (listed in the file of --excluded).
 A held net of the base in a short away from the spares (a stub to a tapped net crossing it, run
-slews-2) is routed again in the next round as well. It prints one line per short and exits 0; the
-caller runs mapping and routing again while a list grows.
+slews-2) is routed again in the next round as well. It prints one line per marker and exits 0; the
+caller runs mapping and routing again while a list grows. A marker that names fewer or more than two
+nets is printed and left to the ECO's check.
 
     pin_shorts.py MARKERS PLACED_DEF SPARES_USED CHANGED_NETS CELL_LEF [CELL_LEF...] --excluded FILE --rerouted FILE
 """
@@ -106,32 +108,32 @@ def main():
 
     excluded = []
     reroute = []
-    shorts = 0
+    markers = 0
     for kind, sources, (x1, y1, x2, y2), layer in read_markers(args.markers):
-        if kind != "Short":
-            continue
-        shorts += 1
+        markers += 1
+        what = kind.lower()
+        where = f"({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f})"
         nets = [word[4:].replace("\\", "") for word in sources.split() if word.startswith("net:")]
         if len(nets) != 2:
-            sys.exit(f"unparsed short between {sources} in {args.markers}")
+            print(f"{what} on {layer} at {where} between {sources}: not two nets, left to the check")
+            continue
         inside = [name for name, (a, b, c, d) in outlines.items() if x1 < c and x2 > a and y1 < d and y2 > b]
-        where = f"({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f})"
         held = [net for net in nets if net not in changed and not net.endswith("_eco_stub")]
         if not inside:
             fresh = [net for net in held if net not in rerouted and net not in reroute]
             reroute += fresh
-            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}: at no spare taken"
+            print(f"{what} on {layer} at {where} between {nets[0]} and {nets[1]}: at no spare taken"
                   + (f", {', '.join(fresh)} routed again in the next round" if fresh else ""))
             continue
         if held and not all(net in rerouted for net in held):
             fresh = [net for net in held if net not in rerouted and net not in reroute]
             reroute += fresh
-            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}, at {', '.join(inside)}: "
+            print(f"{what} on {layer} at {where} between {nets[0]} and {nets[1]}, at {', '.join(inside)}: "
                   f"{', '.join(held)} routed again in the next round")
         else:
             fresh = [name for name in inside if name not in excluded]
             excluded += fresh
-            print(f"short on {layer} at {where} between {nets[0]} and {nets[1]}, at {', '.join(inside)}: "
+            print(f"{what} on {layer} at {where} between {nets[0]} and {nets[1]}, at {', '.join(inside)}: "
                   "spare left out of the next round")
     with open(args.rerouted, "a") as channel:
         for name in reroute:
@@ -139,7 +141,7 @@ def main():
     with open(args.excluded, "a") as channel:
         for name in excluded:
             channel.write(name + "\n")
-    print(f"{shorts} shorts, {len(reroute)} held nets routed again and {len(excluded)} spares left out in the next round")
+    print(f"{markers} markers, {len(reroute)} held nets routed again and {len(excluded)} spares left out in the next round")
 
 
 if __name__ == "__main__":
