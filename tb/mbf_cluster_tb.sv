@@ -987,10 +987,10 @@ module mbf_cluster_tb;
             miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
     endtask
 
-    // The latest lane that starts the schedule sets the frame grid: a beat-0 word that its lane clock writes
-    // in the cycle from core edge Q enters the delay lines on edge Q + 5. Starts are left out where that
-    // lane is too close to the next core edge for its synchronizer to be sure, or the lanes are more than a
-    // cycle apart.
+    // The lane that starts the schedule sets the frame grid: where its clock writes the beat-0 word in the
+    // cycle from core edge Q, the grid edges are Q + 7 + 8n, or Q + 8 + 8n when every lane in that cycle is
+    // too close to edge Q + 1 for its synchronizer to be sure. The earliest lane starts it. Starts are left
+    // out where the lanes are more than three cycles apart.
     task automatic check_first_phase(int k, int start);
         int  latest;
         int  earliest;
@@ -1009,34 +1009,49 @@ module mbf_cluster_tb;
                 clear = 1'b0;
             e = (pin_time[t][8 * k] - core_origin) / period;
             q = $rtoi($floor(e));
-            if (q > latest)
-                close = 1'b0;
-            if (q >= latest && e - q > 0.97)
+            if (q < earliest)
                 close = 1'b1;
-            if (q > latest)
-                latest = q;
+            if (q <= earliest && e - q <= 0.97)
+                close = 1'b0;
             if (q < earliest)
                 earliest = q;
+            if (q > latest)
+                latest = q;
         end
-        if (clear && !close && latest - earliest <= 1 && latest > -NEVER) begin
+        if (clear && latest - earliest <= 3 && latest > -NEVER) begin
             first_phase_checks++;
-            if (start != latest + 5)
-                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, latest + 5));
+            if (start != earliest + 7 && !(close && start == earliest + 8))
+                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d%s", k, start,
+                               earliest + 7, close ? " or one later" : ""));
         end
     endtask
 
-    // all tiles join at the frame after the first whole frame that their lanes show once the schedule may start
+    // The schedule's first join takes the frame after the first beat-0 word that any lane shows once the
+    // schedule may start, and every tile within the lane spread joins with that frame, so the tiles share
+    // one bound.
     task automatic place_first_join();
+        int  first;
+        int  bound;
+        real earliest;
+        first = -1;
+        earliest = 0.0;
         for (int t = 0; t < 4; t++) begin
-            int first;
             if (lane_started_late[t])
                 continue;
-            first = -1;
-            for (int k = 0; k < MAX_FRAMES && first < 0; k++)
-                if (pin_time[t][8 * k] >= join_after)
-                    first = k;
-            start_segment(t, new_bound(8 * (first + join_first_offset), join_candidates, 8, 1'b0), 0);
+            for (int k = 0; k < MAX_FRAMES; k++) begin
+                if (pin_time[t][8 * k] >= join_after) begin
+                    if (first < 0 || pin_time[t][8 * k] < earliest) begin
+                        first = k;
+                        earliest = pin_time[t][8 * k];
+                    end
+                    break;
+                end
+            end
         end
+        bound = new_bound(8 * (first + join_first_offset), join_candidates, 8, 1'b0);
+        for (int t = 0; t < 4; t++)
+            if (!lane_started_late[t])
+                start_segment(t, bound, 0);
         pending_first_join = 0;
     endtask
 
@@ -1330,12 +1345,53 @@ module mbf_cluster_tb;
         lane_write_count[n]++;
         if (lane_reset_alone[n]) begin
             lane_reset_alone[n] = 1'b0;
-            start_segment(n, new_bound(8 * ((label + 7) / 8), 1, 1, 1'b0), 0);
+            rejoin_alone(n, label);
         end else if (lane_watch_resume[n]) begin
             lane_watch_resume[n] = 1'b0;
             lane_resumed(n, label);
         end
         lane_last_written[n] = label;
+    endtask
+
+    // the cycles in which a word that a lane edge at time when writes can first be visible
+    function automatic void visible_cycles(real when, output int low, output int high);
+        real e;
+        int  q;
+        e = (when - core_origin) / period;
+        q = $rtoi($floor(e));
+        low = q + 2;
+        high = q + 2;
+        if (e - q > 0.97)
+            high = q + 3;
+        if (e - q < 0.03)
+            low = q + 1;
+    endfunction
+
+    // A tile that leaves its own reset joins with its lane's first whole frame when that frame's beat-0 word
+    // becomes visible in J - 7 to J - 1, J being the join cycle in which the running tiles read the same
+    // sample index. Otherwise it stays out, and a lane on a bound of the window may go either way.
+    task automatic rejoin_alone(int n, int label);
+        int first;
+        int join_cycle;
+        int low;
+        int high;
+        bit in_window [2];
+        first = 8 * ((label + 7) / 8);
+        if (!map_known) begin
+            start_segment(n, new_bound(first, 1, 1, 1'b0), 0);
+            return;
+        end
+        visible_cycles(lane_edge_time(n, lane_last_index[n] + first - label), low, high);
+        join_cycle = frame_cycle(first / 8) - 1;
+        in_window[0] = low >= join_cycle - 7 && low <= join_cycle - 1;
+        in_window[1] = high >= join_cycle - 7 && high <= join_cycle - 1;
+        if (in_window[0] && in_window[1])
+            start_segment(n, new_bound(first, 1, 1, 1'b0), 0);
+        else if (in_window[0] || in_window[1])
+            start_segment(n, two_bound(first, NEVER, 1'b0), 0);
+        else
+            $display("lane %0d: beat-0 word of label %0d visible in cycle %0d, outside the window of join cycle %0d",
+                     n, first, low, join_cycle);
     endtask
 
     // a running tile reads the word after the lane's last one, finds a stale lap bit and drops out there
@@ -1734,7 +1790,9 @@ module mbf_cluster_tb;
     endtask
 
     // Lanes that start in one cycle and then walk a whole period late or two periods early rejoin after a
-    // lane reset at the same sample index. Lanes walked beyond the join window stay out with zeros.
+    // lane reset at the same sample index. Walked half a period later and one period earlier still, lane 1
+    // shows its beat-0 words in J - 3 or J - 2 and lane 2 in J - 7, the first cycle of the join window, and
+    // both rejoin again.
     task automatic run_rejoin();
         int a;
         int b;
@@ -1754,14 +1812,12 @@ module mbf_cluster_tb;
             wait_line(b, 8 * 64 + 200);
         end
 
-        // half a period later, and one more period earlier, than the window allows
+        // lane 2 to the early end of the join window
         walk(1, lane_edge[1] + 8, 100, 0.5);
         walk(2, lane_edge[2] + 8, 100, -1.0);
         wait_cycles(120);
         lane_reset_pulse(1, 3, 0.5);
-        lane_reset_alone[1] = 1'b0;
         lane_reset_pulse(2, 5, -1.0);
-        lane_reset_alone[2] = 1'b0;
         pair_at(31, 2, 10, a, b);
         wait_line(b, 8 * 32 + 200);
     endtask
