@@ -1,6 +1,6 @@
 --- a/tb/mbf_cluster_tb.sv
 +++ b/tb/mbf_cluster_tb.sv
-@@ -523,6 +523,8 @@
+@@ -537,6 +537,8 @@
      int  line_start_cycle [MAX_LINES];
      bit  line_done [MAX_LINES];
      int  line_epoch [MAX_LINES];
@@ -9,7 +9,7 @@
      int  line_status_cycle [MAX_LINES];
      int  line_first_word [MAX_LINES];
      int  line_last_word [MAX_LINES];
-@@ -536,6 +538,16 @@
+@@ -550,6 +552,16 @@
      int map_frame;
      int map_epoch;
  
@@ -18,7 +18,7 @@
 +    bit grid_pending;
 +    bit grid_held;
 +
-+    // the pending start where the bench can place it: its cycle t = 0, and the cycle L of its latest lane
++    // the pending start where the bench can place it: its cycle t = 0, and the cycles from there to the last lane
 +    bit start_exact;
 +    int start_first;
 +    int start_late;
@@ -26,7 +26,7 @@
      function automatic int frame_cycle(int frame);
          return map_cycle + 8 * (frame - map_frame);
      endfunction
-@@ -597,9 +609,15 @@
+@@ -611,9 +623,15 @@
          return 1'b1;
      endfunction
  
@@ -42,7 +42,7 @@
          l = line_count++;
          s = set_count++;
          lines_since_reset++;
-@@ -615,20 +633,58 @@
+@@ -629,27 +647,67 @@
              for (int k = 0; k < 2; k++)
                  for (int f = 0; f < 4; f++)
                      set_coef[s][t][k][f] = shadow_coef[t][k][f];
@@ -54,10 +54,19 @@
          line_first_word[l] = -1;
          line_predicted[l] = map_known;
          line_blind[l] = 1'b0;
--        if (c < blind_until)
+         line_due[l] = -1;
 +        line_expected_start[l] = -1;
 +        early = 0;
-+        if (start_exact) begin
+ 
+         // a strobe sampled from t = 2 of a start that the run placed takes the first grid edge from S + 3
+         if (placed_start >= 0 && !map_known) begin
+             if (c + 1 < placed_start + 2)
+                 miss($sformatf("bench: the strobe in cycle %0d holds off the start placed in cycle %0d", c, placed_start));
+             line_due[l] = placed_start + 5 + 8 * ((c + 1 + STROBE_LEAD - placed_start - 5 + 7) / 8);
+-        end else if (c < blind_until)
++            if (c + 1 < placed_start + 5)
++                early = c + 1 - placed_start;
++        end else if (start_exact) begin
 +            if (c <= start_first)
 +                line_blind[l] = 1'b1;
 +            else if (c < start_first + 4)
@@ -69,11 +78,11 @@
              miss($sformatf("bench: the strobe in cycle %0d may meet the start of the schedule", c));
 +        end
 +
-+        // A strobe sampled in cycle t = 2 or later takes its sample 0 on the grid that the start sets at R, in
-+        // cycle 5. The frame before the first join begins at t = 3 + L, which is sample 0 only for t = 2 with
-+        // L = 2, and then it begins at R. Strobes at t = 0 and 1 hold the start off.
++        // A strobe sampled in cycle t = 2 or later takes its sample 0 on the grid that the start sets, whose
++        // edges are R, the edge that begins t = 5, and every eighth edge from there. The frame at R is sample 0
++        // only for t = 2. Strobes at t = 0 and 1 hold the start off.
 +        if (start_exact && !line_blind[l] && !map_known)
-+            line_expected_start[l] = start_first + 3 + start_late + 8 * ((c + 1 + STROBE_LEAD - start_first - 3 - start_late + 7) / 8);
++            line_expected_start[l] = start_first + 5 + 8 * ((c + 1 + STROBE_LEAD - start_first - 5 + 7) / 8);
 +
 +        // a strobe past the blind cycles comes after the pending schedule start, which set a new grid
 +        if (grid_pending && !line_blind[l]) begin
@@ -98,7 +107,7 @@
 +                     pairing(line_pair[l] >= 0));
 +        end
 +        if (start_exact && c >= start_first - 1 && c < start_first + 5)
-+            $display("line %0d: %s strobe sampled in cycle t = %0d of the start in cycle %0d (L = %0d)", l,
++            $display("line %0d: %s strobe sampled in cycle t = %0d of the start in cycle %0d (lanes %0d cycles apart)", l,
 +                     shadow_role == ROLE_B ? "B" : "A", c + 1 - start_first, start_first, start_late);
 +
 +        // while the schedule is stopped the grid holds, so a blind line takes its frame from the last map
@@ -108,7 +117,7 @@
              line_first[l] = first_frame_from(c + 1 + STROBE_LEAD);
              line_start_cycle[l] = frame_cycle(line_first[l]);
              line_known[l] = 1'b1;
-@@ -950,6 +1006,8 @@
+@@ -974,6 +1032,8 @@
          int seen;
          if (line_known[l] && start != line_start_cycle[l])
              return;
@@ -117,7 +126,7 @@
          k = frame_by_latency(start, agreeing, seen);
          if (line_blind[l]) begin
              line_first[l] = k;
-@@ -971,6 +1029,7 @@
+@@ -995,6 +1055,7 @@
                  miss($sformatf("line %0d: sample 0 is frame %0d by the schedule, %0d by the lanes", l, first_frame_from(start), k));
          end else begin
              map_known = 1'b1;
@@ -125,17 +134,17 @@
              map_cycle = start;
              map_frame = k;
              check_first_phase(k, start);
-@@ -985,6 +1044,9 @@
+@@ -1009,6 +1070,9 @@
          activate(line_first[l], line_set[l]);
          if (start < line_strobe[l] + 1 + STROBE_LEAD)
              miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
 +        if (line_expected_start[l] >= 0 && start != line_expected_start[l])
 +            miss($sformatf("line %0d: sample 0 at cycle %0d, expected %0d on the grid of the start in cycle %0d", l, start,
 +                           line_expected_start[l], start_first));
-     endtask
- 
-     // The latest lane that starts the schedule sets the frame grid: a beat-0 word that its lane clock writes
-@@ -1248,6 +1310,7 @@
+         if (line_due[l] >= 0 && start != line_due[l])
+             miss($sformatf("line %0d: strobe sampled at t = %0d of the start in cycle %0d, sample 0 at cycle %0d, expected %0d",
+                            l, line_strobe[l] + 1 - placed_start, placed_start, start, line_due[l]));
+@@ -1311,6 +1375,7 @@
              join_candidates = 3;
              blind_until = c + 1;
              sure_from = c + 40;
@@ -143,7 +152,7 @@
          end
          if (open_segment[0] < 0 && open_segment[1] < 0 && open_segment[2] < 0 && open_segment[3] < 0
                  && lane_watch_resume[0] && lane_watch_resume[1] && lane_watch_resume[2] && lane_watch_resume[3])
-@@ -1284,12 +1347,67 @@
+@@ -1347,12 +1412,67 @@
          golden_checked++;
      endtask
  
@@ -151,7 +160,7 @@
 +    // the cycle from core edge Q is visible from cycle Q + 2, and t = 0 is the first cycle in which a beat-0
 +    // head is. A tile that dropped out at a lane stop has read past the slot of the lane's first word after
 +    // it, so that word is never visible. The start is placed only when every lane shows its head within
-+    // cycles t = 0 to 2, no lane edge is close to the next core edge, and no lane walks, stops or leaves a
++    // cycles t = 0 to 3, no lane edge is close to the next core edge, and no lane walks, stops or leaves a
 +    // reset before then.
 +    function automatic bit place_start(int from, output int first, output int late);
 +        int earliest;
@@ -198,7 +207,7 @@
 +        end
 +        first = earliest;
 +        late = latest - earliest;
-+        return clear && late <= 2 && earliest > from;
++        return clear && late <= 3 && earliest > from;
 +    endfunction
 +
      // with every tile out and the line over, the schedule stops and starts again as after a reset
@@ -210,8 +219,8 @@
 +        grid_pending = 1'b1;
          pending_first_join = 1;
          join_after = $realtime + 3.0 * period;
-         join_first_offset = 1;
-@@ -1304,6 +1422,7 @@
+         join_sure = join_after;
+@@ -1373,6 +1493,7 @@
              if (sure_from == NEVER || resume + 32 > sure_from)
                  sure_from = resume + 32;
          end
@@ -219,7 +228,7 @@
          restarts++;
      endtask
  
-@@ -1439,6 +1558,9 @@
+@@ -1555,6 +1676,9 @@
          current_line = -1;
          map_known = 1'b0;
          map_epoch++;
@@ -229,7 +238,7 @@
          reset_control();
          #(low_time);
          rst_core_n = 1'b1;
-@@ -1608,6 +1730,7 @@
+@@ -1755,6 +1879,7 @@
          int at;
          int a;
          int b;
@@ -237,7 +246,7 @@
          cycle_limit = 36000;
          start_run(0.30, 0.55, 0.20, 0.70, MODE_ECHO);
          setup_line(ROLE_A, 15, -1, -1, 0, a);
-@@ -1622,12 +1745,16 @@
+@@ -1769,12 +1894,16 @@
          a = line_count - 1;
          at = place_setup(cycle + 100, ROLE_B);
          wait_line(a, 17000);
@@ -257,7 +266,7 @@
          $display("FIGURE cycles_per_sample %0.3f", real'(line_last_word[b] + 1 - line_first_word[b]) / real'(line_len[b] + 1));
      endtask
  
-@@ -1640,6 +1767,7 @@
+@@ -1787,6 +1916,7 @@
      task automatic run_drift();
          int a;
          int b;
@@ -265,7 +274,7 @@
          cycle_limit = 48000;
          walk(0, 1500, 30000, -1.0);
          walk(1, 2500, 34000, 1.0);
-@@ -1660,8 +1788,14 @@
+@@ -1807,8 +1937,14 @@
                  miss($sformatf("lane %0d walk did not end", t));
          $display("FIGURE max_lane_latency_cycles %0d.%03d", max_latency_milli / 1000, max_latency_milli % 1000);
          $display("latency monitor: %0d lane words behind data words", latency_words);
@@ -282,7 +291,7 @@
      endtask
  
      task automatic reset_storm(int count, int spacing);
-@@ -2047,8 +2181,9 @@
+@@ -2194,8 +2330,9 @@
          place_strobe(cycle + 2);
          wait_cycles(4);
          b = line_count - 1;
@@ -294,7 +303,7 @@
          wait_line(b, 300);
          place_strobe(cycle + 2);
          wait_cycles(4);
-@@ -2061,8 +2196,9 @@
+@@ -2208,8 +2345,9 @@
          setup_line(ROLE_A, 4, 0, -1, 0, a);
          wait_line(a, 300);
          setup_line(ROLE_B, 4, -1, 2, 0, b);
@@ -306,7 +315,7 @@
          wait_line(b, 300);
          setup_line(ROLE_A, 5, -1, -1, 0, a);
          wait_line(a, 300);
-@@ -2307,6 +2443,306 @@
+@@ -2454,6 +2592,306 @@
                  miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
      endtask
  
@@ -511,7 +520,7 @@
 +        y = line_count - 1;
 +        if (restarts != stops + 1 || !start_exact || start_first != t0 || start_late != late || y == x)
 +            miss($sformatf("bench: the start was not placed in cycle %0d", t0));
-+        $display("start in cycle %0d, L = %0d: %s strobe in t = %0d, line %0d", t0, late, role == ROLE_B ? "B" : "A", t, y);
++        $display("start in cycle %0d, lanes %0d cycles apart: %s strobe in t = %0d, line %0d", t0, late, role == ROLE_B ? "B" : "A", t, y);
 +
 +        if (role == ROLE_B) begin
 +            if ((line_pair[y] == x) != (t <= 1))
@@ -610,12 +619,12 @@
 +        wait_line(b, 8 * 8 + 200);
 +    endtask
 +
-     task automatic finish_run();
-         if (current_line >= 0 && !line_done[current_line]) begin
-             misses++;
-@@ -2355,6 +2791,10 @@
-         floor_beat = 0;
+     // the first edge of lane n after time when
+     function automatic int lane_index_after(int n, real when);
+         int index;
+@@ -2812,6 +3250,10 @@
          accept_from = NEVER;
+         placed_start = -1;
          core_reset_active = 1'b1;
 +        grid_starts = 0;
 +        grid_pending = 1'b1;
@@ -624,7 +633,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -2385,17 +2825,35 @@
+@@ -2848,7 +3290,10 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
@@ -634,16 +643,21 @@
 +                run_drift_pair(1'b0);
 +            end
              "lane_reset": run_lane_reset();
-             "late_lane": run_late_lane();
-             "rejoin": run_rejoin();
-             "short_stop": run_short_stop();
--            "core_reset": run_core_reset();
+             "late_lane", "reset_head": begin
+                 if (test_name == "late_lane")
+@@ -2866,15 +3311,29 @@
+                 run_double_discard();
+             end
+             "core_reset", "first_strobe": begin
+-                if (test_name == "core_reset")
++                if (test_name == "core_reset") begin
+                     run_core_reset();
++                    run_ignored_strobe(1'b0);
++                end
+                 run_first_strobe();
+             end
 -            "downlink": run_downlink();
 -            "stopped_lane": run_stopped_lane();
-+            "core_reset": begin
-+                run_core_reset();
-+                run_ignored_strobe(1'b0);
-+            end
 +            "downlink": begin
 +                run_downlink();
 +                run_strobe_phase(1'b0);

@@ -15,8 +15,8 @@ module mbf_cluster_tb;
     localparam int MAX_LABELS = MAX_FRAMES * 8;
     localparam int MAX_LINES = 512;
     localparam int MAX_SETS = 512;
-    localparam int MAX_BOUNDS = 1024;
-    localparam int MAX_SEGMENTS = 128;
+    localparam int MAX_BOUNDS = 4096;
+    localparam int MAX_SEGMENTS = 512;
     localparam int MAX_CANDIDATES = 6;
     localparam int MAX_MISSES = 20;
     localparam int NEVER = 32'h3fffffff;
@@ -146,6 +146,7 @@ module mbf_cluster_tb;
 
     // lane clocks and words
     real lane_start [4];
+    real lane_phase [4];
     real lane_walk_step [4];
     int  lane_walk_from [4];
     int  lane_walk_until [4];
@@ -157,6 +158,12 @@ module mbf_cluster_tb;
     int  lane_skip_at [4];
     int  lane_burst_at [4];
     int  lane_burst_words [4];
+    int  lane_early_from [4];
+    int  lane_early_until [4];
+    real lane_early_shift [4];
+    int  lane_resume_label [4];
+    bit  lane_join_alone [4];
+    bit  lane_release_close [4];
     int  lane_edge [4];
     int  lane_offset [4];
     int  lane_high_edges [4];
@@ -267,10 +274,17 @@ module mbf_cluster_tb;
                 next_time = next_time + period / 2.0;
             else if (lane_edge[n] == lane_burst_at[n] + 2 * lane_burst_words[n] + 1)
                 next_time = next_time + period * (lane_burst_words[n] + 1);
-            else if (lane_edge[n] > lane_walk_from[n] && lane_edge[n] <= lane_walk_until[n])
+            else if (lane_edge[n] > lane_walk_from[n] && lane_edge[n] <= lane_walk_until[n]) begin
                 next_time = next_time + period + lane_walk_step[n];
-            else
+                lane_phase[n] += lane_walk_step[n] / period;
+            end else
                 next_time = next_time + period;
+
+            // beat 1 early by the shift, beat 2 back on time
+            if (label % 8 == 1 && lane_edge[n] >= lane_early_from[n] && lane_edge[n] < lane_early_until[n])
+                next_time = next_time - lane_early_shift[n];
+            if (label % 8 == 2 && lane_edge[n] > lane_early_from[n] && lane_edge[n] <= lane_early_until[n])
+                next_time = next_time + lane_early_shift[n];
         end
     endtask
 
@@ -623,7 +637,14 @@ module mbf_cluster_tb;
         line_first_word[l] = -1;
         line_predicted[l] = map_known;
         line_blind[l] = 1'b0;
-        if (c < blind_until)
+        line_due[l] = -1;
+
+        // a strobe sampled from t = 2 of a start that the run placed takes the first grid edge from S + 3
+        if (placed_start >= 0 && !map_known) begin
+            if (c + 1 < placed_start + 2)
+                miss($sformatf("bench: the strobe in cycle %0d holds off the start placed in cycle %0d", c, placed_start));
+            line_due[l] = placed_start + 5 + 8 * ((c + 1 + STROBE_LEAD - placed_start - 5 + 7) / 8);
+        end else if (c < blind_until)
             line_blind[l] = 1'b1;
         else if (c < sure_from)
             miss($sformatf("bench: the strobe in cycle %0d may meet the start of the schedule", c));
@@ -789,6 +810,9 @@ module mbf_cluster_tb;
     int  status_words;
     int  pending_first_join;
     real join_after;
+    real join_sure;
+    int  placed_start;
+    int  line_due [MAX_LINES];
     int  join_first_offset;
     int  join_candidates;
     int  blind_until;
@@ -985,50 +1009,75 @@ module mbf_cluster_tb;
         activate(line_first[l], line_set[l]);
         if (start < line_strobe[l] + 1 + STROBE_LEAD)
             miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
+        if (line_due[l] >= 0 && start != line_due[l])
+            miss($sformatf("line %0d: strobe sampled at t = %0d of the start in cycle %0d, sample 0 at cycle %0d, expected %0d",
+                           l, line_strobe[l] + 1 - placed_start, placed_start, start, line_due[l]));
     endtask
 
+    // beat-0 words that can start the schedule: visible once it may start, and not a lane's first word after
+    // a stop, which its tile has read past
+    function automatic bit may_start(int t, int label);
+        real pin;
+        pin = pin_time[t][label];
+        return pin != 0.0 && pin >= join_after && label != lane_resume_label[t] && !lane_started_late[t];
+    endfunction
+
     // The lane that starts the schedule sets the frame grid: where its clock writes the beat-0 word in the
-    // cycle from core edge Q, the grid edges are Q + 7 + 8n, or Q + 8 + 8n when every lane in that cycle is
-    // too close to edge Q + 1 for its synchronizer to be sure. The earliest lane starts it. Starts are left
-    // out where the lanes are more than three cycles apart.
+    // cycle from core edge Q, the grid edges are Q + 7 + 8n, or Q + 8 + 8n when the write is too close to edge
+    // Q + 1 for the synchronizer. The starting word is the first that may start it, or any word before the
+    // first that is sure to be written. Starts are left out where the lanes are more than three cycles apart.
     task automatic check_first_phase(int k, int start);
         int  latest;
         int  earliest;
+        int  expected;
         bit  clear;
-        bit  close;
+        bit  matched;
+        real sure;
         clear = 1'b1;
-        close = 1'b0;
         latest = -NEVER;
         earliest = NEVER;
         for (int t = 0; t < 4; t++) begin
-            real e;
-            int  q;
+            int q;
             if (lane_started_late[t])
                 continue;
             if (pin_time[t][8 * k] == 0.0)
                 clear = 1'b0;
-            e = (pin_time[t][8 * k] - core_origin) / period;
-            q = $rtoi($floor(e));
-            if (q < earliest)
-                close = 1'b1;
-            if (q <= earliest && e - q <= 0.97)
-                close = 1'b0;
+            q = $rtoi($floor((pin_time[t][8 * k] - core_origin) / period));
             if (q < earliest)
                 earliest = q;
             if (q > latest)
                 latest = q;
         end
-        if (clear && latest - earliest <= 3 && latest > -NEVER) begin
+        sure = 1.0e30;
+        for (int t = 0; t < 4; t++)
+            for (int m = k - 32; m <= k; m++)
+                if (m >= 0 && may_start(t, 8 * m) && pin_time[t][8 * m] >= join_sure && pin_time[t][8 * m] < sure)
+                    sure = pin_time[t][8 * m];
+        matched = 1'b0;
+        expected = -1;
+        for (int t = 0; t < 4; t++) begin
+            for (int m = k - 32; m <= k; m++) begin
+                real e;
+                int  q;
+                if (m < 0 || !may_start(t, 8 * m) || pin_time[t][8 * m] > sure)
+                    continue;
+                e = (pin_time[t][8 * m] - core_origin) / period;
+                q = $rtoi($floor(e));
+                if (expected < 0 || pin_time[t][8 * m] == sure)
+                    expected = q + 7 + 8 * (k - m);
+                if ((start - q - 7) % 8 == 0 || (e - q > 0.97 && (start - q - 8) % 8 == 0))
+                    matched = 1'b1;
+            end
+        end
+        if (clear && expected >= 0 && latest - earliest <= 3) begin
             first_phase_checks++;
-            if (start != earliest + 7 && !(close && start == earliest + 8))
-                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d%s", k, start,
-                               earliest + 7, close ? " or one later" : ""));
+            if (!matched)
+                miss($sformatf("schedule start: frame %0d entered the delay lines at cycle %0d, expected %0d", k, start, expected));
         end
     endtask
 
-    // The schedule's first join takes the frame after the first beat-0 word that any lane shows once the
-    // schedule may start, and every tile within the lane spread joins with that frame, so the tiles share
-    // one bound.
+    // The schedule's first join takes the frame after the first beat-0 word that may start it, and every
+    // tile within the lane spread joins with that frame, so the tiles share one bound.
     task automatic place_first_join();
         int  first;
         int  bound;
@@ -1036,10 +1085,8 @@ module mbf_cluster_tb;
         first = -1;
         earliest = 0.0;
         for (int t = 0; t < 4; t++) begin
-            if (lane_started_late[t])
-                continue;
             for (int k = 0; k < MAX_FRAMES; k++) begin
-                if (pin_time[t][8 * k] >= join_after) begin
+                if (may_start(t, 8 * k)) begin
                     if (first < 0 || pin_time[t][8 * k] < earliest) begin
                         first = k;
                         earliest = pin_time[t][8 * k];
@@ -1050,7 +1097,7 @@ module mbf_cluster_tb;
         end
         bound = new_bound(8 * (first + join_first_offset), join_candidates, 8, 1'b0);
         for (int t = 0; t < 4; t++)
-            if (!lane_started_late[t])
+            if (!lane_started_late[t] && !lane_join_alone[t])
                 start_segment(t, bound, 0);
         pending_first_join = 0;
     endtask
@@ -1259,6 +1306,7 @@ module mbf_cluster_tb;
             map_epoch++;
             pending_first_join = 1;
             join_after = edge_time(c + 1) - 2.0 * period;
+            join_sure = join_after;
             join_first_offset = 0;
             join_candidates = 3;
             blind_until = c + 1;
@@ -1307,13 +1355,19 @@ module mbf_cluster_tb;
         map_epoch++;
         pending_first_join = 1;
         join_after = $realtime + 3.0 * period;
+        join_sure = join_after;
         join_first_offset = 1;
         join_candidates = 2;
         blind_until = NEVER;
         sure_from = NEVER;
         for (int t = 0; t < 4; t++) begin
             int resume;
-            resume = $rtoi((lane_edge_time(t, lane_stop_until[t]) - core_origin) / period);
+            int first;
+            first = lane_stop_until[t];
+            if (first == NEVER || first <= lane_last_index[t])
+                first = lane_invalid_until[t];
+            lane_resume_label[t] = first + lane_offset[t];
+            resume = $rtoi((lane_edge_time(t, first) - core_origin) / period);
             if (blind_until == NEVER || resume < blind_until)
                 blind_until = resume;
             if (sure_from == NEVER || resume + 32 > sure_from)
@@ -1336,12 +1390,17 @@ module mbf_cluster_tb;
         if (label >= 0 && label < MAX_LABELS)
             pin_time[n][label] = $realtime;
         if (rst_lane_n[n] && lane_core_high[n] == 2 && $realtime > lane_core_release[n] && lane_high_edges[n] < 3) begin
-            if (lane_reset_alone[n] && $realtime < lane_core_release[n] + 0.01 * period)
-                miss($sformatf("bench: lane %0d edge too close to its synchronized reset release", n));
+            if (lane_high_edges[n] == 0)
+                lane_release_close[n] = $realtime < lane_core_release[n] + 0.01 * period;
             lane_high_edges[n]++;
         end
         if (lane_high_edges[n] < 3)
             return;
+
+        // an edge close to the synchronized release may count or not, which moves the first whole frame
+        // only when the third edge is beat 0
+        if (lane_reset_alone[n] && lane_release_close[n] && label % 8 == 0)
+            miss($sformatf("bench: lane %0d edge too close to its synchronized reset release", n));
         lane_write_count[n]++;
         if (lane_reset_alone[n]) begin
             lane_reset_alone[n] = 1'b0;
@@ -1363,7 +1422,7 @@ module mbf_cluster_tb;
         high = q + 2;
         if (e - q > 0.97)
             high = q + 3;
-        if (e - q < 0.03)
+        if (e - q < 0.0001)
             low = q + 1;
     endfunction
 
@@ -1490,6 +1549,7 @@ module mbf_cluster_tb;
             lane_write_count[t] = 0;
             lane_reset_alone[t] = 1'b0;
             lane_watch_resume[t] = 1'b0;
+            lane_resume_label[t] = -1;
         end
         activate(floor_beat / 8, 0);
         current_line = -1;
@@ -1505,6 +1565,7 @@ module mbf_cluster_tb;
 
         // in test mode the lane sides leave reset with the port, and write from the next core edge
         join_after = $realtime + (lanes_on_core_clock ? 0.0 : 3.0) * period;
+        join_sure = $realtime + (lanes_on_core_clock ? 0.0 : 9.5) * period;
         join_first_offset = 1;
         join_candidates = 2;
         accept_from = cycle + 1 + 4;
@@ -1525,19 +1586,24 @@ module mbf_cluster_tb;
     // core edge that samples it high. assertion_phase places the assertion within its core cycle, and a
     // negative value gives a pulse of exactly the minimum length.
     task automatic lane_reset_pulse(int n, int release_beat, real assertion_phase);
-        int  third;
+        int third;
+        third = lane_edge[n] + 16;
+        while ((third + lane_offset[n]) % 8 != release_beat)
+            third++;
+        lane_reset_to(n, third, assertion_phase, 4.0);
+    endtask
+
+    // the same pulse, low_cycles long, with the lane's first written word on edge third
+    task automatic lane_reset_to(int n, int third, real assertion_phase, real low_cycles);
         int  synced;
         real spread;
         real release_time;
         real assertion_time;
         real phase;
-        third = lane_edge[n] + 16;
-        while ((third + lane_offset[n]) % 8 != release_beat)
-            third++;
         synced = $rtoi($floor((lane_edge_time(n, third - 3) - core_origin) / period)) + 1;
         spread = 0.1 + 0.008 * random_below(100);
         release_time = edge_time(synced) - (1.0 + spread) * period;
-        assertion_time = release_time - 4.0 * period;
+        assertion_time = release_time - low_cycles * period;
         if (assertion_phase >= 0.0)
             assertion_time -= (1.0 - spread - assertion_phase - $floor(1.0 - spread - assertion_phase)) * period;
         #(assertion_time - $realtime);
@@ -1601,10 +1667,15 @@ module mbf_cluster_tb;
 
     // start of every run
     task automatic start_run(real phase0, real phase1, real phase2, real phase3, int mode);
+        if (clocks_on) begin
+            rephase('{phase0, phase1, phase2, phase3}, mode);
+            return;
+        end
         lane_start[0] = phase0;
         lane_start[1] = phase1;
         lane_start[2] = phase2;
         lane_start[3] = phase3;
+        lane_phase = lane_start;
         set_frames(0, MAX_FRAMES, mode, 0, 0, 0);
         rst_core_n = 1'b0;
         rst_lane_n = 4'b0000;
@@ -1622,6 +1693,26 @@ module mbf_cluster_tb;
         #(period / 2.0);
         checking = 1'b1;
         reset_all(4.0 * period, 1'b1);
+        wait_cycles(40);
+    endtask
+
+    // A run that follows another in one simulation walks the lanes to its own phases, all by one whole
+    // number of cycles, while the core and the lanes are held in reset.
+    task automatic rephase(real target [4], int mode);
+        real shift;
+        int  whole;
+        wait_idle(20000);
+        wait_cycles(20);
+        shift = 0.0;
+        for (int t = 0; t < 4; t++)
+            shift += (lane_phase[t] - target[t]) / 4.0;
+        whole = $rtoi($floor(shift + 0.5));
+        for (int t = 0; t < 4; t++) begin
+            walk(t, lane_edge[t] + 2, 64, target[t] + whole - lane_phase[t]);
+            lane_start[t] = target[t] + whole;
+        end
+        set_frames((lane_edge[0] + lane_offset[0]) / 8 + 2, MAX_FRAMES, mode, 0, 0, 0);
+        reset_all(80.0 * period, 1'b1);
         wait_cycles(40);
     endtask
 
@@ -2363,6 +2454,315 @@ module mbf_cluster_tb;
                 miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
     endtask
 
+    // the first edge of lane n after time when
+    function automatic int lane_index_after(int n, real when);
+        int index;
+        index = lane_last_index[n];
+        while (lane_edge_time(n, index) <= when)
+            index++;
+        return index;
+    endfunction
+
+    // the first cycle in which a lane shows its word of this label as visible
+    task automatic first_visible(int label, output int earliest);
+        earliest = NEVER;
+        for (int t = 0; t < 4; t++) begin
+            int low;
+            int high;
+            visible_cycles(lane_edge_time(t, label - lane_offset[t]), low, high);
+            if (low != high)
+                miss($sformatf("bench: lane %0d word %0d too close to a core edge to place a start", t, label));
+            if (low < earliest)
+                earliest = low;
+        end
+    endtask
+
+    // Every lane stops, by its clock or its valid, from its first edge after core edge from. It resumes
+    // after words words, or with the first label from there on that is beat resume_beat, which is returned.
+    function automatic int stop_every_lane(int from, int words, int resume_beat, bit clock);
+        int first [4];
+        int resume;
+        resume = 0;
+        for (int t = 0; t < 4; t++) begin
+            first[t] = lane_index_after(t, edge_time(from));
+            if (first[t] + lane_offset[t] + words > resume)
+                resume = first[t] + lane_offset[t] + words;
+        end
+        while (resume_beat >= 0 && resume % 8 != resume_beat)
+            resume++;
+        for (int t = 0; t < 4; t++) begin
+            int resume_edge;
+            resume_edge = resume_beat >= 0 ? resume - lane_offset[t] : first[t] + words;
+            if (clock) begin
+                lane_stop_from[t] = first[t];
+                lane_stop_until[t] = resume_edge;
+            end else begin
+                lane_invalid_from[t] = first[t];
+                lane_invalid_until[t] = resume_edge;
+            end
+        end
+        return resume;
+    endfunction
+
+    // every lane stops 20 cycles before the status word of line l, so that the schedule stops at its end
+    task automatic stop_at_line_end(int l, int words, int resume_beat, bit clock, output int resume);
+        int stops;
+        stops = restarts;
+        resume = stop_every_lane(line_start_cycle[l] + UPLINK_LATENCY + 8 * (line_len[l] + 1) - 20, words, resume_beat, clock);
+        wait_line(l, 8 * (line_len[l] + 1) + 200);
+        if (restarts != stops + 1)
+            miss("bench: the schedule did not stop with every lane");
+    endtask
+
+    // lane n reset from 1 ns before core edge first, which is its edge 1, for low_cycles cycles
+    task automatic lane_reset_from(int n, int first, real low_cycles);
+        #(edge_time(first) - 1.0 - $realtime);
+        rst_lane_n[n] = 1'b0;
+        lane_high_edges[n] = 0;
+        lane_write_count[n] = 0;
+        if (open_segment[n] >= 0)
+            end_segment(n, new_bound(beat_of_cycle(first + 2), 1, 1, 1'b0));
+        #(low_cycles * period);
+        rst_lane_n[n] = 1'b1;
+        lane_reset_alone[n] = 1'b1;
+        lane_resets++;
+    endtask
+
+    // after a schedule start, a line and a pair with every tile running at one sample index
+    task automatic check_restart(string how);
+        int a;
+        int b;
+        wait_schedule();
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        pair_at(31, 2, 10, a, b);
+        wait_line(b, 8 * 32 + 200);
+        for (int t = 0; t < 4; t++)
+            if (source_label(t, 8 * line_first[b]) < 0)
+                miss($sformatf("bench: tile %0d not expected to run after %s", t, how));
+    endtask
+
+    // Lanes 0 and 2 walk a period early and lanes 1 and 3 a period late with every tile running, from one
+    // cycle apart to three. The schedule then stops and starts again three ways: every lane invalid for 40
+    // words, a core reset of the minimum length, and, with the lanes walked to new phases, every lane
+    // stopped and lane 3 reset from 1 ns before t = 0 for five cycles. Each time every tile must run again
+    // at one sample index.
+    task automatic run_spread_restart();
+        int  a;
+        int  b;
+        int  resume;
+        int  start;
+        real base;
+        real target [4] = '{0.30, 0.35, 0.40, 2.20};
+        cycle_limit = cycle + 32000;
+        start_run(0.90, 1.05, 0.90, 1.05, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        walk(0, lane_edge[0] + 8, 20000, -1.0);
+        walk(1, lane_edge[1] + 8, 20000, 1.0);
+        walk(2, lane_edge[2] + 8, 20000, -1.0);
+        walk(3, lane_edge[3] + 8, 20000, 1.0);
+        while (lane_edge[3] < lane_walk_until[3]) begin
+            pair_at(255, 2, 10, a, b);
+            wait_line(b, 8 * 256 + 200);
+        end
+
+        // every lane invalid for 40 words
+        pair_at(15, -1, 10, a, b);
+        stop_at_line_end(b, 40, -1, 1'b0, resume);
+        check_restart("every lane invalid");
+
+        // a core reset of the minimum length
+        #(period * (0.1 + 0.1 * random_below(8)));
+        reset_all(4.0 * period, 1'b0);
+        check_restart("a core reset");
+
+        // lanes 0 to 2 within a tenth of a cycle and lane 3 1.9 cycles later, then stopped for 70 words
+        base = lane_phase[0] + 0.10;
+        for (int t = 0; t < 4; t++)
+            walk(t, lane_edge[t] + 8, 400, base + target[t] - lane_phase[t]);
+        wait_cycles(420);
+        pair_at(15, -1, 10, a, b);
+        lane_join_alone[3] = 1'b1;
+        stop_at_line_end(b, 70, 0, 1'b1, resume);
+        first_visible(resume + 8, start);
+        lane_reset_from(3, start, 5.0);
+        check_restart("lane 3 reset across the start");
+        lane_join_alone[3] = 1'b0;
+    endtask
+
+    // Every lane 30 ps after the core edges. With each lane in turn sending its beat-1 edge 60 ps early, so
+    // that its beat-0 and beat-1 words become visible in one cycle, the lane is reset for 5 cycles inside a
+    // B line and its tile must rejoin there. Then every lane does so across a core reset, and the schedule
+    // must start. Last, lane 1 walks early by 4 ps an edge and leaves a lane reset so that the frame whose
+    // beat-0 and beat-1 edges fall in one core cycle is its first whole frame, and joins with that frame.
+    task automatic run_double_discard();
+        int  a;
+        int  b;
+        int  from;
+        int  third;
+        real near;
+        cycle_limit = cycle + 16000;
+        near = 0.030 / period;
+        start_run(near, near, near, near, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        for (int t = 0; t < 4; t++) begin
+            pair_at(63, 2, 10, a, b);
+            wait_cycles(line_start_cycle[b] + 40 - cycle);
+            lane_early_from[t] = lane_edge[t] + 2;
+            lane_early_until[t] = NEVER;
+            lane_early_shift[t] = 0.060;
+            third = lane_edge[t] + 16;
+            while ((third + lane_offset[t]) % 8 != 3)
+                third++;
+            lane_reset_to(t, third, -1.0, 5.0);
+            wait_line(b, 8 * 64 + 200);
+            if (source_label(t, 8 * (line_first[b] + line_len[b])) < 0)
+                miss($sformatf("bench: tile %0d not expected to rejoin", t));
+            lane_early_until[t] = lane_edge[t] + 2;
+        end
+
+        // every lane so across a core reset
+        for (int t = 0; t < 4; t++) begin
+            lane_early_from[t] = lane_edge[t] + 2;
+            lane_early_until[t] = NEVER;
+        end
+        wait_cycles(20);
+        #(period * (0.1 + 0.1 * random_below(8)));
+        reset_all(4.0 * period, 1'b0);
+        check_restart("a core reset with beat-0 and beat-1 words visible in one cycle");
+        for (int t = 0; t < 4; t++)
+            lane_early_until[t] = lane_edge[t] + 2;
+
+        // edge from + 7, beat 0, comes 2 ps after a core edge and edge from + 8 2 ps before the next
+        pair_at(127, 2, 10, a, b);
+        wait_cycles(line_start_cycle[b] + 40 - cycle);
+        from = lane_edge[1] + 24;
+        while ((from + 7 + lane_offset[1]) % 8 != 0)
+            from++;
+        walk(1, from, 200, -200.0 * 0.004 / period);
+        lane_reset_to(1, from + 3, -1.0, 4.0);
+        wait_line(b, 8 * 128 + 200);
+        if (source_label(1, from + 7 + lane_offset[1]) != from + 7 + lane_offset[1])
+            miss("bench: tile 1 not expected to join with the frame whose beat-0 and beat-1 edges share a cycle");
+    endtask
+
+    // A lane reset whose edges 1 to 3 meet the beat-0 head that starts the schedule, lane 3 being a cycle
+    // ahead of the others, so that a head that did not count would move the grid by a cycle. The head
+    // becomes visible in the cycle between edges 1 and 2, and then in the clear cycle between edges 2 and
+    // 3. Last, with lane 3 a cycle behind, its head becomes visible in t = 1, its edges 2 and 3 begin t = 2
+    // and t = 3, and lane 0 starts the schedule.
+    task automatic run_reset_head();
+        int a;
+        int b;
+        int resume;
+        int start;
+        cycle_limit = cycle + 9000;
+        start_run(1.30, 1.35, 1.40, 0.30, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        for (int round = 0; round < 3; round++) begin
+            if (round == 2) begin
+                for (int t = 0; t < 4; t++)
+                    walk(t, lane_edge[t] + 8, 300, t == 3 ? 1.0 : -1.0);
+                wait_cycles(320);
+            end
+            pair_at(15, -1, 10, a, b);
+            lane_join_alone[3] = 1'b1;
+            stop_at_line_end(b, 70, 4, 1'b1, resume);
+            first_visible(resume + 4, start);
+            for (int t = 0; t < 4; t++) begin
+                int low;
+                int high;
+                visible_cycles(lane_edge_time(t, resume + 4 - lane_offset[t]), low, high);
+                if ((low == start) != (round < 2 ? t == 3 : t < 3))
+                    miss($sformatf("bench: lane %0d shows its beat-0 word in cycle %0d, t = 0 is %0d", t, low, start));
+            end
+            lane_reset_from(3, round == 0 ? start : round == 1 ? start - 1 : start + 1, 4.0);
+            check_restart(round == 0 ? "a start by a head visible before a lane reset's edge 2"
+                          : round == 1 ? "a start by a head visible in a lane reset's clear cycle" : "a lane reset from t = 1");
+            lane_join_alone[3] = 1'b0;
+        end
+    endtask
+
+    // The first schedule start after a core reset of the minimum length is placed in cycle start_cycle
+    // after the reset, counted as in Resets. The lanes are invalid until the beat-0 word that makes t = 0,
+    // or held in their resets until that frame. A strobe sampled at t takes sample 0 on the new grid.
+    task automatic first_strobe_round(int start_cycle, int t, bit held);
+        int  label;
+        int  first;
+        int  start;
+        int  synced;
+        int  at;
+        int  l;
+        real release_time;
+        wait_idle(2000);
+        wait_cycles(4);
+        label = 8 * ((lane_edge[0] + lane_offset[0]) / 8 + 1);
+        do begin
+            label += 8;
+            first_visible(label, start);
+            first = start + 1 - start_cycle;
+            release_time = edge_time(first) - 0.5 * period;
+        end while (release_time - 4.0 * period < $realtime + period);
+        for (int n = 0; n < 4; n++) begin
+            lane_held[n] = held;
+            if (!held) begin
+                lane_invalid_from[n] = lane_index_after(n, release_time - 4.0 * period);
+                lane_invalid_until[n] = label - lane_offset[n];
+            end
+        end
+        #(release_time - 4.0 * period - $realtime);
+        reset_all(4.0 * period, held);
+        if (accept_from != first + 4)
+            miss("bench: the core reset was not released before the planned edge");
+
+        // the starting word and the next are the only ones that count
+        join_after = NEVER;
+        for (int n = 0; n < 4; n++) begin
+            lane_started_late[n] = 1'b0;
+            if (lane_edge_time(n, label - lane_offset[n]) - 0.5 * period < join_after)
+                join_after = lane_edge_time(n, label - lane_offset[n]) - 0.5 * period;
+        end
+        join_sure = join_after;
+        join_candidates = 1;
+        placed_start = start;
+
+        at = place_write(accept_from, 8'h00, held ? 3 : 2);
+        if (held)
+            at = place_setup(at, ROLE_B);
+        place_strobe(start + t - 1);
+
+        // the lanes' first written words are beat 5 of the frame before
+        if (held) begin
+            synced = $rtoi($floor((lane_edge_time(0, label - 6 - lane_offset[0]) - core_origin) / period)) + 1;
+            #(edge_time(synced - 1) - 0.5 * period - $realtime);
+            for (int n = 0; n < 4; n++) begin
+                rst_lane_n[n] = 1'b1;
+                lane_held[n] = 1'b0;
+            end
+        end
+        wait_cycles(start + t + 1 - cycle);
+        l = line_count - 1;
+        if (line_strobe[l] != start + t - 1)
+            miss($sformatf("bench: no line strobed at t = %0d of the start in cycle %0d", t, start));
+        wait_line(l, 8 * 4 + 200);
+        placed_start = -1;
+    endtask
+
+    task automatic run_first_strobe();
+        int a;
+        cycle_limit = cycle + 20000;
+        start_run(0.35, 0.50, 0.45, 0.60, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        for (int held = 0; held < 2; held++)
+            for (int p = 0; p < 8; p++)
+                for (int t = 2; t <= 4; t++)
+                    first_strobe_round(held ? 46 + p : 14 + p, t, held);
+    endtask
+
     task automatic finish_run();
         if (current_line >= 0 && !line_done[current_line]) begin
             misses++;
@@ -2410,6 +2810,7 @@ module mbf_cluster_tb;
         bound_count = 0;
         floor_beat = 0;
         accept_from = NEVER;
+        placed_start = -1;
         core_reset_active = 1'b1;
         for (int t = 0; t < 4; t++) begin
             segment_count[t] = 0;
@@ -2425,6 +2826,12 @@ module mbf_cluster_tb;
             lane_skip_at[t] = NEVER;
             lane_burst_at[t] = NEVER;
             lane_burst_words[t] = 0;
+            lane_early_from[t] = NEVER;
+            lane_early_until[t] = NEVER;
+            lane_early_shift[t] = 0.0;
+            lane_resume_label[t] = -1;
+            lane_join_alone[t] = 1'b0;
+            lane_release_close[t] = 1'b0;
             lane_offset[t] = 0;
             lane_reset_alone[t] = 1'b0;
             lane_watch_resume[t] = 1'b0;
@@ -2443,10 +2850,26 @@ module mbf_cluster_tb;
             "workload": run_workload();
             "drift": run_drift();
             "lane_reset": run_lane_reset();
-            "late_lane": run_late_lane();
-            "rejoin": run_rejoin();
-            "short_stop": run_short_stop();
-            "core_reset": run_core_reset();
+            "late_lane", "reset_head": begin
+                if (test_name == "late_lane")
+                    run_late_lane();
+                run_reset_head();
+            end
+            "rejoin", "spread_restart": begin
+                if (test_name == "rejoin")
+                    run_rejoin();
+                run_spread_restart();
+            end
+            "short_stop", "double_discard": begin
+                if (test_name == "short_stop")
+                    run_short_stop();
+                run_double_discard();
+            end
+            "core_reset", "first_strobe": begin
+                if (test_name == "core_reset")
+                    run_core_reset();
+                run_first_strobe();
+            end
             "downlink": run_downlink();
             "stopped_lane": run_stopped_lane();
             "saturation": run_saturation();
