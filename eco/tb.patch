@@ -622,7 +622,7 @@
      // the first edge of lane n after time when
      function automatic int lane_index_after(int n, real when);
          int index;
-@@ -2812,6 +3250,10 @@
+@@ -2813,6 +3251,10 @@
          accept_from = NEVER;
          placed_start = -1;
          core_reset_active = 1'b1;
@@ -633,7 +633,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -2848,7 +3290,10 @@
+@@ -2849,7 +3291,10 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
@@ -645,7 +645,7 @@
              "lane_reset": run_lane_reset();
              "late_lane", "reset_head": begin
                  if (test_name == "late_lane")
-@@ -2866,15 +3311,29 @@
+@@ -2867,15 +3312,29 @@
                  run_double_discard();
              end
              "core_reset", "first_strobe": begin

@@ -2688,7 +2688,8 @@ module mbf_cluster_tb;
 
     // The first schedule start after a core reset of the minimum length is placed in cycle start_cycle
     // after the reset, counted as in Resets. The lanes are invalid until the beat-0 word that makes t = 0,
-    // or held in their resets until that frame. A strobe sampled at t takes sample 0 on the new grid.
+    // or held in their resets until that frame. A strobe sampled at t takes sample 0 on the new grid. Lane 2
+    // is a cycle ahead of the others, so that its word alone makes t = 0.
     task automatic first_strobe_round(int start_cycle, int t, bit held);
         int  label;
         int  first;
@@ -2754,7 +2755,7 @@ module mbf_cluster_tb;
     task automatic run_first_strobe();
         int a;
         cycle_limit = cycle + 20000;
-        start_run(0.35, 0.50, 0.45, 0.60, MODE_RANDOM);
+        start_run(1.35, 1.50, 0.45, 1.60, MODE_RANDOM);
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
         for (int held = 0; held < 2; held++)
