@@ -9,6 +9,10 @@ module mbf_cluster_tb;
     localparam int DELAY_DEPTH = 6;
     localparam int MAX_LATENCY = 10;
     localparam int MIN_LATENCY = 2;
+    localparam int MAX_CLEARS = 256;
+
+    // the latency bound is 9 cycles plus the write pointer's path to its first synchronizer stage
+    localparam real POINTER_PATH = 4.0;
 
     localparam int MAX_CYCLES = 1 << 17;
     localparam int MAX_FRAMES = 1 << 14;
@@ -169,9 +173,14 @@ module mbf_cluster_tb;
     int  lane_high_edges [4];
     bit  lane_reset_alone [4];
     bit  lane_watch_resume [4];
+    bit  lane_waits [4];
     bit  lane_held [4];
     bit  lane_started_late [4];
     int  lane_core_high [4];
+    int  lane_core_low [4];
+    int  clear_count [4];
+    int  clear_edge [4][MAX_CLEARS];
+    real clear_until [4][MAX_CLEARS];
     real lane_core_release [4];
     int  lane_lost_bound [4];
     int  lane_lost_label [4];
@@ -304,9 +313,20 @@ module mbf_cluster_tb;
         for (int t = 0; t < 4; t++) begin
             if (!rst_lane_n[t]) begin
                 lane_core_high[t] = 0;
-            end else if (lane_core_high[t] < 2) begin
-                lane_core_high[t]++;
-                lane_core_release[t] = $realtime;
+                lane_core_low[t]++;
+
+                // a word visible from edge 2 on is cleared before it is read, until the lane writes again
+                if (lane_core_low[t] == 2 && clear_count[t] < MAX_CLEARS) begin
+                    clear_edge[t][clear_count[t]] = cycle;
+                    clear_until[t][clear_count[t]] = 1.0e30;
+                    clear_count[t]++;
+                end
+            end else begin
+                lane_core_low[t] = 0;
+                if (lane_core_high[t] < 2) begin
+                    lane_core_high[t]++;
+                    lane_core_release[t] = $realtime;
+                end
             end
         end
     end
@@ -639,11 +659,14 @@ module mbf_cluster_tb;
         line_blind[l] = 1'b0;
         line_due[l] = -1;
 
-        // a strobe sampled from t = 2 of a start that the run placed takes the first grid edge from S + 3
+        // A strobe sampled in t = 2 to 5 of a start that the run placed takes the frame of the first join, and
+        // one sampled from t = 6 on the first grid edge from S + 3.
         if (placed_start >= 0 && !map_known) begin
             if (c + 1 < placed_start + 2)
                 miss($sformatf("bench: the strobe in cycle %0d holds off the start placed in cycle %0d", c, placed_start));
-            line_due[l] = placed_start + 5 + 8 * ((c + 1 + STROBE_LEAD - placed_start - 5 + 7) / 8);
+            line_due[l] = placed_grid;
+            if (c + 1 >= placed_start + 6)
+                line_due[l] = placed_grid + 8 * ((c + 1 + STROBE_LEAD - placed_grid + 7) / 8);
         end else if (c < blind_until)
             line_blind[l] = 1'b1;
         else if (c < sure_from)
@@ -812,6 +835,7 @@ module mbf_cluster_tb;
     real join_after;
     real join_sure;
     int  placed_start;
+    int  placed_grid;
     int  line_due [MAX_LINES];
     int  join_first_offset;
     int  join_candidates;
@@ -932,7 +956,7 @@ module mbf_cluster_tb;
                     latency_words++;
                     if (milli > max_latency_milli)
                         max_latency_milli = milli;
-                    if (milli > 1000 * MAX_LATENCY || milli <= 1000 * MIN_LATENCY)
+                    if (milli > 9000 + $rtoi(1000.0 * POINTER_PATH / period) || milli <= 1000 * MIN_LATENCY)
                         miss($sformatf("lane %0d word %0d latency %0.3f cycles", t, label, milli / 1000.0));
                 end
             end
@@ -1000,6 +1024,11 @@ module mbf_cluster_tb;
             check_first_phase(k, start);
             if (pending_first_join)
                 place_first_join();
+            for (int t = 0; t < 4; t++) begin
+                if (rejoin_label[t] >= 0)
+                    place_rejoin(t, rejoin_label[t], rejoin_low[t], rejoin_high[t]);
+                rejoin_label[t] = -1;
+            end
         end
         if (line_known[l])
             return;
@@ -1022,10 +1051,51 @@ module mbf_cluster_tb;
         return pin != 0.0 && pin >= join_after && label != lane_resume_label[t] && !lane_started_late[t];
     endfunction
 
+    // The cycles in which a beat-0 word that may start the schedule can become visible and be read at once,
+    // so that it is a fresh head in the next cycle. A word visible from edge 2 of a lane reset on is cleared
+    // before it is read. Returns 0 when the word is never a fresh head.
+    function automatic bit fresh_cycles(int t, int label, output int low, output int high);
+        real pin;
+        low = NEVER;
+        high = NEVER;
+        if (label < 0 || label >= MAX_LABELS || !may_start(t, label))
+            return 1'b0;
+        pin = pin_time[t][label];
+        visible_cycles(pin, low, high);
+        for (int i = 0; i < clear_count[t]; i++) begin
+            if (pin >= clear_until[t][i] || high < clear_edge[t][i])
+                continue;
+            if (low >= clear_edge[t][i])
+                return 1'b0;
+            high = clear_edge[t][i] - 1;
+        end
+        return 1'b1;
+    endfunction
+
+    // whether a start from a head visible in t = 0 can see, and can miss, a fresh beat-0 head of another
+    // lane visible in t = 1 to 3
+    task automatic later_heads(int first, int frame, output bit can_see, output bit can_miss);
+        can_see = 1'b0;
+        can_miss = 1'b1;
+        for (int t = 0; t < 4; t++) begin
+            for (int m = frame - 1; m <= frame + 1; m++) begin
+                int low;
+                int high;
+                if (m < 0 || !fresh_cycles(t, 8 * m, low, high))
+                    continue;
+                if (high >= first + 1 && low <= first + 3)
+                    can_see = 1'b1;
+                if (low >= first + 1 && high <= first + 3)
+                    can_miss = 1'b0;
+            end
+        end
+    endtask
+
     // The lane that starts the schedule sets the frame grid: where its clock writes the beat-0 word in the
-    // cycle from core edge Q, the grid edges are Q + 7 + 8n, or Q + 8 + 8n when the write is too close to edge
-    // Q + 1 for the synchronizer. The starting word is the first that may start it, or any word before the
-    // first that is sure to be written. Starts are left out where the lanes are more than three cycles apart.
+    // cycle from core edge Q, so that t = 0 is Q + 2, the first join is at t = 12 when another lane shows a
+    // fresh beat-0 head in t = 1 to 3 and at t = 11 otherwise, and the grid edges are one later. The
+    // starting word is the first that may start it, or any word before the first that is sure to be
+    // written. Starts are left out where the lanes are more than three cycles apart.
     task automatic check_first_phase(int k, int start);
         int  latest;
         int  earliest;
@@ -1057,16 +1127,19 @@ module mbf_cluster_tb;
         expected = -1;
         for (int t = 0; t < 4; t++) begin
             for (int m = k - 32; m <= k; m++) begin
-                real e;
-                int  q;
-                if (m < 0 || !may_start(t, 8 * m) || pin_time[t][8 * m] > sure)
+                int low;
+                int high;
+                if (m < 0 || !fresh_cycles(t, 8 * m, low, high) || pin_time[t][8 * m] > sure)
                     continue;
-                e = (pin_time[t][8 * m] - core_origin) / period;
-                q = $rtoi($floor(e));
-                if (expected < 0 || pin_time[t][8 * m] == sure)
-                    expected = q + 7 + 8 * (k - m);
-                if ((start - q - 7) % 8 == 0 || (e - q > 0.97 && (start - q - 8) % 8 == 0))
-                    matched = 1'b1;
+                for (int first = low; first <= high; first++) begin
+                    bit can_see;
+                    bit can_miss;
+                    later_heads(first, m, can_see, can_miss);
+                    if (expected < 0 || pin_time[t][8 * m] == sure)
+                        expected = first + (can_see ? 13 : 12) + 8 * (k - m - 1);
+                    if ((can_see && (start - first - 13) % 8 == 0) || (can_miss && (start - first - 12) % 8 == 0))
+                        matched = 1'b1;
+                end
             end
         end
         if (clear && expected >= 0 && latest - earliest <= 3) begin
@@ -1076,8 +1149,9 @@ module mbf_cluster_tb;
         end
     endtask
 
-    // The schedule's first join takes the frame after the first beat-0 word that may start it, and every
-    // tile within the lane spread joins with that frame, so the tiles share one bound.
+    // The schedule's first join takes the frame after the first beat-0 word that starts it, and every tile
+    // within the lane spread joins with that frame, so the tiles share one bound. A lane that is absent
+    // from the start joins alone.
     task automatic place_first_join();
         int  first;
         int  bound;
@@ -1086,7 +1160,9 @@ module mbf_cluster_tb;
         earliest = 0.0;
         for (int t = 0; t < 4; t++) begin
             for (int k = 0; k < MAX_FRAMES; k++) begin
-                if (may_start(t, 8 * k)) begin
+                int low;
+                int high;
+                if (fresh_cycles(t, 8 * k, low, high)) begin
                     if (first < 0 || pin_time[t][8 * k] < earliest) begin
                         first = k;
                         earliest = pin_time[t][8 * k];
@@ -1313,7 +1389,8 @@ module mbf_cluster_tb;
             sure_from = c + 40;
         end
         if (open_segment[0] < 0 && open_segment[1] < 0 && open_segment[2] < 0 && open_segment[3] < 0
-                && lane_watch_resume[0] && lane_watch_resume[1] && lane_watch_resume[2] && lane_watch_resume[3])
+                && (lane_watch_resume[0] || lane_waits[0]) && (lane_watch_resume[1] || lane_waits[1])
+                && (lane_watch_resume[2] || lane_waits[2]) && (lane_watch_resume[3] || lane_waits[3]))
             schedule_stopped();
         for (int t = 0; t < 4; t++)
             level_expected[t] = 1'b0;
@@ -1363,6 +1440,11 @@ module mbf_cluster_tb;
         for (int t = 0; t < 4; t++) begin
             int resume;
             int first;
+            if (lane_waits[t]) begin
+                lane_waits[t] = 1'b0;
+                lane_resume_label[t] = -1;
+                continue;
+            end
             first = lane_stop_until[t];
             if (first == NEVER || first <= lane_last_index[t])
                 first = lane_invalid_until[t];
@@ -1396,6 +1478,8 @@ module mbf_cluster_tb;
         end
         if (lane_high_edges[n] < 3)
             return;
+        if (clear_count[n] > 0 && clear_until[n][clear_count[n] - 1] > $realtime)
+            clear_until[n][clear_count[n] - 1] = $realtime;
 
         // an edge close to the synchronized release may count or not, which moves the first whole frame
         // only when the third edge is beat 0
@@ -1427,23 +1511,31 @@ module mbf_cluster_tb;
     endfunction
 
     // A tile that leaves its own reset joins with its lane's first whole frame when that frame's beat-0 word
-    // becomes visible in J - 7 to J - 1, J being the join cycle in which the running tiles read the same
+    // becomes visible in J - 6 to J - 1, J being the join cycle in which the running tiles read the same
     // sample index. Otherwise it stays out, and a lane on a bound of the window may go either way.
     task automatic rejoin_alone(int n, int label);
         int first;
-        int join_cycle;
         int low;
         int high;
-        bit in_window [2];
         first = 8 * ((label + 7) / 8);
+        visible_cycles(lane_edge_time(n, lane_last_index[n] + first - label), low, high);
+
+        // before the first join the grid is not known yet, so the window is placed once it is
         if (!map_known) begin
-            start_segment(n, new_bound(first, 1, 1, 1'b0), 0);
+            rejoin_label[n] = first;
+            rejoin_low[n] = low;
+            rejoin_high[n] = high;
             return;
         end
-        visible_cycles(lane_edge_time(n, lane_last_index[n] + first - label), low, high);
+        place_rejoin(n, first, low, high);
+    endtask
+
+    task automatic place_rejoin(int n, int first, int low, int high);
+        int join_cycle;
+        bit in_window [2];
         join_cycle = frame_cycle(first / 8) - 1;
-        in_window[0] = low >= join_cycle - 7 && low <= join_cycle - 1;
-        in_window[1] = high >= join_cycle - 7 && high <= join_cycle - 1;
+        in_window[0] = low >= join_cycle - 6 && low <= join_cycle - 1;
+        in_window[1] = high >= join_cycle - 6 && high <= join_cycle - 1;
         if (in_window[0] && in_window[1])
             start_segment(n, new_bound(first, 1, 1, 1'b0), 0);
         else if (in_window[0] || in_window[1])
@@ -1452,6 +1544,10 @@ module mbf_cluster_tb;
             $display("lane %0d: beat-0 word of label %0d visible in cycle %0d, outside the window of join cycle %0d",
                      n, first, low, join_cycle);
     endtask
+
+    int rejoin_label [4];
+    int rejoin_low [4];
+    int rejoin_high [4];
 
     // a running tile reads the word after the lane's last one, finds a stale lap bit and drops out there
     task automatic lane_lost(int n);
@@ -1550,6 +1646,7 @@ module mbf_cluster_tb;
             lane_reset_alone[t] = 1'b0;
             lane_watch_resume[t] = 1'b0;
             lane_resume_label[t] = -1;
+            rejoin_label[t] = -1;
         end
         activate(floor_beat / 8, 0);
         current_line = -1;
@@ -1881,9 +1978,10 @@ module mbf_cluster_tb;
     endtask
 
     // Lanes that start in one cycle and then walk a whole period late or two periods early rejoin after a
-    // lane reset at the same sample index. Walked half a period later and one period earlier still, lane 1
-    // shows its beat-0 words in J - 3 or J - 2 and lane 2 in J - 7, the first cycle of the join window, and
-    // both rejoin again.
+    // lane reset at the same sample index. The start puts the first join at t = 11, so that the lanes show
+    // their beat-0 words in J - 3. Walked half a period later and one period earlier still, lane 1 shows its
+    // beat-0 words in J - 2 or J - 1 and lane 2 in J - 6, the first cycle of the join window, and both
+    // rejoin again.
     task automatic run_rejoin();
         int a;
         int b;
@@ -2528,8 +2626,8 @@ module mbf_cluster_tb;
         lane_resets++;
     endtask
 
-    // after a schedule start, a line and a pair with every tile running at one sample index
-    task automatic check_restart(string how);
+    // after a schedule start, a line and a pair with every tile but those left out running at one sample index
+    task automatic check_restart(string how, bit [3:0] left_out = 4'b0000);
         int a;
         int b;
         wait_schedule();
@@ -2538,23 +2636,27 @@ module mbf_cluster_tb;
         pair_at(31, 2, 10, a, b);
         wait_line(b, 8 * 32 + 200);
         for (int t = 0; t < 4; t++)
-            if (source_label(t, 8 * line_first[b]) < 0)
-                miss($sformatf("bench: tile %0d not expected to run after %s", t, how));
+            if ((source_label(t, 8 * line_first[b]) < 0) != left_out[t])
+                miss($sformatf("bench: tile %0d %sexpected to run after %s", t, left_out[t] ? "" : "not ", how));
     endtask
 
     // Lanes 0 and 2 walk a period early and lanes 1 and 3 a period late with every tile running, from one
     // cycle apart to three. The schedule then stops and starts again three ways: every lane invalid for 40
     // words, a core reset of the minimum length, and, with the lanes walked to new phases, every lane
     // stopped and lane 3 reset from 1 ns before t = 0 for five cycles. Each time every tile must run again
-    // at one sample index.
+    // at one sample index. Last, lane 3 walks to exactly three cycles after lanes 0 to 2 and the stop and
+    // reset are repeated. Lanes 0 to 2 start in one cycle without it, so the first join is at t = 11, where
+    // lane 3's beat-0 word becomes visible, and tile 3 stays out of that schedule.
     task automatic run_spread_restart();
         int  a;
         int  b;
         int  resume;
         int  start;
+        int  finish;
+        int  held_edge;
         real base;
         real target [4] = '{0.30, 0.35, 0.40, 2.20};
-        cycle_limit = cycle + 32000;
+        cycle_limit = cycle + 38000;
         start_run(0.90, 1.05, 0.90, 1.05, MODE_RANDOM);
         setup_line(ROLE_A, 15, -1, -1, 0, a);
         wait_line(a, 400);
@@ -2589,6 +2691,47 @@ module mbf_cluster_tb;
         lane_reset_from(3, start, 5.0);
         check_restart("lane 3 reset across the start");
         lane_join_alone[3] = 1'b0;
+
+        // lane 3 three cycles after lanes 0 to 2
+        walk(3, lane_edge[3] + 8, 300, 1.15);
+        wait_cycles(320);
+        pair_at(15, -1, 10, a, b);
+        lane_join_alone[3] = 1'b1;
+        stop_at_line_end(b, 70, 0, 1'b1, resume);
+        first_visible(resume + 8, start);
+        lane_reset_from(3, start, 5.0);
+        check_restart("lane 3 reset across a start by lanes in one cycle, three cycles before it", 4'b1000);
+        lane_join_alone[3] = 1'b0;
+
+        // Lane 3 three cycles before the others and held in reset, so that lanes 0 to 2 start the schedule
+        // with the first join at t = 11 and lane 3's beat-0 words become visible in J - 6. Lanes 0 to 2 stop
+        // before the end of a line, and lane 3 leaves its reset so that its first whole frame's beat-0 word
+        // becomes visible in the cycle before the status word. Its tile holds that head while the schedule
+        // stops, and a held head does not start it, so lane 3's next beat-0 word starts it alone. Lanes 0 to
+        // 2 lose their first beat-0 word after the stop and are exactly three cycles later, so they stay out.
+        lane_held[3] = 1'b1;
+        rephase('{0.35, 0.40, 0.30, -2.65}, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        pair_at(15, -1, 10, a, b);
+        finish = line_start_cycle[b] + UPLINK_LATENCY + 8 * 16;
+        held_edge = lane_index_after(3, edge_time(finish - 3));
+        if ((held_edge + lane_offset[3]) % 8 != 0 || lane_edge_time(3, held_edge) > edge_time(finish - 2) - 0.05 * period)
+            miss($sformatf("bench: lane 3 has no beat-0 edge early in cycle %0d", finish - 3));
+        lane_reset_to(3, held_edge - 3, -1.0, 4.0);
+        lane_reset_alone[3] = 1'b0;
+        lane_held[3] = 1'b0;
+        lane_started_late[3] = 1'b0;
+        lane_waits[3] = 1'b1;
+        for (int t = 0; t < 3; t++) begin
+            lane_join_alone[t] = 1'b1;
+            lane_stop_from[t] = lane_index_after(t, edge_time(finish - 20));
+            lane_stop_until[t] = held_edge + lane_offset[3] + 8 * 9 - lane_offset[t];
+        end
+        wait_line(b, 8 * 16 + 200);
+        check_restart("a lane reset that leaves a held head at the schedule's stop", 4'b0111);
+        for (int t = 0; t < 3; t++)
+            lane_join_alone[t] = 1'b0;
     endtask
 
     // Every lane 30 ps after the core edges. With each lane in turn sending its beat-1 edge 60 ps early, so
@@ -2648,11 +2791,12 @@ module mbf_cluster_tb;
             miss("bench: tile 1 not expected to join with the frame whose beat-0 and beat-1 edges share a cycle");
     endtask
 
-    // A lane reset whose edges 1 to 3 meet the beat-0 head that starts the schedule, lane 3 being a cycle
-    // ahead of the others, so that a head that did not count would move the grid by a cycle. The head
-    // becomes visible in the cycle between edges 1 and 2, and then in the clear cycle between edges 2 and
-    // 3. Last, with lane 3 a cycle behind, its head becomes visible in t = 1, its edges 2 and 3 begin t = 2
-    // and t = 3, and lane 0 starts the schedule.
+    // Lane 3, a cycle ahead of the others, is reset so that its edges 1 to 3 meet the beat-0 word that
+    // can start the schedule, and the grid shows by a cycle whether the word counted. Visible in the cycle
+    // between edges 1 and 2, the word is the head in the clear cycle and starts the schedule. Visible in
+    // the clear cycle, it is cleared before it is read, and lanes 0 to 2 start the schedule a cycle later.
+    // Last, with lane 3 a cycle behind, its word becomes visible in t = 1, between its edges 1 and 2, and
+    // its head in the clear cycle moves the first join to t = 12.
     task automatic run_reset_head();
         int a;
         int b;
@@ -2681,7 +2825,7 @@ module mbf_cluster_tb;
             end
             lane_reset_from(3, round == 0 ? start : round == 1 ? start - 1 : start + 1, 4.0);
             check_restart(round == 0 ? "a start by a head visible before a lane reset's edge 2"
-                          : round == 1 ? "a start by a head visible in a lane reset's clear cycle" : "a lane reset from t = 1");
+                          : round == 1 ? "a head visible in a lane reset's clear cycle" : "a lane reset from t = 1");
             lane_join_alone[3] = 1'b0;
         end
     endtask
@@ -2689,8 +2833,9 @@ module mbf_cluster_tb;
     // The first schedule start after a core reset of the minimum length is placed in cycle start_cycle
     // after the reset, counted as in Resets. The lanes are invalid until the beat-0 word that makes t = 0,
     // or held in their resets until that frame. A strobe sampled at t takes sample 0 on the new grid. Lane 2
-    // is a cycle ahead of the others, so that its word alone makes t = 0.
-    task automatic first_strobe_round(int start_cycle, int t, bit held);
+    // is a cycle ahead of the others, so that its word alone makes t = 0, and the others show theirs in
+    // t = 1 unless they stay invalid up to beat 1 (alone), which moves the first join to t = 11.
+    task automatic first_strobe_round(int start_cycle, int t, bit held, bit alone);
         int  label;
         int  first;
         int  start;
@@ -2711,7 +2856,7 @@ module mbf_cluster_tb;
             lane_held[n] = held;
             if (!held) begin
                 lane_invalid_from[n] = lane_index_after(n, release_time - 4.0 * period);
-                lane_invalid_until[n] = label - lane_offset[n];
+                lane_invalid_until[n] = label - lane_offset[n] + (alone && n != 2 ? 1 : 0);
             end
         end
         #(release_time - 4.0 * period - $realtime);
@@ -2729,6 +2874,14 @@ module mbf_cluster_tb;
         join_sure = join_after;
         join_candidates = 1;
         placed_start = start;
+        placed_grid = start + (alone ? 12 : 13);
+        for (int n = 0; n < 4; n++) begin
+            int low;
+            int high;
+            visible_cycles(lane_edge_time(n, label - lane_offset[n]), low, high);
+            if ((low == start) != (n == 2))
+                miss($sformatf("bench: lane %0d shows its beat-0 word in cycle %0d, t = 0 is %0d", n, low, start));
+        end
 
         at = place_write(accept_from, 8'h00, held ? 3 : 2);
         if (held)
@@ -2760,8 +2913,8 @@ module mbf_cluster_tb;
         wait_line(a, 400);
         for (int held = 0; held < 2; held++)
             for (int p = 0; p < 8; p++)
-                for (int t = 2; t <= 4; t++)
-                    first_strobe_round(held ? 46 + p : 14 + p, t, held);
+                for (int t = 2; t <= 5; t++)
+                    first_strobe_round(held ? 46 + p : 14 + p, t, held, !held && p % 2 == 1);
     endtask
 
     task automatic finish_run();
@@ -2836,9 +2989,13 @@ module mbf_cluster_tb;
             lane_offset[t] = 0;
             lane_reset_alone[t] = 1'b0;
             lane_watch_resume[t] = 1'b0;
+            lane_waits[t] = 1'b0;
+            rejoin_label[t] = -1;
             lane_held[t] = 1'b0;
             lane_started_late[t] = 1'b0;
             lane_words[t] = 0;
+            lane_core_low[t] = 0;
+            clear_count[t] = 0;
             lane_write_count[t] = 0;
             latency_exempt[t] = 1'b0;
             level_expected[t] = 1'b0;
