@@ -1,6 +1,6 @@
 --- a/tb/mbf_cluster_tb.sv
 +++ b/tb/mbf_cluster_tb.sv
-@@ -537,6 +537,8 @@
+@@ -557,6 +557,8 @@
      int  line_start_cycle [MAX_LINES];
      bit  line_done [MAX_LINES];
      int  line_epoch [MAX_LINES];
@@ -9,7 +9,7 @@
      int  line_status_cycle [MAX_LINES];
      int  line_first_word [MAX_LINES];
      int  line_last_word [MAX_LINES];
-@@ -550,6 +552,16 @@
+@@ -570,6 +572,18 @@
      int map_frame;
      int map_epoch;
  
@@ -18,15 +18,17 @@
 +    bit grid_pending;
 +    bit grid_held;
 +
-+    // the pending start where the bench can place it: its cycle t = 0, and the cycles from there to the last lane
++    // the pending start where the bench can place it: its cycle t = 0, the cycles from there to the last lane,
++    // and the grid edge of its first join
 +    bit start_exact;
 +    int start_first;
 +    int start_late;
++    int start_grid;
 +
      function automatic int frame_cycle(int frame);
          return map_cycle + 8 * (frame - map_frame);
      endfunction
-@@ -611,9 +623,15 @@
+@@ -631,9 +645,15 @@
          return 1'b1;
      endfunction
  
@@ -42,7 +44,7 @@
          l = line_count++;
          s = set_count++;
          lines_since_reset++;
-@@ -629,27 +647,67 @@
+@@ -649,15 +669,13 @@
              for (int k = 0; k < 2; k++)
                  for (int f = 0; f < 4; f++)
                      set_coef[s][t][k][f] = shadow_coef[t][k][f];
@@ -58,18 +60,19 @@
 +        line_expected_start[l] = -1;
 +        early = 0;
  
-         // a strobe sampled from t = 2 of a start that the run placed takes the first grid edge from S + 3
-         if (placed_start >= 0 && !map_known) begin
-             if (c + 1 < placed_start + 2)
-                 miss($sformatf("bench: the strobe in cycle %0d holds off the start placed in cycle %0d", c, placed_start));
-             line_due[l] = placed_start + 5 + 8 * ((c + 1 + STROBE_LEAD - placed_start - 5 + 7) / 8);
+         // A strobe sampled in t = 2 to 5 of a start that the run placed takes the frame of the first join, and
+         // one sampled from t = 6 on the first grid edge from S + 3.
+@@ -667,12 +685,55 @@
+             line_due[l] = placed_grid;
+             if (c + 1 >= placed_start + 6)
+                 line_due[l] = placed_grid + 8 * ((c + 1 + STROBE_LEAD - placed_grid + 7) / 8);
 -        end else if (c < blind_until)
-+            if (c + 1 < placed_start + 5)
++            else
 +                early = c + 1 - placed_start;
 +        end else if (start_exact) begin
 +            if (c <= start_first)
 +                line_blind[l] = 1'b1;
-+            else if (c < start_first + 4)
++            else if (c < start_first + 5)
 +                early = c + 1 - start_first;
 +        end else if (c < blind_until) begin
              line_blind[l] = 1'b1;
@@ -78,11 +81,12 @@
              miss($sformatf("bench: the strobe in cycle %0d may meet the start of the schedule", c));
 +        end
 +
-+        // A strobe sampled in cycle t = 2 or later takes its sample 0 on the grid that the start sets, whose
-+        // edges are R, the edge that begins t = 5, and every eighth edge from there. The frame at R is sample 0
-+        // only for t = 2. Strobes at t = 0 and 1 hold the start off.
-+        if (start_exact && !line_blind[l] && !map_known)
-+            line_expected_start[l] = start_first + 5 + 8 * ((c + 1 + STROBE_LEAD - start_first - 5 + 7) / 8);
++        // The same for a start that the bench placed after a schedule stop. Strobes at t = 0 and 1 hold it off.
++        if (start_exact && !line_blind[l] && !map_known) begin
++            line_expected_start[l] = start_grid;
++            if (c + 1 >= start_first + 6)
++                line_expected_start[l] = start_grid + 8 * ((c + 1 + STROBE_LEAD - start_grid + 7) / 8);
++        end
 +
 +        // a strobe past the blind cycles comes after the pending schedule start, which set a new grid
 +        if (grid_pending && !line_blind[l]) begin
@@ -106,7 +110,7 @@
 +                     l, c - line_strobe[a], a, (c - line_strobe[a]) % 8, grid_starts - line_grid[a],
 +                     pairing(line_pair[l] >= 0));
 +        end
-+        if (start_exact && c >= start_first - 1 && c < start_first + 5)
++        if (start_exact && c >= start_first - 1 && c < start_first + 6)
 +            $display("line %0d: %s strobe sampled in cycle t = %0d of the start in cycle %0d (lanes %0d cycles apart)", l,
 +                     shadow_role == ROLE_B ? "B" : "A", c + 1 - start_first, start_first, start_late);
 +
@@ -117,7 +121,7 @@
              line_first[l] = first_frame_from(c + 1 + STROBE_LEAD);
              line_start_cycle[l] = frame_cycle(line_first[l]);
              line_known[l] = 1'b1;
-@@ -974,6 +1032,8 @@
+@@ -998,6 +1059,8 @@
          int seen;
          if (line_known[l] && start != line_start_cycle[l])
              return;
@@ -126,7 +130,7 @@
          k = frame_by_latency(start, agreeing, seen);
          if (line_blind[l]) begin
              line_first[l] = k;
-@@ -995,6 +1055,7 @@
+@@ -1019,6 +1082,7 @@
                  miss($sformatf("line %0d: sample 0 is frame %0d by the schedule, %0d by the lanes", l, first_frame_from(start), k));
          end else begin
              map_known = 1'b1;
@@ -134,7 +138,7 @@
              map_cycle = start;
              map_frame = k;
              check_first_phase(k, start);
-@@ -1009,6 +1070,9 @@
+@@ -1038,6 +1102,9 @@
          activate(line_first[l], line_set[l]);
          if (start < line_strobe[l] + 1 + STROBE_LEAD)
              miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
@@ -144,15 +148,16 @@
          if (line_due[l] >= 0 && start != line_due[l])
              miss($sformatf("line %0d: strobe sampled at t = %0d of the start in cycle %0d, sample 0 at cycle %0d, expected %0d",
                             l, line_strobe[l] + 1 - placed_start, placed_start, start, line_due[l]));
-@@ -1311,6 +1375,7 @@
+@@ -1387,6 +1454,8 @@
              join_candidates = 3;
              blind_until = c + 1;
              sure_from = c + 40;
 +            start_exact = place_start(c + 1, start_first, start_late);
++            start_grid = start_first + (start_late > 0 ? 13 : 12);
          end
          if (open_segment[0] < 0 && open_segment[1] < 0 && open_segment[2] < 0 && open_segment[3] < 0
-                 && lane_watch_resume[0] && lane_watch_resume[1] && lane_watch_resume[2] && lane_watch_resume[3])
-@@ -1347,12 +1412,67 @@
+                 && (lane_watch_resume[0] || lane_waits[0]) && (lane_watch_resume[1] || lane_waits[1])
+@@ -1424,12 +1493,67 @@
          golden_checked++;
      endtask
  
@@ -220,15 +225,16 @@
          pending_first_join = 1;
          join_after = $realtime + 3.0 * period;
          join_sure = join_after;
-@@ -1373,6 +1493,7 @@
+@@ -1455,6 +1579,8 @@
              if (sure_from == NEVER || resume + 32 > sure_from)
                  sure_from = resume + 32;
          end
 +        start_exact = place_start(cycle + 1, start_first, start_late);
++        start_grid = start_first + (start_late > 0 ? 13 : 12);
          restarts++;
      endtask
  
-@@ -1555,6 +1676,9 @@
+@@ -1652,6 +1778,9 @@
          current_line = -1;
          map_known = 1'b0;
          map_epoch++;
@@ -238,7 +244,7 @@
          reset_control();
          #(low_time);
          rst_core_n = 1'b1;
-@@ -1755,6 +1879,7 @@
+@@ -1852,6 +1981,7 @@
          int at;
          int a;
          int b;
@@ -246,7 +252,7 @@
          cycle_limit = 36000;
          start_run(0.30, 0.55, 0.20, 0.70, MODE_ECHO);
          setup_line(ROLE_A, 15, -1, -1, 0, a);
-@@ -1769,12 +1894,16 @@
+@@ -1866,12 +1996,16 @@
          a = line_count - 1;
          at = place_setup(cycle + 100, ROLE_B);
          wait_line(a, 17000);
@@ -266,7 +272,7 @@
          $display("FIGURE cycles_per_sample %0.3f", real'(line_last_word[b] + 1 - line_first_word[b]) / real'(line_len[b] + 1));
      endtask
  
-@@ -1787,6 +1916,7 @@
+@@ -1884,6 +2018,7 @@
      task automatic run_drift();
          int a;
          int b;
@@ -274,7 +280,7 @@
          cycle_limit = 48000;
          walk(0, 1500, 30000, -1.0);
          walk(1, 2500, 34000, 1.0);
-@@ -1807,8 +1937,14 @@
+@@ -1904,8 +2039,14 @@
                  miss($sformatf("lane %0d walk did not end", t));
          $display("FIGURE max_lane_latency_cycles %0d.%03d", max_latency_milli / 1000, max_latency_milli % 1000);
          $display("latency monitor: %0d lane words behind data words", latency_words);
@@ -291,7 +297,7 @@
      endtask
  
      task automatic reset_storm(int count, int spacing);
-@@ -2194,8 +2330,9 @@
+@@ -2292,8 +2433,9 @@
          place_strobe(cycle + 2);
          wait_cycles(4);
          b = line_count - 1;
@@ -303,7 +309,7 @@
          wait_line(b, 300);
          place_strobe(cycle + 2);
          wait_cycles(4);
-@@ -2208,8 +2345,9 @@
+@@ -2306,8 +2448,9 @@
          setup_line(ROLE_A, 4, 0, -1, 0, a);
          wait_line(a, 300);
          setup_line(ROLE_B, 4, -1, 2, 0, b);
@@ -315,7 +321,7 @@
          wait_line(b, 300);
          setup_line(ROLE_A, 5, -1, -1, 0, a);
          wait_line(a, 300);
-@@ -2454,6 +2592,306 @@
+@@ -2552,6 +2695,307 @@
                  miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
      endtask
  
@@ -470,7 +476,7 @@
 +    // Every lane stops after the last frame of an A line, so the schedule stops at its status word, and
 +    // the lanes return so that the bench can place the next start. A strobe is then sampled in cycle t of
 +    // that start. A B strobe in phase with the A line pairs only at t = 0 and 1, where its line holds the
-+    // start off. After an A strobe, a B strobe in phase once that line has ended pairs only from t = 5 (R) on.
++    // start off. After an A strobe, a B strobe in phase once that line has ended pairs only from t = 6 (R) on.
 +    task automatic start_strobe_round(int role, int t);
 +        int x;
 +        int y;
@@ -496,11 +502,12 @@
 +        first = first_frame_from(at + 2 + STROBE_LEAD + 10);
 +        finish = frame_cycle(first + 16) + UPLINK_LATENCY;
 +
-+        // each lane stops after beat 1 of the frame after the line and returns at beat 4, so that its first
-+        // visible beat-0 word is the next one
++        // Each lane stops after beat 1 of the frame after the line and returns at beat 4, so that its first
++        // visible beat-0 word is the next one. The frame that spans the start's beat loads and the frames
++        // before it have no sample index, so the stop lasts until the first samples reach back to zeros only.
 +        for (int n = 0; n < 4; n++) begin
 +            lane_stop_from[n] = 8 * (first + 16) + 2 - lane_offset[n];
-+            lane_stop_until[n] = 8 * (first + 20) + 4 - lane_offset[n];
++            lane_stop_until[n] = 8 * (first + 28) + 4 - lane_offset[n];
 +        end
 +        if (!place_start(finish + 1, t0, late))
 +            miss("bench: the start after the lane stop cannot be placed");
@@ -533,15 +540,15 @@
 +        void'(place_setup(cycle + 2, ROLE_B));
 +        wait_line(y, 8 * 16 + 300);
 +        from = cycle + 2;
-+        if (t <= 1 && start_exact && from < start_first + 4)
-+            from = start_first + 4;
++        if (t <= 1 && start_exact && from < start_first + 5)
++            from = start_first + 5;
 +        else if (t <= 1 && !start_exact && from < sure_from)
 +            from = sure_from;
 +        strobe = line_strobe[y] + 8 * ((from - line_strobe[y] + 7) / 8);
 +        place_strobe(strobe);
 +        wait_cycles(strobe + 2 - cycle);
 +        b = line_count - 1;
-+        if ((line_pair[b] == y) != (t >= 5))
++        if ((line_pair[b] == y) != (t >= 6))
 +            miss($sformatf("bench: B strobe after an A strobe in t = %0d of a start taken as %s", t, pairing(line_pair[b] == y)));
 +        wait_line(b, 8 * 16 + 300);
 +    endtask
@@ -553,9 +560,9 @@
 +        end else begin
 +            cycle_limit = cycle + 16000;
 +        end
-+        for (int t = 0; t < 6; t++)
++        for (int t = 0; t < 7; t++)
 +            start_strobe_round(ROLE_B, t);
-+        for (int t = 0; t < 6; t++)
++        for (int t = 0; t < 7; t++)
 +            start_strobe_round(ROLE_A, t);
 +    endtask
 +
@@ -622,7 +629,7 @@
      // the first edge of lane n after time when
      function automatic int lane_index_after(int n, real when);
          int index;
-@@ -2813,6 +3251,10 @@
+@@ -2966,6 +3410,10 @@
          accept_from = NEVER;
          placed_start = -1;
          core_reset_active = 1'b1;
@@ -633,7 +640,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -2849,7 +3291,10 @@
+@@ -3006,7 +3454,10 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
@@ -645,7 +652,7 @@
              "lane_reset": run_lane_reset();
              "late_lane", "reset_head": begin
                  if (test_name == "late_lane")
-@@ -2867,15 +3312,29 @@
+@@ -3024,15 +3475,29 @@
                  run_double_discard();
              end
              "core_reset", "first_strobe": begin
