@@ -179,8 +179,9 @@ cases were worked by hand; the RTL and the documents were changed before release
        it. The join window is given in the interface specification.
      - Bench run ``rejoin``: lanes that walk one period late or two early
        after the start rejoin at the same sample index after lane resets in
-       every beat; lanes half a period or one period beyond the window stay
-       at zeros and show not running.
+       every beat, and again after walking to the late and the early end of
+       the join window. Bench run ``spread_restart``: a lane beyond the
+       window stays at zeros and shows not running.
    * - R14
      - After a short lane stop the read pointer stays ahead of the write
        pointer: a waiting aligner keeps reading, is about seven words ahead
@@ -966,8 +967,8 @@ cases were worked by hand; the RTL and the documents were changed before release
      - Only a fresh head, read in the cycle in which it became visible, starts the
        schedule or counts in t = 1 to 3, and no start is taken again until the
        schedule stops.
-     - Bench run ``reset_head`` and the runs of the starts (variant without fresh
-       heads fails, signoff-25).
+     - Bench run ``spread_restart``: a start while a tile holds a beat-0 head, with
+       lanes three cycles apart; the RTL without fresh heads fails it.
    * - R97
      - With words visible seven cycles before the join, a lane stop of a whole frame
        let the read take the next frame's word cleanly, a sample ahead with every test
