@@ -54,7 +54,7 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	  PATCH_RTL=$(PATCH) PATCH_OUT=$(OUT)/patch yosys -q -l $(OUT)/logs/patch.log -c $(PROJECT_ROOT)/eco/synth_patch.tcl > /dev/null || \
 	  { tail -n 30 $(OUT)/logs/patch.log; exit 1; }
 	@rm -f $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt; touch $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt
-	@for round in 1 2 3; do \
+	@for round in 1 2 3 4 5; do \
 	  echo "eco: patch laid onto the spares (round $$round)"; \
 	  PATCH_JSON=$(OUT)/patch.json $(OPENROAD) -python -no_init -no_splash -exit $(PROJECT_ROOT)/eco/map_spares.py > $(OUT)/logs/map.log 2>&1 || \
 	    { tail -n 30 $(OUT)/logs/map.log; exit 1; }; \
@@ -67,7 +67,7 @@ $(OUT)/final.odb: $(OUT)/final.hash
 	    $(OUT)/changed_nets.txt $(KIT_LEFS) --excluded $(OUT)/excluded_spares.txt --rerouted $(OUT)/rerouted_nets.txt \
 	    | tee $(OUT)/logs/pin_shorts_$$round.log || exit 1; \
 	  if [ $$(cat $(OUT)/excluded_spares.txt $(OUT)/rerouted_nets.txt | wc -l) -eq $$before ]; then break; fi; \
-	  if [ $$round = 3 ]; then echo "eco: the router still leaves a short at a spare's pin after three rounds"; exit 1; fi; \
+	  if [ $$round = 5 ]; then echo "eco: the router still leaves a marker after five rounds"; exit 1; fi; \
 	 done
 	@echo "eco: check and extraction"
 	@$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/eco/finish.tcl > $(OUT)/logs/finish.log 2>&1 || \

@@ -9,10 +9,12 @@ inside the outline of a spare that the mapping took:
   (listed in the file of --rerouted), so that the router can move it off the pin;
 - where that net was already routed again, or the short is between the ECO's own nets, the spare is
   left out of the next round's mapping (listed in the file of --excluded).
-A held net of the base in a short away from the spares (a stub to a tapped net crossing it, run
-slews-2) is routed again in the next round as well. It prints one line per marker and exits 0; the
-caller runs mapping and routing again while a list grows. A marker that names fewer or more than two
-nets is printed and left to the ECO's check.
+A held net of the base in a marker away from the spares (a stub to a tapped net crossing it, run
+slews-2) is routed again in the next round as well, and so is every held net of the base, clock nets
+aside, whose wire comes within 3 um of such a marker, so that the router can clear a crowded spot in
+one round rather than push the marker on to the next held wire (run signoff-25). It prints one line
+per marker and exits 0; the caller runs mapping and routing again while a list grows. A marker that
+names fewer or more than two nets is printed and left to the ECO's check.
 
     pin_shorts.py MARKERS PLACED_DEF SPARES_USED CHANGED_NETS CELL_LEF [CELL_LEF...] --excluded FILE --rerouted FILE
 """
@@ -39,6 +41,46 @@ def read_markers(path):
                     sys.exit(f"unparsed marker line in {path}: {line}")
                 markers.append((kind, sources, numbers, layer))
     return markers
+
+
+def read_wires(path, units):
+    # the routed segments of every signal net of the DEF, as boxes of their end points in um; clock nets
+    # are left out, since the ECO keeps their wires
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    start = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(.*)")
+    wires = {}
+    clocks = set()
+    section = False
+    name = None
+    with open(path) as channel:
+        for line in channel:
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            text = line.strip()
+            if text.startswith("- "):
+                name = text.split()[1].replace("\\", "")
+            if "+ USE CLOCK" in text and name is not None:
+                clocks.add(name)
+            match = start.search(text)
+            if not match or name is None:
+                continue
+            layer, rest = match.groups()
+            x = y = None
+            xs, ys = [], []
+            for px, py in point.findall(rest):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                xs.append(x)
+                ys.append(y)
+            if xs:
+                wires.setdefault(name, []).append(
+                    (layer, min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units))
+    return {net: boxes for net, boxes in wires.items() if net not in clocks}
 
 
 def read_sizes(lefs):
@@ -106,6 +148,8 @@ def main():
     with open(args.rerouted) as channel:
         rerouted = {line.strip() for line in channel if line.strip()}
 
+    wires = read_wires(args.placed_def, units)
+    NEAR = 3.0
     excluded = []
     reroute = []
     markers = 0
@@ -119,8 +163,12 @@ def main():
             continue
         inside = [name for name, (a, b, c, d) in outlines.items() if x1 < c and x2 > a and y1 < d and y2 > b]
         held = [net for net in nets if net not in changed and not net.endswith("_eco_stub")]
+        near = sorted(net for net, boxes in wires.items()
+                      if net not in changed and net not in nets and not net.endswith("_eco_stub")
+                      and any(a < x2 + NEAR and c > x1 - NEAR and b < y2 + NEAR and d > y1 - NEAR
+                              for _, a, b, c, d in boxes))
         if not inside:
-            fresh = [net for net in held if net not in rerouted and net not in reroute]
+            fresh = [net for net in held + near if net not in rerouted and net not in reroute]
             reroute += fresh
             print(f"{what} on {layer} at {where} between {nets[0]} and {nets[1]}: at no spare taken"
                   + (f", {', '.join(fresh)} routed again in the next round" if fresh else ""))
