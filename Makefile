@@ -143,8 +143,10 @@ ci-flow: place-tile synth-cluster build/grade128/mbf_tile.json eco-src
 clean-flow:
 	rm -rf build/flow
 
-# bench and CI: the bank_power check on its small cases, the function checks of both levels and of the
-# ECO's top, which is the one handed over, then the flow through placement
+# bench and CI: the bank_power check on its small cases, the function checks of both levels, then the
+# flow through placement. Mutants and coverage run on the ECO's top, the one handed over; the base's
+# top, whose RTL differs only by the pairing patch, takes its bench here and its mutants and coverage
+# in make signoff, which keeps CI near its 20 minutes.
 .PHONY: bench ci
 
 bench:
@@ -152,7 +154,7 @@ bench:
 
 ci:
 	tests/bank_power.sh
-	signoff run signoff/mbf_cluster.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster
+	signoff run signoff/mbf_cluster.toml --only lock,design,bench --out build/ci/mbf_cluster
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/mbf_cluster_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster_eco
 	signoff run signoff/mbf_tile.toml --only lock,design,bench --out build/ci/mbf_tile
