@@ -44,16 +44,24 @@ set ::clock_tree_built [expr {$tree(mbf_cluster) && $tree(mbf_tile)}]
 read_sdc constraints/mbf_cluster/$mode.sdc
 
 # The partition's crossing exceptions, on each copy's pins and lane clock. Its clocks, port delays and
-# port-based bounds are left to the top's constraints, which drive the partition pins.
+# port-based bounds are left to the top's constraints, which drive the partition pins. Continued lines
+# are joined, and a pin list that the SDC names first (set NAME [get_pins ...]) is set as well.
+proc tile_pins {tile patterns} {
+  return [get_pins [lmap pattern $patterns {string cat $tile / $pattern}]]
+}
 proc partition_exceptions {sdc tile lane_clock} {
   set file [open $sdc]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line] || [string match {*get_ports*} $line]} {
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  foreach line [split $text "\n"] {
+    if {![regexp {^(set_(max_delay|min_delay|false_path|multicycle_path)|set \w+ \[get_pins) } $line]
+        || [string match {*get_ports*} $line]} {
       continue
     }
-    eval [string map [list {[get_clocks LCLK]} "\[get_clocks $lane_clock\]" {[get_pins } "\[get_pins $tile/"] $line]
+    set command [string map [list {[get_clocks LCLK]} "\[get_clocks $lane_clock\]"] $line]
+    set command [regsub -all {\[get_pins (\{[^\}]*\}|[^\s\]]+)\]} $command "\[tile_pins $tile \\1\]"]
+    eval $command
   }
-  close $file
 }
 
 if {![info exists without_partition_exceptions]} {

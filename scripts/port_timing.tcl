@@ -46,17 +46,22 @@ read_sdc $sdc
 # the partition's crossing bounds on each copy's pins and lane clock, as the flat check sets them
 # The timer walks the Tcl frames for a file and line when it warns, so no frame may hold an unbalanced
 # bracket: the replacements are made apart from the eval.
+proc tile_pins {tile patterns} {
+  return [get_pins [lmap pattern $patterns {string cat $tile / $pattern}]]
+}
 proc partition_exceptions {sdc tile lane_clock} {
-  set names [list {[get_clocks LCLK]} [format {[get_clocks %s]} $lane_clock] {[get_pins } [format {[get_pins %s/} $tile]]
   set file [open $sdc]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line] || [string match {*get_ports*} $line]} {
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  foreach line [split $text "\n"] {
+    if {![regexp {^(set_(max_delay|min_delay|false_path|multicycle_path)|set \w+ \[get_pins) } $line]
+        || [string match {*get_ports*} $line]} {
       continue
     }
-    set command [string map $names $line]
+    set command [string map [list {[get_clocks LCLK]} [format {[get_clocks %s]} $lane_clock]] $line]
+    set command [regsub -all {\[get_pins (\{[^\}]*\}|[^\s\]]+)\]} $command [format {[tile_pins %s \1]} $tile]]
     eval $command
   }
-  close $file
 }
 foreach tile $tiles {
   partition_exceptions $handoff/mbf_tile/mbf_tile_$constraints.sdc $tile LCLK[string index $tile end]
