@@ -9,6 +9,11 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
+The RTL now carries the alignment repair made after release 1.7 (Interface
+specification, Elastic buffer and alignment), whose lane spread, join window and latency
+the LCLK section states. Its layout (run signoff-25) has not reached the ECO's top, so no
+release of it exists, and every figure below is of an earlier release.
+
 Release 1.7 (run signoff-24, a ``make signoff`` followed by ``make handoff`` from a
 clean checkout of commit 45b74c8) changes the top's logic between the ports of release
 1.6's layout and passes sign-off at both grades. With the banks counted in full it

@@ -66,6 +66,36 @@ called for it. Release 1.3 changes its function by a patch to that RTL
 builds the base. A later RTL change needs a reason from a report, a review finding or
 a failing test.
 
+The alignment repair after release 1.7
+--------------------------------------
+
+The RTL changes after release 1.7 for four alignment defects, each seen at the ports of
+``mbf_cluster`` on legal inputs: tiles that never rejoined after an allowed drift or a lane
+reset during a start, a beat-0 head lost to the double discard, a head hidden in a lane
+reset's clear cycle, and a line strobed at t = 2 of a start after a core reset that took the
+frame spanning the beat's load as sample 0. A review of the repaired rules (R95 to R102)
+showed that a seven-cycle join window broke the latency limit and let a read take the next
+frame's word after a whole-frame lane stop, and that a held head could start the schedule.
+The rules now accept a lane spread of three cycles, with the join window J - 6 to J - 1,
+fresh heads only for a start, and a first join at t = 11 or 12 set by the heads of t = 1 to 3
+(Interface specification, Elastic buffer and alignment). Each defect has a bench run that
+fails on the frozen RTL and passes on the repaired one (``spread_restart``,
+``double_discard``, ``reset_head`` and ``first_strobe``, chained after existing runs, since
+sign-off's bench takes twelve). ``eco/rtl.patch`` applies to the repaired RTL, so the ECO's
+top is still laid out on the base as before.
+
+The repaired RTL is not released. Its layout, run signoff-25, gave ``SIGNOFF PASS`` for the
+partition at both grades and for the base's top at 115.2 MHz, and the own checks on the base's
+top pass but flat timing at 128 MHz, which misses by 0.093 ns at the partition reset's
+recovery into ``u_tile1``. The ECO's router had not finished its second round when the
+session ended, so the ECO's top, which is the one handed over, has no layout or sign-off yet.
+Release 1.7 remains the latest release, with the alignment defects.
+
+The partition's clock tree now moves a clock gate whose registers end later than the latest
+ungated register up past its driving buffers (run clock-gates-1). The ECO's router answers
+spacing markers as well as shorts, routes whole a net with no wire to tap, and frees the held
+nets within 3 um of a marker.
+
 Release 1.7
 -----------
 

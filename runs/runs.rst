@@ -650,6 +650,26 @@ and what followed.
      - 0
      - clean at every level, density rules included; IR top 0.353 / 0.392%, partition 0.066 / 0.074%
      - 81.50 / 90.55 mW ECO top (17.83 / 19.81 mW a partition); 83.54 / 92.82 mW with the banks in full, at 115.2 / 128 MHz
+   * - clock-gates-1
+     - 0ad68e7, c6dd379
+     - the partition, repaired alignment RTL
+     - sign-off of the routed partition: port skew 0.3236 ns against 0.3 with the tree builder's delay buffers ahead of the correlators' gates; gates moved up the tree
+     - +0.084 partition after the fix
+     - 0.000
+     - +0.062 partition
+     - 0
+     - clean
+     - CORE_CLK skew in the partition 0.553 to 0.212 ns
+   * - signoff-25
+     - 0ad68e7 to 5b71203 (flow inputs unchanged from c6dd379)
+     - both levels; the ECO stopped in its second routing round
+     - repaired alignment laid out: SIGNOFF PASS for the partition at both grades and the base's top at 115.2 MHz; own checks on the base's top: flat timing fails at 128 MHz (partition reset recovery); the ECO's top not reached
+     - +0.084 partition, +0.907 base top; flat +0.084 / -0.093 at 115.2 / 128 MHz
+     - flat at 128 MHz -0.412
+     - +0.062 partition, +0.131 base top, flat +0.059
+     - 0
+     - clean at both levels; IR partition 0.061%, base top 0.332%
+     - 16.70 / 18.56 mW a partition at 115.2 / 128 MHz, 76.92 mW base top at 115.2 MHz
 
 Releases
 --------
@@ -769,3 +789,5 @@ Records
 * `slews-1 <slews-1.rst>`_
 * `slews-2 <slews-2.rst>`_
 * `signoff-24 <signoff-24.rst>`_
+* `clock-gates-1 <clock-gates-1.rst>`_
+* `signoff-25 <signoff-25.rst>`_

@@ -20,15 +20,22 @@ The latest release is 1.7, commit 45b74c8, run signoff-24 (`make signoff`, then
 | 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `bank_power` misses the power goal by 0.542 mW | no, power goal missed |
 | 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.329 ns, `bank_power` by 0.615 mW | no |
 
+Release 1.7 carries four alignment defects that the RTL now repairs (Releases, The
+alignment repair after release 1.7). The repaired RTL is laid out in run signoff-25, which
+is not complete: the partition passes sign-off at both grades and the base's top at
+115.2 MHz, and on the base's top flat timing misses at 128 MHz by 0.093 ns, but the ECO's
+top, which is handed over, has no layout or sign-off yet. No release of the repaired RTL is
+signed off.
+
 Sign-off's power check counts each bank read and write at about 1/32 of its Liberty
 energy, so the own check `bank_power` counts the banks in full, and the cluster then
-misses its power goal at both grades. The misses stand in `tb/pending` with their
-figures. Earlier releases, closed items and before-and-after tables are in Releases
+misses its power goal at both grades in release 1.7. The misses stand in `tb/pending` with
+their figures. Earlier releases, closed items and before-and-after tables are in Releases
 (`doc/releases.rst`).
 
 ## Targets and results
 
-From run signoff-24 by `scripts/run_figures.py build LOG mbf_cluster_eco`. Top figures
+Release 1.7's layout, before the alignment repair. From run signoff-24 by `scripts/run_figures.py build LOG mbf_cluster_eco`. Top figures
 are the ECO's top's, global-route overflow the base's top's. The power goals are the
 plan's. Setup and hold include 5% OCV and 0.3 / 0.05 ns uncertainty. The partition's
 +0.000 ns is the lockup latch `scan_lockup0`, which borrows. Bank figures are estimates.
@@ -73,14 +80,20 @@ Each is given in full in Releases.
 - Power goals missed at both grades with the banks counted in full (R72).
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
 - 450 top nets over 1 ns of slew; a slew target did not route (slews-1, slews-2).
-- No synchronizer MTBF at 128 MHz, since the kit gives no time constant (R66).
+- The repaired RTL's layout is not complete: the ECO's top is not routed or signed off (signoff-25).
+- Flat timing of the repaired RTL's base top misses at 128 MHz by 0.093 ns, the partition reset's recovery (signoff-25).
+- A start made by lanes in one cycle cannot take an absent lane exactly three cycles later.
+- After a whole-frame lane stop, a lane six cycles before the join can be read a sample ahead in a narrow band of its phase.
+- The storage crossing is qualified only within the lane spread; after a lane stop its read register has 2.339 ns (115.2 MHz) and 1.471 ns (128 MHz) to resolve.
+- No synchronizer MTBF at either grade, since the kit gives no time constant (R66).
+- Mutant 9 (an interpolator register of tile 2 left out of the core reset) survives at the top; one bench attempt did not catch it.
 - The chip must feed every strap at both ends (one end: 1.098%).
 - `current_density` reads the LEF's via figures per cut area, the lower reading.
 - Partition density near the rules: Metal2 35.07%, TopMetal2 25.83%, TopMetal1 27.63%.
 - The fill bound raises nets far above their own rise, and the SPEF leaves fill out.
 - ECO routing keeps single spacing at the trunks, its corridors not refilled (R45).
 - Metal5 fill over the banks couples to wiring that their views lack (R50).
-- The ECO bench's new checks reuse existing stimulus; mutant 93 survives (mutants-4).
+- The ECO bench's new checks reuse existing stimulus; the `last_done` mutant (94 in the current draw, 93 in mutants-4) survives.
 - `make power-breakdown` stops at the spare cells.
 - 416 elastic-buffer flops load on a free lane clock (power-3).
 - No downsizing on paths with slack after closure.
