@@ -85,9 +85,10 @@ sign-off's bench takes twelve). ``eco/rtl.patch`` applies to the repaired RTL, s
 top is still laid out on the base as before.
 
 The repaired RTL is not released. Its layout, run signoff-25, gave ``SIGNOFF PASS`` for the
-partition at both grades and for the base's top at 115.2 MHz, and the own checks on the base's
-top pass but flat timing at 128 MHz, which misses by 0.093 ns at the partition reset's
-recovery into ``u_tile1``. The ECO's router had not finished its second round when the
+partition at both grades and for the base's top at 115.2 MHz. Of the own checks on the base's
+top, flat timing misses at 128 MHz by 0.093 ns at the partition reset's recovery into
+``u_tile1``, and the fill's bound misses by 0.052 ns at 115.2 MHz, on the storage read's
+4.0 ns bound in each partition, and by 0.790 ns at 128 MHz. The ECO's router had not finished its second round when the
 session ended, so the ECO's top, which is the one handed over, has no layout or sign-off yet.
 Release 1.7 remains the latest release, with the alignment defects.
 

@@ -31,8 +31,16 @@ The own checks on the base's top (``make checks WITH_ECO=0``) gave::
    PASS flat_timing, 115.2 MHz: func slow setup +0.084 ns, func fast hold +0.059 ns
    FAIL func  slow setup WNS -0.093 TNS -0.412, hold WNS 0.246 TNS 0.000 ns, 128 MHz (7.8125 ns)
    FAIL flat_timing, 128 MHz (7.8125 ns)
+   PASS fill_abstract, supply_entries
+   FAIL func  slow setup WNS -0.052 TNS -0.208, hold WNS 0.214 TNS 0.000 ns, 115.2 MHz (8.680 ns)
+   FAIL fill_bound timing, 115.2 MHz (8.680 ns)
+   FAIL func  slow setup WNS -0.790 TNS -162.162, hold WNS 0.214 TNS 0.000 ns, 128 MHz (7.8125 ns)
 
-The checks after ``antenna_strict`` had not ended when the session ended.
+With the fill's rise, the worst endpoint at 115.2 MHz is ``u_fifo.read_word[0]`` in every
+partition, on the storage read's 4.0 ns bound, which now runs through the word mux and the
+double discard's select, so it misses by 0.052 ns at either grade. At 128 MHz the worst is
+the bank 1 input gate's enable at the top, -0.790 ns. The checks after ``fill_bound`` at
+128 MHz (``current_density``, ``bank_power``) had not ended when the session ended.
 
 The layout
 ----------
@@ -90,6 +98,6 @@ cycles before it.
 Not run
 -------
 
-The ECO's top: its routing, sign-off at both grades, and the own checks on it, among them
-``fill_bound``, ``bank_power`` and ``current_density``. ``make handoff``. The power breakdown
-and the density windows.
+The ECO's top: its routing, sign-off at both grades, and the own checks on it. On the base's
+top, ``current_density`` and ``bank_power``, and the failing-path breakdown of the fill's bound.
+``make handoff``. The power breakdown and the density windows.
