@@ -41,8 +41,8 @@ last column names the runs that judged them: the trials of run slews-2 and relea
 and join rules (the plan's Alignment and latency, the interface specification's
 sections on the elastic buffer, the frame grid and resets, and the integration notes
 on the lane clocks), given the requirements and those sections alone. Their failing
-cases were worked by hand; the RTL and the documents were changed before release
-1.8's run signoff-25.
+cases were worked by hand; the RTL and the documents were changed before
+run signoff-25.
 
 .. list-table::
    :header-rows: 1

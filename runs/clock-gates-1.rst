@@ -36,5 +36,5 @@ sign-off setup / hold                         not compared        +0.084 / +0.06
 ============================================  ==================  ==================
 
 The before column is the build from commit 0ad68e7, the after column the build from c6dd379 in
-the same build folder, which became release 1.8's partition (signoff-25). The top's tree was not
+the same build folder, which is run signoff-25's partition. The top's tree was not
 changed.
