@@ -88,7 +88,8 @@ The repaired RTL is not released. Its layout, run signoff-25, gave ``SIGNOFF PAS
 partition at both grades and for the base's top at 115.2 MHz. Of the own checks on the base's
 top, flat timing misses at 128 MHz by 0.093 ns at the partition reset's recovery into
 ``u_tile1``, and the fill's bound misses by 0.052 ns at 115.2 MHz, on the storage read's
-4.0 ns bound in each partition, and by 0.790 ns at 128 MHz. The ECO's router had not finished its second round when the
+4.0 ns bound in each partition, and by 0.790 ns at 128 MHz. With the banks counted in full
+the base's top takes 78.959 mW at 115.2 MHz, within the 83.0 mW goal. The ECO's router had not finished its second round when the
 session ended, so the ECO's top, which is the one handed over, has no layout or sign-off yet.
 Release 1.7 remains the latest release, with the alignment defects.
 

@@ -39,8 +39,15 @@ The own checks on the base's top (``make checks WITH_ECO=0``) gave::
 With the fill's rise, the worst endpoint at 115.2 MHz is ``u_fifo.read_word[0]`` in every
 partition, on the storage read's 4.0 ns bound, which now runs through the word mux and the
 double discard's select, so it misses by 0.052 ns at either grade. At 128 MHz the worst is
-the bank 1 input gate's enable at the top, -0.790 ns. The checks after ``fill_bound`` at
-128 MHz (``current_density``, ``bank_power``) had not ended when the session ended.
+the bank 1 input gate's enable at the top, -0.790 ns. The last two checks gave::
+
+   PASS current_density: runs judged 3, layer figures 58, the highest at 60.9% of its limit
+   PASS bank_power, 115.2 MHz (8.680 ns): the cluster takes 78.959 mW with the banks' own
+        estimate, within the goal of 83.0 mW
+
+so with the banks counted in full the base's top meets the 115.2 MHz power goal, which release
+1.7's ECO top missed by 0.542 mW. ``bank_power`` at 128 MHz needs the ECO's top's 128 MHz
+sign-off and did not run.
 
 The layout
 ----------
@@ -99,5 +106,5 @@ Not run
 -------
 
 The ECO's top: its routing, sign-off at both grades, and the own checks on it. On the base's
-top, ``current_density`` and ``bank_power``, and the failing-path breakdown of the fill's bound.
+top, ``bank_power`` at 128 MHz and the failing-path breakdown of the fill's bound.
 ``make handoff``. The power breakdown and the density windows.
