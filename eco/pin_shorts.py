@@ -11,8 +11,9 @@ inside the outline of a spare that the mapping took:
   left out of the next round's mapping (listed in the file of --excluded).
 A held net of the base in a marker away from the spares (a stub to a tapped net crossing it, run
 slews-2) is routed again in the next round as well, and so is every held net of the base, clock nets
-aside, whose wire comes within 3 um of such a marker, so that the router can clear a crowded spot in
-one round rather than push the marker on to the next held wire (run signoff-25). It prints one line
+aside, with a wire on the marker's layer within 1 um of it, so that the router can move the next
+wire over too. A wider net (3 um, every layer) freed 53 nets around six markers, and the router then
+stalled in its tile passes on 96 markers that it could not clear (run signoff-26). It prints one line
 per marker and exits 0; the caller runs mapping and routing again while a list grows. A marker that
 names fewer or more than two nets is printed and left to the ECO's check.
 
@@ -149,7 +150,7 @@ def main():
         rerouted = {line.strip() for line in channel if line.strip()}
 
     wires = read_wires(args.placed_def, units)
-    NEAR = 3.0
+    NEAR = 1.0
     excluded = []
     reroute = []
     markers = 0
@@ -165,8 +166,8 @@ def main():
         held = [net for net in nets if net not in changed and not net.endswith("_eco_stub")]
         near = sorted(net for net, boxes in wires.items()
                       if net not in changed and net not in nets and not net.endswith("_eco_stub")
-                      and any(a < x2 + NEAR and c > x1 - NEAR and b < y2 + NEAR and d > y1 - NEAR
-                              for _, a, b, c, d in boxes))
+                      and any(wire_layer == layer and a < x2 + NEAR and c > x1 - NEAR and b < y2 + NEAR and d > y1 - NEAR
+                              for wire_layer, a, b, c, d in boxes))
         if not inside:
             fresh = [net for net in held + near if net not in rerouted and net not in reroute]
             reroute += fresh
