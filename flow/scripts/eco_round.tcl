@@ -213,11 +213,39 @@ foreach inst $delay_cells {
   replace_cell $inst sg13g2_buf_2
 }
 # no buffer removal either, for the same reason (GRT-0703 inside setup repair)
-# Rebuffering can stop on a net whose incremental global route it cannot read back (RSZ-0074, seen
-# on the partition at 7.8125 ns); the round then repairs by sizing, pin swaps and cloning alone.
-if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal} message]} {
+# Rebuffering can stop on a net whose incremental global route it cannot read back (RSZ-0074). That
+# net is kept as it is and rebuffering runs again, since without buffers the partition's storage read
+# kept a single-strength mux driving 0.05 pF and missed the fill's bound (run signoff-25). After five
+# such nets the round repairs by sizing, pin swaps and cloning alone.
+set kept_nets {}
+set kept {}
+set buffered 0
+while {[llength $kept_nets] < 5} {
+  if {![catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal} message]} {
+    set buffered 1
+    break
+  }
+  if {![regexp {net '([^']+)'} $message -> net_name] || [lsearch -exact $kept_nets $net_name] >= 0} {
+    break
+  }
+  set net [get_nets -quiet $net_name]
+  if {$net eq ""} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+  }
+  if {$net eq ""} {
+    break
+  }
+  puts "round $round: rebuffering stopped at $net_name ($message), net kept as it is"
+  set_dont_touch $net
+  lappend kept_nets $net_name
+  lappend kept $net
+}
+if {!$buffered} {
   puts "round $round: setup repair with buffering stopped ($message), repaired again without buffering"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering
+}
+foreach net $kept {
+  unset_dont_touch $net
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
