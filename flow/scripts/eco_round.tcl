@@ -215,17 +215,20 @@ foreach inst $delay_cells {
 # no buffer removal either, for the same reason (GRT-0703 inside setup repair)
 # Rebuffering can stop on a net whose incremental global route it cannot read back (RSZ-0074). That
 # net is kept as it is and rebuffering runs again, since without buffers the partition's storage read
-# kept a single-strength mux driving 0.05 pF and missed the fill's bound (run signoff-25). After five
+# kept a single-strength mux driving 0.05 pF and missed the fill's bound (run signoff-25). After 30
 # such nets the round repairs by sizing, pin swaps and cloning alone.
 set kept_nets {}
 set kept {}
 set buffered 0
-while {[llength $kept_nets] < 5} {
-  if {![catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal} message]} {
+while {[llength $kept_nets] < 30} {
+  set repair_log ""
+  set repair [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal]
+  if {![catch {tee -variable repair_log $repair} message]} {
     set buffered 1
     break
   }
-  if {![regexp {net '([^']+)'} $message -> net_name] || [lsearch -exact $kept_nets $net_name] >= 0} {
+  # the error's text names the net, the caught message only the code
+  if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_log -> net_name] || [lsearch -exact $kept_nets $net_name] >= 0} {
     break
   }
   set net [get_nets -quiet $net_name]
