@@ -243,12 +243,13 @@ while {[llength $kept_nets] < 30} {
   lappend kept_nets $net_name
   lappend kept $net
 }
+# the kept nets are free again for sizing, pin swaps and cloning, which stop on a held net (ODB-0372)
+foreach net $kept {
+  unset_dont_touch $net
+}
 if {!$buffered} {
   puts "round $round: setup repair with buffering stopped ($message), repaired again without buffering"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering
-}
-foreach net $kept {
-  unset_dont_touch $net
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
