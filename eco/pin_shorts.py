@@ -13,7 +13,7 @@ A held net of the base in a marker away from the spares (a stub to a tapped net 
 slews-2) is routed again in the next round as well, and so is every held net of the base, clock nets
 aside, with a wire on the marker's layer within 1 um of it, so that the router can move the next
 wire over too. A wider net (3 um, every layer) freed 53 nets around six markers, and the router then
-stalled in its tile passes on 96 markers that it could not clear (run signoff-26). It prints one line
+stalled in its tile passes on 96 markers that it could not clear (run signoff-25). It prints one line
 per marker and exits 0; the caller runs mapping and routing again while a list grows. A marker that
 names fewer or more than two nets is printed and left to the ECO's check.
 
