@@ -313,10 +313,16 @@ tapped = {bit: wire_boxes(net) for bit, net in nets.items()}
 output_bit = module["ports"]["unpaired_d"]["bits"][0]
 
 
+# A tapped net's new wire loads a base register that a metal-only change cannot drive harder:
+# sched_seen, east of every spare group, reached 349 fF against its 300 fF limit where its two
+# readers were placed for the patch's own nets (run eco-2). Its wire therefore counts four times.
+TAP_WEIGHT = 4
+
+
 def bit_cost(bit):
     points = [center(chosen[name]) for name in bit_cells[bit]]
     if bit in tapped:
-        return sum(to_boxes(tapped[bit], point) for point in points)
+        return TAP_WEIGHT * sum(to_boxes(tapped[bit], point) for point in points)
     if bit == output_bit:
         points.append(anchor)
     xs = [x for x, _ in points]
@@ -365,7 +371,14 @@ for sweep in range(20):
         break
 taken[:] = list(chosen.values())
 after = sum(bit_cost(bit) for bit in bit_cells)
-print(f"patch wire estimate {before / 1000:.0f} um with the nearest spares, {after / 1000:.0f} um by connectivity")
+print(f"patch wire cost {before / 1000:.0f} um with the nearest spares, {after / 1000:.0f} um by connectivity "
+      f"(tapped wire counted {TAP_WEIGHT} times)")
+for port, net in sorted(port_nets.items()):
+    bits = [bit for bit, tapped_net in nets.items() if tapped_net is net and bit in bit_cells]
+    for bit in bits:
+        nearest = min(to_boxes(tapped[bit], center(chosen[name])) for name in bit_cells[bit])
+        print(f"{port}: nearest reader {nearest / 1000:.0f} um from the tapped wire, "
+              f"{len(bit_cells[bit])} readers within {bit_cost(bit) / TAP_WEIGHT / 1000:.0f} um in all")
 
 # registers first, so that their outputs are known nets
 used = []
