@@ -670,6 +670,16 @@ and what followed.
      - 0
      - clean at both levels; IR partition 0.061%, base top 0.332%
      - 16.70 / 18.56 mW a partition at 115.2 / 128 MHz, 76.92 mW base top at 115.2 MHz
+   * - eco-2
+     - e42b4d9 (on signoff-25's build)
+     - the ECO's top of the repaired layout
+     - ECO routed in four rounds with held nets freed within 1 um on a marker's layer; SIGNOFF FAIL at both grades: sched_seen's output 348.9 fF over its 300 fF limit, and at 128 MHz setup at line_role into bank 1's input gate
+     - +0.847 / -0.021 ECO top at 115.2 / 128 MHz
+     - -0.021 at 128 MHz
+     - +0.133 ECO top
+     - 0
+     - clean; IR 0.332 / 0.369%
+     - 76.96 / 85.51 mW ECO top at 115.2 / 128 MHz
 
 Releases
 --------
@@ -791,3 +801,4 @@ Records
 * `signoff-24 <signoff-24.rst>`_
 * `clock-gates-1 <clock-gates-1.rst>`_
 * `signoff-25 <signoff-25.rst>`_
+* `eco-2 <eco-2.rst>`_
