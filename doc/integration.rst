@@ -11,8 +11,8 @@ straps that span the block.
 
 The RTL now carries the alignment repair made after release 1.7 (Interface
 specification, Elastic buffer and alignment), whose lane spread, join window and latency
-the LCLK section states. Its layout (run signoff-25) has not reached the ECO's top, so no
-release of it exists, and every figure below is of an earlier release.
+the LCLK section states. Its layout (runs signoff-25 and eco-2) does not pass sign-off at the
+ECO's top, so no release of it exists, and every figure below is of an earlier release.
 
 Release 1.7 (run signoff-24, a ``make signoff`` followed by ``make handoff`` from a
 clean checkout of commit 45b74c8) changes the top's logic between the ports of release

@@ -1003,7 +1003,12 @@ choice can reach a far group: on one base a spare ``nor3`` drove a spare
 improves the choice by connectivity. It moves a gate to another free spare of
 its type, or swaps two gates of a type, while the patch's wire falls,
 estimated from the spares' centres and the distance of each tapping pin to the
-base net's wiring. Each
+base net's wiring. A tapped net's wire counts four times in that estimate,
+since it loads a base register that the ECO cannot drive harder and that the
+base's repair sized for ``ECO_TAP_LOAD`` alone. On the repaired RTL's layout
+``sched_seen`` lies east of every spare group, and with its wire counted once
+its readers added 1.15 mm to it, 348.9 fF against its 300 fF limit (run
+eco-2). Each
 register takes a spare flip-flop, after the script has traced its clock and
 reset pins back to the same roots as the changed register's. The spare
 flip-flops keep their clock, reset and scan connections, so the new registers

@@ -89,14 +89,19 @@ partition at both grades and for the base's top at 115.2 MHz. Of the own checks 
 top, flat timing misses at 128 MHz by 0.093 ns at the partition reset's recovery into
 ``u_tile1``, and the fill's bound misses by 0.052 ns at 115.2 MHz, on the storage read's
 4.0 ns bound in each partition, and by 0.790 ns at 128 MHz. With the banks counted in full
-the base's top takes 78.959 mW at 115.2 MHz, within the 83.0 mW goal. The ECO's router had not finished its second round when the
-session ended, so the ECO's top, which is the one handed over, has no layout or sign-off yet.
-Release 1.7 remains the latest release, with the alignment defects.
+the base's top takes 78.959 mW at 115.2 MHz, within the 83.0 mW goal. The ECO's top, which is
+the one handed over, was routed on that base in run eco-2 and fails sign-off at both grades.
+``u_align_schedule`` now lies east of every spare group, and the ECO's new wire loads
+``sched_seen``'s output to 348.9 fF against its 300 fF limit. At 128 MHz setup misses by
+0.021 ns from ``line_role``, which the ECO also taps, into bank 1's input gate. Release 1.7
+remains the latest release, with the alignment defects.
 
 The partition's clock tree now moves a clock gate whose registers end later than the latest
 ungated register up past its driving buffers (run clock-gates-1). The ECO's router answers
 spacing markers as well as shorts, routes whole a net with no wire to tap, and frees the held
-nets within 3 um of a marker.
+nets on a marker's layer within 1 um of it. The ECO's choice of spares counts a tapped net's
+wire four times, and the repair rounds keep a net that stops rebuffering (RSZ-0074) and buffer
+the rest (run signoff-26).
 
 Release 1.7
 -----------

@@ -21,11 +21,12 @@ The latest release is 1.7, commit 45b74c8, run signoff-24 (`make signoff`, then
 | 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.329 ns, `bank_power` by 0.615 mW | no |
 
 Release 1.7 carries four alignment defects that the RTL now repairs (Releases, The
-alignment repair after release 1.7). The repaired RTL is laid out in run signoff-25, which
-is not complete: the partition passes sign-off at both grades and the base's top at
-115.2 MHz, while on the base's top flat timing misses at 128 MHz and the fill's bound at
-both grades. The ECO's top, which is handed over, has no layout or sign-off yet. No release
-of the repaired RTL is signed off.
+alignment repair after release 1.7). The repaired RTL is laid out in run signoff-25: the
+partition passes sign-off at both grades and the base's top at 115.2 MHz, while on the
+base's top flat timing misses at 128 MHz and the fill's bound at both grades. Its ECO's top,
+which is the one handed over, was routed in run eco-2 and fails sign-off at both grades:
+the ECO's new wire loads `u_align_schedule.sched_seen` to 348.9 fF against 300 fF, and at
+128 MHz setup misses by 0.021 ns. No release of the repaired RTL is signed off.
 
 Sign-off's power check counts each bank read and write at about 1/32 of its Liberty
 energy, so the own check `bank_power` counts the banks in full, and the cluster then
@@ -80,7 +81,7 @@ Each is given in full in Releases.
 - Power goals missed at both grades with the banks counted in full (R72).
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
 - 450 top nets over 1 ns of slew; a slew target did not route (slews-1, slews-2).
-- The repaired RTL's layout is not complete: the ECO's top is not routed or signed off (signoff-25).
+- The repaired RTL's ECO top fails sign-off: `sched_seen`'s load at both grades, setup by 0.021 ns at 128 MHz (eco-2).
 - On the repaired RTL's base top, flat timing misses at 128 MHz by 0.093 ns (partition reset recovery), and the fill's bound by 0.052 ns at 115.2 MHz (the storage read's 4.0 ns bound) and 0.790 ns at 128 MHz (signoff-25).
 - A start made by lanes in one cycle cannot take an absent lane exactly three cycles later.
 - After a whole-frame lane stop, a lane six cycles before the join can be read a sample ahead in a narrow band of its phase.
