@@ -213,41 +213,9 @@ foreach inst $delay_cells {
   replace_cell $inst sg13g2_buf_2
 }
 # no buffer removal either, for the same reason (GRT-0703 inside setup repair)
-# Rebuffering can stop on a net whose incremental global route it cannot read back (RSZ-0074). That
-# net is kept as it is and rebuffering runs again, since without buffers the partition's storage read
-# kept a single-strength mux driving 0.05 pF and missed the fill's bound (run signoff-25). After 30
-# such nets the round repairs by sizing, pin swaps and cloning alone.
-set kept_nets {}
-set kept {}
-set buffered 0
-while {[llength $kept_nets] < 30} {
-  set repair_log ""
-  set repair [list repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal]
-  if {![catch {tee -variable repair_log $repair} message]} {
-    set buffered 1
-    break
-  }
-  # the error's text names the net, the caught message only the code
-  if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $repair_log -> net_name] || [lsearch -exact $kept_nets $net_name] >= 0} {
-    break
-  }
-  set net [get_nets -quiet $net_name]
-  if {$net eq ""} {
-    set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
-  }
-  if {$net eq ""} {
-    break
-  }
-  puts "round $round: rebuffering stopped at $net_name ($message), net kept as it is"
-  set_dont_touch $net
-  lappend kept_nets $net_name
-  lappend kept $net
-}
-# the kept nets are free again for sizing, pin swaps and cloning, which stop on a held net (ODB-0372)
-foreach net $kept {
-  unset_dont_touch $net
-}
-if {!$buffered} {
+# Rebuffering can stop on a net whose incremental global route it cannot read back (RSZ-0074, seen
+# on the partition at 7.8125 ns); the round then repairs by sizing, pin swaps and cloning alone.
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal} message]} {
   puts "round $round: setup repair with buffering stopped ($message), repaired again without buffering"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering
 }
