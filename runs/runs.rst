@@ -680,6 +680,16 @@ and what followed.
      - 0
      - clean; IR 0.332 / 0.369%
      - 76.96 / 85.51 mW ECO top at 115.2 / 128 MHz
+   * - signoff-26
+     - 5d44f5f to cbbafa0
+     - partition; the top stopped in its repair rounds
+     - clean make signoff with the partition's rounds keeping each net that stops rebuffering (RSZ-0074): no buffer came of it and the storage read lost 0.048 ns, so the change was taken back; the top's first round left 100 markers and was stopped
+     - +0.161 storage read on the flow's extraction (signoff-25: +0.209)
+     - 
+     - +0.062 partition
+     - 0
+     - partition clean
+     - 
 
 Releases
 --------
@@ -802,3 +812,4 @@ Records
 * `clock-gates-1 <clock-gates-1.rst>`_
 * `signoff-25 <signoff-25.rst>`_
 * `eco-2 <eco-2.rst>`_
+* `signoff-26 <signoff-26.rst>`_
