@@ -9,10 +9,13 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-The RTL now carries the alignment repair made after release 1.7 (Interface
-specification, Elastic buffer and alignment), whose lane spread, join window and latency
-the LCLK section states. Its layout (runs signoff-25 and eco-2) does not pass sign-off at the
-ECO's top, so no release of it exists, and every figure below is of an earlier release.
+Release 1.8 (run signoff-27, commit 7028e2b) carries the alignment repair made after
+release 1.7 (Interface specification, Elastic buffer and alignment), whose lane spread, join
+window and latency the LCLK section states. Its layout is new at both levels, with the same
+outline, pins and supply grid. Sign-off passes at 115.2 MHz, and at 128 MHz the ECO's top
+misses setup by 0.022 ns (Releases, Release 1.8). Its figures are in the README and in
+Releases. The tables below keep the runs that they name, which are earlier releases'
+layouts.
 
 Release 1.7 (run signoff-24, a ``make signoff`` followed by ``make handoff`` from a
 clean checkout of commit 45b74c8) changes the top's logic between the ports of release
@@ -304,14 +307,15 @@ Speed grades
 The block is built for two grades on one layout: 115.2 MHz (CORE_CLK and LCLK0 to LCLK3
 at 8.680 ns), for tiles that sample at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles
 that sample at 16.0 MSPS. The chip takes one GDS and one LEF, and its clock sets the
-grade. In release 1.7 (signoff-24) sign-off passes at every configuration of both
-grades. With the banks' reads and writes counted at their Liberty energies the cluster
-takes 83.54 mW at 115.2 MHz and 92.82 mW at 128 MHz, over its 83.0 and 92.2 mW goals,
-and at 128 MHz the project's own bound on the metal fill's timing misses by 0.329 ns at
-the select stage and the partition reset's recovery (Releases, Release 1.7). A chip that
-runs the block at 128 MHz does so without that margin for the fill. The port slacks,
-clocks and power below are release 1.6's; release 1.7 changes only the top's logic
-between the ports, and its figures were not read again from its hand-off.
+grade. In release 1.8 (signoff-27) sign-off passes at 115.2 MHz, and at 128 MHz the ECO's
+top misses setup by 0.022 ns into bank 1's input gate, and flat timing by 0.119 ns at the
+partition reset's recovery into ``u_tile2``. The project's own bound on the metal fill's
+timing misses by 0.052 ns at 115.2 MHz, at the storage read in each partition, and by
+0.865 ns at 128 MHz. With the banks' reads and writes counted at their Liberty energies the
+cluster takes 79.00 mW at 115.2 MHz and 87.77 mW at 128 MHz, within its 83.0 and 92.2 mW
+goals (Releases, Release 1.8). A chip that runs the block at 128 MHz does so without those
+margins. The port slacks, clocks and power below are release 1.6's, and release 1.8's were
+not read again from its hand-off.
 
 The interface budgets are the same at both grades, in ns: lane inputs valid 1.0 to 3.9
 ns after LCLKn at the pin, downlink inputs 0.5 to 3.5 ns and uplink outputs 4.7 ns from

@@ -14,6 +14,12 @@ is named beside it.
      - Commit
      - Run
      - Contents
+   * - 1.8
+     - 7028e2b
+     - signoff-27
+     - the alignment repair (four defects), laid out anew with the strobe-phase ECO on its top.
+       Sign-off passes at 115.2 MHz; at 128 MHz the ECO's top misses setup by 0.022 ns.
+       Not one ``make signoff`` from a clean checkout.
    * - 1.7
      - 45b74c8
      - signoff-24
@@ -84,24 +90,52 @@ fails on the frozen RTL and passes on the repaired one (``spread_restart``,
 sign-off's bench takes twelve). ``eco/rtl.patch`` applies to the repaired RTL, so the ECO's
 top is still laid out on the base as before.
 
-The repaired RTL is not released. Its layout, run signoff-25, gave ``SIGNOFF PASS`` for the
-partition at both grades and for the base's top at 115.2 MHz. Of the own checks on the base's
-top, flat timing misses at 128 MHz by 0.093 ns at the partition reset's recovery into
-``u_tile1``, and the fill's bound misses by 0.052 ns at 115.2 MHz, on the storage read's
-4.0 ns bound in each partition, and by 0.790 ns at 128 MHz. With the banks counted in full
-the base's top takes 78.959 mW at 115.2 MHz, within the 83.0 mW goal. The ECO's top, which is
-the one handed over, was routed on that base in run eco-2 and fails sign-off at both grades.
-``u_align_schedule`` now lies east of every spare group, and the ECO's new wire loads
-``sched_seen``'s output to 348.9 fF against its 300 fF limit. At 128 MHz setup misses by
-0.021 ns from ``line_role``, which the ECO also taps, into bank 1's input gate. Release 1.7
-remains the latest release, with the alignment defects.
+The repaired RTL is laid out in run signoff-25 and released as 1.8 (below).
 
 The partition's clock tree now moves a clock gate whose registers end later than the latest
 ungated register up past its driving buffers (run clock-gates-1). The ECO's router answers
 spacing markers as well as shorts, routes whole a net with no wire to tap, and frees the held
 nets on a marker's layer within 1 um of it. The ECO's choice of spares counts a tapped net's
-wire four times, and the repair rounds keep a net that stops rebuffering (RSZ-0074) and buffer
-the rest (run signoff-26).
+wire four times (run eco-2).
+
+Release 1.8
+-----------
+
+Release 1.8 is commit 7028e2b, run signoff-27. It carries the alignment repair. Its partition
+and base top are run signoff-25's layout, whose flow inputs the release commit keeps, and its
+ECO's top was routed again on that build with the weighted choice of spares. It is not one
+``make signoff`` from a clean checkout: run signoff-26 tried that with a change to the repair
+rounds and was stopped, and the change was taken back.
+
+Sign-off
+~~~~~~~~
+
+Sign-off gives ``SIGNOFF PASS`` for the partition at both grades (28 checks each), the base's
+top (30) and the ECO's top at 115.2 MHz (31). At 128 MHz the ECO's top misses setup by
+0.022 ns from ``line_role``, which the ECO taps, into bank 1's input gate, so that run is
+OPEN on its ``tb/pending`` row and the grade is not signed off. In run eco-2 the ECO's wire had
+loaded ``sched_seen``'s output to 348.9 fF against its 300 fF limit, since
+``u_align_schedule`` now lies east of every spare group. The choice of spares now counts a
+tapped net's wire four times, and that net's wire fell to 0.229 pF.
+
+Of the own checks, every one passes at 115.2 MHz but ``fill_bound``: flat setup with the fill's
+bound misses by 0.052 ns at ``u_fifo.read_word[0]`` in each partition, on the storage read's
+4.0 ns bound, where the word mux's ``sg13g2_o21ai_1`` drives 0.052 pF. The partition's repair
+rounds could not buffer that net (RSZ-0074, run signoff-26). At 128 MHz flat setup on
+sign-off's extraction misses by 0.119 ns at the registered partition reset's recovery into
+``u_tile2``, and with the fill's bound by 0.865 ns. With the banks counted in full the
+cluster takes 78.997 mW at 115.2 MHz and 87.766 mW at 128 MHz, within the 83.0 and 92.2 mW
+goals that release 1.7 missed. Neither grade is signed off in full, 115.2 MHz for the fill's
+bound alone. The misses stand in ``tb/pending`` as ``fill_bound_repaired``,
+``flat_timing_128mhz`` and ``mbf_cluster_eco_128:slack``.
+
+Layout
+~~~~~~
+
+The partition went from 12,731 to 12,631 synthesized cells, and its placement and clock tree
+are new (run clock-gates-1). Its power on the sustained workload is 16.702 mW at 115.2 MHz and
+18.556 mW at 128 MHz, against 17.829 and 19.808 mW. The top keeps its outline, pins and supply
+grid. The ECO took 22 spares and changed 54 nets, and CORE_CLK's flat skew is 0.485 ns.
 
 Release 1.7
 -----------

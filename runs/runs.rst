@@ -690,6 +690,16 @@ and what followed.
      - 0
      - partition clean
      - 
+   * - signoff-27
+     - 7028e2b (on signoff-25's build)
+     - both levels and the ECO; release 1.8
+     - ECO routed again with the weighted spares in three rounds; SIGNOFF PASS for the partition at both grades and both tops at 115.2 MHz, OPEN for the ECO's top at 128 MHz (setup); fill_bound fails at both grades, flat timing at 128 MHz; bank_power passes at both
+     - +0.084 partition, +0.846 / -0.022 ECO top; flat +0.084 / -0.119; with the fill's rise -0.052 / -0.865
+     - flat at 128 MHz -0.814; with the fill's rise -0.208 / -187.090
+     - +0.062 partition, +0.133 ECO top, flat +0.059; with the fill's rise +0.048
+     - 0
+     - clean at every level; IR top 0.332 / 0.369%, partition 0.061 / 0.067%
+     - 76.96 / 85.50 mW ECO top (16.70 / 18.56 mW a partition); 79.00 / 87.77 mW with the banks in full, at 115.2 / 128 MHz
 
 Releases
 --------
@@ -744,6 +754,12 @@ Releases are named by their commit and the run that signs them off.
        load, the ECO's spares by connectivity, the banks' power counted in full:
        sign-off passes at both grades; the power goals are missed at both, and
        ``fill_bound`` at 128 MHz (slews-1, slews-2)
+   * - 1.8
+     - 7028e2b
+     - signoff-27
+     - the alignment repair laid out anew, with the strobe-phase ECO on its top; sign-off passes
+       at 115.2 MHz, the ECO's top misses setup by 0.022 ns at 128 MHz; fill_bound fails at both
+       grades; not one make signoff from a clean checkout
 
 Records
 -------
@@ -813,3 +829,4 @@ Records
 * `signoff-25 <signoff-25.rst>`_
 * `eco-2 <eco-2.rst>`_
 * `signoff-26 <signoff-26.rst>`_
+* `signoff-27 <signoff-27.rst>`_

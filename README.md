@@ -8,81 +8,78 @@ compresses them with a length-8 Golay pair and adds firing A's partials, held in
 (one tile's share) is placed four times along the south edge, with the banks and the
 top logic north of it. One layout serves two speed grades, 115.2 MHz and 128 MHz.
 
-<img src="runs/pictures/mbf_cluster_route_signoff-24.png" alt="mbf_cluster after routing, before fill (run signoff-24, release 1.7)" width="480">
+<img src="runs/pictures/mbf_cluster_route_signoff-25.png" alt="mbf_cluster after routing, before fill (run signoff-25, release 1.8)" width="480">
 
 ## Status
 
-The latest release is 1.7, commit 45b74c8, run signoff-24 (`make signoff`, then
-`make handoff`, from a clean checkout).
+The latest release is 1.8, commit 7028e2b, run signoff-27. It carries the alignment repair
+(Releases, The alignment repair after release 1.7). Its partition and base top are the
+layout of run signoff-25, and its ECO's top was routed again on that build, so it is not one
+`make signoff` from a clean checkout (Releases, Release 1.8).
 
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
-| 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `bank_power` misses the power goal by 0.542 mW | no, power goal missed |
-| 128 MHz | `SIGNOFF PASS`, partition and the ECO's top | `fill_bound` misses by 0.329 ns, `bank_power` by 0.615 mW | no |
-
-Release 1.7 carries four alignment defects that the RTL now repairs (Releases, The
-alignment repair after release 1.7). The repaired RTL is laid out in run signoff-25: the
-partition passes sign-off at both grades and the base's top at 115.2 MHz, while on the
-base's top flat timing misses at 128 MHz and the fill's bound at both grades. Its ECO's top,
-which is the one handed over, was routed in run eco-2 and fails sign-off at both grades:
-the ECO's new wire loads `u_align_schedule.sched_seen` to 348.9 fF against 300 fF, and at
-128 MHz setup misses by 0.021 ns. No release of the repaired RTL is signed off.
+| 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `fill_bound` misses by 0.052 ns at the storage read | no, fill bound missed |
+| 128 MHz | `SIGNOFF PASS` for the partition, `SIGNOFF OPEN` for the ECO's top (setup -0.022 ns) | `flat_timing` misses by 0.119 ns, `fill_bound` by 0.865 ns | no |
 
 Sign-off's power check counts each bank read and write at about 1/32 of its Liberty
-energy, so the own check `bank_power` counts the banks in full, and the cluster then
-misses its power goal at both grades in release 1.7. The misses stand in `tb/pending` with
-their figures. Earlier releases, closed items and before-and-after tables are in Releases
+energy, so the own check `bank_power` counts the banks in full. With it the cluster meets
+its power goals at both grades. The misses stand in `tb/pending` with their figures.
+Earlier releases, closed items and before-and-after tables are in Releases
 (`doc/releases.rst`).
 
 ## Targets and results
 
-Release 1.7's layout, before the alignment repair. From run signoff-24 by `scripts/run_figures.py build LOG mbf_cluster_eco`. Top figures
-are the ECO's top's, global-route overflow the base's top's. The power goals are the
-plan's. Setup and hold include 5% OCV and 0.3 / 0.05 ns uncertainty. The partition's
-+0.000 ns is the lockup latch `scan_lockup0`, which borrows. Bank figures are estimates.
+Release 1.8. From run signoff-27 by `scripts/run_figures.py build LOG mbf_cluster_eco`, with
+the own checks' logs as LOG. Top figures are the ECO's top's, global-route overflow the
+base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 0.3 /
+0.05 ns uncertainty. Bank figures are estimates.
 
 | Target | Limit | 115.2 MHz | 128 MHz |
 |---|---|---|---|
 | throughput, core cycles per sample | 8 | 8.000 (bench `test=workload`) | 8.000 (bench `test=workload`) |
-| lane pin to delay-line entry | 10 cycles | 5.979 cycles (bench `test=drift`); latency check 5.979 | 5.980 cycles (bench `test=drift`) |
+| lane pin to delay-line entry | 10 cycles | 6.979 cycles (bench `test=drift`); latency check 6.979 | 6.980 cycles (bench `test=drift`) |
 | drift run: no overflow, underflow or misaligned sample | pass | pass | pass |
-| power on the sustained workload, typical corner, top / partition | 83.0 / 18.5 mW at 115.2 MHz, 92.2 / 20.5 mW at 128 MHz (own goals) | 81.503 / 17.829 mW | 90.550 / 19.808 mW |
-| power with the banks at their Liberty energies, cluster (own check `bank_power`) | 83.0 mW at 115.2 MHz, 92.2 mW at 128 MHz (own goals) | fail: 83.542 mW | fail: 92.815 mW |
+| power on the sustained workload, typical corner, top / partition | 83.0 / 18.5 mW at 115.2 MHz, 92.2 / 20.5 mW at 128 MHz (own goals) | 76.958 / 16.702 mW | 85.501 / 18.556 mW |
+| power with the banks at their Liberty energies, cluster (own check `bank_power`) | 83.0 mW at 115.2 MHz, 92.2 mW at 128 MHz (own goals) | pass: 78.997 mW | pass: 87.766 mW |
 | die area, partition / top | 580,000 / 4,300,000 um2 | 577,353 / 4,289,579 um2 | 577,353 / 4,289,579 um2 |
-| partition setup, slow corner | 0 ns | +0.000 ns (func), +7.143 ns (shift) | +0.085 ns (func), +7.143 ns (shift) |
-| partition hold, fast / slow corner | 0 ns | +0.065 ns / +0.232 ns (func), +0.065 ns / +0.232 ns (shift) | +0.065 ns / +0.232 ns (func), +0.065 ns / +0.232 ns (shift) |
-| partition port skew, func / shift | 0.3 / 0.8 ns | 0.216 / 0.346 ns | 0.216 / 0.346 ns |
-| top setup, slow corner | 0 ns | +1.149 ns (func), +17.513 ns (shift) | +0.282 ns (func), +17.513 ns (shift) |
-| top hold, every corner and mode | 0 ns | +0.109 ns | +0.109 ns |
+| partition setup, slow corner | 0 ns | +0.084 ns (func), +7.321 ns (shift) | +0.084 ns (func), +7.321 ns (shift) |
+| partition hold, fast / slow corner | 0 ns | +0.062 ns / +0.246 ns (func), +0.062 ns / +0.246 ns (shift) | +0.062 ns / +0.246 ns (func), +0.062 ns / +0.246 ns (shift) |
+| partition port skew, func / shift | 0.3 / 0.8 ns | 0.119 / 0.368 ns | 0.119 / 0.368 ns |
+| top setup, slow corner | 0 ns | +0.846 ns (func), +17.631 ns (shift) | -0.022 ns (func), +17.631 ns (shift) |
+| top hold, every corner and mode | 0 ns | +0.133 ns | +0.133 ns |
 | top electrical limits | none over | none over | none over |
-| CORE_CLK insertion, flat across the levels | 4.6 ns | 2.527 to 3.109 ns | 2.527 to 3.109 ns |
-| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.582 ns | 0.582 ns |
-| LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.163 to 1.219 ns / 0.055 ns | 1.163 to 1.219 ns / 0.055 ns |
-| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.131 / 0.426 ns (slow) | 3.131 / 0.426 ns (slow) |
-| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.066% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.353% (fed at its sources, 32 points on VDD and 34 on VSS) | partition 0.074% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.392% (fed at its sources, 32 points on VDD and 34 on VSS) |
-| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest mbf_tile 60.0% (VDD Via3), mbf_cluster_eco 56.8% (VSS Via4) | pass, highest mbf_tile_128 66.6% (VDD Via3), mbf_cluster_eco_128 63.1% (VSS Via4) |
-| flat timing across the levels | 0 ns | setup +0.085 ns (func, slow), hold +0.064 ns (worst of both modes and corners) | setup +0.085 ns (func, slow), hold +0.064 ns (worst of both modes and corners) |
-| flat timing with the fill's rise (own check `fill_bound`) | 0 ns | pass: setup +0.079 ns (func, slow), hold +0.056 ns (worst of both modes and corners) | fail: setup -0.329 ns (func, slow), hold +0.056 ns (worst of both modes and corners) |
-| metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.80% (+0.80) | pass at both levels; least margin partition Metal2 35.07% (+0.07), top Activ 35.80% (+0.80) |
-| utilization after placement | 52% +-3 | partition 50.9%, top 52.0% | partition 50.9%, top 52.0% |
+| CORE_CLK insertion, flat across the levels | 4.6 ns | 2.470 to 2.956 ns | 2.470 to 2.956 ns |
+| CORE_CLK skew, all registers and bank pins | 0.7 ns | 0.485 ns | 0.485 ns |
+| LCLKn insertion / skew, flat | 2.7 / 0.5 ns | 1.112 to 1.155 ns / 0.042 ns | 1.112 to 1.155 ns / 0.042 ns |
+| Gray pointer bits, arrival / spread from the source | 4.0 / 1.0 ns | 3.093 / 0.506 ns (slow) | 3.093 / 0.506 ns (slow) |
+| static IR drop, each level fed where the level above feeds it | 2.0% partition, 1.0% top | partition 0.061% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.332% (fed at its sources, 32 points on VDD and 34 on VSS) | partition 0.067% (fed at its sources, 140 points on VDD and 140 on VSS), top 0.369% (fed at its sources, 32 points on VDD and 34 on VSS) |
+| DC current density of the supply grids (own check `current_density`) | the kit's LEF figures | pass, highest mbf_tile 54.8% (VSS Via3), mbf_cluster_eco 44.3% (VDD Via4) | pass, highest mbf_tile_128 60.9% (VSS Via3), mbf_cluster_eco_128 49.2% (VDD Via4) |
+| flat timing across the levels | 0 ns | setup +0.084 ns (func, slow), hold +0.059 ns (worst of both modes and corners) | setup -0.119 ns (func, slow), hold +0.059 ns (worst of both modes and corners) |
+| flat timing with the fill's rise (own check `fill_bound`) | 0 ns | fail: setup -0.052 ns (func, slow), hold +0.048 ns (worst of both modes and corners) | fail: setup -0.865 ns (func, slow), hold +0.048 ns (worst of both modes and corners) |
+| metal, Activ and GatPoly density, global and every 800 um window | the kit's rules | pass at both levels; least margin partition Metal2 35.22% (+0.22), top Activ 35.66% (+0.66) | pass at both levels; least margin partition Metal2 35.22% (+0.22), top Activ 35.66% (+0.66) |
+| utilization after placement | 52% +-3 | partition 50.6%, top 52.2% | partition 50.6%, top 52.2% |
 | global route overflow, top | 0 | 0 | 0 |
-| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220, highest standing 208.3 | pass, 0 over 220 / pass, 0 over 220, highest standing 208.3 |
+| antenna ratio, stricter deck on the GDS, partition / top | 200 (220 with its reason) | pass, 0 over 220 / pass, 0 over 220 | pass, 0 over 220 / pass, 0 over 220 |
 | DRC and LVS | clean | clean at both levels | clean at both levels |
-| scan shift, every chain, final netlists | pass | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) | pass (partition 2 chains, 2,878 registers; top 8 chains, 13,170 registers) |
+| scan shift, every chain, final netlists | pass | pass (partition 2 chains, 2,884 registers; top 8 chains, 13,195 registers) | pass (partition 2 chains, 2,884 registers; top 8 chains, 13,195 registers) |
 | four-state reset simulation | no unknown control output | pass | pass |
-| mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 100.0% / 95% | partition 96.7% / 90%, top 100.0% / 95% |
+| mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 96.7% / 95% | partition 96.7% / 90%, top 96.7% / 95% |
 | line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition | 100% / 100% at the top, 100% / 100% in the partition |
+<!-- mbf_tile: sign-off verdict PASS, version 1.6d -->
+<!-- mbf_cluster_eco: sign-off verdict PASS, version 1.6d -->
+<!-- mbf_tile_128: sign-off verdict PASS, version 1.6d -->
+<!-- mbf_cluster_eco_128: sign-off verdict OPEN, version 1.6d -->
 
 ## Open items
 
 Each is given in full in Releases.
 
-- 128 MHz: `fill_bound` -0.329 ns at the select stage and the partition reset's recovery.
-- Power goals missed at both grades with the banks counted in full (R72).
+- 115.2 MHz: `fill_bound` -0.052 ns at the storage read's 4.0 ns bound in each partition, whose word mux drives 0.052 pF from an `sg13g2_o21ai_1`.
+- 128 MHz: the ECO's top misses setup by 0.022 ns from `line_role` into bank 1's input gate; flat timing misses by 0.119 ns at the partition reset's recovery into `u_tile2`; `fill_bound` by 0.865 ns.
+- Release 1.8 is not one `make signoff` from a clean checkout; the clean run signoff-26 was stopped.
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
-- 450 top nets over 1 ns of slew; a slew target did not route (slews-1, slews-2).
-- The repaired RTL's ECO top fails sign-off: `sched_seen`'s load at both grades, setup by 0.021 ns at 128 MHz (eco-2).
-- On the repaired RTL's base top, flat timing misses at 128 MHz by 0.093 ns (partition reset recovery), and the fill's bound by 0.052 ns at 115.2 MHz (the storage read's 4.0 ns bound) and 0.790 ns at 128 MHz (signoff-25).
+- 450 top nets over 1 ns of slew in release 1.7; a slew target did not route (slews-1, slews-2).
 - A start made by lanes in one cycle cannot take an absent lane exactly three cycles later.
 - After a whole-frame lane stop, a lane six cycles before the join can be read a sample ahead in a narrow band of its phase.
 - The storage crossing is qualified only within the lane spread; after a lane stop its read register has 2.339 ns (115.2 MHz) and 1.471 ns (128 MHz) to resolve.
