@@ -66,10 +66,6 @@ base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 
 | four-state reset simulation | no unknown control output | pass | pass |
 | mutants caught, all / control | 85% / 70% | partition 96.7% / 90%, top 96.7% / 95% | partition 96.7% / 90%, top 96.7% / 95% |
 | line and branch coverage | 90% | 100% / 100% at the top, 100% / 100% in the partition | 100% / 100% at the top, 100% / 100% in the partition |
-<!-- mbf_tile: sign-off verdict PASS, version 1.6d -->
-<!-- mbf_cluster_eco: sign-off verdict PASS, version 1.6d -->
-<!-- mbf_tile_128: sign-off verdict PASS, version 1.6d -->
-<!-- mbf_cluster_eco_128: sign-off verdict OPEN, version 1.6d -->
 
 ## Open items
 
