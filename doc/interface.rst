@@ -92,28 +92,32 @@ Waiting tile
   the five cycles before a join cycle, so a beat-0 word that becomes visible
   in one of the six cycles before a join cycle is the head in the join cycle.
   A join cycle is a cycle in which the schedule runs and ``align_beat`` = 0. A
-  waiting tile whose head in a join cycle is beat 0 with a matching lap bit
-  takes it there and is running from then on.
+  waiting tile whose head in a join cycle J is beat 0 with a matching lap bit
+  takes it there and is running from then on. One whose head in J + 1 is a
+  fresh beat-0 head (below), so that the word became visible in J, takes it
+  there and is running *one beat behind* from then on.
 
 Running tile
   It reads one word in every cycle, without regard to the synchronized write
-  pointer. Its head in a join cycle must be beat 0 and every other head must
-  not be, and every head must have a matching lap bit. A word that fails
-  either test is read and discarded, zeros enter the delay lines in its place,
-  and the tile is waiting again from the next word on, with its dropout status
-  set.
+  pointer. Its head in a join cycle, or in the cycle after one when it runs one
+  beat behind, must be beat 0 and every other head must not be. Every head must
+  have a matching lap bit and must have been visible when the tile read it. A
+  word that fails a test is read and discarded, zeros enter the delay lines in
+  its place, and the tile is waiting again from the next word on, with its
+  dropout status set. A tile running one beat behind writes each word into the
+  delay lines a cycle after the others, and reads the same sample index.
 
 When a lane stops, because its clock stops or its valid is 0, its running tile
 reads on into slots that the lane has not written. If the lane writes its next
-word into the slot after its last one before the tile reads that slot, the
-tile takes the following words in place of the lost ones, early by the length
-of the gap, until a beat-0 test fails, which takes at most eight words.
-Otherwise the tile reads the unwritten slot and drops out on its lap bit, and
-its read pointer has then passed that slot, so the lane's first word after the
-stop is never read. If the lane writes the slot in the cycle in which the tile
-reads it, the word read can mix its old and new contents, and the tile takes
-it or drops out as above. Either way the tile rejoins with the first beat-0
-word after the failing or unread word.
+word into the slot after its last one and that word is visible before the tile
+reads that slot, the tile takes the following words in place of the lost ones,
+early by the length of the gap, until a beat-0 test fails, which takes at most
+eight words. Otherwise the tile drops out at that slot, on its lap bit or
+because the word was not visible when read, and its read pointer has then
+passed that slot, so the lane's first word after the stop is never read. A
+word that the lane writes in the cycle in which the tile reads it is not
+visible then, so the tile drops out whatever the word read holds. Either way
+the tile rejoins with the first beat-0 word after the failing or unread word.
 
 While a tile waits, or while its lane or the core is in reset, zeros enter
 its delay lines in place of its elements, and the cluster keeps emitting on
@@ -136,15 +140,11 @@ read behind a backlog, does not start the schedule. The start is decided in
 t = 2, and no start is taken again until the schedule stops. If a waiting tile
 shows a fresh beat-0 head that became visible in t = 1, 2 or 3, the first
 join cycle is t = 12, and otherwise t = 11. The first join, or a later one,
-takes every tile whose lane is within the lane spread, with one exception.
-When the fresh beat-0 heads of all lanes that show them around the start fall
-in one cycle of the frame, a lane that shows none then, because it is in
-reset, stopped or behind a backlog, and that is exactly three cycles later
-than those lanes, never joins that schedule. Its tile stays waiting, with its
-status showing it, until the schedule stops and starts again. From its first
-join cycle on, the schedule runs until no tile has been running for two
-cycles and no line is active, but it never stops in a join cycle or in the
-cycle after one. It then starts again as above. A line whose tiles all drop out therefore keeps its frames to the
+takes every tile whose lane is within the lane spread. From its first join
+cycle on, the schedule runs until no tile has been running for two cycles and
+no line was active in the cycle before, but it never stops in a join cycle or
+in the cycle after one. It then starts again as above, with t = 0 no earlier
+than the cycle in which it stopped. A line whose tiles all drop out therefore keeps its frames to the
 end, with zeros. Where a schedule starts, ``align_beat`` is loaded with 1 for
 t = 3 and again with 2 or 3 for t = 6, so that no beat 0 falls in t = 3 to 5
 and the frame that spans the loads can repeat or skip beats. That frame and every
@@ -159,17 +159,18 @@ latency).
 
 A tile that leaves its own reset, or that dropped out, joins alone in a later
 join cycle J of the running schedule, with the first beat-0 word that is its
-head in the hold window or in J itself. It then reads the same sample index as
-the running tiles. That beat-0 word must become visible in one of the cycles
+head in the hold window or in J itself, or one beat behind in J + 1 with a
+fresh beat-0 head. It then reads the same sample index as the running tiles.
+That beat-0 word must become visible in one of the cycles J - 6 to J: in
 J - 6 to J - 1, at the end of the last of which the running tiles read their
-own beat-0 word. A beat-0 word that becomes visible in J or later is discarded
-in the cycle after, since the hold window lies wholly before J, so a late tile
-never carries a frame to the next join cycle. It stays waiting, with its
-status showing it, as does a tile whose beat-0 word becomes visible before
-J - 6. The first join placed the lanes that started the schedule so that every
-lane within the lane spread rejoins, but for the exception above. A lane at
-the bound of the spread can fall on either side of it, depending on how its
-synchronizer resolves.
+own beat-0 word, for a tile running on the join cycles, and in J for one
+running one beat behind. A beat-0 word that becomes visible in J + 1 or later
+is discarded in the cycle after, so a late tile never carries a frame to the
+next join cycle. It stays waiting, with its status showing it, as does a tile
+whose beat-0 word becomes visible before J - 6. The first join placed the
+lanes that started the schedule so that every lane within the lane spread
+rejoins. A lane at the bound of the spread can fall on either side of it,
+depending on how its synchronizer resolves.
 
 Latency and occupancy
 ~~~~~~~~~~~~~~~~~~~~~

@@ -136,29 +136,37 @@ then walk up to one period either way. The aligners therefore accept a lane
 spread of three cycles, counted where the lanes' write pointers become
 visible. A waiting aligner keeps reading and discarding, so no buffer fills
 while another lane is late or in reset. It keeps a beat-0 head only in the
-five cycles before a join cycle, so a rejoining lane's beat-0 word must
-become visible in one of the six cycles J - 6 to J - 1. The window cannot be
-wider. A word visible in J - 7 would miss the latency limit by up to the
-write pointer's path, and it would stay over eight cycles in storage, so that
-after a lane stop of a whole frame the read could take the words a frame late
-with every test passing, one sample ahead.
+five cycles before a join cycle, so a lane joining on the join cycles must
+have its beat-0 word become visible in one of the six cycles J - 6 to J - 1.
+That window cannot start earlier: a word visible in J - 7 would miss the
+latency limit by up to the write pointer's path. A lane whose beat-0 word
+becomes visible in J itself joins one beat behind instead. Its tile takes that
+word in J + 1, one cycle after the others take theirs, and from then on reads
+and writes each word into the delay lines one cycle later. The delay lines'
+element pairs are read by the select stage two cycles after their write, so a
+write a cycle late changes no sample, and such a lane's latency is the
+smallest of all. Tiles that wait write their zeros a cycle late too, so that
+every element pair is written once a frame: a tile joining on a join cycle
+writes the zero of the pair before its beat-0 word in the same cycle, and a
+tile dropping out from the join cycles leaves its failing word's zero to the
+next cycle.
 
-Six cycles hold a spread of three on one side of the lanes that start the
-schedule and two on the other. The start therefore watches t = 1 to 3 for
-more fresh beat-0 heads. If one shows, no lane can be more than two cycles
-earlier than the first, and the first join at t = 12 puts the first lane's
-next beat-0 word in J - 4, which takes lanes up to three cycles later. If none
-shows, the lanes seen are the latest, and the first join at t = 11 puts them
-in J - 3, which takes lanes up to three cycles earlier. Only a lane that is
-absent from a start made by lanes in one cycle, and is exactly three cycles
-later than they are, is left out. A start counts only fresh heads, read in the
+The seven places J - 6 to J hold a spread of three on either side of lanes
+that start the schedule in one cycle. The start watches t = 1 to 3 for more
+fresh beat-0 heads. If one shows, no lane can be more than two cycles earlier
+than the first, and the first join at t = 12 puts the first lane's next
+beat-0 word in J - 4, which takes lanes up to three cycles later on the join
+cycles. If none shows, the first join at t = 11 puts them in J - 3, which
+takes lanes up to three cycles earlier on the join cycles and three cycles
+later one beat behind. A start counts only fresh heads, read in the
 cycle in which they became visible, so that a held head or a backlog cannot
 move the grid away from the lane's phase. The beat is held off 0 from t = 3
 until it is loaded for t = 6, so no line can take the frame that spans the
 loads.
 
-From then on every buffer is read once per cycle, without gating on the
-synchronized pointers. The lap bit of each word tells a stale or overwritten
+From then on every buffer is read once per cycle, without gating the read on
+the synchronized pointers. A running tile takes only a word that was visible
+when it read it, and the lap bit of each word tells a stale or overwritten
 word from a good one, so a stopped lane or a slip is found even though a
 frame fits the buffer.
 
@@ -170,7 +178,9 @@ that samples it, so the word is visible in cycle V with
 1 + q/T < V - E <= 2 + q/T. A word that a waiting tile reads at once is in
 the read register from V + 1. It is in the read register in the join cycle
 J, or in a later cycle when it follows beat 0, and written into the delay
-lines at the end of that cycle, at J + 1 for beat 0.
+lines at the end of that cycle, at J + 1 for beat 0. A tile running one beat
+behind has its beat-0 word, visible in J, in the read register in J + 1 and
+writes it at J + 2, at most 4.46 cycles after its pin edge.
 
 =====================================================  ===============
 Step                                                   Core cycles
@@ -183,16 +193,17 @@ delay-line write                                       1
 worst case, a word visible in J - 6, limit 10          9.46
 =====================================================  ===============
 
-The least latency is over 2 cycles, for a running lane at the late end of the
-spread, whose beat-0 words become visible in J. Its words have then been in
-storage for more than a cycle before the read register samples them, against
-a 4.0 ns bound on the storage-to-read paths. After a lane stop this margin
-does not hold. The longest time in storage is under 8 cycles plus the write
-pointer's path beyond the storage flops (a few tenths of a nanosecond), for a
-lane visible in J - 6. So after a lane stop of a whole frame, a read of such a
-lane can meet the write of the word a frame later, in a band of its phase of
-that width, and take it without a failing test, one sample ahead (Integration
-notes, Known weaknesses).
+The least latency is over 3 cycles, for a lane whose beat-0 words become
+visible in J - 1, or in J one beat behind. Its words have then been in storage for
+more than a cycle before the read register samples them, against a 4.0 ns
+bound on the storage-to-read paths. After a lane stop this margin does not
+hold. The longest time in storage is under 8 cycles plus the write pointer's
+path beyond the storage flops (a few tenths of a nanosecond), for a lane
+visible in J - 6. So after a lane stop of a whole frame, a read of such a lane
+can meet the write of the word a frame later, in a band of its phase of that
+width. That word is not visible when it is read, since its write pointer has
+yet to pass both synchronizer stages, so the tile drops out instead of taking
+it a sample ahead.
 
 Occupancy follows from the same count. A lane visible in J - 6 has, when its
 tile joins, the head and five words behind it visible and up to two more on
@@ -728,11 +739,14 @@ and its slews over 1 ns stay open. The paths that set the grade get designed
 drivers instead:
 
 * The ECO's taps. The ECO added 0.010 to 0.143 pF to each net it taps and took
-  seven of the nine over 1 ns with the fill's rise. The base's repair reads
-  0.15 pF more on every copy of the outputs of the nine registers that the
-  patch reads (``ECO_TAP_LOAD``, the largest added load rounded up), so that
-  their drivers are sized for the ECO before it is made. The ECO's own top
-  reads the real load.
+  seven of the nine over 1 ns with the fill's rise. The base's repair keeps
+  0.15 pF free under the capacitance limit of the driver of every copy of the
+  outputs of the nine registers that the patch reads (``ECO_TAP_LOAD``, the
+  largest added load rounded up), so that their nets are split for the ECO
+  before it is made. A load set on such a net would stand in for its own
+  wire, which the repair would then not see: on release 1.8's layout
+  ``line_role``'s net read 0.15 pF against 0.34 pF of wire and kept a 1.10 ns
+  slew. The ECO's own top reads the real load.
 * Partition feeds. Each partition input that carries the alignment schedule
   or the firing setup (``align_beat``, ``align_sched``, ``fire_load``,
   ``fire_code``) gets an ``sg13g2_buf_4`` at its pin before global
@@ -1005,7 +1019,7 @@ its type, or swaps two gates of a type, while the patch's wire falls,
 estimated from the spares' centres and the distance of each tapping pin to the
 base net's wiring. A tapped net's wire counts four times in that estimate,
 since it loads a base register that the ECO cannot drive harder and that the
-base's repair sized for ``ECO_TAP_LOAD`` alone. On the repaired RTL's layout
+base's repair left only ``ECO_TAP_LOAD`` free for. On the repaired RTL's layout
 ``sched_seen`` lies east of every spare group, and with its wire counted once
 its readers added 1.15 mm to it, 348.9 fF against its 300 fF limit (run
 eco-2). Each

@@ -50,9 +50,12 @@ module mbf_align_schedule (
     wire start = (phase == IDLE) & any_head0 & ~any_running & ~sched_seen & ~line_active;
 
     // a join cycle that is not observed yet holds off the stop, so that a
-    // tile joining in it is not left running without a schedule; an active
-    // line holds it off too, so that the line keeps its frames to the end
-    wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen & ~line_active;
+    // tile joining in it is not left running without a schedule, and so does
+    // a fresh beat-0 head in the cycle after it, with which a tile joins one
+    // beat behind; an active line holds it off too, so that the line keeps
+    // its frames to the end
+    wire behind_seen = any_head0 & (beat == 3'd2);
+    wire stop = (phase == RUNNING) & ~any_running & ~join_cycle & ~join_seen & ~behind_seen & ~line_active;
 
     // The start is decided in t = 2, and the beat is held off 0 until the grid is known, so that no line
     // can take the frame that spans the loads. Heads shown in t = 1 to 3 set the grid in t = 5: with one,

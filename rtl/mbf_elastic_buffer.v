@@ -15,6 +15,7 @@ module mbf_elastic_buffer (
     output        head_frame,
     output        head_lap_ok,
     output        head_fresh,
+    output        head_visible,
     output        level_high
 );
 
@@ -37,6 +38,7 @@ module mbf_elastic_buffer (
     reg         read_lap;
     reg         read_valid;
     reg         read_fresh;
+    reg         read_visible;
     reg  [4:0]  write_pointer_seen;
     wire [4:0]  wr_gray_synced;
     wire [4:0]  write_pointer_synced = gray_to_binary(wr_gray_synced);
@@ -122,6 +124,7 @@ module mbf_elastic_buffer (
             read_lap <= 1'b0;
             read_valid <= 1'b0;
             read_fresh <= 1'b0;
+            read_visible <= 1'b0;
             write_pointer_seen <= 5'd0;
         end else if (read_clear) begin
             read_pointer <= 5'd0;
@@ -130,6 +133,7 @@ module mbf_elastic_buffer (
             read_lap <= 1'b0;
             read_valid <= 1'b0;
             read_fresh <= 1'b0;
+            read_visible <= 1'b0;
             write_pointer_seen <= 5'd0;
         end else begin
             if (load) begin
@@ -137,6 +141,7 @@ module mbf_elastic_buffer (
                 read_lap <= read_address[4];
                 read_pointer <= read_pointer_next;
                 rd_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+                read_visible <= visible;
             end
             read_valid <= load || (read_valid && !read_pop);
             read_fresh <= load && load_fresh;
@@ -149,6 +154,8 @@ module mbf_elastic_buffer (
     assign head_frame = read_word[25];
     assign head_lap_ok = read_word[24] == read_lap;
     assign head_fresh = read_fresh;
+    // a forced read takes the word at the pointer whether or not the lane's pointer has passed it
+    assign head_visible = read_visible;
 
     mbf_sync2 #(
         .WIDTH(1)

@@ -68,11 +68,15 @@ module mbf_tile #(
     wire        head_frame;
     wire        head_lap_ok;
     wire        head_fresh;
+    wire        head_visible;
     wire        read_pop;
     wire        read_force;
     wire        read_skip;
     wire        accept;
     wire        running;
+    wire        write_late;
+    wire        write_hold;
+    wire        write_zero_before;
 
     mbf_elastic_buffer u_fifo (
         .lane_clk(lane_clk),
@@ -91,6 +95,7 @@ module mbf_tile #(
         .head_frame(head_frame),
         .head_lap_ok(head_lap_ok),
         .head_fresh(head_fresh),
+        .head_visible(head_visible),
         .level_high(stat_level_high)
     );
 
@@ -104,11 +109,15 @@ module mbf_tile #(
         .head_frame(head_frame),
         .head_lap_ok(head_lap_ok),
         .head_fresh(head_fresh),
+        .head_visible(head_visible),
         .read_pop(read_pop),
         .read_force(read_force),
         .read_skip(read_skip),
         .accept(accept),
         .align_head0(align_head0),
+        .write_late(write_late),
+        .write_hold(write_hold),
+        .write_zero_before(write_zero_before),
         .running(running),
         .dropped(stat_dropped)
     );
@@ -125,8 +134,10 @@ module mbf_tile #(
         .clk(CORE_CLK),
         .rst_n(rst_core_n),
         .scan_en(scan_en),
-        .write_beat(align_beat),
+        .write_beat(align_beat - {2'b00, write_late}),
         .write_data(accept ? head_data : 24'd0),
+        .write_hold(write_hold),
+        .write_zero_before(write_zero_before),
         .samples(samples)
     );
 

@@ -167,6 +167,11 @@ module mbf_cluster_tb;
     real lane_early_shift [4];
     int  lane_resume_label [4];
     bit  lane_join_alone [4];
+    // the tile runs one beat behind the join cycles, so its words enter the delay lines a cycle later
+    bit  lane_behind [4];
+    // the tile's lane is stopped and its tile joins alone with the first whole frame that it reads after
+    bit  lane_rejoin_on_resume [4];
+    bit  lane_gap_seen [4];
     bit  lane_release_close [4];
     int  lane_edge [4];
     int  lane_offset [4];
@@ -952,7 +957,7 @@ module mbf_cluster_tb;
                     label = source_label(t, j);
                     if (label < 0 || pin_time[t][label] == 0.0 || loose_beat(t, j))
                         continue;
-                    milli = $rtoi(1000.0 * (edge_time(frame_cycle(frames[f]) + b) - pin_time[t][label]) / period);
+                    milli = $rtoi(1000.0 * (edge_time(frame_cycle(frames[f]) + b + lane_behind[t]) - pin_time[t][label]) / period);
                     latency_words++;
                     if (milli > max_latency_milli)
                         max_latency_milli = milli;
@@ -1173,8 +1178,10 @@ module mbf_cluster_tb;
         end
         bound = new_bound(8 * (first + join_first_offset), join_candidates, 8, 1'b0);
         for (int t = 0; t < 4; t++)
-            if (!lane_started_late[t] && !lane_join_alone[t])
+            if (!lane_started_late[t] && !lane_join_alone[t]) begin
+                lane_behind[t] = 1'b0;
                 start_segment(t, bound, 0);
+            end
         pending_first_join = 0;
     endtask
 
@@ -1467,6 +1474,8 @@ module mbf_cluster_tb;
         if (!toggled || !valid) begin
             if (!lane_watch_resume[n] && open_segment[n] >= 0 && rst_lane_n[n] && !core_reset_active)
                 lane_lost(n);
+            if (lane_rejoin_on_resume[n])
+                lane_gap_seen[n] = 1'b1;
             return;
         end
         if (label >= 0 && label < MAX_LABELS)
@@ -1489,6 +1498,10 @@ module mbf_cluster_tb;
         if (lane_reset_alone[n]) begin
             lane_reset_alone[n] = 1'b0;
             rejoin_alone(n, label);
+        end else if (lane_gap_seen[n]) begin
+            lane_gap_seen[n] = 1'b0;
+            lane_rejoin_on_resume[n] = 1'b0;
+            rejoin_after_stop(n, label);
         end else if (lane_watch_resume[n]) begin
             lane_watch_resume[n] = 1'b0;
             lane_resumed(n, label);
@@ -1511,8 +1524,9 @@ module mbf_cluster_tb;
     endfunction
 
     // A tile that leaves its own reset joins with its lane's first whole frame when that frame's beat-0 word
-    // becomes visible in J - 6 to J - 1, J being the join cycle in which the running tiles read the same
-    // sample index. Otherwise it stays out, and a lane on a bound of the window may go either way.
+    // becomes visible in J - 6 to J, J being the join cycle in which the running tiles take the same sample
+    // index; from J itself it joins one beat behind. Otherwise it stays out, and a lane on a bound of the
+    // window may go either way.
     task automatic rejoin_alone(int n, int label);
         int first;
         int low;
@@ -1530,12 +1544,31 @@ module mbf_cluster_tb;
         place_rejoin(n, first, low, high);
     endtask
 
+    // A waiting tile whose read pointer ran past the slot of its lane's first word after a stop never reads
+    // that word, and joins alone with the first beat-0 word after it.
+    task automatic rejoin_after_stop(int n, int label);
+        int first;
+        int low;
+        int high;
+        first = 8 * (label / 8 + 1);
+        visible_cycles(lane_edge_time(n, lane_last_index[n] + first - label), low, high);
+        if (!map_known) begin
+            rejoin_label[n] = first;
+            rejoin_low[n] = low;
+            rejoin_high[n] = high;
+            return;
+        end
+        place_rejoin(n, first, low, high);
+    endtask
+
     task automatic place_rejoin(int n, int first, int low, int high);
         int join_cycle;
         bit in_window [2];
         join_cycle = frame_cycle(first / 8) - 1;
-        in_window[0] = low >= join_cycle - 6 && low <= join_cycle - 1;
-        in_window[1] = high >= join_cycle - 6 && high <= join_cycle - 1;
+        in_window[0] = low >= join_cycle - 6 && low <= join_cycle;
+        in_window[1] = high >= join_cycle - 6 && high <= join_cycle;
+        // a beat-0 word that becomes visible in J itself joins one beat behind, at the same sample index
+        lane_behind[n] = low == join_cycle;
         if (in_window[0] && in_window[1])
             start_segment(n, new_bound(first, 1, 1, 1'b0), 0);
         else if (in_window[0] || in_window[1])
@@ -2603,10 +2636,14 @@ module mbf_cluster_tb;
     endfunction
 
     // every lane stops 20 cycles before the status word of line l, so that the schedule stops at its end
-    task automatic stop_at_line_end(int l, int words, int resume_beat, bit clock, output int resume);
+    task automatic stop_at_line_end(int l, int words, int resume_beat, bit clock, output int resume, input int lane3_more = 0);
         int stops;
         stops = restarts;
         resume = stop_every_lane(line_start_cycle[l] + UPLINK_LATENCY + 8 * (line_len[l] + 1) - 20, words, resume_beat, clock);
+        if (clock)
+            lane_stop_until[3] += lane3_more;
+        else
+            lane_invalid_until[3] += lane3_more;
         wait_line(l, 8 * (line_len[l] + 1) + 200);
         if (restarts != stops + 1)
             miss("bench: the schedule did not stop with every lane");
@@ -2646,7 +2683,7 @@ module mbf_cluster_tb;
     // stopped and lane 3 reset from 1 ns before t = 0 for five cycles. Each time every tile must run again
     // at one sample index. Last, lane 3 walks to exactly three cycles after lanes 0 to 2 and the stop and
     // reset are repeated. Lanes 0 to 2 start in one cycle without it, so the first join is at t = 11, where
-    // lane 3's beat-0 word becomes visible, and tile 3 stays out of that schedule.
+    // lane 3's beat-0 word becomes visible, and tile 3 joins one beat behind at the same sample index.
     task automatic run_spread_restart();
         int  a;
         int  b;
@@ -2700,7 +2737,18 @@ module mbf_cluster_tb;
         stop_at_line_end(b, 70, 0, 1'b1, resume);
         first_visible(resume + 8, start);
         lane_reset_from(3, start, 5.0);
-        check_restart("lane 3 reset across a start by lanes in one cycle, three cycles before it", 4'b1000);
+        check_restart("lane 3 reset across a start by lanes in one cycle, three cycles before it");
+        lane_join_alone[3] = 1'b0;
+
+        // Lane 3 still three cycles after lanes 0 to 2, with every tile running. From a line's end lanes 0
+        // to 2 are invalid for 40 words and lane 3 for 120, so lanes 0 to 2 start the schedule alone in one
+        // cycle, with the first join at t = 11, and lane 3's beat-0 words become visible in the join cycles
+        // themselves. Tile 3 joins one beat behind at the same sample index.
+        pair_at(15, -1, 10, a, b);
+        lane_join_alone[3] = 1'b1;
+        lane_rejoin_on_resume[3] = 1'b1;
+        stop_at_line_end(b, 40, -1, 1'b0, resume, 80);
+        check_restart("lanes 0 to 2 invalid for 40 words and lane 3 for 120, three cycles after them");
         lane_join_alone[3] = 1'b0;
 
         // Lane 3 three cycles before the others and held in reset, so that lanes 0 to 2 start the schedule
@@ -2708,7 +2756,8 @@ module mbf_cluster_tb;
         // before the end of a line, and lane 3 leaves its reset so that its first whole frame's beat-0 word
         // becomes visible in the cycle before the status word. Its tile holds that head while the schedule
         // stops, and a held head does not start it, so lane 3's next beat-0 word starts it alone. Lanes 0 to
-        // 2 lose their first beat-0 word after the stop and are exactly three cycles later, so they stay out.
+        // 2 lose their first beat-0 word after the stop and are exactly three cycles later, so they join one
+        // beat behind with the next.
         lane_held[3] = 1'b1;
         rephase('{0.35, 0.40, 0.30, -2.65}, MODE_RANDOM);
         setup_line(ROLE_A, 15, -1, -1, 0, a);
@@ -2725,11 +2774,12 @@ module mbf_cluster_tb;
         lane_waits[3] = 1'b1;
         for (int t = 0; t < 3; t++) begin
             lane_join_alone[t] = 1'b1;
+            lane_rejoin_on_resume[t] = 1'b1;
             lane_stop_from[t] = lane_index_after(t, edge_time(finish - 20));
             lane_stop_until[t] = held_edge + lane_offset[3] + 8 * 9 - lane_offset[t];
         end
         wait_line(b, 8 * 16 + 200);
-        check_restart("a lane reset that leaves a held head at the schedule's stop", 4'b0111);
+        check_restart("a lane reset that leaves a held head at the schedule's stop");
         for (int t = 0; t < 3; t++)
             lane_join_alone[t] = 1'b0;
     endtask
@@ -2985,6 +3035,9 @@ module mbf_cluster_tb;
             lane_early_shift[t] = 0.0;
             lane_resume_label[t] = -1;
             lane_join_alone[t] = 1'b0;
+            lane_behind[t] = 1'b0;
+            lane_rejoin_on_resume[t] = 1'b0;
+            lane_gap_seen[t] = 1'b0;
             lane_release_close[t] = 1'b0;
             lane_offset[t] = 0;
             lane_reset_alone[t] = 1'b0;

@@ -74,8 +74,8 @@ export SETUP_MARGIN = 0.8
 # the fill's rise at the top, as in release 1.5.
 export REPAIR_CAP_RISE = 1.0
 # The registers that the strobe-phase ECO's patch reads. The ECO adds wire and pins to the nets it taps
-# (0.010 to 0.143 pF in signoff-23) and cannot drive them harder, so the base's repair reads this load
-# more on each copy of their outputs (Design plan, Speed grades).
+# (0.010 to 0.143 pF in signoff-23) and cannot drive them harder, so the base's repair keeps this much
+# free under the capacitance limit of each copy's driver (Design plan, Speed grades).
 export ECO_TAP_REGISTERS = u_downlink.strobe u_downlink.role u_line_control.active u_line_control.line_role \
   u_align_schedule.beat[0] u_align_schedule.beat[1] u_align_schedule.beat[2] u_align_schedule.sched \
   u_align_schedule.sched_seen

@@ -23,6 +23,9 @@ export REPAIR_FREE_INPUTS = scan_en test_mode
 # 0.9 ns from the partition's paths of select signals with large fanout on release 1.5's layout (Design
 # plan, Timing budget at 128 MHz), and the repair rounds after routing see only part of it.
 export SETUP_MARGIN = 0.5
+# a single-strength gate that drives one load at 0.5 ns of slew or more on a path short of the margin
+# gets a buffer at its output before the global route's repair (flow/scripts/global_route.tcl)
+export DRIVE_BUFFER_SLEW = 0.5
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

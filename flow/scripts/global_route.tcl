@@ -109,6 +109,46 @@ if {$::env(LIFT_TRUNK_RULES)} {
 global_route -start_incremental
 unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
+
+# Drivers of one long wire. Rebuffering leaves a net of one load alone, and the kit has a single size of
+# some gates (sg13g2_o21ai_1), so such a gate on a path short of the margin keeps a slow wire: in
+# signoff-25 the partition's storage read word mux drove 0.05 pF over 288 um of route and missed the
+# storage read's bound once the fill's rise was added. Where DRIVE_BUFFER_SLEW is set, each such gate
+# whose single load sees at least that slew gets a buffer at its output first. Legalization comes
+# first, since insert_buffer stops on a placer that has not run in the session.
+if {[env_list DRIVE_BUFFER_SLEW] ne ""} {
+  detailed_placement
+  set drive_buffers 0
+  set driven {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(SETUP_MARGIN)] {
+    foreach path_pin [[$path_end path] pins] {
+      set pin [get_pins -quiet [get_full_name $path_pin]]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      set master [[$db_pin getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] || [$master isSequential]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[get_full_name $net] in $driven} {
+        continue
+      }
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1 || [get_property [lindex $loads 0] slew_max] < $::env(DRIVE_BUFFER_SLEW)} {
+        continue
+      }
+      lappend driven [get_full_name $net]
+      lassign [$db_pin getAvgXY] found x y
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -buffer_name route_drive_$drive_buffers \
+        -net_name route_drive_net_$drive_buffers -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr drive_buffers
+    }
+  }
+  puts "$drive_buffers buffers at the drivers of single long wires"
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1

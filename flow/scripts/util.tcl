@@ -277,9 +277,36 @@ proc net_copies {net} {
   return $found
 }
 
+# The max_capacitance of a cell's output pin in the first slow Liberty file, read once per cell.
+proc liberty_max_capacitance {cell pin} {
+  if {![info exists ::liberty_max_cap]} {
+    set file [lindex [env_list SLOW_LIB_FILES] 0]
+    set stream [open $file]
+    set current_cell ""
+    set current_pin ""
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        set current_cell $name
+        set current_pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+        set current_pin $name
+      } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $current_pin ne ""} {
+        set ::liberty_max_cap($current_cell/$current_pin) $value
+      }
+    }
+    close $stream
+  }
+  if {![info exists ::liberty_max_cap($cell/$pin)]} {
+    error "no max_capacitance for $cell/$pin in [lindex [env_list SLOW_LIB_FILES] 0]"
+  }
+  return $::liberty_max_cap($cell/$pin)
+}
+
 # The planned metal-only ECO taps the outputs of ECO_TAP_REGISTERS and adds wire that it cannot
-# drive harder, so the repair reads ECO_TAP_LOAD more on each copy of them. Returns the nets newly
-# loaded.
+# drive harder, so the repair keeps ECO_TAP_LOAD free under the capacitance limit of each copy's
+# driver. A set_load would stand in for the net's own wire, which the repair would then no longer
+# see (signoff-27: line_role's net read 0.15 pF against 0.34 pF of wire). Returns the nets newly
+# limited.
 proc eco_tap_loads {} {
   if {[env_list ECO_TAP_LOAD] eq ""} {
     return 0
@@ -297,7 +324,10 @@ proc eco_tap_loads {} {
       foreach net [net_copies [[$inst findITerm Q] getNet]] {
         if {![info exists ::eco_tap_loaded([$net getName])]} {
           set ::eco_tap_loaded([$net getName]) 1
-          set_load $::env(ECO_TAP_LOAD) [get_nets [$net getName]]
+          set driver [$net getFirstOutput]
+          set limit [liberty_max_capacitance [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName]]
+          set_max_capacitance [expr {$limit - $::env(ECO_TAP_LOAD)}] \
+            [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
           incr loaded
         }
       }
@@ -316,7 +346,7 @@ proc design_limits {} {
   array unset ::eco_tap_loaded
   set loaded [eco_tap_loads]
   if {$loaded > 0} {
-    puts "ECO tap load of $::env(ECO_TAP_LOAD) pF on $loaded nets"
+    puts "ECO tap headroom of $::env(ECO_TAP_LOAD) pF on $loaded nets"
   }
 }
 
