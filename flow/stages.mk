@@ -54,7 +54,7 @@ $(eval $(call stage,report,$(FLOW_SCRIPTS)/report.tcl,,MIN_ROUTING_LAYER MAX_ROU
 $(eval $(call stage,picture,$(FLOW_SCRIPTS)/picture.tcl,,,place,$(OUT)/reports/place.png))
 
 # clock tree, then timing repair against the propagated clocks
-$(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_SINK_BUFFER \
+$(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,$(FLOW_SCRIPTS)/tile_cts_repair.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_SINK_BUFFER \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER BANK_ADVANCE CAPTURE_TRAIL REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,place))
 
 # routing: global route with the antenna diodes, detailed route, fill, extraction
