@@ -143,7 +143,8 @@ ci-flow: place-tile synth-cluster build/grade128/mbf_tile.json eco-src
 clean-flow:
 	rm -rf build/flow
 
-# bench and CI: the bank_power check on its small cases, the function checks of both levels, then the
+# bench and CI: the bank_power check on its small cases, the lane-stop band of the partition's RTL with the
+# write pointer's path (tests/stop_band.sh), the function checks of both levels, then the
 # flow through placement. Mutants and coverage run on the ECO's top, the one handed over; the base's
 # top, whose RTL differs only by the pairing patch, takes its bench here and its mutants and coverage
 # in make signoff, which keeps CI near its 20 minutes.
@@ -154,6 +155,7 @@ bench:
 
 ci:
 	tests/bank_power.sh
+	tests/stop_band.sh
 	signoff run signoff/mbf_cluster.toml --only lock,design,bench --out build/ci/mbf_cluster
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/mbf_cluster_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/mbf_cluster_eco

@@ -1,6 +1,6 @@
 --- a/tb/mbf_cluster_tb.sv
 +++ b/tb/mbf_cluster_tb.sv
-@@ -557,6 +557,8 @@
+@@ -562,6 +562,8 @@
      int  line_start_cycle [MAX_LINES];
      bit  line_done [MAX_LINES];
      int  line_epoch [MAX_LINES];
@@ -9,7 +9,7 @@
      int  line_status_cycle [MAX_LINES];
      int  line_first_word [MAX_LINES];
      int  line_last_word [MAX_LINES];
-@@ -570,6 +572,18 @@
+@@ -575,6 +577,18 @@
      int map_frame;
      int map_epoch;
  
@@ -28,7 +28,7 @@
      function automatic int frame_cycle(int frame);
          return map_cycle + 8 * (frame - map_frame);
      endfunction
-@@ -631,9 +645,15 @@
+@@ -636,9 +650,15 @@
          return 1'b1;
      endfunction
  
@@ -44,7 +44,7 @@
          l = line_count++;
          s = set_count++;
          lines_since_reset++;
-@@ -649,15 +669,13 @@
+@@ -654,15 +674,13 @@
              for (int k = 0; k < 2; k++)
                  for (int f = 0; f < 4; f++)
                      set_coef[s][t][k][f] = shadow_coef[t][k][f];
@@ -62,7 +62,7 @@
  
          // A strobe sampled in t = 2 to 5 of a start that the run placed takes the frame of the first join, and
          // one sampled from t = 6 on the first grid edge from S + 3.
-@@ -667,12 +685,55 @@
+@@ -672,12 +690,55 @@
              line_due[l] = placed_grid;
              if (c + 1 >= placed_start + 6)
                  line_due[l] = placed_grid + 8 * ((c + 1 + STROBE_LEAD - placed_grid + 7) / 8);
@@ -121,7 +121,7 @@
              line_first[l] = first_frame_from(c + 1 + STROBE_LEAD);
              line_start_cycle[l] = frame_cycle(line_first[l]);
              line_known[l] = 1'b1;
-@@ -998,6 +1059,8 @@
+@@ -1003,6 +1064,8 @@
          int seen;
          if (line_known[l] && start != line_start_cycle[l])
              return;
@@ -130,7 +130,7 @@
          k = frame_by_latency(start, agreeing, seen);
          if (line_blind[l]) begin
              line_first[l] = k;
-@@ -1019,6 +1082,7 @@
+@@ -1024,6 +1087,7 @@
                  miss($sformatf("line %0d: sample 0 is frame %0d by the schedule, %0d by the lanes", l, first_frame_from(start), k));
          end else begin
              map_known = 1'b1;
@@ -138,7 +138,7 @@
              map_cycle = start;
              map_frame = k;
              check_first_phase(k, start);
-@@ -1038,6 +1102,9 @@
+@@ -1043,6 +1107,9 @@
          activate(line_first[l], line_set[l]);
          if (start < line_strobe[l] + 1 + STROBE_LEAD)
              miss($sformatf("line %0d: sample 0 at cycle %0d, within the strobe lead of its strobe in cycle %0d", l, start, line_strobe[l]));
@@ -148,7 +148,7 @@
          if (line_due[l] >= 0 && start != line_due[l])
              miss($sformatf("line %0d: strobe sampled at t = %0d of the start in cycle %0d, sample 0 at cycle %0d, expected %0d",
                             l, line_strobe[l] + 1 - placed_start, placed_start, start, line_due[l]));
-@@ -1387,6 +1454,8 @@
+@@ -1394,6 +1461,8 @@
              join_candidates = 3;
              blind_until = c + 1;
              sure_from = c + 40;
@@ -157,7 +157,7 @@
          end
          if (open_segment[0] < 0 && open_segment[1] < 0 && open_segment[2] < 0 && open_segment[3] < 0
                  && (lane_watch_resume[0] || lane_waits[0]) && (lane_watch_resume[1] || lane_waits[1])
-@@ -1424,12 +1493,67 @@
+@@ -1431,12 +1500,67 @@
          golden_checked++;
      endtask
  
@@ -225,7 +225,7 @@
          pending_first_join = 1;
          join_after = $realtime + 3.0 * period;
          join_sure = join_after;
-@@ -1455,6 +1579,8 @@
+@@ -1462,6 +1586,8 @@
              if (sure_from == NEVER || resume + 32 > sure_from)
                  sure_from = resume + 32;
          end
@@ -234,7 +234,7 @@
          restarts++;
      endtask
  
-@@ -1652,6 +1778,9 @@
+@@ -1685,6 +1811,9 @@
          current_line = -1;
          map_known = 1'b0;
          map_epoch++;
@@ -244,7 +244,7 @@
          reset_control();
          #(low_time);
          rst_core_n = 1'b1;
-@@ -1852,6 +1981,7 @@
+@@ -1885,6 +2014,7 @@
          int at;
          int a;
          int b;
@@ -252,7 +252,7 @@
          cycle_limit = 36000;
          start_run(0.30, 0.55, 0.20, 0.70, MODE_ECHO);
          setup_line(ROLE_A, 15, -1, -1, 0, a);
-@@ -1866,12 +1996,16 @@
+@@ -1899,12 +2029,16 @@
          a = line_count - 1;
          at = place_setup(cycle + 100, ROLE_B);
          wait_line(a, 17000);
@@ -272,7 +272,7 @@
          $display("FIGURE cycles_per_sample %0.3f", real'(line_last_word[b] + 1 - line_first_word[b]) / real'(line_len[b] + 1));
      endtask
  
-@@ -1884,6 +2018,7 @@
+@@ -1917,6 +2051,7 @@
      task automatic run_drift();
          int a;
          int b;
@@ -280,7 +280,7 @@
          cycle_limit = 48000;
          walk(0, 1500, 30000, -1.0);
          walk(1, 2500, 34000, 1.0);
-@@ -1904,8 +2039,14 @@
+@@ -1937,8 +2072,14 @@
                  miss($sformatf("lane %0d walk did not end", t));
          $display("FIGURE max_lane_latency_cycles %0d.%03d", max_latency_milli / 1000, max_latency_milli % 1000);
          $display("latency monitor: %0d lane words behind data words", latency_words);
@@ -297,7 +297,7 @@
      endtask
  
      task automatic reset_storm(int count, int spacing);
-@@ -2292,8 +2433,9 @@
+@@ -2325,8 +2466,9 @@
          place_strobe(cycle + 2);
          wait_cycles(4);
          b = line_count - 1;
@@ -309,7 +309,7 @@
          wait_line(b, 300);
          place_strobe(cycle + 2);
          wait_cycles(4);
-@@ -2306,8 +2448,9 @@
+@@ -2339,8 +2481,9 @@
          setup_line(ROLE_A, 4, 0, -1, 0, a);
          wait_line(a, 300);
          setup_line(ROLE_B, 4, -1, 2, 0, b);
@@ -321,7 +321,7 @@
          wait_line(b, 300);
          setup_line(ROLE_A, 5, -1, -1, 0, a);
          wait_line(a, 300);
-@@ -2552,6 +2695,307 @@
+@@ -2585,6 +2728,307 @@
                  miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
      endtask
  
@@ -629,7 +629,7 @@
      // the first edge of lane n after time when
      function automatic int lane_index_after(int n, real when);
          int index;
-@@ -2966,6 +3410,10 @@
+@@ -3016,6 +3460,10 @@
          accept_from = NEVER;
          placed_start = -1;
          core_reset_active = 1'b1;
@@ -640,7 +640,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -3006,7 +3454,10 @@
+@@ -3059,7 +3507,10 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
@@ -652,7 +652,7 @@
              "lane_reset": run_lane_reset();
              "late_lane", "reset_head": begin
                  if (test_name == "late_lane")
-@@ -3024,15 +3475,29 @@
+@@ -3077,15 +3528,29 @@
                  run_double_discard();
              end
              "core_reset", "first_strobe": begin
