@@ -976,8 +976,10 @@ run signoff-25.
      - high
      - The join window ends at J - 6, so no word stays over 8 cycles plus the write
        pointer's path beyond the storage flops in storage. In that band of a lane's
-       phase the read can still meet the write after such a stop, which is listed.
-     - None for the band; listed in the integration notes' known weaknesses.
+       phase the read can still meet the write after such a stop, and a running tile
+       takes only a word that was visible when it read it, so it drops out there.
+     - ``tests/stop_band.sh``: the band with the write pointer's path at 3.8 ns; the
+       RTL without the visibility test fails it.
    * - R98
      - The spread was stated at the pins while the windows act on the synchronizers, so
        lanes within the stated spread but with different write-pointer paths fell

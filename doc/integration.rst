@@ -1162,28 +1162,15 @@ Known weaknesses
      - the chip must judge the lane-clock crossings on its own data
      - none
    * - the buffers' storage crossing is qualified only within the lane spread. After a
-       lane stop a running tile's read can meet the lane's first write, and the read
-       register's frame and lap bits reach the aligner, the read pointer and
-       ``align_head0`` in the same cycle. Their paths leave 2.339 ns to resolve at
-       115.2 MHz and 1.471 ns at 128 MHz (``make storage-resolution``, partition
-       alone with its port budgets)
-     - a metastable read after a lane stop can give a mixed word or a late decision;
-       no MTBF is given for it
+       lane stop a running tile's read can meet the lane's first write. That word was
+       not visible when it was read, so the tile drops out whatever the read register
+       holds, but the register's frame and lap bits still reach the aligner, the read
+       pointer and ``align_head0`` in the same cycle, gated there by the visibility
+       flag. Their paths leave 2.339 ns to resolve at 115.2 MHz and 1.471 ns at
+       128 MHz (``make storage-resolution`` on release 1.8's partition, alone with its
+       port budgets; not run on the present RTL)
+     - a metastable read register after a lane stop; no MTBF is given for it
      - signoff-25
-   * - a start made by lanes whose fresh beat-0 heads all fall in one cycle of the
-       frame cannot take a lane absent then that is exactly three cycles later
-       (Interface specification, Elastic buffer and alignment)
-     - that tile stays out with zeros and its status showing it until every tile has
-       stopped and the schedule starts again
-     - none
-   * - a lane whose beat-0 words become visible six cycles before the join keeps a word
-       up to 8 cycles plus its write pointer's path beyond the storage flops in
-       storage. After a lane stop of a whole number of frames, in that band of its
-       phase, a read can meet the write of the word a frame later and take it in place
-       of the lost word with every test passing
-     - the tile can run one sample ahead of the others, with no dropout status, until
-       a test fails
-     - none
    * - Metal5 fill over the banks couples to the banks' own wiring, which their
        timing views do not hold (R50)
      - bank timing carries a coupling that no figure here includes

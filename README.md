@@ -112,9 +112,9 @@ KLayout, make and Python 3, with IHP SG13G2 in `$PDK_ROOT`. Only `SIGNOFF PASS` 
 (115.2 MHz) and `mbf_tile_128.toml` and `mbf_cluster_eco_128.toml` (128 MHz) is signed
 off. Open items stand in `tb/pending`, the one list that sign-off reads.
 
-    make ci          # the test command, as .ci/run calls it: bench of both tops and the
-                     # partition, mutants and coverage of the ECO's top, placement, early
-                     # sign-off at both grades, floorplan check
+    make ci          # the test command, as .ci/run calls it: lane-stop band test, bench of
+                     # both tops and the partition, mutants and coverage of the ECO's top,
+                     # placement, early sign-off at both grades, floorplan check
     make             # both levels to GDS with their views, built at 7.8125 ns
     make signoff     # both levels, the ECO, sign-off at both grades, the own checks
     make handoff     # GDS, LEF, Liberty, netlist, SPEF, SDCs and reports of each grade
@@ -125,3 +125,6 @@ Single checks and figures: `make bench`, `fill_bound`, `read-path`, `storage-res
 `antenna-strict`, `supply-sources`, `eco`, `eco-src`, `eco-picture` and `eco-survivor`.
 `scripts/failing_paths.py` sorts flat setup paths by unit and cause, and
 `tests/current_density.sh` tests the current-density check after `make signoff`.
+`tests/stop_band.sh` runs the partition's RTL with its synchronizers' inputs delayed by the write
+pointer's path, in the band of a lane's phase where a word stays over eight cycles in storage, and
+stops the lane for one frame; a copy of the RTL without the visibility test must fail it.
