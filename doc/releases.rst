@@ -98,6 +98,39 @@ spacing markers as well as shorts, routes whole a net with no wire to tap, and f
 nets on a marker's layer within 1 um of it. The ECO's choice of spares counts a tapped net's
 wire four times (run eco-2).
 
+The alignment repair after release 1.8
+--------------------------------------
+
+Two defects of the repaired rules stayed after release 1.8. A lane absent from a start made by
+lanes whose fresh heads fell in one cycle, and exactly three cycles later than they, never
+joined, since the six cycles J - 6 to J - 1 cannot hold the seven places that such a lane can
+take within the lane spread, and J - 7 would miss the latency limit. A tile now joins *one
+beat behind* when its beat-0 word becomes visible in J itself: it takes that word in J + 1 and
+from then on reads and writes each word into the delay lines a cycle after the others, which
+the select stage, two cycles after the write, does not see. Waiting tiles write their zeros a
+cycle late as well, so that every element pair is written once a frame. And after a lane stop
+of a whole frame a running tile could take the next frame's word, written into the lost
+word's slot just before the read, one sample ahead with every test passing, in the band of a
+lane's phase where a word stays over eight cycles in storage. A running tile now takes only a
+word that was visible when it read it, so it drops out there (Interface specification,
+Elastic buffer and alignment; Design plan, Alignment and latency).
+
+The bench's restart cases that expected the late lane to stay out now expect it to run, a new
+case has lanes 0 to 2 invalid for 40 words and lane 3 for 120, three cycles after them, and
+``tests/stop_band.sh`` runs the partition's RTL with the write pointer's path in that band. On
+release 1.8's RTL the bench's run ``rejoin`` fails at the first of those cases (tile 3 not
+running from line 33 on, stopped at 21 misses), and ``tests/stop_band.sh``'s case in the band
+fails with 10 misses, the tile a sample ahead.
+
+The flow changes with them. The base top's repair kept the ECO's 0.15 pF on each tapped net as
+a load set on the net, which stood in for the net's own wire, so ``line_role``'s 0.34 pF read
+0.15 pF and its driver kept a 1.10 ns slew; it now keeps 0.15 pF free under the driver's
+capacitance limit. In the partition a gate of one size that drives one long wire on a path
+short of the margin gets a buffer before the global route's repair, as the storage read's word
+mux needed. The partition's clock tree stage runs its repair in a session of its own after
+the gated branches' buffers are skipped, since on the new netlist the stale session stopped
+on signal 11.
+
 Release 1.8
 -----------
 
