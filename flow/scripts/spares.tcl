@@ -226,11 +226,12 @@ puts "spare cells: $created in $group groups, tie cells included"
 
 # At the top the groups would otherwise be pressed in among cells that global placement packed
 # without them, which added 40% of overflow at its first global route in the central strip. Held in
-# place, they take their room while global placement places the other cells again around them.
+# place, they take their room while global placement places the other cells again around them. The
+# partition feeds stay held at their pins as in the first global placement.
 if {$::env(SPARE_GLOBAL_PLACEMENT)} {
   set spare_insts {}
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] || [string match partition_feed_* [$inst getName]]} {
       $inst setPlacementStatus FIRM
       lappend spare_insts $inst
     }

@@ -141,6 +141,17 @@ foreach gate [get_cells * -filter "ref_name == sg13g2_slgcp_1"] {
       break
     }
     set buffer [$driver getInst]
+    # The buffer's input net takes the gate, and keeps the kit's fanout limit of 8: in signoff-28
+    # three gates skipped onto one branch gave its buffer nine loads.
+    set loads 0
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads + 1 - ([llength [$net getITerms]] == 2) > 8} {
+      break
+    }
     $clock_pin disconnect
     $clock_pin connect [[$buffer findITerm A] getNet]
     if {[llength [$net getITerms]] == 1} {

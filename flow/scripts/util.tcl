@@ -352,10 +352,10 @@ proc design_limits {} {
 
 # Each partition input of PARTITION_FEED_PINS gets a buffer of its own at the partition's edge, so
 # that a bit shared by the four partitions reaches them as one trunk and four short branches,
-# whatever the repair later does to the trunk.
+# whatever the repair later does to the trunk. Returns the buffers.
 proc partition_feeds {} {
   set patterns [env_list PARTITION_FEED_PINS]
-  set count 0
+  set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "mbf_tile"} {
       continue
@@ -375,13 +375,23 @@ proc partition_feeds {} {
       if {!$matched} {
         continue
       }
-      set path [string map [list "\[" "\\\[" "\]" "\\\]"] [$inst getName]/$pin]
+      # The timer names a bus bit as the database does, u_tile0/align_beat[0]: with its brackets
+      # escaped the name is that of a scalar port, which the partition does not have.
+      set load [get_pins -quiet [$inst getName]/$pin]
+      if {[llength $load] != 1 || [sta::sta_to_db_pin $load] ne $iterm} {
+        error "no pin [$inst getName]/$pin for a partition feed"
+      }
       lassign [$iterm getAvgXY] found x y
-      insert_buffer -load_pins [get_pins $path] -buffer_cell $::env(PARTITION_FEED_BUFFER) \
+      set index [llength $buffers]
+      set buffer [insert_buffer -load_pins $load -buffer_cell $::env(PARTITION_FEED_BUFFER) \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name partition_feed_$count -net_name partition_feed_net_$count
-      incr count
+        -buffer_name partition_feed_$index -net_name partition_feed_net_$index]
+      # The repair of timing-driven global placement and repair_timing take out buffers whose nets
+      # they may change, so the branch to the pin is kept as it is. The buffer stays free: a
+      # dont_touch buffer stops repair_design on the trunk that it loads (RSZ-3006).
+      [$iterm getNet] setDoNotTouch 1
+      lappend buffers [sta::sta_to_db_inst $buffer]
     }
   }
-  return $count
+  return $buffers
 }
