@@ -700,6 +700,16 @@ and what followed.
      - 0
      - clean at every level; IR top 0.332 / 0.369%, partition 0.061 / 0.067%
      - 76.96 / 85.50 mW ECO top (16.70 / 18.56 mW a partition); 79.00 / 87.77 mW with the banks in full, at 115.2 / 128 MHz
+   * - signoff-28
+     - bc683c2 (flow inputs of e84c0b6)
+     - partition; the top stopped in detailed routing
+     - make signoff of the repaired alignment RTL from an empty build: the partition's sign-off fails electrical at both grades (a clock buffer at fanout 9 after the gated branches' skips); the partition feeds were found missing; stopped
+     - +0.090 partition; storage read -0.031 on the raised extraction (own STA, no derate)
+     - 
+     - +0.054 partition
+     - 
+     - partition clean but for the fanout
+     - 17.13 / 19.03 mW a partition at 115.2 / 128 MHz
 
 Releases
 --------
@@ -830,3 +840,4 @@ Records
 * `eco-2 <eco-2.rst>`_
 * `signoff-26 <signoff-26.rst>`_
 * `signoff-27 <signoff-27.rst>`_
+* `signoff-28 <signoff-28.rst>`_
