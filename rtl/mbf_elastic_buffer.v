@@ -49,13 +49,17 @@ module mbf_elastic_buffer (
     wire [4:0]  read_pointer_plus2 = read_pointer + 5'd2;
     wire [25:0] word_at_pointer;
     wire [25:0] word_after_pointer;
-    wire        pointer_word_beat0 = word_at_pointer[25] && (word_at_pointer[24] == read_pointer[4]);
+    wire [15:0] slot_beat0_lap0;
+    wire [15:0] slot_beat0_lap1;
+    wire        pointer_word_beat0 = read_pointer[4] ? slot_beat0_lap1[read_pointer[3:0]] : slot_beat0_lap0[read_pointer[3:0]];
 
     // A double discard never takes a beat-0 word with a matching lap bit, which becomes the head instead.
-    // Both words are read at once, so that the decision adds only a 2:1 mux to the storage paths.
+    // Both words are read at once, so that the decision adds only a 2:1 mux to the storage paths. The
+    // beat-0 test is made on every slot ahead of the slot mux, and the skip picks among values formed
+    // without it, so that it comes last on the storage paths.
     wire        skip = read_skip && (read_level >= 5'd2) && (read_level <= 5'd16) && !pointer_word_beat0;
-    wire [4:0]  read_address = skip ? read_pointer_plus1 : read_pointer;
-    wire [4:0]  read_pointer_next = skip ? read_pointer_plus2 : read_pointer_plus1;
+    wire [4:0]  read_gray_plus1 = read_pointer_plus1 ^ (read_pointer_plus1 >> 1);
+    wire [4:0]  read_gray_plus2 = read_pointer_plus2 ^ (read_pointer_plus2 >> 1);
 
     // a word at or past the write pointer of the cycle before was not visible then
     wire [4:0]  age_at_pointer = read_pointer - write_pointer_seen;
@@ -107,6 +111,14 @@ module mbf_elastic_buffer (
     assign word_at_pointer = storage[read_pointer[3:0]];
     assign word_after_pointer = storage[read_pointer_plus1[3:0]];
 
+    genvar slot;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : slot_test
+            assign slot_beat0_lap0[slot] = storage[slot][25] && !storage[slot][24];
+            assign slot_beat0_lap1[slot] = storage[slot][25] && storage[slot][24];
+        end
+    endgenerate
+
     mbf_sync2 #(
         .WIDTH(5)
     ) u_wr_gray_sync (
@@ -138,9 +150,9 @@ module mbf_elastic_buffer (
         end else begin
             if (load) begin
                 read_word <= skip ? word_after_pointer : word_at_pointer;
-                read_lap <= read_address[4];
-                read_pointer <= read_pointer_next;
-                rd_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+                read_lap <= skip ? read_pointer_plus1[4] : read_pointer[4];
+                read_pointer <= skip ? read_pointer_plus2 : read_pointer_plus1;
+                rd_gray <= skip ? read_gray_plus2 : read_gray_plus1;
                 read_visible <= visible;
             end
             read_valid <= load || (read_valid && !read_pop);
