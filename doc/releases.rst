@@ -129,7 +129,13 @@ capacitance limit. In the partition a gate of one size that drives one long wire
 short of the margin gets a buffer before the global route's repair, as the storage read's word
 mux needed. The partition's clock tree stage runs its repair in a session of its own after
 the gated branches' buffers are skipped, since on the new netlist the stale session stopped
-on signal 11.
+on signal 11, and it skips a branch buffer only while the net that takes the gate stays within
+fanout 8. The partition feeds, which no layout had held since the escaped pin name found no pin
+and global placement took out the rest, are now in the top's placement (runs signoff-28 and
+signoff-29). The elastic buffer makes the double discard's beat-0 test on every slot ahead of
+the slot mux, and its skip chooses last among the read pointer's, Gray copy's and lap bit's
+values, with the same function (a formal equivalence check on the module), so that the storage
+read's 4.0 ns bound holds with the fill's rise.
 
 Release 1.8
 -----------

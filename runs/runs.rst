@@ -710,6 +710,16 @@ and what followed.
      - 
      - partition clean but for the fanout
      - 17.13 / 19.03 mW a partition at 115.2 / 128 MHz
+   * - signoff-29
+     - b2296fd
+     - partition; the top stopped at its clock tree
+     - make signoff with the fanout guard and the partition feeds: 24 feeds in the top's placement; the partition's repair rounds left the storage read worse than the routed database (+0.027, then -0.090, -0.022, -0.060 on the raised extraction); stopped for the storage read's restructuring
+     - -0.060 partition on the raised extraction, last round
+     - 
+     - +0.052 partition, last round
+     - 
+     - 
+     - 
 
 Releases
 --------
@@ -841,3 +851,4 @@ Records
 * `signoff-26 <signoff-26.rst>`_
 * `signoff-27 <signoff-27.rst>`_
 * `signoff-28 <signoff-28.rst>`_
+* `signoff-29 <signoff-29.rst>`_
