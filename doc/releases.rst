@@ -134,8 +134,9 @@ fanout 8. The partition feeds, which no layout had held since the escaped pin na
 and global placement took out the rest, are now in the top's placement (runs signoff-28 and
 signoff-29). The elastic buffer makes the double discard's beat-0 test on every slot ahead of
 the slot mux, and its skip chooses last among the read pointer's, Gray copy's and lap bit's
-values, with the same function (a formal equivalence check on the module), so that the storage
-read's 4.0 ns bound holds with the fill's rise.
+values, with the same function (a formal equivalence check on the module), for the storage
+read's 4.0 ns bound, which the partitions of signoff-28 and signoff-29 missed on the extraction
+raised for the fill.
 
 Release 1.8
 -----------
