@@ -187,4 +187,16 @@ foreach net [$block getNets] {
 }
 clock_trunk_rule {CORE_CLK LCLK0 LCLK1 LCLK2 LCLK3}
 
+# The partition feeds' branch nets stay dont_touch through the placements and the tree's repair,
+# which would take the feeds out. Global routing puts antenna diodes at the partition edges onto
+# them, which a dont_touch net refuses (ODB-0373 in run signoff-30), so they are released here.
+set released 0
+foreach net [$block getNets] {
+  if {[string match partition_feed_net_* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "partition feed nets released: $released"
+
 save_stage cts
