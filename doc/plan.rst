@@ -752,7 +752,11 @@ drivers instead:
   ``fire_code``) gets an ``sg13g2_buf_4`` at its pin before global
   placement, 24 in all. A bit then runs as one trunk from line control into
   four buffers at the partition edges, which the repair sizes with the ECO's
-  load, and each partition's branch is a short stub. In release 1.6 the
+  load, and each partition's branch is a short stub. The feeds are held at
+  their pins through both global placements, and their branch nets stay
+  dont_touch until the tree is built, since the repair inside timing-driven
+  global placement takes buffers out; no layout before run signoff-29 held
+  them. In release 1.6 the
   repair built the distribution itself, and ``beat[1]`` and ``beat[2]``
   reached the partitions through one ``sg13g2_buf_2`` over 0.505 pF at a
   1.59 ns slew, which took 1.28 ns.
