@@ -17,14 +17,24 @@ The latest release is 1.8, commit 7028e2b, run signoff-27. It carries the alignm
 layout of run signoff-25, and its ECO's top was routed again on that build, so it is not one
 `make signoff` from a clean checkout (Releases, Release 1.8).
 
+The RTL at this commit also carries the alignment repair after release 1.8 (Releases, The
+alignment repair after release 1.8): a lane three cycles after a start made in one cycle joins
+one beat behind, a running tile takes only visible words, and the storage read is restructured
+with the same function. Its layout is not complete, and it is not a release. Run signoff-30
+(`make signoff` at a102b66, then again at b7da3b3 on the same build) gives `SIGNOFF PASS` for the
+partition at both grades, whose fill's bound passes alone at both; the base top's sign-off at
+115.2 MHz passes every check but `record`, run by hand; the ECO stopped on two antenna breaks
+among its changed nets, so the ECO's top, its sign-off, the own checks and the hand-off did not
+run (runs, signoff-30).
+
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
 | 115.2 MHz | `SIGNOFF PASS`, partition and both tops | `fill_bound` misses by 0.052 ns at the storage read | no, fill bound missed |
 | 128 MHz | `SIGNOFF PASS` for the partition, `SIGNOFF OPEN` for the ECO's top (setup -0.022 ns) | `flat_timing` misses by 0.119 ns, `fill_bound` by 0.865 ns | no |
 
-Sign-off's power check counts each bank read and write at about 1/32 of its Liberty
-energy, so the own check `bank_power` counts the banks in full. With it the cluster meets
-its power goals at both grades. The misses stand in `tb/pending` with their figures.
+The table is release 1.8's. Sign-off's power check counts each bank read and write at about
+1/32 of its Liberty energy, so the own check `bank_power` counts the banks in full. With it the
+cluster meets its power goals at both grades. The misses stand in `tb/pending` with their figures.
 Earlier releases, closed items and before-and-after tables are in Releases
 (`doc/releases.rst`).
 
@@ -71,14 +81,15 @@ base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 
 
 Each is given in full in Releases.
 
-- 115.2 MHz: `fill_bound` -0.052 ns at the storage read's 4.0 ns bound in each partition, whose word mux drives 0.052 pF from an `sg13g2_o21ai_1`.
-- 128 MHz: the ECO's top misses setup by 0.022 ns from `line_role` into bank 1's input gate; flat timing misses by 0.119 ns at the partition reset's recovery into `u_tile2`; `fill_bound` by 0.865 ns.
+- The repaired RTL's layout: the ECO stops on two antenna breaks among its changed nets, with the flow's setup at -1.040 ns at 7.8125 ns (signoff-30); no ECO top, own checks or hand-off of it yet.
+- Release 1.8, 115.2 MHz: `fill_bound` -0.052 ns at the storage read's 4.0 ns bound in each partition, whose word mux drives 0.052 pF from an `sg13g2_o21ai_1` (the repaired RTL's partition passes it alone, signoff-30).
+- Release 1.8, 128 MHz: the ECO's top misses setup by 0.022 ns from `line_role` into bank 1's input gate; flat timing misses by 0.119 ns at the partition reset's recovery into `u_tile2`; `fill_bound` by 0.865 ns.
 - Release 1.8 is not one `make signoff` from a clean checkout; the clean run signoff-26 was stopped.
+- Release 1.8's layout holds no partition feeds, although the plan had them (signoff-28).
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
 - 450 top nets over 1 ns of slew in release 1.7; a slew target did not route (slews-1, slews-2).
-- A start made by lanes in one cycle cannot take an absent lane exactly three cycles later.
-- After a whole-frame lane stop, a lane six cycles before the join can be read a sample ahead in a narrow band of its phase.
-- The storage crossing is qualified only within the lane spread; after a lane stop its read register has 2.339 ns (115.2 MHz) and 1.471 ns (128 MHz) to resolve.
+- Release 1.8's RTL: a start made by lanes in one cycle cannot take an absent lane exactly three cycles later, and after a whole-frame lane stop a lane six cycles before the join can be read a sample ahead in a narrow band of its phase; the RTL at this commit repairs both.
+- The storage crossing is qualified only within the lane spread; after a lane stop its read register has 2.339 ns (115.2 MHz) and 1.471 ns (128 MHz) to resolve (release 1.8's partition).
 - No synchronizer MTBF at either grade, since the kit gives no time constant (R66).
 - Mutant 9 (an interpolator register of tile 2 left out of the core reset) survives at the top; one bench attempt did not catch it.
 - The chip must feed every strap at both ends (one end: 1.098%).
