@@ -75,6 +75,29 @@ The ECO patched the base top's routed database in two rounds and then stopped in
    worst slack min 0.146
    Error: finish.tcl, 155 nets break the antenna rule: net7247 net8030
 
-Both nets are among the 56 nets that the ECO changed, and ``net7247`` was routed whole. The
-setup figure is the flow's at 7.8125 ns; its path was not looked at, since make removed the ECO's
-final database on the error. The ECO needs an answer to both before its top can be signed off.
+The finish step was run again on a copy of the ECO's folder, with make's environment; its DEF and
+antenna report came out the same as the run's, and an STA session on its result reproduces the
+flow's figures (-1.040 ns at 7.8125 ns, -0.173 ns at 8.680 ns, hold +0.146 ns).
+
+* ``net7247`` (a base buffer tree of ``fanout7248``) changed no connection. It lay within 1 um of
+  a Metal2 marker between two spare tie nets in round 1, so it was routed again whole, and its
+  145 um of Metal5 in the middle became a 13.9 um hop at the driver: ``fanout7226/A`` reads a
+  cumulative ratio of 200.28 on Metal3 and 202.33 on Metal4 against 200.
+* ``net8030`` is the output of the base's hold gate ``hold8031`` on ``sched_seen``, which the
+  mapping tapped for two spares 550 um west. ``spare_1_nor3_1_0/A`` hangs on a 293 um Metal3
+  island, a ratio of 238.92 against 200.
+* The worst setup path runs from ``u_line_control.active`` through the base's hold gate
+  ``hold9042``, whose output the mapping tapped (1.2 ns), into ``spare_0_nor2_1_0``, which drives
+  911 um of wire (0.254 pF, a 3.26 ns slew against the 2.507 ns limit that the finish step does not
+  check), and a spare ``mux2`` in group 5 back to ``spare_0_sdfrbpq_1_1/D``. ``rebuffer9021/X``
+  drives nine loads after the ``beat[2]`` tap. The mapping counts ``sg13g2_dlygate`` cells as
+  buffers when it looks for the copy of a register's output nearest its spares, so it taps behind
+  hold delays.
+
+What the next ECO run needs: taps that do not count hold gates as copies (an STA estimate without
+new wire moves the worst slack from -1.040 to -0.459 ns), spares for the ``accept`` and
+``strobe_beat`` logic near the taps or a stronger driver for ``accept``, and an answer to the
+antenna breaks that adds no cell beyond the spares: a held net that only lies near a marker kept on
+its base wire, jumpers in the ECO's routing (``repair_antennas -jumper_only``, tried on a copy and
+not routed to the end), or the spare groups' ``sg13g2_antennanp`` cells, 13 um and 19 um from the
+two pins.
