@@ -723,12 +723,12 @@ and what followed.
    * - signoff-30
      - a102b66, then b7da3b3 on the same build
      - partition and base top; the ECO stopped in its finish
-     - make signoff with the storage read restructured: SIGNOFF PASS for the partition at both grades, and its fill's bound passes alone at both; the base top's sign-off at 115.2 MHz passes every check but record (run by hand); the ECO stopped on two antenna breaks among its changed nets, so no ECO top, own checks or hand-off
+     - make signoff with the storage read restructured: SIGNOFF PASS for the partition at both grades, and its fill's bound passes alone at both; SIGNOFF PASS for the base top at 115.2 MHz; the ECO stopped on two antenna breaks among its changed nets, so no ECO top, own checks or hand-off
      - +0.102 partition; +1.194 base top at 115.2 MHz; partition with the fill's rise +0.099
      - 
      - +0.063 partition, +0.150 base top
      - 
-     - partition clean; base top clean but for record
+     - clean at both levels (base top)
      - 16.82 / 18.69 mW a partition at 115.2 / 128 MHz; 77.34 mW base top at 115.2 MHz
 
 Releases

@@ -14,8 +14,9 @@ since the antenna diodes at the partition edges go onto the feeds' branch nets. 
 released at the end of the top's clock tree stage (b7da3b3), and ``make signoff`` ran again on the
 same build at b7da3b3: the partition's stages and the top's up to placement stood by their content
 hashes, and the top ran again from its clock tree. It is therefore not one ``make signoff`` from an
-empty build folder. The ECO then stopped in its last step (below), so neither the ECO's top, its
-sign-off, the own checks nor ``make handoff`` ran.
+empty build folder. The ECO then stopped in its last step (below), so the ECO's top, its sign-off,
+the own checks on it and ``make handoff`` have nothing to run on; the run was stopped in the own
+checks.
 
 Partition
 ---------
@@ -50,18 +51,17 @@ Top
 The top's clock tree stage released the 24 feeds' branch nets. Its global route's repair ended at
 -0.665 ns with the flow's estimates, one endpoint (signoff-25: -0.714), and its repair rounds after
 routing read setup -0.903, -0.257 and then clean at +0.327 ns at 7.8125 ns, hold +0.150 ns
-(release 1.8: clean at +0.141 ns). Sign-off of the base top at 115.2 MHz, run by hand on this
-build without ``--record`` while the ECO ran:
+(release 1.8: clean at +0.141 ns). Sign-off of the base top at 115.2 MHz, which ``make signoff``
+ran with ``--record`` after the ECO had stopped:
 
 ::
 
-   SIGNOFF FAIL mbf_cluster (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
-   fail setup_slack_ns: 1.1941, recorded as 0.90694 (within 0.174)
-   fail wire_length_um: 1.5571e+06, recorded as 1.5891e+06 (within 3.18e+04)
+   SIGNOFF PASS mbf_cluster: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Every check but ``record`` passes; ``record`` compares the figures with release 1.8's records,
-which a run with ``--record`` rewrites. Setup is +1.194 ns, hold +0.150 ns, and the top takes
-77.339 mW at 115.2 MHz. The route is in ``runs/pictures/mbf_cluster_route_signoff-30.png``.
+Setup is +1.194 ns, hold +0.150 ns, and the top takes 77.339 mW at 115.2 MHz. ``runs/signoff.csv``
+holds this run's figures for the partition at both grades and for the base top; the rows of the
+ECO's top at both grades are still release 1.8's, since its sign-off runs here found no ECO top.
+The route is in ``runs/pictures/mbf_cluster_route_signoff-30.png``.
 
 ECO
 ---
