@@ -38,8 +38,9 @@ $(1).hash: $(3) FORCE
 endef
 
 # the base's routed top with the patch laid onto its spares and only the changed nets routed again
-# The router's result depends on its thread count: the ECO routes on a fixed twelve (run eco-1, trial F).
-ECO_THREADS := 12
+# The router's result depends on its thread count: the ECO routes on a fixed six, which leaves the
+# rest of the machine's cores to the sign-off runs beside it (from run signoff-31; twelve until then).
+ECO_THREADS := 6
 PATCH := $(PROJECT_ROOT)/eco/pair_phase.v
 ECO_INPUTS := $(START_DB) $(START_DEF) $(START_GDS) $(PATCH) $(PROJECT_ROOT)/flow/spare_group.txt $(FLOW_SCRIPTS)/util.tcl \
   $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/extract.tcl $(SDC_FILE) $(WIRE_RC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) \

@@ -17,7 +17,11 @@ block = design.getBlock()
 with open(os.environ["PATCH_JSON"]) as channel:
     module = json.load(channel)["modules"]["mbf_pair_phase"]
 
-BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+# A port reads its register's output or a buffer's copy of it. A hold gate's output is no copy: it
+# comes 1.2 to 2 ns late, and in run signoff-30 the patch read line_control's active behind one, which
+# cost its setup path 1.15 ns. The base's flow keeps tap headroom on the same copies (net_copies in the
+# flow's util.tcl).
+BUFFERS = ("sg13g2_buf_",)
 
 
 def register(pattern):
@@ -100,11 +104,32 @@ def reach(net):
     return span(net, anchor) if best is None else best
 
 
+# A copy is read only where its driver stays within the kit's fanout limit of 8 with the patch's
+# readers added: in run signoff-30 beat[2] was read from a buffer that already drove eight pins.
+FANOUT_LIMIT = 8
+
+
+def readers(port):
+    # the patch's input pins on a port bit, named as "beat[2]" or "strobe"
+    name, _, index = port.rstrip("]").partition("[")
+    bit = module["ports"][name]["bits"][int(index or 0)]
+    return sum(1 for cell in module["cells"].values() for pin, pin_bits in cell["connections"].items()
+               if pin not in ("Q", "X", "Y") and pin_bits == [bit])
+
+
+def fanout(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + len(net.getBTerms())
+
+
 port_nets = {}
 for port, inst in registers.items():
     q = inst.findITerm("Q").getNet()
-    port_nets[port] = min(copies(q), key=reach)
-    print(f"{port}: {inst.getName()} read from net {port_nets[port].getName()}")
+    within = [net for net in copies(q) if fanout(net) + readers(port) <= FANOUT_LIMIT]
+    if not within:
+        raise SystemExit(f"every copy of {inst.getName()} drives {FANOUT_LIMIT} pins or more with the patch's readers")
+    port_nets[port] = min(within, key=reach)
+    print(f"{port}: {inst.getName()} read from net {port_nets[port].getName()} "
+          f"(fanout {fanout(port_nets[port])} before the patch)")
 port_nets["unpaired_next"] = target_d.getNet()
 
 
@@ -313,10 +338,16 @@ tapped = {bit: wire_boxes(net) for bit, net in nets.items()}
 output_bit = module["ports"]["unpaired_d"]["bits"][0]
 
 
-# A tapped net's new wire loads a base register that a metal-only change cannot drive harder:
-# sched_seen, east of every spare group, reached 349 fF against its 300 fF limit where its two
-# readers were placed for the patch's own nets (run eco-2). Its wire therefore counts four times.
-TAP_WEIGHT = 4
+# Wire is weighed by what drives it. Each of the patch's own nets is a stage of its own, driven by a
+# single-strength spare gate; a tapped net is driven by a base cell whose flow kept ECO tap headroom
+# (0.15 pF) under its capacitance limit. With a tapped net's wire counted four times and the patch's own
+# once (release 1.8 and run signoff-30), the gates went to the groups that the tapped wires pass and
+# their own nets crossed between groups: in signoff-30 strobe's inverter, the accept gate and a
+# strobe_beat multiplexer were three groups apart, each driving 0.21 to 0.25 pF at slews of 1.1 to 3.3 ns,
+# and setup at 7.8125 ns missed by 1.04 ns. The patch's own wire therefore counts three times and a tap
+# once. Counted six times, the patch's own wire gave the same spares on signoff-30's base.
+TAP_WEIGHT = 1
+INTERNAL_WEIGHT = 3
 
 
 def bit_cost(bit):
@@ -327,7 +358,7 @@ def bit_cost(bit):
         points.append(anchor)
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
-    return max(xs) - min(xs) + max(ys) - min(ys)
+    return INTERNAL_WEIGHT * (max(xs) - min(xs) + max(ys) - min(ys))
 
 
 def cells_cost(names):
@@ -335,9 +366,10 @@ def cells_cost(names):
     return sum(bit_cost(bit) for bit in bits) + sum(access_cost.get(chosen[name].getName(), 0) for name in names)
 
 
-# The registers keep their first choice: their outputs are the scan nets of the base, which the
-# ECO's router joins where they already run.
-types = {name: spare_type(cell) for name, cell in module["cells"].items() if cell["type"] != "$_DFF_PN0_"}
+# Registers move as the gates do. Every spare register's output is a scan net of the base, which the
+# ECO's router joins where it runs, wherever the register stands. Kept at their first choice, the four
+# nearest the anchor, one of them stood 330 um from the multiplexer that feeds it (run signoff-30).
+types = {name: spare_type(cell) for name, cell in module["cells"].items()}
 candidates = {master: [inst for inst in spares.get(master, []) if spare_free(inst)
                        and inst.getName() not in excluded and access_cost.get(inst.getName(), 0) < 1000000]
               for master in set(types.values())}
@@ -372,7 +404,7 @@ for sweep in range(20):
 taken[:] = list(chosen.values())
 after = sum(bit_cost(bit) for bit in bit_cells)
 print(f"patch wire cost {before / 1000:.0f} um with the nearest spares, {after / 1000:.0f} um by connectivity "
-      f"(tapped wire counted {TAP_WEIGHT} times)")
+      f"(the patch's own wire counted {INTERNAL_WEIGHT} times, tapped wire {TAP_WEIGHT})")
 for port, net in sorted(port_nets.items()):
     bits = [bit for bit, tapped_net in nets.items() if tapped_net is net and bit in bit_cells]
     for bit in bits:

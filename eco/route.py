@@ -175,6 +175,12 @@ layers = os.environ["LAYER_ADJUSTMENTS"].split()
 for layer, adjustment in zip(layers[::2], layers[1::2]):
     commands.append(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 commands.append(f"global_route -congestion_report_file {out}/reports/eco_congestion.rpt -verbose")
+# A changed net whose new wire collects more metal on one layer than its gates' area allows gets a hop
+# to the layer above, which is metal only. In run signoff-30 a held net routed again whole lost the
+# Metal5 in its middle, and a tapped hold gate's output reached a spare on a 293 um Metal3 island; both
+# broke the antenna rule in the finish step. Global routing's estimate decides, and the finish step's
+# check of the routed wire still rules.
+commands.append("repair_antennas -jumper_only")
 for command in commands:
     print(command)
     sys.stdout.flush()
@@ -185,6 +191,7 @@ threads = os.environ.get("NUM_CORES", "8")
 reports = f"{out}/reports"
 for command in (f"set_thread_count {threads}",
                 f"detailed_route -output_drc {reports}/eco_drc.rpt -droute_end_iter {os.environ.get('ECO_ROUTE_ITERATIONS', '64')} -verbose 1",
+                f"check_antennas -report_file {reports}/antenna_scratch.rpt",
                 f"write_def {out}/scratch.def"):
     print(command)
     sys.stdout.flush()
