@@ -1018,23 +1018,28 @@ onto the routed database. Each gate first takes the free spare of its type
 nearest the changed register. Where those spares' pins are covered, that
 choice can reach a far group: on one base a spare ``nor3`` drove a spare
 ``o21ai`` 400 um away at a 2.86 ns slew (run slews-2). The script therefore
-improves the choice by connectivity. It moves a gate to another free spare of
-its type, or swaps two gates of a type, while the patch's wire falls,
+improves the choice by connectivity. It moves a gate or a register to another
+free spare of its type, or swaps two of a type, while the patch's wire falls,
 estimated from the spares' centres and the distance of each tapping pin to the
-base net's wiring. A tapped net's wire counts four times in that estimate,
-since it loads a base register that the ECO cannot drive harder and that the
-base's repair left only ``ECO_TAP_LOAD`` free for. On the repaired RTL's layout
-``sched_seen`` lies east of every spare group, and with its wire counted once
-its readers added 1.15 mm to it, 348.9 fF against its 300 fF limit (run
-eco-2). Each
-register takes a spare flip-flop, after the script has traced its clock and
-reset pins back to the same roots as the changed register's. The spare
-flip-flops keep their clock, reset and scan connections, so the new registers
-sit on the leaf buffers that already clock them and stay in their scan
-chains. The script fails when a type runs out. Where a register output has a
-buffered copy whose pins span less with the new loads added (a hold delay
-cell's output, say), the patch reads that copy, so that fewer long wires are
-routed again.
+base net's wiring. The patch's own nets count three times in that estimate
+and a tapped net's wire once. Each of the patch's own nets is a stage driven
+by a single-strength spare, while a tapped net is driven by a base cell for
+which the base's repair kept ``ECO_TAP_LOAD`` free under its capacitance limit.
+Weighed the other way round (a tap four times, the patch's own wire once), the
+gates went to the groups that the tapped wires pass, and strobe's inverter,
+the accept gate and a ``strobe_beat`` multiplexer stood three groups apart,
+each driving 0.21 to 0.25 pF; setup at 7.8125 ns missed by 1.04 ns (run
+signoff-30). Each register takes a spare flip-flop, after the script has
+traced its clock and reset pins back to the same roots as the changed
+register's. The spare flip-flops keep their clock, reset and scan
+connections, so the new registers sit on the leaf buffers that already clock
+them and stay in their scan chains. The script fails when a type runs out.
+Where a register output has a buffered copy whose wire comes nearer the
+changed register, the patch reads that copy, so that fewer long wires are
+routed again. A hold delay cell's output is no copy, since it comes 1.2 to
+2 ns late (in run signoff-30 ``active`` was read behind one, at a cost of
+1.15 ns), and a copy whose driver would pass the kit's fanout limit of 8 with
+the patch's readers added is not read either.
 
 The equivalence check proves the changed layout against the synthesized
 patched RTL (``files.synth``), so the separate module and the patch cannot
@@ -1054,8 +1059,13 @@ routing of the changed nets alone gives the guides, and detailed routing
 follows. The new wiring is then spliced into the database, and a script fails
 the run if any net outside that list has different wiring from the base, or if
 a clock net changed. Antenna check, extraction and timing follow as in the
-base flow, with no cell added, moved or resized. A new wire that breaks the
-antenna rule takes a spare diode.
+base flow, with no cell added, moved or resized. Where global routing's
+estimate finds that a changed net breaks the antenna rule, it gives that net a
+hop to the layer above, which is metal only; the finish step checks the routed
+wire and fails the run on any net that still breaks it. In run signoff-30 a
+held net routed again whole lost the Metal5 in its middle, and a spare read
+from a hold cell's output hung on a 293 um Metal3 island, and the run stopped
+there.
 
 The spares' outputs are open in the base, so its router runs other nets'
 Metal2 over them. The mapping script therefore counts each spare pin without
@@ -1088,8 +1098,8 @@ with ``eco/tb.patch`` and ``eco/model.patch`` applied, and the own checks run
 on the ECO's top. ``make signoff`` builds the base, then the ECO, and signs
 off all three, and ``make handoff`` hands over the ECO's top with the base's
 partition. With ``WITH_ECO=0`` both take the base's top, as release 1.2's did.
-The ECO's router runs on a fixed twelve threads, since its result depends on
-the thread count (run eco-1, trial F).
+The ECO's router runs on a fixed six threads, since its result depends on
+the thread count (run eco-1, trial F); until run signoff-31 it ran on twelve.
 
 Fill
 ----
