@@ -730,6 +730,16 @@ and what followed.
      - 
      - clean at both levels (base top)
      - 16.82 / 18.69 mW a partition at 115.2 / 128 MHz; 77.34 mW base top at 115.2 MHz
+   * - signoff-31
+     - bcbf1fa, then de4c791 and ffd8d24 on the same build
+     - partition, base top, ECO's top
+     - make signoff with the ECO's spares chosen by driver: SIGNOFF PASS for the partition and the ECO's top at 128 MHz; the partition's 115.2 MHz coverage stopped when the compiler was killed for memory, so both tops fail levels at 115.2 MHz; own checks pass at 115.2 MHz; at 128 MHz flat_timing fails by 0.000 ns and fill_bound by 0.389 ns; no hand-off
+     - +0.102 partition; ECO top +0.095 at 128 MHz; flat +0.099 / -0.000; with the fill's rise +0.099 / -0.389
+     - with the fill's rise at 128 MHz -13.113
+     - +0.063 partition, +0.150 ECO top, flat +0.048
+     - 0
+     - ECO top at 128 MHz clean; antenna: none in the ECO's finish
+     - bank_power 79.43 / 88.25 mW at 115.2 / 128 MHz; 85.99 mW ECO top at 128 MHz
 
 Releases
 --------
@@ -863,3 +873,4 @@ Records
 * `signoff-28 <signoff-28.rst>`_
 * `signoff-29 <signoff-29.rst>`_
 * `signoff-30 <signoff-30.rst>`_
+* `signoff-31 <signoff-31.rst>`_
