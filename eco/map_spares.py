@@ -17,11 +17,15 @@ block = design.getBlock()
 with open(os.environ["PATCH_JSON"]) as channel:
     module = json.load(channel)["modules"]["mbf_pair_phase"]
 
-# A port reads its register's output or a buffer's copy of it. A hold gate's output is no copy: it
-# comes 1.2 to 2 ns late, and in run signoff-30 the patch read line_control's active behind one, which
-# cost its setup path 1.15 ns. The base's flow keeps tap headroom on the same copies (net_copies in the
-# flow's util.tcl).
+# A port reads its register's output or a buffer's copy of it. A hold gate's output is no copy where the
+# gate is one load among others: it comes 1.2 to 2 ns late, and in run signoff-30 the patch read
+# line_control's active behind one, which cost its setup path 1.15 ns. A net whose only load is a hold
+# gate is a stub in front of the gate, and a tap on it slows every base path through the gate: in run
+# signoff-31 the patch read beat[2] on such a stub, whose 0.33 pF of new wire cost the tiles' align_beat[2]
+# 0.83 ns, and flat timing at 128 MHz missed. The patch therefore reads past such a gate and never the
+# stub. The base's flow keeps tap headroom on the same copies (net_copies in the flow's util.tcl).
 BUFFERS = ("sg13g2_buf_",)
+HOLD_GATES = ("sg13g2_dlygate",)
 
 
 def register(pattern):
@@ -50,12 +54,24 @@ def driver(net):
     return None
 
 
+def loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def stub(net):
+    # a net whose only load is a hold gate
+    only = loads(net)
+    return (not net.getBTerms() and len(only) == 1
+            and only[0].getInst().getMaster().getName().startswith(HOLD_GATES))
+
+
 def copies(net):
-    # the net and those that buffers drive from it, which carry the same value
+    # the net and those that buffers, or the hold gate of a stub, drive from it, which carry the same value
     found = [net]
-    for iterm in net.getITerms():
+    for iterm in loads(net):
         inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith(BUFFERS):
+        master = inst.getMaster().getName()
+        if master.startswith(BUFFERS) or (stub(net) and master.startswith(HOLD_GATES)):
             output = [term for term in inst.getITerms() if term.isOutputSignal()][0].getNet()
             if output is not None and not output.getBTerms():
                 found += copies(output)
@@ -124,7 +140,7 @@ def fanout(net):
 port_nets = {}
 for port, inst in registers.items():
     q = inst.findITerm("Q").getNet()
-    within = [net for net in copies(q) if fanout(net) + readers(port) <= FANOUT_LIMIT]
+    within = [net for net in copies(q) if not stub(net) and fanout(net) + readers(port) <= FANOUT_LIMIT]
     if not within:
         raise SystemExit(f"every copy of {inst.getName()} drives {FANOUT_LIMIT} pins or more with the patch's readers")
     port_nets[port] = min(within, key=reach)

@@ -260,15 +260,24 @@ proc clock_trunk_rule {ports} {
   }
 }
 
-# a net and the nets that buffers drive from it, which carry the same value
+# a net and the nets that buffers, or the hold gate of a stub, drive from it, which carry the same value
 proc net_copies {net} {
   set found [list $net]
+  set loads {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  # a net whose only load is a hold gate is a stub, and the ECO reads past the gate (eco/map_spares.py)
+  set stub [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
+                  && [string match sg13g2_dlygate* [[[lindex $loads 0] getInst] getMaster] getName]]}]
+  foreach iterm $loads {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && !($stub && [string match sg13g2_dlygate* $master])} {
       continue
     }
-    foreach output [$inst getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] == 0} {
         lappend found {*}[net_copies [$output getNet]]
       }
