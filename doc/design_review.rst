@@ -977,7 +977,8 @@ run signoff-25.
      - The join window ends at J - 6, so no word stays over 8 cycles plus the write
        pointer's path beyond the storage flops in storage. In that band of a lane's
        phase the read can still meet the write after such a stop, and a running tile
-       takes only a word that was visible when it read it, so it drops out there.
+       takes only a word that was visible when it read it or in the cycle after, in
+       which it is the head, so it drops out there.
      - ``tests/stop_band.sh``: the band with the write pointer's path at 3.8 ns; the
        RTL without the visibility test fails it.
    * - R98

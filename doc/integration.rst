@@ -805,8 +805,8 @@ Figure                      Cycles      From, to
                                         the channel-0 word of sample s on the uplink
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
-lane pin to delay lines     at most 10  measured at most 5.979 in the drift run
-                                        (signoff-21)
+lane pin to delay lines     at most 10  measured at most 6.979 in the drift run
+                                        (signoff-27)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
@@ -947,9 +947,7 @@ a lasting frequency offset shows as a steady phase walk.
      - outside the specification. A late lane drops out on the lap bit once the read
        side overtakes its writes, and a lane outside the join window stays out.
    * - rejoin after a lane reset or dropout, or a new schedule start
-     - joins at the common sample index while every lane stays within the lane spread,
-       except a lane absent from a start made by lanes in one cycle that is exactly
-       three cycles later than they are
+     - joins at the common sample index while every lane stays within the lane spread
    * - lane clock or ``laneN_valid`` stopped
      - tile drops out and rejoins with its first beat-0 word in the join window
 
@@ -1162,13 +1160,13 @@ Known weaknesses
      - the chip must judge the lane-clock crossings on its own data
      - none
    * - the buffers' storage crossing is qualified only within the lane spread. After a
-       lane stop a running tile's read can meet the lane's first write. That word was
-       not visible when it was read, so the tile drops out whatever the read register
-       holds, but the register's frame and lap bits still reach the aligner, the read
-       pointer and ``align_head0`` in the same cycle, gated there by the visibility
-       flag. Their paths leave 2.339 ns to resolve at 115.2 MHz and 1.471 ns at
-       128 MHz (``make storage-resolution`` on release 1.8's partition, alone with its
-       port budgets; not run on the present RTL)
+       lane stop a running tile's read can meet the lane's first write. That word is
+       not visible when it is read or in the cycle after, so the tile drops out
+       whatever the read register holds, but the register's frame and lap bits still
+       reach the aligner, the read pointer and ``align_head0`` in the same cycle,
+       gated there by the visibility test. Their paths leave 2.339 ns to resolve at
+       115.2 MHz and 1.471 ns at 128 MHz (``make storage-resolution`` on release 1.8's
+       partition, alone with its port budgets; not run on the present RTL)
      - a metastable read register after a lane stop; no MTBF is given for it
      - signoff-25
    * - Metal5 fill over the banks couples to the banks' own wiring, which their

@@ -101,22 +101,25 @@ Running tile
   It reads one word in every cycle, without regard to the synchronized write
   pointer. Its head in a join cycle, or in the cycle after one when it runs one
   beat behind, must be beat 0 and every other head must not be. Every head must
-  have a matching lap bit and must have been visible when the tile read it. A
-  word that fails a test is read and discarded, zeros enter the delay lines in
+  have a matching lap bit, and its word must have been visible when the tile
+  read it or in the cycle after, in which it is the head. A tile running on the
+  join cycles therefore keeps running while its lane walks from J - 1 into J
+  within the lane spread. A word that fails a test is read and discarded, zeros enter the delay lines in
   its place, and the tile is waiting again from the next word on, with its
   dropout status set. A tile running one beat behind writes each word into the
   delay lines a cycle after the others, and reads the same sample index.
 
 When a lane stops, because its clock stops or its valid is 0, its running tile
 reads on into slots that the lane has not written. If the lane writes its next
-word into the slot after its last one and that word is visible before the tile
-reads that slot, the tile takes the following words in place of the lost ones,
-early by the length of the gap, until a beat-0 test fails, which takes at most
-eight words. Otherwise the tile drops out at that slot, on its lap bit or
-because the word was not visible when read, and its read pointer has then
-passed that slot, so the lane's first word after the stop is never read. A
-word that the lane writes in the cycle in which the tile reads it is not
-visible then, so the tile drops out whatever the word read holds. Either way
+word into the slot after its last one and that word is visible by the cycle in
+which the tile's head holds it, the tile takes the following words in place of
+the lost ones, early by the length of the gap, until a beat-0 test fails, which
+takes at most eight words. Otherwise the tile drops out at that slot, on its
+lap bit or because the word was not visible by then, and its read pointer has
+then passed that slot, so the lane's first word after the stop is never read.
+A word that the lane writes in the cycle in which the tile reads it becomes
+visible two cycles later at the earliest, so the tile drops out whatever the
+word read holds. Either way
 the tile rejoins with the first beat-0 word after the failing or unread word.
 
 While a tile waits, or while its lane or the core is in reset, zeros enter

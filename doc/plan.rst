@@ -166,7 +166,7 @@ loads.
 
 From then on every buffer is read once per cycle, without gating the read on
 the synchronized pointers. A running tile takes only a word that was visible
-when it read it, and the lap bit of each word tells a stale or overwritten
+when it read it or in the cycle after, in which it is the head, and the lap bit of each word tells a stale or overwritten
 word from a good one, so a stopped lane or a slip is found even though a
 frame fits the buffer.
 
@@ -193,17 +193,19 @@ delay-line write                                       1
 worst case, a word visible in J - 6, limit 10          9.46
 =====================================================  ===============
 
-The least latency is over 3 cycles, for a lane whose beat-0 words become
-visible in J - 1, or in J one beat behind. Its words have then been in storage for
-more than a cycle before the read register samples them, against a 4.0 ns
-bound on the storage-to-read paths. After a lane stop this margin does not
+The least latency is over 2 cycles, for a lane whose beat-0 words become
+visible in J while its tile runs on the join cycles. A word visible in J had
+its write pointer at the first synchronizer stage by the edge that begins
+J - 1, so it has been in storage for more than a cycle when the read register
+samples it at the end of J - 1, against a 4.0 ns bound on the storage-to-read
+paths. After a lane stop this margin does not
 hold. The longest time in storage is under 8 cycles plus the write pointer's
 path beyond the storage flops (a few tenths of a nanosecond), for a lane
 visible in J - 6. So after a lane stop of a whole frame, a read of such a lane
 can meet the write of the word a frame later, in a band of its phase of that
-width. That word is not visible when it is read, since its write pointer has
-yet to pass both synchronizer stages, so the tile drops out instead of taking
-it a sample ahead.
+width. That word becomes visible in J + 2, two cycles after the cycle in which
+the tile tests it, since its write pointer has yet to pass both synchronizer
+stages, so the tile drops out instead of taking it a sample ahead.
 
 Occupancy follows from the same count. A lane visible in J - 6 has, when its
 tile joins, the head and five words behind it visible and up to two more on
@@ -1036,10 +1038,18 @@ connections, so the new registers sit on the leaf buffers that already clock
 them and stay in their scan chains. The script fails when a type runs out.
 Where a register output has a buffered copy whose wire comes nearer the
 changed register, the patch reads that copy, so that fewer long wires are
-routed again. A hold delay cell's output is no copy, since it comes 1.2 to
-2 ns late (in run signoff-30 ``active`` was read behind one, at a cost of
-1.15 ns), and a copy whose driver would pass the kit's fanout limit of 8 with
-the patch's readers added is not read either.
+routed again. A hold delay cell's output is no copy where the cell is one
+load among others, since it comes 1.2 to 2 ns late (in run signoff-30
+``active`` was read behind one, at a cost of 1.15 ns). A net whose only load
+is a hold delay cell is a stub in front of it, and a tap there slows every
+base path through the cell: in run signoff-31 the patch read ``beat[2]`` on
+such a stub, whose 0.33 pF of new wire delayed ``align_beat[2]`` at the
+partition pins by 0.83 ns, and flat timing at 128 MHz missed by 0.000 ns
+(0.389 ns with the fill bound) at the partitions' clock-gate enables. The
+patch therefore reads past such a cell and never the stub, and the base's
+repair keeps the tap headroom on the same copies. A copy whose driver would
+pass the kit's fanout limit of 8 with the patch's readers added is not read
+either.
 
 The equivalence check proves the changed layout against the synthesized
 patched RTL (``files.synth``), so the separate module and the patch cannot

@@ -122,6 +122,20 @@ release 1.8's RTL the bench's run ``rejoin`` fails at the first of those cases (
 running from line 33 on, stopped at 21 misses), and ``tests/stop_band.sh``'s case in the band
 fails with 10 misses, the tile a sample ahead.
 
+That visibility test broke an allowed walk. A tile running on the join cycles reads each word
+in a fixed cycle, and when its lane walked from J - 1 into J within the lane spread, a word
+written more than a cycle before its read was not yet visible then, so the tile dropped out
+and joined one beat behind, with zeros for the rest of the frame (status 0x8f100011). A
+running tile now takes a word that is visible in the cycle in which it is the head, the cycle
+after its read, which a word visible when read also is, and the read register's visibility
+flag is gone. In the stop band the next frame's word becomes visible two cycles after that,
+so the tile still drops out there. The bench's run ``rejoin`` chains a new run,
+``join_walk``: lanes 0 to 2 at 0.30 to 0.32 cycles and lane 3 at 2.40 restart after a stop of
+40 and 120 words, tile 3 joins on the join cycles, and lane 3 then walks 0.85 of a period late
+over 20,000 edges. Before the change it fails (tile 3 dropped out at line 12, 21 misses), and
+after it every run passes, ``tests/stop_band.sh`` included, whose copy without the visibility
+test still fails.
+
 The flow changes with them. The base top's repair kept the ECO's 0.15 pF on each tapped net as
 a load set on the net, which stood in for the net's own wire, so ``line_role``'s 0.34 pF read
 0.15 pF and its driver kept a 1.10 ns slew; it now keeps 0.15 pF free under the driver's

@@ -38,7 +38,6 @@ module mbf_elastic_buffer (
     reg         read_lap;
     reg         read_valid;
     reg         read_fresh;
-    reg         read_visible;
     reg  [4:0]  write_pointer_seen;
     wire [4:0]  wr_gray_synced;
     wire [4:0]  write_pointer_synced = gray_to_binary(wr_gray_synced);
@@ -136,7 +135,6 @@ module mbf_elastic_buffer (
             read_lap <= 1'b0;
             read_valid <= 1'b0;
             read_fresh <= 1'b0;
-            read_visible <= 1'b0;
             write_pointer_seen <= 5'd0;
         end else if (read_clear) begin
             read_pointer <= 5'd0;
@@ -145,7 +143,6 @@ module mbf_elastic_buffer (
             read_lap <= 1'b0;
             read_valid <= 1'b0;
             read_fresh <= 1'b0;
-            read_visible <= 1'b0;
             write_pointer_seen <= 5'd0;
         end else begin
             if (load) begin
@@ -153,7 +150,6 @@ module mbf_elastic_buffer (
                 read_lap <= skip ? read_pointer_plus1[4] : read_pointer[4];
                 read_pointer <= skip ? read_pointer_plus2 : read_pointer_plus1;
                 rd_gray <= skip ? read_gray_plus2 : read_gray_plus1;
-                read_visible <= visible;
             end
             read_valid <= load || (read_valid && !read_pop);
             read_fresh <= load && load_fresh;
@@ -166,8 +162,13 @@ module mbf_elastic_buffer (
     assign head_frame = read_word[25];
     assign head_lap_ok = read_word[24] == read_lap;
     assign head_fresh = read_fresh;
-    // a forced read takes the word at the pointer whether or not the lane's pointer has passed it
-    assign head_visible = read_visible;
+    // A forced read takes the word at the pointer whether or not the lane's pointer has passed it. The head
+    // is visible when its word is visible in the cycle in which it is the head, the cycle after its read, and
+    // so also when it was visible when read: the head's slot is the one before the read pointer, so it is
+    // visible when the synchronized write pointer is 0 to 15 words ahead of the read pointer. A word visible
+    // in that cycle was written more than a cycle before its read, since its pointer had reached the first
+    // synchronizer stage by the edge that began the read's cycle.
+    assign head_visible = !read_level[4];
 
     mbf_sync2 #(
         .WIDTH(1)

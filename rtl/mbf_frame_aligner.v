@@ -29,8 +29,9 @@ module mbf_frame_aligner (
     wire head_beat0 = head_valid && head_frame && head_lap_ok;
 
     // A tile runs on the join cycles, or one beat behind them when its beat-0 word became visible in the
-    // join cycle itself. A running tile takes only a word that was visible when it read it, so a word that
-    // its lane wrote into an unread slot after a stop is never taken.
+    // join cycle itself. A running tile takes only a word that was visible when it read it or in the cycle
+    // after, when it is the head, so that its lane may walk from the cycle before its read into the cycle
+    // of its read, while a word that its lane wrote into an unread slot after a stop is never taken.
     wire own_join = behind ? late_cycle : join_cycle;
     wire word_good = head_valid && head_lap_ok && head_visible && (head_frame == own_join);
     wire join_now = head_beat0 && join_cycle;

@@ -2784,6 +2784,37 @@ module mbf_cluster_tb;
             lane_join_alone[t] = 1'b0;
     endtask
 
+    // Lanes 0 to 2 at 0.30 to 0.32 cycles and lane 3 at 2.40. From a line's end lanes 0 to 2 are invalid for
+    // 40 words and lane 3 for 120, so lanes 0 to 2 start the schedule alone in one cycle, with the first join
+    // at t = 11, and lane 3's beat-0 words become visible in J - 1, where tile 3 joins on the join cycles.
+    // Lane 3 then walks 0.85 of a period late over 20,000 edges, the others keeping their phase, so that its
+    // words move from J - 1 into J, within the lane spread, while A/B pairs run. Tile 3 must keep running at
+    // the same sample index with every word.
+    task automatic run_join_walk();
+        int a;
+        int b;
+        int resume;
+        cycle_limit = cycle + 32000;
+        start_run(0.30, 0.31, 0.32, 2.40, MODE_RANDOM);
+        setup_line(ROLE_A, 15, -1, -1, 0, a);
+        wait_line(a, 400);
+        pair_at(15, -1, 10, a, b);
+        lane_join_alone[3] = 1'b1;
+        lane_rejoin_on_resume[3] = 1'b1;
+        stop_at_line_end(b, 40, -1, 1'b0, resume, 80);
+        check_restart("lanes 0 to 2 invalid for 40 words and lane 3 for 120, 2.1 cycles after them");
+        lane_join_alone[3] = 1'b0;
+        walk(3, lane_edge[3] + 8, 20000, 0.85);
+        while (lane_edge[3] < lane_walk_until[3]) begin
+            pair_at(255, 2, 10, a, b);
+            wait_line(b, 8 * 256 + 200);
+        end
+        pair_at(31, 2, 10, a, b);
+        wait_line(b, 8 * 32 + 200);
+        if (source_label(3, 8 * line_first[b]) < 0)
+            miss("bench: tile 3 not running after lane 3 walked from J - 1 into J");
+    endtask
+
     // Every lane 30 ps after the core edges. With each lane in turn sending its beat-1 edge 60 ps early, so
     // that its beat-0 and beat-1 words become visible in one cycle, the lane is reset for 5 cycles inside a
     // B line and its tile must rejoin there. Then every lane does so across a core reset, and the schedule
@@ -3066,10 +3097,13 @@ module mbf_cluster_tb;
                     run_late_lane();
                 run_reset_head();
             end
-            "rejoin", "spread_restart": begin
+            "rejoin", "spread_restart", "join_walk": begin
                 if (test_name == "rejoin")
                     run_rejoin();
-                run_spread_restart();
+                if (test_name != "join_walk")
+                    run_spread_restart();
+                if (test_name != "spread_restart")
+                    run_join_walk();
             end
             "short_stop", "double_discard": begin
                 if (test_name == "short_stop")
