@@ -629,7 +629,7 @@
      // the first edge of lane n after time when
      function automatic int lane_index_after(int n, real when);
          int index;
-@@ -3016,6 +3460,10 @@
+@@ -3047,6 +3491,10 @@
          accept_from = NEVER;
          placed_start = -1;
          core_reset_active = 1'b1;
@@ -640,7 +640,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -3059,7 +3507,10 @@
+@@ -3090,7 +3538,10 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
@@ -652,7 +652,7 @@
              "lane_reset": run_lane_reset();
              "late_lane", "reset_head": begin
                  if (test_name == "late_lane")
-@@ -3077,15 +3528,29 @@
+@@ -3111,15 +3562,29 @@
                  run_double_discard();
              end
              "core_reset", "first_strobe": begin

@@ -271,7 +271,7 @@ proc net_copies {net} {
   }
   # a net whose only load is a hold gate is a stub, and the ECO reads past the gate (eco/map_spares.py)
   set stub [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0
-                  && [string match sg13g2_dlygate* [[[lindex $loads 0] getInst] getMaster] getName]]}]
+                  && [string match sg13g2_dlygate* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
   foreach iterm $loads {
     set master [[[$iterm getInst] getMaster] getName]
     if {![string match sg13g2_buf_* $master] && !($stub && [string match sg13g2_dlygate* $master])} {
