@@ -84,6 +84,22 @@ def read_wires(path, units):
     return {net: boxes for net, boxes in wires.items() if net not in clocks}
 
 
+def read_special(path):
+    # names of the DEF's special nets, the supplies, which the ECO never routes again
+    names = set()
+    section = False
+    with open(path) as channel:
+        for line in channel:
+            if line.startswith("SPECIALNETS "):
+                section = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if section and line.strip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    return names
+
+
 def read_sizes(lefs):
     sizes = {}
     for lef in lefs:
@@ -150,6 +166,9 @@ def main():
         rerouted = {line.strip() for line in channel if line.strip()}
 
     wires = read_wires(args.placed_def, units)
+    supplies = read_special(args.placed_def)
+    if not supplies:
+        sys.exit(f"{args.placed_def} has no special net")
     NEAR = 1.0
     excluded = []
     reroute = []
@@ -163,7 +182,9 @@ def main():
             print(f"{what} on {layer} at {where} between {sources}: not two nets, left to the check")
             continue
         inside = [name for name, (a, b, c, d) in outlines.items() if x1 < c and x2 > a and y1 < d and y2 > b]
-        held = [net for net in nets if net not in changed and not net.endswith("_eco_stub")]
+        # a supply is never routed again: a marker against it at a spare leaves that spare out, or
+        # routes the other net again (run signoff-32: VSS against a taken spare's scan net)
+        held = [net for net in nets if net not in changed and net not in supplies and not net.endswith("_eco_stub")]
         near = sorted(net for net, boxes in wires.items()
                       if net not in changed and net not in nets and not net.endswith("_eco_stub")
                       and any(wire_layer == layer and a < x2 + NEAR and c > x1 - NEAR and b < y2 + NEAR and d > y1 - NEAR
