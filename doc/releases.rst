@@ -152,6 +152,12 @@ values, with the same function (a formal equivalence check on the module), for t
 read's 4.0 ns bound, which the partitions of signoff-28 and signoff-29 missed on the extraction
 raised for the fill.
 
+The ECO's mapping reads a register past a hold gate that is its output's only load, since in
+run signoff-31 the tap on such a stub delayed ``align_beat[2]`` at the partition pins by
+0.83 ns, and flat timing at 128 MHz missed by 0.000 ns and the fill bound by 0.389 ns. A router
+marker against a supply net never routes the supply again (run signoff-32). The layout of the
+present RTL is run signoff-32, which is not yet a release (Runs, signoff-32).
+
 Release 1.8
 -----------
 

@@ -741,6 +741,17 @@ and what followed.
      - ECO top at 128 MHz clean; antenna: none in the ECO's finish
      - bank_power 79.43 / 88.25 mW at 115.2 / 128 MHz; 85.99 mW ECO top at 128 MHz
 
+   * - signoff-32
+     - d696d24; the ECO and its sign-offs at 6e48c2b on the same build
+     - partition, base top, ECO's top
+     - make signoff from an empty build with the running tile's visibility test in the head cycle and the ECO reading past a hold gate's stub: SIGNOFF PASS for the partition at both grades and the base top; the ECO stopped on a supply marker, fixed at 6e48c2b, and the ECO's top then gave SIGNOFF PASS at both grades; own checks @@ROWCHECKS@@; no hand-off
+     - +0.052 partition; +1.149 base top; ECO top +1.130 / +0.262 at 115.2 / 128 MHz
+     - 
+     - +0.058 partition, +0.150 base top, +0.148 ECO top
+     - 0
+     - clean at both levels (sign-off's drc and lvs)
+     - 17.02 / 18.91 mW a partition, 78.09 / 86.76 mW ECO top at 115.2 / 128 MHz
+
 Releases
 --------
 
@@ -874,3 +885,4 @@ Records
 * `signoff-29 <signoff-29.rst>`_
 * `signoff-30 <signoff-30.rst>`_
 * `signoff-31 <signoff-31.rst>`_
+* `signoff-32 <signoff-32.rst>`_

@@ -19,14 +19,14 @@ layout of run signoff-25, and its ECO's top was routed again on that build, so i
 
 The RTL at this commit also carries the alignment repair after release 1.8 (Releases, The
 alignment repair after release 1.8): a lane three cycles after a start made in one cycle joins
-one beat behind, a running tile takes only visible words, and the storage read is restructured
-with the same function. It is not a release. Run signoff-31 (`make signoff` from an empty build,
-whose checkout moved from bcbf1fa to ffd8d24 on the way, runs, signoff-31) built the ECO's top with
-the spares chosen by driver and gives `SIGNOFF PASS` for the partition at 128 MHz and for the ECO's
-top at 128 MHz (setup +0.095 ns). The partition's 115.2 MHz sign-off failed when its coverage
-compiler was killed for memory, so both tops fail `levels` at 115.2 MHz; those three were not run
-again. The own checks pass at 115.2 MHz, `fill_bound` included; at 128 MHz `flat_timing` misses by
-0.000 ns and `fill_bound` by 0.389 ns. `make handoff` did not run.
+one beat behind, a running tile takes a word visible in the cycle in which it is the head (so a
+lane may walk from J - 1 into J), and the storage read is restructured with the same function.
+It is not a release. Run signoff-32 (runs, signoff-32) built it from an empty build at d696d24:
+`SIGNOFF PASS` for the partition at both grades (setup +0.052 ns) and for the base top at
+115.2 MHz. Its ECO stopped on a router marker against VSS; with that fixed at 6e48c2b the ECO
+and its sign-offs ran again on the same build and give `SIGNOFF PASS` for the ECO's top at
+115.2 MHz and at 128 MHz (setup +0.262 ns). @@RCHECKS@@ `make handoff` did not run, and the run
+is not one `make signoff` at one commit.
 
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
@@ -82,7 +82,8 @@ base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 
 
 Each is given in full in Releases.
 
-- The repaired RTL's layout (signoff-31): the partition's 115.2 MHz sign-off to run again (its coverage compiler was killed for memory) and with it both tops' `levels`; at 128 MHz `flat_timing` -0.000 ns and `fill_bound` -0.389 ns (release 1.7: -0.329 ns), paths not yet read; no hand-off.
+- The final RTL's layout (signoff-32): both partitions and all three tops give `SIGNOFF PASS`, but the ECO ran at a second commit on the same build, @@OCHECKS@@ and no hand-off, so there is no release 1.9 yet.
+
 - Release 1.8, 115.2 MHz: `fill_bound` -0.052 ns at the storage read's 4.0 ns bound in each partition, whose word mux drives 0.052 pF from an `sg13g2_o21ai_1` (the repaired RTL's partition passes it alone, signoff-30).
 - Release 1.8, 128 MHz: the ECO's top misses setup by 0.022 ns from `line_role` into bank 1's input gate; flat timing misses by 0.119 ns at the partition reset's recovery into `u_tile2`; `fill_bound` by 0.865 ns.
 - Release 1.8 is not one `make signoff` from a clean checkout; the clean run signoff-26 was stopped.
