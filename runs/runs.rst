@@ -744,7 +744,7 @@ and what followed.
    * - signoff-32
      - d696d24; the ECO and its sign-offs at 6e48c2b on the same build
      - partition, base top, ECO's top
-     - make signoff from an empty build with the running tile's visibility test in the head cycle and the ECO reading past a hold gate's stub: SIGNOFF PASS for the partition at both grades and the base top; the ECO stopped on a supply marker, fixed at 6e48c2b, and the ECO's top then gave SIGNOFF PASS at both grades; own checks @@ROWCHECKS@@; no hand-off
+     - make signoff from an empty build with the running tile's visibility test in the head cycle and the ECO reading past a hold gate's stub: SIGNOFF PASS for the partition at both grades and the base top; the ECO stopped on a supply marker, fixed at 6e48c2b, and the ECO's top then gave SIGNOFF PASS at both grades; own checks pass as far as they ran (flat_timing +0.052 / +0.035 ns); fill_bound, supply_sources, current_density and bank_power stopped unfinished; no hand-off
      - +0.052 partition; +1.149 base top; ECO top +1.130 / +0.262 at 115.2 / 128 MHz
      - 
      - +0.058 partition, +0.150 base top, +0.148 ECO top

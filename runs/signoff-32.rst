@@ -54,5 +54,5 @@ The ECO's top at 115.2 MHz: setup +1.130 ns, hold +0.148 ns, 78.094 mW; at 128 M
 names include 0 (``u_tile3.u_fifo.read_lap`` never reset), 9, 27, 94 and 95.
 
 The own checks (``make -k checks``) were started on this build at 6e48c2b after the ECO's
-sign-offs; @@CHECKS@@ ``make handoff`` did not run. The run is not one ``make signoff`` at one
+sign-offs; ``four_state``, ``scan_shift``, ``utilization``, ``latency`` (6.979 cycles), ``clock_report``, ``gray_report``, ``flat_timing`` (setup +0.052 ns at 115.2 MHz and +0.035 ns at 128 MHz, hold +0.053 ns), ``antenna_strict`` and ``fill_abstract`` passed; ``fill_bound``, ``supply_sources``, ``current_density`` and ``bank_power`` had not finished when the session's work was landed and were stopped with it, so they have no result. ``make handoff`` did not run. The run is not one ``make signoff`` at one
 commit, so it is no release.

@@ -25,7 +25,7 @@ It is not a release. Run signoff-32 (runs, signoff-32) built it from an empty bu
 `SIGNOFF PASS` for the partition at both grades (setup +0.052 ns) and for the base top at
 115.2 MHz. Its ECO stopped on a router marker against VSS; with that fixed at 6e48c2b the ECO
 and its sign-offs ran again on the same build and give `SIGNOFF PASS` for the ECO's top at
-115.2 MHz and at 128 MHz (setup +0.262 ns). @@RCHECKS@@ `make handoff` did not run, and the run
+115.2 MHz and at 128 MHz (setup +0.262 ns). The own checks that finished pass, `flat_timing` at 128 MHz included (+0.035 ns); `fill_bound`, `supply_sources`, `current_density` and `bank_power` did not finish. `make handoff` did not run, and the run
 is not one `make signoff` at one commit.
 
 | Grade | Sign-off | Own checks | Signed off |
@@ -82,7 +82,7 @@ base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 
 
 Each is given in full in Releases.
 
-- The final RTL's layout (signoff-32): both partitions and all three tops give `SIGNOFF PASS`, but the ECO ran at a second commit on the same build, @@OCHECKS@@ and no hand-off, so there is no release 1.9 yet.
+- The final RTL's layout (signoff-32): both partitions and all three tops give `SIGNOFF PASS`, but the ECO ran at a second commit on the same build, `fill_bound`, `supply_sources`, `current_density` and `bank_power` not finished, and no hand-off, so there is no release 1.9 yet.
 
 - Release 1.8, 115.2 MHz: `fill_bound` -0.052 ns at the storage read's 4.0 ns bound in each partition, whose word mux drives 0.052 pF from an `sg13g2_o21ai_1` (the repaired RTL's partition passes it alone, signoff-30).
 - Release 1.8, 128 MHz: the ECO's top misses setup by 0.022 ns from `line_role` into bank 1's input gate; flat timing misses by 0.119 ns at the partition reset's recovery into `u_tile2`; `fill_bound` by 0.865 ns.
