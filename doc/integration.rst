@@ -9,13 +9,15 @@ connects on the south edge under its partition, and the core clock, the downlink
 the uplink and the test ports connect on the north edge. Power enters on TopMetal2
 straps that span the block.
 
-Release 1.8 (run signoff-27, commit 7028e2b) carries the alignment repair made after
-release 1.7 (Interface specification, Elastic buffer and alignment), whose lane spread, join
-window and latency the LCLK section states. Its layout is new at both levels, with the same
-outline, pins and supply grid. Sign-off passes at 115.2 MHz, and at 128 MHz the ECO's top
-misses setup by 0.022 ns (Releases, Release 1.8). Its figures are in the README and in
-Releases. The tables below keep the runs that they name, which are earlier releases'
-layouts.
+Release 1.9 (run signoff-33, a ``make signoff`` followed by ``make handoff`` from a clean
+checkout of commit 73981a8) carries the alignment repairs made after release 1.7 (Interface
+specification, Elastic buffer and alignment), whose lane spread, join window and latency the
+LCLK section states. Its layout is new at both levels since release 1.7, with the same outline,
+pins and supply grid. Sign-off passes at both grades, and every own check at 115.2 MHz; at
+128 MHz the project's bound on the metal fill's timing misses by 0.819 ns (Releases, Release
+1.9). Its figures are in the README and in Releases. Release 1.8 (run signoff-27, commit
+7028e2b) carried the first of those repairs. The tables below keep the runs that they name,
+which are earlier releases' layouts unless they name signoff-33.
 
 Release 1.7 (run signoff-24, a ``make signoff`` followed by ``make handoff`` from a
 clean checkout of commit 45b74c8) changes the top's logic between the ports of release
@@ -307,15 +309,15 @@ Speed grades
 The block is built for two grades on one layout: 115.2 MHz (CORE_CLK and LCLK0 to LCLK3
 at 8.680 ns), for tiles that sample at 14.4 MSPS, and 128 MHz (7.8125 ns), for tiles
 that sample at 16.0 MSPS. The chip takes one GDS and one LEF, and its clock sets the
-grade. In release 1.8 (signoff-27) sign-off passes at 115.2 MHz, and at 128 MHz the ECO's
-top misses setup by 0.022 ns into bank 1's input gate, and flat timing by 0.119 ns at the
-partition reset's recovery into ``u_tile2``. The project's own bound on the metal fill's
-timing misses by 0.052 ns at 115.2 MHz, at the storage read in each partition, and by
-0.865 ns at 128 MHz. With the banks' reads and writes counted at their Liberty energies the
-cluster takes 79.00 mW at 115.2 MHz and 87.77 mW at 128 MHz, within its 83.0 and 92.2 mW
-goals (Releases, Release 1.8). A chip that runs the block at 128 MHz does so without those
-margins. The port slacks, clocks and power below are release 1.6's, and release 1.8's were
-not read again from its hand-off.
+grade. In release 1.9 (signoff-33) sign-off passes at both grades, and so does flat timing
+across the levels (setup +0.052 ns at 115.2 MHz and +0.035 ns at 128 MHz). The project's own
+bound on the metal fill's timing passes at 115.2 MHz (+0.047 ns) and misses by 0.819 ns at
+128 MHz, at the partition reset's recovery into the partitions, through the top's reset bypass
+gate and each partition's chain of ``sg13g2_buf_1``. With the banks' reads and writes counted
+at their Liberty energies the cluster takes 80.13 mW at 115.2 MHz and 89.03 mW at 128 MHz,
+within its 83.0 and 92.2 mW goals (Releases, Release 1.9). A chip that runs the block at
+128 MHz does so without the fill's margin. The port slacks, clocks and power below are release
+1.6's, and release 1.9's were not read again from its hand-off.
 
 The interface budgets are the same at both grades, in ns: lane inputs valid 1.0 to 3.9
 ns after LCLKn at the pin, downlink inputs 0.5 to 3.5 ns and uplink outputs 4.7 ns from
@@ -806,7 +808,7 @@ Figure                      Cycles      From, to
 ``STROBE_LEAD``             3           ``dl_strobe``, to the earliest beat-0 delay-line
                                         write that can be sample 0
 lane pin to delay lines     at most 10  measured at most 6.979 in the drift run
-                                        (signoff-27)
+                                        (signoff-33)
 ==========================  ==========  ================================================
 
 At the pins the uplink outputs change after the ``CORE_CLK`` edge at the block's
@@ -1164,11 +1166,11 @@ Known weaknesses
        not visible when it is read or in the cycle after, so the tile drops out
        whatever the read register holds, but the register's frame and lap bits still
        reach the aligner, the read pointer and ``align_head0`` in the same cycle,
-       gated there by the visibility test. Their paths leave 2.339 ns to resolve at
-       115.2 MHz and 1.471 ns at 128 MHz (``make storage-resolution`` on release 1.8's
-       partition, alone with its port budgets; not run on the present RTL)
+       gated there by the visibility test. Their paths leave 2.637 ns to resolve at
+       115.2 MHz and 1.770 ns at 128 MHz (``make storage-resolution`` on run
+       signoff-33's partition, alone with its port budgets)
      - a metastable read register after a lane stop; no MTBF is given for it
-     - signoff-25
+     - signoff-33
    * - Metal5 fill over the banks couples to the banks' own wiring, which their
        timing views do not hold (R50)
      - bank timing carries a coupling that no figure here includes

@@ -14,6 +14,12 @@ is named beside it.
      - Commit
      - Run
      - Contents
+   * - 1.9
+     - 73981a8
+     - signoff-33
+     - the alignment repairs after release 1.8 and the ECO's reads past a hold gate's stub, from
+       one ``make signoff`` and ``make handoff`` on a clean checkout. Sign-off passes at both
+       grades and every own check at 115.2 MHz; at 128 MHz ``fill_bound`` misses by 0.819 ns.
    * - 1.8
      - 7028e2b
      - signoff-27
@@ -155,8 +161,77 @@ raised for the fill.
 The ECO's mapping reads a register past a hold gate that is its output's only load, since in
 run signoff-31 the tap on such a stub delayed ``align_beat[2]`` at the partition pins by
 0.83 ns, and flat timing at 128 MHz missed by 0.000 ns and the fill bound by 0.389 ns. A router
-marker against a supply net never routes the supply again (run signoff-32). The layout of the
-present RTL is run signoff-32, which is not yet a release (Runs, signoff-32).
+marker against a supply net never routes the supply again (run signoff-32). The present RTL
+is laid out in run signoff-32 and released as 1.9 from run signoff-33 (below).
+
+Release 1.9
+-----------
+
+Release 1.9 is commit 73981a8, run signoff-33: ``make signoff`` and then ``make handoff`` on a
+clean checkout of that commit in an empty build folder. It carries the alignment repair after
+release 1.8 (above) and is the layout of run signoff-32, whose flow inputs it keeps; the
+partition's and the ECO's top's DEFs came out byte for byte the same.
+
+Sign-off
+~~~~~~~~
+
+Sign-off gives ``SIGNOFF PASS`` at all five configurations: the partition at 115.2 and
+128 MHz (28 checks each, setup +0.052 ns, hold +0.058 ns), the base's top (30, setup
++1.149 ns) and the ECO's top at both grades (31 each, setup +1.130 ns and +0.262 ns, hold
++0.148 ns). Every own check passes at 115.2 MHz, ``fill_bound`` included (+0.047 ns), and
+``make handoff`` passes. At 128 MHz every own check passes but ``fill_bound``: flat setup
+on sign-off's extraction passes (+0.035 ns), and with the fill's bound it misses by 0.819 ns
+(TNS -152.687 ns over 545 endpoints), worse than release 1.7's 0.329 ns. 510 of those
+endpoints are the registered partition reset's recovery into the partitions' delay lines and
+tap select: the top's reset bypass gate, an ``sg13g2_o21ai_1``, drives 0.111 pF at a 1.70 ns
+slew, and each partition spreads the reset through a chain of up to ten ``sg13g2_buf_1``.
+34 are the core reset synchronizer's recovery and 6 the select stage into ``sum_a``. With the
+banks counted in full the cluster takes 80.133 mW at 115.2 MHz and 89.028 mW at 128 MHz,
+within the 83.0 and 92.2 mW goals. The 115.2 MHz grade is signed off in full; the 128 MHz
+grade is not, for ``fill_bound`` alone, which stands in ``tb/pending`` as
+``fill_bound_128mhz``.
+
+Layout
+~~~~~~
+
+The partition has 12,502 synthesized cells and takes 17.024 mW at 115.2 MHz and 18.914 mW at
+128 MHz on the sustained workload. The top keeps its outline, pins and supply grid, and holds
+the 24 partition feeds. The ECO took 22 spares and changed 52 nets in two rounds, with no
+antenna violation. CORE_CLK's flat skew is 0.567 ns on sign-off's extraction and 0.669 ns
+with the fill's rise. The storage crossing's read register has 2.637 ns to resolve at
+115.2 MHz and 1.770 ns at 128 MHz (``make storage-resolution``).
+
+Figures
+~~~~~~~
+
+The targets table of run signoff-33 is in the README, and the before-and-after table
+against release 1.8 in the run record signoff-33.
+
+Closed
+~~~~~~
+
+* Release 1.8's ``fill_bound`` miss at 115.2 MHz at the storage read (now +0.047 ns), its
+  128 MHz setup miss of the ECO's top at ``line_role`` (now +0.262 ns), and its 128 MHz flat
+  setup miss at the partition reset's recovery (now +0.035 ns).
+* The release is one ``make signoff`` and ``make handoff`` from a clean checkout.
+* The layout holds the partition feeds.
+* The alignment defects of release 1.8's RTL that the README listed: the lane three cycles
+  after a start made in one cycle, the read a sample ahead after a whole-frame lane stop,
+  and the walk from J - 1 into J.
+
+Open items
+~~~~~~~~~~
+
+Release 1.7's open items below stand, apart from the power goals, which releases 1.8 and 1.9
+meet, and with the 128 MHz fill bound now as follows:
+
+* The 128 MHz grade misses ``fill_bound`` by 0.819 ns at the reset recoveries and the
+  select stage. A designed reset distribution (a drive for the bypass gate's net at the
+  top and a buffer tree in the partition in place of the repair's chain) and a stronger
+  select register are the next step, and change the layout of both levels.
+
+Every ECO script and patch in the tree serves this layout's ECO; none is left from an
+earlier layout.
 
 Release 1.8
 -----------

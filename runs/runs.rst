@@ -752,6 +752,17 @@ and what followed.
      - clean at both levels (sign-off's drc and lvs)
      - 17.02 / 18.91 mW a partition, 78.09 / 86.76 mW ECO top at 115.2 / 128 MHz
 
+   * - signoff-33
+     - 73981a8
+     - partition, base top, ECO's top
+     - release 1.9: make signoff and make handoff from a clean checkout and an empty build; the same layout as signoff-32: SIGNOFF PASS at all five configurations; every own check passes at 115.2 MHz; at 128 MHz fill_bound fails (-0.819 ns, TNS -152.687 ns, the partition reset's recovery through the top's reset bypass gate and the partition's buf_1 chain), flat_timing passes (+0.035 ns); bank_power passes (80.13 / 89.03 mW); hand-off passes
+     - +0.052 partition; +1.149 base top; ECO top +1.130 / +0.262 at 115.2 / 128 MHz
+     - 
+     - +0.058 partition, +0.150 base top, +0.148 ECO top
+     - 0
+     - clean at both levels (sign-off's drc and lvs)
+     - 17.02 / 18.91 mW a partition, 78.09 / 86.76 mW ECO top at 115.2 / 128 MHz
+
 Releases
 --------
 
@@ -811,6 +822,12 @@ Releases are named by their commit and the run that signs them off.
      - the alignment repair laid out anew, with the strobe-phase ECO on its top; sign-off passes
        at 115.2 MHz, the ECO's top misses setup by 0.022 ns at 128 MHz; fill_bound fails at both
        grades; not one make signoff from a clean checkout
+   * - 1.9
+     - 73981a8
+     - signoff-33
+     - the alignment repairs after release 1.8 and the ECO reading past a hold gate's stub, from one
+       make signoff and make handoff on a clean checkout; sign-off passes at both grades and every
+       own check at 115.2 MHz; at 128 MHz fill_bound misses by 0.819 ns (signoff-28 to signoff-32)
 
 Records
 -------
@@ -886,3 +903,4 @@ Records
 * `signoff-30 <signoff-30.rst>`_
 * `signoff-31 <signoff-31.rst>`_
 * `signoff-32 <signoff-32.rst>`_
+* `signoff-33 <signoff-33.rst>`_
