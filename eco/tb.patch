@@ -297,7 +297,7 @@
      endtask
  
      task automatic reset_storm(int count, int spacing);
-@@ -2325,8 +2466,9 @@
+@@ -2341,8 +2482,9 @@
          place_strobe(cycle + 2);
          wait_cycles(4);
          b = line_count - 1;
@@ -309,7 +309,7 @@
          wait_line(b, 300);
          place_strobe(cycle + 2);
          wait_cycles(4);
-@@ -2339,8 +2481,9 @@
+@@ -2355,8 +2497,9 @@
          setup_line(ROLE_A, 4, 0, -1, 0, a);
          wait_line(a, 300);
          setup_line(ROLE_B, 4, -1, 2, 0, b);
@@ -321,7 +321,7 @@
          wait_line(b, 300);
          setup_line(ROLE_A, 5, -1, -1, 0, a);
          wait_line(a, 300);
-@@ -2585,6 +2728,307 @@
+@@ -2601,6 +2744,307 @@
                  miss($sformatf("bench: lane %0d wrote %0d words, not 17 past a multiple of 32", n, lane_words[n]));
      endtask
  
@@ -629,7 +629,7 @@
      // the first edge of lane n after time when
      function automatic int lane_index_after(int n, real when);
          int index;
-@@ -3047,6 +3491,10 @@
+@@ -3063,6 +3507,10 @@
          accept_from = NEVER;
          placed_start = -1;
          core_reset_active = 1'b1;
@@ -640,7 +640,7 @@
          for (int t = 0; t < 4; t++) begin
              segment_count[t] = 0;
              open_segment[t] = -1;
-@@ -3090,7 +3538,10 @@
+@@ -3106,7 +3554,10 @@
          reset_control();
          case (test_name)
              "workload": run_workload();
@@ -652,7 +652,7 @@
              "lane_reset": run_lane_reset();
              "late_lane", "reset_head": begin
                  if (test_name == "late_lane")
-@@ -3111,15 +3562,29 @@
+@@ -3127,15 +3578,29 @@
                  run_double_discard();
              end
              "core_reset", "first_strobe": begin

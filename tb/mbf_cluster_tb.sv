@@ -2191,6 +2191,22 @@ module mbf_cluster_tb;
             b = line_count - 1;
             wait_line(b, 8 * 31 + 300);
         end
+
+        // a B setup packet with its check byte in cycle k, then the core reset asserted in cycle k + 1, in which
+        // the packet takes effect, or in cycle k + 2 or k + 3: the role returns to A (Interface specification,
+        // Downlink and Resets), so the first line after the release, with no setup packet, is an A line
+        for (int after = 1; after <= 3; after++) begin
+            at = place_setup(cycle + 2, ROLE_B);
+            #(edge_time(at - 1 + after) + 0.3 * period - $realtime);
+            reset_all(4.0 * period, 1'b1);
+            at = place_write(sure_from - 10, 8'h00, 30);
+            place_strobe(sure_from + 1);
+            wait_cycles(sure_from + 4 - cycle);
+            a = line_count - 1;
+            wait_line(a, 8 * 31 + 300);
+            if (line_role[a] != ROLE_A || line_len[a] != 30)
+                miss("bench: the line after the reset is not the A line of 30 samples");
+        end
     endtask
 
     // released 1.5 periods before the lanes' beat 0, so that the first frame that the write sides can take

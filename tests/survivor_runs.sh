@@ -26,5 +26,9 @@ for mutant in last_done_inverted_on_sample stage2_never_reset; do
     fi
 done
 
+# faults that the bench alone must catch, each in the run named: setup_request without its reset keeps the
+# role of a firing-setup packet with its check byte in cycle k across a core reset asserted in cycle k + 2
+tally tests/bench_catch.sh setup_request_never_reset core_reset
+
 echo "survivor runs: $passed passed, $failed failed"
 [ $failed = 0 ]

@@ -123,3 +123,7 @@ Single checks and figures: `make bench`, `fill_bound`, `read-path`, `storage-res
 `tests/stop_band.sh` runs the partition's RTL with its synchronizers' inputs delayed by the write
 pointer's path, in the band of a lane's phase where a word stays over eight cycles in storage, and
 stops the lane for one frame; a copy of the RTL without the visibility test must fail it.
+`tests/bench_catch.sh MUTANT RUN` builds the bench on the RTL and on a copy with the fault
+`tests/cases/mutants/MUTANT.patch`, and requires the run RUN to pass on the first and fail on the
+second. `tests/survivor_runs.sh` runs it, with the lockstep and reset-clear cases of the mutants;
+neither is part of `make ci`.
