@@ -763,6 +763,17 @@ and what followed.
      - clean at both levels (sign-off's drc and lvs)
      - 17.02 / 18.91 mW a partition, 78.09 / 86.76 mW ECO top at 115.2 / 128 MHz
 
+   * - mutants-5
+     - e5af2ae
+     - both tops, RTL
+     - bench core_reset with a core reset in cycles k + 1 to k + 3 of a setup packet: the downlink's setup_request without its reset now fails it (21 misses), the RTL passes; bench, coverage and mutants pass at both tops (90% / 90%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Releases
 --------
 
@@ -904,3 +915,4 @@ Records
 * `signoff-31 <signoff-31.rst>`_
 * `signoff-32 <signoff-32.rst>`_
 * `signoff-33 <signoff-33.rst>`_
+* `mutants-5 <mutants-5.rst>`_

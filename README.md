@@ -15,7 +15,9 @@ top logic north of it. One layout serves two speed grades, 115.2 MHz and 128 MHz
 The latest release is 1.9, commit 73981a8, run signoff-33: `make signoff` and then
 `make handoff` on a clean checkout of that commit in an empty build folder (Releases,
 Release 1.9). It carries the alignment repairs (Releases, The alignment repair after release
-1.7 and after release 1.8), with the strobe-phase ECO on its top.
+1.7 and after release 1.8), with the strobe-phase ECO on its top. Since the release the bench's
+`core_reset` run also asserts the core reset next to a firing-setup packet (run mutants-5); the
+RTL, constraints and flow are the release's.
 
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
