@@ -1,23 +1,23 @@
 A core reset next to a setup packet (mutants-5)
 ===============================================
 
-With the downlink's ``setup_request`` left out of the core reset
-(``rtl/mbf_downlink.v``, the reset branch of the request registers), every run of
-the bench passed at 24027a2. The register then keeps its value while the core is in
-reset. A firing-setup packet with its check byte in cycle k holds the request in
-cycle k + 2; a core reset asserted in that cycle leaves it set, and the first edge
-after the release loads the packet's role. The first line after the release is
-then a B line, where the role must return to A (Interface specification, Resets).
-No bench run asserted a core reset in that cycle.
+The fault ``tests/cases/mutants/setup_request_never_reset.patch`` leaves the
+downlink's ``setup_request`` out of the core reset (``rtl/mbf_downlink.v``, the
+reset branch of the request registers). The register then keeps its value while the
+core is in reset. A firing-setup packet with its check byte in cycle k holds the
+request in cycle k + 2; a core reset asserted in that cycle leaves it set, and the
+first edge after the release loads the packet's role. The first line after the
+release is then a B line, where the role must return to A (Interface
+specification, Resets).
 
 The bench case
 --------------
 
-The ``core_reset`` run now ends with three resets, one in each of cycles k + 1,
+The ``core_reset`` run ends with three resets, one in each of cycles k + 1,
 k + 2 and k + 3 of a B setup packet with its check byte in cycle k. Each is
 followed by a write of ``line_len`` = 30 and a strobe with no setup packet, whose
-line must be an A line. The ECO's bench takes the same case through
-``eco/tb.patch``, regenerated on the new bench. The RTL is unchanged.
+line must be an A line. The ECO's bench, made with
+``eco/tb.patch``, has the same case. The RTL is unchanged.
 
 ``tests/bench_catch.sh setup_request_never_reset core_reset`` at e5af2ae, on a clean
 checkout, builds the bench on the RTL and on a copy with
