@@ -710,8 +710,23 @@ not see, more than by the logic. Per unit:
   less time. The correlators' gates take the registered partition reset into
   their enables, -0.31 ns with the fill's rise on release 1.5's layout. The
   repair with the fill's rise covers them.
-* Reset recovery. The registered partition reset reaches the correlators'
-  registers with +0.12 ns to spare with the fill's rise at 7.8125 ns.
+* Reset recovery. Each asynchronous reset that reaches more than eight
+  pins is distributed through a buffer tree built at placement
+  (``flow/scripts/reset_tree.tcl``), not through fanout repair, whose chains
+  of ``sg13g2_buf_1`` ran up to ten deep in the partition and were slowed
+  past the recovery checks by the fill's rise. The reset pins are grouped by
+  position into leaves of at most eight, each driven by an ``sg13g2_buf_4``
+  at its centre; the leaf buffers are grouped the same way under
+  ``sg13g2_buf_8``, and an ``sg13g2_buf_16`` at the reset's source drives
+  the last level, so the source drives one short wire. This covers the
+  partition's ``rst_core_n`` and its read-side reset, and the top's
+  ``core_reset_n``. At the top each partition's reset bypass gate, an
+  ``sg13g2_o21ai_1``, drives the partition's ``rst_core_n`` through an
+  ``sg13g2_buf_8`` placed beside it.
+* Register drive. A single-strength register whose output slew exceeds
+  0.5 ns, at placement and again on the global route, takes the next drive
+  strength (``REGISTER_DRIVE_SLEW``), so that the select stage's registers,
+  which drive up to 0.3 pF, do not hand a slow edge to the add.
 * The alignment schedule into the elastic buffer's read, from the top's
   ``u_align_schedule`` into each partition, is covered by the new input
   budget. Its bits reach the four partitions through buffers at the partition
@@ -947,8 +962,9 @@ since ``global_connect`` passes over such cells.
 A spare flip-flop has its clock pin on the ``CORE_CLK`` port net and its
 reset pin on the reset net of the nearest core-clock register whose reset
 comes, through buffers, from the root that most core-clock registers share
-(``rst_core_n`` in the partition, ``core_reset_n`` at the top). Repair keeps
-that reset tree within the fanout limit. Its data input is tied low, so it
+(``rst_core_n`` in the partition, ``core_reset_n`` at the top). The reset's
+buffer tree, built after the spares (Where the slack comes from), takes it
+with the other registers. Its data input is tied low, so it
 holds 0 after reset and leaves no unknown in the four-state simulation. It is
 left free for the tree builder, which places it on the core clock tree like
 any other register, and for scan stitching, which puts it in its chain by

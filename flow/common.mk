@@ -38,6 +38,17 @@ export SPARE_GLOBAL_PLACEMENT ?= 0
 # whether Metal2 is kept clear over the spare cells' open outputs through routing
 export SPARE_OUTPUT_CLEARANCE ?= 0
 export SCAN_COLUMN = 40
+# Reset distribution (flow/scripts/reset_tree.tcl): each asynchronous reset gets a buffer tree of at
+# most 8 loads a buffer, with sg13g2_buf_4 leaves, sg13g2_buf_8 inner levels and an sg13g2_buf_16 at
+# its source, in place of fanout repair's chains of sg13g2_buf_1, which the metal fill's rise slowed
+# past the recovery checks at 128 MHz (Design plan, Where the slack comes from).
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# hard-block pins that take a reset, whose single-strength gates get a drive buffer (the top sets them)
+export RESET_BLOCK_PINS ?=
+# a single-strength register whose output slew exceeds this, in ns, takes the next drive strength,
+# at placement and again on the global route
+export REGISTER_DRIVE_SLEW = 0.5
 export NUM_CORES ?= 8
 
 # clock tree

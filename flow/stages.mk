@@ -49,7 +49,8 @@ $(eval $(call stage,global_place,$(FLOW_SCRIPTS)/global_place.tcl,,PARTITION_FEE
 # spare cells, placed by the logic that a late change would touch, then stitched with the registers
 $(eval $(call stage,spares,$(FLOW_SCRIPTS)/spares.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl $(PROJECT_ROOT)/flow/spare_group.txt,SPARE_GLOBAL_PLACEMENT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS,global_place))
 $(eval $(call stage,scan_stitch,$(FLOW_SCRIPTS)/$(PREFIX)_scan_stitch.tcl,$(FLOW_SCRIPTS)/scan_chains.tcl,SCAN_COLUMN,spares))
-$(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS REPAIR_FREE_INPUTS,scan_stitch))
+$(eval $(call stage,place,$(FLOW_SCRIPTS)/detail_place.tcl,$(FLOW_SCRIPTS)/reset_tree.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS REPAIR_FREE_INPUTS \
+  RESET_TREE_FANOUT RESET_TREE_BUFFERS RESET_BLOCK_PINS REGISTER_DRIVE_SLEW,scan_stitch))
 $(eval $(call stage,report,$(FLOW_SCRIPTS)/report.tcl,,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,place,$(OUT)/reports/place.rpt))
 $(eval $(call stage,picture,$(FLOW_SCRIPTS)/picture.tcl,,,place,$(OUT)/reports/place.png))
 
@@ -58,7 +59,7 @@ $(eval $(call stage,cts,$(FLOW_SCRIPTS)/$(PREFIX)_cts.tcl,$(FLOW_SCRIPTS)/tile_c
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_WIRE_LAYER BANK_ADVANCE CAPTURE_TRAIL REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN,place))
 
 # routing: global route with the antenna diodes, detailed route, fill, extraction
-$(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,,SPARE_OUTPUT_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS LIFT_TRUNK_RULES REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN DRIVE_BUFFER_SLEW,cts))
+$(eval $(call stage,global_route,$(FLOW_SCRIPTS)/global_route.tcl,$(FLOW_SCRIPTS)/reset_tree.tcl,REGISTER_DRIVE_SLEW SPARE_OUTPUT_CLEARANCE MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS LAYER_ADJUSTMENTS LIFT_TRUNK_RULES REPAIR_FREE_INPUTS SETUP_MARGIN HOLD_MARGIN DRIVE_BUFFER_SLEW,cts))
 $(eval $(call stage,route,$(FLOW_SCRIPTS)/detail_route.tcl,$(FLOW_SCRIPTS)/extract.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS RCX_RULES \
   CUT_RESISTANCE EXTRACT_CAP_SCALE REPAIR_CAP_RISE,global_route))
 

@@ -8,6 +8,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/mbf_cluster/func.sdc
 export SYNTH_BLACKBOXES = mbf_tile
 # kept as modules, so that the four partition resets are not merged into one register
 export SYNTH_KEEP_MODULES = mbf_reset_register
+# each partition's reset pin, whose bypass gate gets a drive buffer (flow/scripts/reset_tree.tcl)
+export RESET_BLOCK_PINS = rst_core_n
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 # the kit's bank views give the read data pins a capacitance limit of 6.4e-14 pF, a unit slip for
 # 64 fF that stops repair_design; the flow reads copies with the limit in pF

@@ -2,6 +2,7 @@ source $::env(FLOW_SCRIPTS)/util.tcl
 set input_db $::env(OUT)/cts.odb
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/open.tcl
+source $::env(FLOW_SCRIPTS)/reset_tree.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -109,6 +110,8 @@ if {$::env(LIFT_TRUNK_RULES)} {
 global_route -start_incremental
 unset_case_analysis [get_ports [env_list REPAIR_FREE_INPUTS]]
 repair_design -slew_margin 20 -cap_margin 20
+# registers whose routed load now exceeds the drive slew (flow/scripts/reset_tree.tcl)
+register_drive
 
 # Drivers of one long wire. Rebuffering leaves a net of one load alone, and the kit has a single size of
 # some gates (sg13g2_o21ai_1), so such a gate on a path short of the margin keeps a slow wire: in
