@@ -306,11 +306,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     fault "chain $chain does not reach scan_out\[$chain\]"
   }
   if {$level eq "mbf_cluster"} {
+    # the chain's last register may also drive partition pins in function (cfg_addr), so the
+    # chain continues if any of its partition loads is the expected scan input
     set partition_pin ""
+    set partition ""
     foreach iterm [far_loads $net] {
-      if {[[[$iterm getInst] getMaster] getName] eq "mbf_tile"} {
+      if {[[[$iterm getInst] getMaster] getName] eq "mbf_tile" && [string match scan_in* [[$iterm getMTerm] getName]]} {
         set partition_pin [[$iterm getMTerm] getName]
         set partition [[source_net [[[$iterm getInst] findITerm LCLK] getNet]] getName]
+        if {$partition_pin eq "scan_in\[[expr {$chain % 2}]\]" && $partition eq "LCLK[expr {$chain / 2}]"} {
+          break
+        }
       }
     }
     if {$partition_pin ne "scan_in\[[expr {$chain % 2}]\]" || $partition ne "LCLK[expr {$chain / 2}]"} {
