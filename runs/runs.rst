@@ -774,6 +774,17 @@ and what followed.
      - 
      - 
 
+   * - signoff-34
+     - 2156681
+     - partition, base top, ECO's top
+     - make signoff and make handoff from a clean checkout and an empty build, with the reset buffer trees, the partitions' reset drive buffers and the register drive (flow of c557881); not a release: the ECO's top fails electrical at both grades (place6909/X 615.5 fF against 600 fF, the ECO's Metal5 join on net6908); the partitions and the base top pass; every own check passes but fill_bound at 128 MHz (-0.046 ns, 1 endpoint, bank 3's input clock gate enable; the reset recoveries +3.41 ns); flat_timing +0.070 ns at both grades; bank_power passes (80.25 / 89.16 mW); hand-off passes
+     - +0.070 partition; +1.145 base top; ECO top +1.145 / +0.277 at 115.2 / 128 MHz
+     - 
+     - +0.070 partition, +0.150 base top, +0.142 ECO top
+     - 0
+     - clean at both levels (sign-off's drc and lvs)
+     - 17.02 / 18.90 mW a partition, 78.21 / 86.89 mW ECO top at 115.2 / 128 MHz
+
 Releases
 --------
 
@@ -916,3 +927,4 @@ Records
 * `signoff-32 <signoff-32.rst>`_
 * `signoff-33 <signoff-33.rst>`_
 * `mutants-5 <mutants-5.rst>`_
+* `signoff-34 <signoff-34.rst>`_

@@ -16,8 +16,17 @@ The latest release is 1.9, commit 73981a8, run signoff-33: `make signoff` and th
 `make handoff` on a clean checkout of that commit in an empty build folder (Releases,
 Release 1.9). It carries the alignment repairs (Releases, The alignment repair after release
 1.7 and after release 1.8), with the strobe-phase ECO on its top. Since the release the bench's
-`core_reset` run also asserts the core reset next to a firing-setup packet (run mutants-5); the
-RTL, constraints and flow are the release's.
+`core_reset` run also asserts the core reset next to a firing-setup packet (run mutants-5), and
+the flow builds a buffer tree for each asynchronous reset, buffers each partition's reset bypass
+gate and gives heavily loaded registers the next drive strength (Design plan, Where the slack
+comes from); the RTL and constraints are the release's.
+
+HEAD's flow is laid out in run signoff-34 (commit 2156681, `make signoff` and `make handoff` on a
+clean checkout), which is not a release: the ECO's top fails sign-off's `electrical` check at both
+grades, one pin 15.5 fF over its 600 fF limit where the ECO's wire joins a tapped net. In that
+run the partitions and the base top pass sign-off, every own check passes at 115.2 MHz, and at
+128 MHz `fill_bound` misses by 0.046 ns at one endpoint (release 1.9: 0.819 ns), with the reset
+recoveries at +3.41 ns.
 
 | Grade | Sign-off | Own checks | Signed off |
 |---|---|---|---|
@@ -72,7 +81,8 @@ base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 
 
 Each is given in full in Releases.
 
-- 128 MHz: `fill_bound` misses by 0.819 ns (TNS -152.687 ns, 545 endpoints), worse than release 1.7's 0.329 ns that the layout is to meet: the registered partition reset's recovery into the partitions, through the top's reset bypass `sg13g2_o21ai_1` (0.111 pF, 1.70 ns slew) and each partition's chain of up to ten `sg13g2_buf_1`; the core reset's recovery; the select stage into `sum_a` (signoff-33).
+- 128 MHz: `fill_bound` misses by 0.819 ns in release 1.9 (TNS -152.687 ns, 545 endpoints, the reset recoveries and the select stage; signoff-33). With HEAD's flow it misses by 0.046 ns at one endpoint, bank 3's input clock gate enable (signoff-34).
+- HEAD's flow: the ECO's top fails sign-off's `electrical` check at both grades: `place6909/X` (`sg13g2_buf_2`) drives 615.5 fF against 600 fF, since the ECO joins three pins to `net6908` with Metal5 over a 1.17 mm span, a copy of `line_active`, beyond the flow's 0.15 pF tap headroom (signoff-34).
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
 - 450 top nets over 1 ns of slew in release 1.7; a slew target did not route (slews-1, slews-2).
 - The storage crossing is qualified only within the lane spread; after a lane stop its read register has 2.637 ns (115.2 MHz) and 1.770 ns (128 MHz) to resolve (signoff-33).
