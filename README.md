@@ -82,7 +82,7 @@ base's top's. The power goals are the plan's. Setup and hold include 5% OCV and 
 Each is given in full in Releases.
 
 - 128 MHz: `fill_bound` misses by 0.819 ns in release 1.9 (TNS -152.687 ns, 545 endpoints, the reset recoveries and the select stage; signoff-33). With HEAD's flow it misses by 0.046 ns at one endpoint, bank 3's input clock gate enable (signoff-34).
-- HEAD's flow: the ECO's top fails sign-off's `electrical` check at both grades: `place6909/X` (`sg13g2_buf_2`) drives 615.5 fF against 600 fF, since the ECO joins three pins to `net6908` with Metal5 over a 1.17 mm span, a copy of `line_active`, beyond the flow's 0.15 pF tap headroom (signoff-34).
+- HEAD's flow: the ECO's top fails sign-off's `electrical` check at both grades: `place6909/X` (`sg13g2_buf_2`) drives 615.5 fF against 600 fF, since the ECO joins three pins with Metal5 over a 1.17 mm span to `net6908`, a copy of `line_active`, beyond the flow's 0.15 pF tap headroom (signoff-34).
 - Sign-off's power check undercounts the banks' reads and writes (`tool:` row).
 - 450 top nets over 1 ns of slew in release 1.7; a slew target did not route (slews-1, slews-2).
 - The storage crossing is qualified only within the lane spread; after a lane stop its read register has 2.637 ns (115.2 MHz) and 1.770 ns (128 MHz) to resolve (signoff-33).
