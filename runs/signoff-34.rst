@@ -136,9 +136,12 @@ Pictures: ``runs/pictures/mbf_tile_route_signoff-34.png`` (the partition after r
 What follows
 ------------
 
-The ECO's tapped net ``net6908`` needs more than the 0.15 pF of headroom that the flow keeps,
-or a stronger driver than ``sg13g2_buf_2``; either changes the base top and needs a new
-``make signoff``. Not tried in this run.
+On sign-off's slow extraction (``*C_UNIT 1.12 PF``), ``net6908`` has 0.331 units of
+capacitance in the base top and 0.534 in the ECO's top, so the ECO's join adds about 0.227 pF,
+against the 0.15 pF of headroom that the flow keeps on tapped nets. The tap needs more
+headroom, a nearer copy of ``line_active`` to read from, or a stronger driver than
+``sg13g2_buf_2`` in the base; each changes the base top or the ECO's mapping and needs a new
+``make signoff``. None was tried in this run.
 
 Not run
 -------
